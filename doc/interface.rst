@@ -1,0 +1,184 @@
+.. ======================================================================
+.. interface.rst
+.. Ports, protocols, registers and resets of dewarp
+.. ======================================================================
+
+=====================
+Dewarper Interface
+=====================
+
+1. Ports
+========
+
+The block has three clock domains and four port groups. Every data port is registered at the block
+boundary, so each input is captured by a flop and each output is driven by a flop.
+
+.. table:: Ports
+
+   ===============================  ====  =====  =========  =====  ==============================================
+   Port                             Dir   Width  Clock      Edge   Meaning
+   ===============================  ====  =====  =========  =====  ==============================================
+   ``clk_pix``                      in    1      -          west   pixel clock, 74.25 MHz
+   ``rst_pix_n``                    in    1      -          west   pixel domain reset, low active
+   ``pix_valid``                    in    1      clk_pix    west   pixel strobe
+   ``pix_sof``                      in    1      clk_pix    west   first pixel of the window
+   ``pix_eol``                      in    1      clk_pix    west   last pixel of a line
+   ``pix_data``                     in    30     clk_pix    west   RGB 10:10:10
+   ``pix_ready``                    out   1      clk_pix    west   the sensor ring can take one more whole line
+   ``out_valid``                    out   1      clk_core   east   stream strobe
+   ``out_sof``                      out   1      clk_core   east   first pixel of a frame
+   ``out_eol``                      out   1      clk_core   east   last pixel of a line
+   ``out_data``                     out   30     clk_core   east   RGB 10:10:10
+   ``out_ready``                    in    1      clk_core   east   the display scaler accepts a pixel
+   ``clk_core``                     in    1      -          south  core clock, 120 MHz, also the scan clock
+   ``rst_core_n``                   in    1      -          south  core domain reset, low active
+   ``clk_reg``                      in    1      -          south  register port clock, 50 MHz
+   ``rst_reg_n``                    in    1      -          south  register domain reset, low active
+   ``reg_req``                      in    1      clk_reg    south  four-phase request
+   ``reg_we``                       in    1      clk_reg    south  write
+   ``reg_addr``                     in    14     clk_reg    south  word address
+   ``reg_wdata``                    in    32     clk_reg    south  write data
+   ``reg_ack``                      out   1      clk_reg    south  four-phase acknowledge
+   ``reg_rdata``                    out   32     clk_reg    south  read data, valid while ``reg_ack`` is high
+   ``test_mode``                    in    1      clk_core   south  test mode
+   ``scan_en``                      in    1      clk_core   south  scan shift enable
+   ``scan_in``                      in    8      clk_core   south  scan chain inputs
+   ``scan_out``                     out   8      clk_core   south  scan chain outputs
+   ===============================  ====  =====  =========  =====  ==============================================
+
+In functional use ``test_mode`` and ``scan_en`` are low and ``scan_in`` is ignored.
+
+2. Pixel input
+==============
+
+A window is 512 lines of 512 pixels, sent line by line from line 0. A pixel is transferred on a rising
+edge of ``clk_pix`` with ``pix_valid`` high. ``pix_sof`` is high with the first pixel of line 0, and
+``pix_eol`` with the last pixel of every line. Gaps in ``pix_valid`` are allowed inside a line.
+
+``pix_ready`` is line-level flow control. A line is accepted when ``pix_ready`` is high in the clock
+cycle in which its first pixel is transferred, and all of its pixels are then stored. A line whose first
+pixel arrives while ``pix_ready`` is low is dropped whole, and the sticky overrun flag is set. Pixels
+after the 512th of a line are ignored. The source sends a line only while ``pix_ready`` is high.
+
+A ``pix_sof`` before line 511 of the current window has been received ends that window early
+(Dewarper Specification, section 6.4) and starts a new one at that pixel.
+
+3. Output stream
+================
+
+The output is a valid/ready stream of 1,024 x 1,024 pixels a frame in raster order. A pixel is
+transferred on a rising edge of ``clk_core`` with ``out_valid`` and ``out_ready`` both high.
+``out_sof`` marks pixel (0, 0) and ``out_eol`` the last pixel (x = 1,023) of every line. While
+``out_valid`` is high and ``out_ready`` low, ``out_data`` and the markers hold. Output frame ``n`` is
+computed from input window ``n``.
+
+4. Register port
+================
+
+4.1 Protocol
+------------
+
+The register port is a four-phase handshake on ``clk_reg``. The master sets ``reg_addr``, ``reg_we`` and
+``reg_wdata`` and raises ``reg_req`` in the same cycle or later. The block performs the access and
+raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The master then lowers
+``reg_req`` and the block lowers ``reg_ack``. The master holds address, write enable and data from the
+rise of ``reg_req`` to the rise of ``reg_ack``, and starts the next request only after ``reg_ack`` has
+fallen. A request to an unmapped address completes, with read data zero, and writes nothing.
+
+4.2 Register map
+----------------
+
+Addresses are word addresses. Fields not listed read as zero and ignore writes.
+
+.. table:: Registers
+
+   ================  =================  ======  =============================================================
+   Address           Name               Access  Fields
+   ================  =================  ======  =============================================================
+   0x0000            ``ID``             RO      0x4457_0001
+   0x0001            ``CONTROL``        RW      bit 0 ``run``, bit 1 ``bist_start`` (write 1, reads 0),
+                                                bit 2 ``cache_off``
+   0x0002            ``STATUS``         RO/W1C  bit 0 ``overrun``, bit 1 ``span_error``, bit 2 ``frame_error``,
+                                                bit 3 ``step_error`` (sticky, write 1 to clear);
+                                                bit 8 ``bist_done``, bit 9 ``bist_busy``, bit 10 ``frame_busy``
+   0x0003            ``BIST_RESULT``    RO      bits 15:0 pass, bits 31:16 fail, one bit per macro
+   0x0004            ``FRAME_COUNT``    RO      output frames completed since reset
+   0x0008            ``LENS_CU``        RW      bits 15:0, unsigned, 1/256 sample
+   0x0009            ``LENS_CV``        RW      bits 15:0, unsigned, 1/256 sample
+   0x000A            ``LENS_K0``        RW      bits 23:0, signed
+   0x000B            ``LENS_K1``        RW      bits 23:0, signed
+   0x000C            ``LENS_K2``        RW      bits 23:0, signed
+   0x1000 - 0x1FFF   ``CALIBRATION``    RW      entry of core index ``address - 0x1000``
+   ================  =================  ======  =============================================================
+
+The lens registers reset to the reference lens map. The calibration memory is not reset.
+
+``run`` lets the sampler start a window and the warp start a frame. Clearing it lets the current frame
+finish, and no new one starts. ``cache_off`` invalidates each tile as soon as the warp has left it, so
+every tile change misses. It serves the power workload and is otherwise zero.
+
+Macro ``m`` of the BIST bits is ``4 * group + bank`` with the groups sensor ring (0), calibration (1),
+core values (2) and tiles (3).
+
+5. Where requests meet
+======================
+
+.. table:: Outcome of concurrent requests
+
+   ===========================================  ===============================================================
+   Requests                                     Outcome
+   ===========================================  ===============================================================
+   calibration register access, sampler and     The register access is served first, then the sampler, then
+   locator on one calibration bank              the locator. A denied locator read is issued again in a later
+                                                cycle, so every request completes.
+   calibration write during a frame             Takes effect for every read issued after the write. Which
+                                                samples of the current frame see the new entry is free.
+   sampler write and locator read on one        The locator read is served first and the sampler write in the
+   core values bank                             next free cycle.
+   lens register write during a frame           Loaded into the warp's shadow terms at the next output frame
+                                                start, so the current frame is unchanged.
+   ``bist_start`` while ``run`` is set or a     Ignored. BIST starts only with ``run`` clear and no frame or
+   frame is busy                                window in progress.
+   register access during BIST                  Served. A calibration access during BIST reads or writes a
+                                                memory that BIST is overwriting, so its result is undefined.
+   ``run`` cleared during a frame               The frame and its window finish, then processing stops.
+   quad write and warp read on one tile bank    The quad write is served first and the warp stalls one cycle.
+   ===========================================  ===============================================================
+
+BIST overwrites the calibration store, the core values and the tiles, so software loads the
+calibration again afterwards.
+
+6. Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain.
+Every reset is also synchronized into the other domain of each crossing that it shares, so the two sides
+of a crossing leave reset together. In ``test_mode`` the synchronizers are bypassed and each reset port
+acts directly.
+
+.. table:: Reset effects
+
+   ===============  ===================================================================================
+   Reset            Effect
+   ===============  ===================================================================================
+   ``rst_core_n``   Ends the output frame: ``out_valid`` falls, and the next frame starts with
+                    ``out_sof``. Registers return to their reset values (``run`` clear). Tiles and core
+                    values are invalidated. The sensor ring is emptied on both sides, and lines are
+                    dropped until the next ``pix_sof``. The calibration memory keeps its contents.
+   ``rst_pix_n``    Ends the input window early (Dewarper Specification, section 6.4). The sensor ring is
+                    emptied on both sides, ``pix_ready`` is low during the reset, and the next window
+                    starts with the next ``pix_sof``.
+   ``rst_reg_n``    Abandons the request in flight. If the core side has already started the access it
+                    completes it. ``reg_ack`` is low during the reset.
+   ===============  ===================================================================================
+
+A request that is in flight when ``rst_core_n`` asserts is held and performed after the core reset
+ends. If the core had already performed it, it is performed again, which is harmless for every register.
+
+No port accepts a transfer while the logic behind it is in reset: ``pix_ready`` is low while the pixel or
+the core domain is in reset, ``out_valid`` is low while the core domain is in reset, and ``reg_ack``
+stays low while the register or the core domain is in reset.
+
+The minimum length of each reset is 400 ns with all three clocks running (20 cycles of ``clk_reg``), long
+enough for the two-stage synchronizers of every domain it reaches and the return of each crossing's
+handshake. A transfer may start in the first cycle after a reset ends.
