@@ -46,7 +46,8 @@ Each of the 4,096 lattice positions has one 32-bit calibration entry, at core in
 
 The field range of an offset is -256 to +255 (about +/-4 px). The hardware saturates a stored offset to
 that range before use. Software loads only calibrations in which every lattice triangle (section 4.2)
-has a doubled area of at least ``AREA_MIN``.
+has a doubled area of at least ``AREA_MIN`` and every cell is convex. For such a calibration the
+triangles do not overlap, every sample has at most one containing triangle, and every walk ends.
 
 2.3 Core value word
 -------------------
@@ -160,11 +161,14 @@ The locator finds the containing triangle by a walk over cells. A walk starts, f
 tile row, at the cell of nominal geometry ``s = clamp((y_px - 35) div 7, 0, 62)`` and
 ``c = clamp((x_px - 2 - 4 * (s mod 2)) div 8, 0, 62)``, and for each later sample of that row at the
 cell where the previous sample's walk ended. Each step reads one cell and tests its two triangles. If
-neither contains ``P``, the walk moves to the neighbor across a failing outer edge, in the order top
-(``s - 1``), bottom (``s + 1``), left (``c - 1``), right (``c + 1``). A failing edge on the lattice hull
-ends the walk with an absent sample. A walk that has not ended after ``STEP_LIMIT = 16`` steps gives an
-absent sample and sets the sticky step error. With a valid calibration the walk ends in the containing
-triangle, so the sample value does not depend on the walk.
+neither contains ``P``, the walk moves across the first failing outer edge, in the order top
+(``s - 1``), bottom (``s + 1``), left (``c - 1``), right (``c + 1``), that is not on the lattice hull. It
+ends with an absent sample only when every failing outer edge lies on the hull. A walk that has not
+ended after ``STEP_LIMIT = 16`` steps gives an absent sample and sets the sticky step error. With a
+calibration that keeps the load rule of section 2.2 the walk ends in the containing triangle, so the
+sample value does not depend on the walk. Trying the hull edge first would be wrong: a sample just
+inside the hull can fail the top edge of its previous cell, which lies on the hull, while its owner is
+the cell to the right.
 
 4.5 Warp
 --------
@@ -189,7 +193,8 @@ All shifts of signed values round towards minus infinity. If ``u`` or ``v`` lies
 4.6 Reference lens map
 ----------------------
 
-The reference lens map is a moderate barrel correction, and its terms are the registers' reset values.
+The reference lens map is a moderate barrel correction of the bundle's disk, and its terms are the
+registers' reset values.
 
 .. table:: Reference lens terms
 
@@ -198,13 +203,16 @@ The reference lens map is a moderate barrel correction, and its terms are the re
    ======  ===========  =====================================
    cu      32,640       grid center, 127.5 samples
    cv      32,640       grid center, 127.5 samples
-   k0      2,097,152    one sample per 4 output pixels
-   k1      -251,658     -0.12 of k0
-   k2      20,972       +0.01 of k0
+   k0      1,572,864    one sample per 5.33 output pixels
+   k1      -188,744     -0.12 of k0
+   k2      15,729       +0.01 of k0
    ======  ===========  =====================================
 
 The map is monotone in the radius (``d(r * s)/dr > 0`` over the whole frame) and keeps every output pixel
-inside the grid.
+inside the grid. The middle output row spans 180 samples, inside the disk's 220, and the corners reach
+120 samples from the center, outside the disk's radius of 110, so they are black. A map that spans the
+whole grid (``k0`` = 2,097,152) touches 31 tiles a row, and the model gives it 2.82 M cycles a frame,
+above the frame goal (section 8.4).
 
 5. Memories
 ===========
@@ -278,9 +286,11 @@ output frame all rows are released and ``base`` returns to zero for the next win
 The tag stage compares the tiles of the current footprint (up to four) with all 16 tags in one cycle.
 On a miss the warp stalls and the first missing tile is filled. A slot is never evicted while it holds
 a tile of the current footprint, the tile being prefetched, or a hit whose bank read has not been
-issued. Among the other slots, the replacement takes a slot that the previous output row did not touch,
-and otherwise the most recently completed tile. While the warp reads from one tile, the locator
-prefetches the next tile along the row if it is not resident.
+issued. Among the other slots, the replacement takes a slot that neither the previous nor the current
+output row has touched, and otherwise the most recently completed tile. While the warp reads from one
+tile, the locator prefetches the next tile along the row if it is not resident. The prefetched tile stays
+protected until the footprint moves on. Replacement and prefetch change only the frame time, never an
+output value.
 
 Every tile is invalidated at each output frame start (after the last read of the frame and after any
 prefetch in flight has ended), after memory BIST, and on a core reset.
