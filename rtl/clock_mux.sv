@@ -1,0 +1,20 @@
+// ============================================================================
+// clock_mux.sv
+// Kit multiplexer cell selecting the test clock
+// ============================================================================
+
+module clock_mux (
+  input  logic clk_functional,
+  input  logic clk_test,
+  input  logic select,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk_functional),
+    .A1 (clk_test),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,142 @@
+// ============================================================================
+// reg_port.sv
+// Four-phase register port and its crossing into clk_core
+// ============================================================================
+
+module reg_port (
+  // register clock side
+  input  logic        clk_reg,
+  input  logic        rst_reg_n,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [13:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // core clock side
+  input  logic        clk_core,
+  input  logic        rst_reg_core_n,
+  output logic        command_valid,
+  output logic        command_write,
+  output logic [13:0] command_address,
+  output logic [31:0] command_write_data,
+  input  logic        command_ready,
+  input  logic        response_valid,
+  input  logic [31:0] response_read_data
+);
+
+  // ==========================================================================
+  // Register clock side
+  // ==========================================================================
+
+  logic        request_in;
+  logic        write_in;
+  logic [13:0] address_in;
+  logic [31:0] write_data_in;
+  logic        request_level;
+  logic        acknowledge_level;
+  logic        acknowledge_seen;
+  logic [31:0] response_hold;
+
+  // boundary input registers
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      request_in <= 1'b0;
+    end else begin
+      request_in <= reg_req;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    write_in      <= reg_we;
+    address_in    <= reg_addr;
+    write_data_in <= reg_wdata;
+  end
+
+  // request level towards the core, acknowledge towards the master
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      request_level <= 1'b0;
+      reg_ack       <= 1'b0;
+    end else begin
+      if (request_level && acknowledge_seen) begin
+        request_level <= 1'b0;
+      end else if (request_in && !reg_ack && !acknowledge_seen) begin
+        request_level <= 1'b1;
+      end
+      if (request_level && acknowledge_seen) begin
+        reg_ack <= 1'b1;
+      end else if (!request_in) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // read data, held by the core while its acknowledge is high
+  always_ff @(posedge clk_reg) begin
+    if (request_level && acknowledge_seen) begin
+      reg_rdata <= response_hold;
+    end
+  end
+
+  synchronizer u_acknowledge_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (acknowledge_level),
+    .q     (acknowledge_seen)
+  );
+
+  // ==========================================================================
+  // Core clock side
+  // ==========================================================================
+
+  logic request_seen;
+  logic waiting;
+
+  synchronizer u_request_sync (
+    .clk   (clk_core),
+    .rst_n (rst_reg_core_n),
+    .d     (request_level),
+    .q     (request_seen)
+  );
+
+  // The address, write flag and data are stable from the rise of the
+  // request level until the acknowledge returns, so they are taken here
+  // without a synchronizer.
+  always_ff @(posedge clk_core) begin
+    if (request_seen && !acknowledge_level && !waiting && command_ready) begin
+      command_write      <= write_in;
+      command_address    <= address_in;
+      command_write_data <= write_data_in;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (response_valid && waiting) begin
+      response_hold <= response_read_data;
+    end
+  end
+
+  // command issue and acknowledge level
+  always_ff @(posedge clk_core or negedge rst_reg_core_n) begin
+    if (!rst_reg_core_n) begin
+      command_valid     <= 1'b0;
+      waiting           <= 1'b0;
+      acknowledge_level <= 1'b0;
+    end else begin
+      command_valid <= request_seen && !acknowledge_level && !waiting && command_ready;
+      if (request_seen && !acknowledge_level && !waiting && command_ready) begin
+        waiting <= 1'b1;
+      end else if (response_valid) begin
+        waiting <= 1'b0;
+      end
+      if (response_valid && waiting) begin
+        acknowledge_level <= 1'b1;
+      end else if (!request_seen) begin
+        acknowledge_level <= 1'b0;
+      end
+    end
+  end
+
+endmodule

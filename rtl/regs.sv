@@ -1,0 +1,218 @@
+// ============================================================================
+// regs.sv
+// Register map, status flags and calibration forwarding
+// ============================================================================
+
+module regs (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // register commands from the port
+  input  logic        command_valid,
+  input  logic        command_write,
+  input  logic [13:0] command_address,
+  input  logic [31:0] command_write_data,
+  output logic        command_ready,
+  output logic        response_valid,
+  output logic [31:0] response_read_data,
+
+  // control and lens terms
+  output logic        run,
+  output logic        cache_off,
+  output logic [15:0] lens_cu,
+  output logic [15:0] lens_cv,
+  output logic [23:0] lens_k0,
+  output logic [23:0] lens_k1,
+  output logic [23:0] lens_k2,
+
+  // calibration access
+  output logic        cal_reg_request,
+  output logic        cal_reg_write,
+  output logic [11:0] cal_reg_index,
+  output logic [31:0] cal_reg_write_data,
+  input  logic        cal_reg_done,
+  input  logic [31:0] cal_reg_read_data,
+
+  // status sources
+  input  logic        overrun,
+  input  logic        span_error,
+  input  logic        frame_error,
+  input  logic        step_error,
+  input  logic        window_busy,
+  input  logic        frame_busy,
+  input  logic        frame_done,
+
+  // memory self-test
+  output logic        bist_start,
+  input  logic        bist_done,
+  input  logic        bist_busy,
+  input  logic [15:0] macro_pass,
+  input  logic [15:0] macro_fail
+);
+
+  // ==========================================================================
+  // Address map
+  // ==========================================================================
+
+  localparam logic [3:0]  ADDRESS_ID          = 4'h0;
+  localparam logic [3:0]  ADDRESS_CONTROL     = 4'h1;
+  localparam logic [3:0]  ADDRESS_STATUS      = 4'h2;
+  localparam logic [3:0]  ADDRESS_BIST_RESULT = 4'h3;
+  localparam logic [3:0]  ADDRESS_FRAME_COUNT = 4'h4;
+  localparam logic [3:0]  ADDRESS_LENS_CU     = 4'h8;
+  localparam logic [3:0]  ADDRESS_LENS_CV     = 4'h9;
+  localparam logic [3:0]  ADDRESS_LENS_K0     = 4'hA;
+  localparam logic [3:0]  ADDRESS_LENS_K1     = 4'hB;
+  localparam logic [3:0]  ADDRESS_LENS_K2     = 4'hC;
+
+  localparam logic [31:0] IDENTIFIER          = 32'h4457_0001;
+
+  // reference lens map
+  localparam logic [15:0] RESET_CU            = 16'h7F80;
+  localparam logic [15:0] RESET_CV            = 16'h7F80;
+  localparam logic [23:0] RESET_K0            = 24'h18_0000;
+  localparam logic [23:0] RESET_K1            = 24'hFD_1EB8;
+  localparam logic [23:0] RESET_K2            = 24'h00_3D71;
+
+  logic       calibration_access;
+  logic       register_access;
+  logic       register_write;
+  logic [3:0] register_index;
+  logic       bist_allowed;
+
+  assign calibration_access = command_address[13:12] == 2'b01;
+  assign register_access    = command_address[13:4] == 10'd0;
+  assign register_index     = command_address[3:0];
+  assign register_write     = command_valid & command_write & register_access;
+
+  // ==========================================================================
+  // Control and lens registers
+  // ==========================================================================
+
+  // BIST starts only with run clear before and after the write
+  assign bist_allowed = ~run & ~command_write_data[0] & ~frame_busy & ~window_busy & ~bist_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run        <= 1'b0;
+      cache_off  <= 1'b0;
+      bist_start <= 1'b0;
+      lens_cu    <= RESET_CU;
+      lens_cv    <= RESET_CV;
+      lens_k0    <= RESET_K0;
+      lens_k1    <= RESET_K1;
+      lens_k2    <= RESET_K2;
+    end else begin
+      bist_start <= register_write && register_index == ADDRESS_CONTROL && command_write_data[1] && bist_allowed;
+      if (register_write && register_index == ADDRESS_CONTROL) begin
+        run       <= command_write_data[0];
+        cache_off <= command_write_data[2];
+      end
+      if (register_write && register_index == ADDRESS_LENS_CU) begin
+        lens_cu <= command_write_data[15:0];
+      end
+      if (register_write && register_index == ADDRESS_LENS_CV) begin
+        lens_cv <= command_write_data[15:0];
+      end
+      if (register_write && register_index == ADDRESS_LENS_K0) begin
+        lens_k0 <= command_write_data[23:0];
+      end
+      if (register_write && register_index == ADDRESS_LENS_K1) begin
+        lens_k1 <= command_write_data[23:0];
+      end
+      if (register_write && register_index == ADDRESS_LENS_K2) begin
+        lens_k2 <= command_write_data[23:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Status flags and frame count
+  // ==========================================================================
+
+  logic [3:0]  sticky;
+  logic [3:0]  sticky_set;
+  logic [3:0]  sticky_clear;
+  logic [31:0] frame_count;
+
+  assign sticky_set   = {step_error, frame_error, span_error, overrun};
+  assign sticky_clear = (register_write && register_index == ADDRESS_STATUS) ? command_write_data[3:0] : 4'd0;
+
+  // a new event wins over a clear in the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sticky      <= 4'd0;
+      frame_count <= 32'd0;
+    end else begin
+      sticky <= (sticky & ~sticky_clear) | sticky_set;
+      if (frame_done) begin
+        frame_count <= frame_count + 32'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Calibration forwarding
+  // ==========================================================================
+
+  // index, flag and data come straight from the port's command register,
+  // which holds them while command_ready is low
+  assign cal_reg_write      = command_write;
+  assign cal_reg_index      = command_address[11:0];
+  assign cal_reg_write_data = command_write_data;
+  assign command_ready      = ~cal_reg_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_reg_request <= 1'b0;
+    end else begin
+      if (cal_reg_done) begin
+        cal_reg_request <= 1'b0;
+      end else if (command_valid && calibration_access) begin
+        cal_reg_request <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read data and response
+  // ==========================================================================
+
+  logic [31:0] register_read_data;
+
+  always_comb begin
+    register_read_data = 32'd0;
+    if (register_access) begin
+      case (register_index)
+        ADDRESS_ID:          register_read_data = IDENTIFIER;
+        ADDRESS_CONTROL:     register_read_data = {29'd0, cache_off, 1'b0, run};
+        ADDRESS_STATUS:      register_read_data = {21'd0, frame_busy, bist_busy, bist_done, 4'd0, sticky};
+        ADDRESS_BIST_RESULT: register_read_data = {macro_fail, macro_pass};
+        ADDRESS_FRAME_COUNT: register_read_data = frame_count;
+        ADDRESS_LENS_CU:     register_read_data = {16'd0, lens_cu};
+        ADDRESS_LENS_CV:     register_read_data = {16'd0, lens_cv};
+        ADDRESS_LENS_K0:     register_read_data = {8'd0, lens_k0};
+        ADDRESS_LENS_K1:     register_read_data = {8'd0, lens_k1};
+        ADDRESS_LENS_K2:     register_read_data = {8'd0, lens_k2};
+        default:             register_read_data = 32'd0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= (command_valid && !calibration_access) || (cal_reg_request && cal_reg_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cal_reg_request && cal_reg_done) begin
+      response_read_data <= cal_reg_read_data;
+    end else if (command_valid) begin
+      response_read_data <= register_read_data;
+    end
+  end
+
+endmodule

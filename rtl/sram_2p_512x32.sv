@@ -1,0 +1,100 @@
+// ============================================================================
+// sram_2p_512x32.sv
+// Two-port 512 x 32 SRAM with registered pins
+// ============================================================================
+
+module sram_2p_512x32 (
+  input  logic        clk_a,
+  input  logic        write_a,
+  input  logic [8:0]  address_a,
+  input  logic [31:0] write_data_a,
+  input  logic        clk_b,
+  input  logic        read_b,
+  input  logic [8:0]  address_b,
+  output logic [31:0] read_data_b,
+  input  logic        bist_enable,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [8:0]  bist_address,
+  input  logic        bist_value,
+  output logic [31:0] bist_read_data
+);
+
+  logic        write_a_q;
+  logic [8:0]  address_a_q;
+  logic [31:0] write_data_a_q;
+  logic        read_b_q;
+  logic [8:0]  address_b_q;
+  logic        bist_enable_q;
+  logic        bist_access_q;
+  logic        bist_write_q;
+  logic        bist_read_q;
+  logic [8:0]  bist_address_q;
+  logic        bist_value_q;
+  logic [31:0] macro_data_a;
+  logic [31:0] macro_data_b;
+
+  // port A input register, no reset
+  always_ff @(posedge clk_a) begin
+    write_a_q      <= write_a;
+    address_a_q    <= address_a;
+    write_data_a_q <= write_data_a;
+  end
+
+  // port B and BIST input register, no reset
+  always_ff @(posedge clk_b) begin
+    read_b_q       <= read_b;
+    address_b_q    <= address_b;
+    bist_enable_q  <= bist_enable;
+    bist_access_q  <= bist_write | bist_read;
+    bist_write_q   <= bist_write;
+    bist_read_q    <= bist_read;
+    bist_address_q <= bist_address;
+    bist_value_q   <= bist_value;
+  end
+
+  // BIST runs through port A on clk_b
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk_a),
+    .A_MEN       (write_a_q),
+    .A_WEN       (write_a_q),
+    .A_REN       (1'b0),
+    .A_ADDR      (address_a_q),
+    .A_DIN       (write_data_a_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data_a),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk_b),
+    .A_BIST_EN   (bist_enable_q),
+    .A_BIST_MEN  (bist_access_q),
+    .A_BIST_WEN  (bist_write_q),
+    .A_BIST_REN  (bist_read_q),
+    .A_BIST_ADDR (bist_address_q),
+    .A_BIST_DIN  ({32{bist_value_q}}),
+    .A_BIST_BM   ({32{1'b1}}),
+    .B_CLK       (clk_b),
+    .B_MEN       (read_b_q),
+    .B_WEN       (1'b0),
+    .B_REN       (read_b_q),
+    .B_ADDR      (address_b_q),
+    .B_DIN       ({32{1'b0}}),
+    .B_DLY       (1'b1),
+    .B_DOUT      (macro_data_b),
+    .B_BM        ({32{1'b0}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR ({9{1'b0}}),
+    .B_BIST_DIN  ({32{1'b0}}),
+    .B_BIST_BM   ({32{1'b0}})
+  );
+
+  // read data registers
+  always_ff @(posedge clk_b) begin
+    read_data_b    <= macro_data_b;
+    bist_read_data <= macro_data_a;
+  end
+
+endmodule

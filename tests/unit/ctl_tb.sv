@@ -1,0 +1,744 @@
+// ============================================================================
+// ctl_tb.sv
+// Unit testbench of reg_port, regs and mbist
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// ============================================================================
+// Stand-in memory unit with a BIST port
+// ============================================================================
+
+// Models one group of four banks, one bit a word since BIST writes every bit
+// alike, with the wrapper's three-cycle read latency. A fault forces one bit
+// of one bank to the inverse of what was written.
+module ctl_tb_bist_group #(
+  parameter int DEPTH = 512
+) (
+  input  logic       clk,
+  input  logic       bist_enable,
+  input  logic       bist_write,
+  input  logic       bist_read,
+  input  logic [8:0] bist_address,
+  input  logic       bist_value,
+  input  logic       bist_clear,
+  output logic [3:0] bist_fail,
+  input  logic       fault_active,
+  input  logic [1:0] fault_bank,
+  input  logic [8:0] fault_address,
+  output int         operations
+);
+
+  logic [3:0] store [DEPTH];
+  logic       write_stage;
+  logic       read_stage;
+  logic [8:0] address_stage;
+  logic       value_stage;
+  logic [3:0] data_stage;
+  logic       compare_stage;
+  logic       expected_stage;
+  logic [3:0] data_out;
+  logic       compare_out;
+  logic       expected_out;
+  logic [3:0] written;
+
+  initial operations = 0;
+
+  always_comb begin
+    written = {4{value_stage}};
+    if (fault_active && address_stage == fault_address) begin
+      written[fault_bank] = ~value_stage;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_stage    <= bist_enable & bist_write;
+    read_stage     <= bist_enable & bist_read;
+    address_stage  <= bist_address;
+    value_stage    <= bist_value;
+    compare_stage  <= read_stage;
+    expected_stage <= value_stage;
+    compare_out    <= compare_stage;
+    expected_out   <= expected_stage;
+    data_out       <= data_stage;
+    if (write_stage) begin
+      store[address_stage % DEPTH] <= written;
+    end
+    if (read_stage) begin
+      data_stage <= store[address_stage % DEPTH];
+    end
+    if (bist_enable && (bist_write || bist_read)) begin
+      operations <= operations + 1;
+    end
+    if (bist_clear) begin
+      bist_fail <= 4'd0;
+    end else if (compare_out) begin
+      bist_fail <= bist_fail | (data_out ^ {4{expected_out}});
+    end
+  end
+
+endmodule
+
+// ============================================================================
+// Tile group built from the real wrappers
+// ============================================================================
+
+module ctl_tb_tile_group (
+  input  logic       clk,
+  input  logic       bist_enable,
+  input  logic       bist_write,
+  input  logic       bist_read,
+  input  logic [8:0] bist_address,
+  input  logic       bist_value,
+  input  logic       bist_clear,
+  output logic [3:0] bist_fail
+);
+
+  logic [3:0][31:0] read_data;
+  logic [2:0]       compare_pipe;
+  logic [2:0]       expected_pipe;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    sram_1p_256x32 u_bank (
+      .clk          (clk),
+      .enable       (1'b0),
+      .write        (1'b0),
+      .read         (1'b0),
+      .address      (8'd0),
+      .write_data   (32'd0),
+      .write_mask   (32'd0),
+      .read_data    (read_data[bank]),
+      .bist_enable  (bist_enable),
+      .bist_write   (bist_write),
+      .bist_read    (bist_read),
+      .bist_address (bist_address[7:0]),
+      .bist_value   (bist_value)
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    compare_pipe  <= {compare_pipe[1:0], bist_enable & bist_read};
+    expected_pipe <= {expected_pipe[1:0], bist_value};
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bist_clear) begin
+        bist_fail[bank] <= 1'b0;
+      end else if (compare_pipe[2] && read_data[bank] != {32{expected_pipe[2]}}) begin
+        bist_fail[bank] <= 1'b1;
+      end
+    end
+  end
+
+endmodule
+
+// ============================================================================
+// Testbench
+// ============================================================================
+
+module ctl_tb;
+
+  logic clk_core = 1'b0;
+  logic clk_reg  = 1'b0;
+  logic rst_core_port_n = 1'b0;
+  logic rst_reg_port_n  = 1'b0;
+
+  always #4.1665 clk_core = ~clk_core;
+  always #10.0   clk_reg  = ~clk_reg;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input logic condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t ns: %s", $time, what);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets as the top builds them
+  // --------------------------------------------------------------------------
+
+  logic rst_core_n;
+  logic rst_reg_only_n;
+  logic rst_core_to_reg_n;
+  logic rst_reg_to_core_n;
+  logic rst_reg_n;
+  logic rst_reg_core_n;
+
+  reset_sync u_core_reset_sync (.clk(clk_core), .rst_async_n(rst_core_port_n), .test_mode(1'b0), .rst_n(rst_core_n));
+  reset_sync u_reg_reset_sync (.clk(clk_reg), .rst_async_n(rst_reg_port_n), .test_mode(1'b0), .rst_n(rst_reg_only_n));
+  reset_sync u_core_reset_to_reg_sync (.clk(clk_reg), .rst_async_n(rst_core_port_n), .test_mode(1'b0), .rst_n(rst_core_to_reg_n));
+  reset_sync u_reg_reset_to_core_sync (.clk(clk_core), .rst_async_n(rst_reg_port_n), .test_mode(1'b0), .rst_n(rst_reg_to_core_n));
+
+  assign rst_reg_n      = rst_reg_only_n & rst_core_to_reg_n;
+  assign rst_reg_core_n = rst_core_n & rst_reg_to_core_n;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [13:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic        command_valid;
+  logic        command_write;
+  logic [13:0] command_address;
+  logic [31:0] command_write_data;
+  logic        command_ready;
+  logic        response_valid;
+  logic [31:0] response_read_data;
+
+  logic        run;
+  logic        cache_off;
+  logic [15:0] lens_cu;
+  logic [15:0] lens_cv;
+  logic [23:0] lens_k0;
+  logic [23:0] lens_k1;
+  logic [23:0] lens_k2;
+
+  logic        cal_reg_request;
+  logic        cal_reg_write;
+  logic [11:0] cal_reg_index;
+  logic [31:0] cal_reg_write_data;
+  logic        cal_reg_done = 1'b0;
+  logic [31:0] cal_reg_read_data = '0;
+
+  logic        overrun;
+  logic        span_error;
+  logic        frame_error;
+  logic        step_error;
+  logic        window_busy = 1'b0;
+  logic        frame_busy = 1'b0;
+  logic        frame_done;
+
+  logic        bist_start;
+  logic        bist_done;
+  logic        bist_busy;
+  logic [15:0] macro_pass;
+  logic [15:0] macro_fail;
+  logic        invalidate_tiles;
+  logic [3:0]  bist_enable;
+  logic        bist_write;
+  logic        bist_read;
+  logic [8:0]  bist_address;
+  logic        bist_value;
+  logic        bist_clear;
+  logic [15:0] bist_fail;
+
+  reg_port u_reg_port (
+    .clk_reg            (clk_reg),
+    .rst_reg_n          (rst_reg_n),
+    .reg_req            (reg_req),
+    .reg_we             (reg_we),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_ack            (reg_ack),
+    .reg_rdata          (reg_rdata),
+    .clk_core           (clk_core),
+    .rst_reg_core_n     (rst_reg_core_n),
+    .command_valid      (command_valid),
+    .command_write      (command_write),
+    .command_address    (command_address),
+    .command_write_data (command_write_data),
+    .command_ready      (command_ready),
+    .response_valid     (response_valid),
+    .response_read_data (response_read_data)
+  );
+
+  regs u_regs (
+    .clk                (clk_core),
+    .rst_n              (rst_core_n),
+    .command_valid      (command_valid),
+    .command_write      (command_write),
+    .command_address    (command_address),
+    .command_write_data (command_write_data),
+    .command_ready      (command_ready),
+    .response_valid     (response_valid),
+    .response_read_data (response_read_data),
+    .run                (run),
+    .cache_off          (cache_off),
+    .lens_cu            (lens_cu),
+    .lens_cv            (lens_cv),
+    .lens_k0            (lens_k0),
+    .lens_k1            (lens_k1),
+    .lens_k2            (lens_k2),
+    .cal_reg_request    (cal_reg_request),
+    .cal_reg_write      (cal_reg_write),
+    .cal_reg_index      (cal_reg_index),
+    .cal_reg_write_data (cal_reg_write_data),
+    .cal_reg_done       (cal_reg_done),
+    .cal_reg_read_data  (cal_reg_read_data),
+    .overrun            (overrun),
+    .span_error         (span_error),
+    .frame_error        (frame_error),
+    .step_error         (step_error),
+    .window_busy        (window_busy),
+    .frame_busy         (frame_busy),
+    .frame_done         (frame_done),
+    .bist_start         (bist_start),
+    .bist_done          (bist_done),
+    .bist_busy          (bist_busy),
+    .macro_pass         (macro_pass),
+    .macro_fail         (macro_fail)
+  );
+
+  mbist u_mbist (
+    .clk              (clk_core),
+    .rst_n            (rst_core_n),
+    .start            (bist_start),
+    .bist_enable      (bist_enable),
+    .bist_write       (bist_write),
+    .bist_read        (bist_read),
+    .bist_address     (bist_address),
+    .bist_value       (bist_value),
+    .bist_clear       (bist_clear),
+    .bist_fail        (bist_fail),
+    .bist_busy        (bist_busy),
+    .bist_done        (bist_done),
+    .macro_pass       (macro_pass),
+    .macro_fail       (macro_fail),
+    .invalidate_tiles (invalidate_tiles)
+  );
+
+  // --------------------------------------------------------------------------
+  // Memory groups
+  // --------------------------------------------------------------------------
+
+  logic       fault_active = 1'b0;
+  logic [1:0] fault_group = 2'd0;
+  logic [1:0] fault_bank = 2'd0;
+  logic [8:0] fault_address = 9'd0;
+  int         operations [3];
+
+  for (genvar group = 0; group < 3; group++) begin : g_group
+    ctl_tb_bist_group u_group (
+      .clk           (clk_core),
+      .bist_enable   (bist_enable[group]),
+      .bist_write    (bist_write),
+      .bist_read     (bist_read),
+      .bist_address  (bist_address),
+      .bist_value    (bist_value),
+      .bist_clear    (bist_clear),
+      .bist_fail     (bist_fail[4*group +: 4]),
+      .fault_active  (fault_active && fault_group == group),
+      .fault_bank    (fault_bank),
+      .fault_address (fault_address),
+      .operations    (operations[group])
+    );
+  end
+
+  ctl_tb_tile_group u_tiles (
+    .clk          (clk_core),
+    .bist_enable  (bist_enable[3]),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_address (bist_address),
+    .bist_value   (bist_value),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail[15:12])
+  );
+
+  int tile_operations = 0;
+  int invalidate_count = 0;
+  int bist_start_count = 0;
+  int overlap_errors = 0;
+
+  always_ff @(posedge clk_core) begin
+    if (bist_enable[3] && (bist_write || bist_read)) begin
+      tile_operations <= tile_operations + 1;
+    end
+    if (invalidate_tiles) begin
+      invalidate_count <= invalidate_count + 1;
+    end
+    if (bist_start) begin
+      bist_start_count <= bist_start_count + 1;
+    end
+    if (bist_enable != 4'd0 && (bist_enable & (bist_enable - 4'd1)) != 4'd0) begin
+      overlap_errors <= overlap_errors + 1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Calibration stand-in: accepts a held request once, answers after a delay
+  // --------------------------------------------------------------------------
+
+  logic [31:0] calibration [4096];
+  logic        cal_armed = 1'b1;
+  int          cal_countdown = -1;
+  int          cal_delay = 3;
+  int          cal_accesses = 0;
+  logic        cal_pending_write;
+  logic [11:0] cal_pending_index;
+  logic [31:0] cal_pending_data;
+
+  always_ff @(posedge clk_core) begin
+    cal_reg_done <= 1'b0;
+    if (!rst_core_n) begin
+      cal_armed     <= 1'b1;
+      cal_countdown <= -1;
+    end else begin
+      if (cal_reg_request && cal_armed && cal_countdown < 0) begin
+        cal_armed         <= 1'b0;
+        cal_countdown     <= cal_delay;
+        cal_pending_write <= cal_reg_write;
+        cal_pending_index <= cal_reg_index;
+        cal_pending_data  <= cal_reg_write_data;
+      end else if (!cal_reg_request && cal_countdown < 0) begin
+        cal_armed <= 1'b1;
+      end
+      if (cal_countdown == 0) begin
+        cal_reg_done      <= 1'b1;
+        cal_reg_read_data <= calibration[cal_pending_index];
+        cal_accesses      <= cal_accesses + 1;
+        if (cal_pending_write) begin
+          calibration[cal_pending_index] <= cal_pending_data;
+        end
+      end
+      if (cal_countdown >= 0) begin
+        cal_countdown <= cal_countdown - 1;
+      end
+    end
+  end
+
+  // the held request must not move while it waits
+  int cal_hold_errors = 0;
+  logic        cal_request_seen = 1'b0;
+  logic [11:0] cal_index_seen;
+  logic [31:0] cal_data_seen;
+
+  always_ff @(posedge clk_core) begin
+    cal_request_seen <= cal_reg_request && !cal_reg_done;
+    cal_index_seen   <= cal_reg_index;
+    cal_data_seen    <= cal_reg_write_data;
+    if (cal_request_seen && cal_reg_request && (cal_reg_index != cal_index_seen || cal_reg_write_data != cal_data_seen)) begin
+      cal_hold_errors <= cal_hold_errors + 1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Acknowledge never high while a side of the port is in reset
+  // --------------------------------------------------------------------------
+
+  int ack_in_reset = 0;
+
+  always @(posedge clk_reg) begin
+    if (reg_ack && (!rst_core_port_n || !rst_reg_port_n)) begin
+      ack_in_reset++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Master tasks
+  // --------------------------------------------------------------------------
+
+  task automatic access(input logic write, input logic [13:0] address, input logic [31:0] data, output logic [31:0] read_data, output logic completed);
+    int cycles = 0;
+    @(posedge clk_reg);
+    reg_we    <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    reg_req   <= 1'b1;
+    do begin
+      @(posedge clk_reg);
+      cycles++;
+    end while (!reg_ack && cycles < 200);
+    completed = reg_ack;
+    read_data = reg_rdata;
+    reg_req  <= 1'b0;
+    reg_we   <= $urandom_range(1);
+    reg_addr <= 14'($urandom);
+    reg_wdata <= $urandom;
+    cycles = 0;
+    do begin
+      @(posedge clk_reg);
+      cycles++;
+    end while (reg_ack && cycles < 200);
+  endtask
+
+  task automatic write_register(input logic [13:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic        completed;
+    access(1'b1, address, data, unused, completed);
+    check(completed, $sformatf("write 0x%04h completes", address));
+  endtask
+
+  task automatic expect_register(input logic [13:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    logic        completed;
+    access(1'b0, address, 32'd0, data, completed);
+    check(completed && data == expected, $sformatf("%s: read 0x%08h, expected 0x%08h", what, data, expected));
+  endtask
+
+  // one-cycle pulses of the status sources: 0 overrun, 1 span_error,
+  // 2 frame_error, 3 step_error, 4 frame_done
+  logic [4:0] pulse_request = 5'd0;
+
+  always_ff @(posedge clk_core) begin
+    overrun       <= pulse_request[0];
+    span_error    <= pulse_request[1];
+    frame_error   <= pulse_request[2];
+    step_error    <= pulse_request[3];
+    frame_done    <= pulse_request[4];
+    pulse_request <= 5'd0;
+  end
+
+  task automatic core_pulse(input int source);
+    @(posedge clk_core);
+    pulse_request[source] <= 1'b1;
+    repeat (3) @(posedge clk_core);
+  endtask
+
+  task automatic wait_bist_done();
+    int cycles = 0;
+    while (!bist_done && cycles < 40000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    check(bist_done, "BIST ends");
+  endtask
+
+  task automatic release_resets();
+    repeat (3) @(posedge clk_reg);
+    rst_core_port_n = 1'b1;
+    rst_reg_port_n  = 1'b1;
+    repeat (5) @(posedge clk_reg);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  initial begin
+    fork
+      begin
+        #5ms;
+        $display("FAIL watchdog");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish;
+      end
+    join_none
+
+    release_resets();
+
+    // reset values
+    expect_register(14'h0000, 32'h4457_0001, "ID");
+    expect_register(14'h0001, 32'h0000_0000, "CONTROL after reset");
+    expect_register(14'h0002, 32'h0000_0000, "STATUS after reset");
+    expect_register(14'h0004, 32'h0000_0000, "FRAME_COUNT after reset");
+    expect_register(14'h0008, 32'd32640, "LENS_CU reset");
+    expect_register(14'h0009, 32'd32640, "LENS_CV reset");
+    expect_register(14'h000A, 32'd2097152, "LENS_K0 reset");
+    expect_register(14'h000B, {8'd0, 24'hFC_28F6}, "LENS_K1 reset");
+    expect_register(14'h000C, 32'd20972, "LENS_K2 reset");
+
+    // lens fields
+    write_register(14'h0008, 32'hFFFF_1234);
+    write_register(14'h000B, 32'hA5A5_A5A5);
+    write_register(14'h000C, 32'h0012_3456);
+    expect_register(14'h0008, 32'h0000_1234, "LENS_CU field");
+    expect_register(14'h000B, 32'h00A5_A5A5, "LENS_K1 field");
+    check(lens_cu == 16'h1234 && lens_k1 == 24'hA5A5A5 && lens_k2 == 24'h123456, "lens outputs");
+    write_register(14'h0009, 32'h0000_4321);
+    write_register(14'h000A, 32'h0087_6543);
+    check(lens_cv == 16'h4321 && lens_k0 == 24'h876543, "lens outputs cv, k0");
+
+    // control
+    write_register(14'h0001, 32'hFFFF_FFFF);
+    check(run && cache_off, "run and cache_off set");
+    expect_register(14'h0001, 32'h0000_0005, "CONTROL reads run and cache_off");
+    check(bist_start_count == 0, "bist_start ignored while run is written");
+    write_register(14'h0001, 32'h0000_0000);
+    check(!run && !cache_off, "run and cache_off cleared");
+
+    // unmapped addresses
+    write_register(14'h0005, 32'hFFFF_FFFF);
+    write_register(14'h0018, 32'hFFFF_FFFF);
+    write_register(14'h2008, 32'hFFFF_FFFF);
+    expect_register(14'h0005, 32'd0, "unmapped 0x0005");
+    expect_register(14'h0018, 32'd0, "unmapped 0x0018");
+    expect_register(14'h2008, 32'd0, "unmapped 0x2008");
+    expect_register(14'h0008, 32'h0000_1234, "LENS_CU kept after unmapped writes");
+    check(cal_accesses == 0, "no calibration access for unmapped addresses");
+
+    // sticky status
+    core_pulse(0);
+    core_pulse(3);
+    expect_register(14'h0002, 32'h0000_0009, "STATUS overrun and step_error");
+    write_register(14'h0002, 32'h0000_0001);
+    expect_register(14'h0002, 32'h0000_0008, "STATUS after clearing overrun");
+    core_pulse(1);
+    core_pulse(2);
+    write_register(14'h0002, 32'hFFFF_FFF8);
+    expect_register(14'h0002, 32'h0000_0006, "STATUS after clearing step_error");
+    write_register(14'h0002, 32'h0000_000F);
+    frame_busy = 1'b1;
+    expect_register(14'h0002, 32'h0000_0400, "STATUS frame_busy");
+    frame_busy = 1'b0;
+
+    // frame count
+    repeat (3) core_pulse(4);
+    expect_register(14'h0004, 32'd3, "FRAME_COUNT");
+
+    // calibration
+    cal_delay = 5;
+    write_register(14'h1123, 32'hDEAD_BEEF);
+    write_register(14'h1FFF, 32'h1234_5678);
+    cal_delay = 0;
+    expect_register(14'h1123, 32'hDEAD_BEEF, "calibration 0x123");
+    cal_delay = 9;
+    expect_register(14'h1FFF, 32'h1234_5678, "calibration 0xFFF");
+    check(calibration[12'h123] == 32'hDEAD_BEEF, "calibration entry written at its index");
+    check(cal_accesses == 4, "one calibration access per request");
+
+    // BIST refused while busy
+    write_register(14'h0001, 32'h0000_0001);
+    write_register(14'h0001, 32'h0000_0003);
+    write_register(14'h0001, 32'h0000_0000);
+    frame_busy = 1'b1;
+    write_register(14'h0001, 32'h0000_0002);
+    frame_busy = 1'b0;
+    window_busy = 1'b1;
+    write_register(14'h0001, 32'h0000_0002);
+    window_busy = 1'b0;
+    check(bist_start_count == 0 && !bist_busy, "bist_start ignored while running or busy");
+
+    // BIST, no fault
+    write_register(14'h0001, 32'h0000_0002);
+    check(bist_start_count == 1, "bist_start accepted");
+    expect_register(14'h0001, 32'h0000_0000, "bist_start reads zero");
+    expect_register(14'h0002, 32'h0000_0200, "STATUS bist_busy");
+    write_register(14'h0001, 32'h0000_0002);
+    check(bist_start_count == 1, "bist_start ignored during BIST");
+    wait_bist_done();
+    check(operations[0] == 5120 && operations[1] == 5120 && operations[2] == 5120, "ten operations a word, 512 words");
+    check(tile_operations == 2560, "ten operations a word, 256 words");
+    check(overlap_errors == 0, "one group at a time");
+    expect_register(14'h0003, 32'h0000_FFFF, "BIST_RESULT all pass");
+    expect_register(14'h0002, 32'h0000_0100, "STATUS bist_done");
+    check(invalidate_count == 1, "one invalidate_tiles pulse");
+
+    // BIST with a stuck cell in core values bank 1
+    fault_active  = 1'b1;
+    fault_group   = 2'd2;
+    fault_bank    = 2'd1;
+    fault_address = 9'd300;
+    write_register(14'h0001, 32'h0000_0002);
+    expect_register(14'h0002, 32'h0000_0200, "STATUS bist_done cleared by a new run");
+    wait_bist_done();
+    expect_register(14'h0003, 32'h0200_FDFF, "BIST_RESULT with a fault in macro 9");
+
+    // fault at the top address of the sensor ring, bank 3
+    fault_group   = 2'd0;
+    fault_bank    = 2'd3;
+    fault_address = 9'd511;
+    write_register(14'h0001, 32'h0000_0002);
+    wait_bist_done();
+    expect_register(14'h0003, 32'h0008_FFF7, "BIST_RESULT with a fault in macro 3");
+    fault_active = 1'b0;
+
+    // core reset with a request in flight: performed after the reset
+    @(posedge clk_reg);
+    reg_we    <= 1'b1;
+    reg_addr  <= 14'h0008;
+    reg_wdata <= 32'h0000_BEEF;
+    reg_req   <= 1'b1;
+    @(posedge clk_reg);
+    rst_core_port_n = 1'b0;
+    repeat (20) @(posedge clk_reg);
+    check(!reg_ack, "reg_ack low during the core reset");
+    rst_core_port_n = 1'b1;
+    begin
+      int cycles;
+      cycles = 0;
+      while (!reg_ack && cycles < 100) begin
+        @(posedge clk_reg);
+        cycles++;
+      end
+    end
+    check(reg_ack, "held request acknowledged after the core reset");
+    reg_req <= 1'b0;
+    @(posedge clk_reg);
+    while (reg_ack) @(posedge clk_reg);
+    expect_register(14'h0008, 32'h0000_BEEF, "held write performed after the core reset");
+    expect_register(14'h0003, 32'h0000_0000, "BIST_RESULT cleared by the core reset");
+    expect_register(14'h0004, 32'h0000_0000, "FRAME_COUNT cleared by the core reset");
+
+    // register reset abandons a request
+    @(posedge clk_reg);
+    reg_we    <= 1'b1;
+    reg_addr  <= 14'h0009;
+    reg_wdata <= 32'h0000_0077;
+    reg_req   <= 1'b1;
+    rst_reg_port_n = 1'b0;
+    repeat (20) @(posedge clk_reg);
+    check(!reg_ack, "reg_ack low during the register reset");
+    reg_req <= 1'b0;
+    @(posedge clk_reg);
+    rst_reg_port_n = 1'b1;
+    repeat (10) @(posedge clk_reg);
+    check(!reg_ack, "abandoned request gives no acknowledge");
+    expect_register(14'h0009, 32'd32640, "abandoned write not performed");
+
+    // register reset while the core performs a calibration write
+    cal_delay = 150;
+    @(posedge clk_reg);
+    reg_we    <= 1'b1;
+    reg_addr  <= 14'h1040;
+    reg_wdata <= 32'h0BAD_CAFE;
+    reg_req   <= 1'b1;
+    wait (cal_reg_request);
+    @(posedge clk_reg);
+    rst_reg_port_n = 1'b0;
+    reg_req <= 1'b0;
+    repeat (20) @(posedge clk_reg);
+    rst_reg_port_n = 1'b1;
+    repeat (5) @(posedge clk_reg);
+    check(cal_reg_request, "calibration write still in progress");
+    cal_delay = 2;
+    expect_register(14'h1040, 32'h0BAD_CAFE, "calibration read waits for the started write");
+    check(calibration[12'h040] == 32'h0BAD_CAFE, "started calibration write completed");
+    check(cal_hold_errors == 0, "calibration request held steady");
+
+    // slow master: one access, acknowledge held until the request falls
+    begin
+      int accesses_before;
+      int cycles;
+      accesses_before = cal_accesses;
+      cycles = 0;
+      @(posedge clk_reg);
+      reg_we    <= 1'b0;
+      reg_addr  <= 14'h1040;
+      reg_req   <= 1'b1;
+      while (!reg_ack && cycles < 200) begin
+        @(posedge clk_reg);
+        cycles++;
+      end
+      repeat (40) @(posedge clk_reg);
+      check(reg_ack && reg_rdata == 32'h0BAD_CAFE, "acknowledge and read data held for a slow master");
+      reg_req <= 1'b0;
+      repeat (20) @(posedge clk_reg);
+      check(!reg_ack && cal_accesses == accesses_before + 1, "a held request is performed once");
+    end
+
+    // lens values after a core reset
+    rst_core_port_n = 1'b0;
+    repeat (20) @(posedge clk_reg);
+    rst_core_port_n = 1'b1;
+    repeat (5) @(posedge clk_reg);
+    expect_register(14'h0008, 32'd32640, "LENS_CU reset again");
+    check(lens_k1 == 24'hFC_28F6, "lens_k1 output reset");
+    check(!run, "run clear after the core reset");
+
+    check(ack_in_reset == 0, "no acknowledge while a side is in reset");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
