@@ -1,0 +1,179 @@
+// ============================================================================
+// warp_interpolate.sv
+// Bilinear blend of four tile samples
+// ============================================================================
+
+module warp_interpolate (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clock_gate_test,
+
+  input  logic             issue,
+  input  logic             issue_inside,
+  input  logic             issue_sof,
+  input  logic             issue_row_end,
+  input  logic             issue_last,
+  input  logic             issue_column_parity,
+  input  logic             issue_row_parity,
+  input  logic [7:0]       issue_column_fraction,
+  input  logic [7:0]       issue_row_fraction,
+  input  logic [3:0][29:0] bank_sample,
+
+  output logic             pixel_valid,
+  output logic             pixel_sof,
+  output logic             pixel_row_end,
+  output logic             pixel_last,
+  output logic [29:0]      pixel_data
+);
+
+  // ==========================================================================
+  // Clock gate, open while any pixel is in flight
+  // ==========================================================================
+
+  logic       blend_clk;
+  logic       blend_enable;
+  logic [2:0] wait_valid;
+  logic       d_valid;
+  logic       b1_valid;
+
+  assign blend_enable = issue | (|wait_valid) | d_valid | b1_valid | pixel_valid;
+
+  clock_gate u_blend_gate (
+    .clk         (clk),
+    .enable      (blend_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (blend_clk)
+  );
+
+  always_ff @(posedge blend_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_valid  <= '0;
+      d_valid     <= 1'b0;
+      b1_valid    <= 1'b0;
+      pixel_valid <= 1'b0;
+    end else begin
+      wait_valid  <= {wait_valid[1:0], issue};
+      d_valid     <= wait_valid[2];
+      b1_valid    <= d_valid;
+      pixel_valid <= b1_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Bank read latency
+  // ==========================================================================
+
+  // black, markers, parities, fractions
+  logic [2:0][21:0] wait_info;
+
+  always_ff @(posedge blend_clk) begin
+    wait_info[0] <= {!issue_inside, issue_last, issue_row_end, issue_sof, issue_row_parity, issue_column_parity,
+                     issue_column_fraction, issue_row_fraction};
+    wait_info[1] <= wait_info[0];
+    wait_info[2] <= wait_info[1];
+  end
+
+  logic       read_black;
+  logic [2:0] read_marks;
+  logic       read_row_parity;
+  logic       read_column_parity;
+  logic [7:0] read_column_fraction;
+  logic [7:0] read_row_fraction;
+
+  assign read_black           = wait_info[2][21];
+  assign read_marks           = wait_info[2][20:18];
+  assign read_row_parity      = wait_info[2][17];
+  assign read_column_parity   = wait_info[2][16];
+  assign read_column_fraction = wait_info[2][15:8];
+  assign read_row_fraction    = wait_info[2][7:0];
+
+  // ==========================================================================
+  // Stage D: corners and differences
+  // ==========================================================================
+
+  logic [29:0] corner_00;
+  logic [29:0] corner_10;
+  logic [29:0] corner_01;
+  logic [29:0] corner_11;
+
+  always_comb begin
+    corner_00 = bank_sample[{read_row_parity, read_column_parity}];
+    corner_10 = bank_sample[{read_row_parity, !read_column_parity}];
+    corner_01 = bank_sample[{!read_row_parity, read_column_parity}];
+    corner_11 = bank_sample[{!read_row_parity, !read_column_parity}];
+    if (read_black) begin
+      corner_00 = '0;
+      corner_10 = '0;
+      corner_01 = '0;
+      corner_11 = '0;
+    end
+  end
+
+  logic        [2:0]  d_marks;
+  logic        [7:0]  d_column_fraction;
+  logic        [7:0]  d_row_fraction;
+  logic        [9:0]  d_base   [3];
+  logic signed [10:0] d_step_x [3];
+  logic signed [10:0] d_step_y [3];
+  logic signed [11:0] d_twist  [3];
+
+  always_ff @(posedge blend_clk) begin
+    d_marks           <= read_marks;
+    d_column_fraction <= read_column_fraction;
+    d_row_fraction    <= read_row_fraction;
+    for (int c = 0; c < 3; c++) begin
+      d_base[c]   <= corner_00[10*c +: 10];
+      d_step_x[c] <= $signed({1'b0, corner_10[10*c +: 10]}) - $signed({1'b0, corner_00[10*c +: 10]});
+      d_step_y[c] <= $signed({1'b0, corner_01[10*c +: 10]}) - $signed({1'b0, corner_00[10*c +: 10]});
+      d_twist[c]  <= $signed({2'b00, corner_11[10*c +: 10]}) - $signed({2'b00, corner_01[10*c +: 10]})
+                   - $signed({2'b00, corner_10[10*c +: 10]}) + $signed({2'b00, corner_00[10*c +: 10]});
+    end
+  end
+
+  // ==========================================================================
+  // Stage B1: top row and its difference to the bottom row
+  // ==========================================================================
+
+  logic        [2:0]  b1_marks;
+  logic        [7:0]  b1_row_fraction;
+  logic        [17:0] b1_top  [3];
+  logic signed [18:0] b1_rise [3];
+  logic signed [19:0] top_wide  [3];
+  logic signed [19:0] rise_wide [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      top_wide[c]  = $signed({2'b00, d_base[c], 8'h00}) + d_step_x[c] * $signed({1'b0, d_column_fraction});
+      rise_wide[c] = $signed({d_step_y[c], 8'h00}) + d_twist[c] * $signed({1'b0, d_column_fraction});
+    end
+  end
+
+  always_ff @(posedge blend_clk) begin
+    b1_marks        <= d_marks;
+    b1_row_fraction <= d_row_fraction;
+    for (int c = 0; c < 3; c++) begin
+      b1_top[c]  <= top_wide[c][17:0];
+      b1_rise[c] <= rise_wide[c][18:0];
+    end
+  end
+
+  // ==========================================================================
+  // Stage B2: vertical blend, rounded
+  // ==========================================================================
+
+  logic signed [27:0] blend [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      blend[c] = $signed({2'b00, b1_top[c], 8'h00}) + b1_rise[c] * $signed({1'b0, b1_row_fraction}) + 28'sd32768;
+    end
+  end
+
+  always_ff @(posedge blend_clk) begin
+    {pixel_last, pixel_row_end, pixel_sof} <= b1_marks;
+    for (int c = 0; c < 3; c++) begin
+      pixel_data[10*c +: 10] <= blend[c][25:16];
+    end
+  end
+
+endmodule

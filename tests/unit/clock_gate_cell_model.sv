@@ -1,0 +1,23 @@
+// ============================================================================
+// clock_gate_cell_model.sv
+// Simulation model of the kit's latch clock gate
+// ============================================================================
+
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
