@@ -1,0 +1,732 @@
+// ============================================================================
+// locator.sv
+// Lattice walk, blend and tile fill
+// ============================================================================
+
+module locator #(
+  parameter int TRIANGLES = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clock_gate_test,
+
+  input  logic             cal_block,
+  output logic [3:0]       cal_read_valid,
+  output logic [3:0][8:0]  cal_read_address,
+  input  logic [3:0][63:0] cal_read_data,
+  output logic [3:0]       val_read_valid,
+  output logic [3:0][5:0]  val_read_row,
+  output logic [3:0][5:0]  val_read_column,
+  input  logic [3:0][31:0] val_read_data,
+  input  logic [6:0]       rows_complete,
+  input  logic [6:0]       rows_valid,
+
+  input  logic             fill_valid,
+  output logic             fill_ready,
+  input  logic [4:0]       fill_tile_x,
+  input  logic [4:0]       fill_tile_y,
+  input  logic [3:0]       fill_slot,
+  output logic             quad_valid,
+  input  logic             quad_ready,
+  output logic             quad_beat,
+  output logic [3:0]       quad_slot,
+  output logic [3:0]       quad_index,
+  output logic [59:0]      quad_data,
+  output logic             fill_done,
+  output logic             fill_partial,
+  input  logic [6:0]       base_row,
+
+  output logic             span_error,
+  output logic             step_error
+);
+
+  if (TRIANGLES != 2) begin : g_triangles_unsupported
+    $fatal(1, "locator: TRIANGLES = %0d is not implemented", TRIANGLES);
+  end
+
+  // The core values ring returns zero for rows that hold no samples, so the
+  // locator has no use for the boundary itself.
+  logic unused_rows_valid;
+  assign unused_rows_valid = ^rows_valid;
+
+  // ==========================================================================
+  // Fill control
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    FILL_IDLE,
+    FILL_WAIT,
+    FILL_RUN
+  } fill_state_t;
+
+  fill_state_t fill_state;
+  logic [4:0]  tile_x;
+  logic [4:0]  tile_y;
+  logic [3:0]  tile_slot;
+  logic        tile_partial;
+  logic        walks_start;
+  logic        rows_ready;
+  logic        quads_sent;
+  logic        span_fault;
+  logic        step_fault;
+
+  // floor(16 ty / 7) as ty * 293 >> 7, exact for every tile row (the error
+  // of 293 / 128 against 16 / 7 stays below 1/7 up to ty = 31)
+  logic [6:0]  tile_quotient;
+  logic [2:0]  tile_remainder;
+
+  assign tile_quotient  = 7'((14'(tile_y) * 14'd293) >> 7);
+  assign tile_remainder = 3'({tile_y, 4'b0000} - 9'(tile_quotient * 7'd7));
+
+  // hi(ty) = clamp(floor((16 ty - 17) / 7) + 1, 0, 63)
+  logic [6:0] high_sum;
+  logic [6:0] high_row;
+  logic [7:0] span_top;
+  logic [7:0] row_limit;
+
+  assign high_sum  = tile_quotient + 7'(tile_remainder >= 3'd3);
+  assign high_row  = high_sum < 7'd2 ? 7'd0 : (high_sum > 7'd65 ? 7'd63 : high_sum - 7'd2);
+  assign span_top  = 8'(base_row) + 8'd21;
+  assign row_limit = span_top < 8'(high_row) ? span_top : 8'(high_row);
+
+  assign rows_ready = rows_complete[6] || 8'(rows_complete) > row_limit;
+  assign walks_start = fill_state == FILL_WAIT && rows_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_state   <= FILL_IDLE;
+      fill_ready   <= 1'b0;
+      fill_done    <= 1'b0;
+      fill_partial <= 1'b0;
+      tile_partial <= 1'b0;
+      span_error   <= 1'b0;
+      step_error   <= 1'b0;
+    end else begin
+      fill_done    <= 1'b0;
+      fill_partial <= 1'b0;
+      span_error   <= span_fault;
+      step_error   <= step_fault;
+      case (fill_state)
+        FILL_IDLE: begin
+          if (fill_valid && fill_ready) begin
+            fill_state   <= FILL_WAIT;
+            fill_ready   <= 1'b0;
+            tile_partial <= 1'b0;
+          end else begin
+            fill_ready <= 1'b1;
+          end
+        end
+        FILL_WAIT: begin
+          if (rows_ready) begin
+            fill_state <= FILL_RUN;
+          end
+        end
+        default: begin
+          if (span_fault) begin
+            tile_partial <= 1'b1;
+          end
+          if (quads_sent) begin
+            fill_state   <= FILL_IDLE;
+            fill_ready   <= 1'b1;
+            fill_done    <= 1'b1;
+            fill_partial <= tile_partial;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid && fill_ready && fill_state == FILL_IDLE) begin
+      tile_x    <= fill_tile_x;
+      tile_y    <= fill_tile_y;
+      tile_slot <= fill_slot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pipeline clock
+  // --------------------------------------------------------------------------
+
+  logic pipeline_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (fill_state != FILL_IDLE),
+    .test_enable (clock_gate_test),
+    .gated_clk   (pipeline_clk)
+  );
+
+  // ==========================================================================
+  // Walks
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [2:0] walk;
+    logic [5:0] row;
+    logic [5:0] column;
+    logic [2:0] sample;
+    logic [3:0] steps;
+  } step_t;
+
+  // calibration words of a cell: per bank {row >> 1, column >> 2}
+  function automatic logic [3:0][8:0] cell_address(input logic [5:0] row, input logic [5:0] column);
+    logic [1:0] bank;
+    logic [5:1] entry_row;
+    logic       next_column;
+    logic [5:2] entry_column;
+    for (int index = 0; index < 4; index++) begin
+      bank                = 2'(index);
+      entry_row           = row[5:1] + {4'd0, row[0] & !bank[1]};
+      next_column         = column[0] ^ bank[0] ^ entry_row[1];
+      entry_column        = column[5:2] + {3'd0, column[1] & column[0] & next_column};
+      cell_address[index] = {entry_row, entry_column};
+    end
+  endfunction
+
+  // Start cells. The strip of sample row 8 ty + w is floor((16 ty + 2 w) / 7) - 5,
+  // taken from the tile row's quotient and remainder; the first column is
+  // 2 tx - 1 for either strip parity.
+  logic [7:0][5:0] start_row;
+  logic [5:0]      start_column;
+
+  always_comb begin
+    logic [4:0] remainder;
+    logic [6:0] strip;
+    for (int walk = 0; walk < 8; walk++) begin
+      remainder = 5'(tile_remainder) + 5'(2 * walk);
+      strip     = tile_quotient + (remainder >= 5'd14 ? 7'd2 : (remainder >= 5'd7 ? 7'd1 : 7'd0));
+      start_row[walk] = strip < 7'd5 ? 6'd0 : (strip > 7'd67 ? 6'd62 : 6'(strip - 7'd5));
+    end
+    start_column = tile_x == 5'd0 ? 6'd0 : {tile_x, 1'b0} - 6'd1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Walk state and issue
+  // --------------------------------------------------------------------------
+
+  logic [7:0]      walk_pending;
+  step_t [7:0]     walk_step;
+  logic [3:0][2:0] quads_sent_count;
+  logic [7:0]      walk_eligible;
+
+  // A walk starts a sample only while the quad buffer of its pair has room
+  // for that sample's quad.
+  function automatic logic quad_open(input logic [1:0] quad, input logic [2:0] sent);
+    quad_open = {1'b0, quad} < sent + 3'd2;
+  endfunction
+
+  always_comb begin
+    for (int walk = 0; walk < 8; walk++) begin
+      walk_eligible[walk] = walk_pending[walk]
+                            && (walk_step[walk].steps != 4'd0
+                                || quad_open(walk_step[walk].sample[2:1], quads_sent_count[walk / 2]));
+    end
+  end
+
+  logic        issue_valid;
+  step_t       issue_step;
+  logic        issue_fire;
+  logic        issue_free;
+  logic [2:0]  issue_pointer;
+  logic        pick_found;
+  logic [2:0]  pick_walk;
+
+  assign issue_fire = issue_valid && !cal_block;
+  assign issue_free = !issue_valid || !cal_block;
+
+  assign cal_read_valid = {4{issue_fire}};
+
+  // The walk with the fewest finished samples goes first, so the two walks
+  // of a pair stay close and the quad buffers seldom hold a walk back; ties
+  // go round robin from the walk after the last one issued.
+  always_comb begin
+    logic [2:0] candidate;
+    logic [2:0] best_sample;
+    pick_found  = 1'b0;
+    pick_walk   = 3'd0;
+    best_sample = 3'd7;
+    for (int offset = 0; offset < 8; offset++) begin
+      candidate = issue_pointer + 3'(offset);
+      if (walk_eligible[candidate] && (!pick_found || walk_step[candidate].sample < best_sample)) begin
+        pick_found  = 1'b1;
+        pick_walk   = candidate;
+        best_sample = walk_step[candidate].sample;
+      end
+    end
+  end
+
+  // decision of the step that leaves the loop this cycle
+  logic        decide_valid;
+  step_t       decide_step;
+  logic        decide_continue;
+  step_t       decide_next;
+  logic        decide_eligible;
+  logic        bypass;
+
+  assign decide_eligible = decide_next.steps != 4'd0
+                           || quad_open(decide_next.sample[2:1], quads_sent_count[decide_step.walk[2:1]]);
+  assign bypass = issue_free && !pick_found && decide_valid && decide_continue && decide_eligible;
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_pending  <= 8'd0;
+      issue_valid   <= 1'b0;
+      issue_pointer <= 3'd0;
+    end else begin
+      if (walks_start) begin
+        walk_pending <= 8'hFF;
+      end else begin
+        if (issue_free && pick_found) begin
+          walk_pending[pick_walk] <= 1'b0;
+        end
+        if (decide_valid) begin
+          walk_pending[decide_step.walk] <= decide_continue && !bypass;
+        end
+      end
+      if (issue_free) begin
+        issue_valid <= pick_found || bypass;
+        if (pick_found) begin
+          issue_pointer <= pick_walk + 3'd1;
+        end else if (bypass) begin
+          issue_pointer <= decide_step.walk + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    if (walks_start) begin
+      for (int walk = 0; walk < 8; walk++) begin
+        walk_step[walk].walk   <= 3'(walk);
+        walk_step[walk].row    <= start_row[walk];
+        walk_step[walk].column <= start_column;
+        walk_step[walk].sample <= 3'd0;
+        walk_step[walk].steps  <= 4'd0;
+      end
+    end else if (decide_valid) begin
+      walk_step[decide_step.walk] <= decide_next;
+    end
+    if (issue_free && pick_found) begin
+      issue_step       <= walk_step[pick_walk];
+      cal_read_address <= cell_address(walk_step[pick_walk].row, walk_step[pick_walk].column);
+    end else if (issue_free && bypass) begin
+      issue_step       <= decide_next;
+      cal_read_address <= cell_address(decide_next.row, decide_next.column);
+    end
+  end
+
+  // ==========================================================================
+  // Cell test
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Read latency: sample point relative to the cell's nominal corners
+  // --------------------------------------------------------------------------
+
+  logic        read_valid   [1:3];
+  step_t       read_step    [1:3];
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid[1] <= 1'b0;
+      read_valid[2] <= 1'b0;
+      read_valid[3] <= 1'b0;
+    end else begin
+      read_valid[1] <= issue_fire;
+      read_valid[2] <= read_valid[1];
+      read_valid[3] <= read_valid[2];
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    read_step[1] <= issue_step;
+    read_step[2] <= read_step[1];
+    read_step[3] <= read_step[2];
+  end
+
+  // P = (128 i, 128 j), V0 nominal = (512 c + 256 (s mod 2) + 128, 64 (7 s + 35))
+  logic signed [16:0] point_x;
+  logic signed [16:0] point_y;
+  logic signed [16:0] corner_x;
+  logic signed [16:0] corner_y;
+  logic [9:0]         corner_rows;
+
+  assign point_x     = 17'({tile_x, read_step[1].sample, 7'd0});
+  assign point_y     = 17'({tile_y, read_step[1].walk, 7'd0});
+  assign corner_x    = 17'({read_step[1].column, read_step[1].row[0], 1'b1, 7'd0});
+  assign corner_rows = 10'({read_step[1].row, 3'd0}) - 10'(read_step[1].row) + 10'd35;
+  assign corner_y    = 17'({corner_rows, 6'd0});
+
+  logic signed [16:0] relative_x;
+  logic signed [16:0] relative_y;
+  logic [3:0][1:0]    vertex_bank  [2:3];
+  logic [3:0]         vertex_half  [2:3];
+
+  always_ff @(posedge pipeline_clk) begin
+    relative_x <= point_x - corner_x;
+    relative_y <= point_y - corner_y;
+    for (int vertex = 0; vertex < 4; vertex++) begin
+      logic down;
+      logic right;
+      down  = vertex >= 2;
+      right = vertex % 2 == 1;
+      vertex_bank[2][vertex] <= {read_step[1].row[0] ^ down,
+                                 read_step[1].column[0] ^ right ^ read_step[1].row[1] ^ (read_step[1].row[0] & down)};
+      vertex_half[2][vertex] <= read_step[1].column[1] ^ (read_step[1].column[0] & right);
+    end
+    vertex_bank[3] <= vertex_bank[2];
+    vertex_half[3] <= vertex_half[2];
+  end
+
+  logic signed [16:0] base_x;
+  logic signed [16:0] base_y;
+
+  always_ff @(posedge pipeline_clk) begin
+    base_x <= relative_x;
+    base_y <= relative_y;
+  end
+
+  // P minus each nominal corner; V1 = V0 + (512, 0), V2 = V0 + (+-256, 448), V3 = V2 + (512, 0)
+  logic signed [16:0] nominal_x [4];
+  logic signed [16:0] nominal_y [4];
+
+  always_comb begin
+    nominal_x[0] = base_x;
+    nominal_x[1] = base_x - 17'sd512;
+    nominal_x[2] = read_step[3].row[0] ? base_x + 17'sd256 : base_x - 17'sd256;
+    nominal_x[3] = read_step[3].row[0] ? base_x - 17'sd256 : base_x - 17'sd768;
+    nominal_y[0] = base_y;
+    nominal_y[1] = base_y;
+    nominal_y[2] = base_y - 17'sd448;
+    nominal_y[3] = base_y - 17'sd448;
+  end
+
+  // --------------------------------------------------------------------------
+  // Calibrated corners and edge deltas
+  // --------------------------------------------------------------------------
+
+  // offsets saturated to -256 .. 255
+  function automatic logic signed [8:0] saturate(input logic [9:0] field);
+    case (field[9:8])
+      2'b01:   saturate = 9'sd255;
+      2'b10:   saturate = -9'sd256;
+      default: saturate = field[8:0];
+    endcase
+  endfunction
+
+  logic signed [8:0] offset_x [4];
+  logic signed [8:0] offset_y [4];
+
+  // the gain fields are the sampler's
+  always_comb begin
+    logic [19:0] entry;
+    for (int vertex = 0; vertex < 4; vertex++) begin
+      if (vertex_half[3][vertex]) begin
+        entry = cal_read_data[vertex_bank[3][vertex]][51:32];
+      end else begin
+        entry = cal_read_data[vertex_bank[3][vertex]][19:0];
+      end
+      offset_x[vertex] = saturate(entry[9:0]);
+      offset_y[vertex] = saturate(entry[19:10]);
+    end
+  end
+
+  // edges: top V0-V1, right V1-V3, bottom V3-V2, left V2-V0, diagonal V1-V2 (even) or V0-V3 (odd)
+  localparam int TOP      = 0;
+  localparam int RIGHT    = 1;
+  localparam int BOTTOM   = 2;
+  localparam int LEFT     = 3;
+  localparam int DIAGONAL = 4;
+
+  logic        edge_valid;
+  step_t       edge_step;
+  logic signed [11:0] edge_delta_x [5];
+  logic signed [11:0] edge_delta_y [5];
+  logic signed [16:0] edge_start_x [5];
+  logic signed [16:0] edge_start_y [5];
+
+  function automatic logic signed [11:0] delta(input logic signed [11:0] nominal,
+                                               input logic signed [8:0] to_offset,
+                                               input logic signed [8:0] from_offset);
+    delta = nominal + 12'(to_offset) - 12'(from_offset);
+  endfunction
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_valid <= 1'b0;
+    end else begin
+      edge_valid <= read_valid[3];
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    logic odd;
+    odd = read_step[3].row[0];
+    edge_step <= read_step[3];
+
+    edge_delta_x[TOP]    <= delta(12'sd512, offset_x[1], offset_x[0]);
+    edge_delta_y[TOP]    <= delta(12'sd0, offset_y[1], offset_y[0]);
+    edge_start_x[TOP]    <= nominal_x[0] - 17'(offset_x[0]);
+    edge_start_y[TOP]    <= nominal_y[0] - 17'(offset_y[0]);
+
+    edge_delta_x[RIGHT]  <= delta(odd ? -12'sd256 : 12'sd256, offset_x[3], offset_x[1]);
+    edge_delta_y[RIGHT]  <= delta(12'sd448, offset_y[3], offset_y[1]);
+    edge_start_x[RIGHT]  <= nominal_x[1] - 17'(offset_x[1]);
+    edge_start_y[RIGHT]  <= nominal_y[1] - 17'(offset_y[1]);
+
+    edge_delta_x[BOTTOM] <= delta(-12'sd512, offset_x[2], offset_x[3]);
+    edge_delta_y[BOTTOM] <= delta(12'sd0, offset_y[2], offset_y[3]);
+    edge_start_x[BOTTOM] <= nominal_x[3] - 17'(offset_x[3]);
+    edge_start_y[BOTTOM] <= nominal_y[3] - 17'(offset_y[3]);
+
+    edge_delta_x[LEFT]   <= delta(odd ? 12'sd256 : -12'sd256, offset_x[0], offset_x[2]);
+    edge_delta_y[LEFT]   <= delta(-12'sd448, offset_y[0], offset_y[2]);
+    edge_start_x[LEFT]   <= nominal_x[2] - 17'(offset_x[2]);
+    edge_start_y[LEFT]   <= nominal_y[2] - 17'(offset_y[2]);
+
+    if (odd) begin
+      edge_delta_x[DIAGONAL] <= delta(12'sd256, offset_x[3], offset_x[0]);
+      edge_delta_y[DIAGONAL] <= delta(12'sd448, offset_y[3], offset_y[0]);
+      edge_start_x[DIAGONAL] <= nominal_x[0] - 17'(offset_x[0]);
+      edge_start_y[DIAGONAL] <= nominal_y[0] - 17'(offset_y[0]);
+    end else begin
+      edge_delta_x[DIAGONAL] <= delta(-12'sd256, offset_x[2], offset_x[1]);
+      edge_delta_y[DIAGONAL] <= delta(12'sd448, offset_y[2], offset_y[1]);
+      edge_start_x[DIAGONAL] <= nominal_x[1] - 17'(offset_x[1]);
+      edge_start_y[DIAGONAL] <= nominal_y[1] - 17'(offset_y[1]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge functions
+  // --------------------------------------------------------------------------
+
+  logic [4:0][20:0] edge_weight;
+  logic [4:0][20:0] edge_weight_reverse;
+  logic [4:0]       edge_accept;
+  logic [4:0]       edge_accept_reverse;
+
+  for (genvar index = 0; index < 5; index++) begin : g_edge
+    locator_edge u_edge (
+      .clk            (pipeline_clk),
+      .delta_x        (edge_delta_x[index]),
+      .delta_y        (edge_delta_y[index]),
+      .offset_x       (edge_start_x[index]),
+      .offset_y       (edge_start_y[index]),
+      .weight         (edge_weight[index]),
+      .weight_reverse (edge_weight_reverse[index]),
+      .accept_forward (edge_accept[index]),
+      .accept_reverse (edge_accept_reverse[index])
+    );
+  end
+
+  logic  product_valid;
+  step_t product_step;
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      decide_valid  <= 1'b0;
+    end else begin
+      product_valid <= edge_valid;
+      decide_valid  <= product_valid;
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    product_step <= edge_step;
+    decide_step  <= product_step;
+  end
+
+  // ==========================================================================
+  // Decision
+  // ==========================================================================
+
+  // Triangle a holds the forward diagonal and the left edge, triangle b the
+  // reverse diagonal and the right edge; the top and bottom edges swap between
+  // even and odd strips.
+  logic decide_odd;
+  logic inside_first;
+  logic inside_second;
+  logic contained;
+  logic [3:0] outer_fail;
+  logic move_top;
+  logic move_bottom;
+  logic move_left;
+  logic move_right;
+  logic on_hull;
+  logic step_limit;
+  logic sample_end;
+
+  assign decide_odd    = decide_step.row[0];
+  assign inside_first  = edge_accept[DIAGONAL] && edge_accept[LEFT]
+                         && (decide_odd ? edge_accept[BOTTOM] : edge_accept[TOP]);
+  assign inside_second = edge_accept_reverse[DIAGONAL] && edge_accept[RIGHT]
+                         && (decide_odd ? edge_accept[TOP] : edge_accept[BOTTOM]);
+  assign contained     = inside_first || inside_second;
+
+  assign outer_fail  = ~{edge_accept[RIGHT], edge_accept[LEFT], edge_accept[BOTTOM], edge_accept[TOP]};
+  assign move_top    = outer_fail[0];
+  assign move_bottom = !outer_fail[0] && outer_fail[1];
+  assign move_left   = outer_fail[1:0] == 2'b00 && outer_fail[2];
+  assign move_right  = outer_fail[2:0] == 3'b000 && outer_fail[3];
+
+  assign on_hull = (move_top && decide_step.row == 6'd0)
+                   || (move_bottom && decide_step.row == 6'd62)
+                   || (move_left && decide_step.column == 6'd0)
+                   || (move_right && decide_step.column == 6'd62);
+  assign step_limit = decide_step.steps == 4'd15;
+
+  // A cell whose outer edges all accept yet holds the point in neither
+  // triangle is folded, and the sample is absent.
+  assign sample_end = contained || outer_fail == 4'b0000 || on_hull || step_limit;
+
+  assign step_fault = decide_valid && !contained && outer_fail != 4'b0000 && !on_hull && step_limit;
+
+  // A walk cut off at the step limit still makes its last move, so the next
+  // sample starts from the cell beyond it.
+  always_comb begin
+    decide_next     = decide_step;
+    decide_continue = 1'b1;
+    if (!contained && !on_hull) begin
+      if (move_top) begin
+        decide_next.row = decide_step.row - 6'd1;
+      end else if (move_bottom) begin
+        decide_next.row = decide_step.row + 6'd1;
+      end else if (move_left) begin
+        decide_next.column = decide_step.column - 6'd1;
+      end else if (move_right) begin
+        decide_next.column = decide_step.column + 6'd1;
+      end
+    end
+    if (sample_end) begin
+      decide_next.sample = decide_step.sample + 3'd1;
+      decide_next.steps  = 4'd0;
+      decide_continue    = decide_step.sample != 3'd7;
+    end else begin
+      decide_next.steps = decide_step.steps + 4'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Span rule
+  // --------------------------------------------------------------------------
+
+  // rows s and s + 1 must lie in base .. base + 21
+  logic span_bad;
+
+  assign span_bad   = 7'(decide_step.row) < base_row || 8'(decide_step.row) > 8'(base_row) + 8'd20;
+  assign span_fault = decide_valid && contained && span_bad;
+
+  // ==========================================================================
+  // Blend
+  // ==========================================================================
+
+  // corners of the triangle in vertex order (A, B, C) with their weights
+  // even a: V0 V1 V2, even b: V1 V3 V2, odd a: V0 V3 V2, odd b: V0 V1 V3
+  logic             record_valid;
+  logic             record_present;
+  logic [4:0]       record_tag;
+  logic [2:0][20:0] record_weight;
+  logic [2:0][1:0]  record_bank;
+  logic [2:0][1:0]  corner;
+  logic [2:0][20:0] weight;
+  logic [1:0]       unused_corner;
+
+  always_comb begin
+    case ({decide_odd, inside_first})
+      2'b01: begin
+        corner = {2'd2, 2'd1, 2'd0};
+        weight = {edge_weight[TOP], edge_weight[LEFT], edge_weight[DIAGONAL]};
+        unused_corner = 2'd3;
+      end
+      2'b00: begin
+        corner = {2'd2, 2'd3, 2'd1};
+        weight = {edge_weight[RIGHT], edge_weight_reverse[DIAGONAL], edge_weight[BOTTOM]};
+        unused_corner = 2'd0;
+      end
+      2'b11: begin
+        corner = {2'd2, 2'd3, 2'd0};
+        weight = {edge_weight[DIAGONAL], edge_weight[LEFT], edge_weight[BOTTOM]};
+        unused_corner = 2'd1;
+      end
+      default: begin
+        corner = {2'd3, 2'd1, 2'd0};
+        weight = {edge_weight[TOP], edge_weight_reverse[DIAGONAL], edge_weight[RIGHT]};
+        unused_corner = 2'd2;
+      end
+    endcase
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid   <= 1'b0;
+      val_read_valid <= 4'd0;
+    end else begin
+      record_valid <= decide_valid && sample_end;
+      for (int bank = 0; bank < 4; bank++) begin
+        val_read_valid[bank] <= decide_valid && contained && !span_bad
+                                && unused_corner != {decide_step.row[0] ^ bank[1], decide_step.column[0] ^ bank[0]};
+      end
+    end
+  end
+
+  // core values: bank 2 (r mod 2) + (c mod 2)
+  always_ff @(posedge pipeline_clk) begin
+    record_present <= contained && !span_bad;
+    record_tag     <= {decide_step.walk, decide_step.sample[1:0]};
+    record_weight  <= weight;
+    for (int slot = 0; slot < 3; slot++) begin
+      record_bank[slot] <= {decide_step.row[0] ^ corner[slot][1], decide_step.column[0] ^ corner[slot][0]};
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      val_read_row[bank]    <= decide_step.row + 6'(decide_step.row[0] ^ bank[1]);
+      val_read_column[bank] <= decide_step.column + 6'(decide_step.column[0] ^ bank[0]);
+    end
+  end
+
+  logic        sample_valid;
+  logic [4:0]  sample_tag;
+  logic [29:0] sample_value;
+
+  locator_blend #(
+    .TAG_WIDTH (5)
+  ) u_blend (
+    .clk            (pipeline_clk),
+    .rst_n          (rst_n),
+    .record_valid   (record_valid),
+    .record_present (record_present),
+    .record_tag     (record_tag),
+    .record_weight  (record_weight),
+    .record_bank    (record_bank),
+    .val_read_data  (val_read_data),
+    .sample_valid   (sample_valid),
+    .sample_tag     (sample_tag),
+    .sample_value   (sample_value)
+  );
+
+  // ==========================================================================
+  // Quads
+  // ==========================================================================
+
+  locator_quads u_quads (
+    .clk          (pipeline_clk),
+    .rst_n        (rst_n),
+    .start        (walks_start),
+    .slot         (tile_slot),
+    .write_valid  (sample_valid),
+    .write_walk   (sample_tag[4:2]),
+    .write_sample (sample_tag[1:0]),
+    .write_value  (sample_value),
+    .sent         (quads_sent_count),
+    .all_sent     (quads_sent),
+    .quad_valid   (quad_valid),
+    .quad_ready   (quad_ready),
+    .quad_beat    (quad_beat),
+    .quad_slot    (quad_slot),
+    .quad_index   (quad_index),
+    .quad_data    (quad_data)
+  );
+
+endmodule

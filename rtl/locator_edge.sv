@@ -1,0 +1,55 @@
+// ============================================================================
+// locator_edge.sv
+// Edge function of one directed lattice edge
+// ============================================================================
+
+module locator_edge (
+  input  logic               clk,
+  input  logic signed [11:0] delta_x,
+  input  logic signed [11:0] delta_y,
+  input  logic signed [16:0] offset_x,
+  input  logic signed [16:0] offset_y,
+  output logic [20:0]        weight,
+  output logic [20:0]        weight_reverse,
+  output logic               accept_forward,
+  output logic               accept_reverse
+);
+
+  // --------------------------------------------------------------------------
+  // Products
+  // --------------------------------------------------------------------------
+
+  logic signed [27:0] product_y;
+  logic signed [27:0] product_x;
+  logic               tie_forward;
+  logic               tie_reverse;
+
+  always_ff @(posedge clk) begin
+    product_y   <= delta_x * offset_y;
+    product_x   <= delta_y * offset_x;
+    tie_forward <= delta_y < 0 || (delta_y == 0 && delta_x > 0);
+    tie_reverse <= delta_y > 0 || (delta_y == 0 && delta_x < 0);
+  end
+
+  // --------------------------------------------------------------------------
+  // Value, sign and ownership
+  // --------------------------------------------------------------------------
+
+  // Only the low bits of the value are kept: a contained point has every
+  // weight between zero and the doubled area, which is below 2^21.
+  logic signed [28:0] value;
+  logic               positive;
+  logic               zero;
+
+  assign value    = product_y - product_x;
+  assign zero     = value == 29'sd0;
+  assign positive = !value[28] && !zero;
+
+  always_ff @(posedge clk) begin
+    weight         <= value[20:0];
+    weight_reverse <= 21'(product_x - product_y);
+    accept_forward <= positive || (zero && tie_forward);
+    accept_reverse <= (value[28]) || (zero && tie_reverse);
+  end
+
+endmodule
