@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------
+# tools.mk
+# Tool commands and their own options
+# ----------------------------------------------------------------------
+
+THREADS        ?= 6
+
+# Synthesis
+SYNTH_TOOL     ?= gatesyn
+SYNTH_SCRIPT   ?= tools/synth.tcl
+SYNTH_DONT_USE ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 \
+                  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+SYNTH_RUN       = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Layout: OpenROAD's command line
+LAYOUT_TOOL    ?= laypnr
+LAYOUT_RUN      = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS)
+
+# Pictures and DEF reading need the open OpenROAD, which draws
+PICTURE_TOOL   ?= openroad
+PICTURE_RUN     = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(THREADS)
+
+# Equivalence
+EQUIV_SCRIPT   ?= tools/equivalence.sh
+EQUIV_RUN       = THREADS=$(THREADS) SYNTH_TOOL=$(SYNTH_TOOL) bash $(EQUIV_SCRIPT)
