@@ -127,8 +127,8 @@ reason = "asserted asynchronously, released through a reset synchronizer in each
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_sensor_ring.slot_start", "u_sensor_ring.slot_line"]
-reason = "line slots are written before the write pointer moves and read only behind its synchronizer"
+from   = ["u_sensor_ring.slot_start"]
+reason = "line slot starts are written before the write pointer moves and read only behind its synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------
+# detail_place.tcl
+# Design repair and legal placement
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/load.tcl
+
+read_db $::env(FLOW_DIR)/3_global.odb
+read_mode func
+source $::env(RC_SETTINGS)
+set_dont_use $layout_dont_use
+
+# Slew, load and fan-out before legalization; the clock nets wait for the tree
+estimate_parasitics -placement
+repair_design
+
+# Setup only: hold waits for the clock tree, whose latencies it depends on. The second pass of design
+# repair mends slews on the cones that timing repair rebuilt.
+repair_timing -setup
+repair_design
+
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} result]} {
+  fail "placement is not legal: $result"
+}
+
+# Repair buffers join the supplies by the grid's rules
+global_connect
+check_supplies [ord::get_db_block]
+
+write_db $::env(FLOW_DIR)/3_place.odb
+write_def $::env(FLOW_DIR)/3_place.def
+write_verilog $::env(FLOW_DIR)/3_place.v

@@ -1,0 +1,261 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl
+# Outline, macro tiers, rows, tracks and pins
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/load.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_TOP)
+read_mode func
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc snap {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+# ----------------------------------------------------------------------
+# Macros by tier
+# ----------------------------------------------------------------------
+
+# The bank index is the wrapper's suffix (u_bank_2) or its generate index (g_bank[2])
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {![regexp {u_(calib_store|value_ring|sensor_ring|tile_cache)\W+(?:u_bank_|g_bank\W+)([0-3])\W} [$inst getName] -> unit bank]} {
+    fail "macro [$inst getName] belongs to no tier"
+  }
+  set macro($unit,$bank) $inst
+}
+
+foreach tier $tier_order {
+  set tier_width($tier) 0.0
+  set tier_height($tier) 0.0
+  set tier_low($tier) 1e9
+  foreach {unit bank} $tier_macros($tier) {
+    if {![info exists macro($unit,$bank)]} {
+      fail "no macro for bank $bank of $unit"
+    }
+    set master [$macro($unit,$bank) getMaster]
+    set tier_width($tier) [expr {$tier_width($tier) + [$master getWidth] / double($dbu)}]
+    set tier_height($tier) [expr {max($tier_height($tier), [$master getHeight] / double($dbu))}]
+    set tier_low($tier) [expr {min($tier_low($tier), [$master getHeight] / double($dbu))}]
+  }
+}
+if {[array size macro] != 16} {
+  fail "expected 16 macros, found [array size macro]"
+}
+
+# ----------------------------------------------------------------------
+# Outline from area
+# ----------------------------------------------------------------------
+
+# Flops count at the area of the scan flop that replaces them
+set scan_master [$db findMaster $scan_flop]
+set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+foreach band [array names band_units] {
+  set band_area($band) 0.0
+  foreach unit $band_units($band) {
+    set unit_band($unit) $band
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getName] in $scan_swap_masters} {
+    set area $scan_area
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^u_(\w+)\.} [$inst getName] -> unit] && [info exists unit_band($unit)]} {
+    set band_area($unit_band($unit)) [expr {$band_area($unit_band($unit)) + $area}]
+  }
+}
+
+# The core is as wide as the aspect asks, and never narrower than the widest tier and the crossing gap
+set placed_area [expr {$cell_area * (1 + $repair_allowance) + $macro_area}]
+set core_area [expr {$placed_area / $core_utilization}]
+set widest_tier [tcl::mathfunc::max {*}[lmap tier $tier_order {set tier_width($tier)}]]
+set core_width [snap [expr {max($widest_tier + $crossing_gap, sqrt($core_area * $die_aspect_target))}] $site_width]
+set core_height [snap [expr {$core_area / $core_width}] $row_height]
+if {$core_width_fixed > 0 && $core_height_fixed > 0} {
+  set core_width $core_width_fixed
+  set core_height $core_height_fixed
+}
+
+# A netlist too small for the tiers' width is held to the aspect limit and falls below the utilization
+set die_height_least [expr {($core_width + 2 * $core_margin_x) / $die_aspect_max}]
+if {$core_height + 2 * $core_margin_y < $die_height_least} {
+  set core_height [snap [expr {$die_height_least - 2 * $core_margin_y}] $row_height]
+}
+set die_width  [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+
+puts [format "outline: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f, utilization %.3f with repair" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
+  [expr {$placed_area / ($core_width * $core_height)}]]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]] \
+  -site $site_name
+
+# ----------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------
+
+# One grid for Metal1 to Metal5 on the cells' pitches, 0.48 across and 0.42 up
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
+
+# ----------------------------------------------------------------------
+# Tier heights
+# ----------------------------------------------------------------------
+
+set core_left   $core_margin_x
+set core_bottom $core_margin_y
+set core_right  [expr {$core_margin_x + $core_width}]
+set core_top    [expr {$core_margin_y + $core_height}]
+
+set free_height [expr {$core_height - 2 * $outer_tier_inset - $tier_height(n_outer) - $tier_height(n_inner) \
+                       - $tier_height(s_inner) - $tier_height(s_outer)}]
+
+# The bands share the free height as their units share the cell area
+set band_a_share [expr {$band_area(band_a) / ($band_area(band_a) + $band_area(band_b))}]
+set band_a [expr {$band_a_share * $free_height}]
+set band_b [expr {$free_height - $band_a}]
+if {$band_a < 50 || $band_b < 50} {
+  fail "bands too low for the tiers: A $band_a um, B $band_b um"
+}
+puts [format "bands: A %.1f um, B %.1f um high, %.0f%% of the unit area in A" $band_a $band_b [expr {100 * $band_a_share}]]
+
+# Tier edges: the outer tiers' outer edges and the shared edge of the inner tiers
+set s_outer_bottom [expr {$core_bottom + $outer_tier_inset}]
+set inner_edge     [snap [expr {$s_outer_bottom + $tier_height(s_outer) + $band_b + $tier_height(s_inner)}] $row_height]
+set n_outer_top    [expr {$core_top - $outer_tier_inset}]
+
+# ----------------------------------------------------------------------
+# Macro placement
+# ----------------------------------------------------------------------
+
+foreach tier $tier_order {
+  set x $core_left
+  if {$tier eq "s_outer" && $s_outer_align eq "east"} {
+    set x [expr {$core_right - $tier_width($tier)}]
+  }
+  foreach {unit bank} $tier_macros($tier) {
+    set inst $macro($unit,$bank)
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    switch $tier {
+      n_outer { set y [expr {$n_outer_top - $height}] }
+      n_inner { set y $inner_edge }
+      s_inner { set y [expr {$inner_edge - $height}] }
+      s_outer { set y $s_outer_bottom }
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $tier_orient($tier) -exact
+    $inst setPlacementStatus FIRM
+    set_macro_halo -macro_name [$inst getName] -halo [list $macro_halo $macro_halo]
+    set x [expr {$x + $width}]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Macro legality
+# ----------------------------------------------------------------------
+
+set macros [lmap key [array names macro] {set macro($key)}]
+set core_box [lmap value [list $core_left $core_bottom $core_right $core_top] {expr {round($value * $dbu)}}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  lassign $core_box left bottom right top
+  if {[$box xMin] < $left || [$box yMin] < $bottom || [$box xMax] > $right || [$box yMax] > $top} {
+    fail "macro $name lies outside the core"
+  }
+  if {[$box xMin] % 5 || [$box yMin] % 5} {
+    fail "macro $name is off the manufacturing grid"
+  }
+  if {[$inst getOrient] ni {R0 MX}} {
+    fail "macro $name has orientation [$inst getOrient]"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      fail "macros $name and [$other getName] overlap"
+    }
+  }
+}
+
+# Rows stop a halo short of every macro
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------
+# Keep-outs beside the outer tiers
+# ----------------------------------------------------------------------
+
+# The strips between the outer tiers and the core edge reach no pin, so no cell goes there
+create_blockage -region [list $core_left $n_outer_top [expr {$core_left + $tier_width(n_outer) + $macro_halo}] $core_top]
+set s_outer_left [expr {$core_right - $tier_width(s_outer)}]
+create_blockage -region [list [expr {$s_outer_left - $macro_halo}] $core_bottom $core_right $s_outer_bottom]
+
+# ----------------------------------------------------------------------
+# Band regions
+# ----------------------------------------------------------------------
+
+# The bands run the full width of the core; band B also takes the south-west corner beside S-outer,
+# where the register port sits. Global placement fills the regions, since the scan swap renews the flops.
+set band_boxes(band_a) [list [list $core_left [expr {$inner_edge + $tier_height(n_inner)}] \
+                                  $core_right [expr {$n_outer_top - $tier_height(n_outer)}]]]
+set band_boxes(band_b) [list [list $core_left [expr {$s_outer_bottom + $tier_low(s_outer)}] \
+                                  $core_right [expr {$inner_edge - $tier_low(s_inner)}]] \
+                            [list $core_left $core_bottom [expr {$s_outer_left - $macro_halo}] [expr {$s_outer_bottom + $tier_low(s_outer)}]]]
+foreach name {band_a band_b} {
+  set region [odb::dbRegion_create $block $name]
+  foreach box $band_boxes($name) {
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Pins by side
+# ----------------------------------------------------------------------
+
+# West and east pins face band B, where the pixel front end and the output registers sit
+set band_b_bottom [expr {$s_outer_bottom + $tier_height(s_outer)}]
+set band_b_top    [expr {$inner_edge - $tier_height(s_inner)}]
+set west_pins {}
+set east_pins {}
+set south_pins {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[string match pix_* $name] || $name in {clk_pix rst_pix_n}} {
+    lappend west_pins $name
+  } elseif {[string match out_* $name]} {
+    lappend east_pins $name
+  } else {
+    lappend south_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $west_pins -region left:$band_b_bottom-$band_b_top
+set_io_pin_constraint -pin_names $east_pins -region right:$band_b_bottom-$band_b_top
+
+# South pins go to the south-west, west of S-outer, where the register port and the test logic sit
+set south_end [expr {min($core_left + $south_west_pins_width, $s_outer_left - $macro_halo)}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:$core_left-$south_end
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 30
+
+write_db $::env(FLOW_DIR)/1_floorplan.odb

@@ -1,0 +1,194 @@
+# ----------------------------------------------------------------------
+# flow.mk
+# Synthesis, floorplan and placement of the block
+# ----------------------------------------------------------------------
+
+FLOW_DIR     ?= build/flow
+DESIGN_JSON  ?= design.json
+DESIGN_TOP   ?= dewarp
+SIGNOFF_DIR  ?= /opt/signoff
+
+PDK_DIR      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR      = $(PDK_DIR)/sg13g2_sram
+CORNER       ?= slow_1p08V_125C
+MACROS       ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+                RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# The sign-off reads the views of the flow's platform where it has them, else the kit's; so does the flow
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(2))
+TECH_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER).lib
+MACRO_LEFS    = $(foreach m,$(MACROS),$(call view,lef/$(m).lef,$(SRAM_DIR)/lef/$(m).lef))
+MACRO_LIBS    = $(foreach m,$(MACROS),$(call view,lib/$(m)_$(CORNER).lib,$(SRAM_DIR)/lib/$(m)_$(CORNER).lib))
+RC_SETTINGS  ?= $(PLATFORM_DIR)/setRC.tcl
+
+RTL_FILES    := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL_INCLUDES := $(shell python3 -c 'import json,sys; print(" ".join("-include " + d for d in json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
+
+# ----------------------------------------------------------------------
+# Constraints by mode
+# ----------------------------------------------------------------------
+
+SDC_func      = constraints/clocks_mission.sdc constraints/mode_func.sdc constraints/ports_mission.sdc constraints/crossings.sdc
+SDC_mbist     = constraints/clocks_mission.sdc constraints/mode_mbist.sdc constraints/ports_mission.sdc constraints/crossings.sdc
+SDC_shift     = constraints/clocks_scan.sdc constraints/mode_shift.sdc constraints/ports_scan.sdc
+SDC_capture   = constraints/clocks_scan.sdc constraints/mode_capture.sdc constraints/ports_scan.sdc
+MODES         = func mbist shift capture
+SDC_ALL       = $(sort $(foreach m,$(MODES),$(SDC_$(m))))
+
+export DESIGN_TOP FLOW_DIR SIGNOFF_DIR CORNER TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB MACRO_LIBS RC_SETTINGS THREADS
+export RTL_FILES RTL_INCLUDES
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage runs again only when the hash of its inputs changes: the stamp is rewritten only then,
+# so its date moves with the content and not with a touch or a checkout. Each stamp also names the
+# previous stage's output as a prerequisite, so that make visits that stage first.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+endef
+
+STAMPS = $(FLOW_DIR)/stamps
+.PHONY: flow-always
+flow-always:
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_NETLIST = $(FLOW_DIR)/$(DESIGN_TOP).synth.v
+SYNTH_KEEP_MODULES ?= sensor_ring sampler calib_store value_ring locator tile_cache warp reg_port regs mbist
+export SYNTH_NETLIST SYNTH_KEEP_MODULES
+
+$(STAMPS)/synth: flow-always
+	$(call stamp,$(RTL_FILES) $(SDC_func) $(SYNTH_SCRIPT) $(CELL_LIB) $(MACRO_LIBS),$(SYNTH_DONT_USE) $(RTL_INCLUDES) $(SYNTH_KEEP_MODULES))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	SYNTH_LIBS="$(CELL_LIB) $(MACRO_LIBS)" SYNTH_SDC="$(SDC_func)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  $(SYNTH_RUN) > $(FLOW_DIR)/synth.log 2>&1 || { tail -30 $(FLOW_DIR)/synth.log; exit 1; }
+	@awk '$$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(buf|tie)/ {n += $$1} END {print "logic cells without buffers and ties:", n}' \
+	  $(FLOW_DIR)/synth_cells.rpt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+export SDC_func SDC_mbist SDC_shift SDC_capture
+
+# Warnings of a constraint whose object list came out empty (instance, clock, cell, net, pin, port)
+UNMATCHED = STA-0(349|351|354|361|363|366|471)
+
+define run_layout
+	@mkdir -p $(FLOW_DIR)
+	$(LAYOUT_RUN) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }
+	@if grep -E '$(UNMATCHED)' $(FLOW_DIR)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi
+endef
+
+$(STAMPS)/floorplan: flow-always $(SYNTH_NETLIST)
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_func) flow/floorplan.tcl flow/settings.tcl flow/load.tcl,$(MACROS))
+
+$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan
+	$(call run_layout,flow/floorplan.tcl,1_floorplan)
+	@grep -E "^(outline|bands)" $(FLOW_DIR)/1_floorplan.log
+
+.PHONY: floorplan
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+
+# ----------------------------------------------------------------------
+# Scan swap and power grid
+# ----------------------------------------------------------------------
+
+$(STAMPS)/scan: flow-always $(FLOW_DIR)/1_floorplan.odb
+	$(call stamp,$(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl flow/settings.tcl flow/load.tcl $(SDC_func),)
+
+$(FLOW_DIR)/2_scan.odb: $(STAMPS)/scan
+	$(call run_layout,flow/scan_swap.tcl,2_scan)
+	@grep "^scan swap" $(FLOW_DIR)/2_scan.log
+
+$(STAMPS)/grid: flow-always $(FLOW_DIR)/2_scan.odb
+	$(call stamp,$(FLOW_DIR)/2_scan.odb flow/power_grid.tcl flow/settings.tcl flow/load.tcl $(SDC_func),)
+
+$(FLOW_DIR)/2_grid.odb: $(STAMPS)/grid
+	$(call run_layout,flow/power_grid.tcl,2_grid)
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+$(STAMPS)/global: flow-always $(FLOW_DIR)/2_grid.odb
+	$(call stamp,$(FLOW_DIR)/2_grid.odb flow/global_place.tcl flow/settings.tcl flow/load.tcl $(SDC_func),)
+
+$(FLOW_DIR)/3_global.odb: $(STAMPS)/global
+	$(call run_layout,flow/global_place.tcl,3_global)
+	@grep -E "^(band|read registers|scan chain)" $(FLOW_DIR)/3_global.log
+
+$(STAMPS)/place: flow-always $(FLOW_DIR)/3_global.odb
+	$(call stamp,$(FLOW_DIR)/3_global.odb flow/detail_place.tcl flow/settings.tcl flow/load.tcl $(SDC_func),)
+
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(STAMPS)/place
+	$(call run_layout,flow/detail_place.tcl,3_place)
+
+.PHONY: place place-def
+place: $(FLOW_DIR)/3_place.odb place-timing
+place-def: $(FLOW_DIR)/3_place.def
+
+# ----------------------------------------------------------------------
+# Placed timing and picture
+# ----------------------------------------------------------------------
+
+# Every mode's constraints are read on the placed design, so a name that matches nothing or an
+# unconstrained endpoint in any mode stops the flow; func and mbist are the modes reported
+$(FLOW_DIR)/place_timing_%.log: $(FLOW_DIR)/3_place.odb flow/report_timing.tcl $(SDC_ALL)
+	MODE=$* $(LAYOUT_RUN) flow/report_timing.tcl > $@.tmp 2>&1 || { tail -30 $@.tmp; exit 1; }
+	@if grep -E '$(UNMATCHED)' $@.tmp; then echo "mode $*: a constraint matches nothing"; exit 1; fi
+	@mv $@.tmp $@
+	@grep -E "^(mode|worst|tns|electrical)" $@
+
+.PHONY: place-timing
+place-timing: $(foreach m,$(MODES),$(FLOW_DIR)/place_timing_$(m).log)
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
+	$(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+.PHONY: place-picture
+place-picture: $(FLOW_DIR)/place.png
+
+# ----------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------
+
+# Only a proof passes: any other end of the check fails the target
+.PHONY: eqcheck
+eqcheck: $(FLOW_DIR)/3_place.v $(SYNTH_NETLIST)
+	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(FLOW_DIR)/synth_stages $(FLOW_DIR)/equivalence
+
+# ----------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------
+
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py
+CHECK_LEFS      = $(CELL_LEF) $(MACRO_LEFS)
+
+.PHONY: check-floorplan check-floorplan-test
+check-floorplan: $(FLOW_DIR)/3_place.def
+	$(CHECK_FLOORPLAN) $(FLOW_DIR)/3_place.def flow/settings.tcl $(CHECK_LEFS)
+
+# The kept bad layout has one fault of each kind; the check must fail on it and name all four
+check-floorplan-test:
+	@mkdir -p $(FLOW_DIR)
+	@! $(CHECK_FLOORPLAN) tests/cases/floorplan_bad.def flow/settings.tcl $(CHECK_LEFS) > $(FLOW_DIR)/check_floorplan_test.log
+	@grep -q "u_calib_store.u_bank_2.u_macro in n_inner turns its pins south" $(FLOW_DIR)/check_floorplan_test.log
+	@grep -q "keepout_buffer lies in the keep-out" $(FLOW_DIR)/check_floorplan_test.log
+	@grep -q "pin pix_valid on the east side" $(FLOW_DIR)/check_floorplan_test.log
+	@grep -q "scan chain 3 ends on u_core_reset_sync.first_stage" $(FLOW_DIR)/check_floorplan_test.log
+	@echo "check-floorplan-test: the bad layout fails as expected"

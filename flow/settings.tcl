@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------
+# settings.tcl
+# Floorplan, grid, scan and placement settings
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+set core_utilization          0.56
+set die_aspect_target         1.40
+set die_aspect_max            1.45
+set core_margin_x             20.16
+set core_margin_y             22.68
+set site_name                 CoreSite
+set site_width                0.48
+set row_height                3.78
+
+# Cell area that design repair adds before the placement is legal, as a share of the netlist's
+set repair_allowance          0.05
+
+# A fixed core outline overrides the one derived from the netlist's area (0 derives)
+set core_width_fixed          0
+set core_height_fixed         0
+
+# ----------------------------------------------------------------------
+# Macro tiers, north to south, west to east
+# ----------------------------------------------------------------------
+
+# Each tier lists unit and bank of its macros and the orientation that turns their pins to their band
+set tier_order                {n_outer n_inner s_inner s_outer}
+set tier_macros(n_outer)      {calib_store 0 calib_store 1 value_ring 0 value_ring 1}
+set tier_macros(n_inner)      {calib_store 2 calib_store 3 value_ring 2 value_ring 3}
+set tier_macros(s_inner)      {sensor_ring 0 sensor_ring 1 tile_cache 0 tile_cache 1}
+set tier_macros(s_outer)      {sensor_ring 2 sensor_ring 3 tile_cache 2 tile_cache 3}
+set tier_orient(n_outer)      R0
+set tier_orient(n_inner)      MX
+set tier_orient(s_inner)      R0
+set tier_orient(s_outer)      MX
+
+# The outer tiers stand off the core edge; S-outer is pushed east to leave the south-west free
+set outer_tier_inset          40.0
+set s_outer_align             east
+set macro_halo                10.0
+
+# Gap east of the inner tiers for the wires between the bands
+set crossing_gap_min          80.0
+set crossing_gap              90.0
+
+# Units whose cells go to the band of their memories
+set band_units(band_a)        {locator calib_store value_ring}
+set band_units(band_b)        {sensor_ring sampler tile_cache warp reg_port regs}
+
+# ----------------------------------------------------------------------
+# Pins and layers
+# ----------------------------------------------------------------------
+
+set pin_layer_horizontal      Metal3
+set pin_layer_vertical        Metal2
+set south_west_pins_width     250.0
+set signal_layer_bottom       Metal1
+set signal_layer_top          Metal5
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set ring_width                5.0
+set ring_spacing              2.0
+set ring_offset               2.0
+set followpin_width           0.44
+
+# Metal5 straps 14 rows apart, each midway between two followpins (6.5 rows up)
+set strap_m5_width            1.0
+set strap_m5_pitch            52.92
+set strap_m5_offset           24.57
+set strap_tm1_width           4.0
+set strap_tm1_pitch           60.0
+set macro_strap_width         2.0
+set macro_strap_pitch         20.16
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_flop                 sg13g2_sdfrbp_1
+set scan_swap_masters         {sg13g2_dfrbpq_1 sg13g2_dfrbp_1}
+set scan_chain_count          8
+set scan_strip_height         40.0
+set scan_chain_no_end         {*first_stage*}
+
+# Clock domains follow each other on the chains in this order, so that the few links between domains
+# run only where a crossing bound already holds (reg to core, core to pix)
+set scan_domain_order         {clk_reg clk_core clk_pix}
+
+# The last flop of a chain drives scan_out, which is timed on clk_core
+set scan_chain_end_clock      clk_core
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density             0.65
+set macro_read_pins           {*DOUT*}
+set layout_dont_use           {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*}

@@ -1,0 +1,297 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_floorplan.py
+# Placed design against the floorplan and scan targets
+# ----------------------------------------------------------------------
+"""Usage: check_floorplan.py PLACED.def flow/settings.tcl CELLS.lef MACRO.lef..."""
+import re
+import sys
+from collections import defaultdict
+
+DIE_ASPECT_LEAST      = 1.35
+UTILIZATION_TOLERANCE = 0.01
+TIER_INSET_TOLERANCE  = 1.0
+CHAIN_FOLLOW          = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
+WEST_NAMES            = ("clk_pix", "rst_pix_n")
+LAYER_ORDER           = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\S+)\s+(\{[^}]*\}|\S+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def read_lefs(paths):
+    sizes, pins_low = {}, {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro, pin, lows = words[1], None, []
+            elif macro and words[:1] == ["SIZE"]:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif macro and (words[:1] == ["OBS"] or (pin and words == ["END", pin])):
+                pin = None
+            elif macro and pin and words[:1] == ["RECT"] and not pin.startswith(("VDD", "VSS")):
+                lows.append(float(words[2]) < sizes[macro][1] / 2)
+            elif macro and words == ["END", macro]:
+                pins_low[macro] = all(lows) if lows else None
+                macro = None
+    return sizes, pins_low
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}}
+    section = None
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+    for statement in text.split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        while words[:1] == ["END"]:
+            section = None
+            words = words[2:]
+        if words[:1] and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS", "BLOCKAGES"):
+            section = words[0]
+            words = words[2:]
+        if not words or words[0] != "-" or section not in ("COMPONENTS", "PINS", "NETS"):
+            continue
+        name = words[1].replace("\\", "")
+        if section == "COMPONENTS":
+            placed = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            location = (int(placed.group(1)) / units, int(placed.group(2)) / units, placed.group(3)) if placed else None
+            design["components"][name] = (words[2], location)
+        elif section == "PINS":
+            if re.search(r"\+ USE (POWER|GROUND)", statement):
+                continue
+            layer = re.search(r"\+ LAYER (\S+)", statement)
+            placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+            location = (int(placed.group(1)) / units, int(placed.group(2)) / units) if placed else None
+            design["pins"][name] = (layer.group(1) if layer else None, location)
+        elif section == "NETS":
+            pairs = re.findall(r"\( (\S+) (\S+) \)", statement)
+            design["nets"][name] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in pairs]
+    return design
+
+
+def main():
+    if len(sys.argv) < 4:
+        sys.exit(__doc__)
+    settings = read_settings(sys.argv[2])
+    sizes, pins_low = read_lefs(sys.argv[3:])
+    design = read_def(sys.argv[1])
+    failures = []
+
+    # ----------------------------------------------------------------------
+    # Outline and utilization
+    # ----------------------------------------------------------------------
+    die_left, die_bottom, die_right, die_top = design["die"]
+    margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
+    core = (die_left + margin_x, die_bottom + margin_y, die_right - margin_x, die_top - margin_y)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    aspect = (die_right - die_left) / (die_top - die_bottom)
+    aspect_most = float(settings["die_aspect_max"])
+    if not DIE_ASPECT_LEAST <= aspect <= aspect_most + 1e-3:
+        failures.append("die aspect %.3f outside %.2f to %.2f" % (aspect, DIE_ASPECT_LEAST, aspect_most))
+
+    macros, cells = {}, {}
+    area = 0.0
+    for name, (master, location) in design["components"].items():
+        if master not in sizes:
+            failures.append("no LEF size for %s (%s)" % (master, name))
+            continue
+        width, height = sizes[master]
+        area += width * height
+        if location is None:
+            failures.append("%s is not placed" % name)
+            continue
+        (macros if master.startswith("RM_IHPSG13") else cells)[name] = (master, location)
+    utilization = area / core_area
+    target = float(settings["core_utilization"])
+    aspect_bound = aspect >= aspect_most - 0.005 and utilization < target
+    if abs(utilization - target) > UTILIZATION_TOLERANCE and not aspect_bound:
+        failures.append("utilization %.3f, target %.2f" % (utilization, target))
+    print("die %.2f x %.2f um, aspect %.3f, utilization %.3f%s" % (die_right - die_left, die_top - die_bottom,
+          aspect, utilization, " (held by the aspect limit)" if aspect_bound else ""))
+
+    # ----------------------------------------------------------------------
+    # Macro tiers, orientation, pins towards the band
+    # ----------------------------------------------------------------------
+    boxes = {}
+    for name, (master, (x, y, orient)) in macros.items():
+        width, height = sizes[master]
+        boxes[name] = (x, y, x + width, y + height)
+        if orient not in ("N", "FS"):
+            failures.append("%s has orientation %s" % (name, orient))
+    if len(macros) != 16:
+        failures.append("%d macros, 16 expected" % len(macros))
+
+    facing = {"n_outer": "south", "n_inner": "north", "s_inner": "south", "s_outer": "north"}
+    tiers = {}
+    for tier in settings["tier_order"].split():
+        words = settings["tier_macros(%s)" % tier].split()
+        members = []
+        for unit, bank in zip(words[0::2], words[1::2]):
+            found = [name for name in macros if re.search(r"u_%s\W+(?:u_bank_|g_bank\W+)%s\W" % (unit, bank), name)]
+            if len(found) != 1:
+                failures.append("%s: bank %s of %s found %d times" % (tier, bank, unit, len(found)))
+                continue
+            name = found[0]
+            members.append(name)
+            master, (_, _, orient) = macros[name]
+            pins_south = pins_low[master] == (orient == "N")
+            if ("south" if pins_south else "north") != facing[tier]:
+                failures.append("%s in %s turns its pins %s" % (name, tier, "south" if pins_south else "north"))
+        lefts = [boxes[name][0] for name in members]
+        if lefts != sorted(lefts):
+            failures.append("%s is not in the order west to east" % tier)
+        tiers[tier] = members
+
+    def tier_box(tier):
+        members = [boxes[name] for name in tiers.get(tier, [])]
+        return [min(b[0] for b in members), min(b[1] for b in members), max(b[2] for b in members), max(b[3] for b in members)] if members else None
+
+    inset = float(settings["outer_tier_inset"])
+    n_outer, n_inner, s_inner, s_outer = (tier_box(t) for t in ("n_outer", "n_inner", "s_inner", "s_outer"))
+    if n_outer and abs(core[3] - n_outer[3] - inset) > TIER_INSET_TOLERANCE:
+        failures.append("N-outer stands %.1f um inside the core edge, %.0f asked" % (core[3] - n_outer[3], inset))
+    if s_outer and abs(s_outer[1] - core[1] - inset) > TIER_INSET_TOLERANCE:
+        failures.append("S-outer stands %.1f um inside the core edge, %.0f asked" % (s_outer[1] - core[1], inset))
+    if n_inner and s_inner and abs(n_inner[1] - s_inner[3]) > 0.01:
+        failures.append("N-inner and S-inner are not back to back")
+    gap_least = float(settings["crossing_gap_min"])
+    for name, box in (("N-inner", n_inner), ("S-inner", s_inner)):
+        if box and core[2] - box[2] < gap_least:
+            failures.append("%s leaves %.1f um at the east end, %.0f asked" % (name, core[2] - box[2], gap_least))
+    for name, box in boxes.items():
+        if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3:
+            failures.append("%s lies outside the core" % name)
+
+    # ----------------------------------------------------------------------
+    # Keep-outs around macros
+    # ----------------------------------------------------------------------
+    halo = float(settings["macro_halo"])
+    intruders = 0
+    for name, (master, (x, y, _)) in cells.items():
+        width, height = sizes[master]
+        for box in boxes.values():
+            if x < box[2] + halo and x + width > box[0] - halo and y < box[3] + halo and y + height > box[1] - halo:
+                intruders += 1
+                if intruders <= 5:
+                    failures.append("%s lies in the keep-out of a macro" % name)
+    if intruders > 5:
+        failures.append("%d more cells in macro keep-outs" % (intruders - 5))
+
+    # ----------------------------------------------------------------------
+    # Pin sides and layers
+    # ----------------------------------------------------------------------
+    bottom, top = settings["signal_layer_bottom"], settings["signal_layer_top"]
+    if (bottom, top) != ("Metal1", "Metal5"):
+        failures.append("signal layers %s to %s, Metal1 to Metal5 asked" % (bottom, top))
+    allowed = LAYER_ORDER[LAYER_ORDER.index("Metal1"):LAYER_ORDER.index("Metal5") + 1]
+    south_end = core[0] + float(settings["south_west_pins_width"])
+    for name, (layer, location) in design["pins"].items():
+        if layer not in allowed:
+            failures.append("pin %s on %s" % (name, layer))
+        if location is None:
+            failures.append("pin %s is not placed" % name)
+            continue
+        x, y = location
+        side = "west" if x <= die_left + 1 else "east" if x >= die_right - 1 else "south" if y <= die_bottom + 1 else "north"
+        wanted = "west" if name.startswith("pix_") or name in WEST_NAMES else "east" if name.startswith("out_") else "south"
+        if side != wanted:
+            failures.append("pin %s on the %s side, %s asked" % (name, side, wanted))
+        elif side == "south" and x > south_end:
+            failures.append("pin %s at x %.1f, east of the south-west group" % (name, x))
+
+    # ----------------------------------------------------------------------
+    # Scan chains
+    # ----------------------------------------------------------------------
+    # Repair may resize a scan flop; any drive strength of it counts
+    scan_family = settings["scan_flop"].rsplit("_", 1)[0] + "_"
+    loads = defaultdict(list)
+    output_net = {}
+    for net, pairs in design["nets"].items():
+        for inst, pin in pairs:
+            loads[net].append((inst, pin))
+            if inst != "PIN" and pin in ("Q", "X", "Y"):
+                output_net[(inst, pin)] = net
+    components = design["components"]
+    flops = {name for name, (master, _) in components.items() if master.startswith(scan_family)}
+    plain = [name for name, (master, _) in components.items()
+             if re.match(r"sg13g2_(s?dfr|dfrbp|dl[hl])", master) and not master.startswith(scan_family)]
+    for name in plain[:5]:
+        failures.append("flop %s is no scan flop" % name)
+
+    # Repair may put buffers or pairs of inverters into a link; an odd count would invert the chain
+    def next_in_chain(net, chain_out):
+        found, seen, todo = [], set(), [(net, 0)]
+        while todo:
+            current, inverted = todo.pop()
+            if (current, inverted) in seen:
+                continue
+            seen.add((current, inverted))
+            for inst, pin in loads[current]:
+                if inst == "PIN" and pin == chain_out:
+                    found.append(("port", pin, inverted))
+                elif inst in flops and pin == "SCD":
+                    found.append(("flop", inst, inverted))
+                elif inst != "PIN" and pin == "A" and components[inst][0].startswith(CHAIN_FOLLOW):
+                    output = output_net.get((inst, "X")) or output_net.get((inst, "Y"))
+                    if output:
+                        todo.append((output, inverted ^ components[inst][0].startswith("sg13g2_inv")))
+        return found
+
+    chain_count = int(settings["scan_chain_count"])
+    lengths, stitched = [], set()
+    no_end = settings["scan_chain_no_end"].replace("*", "")
+    for chain in range(chain_count):
+        chain_in, chain_out = "scan_in[%d]" % chain, "scan_out[%d]" % chain
+        net = next((n for n, pairs in loads.items() if ("PIN", chain_in) in pairs), None)
+        members, problem = [], None
+        while net is not None and problem is None:
+            found = next_in_chain(net, chain_out)
+            if len(found) != 1:
+                problem = "%d scan loads after %s" % (len(found), members[-1] if members else chain_in)
+            elif found[0][2]:
+                problem = "the link after %s is inverted" % (members[-1] if members else chain_in)
+            elif found[0][0] == "port":
+                break
+            else:
+                flop = found[0][1]
+                if flop in stitched:
+                    problem = "%s is reached twice" % flop
+                members.append(flop)
+                stitched.add(flop)
+                net = output_net.get((flop, "Q"))
+        if net is None:
+            problem = "the chain breaks after %s" % (members[-1] if members else chain_in)
+        if problem:
+            failures.append("scan chain %d: %s" % (chain, problem))
+        elif no_end in members[-1]:
+            failures.append("scan chain %d ends on %s" % (chain, members[-1]))
+        lengths.append(len(members))
+    if lengths and max(lengths) - min(lengths) > 1:
+        failures.append("scan chains from %d to %d flops" % (min(lengths), max(lengths)))
+    if len(stitched) != len(flops):
+        failures.append("%d of %d scan flops are on no chain" % (len(flops) - len(stitched), len(flops)))
+    print("scan chains: %s flops" % " ".join(str(length) for length in lengths))
+
+    for failure in failures:
+        print("FAIL " + failure)
+    print("floorplan check: %d failed" % len(failures) if failures else "floorplan check: passed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
