@@ -12,45 +12,88 @@ Design Review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
 through it. The table below keeps each fault that they showed, its severity, the fix and the test or run
-that covers it. Cases D1 to D5 came from a second reading of the plan and the requirements.
+that covers it. Cases D1 to D5 came from a second reading of the plan and the requirements. Cases M1 to
+M4 were found later, by the reference model, the frame model and the first synthesis, and changed the
+architecture, so they are kept here too.
+
+A bench run is named by its plusarg (``+test=frame`` and so on), and a unit bench by its unit
+(``tests/unit``). The coverage column names the runs that exist. What has not been run is said so.
 
 .. table:: Faults and their coverage
 
-   ====  ===========================================================  ========  ===============================================  ====================================================
-   No.   Failing case                                                 Severity  Fix                                              Covered by
-   ====  ===========================================================  ========  ===============================================  ====================================================
-   R1    Rhombus on a horizontal lattice edge: apexes in rows r-1     serious   Calibration banked by row parity and column      ``model/check_banks.py`` over every triangle and
-         and r+1 share a bank under plain parity.                               parity XOR row bit 1, cores c and c+2 a word.    rhombus, seen to fail with ``--plain-parity``.
-   R2    Five-register locator loop with four walks gives 0.8         serious   Eight interleaved walks, one per sample row.     Locator unit bench (``FIGURE steps_per_cycle``);
-         steps a cycle.                                                                                                          bench ``+test=frame``.
-   R3    Fill count too low in the frame budget.                      serious   Budget recomputed by the reference model.        Model frame figure; bench ``+test=frame``.
-   R4    About 600 wires across the band gaps.                        serious   Tiers regrouped so each memory faces one band.   Crossing wire count against tracks; global route
-                                                                                                                                 overflow at the crossing.
-   R5    One calibration word per core left core (63,63) without      moderate  32-bit entry per core, two per 64-bit word,      Bench ``+test=registers``; front-end unit bench.
-         an entry.                                                              register writes through the bit mask.
-   R6    Lens write during a frame moves the curve onto released      moderate  Lens terms shadowed at the output frame start.   Bench ``+test=registers``.
-         rows.
-   R7    Input frame ended early leaves the warp waiting forever.     serious   Remaining rows marked sampled and absent,        Bench ``+test=errors``.
-                                                                                sticky frame error.
-   R8    Reset of one domain alone breaks a Gray pointer pair.        serious   Every crossing reset as a pair; minimum reset    Bench ``+test=resets``.
-                                                                                lengths cover the round trip.
-   R9    Source span of 24 rows deadlocks the ring.                   serious   Held span of 22 rows; beyond it samples are      Bench ``+test=errors``.
-                                                                                absent with a sticky span error.
-   R10   No rule at the hull or grid edge; indices wrap.              serious   Absent samples outside the hull or grid; step    Model; bench ``+test=errors``.
-                                                                                limit with a sticky error.
-   R11   Folded or collapsed triangles; the walk need not end.        serious   Area bound, invalid triangles absent, step       Bench ``+test=errors``.
-                                                                                limit.
-   D1    A stalled pixel's tile is evicted and refilled before its    serious   A slot with an unread hit, a footprint tile or   Back-end unit bench, stalled read case.
-         bank read, so it reads another tile's samples.                         the prefetch tile is never evicted.
-   D2    The virus leaves most of the datapath idle: uniform core     serious   Virus image alternates neighbouring cores        Bench ``+test=virus``; power run.
-         values, and few tiles miss.                                            between zero and full scale; ``cache_off``
-                                                                                makes every tile change miss.
-   D3    An asynchronous core reset changes a macro's inputs inside   serious   Flops at macro pins have no reset and change     Bench ``+test=resets`` (calibration kept);
-         its setup window and can damage a stored word.                         only on clock edges; upstream enables are low    structure of the wrappers.
-                                                                                in reset.
-   D4    A fill needs the whole tile's rows while the span rule       serious   Fill waits only within the held span; samples    Back-end unit bench; bench ``+test=errors``.
-         checks one pixel's rows, so the ring can hang.                         outside it are absent; partial tiles are
-                                                                                invalidated at the end of the row.
-   D5    Tiles stay valid across frames, so a magnifying map          serious   Every tile invalidated at each frame start and   Back-end unit bench, magnifying map case.
-         repeats the first frame.                                               after BIST.
-   ====  ===========================================================  ========  ===============================================  ====================================================
+   =====  ============================================  =========  ========================================  ============================================
+   No.    Failing case                                  Severity   Fix                                       Covered by
+   =====  ============================================  =========  ========================================  ============================================
+   R1     Rhombus on a horizontal lattice edge: apexes  serious    Calibration banked by row parity and      ``model/check_banks.py`` over every triangle
+          in rows r-1 and r+1 share a bank under plain             column parity XOR row bit 1, cores c and  and rhombus, seen to fail with
+          parity.                                                  c+2 a word.                               ``--plain-parity`` (3,906 conflicts);
+                                                                                                             calib_store unit bench, every word through
+                                                                                                             the locator port.
+   R2     Five-register locator loop with four walks    serious    Eight interleaved walks, one per sample   Locator unit bench (``FIGURE
+          gives 0.8 steps a cycle.                                 row. The loop as built has seven          steps_per_cycle``); bench ``+test=frame``.
+                                                                   registers.
+   R3     Fill count too low in the frame budget.       serious    Budget recomputed by the reference        ``model/frame_timing.py`` (Dewarper
+                                                                   model.                                    Specification, section 8.4); bench
+                                                                                                             ``+test=frame``.
+   R4     About 600 wires across the band gaps.         serious    Tiers regrouped so each memory faces one  Crossing gap checked on the placed trial run
+                                                                   band.                                     by ``scripts/check_floorplan.py``. Wire
+                                                                                                             count and global route overflow at the
+                                                                                                             crossing not run yet.
+   R5     One calibration word per core left core       moderate   32-bit entry per core, two per 64-bit     Bench ``+test=registers`` (both entries of a
+          (63,63) without an entry.                                word, register writes through the bit     word, the last core); calib_store unit
+                                                                   mask.                                     bench.
+   R6     Lens write during a frame moves the curve     moderate   Lens terms shadowed at the output frame   Bench ``+test=windows`` (lens writes during
+          onto released rows.                                      start.                                    a frame); back-end unit bench, shadow case.
+   R7     Input frame ended early leaves the warp       serious    Remaining rows marked sampled and         Bench ``+test=windows`` (windows ended by
+          waiting forever.                                         absent, sticky frame error.               ``pix_sof`` and by ``rst_pix_n``); front-end
+                                                                                                             unit bench.
+   R8     Reset of one domain alone breaks a Gray       serious    Every crossing reset as a pair; minimum   Bench ``+test=resets`` (alone, together,
+          pointer pair.                                            reset lengths cover the round trip.       each cycle of a crossing); front-end and ctl
+                                                                                                             unit benches.
+   R9     Source span of 24 rows deadlocks the ring.    serious    Held span of 22 rows; beyond it samples   Bench ``+test=span`` (span at its limit and
+                                                                   are absent with a sticky span error.      one row beyond); locator unit bench, span
+                                                                                                             cases.
+   R10    No rule at the hull or grid edge; indices     serious    Absent samples outside the hull or grid;  ``model/dewarp_model.py --check``; bench
+          wrap.                                                    step limit with a sticky error.           ``+test=windows`` (grid edges); locator unit
+                                                                                                             bench, hull case.
+   R11    Folded or collapsed triangles; the walk need  serious    Area bound, invalid triangles absent,     Bench ``+test=fold``; locator unit bench,
+          not end.                                                 step limit.                               thin, folded and collapsed cases.
+   D1     A stalled pixel's tile is evicted and         serious    A slot with an unread hit, a footprint    Back-end unit bench, reference case (victims
+          refilled before its bank read, so it reads               tile or the prefetch tile is never        chosen while a hit waits).
+          another tile's samples.                                  evicted.
+   D2     The virus leaves most of the datapath idle:   serious    Virus image alternates neighbouring       Bench ``+test=virus``; back-end unit bench,
+          uniform core values, and few tiles miss.                 cores between zero and full scale;        ``cache_off`` case. Power run not run yet.
+                                                                   ``cache_off`` makes every tile change
+                                                                   miss.
+   D3     An asynchronous core reset changes a macro's  serious    Flops at macro pins have no reset and     Bench ``+test=resets``; structure of the
+          inputs inside its setup window and can                   change only on clock edges; upstream      wrappers.
+          damage a stored word.                                    enables are low in reset.
+   D4     A fill needs the whole tile's rows while the  serious    Fill waits only within the held span;     Back-end unit bench, partial case; bench
+          span rule checks one pixel's rows, so the                samples outside it are absent; partial    ``+test=span``.
+          ring can hang.                                           tiles are invalidated at the end of the
+                                                                   row.
+   D5     Tiles stay valid across frames, so a          serious    Every tile invalidated at each frame      Back-end unit bench, frame start and BIST
+          magnifying map repeats the first frame.                  start and after BIST.                     cases; bench ``+test=windows``.
+   M1     The walk as first written looked at the       serious    The walk crosses the first failing outer  ``model/dewarp_model.py --check`` (walk and
+          failing outer edges in a fixed order and                 edge that is not on the hull and ends     owner differ: 0); locator unit bench, hull
+          ended absent at the first hull edge. A                   absent only when every failing outer      case.
+          sample just inside the hull fails the top                edge lies on the hull (Dewarper
+          edge of its previous cell, which lies on the             Specification, section 4.4).
+          hull, while its owner is the cell to the
+          right.
+   M2     ``AREA_MIN`` alone neither makes the          serious    Load rule: every triangle at least        ``model/dewarp_model.py --check``
+          triangles disjoint nor ends every walk. A                ``AREA_MIN`` and every cell convex        (calibration faults, walks at the step
+          cell that is not convex keeps both triangles             (Dewarper Specification, section 2.2).    limit); locator unit bench, thin and folded
+          above it, and a walk cycles between two                  Termination is claimed only for such      cases; bench ``+test=fold``.
+          cells until the step limit. A fan at a                   calibrations.
+          concave hull vertex overlaps.
+   M3     The reference lens map spanning the whole     serious    The reference map frames the bundle's     ``model/frame_timing.py`` (Dewarper
+          grid gave 2.82 M cycles a frame against the              disk (Dewarper Specification, section     Specification, section 8.4); bench
+          goal of 2.5 M.                                           4.6). The model gives 2,166,129 cycles,   ``+test=frame``, figure on the current RTL
+                                                                   and 2,270,351 with the locator's          to be measured.
+                                                                   constants as built.
+   M4     About 65,000 cells synthesized against the    serious    Blend by 10-bit shares, two divisions a   Synthesis cell count against the ceiling of
+          plan's 33,000, mostly exact multipliers in               sample (Dewarper Specification, section   66,000 cells. Figure at RTL freeze to be
+          the locator and the warp.                                4.3); narrower datapaths in the locator   measured.
+                                                                   and the warp.
+   =====  ============================================  =========  ========================================  ============================================

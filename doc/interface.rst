@@ -57,8 +57,9 @@ edge of ``clk_pix`` with ``pix_valid`` high. ``pix_sof`` is high with the first 
 
 ``pix_ready`` is line-level flow control. A line is accepted when ``pix_ready`` is high in the clock
 cycle in which its first pixel is transferred, and all of its pixels are then stored. A line whose first
-pixel arrives while ``pix_ready`` is low is dropped whole, and the sticky overrun flag is set. Pixels
-after the 512th of a line are ignored. The source sends a line only while ``pix_ready`` is high.
+pixel arrives while ``pix_ready`` is low is dropped whole, and the sticky overrun flag is set. A dropped
+line is not a line of the window, so the next accepted line takes its place. Pixels after the 512th of a
+line are ignored, and so are lines after line 511 until the next ``pix_sof``. The source sends a line only while ``pix_ready`` is high.
 
 A ``pix_sof`` before line 511 of the current window has been received ends that window early
 (Dewarper Specification, section 6.4) and starts a new one at that pixel.

@@ -15,7 +15,8 @@ bundle at its calibrated center, interpolates the core values onto a regular 256
 corrects the lens distortion and sends a 1,024 x 1,024 RGB stream to the display scaler. It is one flat
 hardened block, ``dewarp``, in IHP SG13G2, with 16 SRAM macros and a 120 MHz core clock. The ports,
 registers and protocols are specified in the interface description (Dewarper Interface). This document
-gives the arithmetic, the flow of data between the memories, and the outcome of every conflict.
+gives the arithmetic, the flow of data between the memories and the outcome of every conflict, and then
+the units, clocks, test, floorplan and power grid that implement them.
 
 Every figure in this document that the reference model computes is marked as such, together with the
 model's command.
@@ -147,9 +148,13 @@ order:
 
 * If no triangle of the lattice contains ``P``, the sample lies outside the lattice hull and is absent.
 * Otherwise let ``(A, B, C)`` be the containing triangle, with weights ``wA = E_BC(P)``,
-  ``wB = E_CA(P)``, ``wC = E_AB(P)`` and ``S = wA + wB + wC``. For each channel
-  ``num = wA * colorA + wB * colorB + wC * colorC`` and
-  ``value = floor((2 * num + S) / (2 * S))``, which rounds half up and never exceeds 1023.
+  ``wB = E_CA(P)``, ``wC = E_AB(P)`` and ``S = wA + wB + wC``. The weights are normalized to 10-bit
+  shares ``gA = (1024 * wA) div S``, ``gB = (1024 * wB) div S`` and ``gC = 1024 - gA - gB``, and for each
+  channel ``value = (gA * colorA + gB * colorB + gC * colorC + 512) >> 10``, which never exceeds 1023.
+
+Two divisions a sample, shared by the three channels, keep the blend to a fraction of the size of an
+exact division of each channel. The shares quantize a weight to 1/1024, so a sample may differ from the
+exact barycentric value by at most two codes.
 
 An absent sample has the value zero. The colors are the core values of section 4.1, and a core in a row
 that an ended window left unsampled (section 6.4) counts as zero.
@@ -211,8 +216,7 @@ registers' reset values.
 The map is monotone in the radius (``d(r * s)/dr > 0`` over the whole frame) and keeps every output pixel
 inside the grid. The middle output row spans 180 samples, inside the disk's 220, and the corners reach
 120 samples from the center, outside the disk's radius of 110, so they are black. A map that spans the
-whole grid (``k0`` = 2,097,152) touches 31 tiles a row, and the model gives it 2.82 M cycles a frame,
-above the frame goal (section 8.4).
+whole grid needs more fills and misses the frame goal (section 8.4).
 
 5. Memories
 ===========
@@ -220,9 +224,10 @@ above the frame goal (section 8.4).
 5.1 Sensor ring
 ---------------
 
-Four two-port 512 x 32 macros hold four sensor lines. Pixel ``(x, y)`` is in bank
-``2 * (y mod 2) + (x mod 2)`` at address ``256 * ((y >> 1) mod 2) + (x >> 1)``, so the four pixels of a
-core's footprint lie in four banks. Port A is written on ``clk_pix`` and port B is read on
+Four two-port 512 x 32 macros hold four sensor lines. Pixel ``(x, y)`` of the line in ring position
+``p`` (0 to 3, counted from the window's first line and from each reset) is in bank
+``2 * (p mod 2) + (x mod 2)`` at address ``256 * (p >> 1) + (x >> 1)``, so the four pixels of a core's
+footprint lie in four banks. Port A is written on ``clk_pix`` and port B is read on
 ``clk_core``.
 
 5.2 Calibration store
@@ -303,8 +308,620 @@ received. The sampler then marks every lattice row of the window that is not com
 absent, so its cores count as zero, and sets the sticky frame error. The warp finishes the frame, with
 black where those rows are needed.
 
-7. Test and self-test
-=====================
+7. Microarchitecture
+====================
 
-Memory BIST runs March C- on each macro through its BIST port, in four groups of one macro kind each:
-sensor ring, calibration, core values, tiles. The interface description gives the registers.
+7.1 Units
+---------
+
+The block is built from ten units, one module per file, with every macro, clock gate, clock mux and
+synchronizer behind a wrapper. The units and their pipelines are listed below.
+
+.. table:: Units
+
+   ===============  ========================================================  ==============================
+   Unit             Pipeline                                                  Macros
+   ===============  ========================================================  ==============================
+   ``sensor_ring``  boundary registers, line framing, Gray row pointers       4 x 2P 512 x 32
+   ``sampler``      calibration fetch, core issue, 4 read stages, 6 channel   none
+                    stages
+   ``calib_store``  arbitration a cycle ahead, 3-cycle reads                  4 x 1P 512 x 64
+   ``value_ring``   4-entry write queue, 3-cycle reads                        4 x 1P 512 x 32
+   ``locator``      7-register walk loop, 9-stage blend, quad buffers         none
+   ``tile_cache``   one-cycle tag compare, quad write port, fill requests     4 x 1P 256 x 32
+   ``warp``         raster, 6-stage polynomial, tag buffer, 3-stage bilinear  none
+                    blend, output buffer
+   ``reg_port``     four-phase handshake, crossing into ``clk_core``          none
+   ``regs``         register map, status flags, calibration forwarding        none
+   ``mbist``        one March C- engine for four macro groups                 all 16 through BIST ports
+   ===============  ========================================================  ==============================
+
+Every macro sits in a wrapper that registers all of its inputs next to the macro and registers its read
+data, so a read requested in cycle ``t`` returns registered data in cycle ``t + 3``. The flops at the
+macro pins have no reset, so a reset never changes a macro input between clock edges, and the logic in
+front of each wrapper holds its enable low while in reset.
+
+7.2 Front end
+-------------
+
+The sensor ring captures every pixel input in a boundary register on ``clk_pix``. A line is given a ring
+slot only when ``pix_ready`` was high with its first pixel and a slot is really free, so lines of one or
+two pixels cannot overfill the ring. ``pix_ready`` is high while fewer than four lines are held. The
+write pointer advances two cycles after the last write of a line, so the macro holds the line before the
+core side can see it. Both row pointers cross in Gray code (section 9.2). On the core side the ring
+presents the two oldest lines to the sampler and returns pixels ``x`` and ``x + 1`` of both lines three
+cycles after a read.
+
+The sampler walks the lines of the ring. For each line it visits the lattice rows whose cores can have
+``y0`` on that line, fetching four cores of one row with one read of two calibration banks. It issues one
+core a cycle. A core that is written takes three cycles, because the channel stages (pick, pixel mix,
+row pick, row mix, gain, round) handle one channel a cycle, so the next written core issues three cycles
+later at the earliest. Core values go to the core values ring through a write queue of four entries with
+one credit each.
+
+The calibration store serves the register port first, then the sampler, then the locator. Ownership of
+the banks is decided a cycle ahead and registered, so ``cal_block`` reaches the locator before the cycle
+that it forbids. The core values ring serves a locator read before a queued sampler write, and returns
+zero for a row at or beyond the rows sampled in the current window.
+
+7.3 Locator
+-----------
+
+The locator walks eight sample rows of a tile at once, one walk per row, and issues one step of one walk
+a cycle. The walk with the fewest finished samples is picked first, so the two walks that share a quad
+buffer stay close, and ties go round robin. The loop from issue to decision holds seven registers.
+
+.. table:: Walk loop
+
+   ======  ======================  ==================================================================
+   Stage   Register                Work
+   ======  ======================  ==================================================================
+   1       issue                   pick a walk, form the cell's four calibration word addresses
+   2 to 4  calibration read        wrapper input, macro and read data, with the sample point
+                                   relative to the cell's nominal corner ``V0`` formed alongside
+   5       edges                   offsets saturated, delta and start of the five edges (top, right,
+                                   bottom, left, diagonal)
+   6       products                two 11 x 15-bit products per edge
+   7       signs                   edge values, tie rule, acceptance
+   ======  ======================  ==================================================================
+
+The decision (contained, on the hull, step limit, next cell) is formed from stage 7 and written back to
+the walk, or passed straight to stage 1 when no other walk is waiting. With seven registers and eight
+walks the loop issues a step every cycle while at least seven walks remain.
+
+A sample that ends its walk enters the blend: one stage for the record, one for the doubled area, five
+divider stages that make two quotient bits of both shares each, one stage for the three shares and the
+three colors, and one for the products, whose sums are rounded on the way to the quad buffers. The core
+values are read so that they arrive with the quotients. Each pair of walks fills two quad buffers,
+and a finished quad crosses to the tile cache in two 60-bit beats (even sample row, then odd). About 15
+cycles pass from the decision to the quad in the tile banks. The pipeline clock is gated while no fill is
+in progress.
+
+7.4 Tile cache and warp
+-----------------------
+
+The warp's hit path runs as follows.
+
+.. table:: Hit path
+
+   ===========================  ========  ==========================================================
+   Stage                        Cycles    Work
+   ===========================  ========  ==========================================================
+   raster                       1         output position, markers
+   polynomial                   6         the radius terms and the scale of section 4.5, saturated,
+                                          and the offsets from the center
+   tag stage                    1         source point and inside test in a two-entry buffer, so
+                                          that the stall is registered, 16 tags compared with the
+                                          footprint's tiles and the prefetch tile, bank reads
+                                          issued on a hit
+   bank read                    3         wrapper input, macro, read data
+   bilinear                     3         corners and differences, top row, vertical blend
+   output                       1         buffer of eight pixels and the port register, more
+                                          while ``out_ready`` is low
+   ===========================  ========  ==========================================================
+
+The frame model takes 7 cycles from raster to tag stage and 8 from tag stage to port. The back-end unit
+bench reports the shortest raster-to-port latency as ``FIGURE hit_path_cycles``, which is to be measured
+on the current RTL. The output buffer and the port register take nine pixels, and the warp issues a read
+only while it holds a credit for one of them, so ``out_ready`` going low stops the pipeline without a
+combinational stall. The tile cache assembles the two beats of a quad and writes all four banks in one
+cycle, which costs a hit that cycle. The frame's last pixel waits until no fill is in flight, so the held
+span is never released under a fill. The polynomial and the bilinear stages are each behind a clock gate.
+
+7.5 Register port and self-test
+-------------------------------
+
+The register port captures ``reg_*`` on ``clk_reg`` and passes a request level into ``clk_core``,
+where the register block performs the access. A calibration access is forwarded to the calibration
+store from the port's held command and completes when the store answers. The acknowledge level returns
+through a synchronizer with the read data held beside it (section 9.2). The self-test engine drives one
+shared operation bus to the four memory units and an enable for each group (section 10.2).
+
+8. Reference cases and frame time
+=================================
+
+The reference model computes the expected output and the frame time from the reference calibration, the
+test image and the reference lens map (section 4.6). Its image path is bit-exact with sections 4.1 to
+4.5. Its frame time is cycle-approximate and rests on the timing assumptions of section 8.4.
+
+8.1 Test image
+--------------
+
+The test image is defined by a formula, so no image file is needed. Pixel ``(x, y)`` of every window
+line has the following channels.
+
+.. table:: Test image
+
+   =======  ================================
+   Channel  Value
+   =======  ================================
+   R        ``(2 * x + y) mod 1024``
+   G        ``(x + 3 * y) mod 1024``
+   B        ``((x * y) >> 4) mod 1024``
+   =======  ================================
+
+8.2 Reference calibration
+-------------------------
+
+The reference calibration models a bundle whose disk is centered at (256, 256) px with a radius of
+220 px. A core whose nominal center lies outside the disk is absent (gain 0, offsets 0). Every core
+inside it has offsets drawn within +/-128 (2 px) and a gain within 870 to 1,177, from a fixed-seed
+SplitMix64 generator in core index order. Offsets are drawn again for the cores of any triangle below
+``AREA_MIN`` or any cell that is not convex, until there is none. The calibration has 2,712 cores
+present. Its 4,096 entries are kept in core index order, one 8-digit hexadecimal word a line, in
+``tests/cases/reference_calibration.hex``, written by ``python3 model/make_cases.py``.
+
+8.3 Expected output
+-------------------
+
+The expected output of the reference case (test image, reference calibration, reference lens map, a
+complete window) is given as one CRC-32 per output row, in ``tests/cases/reference_frame_crc.hex``,
+written by the same command. The CRC of row ``Y`` is the CRC-32 of IEEE 802.3 (reflected, initial value
+and final XOR ``0xFFFFFFFF``, as zlib's ``crc32``) over the row's 1,024 pixels in order, each pixel as
+four bytes, little-endian, with the 30-bit value zero-extended.
+
+Other cases are computed with
+
+``python3 model/dewarp_model.py --calibration FILE --lens CU,CV,K0,K1,K2 --image test --rows-absent-from N --crc OUT``
+
+where ``--rows-absent-from N`` models a window that ended early with ``N`` lattice rows complete. The same
+command writes the core values (``--dump-cores``, core index order), the sample values
+(``--dump-samples``, index ``256 * j + i``) and every output pixel (``--dump-frame``), one 8-digit word a
+line.
+
+The reference case gives the following figures (``python3 model/dewarp_model.py --calibration
+tests/cases/reference_calibration.hex --check``).
+
+.. table:: Reference case, image path
+
+   ===================================================  ==========
+   Figure                                               Value
+   ===================================================  ==========
+   Triangles below ``AREA_MIN`` and cells not convex    0
+   Samples inside a triangle                            55,440
+   Walk steps a sample, every sample of the grid        1.243
+   Walk steps, largest                                  4
+   Walks that end on the hull                           10,096
+   Walks that reach ``STEP_LIMIT``                      0
+   Samples whose walk and owner differ                  0
+   Output pixels outside the grid (black by 4.5)        0
+   Output pixels of value zero                          16,211
+   Output rows with a span error                        0
+   ===================================================  ==========
+
+8.4 Frame time
+--------------
+
+The frame time ``frame_cycles`` is counted in core cycles from the first pixel of the window to the last
+pixel at the output port, with the window sent as fast as ``pix_ready`` allows and ``out_ready`` held
+high. The goal is at most 2,500,000 cycles. The model runs the sensor ring, the sampler, the held span of
+section 6.2, the tile cache with the replacement and prefetch of section 6.3, the locator and the warp on
+one time axis. By default it assumes the following timing.
+
+.. table:: Timing assumptions of the frame model
+
+   ==========================================  =========================================================
+   Item                                        Assumption
+   ==========================================  =========================================================
+   Window line                                 512 pixels at 74.25 MHz, 827.5 core cycles, no gaps
+   Line seen by the core side                  4 cycles after its last pixel
+   ``pix_ready`` after a line is freed         3 pixel clock cycles
+   Sampler                                     64 cycles for each lattice row visited on a line, plus 6
+   Locator                                     one step a cycle over 8 interleaved walks, a walk's next
+                                               step at least 5 cycles after its previous one
+                                               (``WALK_LOOP``)
+   Sample to tile bank                         12 cycles after the sample's last step
+                                               (``FILL_PIPELINE``), quads written one a cycle, each quad
+                                               in one cycle
+   Fill request                                2 cycles after the miss, one fill in flight
+   Warp restart                                2 cycles after the fill has ended
+   Warp                                        one pixel a cycle on a hit, 7 cycles from raster to tag
+                                               stage and 8 from tag stage to port
+   Quad write while the warp hits              costs the warp one cycle
+   Footprint                                   the four samples of section 4.5, also where a weight is 0
+   Replacement                                 a slot that neither the previous nor the current output
+                                               row touched (lowest slot first), otherwise the most
+                                               recently completed tile
+   Prefetch                                    the tile right of the footprint in each of its tile rows,
+                                               one at a time, while the warp hits and the locator is
+                                               idle, protected until the footprint moves on
+   ==========================================  =========================================================
+
+The frame time of the reference case is made up as follows (``python3 model/frame_timing.py
+--calibration tests/cases/reference_calibration.hex``).
+
+.. table:: Frame time of the reference case
+
+   ===================================================  ==========
+   Part                                                 Cycles
+   ===================================================  ==========
+   Raster and polynomial latency                        7
+   Output pixels, one a cycle                           1,048,576
+   Waiting for lattice rows                             91,151
+   Waiting for fills                                    884,951
+   Miss behind a fill in flight                         52,816
+   Quad writes during hits                              88,620
+   Bank read to output port                             8
+   ``frame_cycles``                                     2,166,129
+   ===================================================  ==========
+
+The same run gives the fill and walk figures below.
+
+.. table:: Fills of the reference case
+
+   ===================================================  ==========
+   Figure                                               Value
+   ===================================================  ==========
+   Fills a frame                                        16,512
+   Fills on a miss                                      2,086
+   Fills by prefetch                                    14,426
+   Prefetched tiles evicted unused                      1,417
+   Fills a row, 558 rows within one tile row            11.52
+   Fills a row, 466 rows across two tile rows           21.64
+   Walk steps a sample, over the fills                  1.305
+   Cycles a fill                                        99.5
+   Locator busy                                         75.8 %
+   First pixel at the tag stage                         91,254
+   Whole window received                                1,548,696
+   ===================================================  ==========
+
+The wait for lattice rows falls before the first pixel, since the first pixel reaches the tag stage at
+cycle 91,254 and no later fill waits for a row. The middle output row reads sample columns 37 to 218, and
+a row within one tile row touches 23.7 tiles on average (counted over the footprints that
+``FrameTiming.row_runs`` forms), so about 12 of them stay resident from the row before. The barrel bends
+each row, so 466 of the 1,024 output rows cross a tile row boundary somewhere and touch 31.4 tiles on
+average. The reference map needs lattice rows up to ``base + 9`` (over the tiles of each row, with the
+rows of ``SpanTrace``), well inside the span of 22 rows.
+
+The reference map frames the bundle's disk, as the frame budget of the architecture plan (Fiber-Bundle
+Image Dewarper: Architecture and Implementation Plan, section 5) assumed with about 26 tiles on a plain
+row. A map over the whole grid (``--lens 32640,32640,2097152,-251658,20972`` on the same command) touches
+31.2 tiles on a row within one tile row, needs 25,367 fills (19.04 and 29.34 a row) and gives
+``frame_cycles`` = 2,817,598, above the goal.
+
+The locator as built has seven registers in its loop (section 7.3) and about 15 cycles from the decision
+to the tile bank, where the model assumes 5 and 12. The model's timing constants are module-level, and
+with ``WALK_LOOP = 7`` and ``FILL_PIPELINE = 15`` it gives ``frame_cycles`` = 2,270,351, with 16,508
+fills of 106.0 cycles and the locator busy for 77.1 % of the frame. The command is::
+
+   python3 -c "import sys; sys.path.insert(0, 'model'); import frame_timing as t; \
+   t.WALK_LOOP = 7; t.FILL_PIPELINE = 15; \
+   sys.argv = ['frame_timing.py', '--calibration', 'tests/cases/reference_calibration.hex']; t.main()"
+
+The testbench measures the same figure on the RTL (``+test=frame``, ``FIGURE frame_cycles``). Its value
+for the current reference map and RTL is to be measured.
+
+The model leaves out the cycles in which the sampler's calibration reads block the locator, at most one
+for each of the 32,768 visits of a core in a window (1.5 % of the frame), the refill of partial tiles
+(none in the reference case) and ``cache_off``. It also counts 64 cycles for a visited lattice row, while
+the sampler as built spends three cycles on each core that it writes (section 7.2).
+
+9. Clocks and resets
+====================
+
+9.1 Clocks
+----------
+
+The three clocks are asynchronous to each other in every functional mode. No clock is divided or
+generated inside the block.
+
+.. table:: Clocks
+
+   =============  =========  ===========  ==========================================================
+   Clock          Frequency  Period (ns)  Drives
+   =============  =========  ===========  ==========================================================
+   ``clk_core``   120 MHz    8.333        every unit but the pixel side of the sensor ring and the
+                                          register side of the port, the single-port macros, port B
+                                          and the BIST port of the sensor ring macros, and every
+                                          flop in test mode (20 MHz, 50 ns)
+   ``clk_pix``    74.25 MHz  13.468       pixel boundary registers, line framing, write pointer,
+                                          port A of the sensor ring macros
+   ``clk_reg``    50 MHz     20.0         ``reg_*`` boundary registers, request and acknowledge
+                                          levels, read data register
+   =============  =========  ===========  ==========================================================
+
+The setup uncertainty is 0.25 ns and the hold uncertainty 0.05 ns on every clock, with a derate of 5 %
+on cell and net delays (early 0.95, late 1.05).
+
+9.2 Crossings
+-------------
+
+Every signal that crosses between the clocks is one of the following. Each pair of clocks is bounded by
+``set_max_delay 8.333 -ignore_clock_latency`` in both directions, with hold not checked, so that a
+pointer bit, a level or a held word settles within one core period.
+
+.. table:: Clock domain crossings
+
+   ===================  ==============================================  ===================================
+   From, to             Signals                                         Scheme
+   ===================  ==============================================  ===================================
+   pix to core          write row pointer, 3 bits                       Gray code, two-flop synchronizer
+   pix to core          line start marks and line numbers               qualified by the synchronized
+                                                                        pointer, written before it moves
+   pix to core          overrun toggle                                  two-flop synchronizer, edge to
+                                                                        pulse
+   pix to core          sensor ring data                                two-port macro, read only behind
+                                                                        the synchronized pointer
+   core to pix          read row pointer, 3 bits                        Gray code, two-flop synchronizer
+   reg to core          request level                                   two-flop synchronizer
+   reg to core          write flag, address, write data                 held from the request until the
+                                                                        acknowledge, taken behind the
+                                                                        synchronizer
+   core to reg          acknowledge level                               two-flop synchronizer
+   core to reg          read data                                       held while the acknowledge is
+                                                                        high, taken behind the synchronizer
+   ===================  ==============================================  ===================================
+
+The self-test reads port A of the sensor ring macros on ``clk_core`` through their BIST clock, while the
+macro's Liberty relates that read data to port A's clock (``clk_pix``). The sign-off configuration lists
+this path as a crossing of its own with that reason.
+
+9.3 Resets
+----------
+
+Each reset port is asserted asynchronously and released through a ``reset_sync`` (two flops, ``first_stage``
+then ``second_stage``) in every domain that it clears. The domain's own copy and the copy from the other
+side of each crossing are combined, so both sides of a crossing leave reset together.
+
+.. table:: Reset synchronizers and the resets they form
+
+   ============================  ===========  =============  ==========================================
+   Reset net                     Clock        Built from     Clears
+   ============================  ===========  =============  ==========================================
+   ``core_reset_n``              clk_core     core           every core unit
+   ``rst_pix_domain_n``          clk_pix      pix AND core   pixel side of the sensor ring
+   ``rst_ring_core_n``           clk_core     core AND pix   core side of the sensor ring crossing
+   ``rst_reg_domain_n``          clk_reg      reg AND core   register side of the port
+   ``rst_reg_core_n``            clk_core     core AND reg   core side of the register crossing
+   ============================  ===========  =============  ==========================================
+
+A pixel reset also reaches the sampler as ``pix_reset_event``, a one-cycle pulse taken from the pixel
+reset's core copy through a further synchronizer, about three core cycles after the reset asserts. The
+sampler ends an open window on it (section 6.4). The minimum length of each reset and its effect at the
+ports are given in the interface description (Dewarper Interface, section 6).
+
+9.4 Test mode and clock gates
+-----------------------------
+
+In ``test_mode`` two clock muxes (``clock_mux``, kit cell ``sg13g2_mux2_2``) clock the pixel and register
+domains from ``clk_core``, so every flop runs on the one scan clock and the chains need no lockup latches.
+Every ``reset_sync`` passes its reset port straight through, so each reset is controlled from its port.
+
+Four clock gates (``clock_gate``, kit cell ``sg13g2_slgcp_1``) stop register groups that are idle for long
+stretches. Their test enable is ``test_mode OR scan_en``, so every gated flop shifts and captures.
+
+.. table:: Clock gates
+
+   =====================================  =====================================================
+   Instance                               Open while
+   =====================================  =====================================================
+   ``u_sampler/u_datapath_gate``          a window is sampled, until it has drained
+   ``u_locator/u_clock_gate``             a fill is accepted or in progress
+   ``u_warp/u_source/u_pipe_gate``        the polynomial pipeline holds a pixel and can move
+   ``u_warp/u_interpolate/u_blend_gate``  a pixel is between the bank read and the output buffer
+   =====================================  =====================================================
+
+Placement and repair may not add or resize clock gates, so the kit's gate cells are excluded from
+their cell choice.
+
+10. Test
+========
+
+10.1 Scan
+---------
+
+Full scan replaces every flop with ``sg13g2_sdfrbp_1`` after the floorplan. Eight chains are stitched by
+location after the first global placement, balanced to within one flop, with the domains following each
+other in the order ``clk_reg``, ``clk_core``, ``clk_pix``, so the few links between domains run only where
+a crossing bound already holds. No chain ends on a synchronizer's first stage. The chains shift at
+20 MHz on ``clk_core`` with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low.
+
+.. table:: Scan figures of the placed trial run
+
+   ===========================================  ===============================================
+   Figure                                       Value
+   ===========================================  ===============================================
+   Flops replaced by scan flops                 9,247 (scan swap stage log)
+   Chains                                       8
+   Flops a chain                                1,156, one chain 1,155 (global placement log)
+   Scan shift simulation through every chain    not run
+   ===========================================  ===============================================
+
+10.2 Memory self-test
+---------------------
+
+The self-test runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0, ten operations a
+word) on every macro through its BIST port at 120 MHz, one operation a cycle. It tests four groups of one
+macro kind in turn: sensor ring, calibration, core values, tiles. The four macros of a group run
+together, so the self-test current stays below the power workload's. The two-port sensor ring macros are
+tested through port A on ``clk_core``. Each memory unit compares its own read data and keeps a sticky
+fail flag a bank. The engine waits 15 cycles after a group's last operation before it samples the flags.
+
+A run takes 10 x (3 x 512 + 256) = 17,920 operations, about 18,000 core cycles or 150 us with the drain.
+It overwrites the calibration store, the core values and the tiles, so the tiles are invalidated after it
+and software loads the calibration again. The registers that start it and return its result are given in
+the interface description (Dewarper Interface, section 4.2). The testbench runs it as ``+test=bist``. The
+run on the final netlist is to be done.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The die is a wide rectangle fixed from 56 % utilization, counting the cells (flops at the area of the scan
+flop), a repair allowance of 5 % and the macros over the core. The core is as wide as an aspect of 1.40
+asks and never narrower than the widest tier and the crossing gap. The figures below are from the
+floorplan stage of the placed trial run.
+
+.. table:: Outline of the placed trial run
+
+   ===========================================  =================================================
+   Figure                                       Value
+   ===========================================  =================================================
+   Cell area, flops as scan flops               1,103,663 um2
+   Macro area, 16 macros                        1,719,844 um2
+   Core area                                    5,141,326 um2
+   Core, width x height                         2,682.72 x 1,916.46 um (507 rows of 3.78 um)
+   Core margin, x and y                         20.16 um and 22.68 um
+   Die, width x height                          2,723.04 x 1,961.82 um
+   Die aspect                                   1.388 (at most 1.45)
+   ===========================================  =================================================
+
+The core area is (1.05 x 1,103,663 + 1,719,844) / 0.56 = 5,140,518 um2 before snapping. The core width is
+``sqrt(5,140,518 x 1.40)`` = 2,682.67 um, snapped up to the 0.48 um site, and the height is the core
+area over the width, snapped up to the 3.78 um row. The widest tier and the crossing gap need only
+2,402.24 + 90 = 2,492.24 um, so the aspect sets the width. The architecture plan's 2.50 x 1.79 mm was
+sized for 33,000 cells. The trial netlist has 58,880 instances, macros included, and the outline follows the
+netlist until it is frozen.
+
+11.2 Tiers and bands
+--------------------
+
+The 16 macros are horizontal strips in four tiers, each turned so that its pins face its logic band.
+Every memory's four banks face one band, so its bank crossbar never leaves that band. Band A between the
+north tiers holds the locator, the calibration store and the core values ring. Band B between the south
+tiers holds the sensor ring, the sampler, the tile cache, the warp and the register port. The tiers are
+placed as follows in the trial run (y from the die's south edge).
+
+.. table:: Macro tiers of the placed trial run
+
+   =======  ====================================  ==========  ======================  ===========  =========
+   Tier     Macros, west to east                  Width (um)  y (um)                  Orientation  Pins face
+   =======  ====================================  ==========  ======================  ===========  =========
+   N-outer  calibration 0, 1, core values 0, 1    2,402.24    1,707.80 to 1,899.14    N (R0)       south
+   N-inner  calibration 2, 3, core values 2, 3    2,402.24    986.58 to 1,177.92      FS (MX)      north
+   S-inner  sensor ring 0, 1, tiles 0, 1          2,204.26    766.81 to 986.58        N (R0)       south
+   S-outer  sensor ring 2, 3, tiles 2, 3          2,204.26    62.68 to 282.45         FS (MX)      north
+   =======  ====================================  ==========  ======================  ===========  =========
+
+The outer tiers stand 40 um inside the north and south core edges, and N-inner and S-inner are back to
+back. The free height of 1,014.24 um is shared between the bands as their units share the cell area
+(52 % in band A). After the inner edge is snapped to a row, band A is 529.88 um high (1,177.92 to
+1,707.80 um) and band B 484.36 um (282.45 to 766.81 um, measured at the sensor ring macros). Global
+placement put 30,665 cells in band A and 28,199 in band B.
+
+Every macro has a halo of 10 um, and rows stop at the halo. The strips between the outer tiers and the
+core edge reach no pin and are kept free of cells. S-outer is aligned to the east core edge, which
+leaves 478.46 um at its west end (20.16 to 498.62 um) for the register port, its synchronizers and the
+test ports, and band B takes that corner as well.
+
+11.3 Band crossing
+------------------
+
+Metal1 to Metal4 are blocked over every macro, so signals pass between the bands only at a tier's end.
+The crossing is at the east end of the inner tiers, where the locator under the core values meets the
+tile cache under the tiles. It carries the locator's quads and fill handshake, the sampler's calibration
+reads and core value writes, and the register port's calibration access, self-test control and scan.
+The trial run leaves 280.48 um east of N-inner (2,422.40 to 2,702.88 um) and 478.46 um east of S-inner,
+against a minimum of 80 um. The wire count at the crossing and the global route overflow there are to be
+measured.
+
+11.4 Pins and layers
+--------------------
+
+Pins are placed by side from their names. ``pix_*``, ``clk_pix`` and ``rst_pix_n`` are on the west edge and
+``out_*`` on the east edge, both within band B (282.45 to 766.81 um) on Metal3. Every other pin is on the
+south edge, within 20.16 to 270.16 um on Metal2. Pins keep 30 um from the corners.
+
+Signals and clocks route on Metal1 to Metal5. TopMetal1 carries only the supply grid, and TopMetal2
+belongs to the chip. Metal5 runs east and west, so nothing crosses a tier north to south on it.
+
+The global placement of the trial run ended with an overflow of 0.0986 and a wire length of 2.98 m
+(half perimeter).
+
+12. Power grid and IR drop
+==========================
+
+12.1 Grid
+---------
+
+The block has one supply pair, ``VDD`` and ``VSS`` (1.2 V typical). The macros' ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins join the same pair. The grid is made of these layers.
+
+.. table:: Power grid
+
+   ===============  =========  ==========  ===========  ==============================================
+   Layer            Direction  Width (um)  Pitch (um)   Use
+   ===============  =========  ==========  ===========  ==============================================
+   Metal1           east-west  0.44        3.78         followpins on every row
+   Metal5           east-west  1.0         52.92        straps over the logic, 14 rows apart, midway
+                                                        between two followpins
+   Metal5           east-west  2.0         20.16        straps across every macro's Metal4 supply pins
+   TopMetal1        north-     4.0         60.0         straps over the full height, ``VSS`` from x =
+                    south                               50.16 um and ``VDD`` from x = 80.16 um
+   Metal5,          ring       5.0         spacing 2.0  ring 2 um outside the core, Metal5 on the north
+   TopMetal1                                            and south sides, TopMetal1 on the east and west
+   ===============  =========  ==========  ===========  ==============================================
+
+Via stacks join the followpins to TopMetal1 over the logic, Metal5 meets TopMetal1 wherever they cross,
+and the macro straps join the macros' Metal4 pins. The Metal5 straps stay narrow and between
+followpins, since a wider strap or one over a followpin leaves the followpins' via stacks no room. In the
+trial run both nets are connected. The grid stage reported 38 places, at the halo edges of sensor ring
+bank 1 (x = 1,401.6 um) and calibration bank 1 (x = 1,578.2 um), where no via to TopMetal1 was
+inserted.
+
+12.2 Supply taps
+----------------
+
+The chip's TopMetal2 feeds each rail at six taps, three on the north edge and three on the south,
+centered at x = W/6, W/2 and 5W/6 of the die width ``W``, with the ``VDD`` tap 15 um west and the ``VSS``
+tap 15 um east of each center. Sign-off feeds the grid at exactly these twelve points on TopMetal1.
+
+.. table:: Tap positions for the trial run's die (W = 2,723.04 um)
+
+   ======  ================  ================  ================
+   Rail    x at W/6 (um)     x at W/2 (um)     x at 5W/6 (um)
+   ======  ================  ================  ================
+   VDD     438.84            1,346.52          2,254.20
+   VSS     468.84            1,376.52          2,284.20
+   ======  ================  ================  ================
+
+In the trial run only the pair at W/6 falls on a TopMetal1 strap of its own net. The pairs at W/2 and
+5W/6 lie 6.4 to 14.0 um from the center of the nearest strap of their net, off its 4 um width, so the
+straps must be aligned to the taps when the outline is frozen.
+
+12.3 IR drop
+------------
+
+Static drop is linear in the load current, so 2 % at 1.25 times the power workload's power is 1.6 %
+(19.2 mV) at that power, which is the limit. The drop from the chip's own supply to the TopMetal2 taps
+is the chip's share and is not part of it. The limit is divided as follows.
+
+.. table:: IR drop budget
+
+   ======================================  ==========
+   Part                                    Drop (mV)
+   ======================================  ==========
+   Taps, ring and TopMetal1                9
+   Metal5 straps and via stacks            4
+   Metal1 rails                            2
+   Reserve for hot spots                   4
+   Total                                   19 of 19.2
+   ======================================  ==========
+
+The hot spots are expected at the locator's multipliers in band A, between two macro tiers that draw
+heavily themselves, and where clock buffers bunch at macro clock pins. They are cleared by added
+TopMetal1 and Metal5 straps, extra via rows and spreading the clock buffers, with setup and hold kept.
+The power workload is the testbench run ``+test=virus``, with the idle macro ports' full-activity power
+added per macro. Its power, the IR map and each rail's worst drop are to be measured.

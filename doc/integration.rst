@@ -1,0 +1,199 @@
+.. ======================================================================
+.. integration.rst
+.. Notes for integrating dewarp into the chip
+.. ======================================================================
+
+===============================
+Dewarper Integration Notes
+===============================
+
+1. Block
+========
+
+``dewarp`` is one flat hardened block in IHP SG13G2 with 16 SRAM macros, a core clock of 120 MHz and one
+supply pair. The chip sees it as a rectangle with its signal pins on the west, east and south edges and
+its supply pins on TopMetal1. Signals inside the block use Metal1 to Metal5, and the block's grid uses
+TopMetal1. TopMetal2 over the block belongs to the chip. The outline is set from the netlist at RTL
+freeze. The placed trial run gives a die of 2,723.04 x 1,961.82 um (Dewarper Specification, section
+11.1), and the figures below that depend on the outline are from that run.
+
+The function, the protocols at every port and the register map are specified in the interface
+description (Dewarper Interface). These notes give what the chip needs around them.
+
+2. Ports and sides
+==================
+
+Each port group sits on the edge that faces its partner. Every data port is registered at the block
+boundary, so an input goes straight to one flop and an output comes straight from one.
+
+.. table:: Port groups and their pins
+
+   ======  ==========  =========  =====================  ==================================================
+   Edge    Clock       Pin layer  Span (um)              Ports
+   ======  ==========  =========  =====================  ==================================================
+   west    clk_pix     Metal3     y 282.45 to 766.81     ``clk_pix``, ``rst_pix_n``, ``pix_valid``, ``pix_sof``,
+                                                         ``pix_eol``, ``pix_data[29:0]``, ``pix_ready``
+   east    clk_core    Metal3     y 282.45 to 766.81     ``out_valid``, ``out_sof``, ``out_eol``,
+                                                         ``out_data[29:0]``, ``out_ready``
+   south   clk_reg,    Metal2     x 20.16 to 270.16      ``clk_core``, ``rst_core_n``, ``clk_reg``, ``rst_reg_n``,
+           clk_core                                      ``reg_*``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+                                                         ``scan_out[7:0]``
+   ======  ==========  =========  =====================  ==================================================
+
+The demosaic stage lies across the die, west of the block, and the display scaler abuts the east edge.
+The register port and the test pins share the south-west corner, where the register port's logic sits.
+The block has 173 signal pins.
+
+3. Clocks
+=========
+
+The chip supplies all three clocks from its own clock tree. They are asynchronous to each other, and the
+block needs no phase relation between them. The block has no divider, PLL or clock output.
+
+.. table:: Clocks
+
+   =============  =========  ===========  ================================================================
+   Clock          Frequency  Period (ns)  Source and use
+   =============  =========  ===========  ================================================================
+   ``clk_core``   120 MHz    8.333        core clock of the chip, also the scan clock at 20 MHz (50 ns)
+   ``clk_pix``    74.25 MHz  13.468       pixel clock of the demosaic stage, times every ``pix_*`` port
+   ``clk_reg``    50 MHz     20.0         clock of the register bus, times every ``reg_*`` port
+   =============  =========  ===========  ================================================================
+
+Each port group is timed against the clock of its partner as it arrives at the block boundary. In
+``test_mode`` the block clocks its pixel and register domains from ``clk_core`` through its own clock
+muxes, so ``clk_pix`` and ``clk_reg`` may stop during scan.
+
+4. Resets
+=========
+
+The three resets are low active and asynchronous. Each may be asserted and released at any time, with
+no relation to any clock, because the block synchronizes every release into each domain that the reset
+clears. Each reset must stay asserted for at least 400 ns with all three clocks running (Dewarper
+Interface, section 6), which is 20 cycles of ``clk_reg``. The same section gives the effect of each reset
+alone, and which ports stay quiet during it.
+
+.. table:: Resets
+
+   ===============  ==========================================  =================================
+   Reset            Clears                                      Other domains it reaches
+   ===============  ==========================================  =================================
+   ``rst_core_n``   every core unit, the sensor ring and the    ``clk_pix``, ``clk_reg``
+                    register port on both sides
+   ``rst_pix_n``    pixel side of the sensor ring, the window   ``clk_core``
+                    being received
+   ``rst_reg_n``    register side of the port, the request in   ``clk_core``
+                    flight
+   ===============  ==========================================  =================================
+
+The calibration memory keeps its contents through every reset, so software loads it once after power-up
+and after each memory self-test. In ``test_mode`` the reset pins act directly on the flops.
+
+5. Timing at the ports
+======================
+
+The chip must meet the following budgets outside the block. Delays are taken from the mean arrival of
+the port's clock at the boundary. Every input is driven by an ``sg13g2_buf_2``, and every output drives the
+load given. The in-block share is the period less the outside delay and the setup uncertainty of 0.25 ns.
+
+.. table:: Port budgets in the functional and self-test modes
+
+   =================================  ==========  ===========  ============  =============  =========
+   Ports                              Clock       Outside      Outside       In-block       Load (fF)
+                                                  max (ns)     min (ns)      share (ns)
+   =================================  ==========  ===========  ============  =============  =========
+   ``pix_*`` inputs, ``pix_ready``    clk_pix     6.7          0.0           6.52           20
+   ``out_*``, ``out_ready``           clk_core    3.75         0.0           4.33           10
+   ``reg_*`` inputs and outputs       clk_reg     8.0          0.0           11.75          20
+   ``scan_in``, ``scan_out``          clk_core    3.75         0.0           4.33           20
+   =================================  ==========  ===========  ============  =============  =========
+
+The reset pins are bounded to one core period (8.333 ns) from the pin to every synchronizer that they
+reach, and their hold is not checked. ``test_mode`` is held low by case analysis in these modes.
+
+In scan shift and capture every port, resets included, is driven and strobed by the tester on ``clk_core``
+at 50 ns, with 10 ns outside and 39.75 ns left inside.
+
+The block is timed against these budgets at the slow corner (1.08 V, 125 C) for setup and at the fast
+corner for hold too, with a derate of 5 %. They have been checked only on the placed trial run, with
+ideal clocks, and not yet on a routed block.
+
+6. Supply
+=========
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its pins are the TopMetal1 straps, which run
+north and south over the full height, 4 um wide and 60 um apart for each net, and the TopMetal1 sides of
+its core ring. The chip's TopMetal2 feeds each rail at six taps, three on the north edge and three on the
+south, centered at x = W/6, W/2 and 5W/6 of the die width ``W``, with the ``VDD`` tap 15 um west and the
+``VSS`` tap 15 um east of each center. The taps land on the ends of the block's TopMetal1 straps.
+
+.. table:: Tap positions for the trial run's die (W = 2,723.04 um), on the north and the south edge
+
+   ======  ================  ================  ================
+   Rail    x at W/6 (um)     x at W/2 (um)     x at 5W/6 (um)
+   ======  ================  ================  ================
+   VDD     438.84            1,346.52          2,254.20
+   VSS     468.84            1,376.52          2,284.20
+   ======  ================  ================  ================
+
+In the trial run only the pair at W/6 lands on a strap of its own net. The straps are aligned to all
+twelve taps when the outline is frozen (Dewarper Specification, section 12.2), and the positions are
+recomputed from the final die width.
+
+The static drop inside the block, measured from the twelve taps, is held to 1.6 % (19.2 mV) at the power
+of the block's power workload, which is 2 % at 1.25 times that power. The drop in the chip's own grid
+down to the taps is the chip's share and comes on top. The workload's power and the block's drop are to
+be measured.
+
+7. Test mode and scan
+=====================
+
+With ``test_mode`` high every flop of the block runs on ``clk_core``, the reset synchronizers pass the
+reset pins straight through and every clock gate is open. Eight scan chains run from ``scan_in[7:0]`` to
+``scan_out[7:0]`` and shift while ``scan_en`` is high, at up to 20 MHz. Each chain holds about 1,156
+flops in the trial run (9,247 in all), so one load takes 1,156 shift cycles (57.8 us at 20 MHz). The
+chains cover every flop, the memory self-test logic included. The macros are not in the chains.
+
+In functional use ``test_mode`` and ``scan_en`` must be held low.
+
+8. Memory self-test
+===================
+
+The memory self-test is run by software over the register port:
+
+1. Clear ``CONTROL.run`` and wait until ``STATUS.frame_busy`` is low and no window is being received.
+2. Write ``CONTROL.bist_start``. A start while ``run`` is set or a frame is busy is ignored.
+3. Poll ``STATUS.bist_done``. A run takes about 18,000 core cycles (150 us).
+4. Read ``BIST_RESULT``, whose low half holds a pass bit and high half a fail bit for each macro.
+5. Load the whole calibration again, then set ``run``.
+
+The self-test overwrites the calibration, the core values and the tiles. The tiles are invalidated by the
+block itself, and the next window rewrites the core values, but the calibration must be reloaded. The
+lens registers are not touched. The test groups four macros of one kind at a time, so its current stays
+below that of the power workload.
+
+9. Hand-off views
+=================
+
+The Makefile builds the views below as far as the flow goes. The flow runs through placement so far, so
+the views that follow routing have no target yet.
+
+.. table:: Hand-off views
+
+   ===========================  ========================================================  ===============
+   View                         Content                                                   State
+   ===========================  ========================================================  ===============
+   Netlist, synthesized         gate-level netlist before scan and layout                 built
+   Netlist, placed              netlist with scan flops and design repair                 built
+   DEF, placed                  placed cells, macros, pins and supply grid                built
+   SDC per mode                 ``func``, ``mbist``, ``shift``, ``capture``, each made    source files
+                                of the constraint files of its mode                       only
+   GDS                          merged layout with the macros                             not built
+   LEF                          abstract with pins, obstructions and supply pins          not built
+   Liberty per corner           timing model of the block at slow, typical and fast       not built
+   Netlist, routed              final netlist with the scan chains                        not built
+   SPEF                         extracted parasitics of the routed block                  not built
+   ===========================  ========================================================  ===============
+
+The scan chains are stitched after the first global placement, so only the placed and later netlists
+have them.
