@@ -160,11 +160,15 @@ module tile_cache (
 
   logic             quad_write;
   logic             banks_free;
+  logic             fill_busy;
+  logic             final_pixel;
   logic             read_issue;
   logic [SLOTS-1:0] read_slots;
 
+  // The frame's last pixel waits until no fill is in flight, so that the
+  // held span is never released under a fill.
   assign banks_free  = !quad_write & !bist_enable;
-  assign lookup_done = lookup_valid & read_allow & (!lookup_inside | (all_hit & banks_free));
+  assign lookup_done = lookup_valid & read_allow & (!lookup_inside | (all_hit & banks_free)) & !(final_pixel & fill_busy);
   assign read_issue  = lookup_done & lookup_inside;
   assign read_slots  = read_issue ? (tile_hit_slots[0] | tile_hit_slots[1] | tile_hit_slots[2] | tile_hit_slots[3]) : '0;
 
@@ -393,10 +397,29 @@ module tile_cache (
   assign victim = (|free_slots) ? lowest_slot(free_slots) : slot_index(newest_slots);
 
   // ==========================================================================
+  // Output row count
+  // ==========================================================================
+
+  logic       row_end;
+  logic [9:0] output_row;
+
+  assign row_end     = lookup_done & lookup_row_end;
+  assign final_pixel = lookup_valid & lookup_row_end & (output_row == 10'd1023);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_row <= '0;
+    end else if (frame_start) begin
+      output_row <= '0;
+    end else if (row_end) begin
+      output_row <= output_row + 10'd1;
+    end
+  end
+
+  // ==========================================================================
   // Fill requests
   // ==========================================================================
 
-  logic       fill_busy;
   logic       fill_discard;
   logic       clear_all;
   logic       request_miss;
@@ -407,7 +430,7 @@ module tile_cache (
 
   assign clear_all        = frame_start | invalidate_tiles | bist_enable;
   assign request_miss     = !fill_busy & !clear_all & miss_pending;
-  assign request_prefetch = !fill_busy & !clear_all & !miss_pending & prefetch_want & !cache_off;
+  assign request_prefetch = !fill_busy & !clear_all & !miss_pending & prefetch_want & !cache_off & !final_pixel;
   assign request          = request_miss | request_prefetch;
   assign request_tile_x   = request_miss ? miss_tile_x : prefetch_tile_x;
   assign request_tile_y   = request_miss ? miss_tile_y : prefetch_tile_y;
@@ -425,7 +448,7 @@ module tile_cache (
       miss_tile_x  <= miss_found_x;
       miss_tile_y  <= miss_found_y;
 
-      if (request | clear_all) begin
+      if (request | clear_all | row_end) begin
         prefetch_want <= 1'b0;
       end else if (read_issue) begin
         prefetch_want   <= ahead_found & !lookup_row_end;
@@ -468,7 +491,6 @@ module tile_cache (
   // Slot state update
   // ==========================================================================
 
-  logic             row_end;
   logic             completed;
   logic [SLOTS-1:0] left_slots;
   logic [SLOTS-1:0] valid_next;
@@ -477,7 +499,6 @@ module tile_cache (
   logic [SLOTS-1:0] touched_row_next;
   logic [SLOTS-1:0] touched_previous_next;
 
-  assign row_end    = lookup_done & lookup_row_end;
   assign completed  = fill_done & !fill_discard;
   assign left_slots = (lookup_done & cache_off) ? (last_read_slots & ~read_slots) : '0;
 

@@ -125,21 +125,22 @@ module warp (
   // ==========================================================================
 
   warp_output u_output (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .issue         (lookup_done),
-    .read_allow    (read_allow),
-    .pixel_valid   (pixel_valid),
-    .pixel_sof     (pixel_sof),
-    .pixel_row_end (pixel_row_end),
-    .pixel_last    (pixel_last),
-    .pixel_data    (pixel_data),
-    .out_valid     (out_valid),
-    .out_sof       (out_sof),
-    .out_eol       (out_eol),
-    .out_data      (out_data),
-    .out_ready     (out_ready),
-    .last_sent     (last_sent)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clock_gate_test (clock_gate_test),
+    .issue           (lookup_done),
+    .read_allow      (read_allow),
+    .pixel_valid     (pixel_valid),
+    .pixel_sof       (pixel_sof),
+    .pixel_row_end   (pixel_row_end),
+    .pixel_last      (pixel_last),
+    .pixel_data      (pixel_data),
+    .out_valid       (out_valid),
+    .out_sof         (out_sof),
+    .out_eol         (out_eol),
+    .out_data        (out_data),
+    .out_ready       (out_ready),
+    .last_sent       (last_sent)
   );
 
   // ==========================================================================

@@ -63,29 +63,35 @@ module warp_interpolate (
   // Bank read latency
   // ==========================================================================
 
-  // black, markers, parities, fractions
+  // The blend is symmetric: swapping two corners and replacing the fraction
+  // f by 256 - f gives the same value exactly. The banks therefore keep their
+  // fixed order (even column and even row first), and an odd i0 or j0 turns
+  // its fraction f into the weight 256 - f, which can reach 256. This saves
+  // the corner multiplexers.
+  logic [8:0] column_weight;
+  logic [8:0] row_weight;
+
+  assign column_weight = issue_column_parity ? 9'd256 - {1'b0, issue_column_fraction} : {1'b0, issue_column_fraction};
+  assign row_weight    = issue_row_parity ? 9'd256 - {1'b0, issue_row_fraction} : {1'b0, issue_row_fraction};
+
+  // black, markers, weights
   logic [2:0][21:0] wait_info;
 
   always_ff @(posedge blend_clk) begin
-    wait_info[0] <= {!issue_inside, issue_last, issue_row_end, issue_sof, issue_row_parity, issue_column_parity,
-                     issue_column_fraction, issue_row_fraction};
+    wait_info[0] <= {!issue_inside, issue_last, issue_row_end, issue_sof, column_weight, row_weight};
     wait_info[1] <= wait_info[0];
     wait_info[2] <= wait_info[1];
   end
 
   logic       read_black;
   logic [2:0] read_marks;
-  logic       read_row_parity;
-  logic       read_column_parity;
-  logic [7:0] read_column_fraction;
-  logic [7:0] read_row_fraction;
+  logic [8:0] read_column_weight;
+  logic [8:0] read_row_weight;
 
-  assign read_black           = wait_info[2][21];
-  assign read_marks           = wait_info[2][20:18];
-  assign read_row_parity      = wait_info[2][17];
-  assign read_column_parity   = wait_info[2][16];
-  assign read_column_fraction = wait_info[2][15:8];
-  assign read_row_fraction    = wait_info[2][7:0];
+  assign read_black         = wait_info[2][21];
+  assign read_marks         = wait_info[2][20:18];
+  assign read_column_weight = wait_info[2][17:9];
+  assign read_row_weight    = wait_info[2][8:0];
 
   // ==========================================================================
   // Stage D: corners and differences
@@ -96,31 +102,25 @@ module warp_interpolate (
   logic [29:0] corner_01;
   logic [29:0] corner_11;
 
-  always_comb begin
-    corner_00 = bank_sample[{read_row_parity, read_column_parity}];
-    corner_10 = bank_sample[{read_row_parity, !read_column_parity}];
-    corner_01 = bank_sample[{!read_row_parity, read_column_parity}];
-    corner_11 = bank_sample[{!read_row_parity, !read_column_parity}];
-    if (read_black) begin
-      corner_00 = '0;
-      corner_10 = '0;
-      corner_01 = '0;
-      corner_11 = '0;
-    end
-  end
+  assign corner_00 = bank_sample[0];
+  assign corner_10 = bank_sample[1];
+  assign corner_01 = bank_sample[2];
+  assign corner_11 = bank_sample[3];
 
+  logic               d_black;
   logic        [2:0]  d_marks;
-  logic        [7:0]  d_column_fraction;
-  logic        [7:0]  d_row_fraction;
+  logic        [8:0]  d_column_weight;
+  logic        [8:0]  d_row_weight;
   logic        [9:0]  d_base   [3];
   logic signed [10:0] d_step_x [3];
   logic signed [10:0] d_step_y [3];
   logic signed [11:0] d_twist  [3];
 
   always_ff @(posedge blend_clk) begin
-    d_marks           <= read_marks;
-    d_column_fraction <= read_column_fraction;
-    d_row_fraction    <= read_row_fraction;
+    d_black         <= read_black;
+    d_marks         <= read_marks;
+    d_column_weight <= read_column_weight;
+    d_row_weight    <= read_row_weight;
     for (int c = 0; c < 3; c++) begin
       d_base[c]   <= corner_00[10*c +: 10];
       d_step_x[c] <= $signed({1'b0, corner_10[10*c +: 10]}) - $signed({1'b0, corner_00[10*c +: 10]});
@@ -134,8 +134,9 @@ module warp_interpolate (
   // Stage B1: top row and its difference to the bottom row
   // ==========================================================================
 
+  logic               b1_black;
   logic        [2:0]  b1_marks;
-  logic        [7:0]  b1_row_fraction;
+  logic        [8:0]  b1_row_weight;
   logic        [17:0] b1_top  [3];
   logic signed [18:0] b1_rise [3];
   logic signed [19:0] top_wide  [3];
@@ -143,14 +144,15 @@ module warp_interpolate (
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      top_wide[c]  = $signed({2'b00, d_base[c], 8'h00}) + d_step_x[c] * $signed({1'b0, d_column_fraction});
-      rise_wide[c] = $signed({d_step_y[c], 8'h00}) + d_twist[c] * $signed({1'b0, d_column_fraction});
+      top_wide[c]  = $signed({2'b00, d_base[c], 8'h00}) + d_step_x[c] * $signed({1'b0, d_column_weight});
+      rise_wide[c] = 20'($signed({d_step_y[c], 8'h00})) + d_twist[c] * $signed({1'b0, d_column_weight});
     end
   end
 
   always_ff @(posedge blend_clk) begin
-    b1_marks        <= d_marks;
-    b1_row_fraction <= d_row_fraction;
+    b1_black      <= d_black;
+    b1_marks      <= d_marks;
+    b1_row_weight <= d_row_weight;
     for (int c = 0; c < 3; c++) begin
       b1_top[c]  <= top_wide[c][17:0];
       b1_rise[c] <= rise_wide[c][18:0];
@@ -165,14 +167,14 @@ module warp_interpolate (
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      blend[c] = $signed({2'b00, b1_top[c], 8'h00}) + b1_rise[c] * $signed({1'b0, b1_row_fraction}) + 28'sd32768;
+      blend[c] = $signed({2'b00, b1_top[c], 8'h00}) + b1_rise[c] * $signed({1'b0, b1_row_weight}) + 28'sd32768;
     end
   end
 
   always_ff @(posedge blend_clk) begin
     {pixel_last, pixel_row_end, pixel_sof} <= b1_marks;
     for (int c = 0; c < 3; c++) begin
-      pixel_data[10*c +: 10] <= blend[c][25:16];
+      pixel_data[10*c +: 10] <= b1_black ? 10'd0 : blend[c][25:16];
     end
   end
 

@@ -6,6 +6,7 @@
 module warp_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clock_gate_test,
 
   input  logic        issue,
   output logic        read_allow,
@@ -47,10 +48,23 @@ module warp_output (
   assign load         = !out_valid | out_ready;
   assign pop          = load & !buffer_empty;
 
-  always_ff @(posedge clk) begin
-    if (pixel_valid) begin
-      entry[write_pointer] <= {pixel_last, pixel_row_end, pixel_sof, pixel_data};
+  // one clock gate an entry, which saves the load multiplexer of every bit
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        entry_clk;
+    logic [32:0] stored;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (pixel_valid & (write_pointer == 3'(k))),
+      .test_enable (clock_gate_test),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {pixel_last, pixel_row_end, pixel_sof, pixel_data};
     end
+
+    assign entry[k] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

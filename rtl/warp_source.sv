@@ -27,9 +27,11 @@ module warp_source (
   input  logic        lookup_done
 );
 
-  localparam logic signed [10:0] EDGE_LOW   = -11'sd1023;
-  localparam logic signed [10:0] EDGE_HIGH  = 11'sd1023;
-  localparam logic [19:0]        EDGE_SQUARE = 20'd1046529;
+  // corner pixel (-1023, -1023): R = 2 * 1023^2, q = 32704, q^2 mod 2^15
+  localparam logic signed [10:0] EDGE_LOW      = -11'sd1023;
+  localparam logic signed [10:0] EDGE_HIGH     = 11'sd1023;
+  localparam logic [20:0]        CORNER_RADIUS = 21'd2093058;
+  localparam logic [14:0]        CORNER_SQUARE = 15'd4096;
 
   // ==========================================================================
   // Lens terms, shadowed at frame start
@@ -37,31 +39,46 @@ module warp_source (
 
   logic        [15:0] center_u;
   logic        [15:0] center_v;
-  logic signed [23:0] term_k0;
+  logic signed [25:0] term_base;
   logic signed [23:0] term_k1;
   logic signed [23:0] term_k2;
 
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      center_u <= lens_cu;
-      center_v <= lens_cv;
-      term_k0  <= lens_k0;
-      term_k1  <= lens_k1;
-      term_k2  <= lens_k2;
-    end
+  logic terms_clk;
+
+  clock_gate u_terms_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (clock_gate_test),
+    .gated_clk   (terms_clk)
+  );
+
+  always_ff @(posedge terms_clk) begin
+    center_u  <= lens_cu;
+    center_v  <= lens_cv;
+    term_base <= 26'($signed(lens_k0)) + 26'($signed(lens_k1)) + 26'($signed(lens_k2));
+    term_k1   <= lens_k1;
+    term_k2   <= lens_k2;
   end
 
   // ==========================================================================
-  // Raster
+  // Raster and squared radius
   // ==========================================================================
+
+  // The polynomial is carried from pixel to pixel in raster order. Each pixel
+  // differs from the one before by one step of 2 in dx, or at a row change by
+  // one step in dy (dx returns from 1023 to -1023, which keeps dx^2), so
+  // q, q^2, k1 q and k2 q2 change by small amounts that need short products.
+  // Each sum keeps its low 15 bits and passes its carry on, which gives the
+  // floor shifts of the specification exactly.
 
   logic               advance;
   logic               raster_valid;
   logic               raster_step;
   logic signed [10:0] raster_dx;
   logic signed [10:0] raster_dy;
-  logic        [19:0] raster_dx_square;
-  logic        [19:0] raster_dy_square;
+  logic        [20:0] raster_radius;
+  logic signed [7:0]  raster_q_step;
+  logic        [15:0] raster_q_pair;
   logic               raster_sof;
   logic               raster_eol;
   logic               raster_last;
@@ -82,31 +99,47 @@ module warp_source (
   end
 
   // (d + 2)^2 = d^2 + 4 d + 4
-  always_ff @(posedge clk) begin
+  logic signed [10:0] radius_axis;
+  logic signed [13:0] radius_step;
+  logic        [20:0] radius_next;
+  logic signed [13:0] radius_low_sum;
+
+  assign radius_axis    = raster_eol ? raster_dy : raster_dx;
+  assign radius_step    = $signed({radius_axis, 2'b00}) + 14'sd4;
+  assign radius_next    = raster_radius + 21'($signed(radius_step));
+  assign radius_low_sum = $signed({8'h00, raster_radius[5:0]}) + radius_step;
+
+  logic raster_clk;
+
+  clock_gate u_raster_gate (
+    .clk         (clk),
+    .enable      (frame_start | raster_step),
+    .test_enable (clock_gate_test),
+    .gated_clk   (raster_clk)
+  );
+
+  // the steps of q are not used by the first pixel
+  always_ff @(posedge raster_clk) begin
+    raster_q_step <= radius_low_sum[13:6];
+    raster_q_pair <= {1'b0, raster_radius[20:6]} + {1'b0, radius_next[20:6]};
     if (frame_start) begin
-      raster_dx        <= EDGE_LOW;
-      raster_dy        <= EDGE_LOW;
-      raster_dx_square <= EDGE_SQUARE;
-      raster_dy_square <= EDGE_SQUARE;
-    end else if (raster_step) begin
+      raster_dx     <= EDGE_LOW;
+      raster_dy     <= EDGE_LOW;
+      raster_radius <= CORNER_RADIUS;
+    end else begin
       if (raster_eol) begin
-        raster_dx        <= EDGE_LOW;
-        raster_dx_square <= EDGE_SQUARE;
-        raster_dy        <= raster_dy + 11'sd2;
-        raster_dy_square <= raster_dy_square + {{7{raster_dy[10]}}, raster_dy, 2'b00} + 20'd4;
+        raster_dx <= EDGE_LOW;
+        raster_dy <= raster_dy + 11'sd2;
       end else begin
-        raster_dx        <= raster_dx + 11'sd2;
-        raster_dx_square <= raster_dx_square + {{7{raster_dx[10]}}, raster_dx, 2'b00} + 20'd4;
+        raster_dx <= raster_dx + 11'sd2;
       end
+      raster_radius <= radius_next;
     end
   end
 
   // ==========================================================================
   // Polynomial pipeline, gated while stalled or empty
   // ==========================================================================
-
-  // Each wide product is split into two partial products in one stage and
-  // summed in the next, to keep every stage near 6 ns at the slow corner.
 
   logic pipe_clk;
   logic pipe_enable;
@@ -145,120 +178,114 @@ module warp_source (
   end
 
   // markers: start of frame, end of row, last pixel
-  logic        [2:0]  p1_marks;
-  logic        [2:0]  p2_marks;
-  logic        [2:0]  p3_marks;
-  logic        [2:0]  p4_marks;
-  logic        [2:0]  p5_marks;
-  logic        [2:0]  p6_marks;
-  logic signed [10:0] p1_dx;
-  logic signed [10:0] p1_dy;
-  logic signed [10:0] p2_dx;
-  logic signed [10:0] p2_dy;
-  logic signed [10:0] p3_dx;
-  logic signed [10:0] p3_dy;
-  logic signed [10:0] p4_dx;
-  logic signed [10:0] p4_dy;
-  logic signed [10:0] p5_dx;
-  logic signed [10:0] p5_dy;
+  logic [2:0] p1_marks;
+  logic [2:0] p2_marks;
+  logic [2:0] p3_marks;
+  logic [2:0] p4_marks;
+  logic [2:0] p5_marks;
+  logic [2:0] p6_marks;
 
-  // stage 1: squared radius
-  logic [20:0] radius_square;
-  logic [14:0] p1_q;
-
-  assign radius_square = {1'b0, raster_dx_square} + {1'b0, raster_dy_square};
+  // stage 1: change of q^2, (q' - q) (q' + q)
+  logic signed [23:0] p1_square_step;
+  logic signed [7:0]  p1_q_step;
 
   always_ff @(posedge pipe_clk) begin
-    p1_marks <= {raster_last, raster_eol, raster_sof};
-    p1_dx    <= raster_dx;
-    p1_dy    <= raster_dy;
-    p1_q     <= radius_square[20:6];
+    p1_marks       <= {raster_last, raster_eol, raster_sof};
+    p1_square_step <= raster_q_step * $signed({1'b0, raster_q_pair});
+    p1_q_step      <= raster_q_step;
   end
 
-  // stage 2: q squared, linear term in two parts
-  logic        [29:0] q_product;
-  logic signed [31:0] linear_high;
-  logic signed [31:0] linear_low;
-  logic        [14:0] p2_q2;
-  logic signed [31:0] p2_linear_high;
-  logic signed [31:0] p2_linear_low;
+  // stage 2: q^2 mod 2^15, carry is the change of q2
+  logic signed [24:0] square_sum;
+  logic        [14:0] p2_square_low;
+  logic signed [8:0]  p2_q2_step;
+  logic signed [7:0]  p2_q_step;
 
-  assign q_product   = p1_q * p1_q;
-  assign linear_high = term_k1 * $signed({1'b0, p1_q[14:8]});
-  assign linear_low  = term_k1 * $signed({1'b0, p1_q[7:0]});
+  assign square_sum = $signed({10'h000, p2_square_low}) + 25'(p1_square_step);
 
   always_ff @(posedge pipe_clk) begin
-    p2_marks       <= p1_marks;
-    p2_dx          <= p1_dx;
-    p2_dy          <= p1_dy;
-    p2_q2          <= q_product[29:15];
-    p2_linear_high <= linear_high;
-    p2_linear_low  <= linear_low;
-  end
-
-  // stage 3: linear term summed, quadratic term in two parts
-  logic signed [39:0] linear_sum;
-  logic signed [31:0] quadratic_high;
-  logic signed [31:0] quadratic_low;
-  logic signed [23:0] p3_linear;
-  logic signed [31:0] p3_quadratic_high;
-  logic signed [31:0] p3_quadratic_low;
-
-  assign linear_sum     = $signed({p2_linear_high, 8'h00}) + $signed({{8{p2_linear_low[31]}}, p2_linear_low});
-  assign quadratic_high = term_k2 * $signed({1'b0, p2_q2[14:8]});
-  assign quadratic_low  = term_k2 * $signed({1'b0, p2_q2[7:0]});
-
-  always_ff @(posedge pipe_clk) begin
-    p3_marks          <= p2_marks;
-    p3_dx             <= p2_dx;
-    p3_dy             <= p2_dy;
-    p3_linear         <= linear_sum[38:15];
-    p3_quadratic_high <= quadratic_high;
-    p3_quadratic_low  <= quadratic_low;
-  end
-
-  // stage 4: quadratic term summed
-  logic signed [39:0] quadratic_sum;
-  logic signed [23:0] p4_linear;
-  logic signed [23:0] p4_quadratic;
-
-  assign quadratic_sum = $signed({p3_quadratic_high, 8'h00}) + $signed({{8{p3_quadratic_low[31]}}, p3_quadratic_low});
-
-  always_ff @(posedge pipe_clk) begin
-    p4_marks     <= p3_marks;
-    p4_dx        <= p3_dx;
-    p4_dy        <= p3_dy;
-    p4_linear    <= p3_linear;
-    p4_quadratic <= quadratic_sum[38:15];
-  end
-
-  // stage 5: scale, saturated to 0 .. 2^23 - 1
-  logic signed [25:0] scale_sum;
-  logic        [22:0] scale;
-  logic        [22:0] p5_scale;
-
-  assign scale_sum = $signed({{2{term_k0[23]}}, term_k0})
-                   + $signed({{2{p4_linear[23]}}, p4_linear})
-                   + $signed({{2{p4_quadratic[23]}}, p4_quadratic});
-
-  always_comb begin
-    if (scale_sum[25]) begin
-      scale = '0;
-    end else if (scale_sum[24:23] != 2'b00) begin
-      scale = '1;
+    p2_marks  <= p1_marks;
+    p2_q_step <= p1_q_step;
+    if (p1_marks[0]) begin
+      p2_square_low <= CORNER_SQUARE;
     end else begin
-      scale = scale_sum[22:0];
+      p2_square_low <= square_sum[14:0];
+      p2_q2_step    <= square_sum[23:15];
     end
   end
 
+  // stage 3: changes of k1 q and k2 q2
+  logic signed [31:0] p3_linear_step;
+  logic signed [32:0] p3_quadratic_step;
+
   always_ff @(posedge pipe_clk) begin
-    p5_marks <= p4_marks;
-    p5_dx    <= p4_dx;
-    p5_dy    <= p4_dy;
-    p5_scale <= scale;
+    p3_marks          <= p2_marks;
+    p3_linear_step    <= term_k1 * p2_q_step;
+    p3_quadratic_step <= term_k2 * p2_q2_step;
   end
 
-  // stage 6: offsets from the center in two parts
+  // stage 4: k1 q and k2 q2 mod 2^15, carries are the changes of their shifts
+  logic signed [24:0] negative_k1;
+  logic signed [24:0] negative_k2;
+  logic signed [32:0] linear_sum;
+  logic signed [33:0] quadratic_sum;
+  logic        [14:0] p4_linear_low;
+  logic        [14:0] p4_quadratic_low;
+  logic signed [17:0] p4_linear_carry;
+  logic signed [18:0] p4_quadratic_carry;
+
+  // At the corner pixel k1 q = 2^15 k1 - 2^6 k1 and k2 q2 = 2^15 k2 - 2^7 k2.
+  // Their shifts are k1 + (-k1 >> 9) and k2 + (-k2 >> 8): k1 and k2 are in
+  // the base term and the rest is passed on as the first carries.
+  assign negative_k1   = -25'(term_k1);
+  assign negative_k2   = -25'(term_k2);
+  assign linear_sum    = $signed({18'h00000, p4_linear_low}) + 33'(p3_linear_step);
+  assign quadratic_sum = $signed({19'h00000, p4_quadratic_low}) + 34'(p3_quadratic_step);
+
+  always_ff @(posedge pipe_clk) begin
+    p4_marks <= p3_marks;
+    if (p3_marks[0]) begin
+      p4_linear_low      <= {negative_k1[8:0], 6'h00};
+      p4_quadratic_low   <= {negative_k2[7:0], 7'h00};
+      p4_linear_carry    <= 18'($signed(negative_k1[24:9]));
+      p4_quadratic_carry <= 19'($signed(negative_k2[24:8]));
+    end else begin
+      p4_linear_low      <= linear_sum[14:0];
+      p4_quadratic_low   <= quadratic_sum[14:0];
+      p4_linear_carry    <= linear_sum[32:15];
+      p4_quadratic_carry <= quadratic_sum[33:15];
+    end
+  end
+
+  // stage 5: scale before saturation, k0 + (k1 q >> 15) + (k2 q2 >> 15)
+  logic signed [25:0] scale_before;
+  logic signed [25:0] p5_scale_sum;
+  logic signed [10:0] p5_dx;
+  logic signed [10:0] p5_dy;
+
+  assign scale_before = p4_marks[0] ? term_base : p5_scale_sum;
+
+  always_ff @(posedge pipe_clk) begin
+    p5_marks     <= p4_marks;
+    p5_scale_sum <= scale_before + 26'(p4_linear_carry) + 26'(p4_quadratic_carry);
+  end
+
+  // raster position again, counted at stage 5
+  always_ff @(posedge pipe_clk) begin
+    if (p4_marks[0]) begin
+      p5_dx <= EDGE_LOW;
+      p5_dy <= EDGE_LOW;
+    end else if (p5_marks[1]) begin
+      p5_dx <= EDGE_LOW;
+      p5_dy <= p5_dy + 11'sd2;
+    end else begin
+      p5_dx <= p5_dx + 11'sd2;
+    end
+  end
+
+  // stage 6: saturated to 0 .. 2^23 - 1, offsets from the center in two parts
+  // that are summed in the next stage, to keep both stages near 6 ns
+  logic        [22:0] scale;
   logic signed [21:0] offset_u_high;
   logic signed [22:0] offset_u_low;
   logic signed [21:0] offset_v_high;
@@ -268,10 +295,20 @@ module warp_source (
   logic signed [21:0] p6_offset_v_high;
   logic signed [22:0] p6_offset_v_low;
 
-  assign offset_u_high = p5_dx * $signed({1'b0, p5_scale[22:12]});
-  assign offset_u_low  = p5_dx * $signed({1'b0, p5_scale[11:0]});
-  assign offset_v_high = p5_dy * $signed({1'b0, p5_scale[22:12]});
-  assign offset_v_low  = p5_dy * $signed({1'b0, p5_scale[11:0]});
+  always_comb begin
+    if (p5_scale_sum[25]) begin
+      scale = '0;
+    end else if (p5_scale_sum[24:23] != 2'b00) begin
+      scale = '1;
+    end else begin
+      scale = p5_scale_sum[22:0];
+    end
+  end
+
+  assign offset_u_high = p5_dx * $signed({1'b0, scale[22:12]});
+  assign offset_u_low  = p5_dx * $signed({1'b0, scale[11:0]});
+  assign offset_v_high = p5_dy * $signed({1'b0, scale[22:12]});
+  assign offset_v_low  = p5_dy * $signed({1'b0, scale[11:0]});
 
   always_ff @(posedge pipe_clk) begin
     p6_marks         <= p5_marks;

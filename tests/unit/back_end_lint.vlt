@@ -1,7 +1,5 @@
 `verilator_config
-// low product bits fall away in the floor shifts of the lens polynomial
-lint_off -rule UNUSEDSIGNAL -file "*rtl/warp_source.sv" -match "*product*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/warp_source.sv" -match "*radius_square*"
+// low sum bits fall away in the floor shifts of the lens polynomial
 lint_off -rule UNUSEDSIGNAL -file "*rtl/warp_source.sv" -match "*_sum*"
 // the tile banks use eight of the nine BIST address bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tile_cache.sv" -match "*bist_address*"

@@ -243,6 +243,18 @@ module back_end_tb;
     return (row > 63) ? 63 : row;
   endfunction
 
+  // hi(ty) = clamp(floor((16 ty - 17) / 7) + 1, 0, 63)
+  function automatic int highest_lattice_row (input int ty);
+    int row;
+    row = 16 * ty - 17;
+    row = (row < 0) ? -((6 - row) / 7) : row / 7;
+    row = row + 1;
+    if (row < 0) begin
+      return 0;
+    end
+    return (row > 63) ? 63 : row;
+  endfunction
+
   // ==========================================================================
   // Locator stand-in
   // ==========================================================================
@@ -387,7 +399,10 @@ module back_end_tb;
   int     stalled_victims;
   int     victim_checks;
   int     refills_after_partial;
-  int     discarded_fills;
+  int     fills_at_frame_start;
+  bit     span_reported;
+  bit     span_checked;
+  int     last_pixel_fill_cycles;
 
   // registered views of the previous cycle
   logic             previous_lookup_valid;
@@ -521,8 +536,23 @@ module back_end_tb;
         end
       end
 
-      if (fill_done && (locator_version != window_version)) begin
-        discarded_fills++;
+      // span rule: every row that a fill in flight can need stays inside the
+      // held span, for maps whose rows fit in it
+      if ((locator_state == LOCATOR_IDLE) || !span_checked) begin
+        span_reported = 1'b0;
+      end else if (!span_reported) begin
+        if ((lowest_lattice_row(locator_tile_y) < int'(base_row))
+            || (highest_lattice_row(locator_tile_y) > int'(base_row) + 21)) begin
+          span_reported = 1'b1;
+          fail($sformatf("fill of tile (%0d, %0d) needs rows %0d to %0d with base_row %0d", locator_tile_x,
+                         locator_tile_y, lowest_lattice_row(locator_tile_y), highest_lattice_row(locator_tile_y), base_row));
+        end
+      end
+      if (frame_start && (locator_state != LOCATOR_IDLE)) begin
+        fills_at_frame_start++;
+      end
+      if (lookup_valid && lookup_row_end && (row_count == 1023) && (locator_state != LOCATOR_IDLE)) begin
+        last_pixel_fill_cycles++;
       end
 
       // a completed partial copy is readable from the next cycle on
@@ -615,6 +645,15 @@ module back_end_tb;
   task automatic set_reference_lens ();
     lens_cu = 16'd32640;
     lens_cv = 16'd32640;
+    lens_k0 = 24'd1572864;
+    lens_k1 = 24'(-188744);
+    lens_k2 = 24'd15729;
+  endtask
+
+  // spans the whole grid, 31 tiles a row
+  task automatic set_wide_lens ();
+    lens_cu = 16'd32640;
+    lens_cv = 16'd32640;
     lens_k0 = 24'd2097152;
     lens_k1 = 24'(-251658);
     lens_k2 = 24'd20972;
@@ -638,6 +677,7 @@ module back_end_tb;
     monitor_active     = 1'b0;
     port_seen          = 1'b0;
     base_check_pending = 0;
+    span_checked       = 1'b1;
     repeat (20) @(negedge clk);
     for (int k = 0; k < 16; k++) begin
       slot_tile[k] = -1;
@@ -734,7 +774,7 @@ module back_end_tb;
     longint start_cycle;
     begin_test(errors_before);
     reset_units();
-    set_reference_lens();
+    set_wide_lens();
     run = 1'b1;
     repeat (300000) @(negedge clk);
     reset_units();
@@ -773,7 +813,7 @@ module back_end_tb;
     int errors_before;
     begin_test(errors_before);
     reset_units();
-    set_reference_lens();
+    set_wide_lens();
     partial_mode          = 1'b1;
     partial_fills         = 0;
     refills_after_partial = 0;
@@ -796,7 +836,7 @@ module back_end_tb;
     ready_mode = 1;
     run        = 1'b1;
     repeat (400000) @(negedge clk);
-    set_reference_lens();
+    set_wide_lens();
     run = 1'b0;
     wait_frames(1);
     ready_mode = 0;
@@ -825,16 +865,19 @@ module back_end_tb;
     finish_test("cache_off", errors_before);
   endtask
 
-  // a prefetch still in flight at frame start is discarded: the last row of
-  // the first frame prefetches tile (14, 8), which the second frame needs first
-  task automatic test_discard ();
+  // a prefetch in flight at the last pixel: the last row of the first frame
+  // prefetches tile (14, 8), and the frame ends only after that fill, so the
+  // held span never moves under it and the next frame starts with no fill
+  task automatic test_frame_end ();
     int errors_before;
-    int discards_before;
+    int cycles_before;
+    int starts_before;
     begin_test(errors_before);
     reset_units();
-    delay_minimum   = 2000;
-    delay_span      = 10;
-    discards_before = discarded_fills;
+    delay_minimum = 2000;
+    delay_span    = 10;
+    cycles_before = last_pixel_fill_cycles;
+    starts_before = fills_at_frame_start;
     lens_cu = 16'd25600;
     lens_cv = 16'd14082;
     lens_k0 = 24'd131072;
@@ -855,11 +898,56 @@ module back_end_tb;
     wait_frames(1);
     delay_minimum = 20;
     delay_span    = 40;
-    $display("INFO discard: %0d fills discarded at frame start", discarded_fills - discards_before);
-    if (discarded_fills == discards_before) begin
-      fail("no fill was in flight at frame start");
+    $display("INFO frame end: a fill in flight at the last pixel for %0d cycles, %0d fills in flight at frame start",
+             last_pixel_fill_cycles - cycles_before, fills_at_frame_start - starts_before);
+    if (last_pixel_fill_cycles == cycles_before) begin
+      fail("no fill was in flight at the last pixel");
     end
-    finish_test("prefetch_discarded_at_frame_start", errors_before);
+    if (fills_at_frame_start != starts_before) begin
+      fail("a fill was in flight at frame start");
+    end
+    finish_test("fill_finished_before_frame_end", errors_before);
+  endtask
+
+  // scale saturated at both ends, negative terms and random terms
+  task automatic test_lens_terms ();
+    int errors_before;
+    begin_test(errors_before);
+    reset_units();
+    span_checked = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      lens_cu = 16'd32640;
+      lens_cv = 16'd32640;
+      case (k)
+        0: begin
+          lens_k0 = 24'd8388000;
+          lens_k1 = 24'd8388607;
+          lens_k2 = 24'd0;
+        end
+        1: begin
+          lens_k0 = 24'(-2000000);
+          lens_k1 = 24'd3000000;
+          lens_k2 = 24'(-500000);
+        end
+        2: begin
+          lens_k0 = 24'd600000;
+          lens_k1 = 24'(-8388608);
+          lens_k2 = 24'd8388607;
+        end
+        default: begin
+          lens_cu = 16'($urandom);
+          lens_cv = 16'($urandom);
+          lens_k0 = 24'($urandom % 2097152);
+          lens_k1 = 24'($urandom);
+          lens_k2 = 24'($urandom);
+        end
+      endcase
+      $display("INFO lens terms %0d: cu %0d cv %0d k0 %0d k1 %0d k2 %0d", k, lens_cu, lens_cv,
+               signed_24(lens_k0), signed_24(lens_k1), signed_24(lens_k2));
+      run_frames(1);
+    end
+    set_reference_lens();
+    finish_test("lens_terms", errors_before);
   endtask
 
   // BIST port, then invalidate_tiles
@@ -974,8 +1062,11 @@ module back_end_tb;
     if (wanted("cache_off")) begin
       test_cache_off();
     end
-    if (wanted("discard")) begin
-      test_discard();
+    if (wanted("frame_end")) begin
+      test_frame_end();
+    end
+    if (wanted("lens_terms")) begin
+      test_lens_terms();
     end
     if (wanted("bist")) begin
       test_bist();
