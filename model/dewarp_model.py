@@ -30,6 +30,8 @@ SPAN_ROWS = 22
 SOURCE_MAX = 65279
 SCALE_MAX = (1 << 23) - 1
 
+WEIGHT_BITS = 10
+WEIGHT_ONE = 1 << WEIGHT_BITS
 REFERENCE_LENS = (32640, 32640, 1572864, -188744, 15729)
 
 WALK_FOUND = 0
@@ -284,11 +286,14 @@ def blend(calibration, cores, owner):
     divisor = np.where(valid, total, 1)
     corner_rows = TRIANGLES[triangle, :, 0]
     corner_columns = TRIANGLES[triangle, :, 1]
+    share_a = (WEIGHT_ONE * weight_a) // divisor
+    share_b = (WEIGHT_ONE * weight_b) // divisor
+    share_c = WEIGHT_ONE - share_a - share_b
     value = np.zeros((3, GRID_SIZE, GRID_SIZE), dtype=np.int64)
     for channel in range(3):
         colors = cores[channel][corner_rows, corner_columns]
-        numerator = weight_a * colors[:, 0] + weight_b * colors[:, 1] + weight_c * colors[:, 2]
-        result = (2 * numerator + divisor) // (2 * divisor)
+        mixed = share_a * colors[:, 0] + share_b * colors[:, 1] + share_c * colors[:, 2]
+        result = (mixed + WEIGHT_ONE // 2) >> WEIGHT_BITS
         value[channel, jj, ii] = np.where(valid, result, 0)
     return value
 
@@ -334,24 +339,19 @@ class Walker:
             if self.contains(first + 1, px, py):
                 return first + 1, step, s, c, WALK_FOUND
             v0, v1, v2, v3 = (s, c), (s, c + 1), (s + 1, c), (s + 1, c + 1)
-            if not self.accepts(v0, v1, px, py):
-                if s == 0:
-                    return -1, step, s, c, WALK_HULL
-                s -= 1
-            elif not self.accepts(v3, v2, px, py):
-                if s == STRIPS - 1:
-                    return -1, step, s, c, WALK_HULL
-                s += 1
-            elif not self.accepts(v2, v0, px, py):
-                if c == 0:
-                    return -1, step, s, c, WALK_HULL
-                c -= 1
-            elif not self.accepts(v1, v3, px, py):
-                if c == STRIPS - 1:
-                    return -1, step, s, c, WALK_HULL
-                c += 1
-            else:
+            # outer edges in the order top, bottom, left, right, each with its move and hull test
+            failing = [(not self.accepts(v0, v1, px, py), s == 0, -1, 0),
+                       (not self.accepts(v3, v2, px, py), s == STRIPS - 1, 1, 0),
+                       (not self.accepts(v2, v0, px, py), c == 0, 0, -1),
+                       (not self.accepts(v1, v3, px, py), c == STRIPS - 1, 0, 1)]
+            failing = [edge for edge in failing if edge[0]]
+            if not failing:
                 return -1, step, s, c, WALK_STUCK
+            inside = [edge for edge in failing if not edge[1]]
+            if not inside:
+                return -1, step, s, c, WALK_HULL
+            s += inside[0][2]
+            c += inside[0][3]
         return -1, STEP_LIMIT, s, c, WALK_LIMIT
 
 

@@ -144,11 +144,12 @@ def test_sample_value_worked_case():
     owner = np.full((256, 256), -1, dtype=np.int64)
     owner[22, 12] = model.triangle_id(1, 2, 1)
     value = model.blend(calibration, cores, owner)
-    assert value[0, 22, 12] == 374
-    assert value[0].sum() == 374
+    # shares 621, 109 and 294: (62100 + 21800 + 300762 + 512) >> 10
+    assert value[0, 22, 12] == 376
+    assert value[0].sum() == 376
     samples = model.Samples(calibration, cores)
     assert samples.owner[22, 12] == model.triangle_id(1, 2, 1)
-    assert samples.value[2, 22, 12] == 374
+    assert samples.value[2, 22, 12] == 376
 
 
 def test_sample_value_rounds_half_up():
@@ -202,8 +203,10 @@ def test_walk_steps_worked_cases():
     assert (triangle, steps, status) == (model.triangle_id(1, 2, 1), 1, model.WALK_FOUND)
     triangle, steps, s, c, status = walker.walk(0, 2, 12 * 128, 22 * 128)
     assert (triangle, steps, (s, c)) == (model.triangle_id(1, 2, 1), 2, (1, 2))
+    # (0, 0) px fails the top (hull) and right edges of cell (0, 0): the walk moves right past the
+    # rightward lean of the left column, then only the hull edge fails
     triangle, steps, s, c, status = walker.walk(0, 0, 0, 0)
-    assert (triangle, steps, status) == (-1, 1, model.WALK_HULL)
+    assert (triangle, steps, (s, c), status) == (-1, 3, (0, 2), model.WALK_HULL)
 
 
 def test_walk_step_limit():
@@ -302,8 +305,9 @@ def test_frame_against_scalar_path():
         if total < model.AREA_MIN:
             return [0, 0, 0]
         colors = [core(r, c) for r, c in corners]
-        return [(2 * sum(w * color[k] for w, color in zip(weights, colors)) + total) // (2 * total)
-                for k in range(3)]
+        shares = [(1024 * weights[0]) // total, (1024 * weights[1]) // total]
+        shares.append(1024 - shares[0] - shares[1])
+        return [(sum(g * color[k] for g, color in zip(shares, colors)) + 512) >> 10 for k in range(3)]
 
     cu, cv, k0, k1, k2 = model.REFERENCE_LENS
     for out_x, out_y in [(512, 512), (300, 700), (0, 0), (1023, 200), (640, 333), (100, 512)]:

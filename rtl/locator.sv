@@ -298,7 +298,6 @@ module locator #(
   always_ff @(posedge pipeline_clk) begin
     if (walks_start) begin
       for (int walk = 0; walk < 8; walk++) begin
-        walk_step[walk].walk   <= 3'(walk);
         walk_step[walk].row    <= start_row[walk];
         walk_step[walk].column <= start_column;
         walk_step[walk].sample <= 3'd0;
@@ -309,6 +308,7 @@ module locator #(
     end
     if (issue_free && pick_found) begin
       issue_step       <= walk_step[pick_walk];
+      issue_step.walk  <= pick_walk;
       cal_read_address <= cell_address(walk_step[pick_walk].row, walk_step[pick_walk].column);
     end else if (issue_free && bypass) begin
       issue_step       <= decide_next;
@@ -351,55 +351,78 @@ module locator #(
   logic signed [16:0] corner_x;
   logic signed [16:0] corner_y;
   logic [9:0]         corner_rows;
-
-  assign point_x     = 17'({tile_x, read_step[1].sample, 7'd0});
-  assign point_y     = 17'({tile_y, read_step[1].walk, 7'd0});
-  assign corner_x    = 17'({read_step[1].column, read_step[1].row[0], 1'b1, 7'd0});
-  assign corner_rows = 10'({read_step[1].row, 3'd0}) - 10'(read_step[1].row) + 10'd35;
-  assign corner_y    = 17'({corner_rows, 6'd0});
-
   logic signed [16:0] relative_x;
   logic signed [16:0] relative_y;
-  logic [3:0][1:0]    vertex_bank  [2:3];
-  logic [3:0]         vertex_half  [2:3];
+
+  assign point_x     = 17'({tile_x, read_step[2].sample, 7'd0});
+  assign point_y     = 17'({tile_y, read_step[2].walk, 7'd0});
+  assign corner_x    = 17'({read_step[2].column, read_step[2].row[0], 1'b1, 7'd0});
+  assign corner_rows = 10'({read_step[2].row, 3'd0}) - 10'(read_step[2].row) + 10'd35;
+  assign corner_y    = 17'({corner_rows, 6'd0});
+  assign relative_x  = point_x - corner_x;
+  assign relative_y  = point_y - corner_y;
+
+  // Position width. A walk starts at the nominal cell of its sample, where
+  // P - V0 lies in x -384 .. 448 and y -2240 .. 2624 (the strip clamps at the
+  // top and bottom), or at the cell that contains the previous sample, where
+  // P - V0 lies in x -384 .. 1151 and y -256 .. 703. It tests at most
+  // STEP_LIMIT cells, and 15 moves of at most 512 across or 448 down add
+  // 7,680 and 6,720. The corners add up to 768 and 448 and their offsets 256,
+  // so an edge operand stays within 9,855 in x and 10,048 in y, and 15 bits
+  // are exact while 14 are not. Beyond that the position saturates, which
+  // keeps its sign, so the walk still ends by the step limit.
+  localparam int POSITION_WIDTH = 15;
+
+  // 2^14 - 1 less the corner and offset terms, so no later subtraction wraps
+  localparam logic signed [16:0] RELATIVE_MAX = 17'sd15359;
+
+  function automatic logic signed [POSITION_WIDTH-1:0] clip(input logic signed [16:0] value);
+    if (value > RELATIVE_MAX) begin
+      clip = POSITION_WIDTH'(RELATIVE_MAX);
+    end else if (value < -RELATIVE_MAX - 17'sd1) begin
+      clip = POSITION_WIDTH'(-RELATIVE_MAX - 17'sd1);
+    end else begin
+      clip = POSITION_WIDTH'(value);
+    end
+  endfunction
+
+  logic signed [POSITION_WIDTH-1:0] base_x;
+  logic signed [POSITION_WIDTH-1:0] base_y;
 
   always_ff @(posedge pipeline_clk) begin
-    relative_x <= point_x - corner_x;
-    relative_y <= point_y - corner_y;
+    base_x <= clip(relative_x);
+    base_y <= clip(relative_y);
+  end
+
+  // calibration bank and word half of each corner
+  logic [3:0][1:0] vertex_bank;
+  logic [3:0]      vertex_half;
+
+  always_ff @(posedge pipeline_clk) begin
     for (int vertex = 0; vertex < 4; vertex++) begin
       logic down;
       logic right;
       down  = vertex >= 2;
       right = vertex % 2 == 1;
-      vertex_bank[2][vertex] <= {read_step[1].row[0] ^ down,
-                                 read_step[1].column[0] ^ right ^ read_step[1].row[1] ^ (read_step[1].row[0] & down)};
-      vertex_half[2][vertex] <= read_step[1].column[1] ^ (read_step[1].column[0] & right);
+      vertex_bank[vertex] <= {read_step[2].row[0] ^ down,
+                              read_step[2].column[0] ^ right ^ read_step[2].row[1] ^ (read_step[2].row[0] & down)};
+      vertex_half[vertex] <= read_step[2].column[1] ^ (read_step[2].column[0] & right);
     end
-    vertex_bank[3] <= vertex_bank[2];
-    vertex_half[3] <= vertex_half[2];
-  end
-
-  logic signed [16:0] base_x;
-  logic signed [16:0] base_y;
-
-  always_ff @(posedge pipeline_clk) begin
-    base_x <= relative_x;
-    base_y <= relative_y;
   end
 
   // P minus each nominal corner; V1 = V0 + (512, 0), V2 = V0 + (+-256, 448), V3 = V2 + (512, 0)
-  logic signed [16:0] nominal_x [4];
-  logic signed [16:0] nominal_y [4];
+  logic signed [POSITION_WIDTH-1:0] nominal_x [4];
+  logic signed [POSITION_WIDTH-1:0] nominal_y [4];
 
   always_comb begin
     nominal_x[0] = base_x;
-    nominal_x[1] = base_x - 17'sd512;
-    nominal_x[2] = read_step[3].row[0] ? base_x + 17'sd256 : base_x - 17'sd256;
-    nominal_x[3] = read_step[3].row[0] ? base_x - 17'sd256 : base_x - 17'sd768;
+    nominal_x[1] = base_x - 15'sd512;
+    nominal_x[2] = read_step[3].row[0] ? base_x + 15'sd256 : base_x - 15'sd256;
+    nominal_x[3] = read_step[3].row[0] ? base_x - 15'sd256 : base_x - 15'sd768;
     nominal_y[0] = base_y;
     nominal_y[1] = base_y;
-    nominal_y[2] = base_y - 17'sd448;
-    nominal_y[3] = base_y - 17'sd448;
+    nominal_y[2] = base_y - 15'sd448;
+    nominal_y[3] = base_y - 15'sd448;
   end
 
   // --------------------------------------------------------------------------
@@ -422,10 +445,10 @@ module locator #(
   always_comb begin
     logic [19:0] entry;
     for (int vertex = 0; vertex < 4; vertex++) begin
-      if (vertex_half[3][vertex]) begin
-        entry = cal_read_data[vertex_bank[3][vertex]][51:32];
+      if (vertex_half[vertex]) begin
+        entry = cal_read_data[vertex_bank[vertex]][51:32];
       end else begin
-        entry = cal_read_data[vertex_bank[3][vertex]][19:0];
+        entry = cal_read_data[vertex_bank[vertex]][19:0];
       end
       offset_x[vertex] = saturate(entry[9:0]);
       offset_y[vertex] = saturate(entry[19:10]);
@@ -441,15 +464,17 @@ module locator #(
 
   logic        edge_valid;
   step_t       edge_step;
-  logic signed [11:0] edge_delta_x [5];
-  logic signed [11:0] edge_delta_y [5];
-  logic signed [16:0] edge_start_x [5];
-  logic signed [16:0] edge_start_y [5];
+  logic signed [10:0] edge_delta_x [5];
+  logic signed [10:0] edge_delta_y [5];
+  logic signed [POSITION_WIDTH-1:0] edge_start_x [5];
+  logic signed [POSITION_WIDTH-1:0] edge_start_y [5];
 
-  function automatic logic signed [11:0] delta(input logic signed [11:0] nominal,
+  // A nominal edge is at most 512 across and 448 down, so with two offsets
+  // every delta lies in -1023 .. 1023.
+  function automatic logic signed [10:0] delta(input logic signed [10:0] nominal,
                                                input logic signed [8:0] to_offset,
                                                input logic signed [8:0] from_offset);
-    delta = nominal + 12'(to_offset) - 12'(from_offset);
+    delta = nominal + 11'(to_offset) - 11'(from_offset);
   endfunction
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
@@ -465,36 +490,36 @@ module locator #(
     odd = read_step[3].row[0];
     edge_step <= read_step[3];
 
-    edge_delta_x[TOP]    <= delta(12'sd512, offset_x[1], offset_x[0]);
-    edge_delta_y[TOP]    <= delta(12'sd0, offset_y[1], offset_y[0]);
-    edge_start_x[TOP]    <= nominal_x[0] - 17'(offset_x[0]);
-    edge_start_y[TOP]    <= nominal_y[0] - 17'(offset_y[0]);
+    edge_delta_x[TOP]    <= delta(11'sd512, offset_x[1], offset_x[0]);
+    edge_delta_y[TOP]    <= delta(11'sd0, offset_y[1], offset_y[0]);
+    edge_start_x[TOP]    <= nominal_x[0] - POSITION_WIDTH'(offset_x[0]);
+    edge_start_y[TOP]    <= nominal_y[0] - POSITION_WIDTH'(offset_y[0]);
 
-    edge_delta_x[RIGHT]  <= delta(odd ? -12'sd256 : 12'sd256, offset_x[3], offset_x[1]);
-    edge_delta_y[RIGHT]  <= delta(12'sd448, offset_y[3], offset_y[1]);
-    edge_start_x[RIGHT]  <= nominal_x[1] - 17'(offset_x[1]);
-    edge_start_y[RIGHT]  <= nominal_y[1] - 17'(offset_y[1]);
+    edge_delta_x[RIGHT]  <= delta(odd ? -11'sd256 : 11'sd256, offset_x[3], offset_x[1]);
+    edge_delta_y[RIGHT]  <= delta(11'sd448, offset_y[3], offset_y[1]);
+    edge_start_x[RIGHT]  <= nominal_x[1] - POSITION_WIDTH'(offset_x[1]);
+    edge_start_y[RIGHT]  <= nominal_y[1] - POSITION_WIDTH'(offset_y[1]);
 
-    edge_delta_x[BOTTOM] <= delta(-12'sd512, offset_x[2], offset_x[3]);
-    edge_delta_y[BOTTOM] <= delta(12'sd0, offset_y[2], offset_y[3]);
-    edge_start_x[BOTTOM] <= nominal_x[3] - 17'(offset_x[3]);
-    edge_start_y[BOTTOM] <= nominal_y[3] - 17'(offset_y[3]);
+    edge_delta_x[BOTTOM] <= delta(-11'sd512, offset_x[2], offset_x[3]);
+    edge_delta_y[BOTTOM] <= delta(11'sd0, offset_y[2], offset_y[3]);
+    edge_start_x[BOTTOM] <= nominal_x[3] - POSITION_WIDTH'(offset_x[3]);
+    edge_start_y[BOTTOM] <= nominal_y[3] - POSITION_WIDTH'(offset_y[3]);
 
-    edge_delta_x[LEFT]   <= delta(odd ? 12'sd256 : -12'sd256, offset_x[0], offset_x[2]);
-    edge_delta_y[LEFT]   <= delta(-12'sd448, offset_y[0], offset_y[2]);
-    edge_start_x[LEFT]   <= nominal_x[2] - 17'(offset_x[2]);
-    edge_start_y[LEFT]   <= nominal_y[2] - 17'(offset_y[2]);
+    edge_delta_x[LEFT]   <= delta(odd ? 11'sd256 : -11'sd256, offset_x[0], offset_x[2]);
+    edge_delta_y[LEFT]   <= delta(-11'sd448, offset_y[0], offset_y[2]);
+    edge_start_x[LEFT]   <= nominal_x[2] - POSITION_WIDTH'(offset_x[2]);
+    edge_start_y[LEFT]   <= nominal_y[2] - POSITION_WIDTH'(offset_y[2]);
 
     if (odd) begin
-      edge_delta_x[DIAGONAL] <= delta(12'sd256, offset_x[3], offset_x[0]);
-      edge_delta_y[DIAGONAL] <= delta(12'sd448, offset_y[3], offset_y[0]);
-      edge_start_x[DIAGONAL] <= nominal_x[0] - 17'(offset_x[0]);
-      edge_start_y[DIAGONAL] <= nominal_y[0] - 17'(offset_y[0]);
+      edge_delta_x[DIAGONAL] <= delta(11'sd256, offset_x[3], offset_x[0]);
+      edge_delta_y[DIAGONAL] <= delta(11'sd448, offset_y[3], offset_y[0]);
+      edge_start_x[DIAGONAL] <= nominal_x[0] - POSITION_WIDTH'(offset_x[0]);
+      edge_start_y[DIAGONAL] <= nominal_y[0] - POSITION_WIDTH'(offset_y[0]);
     end else begin
-      edge_delta_x[DIAGONAL] <= delta(-12'sd256, offset_x[2], offset_x[1]);
-      edge_delta_y[DIAGONAL] <= delta(12'sd448, offset_y[2], offset_y[1]);
-      edge_start_x[DIAGONAL] <= nominal_x[1] - 17'(offset_x[1]);
-      edge_start_y[DIAGONAL] <= nominal_y[1] - 17'(offset_y[1]);
+      edge_delta_x[DIAGONAL] <= delta(-11'sd256, offset_x[2], offset_x[1]);
+      edge_delta_y[DIAGONAL] <= delta(11'sd448, offset_y[2], offset_y[1]);
+      edge_start_x[DIAGONAL] <= nominal_x[1] - POSITION_WIDTH'(offset_x[1]);
+      edge_start_y[DIAGONAL] <= nominal_y[1] - POSITION_WIDTH'(offset_y[1]);
     end
   end
 
@@ -508,7 +533,9 @@ module locator #(
   logic [4:0]       edge_accept_reverse;
 
   for (genvar index = 0; index < 5; index++) begin : g_edge
-    locator_edge u_edge (
+    locator_edge #(
+      .POSITION_WIDTH (POSITION_WIDTH)
+    ) u_edge (
       .clk            (pipeline_clk),
       .delta_x        (edge_delta_x[index]),
       .delta_y        (edge_delta_y[index]),
@@ -551,6 +578,7 @@ module locator #(
   logic inside_second;
   logic contained;
   logic [3:0] outer_fail;
+  logic [3:0] outer_open;
   logic move_top;
   logic move_bottom;
   logic move_left;
@@ -566,30 +594,32 @@ module locator #(
                          && (decide_odd ? edge_accept[TOP] : edge_accept[BOTTOM]);
   assign contained     = inside_first || inside_second;
 
-  assign outer_fail  = ~{edge_accept[RIGHT], edge_accept[LEFT], edge_accept[BOTTOM], edge_accept[TOP]};
-  assign move_top    = outer_fail[0];
-  assign move_bottom = !outer_fail[0] && outer_fail[1];
-  assign move_left   = outer_fail[1:0] == 2'b00 && outer_fail[2];
-  assign move_right  = outer_fail[2:0] == 3'b000 && outer_fail[3];
+  // failing outer edges that have a cell beyond them
+  assign outer_fail    = ~{edge_accept[RIGHT], edge_accept[LEFT], edge_accept[BOTTOM], edge_accept[TOP]};
+  assign outer_open[0] = outer_fail[0] && decide_step.row != 6'd0;
+  assign outer_open[1] = outer_fail[1] && decide_step.row != 6'd62;
+  assign outer_open[2] = outer_fail[2] && decide_step.column != 6'd0;
+  assign outer_open[3] = outer_fail[3] && decide_step.column != 6'd62;
 
-  assign on_hull = (move_top && decide_step.row == 6'd0)
-                   || (move_bottom && decide_step.row == 6'd62)
-                   || (move_left && decide_step.column == 6'd0)
-                   || (move_right && decide_step.column == 6'd62);
-  assign step_limit = decide_step.steps == 4'd15;
+  assign move_top    = outer_open[0];
+  assign move_bottom = !outer_open[0] && outer_open[1];
+  assign move_left   = outer_open[1:0] == 2'b00 && outer_open[2];
+  assign move_right  = outer_open[2:0] == 3'b000 && outer_open[3];
 
   // A cell whose outer edges all accept yet holds the point in neither
-  // triangle is folded, and the sample is absent.
-  assign sample_end = contained || outer_fail == 4'b0000 || on_hull || step_limit;
+  // triangle is folded, and the sample is absent as on the hull.
+  assign on_hull    = outer_open == 4'b0000;
+  assign step_limit = decide_step.steps == 4'd15;
+  assign sample_end = contained || on_hull || step_limit;
 
-  assign step_fault = decide_valid && !contained && outer_fail != 4'b0000 && !on_hull && step_limit;
+  assign step_fault = decide_valid && !contained && !on_hull && step_limit;
 
   // A walk cut off at the step limit still makes its last move, so the next
   // sample starts from the cell beyond it.
   always_comb begin
     decide_next     = decide_step;
     decide_continue = 1'b1;
-    if (!contained && !on_hull) begin
+    if (!contained) begin
       if (move_top) begin
         decide_next.row = decide_step.row - 6'd1;
       end else if (move_bottom) begin
@@ -659,16 +689,28 @@ module locator #(
     endcase
   end
 
+  // The core values are read three cycles after the record, so they arrive
+  // with the shares and need no delay stages of their own.
+  logic [3:0] fetch_valid  [3];
+  logic [5:0] fetch_row    [3];
+  logic [5:0] fetch_column [3];
+
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid   <= 1'b0;
+      fetch_valid[0] <= 4'd0;
+      fetch_valid[1] <= 4'd0;
+      fetch_valid[2] <= 4'd0;
       val_read_valid <= 4'd0;
     end else begin
       record_valid <= decide_valid && sample_end;
       for (int bank = 0; bank < 4; bank++) begin
-        val_read_valid[bank] <= decide_valid && contained && !span_bad
+        fetch_valid[0][bank] <= decide_valid && contained && !span_bad
                                 && unused_corner != {decide_step.row[0] ^ bank[1], decide_step.column[0] ^ bank[0]};
       end
+      fetch_valid[1] <= fetch_valid[0];
+      fetch_valid[2] <= fetch_valid[1];
+      val_read_valid <= fetch_valid[2];
     end
   end
 
@@ -680,9 +722,15 @@ module locator #(
     for (int slot = 0; slot < 3; slot++) begin
       record_bank[slot] <= {decide_step.row[0] ^ corner[slot][1], decide_step.column[0] ^ corner[slot][0]};
     end
+    fetch_row[0]    <= decide_step.row;
+    fetch_column[0] <= decide_step.column;
+    fetch_row[1]    <= fetch_row[0];
+    fetch_column[1] <= fetch_column[0];
+    fetch_row[2]    <= fetch_row[1];
+    fetch_column[2] <= fetch_column[1];
     for (int bank = 0; bank < 4; bank++) begin
-      val_read_row[bank]    <= decide_step.row + 6'(decide_step.row[0] ^ bank[1]);
-      val_read_column[bank] <= decide_step.column + 6'(decide_step.column[0] ^ bank[0]);
+      val_read_row[bank]    <= fetch_row[2] + 6'(fetch_row[2][0] ^ bank[1]);
+      val_read_column[bank] <= fetch_column[2] + 6'(fetch_column[2][0] ^ bank[0]);
     end
   end
 

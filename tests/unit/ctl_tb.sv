@@ -533,9 +533,9 @@ module ctl_tb;
     expect_register(14'h0004, 32'h0000_0000, "FRAME_COUNT after reset");
     expect_register(14'h0008, 32'd32640, "LENS_CU reset");
     expect_register(14'h0009, 32'd32640, "LENS_CV reset");
-    expect_register(14'h000A, 32'd2097152, "LENS_K0 reset");
-    expect_register(14'h000B, {8'd0, 24'hFC_28F6}, "LENS_K1 reset");
-    expect_register(14'h000C, 32'd20972, "LENS_K2 reset");
+    expect_register(14'h000A, 32'd1572864, "LENS_K0 reset");
+    expect_register(14'h000B, {8'd0, 24'hFD_1EB8}, "LENS_K1 reset");
+    expect_register(14'h000C, 32'd15729, "LENS_K2 reset");
 
     // lens fields
     write_register(14'h0008, 32'hFFFF_1234);
@@ -732,7 +732,7 @@ module ctl_tb;
     rst_core_port_n = 1'b1;
     repeat (5) @(posedge clk_reg);
     expect_register(14'h0008, 32'd32640, "LENS_CU reset again");
-    check(lens_k1 == 24'hFC_28F6, "lens_k1 output reset");
+    check(lens_k1 == 24'hFD_1EB8, "lens_k1 output reset");
     check(!run, "run clear after the core reset");
 
     check(ack_in_reset == 0, "no acknowledge while a side is in reset");

@@ -227,6 +227,25 @@ module locator_tb;
     logic [29:0] value;
   } expected_t;
 
+  // shares of 1/1024, two divisions for the three channels
+  function automatic logic [29:0] shares_blend(input longint weight [3], input longint area,
+                                               input int corner_row [3], input int corner_column [3]);
+    logic [29:0] value;
+    longint share [3];
+    share[0] = (1024 * weight[0]) / area;
+    share[1] = (1024 * weight[1]) / area;
+    share[2] = 1024 - share[0] - share[1];
+    for (int channel = 0; channel < 3; channel++) begin
+      longint mixed;
+      mixed = 512;
+      for (int k = 0; k < 3; k++) begin
+        mixed += share[k] * longint'(color[corner_row[k]][corner_column[k]][10 * channel +: 10]);
+      end
+      value[10 * channel +: 10] = 10'(mixed >> 10);
+    end
+    return value;
+  endfunction
+
   function automatic expected_t reference(input int i, input int j, input int base);
     expected_t result;
     longint px;
@@ -263,14 +282,7 @@ module locator_tb;
             result.span_bad = strip < base || strip + 1 > base + 21;
             result.present = area >= 65536 && !result.span_bad;
             if (result.present) begin
-              for (int channel = 0; channel < 3; channel++) begin
-                longint numerator;
-                numerator = 0;
-                for (int k = 0; k < 3; k++) begin
-                  numerator += weight[k] * longint'(color[corner_row[k]][corner_column[k]][10 * channel +: 10]);
-                end
-                result.value[10 * channel +: 10] = 10'((2 * numerator + area) / (2 * area));
-              end
+              result.value = shares_blend(weight, area, corner_row, corner_column);
             end
           end
         end
@@ -313,14 +325,7 @@ module locator_tb;
       result.span_bad = strip < base || strip + 1 > base + 21;
       result.present = area >= 65536 && !result.span_bad;
       if (result.present) begin
-        for (int channel = 0; channel < 3; channel++) begin
-          longint numerator;
-          numerator = 0;
-          for (int k = 0; k < 3; k++) begin
-            numerator += weight[k] * longint'(color[corner_row[k]][corner_column[k]][10 * channel +: 10]);
-          end
-          result.value[10 * channel +: 10] = 10'((2 * numerator + area) / (2 * area));
-        end
+        result.value = shares_blend(weight, area, corner_row, corner_column);
       end
     end
     return result;
@@ -361,18 +366,14 @@ module locator_tb;
         if (cell_contains(strip, column, 0, px, py) || cell_contains(strip, column, 1, px, py)) begin
           result.sample[n] = found;
           ended = 1;
-        end else if (!cell_accepts(strip, column, strip, column + 1, px, py)) begin
-          if (strip == 0) ended = 1;
-          else strip--;
-        end else if (!cell_accepts(strip + 1, column + 1, strip + 1, column, px, py)) begin
-          if (strip == 62) ended = 1;
-          else strip++;
-        end else if (!cell_accepts(strip + 1, column, strip, column, px, py)) begin
-          if (column == 0) ended = 1;
-          else column--;
-        end else if (!cell_accepts(strip, column + 1, strip + 1, column + 1, px, py)) begin
-          if (column == 62) ended = 1;
-          else column++;
+        end else if (strip > 0 && !cell_accepts(strip, column, strip, column + 1, px, py)) begin
+          strip--;
+        end else if (strip < 62 && !cell_accepts(strip + 1, column + 1, strip + 1, column, px, py)) begin
+          strip++;
+        end else if (column > 0 && !cell_accepts(strip + 1, column, strip, column, px, py)) begin
+          column--;
+        end else if (column < 62 && !cell_accepts(strip, column + 1, strip + 1, column + 1, px, py)) begin
+          column++;
         end else begin
           ended = 1;
         end
@@ -586,6 +587,8 @@ module locator_tb;
   // Sequence
   // --------------------------------------------------------------------------
 
+  expected_t hull_sample;
+
   initial begin
     automatic int tiles_x [12] = '{0, 31, 0, 31, 15, 7, 22, 3, 12, 28, 1, 18};
     automatic int tiles_y [12] = '{0, 31, 31, 0, 16, 9, 5, 28, 12, 20, 14, 2};
@@ -711,6 +714,25 @@ module locator_tb;
     run_fill(10, 15, 9, low_row(15), "collapsed");
     run_fill(10, 16, 10, low_row(16), "collapsed");
     walk_differs = 0;
+
+    // Core (0, 5) 4 px up and cores (0, 6) and (0, 7) 0.6 px down: sample
+    // (26, 18) lies just inside the hull in cell (0, 6), yet fails the top
+    // edge of cell (0, 5), where its walk starts from sample (25, 18).
+    load_calibration(0, 0);
+    calibration[5][19:10] = -10'sd256;
+    calibration[6][19:10] = 10'sd40;
+    calibration[7][19:10] = 10'sd40;
+    for (int column = 5; column <= 8; column++) begin
+      color[0][column] = 30'h1234_5678 + 30'(column);
+      color[1][column] = 30'h0765_4321 + 30'(column);
+    end
+    run_fill(3, 2, 11, low_row(2), "hull");
+    hull_sample = reference(26, 18, low_row(2));
+    check(hull_sample.present && seen[2][2] && received[2][2] === hull_sample.value,
+          $sformatf("hull: sample (26, 18) got %h, owner value %h", received[2][2], hull_sample.value));
+    check(!cell_contains(0, 5, 0, 128 * 26, 128 * 18) && !cell_contains(0, 5, 1, 128 * 26, 128 * 18)
+          && !cell_accepts(0, 5, 0, 6, 128 * 26, 128 * 18) && !cell_accepts(0, 6, 1, 6, 128 * 26, 128 * 18),
+          "hull: sample (26, 18) fails the top and right edges of cell (0, 5)");
 
     // saturated offsets
     load_calibration(128, 400);
