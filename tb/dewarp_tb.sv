@@ -1,0 +1,1462 @@
+// ============================================================================
+// dewarp_tb.sv
+// Self-checking top-level testbench of the dewarper
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dewarp_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int OUTPUT_SIZE  = 1024;
+  localparam int WINDOW_LINES = 512;
+  localparam int LINE_PIXELS  = 512;
+  localparam int FIRST_ROWS   = 8;
+  localparam int MAX_FRAMES   = 64;
+  localparam real RESET_NS    = 400.0;
+  localparam real PIX_PERIOD  = 13.468;
+  localparam real REG_PERIOD  = 20.0;
+
+  // register map
+  localparam int ADDRESS_ID          = 'h0000;
+  localparam int ADDRESS_CONTROL     = 'h0001;
+  localparam int ADDRESS_STATUS      = 'h0002;
+  localparam int ADDRESS_BIST_RESULT = 'h0003;
+  localparam int ADDRESS_FRAME_COUNT = 'h0004;
+  localparam int ADDRESS_LENS        = 'h0008;
+  localparam int ADDRESS_CALIBRATION = 'h1000;
+
+  localparam logic [31:0] ID_VALUE      = 32'h4457_0001;
+  localparam logic [31:0] CONTROL_RUN   = 32'h1;
+  localparam logic [31:0] CONTROL_BIST  = 32'h2;
+  localparam logic [31:0] CONTROL_CACHE = 32'h4;
+
+  localparam int STATUS_OVERRUN     = 0;
+  localparam int STATUS_SPAN_ERROR  = 1;
+  localparam int STATUS_FRAME_ERROR = 2;
+  localparam int STATUS_STEP_ERROR  = 3;
+  localparam int STATUS_BIST_DONE   = 8;
+  localparam int STATUS_BIST_BUSY   = 9;
+  localparam int STATUS_FRAME_BUSY  = 10;
+  localparam logic [31:0] STATUS_STICKY = 32'h0000_000F;
+
+  // lens maps, CU CV K0 K1 K2 (the same terms as in make_bench_cases.py)
+  localparam int LENS_REFERENCE    = 0;
+  localparam int LENS_TOP          = 1;
+  localparam int LENS_FOLD         = 2;
+  localparam int LENS_BOTTOM_RIGHT = 3;
+  localparam int LENS_TOP_LEFT     = 4;
+  localparam int LENS_LIMIT        = 5;
+  localparam int LENS_BEYOND       = 6;
+  localparam int LENS_VIRUS        = 7;
+
+  localparam int LENS_TERMS [8][5] = '{
+    '{32640, 32640, 1572864, -188744, 15729},
+    '{32640, 13304,  524288,       0,     0},
+    '{32640, 14840,  524288,       0,     0},
+    '{61440, 59392,  524288,       0,     0},
+    '{ 4096,  4096,  524288,       0,     0},
+    '{32640, 29688,  524288,       0,     0},
+    '{32640, 31736,  524288,       0,     0},
+    '{32640, 32640, 1638400,       0,     0}
+  };
+
+  // expected row CRC tables
+  localparam int TABLE_REFERENCE    = 0;
+  localparam int TABLE_TOP          = 1;
+  localparam int TABLE_BOTTOM_RIGHT = 2;
+  localparam int TABLE_TOP_LEFT     = 3;
+  localparam int TABLE_LIMIT        = 4;
+  localparam int TABLE_BEYOND       = 5;
+  localparam int TABLE_FOLD         = 6;
+  localparam int TABLE_TOP_GAIN     = 7;
+  localparam int TABLES             = 8;
+
+  localparam string TABLE_FILES [TABLES] = '{
+    "tests/cases/reference_frame_crc.hex",
+    "tests/cases/bench_top_crc.hex",
+    "tests/cases/bench_bottom_right_crc.hex",
+    "tests/cases/bench_top_left_gain_crc.hex",
+    "tests/cases/bench_limit_crc.hex",
+    "tests/cases/bench_beyond_crc.hex",
+    "tests/cases/bench_fold_crc.hex",
+    "tests/cases/bench_top_gain_crc.hex"
+  };
+
+  localparam string REFERENCE_CALIBRATION = "tests/cases/reference_calibration.hex";
+  localparam string BENCH_CALIBRATION     = "tests/cases/bench_calibration.hex";
+  localparam string FOLD_CALIBRATION      = "tests/cases/fold_calibration.hex";
+  localparam string GAIN_CALIBRATION      = "tests/cases/bench_gain_calibration.hex";
+
+  // pixel patterns
+  localparam int PATTERN_TEST    = 0;
+  localparam int PATTERN_VIRUS   = 1;
+  localparam int PATTERN_GARBAGE = 2;
+
+  // output ready modes
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  // virus core: gain 1.0, offsets 21/64 px so every footprint pixel is weighted
+  localparam logic [31:0] VIRUS_ENTRY = (32'd1024 << 20) | (32'd21 << 10) | 32'd21;
+
+  // ==========================================================================
+  // Ports and design under test
+  // ==========================================================================
+
+  logic        clk_core   = 1'b0;
+  logic        clk_pix    = 1'b0;
+  logic        clk_reg    = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_pix_n  = 1'b1;
+  logic        rst_reg_n  = 1'b1;
+
+  logic        pix_valid = 1'b0;
+  logic        pix_sof   = 1'b0;
+  logic        pix_eol   = 1'b0;
+  logic [29:0] pix_data  = '0;
+  logic        pix_ready;
+
+  logic        out_valid;
+  logic        out_sof;
+  logic        out_eol;
+  logic [29:0] out_data;
+  logic        out_ready = 1'b0;
+
+  logic        reg_req   = 1'b0;
+  logic        reg_we    = 1'b0;
+  logic [13:0] reg_addr  = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [7:0]  scan_in   = '0;
+  logic [7:0]  scan_out;
+
+  dewarp dut (
+    .clk_pix    (clk_pix),
+    .rst_pix_n  (rst_pix_n),
+    .pix_valid  (pix_valid),
+    .pix_sof    (pix_sof),
+    .pix_eol    (pix_eol),
+    .pix_data   (pix_data),
+    .pix_ready  (pix_ready),
+    .out_valid  (out_valid),
+    .out_sof    (out_sof),
+    .out_eol    (out_eol),
+    .out_data   (out_data),
+    .out_ready  (out_ready),
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (rst_reg_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Run selection, errors and watchdog
+  // ==========================================================================
+
+  string       test_name   = "";
+  real         core_period = 8.333;
+  int unsigned seed        = 1;
+  int          errors      = 0;
+  string       waiting_for = "start";
+  real         watchdog_ns = 1.0e6;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 50) begin
+      $display("[%0.1f ns] ERROR %s", $realtime, text);
+    end
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%0.1f ns] %s", $realtime, text);
+  endfunction
+
+  task automatic finish_run();
+    note($sformatf("%0d errors, %0d frames started, %0d completed, %0d rows compared, %0d register accesses",
+                   errors, frames_started, frames_completed, rows_compared, register_accesses));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic real watchdog_limit(input string name);
+    case (name)
+      "frame":     return 45.0e6;
+      "virus":     return 6.0e6;
+      "bist":      return 4.0e6;
+      "registers": return 4.0e6;
+      "windows":   return 40.0e6;
+      "resets":    return 10.0e6;
+      "stream":    return 6.0e6;
+      "span":      return 8.0e6;
+      "fold":      return 4.0e6;
+      default:     return 1.0e5;
+    endcase
+  endfunction
+
+  initial begin : watchdog
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns while waiting for %s", watchdog_ns, waiting_for));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  longint core_cycle = 0;
+
+  initial begin : core_clock
+    real high;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 8.333;
+    end
+    high = $floor(core_period * 500.0) / 1000.0;
+    forever begin
+      #(core_period - high) clk_core = 1'b1;
+      #(high) clk_core = 1'b0;
+    end
+  end
+
+  // The three clocks start at unrelated phases.
+  initial begin : pix_clock
+    #2.917;
+    forever begin
+      clk_pix = 1'b1;
+      #(PIX_PERIOD / 2.0) clk_pix = 1'b0;
+      #(PIX_PERIOD / 2.0);
+    end
+  end
+
+  initial begin : reg_clock
+    #6.251;
+    forever begin
+      clk_reg = 1'b1;
+      #(REG_PERIOD / 2.0) clk_reg = 1'b0;
+      #(REG_PERIOD / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Expected data
+  // ==========================================================================
+
+  logic [31:0] crc_expected [TABLES * OUTPUT_SIZE];
+  logic [31:0] calibration  [4096];
+  logic [31:0] crc_table    [256];
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_table(input int table_index);
+    if (!file_exists(TABLE_FILES[table_index])) begin
+      fail($sformatf("expected data %s is missing", TABLE_FILES[table_index]));
+      finish_run();
+    end
+    $readmemh(TABLE_FILES[table_index], crc_expected, table_index * OUTPUT_SIZE,
+              table_index * OUTPUT_SIZE + OUTPUT_SIZE - 1);
+  endtask
+
+  task automatic load_calibration_file(input string path);
+    if (!file_exists(path)) begin
+      fail($sformatf("calibration %s is missing", path));
+      finish_run();
+    end
+    $readmemh(path, calibration);
+  endtask
+
+  initial begin : crc_table_setup
+    for (int index = 0; index < 256; index++) begin
+      logic [31:0] value;
+      value = 32'(index);
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        value = value[0] ? ((value >> 1) ^ 32'hEDB8_8320) : (value >> 1);
+      end
+      crc_table[index] = value;
+    end
+  end
+
+  // zlib CRC-32 of a pixel as four bytes, low byte first
+  function automatic logic [31:0] crc_pixel(input logic [31:0] crc, input logic [29:0] pixel);
+    logic [31:0] word;
+    word = {2'b00, pixel};
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      crc = crc_table[(crc ^ (word >> (8 * byte_index))) & 32'hFF] ^ (crc >> 8);
+    end
+    return crc;
+  endfunction
+
+  // ==========================================================================
+  // Sensor images
+  // ==========================================================================
+
+  function automatic logic [29:0] test_pixel(input int x, input int y);
+    logic [9:0] red;
+    logic [9:0] green;
+    logic [9:0] blue;
+    red   = 10'((2 * x + y) % 1024);
+    green = 10'((x + 3 * y) % 1024);
+    blue  = 10'(((x * y) >> 4) % 1024);
+    return {red, green, blue};
+  endfunction
+
+  // Footprint pixels take the colour of their core, alternating over the lattice;
+  // the pixels between footprints alternate on their own.
+  function automatic logic [29:0] virus_pixel(input int x, input int y);
+    bit full;
+    int row;
+    int column_offset;
+    full = ((x + y) % 2) == 0;
+    if (y >= 35 && (y - 35) % 7 <= 1 && (y - 35) / 7 < 64) begin
+      row = (y - 35) / 7;
+      column_offset = x - 2 - 4 * (row % 2);
+      if (column_offset >= 0 && column_offset % 8 <= 1 && column_offset / 8 < 64) begin
+        full = ((row + column_offset / 8) % 2) == 0;
+      end
+    end
+    return full ? 30'h3FFF_FFFF : 30'h0;
+  endfunction
+
+  function automatic logic [29:0] source_pixel(input int pattern, input int x, input int y);
+    case (pattern)
+      PATTERN_VIRUS:   return virus_pixel(x, y);
+      PATTERN_GARBAGE: return 30'($urandom);
+      default:         return test_pixel(x, y);
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Pixel source
+  // ==========================================================================
+
+  typedef struct {
+    int first_line;
+    int lines;
+    bit sof;
+  } feed_request_t;
+
+  feed_request_t feed_queue [$];
+  bit     feed_busy          = 1'b0;
+  bit     feed_abort         = 1'b0;
+  bit     feed_overrun       = 1'b0;
+  int     feed_pattern       = PATTERN_TEST;
+  int     feed_gap_percent   = 0;
+  int     feed_delay_max     = 0;
+  int     feed_extra_line    = -1;
+  int     lines_accepted     = 0;
+  int     overrun_lines      = 0;
+  int     windows_started    = 0;
+  longint window_start_cycle = -1;
+  event   line_finished;
+
+  function automatic bit feed_idle();
+    return !feed_busy && feed_queue.size() == 0;
+  endfunction
+
+  task automatic queue_lines(input int first_line, input int lines, input bit sof);
+    feed_request_t request;
+    request.first_line = first_line;
+    request.lines = lines;
+    request.sof = sof;
+    feed_queue.push_back(request);
+  endtask
+
+  task automatic queue_window(input int lines);
+    queue_lines(0, lines, 1'b1);
+  endtask
+
+  task automatic stop_feed();
+    feed_queue.delete();
+    if (feed_busy) begin
+      feed_abort = 1'b1;
+      while (feed_busy) @(negedge clk_pix);
+    end
+  endtask
+
+  // Drives one line from the negedge on which it is called; returns after the
+  // posedge that transfers its last pixel, or at an abort.
+  task automatic drive_line(input int line, input bit sof, input int pattern, input int extra, output bit aborted);
+    int total;
+    total = LINE_PIXELS + extra;
+    aborted = 1'b0;
+    for (int x = 0; x < total; x++) begin
+      if (x > 0) begin
+        @(negedge clk_pix);
+        while (feed_gap_percent > 0 && $urandom_range(99) < feed_gap_percent && !feed_abort) begin
+          pix_valid = 1'b0;
+          @(negedge clk_pix);
+        end
+      end
+      if (feed_abort) begin
+        pix_valid = 1'b0;
+        pix_sof = 1'b0;
+        pix_eol = 1'b0;
+        aborted = 1'b1;
+        return;
+      end
+      pix_valid = 1'b1;
+      pix_sof = sof && x == 0;
+      pix_eol = x == total - 1;
+      pix_data = (x < LINE_PIXELS) ? source_pixel(pattern, x, line) : source_pixel(PATTERN_GARBAGE, x, line);
+    end
+    @(posedge clk_pix);
+    -> line_finished;
+  endtask
+
+  initial begin : pixel_feeder
+    feed_request_t current;
+    int  line_offset;
+    bit  aborted;
+    bit  have_window;
+    have_window = 1'b0;
+    line_offset = 0;
+    forever begin
+      @(negedge clk_pix);
+      pix_valid = 1'b0;
+      pix_sof = 1'b0;
+      pix_eol = 1'b0;
+      if (feed_abort) begin
+        have_window = 1'b0;
+        feed_busy = 1'b0;
+        feed_abort = 1'b0;
+      end
+      if (feed_overrun && !pix_ready && rst_pix_n && rst_core_n) begin
+        drive_line(0, 1'b0, PATTERN_GARBAGE, 0, aborted);
+        feed_overrun = 1'b0;
+        overrun_lines++;
+        continue;
+      end
+      if (!have_window && feed_queue.size() > 0) begin
+        current = feed_queue.pop_front();
+        line_offset = 0;
+        have_window = 1'b1;
+        feed_busy = 1'b1;
+      end
+      if (have_window && pix_ready) begin
+        if (feed_delay_max > 0) begin
+          repeat ($urandom_range(feed_delay_max)) @(negedge clk_pix);
+          if (!pix_ready || feed_abort) begin
+            continue;
+          end
+        end
+        if (current.sof && line_offset == 0) begin
+          windows_started++;
+          if (window_start_cycle < 0) begin
+            window_start_cycle = core_cycle;
+          end
+        end
+        lines_accepted++;
+        drive_line(current.first_line + line_offset, current.sof && line_offset == 0, feed_pattern,
+                   (current.first_line + line_offset == feed_extra_line) ? 3 : 0, aborted);
+        if (aborted) begin
+          have_window = 1'b0;
+          feed_busy = 1'b0;
+          feed_abort = 1'b0;
+          continue;
+        end
+        line_offset++;
+        if (line_offset == current.lines) begin
+          have_window = 1'b0;
+          feed_busy = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output monitor
+  // ==========================================================================
+
+  int          ready_mode    = READY_HIGH;
+  int          ready_percent = 100;
+  int          expect_table  [MAX_FRAMES];
+  int          expect_rows   [MAX_FRAMES];
+  int          frame_rows    [MAX_FRAMES];
+  int          frame_errors  [MAX_FRAMES];
+  bit          in_frame         = 1'b0;
+  int          frames_started   = 0;
+  int          frames_completed = 0;
+  int          rows_compared    = 0;
+  longint      out_transfers    = 0;
+  longint      last_pixel_cycle = 0;
+  int          column           = 0;
+  int          row              = 0;
+  logic [31:0] row_crc          = 32'hFFFF_FFFF;
+  bit          stalled          = 1'b0;
+  logic [31:0] stalled_word     = '0;
+  bit          monitor_armed    = 1'b0;
+  bit          core_reset_seen  = 1'b0;
+  event        row_done;
+
+  initial begin
+    for (int frame = 0; frame < MAX_FRAMES; frame++) begin
+      expect_table[frame] = -1;
+      expect_rows[frame]  = 0;
+      frame_rows[frame]   = 0;
+      frame_errors[frame] = 0;
+    end
+  end
+
+  task automatic expect_frame(input int frame, input int table_index, input int rows);
+    expect_table[frame] = table_index;
+    expect_rows[frame]  = rows;
+  endtask
+
+  function automatic void end_row();
+    int frame;
+    logic [31:0] crc;
+    frame = frames_started - 1;
+    crc = ~row_crc;
+    if (frame < MAX_FRAMES && expect_table[frame] >= 0 && row < expect_rows[frame]) begin
+      rows_compared++;
+      if (crc !== crc_expected[expect_table[frame] * OUTPUT_SIZE + row]) begin
+        frame_errors[frame]++;
+        fail($sformatf("frame %0d row %0d CRC %08x, expected %08x (%s)", frame, row, crc,
+                       crc_expected[expect_table[frame] * OUTPUT_SIZE + row], TABLE_FILES[expect_table[frame]]));
+      end
+    end
+    row_crc = 32'hFFFF_FFFF;
+    if (frame < MAX_FRAMES) begin
+      frame_rows[frame] = row + 1;
+    end
+  endfunction
+
+  task automatic take_pixel();
+    out_transfers++;
+    if (!in_frame) begin
+      if (!out_sof) begin
+        fail($sformatf("pixel without out_sof at the start of a frame (%0d pixels after the last frame)",
+                       out_transfers));
+        return;
+      end
+      in_frame = 1'b1;
+      frames_started++;
+      column = 0;
+      row = 0;
+      row_crc = 32'hFFFF_FFFF;
+    end else if (out_sof) begin
+      fail($sformatf("out_sof at x %0d y %0d inside frame %0d", column, row, frames_started - 1));
+      frames_started++;
+      column = 0;
+      row = 0;
+      row_crc = 32'hFFFF_FFFF;
+    end
+    if (out_eol != (column == OUTPUT_SIZE - 1)) begin
+      fail($sformatf("out_eol %0b at x %0d y %0d of frame %0d", out_eol, column, row, frames_started - 1));
+    end
+    row_crc = crc_pixel(row_crc, out_data);
+    if (column == OUTPUT_SIZE - 1) begin
+      end_row();
+      -> row_done;
+      column = 0;
+      row++;
+      if (row == OUTPUT_SIZE) begin
+        in_frame = 1'b0;
+        frames_completed++;
+        last_pixel_cycle = core_cycle;
+        if (frames_started - 1 < MAX_FRAMES && expect_table[frames_started - 1] >= 0) begin
+          note($sformatf("frame %0d complete, %0d rows compared, %0d wrong", frames_started - 1,
+                         expect_rows[frames_started - 1], frame_errors[frames_started - 1]));
+        end
+      end
+    end else begin
+      column++;
+    end
+  endtask
+
+  // Outputs are read and out_ready is driven on the falling edge, so the
+  // transfer decision holds for the next rising edge.
+  initial begin : output_monitor
+    bit ready;
+    forever begin
+      @(negedge clk_core);
+      core_cycle++;
+      if (!rst_core_n) begin
+        if (core_reset_seen && out_valid) begin
+          fail("out_valid high while the core domain is in reset");
+        end
+        core_reset_seen = 1'b1;
+        in_frame = 1'b0;
+        stalled = 1'b0;
+      end else begin
+        core_reset_seen = 1'b0;
+      end
+      case (ready_mode)
+        READY_RANDOM: ready = $urandom_range(99) < ready_percent;
+        READY_LOW:    ready = 1'b0;
+        default:      ready = 1'b1;
+      endcase
+      out_ready = ready;
+      if (monitor_armed && rst_core_n) begin
+        if (stalled) begin
+          if (!out_valid) begin
+            fail("out_valid fell while out_ready was low");
+          end else if ({out_sof, out_eol, out_data} != stalled_word) begin
+            fail("output changed while out_ready was low");
+          end
+        end
+        if (out_valid && ready) begin
+          take_pixel();
+        end
+        stalled = out_valid && !ready;
+        stalled_word = {out_sof, out_eol, out_data};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Port levels in reset
+  // ==========================================================================
+
+  // Checked from the second falling edge in reset on, which gives the
+  // asynchronous assertion one cycle to reach the port flop.
+  initial begin : pix_ready_in_reset
+    forever begin
+      @(negedge rst_pix_n or negedge rst_core_n);
+      @(negedge clk_pix);
+      while (!rst_pix_n || !rst_core_n) begin
+        @(negedge clk_pix);
+        if ((!rst_pix_n || !rst_core_n) && pix_ready) begin
+          fail("pix_ready high while the pixel or core domain is in reset");
+        end
+      end
+    end
+  end
+
+  initial begin : reg_ack_in_reset
+    forever begin
+      @(negedge rst_reg_n or negedge rst_core_n);
+      @(negedge clk_reg);
+      while (!rst_reg_n || !rst_core_n) begin
+        @(negedge clk_reg);
+        if ((!rst_reg_n || !rst_core_n) && reg_ack) begin
+          fail("reg_ack high while the register or core domain is in reset");
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  int  register_accesses = 0;
+  bit  access_done       = 1'b0;
+  real port_free_time    = -1.0;
+
+  // Four-phase access from the falling edge of clk_reg. A register reset
+  // abandons it, as the master would; a core reset only delays it.
+  task automatic reg_access(input bit write, input int address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    int waited;
+    access_done = 1'b0;
+    read_data = '0;
+
+    // back to back with the access that ended on this edge
+    if ($realtime != port_free_time) begin
+      @(negedge clk_reg);
+    end
+    reg_addr = 14'(address);
+    reg_we = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (!reg_ack && rst_reg_n && waited < 2000);
+    if (!rst_reg_n) begin
+      reg_req = 1'b0;
+      return;
+    end
+    if (!reg_ack) begin
+      reg_req = 1'b0;
+      fail($sformatf("no reg_ack for %s of address %04x", write ? "write" : "read", address));
+      return;
+    end
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (reg_ack && rst_reg_n && waited < 2000);
+    if (reg_ack) begin
+      fail($sformatf("reg_ack stuck high after address %04x", address));
+      return;
+    end
+    register_accesses++;
+    access_done = 1'b1;
+    port_free_time = $realtime;
+  endtask
+
+  task automatic reg_write(input int address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input int address, output logic [31:0] data);
+    reg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic check_register(input int address, input logic [31:0] expected, input logic [31:0] mask,
+                                input string label);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: address %04x reads %08x, expected %08x under mask %08x", label, address, value,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(ADDRESS_STATUS, status);
+  endtask
+
+  task automatic poll_status(input int bit_index, input bit value, input int limit, input string label);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      read_status(status);
+      if (status[bit_index] == value) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS bit %0d did not become %0b (last %08x)", label, bit_index, value, status));
+  endtask
+
+  function automatic logic [31:0] lens_register(input int lens, input int term);
+    return (term < 2) ? (32'(LENS_TERMS[lens][term]) & 32'h0000_FFFF) : (32'(LENS_TERMS[lens][term]) & 32'h00FF_FFFF);
+  endfunction
+
+  task automatic set_lens(input int lens);
+    for (int term = 0; term < 5; term++) begin
+      reg_write(ADDRESS_LENS + term, lens_register(lens, term));
+    end
+  endtask
+
+  task automatic check_lens(input int lens, input string label);
+    for (int term = 0; term < 5; term++) begin
+      check_register(ADDRESS_LENS + term, lens_register(lens, term), 32'hFFFF_FFFF, label);
+    end
+  endtask
+
+  task automatic load_calibration(input int first_row, input int last_row);
+    waiting_for = "calibration load";
+    for (int index = 64 * first_row; index < 64 * (last_row + 1); index++) begin
+      reg_write(ADDRESS_CALIBRATION + index, calibration[index]);
+    end
+  endtask
+
+  task automatic check_calibration(input int index, input string label);
+    check_register(ADDRESS_CALIBRATION + index, calibration[index], 32'hFFFF_FFFF, label);
+  endtask
+
+  // Registers after a core reset: everything at its reset value, and the
+  // calibration memory untouched.
+  task automatic check_reset_values(input string label, input int first_index);
+    check_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, label);
+    check_register(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, label);
+    check_register(ADDRESS_STATUS, 32'h0, 32'h0000_070F, label);
+    check_register(ADDRESS_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, label);
+    check_lens(LENS_REFERENCE, label);
+    if (first_index >= 0) begin
+      check_calibration(first_index, label);
+      check_calibration(first_index + 2, label);
+      check_calibration(first_index + 67, label);
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets and waits
+  // ==========================================================================
+
+  task automatic pulse_resets(input bit core, input bit pixel, input bit register, input real length);
+    if (core || pixel) begin
+      feed_abort = feed_busy;
+    end
+    if (core) rst_core_n = 1'b0;
+    if (pixel) rst_pix_n = 1'b0;
+    if (register) rst_reg_n = 1'b0;
+    #(length);
+    if (core) rst_core_n = 1'b1;
+    if (pixel) rst_pix_n = 1'b1;
+    if (register) rst_reg_n = 1'b1;
+  endtask
+
+  task automatic wait_rows(input int frame, input int rows, input string label);
+    waiting_for = $sformatf("%s: frame %0d row %0d (frames started %0d, rows of the current frame %0d)",
+                            label, frame, rows, frames_started, row);
+    while (frame_rows[frame] < rows) begin
+      @(row_done);
+      if (frames_started > frame + 1 && frame_rows[frame] < rows) begin
+        fail($sformatf("%s: frame %0d ended after %0d rows", label, frame, frame_rows[frame]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_line(input string label, input bit required = 1'b1);
+    bit seen;
+    waiting_for = label;
+    seen = 1'b0;
+    fork
+      begin
+        @(line_finished);
+        seen = 1'b1;
+      end
+      begin
+        #50000;
+      end
+    join_any
+    disable fork;
+    if (!seen && required) begin
+      fail($sformatf("%s: no line accepted in 50 us", label));
+    end
+  endtask
+
+  task automatic wait_feed_idle(input string label);
+    waiting_for = label;
+    while (!feed_idle()) @(negedge clk_pix);
+  endtask
+
+  // A new window after a core reset: one stray line of the old window first,
+  // which the block must drop, then a window from pix_sof.
+  task automatic restart_window(input int lens, input logic [31:0] control, input int table_index,
+                                input int rows, input string label);
+    int frame;
+    set_lens(lens);
+    reg_write(ADDRESS_CONTROL, control);
+    queue_lines(100, 1, 1'b0);
+    wait_feed_idle($sformatf("%s: stray line", label));
+    frame = frames_started;
+    expect_frame(frame, table_index, rows);
+    queue_window(WINDOW_LINES);
+    wait_rows(frame, rows, label);
+  endtask
+
+  task automatic power_up();
+    waiting_for = "power-up reset";
+    #2;
+    rst_core_n = 1'b0;
+    rst_pix_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    rst_pix_n = 1'b1;
+    rst_reg_n = 1'b1;
+    monitor_armed = 1'b1;
+    check_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "access in the first cycle after power-up");
+  endtask
+
+  // ==========================================================================
+  // Run: reference frame and throughput figure
+  // ==========================================================================
+
+  task automatic run_frame();
+    logic [31:0] status;
+    load_table(TABLE_REFERENCE);
+    load_calibration_file(REFERENCE_CALIBRATION);
+    power_up();
+    check_lens(LENS_REFERENCE, "lens reset values");
+    load_calibration(0, 63);
+    check_calibration(0, "calibration read back");
+    check_calibration(2, "calibration read back");
+    check_calibration(2080, "calibration read back");
+    check_calibration(4095, "calibration read back");
+
+    expect_frame(0, TABLE_REFERENCE, OUTPUT_SIZE);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    queue_window(WINDOW_LINES);
+
+    // run cleared once the window is in: the frame finishes, no other starts
+    wait_feed_idle("reference window");
+    reg_write(ADDRESS_CONTROL, 32'h0);
+    wait_rows(0, OUTPUT_SIZE, "reference frame");
+    $display("FIGURE frame_cycles %0d", last_pixel_cycle - window_start_cycle);
+    check_register(ADDRESS_FRAME_COUNT, 32'd1, 32'hFFFF_FFFF, "frame count");
+    #20000;
+    read_status(status);
+    note($sformatf("STATUS 20 us after the frame %08x", status));
+    if ((status & (STATUS_STICKY | (32'h1 << STATUS_FRAME_BUSY))) != 0) begin
+      fail($sformatf("error flags or frame_busy after the reference frame: STATUS %08x", status));
+    end
+    if (frames_started != 1 || out_transfers != longint'(OUTPUT_SIZE) * OUTPUT_SIZE) begin
+      fail($sformatf("output after the last frame with run clear: %0d frames, %0d pixels", frames_started,
+                     out_transfers));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: power workload
+  // ==========================================================================
+
+  task automatic run_virus();
+    logic [31:0] status;
+    longint      transfers;
+    int          lines;
+    power_up();
+    for (int index = 0; index < 64 * 16; index++) begin
+      calibration[index] = VIRUS_ENTRY;
+    end
+    load_calibration(0, 15);
+    set_lens(LENS_VIRUS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN | CONTROL_CACHE);
+    feed_pattern = PATTERN_VIRUS;
+    queue_window(WINDOW_LINES);
+    wait_rows(0, 2, "virus start");
+
+    transfers = out_transfers;
+    lines = lines_accepted;
+    $display("FIGURE virus_start_ns %0d", longint'($realtime));
+    waiting_for = "virus window";
+    #50000;
+    $display("FIGURE virus_end_ns %0d", longint'($realtime));
+    note($sformatf("virus window: %0d output pixels, %0d sensor lines", out_transfers - transfers,
+                   lines_accepted - lines));
+    if (out_transfers - transfers < 1000) begin
+      fail($sformatf("output stream stalled in the power window: %0d pixels", out_transfers - transfers));
+    end
+    if (lines_accepted == lines) begin
+      fail("no sensor line accepted in the power window");
+    end
+    read_status(status);
+    if ((status & STATUS_STICKY) != 0) begin
+      fail($sformatf("error flags in the power workload: STATUS %08x", status));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: memory self-test
+  // ==========================================================================
+
+  task automatic run_bist();
+    logic [31:0] status;
+    bit          busy_seen;
+    load_table(TABLE_TOP);
+    load_calibration_file(BENCH_CALIBRATION);
+    power_up();
+    check_register(ADDRESS_STATUS, 32'h0, 32'h0000_0700, "STATUS before the self-test");
+
+    waiting_for = "self-test";
+    reg_write(ADDRESS_CONTROL, CONTROL_BIST);
+    busy_seen = 1'b0;
+    for (int attempt = 0; attempt < 20000; attempt++) begin
+      read_status(status);
+      busy_seen |= status[STATUS_BIST_BUSY];
+      if (attempt == 2) begin
+        check_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "register read during the self-test");
+      end
+      if (status[STATUS_BIST_DONE]) begin
+        break;
+      end
+    end
+    if (!status[STATUS_BIST_DONE]) begin
+      fail("self-test never done");
+    end
+    if (!busy_seen) begin
+      fail("bist_busy never seen during the self-test");
+    end
+    note($sformatf("self-test done, STATUS %08x", status));
+    check_register(ADDRESS_BIST_RESULT, 32'h0000_FFFF, 32'hFFFF_FFFF, "self-test result");
+    check_register(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, "bist_start reads zero");
+    check_register(ADDRESS_STATUS, 32'h100, 32'h0000_0300, "STATUS after the self-test");
+
+    load_calibration(0, 7);
+    for (int index = 0; index < 512; index += 37) begin
+      check_calibration(index, "calibration after the self-test");
+    end
+    check_calibration(4, "calibration after the self-test");
+    check_calibration(6, "calibration after the self-test");
+
+    set_lens(LENS_TOP);
+    expect_frame(0, TABLE_TOP, FIRST_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    queue_window(WINDOW_LINES);
+    wait_rows(0, 2, "frame after the self-test");
+
+    // bist_start with run set is ignored
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN | CONTROL_BIST);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      check_register(ADDRESS_STATUS, 32'h0, 32'h0000_0200, "bist_start ignored while run is set");
+    end
+    check_register(ADDRESS_CONTROL, CONTROL_RUN, 32'hFFFF_FFFF, "CONTROL after an ignored bist_start");
+    wait_rows(0, FIRST_ROWS, "frame after the self-test");
+  endtask
+
+  // ==========================================================================
+  // Run: register map
+  // ==========================================================================
+
+  task automatic run_registers();
+    int          unmapped [10] = '{'h0005, 'h0006, 'h0007, 'h000D, 'h000F, 'h0010, 'h0800, 'h0FFF, 'h2000, 'h3FFF};
+    logic [31:0] previous;
+    logic [31:0] busy;
+    int          index;
+    load_calibration_file(BENCH_CALIBRATION);
+    power_up();
+
+    // reset values
+    check_register(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL reset value");
+    check_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset value");
+    check_register(ADDRESS_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, "FRAME_COUNT reset value");
+    check_lens(LENS_REFERENCE, "lens reset values");
+
+    // unmapped addresses
+    foreach (unmapped[item]) begin
+      check_register(unmapped[item], 32'h0, 32'hFFFF_FFFF, "unmapped read");
+      reg_write(unmapped[item], 32'hFFFF_FFFF);
+    end
+    foreach (unmapped[item]) begin
+      check_register(unmapped[item], 32'h0, 32'hFFFF_FFFF, "unmapped read after a write");
+    end
+    check_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after unmapped writes");
+    check_register(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after unmapped writes");
+    check_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after unmapped writes");
+    check_lens(LENS_REFERENCE, "lens after unmapped writes");
+
+    // read-only registers and field widths
+    reg_write(ADDRESS_ID, 32'h0);
+    check_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID is read-only");
+    reg_read(ADDRESS_BIST_RESULT, previous);
+    reg_write(ADDRESS_BIST_RESULT, ~previous);
+    check_register(ADDRESS_BIST_RESULT, previous, 32'hFFFF_FFFF, "BIST_RESULT is read-only");
+    reg_write(ADDRESS_FRAME_COUNT, 32'h5);
+    check_register(ADDRESS_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, "FRAME_COUNT is read-only");
+    reg_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    check_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after writing ones");
+    reg_write(ADDRESS_CONTROL, 32'hFFFF_FFF8);
+    check_register(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL unlisted bits");
+    reg_write(ADDRESS_CONTROL, CONTROL_CACHE);
+    check_register(ADDRESS_CONTROL, CONTROL_CACHE, 32'hFFFF_FFFF, "CONTROL cache_off");
+    reg_write(ADDRESS_CONTROL, 32'h0);
+    reg_write(ADDRESS_LENS + 0, 32'hFFFF_A5A5);
+    reg_write(ADDRESS_LENS + 1, 32'h1234_5678);
+    reg_write(ADDRESS_LENS + 2, 32'hFF80_0001);
+    reg_write(ADDRESS_LENS + 3, 32'h0012_3456);
+    reg_write(ADDRESS_LENS + 4, 32'hAAAA_AAAA);
+    check_register(ADDRESS_LENS + 0, 32'h0000_A5A5, 32'hFFFF_FFFF, "LENS_CU width");
+    check_register(ADDRESS_LENS + 1, 32'h0000_5678, 32'hFFFF_FFFF, "LENS_CV width");
+    check_register(ADDRESS_LENS + 2, 32'h0080_0001, 32'hFFFF_FFFF, "LENS_K0 width");
+    check_register(ADDRESS_LENS + 3, 32'h0012_3456, 32'hFFFF_FFFF, "LENS_K1 width");
+    check_register(ADDRESS_LENS + 4, 32'h00AA_AAAA, 32'hFFFF_FFFF, "LENS_K2 width");
+    set_lens(LENS_REFERENCE);
+    check_lens(LENS_REFERENCE, "lens restored");
+
+    // both entries of one calibration word, and the last core
+    foreach (calibration[entry]) begin
+      calibration[entry] = 32'h0;
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      index = (pair == 0) ? 64 * 5 + 8 : (pair == 1) ? 4093 : (pair == 2) ? 0 : 64 * 62 + 1;
+      reg_write(ADDRESS_CALIBRATION + index, 32'hA5A5_0000 | 32'(index));
+      reg_write(ADDRESS_CALIBRATION + index + 2, 32'h5A5A_0000 | 32'(index + 2));
+      check_register(ADDRESS_CALIBRATION + index, 32'hA5A5_0000 | 32'(index), 32'hFFFF_FFFF, "first entry of a word");
+      check_register(ADDRESS_CALIBRATION + index + 2, 32'h5A5A_0000 | 32'(index + 2), 32'hFFFF_FFFF,
+                     "second entry of a word");
+      reg_write(ADDRESS_CALIBRATION + index, 32'hFFFF_FFFF);
+      check_register(ADDRESS_CALIBRATION + index + 2, 32'h5A5A_0000 | 32'(index + 2), 32'hFFFF_FFFF,
+                     "partner entry kept by a masked write");
+      check_register(ADDRESS_CALIBRATION + index, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "entry rewritten");
+    end
+
+    // whole rows at both ends of the lattice, every bank and word half
+    for (int lattice_row = 0; lattice_row < 64; lattice_row++) begin
+      if (lattice_row < 4 || lattice_row >= 60) begin
+        for (int lattice_column = 0; lattice_column < 64; lattice_column++) begin
+          index = 64 * lattice_row + lattice_column;
+          calibration[index] = {8'(index * 37), 12'(index), 12'(~index)};
+          reg_write(ADDRESS_CALIBRATION + index, calibration[index]);
+        end
+      end
+    end
+    for (int lattice_row = 0; lattice_row < 64; lattice_row++) begin
+      if (lattice_row < 4 || lattice_row >= 60) begin
+        for (int lattice_column = 0; lattice_column < 64; lattice_column++) begin
+          check_calibration(64 * lattice_row + lattice_column, "calibration row read back");
+        end
+      end
+    end
+
+    // sticky bits: a window ended by pix_sof, then a line sent while pix_ready is low
+    load_calibration_file(BENCH_CALIBRATION);
+    load_calibration(0, 7);
+    set_lens(LENS_TOP);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    queue_window(10);
+    queue_window(40);
+    waiting_for = "second window of the sticky-bit test";
+    while (windows_started < 2) @(negedge clk_pix);
+    poll_status(STATUS_FRAME_ERROR, 1'b1, 200, "window ended by pix_sof");
+    feed_overrun = 1'b1;
+    waiting_for = "overrun line";
+    while (overrun_lines == 0 && !feed_idle()) @(negedge clk_pix);
+    if (overrun_lines == 0) begin
+      fail("pix_ready stayed high for 40 lines of a window queued behind a running frame");
+    end else begin
+      poll_status(STATUS_OVERRUN, 1'b1, 200, "line started while pix_ready was low");
+    end
+    // frame_busy stays set: the frame of the ended window still runs
+    busy = 32'h1 << STATUS_FRAME_BUSY;
+    check_register(ADDRESS_STATUS, busy | 32'h5, busy | STATUS_STICKY, "STATUS with two sticky bits");
+    reg_write(ADDRESS_STATUS, 32'h0);
+    check_register(ADDRESS_STATUS, busy | 32'h5, busy | STATUS_STICKY, "writing zeros clears nothing");
+    reg_write(ADDRESS_STATUS, busy | (32'h1 << STATUS_OVERRUN));
+    check_register(ADDRESS_STATUS, busy | 32'h4, busy | STATUS_STICKY, "W1C of overrun");
+    reg_write(ADDRESS_STATUS, 32'h1 << STATUS_FRAME_ERROR);
+    check_register(ADDRESS_STATUS, busy, busy | STATUS_STICKY, "W1C of frame_error");
+
+    stop_feed();
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+    check_reset_values("registers after a core reset", 64);
+  endtask
+
+  // ==========================================================================
+  // Run: windows ended early, lens writes during a frame, grid edges
+  // ==========================================================================
+
+  task automatic run_windows();
+    logic [31:0] status;
+    load_table(TABLE_BOTTOM_RIGHT);
+    load_table(TABLE_TOP_LEFT);
+    load_table(TABLE_TOP);
+    load_calibration_file(BENCH_CALIBRATION);
+    power_up();
+    set_lens(LENS_BOTTOM_RIGHT);
+    expect_frame(0, TABLE_BOTTOM_RIGHT, OUTPUT_SIZE);
+    expect_frame(1, TABLE_TOP_LEFT, OUTPUT_SIZE);
+    expect_frame(2, TABLE_TOP, FIRST_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+
+    // The calibration loads while window 0 streams: a lattice row takes about
+    // 16 us to load and the window reaches one every 48 us, so every entry is
+    // written well before its first read.
+    queue_window(422);
+    load_calibration(0, 63);
+
+    // Line 421 is accepted only once line 417 is free, so lattice rows 0 to
+    // 54 are complete whenever the reset arrives.
+    wait_feed_idle("422 lines of window 0");
+    #(core_period + 0.31);
+    pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+    queue_window(30);
+    poll_status(STATUS_FRAME_ERROR, 1'b1, 200, "window 0 ended by the pixel reset");
+    reg_write(ADDRESS_STATUS, 32'h1 << STATUS_FRAME_ERROR);
+
+    // Window 1 is sampled with other gains, so a frame 1 made from window 0
+    // shows. No line holding a core is sent before they are loaded.
+    load_calibration_file(GAIN_CALIBRATION);
+    load_calibration(0, 15);
+
+    // Window 1 waits behind frame 0, so pix_ready falls within a few lines.
+    // Its line 385 leaves rows 0 to 49 complete when the pix_sof of window 2
+    // ends it.
+    queue_lines(30, 356, 1'b0);
+    queue_window(30);
+    feed_overrun = 1'b1;
+    waiting_for = "overrun line behind frame 0";
+    while (overrun_lines == 0 && frames_completed == 0) @(negedge clk_pix);
+    if (overrun_lines == 0) begin
+      fail("pix_ready never low while window 1 waited for frame 0");
+      feed_overrun = 1'b0;
+    end else begin
+      poll_status(STATUS_OVERRUN, 1'b1, 200, "line started while pix_ready was low");
+      reg_write(ADDRESS_STATUS, 32'h1 << STATUS_OVERRUN);
+    end
+
+    // new terms during a frame reach the next frame only
+    wait_rows(0, 500, "frame 0 before the first lens write");
+    set_lens(LENS_TOP_LEFT);
+    check_lens(LENS_TOP_LEFT, "lens registers after a write during a frame");
+    note($sformatf("top left terms written at frame 0 row %0d", row));
+    wait_rows(0, OUTPUT_SIZE, "frame 0 of a window ended by the pixel reset");
+    check_register(ADDRESS_FRAME_COUNT, 32'd1, 32'hFFFF_FFFF, "frame count after frame 0");
+
+    // Row 0 of the bottom right map needs lattice rows beyond the span held at
+    // a frame start, and nothing else in frame 0 does.
+    check_register(ADDRESS_STATUS, 32'h1 << STATUS_SPAN_ERROR, STATUS_STICKY, "STATUS after frame 0");
+    reg_write(ADDRESS_STATUS, 32'h1 << STATUS_SPAN_ERROR);
+
+    wait_rows(1, 400, "frame 1 before the second lens write");
+    set_lens(LENS_TOP);
+    note($sformatf("top terms written at frame 1 row %0d", row));
+    waiting_for = "pix_sof of window 2";
+    while (windows_started < 3) @(negedge clk_pix);
+    poll_status(STATUS_FRAME_ERROR, 1'b1, 200, "window 1 ended by pix_sof");
+    reg_write(ADDRESS_STATUS, 32'h1 << STATUS_FRAME_ERROR);
+
+    // window 2 again with the first gains
+    load_calibration_file(BENCH_CALIBRATION);
+    load_calibration(0, 15);
+    queue_lines(30, WINDOW_LINES - 30, 1'b0);
+    wait_rows(1, OUTPUT_SIZE, "frame 1 of a window ended by pix_sof");
+    check_register(ADDRESS_FRAME_COUNT, 32'd2, 32'hFFFF_FFFF, "frame count after frame 1");
+
+    // frame 1 fills tiles up to its last row, frame 2 from its first
+    wait_rows(2, FIRST_ROWS, "frame 2 after two early ends");
+    read_status(status);
+    if ((status & STATUS_STICKY) != 0) begin
+      fail($sformatf("error flags over frame 2, whose window is whole: STATUS %08x", status));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: resets alone, together, and across each cycle of a crossing
+  // ==========================================================================
+
+  task automatic reset_register_in_flight(input int step);
+    logic [31:0] value;
+    fork
+      reg_access(1'b0, ADDRESS_ID, '0, value);
+      begin
+        if (!reg_req) begin
+          @(posedge reg_req);
+        end
+        @(posedge clk_reg);
+        #(step * core_period + 0.23);
+        pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+      end
+    join
+    if (access_done) begin
+      fail($sformatf("register access completed across a register reset, read %08x (step %0d)", value, step));
+    end
+    check_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF,
+                   $sformatf("access in the first cycle after a register reset (step %0d)", step));
+    check_register(ADDRESS_CONTROL, CONTROL_RUN, 32'hFFFF_FFFF,
+                   $sformatf("CONTROL kept by a register reset (step %0d)", step));
+  endtask
+
+  task automatic reset_core_and_pixel(input int step);
+    logic [31:0] value;
+    int          frame;
+    string       label;
+    label = $sformatf("step %0d", step);
+    frame = frames_started - 1;
+
+    // pixel reset alone, step cycles of clk_core after a line reaches the ring
+    wait_line($sformatf("line before the pixel reset, %s", label));
+    #(step * core_period + 0.37);
+    pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+    queue_window(WINDOW_LINES);
+    poll_status(STATUS_FRAME_ERROR, 1'b1, 200, $sformatf("pixel reset, %s", label));
+    if (frames_started != frame + 1) begin
+      fail($sformatf("pixel reset restarted the output frame, %s", label));
+    end
+
+    // Core reset alone, step cycles of clk_pix after a line of the next window
+    // (the ring takes four lines while the ended frame still runs). A read
+    // raised next to the core reset is held over it and then served.
+    wait_line($sformatf("line before the core reset, %s", label), 1'b0);
+    value = '0;
+    access_done = 1'b0;
+    fork
+      begin
+        if (step < 2) begin
+          reg_access(1'b0, ADDRESS_ID, '0, value);
+        end
+      end
+      begin
+        #(step * PIX_PERIOD + 0.19);
+        pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+      end
+    join
+    if (step < 2) begin
+      if (!access_done || value !== ID_VALUE) begin
+        fail($sformatf("read held over a core reset returned %08x (done %0b), %s", value, access_done, label));
+      end
+    end else begin
+      check_register(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF,
+                     $sformatf("access in the first cycle after a core reset, %s", label));
+    end
+    check_reset_values($sformatf("after a core reset, %s", label), 64 * step + 5);
+
+    // The other gains make stale core values or tiles show in the next frame.
+    if (step % 2 == 0) begin
+      load_calibration_file(GAIN_CALIBRATION);
+    end else begin
+      load_calibration_file(BENCH_CALIBRATION);
+    end
+    load_calibration(0, 7);
+    restart_window(LENS_TOP, CONTROL_RUN, (step % 2 == 0) ? TABLE_TOP_GAIN : TABLE_TOP, FIRST_ROWS,
+                   $sformatf("window after a core reset, %s", label));
+  endtask
+
+  task automatic run_resets();
+    load_table(TABLE_TOP);
+    load_table(TABLE_TOP_GAIN);
+    load_calibration_file(BENCH_CALIBRATION);
+    power_up();
+    check_reset_values("reset values after power-up", -1);
+    load_calibration(0, 7);
+    set_lens(LENS_TOP);
+    expect_frame(0, TABLE_TOP, FIRST_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    queue_window(WINDOW_LINES);
+    wait_rows(0, 2, "first window");
+
+    // register resets while the frame streams
+    for (int step = 0; step < 6; step++) begin
+      reset_register_in_flight(step);
+    end
+    wait_rows(0, FIRST_ROWS, "frame across the register resets");
+
+    for (int step = 0; step < 4; step++) begin
+      reset_core_and_pixel(step);
+    end
+
+    // all three together in mid-traffic
+    wait_line("line before the common reset");
+    #($urandom_range(1000) * 0.0137);
+    pulse_resets(1'b1, 1'b1, 1'b1, RESET_NS);
+    check_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "access in the first cycle after all resets");
+    check_reset_values("after all resets", 300);
+    load_calibration_file(GAIN_CALIBRATION);
+    load_calibration(0, 7);
+    restart_window(LENS_TOP, CONTROL_RUN, TABLE_TOP_GAIN, FIRST_ROWS, "window after all resets");
+  endtask
+
+  // ==========================================================================
+  // Run: gaps, long lines and back-pressure
+  // ==========================================================================
+
+  task automatic run_stream();
+    logic [31:0] status;
+    load_table(TABLE_TOP);
+    load_calibration_file(BENCH_CALIBRATION);
+    power_up();
+    load_calibration(0, 7);
+    set_lens(LENS_TOP);
+    expect_frame(0, TABLE_TOP, FIRST_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    feed_gap_percent = 15;
+    feed_delay_max = 6;
+    feed_extra_line = 40;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    queue_window(WINDOW_LINES);
+
+    wait_rows(0, 2, "rows under random back-pressure");
+    ready_mode = READY_LOW;
+    waiting_for = "out_ready held low";
+    #100000;
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    wait_rows(0, FIRST_ROWS, "rows after the long stall");
+    read_status(status);
+    if ((status & STATUS_STICKY) != 0) begin
+      fail($sformatf("error flags with a legal source: STATUS %08x", status));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: held span at its limit and one row beyond
+  // ==========================================================================
+
+  task automatic run_span();
+    logic [31:0] status;
+    load_table(TABLE_LIMIT);
+    load_table(TABLE_BEYOND);
+    load_calibration_file(BENCH_CALIBRATION);
+    power_up();
+    load_calibration(0, 31);
+    set_lens(LENS_LIMIT);
+    expect_frame(0, TABLE_LIMIT, FIRST_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    queue_window(WINDOW_LINES);
+    wait_rows(0, FIRST_ROWS, "span at the limit");
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "span at the limit");
+
+    stop_feed();
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+    set_lens(LENS_BEYOND);
+    expect_frame(frames_started, TABLE_BEYOND, FIRST_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    queue_window(WINDOW_LINES);
+    wait_rows(frames_started, FIRST_ROWS, "span one row beyond");
+    read_status(status);
+    if (!status[STATUS_SPAN_ERROR] || (status & ~(32'h1 << STATUS_SPAN_ERROR) & STATUS_STICKY) != 0) begin
+      fail($sformatf("span one row beyond: STATUS %08x, expected span_error alone", status));
+    end
+    reg_write(ADDRESS_STATUS, 32'h1 << STATUS_SPAN_ERROR);
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "span_error cleared");
+  endtask
+
+  // ==========================================================================
+  // Run: folded and collapsed triangles
+  // ==========================================================================
+
+  task automatic run_fold();
+    load_table(TABLE_FOLD);
+    load_calibration_file(FOLD_CALIBRATION);
+    power_up();
+    load_calibration(0, 7);
+    set_lens(LENS_FOLD);
+    expect_frame(0, TABLE_FOLD, FIRST_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    queue_window(WINDOW_LINES);
+    wait_rows(0, FIRST_ROWS, "rows over the folded triangles");
+
+    // Walks around the fold run into the step limit, and nothing else fails.
+    check_register(ADDRESS_STATUS, 32'h1 << STATUS_STEP_ERROR, STATUS_STICKY, "STATUS over the folded triangles");
+    reg_write(ADDRESS_STATUS, 32'h1 << STATUS_STEP_ERROR);
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "step_error cleared");
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin : run_sequence
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    watchdog_ns = watchdog_limit(test_name);
+    note($sformatf("run %s, core period %0.3f ns", test_name, core_period));
+    case (test_name)
+      "frame":     run_frame();
+      "virus":     run_virus();
+      "bist":      run_bist();
+      "registers": run_registers();
+      "windows":   run_windows();
+      "resets":    run_resets();
+      "stream":    run_stream();
+      "span":      run_span();
+      "fold":      run_fold();
+      default:     fail($sformatf("unknown run '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
