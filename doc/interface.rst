@@ -115,7 +115,8 @@ Addresses are word addresses. Fields not listed read as zero and ignore writes.
 The lens registers reset to the reference lens map. The calibration memory is not reset.
 
 ``run`` lets the sampler start a window and the warp start a frame. Clearing it lets the current frame
-finish, and no new one starts. ``cache_off`` invalidates each tile as soon as the warp has left it, so
+finish, and no new one starts. While ``run`` is clear, the core side frees every accepted line unused, so
+``pix_ready`` stays high and the lines are lost. ``cache_off`` invalidates each tile as soon as the warp has left it, so
 every tile change misses. It serves the power workload and is otherwise zero.
 
 Macro ``m`` of the BIST bits is ``4 * group + bank`` with the groups sensor ring (0), calibration (1),
@@ -147,7 +148,9 @@ core values (2) and tiles (3).
    ===========================================  ===============================================================
 
 BIST overwrites the calibration store, the core values and the tiles, so software loads the
-calibration again afterwards.
+calibration again afterwards. It leaves zero in every word. It runs ten operations a word, one a core
+cycle, over 1,792 words (four groups of 512, 512, 512 and 256), so it takes 17,920 core cycles and a few
+more for each group's start and drain, about 150 us.
 
 6. Resets
 =========

@@ -63,6 +63,12 @@ module mbist (
   logic       march_end;
   logic [8:0] last_address;
   logic [8:0] next_address;
+  logic [3:0] group_select;
+  logic [15:0] group_macros;
+
+  // decoded group, so that no register is written at a variable index
+  assign group_select = 4'b0001 << group;
+  assign group_macros = {{4{group_select[3]}}, {4{group_select[2]}}, {4{group_select[1]}}, {4{group_select[0]}}};
 
   assign two_operations  = element != 3'd0 && element != 3'd5;
   assign descending      = element == 3'd3 || element == 3'd4;
@@ -126,7 +132,7 @@ module mbist (
           phase              <= 1'b0;
           address            <= 9'd0;
           bist_clear         <= 1'b1;
-          bist_enable[group] <= 1'b1;
+          bist_enable        <= group_select;
         end
         MARCH: begin
           if (march_end) begin
@@ -146,9 +152,9 @@ module mbist (
         DRAIN: begin
           drain_count <= drain_count - 4'd1;
           if (drain_count == 4'd0) begin
-            macro_fail[4*group +: 4] <= bist_fail[4*group +: 4];
-            macro_pass[4*group +: 4] <= ~bist_fail[4*group +: 4];
-            bist_enable[group]       <= 1'b0;
+            macro_fail               <= macro_fail | (bist_fail & group_macros);
+            macro_pass               <= macro_pass | (~bist_fail & group_macros);
+            bist_enable              <= 4'd0;
             group                    <= group + 2'd1;
             state                    <= (group == GROUP_TILES[1:0]) ? FINISH : CLEAR;
           end

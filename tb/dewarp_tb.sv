@@ -961,8 +961,11 @@ module dewarp_tb;
   // ==========================================================================
 
   task automatic run_bist();
+    localparam int BIST_OPERATIONS = 10 * (512 + 512 + 512 + 256);
     logic [31:0] status;
     bit          busy_seen;
+    realtime     bist_start_ns;
+    realtime     bist_ns;
     load_table(TABLE_TOP);
     load_calibration_file(BENCH_CALIBRATION);
     power_up();
@@ -970,6 +973,7 @@ module dewarp_tb;
 
     waiting_for = "self-test";
     reg_write(ADDRESS_CONTROL, CONTROL_BIST);
+    bist_start_ns = $realtime;
     busy_seen = 1'b0;
     for (int attempt = 0; attempt < 20000; attempt++) begin
       read_status(status);
@@ -988,6 +992,17 @@ module dewarp_tb;
       fail("bist_busy never seen during the self-test");
     end
     note($sformatf("self-test done, STATUS %08x", status));
+
+    // March C- is ten operations a word, one a cycle, over 17,920 words in all
+    bist_ns = $realtime - bist_start_ns;
+    if (bist_ns < BIST_OPERATIONS * core_period || bist_ns > BIST_OPERATIONS * core_period + 20000.0) begin
+      fail($sformatf("self-test took %0.0f ns, expected %0d operations of one core cycle each", bist_ns,
+                     BIST_OPERATIONS));
+    end
+
+    // the last March element leaves zero in every word
+    check_register(ADDRESS_CALIBRATION + 4095, 32'h0, 32'hFFFF_FFFF, "calibration zero after the self-test");
+    check_register(ADDRESS_CALIBRATION + 2049, 32'h0, 32'hFFFF_FFFF, "calibration zero after the self-test");
     check_register(ADDRESS_BIST_RESULT, 32'h0000_FFFF, 32'hFFFF_FFFF, "self-test result");
     check_register(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, "bist_start reads zero");
     check_register(ADDRESS_STATUS, 32'h100, 32'h0000_0300, "STATUS after the self-test");
@@ -1356,6 +1371,14 @@ module dewarp_tb;
     power_up();
     load_calibration(0, 7);
     set_lens(LENS_TOP);
+
+    // with run clear, accepted lines are freed unused, so the ring never fills
+    queue_lines(0, 8, 1'b1);
+    wait_feed_idle("eight lines sent while run is clear");
+    if (frames_started != 0) begin
+      fail("a frame started while run was clear");
+    end
+
     expect_frame(0, TABLE_TOP, FIRST_ROWS);
     reg_write(ADDRESS_CONTROL, CONTROL_RUN);
     feed_gap_percent = 15;
