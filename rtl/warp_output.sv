@@ -95,9 +95,20 @@ module warp_output (
     end
   end
 
+  // markers reset, so that no control output is unknown after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+      out_eol  <= 1'b0;
+      out_sof  <= 1'b0;
+    end else if (pop) begin
+      {out_last, out_eol, out_sof} <= entry[read_pointer][32:30];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      {out_last, out_eol, out_sof, out_data} <= entry[read_pointer];
+      out_data <= entry[read_pointer][29:0];
     end
   end
 

@@ -1,0 +1,55 @@
+# ======================================================================
+# Makefile
+# Build, test and sign-off entry points of dewarp
+# ======================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DEFAULT_GOAL := test
+
+BUILD        ?= build
+SIGNOFF      ?= signoff
+CONFIG       ?= signoff/dewarp.toml
+
+include tools/tools.mk
+include model/model.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------
+
+# The project's own checks, then the bench on the RTL through the sign-off command
+.PHONY: test
+test: model-check check-floorplan-test unit
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/test
+
+# Unit benches of the locator, the back end, the front end and the register block
+UNIT_BENCHES ?= locator back_end front_end calib_store ctl
+UNIT_DIR      = $(BUILD)/unit
+
+.PHONY: unit
+unit: $(foreach b,$(UNIT_BENCHES),unit-$(b))
+
+unit-%:
+	@mkdir -p $(UNIT_DIR)/$*
+	scripts/run_unit.sh $* $(UNIT_DIR)/$*
+
+# ----------------------------------------------------------------------
+# Continuous integration: the flow through placement and its checks
+# ----------------------------------------------------------------------
+
+.PHONY: ci-flow early
+ci-flow: place place-def eqcheck early check-floorplan
+
+early: $(FLOW_DIR)/3_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def
+
+# ----------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/unit $(BUILD)/signoff
