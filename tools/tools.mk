@@ -23,3 +23,7 @@ PICTURE_RUN     = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -thre
 # Equivalence
 EQUIV_SCRIPT   ?= tools/equivalence.sh
 EQUIV_RUN       = THREADS=$(THREADS) SYNTH_TOOL=$(SYNTH_TOOL) bash $(EQUIV_SCRIPT)
+
+# Four-state simulation
+SIM_TOOL       ?= poppy
+FOURSTATE_RUN   = $(SIM_TOOL) sim -nospecify --seed 1 --threads 1 --build-threads 3
