@@ -11,6 +11,9 @@ read_mode func
 source $::env(RC_SETTINGS)
 set_dont_use $layout_dont_use
 
+# A buffer at each port; inputs under case analysis get theirs with their trees after the clock tree
+buffer_ports
+
 # Slew, load and fan-out before legalization; the clock nets wait for the tree
 estimate_parasitics -placement
 repair_design

@@ -80,11 +80,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core is as wide as the aspect asks, and never narrower than the widest tier and the crossing gap
+# The core is as wide as the aspect asks, and never narrower than the widest tier and both crossing gaps
 set placed_area [expr {$cell_area * (1 + $repair_allowance) + $macro_area}]
 set core_area [expr {$placed_area / $core_utilization}]
 set widest_tier [tcl::mathfunc::max {*}[lmap tier $tier_order {set tier_width($tier)}]]
-set core_width [snap [expr {max($widest_tier + $crossing_gap, sqrt($core_area * $die_aspect_target))}] $site_width]
+set core_width [snap [expr {max($widest_tier + $crossing_gap + $inner_tier_west_gap, sqrt($core_area * $die_aspect_target))}] $site_width]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
 if {$core_width_fixed > 0 && $core_height_fixed > 0} {
   set core_width $core_width_fixed
@@ -130,7 +130,7 @@ set core_right  [expr {$core_margin_x + $core_width}]
 set core_top    [expr {$core_margin_y + $core_height}]
 
 set free_height [expr {$core_height - 2 * $outer_tier_inset - $tier_height(n_outer) - $tier_height(n_inner) \
-                       - $tier_height(s_inner) - $tier_height(s_outer)}]
+                       - $tier_height(s_inner) - $tier_height(s_outer) - $inner_tier_seam}]
 
 # The bands share the free height as their units share the cell area
 set band_a_share [expr {$band_area(band_a) / ($band_area(band_a) + $band_area(band_b))}]
@@ -145,6 +145,7 @@ puts [format "bands: A %.1f um, B %.1f um high, %.0f%% of the unit area in A" $b
 set s_outer_bottom [expr {$core_bottom + $outer_tier_inset}]
 set inner_edge     [snap [expr {$s_outer_bottom + $tier_height(s_outer) + $band_b + $tier_height(s_inner)}] $row_height]
 set n_outer_top    [expr {$core_top - $outer_tier_inset}]
+set n_inner_bottom [expr {$inner_edge + $inner_tier_seam}]
 
 # ----------------------------------------------------------------------
 # Macro placement
@@ -152,6 +153,9 @@ set n_outer_top    [expr {$core_top - $outer_tier_inset}]
 
 foreach tier $tier_order {
   set x $core_left
+  if {$tier in {n_inner s_inner}} {
+    set x [expr {$core_left + $inner_tier_west_gap}]
+  }
   if {$tier eq "s_outer" && $s_outer_align eq "east"} {
     set x [expr {$core_right - $tier_width($tier)}]
   }
@@ -161,7 +165,7 @@ foreach tier $tier_order {
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     switch $tier {
       n_outer { set y [expr {$n_outer_top - $height}] }
-      n_inner { set y $inner_edge }
+      n_inner { set y $n_inner_bottom }
       s_inner { set y [expr {$inner_edge - $height}] }
       s_outer { set y $s_outer_bottom }
     }
@@ -218,7 +222,7 @@ create_blockage -region [list [expr {$s_outer_left - $macro_halo}] $core_bottom 
 
 # The bands run the full width of the core; band B also takes the south-west corner beside S-outer,
 # where the register port sits. Global placement fills the regions, since the scan swap renews the flops.
-set band_boxes(band_a) [list [list $core_left [expr {$inner_edge + $tier_height(n_inner)}] \
+set band_boxes(band_a) [list [list $core_left [expr {$n_inner_bottom + $tier_height(n_inner)}] \
                                   $core_right [expr {$n_outer_top - $tier_height(n_outer)}]]]
 set band_boxes(band_b) [list [list $core_left [expr {$s_outer_bottom + $tier_low(s_outer)}] \
                                   $core_right [expr {$inner_edge - $tier_low(s_inner)}]] \

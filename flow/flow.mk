@@ -23,6 +23,17 @@ CELL_LIB      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER).lib
 MACRO_LEFS    = $(foreach m,$(MACROS),$(call view,lef/$(m).lef,$(SRAM_DIR)/lef/$(m).lef))
 MACRO_LIBS    = $(foreach m,$(MACROS),$(call view,lib/$(m)_$(CORNER).lib,$(SRAM_DIR)/lib/$(m)_$(CORNER).lib))
 RC_SETTINGS  ?= $(PLATFORM_DIR)/setRC.tcl
+RC_RULES     ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Libraries by timing corner; the memories' fast corner is characterized colder than the cells'
+FAST_CORNER       ?= fast_1p32V_m40C
+FAST_MACRO_CORNER ?= fast_1p32V_m55C
+TYP_CORNER        ?= typ_1p20V_25C
+LIBS_slow     = $(CELL_LIB) $(MACRO_LIBS)
+LIBS_fast     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
+                $(foreach m,$(MACROS),$(call view,lib/$(m)_$(FAST_MACRO_CORNER).lib,$(SRAM_DIR)/lib/$(m)_$(FAST_MACRO_CORNER).lib))
+LIBS_typ      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(TYP_CORNER).lib \
+                $(foreach m,$(MACROS),$(call view,lib/$(m)_$(TYP_CORNER).lib,$(SRAM_DIR)/lib/$(m)_$(TYP_CORNER).lib))
 
 RTL_FILES    := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 RTL_INCLUDES := $(shell python3 -c 'import json,sys; print(" ".join("-include " + d for d in json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
@@ -38,7 +49,8 @@ SDC_capture   = constraints/clocks_scan.sdc constraints/mode_capture.sdc constra
 MODES         = func mbist shift capture
 SDC_ALL       = $(sort $(foreach m,$(MODES),$(SDC_$(m))))
 
-export DESIGN_TOP FLOW_DIR SIGNOFF_DIR CORNER TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB MACRO_LIBS RC_SETTINGS THREADS
+export DESIGN_TOP FLOW_DIR SIGNOFF_DIR CORNER TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB MACRO_LIBS RC_SETTINGS RC_RULES THREADS
+export LIBS_slow LIBS_fast LIBS_typ
 export RTL_FILES RTL_INCLUDES
 
 # ----------------------------------------------------------------------
@@ -55,6 +67,10 @@ define stamp
 endef
 
 STAMPS = $(FLOW_DIR)/stamps
+
+# A stage that fails leaves no database behind, even one that it wrote before the failure
+.DELETE_ON_ERROR:
+
 .PHONY: flow-always
 flow-always:
 
@@ -141,6 +157,118 @@ $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(STAMP
 .PHONY: place place-def
 place: $(FLOW_DIR)/3_place.odb place-timing
 place-def: $(FLOW_DIR)/3_place.def
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+ROUTE_SETTINGS = flow/route_settings.tcl flow/settings.tcl flow/load.tcl
+
+$(STAMPS)/cts: flow-always $(FLOW_DIR)/3_place.odb
+	$(call stamp,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(ROUTE_SETTINGS) $(SDC_ALL),)
+
+$(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts
+	$(call run_layout,flow/cts.tcl,4_cts)
+	@grep -E "^(stage|buffer tree)" $(FLOW_DIR)/4_cts.log
+
+.PHONY: cts
+cts: $(FLOW_DIR)/4_cts.odb
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+$(STAMPS)/global_route: flow-always $(FLOW_DIR)/4_cts.odb
+	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(ROUTE_SETTINGS) $(SDC_ALL),)
+
+$(FLOW_DIR)/5_1_global_route.odb: $(STAMPS)/global_route
+	$(call run_layout,flow/global_route.tcl,5_1_global_route)
+	@grep -E "^stage" $(FLOW_DIR)/5_1_global_route.log
+
+$(STAMPS)/route: flow-always $(FLOW_DIR)/5_1_global_route.odb
+	$(call stamp,$(FLOW_DIR)/5_1_global_route.odb flow/route.tcl $(ROUTE_SETTINGS) $(SDC_ALL),)
+
+$(FLOW_DIR)/5_2_route.odb: $(STAMPS)/route
+	$(call run_layout,flow/route.tcl,5_2_route)
+	@grep -E "^(stage|route)" $(FLOW_DIR)/5_2_route.log
+
+.PHONY: global-route route
+global-route: $(FLOW_DIR)/5_1_global_route.odb
+route: $(FLOW_DIR)/5_2_route.odb
+
+# ----------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------
+
+FINAL = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v
+
+$(STAMPS)/final: flow-always $(FLOW_DIR)/5_2_route.odb
+	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/final.tcl $(ROUTE_SETTINGS) $(SDC_func),)
+
+$(FINAL) &: $(STAMPS)/final
+	$(call run_layout,flow/final.tcl,6_final)
+	@grep -E "^stage" $(FLOW_DIR)/6_final.log
+
+.PHONY: final
+final: $(FINAL)
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# The cells' and memories' layouts are read where the kit keeps them
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/sg13g2.lyt
+KLAYOUT_MAP  ?= $(PLATFORM_DIR)/sg13g2.map
+GDS_FILES    ?= $(PDK_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+PYTHON_EXE   ?= python3
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+	FINAL_DEF=$(FLOW_DIR)/6_final.def FINAL_GDS=$(FLOW_DIR)/6_final.tmp.gds KLAYOUT_TECH=$(KLAYOUT_TECH) KLAYOUT_MAP=$(KLAYOUT_MAP) \
+	  GDS_FILES="$(GDS_FILES)" $(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
+	@mv $(FLOW_DIR)/6_final.tmp.gds $@
+	@grep "^gds" $(FLOW_DIR)/6_gds.log
+
+# The chip's supply taps must lie on the grid's TopMetal1; they go to the draft sign-off settings
+.PHONY: power-taps
+power-taps: $(FLOW_DIR)/6_final.def flow/power_taps.py
+	python3 flow/power_taps.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/$(DESIGN_TOP).toml.draft
+
+.PHONY: gds flow
+gds: $(FLOW_DIR)/6_final.gds
+flow: gds power-taps
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The timing models are written from the functional constraints less the driving cells, which a
+# model would count into every arc
+VIEWS_DIR    ?= build/views
+VIEW_CORNERS  = slow typ fast
+VIEW_FILES    = $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v \
+                $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(c).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(c).spef) \
+                $(foreach m,$(MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(m).sdc)
+SDC_views     = $(filter-out constraints/ports_mission.sdc,$(SDC_func)) $(VIEWS_DIR)/ports_mission_undriven.sdc
+export VIEWS_DIR SDC_views
+
+$(VIEWS_DIR)/ports_mission_undriven.sdc: constraints/ports_mission.sdc
+	@mkdir -p $(@D)
+	grep -v "set_driving_cell" $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=abstract $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views_abstract.log 2>&1 || { tail -30 $(FLOW_DIR)/views_abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef &: $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_DIR)/ports_mission_undriven.sdc
+	VIEW=corner VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/views_$*.log; exit 1; }
+	@grep -E "^stage" $(FLOW_DIR)/views_$*.log
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl $(SDC_ALL)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=mode VIEW_MODE=$* $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views_$*_sdc.log 2>&1 || { tail -30 $(FLOW_DIR)/views_$*_sdc.log; exit 1; }
+
+.PHONY: views
+views: $(VIEW_FILES)
 
 # ----------------------------------------------------------------------
 # Placed timing and picture

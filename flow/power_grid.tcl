@@ -40,8 +40,20 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width $followpin_width -followpins
 # followpin leaves the followpins' via stacks no room
 add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
   -offset [expr {$strap_m5_offset - $strap_m5_width / 2}] -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
-  -offset [expr {$strap_tm1_pitch / 2}] -extend_to_core_ring
+# TopMetal1 straps run under the chip's taps: the pitch divides a third of the die width (to the nearest
+# 10 nm, so that half of it stays on the manufacturing grid), so that a VDD strap lies under each VDD tap,
+# and VSS straps follow half a pitch east, under the VSS taps
+set dbu        [$block getDbUnitsPerMicron]
+set die_width  [expr {[[$block getDieArea] dx] / double($dbu)}]
+set core_left  [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set tap_pitch  [expr {$die_width / 3}]
+set tm1_pitch  [expr {round($tap_pitch / round($tap_pitch / $strap_tm1_pitch) / 0.01) * 0.01}]
+set tm1_offset [expr {round(fmod($die_width / 6 - $supply_tap_offset - $core_left, $tm1_pitch) / 0.005) * 0.005}]
+if {abs($tm1_pitch / 2 - 2 * $supply_tap_offset) > $strap_tm1_width / 4} {
+  fail "TopMetal1 pitch $tm1_pitch puts VSS straps off the VSS taps"
+}
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_tm1_width -pitch $tm1_pitch \
+  -offset $tm1_offset -starts_with POWER -extend_to_core_ring
 
 # Followpins reach TopMetal1 by via stacks, Metal5 meets TopMetal1 where they cross
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}

@@ -19,9 +19,10 @@ set row_height                3.78
 # Cell area that design repair adds before the placement is legal, as a share of the netlist's
 set repair_allowance          0.05
 
-# A fixed core outline overrides the one derived from the netlist's area (0 derives)
-set core_width_fixed          0
-set core_height_fixed         0
+# A fixed core outline overrides the one derived from the netlist's area (0 derives). The outline is
+# frozen at RTL freeze, from the derivation on the frozen netlist (55,624 cells)
+set core_width_fixed          2665.44
+set core_height_fixed         1905.12
 
 # ----------------------------------------------------------------------
 # Macro tiers, north to south, west to east
@@ -46,6 +47,14 @@ set macro_halo                10.0
 # Gap east of the inner tiers for the wires between the bands
 set crossing_gap_min          80.0
 set crossing_gap              90.0
+
+# The inner tiers also stand off the west core edge: the register port and the test logic in the
+# south-west reach the north band there, some 400 nets, which the core margin alone cannot carry
+set inner_tier_west_gap       150.0
+
+# The inner tiers stand back to back with a seam between them: the memories' Metal4 supply pins run
+# to their edges, and VDD of one would touch VSS of the other
+set inner_tier_seam           2.0
 
 # Units whose cells go to the band of their memories
 set band_units(band_a)        {locator calib_store value_ring}
@@ -76,6 +85,10 @@ set strap_m5_pitch            52.92
 set strap_m5_offset           24.57
 set strap_tm1_width           4.0
 set strap_tm1_pitch           60.0
+
+# The chip feeds the grid at three taps a rail on the north and south core edges, centered at a sixth,
+# a half and five sixths of the die width; the VDD tap lies this far west of each center, VSS as far east
+set supply_tap_offset         15.0
 set macro_strap_width         2.0
 set macro_strap_pitch         20.16
 

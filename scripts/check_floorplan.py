@@ -167,8 +167,9 @@ def main():
         failures.append("N-outer stands %.1f um inside the core edge, %.0f asked" % (core[3] - n_outer[3], inset))
     if s_outer and abs(s_outer[1] - core[1] - inset) > TIER_INSET_TOLERANCE:
         failures.append("S-outer stands %.1f um inside the core edge, %.0f asked" % (s_outer[1] - core[1], inset))
-    if n_inner and s_inner and abs(n_inner[1] - s_inner[3]) > 0.01:
-        failures.append("N-inner and S-inner are not back to back")
+    seam = float(settings["inner_tier_seam"])
+    if n_inner and s_inner and abs(n_inner[1] - s_inner[3] - seam) > 0.01:
+        failures.append("N-inner and S-inner stand %.2f um apart, %.2f asked" % (n_inner[1] - s_inner[3], seam))
     gap_least = float(settings["crossing_gap_min"])
     for name, box in (("N-inner", n_inner), ("S-inner", s_inner)):
         if box and core[2] - box[2] < gap_least:

@@ -1,0 +1,247 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock trees, test and reset trees, timing repair
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/route_settings.tcl
+set load_corners $repair_corners
+source flow/load.tcl
+
+read_db $::env(FLOW_DIR)/3_place.odb
+read_mode func
+source $::env(RC_SETTINGS)
+set_dont_use $layout_dont_use
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+
+# clk_pix and clk_reg reach their registers through the test clock muxes, clk_core directly and through
+# the clock gates; the memories' clock pins are sinks of the same trees
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
+report_cts
+
+# ----------------------------------------------------------------------
+# Buffer trees of scan_en and the resets
+# ----------------------------------------------------------------------
+
+# Design repair leaves scan_en alone under case analysis and strings the resets into long chains, so
+# both are rebuilt as balanced trees: the old buffers go, the sinks are split in halves along the longer
+# side until each group fits a buffer's fan-out, and each level of buffers is grouped the same way.
+
+proc tree_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set groups [expr {([llength $items] + $size - 1) / $size}]
+  set cut [expr {$groups / 2 * $size}]
+  concat [tree_groups [lrange $sorted 0 $cut-1] $size] [tree_groups [lrange $sorted $cut end] $size]
+}
+
+proc pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [$box xCenter] [$box yCenter]
+}
+
+proc build_tree {root sinks name} {
+  global block db tree_buffers tree_fanout
+  set items [lmap iterm $sinks {concat [list $iterm] [pin_location $iterm]}]
+  set level 0
+  set count 0
+  while {[llength $items] > $tree_fanout} {
+    set master [$db findMaster [lindex $tree_buffers [expr {min($level, [llength $tree_buffers] - 1)}]]]
+    set next {}
+    foreach group [tree_groups $items $tree_fanout] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+      set buffer [odb::dbInst_create $block $master "${name}_tree_${level}_$count"]
+      set net [odb::dbNet_create $block "${name}_tree_${level}_$count"]
+      incr count
+      [$buffer findITerm X] connect $net
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $root
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+    }
+    set items $next
+    incr level
+  }
+  return [list $count $level]
+}
+
+proc rebuild_buffer_tree {root name} {
+  global block db tree_inverter
+
+  # Old buffers and inverters, and the sinks behind them by polarity
+  set sinks(0) {}
+  set sinks(1) {}
+  set old_cells {}
+  set nets [list $root 0]
+  while {[llength $nets]} {
+    lassign $nets net inverted
+    set nets [lrange $nets 2 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind] && ![$inst isDoNotTouch]} {
+        lappend old_cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]
+          }
+        }
+      } else {
+        lappend sinks($inverted) $iterm
+      }
+    }
+  }
+  foreach iterm [concat $sinks(0) $sinks(1)] {
+    $iterm disconnect
+  }
+  foreach inst $old_cells {
+    set nets {}
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend nets [$output getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach iterm $sinks(0) {
+    $iterm connect $root
+  }
+  lassign [build_tree $root $sinks(0) $name] count levels
+
+  # Sinks of the complement hang on one inverter and a tree of their own
+  if {[llength $sinks(1)]} {
+    set master [$db findMaster $tree_inverter]
+    set inverter [odb::dbInst_create $block $master "${name}_inverter"]
+    set net [odb::dbNet_create $block "${name}_inverted"]
+    [$inverter findITerm A] connect $root
+    [$inverter findITerm Y] connect $net
+    foreach iterm $sinks(1) {
+      $iterm connect $net
+    }
+    lassign [pin_location [lindex $sinks(1) 0]] x y
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    lassign [build_tree $net $sinks(1) ${name}_inverted] more more_levels
+    incr count [expr {$more + 1}]
+  }
+  puts "buffer tree $name: [llength $sinks(0)] sinks, [llength $sinks(1)] inverted, [llength $old_cells] cells removed, $count buffers in $levels levels"
+}
+
+# Follows a net back through buffers to the net that their first buffer reads
+proc tree_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+rebuild_buffer_tree [[$block findBTerm scan_en] getNet] scan_en
+
+# Reset nets: the roots of the set and reset pins, tie cells aside
+foreach inst [$block getInsts] {
+  foreach pin $reset_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict incr reset_sinks [[tree_root [$iterm getNet]] getName]
+  }
+}
+set reset_count 0
+dict for {net_name sinks} $reset_sinks {
+  set net [$block findNet $net_name]
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$tied || $sinks < $reset_tree_least_sinks} continue
+  rebuild_buffer_tree $net reset_[incr reset_count]
+}
+
+# The test inputs get a buffer at the port, ahead of their trees
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell [lindex $tree_buffers end] -net [[$block findBTerm $port] getNet] -buffer_name ${port}_port
+}
+
+# The clock gates' test enables are held constant in every mode, so repair passes their net by; a
+# strong buffer drives it across the die
+set gate_enables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    set net [[$inst findITerm SCE] getNet]
+    if {$net ne "NULL" && [$net getName] ni $gate_enables} {
+      lappend gate_enables [$net getName]
+      insert_buffer -buffer_cell [lindex $tree_buffers end] -net $net -buffer_name clock_gate_enable
+    }
+  }
+}
+
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Timing repair at the slow and fast corners
+# ----------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the tree, so the constraints are read again
+estimate_parasitics -placement
+read_built_mode func
+set_macro_margins
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# The memories ask up to 0.9 ns of hold on their inputs, which delay cells give at a tenth of the area of buffers
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} result]} {
+  fail "placement is not legal: $result"
+}
+global_connect
+check_supplies $block
+
+# ----------------------------------------------------------------------
+# Tree and timing figures
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew
+report_clock_skew -hold
+report_clock_latency
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+
+write_db $::env(FLOW_DIR)/4_cts.odb

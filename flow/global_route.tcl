@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------
+# global_route.tcl
+# Global routes, antenna diodes and fill cells
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/route_settings.tcl
+set load_corners $repair_corners
+source flow/load.tcl
+
+read_db $::env(FLOW_DIR)/4_cts.odb
+read_built_mode func
+set_macro_margins
+source $::env(RC_SETTINGS)
+set_dont_use $layout_dont_use
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Global routes
+# ----------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
+foreach layer [lsort [array names route_adjustment]] {
+  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+
+# Overflow beyond the real tracks stops the flow here, ahead of detailed routing; the report and the
+# router's last overflow line show where
+set congestion $::env(FLOW_DIR)/5_1_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -verbose} result]} {
+  fail "global routing overflows ($result); see $congestion"
+}
+
+estimate_parasitics -global_routing
+report_stage global_route
+
+# Repair only what the routes broke, and route those nets again
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $electrical} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_stage global_route_repaired
+}
+
+# ----------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------
+
+global_route -start_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+check_antennas
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+# Plain fill cells go in ahead of detailed routing; decap cells break the Metal1 spacing rule
+filler_placement $fill_cells
+global_connect
+check_supplies $block
+if {[catch {check_placement -verbose} result]} {
+  fail "placement is not legal: $result"
+}
+
+write_db $::env(FLOW_DIR)/5_1_global_route.odb

@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# power_taps.py
+# Supply tap points of the chip's grid, from the DEF
+# ----------------------------------------------------------------------
+"""Usage: power_taps.py LAYOUT.def [DRAFT.toml]
+
+Prints the [power] sources of sign-off: three VDD and three VSS taps on each of the north and south
+core edges, and fails unless each lies on a TopMetal1 wire of its own net. With DRAFT.toml, the
+sources replace that file's [power] sources, or are added to it.
+"""
+
+import re
+import sys
+
+LAYER = "TopMetal1"
+TAP_OFFSET = 15.0
+CENTERS = (1 / 6, 1 / 2, 5 / 6)
+ROW_HEIGHT = 3.78
+
+
+def read_def(path):
+    units = 1000
+    die = None
+    rows = []
+    shapes = {"VDD": [], "VSS": []}
+    net = None
+    in_special = False
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            units = int(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [int(word) for word in re.findall(r"-?\d+", line)]
+            die = [value / units for value in numbers[:4]]
+        elif words[0] == "ROW":
+            rows.append((int(words[3]) / units, int(words[4]) / units))
+        elif words[0] == "SPECIALNETS":
+            in_special = True
+        elif words[:2] == ["END", "SPECIALNETS"]:
+            in_special = False
+        elif in_special:
+            if words[0] == "-":
+                net = words[1]
+            if net not in shapes:
+                continue
+            for match in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER) (\S+) (\d+)[^(]*\( (\S+) (\S+) \) \( (\S+) (\S+) \)", line):
+                layer, width, x1, y1, x2, y2 = match.groups()
+                if layer != LAYER:
+                    continue
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                half = int(width) / units / 2
+                xs = sorted((int(x1) / units, int(x2) / units))
+                ys = sorted((int(y1) / units, int(y2) / units))
+                shapes[net].append((xs[0] - half, ys[0] - half, xs[1] + half, ys[1] + half))
+            for match in re.finditer(r"RECT (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", line):
+                layer, x1, y1, x2, y2 = match.groups()
+                if layer == LAYER:
+                    shapes[net].append(tuple(int(value) / units for value in (x1, y1, x2, y2)))
+    if die is None or not rows:
+        sys.exit("power_taps: %s has no die area or no rows" % path)
+    return die, rows, shapes
+
+
+def tap_points(die, rows):
+    width = die[2] - die[0]
+    south = min(y for _, y in rows)
+    north = max(y for _, y in rows) + ROW_HEIGHT
+    points = {"VDD": [], "VSS": []}
+    for y in (north, south):
+        for share in CENTERS:
+            center = die[0] + share * width
+            points["VDD"].append((round(center - TAP_OFFSET, 3), round(y, 3)))
+            points["VSS"].append((round(center + TAP_OFFSET, 3), round(y, 3)))
+    return points
+
+
+def covered(point, boxes):
+    x, y = point
+    return any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes)
+
+
+def toml_lines(points):
+    lines = []
+    for net in ("VDD", "VSS"):
+        entries = ", ".join('["%s", %.3f, %.3f]' % (LAYER, x, y) for x, y in points[net])
+        lines.append("sources.%s = [%s]" % (net, entries))
+    return lines
+
+
+def write_draft(path, lines):
+    try:
+        text = open(path).read()
+    except FileNotFoundError:
+        text = ""
+    text = re.sub(r"(?m)^sources\.(VDD|VSS) = .*\n", "", text)
+    if re.search(r"(?m)^\[power\]\s*$", text):
+        text = re.sub(r"(?m)^\[power\]\s*\n", "[power]\n" + "\n".join(lines) + "\n", text, count=1)
+    else:
+        text = (text.rstrip("\n") + "\n\n" if text else "") + "[power]\n" + "\n".join(lines) + "\n"
+    open(path, "w").write(text)
+
+
+def main():
+    if len(sys.argv) not in (2, 3):
+        sys.exit(__doc__)
+    die, rows, shapes = read_def(sys.argv[1])
+    points = tap_points(die, rows)
+    missing = [(net, point) for net in points for point in points[net] if not covered(point, shapes[net])]
+    for net, (x, y) in missing:
+        print("FAIL %s tap at (%.3f, %.3f) lies on no %s wire of %s" % (net, x, y, LAYER, net))
+    lines = toml_lines(points)
+    print("\n".join(lines))
+    if missing:
+        sys.exit(1)
+    if len(sys.argv) == 3:
+        write_draft(sys.argv[2], lines)
+
+
+if __name__ == "__main__":
+    main()

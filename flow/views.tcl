@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------
+# views.tcl
+# Hand-off views of the routed block
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/route_settings.tcl
+
+# One session writes the abstract and the netlist, one each corner its timing model and parasitics,
+# and one each mode its constraints; with several corners loaded, a model would take the slow corner's
+# clock-to-output at the fast one too
+set view $::env(VIEW)
+if {$view eq "corner"} {
+  set load_corners [list $::env(VIEW_CORNER)]
+}
+source flow/load.tcl
+
+read_db $::env(FLOW_DIR)/6_final.odb
+set views $::env(VIEWS_DIR)
+set top $::env(DESIGN_TOP)
+
+# ----------------------------------------------------------------------
+# Abstract and netlist
+# ----------------------------------------------------------------------
+
+if {$view eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  write_verilog -remove_cells $fill_cells $views/$top.v
+  exit
+}
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+# The kit's extraction rules are nominal; the slow corner takes 12% more capacitance and the fast
+# one 12% less, the spread of the kit's other rule sets
+set capacitance_scale(slow) 1.12
+set capacitance_scale(typ)  1.0
+set capacitance_scale(fast) 0.88
+
+proc write_corner_spef {corner file} {
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $file.nominal
+  set input [open $file.nominal]
+  set text [read $input]
+  close $input
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::capacitance_scale($corner) PF" text]} {
+    fail "$file.nominal has no capacitance unit of 1 PF"
+  }
+  set output [open $file w]
+  puts -nonewline $output $text
+  close $output
+  file delete $file.nominal
+}
+
+# ----------------------------------------------------------------------
+# Timing model of one corner
+# ----------------------------------------------------------------------
+
+if {$view eq "corner"} {
+  set corner $::env(VIEW_CORNER)
+  write_corner_spef $corner $views/${top}_$corner.spef
+  read_spef $views/${top}_$corner.spef
+  read_built_mode views
+  report_stage views_$corner
+  report_clock_latency
+
+  # Clock-pin slew of the registers and memories, which sign-off bounds at the typical corner
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "stage views_%s: clock pin slew %.3f at %s" $corner $worst $worst_pin]
+  write_timing_model -corner $corner -library_name ${top}_$corner $views/${top}_$corner.lib
+  exit
+}
+
+# ----------------------------------------------------------------------
+# Constraints of one mode
+# ----------------------------------------------------------------------
+
+if {$view eq "mode"} {
+  set mode $::env(VIEW_MODE)
+  extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+  read_built_mode $mode
+  write_sdc $views/${top}_$mode.sdc
+  exit
+}
+
+fail "unknown view $view"
