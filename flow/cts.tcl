@@ -65,7 +65,7 @@ proc build_tree {root sinks name} {
       set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
       set buffer [odb::dbInst_create $block $master "${name}_tree_${level}_$count"]
-      set net [odb::dbNet_create $block "${name}_tree_${level}_$count"]
+      set net [odb::dbNet_create $block "${name}_tree_${level}_${count}_net"]
       incr count
       [$buffer findITerm X] connect $net
       foreach item $group {

@@ -286,10 +286,17 @@ $(FLOW_DIR)/place_timing_%.log: $(FLOW_DIR)/3_place.odb flow/report_timing.tcl $
 place-timing: $(foreach m,$(MODES),$(FLOW_DIR)/place_timing_$(m).log)
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
-	$(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=2.0 \
+	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
-.PHONY: place-picture
+# The small picture of the routed block that the README shows
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 \
+	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_final.log; exit 1; }
+
+.PHONY: place-picture final-picture
 place-picture: $(FLOW_DIR)/place.png
+final-picture: $(FLOW_DIR)/layout.png
 
 # ----------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

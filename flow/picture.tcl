@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # picture.tcl
-# Picture of the placed block
+# Picture of a placed or routed block
 # ----------------------------------------------------------------------
 
 read_lef $::env(TECH_LEF)
@@ -8,7 +8,7 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $::env(FLOW_DIR)/3_place.def
+read_def $::env(PICTURE_DEF)
 
-# The image writer needs an absolute path
-save_image -resolution 2.0 [file normalize $::env(FLOW_DIR)/place.png]
+# The image writer needs an absolute path; resolution is in um a pixel
+save_image -resolution $::env(PICTURE_RESOLUTION) [file normalize $::env(PICTURE_PNG)]
