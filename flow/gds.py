@@ -8,7 +8,8 @@ import sys
 
 import klayout.db as db
 
-# Memory layouts hold empty placeholder cells of their bit-cell kit
+# Memory layouts, and the empty placeholder cells of their bit-cell kit
+MEMORY_PREFIX = "RM_IHPSG13_"
 EMPTY_ALLOWED = ("RM_IHPSG13_1P_BITKIT_", "RM_IHPSG13_2P_BITKIT_")
 
 # Layers whose shapes show that the routing's vias came through
@@ -41,9 +42,22 @@ def main():
         fail("the DEF has no cell %s" % top_name)
     placed_masters = {layout.cell(index).name for index in layout.cell(top_name).each_child_cell()}
 
-    # Cell and memory layouts fill the abstract cells of the DEF
+    # Cell layouts fill the abstract cells of the DEF. Each memory layout is copied in as a tree of its
+    # own, since the memories share subcell names whose contents differ, and a plain read would merge
+    # the shapes of same-named cells from different memories.
     for path in gds_files:
-        layout.read(path)
+        library = db.Layout()
+        library.read(path)
+        memories = [cell for cell in library.top_cells() if cell.name.startswith(MEMORY_PREFIX)]
+        if not memories:
+            layout.read(path)
+            continue
+        for memory in memories:
+            target = layout.cell(memory.name)
+            if target is None:
+                continue
+            target.clear()
+            target.copy_tree(memory)
 
     # Cells of the libraries that the design does not use
     for cell in list(layout.top_cells()):
