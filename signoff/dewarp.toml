@@ -142,6 +142,15 @@ to     = ["u_sensor_ring.g_bank[*].u_bank.bist_read_data"]
 reason = "the self-test reads port A on clk_core through A_BIST_CLK; the memory's Liberty relates A_DOUT to A_CLK alone, which is clk_pix"
 
 # ----------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------
+
+# The kit's extra rules run in flat mode on one thread and took over 35 minutes on this block; the
+# main rules run in full, as at a release, which leaves the extra ones out above 10,000 cells.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------
 # Power and IR drop
 # ----------------------------------------------------------------------
 
