@@ -47,6 +47,14 @@ early: $(FLOW_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def
 
 # ----------------------------------------------------------------------
+# Sign-off: the whole layout, the project's own checks, then every check of the command
+# ----------------------------------------------------------------------
+
+.PHONY: signoff
+signoff: flow views checks clock-report
+	$(SIGNOFF) run $(CONFIG)
+
+# ----------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------
 

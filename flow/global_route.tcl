@@ -16,6 +16,20 @@ set_dont_use $layout_dont_use
 
 set block [ord::get_db_block]
 
+# Metal1 keep-out around each memory. Its obstruction covers the whole outline, and the router spaces
+# a wire from it by the plain rule (0.18 um), where the wide-line rule M1.e asks 0.22 um; the memories
+# have no Metal1 pin
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set keepout [expr {round($macro_metal1_keepout * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+    [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
+}
+
 # ----------------------------------------------------------------------
 # Global routes
 # ----------------------------------------------------------------------

@@ -57,3 +57,6 @@ set route_adjustment(Metal5)  0.0
 set antenna_diode             sg13g2_antennanp
 set antenna_margin            10
 set fill_cells                {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Metal1 kept free around each memory's outline, in um
+set macro_metal1_keepout      1.0

@@ -113,3 +113,18 @@ clock-report-test: $(PLACED_DEF)
 	@grep -q "^clock clk_core has no tree" $(CHECKS_DIR)/clock_report_test.log
 	@grep -q "^clock report: FAIL" $(CHECKS_DIR)/clock_report_test.log
 	@echo "clock-report-test: the layout without a tree fails as expected"
+
+# ----------------------------------------------------------------------
+# Pictures of each rail's static drop from the last whole sign-off run
+# ----------------------------------------------------------------------
+
+SIGNOFF_IR = $(BUILD)/signoff/dewarp/ir
+IR_SUPPLY ?= 1.2
+DIE_SIZE   = $(shell awk '/^DIEAREA/ {printf "%.2f %.2f", $$7 / 1000, $$8 / 1000}' $(FINAL_DEF))
+
+.PHONY: ir-maps
+ir-maps: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	for net in VDD VSS; do \
+	  python3 scripts/ir_map.py $(SIGNOFF_IR)/$$net.voltage.csv $(DIE_SIZE) $(IR_SUPPLY) $(CHECKS_DIR)/ir_$$net.png || exit 1; \
+	done
