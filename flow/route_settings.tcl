@@ -19,8 +19,9 @@ set cts_max_skew              0.15
 set cts_max_slew              0.18
 
 # Sign-off extracts the slow corner with 12% more capacitance than the flow's nominal rules, which
-# cost up to 0.35 ns on long paths; setup repair keeps that much in hand
-set setup_margin              0.3
+# cost up to 0.35 ns on long paths; setup repair keeps more than that in hand, since at 0.3 ns a
+# changed route left one memory read path 10 ps short at sign-off
+set setup_margin              0.4
 
 # Hold margins before routing; the memories' pins get 0.1 ns more, and the routed repair settles the rest
 set hold_margin               0.03
