@@ -12,9 +12,12 @@ Runs
 
 Each run that decided something is listed below with the stage it reached. Slacks are the worst at the
 slow corner (1.08 V, 125 C) in the functional mode, in ns, from the flow's own timer before routing and
-from the sign-off command after it. Hold at placement is with ideal clocks and is not repaired there.
-Overflow is global-route overflow in tracks, DRC the router's markers, and area the cell area without
-macros. A dash marks a figure the run did not produce.
+from the sign-off command after it. Hold at placement is with ideal clocks and is not repaired there, and
+for S4 it is the worst over every mode and corner (scan shift at the fast corner).
+Overflow is global-route overflow in tracks, DRC the router's markers up to R9 and the kit deck's
+markers from S1 on, and area the cell area without macros. A dash marks a figure the run did not produce,
+and "pass" a check that passed in a run whose figures were not kept (S1 was stopped in its DRC, and S2's
+report was replaced by the next run).
 
 .. table:: Runs
 
@@ -25,7 +28,10 @@ macros. A dash marks a figure the run did not produce.
    P2     units held to their bands, 58,880        placement       +0.83   0      -0.71   -         -    1.10        ``01_placement_bands.rst``
    R1     first route, 58,880 cells                detailed route  +0.54   -      -0.07   3,317     0    -           ``02_first_route.rst``
    R9     delay cells for hold, west gap, seam     detailed route  +0.41   0      +0.06   1         0    1.20        ``02_first_route.rst``
-   S1     frozen RTL ``a7fbb35``, 55,624 cells     whole sign-off  see record                                      ``03_signoff.rst``
+   S1     frozen RTL ``a7fbb35``, 55,608 cells     sign-off, DRC   pass    pass   pass    1         -    -           ``03_signoff.rst``
+   S2     GDS merge by memory trees                whole sign-off  pass    pass   pass    1         6    1.20        ``03_signoff.rst``
+   S3     Metal1 keep-out at the memories          sign-off        -0.01   -0.01  pass    1         -    -           ``03_signoff.rst``
+   S4     setup margin 0.4 ns                      whole sign-off  +0.08   0      +0.08   1         0    1.20        ``03_signoff.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 The cell count moved between runs because the RTL was made smaller while the layout was brought up;

@@ -1,0 +1,110 @@
+.. ======================================================================
+.. 03_signoff.rst
+.. Whole sign-off runs of the frozen design
+.. ======================================================================
+
+=========================================
+Runs S1 to S4: sign-off of the frozen RTL
+=========================================
+
+1. Runs
+=======
+
+The RTL was frozen at commit ``a7fbb35`` and the outline at ``a3cabc9``. Four runs of
+``signoff run signoff/dewarp.toml`` followed on that RTL, each on a layout rebuilt by ``make flow``.
+
+A first attempt read a final netlist in which the reset tree gave a buffer and its net one name. Yosys
+refused the netlist, so rtl, structure, crossings and equiv ended in errors, and the attempt was stopped:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 16 s
+           error run: yosys exited with 1: .../layout/final.v:97581: ERROR: Cannot add cell `\reset_1_tree_0_0'
+           because a signal with the same name was already created at .../layout/final.v:16344.7-16344.23!
+
+The tree's nets now carry a suffix of their own. S1, the run that followed, passed every check up to
+LVS, with mutants open. It was stopped while the kit's extra DRC rules, which
+run flat on one thread, had not ended after 35 minutes; a release leaves them out above 10,000 cells,
+and the configuration now does the same.
+
+While S1 ran, the DRC listed 980 markers of rule NW.b1 inside the memories. The GDS merge had read the
+four memory layouts into one layout, and they share subcell names with different contents, so shapes of
+same-named cells were merged. Each memory is now copied in as a tree of its own; a clipped window that
+showed 39 markers before shows none after. The sign-off counts no marker inside the kit's memories,
+which it treats as black boxes.
+
+S2 failed on six markers of one rule:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 763 s
+           fail rule/M1.e: 6 of '5.16. M1.e Min. space of Metal1 lines if, at least one line is wider than
+           0.15 um and the parallel run is more than 1.0 um is 0.22 um' at (268.20, 1172.46) in dewarp, ...
+
+Each was a Metal1 wire routed 0.2 um from a memory's outline, whose LEF obstruction covers its whole
+area on Metal1. The router spaced the wire by the plain 0.18 um rule. The memories have no Metal1 pin,
+so a Metal1 obstruction now reaches 1 um around each outline.
+
+S3, on the rerouted layout, failed setup by 10 ps on one path:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.010457 ns (at least 0), u_calib_store.g_bank[3].u_bank.read_data[40]$_DFF_P_/Q
+        to u_locator.edge_start_x[3][14]$_DFF_P_/D; 1 of 20154 endpoints miss, by 0.01046 ns in all
+
+The flow's extraction is nominal, and the sign-off's slow corner carries 12% more capacitance, so the
+flow's repairs keep a setup margin. At 0.3 ns the changed routes left this path short; the margin is
+now 0.4 ns, and the flow's own final slack is +0.459 ns at slow.
+
+2. Result of S4
+===============
+
+S4 ran on commit ``52bf268`` (RTL ``a7fbb35``, outline ``a3cabc9``) and ended with every check passed
+but one. The verdict and the open check:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 623 s
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+   SIGNOFF OPEN dewarp (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt,
+           levels, faults, record
+
+The figures of S4 against those of the last runs that reached each check:
+
+.. table:: S2, S3 and S4
+
+   ==============================================  ===============  ===============  ===============
+   Figure                                          S2               S3               S4
+   ==============================================  ===============  ===============  ===============
+   Setup, slow corner, ``func`` (ns)               pass             -0.010           +0.084
+   Hold, worst mode and corner (ns)                pass             pass             +0.078
+   Flow's own setup slack, slow, nominal RC (ns)   -                -                +0.459
+   DRC markers (590 rules of the main deck)        6 (M1.e)         -                0
+   LVS                                             pass             -                13 of 13 items
+   Power on ``+test=virus`` (mW)                   116.3            -                116.3
+   Worst static drop, VDD / VSS (%)                0.862 / 0.867    -                0.862 / 0.870
+   Signal wire (m) and vias                        -                -                4.53, 517,812
+   Control mutants caught                          13 of 20         -                13 of 20
+   ==============================================  ===============  ===============  ===============
+
+The setup path that failed in S3 now has +0.084 ns:
+
+.. code-block:: text
+
+   pass setup/func/slow_1p08V_125C: 0.083525 ns (at least 0),
+        u_calib_store.g_bank[3].u_bank.read_data[36]$_DFF_P_/Q to u_locator.edge_start_x[3][14]$_DFF_P_/D
+   pass hold/shift/fast_1p32V_m40C: 0.078033 ns (at least 0),
+        u_sensor_ring.write_pointer_gray[0]$_DFFE_PN0P_/Q to u_sensor_ring.u_write_pointer_sync.first_stage[0]$_DFF_PN0_/D
+   pass drop/VDD: 0.86158 % (at most 1.6), 10.3 mV at clkbuf_7_12_0_clk_core (815.76, 623.192)
+   pass drop/VSS: 0.86967 % (at most 1.6), 10.4 mV at clkbuf_leaf_27__0921_ (935.216, 733.625)
+
+The drop maps of the two rails (``make ir-maps``, from S4's node voltages) are ``ir_VDD.png`` and
+``ir_VSS.png`` in this folder. North is up, the dark bands are the memory tiers, and the white mark is
+the worst node. Both rails drop most in band B, west of the middle and just south of the inner memory
+tiers, at clock buffers below the sensor ring. The taps lie on the north and south edges only.
+
+What S4 left out or only estimated, as its notes say: the kit's extra DRC rules and the density rules
+were not run; the equivalence of the final netlist with the RTL rests, for 586 of 9,102 registers'
+next states, on 64 random runs of 20,000 cycles rather than a proof; activity for power comes from a
+simulation without cell delays, so glitch power is left out; the idle macro ports' power is an
+estimate from the typical Liberty.
