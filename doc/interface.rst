@@ -59,7 +59,10 @@ edge of ``clk_pix`` with ``pix_valid`` high. ``pix_sof`` is high with the first 
 cycle in which its first pixel is transferred, and all of its pixels are then stored. A line whose first
 pixel arrives while ``pix_ready`` is low is dropped whole, and the sticky overrun flag is set. A dropped
 line is not a line of the window, so the next accepted line takes its place. Pixels after the 512th of a
-line are ignored, and so are lines after line 511 until the next ``pix_sof``. The source sends a line only while ``pix_ready`` is high.
+line are ignored. Lines after line 511 are ignored until the next ``pix_sof``, as are lines before the first
+``pix_sof`` after a pixel reset. An ignored line takes no space in the sensor ring, so it never lowers
+``pix_ready``, and one that starts while ``pix_ready`` is low does not set overrun. The source sends a line
+only while ``pix_ready`` is high.
 
 A ``pix_sof`` before line 511 of the current window has been received ends that window early
 (Dewarper Specification, section 6.4) and starts a new one at that pixel.
@@ -144,6 +147,11 @@ core values (2) and tiles (3).
    register access during BIST                  Served. A calibration access during BIST reads or writes a
                                                 memory that BIST is overwriting, so its result is undefined.
    ``run`` cleared during a frame               The frame and its window finish, then processing stops.
+   ``run`` set and cleared with no window       The warp has started a frame, which waits for its window, so
+                                                ``frame_busy`` stays set and ``bist_start`` is ignored until a
+                                                window has been received or ``rst_core_n`` is applied.
+   pixel lines during BIST                      Accepted and freed unused, as with ``run`` clear. They do not
+                                                change the self-test's result.
    quad write and warp read on one tile bank    The quad write is served first and the warp stalls one cycle.
    ===========================================  ===============================================================
 
