@@ -14,7 +14,9 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
 through it. The table below keeps each fault that they showed, its severity, the fix and the test or run
 that covers it. Cases D1 to D5 came from a second reading of the plan and the requirements. Cases M1 to
 M4 were found later, by the reference model, the frame model and the first synthesis, and changed the
-architecture, so they are kept here too.
+architecture, so they are kept here too. Cases F1 to F5 were found by the project's own checks and the
+first routed layouts, around the RTL freeze. Run S4 is the whole sign-off run of the frozen design
+(Dewarper Specification, section 13).
 
 A bench run is named by its plusarg (``+test=frame`` and so on), and a unit bench by its unit
 (``tests/unit``). The coverage column names the runs that exist. What has not been run is said so.
@@ -35,10 +37,10 @@ A bench run is named by its plusarg (``+test=frame`` and so on), and a unit benc
    R3     Fill count too low in the frame budget.       serious    Budget recomputed by the reference        ``model/frame_timing.py`` (Dewarper
                                                                    model.                                    Specification, section 8.4); bench
                                                                                                              ``+test=frame``.
-   R4     About 600 wires across the band gaps.         serious    Tiers regrouped so each memory faces one  Crossing gap checked on the placed trial run
-                                                                   band.                                     by ``scripts/check_floorplan.py``. Wire
-                                                                                                             count and global route overflow at the
-                                                                                                             crossing not run yet.
+   R4     About 600 wires across the band gaps.         serious    Tiers regrouped so each memory faces one  ``make crossing-count`` on the placed layout
+                                                                   band.                                     of run S4 (159 nets in the east gap, 419 in
+                                                                                                             the west gap, row F5); routing check of run
+                                                                                                             S4.
    R5     One calibration word per core left core       moderate   32-bit entry per core, two per 64-bit     Bench ``+test=registers`` (both entries of a
           (63,63) without an entry.                                word, register writes through the bit     word, the last core); calib_store unit
                                                                    mask.                                     bench.
@@ -62,9 +64,9 @@ A bench run is named by its plusarg (``+test=frame`` and so on), and a unit benc
           refilled before its bank read, so it reads               tile or the prefetch tile is never        chosen while a hit waits).
           another tile's samples.                                  evicted.
    D2     The virus leaves most of the datapath idle:   serious    Virus image alternates neighbouring       Bench ``+test=virus``; back-end unit bench,
-          uniform core values, and few tiles miss.                 cores between zero and full scale;        ``cache_off`` case. Power run not run yet.
-                                                                   ``cache_off`` makes every tile change
-                                                                   miss.
+          uniform core values, and few tiles miss.                 cores between zero and full scale;        ``cache_off`` case; power and IR checks of
+                                                                   ``cache_off`` makes every tile change     run S4 on the virus (116.3 mW, worst drop
+                                                                   miss.                                     0.870 % against 1.6 %).
    D3     An asynchronous core reset changes a macro's  serious    Flops at macro pins have no reset and     Bench ``+test=resets``; structure of the
           inputs inside its setup window and can                   change only on clock edges; upstream      wrappers.
           damage a stored word.                                    enables are low in reset.
@@ -89,11 +91,35 @@ A bench run is named by its plusarg (``+test=frame`` and so on), and a unit benc
           concave hull vertex overlaps.
    M3     The reference lens map spanning the whole     serious    The reference map frames the bundle's     ``model/frame_timing.py`` (Dewarper
           grid gave 2.82 M cycles a frame against the              disk (Dewarper Specification, section     Specification, section 8.4); bench
-          goal of 2.5 M.                                           4.6). The model gives 2,166,129 cycles,   ``+test=frame``, figure on the current RTL
-                                                                   and 2,270,351 with the locator's          to be measured.
+          goal of 2.5 M.                                           4.6). The model gives 2,166,129 cycles,   ``+test=frame``, 2,450,463 cycles on the RTL
+                                                                   and 2,270,351 with the locator's          and the final netlist in run S4.
                                                                    constants as built.
-   M4     About 65,000 cells synthesized against the    serious    Blend by 10-bit shares, two divisions a   Synthesis cell count against the ceiling of
-          plan's 33,000, mostly exact multipliers in               sample (Dewarper Specification, section   66,000 cells. Figure at RTL freeze to be
-          the locator and the warp.                                4.3); narrower datapaths in the locator   measured.
+   M4     About 65,000 cells synthesized against the    serious    Blend by 10-bit shares, two divisions a   Size check of run S4: 55,608 synthesized
+          plan's 33,000, mostly exact multipliers in               sample (Dewarper Specification, section   cells, 52,799 without buffers and ties,
+          the locator and the warp.                                4.3); narrower datapaths in the locator   against the 66,000 planned (limit 99,000).
                                                                    and the warp.
+   F1     In a four-state simulation ``out_sof`` and    moderate   The markers reset with ``out_valid``.     ``make fourstate`` finds no control output
+          ``out_eol`` stay unknown after every reset,                                                        unknown after any reset, alone or together.
+          because their port registers had no reset.                                                         It is seen to fail when the sensor ring's
+                                                                                                             write pointer loses its reset.
+   F2     The self-test engine wrote each group's       serious    The engine decodes the group and writes   Bench ``+test=bist`` (17,920 operations,
+          results at a variable index. The mutation                each group's results by a fixed index.    zeros afterwards, all 16 macros pass) on the
+          tool's synthesis read that as group 0 only,                                                        RTL and the final netlist in run S4; mutants
+          so the self-test failed on the RTL as read                                                         check of run S4, whose unmutated reading
+          for mutation.                                                                                      passes ``+test=bist``.
+   F3     The reset tree named a buffer and a net       serious    The clock tree script gives each tree     The equivalence, structure and gate-level
+          alike, so the final netlist could not be                 net a name of its own (suffix ``_net``).  checks of run S4 read the final netlist and
+          read.                                                                                              pass. The final netlist's match with the RTL
+                                                                                                             rests for 586 of 30,997 compare points on 64
+                                                                                                             random runs of 20,000 cycles, not on a proof
+                                                                                                             (Dewarper Specification, section 13).
+   F4     The abutting inner tiers shorted ``VDD`` to   serious    N-inner stands 2 um above S-inner         Routing check (no open or short) and LVS
+          ``VSS``. The memories' Metal4 supply pins                (Dewarper Specification, section 11.2).   check of run S4, both passed.
+          run to their edges, and the first detailed
+          route left 226 shorts at the seam.
+   F5     About 400 nets from the register port and     serious    The inner tiers stand 150 um east of the  ``make crossing-count`` on the placed layout
+          test logic in the south-west reach band A.               west core edge, so the west gap is a      of run S4 counts 419 nets in the west gap's
+          With the inner tiers flush against the west              second crossing (Dewarper Specification,  624 tracks and 159 in the east gap's 470.
+          core edge, global routing ended 3,317 tracks             section 11.3).                            The global route of the layout of run S4
+          over.                                                                                              ends one track over, in band A.
    =====  ============================================  =========  ========================================  ============================================

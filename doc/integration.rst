@@ -13,9 +13,12 @@ Dewarper Integration Notes
 ``dewarp`` is one flat hardened block in IHP SG13G2 with 16 SRAM macros, a core clock of 120 MHz and one
 supply pair. The chip sees it as a rectangle with its signal pins on the west, east and south edges and
 its supply pins on TopMetal1. Signals inside the block use Metal1 to Metal5, and the block's grid uses
-TopMetal1. TopMetal2 over the block belongs to the chip. The outline is set from the netlist at RTL
-freeze. The placed trial run gives a die of 2,723.04 x 1,961.82 um (Dewarper Specification, section
-11.1), and the figures below that depend on the outline are from that run.
+TopMetal1. TopMetal2 over the block belongs to the chip. The die is 2,705.76 x 1,950.48 um, an outline
+frozen with the RTL (Dewarper Specification, sections 11.1 and 13). The figures below that depend on the
+layout are from the whole sign-off run S4 of the frozen design, or from the layout that it checked. Run
+S4 passed every check that applies except the mutant check, which stays open because the bench catches
+13 of the 20 mutants in control logic (65 %) against a bar of 70 %. The block is therefore not signed off
+(Dewarper Specification, section 13).
 
 The function, the protocols at every port and the register map are specified in the interface
 description (Dewarper Interface). These notes give what the chip needs around them.
@@ -31,9 +34,9 @@ boundary, so an input goes straight to one flop and an output comes straight fro
    ======  ==========  =========  =====================  ==================================================
    Edge    Clock       Pin layer  Span (um)              Ports
    ======  ==========  =========  =====================  ==================================================
-   west    clk_pix     Metal3     y 282.45 to 766.81     ``clk_pix``, ``rst_pix_n``, ``pix_valid``, ``pix_sof``,
+   west    clk_pix     Metal3     y 282.45 to 759.25     ``clk_pix``, ``rst_pix_n``, ``pix_valid``, ``pix_sof``,
                                                          ``pix_eol``, ``pix_data[29:0]``, ``pix_ready``
-   east    clk_core    Metal3     y 282.45 to 766.81     ``out_valid``, ``out_sof``, ``out_eol``,
+   east    clk_core    Metal3     y 282.45 to 759.25     ``out_valid``, ``out_sof``, ``out_eol``,
                                                          ``out_data[29:0]``, ``out_ready``
    south   clk_reg,    Metal2     x 20.16 to 270.16      ``clk_core``, ``rst_core_n``, ``clk_reg``, ``rst_reg_n``,
            clk_core                                      ``reg_*``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
@@ -114,45 +117,67 @@ reach, and their hold is not checked. ``test_mode`` is held low by case analysis
 In scan shift and capture every port, resets included, is driven and strobed by the tester on ``clk_core``
 at 50 ns, with 10 ns outside and 39.75 ns left inside.
 
-The block is timed against these budgets at the slow corner (1.08 V, 125 C) for setup and at the fast
-corner for hold too, with a derate of 5 %. They have been checked only on the placed trial run, with
-ideal clocks, and not yet on a routed block.
+Run S4 timed the routed block against these budgets with its clock trees and extracted wires, at the
+slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, with a derate of 5 %. Every
+port meets its budget. The worst slack of each port group is given below for the functional mode, which
+the self-test mode matches. Setup is worst at the slow corner and hold at the fast corner.
+
+.. table:: Port slack in the functional mode, run S4
+
+   =================================  ==========  ============  ============
+   Ports                              Clock       Setup (ns)    Hold (ns)
+   =================================  ==========  ============  ============
+   ``pix_*`` inputs                   clk_pix     4.966         0.301
+   ``pix_ready``                      clk_pix     5.719         0.223
+   ``out_*`` outputs                  clk_core    3.477         0.163
+   ``out_ready``                      clk_core    1.068         0.211
+   ``reg_*`` inputs                   clk_reg     10.258        0.332
+   ``reg_*`` outputs                  clk_reg     10.753        0.207
+   ``scan_in``                        clk_core    1.046         0.409
+   ``scan_out``                       clk_core    1.697         0.274
+   =================================  ==========  ============  ============
+
+The reset pins reach their synchronizers with 6.613 ns of recovery slack against the 8.333 ns bound. In
+scan shift and capture the worst port slack is 31.71 ns for setup and recovery (``rst_core_n``),
+0.163 ns for hold (``out_data``) and 0.130 ns for removal (``rst_pix_n``). The figures are the worst over
+the timing reports that run S4 wrote for each mode and corner.
 
 6. Supply
 =========
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its pins are the TopMetal1 straps, which run
-north and south over the full height, 4 um wide and 60 um apart for each net, and the TopMetal1 sides of
+north and south over the full height, 4 um wide and 60.13 um apart for each net, and the TopMetal1 sides of
 its core ring. The chip's TopMetal2 feeds each rail at six taps, three on the north edge and three on the
 south, centered at x = W/6, W/2 and 5W/6 of the die width ``W``, with the ``VDD`` tap 15 um west and the
 ``VSS`` tap 15 um east of each center. The taps land on the ends of the block's TopMetal1 straps.
 
-.. table:: Tap positions for the trial run's die (W = 2,723.04 um), on the north and the south edge
+.. table:: Tap positions for the frozen die (W = 2,705.76 um), at y = 1,927.80 um and y = 22.68 um
 
    ======  ================  ================  ================
    Rail    x at W/6 (um)     x at W/2 (um)     x at 5W/6 (um)
    ======  ================  ================  ================
-   VDD     438.84            1,346.52          2,254.20
-   VSS     468.84            1,376.52          2,284.20
+   VDD     435.96            1,337.88          2,239.80
+   VSS     465.96            1,367.88          2,269.80
    ======  ================  ================  ================
 
-In the trial run only the pair at W/6 lands on a strap of its own net. The straps are aligned to all
-twelve taps when the outline is frozen (Dewarper Specification, section 12.2), and the positions are
-recomputed from the final die width.
+Every tap lands on a TopMetal1 strap of its own net in the frozen layout (Dewarper Specification,
+section 12.2).
 
 The static drop inside the block, measured from the twelve taps, is held to 1.6 % (19.2 mV) at the power
 of the block's power workload, which is 2 % at 1.25 times that power. The drop in the chip's own grid
-down to the taps is the chip's share and comes on top. The workload's power and the block's drop are to
-be measured.
+down to the taps is the chip's share and comes on top. In run S4 the workload draws 116.3 mW at the
+typical corner, and the worst drop is 10.3 mV (0.862 %) on ``VDD`` and 10.4 mV (0.870 %) on ``VSS``, both
+at clock buffers in the band below the sensor ring (Dewarper Specification, section 12.3).
 
 7. Test mode and scan
 =====================
 
 With ``test_mode`` high every flop of the block runs on ``clk_core``, the reset synchronizers pass the
 reset pins straight through and every clock gate is open. Eight scan chains run from ``scan_in[7:0]`` to
-``scan_out[7:0]`` and shift while ``scan_en`` is high, at up to 20 MHz. Each chain holds about 1,156
-flops in the trial run (9,247 in all), so one load takes 1,156 shift cycles (57.8 us at 20 MHz). The
-chains cover every flop, the memory self-test logic included. The macros are not in the chains.
+``scan_out[7:0]`` and shift while ``scan_en`` is high, at up to 20 MHz. Chains 0 to 4 hold 1,139 flops
+and chains 5 to 7 hold 1,138 (9,109 in all, layout of run S4), so one load takes 1,139 shift cycles
+(56.95 us at 20 MHz). The chains cover every flop, the memory self-test logic included. The macros are
+not in the chains.
 
 In functional use ``test_mode`` and ``scan_en`` must be held low.
 
@@ -175,25 +200,27 @@ below that of the power workload.
 9. Hand-off views
 =================
 
-The Makefile builds the views below as far as the flow goes. The flow runs through placement so far, so
-the views that follow routing have no target yet.
+The views below are written from the routed layout into ``build/views`` by ``make views``, and the
+merged GDS into ``build/flow/6_final.gds`` by ``make gds``.
 
 .. table:: Hand-off views
 
-   ===========================  ========================================================  ===============
-   View                         Content                                                   State
-   ===========================  ========================================================  ===============
-   Netlist, synthesized         gate-level netlist before scan and layout                 built
-   Netlist, placed              netlist with scan flops and design repair                 built
-   DEF, placed                  placed cells, macros, pins and supply grid                built
-   SDC per mode                 ``func``, ``mbist``, ``shift``, ``capture``, each made    source files
-                                of the constraint files of its mode                       only
-   GDS                          merged layout with the macros                             not built
-   LEF                          abstract with pins, obstructions and supply pins          not built
-   Liberty per corner           timing model of the block at slow, typical and fast       not built
-   Netlist, routed              final netlist with the scan chains                        not built
-   SPEF                         extracted parasitics of the routed block                  not built
-   ===========================  ========================================================  ===============
+   ===========================  ========================================================  ==========================
+   View                         Content                                                   File
+   ===========================  ========================================================  ==========================
+   GDS                          merged layout with the macros                             ``6_final.gds``
+   LEF                          abstract with pins, obstructions and supply pins          ``dewarp.lef``
+   Liberty per corner           timing model of the block at slow, typical and fast       ``dewarp_slow.lib``,
+                                                                                          ``dewarp_typ.lib``,
+                                                                                          ``dewarp_fast.lib``
+   Netlist                      final gate-level netlist with the scan chains             ``dewarp.v``
+   SPEF per corner              extracted parasitics of the routed block, capacitance     ``dewarp_slow.spef``,
+                                x 1.12 at slow and x 0.88 at fast                         ``dewarp_typ.spef``,
+                                                                                          ``dewarp_fast.spef``
+   SDC per mode                 ``func``, ``mbist``, ``shift``, ``capture``               ``dewarp_func.sdc`` and
+                                                                                          so on
+   ===========================  ========================================================  ==========================
 
-The scan chains are stitched after the first global placement, so only the placed and later netlists
-have them.
+The timing models are written from the functional constraints without the driving cells, which a model
+would otherwise count into every arc. The GDS is the one that run S4 checked, and the views now in
+``build/views`` were written by ``make views`` from the same routed layout.

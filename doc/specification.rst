@@ -19,7 +19,8 @@ gives the arithmetic, the flow of data between the memories and the outcome of e
 the units, clocks, test, floorplan and power grid that implement them.
 
 Every figure in this document that the reference model computes is marked as such, together with the
-model's command.
+model's command. Every figure of the layout names the run or the command that gave it. Run S4 is the
+whole sign-off run of the frozen design (section 13).
 
 2. Data formats
 ===============
@@ -421,9 +422,9 @@ The warp's hit path runs as follows.
    ===========================  ========  ==========================================================
 
 The frame model takes 7 cycles from raster to tag stage and 8 from tag stage to port. The back-end unit
-bench reports the shortest raster-to-port latency as ``FIGURE hit_path_cycles``, which is to be measured
-on the current RTL. The output buffer and the port register take nine pixels, and the warp issues a read
-only while it holds a credit for one of them, so ``out_ready`` going low stops the pipeline without a
+bench reports the shortest raster-to-port latency as ``FIGURE hit_path_cycles``, which has not been measured
+on the frozen RTL. The output buffer and the port register take nine pixels, and the warp issues a read only
+while it holds a credit for one of them, so ``out_ready`` going low stops the pipeline without a
 combinational stall. The tile cache assembles the two beats of a quad and writes all four banks in one
 cycle, which costs a hit that cycle. The frame's last pixel waits until no fill is in flight, so the held
 span is never released under a fill. The polynomial and the bilinear stages are each behind a clock gate.
@@ -608,8 +609,9 @@ fills of 106.0 cycles and the locator busy for 77.1 % of the frame. The command 
    t.WALK_LOOP = 7; t.FILL_PIPELINE = 15; \
    sys.argv = ['frame_timing.py', '--calibration', 'tests/cases/reference_calibration.hex']; t.main()"
 
-The testbench measures the same figure on the RTL (``+test=frame``, ``FIGURE frame_cycles``). Its value
-for the current reference map and RTL is to be measured.
+The testbench measures the same figure on the RTL (``+test=frame``, ``FIGURE frame_cycles``). In run S4
+it is 2,450,463 cycles, on the RTL and on the final netlist alike, which is within the goal and 7.9 %
+above the model's 2,270,351 with the constants as built.
 
 The model leaves out the cycles in which the sampler's calibration reads block the locator, at most one
 for each of the 32,768 visits of a core in a window (1.5 % of the frame), the refill of partial tiles
@@ -724,6 +726,31 @@ stretches. Their test enable is ``test_mode OR scan_en``, so every gated flop sh
 Placement and repair may not add or resize clock gates, so the kit's gate cells are excluded from
 their cell choice.
 
+9.5 Clock trees
+---------------
+
+Each clock gets a buffered tree from its port, built after placement, with the clock gates and muxes of
+section 9.4 inside it. The clock tree stage of the layout of run S4 inserted 1,513 clock buffers. The
+trees reach 9,129 clock pins in every mode. The table gives the arrival at the registers' clock pins in
+the functional mode of run S4, as the mean (clocks check) and as the earliest and latest register at the
+slow corner (timing reports).
+
+.. table:: Clock arrival, run S4
+
+   =============  =========  =========================  =====================  ===========
+   Clock          Registers  Mean, slow / typ / fast    Slow, earliest to      Skew, slow
+                             (ns)                       latest (ns)            (ns)
+   =============  =========  =========================  =====================  ===========
+   ``clk_core``   8,769      2.030 / 1.302 / 0.881      1.929 to 2.131         0.202
+   ``clk_pix``    252        1.068 / 0.662 / 0.431      1.029 to 1.095         0.066
+   ``clk_reg``    88         0.724 / 0.447 / 0.289      0.714 to 0.734         0.019
+   =============  =========  =========================  =====================  ===========
+
+The largest slew at a register clock pin is 112.9 ps at the typical corner, against a limit of 150 ps.
+The port budgets are taken from the mean arrival of the port's clock, and the registers at the ports
+arrive within 0.067 ns of it in the functional mode (limit 0.5 ns, 0.6 ns on ``clk_reg``) and within
+0.098 ns in scan shift and capture (limit 1.5 ns).
+
 10. Test
 ========
 
@@ -736,16 +763,25 @@ other in the order ``clk_reg``, ``clk_core``, ``clk_pix``, so the few links betw
 a crossing bound already holds. No chain ends on a synchronizer's first stage. The chains shift at
 20 MHz on ``clk_core`` with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low.
 
-.. table:: Scan figures of the placed trial run
+The scan figures below are from the layout that run S4 checked.
+
+.. table:: Scan figures of run S4
 
    ===========================================  ===============================================
    Figure                                       Value
    ===========================================  ===============================================
-   Flops replaced by scan flops                 9,247 (scan swap stage log)
+   Flops replaced by scan flops                 9,109 (scan swap stage log)
    Chains                                       8
-   Flops a chain                                1,156, one chain 1,155 (global placement log)
-   Scan shift simulation through every chain    not run
+   Flops a chain                                1,139 on chains 0 to 4, 1,138 on chains 5 to 7
+                                                (global placement log)
+   Shift through every chain                    pattern intact on all 8, placed netlist
    ===========================================  ===============================================
+
+The shift simulation (``make scan-flush``) runs the placed netlist of run S4 with ``test_mode`` and
+``scan_en`` high and shifts a 512-bit pattern through every chain. It finds each chain at the length above
+and the pattern intact on all eight. The same script run on the final netlist of run S4
+(``scripts/scan_flush.sh build/flow/6_final.v``, with the other arguments of ``make scan-flush``) gives the
+same result. Run S4 timed the shift and capture modes. No capture was simulated and no test patterns were generated.
 
 10.2 Memory self-test
 ---------------------
@@ -760,8 +796,11 @@ fail flag a bank. The engine waits 15 cycles after a group's last operation befo
 A run takes 10 x (3 x 512 + 256) = 17,920 operations, about 18,000 core cycles or 150 us with the drain.
 It overwrites the calibration store, the core values and the tiles, so the tiles are invalidated after it
 and software loads the calibration again. The registers that start it and return its result are given in
-the interface description (Dewarper Interface, section 4.2). The testbench runs it as ``+test=bist``. The
-run on the final netlist is to be done.
+the interface description (Dewarper Interface, section 4.2). The testbench runs it as ``+test=bist``.
+In run S4 it passes on the RTL and on the final netlist, where the gate-level simulation ran it with the
+flops started at all ones and from three random starts. In each of these runs ``BIST_RESULT`` reads
+``0x0000FFFF`` (all 16 macros pass), the self-test takes its 17,920 operations, and the calibration words
+read back afterwards are zero.
 
 11. Floorplan
 =============
@@ -769,31 +808,37 @@ run on the final netlist is to be done.
 11.1 Outline
 ------------
 
-The die is a wide rectangle fixed from 56 % utilization, counting the cells (flops at the area of the scan
-flop), a repair allowance of 5 % and the macros over the core. The core is as wide as an aspect of 1.40
-asks and never narrower than the widest tier and the crossing gap. The figures below are from the
-floorplan stage of the placed trial run.
+The die is a wide rectangle derived from 56 % utilization, counting the cells (flops at the area of the
+scan flop), a repair allowance of 5 % and the macros over the core. The core is as wide as an aspect of
+1.40 asks and never narrower than the widest tier with its west gap and the crossing gap. The outline
+was derived from the netlist of the frozen RTL and is frozen at commit ``a3cabc9``, whose layout settings
+fix the core at the size below, so a later netlist no longer moves it. The figures are from the floorplan
+stage of the layout that run S4 checked.
 
-.. table:: Outline of the placed trial run
+.. table:: Frozen outline, floorplan stage of run S4
 
    ===========================================  =================================================
    Figure                                       Value
    ===========================================  =================================================
-   Cell area, flops as scan flops               1,103,663 um2
+   Cell area, flops as scan flops               1,068,014 um2
    Macro area, 16 macros                        1,719,844 um2
-   Core area                                    5,141,326 um2
-   Core, width x height                         2,682.72 x 1,916.46 um (507 rows of 3.78 um)
+   Core area                                    5,077,983 um2
+   Core, width x height                         2,665.44 x 1,905.12 um (504 rows of 3.78 um)
    Core margin, x and y                         20.16 um and 22.68 um
-   Die, width x height                          2,723.04 x 1,961.82 um
-   Die aspect                                   1.388 (at most 1.45)
+   Die, width x height                          2,705.76 x 1,950.48 um
+   Die aspect                                   1.387 (at most 1.45)
+   Utilization with the repair allowance        56.0 %
    ===========================================  =================================================
 
-The core area is (1.05 x 1,103,663 + 1,719,844) / 0.56 = 5,140,518 um2 before snapping. The core width is
-``sqrt(5,140,518 x 1.40)`` = 2,682.67 um, snapped up to the 0.48 um site, and the height is the core
-area over the width, snapped up to the 3.78 um row. The widest tier and the crossing gap need only
-2,402.24 + 90 = 2,492.24 um, so the aspect sets the width. The architecture plan's 2.50 x 1.79 mm was
-sized for 33,000 cells. The trial netlist has 58,880 instances, macros included, and the outline follows the
-netlist until it is frozen.
+The core area is (1.05 x 1,068,014 + 1,719,844) / 0.56 = 5,073,676 um2 before snapping. The core width is
+``sqrt(5,073,676 x 1.40)`` = 2,665.17 um, snapped up to the 0.48 um site (5,553 sites), and the height
+is the core area over the width, 1,903.50 um, snapped up to 504 rows of 3.78 um. The margins make the die
+aspect 2,705.76 / 1,950.48 = 1.387. The widest tier with the west gap and the crossing gap needs only
+2,402.24 + 150 + 90 = 2,642.24 um, so the aspect sets the width. The frozen RTL synthesizes to 55,608
+cells and the 16 macros (size check of run S4), against the 33,000 cells for which the architecture plan
+sized its 2.50 x 1.79 mm. After the clock trees, hold repair and routing, the layout of run S4 holds
+68,805 cells of 1,198,424 um2 besides the fill, and cells and macros take 57.5 % of the core
+(placement check).
 
 11.2 Tiers and bands
 --------------------
@@ -802,53 +847,90 @@ The 16 macros are horizontal strips in four tiers, each turned so that its pins 
 Every memory's four banks face one band, so its bank crossbar never leaves that band. Band A between the
 north tiers holds the locator, the calibration store and the core values ring. Band B between the south
 tiers holds the sensor ring, the sampler, the tile cache, the warp and the register port. The tiers are
-placed as follows in the trial run (y from the die's south edge).
+placed as follows in the layout of run S4 (x and y from the die's south-west corner).
 
-.. table:: Macro tiers of the placed trial run
+.. table:: Macro tiers of run S4
 
-   =======  ====================================  ==========  ======================  ===========  =========
-   Tier     Macros, west to east                  Width (um)  y (um)                  Orientation  Pins face
-   =======  ====================================  ==========  ======================  ===========  =========
-   N-outer  calibration 0, 1, core values 0, 1    2,402.24    1,707.80 to 1,899.14    N (R0)       south
-   N-inner  calibration 2, 3, core values 2, 3    2,402.24    986.58 to 1,177.92      FS (MX)      north
-   S-inner  sensor ring 0, 1, tiles 0, 1          2,204.26    766.81 to 986.58        N (R0)       south
-   S-outer  sensor ring 2, 3, tiles 2, 3          2,204.26    62.68 to 282.45         FS (MX)      north
-   =======  ====================================  ==========  ======================  ===========  =========
+   =======  ====================================  ======================  ======================  ===========  =========
+   Tier     Macros, west to east                  x (um)                  y (um)                  Orientation  Pins face
+   =======  ====================================  ======================  ======================  ===========  =========
+   N-outer  calibration 0, 1, core values 0, 1    20.16 to 2,422.40       1,696.46 to 1,887.80    N (R0)       south
+   N-inner  calibration 2, 3, core values 2, 3    170.16 to 2,572.40      981.02 to 1,172.36      FS (MX)      north
+   S-inner  sensor ring 0, 1, tiles 0, 1          170.16 to 2,374.42      759.25 to 979.02        N (R0)       south
+   S-outer  sensor ring 2, 3, tiles 2, 3          481.34 to 2,685.60      62.68 to 282.45         FS (MX)      north
+   =======  ====================================  ======================  ======================  ===========  =========
 
-The outer tiers stand 40 um inside the north and south core edges, and N-inner and S-inner are back to
-back. The free height of 1,014.24 um is shared between the bands as their units share the cell area
-(52 % in band A). After the inner edge is snapped to a row, band A is 529.88 um high (1,177.92 to
-1,707.80 um) and band B 484.36 um (282.45 to 766.81 um, measured at the sensor ring macros). Global
-placement put 30,665 cells in band A and 28,199 in band B.
+The outer tiers stand 40 um inside the north and south core edges. The inner tiers stand 150 um east of
+the west core edge and 2 um apart, with N-inner above S-inner. Both gaps came from the first routed
+layouts (Runs R1 to R9: first route, section 1). With the inner tiers flush against the west core edge,
+about 400 nets from the register port and the test logic in the south-west could reach band A only
+through the 20 um core margin, and global routing ended 3,317 tracks over. The 150 um gap, with the
+router's layer adjustments, brought this down to one track. The memories' Metal4 supply pins run to
+their edges, so with N-inner abutting S-inner the ``VDD`` pin of one macro touched the ``VSS`` pin of the
+other, and the first detailed route left 226 shorts between ``VDD`` and ``VSS`` at the seam. With the
+2 um seam the route has none.
+
+The free height of 1,000.90 um is shared between the bands as their units share the cell area (53 % in
+band A). After the inner edge is snapped to a row, band A is 524.10 um high (1,172.36 to 1,696.46 um)
+and band B 476.80 um (282.45 to 759.25 um, measured at the sensor ring macros). Global placement put
+29,287 cells in band A and 26,321 in band B.
 
 Every macro has a halo of 10 um, and rows stop at the halo. The strips between the outer tiers and the
 core edge reach no pin and are kept free of cells. S-outer is aligned to the east core edge, which
-leaves 478.46 um at its west end (20.16 to 498.62 um) for the register port, its synchronizers and the
+leaves 461.18 um at its west end (20.16 to 481.34 um) for the register port, its synchronizers and the
 test ports, and band B takes that corner as well.
 
 11.3 Band crossing
 ------------------
 
-Metal1 to Metal4 are blocked over every macro, so signals pass between the bands only at a tier's end.
-The crossing is at the east end of the inner tiers, where the locator under the core values meets the
-tile cache under the tiles. It carries the locator's quads and fill handshake, the sampler's calibration
-reads and core value writes, and the register port's calibration access, self-test control and scan.
-The trial run leaves 280.48 um east of N-inner (2,422.40 to 2,702.88 um) and 478.46 um east of S-inner,
-against a minimum of 80 um. The wire count at the crossing and the global route overflow there are to be
-measured.
+Metal1 to Metal4 are blocked over every macro, so signals pass between the bands only at the ends of the
+inner tiers. The architecture plan put the crossing at the east end, where the locator under the core
+values meets the tile cache under the tiles. East of N-inner the layout of run S4 leaves 113.20 um
+(2,572.40 to 2,685.60 um), against a minimum of 80 um, and 311.18 um east of S-inner. The west gap of
+150 um (20.16 to 170.16 um) is the second crossing.
+
+The crossing count (``make crossing-count``) takes every net of the placed layout that crosses the seam,
+assigns it to the gap of the shorter detour and sets it against the gap's Metal2 and Metal4 tracks, the
+layers that run north and south. On the placed layout of run S4 it gives the following.
+
+.. table:: Nets between the bands, placed layout of run S4
+
+   ==================================================  =========  =========
+   Nets                                                East gap   West gap
+   ==================================================  =========  =========
+   Sampler to calibration store and core values ring   49         261
+   Locator to tile cache                               65         0
+   Register port                                       0          47
+   Self-test                                           16         39
+   Scan                                                2          3
+   Clocks and resets                                   4          1
+   Other                                               23         68
+   Total                                               159        419
+   Metal2 and Metal4 tracks                            470        624
+   Tracks used                                         33.8 %     67.1 %
+   ==================================================  =========  =========
+
+Most of the traffic crosses in the west gap, not at the east end that the plan expected. The sampler's
+calibration reads and core value writes make up most of it, with 261 of their 310 nets in the west gap.
+The sensor ring, which feeds the sampler, and the calibration store both sit at the west end of the inner
+tiers, so the west gap is the shorter way for them. Only the locator's quads and fill handshake keep to
+the east end. The global route of run S4's layout ends with one track of overflow, on one gcell edge at
+(612, 1,238) um. That edge lies in the tightest area of the route, in band A above calibration bank 2 and
+away from both crossings. The detailed route has no marker.
 
 11.4 Pins and layers
 --------------------
 
 Pins are placed by side from their names. ``pix_*``, ``clk_pix`` and ``rst_pix_n`` are on the west edge and
-``out_*`` on the east edge, both within band B (282.45 to 766.81 um) on Metal3. Every other pin is on the
+``out_*`` on the east edge, both within band B (282.45 to 759.25 um) on Metal3. Every other pin is on the
 south edge, within 20.16 to 270.16 um on Metal2. Pins keep 30 um from the corners.
 
 Signals and clocks route on Metal1 to Metal5. TopMetal1 carries only the supply grid, and TopMetal2
 belongs to the chip. Metal5 runs east and west, so nothing crosses a tier north to south on it.
 
-The global placement of the trial run ended with an overflow of 0.0986 and a wire length of 2.98 m
-(half perimeter).
+The global placement of run S4's layout ended with an overflow of 0.0979 and a wire length of 2.84 m
+(half perimeter). The routed block of run S4 has 4.53 m of signal wire (4,533,511 um) and 517,812 vias,
+none on TopMetal1 or TopMetal2.
 
 12. Power grid and IR drop
 ==========================
@@ -868,17 +950,19 @@ The block has one supply pair, ``VDD`` and ``VSS`` (1.2 V typical). The macros' 
    Metal5           east-west  1.0         52.92        straps over the logic, 14 rows apart, midway
                                                         between two followpins
    Metal5           east-west  2.0         20.16        straps across every macro's Metal4 supply pins
-   TopMetal1        north-     4.0         60.0         straps over the full height, ``VSS`` from x =
-                    south                               50.16 um and ``VDD`` from x = 80.16 um
+   TopMetal1        north-     4.0         60.13        straps over the full height, ``VDD`` from x =
+                    south                               75.18 um and ``VSS`` from x = 105.25 um
    Metal5,          ring       5.0         spacing 2.0  ring 2 um outside the core, Metal5 on the north
    TopMetal1                                            and south sides, TopMetal1 on the east and west
    ===============  =========  ==========  ===========  ==============================================
 
 Via stacks join the followpins to TopMetal1 over the logic, Metal5 meets TopMetal1 wherever they cross,
 and the macro straps join the macros' Metal4 pins. The Metal5 straps stay narrow and between
-followpins, since a wider strap or one over a followpin leaves the followpins' via stacks no room. In the
-trial run both nets are connected. The grid stage reported 38 places, at the halo edges of sensor ring
-bank 1 (x = 1,401.6 um) and calibration bank 1 (x = 1,578.2 um), where no via to TopMetal1 was
+followpins, since a wider strap or one over a followpin leaves the followpins' via stacks no room. The
+TopMetal1 pitch is a fifteenth of a third of the die width, rounded to 10 nm, so that a ``VDD`` strap
+lies under each ``VDD`` tap and a ``VSS`` strap half a pitch east under each ``VSS`` tap (section 12.2).
+In the layout of run S4 both nets are connected. Its grid stage reported 10 places, all on ``VDD`` at
+x = 1,155.5 um over the east end of sensor ring bank 2, where no via from Metal5 to TopMetal1 was
 inserted.
 
 12.2 Supply taps
@@ -888,18 +972,18 @@ The chip's TopMetal2 feeds each rail at six taps, three on the north edge and th
 centered at x = W/6, W/2 and 5W/6 of the die width ``W``, with the ``VDD`` tap 15 um west and the ``VSS``
 tap 15 um east of each center. Sign-off feeds the grid at exactly these twelve points on TopMetal1.
 
-.. table:: Tap positions for the trial run's die (W = 2,723.04 um)
+.. table:: Tap positions for the frozen die (W = 2,705.76 um)
 
    ======  ================  ================  ================
    Rail    x at W/6 (um)     x at W/2 (um)     x at 5W/6 (um)
    ======  ================  ================  ================
-   VDD     438.84            1,346.52          2,254.20
-   VSS     468.84            1,376.52          2,284.20
+   VDD     435.96            1,337.88          2,239.80
+   VSS     465.96            1,367.88          2,269.80
    ======  ================  ================  ================
 
-In the trial run only the pair at W/6 falls on a TopMetal1 strap of its own net. The pairs at W/2 and
-5W/6 lie 6.4 to 14.0 um from the center of the nearest strap of their net, off its 4 um width, so the
-straps must be aligned to the taps when the outline is frozen.
+The taps lie on the north and south core edges, at y = 1,927.80 um and y = 22.68 um. On the routed
+layout of run S4 every tap falls on a TopMetal1 strap of its own net (``python3 flow/power_taps.py
+build/flow/6_final.def``), and these are the points at which run S4 fed its IR analysis.
 
 12.3 IR drop
 ------------
@@ -920,8 +1004,131 @@ is the chip's share and is not part of it. The limit is divided as follows.
    Total                                   19 of 19.2
    ======================================  ==========
 
-The hot spots are expected at the locator's multipliers in band A, between two macro tiers that draw
-heavily themselves, and where clock buffers bunch at macro clock pins. They are cleared by added
+Hot spots were expected at the locator's multipliers in band A, between two macro tiers that draw
+heavily themselves, and where clock buffers bunch at macro clock pins. A hot spot is cleared by added
 TopMetal1 and Metal5 straps, extra via rows and spreading the clock buffers, with setup and hold kept.
+
 The power workload is the testbench run ``+test=virus``, with the idle macro ports' full-activity power
-added per macro. Its power, the IR map and each rail's worst drop are to be measured.
+added per macro (section 12.4). Run S4 takes the activity from 811,359 to 861,359 ns of that run, which is
+simulated without cell delays, so glitch power is left out. It gives 116.3 mW at the typical corner, of
+which 61.6 mW is in the macros (31.0 mW of it added for the idle ports), 37.7 mW in the registers, 12.3 mW
+in the clock trees and 4.7 mW in the logic between registers.
+
+The static analysis of run S4 feeds each rail at its six taps and gives the following worst drops.
+
+.. table:: Worst static drop, run S4
+
+   ======  ==========  ========  ============  ==============================================================
+   Rail    Worst (mV)  Share     Average (mV)  Place
+   ======  ==========  ========  ============  ==============================================================
+   VDD     10.3        0.862 %   8.56          ``clkbuf_7_12_0_clk_core`` at (815.76, 623.19) um, band B,
+                                               between sensor ring banks 0 and 2
+   VSS     10.4        0.870 %   8.73          ``clkbuf_leaf_27__0921_`` at (935.22, 733.63) um, band B, just
+                                               below sensor ring bank 1
+   ======  ==========  ========  ============  ==============================================================
+
+Both rails stay below the limit of 1.6 %, with about 9 mV to spare. The worst drops lie at clock buffers
+in band B below the sensor ring, not at the locator in band A where they were expected. The analysis
+gives the drop at each point, not the parts of the budget above, which were not measured separately.
+
+12.4 Idle memory ports
+----------------------
+
+The power workload cannot keep every memory port busy, so the sign-off power adds, for each macro, the
+power of the port activity that the function can never use. Each figure is the access energy of the
+port's clock pin in the typical corner Liberty (``typ_1p20V_25C``, the ``rise_power`` of the clock pin
+for a read alone or a write alone) times the port's clock, times the idle share of its cycles. The
+figures are estimates from typical Liberty and do not count address and data pin power.
+
+The idle shares follow from the banking and the access pattern of each memory.
+
+* Sensor ring, port A. A pixel writes one bank, and the four banks take a line's pixels by column
+  parity and alternate lines by line parity, so each bank is written in at most a quarter of the
+  ``clk_pix`` cycles. Three quarters of the writes at 74.25 MHz are added.
+* Sensor ring, port B. The sampler reads one core's footprint at a time, one word a bank, which keeps
+  each bank's read port busy in under 2 % of the ``clk_core`` cycles. A full read every cycle at
+  120 MHz is added.
+* Calibration store. Each locator step reads all four banks, one step a cycle, so the read port can be
+  busy in every cycle and nothing is added.
+* Core values ring. The locator reads the three corners of a sample's triangle from three of the four
+  banks, so each bank is read in at most three quarters of the cycles. A quarter of the reads at
+  120 MHz is added.
+* Tile cache. The warp reads the four samples of a bilinear footprint from the four banks, one pixel a
+  cycle, so the port can be busy in every cycle and nothing is added.
+
+The energies and the added power per macro are listed below.
+
+.. table:: Idle port power per macro, typical corner
+
+   ===============================  ====  ======  ===========  =========  ============  =========  ============
+   Macro                            Port  Access  Energy (pJ)  Clock      Full (mW)     Idle       Added (mW)
+   ===============================  ====  ======  ===========  =========  ============  =========  ============
+   RM_IHPSG13_2P_512x32_c2_bm_bist  A     write   42.32        74.25 MHz  3.14          3/4        2.36
+   RM_IHPSG13_2P_512x32_c2_bm_bist  B     read    36.01        120 MHz    4.32          all        4.32
+   RM_IHPSG13_1P_512x64_c2_bm_bist  A     read    68.90        120 MHz    8.27          none       0
+   RM_IHPSG13_1P_512x32_c2_bm_bist  A     read    36.01        120 MHz    4.32          1/4        1.08
+   RM_IHPSG13_1P_256x32_c2_bm_bist  A     read    26.01        120 MHz    3.12          none       0
+   ===============================  ====  ======  ===========  =========  ============  =========  ============
+
+The sign-off power settings therefore add 6.68 mW to each sensor ring macro and 1.08 mW to each core
+values macro, 31.0 mW over the block. The workload's own activity (``+test=virus``) is not subtracted
+from these shares: where it leaves a port idle for longer than the structure demands, for example
+between locator fills, that time is not added, and the total is a lower bound on the full-activity
+power.
+
+13. Freeze
+==========
+
+The RTL is frozen at commit ``a7fbb35``, and the layout outline at commit ``a3cabc9`` (section 11.1). After
+the freeze the RTL changes only for a reason given by a report, a review or a failing test: a finding in
+a sign-off or layout report, a fault in the design review (Design Review, section 1), or a testbench,
+unit bench or project check that fails on the frozen RTL. The change names that reason.
+
+Run S4 is the whole sign-off run of the frozen design. It took the RTL of commit ``a7fbb35`` through
+synthesis and the layout with the frozen outline, and ran every check of the sign-off command on the
+result. Its verdict is OPEN, so the block is not signed off. Of its checks 28 pass, five do not apply,
+and one is open.
+
+Two earlier runs on the same RTL account for the layout settings of run S4. Run S2 failed its DRC check
+on six markers of rule M1.e, Metal1 wires routed 0.2 um from a memory's outline, so the router now keeps
+Metal1 free for 1 um around each memory. Run S3, on the layout rerouted that way, missed setup by 10 ps
+on one calibration read path at the slow corner, so the repairs of the flow now keep 0.4 ns of setup
+margin.
+
+The check of run S4 that does not pass is listed below.
+
+.. table:: Checks of run S4 that do not pass
+
+   =========  ======  ==============================================================================
+   Check      State   Finding
+   =========  ======  ==============================================================================
+   mutants    open    90 % of the 30 mutants over all modules are caught (at least 85 %), but only 13
+                      of the 20 mutants in control logic, 65 % against at least 70 %. The seven
+                      survivors are listed with their reasons among the sign-off's open items.
+   =========  ======  ==============================================================================
+
+The checks that pass give the following figures, besides those of sections 8 to 12. Where a check left
+a part unchecked, the table says so.
+
+.. table:: Figures of run S4 from checks that pass
+
+   ===========  ==========================================================================================
+   Check        Result
+   ===========  ==========================================================================================
+   slack        Setup +0.084 ns (functional and self-test modes, slow corner). Hold +0.078 ns (scan
+                shift and capture, fast corner) and +0.087 ns in the functional mode (fast corner).
+   drc          No marker from the kit's 590 main rules. The extra rules and the density check were
+                not run, and the insides of the memories were not checked.
+   lvs          13 of 13 items pass, with the memories as black boxes.
+   equiv        The final netlist is proved equal to the synthesized one at 67 outputs, 9,109 registers
+                and 3,624 macro inputs, with ``scan_en`` and ``test_mode`` low. ``scan_out`` is not
+                compared.
+   rtl          The final netlist is compared with the RTL in the same way. 586 of its 30,997 compare
+                points (the next states of 586 of 9,102 registers) rest on 64 random runs of 20,000
+                cycles without a difference rather than on a proof.
+   coverage     98.67 % of the lines and 97.69 % of the branches of the RTL are covered (at least 90 %).
+   ===========  ==========================================================================================
+
+The figures marked run S4 in this document come from its report, the reports of its checks and the logs
+of the layout that it checked.
+
