@@ -67,7 +67,13 @@ set area_text [sta::redirect_string_end]
 if {![regexp {Design area ([0-9.]+) um?\^2 ([0-9.]+)% utilization} $area_text -> area utilization]} {
   fail "report_design_area gave no figures: $area_text"
 }
-puts [format "utilization: %.1f %% (design area %.0f um2)" $utilization $area]
+# the report rounds its percentage to an integer, so take it from the core's own area
+set block [ord::get_db_block]
+set core_box [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_area [expr {double([$core_box dx]) * [$core_box dy] / ($dbu * $dbu)}]
+puts [format "utilization: %.1f %% (design area %.0f um2, core area %.0f um2)" \
+  [expr {100.0 * $area / $core_area}] $area $core_area]
 
 # ----------------------------------------------------------------------
 # Clock networks
