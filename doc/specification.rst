@@ -422,8 +422,8 @@ The warp's hit path runs as follows.
    ===========================  ========  ==========================================================
 
 The frame model takes 7 cycles from raster to tag stage and 8 from tag stage to port. The back-end unit
-bench reports the shortest raster-to-port latency as ``FIGURE hit_path_cycles``, which has not been measured
-on the frozen RTL. The output buffer and the port register take nine pixels, and the warp issues a read only
+bench reports the shortest raster-to-port latency as ``FIGURE hit_path_cycles``. On the frozen RTL it is
+15 cycles (``make unit-back_end``), against at most 20. The output buffer and the port register take nine pixels, and the warp issues a read only
 while it holds a credit for one of them, so ``out_ready`` going low stops the pipeline without a
 combinational stall. The tile cache assembles the two beats of a quad and writes all four banks in one
 cycle, which costs a hit that cycle. The frame's last pixel waits until no fill is in flight, so the held
