@@ -1,0 +1,88 @@
+# dewarp
+
+`dewarp` is the fiber-bundle image dewarper of a single-use endoscope video processor, one hardened
+block in IHP SG13G2. It takes the 512 x 512 RGB window of the demosaic stage on a 74.25 MHz pixel
+clock, samples each of up to 4,096 fiber cores at its calibrated center, interpolates the core values
+onto a 256 x 256 grid by a walk over the core lattice's triangles, corrects the lens distortion with an
+even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scaler at 120 MHz. It holds
+16 SRAM macros and 55,608 standard cells as synthesized.
+
+![Routed layout, 2.71 x 1.95 mm](runs/layout.png)
+
+## Status
+
+The block is **not signed off**. The RTL is frozen at commit `a7fbb35` and the layout outline at
+`a3cabc9`. The last whole sign-off run, S4, ran on commit `52bf268` and ended SIGNOFF OPEN: every
+check that applies passed except `mutants`, which stays open in `signoff/pending`:
+
+- `dewarp:mutants:control`: the benches catch 13 of the 20 mutants drawn in control logic (65 %, bar
+  70 %); 27 of the 30 drawn over all modules are caught (90 %, bar 85 %).
+
+The run and its history are recorded in `runs/03_signoff.rst` and `runs/README.rst`. The table holds the
+targets against the measured results. "S4" is that run on commit `52bf268`; the project's own checks
+ran on the layout that S4 checked, with the command named.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Core clock, setup at the slow corner, all modes | 120 MHz (8.333 ns), slack >= 0 | +0.084 ns (func, mbist) | S4, slack |
+| Hold, every mode and corner | slack >= 0 | +0.078 ns (shift, fast) | S4, slack |
+| Frame time, reference lens map | <= 2,500,000 cycles | 2,450,463 cycles | S4, bench `+test=frame` and gate-level runs |
+| Static IR drop on the power virus | <= 1.6 % a rail | VDD 0.862 %, VSS 0.870 % (10.4 mV) | S4, ir; maps in `runs/ir_*.png` |
+| Power on the virus (`+test=virus`) | recorded | 116.3 mW, 61.6 mW of it in the macros | S4, power (typical corner) |
+| Cells | about 33,000 planned; ceiling 66,000 | 52,799 without buffers and ties; 55,608 synthesized; 68,805 placed with tree and repair | S4, size and placement |
+| Macros | 16 | 16 in four tiers | S4, macros |
+| Utilization and aspect | 56 % near 1.4:1 at freeze | 57.5 % final; 1.387 | S4, placement; floorplan stage log |
+| Hit path | <= 20 cycles | 15 cycles | `make unit-back_end` |
+| Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact, placed and final netlist | `make scan-flush`; `scripts/scan_flush.sh` on `6_final.v` |
+| Four-state run | no control output unknown after reset | none | `make fourstate` |
+| Band crossings (review case R4) | within the tracks | east 159 nets of 470 tracks, west 419 of 624 | `make crossing-count` |
+| Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.067 ns | S4, clocks |
+| Clock slew | <= 150 ps | 112.9 ps | S4, clocks |
+| Routing | Metal1 to Metal5, no open or short | clean, 4.53 m of wire | S4, routing |
+| DRC, LVS | no marker; clean | 0 markers of 590 rules; 13 of 13 | S4, drc and lvs |
+| Coverage | >= 90 % lines and branches | 98.67 % and 97.69 % | S4, coverage |
+| Mutants | >= 85 % all, >= 70 % control | 90 %, **65 %** | S4, mutants (open) |
+
+What is left out or open besides the pending row:
+
+- The kit's extra DRC rules and the density rules were not run (`decks.extra_rules = false`; they run flat on
+  one thread for over 35 minutes). No own fill of Activ or metal was drawn.
+- The equivalence of the final netlist with the RTL is proved for 8,516 of 9,102 registers' next states;
+  the other 586 rest on 64 random runs of 20,000 cycles without a difference.
+- Power activity comes from a simulation without cell delays, so glitch power is left out, and the power
+  of idle macro ports is an estimate from the typical Liberty (31 mW added).
+- The design has 1.6 times the planned 33,000 cells, which is why the die is larger than the plan's
+  2.50 x 1.79 mm (`runs/04_cell_count.rst`). The locator's parameter `TRIANGLES` builds only at 2; 1 and 3
+  stop elaboration, so the count was not recorded for them.
+- Global routing ends one track over on one gcell edge; detailed routing is clean.
+- No capture was simulated and no test patterns were generated.
+
+## Using the repository
+
+The project needs the sign-off command `signoff` (the project's sign-off; only its SIGNOFF PASS is
+signed off), the synthesis, layout, simulation and equivalence tools listed with their versions and
+steps in `tools/README.rst`, Verilator, KLayout with its Python module, OpenROAD for pictures, Python 3
+with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
+
+| Command | What it does |
+|---|---|
+| `make -j 5 test` | the model's self-test and bank check, the floorplan check's failing case, the unit benches, and `signoff run --only lock,design,bench,mutants` (the test command of CI) |
+| `make ci-flow` | synthesis through placement with scan, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check |
+| `make flow` | the whole layout to `build/flow/6_final.gds` |
+| `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
+| `make checks` | the project's own checks: scan flush through all eight chains, four-state run, band crossing count, idle macro power |
+| `make signoff` | `make flow` and the project's checks, then the whole `signoff run` |
+
+`build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification (the plan, with floorplan and clocking), interface, integration notes, design review |
+| `model/` | bit-exact reference model, frame-time model, bank check |
+| `rtl/` | one module per file; `dewarp.sv` is the top |
+| `tb/`, `tests/` | top-level testbench; unit benches, scan and four-state benches, generated and failing cases |
+| `constraints/` | SDC by clock and interface, one case-analysis file per mode |
+| `flow/`, `scripts/` | layout stages as Tcl and Python; the project's own checks |
+| `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | run table, records of deciding runs, layout picture |
