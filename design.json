@@ -66,6 +66,7 @@
   "bench": {
     "top": "dewarp_tb",
     "files": [
+      "tb/macro_fault.sv",
       "tb/dewarp_tb.sv"
     ],
     "inc": [],

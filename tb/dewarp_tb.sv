@@ -15,6 +15,7 @@ module dewarp_tb;
   localparam int WINDOW_LINES = 512;
   localparam int LINE_PIXELS  = 512;
   localparam int FIRST_ROWS   = 8;
+  localparam int EXTRA_LINES  = 16;
   localparam int MAX_FRAMES   = 64;
   localparam real RESET_NS    = 400.0;
   localparam real PIX_PERIOD  = 13.468;
@@ -167,6 +168,11 @@ module dewarp_tb;
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+
+  // stuck-at cell in every tile macro
+  bit macro_fault_on = 1'b0;
+
+  bind RM_IHPSG13_1P_256x32_c2_bm_bist macro_fault u_macro_fault (.clock(i_SRAM_1P_behavioral_bm_bist.CLK_MUX));
 
   // ==========================================================================
   // Run selection, errors and watchdog
@@ -895,12 +901,16 @@ module dewarp_tb;
     check_calibration(2080, "calibration read back");
     check_calibration(4095, "calibration read back");
 
+    // Lines 512 and up of the test image differ in red and green from every
+    // window line at every pixel, so a line taken into a window shows.
     expect_frame(0, TABLE_REFERENCE, OUTPUT_SIZE);
     reg_write(ADDRESS_CONTROL, CONTROL_RUN);
     queue_window(WINDOW_LINES);
+    queue_lines(WINDOW_LINES, EXTRA_LINES, 1'b0);
 
-    // run cleared once the window is in: the frame finishes, no other starts
-    wait_feed_idle("reference window");
+    // run cleared once the window and the lines after it are in: the frame finishes, no other starts
+    wait_feed_idle("reference window and the lines after line 511");
+    note($sformatf("%0d lines after line 511 sent by frame 0 row %0d", EXTRA_LINES, frame_rows[0]));
     reg_write(ADDRESS_CONTROL, 32'h0);
     wait_rows(0, OUTPUT_SIZE, "reference frame");
     $display("FIGURE frame_cycles %0d", last_pixel_cycle - window_start_cycle);
@@ -915,6 +925,27 @@ module dewarp_tb;
       fail($sformatf("output after the last frame with run clear: %0d frames, %0d pixels", frames_started,
                      out_transfers));
     end
+
+    // No window is left open by the lines after line 511, so the self-test
+    // starts. More such lines arrive during it and must change no result.
+    waiting_for = "self-test after the lines beyond the window";
+    reg_write(ADDRESS_CONTROL, CONTROL_BIST);
+    poll_status(STATUS_BIST_BUSY, 1'b1, 20, "bist_start with run clear after the lines beyond the window");
+    queue_lines(WINDOW_LINES + EXTRA_LINES, EXTRA_LINES, 1'b0);
+    poll_status(STATUS_BIST_DONE, 1'b1, 2000, "self-test after the lines beyond the window");
+    wait_feed_idle("lines after line 511 during the self-test");
+    check_register(ADDRESS_BIST_RESULT, 32'h0000_FFFF, 32'hFFFF_FFFF, "self-test with lines beyond the window");
+
+    // Still more with run set and the block waiting for a window, then the
+    // next window, which must be sampled from its own line 0.
+    load_calibration(0, 63);
+    expect_frame(1, TABLE_REFERENCE, FIRST_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    queue_lines(WINDOW_LINES + 2 * EXTRA_LINES, EXTRA_LINES, 1'b0);
+    queue_window(WINDOW_LINES);
+    wait_rows(1, FIRST_ROWS, "window after the lines beyond line 511");
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "STATUS over the window after the lines beyond line 511");
+    check_register(ADDRESS_FRAME_COUNT, 32'd1, 32'hFFFF_FFFF, "frame count during the next frame");
   endtask
 
   // ==========================================================================
@@ -1006,6 +1037,16 @@ module dewarp_tb;
     check_register(ADDRESS_BIST_RESULT, 32'h0000_FFFF, 32'hFFFF_FFFF, "self-test result");
     check_register(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, "bist_start reads zero");
     check_register(ADDRESS_STATUS, 32'h100, 32'h0000_0300, "STATUS after the self-test");
+
+    // stuck-at cell in each tile macro, so macros 12 to 15 fail
+    waiting_for = "self-test with faulty tile macros";
+    macro_fault_on = 1'b1;
+    reg_write(ADDRESS_CONTROL, CONTROL_BIST);
+    poll_status(STATUS_BIST_BUSY, 1'b1, 20, "bist_start with faulty tile macros");
+    poll_status(STATUS_BIST_BUSY, 1'b0, 2000, "self-test with faulty tile macros");
+    check_register(ADDRESS_STATUS, 32'h100, 32'h0000_0300, "STATUS after the self-test with faulty tile macros");
+    check_register(ADDRESS_BIST_RESULT, 32'hF000_0FFF, 32'hFFFF_FFFF, "self-test result with faulty tile macros");
+    macro_fault_on = 1'b0;
 
     load_calibration(0, 7);
     for (int index = 0; index < 512; index += 37) begin
