@@ -66,7 +66,6 @@
   "bench": {
     "top": "dewarp_tb",
     "files": [
-      "tb/macro_fault.sv",
       "tb/dewarp_tb.sv"
     ],
     "inc": [],

@@ -13,8 +13,8 @@ FINAL_DEF      = $(FLOW_DIR)/6_final.def
 MACRO_LIBS_typ = $(filter-out $(firstword $(LIBS_typ)),$(LIBS_typ))
 
 .PHONY: checks checks-test
-checks: scan-flush fourstate crossing-count macro-power
-checks-test: scan-flush-test fourstate-test crossing-count-test macro-power-test clock-report-test
+checks: scan-flush fourstate bist-fault crossing-count macro-power
+checks-test: scan-flush-test fourstate-test bist-fault-test crossing-count-test macro-power-test clock-report-test
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
@@ -54,6 +54,24 @@ fourstate-test:
 	  > $(CHECKS_DIR)/fourstate_test.log 2>&1
 	@grep -q "^unknown after reset: u_sensor_ring.write_pointer" $(CHECKS_DIR)/fourstate_test.log
 	@echo "fourstate-test: the missing reset fails as expected"
+
+# ----------------------------------------------------------------------
+# Self-test against a stuck cell in every tile macro
+# ----------------------------------------------------------------------
+
+BIST_FAULT = scripts/bist_fault.sh
+
+.PHONY: bist-fault bist-fault-test
+bist-fault:
+	$(BIST_FAULT) $(CHECKS_DIR)/bist_fault
+
+# A self-test that never reads must miss the stuck cells
+bist-fault-test:
+	@mkdir -p $(CHECKS_DIR)
+	@! $(BIST_FAULT) $(CHECKS_DIR)/bist_fault_bad tests/cases/mbist_no_read.patch \
+	  > $(CHECKS_DIR)/bist_fault_test.log 2>&1
+	@grep -q "ERROR self-test result with faulty tile macros: address 0003 reads 0000ffff" $(CHECKS_DIR)/bist_fault_test.log
+	@echo "bist-fault-test: the self-test without reads fails as expected"
 
 # ----------------------------------------------------------------------
 # Wires between the bands against the crossing's tracks

@@ -1,6 +1,6 @@
 // ============================================================================
 // macro_fault.sv
-// Stuck-at-one cell for a tile memory macro
+// Stuck-at-one cell bound into the tile macros
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -23,3 +23,5 @@ module macro_fault #(
   end
 
 endmodule
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist macro_fault u_macro_fault (.clock(i_SRAM_1P_behavioral_bm_bist.CLK_MUX));

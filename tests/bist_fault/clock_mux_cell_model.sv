@@ -1,0 +1,15 @@
+// ============================================================================
+// clock_mux_cell_model.sv
+// Simulation model of the kit's clock mux cell
+// ============================================================================
+
+module sg13g2_mux2_2 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
