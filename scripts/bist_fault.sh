@@ -20,31 +20,17 @@ rm -rf "$build"
 mkdir -p "$build"
 build=$(realpath "$build")
 
-# RTL of the design, or a patched copy of the files that the patch names
-mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$here/design.json")
-if [ -n "$patch_file" ]; then
-  mapfile -t patched < <(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$patch_file")
-  if [ "${#patched[@]}" -eq 0 ]; then
-    echo "bist-fault: $patch_file names no file"
-    exit 1
-  fi
-  for file in "${patched[@]}"; do
-    mkdir -p "$build/patched/$(dirname "$file")"
-    cp "$here/$file" "$build/patched/$file"
-  done
-  patch -s -p1 -d "$build/patched" < "$patch_file"
+# RTL of the design, or with a patched copy of the files that the patch names
+mapfile -t rtl < <("$here/scripts/rtl_files.sh" "$build" "$patch_file")
+if [ "${#rtl[@]}" -eq 0 ]; then
+  echo "bist-fault: no RTL files"
+  exit 1
 fi
 
 # File list; the memories come from the kit's models, the two kit cells from own models
 {
   echo "-DFUNCTIONAL"
-  for file in "${rtl[@]}"; do
-    if [ -f "$build/patched/$file" ]; then
-      echo "$build/patched/$file"
-    else
-      echo "$here/$file"
-    fi
-  done
+  printf '%s\n' "${rtl[@]}"
   for macro in RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
                RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist; do
     echo "$models/$macro.v"

@@ -22,30 +22,16 @@ rm -rf "$build"
 mkdir -p "$build"
 build=$(realpath "$build")
 
-# RTL of the design, or a patched copy of the files that the patch names
-mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$here/design.json")
-if [ -n "$patch_file" ]; then
-  mapfile -t patched < <(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$patch_file")
-  if [ "${#patched[@]}" -eq 0 ]; then
-    echo "fourstate: $patch_file names no file"
-    exit 1
-  fi
-  for file in "${patched[@]}"; do
-    mkdir -p "$build/patched/$(dirname "$file")"
-    cp "$here/$file" "$build/patched/$file"
-  done
-  patch -s -p1 -d "$build/patched" < "$patch_file"
+# RTL of the design, or with a patched copy of the files that the patch names
+mapfile -t rtl < <("$here/scripts/rtl_files.sh" "$build" "$patch_file")
+if [ "${#rtl[@]}" -eq 0 ]; then
+  echo "fourstate: no RTL files"
+  exit 1
 fi
 
 # File list; the memories and the kit cells behind the wrappers come from the kit's models
 {
-  for file in "${rtl[@]}"; do
-    if [ -f "$build/patched/$file" ]; then
-      echo "$build/patched/$file"
-    else
-      echo "$here/$file"
-    fi
-  done
+  printf '%s\n' "${rtl[@]}"
   echo "$here/tests/fourstate/fourstate_tb.sv"
   echo "$models/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$models/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
