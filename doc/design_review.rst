@@ -14,8 +14,8 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
 through it. The table below keeps each fault that they showed, its severity, the fix and the test or run
 that covers it. Cases D1 to D5 came from a second reading of the plan and the requirements. Cases M1 to
 M4 were found later, by the reference model, the frame model and the first synthesis, and changed the
-architecture, so they are kept here too. Cases F1 to F5 were found by the project's own checks and the
-first routed layouts, around the RTL freeze. Run S4 is the whole sign-off run of the frozen design
+architecture, so they are kept here too. Cases F1 to F7 were found by the project's own checks, the
+first routed layouts and the mutant check, around and after the RTL freeze. Run S4 is the whole sign-off run of the frozen design
 (Dewarper Specification, section 13).
 
 A bench run is named by its plusarg (``+test=frame`` and so on), and a unit bench by its unit
@@ -122,4 +122,14 @@ A bench run is named by its plusarg (``+test=frame`` and so on), and a unit benc
           With the inner tiers flush against the west              second crossing (Dewarper Specification,  624 tracks and 159 in the east gap's 470.
           core edge, global routing ended 3,317 tracks             section 11.3).                            The global route of the layout of run S4
           over.                                                                                              ends one track over, in band A.
+   F6     Nothing showed that the self-test finds a     moderate   None in the design. A stuck-at-one cell   ``make bist-fault``: macros 12 to 15 fail
+          fault: a self-test that never reads passed               bound into the tile macros' model must    and the rest pass. ``make bist-fault-test``
+          the bench, since every macro was good.                   fail macros 12 to 15. The sign-off        shows it failing on a self-test without
+                                                                   bench may not reach into the design, so   reads. The sign-off's control mutant 106
+                                                                   this is a check of the project's own.     stays a survivor for the same reason.
+   F7     The interface did not say whether lines       minor      Settled in the interface: ignored lines   Bench ``+test=frame`` sends 48 lines beyond
+          after line 511 take space in the sensor                  take no space and set no overrun; a       line 511, during the frame, during a
+          ring or set overrun, nor what a frame                    frame waits for its window; lines during  self-test and before the next window, and
+          started without a window or pixel lines                  BIST are freed (Dewarper Interface,       checks the frame, the self-test result and
+          during BIST do.                                          sections 2 and 5).                        the next window.
    =====  ============================================  =========  ========================================  ============================================

@@ -797,6 +797,9 @@ A run takes 10 x (3 x 512 + 256) = 17,920 operations, about 18,000 core cycles o
 It overwrites the calibration store, the core values and the tiles, so the tiles are invalidated after it
 and software loads the calibration again. The registers that start it and return its result are given in
 the interface description (Dewarper Interface, section 4.2). The testbench runs it as ``+test=bist``.
+A second build of the testbench binds a stuck-at-one cell into the tile macros' simulation model and
+runs the self-test again, which must fail macros 12 to 15 and pass the rest (``make bist-fault``). It is
+kept out of the sign-off's bench, which may not reach inside the design.
 In run S4 it passes on the RTL and on the final netlist, where the gate-level simulation ran it with the
 flops started at all ones and from three random starts. In each of these runs ``BIST_RESULT`` reads
 ``0x0000FFFF`` (all 16 macros pass), the self-test takes its 17,920 operations, and the calibration words
