@@ -4,7 +4,7 @@
 .. ======================================================================
 
 =========================================
-Runs S1 to S4: sign-off of the frozen RTL
+Runs S1 to S6: sign-off of the frozen RTL
 =========================================
 
 1. Runs
@@ -108,3 +108,44 @@ were not run; the equivalence of the final netlist with the RTL rests, for 586 o
 next states, on 64 random runs of 20,000 cycles rather than a proof; activity for power comes from a
 simulation without cell delays, so glitch power is left out; the idle macro ports' power is an
 estimate from the typical Liberty.
+
+3. Runs S5 and S6: the self-test fault
+======================================
+
+Of the seven surviving control mutants of S4, only 106 (the self-test never reads) could be shown by a
+better test. A stuck-at-one cell was bound into the simulation model of the tile macros, and the
+self-test run repeated the self-test with it and expected macros 12 to 15 to fail. S5, on commit
+``95c465f``, ran with that bind in the bench. Its mutant check caught 14 of 20 control mutants and passed,
+but its design check failed, since the bench may not reach inside the design:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 2 s
+           fail bench/inside: 1 places where the bench reaches inside the design: tb/dewarp_tb.sv:175
+           bind RM_IHPSG13_1P_256x32_c2_bm_bist
+   SIGNOFF FAIL dewarp (not signed off): 28 passed; failed: design
+
+The bind now lives in a check of the project's own, ``make bist-fault``, which builds the same bench with
+it and runs the self-test under ``+macro_fault``; ``make bist-fault-test`` shows it failing on a self-test
+without reads. S6, on commit ``67b4a80``, ran with the bench as the sign-off takes it:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 801 s
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+   SIGNOFF OPEN dewarp (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt,
+           levels, faults, record
+
+The layout did not change after S4, and every figure of S6 equals that of S4. The other survivors have no
+test that a source keeping to the interface could run. Mutant 102 lets lines after line 511 into the
+sensor ring; the bench now sends 48 such lines and the core side frees them unused, so the ports show no
+difference (tried on a copy of the RTL with the line counter held at zero, and with a monitor of
+``pix_ready``, which never fell after line 511 in any run). Mutant 104 needs a ``bist_start`` outside the
+engine's idle state, which the register block refuses while ``bist_busy`` is set. Mutant 107 changes the
+self-test's data pin outside the march, where nothing is written. Mutants 92 and 99 lose a reset that
+the clock edges inside the minimum reset make up for, and 103 needs a full value queue at a row change.
+
+The nine bench runs took 53 s together in S6, against 32 s in S4, while other jobs shared the machine.
+A sign-off run of the bench alone took 34 s, and two runs of the nine one after another took 41 and 43 s,
+of which the ``frame`` and ``windows`` runs took 26 to 36 s. The bench is at the edge of its budget of
+40 s, and over it on a busy machine.

@@ -13,7 +13,7 @@ Runs
 Each run that decided something is listed below with the stage it reached. Slacks are the worst at the
 slow corner (1.08 V, 125 C) in the functional mode, in ns, from the flow's own timer before routing and
 from the sign-off command after it. Hold at placement is with ideal clocks and is not repaired there, and
-for S4 it is the worst over every mode and corner (scan shift at the fast corner).
+from S4 on it is the worst over every mode and corner (scan shift at the fast corner).
 Overflow is global-route overflow in tracks, DRC the router's markers up to R9 and the kit deck's
 markers from S1 on, and area the cell area without macros. A dash marks a figure the run did not produce,
 and "pass" a check that passed in a run whose figures were not kept (S1 was stopped in its DRC, and S2's
@@ -32,6 +32,8 @@ report was replaced by the next run).
    S2     GDS merge by memory trees                whole sign-off  pass    pass   pass    1         6    1.20        ``03_signoff.rst``
    S3     Metal1 keep-out at the memories          sign-off        -0.01   -0.01  pass    1         -    -           ``03_signoff.rst``
    S4     setup margin 0.4 ns                      whole sign-off  +0.08   0      +0.08   1         0    1.20        ``03_signoff.rst``
+   S5     stuck cell bound in the bench            whole sign-off  +0.08   0      +0.08   1         0    1.20        ``03_signoff.rst``
+   S6     stuck cell as an own check               whole sign-off  +0.08   0      +0.08   1         0    1.20        ``03_signoff.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 The cell count moved between runs because the RTL was made smaller while the layout was brought up;
