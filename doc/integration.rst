@@ -17,7 +17,8 @@ TopMetal1. TopMetal2 over the block belongs to the chip. The die is 2,705.76 x 1
 frozen with the RTL (Dewarper Specification, sections 11.1 and 13). The figures below that depend on the
 layout are from the whole sign-off run S4 of the frozen design, or from the layout that it checked. Run
 S4 passed every check that applies except the mutant check, which stays open because the bench catches
-13 of the 20 mutants in control logic (65 %) against a bar of 70 %. The block is therefore not signed off
+13 of the 20 mutants in control logic (65 %) against a bar of 70 %. Run S6 repeated it on the same layout
+with the same result. The block is therefore not signed off
 (Dewarper Specification, section 13).
 
 The function, the protocols at every port and the register map are specified in the interface

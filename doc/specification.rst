@@ -1098,9 +1098,11 @@ Metal1 free for 1 um around each memory. Run S3, on the layout rerouted that way
 on one calibration read path at the slow corner, so the repairs of the flow now keep 0.4 ns of setup
 margin.
 
-The check of run S4 that does not pass is listed below.
+Runs S5 and S6 followed on the same layout with changes to the testbench only, and gave the same figures.
+S6 (commit ``67b4a80``) is the last whole run, and its verdict is OPEN for the same check. The check of
+runs S4 and S6 that does not pass is listed below.
 
-.. table:: Checks of run S4 that do not pass
+.. table:: Checks of runs S4 and S6 that do not pass
 
    =========  ======  ==============================================================================
    Check      State   Finding

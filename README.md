@@ -12,36 +12,42 @@ even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scal
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit `a7fbb35` and the layout outline at
-`a3cabc9`. The last whole sign-off run, S4, ran on commit `52bf268` and ended SIGNOFF OPEN: every
-check that applies passed except `mutants`, which stays open in `signoff/pending`:
+`a3cabc9`. The last whole sign-off run, S6, ran on commit `67b4a80` and ended SIGNOFF OPEN: 28 of the
+29 checks that apply passed, and `mutants` stays open in `signoff/pending`:
 
-- `dewarp:mutants:control`: the benches catch 13 of the 20 mutants drawn in control logic (65 %, bar
-  70 %); 27 of the 30 drawn over all modules are caught (90 %, bar 85 %).
+- `dewarp:mutants:control`: the bench catches 13 of the 20 mutants drawn in control logic (65 %, bar
+  70 %); 27 of the 30 drawn over all modules are caught (90 %, bar 85 %). Mutant 106 (a self-test that
+  never reads) is caught by the project's own check `make bist-fault`, which binds a stuck cell into the
+  tile macros' model; the sign-off bench may not reach inside the design, so it does not count there.
+  The pending row gives the reason for each other survivor.
 
-The run and its history are recorded in `runs/03_signoff.rst` and `runs/README.rst`. The table holds the
-targets against the measured results. "S4" is that run on commit `52bf268`; the project's own checks
-ran on the layout that S4 checked, with the command named.
+The runs are recorded in `runs/03_signoff.rst` and `runs/README.rst`. The layout did not change from run
+S4 (commit `52bf268`) to S6, and both gave the same figures. The table holds the targets against the
+measured results; "S6" is that run, and the project's own checks ran on the layout that it checked, with
+the command named.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner, all modes | 120 MHz (8.333 ns), slack >= 0 | +0.084 ns (func, mbist) | S4, slack |
-| Hold, every mode and corner | slack >= 0 | +0.078 ns (shift, fast) | S4, slack |
-| Frame time, reference lens map | <= 2,500,000 cycles | 2,450,463 cycles | S4, bench `+test=frame` and gate-level runs |
-| Static IR drop on the power virus | <= 1.6 % a rail | VDD 0.862 %, VSS 0.870 % (10.4 mV) | S4, ir; maps in `runs/ir_*.png` |
-| Power on the virus (`+test=virus`) | recorded | 116.3 mW, 61.6 mW of it in the macros | S4, power (typical corner) |
-| Cells | about 33,000 planned; ceiling 66,000 | 52,799 without buffers and ties; 55,608 synthesized; 68,805 placed with tree and repair | S4, size and placement |
-| Macros | 16 | 16 in four tiers | S4, macros |
-| Utilization and aspect | 56 % near 1.4:1 at freeze | 57.5 % final; 1.387 | S4, placement; floorplan stage log |
+| Core clock, setup at the slow corner, all modes | 120 MHz (8.333 ns), slack >= 0 | +0.084 ns (func, mbist) | S6, slack |
+| Hold, every mode and corner | slack >= 0 | +0.078 ns (shift, fast) | S6, slack |
+| Frame time, reference lens map | <= 2,500,000 cycles | 2,450,463 cycles | S6, bench `+test=frame` and gate-level runs |
+| Static IR drop on the power virus | <= 1.6 % a rail | VDD 0.862 %, VSS 0.870 % (10.4 mV) | S6, ir; maps in `runs/ir_*.png` |
+| Power on the virus (`+test=virus`) | recorded | 116.3 mW, 61.6 mW of it in the macros | S6, power (typical corner) |
+| Cells | about 33,000 planned; ceiling 66,000 | 52,799 without buffers and ties; 55,608 synthesized; 68,805 placed with tree and repair | S6, size and placement |
+| Macros | 16 | 16 in four tiers | S6, macros |
+| Utilization and aspect | 56 % near 1.4:1 at freeze | 57.5 % final; 1.387 | S6, placement; floorplan stage log |
 | Hit path | <= 20 cycles | 15 cycles | `make unit-back_end` |
 | Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact, placed and final netlist | `make scan-flush`; `scripts/scan_flush.sh` on `6_final.v` |
 | Four-state run | no control output unknown after reset | none | `make fourstate` |
+| Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass | `make bist-fault` |
 | Band crossings (review case R4) | within the tracks | east 159 nets of 470 tracks, west 419 of 624 | `make crossing-count` |
-| Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.067 ns | S4, clocks |
-| Clock slew | <= 150 ps | 112.9 ps | S4, clocks |
-| Routing | Metal1 to Metal5, no open or short | clean, 4.53 m of wire | S4, routing |
-| DRC, LVS | no marker; clean | 0 markers of 590 rules; 13 of 13 | S4, drc and lvs |
-| Coverage | >= 90 % lines and branches | 98.67 % and 97.69 % | S4, coverage |
-| Mutants | >= 85 % all, >= 70 % control | 90 %, **65 %** | S4, mutants (open) |
+| Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.067 ns | S6, clocks |
+| Clock slew | <= 150 ps | 112.9 ps | S6, clocks |
+| Routing | Metal1 to Metal5, no open or short | clean, 4.53 m of wire | S6, routing |
+| DRC, LVS | no marker; clean | 0 markers of 590 rules; 13 of 13 | S6, drc and lvs |
+| Coverage | >= 90 % lines and branches | 98.67 % and 97.69 % | S6, coverage |
+| Mutants | >= 85 % all, >= 70 % control | 90 %, **65 %** | S6, mutants (open) |
+| Bench time | <= 40 s for all runs on RTL | 34 to 43 s alone, 53 s in S6 beside other jobs | S6, bench; runs timed one by one |
 
 What is left out or open besides the pending row:
 
@@ -56,6 +62,7 @@ What is left out or open besides the pending row:
   stop elaboration, so the count was not recorded for them.
 - Global routing ends one track over on one gcell edge; detailed routing is clean.
 - No capture was simulated and no test patterns were generated.
+- The bench's nine runs take about 40 s together on this machine, at the edge of their budget.
 
 ## Using the repository
 
@@ -66,11 +73,11 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make -j 5 test` | the model's self-test and bank check, the floorplan check's failing case, the unit benches, and `signoff run --only lock,design,bench,mutants` (the test command of CI) |
+| `make -j 5 test` | the model's self-test and bank check, the floorplan check's failing case, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants` (the test command of CI) |
 | `make ci-flow` | synthesis through placement with scan, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check |
 | `make flow` | the whole layout to `build/flow/6_final.gds` |
 | `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
-| `make checks` | the project's own checks: scan flush through all eight chains, four-state run, band crossing count, idle macro power |
+| `make checks` | the project's own checks: scan flush through all eight chains, four-state run, self-test against stuck cells, band crossing count, idle macro power; `make checks-test` shows each failing on a bad input |
 | `make signoff` | `make flow` and the project's checks, then the whole `signoff run` |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
