@@ -66,7 +66,9 @@ A bench run is named by its plusarg (``+test=frame`` and so on), and a unit benc
    D2     The virus leaves most of the datapath idle:   serious    Virus image alternates neighbouring       Bench ``+test=virus``; back-end unit bench,
           uniform core values, and few tiles miss.                 cores between zero and full scale;        ``cache_off`` case; power and IR checks of
                                                                    ``cache_off`` makes every tile change     run S4 on the virus (116.3 mW, worst drop
-                                                                   miss.                                     0.870 % against 1.6 %).
+                                                                   miss.                                     0.870 % against 1.6 %). Locator clock
+                                                                                                             enabled in 70.7 % of the power window
+                                                                                                             (``make virus-activity``, run S6).
    D3     An asynchronous core reset changes a macro's  serious    Flops at macro pins have no reset and     Bench ``+test=resets``; structure of the
           inputs inside its setup window and can                   change only on clock edges; upstream      wrappers.
           damage a stored word.                                    enables are low in reset.

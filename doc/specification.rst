@@ -1017,6 +1017,31 @@ simulated without cell delays, so glitch power is left out. It gives 116.3 mW at
 which 61.6 mW is in the macros (31.0 mW of it added for the idle ports), 37.7 mW in the registers, 12.3 mW
 in the clock trees and 4.7 mW in the logic between registers.
 
+Over the same window the locator's clock gate is open for 70.7 % of the cycles and its decide stage holds
+a valid step in 54.7 % of them, and ``out_valid`` is high in 26.5 % of the cycles with ``out_ready`` always
+high, because every tile change misses and the warp waits for its fill. The instances' own power divides
+among the units as below (``make virus-activity`` on the outputs of run S6, whose workload and layout are
+those of run S4).
+
+.. table:: Power of the units on the power workload, run S6
+
+   ===========================  ==========  ======
+   Unit                         Power (mW)  Share
+   ===========================  ==========  ======
+   calibration store            23.49       27.6 %
+   top level and clock trees    14.19       16.7 %
+   locator                      13.83       16.2 %
+   tile cache                   9.71        11.4 %
+   core values ring             9.32        10.9 %
+   sensor ring                  5.36        6.3 %
+   sampler                      4.29        5.0 %
+   warp                         3.07        3.6 %
+   registers, port and BIST     1.89        2.2 %
+   all instances                85.22
+   ===========================  ==========  ======
+
+The 31.0 mW for idle macro ports comes on top of the instances' 85.2 mW.
+
 The static analysis of run S4 feeds each rail at its six taps and gives the following worst drops.
 
 .. table:: Worst static drop, run S4

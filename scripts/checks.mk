@@ -133,10 +133,11 @@ clock-report-test: $(PLACED_DEF)
 	@echo "clock-report-test: the layout without a tree fails as expected"
 
 # ----------------------------------------------------------------------
-# Pictures of each rail's static drop from the last whole sign-off run
+# Pictures of each rail's static drop, and the workload's unit power, from the last whole sign-off run
 # ----------------------------------------------------------------------
 
-SIGNOFF_IR = $(BUILD)/signoff/dewarp/ir
+SIGNOFF_RUN_DIR = $(BUILD)/signoff/dewarp
+SIGNOFF_IR      = $(SIGNOFF_RUN_DIR)/ir
 IR_SUPPLY ?= 1.2
 DIE_SIZE   = $(shell awk '/^DIEAREA/ {printf "%.2f %.2f", $$7 / 1000, $$8 / 1000}' $(FINAL_DEF))
 
@@ -146,3 +147,8 @@ ir-maps: $(FINAL_DEF)
 	for net in VDD VSS; do \
 	  python3 scripts/ir_map.py $(SIGNOFF_IR)/$$net.voltage.csv $(DIE_SIZE) $(IR_SUPPLY) $(CHECKS_DIR)/ir_$$net.png || exit 1; \
 	done
+
+.PHONY: virus-activity
+virus-activity:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/virus_activity.py $(SIGNOFF_RUN_DIR) | tee $(CHECKS_DIR)/virus_activity.log

@@ -78,6 +78,7 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make flow` | the whole layout to `build/flow/6_final.gds` |
 | `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
 | `make checks` | the project's own checks: scan flush through all eight chains, four-state run, self-test against stuck cells, band crossing count, idle macro power; `make checks-test` shows each failing on a bad input |
+| `make ir-maps`, `make virus-activity` | the drop map of each rail, and the units' power and the locator's occupancy on the power workload, from the last whole sign-off run |
 | `make signoff` | `make flow` and the project's checks, then the whole `signoff run` |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
