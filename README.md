@@ -73,7 +73,7 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make -j 5 test` | the model's self-test and bank check, the floorplan check's failing case, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants` (the test command of CI) |
+| `make -j 5 test` | the model's self-test and bank check, the floorplan check's failing case, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage` (the test command of CI) |
 | `make ci-flow` | synthesis through placement with scan, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check |
 | `make flow` | the whole layout to `build/flow/6_final.gds` |
 | `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
