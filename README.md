@@ -88,7 +88,7 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `doc/` | specification (the plan, with floorplan and clocking), interface, integration notes, design review |
 | `model/` | bit-exact reference model, frame-time model, bank check |
 | `rtl/` | one module per file; `dewarp.sv` is the top |
-| `tb/`, `tests/` | top-level testbench; unit benches, scan and four-state benches, generated and failing cases |
+| `tb/`, `tests/` | top-level testbench; unit benches, scan, four-state and stuck-cell benches, generated and failing cases |
 | `constraints/` | SDC by clock and interface, one case-analysis file per mode |
 | `flow/`, `scripts/` | layout stages as Tcl and Python; the project's own checks |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
