@@ -225,3 +225,27 @@ merged GDS into ``build/flow/6_final.gds`` by ``make gds``.
 The timing models are written from the functional constraints without the driving cells, which a model
 would otherwise count into every arc. The GDS is the one that run S4 checked, and the views now in
 ``build/views`` were written by ``make views`` from the same routed layout.
+
+The GDS carries filler cells but no density fill, and TopMetal2 over the block belongs to the chip. The
+chip's fill must therefore bring the block's area up to the kit's density minima. A run of the kit's
+density rules on the block's GDS (run X1, with the extra rules, which left no marker) measured the
+following global densities.
+
+.. table:: Global density of the block's GDS, run X1
+
+   ============  ==========  ==========================
+   Layer         Density     Kit's range
+   ============  ==========  ==========================
+   Activ         31.8 %      35 to 55 %
+   GatPoly       22.5 %      at least 15 %
+   Metal1        26.7 %      35 to 60 %
+   Metal2        16.9 %      35 to 60 %
+   Metal3        20.3 %      35 to 60 %
+   Metal4        19.4 %      35 to 60 %
+   Metal5        13.5 %      35 to 60 %
+   TopMetal1     13.5 %      25 to 70 %
+   TopMetal2     0.0 %       25 to 70 %
+   ============  ==========  ==========================
+
+Besides the global minima, the rules for any 800 x 800 um window (at least 25 % of each metal with its
+fill) fail in 5 windows on Metal1, 24 on Metal2, 17 on Metal3, 19 on Metal4 and 24 on Metal5.

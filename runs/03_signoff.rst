@@ -149,3 +149,31 @@ The nine bench runs took 53 s together in S6, against 32 s in S4, while other jo
 A sign-off run of the bench alone took 34 s, and two runs of the nine one after another took 41 and 43 s,
 of which the ``frame`` and ``windows`` runs took 26 to 36 s. The bench is at the edge of its budget of
 40 s, and over it on a busy machine.
+
+4. Run X1: the kit's extra rules and density
+============================================
+
+The configuration leaves out the kit's extra DRC rules, as a release of over 10,000 cells does, and the
+density rules, which a plain block does not need. X1 ran the DRC check alone on the layout of S6, from a
+copy of the configuration with both switched on (``extra_rules = true``, ``density = true``, kept out of
+the repository). It took 47 minutes.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 16 items passed, 2813 s
+           pass deck: ran 862 KLayout rules, density
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+           fail rule/M1Fil.h: 5 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any
+                800.0 x 800.0 um2 chip area [%]: 25.00'
+           ... M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c and TM2.c in the same way
+
+The extra rules left no marker. Every failing rule is a density minimum, 13 rules with 97 markers,
+because the block carries no fill: Activ is at 31.8 % against 35 %, Metal1 to Metal5 at 13.5 to 26.7 %
+against 35 %, TopMetal1 at 13.5 % and TopMetal2, which belongs to the chip, at 0 % against 25 %. The
+densities and what the chip's fill must add are in the integration notes (Dewarper Integration Notes,
+section 9).
+
+The main deck's reports of S6 and X1 also hold 2,903 markers that the sign-off does not count: 1,408 of
+M1.b, 248 of M3.a, 267 of M3.b and 980 of NW.b1. A script that compared their places with the memories'
+outlines in the final DEF found all of them inside the kit's memory layouts, which the sign-off treats
+as black boxes.
