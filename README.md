@@ -53,7 +53,7 @@ What is left out or open besides the pending row:
 
 - The configuration leaves out the kit's extra DRC rules and its density rules. Run X1 ran them once on the
   layout of S6: the extra rules left no marker, and 13 density minima fail (97 markers), since the block
-  carries no fill; the chip's fill must add it (integration notes, section 9). The 2,903 markers of the
+  carries no fill; the chip's fill must add it (Dewarper Integration Notes, section 9). The 2,903 markers of the
   main deck inside the kit's memory layouts are not counted by the sign-off.
 - The equivalence of the final netlist with the RTL is proved for 8,516 of 9,102 registers' next states;
   the other 586 rest on 64 random runs of 20,000 cycles without a difference.
