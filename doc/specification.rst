@@ -1124,7 +1124,8 @@ on one calibration read path at the slow corner, so the repairs of the flow now 
 margin.
 
 Runs S5 and S6 followed on the same layout with changes to the testbench only, and gave the same figures.
-S6 (commit ``67b4a80``) is the last whole run, and its verdict is OPEN for the same check. The check of
+S6 (commit ``67b4a80``) gave the verdict OPEN for the same check, and run S7, ``make signoff`` from a
+clean checkout of commit ``7f906ce``, rebuilt the layout and repeated that verdict and every figure. The check of
 runs S4 and S6 that does not pass is listed below.
 
 .. table:: Checks of runs S4 and S6 that do not pass

@@ -4,7 +4,7 @@
 .. ======================================================================
 
 =========================================
-Runs S1 to S6: sign-off of the frozen RTL
+Runs S1 to S7: sign-off of the frozen RTL
 =========================================
 
 1. Runs
@@ -177,3 +177,21 @@ The main deck's reports of S6 and X1 also hold 2,903 markers that the sign-off d
 M1.b, 248 of M3.a, 267 of M3.b and 980 of NW.b1. A script that compared their places with the memories'
 outlines in the final DEF found all of them inside the kit's memory layouts, which the sign-off treats
 as black boxes.
+
+5. Run S7: from a clean checkout
+================================
+
+S7 is ``make signoff`` on a fresh clone of commit ``7f906ce``, with an empty ``build/``: the whole layout,
+the hand-off views, the project's own checks and then the whole sign-off run, in 18 minutes on eight
+threads. Its own checks all passed (scan flush, four-state, stuck-cell self-test, crossing count, clock
+report), and the sign-off ended as S6 did, with the record check now comparing every figure with the
+committed ``signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 746 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN dewarp (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt,
+           levels, faults
+
+The layout rebuilt from the committed files gave the same figures as S4 and S6.

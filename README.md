@@ -21,7 +21,9 @@ The block is **not signed off**. The RTL is frozen at commit `a7fbb35` and the l
   tile macros' model; the sign-off bench may not reach inside the design, so it does not count there.
   The pending row gives the reason for each other survivor.
 
-The runs are recorded in `runs/03_signoff.rst` and `runs/README.rst`. The layout did not change from run
+Run S7, `make signoff` on a fresh clone of commit `7f906ce`, rebuilt the layout from the committed files
+and ended the same way, with all 16 recorded figures equal to `runs/signoff.csv` (29 checks passed, mutants
+open). The runs are recorded in `runs/03_signoff.rst` and `runs/README.rst`. The layout did not change from run
 S4 (commit `52bf268`) to S6, and both gave the same figures. The table holds the targets against the
 measured results; "S6" is that run, and the project's own checks ran on the layout that it checked, with
 the command named.
