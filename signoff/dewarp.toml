@@ -154,16 +154,11 @@ extra_rules = false
 # Power and IR drop
 # ----------------------------------------------------------------------
 
-# The chip's TopMetal2 feeds each rail at six taps, three on the north core edge and three on the
-# south, at x = W/6, W/2 and 5W/6 of the die, VDD 15 um west and VSS 15 um east of each center;
-# flow/power_taps.py prints these points from the routed DEF and fails if one misses its strap.
-# macro_mw adds the full-activity power of the ports that the virus cannot keep busy, derived from
-# the typical Liberty's access energy at each port's clock (scripts/macro_power.py).
+# The chip's twelve supply taps stand in the limits; flow/power_taps.py prints them from the routed
+# DEF and fails if one misses its strap. macro_mw adds the full-activity power of the ports that the
+# virus cannot keep busy, derived from the typical Liberty's access energy at each port's clock
+# (scripts/macro_power.py).
 [power]
-sources.VDD = [["TopMetal1", 435.960, 1927.800], ["TopMetal1", 1337.880, 1927.800], ["TopMetal1", 2239.800, 1927.800],
-               ["TopMetal1", 435.960, 22.680], ["TopMetal1", 1337.880, 22.680], ["TopMetal1", 2239.800, 22.680]]
-sources.VSS = [["TopMetal1", 465.960, 1927.800], ["TopMetal1", 1367.880, 1927.800], ["TopMetal1", 2269.800, 1927.800],
-               ["TopMetal1", 465.960, 22.680], ["TopMetal1", 1367.880, 22.680], ["TopMetal1", 2269.800, 22.680]]
 from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 6.68
