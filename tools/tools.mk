@@ -27,3 +27,7 @@ EQUIV_RUN       = THREADS=$(THREADS) SYNTH_TOOL=$(SYNTH_TOOL) bash $(EQUIV_SCRIP
 # Four-state simulation
 SIM_TOOL       ?= poppy
 FOURSTATE_RUN   = $(SIM_TOOL) sim -nospecify --seed 1 --threads 1 --build-threads 3
+
+# Gate-level runs of the top-level testbench: four states from unknown flops, or two states from a seed
+GATESIM_RUN     = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 3 --top dewarp_tb
+GATESIM_RANDOM  = --two-state-module $(DESIGN_TOP) --two-state=random:
