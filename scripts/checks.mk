@@ -7,14 +7,17 @@ CHECKS_DIR    ?= $(BUILD)/checks
 CHECK_THREADS ?= 3
 
 SCAN_NETLIST   = $(FLOW_DIR)/3_place.v
+FINAL_NETLIST  = $(FLOW_DIR)/6_final.v
 SCAN_LOG       = $(FLOW_DIR)/3_global.log
 PLACED_DEF     = $(FLOW_DIR)/3_place.def
 FINAL_DEF      = $(FLOW_DIR)/6_final.def
-MACRO_LIBS_typ = $(filter-out $(firstword $(LIBS_typ)),$(LIBS_typ))
+CELL_LIB_typ   = $(firstword $(LIBS_typ))
+MACRO_LIBS_typ = $(filter-out $(CELL_LIB_typ),$(LIBS_typ))
 
 .PHONY: checks checks-test
-checks: scan-flush fourstate bist-fault crossing-count macro-power
-checks-test: scan-flush-test fourstate-test bist-fault-test crossing-count-test macro-power-test clock-report-test
+checks: scan-flush fourstate bist-fault bist-fault-final crossing-count macro-power
+checks-test: scan-flush-test fourstate-test bist-fault-test bist-fault-final-test crossing-count-test macro-power-test \
+             clock-report-test
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
@@ -60,6 +63,7 @@ fourstate-test:
 # ----------------------------------------------------------------------
 
 BIST_FAULT = scripts/bist_fault.sh
+BIST_FAULT_NETLIST = GATESIM_RUN="$(GATESIM_RUN)" GATESIM_RANDOM="$(GATESIM_RANDOM)" $(BIST_FAULT) --netlist
 
 .PHONY: bist-fault bist-fault-test
 bist-fault:
@@ -72,6 +76,23 @@ bist-fault-test:
 	  > $(CHECKS_DIR)/bist_fault_test.log 2>&1
 	@grep -q "ERROR self-test result with faulty tile macros: address 0003 reads 0000ffff" $(CHECKS_DIR)/bist_fault_test.log
 	@echo "bist-fault-test: the self-test without reads fails as expected"
+
+# The same on the final netlist, from unknown flops and from two random starts
+.PHONY: bist-fault-final bist-fault-final-test
+bist-fault-final: $(FINAL_NETLIST)
+	$(BIST_FAULT_NETLIST) $(FINAL_NETLIST) $(CELL_LIB_typ) $(CHECKS_DIR)/bist_fault_final
+
+# A copy of the netlist with the read strobe's flop tied low must miss the stuck cells
+bist-fault-final-test: $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/bist_fault_final_bad
+	sed -f tests/cases/mbist_no_read_netlist.sed $(FINAL_NETLIST) > $(CHECKS_DIR)/bist_fault_final_bad/6_final.v
+	@! cmp -s $(FINAL_NETLIST) $(CHECKS_DIR)/bist_fault_final_bad/6_final.v || { echo "bist-fault-final-test: the tie did not apply"; exit 1; }
+	@! $(BIST_FAULT_NETLIST) $(CHECKS_DIR)/bist_fault_final_bad/6_final.v $(CELL_LIB_typ) $(CHECKS_DIR)/bist_fault_final_bad/run \
+	  > $(CHECKS_DIR)/bist_fault_final_test.log 2>&1
+	@grep -q "ERROR self-test result with faulty tile macros: address 0003 reads 0000ffff" $(CHECKS_DIR)/bist_fault_final_test.log
+	@grep -q "^bist-fault: FAIL (start unknown," $(CHECKS_DIR)/bist_fault_final_test.log
+	@grep -q "^bist-fault: FAIL (start 1," $(CHECKS_DIR)/bist_fault_final_test.log
+	@echo "bist-fault-final-test: the netlist without reads fails as expected"
 
 # ----------------------------------------------------------------------
 # Wires between the bands against the crossing's tracks
