@@ -51,7 +51,7 @@ early: $(FLOW_DIR)/3_place.def
 # ----------------------------------------------------------------------
 
 .PHONY: signoff
-signoff: flow views checks clock-report
+signoff: flow views views-check checks clock-report
 	$(SIGNOFF) run $(CONFIG)
 
 # ----------------------------------------------------------------------

@@ -17,7 +17,7 @@ MACRO_LIBS_typ = $(filter-out $(CELL_LIB_typ),$(LIBS_typ))
 .PHONY: checks checks-test
 checks: scan-flush fourstate bist-fault bist-fault-final crossing-count macro-power
 checks-test: scan-flush-test fourstate-test bist-fault-test bist-fault-final-test crossing-count-test macro-power-test \
-             clock-report-test
+             clock-report-test views-check-test
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
@@ -152,6 +152,82 @@ clock-report-test: $(PLACED_DEF)
 	@grep -q "^clock clk_core has no tree" $(CHECKS_DIR)/clock_report_test.log
 	@grep -q "^clock report: FAIL" $(CHECKS_DIR)/clock_report_test.log
 	@echo "clock-report-test: the layout without a tree fails as expected"
+
+# ----------------------------------------------------------------------
+# Hand-off views read back against the layout and the port budgets
+# ----------------------------------------------------------------------
+
+READ_VIEWS      = python3 scripts/read_views.py
+READ_VIEWS_GDS  = $(PYTHON_EXE) scripts/read_views.py
+VIEWS_TIMER     = $(LAYOUT_RUN) scripts/read_views.tcl
+VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
+LIMITS         ?= signoff/dewarp.limits.toml
+TIMER_MESSAGES  = \[(WARNING|ERROR) STA-
+VIEWS_LEF       = $(VIEWS_DIR)/$(DESIGN_TOP).lef
+VIEWS_MODEL_SDC = $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc
+
+.PHONY: views-check views-check-abstract views-check-test
+views-check: views-check-abstract $(foreach c,$(VIEW_CORNERS),views-check-model-$(c)) \
+             $(foreach m,$(MODES),$(foreach c,$(VIEW_CORNERS),views-check-netlist-$(m)-$(c)))
+
+# Pins and obstructions of the abstract, and the GDS's outline and pins, against the final DEF
+views-check-abstract: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(READ_VIEWS_GDS) abstract $(FINAL_DEF) $(VIEWS_LEF) $(TECH_LEF) $(LIMITS) \
+	  --gds $(FLOW_DIR)/6_final.gds --layer-map $(KLAYOUT_MAP) | tee $(VIEWS_CHECK_DIR)/abstract.log
+
+# The timing model of one corner in a plain top, its ports held to the budgets of the limits and the configuration
+views-check-model-%: THREADS = $(CHECK_THREADS)
+views-check-model-%: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_LEF) $(VIEWS_MODEL_SDC)
+	@mkdir -p $(VIEWS_CHECK_DIR)/$*
+	$(READ_VIEWS) budgets $< $(VIEWS_LEF) $(LIMITS) $(CONFIG) $(VIEWS_MODEL_SDC) $(VIEWS_CHECK_DIR)/$* \
+	  | tee $(VIEWS_CHECK_DIR)/budgets_$*.log
+	VIEWS_CHECK_STEP=model VIEW_CORNER=$* VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)/$* \
+	  $(VIEWS_TIMER) > $(VIEWS_CHECK_DIR)/model_$*.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/model_$*.log; exit 1; }
+	@if grep -E '$(TIMER_MESSAGES)' $(VIEWS_CHECK_DIR)/model_$*.log; then echo "views check: the timer warned"; exit 1; fi
+	@grep -E "^(model|views check)" $(VIEWS_CHECK_DIR)/model_$*.log
+
+# The final netlist with one corner's parasitics and one mode's constraints
+views-check-netlist-%: THREADS = $(CHECK_THREADS)
+views-check-netlist-%: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	VIEWS_CHECK_STEP=netlist VIEW_MODE=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(word 2,$(subst -, ,$*)) \
+	  VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(VIEWS_TIMER) > $(VIEWS_CHECK_DIR)/netlist_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK_DIR)/netlist_$*.log; exit 1; }
+	@if grep -E '$(TIMER_MESSAGES)|$(UNMATCHED)' $(VIEWS_CHECK_DIR)/netlist_$*.log; then echo "views check: the timer warned"; exit 1; fi
+	@grep -E "^(spef|netlist|views check)" $(VIEWS_CHECK_DIR)/netlist_$*.log
+
+# Pin out_valid moved in the abstract must fail the abstract; moved in the DEF and the abstract alike, it must
+# fail the GDS alone; and an output budget of 8 ns must fail the output stream's ports in the timing model
+VIEWS_BAD = $(VIEWS_CHECK_DIR)/bad
+
+views-check-test: THREADS = $(CHECK_THREADS)
+views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_MODEL_SDC)
+	@mkdir -p $(VIEWS_BAD)
+	sed -f tests/cases/lef_pin_moved.sed $(VIEWS_LEF) > $(VIEWS_BAD)/$(DESIGN_TOP).lef
+	sed -f tests/cases/def_pin_moved.sed $(FINAL_DEF) > $(VIEWS_BAD)/6_final.def
+	sed -f tests/cases/limits_out_tight.sed $(LIMITS) > $(VIEWS_BAD)/limits.toml
+	@! cmp -s $(VIEWS_LEF) $(VIEWS_BAD)/$(DESIGN_TOP).lef || { echo "views-check-test: the LEF move did not apply"; exit 1; }
+	@! cmp -s $(FINAL_DEF) $(VIEWS_BAD)/6_final.def || { echo "views-check-test: the DEF move did not apply"; exit 1; }
+	@! cmp -s $(LIMITS) $(VIEWS_BAD)/limits.toml || { echo "views-check-test: the budget did not change"; exit 1; }
+
+	@! $(READ_VIEWS_GDS) abstract $(FINAL_DEF) $(VIEWS_BAD)/$(DESIGN_TOP).lef $(TECH_LEF) $(LIMITS) \
+	  > $(VIEWS_BAD)/lef_pin_moved.log
+	@grep -q "^views check: pin out_valid: DEF shape on Metal3 at .* is not in the LEF" $(VIEWS_BAD)/lef_pin_moved.log
+	@grep -q "^views check: FAIL (2 problems in the abstract)" $(VIEWS_BAD)/lef_pin_moved.log
+
+	@! $(READ_VIEWS_GDS) abstract $(VIEWS_BAD)/6_final.def $(VIEWS_BAD)/$(DESIGN_TOP).lef $(TECH_LEF) $(LIMITS) \
+	  --gds $(FLOW_DIR)/6_final.gds --layer-map $(KLAYOUT_MAP) > $(VIEWS_BAD)/gds_pin_moved.log
+	@grep -q "^views check: GDS has no Metal3 pin shape for out_valid" $(VIEWS_BAD)/gds_pin_moved.log
+	@grep -q "^views check: GDS has no label out_valid on a pin shape of its own" $(VIEWS_BAD)/gds_pin_moved.log
+	@grep -q "^views check: FAIL (2 problems in the abstract)" $(VIEWS_BAD)/gds_pin_moved.log
+
+	$(READ_VIEWS) budgets $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_LEF) $(VIEWS_BAD)/limits.toml $(CONFIG) \
+	  $(VIEWS_MODEL_SDC) $(VIEWS_BAD) > $(VIEWS_BAD)/budgets.log
+	@! VIEWS_CHECK_STEP=model VIEW_CORNER=slow VIEWS_CHECK_DIR=$(VIEWS_BAD) $(VIEWS_TIMER) > $(VIEWS_BAD)/model_tight.log 2>&1
+	@grep -q "^views check: port out_valid misses its budget at slow: setup -" $(VIEWS_BAD)/model_tight.log
+	@grep -q "^views check: 33 ports at slow" $(VIEWS_BAD)/model_tight.log
+	@echo "views-check-test: the moved pin and the tight budget fail as expected"
 
 # ----------------------------------------------------------------------
 # Pictures of each rail's static drop, and the workload's unit power, from the last whole sign-off run

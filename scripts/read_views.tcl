@@ -1,0 +1,210 @@
+# ----------------------------------------------------------------------
+# read_views.tcl
+# Timing views read back in the timer
+# ----------------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+
+proc fail {message} {
+  puts "views check: $message"
+  puts "views check: FAIL"
+  exit 1
+}
+
+proc worst_path {delay args} {
+  set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
+  return [lindex $paths 0]
+}
+
+proc worst_slack {delay args} {
+  set path [worst_path $delay {*}$args]
+  if {$path eq ""} {
+    return ""
+  }
+  return [get_property $path slack]
+}
+
+set step   $::env(VIEWS_CHECK_STEP)
+set corner $::env(VIEW_CORNER)
+set views  $::env(VIEWS_DIR)
+set top    $::env(DESIGN_TOP)
+
+# ----------------------------------------------------------------------
+# Timing model of one corner against the port budgets
+# ----------------------------------------------------------------------
+
+# The model stands alone in a plain top, clocked ideally at its pins, as the chip sees the block
+if {$step eq "model"} {
+  set work $::env(VIEWS_CHECK_DIR)
+  read_liberty [lindex $::env(LIBS_$corner) 0]
+  read_liberty $views/${top}_$corner.lib
+  read_verilog $work/top.v
+  link_design ${top}_views_top
+  source $work/budgets.tcl
+
+  foreach clock $budget_clocks {
+    lassign $clock name period setup hold
+    create_clock -name $name -period $period [get_ports $name]
+    set_clock_uncertainty -setup $setup [get_clocks $name]
+    set_clock_uncertainty -hold $hold [get_clocks $name]
+  }
+
+  foreach entry $budget_ports {
+    lassign $entry name direction kind related minimum maximum group driver load
+    set port [get_ports $name]
+    if {$direction eq "input" && $driver ne ""} {
+      set_driving_cell -lib_cell $driver $port
+    }
+    if {$direction eq "output"} {
+      set_load $load $port
+    }
+    switch $kind {
+      budget {
+        if {$direction eq "input"} {
+          set_input_delay -clock $related -max $maximum $port
+          set_input_delay -clock $related -min $minimum $port
+        } else {
+          set_output_delay -clock $related -max $maximum $port
+          set_output_delay -clock $related -min $minimum $port
+        }
+      }
+      reset {
+        foreach clock $related {
+          set_input_delay -clock $clock 0.0 -add_delay $port
+        }
+        set_max_delay $budget_max_delay -ignore_clock_latency -from $port
+        set_false_path -hold -from $port
+      }
+      held {
+        set_case_analysis 0 $port
+      }
+    }
+  }
+
+  # Worst setup and hold slack of every port, grouped as the budgets are
+  set failed 0
+  array set groups {}
+  foreach entry $budget_ports {
+    lassign $entry name direction kind related minimum maximum group driver load
+    if {$kind ni {budget reset}} {
+      continue
+    }
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set setup [worst_slack max $side [get_ports $name]]
+    set hold [worst_slack min $side [get_ports $name]]
+    if {$setup eq "" || ($kind eq "budget" && $hold eq "")} {
+      puts "views check: port $name has no timed path at $corner"
+      incr failed
+      continue
+    }
+    if {$setup < 0 || ($hold ne "" && $hold < 0)} {
+      set hold_text [expr {$hold eq "" ? "not checked" : [format "%.3f" $hold]}]
+      puts [format "views check: port %s misses its budget at %s: setup %.3f, hold %s" $name $corner $setup $hold_text]
+      incr failed
+    }
+    set key "$group $direction $kind [join $related ,]"
+    if {![info exists groups($key)]} {
+      set groups($key) [list $setup $hold 0 $minimum $maximum]
+    }
+    lassign $groups($key) worst_setup worst_hold count
+    if {$setup < $worst_setup} {
+      set worst_setup $setup
+    }
+    if {$hold ne "" && ($worst_hold eq "" || $hold < $worst_hold)} {
+      set worst_hold $hold
+    }
+    set groups($key) [list $worst_setup $worst_hold [incr count] $minimum $maximum]
+  }
+  foreach key [lsort [array names groups]] {
+    lassign $key group direction kind clock
+    lassign $groups($key) setup hold count minimum maximum
+    set window [expr {$kind eq "budget" ? "outside $minimum to $maximum ns" : "bound $budget_max_delay ns"}]
+    set hold_text [expr {$hold eq "" ? "hold not checked" : [format "hold %+.3f" $hold]}]
+    puts [format "model %s: %-9s %-6s %-8s %3d ports, %s: setup %+.3f, %s" \
+            $corner $group $direction $clock $count $window $setup $hold_text]
+  }
+
+  if {$failed} {
+    fail "$failed ports at $corner"
+  }
+  puts "views check: model $corner PASS"
+  exit
+}
+
+# ----------------------------------------------------------------------
+# Netlist with the parasitics of one corner and the constraints of one mode
+# ----------------------------------------------------------------------
+
+if {$step eq "netlist"} {
+  set mode $::env(VIEW_MODE)
+  foreach lib $::env(LIBS_$corner) {
+    read_liberty $lib
+  }
+  read_verilog $views/$top.v
+  link_design $top
+
+  read_spef $views/${top}_$corner.spef
+
+  # A driver without parasitics passes only where it drives no net
+  set report_file $::env(VIEWS_CHECK_DIR)/annotation_${mode}_$corner.rpt
+  report_parasitic_annotation -report_unannotated > $report_file
+  set input [open $report_file]
+  set lines [split [read $input] \n]
+  close $input
+  set floating 0
+  set driving 0
+  set listed 0
+  foreach line $lines {
+    set name [string trim $line]
+    if {[regexp {^Found (\d+) unannotated drivers} $name -> count]} {
+      set listed 1
+      continue
+    }
+    if {[string match "Found *" $name]} {
+      set listed 0
+      if {![regexp {^Found 0 } $name]} {
+        fail "spef $corner: $name"
+      }
+      continue
+    }
+    if {!$listed || $name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      fail "spef $corner: unannotated driver $name is no pin of the netlist"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] < 2} {
+      incr floating
+    } else {
+      puts "views check: $name drives [get_full_name $net] without parasitics"
+      incr driving
+    }
+  }
+  if {![info exists count] || $count != $floating + $driving} {
+    fail "spef $corner: the annotation report lists $floating + $driving of [expr {[info exists count] ? $count : "?"}] drivers"
+  }
+  puts "spef $corner: every net annotated; $floating unannotated drivers drive no net"
+  if {$driving} {
+    fail "spef $corner: $driving drivers of nets without parasitics"
+  }
+
+  read_sdc $views/${top}_$mode.sdc
+  if {![check_setup -unconstrained_endpoints]} {
+    check_setup -verbose -unconstrained_endpoints
+    fail "unconstrained endpoints in mode $mode at $corner"
+  }
+  foreach delay {max min} check {setup hold} {
+    set path [worst_path $delay]
+    if {$path eq ""} {
+      fail "no $check path in mode $mode at $corner"
+    }
+    puts [format "netlist %s %s: worst %s %+.3f ns, %s to %s" $mode $corner $check [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  puts "views check: netlist $mode $corner PASS"
+  exit
+}
+
+fail "unknown step $step"
