@@ -36,7 +36,9 @@ report was replaced by the next run).
    S6     stuck cell as an own check               whole sign-off  +0.08   0      +0.08   1         0    1.20        ``03_signoff.rst``
    X1     extra DRC rules and density of S6        DRC only        -       -      -       -         97   -           ``03_signoff.rst``
    S7     ``make signoff`` from a clean checkout   whole sign-off  +0.08   0      +0.08   1         0    1.20        ``03_signoff.rst``
+   V1     hand-off views of S6 read back           views only      +0.03   0      +0.09   -         -    -           ``05_views.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 The cell count moved between runs because the RTL was made smaller while the layout was brought up;
-``04_cell_count.rst`` records how.
+``04_cell_count.rst`` records how. The slacks of V1 are those of the final netlist timed with the
+hand-off views' own parasitics and constraints, not the sign-off's.
