@@ -41,7 +41,9 @@ the command named.
 | Hit path | <= 20 cycles | 15 cycles | `make unit-back_end` |
 | Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact, placed and final netlist | `make scan-flush`; `scripts/scan_flush.sh` on `6_final.v` |
 | Four-state run | no control output unknown after reset | none | `make fourstate` |
-| Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass | `make bist-fault` |
+| Self-test (March C-) on the final netlist | passes in simulation | `BIST_RESULT` 0x0000FFFF after 17,920 operations, from all ones and three random starts | S6, gatesim: `+test=bist` in the gate-level check, on the final netlist (`build/flow/6_final.v`, which the check writes again from `build/flow/6_final.def`) |
+| Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass, on the RTL and on the final netlist from unknown flops and two random starts | `make bist-fault`; `make bist-fault-final` on `build/flow/6_final.v` of S6 (run V1) |
+| Hand-off views | read back, ports within their budgets | LEF and GDS equal to the DEF at all 175 pins; every port within budget in each corner's model; 12 pairs of mode and corner read | V1, `make views-check` |
 | Band crossings (review case R4) | within the tracks | east 159 nets of 470 tracks, west 419 of 624 | `make crossing-count` |
 | Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.067 ns | S6, clocks |
 | Clock slew | <= 150 ps | 112.9 ps | S6, clocks |
@@ -65,6 +67,9 @@ What is left out or open besides the pending row:
   2.50 x 1.79 mm (`runs/04_cell_count.rst`). The locator's parameter `TRIANGLES` builds only at 2; 1 and 3
   stop elaboration, so the count was not recorded for them.
 - Global routing ends one track over on one gcell edge; detailed routing is clean.
+- The block's timing models give port slacks 0.02 to 0.31 ns above the flat analysis of S6, and 0.55 to
+  0.90 ns at the resets (run V1, `runs/05_views.rst`). The model relates `scan_in[0]` to `clk_reg`,
+  whose flop starts chain 0, where the constraints time it against `clk_core` as a crossing.
 - No capture was simulated and no test patterns were generated.
 - The bench's nine runs take about 40 s together on this machine, at the edge of their budget.
 
@@ -81,9 +86,10 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make ci-flow` | synthesis through placement with scan, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check |
 | `make flow` | the whole layout to `build/flow/6_final.gds` |
 | `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
-| `make checks` | the project's own checks: scan flush through all eight chains, four-state run, self-test against stuck cells, band crossing count, idle macro power; `make checks-test` shows each failing on a bad input |
+| `make views-check` | reads each view back: the LEF and GDS against the final DEF, each corner's Liberty against the port budgets, the netlist with every corner's SPEF and every mode's SDC |
+| `make checks` | the project's own checks: scan flush through all eight chains, four-state run, self-test against stuck cells on the RTL and on the final netlist, band crossing count, idle macro power; `make checks-test` shows each of them and the views check failing on a bad input |
 | `make ir-maps`, `make virus-activity` | the drop map of each rail, and the units' power and the locator's occupancy on the power workload, from the last whole sign-off run |
-| `make signoff` | `make flow` and the project's checks, then the whole `signoff run` |
+| `make signoff` | `make flow`, the views and their check, the project's checks, then the whole `signoff run` |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
 
