@@ -14,12 +14,15 @@ Dewarper Integration Notes
 supply pair. The chip sees it as a rectangle with its signal pins on the west, east and south edges and
 its supply pins on TopMetal1. Signals inside the block use Metal1 to Metal5, and the block's grid uses
 TopMetal1. TopMetal2 over the block belongs to the chip. The die is 2,705.76 x 1,950.48 um, an outline
-frozen with the RTL (Dewarper Specification, sections 11.1 and 13). The figures below that depend on the
-layout are from the whole sign-off run S4 of the frozen design, or from the layout that it checked. Run
-S4 passed every check that applies except the mutant check, which stays open because the bench catches
-13 of the 20 mutants in control logic (65 %) against a bar of 70 %. Run S6 repeated it on the same layout
-with the same result. The block is therefore not signed off
-(Dewarper Specification, section 13).
+frozen with the RTL (Dewarper Specification, sections 11.1 and 13).
+
+The figures below that depend on the layout come from the whole sign-off run S6 or from the layout that
+it checked. S6 repeated run S4 on the same layout with the same figures, and run S7 rebuilt that layout
+from a clean checkout and reproduced every recorded figure. The figures of the hand-off views come from
+run V1, which read the views of the same layout back. Run S6 passed every check that applies except the
+mutant check, which stays open because the bench catches 13 of the 20 mutants in control logic (65 %)
+against a bar of 70 %. The block is therefore not signed off (Dewarper Specification, section 13). Each
+figure that the next layout will change names the run that made it.
 
 The function, the protocols at every port and the register map are specified in the interface
 description (Dewarper Interface). These notes give what the chip needs around them.
@@ -28,25 +31,33 @@ description (Dewarper Interface). These notes give what the chip needs around th
 ==================
 
 Each port group sits on the edge that faces its partner. Every data port is registered at the block
-boundary, so an input goes straight to one flop and an output comes straight from one.
+boundary, so an input goes straight to one flop and an output comes straight from one. The pins are
+placed by name within a region of each edge, which the floorplan fixes, and each pin is a rectangle of
+0.2 x 0.72 um that ends flush with the die edge. The table gives the regions and the pins of the layout
+of run S6, as the views check of run V1 read them from the abstract.
 
 .. table:: Port groups and their pins
 
-   ======  ==========  =========  =====================  ==================================================
-   Edge    Clock       Pin layer  Span (um)              Ports
-   ======  ==========  =========  =====================  ==================================================
-   west    clk_pix     Metal3     y 282.45 to 759.25     ``clk_pix``, ``rst_pix_n``, ``pix_valid``, ``pix_sof``,
-                                                         ``pix_eol``, ``pix_data[29:0]``, ``pix_ready``
-   east    clk_core    Metal3     y 282.45 to 759.25     ``out_valid``, ``out_sof``, ``out_eol``,
-                                                         ``out_data[29:0]``, ``out_ready``
-   south   clk_reg,    Metal2     x 20.16 to 270.16      ``clk_core``, ``rst_core_n``, ``clk_reg``, ``rst_reg_n``,
-           clk_core                                      ``reg_*``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
-                                                         ``scan_out[7:0]``
-   ======  ==========  =========  =====================  ==================================================
+   ======  ==========  =========  ====  ===================  =====================  ===================================
+   Edge    Clock       Pin layer  Pins  Region (um)          Pin centers, V1 (um)   Ports
+   ======  ==========  =========  ====  ===================  =====================  ===================================
+   west    clk_pix     Metal3     36    y 282.45 to 759.25   y 321.30 to 711.06     ``clk_pix``, ``rst_pix_n``,
+                                                                                    ``pix_valid``, ``pix_sof``,
+                                                                                    ``pix_eol``, ``pix_data[29:0]``,
+                                                                                    ``pix_ready``
+   east    clk_core    Metal3     34    y 282.45 to 759.25   y 282.66 to 418.74     ``out_valid``, ``out_sof``,
+                                                                                    ``out_eol``, ``out_data[29:0]``,
+                                                                                    ``out_ready``
+   south   clk_reg,    Metal2     103   x 20.16 to 270.16    x 31.20 to 269.28      ``clk_core``, ``rst_core_n``,
+           clk_core                                                                 ``clk_reg``, ``rst_reg_n``,
+                                                                                    ``reg_*``, ``test_mode``,
+                                                                                    ``scan_en``, ``scan_in[7:0]``,
+                                                                                    ``scan_out[7:0]``
+   ======  ==========  =========  ====  ===================  =====================  ===================================
 
 The demosaic stage lies across the die, west of the block, and the display scaler abuts the east edge.
 The register port and the test pins share the south-west corner, where the register port's logic sits.
-The block has 173 signal pins.
+The block has 173 signal pins and no pin on the north edge.
 
 3. Clocks
 =========
@@ -113,17 +124,16 @@ load given. The in-block share is the period less the outside delay and the setu
    =================================  ==========  ===========  ============  =============  =========
 
 The reset pins are bounded to one core period (8.333 ns) from the pin to every synchronizer that they
-reach, and their hold is not checked. ``test_mode`` is held low by case analysis in these modes.
+reach, and their hold is not checked. ``test_mode`` and ``scan_en`` are held low by case analysis in these
+modes. In scan shift and capture every port, resets included, is driven and strobed by the tester on
+``clk_core`` at 50 ns, with 10 ns outside and 39.75 ns left inside.
 
-In scan shift and capture every port, resets included, is driven and strobed by the tester on ``clk_core``
-at 50 ns, with 10 ns outside and 39.75 ns left inside.
-
-Run S4 timed the routed block against these budgets with its clock trees and extracted wires, at the
+Run S6 timed the routed block against these budgets with its clock trees and extracted wires, at the
 slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, with a derate of 5 %. Every
 port meets its budget. The worst slack of each port group is given below for the functional mode, which
 the self-test mode matches. Setup is worst at the slow corner and hold at the fast corner.
 
-.. table:: Port slack in the functional mode, run S4
+.. table:: Port slack in the functional mode, run S6
 
    =================================  ==========  ============  ============
    Ports                              Clock       Setup (ns)    Hold (ns)
@@ -138,93 +148,189 @@ the self-test mode matches. Setup is worst at the slow corner and hold at the fa
    ``scan_out``                       clk_core    1.697         0.274
    =================================  ==========  ============  ============
 
-The reset pins reach their synchronizers with 6.613 ns of recovery slack against the 8.333 ns bound. In
-scan shift and capture the worst port slack is 31.71 ns for setup and recovery (``rst_core_n``),
-0.163 ns for hold (``out_data``) and 0.130 ns for removal (``rst_pix_n``). The figures are the worst over
-the timing reports that run S4 wrote for each mode and corner.
+The worst ``scan_in`` setup figure belongs to ``scan_in[0]``, whose first flop is clocked by ``clk_reg``
+in the functional mode, so the path is a crossing held to the 8.333 ns bound. The reset pins reach their
+synchronizers with 6.613 ns of recovery slack against the 8.333 ns bound. In scan shift and capture the
+worst port slack is 31.71 ns for setup and recovery (``rst_core_n``), 0.163 ns for hold (``out_data``) and
+0.130 ns for removal (``rst_pix_n``). The figures are the worst over the timing reports that run S6 wrote
+for each mode and corner, and equal those of run S4.
 
-6. Supply
-=========
+6. Supply and IR drop
+=====================
+
+6.1 Pins and taps
+-----------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its pins are the TopMetal1 straps, which run
 north and south over the full height, 4 um wide and 60.13 um apart for each net, and the TopMetal1 sides of
-its core ring. The chip's TopMetal2 feeds each rail at six taps, three on the north edge and three on the
-south, centered at x = W/6, W/2 and 5W/6 of the die width ``W``, with the ``VDD`` tap 15 um west and the
-``VSS`` tap 15 um east of each center. The taps land on the ends of the block's TopMetal1 straps.
+its core ring. In the abstract of run V1 ``VDD`` has 46 pin shapes and ``VSS`` 45, all on TopMetal1. The
+chip's TopMetal2 feeds each rail at six taps, three on the north edge and three on the south, centered at
+x = W/6, W/2 and 5W/6 of the die width ``W``, with the ``VDD`` tap 15 um west and the ``VSS`` tap 15 um east
+of each center. The taps land on the ends of the block's TopMetal1 straps.
 
-.. table:: Tap positions for the frozen die (W = 2,705.76 um), at y = 1,927.80 um and y = 22.68 um
+The twelve taps are fixed with the outline. The locked sign-off limits hold them as the points at which
+the IR analysis feeds the grid, so the chip's TopMetal2 must meet the block exactly there. The table
+gives the points.
 
-   ======  ================  ================  ================
-   Rail    x at W/6 (um)     x at W/2 (um)     x at 5W/6 (um)
-   ======  ================  ================  ================
-   VDD     435.96            1,337.88          2,239.80
-   VSS     465.96            1,367.88          2,269.80
-   ======  ================  ================  ================
+.. table:: Tap points on TopMetal1 for the frozen die (W = 2,705.76 um)
 
-Every tap lands on a TopMetal1 strap of its own net in the frozen layout (Dewarper Specification,
+   ======  =============  ================  ================  ================
+   Rail    y (um)         x at W/6 (um)     x at W/2 (um)     x at 5W/6 (um)
+   ======  =============  ================  ================  ================
+   VDD     1,927.80       435.96            1,337.88          2,239.80
+   VDD     22.68          435.96            1,337.88          2,239.80
+   VSS     1,927.80       465.96            1,367.88          2,269.80
+   VSS     22.68          465.96            1,367.88          2,269.80
+   ======  =============  ================  ================  ================
+
+Every tap lands on a TopMetal1 strap of its own net in the layout of run S6 (Dewarper Specification,
 section 12.2).
 
-The static drop inside the block, measured from the twelve taps, is held to 1.6 % (19.2 mV) at the power
-of the block's power workload, which is 2 % at 1.25 times that power. The drop in the chip's own grid
-down to the taps is the chip's share and comes on top. In run S4 the workload draws 116.3 mW at the
-typical corner, and the worst drop is 10.3 mV (0.862 %) on ``VDD`` and 10.4 mV (0.870 %) on ``VSS``, both
-at clock buffers in the band below the sensor ring (Dewarper Specification, section 12.3).
+6.2 Drop budget and power
+-------------------------
 
-7. Test mode and scan
-=====================
+The static drop inside the block, measured from the twelve taps, is held to 1.6 % (19.2 mV) at the power
+of the block's power workload, which is 2 % at 1.25 times that power. This is the block's share of the
+chip's IR budget. The drop in the chip's own grid down to the taps is the chip's share and comes on top.
+
+The power workload is the testbench run ``+test=virus``, with the full-activity power of the macro ports
+that the function leaves idle added per macro (Dewarper Specification, section 12.4). The power below is
+from a simulation without cell delays at the typical corner, so glitch power is left out, and the idle
+port power is an estimate from the typical Liberty.
+
+.. table:: Power on the power workload, typical corner, run S6
+
+   ===================================  ============
+   Part                                 Power (mW)
+   ===================================  ============
+   Macros, 31.0 of it for idle ports    61.6
+   Registers                            37.7
+   Clock trees                          12.3
+   Logic between registers              4.7
+   Total                                116.3
+   ===================================  ============
+
+At that power the worst static drop is 10.3 mV (0.862 %) on ``VDD`` and 10.4 mV (0.870 %) on ``VSS``, both
+at clock buffers in band B below the sensor ring, about 9 mV inside the block's share.
+
+.. table:: Worst static drop, run S6
+
+   ======  ==========  ========  ================================================
+   Rail    Worst (mV)  Share     Place
+   ======  ==========  ========  ================================================
+   VDD     10.3        0.862 %   ``clkbuf_7_12_0_clk_core`` at (815.76, 623.19) um
+   VSS     10.4        0.870 %   ``clkbuf_leaf_27__0921_`` at (935.22, 733.63) um
+   ======  ==========  ========  ================================================
+
+The drop maps below are drawn from the node voltages of run S4, whose drop S6 repeated to the figure.
+North is up, the dark bands are the memory tiers and the white mark is the worst node. Both rails drop
+most in band B, west of the middle and just south of the inner memory tiers. The drop is least near the
+taps on the north and south edges.
+
+.. figure:: ../runs/ir_VDD.png
+   :width: 80 %
+
+   Static drop of ``VDD`` on the power workload, run S4
+
+.. figure:: ../runs/ir_VSS.png
+   :width: 80 %
+
+   Static drop of ``VSS`` on the power workload, run S4
+
+7. Test modes and scan
+======================
+
+The block has four timing modes, set by two pins. The memory self-test runs in the functional pin
+setting and has a mode of its own only for timing.
+
+.. table:: Modes
+
+   ===========  =============  ===========  ===================================================
+   Mode         ``test_mode``  ``scan_en``  Clocks
+   ===========  =============  ===========  ===================================================
+   ``func``     0              0            ``clk_core`` 8.333 ns, ``clk_pix``, ``clk_reg``
+   ``mbist``    0              0            as ``func``, with the self-test running
+   ``shift``    1              1            ``clk_core`` alone at 50 ns, through every flop
+   ``capture``  1              0            ``clk_core`` alone at 50 ns, through every flop
+   ===========  =============  ===========  ===================================================
 
 With ``test_mode`` high every flop of the block runs on ``clk_core``, the reset synchronizers pass the
-reset pins straight through and every clock gate is open. Eight scan chains run from ``scan_in[7:0]`` to
-``scan_out[7:0]`` and shift while ``scan_en`` is high, at up to 20 MHz. Chains 0 to 4 hold 1,139 flops
-and chains 5 to 7 hold 1,138 (9,109 in all, layout of run S4), so one load takes 1,139 shift cycles
-(56.95 us at 20 MHz). The chains cover every flop, the memory self-test logic included. The macros are
-not in the chains.
+reset pins straight through and every clock gate is open. Eight scan chains run from ``scan_in[i]`` to
+``scan_out[i]`` and shift while ``scan_en`` is high, at up to 20 MHz. The chains cover every flop, the
+memory self-test logic included. The macros are not in the chains.
 
-In functional use ``test_mode`` and ``scan_en`` must be held low.
+.. table:: Scan chains of the layout of run S6
+
+   ==========  ======================  ===========================================
+   Chains      Flops a chain           Shift
+   ==========  ======================  ===========================================
+   0 to 4      1,139                   1,139 cycles a load, 56.95 us at 20 MHz
+   5 to 7      1,138
+   All         9,109                   pattern intact through all 8, placed and
+                                       final netlist
+   ==========  ======================  ===========================================
+
+No capture was simulated and no test patterns were generated. In functional use ``test_mode`` and
+``scan_en`` must be held low.
 
 8. Memory self-test
 ===================
 
-The memory self-test is run by software over the register port:
+8.1 Register sequence
+---------------------
+
+The memory self-test runs March C- over all 16 macros and is started by software over the register
+port:
 
 1. Clear ``CONTROL.run`` and wait until ``STATUS.frame_busy`` is low and no window is being received.
 2. Write ``CONTROL.bist_start``. A start while ``run`` is set or a frame is busy is ignored.
-3. Poll ``STATUS.bist_done``. A run takes about 18,000 core cycles (150 us).
-4. Read ``BIST_RESULT``, whose low half holds a pass bit and high half a fail bit for each macro.
+3. Poll ``STATUS.bist_done`` (``STATUS.bist_busy`` is high meanwhile). A run takes 17,920 core cycles and
+   the drain of each group, about 18,000 cycles or 150 us.
+4. Read ``BIST_RESULT``.
 5. Load the whole calibration again, then set ``run``.
 
-The self-test overwrites the calibration, the core values and the tiles. The tiles are invalidated by the
-block itself, and the next window rewrites the core values, but the calibration must be reloaded. The
-lens registers are not touched. The test groups four macros of one kind at a time, so its current stays
-below that of the power workload.
+The self-test overwrites the calibration, the core values and the tiles, and leaves zero in every word.
+The tiles are invalidated by the block itself, and the next window rewrites the core values, but the
+calibration must be reloaded. The lens registers are not touched. The test groups four macros of one
+kind at a time, so its current stays below that of the power workload.
 
-9. Hand-off views
-=================
+8.2 Result
+----------
 
-The views below are written from the routed layout into ``build/views`` by ``make views``, and the
-merged GDS into ``build/flow/6_final.gds`` by ``make gds``.
+``BIST_RESULT`` (address 0x0003) holds a pass bit ``m`` and a fail bit ``16 + m`` for each macro
+``m = 4 * group + bank``. Both halves are cleared at the start and set at the end of the group.
 
-.. table:: Hand-off views
+.. table:: Macros in ``BIST_RESULT``
 
-   ===========================  ========================================================  ==========================
-   View                         Content                                                   File
-   ===========================  ========================================================  ==========================
-   GDS                          merged layout with the macros                             ``6_final.gds``
-   LEF                          abstract with pins, obstructions and supply pins          ``dewarp.lef``
-   Liberty per corner           timing model of the block at slow, typical and fast       ``dewarp_slow.lib``,
-                                                                                          ``dewarp_typ.lib``,
-                                                                                          ``dewarp_fast.lib``
-   Netlist                      final gate-level netlist with the scan chains             ``dewarp.v``
-   SPEF per corner              extracted parasitics of the routed block, capacitance     ``dewarp_slow.spef``,
-                                x 1.12 at slow and x 0.88 at fast                         ``dewarp_typ.spef``,
-                                                                                          ``dewarp_fast.spef``
-   SDC per mode                 ``func``, ``mbist``, ``shift``, ``capture``               ``dewarp_func.sdc`` and
-                                                                                          so on
-   ===========================  ========================================================  ==========================
+   ========  =====================  ===========================  ==========  ==========
+   Group     Unit                   Macro                        Pass bits   Fail bits
+   ========  =====================  ===========================  ==========  ==========
+   0         sensor ring            RM_IHPSG13_2P_512x32 (A)     3:0         19:16
+   1         calibration store      RM_IHPSG13_1P_512x64         7:4         23:20
+   2         core values ring       RM_IHPSG13_1P_512x32         11:8        27:24
+   3         tile cache             RM_IHPSG13_1P_256x32         15:12       31:28
+   ========  =====================  ===========================  ==========  ==========
 
-The timing models are written from the functional constraints without the driving cells, which a model
-would otherwise count into every arc. The GDS is the one that run S4 checked, and the views now in
-``build/views`` were written by ``make views`` from the same routed layout.
+A good block reads ``0x0000_FFFF``. The results below come from simulation.
+
+.. table:: Self-test results in simulation
+
+   ============================================  ==========================  ====================================
+   Run                                           Design                      ``BIST_RESULT``
+   ============================================  ==========================  ====================================
+   gate-level check of run S6, ``+test=bist``    final netlist, from all     ``0x0000_FFFF`` after 17,920
+                                                 ones and three random       operations
+                                                 starts
+   ``make bist-fault-final``, run V1             final netlist, from         ``0x0000_FFFF``, then with the cell
+                                                 unknown and two random      set ``0xF000_0FFF``: tile macros 12
+                                                 starts, then with a         to 15 fail, the others pass
+                                                 stuck-at-one cell in
+                                                 each tile macro
+   ``make bist-fault``                           RTL with the same cell      ``0xF000_0FFF``
+   ============================================  ==========================  ====================================
+
+9. Density and fill
+===================
 
 The GDS carries filler cells but no density fill, and TopMetal2 over the block belongs to the chip. The
 chip's fill must therefore bring the block's area up to the kit's density minima. A run of the kit's
@@ -249,3 +355,76 @@ following global densities.
 
 Besides the global minima, the rules for any 800 x 800 um window (at least 25 % of each metal with its
 fill) fail in 5 windows on Metal1, 24 on Metal2, 17 on Metal3, 19 on Metal4 and 24 on Metal5.
+
+10. Hand-off views
+==================
+
+10.1 Views
+----------
+
+The views below are written from the routed layout into ``build/views`` by ``make views``, and the
+merged GDS into ``build/flow/6_final.gds`` by ``make gds``.
+
+.. table:: Hand-off views
+
+   ===========================  ========================================================  ==========================
+   View                         Content                                                   File
+   ===========================  ========================================================  ==========================
+   GDS                          merged layout with the macros                             ``6_final.gds``
+   LEF                          abstract with pins, obstructions and supply pins          ``dewarp.lef``
+   Liberty per corner           timing model of the block at slow, typical and fast       ``dewarp_slow.lib``,
+                                                                                          ``dewarp_typ.lib``,
+                                                                                          ``dewarp_fast.lib``
+   Netlist                      final gate-level netlist with the scan chains             ``dewarp.v``
+   SPEF per corner              extracted parasitics of the routed block, capacitance     ``dewarp_slow.spef``,
+                                x 1.12 at slow and x 0.88 at fast                         ``dewarp_typ.spef``,
+                                                                                          ``dewarp_fast.spef``
+   SDC per mode                 ``func``, ``mbist``, ``shift``, ``capture``               ``dewarp_func.sdc`` and
+                                                                                          so on
+   ===========================  ========================================================  ==========================
+
+The corners pair the cells' and the memories' Liberty as follows. The memories' fast corner is
+characterized colder than the cells'.
+
+.. table:: Timing corners
+
+   ======  =======================  ======================  ===========  =================================
+   Corner  Standard cells           Memories                Capacitance  Checks
+   ======  =======================  ======================  ===========  =================================
+   slow    1.08 V, 125 C            1.08 V, 125 C           x 1.12       setup
+   typ     1.2 V, 25 C              1.2 V, 25 C             x 1.0        power, drop and clock slew
+   fast    1.32 V, -40 C            1.32 V, -55 C           x 0.88       hold
+   ======  =======================  ======================  ===========  =================================
+
+The timing models are written from the functional constraints without the driving cells, which a model
+would otherwise count into every arc. A model relates each data port to one clock and carries each
+clock's insertion delay, pulse width and period checks. Each reset has a setup arc, which stands for
+its recovery, to every clock that it reaches. ``test_mode`` and ``scan_en`` have no arc, and the chip must
+hold them low. The SDC views refer each outside delay
+to the clock pin of one register inside the block, which stands for the mean arrival, so they serve the
+timing of the block's own netlist. Constraints for the models come from section 5.
+
+10.2 Views read back
+--------------------
+
+Run V1 read every view of the layout of run S6 back once (``make views-check``). The abstract matches
+the final DEF in every pin's layer, shape and place, and the GDS has the DEF's outline and a pin shape
+and label at each of its 175 pins. The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole
+die, so the chip routes over the block on TopMetal2 alone. Each model, timed alone in a top against the budgets of section 5,
+meets every budget at all three corners. The netlist read every corner's SPEF with every net annotated
+and every mode's SDC without an unmatched object.
+
+The models are abstractions, and their port slacks are estimates: they lie 0.02 to 0.31 ns above the
+flat figures of section 5 at the budgeted ports and 0.55 to 0.90 ns above them at the resets, so the
+chip must keep the budgets of section 5 and not count on the difference. The model relates
+``scan_in[0]`` to ``clk_reg``, the clock of its first flop in the functional mode, whereas the block's
+constraints time it against ``clk_core`` as a crossing. The pin is unused in that mode.
+
+With the views' own parasitics and constraints the final netlist has a worst setup slack of +0.026 ns at
+the slow corner in ``func`` and ``mbist``, on the path that run S6 reports at +0.084 ns, and a worst hold
+slack of +0.094 ns at the fast corner in every mode, against +0.087 ns (``func``) and +0.078 ns
+(``shift``) in run S6. At the typical corner the views agree with run S6 to within 10 ps (hold +0.170
+against +0.171 ns, scan recovery +34.884 ns in both), so the differences lie in the parasitics of the
+slow and fast corners, which the views derive by scaling the nominal extraction. A chip timed with the
+views sees 58 ps less setup slack than run S6 and up to 16 ps more hold slack, which its own hold margin
+must cover.
