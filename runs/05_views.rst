@@ -105,13 +105,16 @@ unused read-data bits of the sensor ring macros).
    ========  ===================  ==================  ======================  =====================
 
 The worst setup path at slow is the one that S6 reports at +0.084 ns (``u_calib_store.g_bank[3]`` read
-data to ``u_locator.edge_start_x[3][14]``). The views' SPEF scales the capacitance of the nominal
-extraction by 1.12 at slow and 0.88 at fast, which the timer applies (a clock net reads 15.1 fF with
-the slow SPEF and 13.5 fF with the typical one). The 58 ps between the two figures are not in the
-derates, which gave the same slack when written out per delay kind. The sign-off extracts its own
-parasitics, and the two extractions were not compared. Scan shift hold at fast is +0.094 ns here
-against +0.078 ns in S6, and the path that S6 names (``write_pointer_gray[0]`` to its synchronizer) has
-+0.128 ns with the views' parasitics. The chip will see the views' figures.
+data to ``u_locator.edge_start_x[3][14]``). At the typical corner the views agree with S6 to within
+10 ps (``func`` setup +2.318 against +2.309 ns, hold +0.170 against +0.171 ns, scan recovery +34.884 ns
+in both). The differences lie at slow and fast, where the views' SPEF scales the capacitance of the
+nominal extraction by 1.12 and 0.88. The timer applies that scale (a clock net reads 15.1 fF with the
+slow SPEF and 13.5 fF with the typical one), and the derates are not the cause, since they gave the
+same slack when written out per delay kind. How the sign-off derives its own slow and fast parasitics
+was not examined. Hold at fast is +0.094 ns here in every mode against +0.087 ns (``func``) and
++0.078 ns (``shift``) in S6, and the path that S6 names in ``shift`` (``write_pointer_gray[0]`` to its
+synchronizer) has +0.128 ns with the views' parasitics. The chip will see the views' figures, which are
+58 ps short of S6 in setup and up to 16 ps above it in hold.
 
 5. Self-test on the final netlist
 =================================
