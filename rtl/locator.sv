@@ -40,9 +40,13 @@ module locator #(
   output logic             step_error
 );
 
-  if (TRIANGLES != 2) begin : g_triangles_unsupported
+  // Three triangles have five corners, and in some cells two of them lie in
+  // different words of one calibration bank, which gives one word a cycle.
+  if (TRIANGLES != 1 && TRIANGLES != 2) begin : g_triangles_unsupported
     $fatal(1, "locator: TRIANGLES = %0d is not implemented", TRIANGLES);
   end
+
+  localparam int EDGES = TRIANGLES == 1 ? 3 : 5;
 
   // The core values ring returns zero for rows that hold no samples, so the
   // locator has no use for the boundary itself.
@@ -464,10 +468,10 @@ module locator #(
 
   logic        edge_valid;
   step_t       edge_step;
-  logic signed [10:0] edge_delta_x [5];
-  logic signed [10:0] edge_delta_y [5];
-  logic signed [POSITION_WIDTH-1:0] edge_start_x [5];
-  logic signed [POSITION_WIDTH-1:0] edge_start_y [5];
+  logic signed [10:0] edge_delta_x [EDGES];
+  logic signed [10:0] edge_delta_y [EDGES];
+  logic signed [POSITION_WIDTH-1:0] edge_start_x [EDGES];
+  logic signed [POSITION_WIDTH-1:0] edge_start_y [EDGES];
 
   // A nominal edge is at most 512 across and 448 down, so with two offsets
   // every delta lies in -1023 .. 1023.
@@ -485,41 +489,43 @@ module locator #(
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    logic odd;
-    odd = read_step[3].row[0];
-    edge_step <= read_step[3];
+  if (TRIANGLES == 2) begin : g_cell_edges
+    always_ff @(posedge pipeline_clk) begin
+      logic odd;
+      odd = read_step[3].row[0];
+      edge_step <= read_step[3];
 
-    edge_delta_x[TOP]    <= delta(11'sd512, offset_x[1], offset_x[0]);
-    edge_delta_y[TOP]    <= delta(11'sd0, offset_y[1], offset_y[0]);
-    edge_start_x[TOP]    <= nominal_x[0] - POSITION_WIDTH'(offset_x[0]);
-    edge_start_y[TOP]    <= nominal_y[0] - POSITION_WIDTH'(offset_y[0]);
+      edge_delta_x[TOP]    <= delta(11'sd512, offset_x[1], offset_x[0]);
+      edge_delta_y[TOP]    <= delta(11'sd0, offset_y[1], offset_y[0]);
+      edge_start_x[TOP]    <= nominal_x[0] - POSITION_WIDTH'(offset_x[0]);
+      edge_start_y[TOP]    <= nominal_y[0] - POSITION_WIDTH'(offset_y[0]);
 
-    edge_delta_x[RIGHT]  <= delta(odd ? -11'sd256 : 11'sd256, offset_x[3], offset_x[1]);
-    edge_delta_y[RIGHT]  <= delta(11'sd448, offset_y[3], offset_y[1]);
-    edge_start_x[RIGHT]  <= nominal_x[1] - POSITION_WIDTH'(offset_x[1]);
-    edge_start_y[RIGHT]  <= nominal_y[1] - POSITION_WIDTH'(offset_y[1]);
+      edge_delta_x[RIGHT]  <= delta(odd ? -11'sd256 : 11'sd256, offset_x[3], offset_x[1]);
+      edge_delta_y[RIGHT]  <= delta(11'sd448, offset_y[3], offset_y[1]);
+      edge_start_x[RIGHT]  <= nominal_x[1] - POSITION_WIDTH'(offset_x[1]);
+      edge_start_y[RIGHT]  <= nominal_y[1] - POSITION_WIDTH'(offset_y[1]);
 
-    edge_delta_x[BOTTOM] <= delta(-11'sd512, offset_x[2], offset_x[3]);
-    edge_delta_y[BOTTOM] <= delta(11'sd0, offset_y[2], offset_y[3]);
-    edge_start_x[BOTTOM] <= nominal_x[3] - POSITION_WIDTH'(offset_x[3]);
-    edge_start_y[BOTTOM] <= nominal_y[3] - POSITION_WIDTH'(offset_y[3]);
+      edge_delta_x[BOTTOM] <= delta(-11'sd512, offset_x[2], offset_x[3]);
+      edge_delta_y[BOTTOM] <= delta(11'sd0, offset_y[2], offset_y[3]);
+      edge_start_x[BOTTOM] <= nominal_x[3] - POSITION_WIDTH'(offset_x[3]);
+      edge_start_y[BOTTOM] <= nominal_y[3] - POSITION_WIDTH'(offset_y[3]);
 
-    edge_delta_x[LEFT]   <= delta(odd ? 11'sd256 : -11'sd256, offset_x[0], offset_x[2]);
-    edge_delta_y[LEFT]   <= delta(-11'sd448, offset_y[0], offset_y[2]);
-    edge_start_x[LEFT]   <= nominal_x[2] - POSITION_WIDTH'(offset_x[2]);
-    edge_start_y[LEFT]   <= nominal_y[2] - POSITION_WIDTH'(offset_y[2]);
+      edge_delta_x[LEFT]   <= delta(odd ? 11'sd256 : -11'sd256, offset_x[0], offset_x[2]);
+      edge_delta_y[LEFT]   <= delta(-11'sd448, offset_y[0], offset_y[2]);
+      edge_start_x[LEFT]   <= nominal_x[2] - POSITION_WIDTH'(offset_x[2]);
+      edge_start_y[LEFT]   <= nominal_y[2] - POSITION_WIDTH'(offset_y[2]);
 
-    if (odd) begin
-      edge_delta_x[DIAGONAL] <= delta(11'sd256, offset_x[3], offset_x[0]);
-      edge_delta_y[DIAGONAL] <= delta(11'sd448, offset_y[3], offset_y[0]);
-      edge_start_x[DIAGONAL] <= nominal_x[0] - POSITION_WIDTH'(offset_x[0]);
-      edge_start_y[DIAGONAL] <= nominal_y[0] - POSITION_WIDTH'(offset_y[0]);
-    end else begin
-      edge_delta_x[DIAGONAL] <= delta(-11'sd256, offset_x[2], offset_x[1]);
-      edge_delta_y[DIAGONAL] <= delta(11'sd448, offset_y[2], offset_y[1]);
-      edge_start_x[DIAGONAL] <= nominal_x[1] - POSITION_WIDTH'(offset_x[1]);
-      edge_start_y[DIAGONAL] <= nominal_y[1] - POSITION_WIDTH'(offset_y[1]);
+      if (odd) begin
+        edge_delta_x[DIAGONAL] <= delta(11'sd256, offset_x[3], offset_x[0]);
+        edge_delta_y[DIAGONAL] <= delta(11'sd448, offset_y[3], offset_y[0]);
+        edge_start_x[DIAGONAL] <= nominal_x[0] - POSITION_WIDTH'(offset_x[0]);
+        edge_start_y[DIAGONAL] <= nominal_y[0] - POSITION_WIDTH'(offset_y[0]);
+      end else begin
+        edge_delta_x[DIAGONAL] <= delta(-11'sd256, offset_x[2], offset_x[1]);
+        edge_delta_y[DIAGONAL] <= delta(11'sd448, offset_y[2], offset_y[1]);
+        edge_start_x[DIAGONAL] <= nominal_x[1] - POSITION_WIDTH'(offset_x[1]);
+        edge_start_y[DIAGONAL] <= nominal_y[1] - POSITION_WIDTH'(offset_y[1]);
+      end
     end
   end
 
@@ -527,12 +533,12 @@ module locator #(
   // Edge functions
   // --------------------------------------------------------------------------
 
-  logic [4:0][20:0] edge_weight;
-  logic [4:0][20:0] edge_weight_reverse;
-  logic [4:0]       edge_accept;
-  logic [4:0]       edge_accept_reverse;
+  logic [EDGES-1:0][20:0] edge_weight;
+  logic [EDGES-1:0][20:0] edge_weight_reverse;
+  logic [EDGES-1:0]       edge_accept;
+  logic [EDGES-1:0]       edge_accept_reverse;
 
-  for (genvar index = 0; index < 5; index++) begin : g_edge
+  for (genvar index = 0; index < EDGES; index++) begin : g_edge
     locator_edge #(
       .POSITION_WIDTH (POSITION_WIDTH)
     ) u_edge (
@@ -587,15 +593,22 @@ module locator #(
   logic step_limit;
   logic sample_end;
 
-  assign decide_odd    = decide_step.row[0];
-  assign inside_first  = edge_accept[DIAGONAL] && edge_accept[LEFT]
-                         && (decide_odd ? edge_accept[BOTTOM] : edge_accept[TOP]);
-  assign inside_second = edge_accept_reverse[DIAGONAL] && edge_accept[RIGHT]
-                         && (decide_odd ? edge_accept[TOP] : edge_accept[BOTTOM]);
-  assign contained     = inside_first || inside_second;
+  assign decide_odd = decide_step.row[0];
+
+  if (TRIANGLES == 2) begin : g_cell_decision
+    assign inside_first  = edge_accept[DIAGONAL] && edge_accept[LEFT]
+                           && (decide_odd ? edge_accept[BOTTOM] : edge_accept[TOP]);
+    assign inside_second = edge_accept_reverse[DIAGONAL] && edge_accept[RIGHT]
+                           && (decide_odd ? edge_accept[TOP] : edge_accept[BOTTOM]);
+    assign contained     = inside_first || inside_second;
+    assign outer_fail    = ~{edge_accept[RIGHT], edge_accept[LEFT], edge_accept[BOTTOM], edge_accept[TOP]};
+
+    // A cell whose outer edges all accept yet holds the point in neither
+    // triangle is folded, and the sample is absent as on the hull.
+    assign on_hull = outer_open == 4'b0000;
+  end
 
   // failing outer edges that have a cell beyond them
-  assign outer_fail    = ~{edge_accept[RIGHT], edge_accept[LEFT], edge_accept[BOTTOM], edge_accept[TOP]};
   assign outer_open[0] = outer_fail[0] && decide_step.row != 6'd0;
   assign outer_open[1] = outer_fail[1] && decide_step.row != 6'd62;
   assign outer_open[2] = outer_fail[2] && decide_step.column != 6'd0;
@@ -606,9 +619,6 @@ module locator #(
   assign move_left   = outer_open[1:0] == 2'b00 && outer_open[2];
   assign move_right  = outer_open[2:0] == 3'b000 && outer_open[3];
 
-  // A cell whose outer edges all accept yet holds the point in neither
-  // triangle is folded, and the sample is absent as on the hull.
-  assign on_hull    = outer_open == 4'b0000;
   assign step_limit = decide_step.steps == 4'd15;
   assign sample_end = contained || on_hull || step_limit;
 
@@ -664,29 +674,184 @@ module locator #(
   logic [2:0][20:0] weight;
   logic [1:0]       unused_corner;
 
-  always_comb begin
-    case ({decide_odd, inside_first})
-      2'b01: begin
-        corner = {2'd2, 2'd1, 2'd0};
-        weight = {edge_weight[TOP], edge_weight[LEFT], edge_weight[DIAGONAL]};
-        unused_corner = 2'd3;
+  if (TRIANGLES == 2) begin : g_cell_corners
+    always_comb begin
+      case ({decide_odd, inside_first})
+        2'b01: begin
+          corner = {2'd2, 2'd1, 2'd0};
+          weight = {edge_weight[TOP], edge_weight[LEFT], edge_weight[DIAGONAL]};
+          unused_corner = 2'd3;
+        end
+        2'b00: begin
+          corner = {2'd2, 2'd3, 2'd1};
+          weight = {edge_weight[RIGHT], edge_weight_reverse[DIAGONAL], edge_weight[BOTTOM]};
+          unused_corner = 2'd0;
+        end
+        2'b11: begin
+          corner = {2'd2, 2'd3, 2'd0};
+          weight = {edge_weight[DIAGONAL], edge_weight[LEFT], edge_weight[BOTTOM]};
+          unused_corner = 2'd1;
+        end
+        default: begin
+          corner = {2'd3, 2'd1, 2'd0};
+          weight = {edge_weight[TOP], edge_weight_reverse[DIAGONAL], edge_weight[RIGHT]};
+          unused_corner = 2'd2;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // One triangle a step
+  // ==========================================================================
+
+  // With TRIANGLES = 1 a step tests one triangle of the cell, so the walk
+  // also holds its triangle and whether it came across the diagonal. It
+  // crosses the first open outer edge of the triangle, else the diagonal, and
+  // a sample is absent on the hull only once both triangles of the cell have
+  // no open edge.
+  if (TRIANGLES == 1) begin : g_triangle
+    typedef struct packed {
+      logic crossed;
+      logic half;
+    } triangle_t;
+
+    triangle_t [7:0] walk_triangle;
+    triangle_t       issue_triangle;
+    triangle_t       read_triangle [1:3];
+    triangle_t       edge_triangle;
+    triangle_t       product_triangle;
+    triangle_t       decide_triangle;
+    triangle_t       next_triangle;
+
+    // corners A, B, C as in the cell's table
+    function automatic logic [2:0][1:0] triangle_corner(input logic odd, input logic half);
+      case ({odd, half})
+        2'b00:   triangle_corner = {2'd2, 2'd1, 2'd0};
+        2'b01:   triangle_corner = {2'd2, 2'd3, 2'd1};
+        2'b10:   triangle_corner = {2'd2, 2'd3, 2'd0};
+        default: triangle_corner = {2'd3, 2'd1, 2'd0};
+      endcase
+    endfunction
+
+    // nominal corner relative to V0
+    function automatic logic signed [10:0] nominal_corner_x(input logic [1:0] vertex, input logic odd);
+      case (vertex)
+        2'd0:    nominal_corner_x = 11'sd0;
+        2'd1:    nominal_corner_x = 11'sd512;
+        2'd2:    nominal_corner_x = odd ? -11'sd256 : 11'sd256;
+        default: nominal_corner_x = odd ? 11'sd256 : 11'sd768;
+      endcase
+    endfunction
+
+    function automatic logic signed [10:0] nominal_corner_y(input logic [1:0] vertex);
+      nominal_corner_y = vertex[1] ? 11'sd448 : 11'sd0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Triangle of each walk and stage
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge pipeline_clk) begin
+      if (walks_start) begin
+        walk_triangle <= '0;
+      end else if (decide_valid) begin
+        walk_triangle[decide_step.walk] <= next_triangle;
       end
-      2'b00: begin
-        corner = {2'd2, 2'd3, 2'd1};
-        weight = {edge_weight[RIGHT], edge_weight_reverse[DIAGONAL], edge_weight[BOTTOM]};
-        unused_corner = 2'd0;
+      if (issue_free && pick_found) begin
+        issue_triangle <= walk_triangle[pick_walk];
+      end else if (issue_free && bypass) begin
+        issue_triangle <= next_triangle;
       end
-      2'b11: begin
-        corner = {2'd2, 2'd3, 2'd0};
-        weight = {edge_weight[DIAGONAL], edge_weight[LEFT], edge_weight[BOTTOM]};
-        unused_corner = 2'd1;
+      read_triangle[1] <= issue_triangle;
+      read_triangle[2] <= read_triangle[1];
+      read_triangle[3] <= read_triangle[2];
+      edge_triangle    <= read_triangle[3];
+      product_triangle <= edge_triangle;
+      decide_triangle  <= product_triangle;
+    end
+
+    // ------------------------------------------------------------------------
+    // Edges A-B, B-C and C-A
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge pipeline_clk) begin
+      logic            odd;
+      logic [2:0][1:0] vertex;
+      logic [1:0]      head;
+      logic [1:0]      tail;
+      odd    = read_step[3].row[0];
+      vertex = triangle_corner(odd, read_triangle[3].half);
+      edge_step <= read_step[3];
+      for (int index = 0; index < 3; index++) begin
+        tail = vertex[index];
+        head = vertex[(index + 1) % 3];
+        edge_delta_x[index] <= delta(nominal_corner_x(head, odd) - nominal_corner_x(tail, odd),
+                                     offset_x[head], offset_x[tail]);
+        edge_delta_y[index] <= delta(nominal_corner_y(head) - nominal_corner_y(tail),
+                                     offset_y[head], offset_y[tail]);
+        edge_start_x[index] <= nominal_x[tail] - POSITION_WIDTH'(offset_x[tail]);
+        edge_start_y[index] <= nominal_y[tail] - POSITION_WIDTH'(offset_y[tail]);
       end
-      default: begin
-        corner = {2'd3, 2'd1, 2'd0};
-        weight = {edge_weight[TOP], edge_weight_reverse[DIAGONAL], edge_weight[RIGHT]};
-        unused_corner = 2'd2;
+    end
+
+    // ------------------------------------------------------------------------
+    // Decision and next triangle
+    // ------------------------------------------------------------------------
+
+    // the edges of the other triangle count as accepting
+    logic [4:0] accept;
+
+    always_comb begin
+      accept = '1;
+      case ({decide_odd, decide_triangle.half})
+        2'b00:   {accept[LEFT], accept[DIAGONAL], accept[TOP]}    = edge_accept;
+        2'b01:   {accept[DIAGONAL], accept[BOTTOM], accept[RIGHT]} = edge_accept;
+        2'b10:   {accept[LEFT], accept[BOTTOM], accept[DIAGONAL]} = edge_accept;
+        default: {accept[DIAGONAL], accept[RIGHT], accept[TOP]}    = edge_accept;
+      endcase
+    end
+
+    assign contained  = &edge_accept;
+    assign outer_fail = ~{accept[RIGHT], accept[LEFT], accept[BOTTOM], accept[TOP]};
+    assign on_hull    = outer_open == 4'b0000 && decide_triangle.crossed;
+
+    // Across the top edge the walk enters the triangle that holds the bottom
+    // edge of the strip above, which is a in an odd strip and b in an even one.
+    always_comb begin
+      next_triangle = '{crossed: 1'b0, half: decide_triangle.half};
+      if (!contained) begin
+        if (move_top) begin
+          next_triangle.half = decide_odd;
+        end else if (move_bottom) begin
+          next_triangle.half = !decide_odd;
+        end else if (move_left) begin
+          next_triangle.half = 1'b1;
+        end else if (move_right) begin
+          next_triangle.half = 1'b0;
+        end else if (!decide_triangle.crossed) begin
+          next_triangle = '{crossed: 1'b1, half: !decide_triangle.half};
+        end
       end
-    endcase
+      if (sample_end) begin
+        next_triangle.crossed = 1'b0;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Corners for the blend
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+      corner = triangle_corner(decide_odd, decide_triangle.half);
+      weight = {edge_weight[0], edge_weight[2], edge_weight[1]};
+      case ({decide_odd, decide_triangle.half})
+        2'b00:   unused_corner = 2'd3;
+        2'b01:   unused_corner = 2'd0;
+        2'b10:   unused_corner = 2'd1;
+        default: unused_corner = 2'd2;
+      endcase
+    end
   end
 
   // The core values are read three cycles after the record, so they arrive
