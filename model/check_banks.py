@@ -70,6 +70,27 @@ def rhombi():
     return groups
 
 
+def triangle_chains():
+    """Sets of three triangles joined by shared edges, as one step of three triangles would read."""
+    every = triangles()
+    neighbours = {index: set() for index in range(len(every))}
+    sharing = {}
+    for index, triangle in enumerate(every):
+        for k in range(3):
+            sharing.setdefault(tuple(sorted((triangle[k], triangle[(k + 1) % 3]))), []).append(index)
+    for owners in sharing.values():
+        if len(owners) == 2:
+            neighbours[owners[0]].add(owners[1])
+            neighbours[owners[1]].add(owners[0])
+    chains = set()
+    for first in neighbours:
+        for second in neighbours[first]:
+            for third in neighbours[first] | neighbours[second]:
+                if third not in (first, second):
+                    chains.add(frozenset((first, second, third)))
+    return every, chains
+
+
 def calibration_conflict(corners, location):
     addresses = {}
     for row, column in corners:
@@ -112,6 +133,22 @@ def check_calibration(location):
             failures.append("rhombus on %s %s-%s with apexes %s reads bank %d at addresses %s"
                             % ((kind, edge[0], edge[1], apexes) + conflict))
     return failures, triangle_count, kinds
+
+
+def three_triangle_reads(location):
+    every, chains = triangle_chains()
+    fitting = set()
+    conflicts = 0
+    for chain in chains:
+        corners = sorted(set().union(*(every[index] for index in chain)))
+        if calibration_conflict(corners, location):
+            conflicts += 1
+        else:
+            fitting |= chain
+    # lattice columns of the triangles that no fitting set holds, modulo 4
+    columns = sorted({min(column for _, column in every[index]) % 4
+                      for index in range(len(every)) if index not in fitting})
+    return len(chains), conflicts, len(every) - len(fitting), columns
 
 
 def check_values():
@@ -177,6 +214,10 @@ def main():
 
     failures = list(calibration_failures)
     if not arguments.plain_parity:
+        chains, conflicts, stranded, columns = three_triangle_reads(location)
+        print("%-14s %d sets of three joined triangles, %d read a bank twice; %d triangles lie in no set"
+              " that reads each bank once (cell column mod 4 in %s)"
+              % ("three a step", chains, conflicts, stranded, columns))
         checks = [
             ("value ring", "triangle corners in three banks, 24 rows in 384 words a bank", check_values()),
             ("tile cache", "footprints and quads in four banks, 16 slots in 256 words a bank", check_tiles()),
