@@ -174,7 +174,8 @@ ended after ``STEP_LIMIT = 16`` steps gives an absent sample and sets the sticky
 calibration that keeps the load rule of section 2.2 the walk ends in the containing triangle, so the
 sample value does not depend on the walk. Trying the hull edge first would be wrong: a sample just
 inside the hull can fail the top edge of its previous cell, which lies on the hull, while its owner is
-the cell to the right.
+the cell to the right. This is the walk of the built locator (``TRIANGLES = 2``), and section 7.3 gives
+the walk at ``TRIANGLES = 1``.
 
 4.5 Warp
 --------
@@ -397,6 +398,48 @@ values are read so that they arrive with the quotients. Each pair of walks fills
 and a finished quad crosses to the tile cache in two 60-bit beats (even sample row, then odd). About 15
 cycles pass from the decision to the quad in the tile banks. The pipeline clock is gated while no fill is
 in progress.
+
+The parameter ``TRIANGLES`` sets the triangles that one step tests, and the locator builds at 1 and 2.
+At 2, the built value, a step tests both triangles of a cell with five edge functions as above. At 1 a
+step still reads the four corners of the cell but tests one triangle with three edge functions (its
+edges A to B, B to C and C to A), and the walk also holds its triangle of the cell. It crosses the first failing outer edge of that triangle that is
+not on the hull, in the order of section 4.4, into the triangle of the neighboring cell that holds the
+same edge. When there is none it crosses the diagonal into the other triangle of the cell. A sample is
+absent on the hull only when the walk came across the diagonal for want of such an edge and the second
+triangle has none either, so the hull rule remains the cell's. ``STEP_LIMIT`` then counts triangles.
+With a calibration that keeps the load rule both walks give the sample values of section 4.3. Around a
+fold they take different routes, so the bench's run over folded triangles (``+test=fold``), whose
+expected rows follow the walk at 2, fails at 1.
+
+``TRIANGLES = 3`` is not offered, because it needs a second read port on a calibration bank. Three
+triangles joined by shared edges have five corners, so two corners come from one bank, and a bank gives
+one word a cycle. Two corners share a word only when they lie in one row at columns ``4k + p`` and
+``4k + p + 2``. Of the 23,312 sets of three joined triangles, 19,280 read one bank at two addresses, and
+the 1,890 triangles of the cells in columns ``4k + 3`` lie in no set that reads each bank once
+(``python3 model/check_banks.py``).
+
+The two values that build compare as follows. The cells are from the synthesis of the whole block
+(``make synth THREADS=4``, on a copy of the RTL with the parameter's default changed for 1), and the
+frame time from the bench's ``+test=frame`` in Verilator on the same copy. The walk steps are from the
+locator unit bench, over its 12 fills with offsets of up to 2 px.
+
+.. table:: Locator sizes by TRIANGLES
+
+   ==================================================  ==============  ==============
+   Figure                                              1               2
+   ==================================================  ==============  ==============
+   Edge functions                                      3               5
+   Cells of the block, macros aside                    52,006          55,608
+   Cells of the block without buffers and ties         49,164          52,799
+   Registers of the block                              8,862           9,109
+   Cells of the locator                                21,730          25,401
+   Walk steps a sample, unit bench                     1.83            1.26
+   ``frame_cycles`` of the reference case              2,759,287       2,450,463
+   ==================================================  ==============  ==============
+
+Only ``TRIANGLES = 2`` meets the frame goal of section 8.4, so it is the value built, although 1
+lies nearer the 33,000 cells of the architecture plan. The 3,602 cells that 1 saves are 6.5 % of the
+block, because the blend, the quad buffers and the other units do not shrink with the parameter.
 
 7.4 Tile cache and warp
 -----------------------
@@ -839,7 +882,8 @@ is the core area over the width, 1,903.50 um, snapped up to 504 rows of 3.78 um.
 aspect 2,705.76 / 1,950.48 = 1.387. The widest tier with the west gap and the crossing gap needs only
 2,402.24 + 150 + 90 = 2,642.24 um, so the aspect sets the width. The frozen RTL synthesizes to 55,608
 cells and the 16 macros (size check of run S4), against the 33,000 cells for which the architecture plan
-sized its 2.50 x 1.79 mm. After the clock trees, hold repair and routing, the layout of run S4 holds
+sized its 2.50 x 1.79 mm. The locator at ``TRIANGLES = 1`` would still give 52,006 cells and miss the
+frame goal (section 7.3). After the clock trees, hold repair and routing, the layout of run S4 holds
 68,805 cells of 1,198,424 um2 besides the fill, and cells and macros take 57.5 % of the core
 (placement check).
 
@@ -1111,6 +1155,11 @@ The RTL is frozen at commit ``a7fbb35``, and the layout outline at commit ``a3ca
 the freeze the RTL changes only for a reason given by a report, a review or a failing test: a finding in
 a sign-off or layout report, a fault in the design review (Design Review, section 1), or a testbench,
 unit bench or project check that fails on the frozen RTL. The change names that reason.
+
+One such change followed the review of the range of ``TRIANGLES`` that the requirement accepts, and
+the locator gained its build at 1 (section 7.3). At ``TRIANGLES = 2`` the block synthesizes to the same
+netlist as the frozen RTL, byte for byte, and the equivalence check proves that netlist equal to the
+changed RTL, so the layout of runs S4 to S7 stands (Cell count and sizing, section 3).
 
 Run S4 is the whole sign-off run of the frozen design. It took the RTL of commit ``a7fbb35`` through
 synthesis and the layout with the frozen outline, and ran every check of the sign-off command on the

@@ -62,8 +62,10 @@ What is left out or open besides the pending row:
 - Power activity comes from a simulation without cell delays, so glitch power is left out, and the power
   of idle macro ports is an estimate from the typical Liberty (31 mW added).
 - The design has 1.6 times the planned 33,000 cells, which is why the die is larger than the plan's
-  2.50 x 1.79 mm (`runs/04_cell_count.rst`). The locator's parameter `TRIANGLES` builds only at 2; 1 and 3
-  stop elaboration, so the count was not recorded for them.
+  2.50 x 1.79 mm (`runs/04_cell_count.rst`). The locator's parameter `TRIANGLES` builds at 1 and 2. At 1
+  the block has 52,006 cells but takes 2,759,287 cycles a frame, above the goal, so 2 is built. Value 3 would
+  need a second read port on a calibration bank. At 1 the bench's fold run fails, since its expected rows
+  follow the walk at 2.
 - Global routing ends one track over on one gcell edge; detailed routing is clean.
 - No capture was simulated and no test patterns were generated.
 - The bench's nine runs take about 40 s together on this machine, at the edge of their budget.
