@@ -53,7 +53,9 @@ At 2 the change leaves the synthesized netlist equal byte for byte to the one of
 the project's equivalence script, run on that netlist and its synthesis stages against the new RTL,
 proves them equal. The same script on the netlist built at 1 against the RTL at 2 ends without a proof
 (exit 2), as it must. The sign-off checks ``design``, ``bench`` and ``coverage`` pass on the new RTL
-with the recorded figures (2,450,463 cycles a frame, 98.67 % of lines and 97.69 % of branches).
+with the recorded figures (2,450,463 cycles a frame, 98.67 % of lines and 97.69 % of branches). The
+mutant check gives the recorded result as well, 27 of the 30 mutants over all modules and 13 of the 20
+in control logic caught, with the same ten survivors, so it stays open for the same reasons.
 
 Each value was synthesized as a whole block with ``make synth THREADS=4``, at 1 on a copy of the
 repository with the parameter's default changed, and the frame was measured with the bench's
