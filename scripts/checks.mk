@@ -148,7 +148,19 @@ ir-maps: $(FINAL_DEF)
 	  python3 scripts/ir_map.py $(SIGNOFF_IR)/$$net.voltage.csv $(DIE_SIZE) $(IR_SUPPLY) $(CHECKS_DIR)/ir_$$net.png || exit 1; \
 	done
 
-.PHONY: virus-activity
+.PHONY: virus-activity virus-activity-test
 virus-activity:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/virus_activity.py $(SIGNOFF_RUN_DIR) | tee $(CHECKS_DIR)/virus_activity.log
+
+# Activity without the divisor's registers must stop the operand table
+VIRUS_BAD_DIR = $(CHECKS_DIR)/virus_activity_bad
+
+virus-activity-test:
+	@mkdir -p $(VIRUS_BAD_DIR)/power $(VIRUS_BAD_DIR)/activity
+	ln -sf $(abspath $(SIGNOFF_RUN_DIR)/power/instances.tsv) $(VIRUS_BAD_DIR)/power/instances.tsv
+	grep -v -F 'u_locator.u_blend.area\[' $(SIGNOFF_RUN_DIR)/activity/activity.tcl > $(VIRUS_BAD_DIR)/activity/activity.tcl
+	@! cmp -s $(SIGNOFF_RUN_DIR)/activity/activity.tcl $(VIRUS_BAD_DIR)/activity/activity.tcl || { echo "virus-activity-test: nothing was removed"; exit 1; }
+	@! python3 scripts/virus_activity.py $(VIRUS_BAD_DIR) > $(CHECKS_DIR)/virus_activity_test.log
+	@grep -q "has no register of locator divisor$$" $(CHECKS_DIR)/virus_activity_test.log
+	@echo "virus-activity-test: the activity without the divisor fails as expected"
