@@ -62,7 +62,7 @@ module dewarp_tb;
     '{ 4096,  4096,  524288,       0,     0},
     '{32640, 29688,  524288,       0,     0},
     '{32640, 31736,  524288,       0,     0},
-    '{32640, 32640, 1638400,       0,     0}
+    '{32640, 32640, 1638400, -699051, 699050}
   };
 
   // expected row CRC tables
@@ -91,6 +91,7 @@ module dewarp_tb;
   localparam string BENCH_CALIBRATION     = "tests/cases/bench_calibration.hex";
   localparam string FOLD_CALIBRATION      = "tests/cases/fold_calibration.hex";
   localparam string GAIN_CALIBRATION      = "tests/cases/bench_gain_calibration.hex";
+  localparam string VIRUS_CALIBRATION     = "tests/cases/virus_calibration.hex";
 
   // pixel patterns
   localparam int PATTERN_TEST    = 0;
@@ -101,9 +102,6 @@ module dewarp_tb;
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW    = 2;
-
-  // virus core: gain 1.0, offsets 21/64 px so every footprint pixel is weighted
-  localparam logic [31:0] VIRUS_ENTRY = (32'd1024 << 20) | (32'd21 << 10) | 32'd21;
 
   // ==========================================================================
   // Ports and design under test
@@ -336,21 +334,9 @@ module dewarp_tb;
     return {red, green, blue};
   endfunction
 
-  // Footprint pixels take the colour of their core, alternating over the lattice;
-  // the pixels between footprints alternate on their own.
+  // Every pixel is the opposite of its four neighbours in every bit.
   function automatic logic [29:0] virus_pixel(input int x, input int y);
-    bit full;
-    int row;
-    int column_offset;
-    full = ((x + y) % 2) == 0;
-    if (y >= 35 && (y - 35) % 7 <= 1 && (y - 35) / 7 < 64) begin
-      row = (y - 35) / 7;
-      column_offset = x - 2 - 4 * (row % 2);
-      if (column_offset >= 0 && column_offset % 8 <= 1 && column_offset / 8 < 64) begin
-        full = ((row + column_offset / 8) % 2) == 0;
-      end
-    end
-    return full ? 30'h3FFF_FFFF : 30'h0;
+    return ((x + y) % 2 == 0) ? 30'h3FFF_FFFF : 30'h0;
   endfunction
 
   function automatic logic [29:0] source_pixel(input int pattern, input int x, input int y);
@@ -955,10 +941,8 @@ module dewarp_tb;
     logic [31:0] status;
     longint      transfers;
     int          lines;
+    load_calibration_file(VIRUS_CALIBRATION);
     power_up();
-    for (int index = 0; index < 64 * 16; index++) begin
-      calibration[index] = VIRUS_ENTRY;
-    end
     load_calibration(0, 15);
     set_lens(LENS_VIRUS);
     reg_write(ADDRESS_CONTROL, CONTROL_RUN | CONTROL_CACHE);

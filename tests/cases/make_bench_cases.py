@@ -29,6 +29,7 @@ LENS_BOTTOM_RIGHT = (61440, 59392, 524288, 0, 0)
 LENS_TOP_LEFT     = ( 4096,  4096, 524288, 0, 0)
 LENS_LIMIT        = (32640, 29688, 524288, 0, 0)
 LENS_BEYOND       = (32640, 31736, 524288, 0, 0)
+LENS_VIRUS        = (32640, 32640, 1638400, -699051, 699050)
 
 FIRST_ROWS = 8
 
@@ -113,6 +114,43 @@ def fold_calibration(entries):
 def gain_calibration(entries):
     gain = (entries >> 20) & 0xFFF
     return (entries & 0xFFFFF) | (((gain * 3) // 4) << 20)
+
+
+# The power workload draws every field over its whole range, hull cores
+# included, so that neighbouring cells and cores drive the locator's edges,
+# the divider and the sampler's weights with unrelated words.
+VIRUS_SEED = 0x56495255
+VIRUS_GAIN_LOW = 1
+VIRUS_GAIN_HIGH = 4095
+VIRUS_LOADED_ROWS = 16
+
+
+def virus_calibration():
+    generator = SplitMix64(VIRUS_SEED)
+    dx = np.zeros((64, 64), dtype=np.int64)
+    dy = np.zeros((64, 64), dtype=np.int64)
+    gain = np.zeros((64, 64), dtype=np.int64)
+    for row in range(64):
+        for column in range(64):
+            gain[row, column] = generator.between(VIRUS_GAIN_LOW, VIRUS_GAIN_HIGH)
+            dx[row, column] = generator.between(model.OFFSET_MIN, model.OFFSET_MAX)
+            dy[row, column] = generator.between(model.OFFSET_MIN, model.OFFSET_MAX)
+
+    # redraw the cores of every small triangle or concave cell
+    for _ in range(1000):
+        calibration = model.Calibration(model.encode_entry(dx, dy, gain).reshape(-1))
+        bad = set()
+        for triangle in np.nonzero(model.doubled_areas(calibration) < model.AREA_MIN)[0]:
+            bad.update(tuple(corner) for corner in model.TRIANGLES[triangle].tolist())
+        turns = model.quad_turns(calibration)
+        for strip, column in zip(*np.nonzero((turns <= 0).any(axis=0))):
+            bad.update([(strip, column), (strip, column + 1), (strip + 1, column), (strip + 1, column + 1)])
+        if not bad:
+            return calibration.entries
+        for row, column in sorted(bad):
+            dx[row, column] = generator.between(model.OFFSET_MIN, model.OFFSET_MAX)
+            dy[row, column] = generator.between(model.OFFSET_MIN, model.OFFSET_MAX)
+    raise RuntimeError("no valid virus calibration")
 
 
 def write_calibration(name, entries, note):
@@ -213,7 +251,54 @@ def double_containment(entries, lens_rows_j):
     return found
 
 
+def lens_faults(lens):
+    """Breaks of the load rule for lens terms: a scale that saturates, or r * s not rising with the radius."""
+    _, _, k0, k1, k2 = lens
+    position = np.arange(model.OUTPUT_SIZE, dtype=np.int64)
+    dx = (2 * position - 1023)[None, :]
+    dy = (2 * position - 1023)[:, None]
+    q = ((dx * dx + dy * dy) >> 6).astype(np.float64)
+    scale = k0 + k1 * q / 2 ** 15 + k2 * q * q / 2 ** 30
+    slope = k0 + 3 * k1 * q / 2 ** 15 + 5 * k2 * q * q / 2 ** 30
+    faults = []
+    if scale.min() < 0 or scale.max() > model.SCALE_MAX:
+        faults.append("scale %.0f .. %.0f saturates" % (scale.min(), scale.max()))
+    if slope.min() <= 0:
+        faults.append("r * s falls with the radius (slope %.0f)" % slope.min())
+    return faults
+
+
+def first_rows_needed(output):
+    _, _, top, bottom = model.footprint_tiles(output.u[:FIRST_ROWS], output.v[:FIRST_ROWS], output.black[:FIRST_ROWS])
+    return model.tile_high(int(max(top.max(), bottom.max())))
+
+
+def virus_cases():
+    entries = virus_calibration()
+    write_calibration("virus_calibration.hex", entries,
+                      "power workload, offsets over the whole field and gains 1 to 4095 on every core")
+    calibration = model.Calibration(entries)
+    require(len(model.calibration_faults(calibration)) == 0, "virus calibration is valid")
+    walks = model.TileWalks(calibration)
+    require(int((walks.status == model.WALK_LIMIT).sum() + (walks.status == model.WALK_STUCK).sum()) == 0,
+            "virus: no walk reaches the step limit (largest %d steps)" % walks.steps.max())
+    require(lens_faults(model.REFERENCE_LENS) == [], "reference lens keeps the load rule")
+    require(lens_faults(LENS_VIRUS) == [], "virus lens keeps the load rule")
+    require(lens_faults((32640, 32640, 1638400, -1398101, 0)) != [], "a lens whose r * s falls breaks the load rule")
+
+    # The window covers the first output rows, which must need only the rows that the run loads.
+    virus = frame(entries, LENS_VIRUS, walk_values=False)
+    require(virus.span.span_error_rows == [] and not virus.black.any(), "virus: no span error and no black pixel")
+    needed = first_rows_needed(virus)
+    require(needed < VIRUS_LOADED_ROWS, "virus: the first rows need lattice rows up to %d" % needed)
+    limit_needed = first_rows_needed(frame(entries, LENS_LIMIT, walk_values=False))
+    require(limit_needed >= VIRUS_LOADED_ROWS, "limit map: its first rows need lattice rows up to %d, beyond those loaded" % limit_needed)
+
+
 def main():
+    print("virus")
+    virus_cases()
+
     print("calibrations")
     bench = bench_calibration()
     bench_path = write_calibration("bench_calibration.hex", bench,
