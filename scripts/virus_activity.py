@@ -21,6 +21,7 @@ from pathlib import Path
 DUTY_NETS = [
     ("locator clock enabled", "u_locator.u_clock_gate.u_cell.GATE"),
     ("locator decide stage valid", "u_locator.decide_valid$_DFF_PN0_.Q"),
+    ("sampler channel stage valid", "u_sampler.pick_valid$_DFF_PN0_.Q"),
     ("output valid", "out_valid"),
     ("output ready", "out_ready"),
 ]
