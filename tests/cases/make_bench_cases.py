@@ -252,7 +252,8 @@ def double_containment(entries, lens_rows_j):
 
 
 def lens_faults(lens):
-    """Breaks of the load rule for lens terms: a scale that saturates, or r * s not rising with the radius."""
+    """Breaks of the load rule for lens terms (a scale that saturates, or r * s not rising with the radius),
+    and the least slope of r * s in units of k0."""
     _, _, k0, k1, k2 = lens
     position = np.arange(model.OUTPUT_SIZE, dtype=np.int64)
     dx = (2 * position - 1023)[None, :]
@@ -265,7 +266,7 @@ def lens_faults(lens):
         faults.append("scale %.0f .. %.0f saturates" % (scale.min(), scale.max()))
     if slope.min() <= 0:
         faults.append("r * s falls with the radius (slope %.0f)" % slope.min())
-    return faults
+    return faults, slope.min() / k0
 
 
 def first_rows_needed(output):
@@ -282,9 +283,10 @@ def virus_cases():
     walks = model.TileWalks(calibration)
     require(int((walks.status == model.WALK_LIMIT).sum() + (walks.status == model.WALK_STUCK).sum()) == 0,
             "virus: no walk reaches the step limit (largest %d steps)" % walks.steps.max())
-    require(lens_faults(model.REFERENCE_LENS) == [], "reference lens keeps the load rule")
-    require(lens_faults(LENS_VIRUS) == [], "virus lens keeps the load rule")
-    require(lens_faults((32640, 32640, 1638400, -1398101, 0)) != [], "a lens whose r * s falls breaks the load rule")
+    require(lens_faults(model.REFERENCE_LENS)[0] == [], "reference lens keeps the load rule")
+    faults, slope = lens_faults(LENS_VIRUS)
+    require(faults == [], "virus lens keeps the load rule, slope of r * s at least %.3f k0" % slope)
+    require(lens_faults((32640, 32640, 1638400, -1398101, 0))[0] != [], "a lens whose r * s falls breaks the load rule")
 
     # The window covers the first output rows, which must need only the rows that the run loads.
     virus = frame(entries, LENS_VIRUS, walk_values=False)
