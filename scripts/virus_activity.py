@@ -44,6 +44,8 @@ OPERANDS = [
     ("sampler", "mixed value", ["u_sampler.mixed"]),
     ("sampler", "gain", ["u_sampler.mixed_gain"]),
     ("sampler", "gain products", ["u_sampler.product_low", "u_sampler.product_high"]),
+    ("memories", "calibration read data", ["u_calib_store.g_bank[].u_bank.read_data"]),
+    ("memories", "core values read data", ["u_value_ring.g_bank[].u_bank.read_data"]),
     ("warp", "radius operands", ["u_warp.u_source.raster_q_step", "u_warp.u_source.raster_q_pair"]),
     ("warp", "radius product", ["u_warp.u_source.p1_square_step"]),
     ("warp", "lens terms k1, k2", ["u_warp.u_source.term_k1", "u_warp.u_source.term_k2"]),
@@ -156,10 +158,10 @@ def main():
     core_hz = clock_hz(folder / "activity" / "activity.tcl")
     rates = operand_rates(folder / "activity" / "activity.tcl", core_hz)
     print()
-    print(f"{'unit':8s} {'operand':20s} {'bits':>5s} {'toggles/cycle':>14s} {'still':>6s}")
+    print(f"{'unit':8s} {'operand':22s} {'bits':>5s} {'toggles/cycle':>14s} {'still':>6s}")
     for (unit, name, _), bits in zip(OPERANDS, rates):
         still = sum(1 for rate in bits if rate == 0.0)
-        print(f"{unit:8s} {name:20s} {len(bits):5d} {sum(bits) / len(bits):14.3f} {still:6d}")
+        print(f"{unit:8s} {name:22s} {len(bits):5d} {sum(bits) / len(bits):14.3f} {still:6d}")
 
 
 if __name__ == "__main__":
