@@ -63,12 +63,13 @@ A bench run is named by its plusarg (``+test=frame`` and so on), and a unit benc
    D1     A stalled pixel's tile is evicted and         serious    A slot with an unread hit, a footprint    Back-end unit bench, reference case (victims
           refilled before its bank read, so it reads               tile or the prefetch tile is never        chosen while a hit waits).
           another tile's samples.                                  evicted.
-   D2     The virus leaves most of the datapath idle:   serious    Virus image alternates neighbouring       Bench ``+test=virus``; back-end unit bench,
-          uniform core values, and few tiles miss.                 cores between zero and full scale;        ``cache_off`` case; power and IR checks of
-                                                                   ``cache_off`` makes every tile change     run S4 on the virus (116.3 mW, worst drop
-                                                                   miss.                                     0.870 % against 1.6 %). Locator clock
-                                                                                                             enabled in 70.7 % of the power window
-                                                                                                             (``make virus-activity``, run S6).
+   D2     The virus leaves most of the datapath idle:   serious    Every virus pixel is the complement of    Bench ``+test=virus``; back-end unit bench,
+          uniform core values, and few tiles miss.                 its neighbours; offsets and gains drawn   ``cache_off`` case; power and IR checks of
+                                                                   over their whole range, and k1 and k2 in  run S4 on the former virus (116.3 mW, worst
+                                                                   the lens map; ``cache_off`` makes every   drop 0.870 % against 1.6 %) and of run W2 on
+                                                                   tile change miss.                         the present one (122.1 mW, 0.911 %). Operand
+                                                                                                             toggles and locator occupancy from ``make
+                                                                                                             virus-activity`` (runs W1 and W2).
    D3     An asynchronous core reset changes a macro's  serious    Flops at macro pins have no reset and     Bench ``+test=resets``; structure of the
           inputs inside its setup window and can                   change only on clock edges; upstream      wrappers.
           damage a stored word.                                    enables are low in reset.

@@ -168,7 +168,9 @@ The static drop inside the block, measured from the twelve taps, is held to 1.6 
 of the block's power workload, which is 2 % at 1.25 times that power. The drop in the chip's own grid
 down to the taps is the chip's share and comes on top. In run S4 the workload draws 116.3 mW at the
 typical corner, and the worst drop is 10.3 mV (0.862 %) on ``VDD`` and 10.4 mV (0.870 %) on ``VSS``, both
-at clock buffers in the band below the sensor ring (Dewarper Specification, section 12.3).
+at clock buffers in the band below the sensor ring (Dewarper Specification, section 12.3). The present
+workload, which also varies the calibration and lens terms, draws 122.1 mW on the same layout (run W2),
+with 10.9 mV (0.905 % and 0.911 %) at the same buffers.
 
 7. Test mode and scan
 =====================

@@ -1012,52 +1012,122 @@ heavily themselves, and where clock buffers bunch at macro clock pins. A hot spo
 TopMetal1 and Metal5 straps, extra via rows and spreading the clock buffers, with setup and hold kept.
 
 The power workload is the testbench run ``+test=virus``, with the idle macro ports' full-activity power
-added per macro (section 12.4). Run S4 takes the activity from 811,359 to 861,359 ns of that run, which is
-simulated without cell delays, so glitch power is left out. It gives 116.3 mW at the typical corner, of
-which 61.6 mW is in the macros (31.0 mW of it added for the idle ports), 37.7 mW in the registers, 12.3 mW
-in the clock trees and 4.7 mW in the logic between registers.
+added per macro (section 12.4). It sends a window of full-scale alternating pixels, each the complement of
+its four neighbours in all 30 bits, and sets ``cache_off``, so every tile change misses. It loads lattice
+rows 0 to 15 of ``tests/cases/virus_calibration.hex`` (written by ``python3
+tests/cases/make_bench_cases.py``), in which the offsets of every core are drawn over the whole field of
+-256 to +255 and the gains over 1 to 4,095, and the cores of a small triangle or a concave cell are drawn
+again until the load rule of section 2.2 holds. The lens map keeps the grid center and ``k0`` = 1,638,400
+and adds ``k1`` = -699,051 and ``k2`` = 699,050, chosen with alternating bits (``0xF55555`` and
+``0x0AAAAA``) rather than round values, so that the lens products change in their low bits too. The map is
+monotone in the radius (``d(r * s)/dr`` is at least 0.808 ``k0``), never saturates, leaves no output pixel
+black and gives no span error, and its first eight output rows need lattice rows up to 10 only. The same
+command computes these figures with the reference model. The power window starts when two output rows are
+complete and lasts 50 us. Its activity is simulated without cell delays, so glitch power is left out.
+
+Run S4 took the activity from 811,359 to 861,359 ns of the workload as it stood then, with one entry
+(gain 1.0, both offsets 21/64 px) in every core, ``k1`` and ``k2`` zero, and each core's footprint pixels
+in that core's color. It gives 116.3 mW at the typical corner, of which 61.6 mW is in the macros (31.0 mW
+of it added for the idle ports), 37.7 mW in the registers, 12.3 mW in the clock trees and 4.7 mW in the
+logic between registers.
 
 Over the same window the locator's clock gate is open for 70.7 % of the cycles and its decide stage holds
 a valid step in 54.7 % of them, and ``out_valid`` is high in 26.5 % of the cycles with ``out_ready`` always
 high, because every tile change misses and the warp waits for its fill. The instances' own power divides
 among the units as below (``make virus-activity`` on the outputs of run S6, whose workload and layout are
-those of run S4).
+those of run S4, and of run W2 with the present workload on the same layout).
 
-.. table:: Power of the units on the power workload, run S6
+.. table:: Power of the units on the power workload, runs S6 and W2
 
-   ===========================  ==========  ======
-   Unit                         Power (mW)  Share
-   ===========================  ==========  ======
-   calibration store            23.49       27.6 %
-   top level and clock trees    14.19       16.7 %
-   locator                      13.83       16.2 %
-   tile cache                   9.71        11.4 %
-   core values ring             9.32        10.9 %
-   sensor ring                  5.36        6.3 %
-   sampler                      4.29        5.0 %
-   warp                         3.07        3.6 %
-   registers, port and BIST     1.89        2.2 %
-   all instances                85.22
-   ===========================  ==========  ======
+   ===========================  ===============  ======  ===============  ======
+   Unit                         S6, power (mW)   Share   W2, power (mW)   Share
+   ===========================  ===============  ======  ===============  ======
+   calibration store            23.49            27.6 %  24.34            26.7 %
+   top level and clock trees    14.19            16.7 %  15.83            17.4 %
+   locator                      13.83            16.2 %  18.92            20.8 %
+   tile cache                   9.71             11.4 %  8.81             9.7 %
+   core values ring             9.32             10.9 %  8.78             9.6 %
+   sensor ring                  5.36             6.3 %   5.66             6.2 %
+   sampler                      4.29             5.0 %   3.88             4.3 %
+   warp                         3.07             3.6 %   2.89             3.2 %
+   registers, port and BIST     1.89             2.2 %   1.89             2.1 %
+   all instances                85.22                    91.05
+   ===========================  ===============  ======  ===============  ======
 
 The 31.0 mW for idle macro ports comes on top of the instances' 85.2 mW.
 
-The static analysis of run S4 feeds each rail at its six taps and gives the following worst drops.
+With uniform terms much of the arithmetic held still. Every calibration read returned the same word and
+every triangle had the same doubled area, so the locator's divisor never changed. The core values followed
+the parity of ``r + c``, the bank pattern of the core values ring (section 5.3), so each bank held one
+value. The sampler's weights and gain were constants, and a zero ``k1`` and ``k2`` left the warp's lens
+products at zero and its scale constant. Runs W1 and W2 measure this on the layout of run S4, W1 with the
+workload of commit ``90670b3`` (that of run S4) and ``signoff run signoff/dewarp.toml --only power``, and
+W2 with that of commit ``cd1bdc4`` (the present one) and ``--only power,ir``, each followed by ``make
+virus-activity`` on the run's outputs. A toggle rate is the toggles of an operand register's bit per core
+cycle, averaged over its bits.
 
-.. table:: Worst static drop, run S4
+.. table:: Toggle rates and power on the power workload, runs W1 and W2
 
-   ======  ==========  ========  ============  ==============================================================
-   Rail    Worst (mV)  Share     Average (mV)  Place
-   ======  ==========  ========  ============  ==============================================================
-   VDD     10.3        0.862 %   8.56          ``clkbuf_7_12_0_clk_core`` at (815.76, 623.19) um, band B,
-                                               between sensor ring banks 0 and 2
-   VSS     10.4        0.870 %   8.73          ``clkbuf_leaf_27__0921_`` at (935.22, 733.63) um, band B, just
-                                               below sensor ring bank 1
-   ======  ==========  ========  ============  ==============================================================
+   ====================================================  ==========  ==========
+   Figure                                                W1          W2
+   ====================================================  ==========  ==========
+   Locator edge deltas, bits never toggling              0.010, 104  0.173, 5
+   Locator edge starts                                   0.063       0.170
+   Locator edge products                                 0.062       0.205
+   Locator divisor (doubled area), bits never toggling   0.000, 21   0.185, 1
+   Locator dividends (weights)                           0.101       0.229
+   Locator divider remainders                            0.066       0.245
+   Locator blend differences                             0.105       0.190
+   Locator blend products                                0.176       0.248
+   Calibration read data                                 0.000       0.111
+   Core values read data                                 0.000       0.042
+   Sampler column and row weights                        0.000       0.010
+   Sampler gain                                          0.000       0.010
+   Sampler gain products                                 0.002       0.005
+   Warp lens products                                    0.000       0.062
+   Warp scale                                            0.000       0.038
+   Warp offset products                                  0.019       0.047
+   Warp row weight                                       0.000       0.050
+   Locator clock gate open (% of the window)             70.7        76.4
+   Locator decide stage valid (% of the window)          54.7        56.4
+   Sampler channel stage valid (% of the window)         6.4         5.8
+   ``out_valid`` high (% of the window)                  26.5        21.0
+   Total power (mW)                                      116.3       122.1
+   Logic between registers (mW)                          4.7         8.9
+   Registers (mW)                                        37.7        39.6
+   Clock trees (mW)                                      12.3        12.4
+   Macros, with the idle ports (mW)                      61.6        61.2
+   ====================================================  ==========  ==========
 
-Both rails stay below the limit of 1.6 %, with about 9 mV to spare. The worst drops lie at clock buffers
-in band B below the sensor ring, not at the locator in band A where they were expected. The analysis
-gives the drop at each point, not the parts of the budget above, which were not measured separately.
+W1 gives the power of run S4 again (116.26 mW). In W2 the window runs from 918,488 to 968,488 ns, later
+than in S4, because the first two output rows of the new map reach tile row 4, whose fills wait for
+lattice rows up to 7 (section 6.2), where those of the old map stayed in tile row 3 and waited for rows up
+to 5. The sampler's channel stages are busy in only 6 % of the window in both runs, because a lattice row
+of 64 cores arrives once every seven sensor lines, so its products toggle little whatever the calibration.
+The lens registers are loaded at the frame start and hold their values through the window, and only their
+products change.
+
+The static analysis of runs S4 and W2 feeds each rail at its six taps and gives the following worst drops.
+
+.. table:: Worst static drop, runs S4 and W2
+
+   ======  ===  ==========  ========  ============  ==============================================================
+   Rail    Run  Worst (mV)  Share     Average (mV)  Place
+   ======  ===  ==========  ========  ============  ==============================================================
+   VDD     S4   10.3        0.862 %   8.56          ``clkbuf_7_12_0_clk_core`` at (815.76, 623.19) um, band B,
+                                                    between sensor ring banks 0 and 2
+   VSS     S4   10.4        0.870 %   8.73          ``clkbuf_leaf_27__0921_`` at (935.22, 733.63) um, band B, just
+                                                    below sensor ring bank 1
+   VDD     W2   10.9        0.905 %   8.99          the same buffer as in S4
+   VSS     W2   10.9        0.911 %   9.16          the same buffer as in S4
+   ======  ===  ==========  ========  ============  ==============================================================
+
+Both rails stay below the limit of 1.6 %, with about 8 mV to spare. The worst drops lie at clock buffers
+in band B below the sensor ring, not at the locator in band A where they were expected. Read from the node
+voltages that the two runs' checks write, the locator's cells drop at most 10.3 mV on ``VDD`` and 10.4 mV
+on ``VSS`` in W2, against 9.7 mV and 9.8 mV in S4, so the added activity raises the locator by about
+0.5 mV and does not make it the hot spot. The analysis gives the drop at each point, not the parts of the
+budget above, which were not measured separately.
 
 12.4 Idle memory ports
 ----------------------

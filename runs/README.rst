@@ -36,7 +36,12 @@ report was replaced by the next run).
    S6     stuck cell as an own check               whole sign-off  +0.08   0      +0.08   1         0    1.20        ``03_signoff.rst``
    X1     extra DRC rules and density of S6        DRC only        -       -      -       -         97   -           ``03_signoff.rst``
    S7     ``make signoff`` from a clean checkout   whole sign-off  +0.08   0      +0.08   1         0    1.20        ``03_signoff.rst``
+   W1     layout of S4, workload of ``90670b3``    power           -       -      -       -         -    -           ``05_power_workload.rst``
+   W2     layout of S4, workload of ``cd1bdc4``    power, IR       -       -      -       -         -    -           ``05_power_workload.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
+
+W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
+varied calibration and lens terms.
 
 The cell count moved between runs because the RTL was made smaller while the layout was brought up;
 ``04_cell_count.rst`` records how.

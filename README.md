@@ -26,15 +26,16 @@ and ended the same way, with all 16 recorded figures equal to `runs/signoff.csv`
 open). The runs are recorded in `runs/03_signoff.rst` and `runs/README.rst`. The layout did not change from run
 S4 (commit `52bf268`) to S6, and both gave the same figures. The table holds the targets against the
 measured results; "S6" is that run, and the project's own checks ran on the layout that it checked, with
-the command named.
+the command named. W2 is a power and IR run on the same layout with the present power workload
+(`runs/05_power_workload.rst`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at the slow corner, all modes | 120 MHz (8.333 ns), slack >= 0 | +0.084 ns (func, mbist) | S6, slack |
 | Hold, every mode and corner | slack >= 0 | +0.078 ns (shift, fast) | S6, slack |
 | Frame time, reference lens map | <= 2,500,000 cycles | 2,450,463 cycles | S6, bench `+test=frame` and gate-level runs |
-| Static IR drop on the power virus | <= 1.6 % a rail | VDD 0.862 %, VSS 0.870 % (10.4 mV) | S6, ir; maps in `runs/ir_*.png` |
-| Power on the virus (`+test=virus`) | recorded | 116.3 mW, 61.6 mW of it in the macros | S6, power (typical corner) |
+| Static IR drop on the power virus | <= 1.6 % a rail | VDD 0.862 %, VSS 0.870 % (10.4 mV); on the present virus 0.905 % and 0.911 % (10.9 mV) | S6, ir; maps in `runs/ir_*.png`; W2 for the present virus |
+| Power on the virus (`+test=virus`) | recorded | 116.3 mW, 61.6 mW of it in the macros; 122.1 mW on the present virus | S6, power (typical corner); W2 for the present virus |
 | Cells | about 33,000 planned; ceiling 66,000 | 52,799 without buffers and ties; 55,608 synthesized; 68,805 placed with tree and repair | S6, size and placement |
 | Macros | 16 | 16 in four tiers | S6, macros |
 | Utilization and aspect | 56 % near 1.4:1 at freeze | 57.5 % final; 1.387 | S6, placement; floorplan stage log |
@@ -82,7 +83,7 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make flow` | the whole layout to `build/flow/6_final.gds` |
 | `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
 | `make checks` | the project's own checks: scan flush through all eight chains, four-state run, self-test against stuck cells, band crossing count, idle macro power; `make checks-test` shows each failing on a bad input |
-| `make ir-maps`, `make virus-activity` | the drop map of each rail, and the units' power and the locator's occupancy on the power workload, from the last whole sign-off run |
+| `make ir-maps`, `make virus-activity` | the drop map of each rail, and the units' power, the occupancy of the locator and sampler and the toggle rates of the arithmetic's operands on the power workload, from the last whole sign-off run; `make virus-activity-test` shows the second failing on activity without the divisor |
 | `make signoff` | `make flow` and the project's checks, then the whole `signoff run` |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
