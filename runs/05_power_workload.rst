@@ -142,11 +142,13 @@ The power of W2, as the check reported it:
    pass drop/VDD: 0.90517 % (at most 1.6), 10.9 mV at clkbuf_7_12_0_clk_core (815.76, 623.192)
    pass drop/VSS: 0.91108 % (at most 1.6), 10.9 mV at clkbuf_leaf_27__0921_ (935.216, 733.625)
 
-The logic between registers nearly doubles and the locator gains 5.1 mW. The worst drop stays at the
-same clock buffers in band B. A scan of the node voltages that the ir checks wrote puts the worst locator
-cell at 10.3 mV on ``VDD`` and 10.4 mV on ``VSS`` in W2, against 9.7 mV and 9.8 mV in run S4, still below
-the buffers. The warp gives fewer pixels, since more of its footprints straddle two tile rows and wait for
-two fills, and the tile cache and core values ring draw a little less.
+The logic between registers nearly doubles and the locator gains 5.1 mW. The worst drop stays at the same
+clock buffers in band B. A scan of the node voltages that the ir checks wrote puts the worst locator cell
+at 10.3 mV on ``VDD`` and 10.4 mV on ``VSS`` in W2, against 9.7 mV and 9.8 mV in run S4, still below the
+buffers. The warp gives fewer pixels, because output rows 2 and 3 of the new map cross from tile row 3
+into tile row 4 and touch 30 tiles each against 26 (footprint tiles of the reference model,
+``footprint_tiles``), so the warp waits for more fills, and the tile cache and core values ring draw a
+little less.
 
 4. What stays open
 ==================
