@@ -37,7 +37,12 @@ report was replaced by the next run).
    X1     extra DRC rules and density of S6        DRC only        -       -      -       -         97   -           ``03_signoff.rst``
    S7     ``make signoff`` from a clean checkout   whole sign-off  +0.08   0      +0.08   1         0    1.20        ``03_signoff.rst``
    V1     hand-off views of S6 read back           views only      +0.03   0      +0.09   -         -    -           ``05_views.rst``
+   W1     layout of S4, workload of ``90670b3``    power           -       -      -       -         -    -           ``06_power_workload.rst``
+   W2     layout of S4, workload of ``cd1bdc4``    power, IR       -       -      -       -         -    -           ``06_power_workload.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
+
+W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
+varied calibration and lens terms.
 
 The cell count moved between runs because the RTL was made smaller while the layout was brought up;
 ``04_cell_count.rst`` records how. The slacks of V1 are those of the final netlist timed with the
