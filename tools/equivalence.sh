@@ -3,25 +3,31 @@
 # equivalence.sh
 # Placed netlist against the RTL with eqcheck
 # ----------------------------------------------------------------------
-# Arguments: netlist, stages folder, work folder. Environment (from flow.mk): DESIGN_TOP, RTL_FILES,
-# RTL_INCLUDES, CELL_LIB, MACRO_LIBS, THREADS, SYNTH_TOOL.
+# Arguments: netlist, word-level netlist of synthesis, stages folder, work folder. Environment (from
+# flow.mk): DESIGN_TOP, RTL_FILES, RTL_INCLUDES, CELL_LIB, MACRO_LIBS, THREADS, SYNTH_TOOL.
 set -euo pipefail
 
 netlist=$(realpath "$1")
-stages=$(realpath "$2")
+words=$(realpath "$2")
+stages=$(realpath "$3")
 root=$(pwd)
-mkdir -p "$3"
-work=$(realpath "$3")
+mkdir -p "$4"
+work=$(realpath "$4")
 libs=($CELL_LIB $MACRO_LIBS)
 clocks="['clk_core', 'clk_pix', 'clk_reg']"
+liberty="[$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
 
 # eqcheck refuses paths through links and inputs in its own folder: it runs in the real folder,
 # with every input one folder below
-rm -rf "$work/in"
+rm -rf "$work/in" "$work"/*.json "$work"/*.log
 mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
 
-# Reference without the scan outputs, which the RTL ties low and the chains rewire
+# ----------------------------------------------------------------------
+# References
+# ----------------------------------------------------------------------
+
+# RTL reference without the scan outputs, which the RTL ties low and the chains rewire
 lib_flags=()
 for lib in "${libs[@]}"; do
   lib_flags+=(--lib "$lib")
@@ -33,30 +39,41 @@ done
 (cd "$root" && $SYNTH_TOOL ref --top "$DESIGN_TOP" "${lib_flags[@]}" "${includes[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/reference.v" $RTL_FILES) > "$work/reference.log" 2>&1
 
-# The same outputs off a copy of the netlist: the port becomes a plain wire
-python3 - "$netlist" "$work/in/netlist.v" "$DESIGN_TOP" <<'PYTHON'
+# The same outputs off copies of the netlist and of the word-level netlist: the port becomes a plain wire
+drop_scan_out() {
+  python3 - "$1" "$2" "$DESIGN_TOP" <<'PYTHON'
 import re, sys
 source, target, top = sys.argv[1:4]
 text = open(source).read()
 module = re.search(r"module\s+%s\s*\((.*?)\);" % re.escape(top), text, re.S)
 ports = [port.strip() for port in module.group(1).split(",") if port.strip() != "scan_out"]
 text = text[:module.start(1)] + ",\n    ".join(ports) + text[module.end(1):]
-text, count = re.subn(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", lambda m: "wire %sscan_out;" % (m.group(1) or ""), text)
+declared = re.search(r"\bwire\s+(\[[^\]]*\]\s*)?scan_out\s*;", text)
+replace = (lambda m: "") if declared else (lambda m: "wire %sscan_out;" % (m.group(1) or ""))
+text, count = re.subn(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", replace, text)
 if count != 1:
     sys.exit("scan_out declaration not found in " + source)
 open(target, "w").write(text)
 PYTHON
+}
+drop_scan_out "$netlist" "$work/in/netlist.v"
+drop_scan_out "$words" "$work/in/words.v"
 
 # Findings of x or undriven values would need dont_care; they are shown, not hidden
 grep -E "^(x|undriven|full_case|parallel_case)\b" "$work/in/findings.txt" || true
 
-cat > "$work/job.yaml" <<YAML
+# ----------------------------------------------------------------------
+# Jobs
+# ----------------------------------------------------------------------
+
+# Design: the RTL against the netlist at every output and macro pin, registers free
+cat > "$work/design.yaml" <<YAML
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
   - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: '$DESIGN_TOP'
 verilog_design2_top: '$DESIGN_TOP'
-liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]
+liberty_files: $liberty
 mode: replace
 golden_x: free
 coarse_cells: true
@@ -66,12 +83,59 @@ constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: 1800
-report_json: 'report.json'
+report_json: 'design.json'
 YAML
+
+# Registers: every flip-flop and latch paired with the word-level netlist, next state by next state.
+# The word level keeps the RTL's products and sums whole, which the checker proves against the
+# netlist's radix-4 trees. The stages are left out because they only slow this job down.
+cat > "$work/registers.yaml" <<YAML
+input_paths:
+  - ['in/words.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: '$DESIGN_TOP'
+verilog_design2_top: '$DESIGN_TOP'
+liberty_files: $liberty
+coarse_cells: words
+registers: paired
+mode: strict
+clock: $clocks
+control_rule: off
+constants: {scan_en: 0}
+threads: $THREADS
+budget_wall_s: 900
+report_json: 'registers.json'
+YAML
+
+# ----------------------------------------------------------------------
+# Runs and summary
+# ----------------------------------------------------------------------
 
 cd "$work"
 status=0
-eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
-tail -5 eqcheck.log
-echo "eqcheck exit $status"
+for job in registers design; do
+  job_status=0
+  eqcheck --config $job.yaml > $job.log 2>&1 || job_status=$?
+  python3 - $job $job_status <<'PYTHON' || status=1
+import json, os, re, sys
+job, code = sys.argv[1], int(sys.argv[2])
+if not os.path.exists(job + ".json"):
+    print("equivalence %s: FAIL (exit %d), no report" % (job, code))
+    sys.exit(1)
+report = json.load(open(job + ".json"))
+if code == 0 and report["verdict"] == "EQUIVALENT":
+    points = report["designs"][0]["compare_points"]
+    pairing = "registers paired" if job == "registers" else "registers free"
+    print("equivalence %s: pass, %d compare points (%d outputs, %d macro pins, %d register pins), %d flip-flops and latches, %s"
+          % (job, report["comparison"]["compare_points_compared"], points["top_outputs"], report["counted"]["box_pins_compared"],
+             points["sequential_inputs"], report["counted"]["stores"][1], pairing))
+    sys.exit(0)
+print("equivalence %s: FAIL (exit %d), %s" % (job, code, report["why"] or report["verdict"]))
+for difference in report["comparison"]["differences"]:
+    point = re.sub(r"\$_[A-Z0-9_]+_?(:\w+)?$", "", difference["candidate"])
+    print("equivalence %s: differs at %s" % (job, point))
+sys.exit(1)
+PYTHON
+  tail -1 $job.log
+done
 exit $status

@@ -7,6 +7,7 @@
 set top       $::env(DESIGN_TOP)
 set out_dir   $::env(FLOW_DIR)
 set netlist   $::env(SYNTH_NETLIST)
+set words     $::env(SYNTH_WORD_NETLIST)
 set_thread_count $::env(THREADS)
 
 # ----------------------------------------------------------------------
@@ -50,8 +51,11 @@ foreach sdc $::env(SYNTH_SDC) {
 # Build and write
 # ----------------------------------------------------------------------
 
-synthesize -stages $out_dir/synth_stages
+# The word-level netlist keeps the RTL's operators with the netlist's flip-flop names, so that the
+# equivalence job can pair every register; it leaves the netlist as it is
+synthesize -stages $out_dir/synth_stages -words $words
 report_results                > $out_dir/synth_results.rpt
+report_estimate               > $out_dir/synth_estimate.rpt
 report_cell_usage -flat       > $out_dir/synth_cells.rpt
 report_checks -path_count 20  > $out_dir/synth_paths.rpt
 write_netlist -flat -paths $netlist
