@@ -41,7 +41,7 @@ unit-%:
 # ----------------------------------------------------------------------
 
 .PHONY: ci-flow early
-ci-flow: place place-def eqcheck early check-floorplan
+ci-flow: place place-def equivalence early check-floorplan
 
 early: $(FLOW_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def

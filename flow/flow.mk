@@ -78,9 +78,10 @@ flow-always:
 # Synthesis
 # ----------------------------------------------------------------------
 
-SYNTH_NETLIST = $(FLOW_DIR)/$(DESIGN_TOP).synth.v
+SYNTH_NETLIST      = $(FLOW_DIR)/$(DESIGN_TOP).synth.v
+SYNTH_WORD_NETLIST = $(FLOW_DIR)/$(DESIGN_TOP).word.v
 SYNTH_KEEP_MODULES ?= sensor_ring sampler calib_store value_ring locator tile_cache warp reg_port regs mbist
-export SYNTH_NETLIST SYNTH_KEEP_MODULES
+export SYNTH_NETLIST SYNTH_WORD_NETLIST SYNTH_KEEP_MODULES
 
 $(STAMPS)/synth: flow-always
 	$(call stamp,$(RTL_FILES) $(SDC_func) $(SYNTH_SCRIPT) $(CELL_LIB) $(MACRO_LIBS),$(SYNTH_DONT_USE) $(RTL_INCLUDES) $(SYNTH_KEEP_MODULES))
@@ -302,10 +303,25 @@ final-picture: $(FLOW_DIR)/layout.png
 # Equivalence of the placed netlist with the RTL
 # ----------------------------------------------------------------------
 
-# Only a proof passes: any other end of the check fails the target
-.PHONY: eqcheck
-eqcheck: $(FLOW_DIR)/3_place.v $(SYNTH_NETLIST)
-	$(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(FLOW_DIR)/synth_stages $(FLOW_DIR)/equivalence
+# Only a proof passes: any other end of either job fails the target. The design job compares the
+# outputs and macro pins with the RTL, the register job every register's next state. CI proves the
+# placed netlist; EQUIV_NETLIST=build/flow/6_final.v proves the final one.
+EQUIV_NETLIST ?= $(FLOW_DIR)/3_place.v
+.PHONY: equivalence equivalence-test
+equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $(SYNTH_WORD_NETLIST) $(FLOW_DIR)/synth_stages $(FLOW_DIR)/equivalence
+
+# A product register that loads its lower neighbour must fail both jobs, and the register job must name it
+EQUIV_FAULT_DIR = $(FLOW_DIR)/equivalence_fault
+equivalence-test: $(FLOW_DIR)/3_place.v $(SYNTH_NETLIST)
+	@mkdir -p $(EQUIV_FAULT_DIR)
+	sed -f tests/cases/product_register_fault.sed $(FLOW_DIR)/3_place.v > $(EQUIV_FAULT_DIR)/3_place.v
+	@! cmp -s $(FLOW_DIR)/3_place.v $(EQUIV_FAULT_DIR)/3_place.v || { echo "equivalence-test: the fault did not apply"; exit 1; }
+	@! $(EQUIV_RUN) $(EQUIV_FAULT_DIR)/3_place.v $(SYNTH_WORD_NETLIST) $(FLOW_DIR)/synth_stages $(EQUIV_FAULT_DIR)/work \
+	  > $(EQUIV_FAULT_DIR)/equivalence_test.log 2>&1
+	@grep -q "^equivalence registers: differs at u_locator.g_edge\[0\].u_edge.product_x\[12\]$$" $(EQUIV_FAULT_DIR)/equivalence_test.log
+	@grep -q "^equivalence design: FAIL" $(EQUIV_FAULT_DIR)/equivalence_test.log
+	@echo "equivalence-test: the faulty product register fails as expected"
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets

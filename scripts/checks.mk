@@ -14,7 +14,8 @@ MACRO_LIBS_typ = $(filter-out $(firstword $(LIBS_typ)),$(LIBS_typ))
 
 .PHONY: checks checks-test
 checks: scan-flush fourstate bist-fault crossing-count macro-power
-checks-test: scan-flush-test fourstate-test bist-fault-test crossing-count-test macro-power-test clock-report-test
+checks-test: scan-flush-test fourstate-test bist-fault-test crossing-count-test macro-power-test clock-report-test \
+             equivalence-test
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
