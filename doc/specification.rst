@@ -1163,3 +1163,43 @@ a part unchecked, the table says so.
 The figures marked run S4 in this document come from its report, the reports of its checks and the logs
 of the layout that it checked.
 
+The rtl check leaves the same 586 next states to random cycles in runs S4 to S7 and in run E1, which
+repeated it on an unchanged netlist. They belong to the registers below, each loaded from a product or
+from a sum of four terms. Synthesis builds every product in radix-4 digits and merges the sums around
+it, and each sum of several terms, into one adder tree with a single carry network. No synthesis setting
+gives another form, and the check's sweep finds no point inside such a tree that matches the RTL's
+operators, so every bit above the tree's lowest columns stays undecided. The table lists the registers
+with their undecided bits and the operator that loads them (s for signed operands).
+
+.. table:: Registers whose next states the rtl check leaves to random cycles
+
+   =================================================  ====  =============================================
+   Registers                                          Bits  Loaded from
+   =================================================  ====  =============================================
+   ``u_locator.g_edge[*].u_edge.product_x``            100  product of 11 x 15 bits (s), five edges
+   ``u_locator.g_edge[*].u_edge.product_y``            100  product of 11 x 15 bits (s), five edges
+   ``u_locator.u_blend.product[*]``                     84  six products of 12 x 11 bits (s)
+   ``u_sampler.mix_top``, ``u_sampler.mix_bottom``      12  product of 10 x 6 bits added to or taken from
+                                                            the near pixel
+   ``u_sampler.mixed``                                  15  product of 16 x 6 bits added to or taken from
+                                                            the near row
+   ``u_sampler.product_low``, ``product_high``          39  products of 22 x 6 bits
+   ``u_warp.u_interpolate.d_twist[*]``                   7  sum of four corner values
+   ``u_warp.u_interpolate.b1_top[*]``, ``b1_rise``      75  products of 11 x 10 and 12 x 10 bits (s) with
+                                                            the shifted row values
+   ``u_warp.u_interpolate.pixel_data``                  30  product of 19 x 10 bits (s) with the top row
+                                                            and the rounding
+   ``u_warp.u_source.p1_square_step``                   17  product of 8 x 17 bits (s)
+   ``u_warp.u_source.p3_linear_step``, ``p3_quad*``     53  products of 24 x 8 and 24 x 9 bits (s)
+   ``u_warp.u_source.p6_offset_*``                      54  products of 11 x 12 and 11 x 13 bits (s)
+   =================================================  ====  =============================================
+
+The flow's equivalence job (``make equivalence``) proves these registers too. Its register job pairs
+each of the 9,109 flip-flops and 14 clock gate latches with the word-level netlist that synthesis writes,
+which keeps the RTL's operators whole under the netlist's register names, and proves every next state
+at 31,060 compare points. Its design job proves the netlist equal to the RTL at the 67 outputs and 3,624
+macro inputs with the registers free. Run E1 passed both jobs on the placed and on the final netlist,
+so no register of the block rests on simulation alone. The register job takes the word-level netlist's
+account of the register bits that synthesis removed (equal or constant ones) on trust, and those are
+covered by the design job alone.
+

@@ -57,8 +57,17 @@ What is left out or open besides the pending row:
   layout of S6: the extra rules left no marker, and 13 density minima fail (97 markers), since the block
   carries no fill; the chip's fill must add it (Dewarper Integration Notes, section 9). The 2,903 markers of the
   main deck inside the kit's memory layouts are not counted by the sign-off.
-- The equivalence of the final netlist with the RTL is proved for 8,516 of 9,102 registers' next states;
-  the other 586 rest on 64 random runs of 20,000 cycles without a difference.
+- The sign-off's own comparison with the RTL proves 8,516 of 9,102 registers' next states and leaves
+  the other 586 to 64 random runs of 20,000 cycles (S4 to S7, and run E1 on the same netlist). They are
+  the registers loaded from products or from a sum of four terms: the locator's edge products (200 bits)
+  and color products (84), the sampler's blend and gain products (66), the warp's interpolation (112)
+  and its lens-map products (124). Synthesis builds every product in radix-4 digits and each such sum
+  as one adder tree, and no setting gives another form, so the sign-off's sweep finds nothing inside
+  them to match with the RTL's operators. `make equivalence` proves all 9,109 flip-flops and 14 clock
+  gate latches register by register, these included, and the whole netlist at its outputs and macro
+  pins, on the placed and on the final netlist (run E1, `runs/05_equivalence.rst`). So no register
+  rests on simulation alone, but the sign-off's note stays, since its check does not take that proof.
+  The specification lists the registers in section 13.
 - Power activity comes from a simulation without cell delays, so glitch power is left out, and the power
   of idle macro ports is an estimate from the typical Liberty (31 mW added).
 - The design has 1.6 times the planned 33,000 cells, which is why the die is larger than the plan's
@@ -79,6 +88,7 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 |---|---|
 | `make -j 5 test` | the model's self-test and bank check, the floorplan check's failing case, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage` (the test command of CI) |
 | `make ci-flow` | synthesis through placement with scan, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check |
+| `make equivalence` | the placed netlist proved equal to the RTL at every output and macro pin, and every register's next state proved against the word-level netlist of synthesis; `EQUIV_NETLIST=build/flow/6_final.v` proves the final netlist, and `make equivalence-test` shows both jobs failing on a faulty product register |
 | `make flow` | the whole layout to `build/flow/6_final.gds` |
 | `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
 | `make checks` | the project's own checks: scan flush through all eight chains, four-state run, self-test against stuck cells, band crossing count, idle macro power; `make checks-test` shows each failing on a bad input |
