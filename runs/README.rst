@@ -39,6 +39,7 @@ report was replaced by the next run).
    V1     hand-off views of S6 read back           views only      +0.03   0      +0.09   -         -    -           ``05_views.rst``
    W1     layout of S4, workload of ``90670b3``    power           -       -      -       -         -    -           ``06_power_workload.rst``
    W2     layout of S4, workload of ``cd1bdc4``    power, IR       -       -      -       -         -    -           ``06_power_workload.rst``
+   E1     register-by-register equivalence job     rtl check only  -       -      -       -         -    -           ``07_equivalence.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given

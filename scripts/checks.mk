@@ -17,7 +17,7 @@ MACRO_LIBS_typ = $(filter-out $(CELL_LIB_typ),$(LIBS_typ))
 .PHONY: checks checks-test
 checks: scan-flush fourstate bist-fault bist-fault-final crossing-count macro-power
 checks-test: scan-flush-test fourstate-test bist-fault-test bist-fault-final-test crossing-count-test macro-power-test \
-             clock-report-test views-check-test
+             clock-report-test views-check-test equivalence-test
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
