@@ -22,7 +22,7 @@ include scripts/checks.mk
 
 # The project's own checks, then the bench on the RTL through the sign-off command
 .PHONY: test
-test: model-check check-floorplan-test unit bist-fault
+test: model-check check-floorplan-test global-route-check-test unit bist-fault
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test
 
 # Unit benches of the locator, the back end, the front end and the register block

@@ -207,6 +207,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock buffers keep their padding through every later legalisation
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    lappend clock_buffers $inst
+  }
+}
+set_placement_padding -instances $clock_buffers -left $clock_buffer_padding -right $clock_buffer_padding
+
 global_connect
 detailed_placement
 
@@ -243,5 +252,32 @@ report_clock_skew
 report_clock_skew -hold
 report_clock_latency
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+
+# Clock buffers near each memory's clock pins
+set radius [expr {$clock_pin_radius * [$block getDbUnitsPerMicron]}]
+set buffer_places {}
+foreach buffer [$block getInsts] {
+  if {[string match clkbuf* [$buffer getName]]} {
+    set box [$buffer getBBox]
+    lappend buffer_places [list [$box xCenter] [$box yCenter]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set near {}
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    set index 0
+    foreach place $buffer_places {
+      if {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) <= $radius && $index ni $near} {
+        lappend near $index
+      }
+      incr index
+    }
+  }
+  puts "clock buffers within $clock_pin_radius um of the clock pins of [$inst getName]: [llength $near]"
+}
 
 write_db $::env(FLOW_DIR)/4_cts.odb

@@ -216,6 +216,10 @@ create_blockage -region [list $core_left $n_outer_top [expr {$core_left + $tier_
 set s_outer_left [expr {$core_right - $tier_width(s_outer)}]
 create_blockage -region [list [expr {$s_outer_left - $macro_halo}] $core_bottom $core_right $s_outer_bottom]
 
+# The supply buses along the north and south core edges take the rows under them
+create_blockage -region [list $core_left $core_bottom $core_right [expr {$core_bottom + $edge_bus_height}]]
+create_blockage -region [list $core_left [expr {$core_top - $edge_bus_height}] $core_right $core_top]
+
 # ----------------------------------------------------------------------
 # Band regions
 # ----------------------------------------------------------------------

@@ -182,9 +182,12 @@ cts: $(FLOW_DIR)/4_cts.odb
 $(STAMPS)/global_route: flow-always $(FLOW_DIR)/4_cts.odb
 	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(ROUTE_SETTINGS) $(SDC_ALL),)
 
+# The last route of the stage must leave no gcell edge over its adjusted capacity: its congestion table
+# totals zero, and no overflow line follows it
 $(FLOW_DIR)/5_1_global_route.odb: $(STAMPS)/global_route
 	$(call run_layout,flow/global_route.tcl,5_1_global_route)
 	@grep -E "^stage" $(FLOW_DIR)/5_1_global_route.log
+	@awk -f scripts/global_route_check.awk $(FLOW_DIR)/5_1_global_route.log || { rm -f $@; exit 1; }
 
 $(STAMPS)/route: flow-always $(FLOW_DIR)/5_1_global_route.odb
 	$(call stamp,$(FLOW_DIR)/5_1_global_route.odb flow/route.tcl $(ROUTE_SETTINGS) $(SDC_ALL),)
@@ -193,9 +196,16 @@ $(FLOW_DIR)/5_2_route.odb: $(STAMPS)/route
 	$(call run_layout,flow/route.tcl,5_2_route)
 	@grep -E "^(stage|route)" $(FLOW_DIR)/5_2_route.log
 
-.PHONY: global-route route
+.PHONY: global-route route global-route-check-test
 global-route: $(FLOW_DIR)/5_1_global_route.odb
 route: $(FLOW_DIR)/5_2_route.odb
+
+# The last table of run S6's global route, one edge a track over, must fail the overflow check
+global-route-check-test:
+	@mkdir -p $(FLOW_DIR)
+	@! awk -f scripts/global_route_check.awk tests/cases/global_route_overflow.log > $(FLOW_DIR)/global_route_check_test.log
+	@grep -q "^global route: overflow after the last route: Total .* 1 /  0 /  1" $(FLOW_DIR)/global_route_check_test.log
+	@echo "global-route-check-test: the overflow of run S6 fails as expected"
 
 # ----------------------------------------------------------------------
 # Final layout

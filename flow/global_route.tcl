@@ -85,4 +85,13 @@ if {[catch {check_placement -verbose} result]} {
   fail "placement is not legal: $result"
 }
 
+# The incremental routes after repair and diodes move no other net, and leave a few gcell edges a
+# track over; a last whole route, whose guides detailed routing follows, settles them. The make rule
+# reads its congestion table
+if {[catch {global_route -congestion_report_file $congestion -verbose} result]} {
+  fail "global routing overflows ($result); see $congestion"
+}
+estimate_parasitics -global_routing
+report_stage global_route_final
+
 write_db $::env(FLOW_DIR)/5_1_global_route.odb

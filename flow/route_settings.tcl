@@ -18,18 +18,25 @@ set cts_cluster_size          8
 set cts_max_skew              0.15
 set cts_max_slew              0.18
 
+# Clock buffers stand apart by this many sites on each side, so that the strong ones at the memories'
+# clock pins do not bunch on one stretch of rail
+set clock_buffer_padding      2
+set clock_pin_radius          50.0
+
 # Sign-off extracts the slow corner with 12% more capacitance than the flow's nominal rules, which
 # cost up to 0.35 ns on long paths; setup repair keeps more than that in hand, since at 0.3 ns a
 # changed route left one memory read path 10 ps short at sign-off
 set setup_margin              0.4
 
-# Hold margins before routing; the memories' pins get 0.1 ns more, and the routed repair settles the rest
+# Hold margins before routing; the memories' pins get 0.1 ns more, and the routed repair settles the rest.
+# The routed repair keeps 0.15 ns, since routing the hold cells takes back some 15 ps and the
+# sign-off's fast extraction, at 0.88 times the rules' capacitance, some 35 ps more
 set hold_margin               0.03
 set macro_hold_uncertainty    0.15
 set macro_setup_uncertainty   0.25
 set macro_clock_pins          {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set hold_cells                {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set routed_hold_margin        0.03
+set routed_hold_margin        0.15
 
 # ----------------------------------------------------------------------
 # Buffer trees of test and reset nets

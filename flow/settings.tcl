@@ -92,6 +92,22 @@ set supply_tap_offset         15.0
 set macro_strap_width         2.0
 set macro_strap_pitch         20.16
 
+# The memories of a tier abut, so their grids end at the memories' east and west edges, but where a
+# seam between two memories lies under a TopMetal1 strap (power_grid.tcl)
+set macro_grid_halo           {0.0 10.0 0.0 10.0}
+set macro_seam_clearance      0.5
+
+# Metal5 buses along the north and south core edges spread each tap's current over every TopMetal1
+# strap of its rail. No cell is placed under them, and each bus keeps clear of the first free row's rail
+set edge_bus_height           22.68
+set edge_bus_width            8.6
+set edge_bus_gap              2.0
+set edge_bus_clearance        1.0
+
+# The outer bus of each edge is the rail of the grid's last Metal5 strap there, which it covers
+set edge_bus_outer(south)     VSS
+set edge_bus_outer(north)     VDD
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
