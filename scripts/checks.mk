@@ -261,3 +261,14 @@ virus-activity-test:
 	@! python3 scripts/virus_activity.py $(VIRUS_BAD_DIR) > $(CHECKS_DIR)/virus_activity_test.log
 	@grep -q "has no register of locator divisor$$" $(CHECKS_DIR)/virus_activity_test.log
 	@echo "virus-activity-test: the activity without the divisor fails as expected"
+
+# ----------------------------------------------------------------------
+# Metal5 over the tiers and the edge strips in global route
+# ----------------------------------------------------------------------
+
+.PHONY: metal5-use
+metal5-use: THREADS = $(CHECK_THREADS)
+metal5-use: $(FLOW_DIR)/5_1_global_route.odb
+	@mkdir -p $(CHECKS_DIR)
+	METAL5_USE_LAYOUT=$< $(LAYOUT_RUN) scripts/metal5_use.tcl > $(CHECKS_DIR)/metal5_use.log 2>&1 || { tail -5 $(CHECKS_DIR)/metal5_use.log; exit 1; }
+	@grep "^metal5 use" $(CHECKS_DIR)/metal5_use.log
