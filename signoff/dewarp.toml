@@ -163,3 +163,58 @@ from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 6.68
 macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.08
+
+# ----------------------------------------------------------------------
+# Faults for the project's own checks
+# ----------------------------------------------------------------------
+
+# Each own check runs on a copy whose input carries the fault that its failing case keeps, and must
+# fail with the message given; make keeps the damaged input as it is (-o)
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "sed -i -f tests/cases/scan_chain_cut.sed build/flow/3_place.v"
+command = "make -o build/flow/3_place.v scan-flush"
+says    = "pattern never arrives intact"
+needs   = ["build/flow/3_place.v", "build/flow/3_global.log"]
+
+[[fault]]
+name    = "crossing_narrow"
+build   = "sed -i -f tests/cases/crossing_narrow.sed build/flow/3_place.def"
+command = "make -o build/flow/3_place.def crossing-count"
+says    = "the east crossing needs"
+needs   = ["build/flow/3_place.def"]
+
+[[fault]]
+name    = "floorplan_bad"
+build   = "cp tests/cases/floorplan_bad.def build/flow/3_place.def"
+command = "make -o build/flow/3_place.def check-floorplan"
+says    = "turns its pins south"
+needs   = ["build/flow/3_place.def"]
+
+[[fault]]
+name    = "global_route_overflow"
+build   = "cp tests/cases/global_route_overflow.log build/flow/5_1_global_route.log"
+command = "awk -f scripts/global_route_check.awk build/flow/5_1_global_route.log"
+says    = "overflow after the last route"
+
+[[fault]]
+name    = "fourstate_write_pointer_reset"
+build   = "patch -p1 < tests/cases/fourstate_write_pointer_reset.patch"
+command = "make fourstate"
+says    = "unknown after reset: u_sensor_ring.write_pointer"
+
+[[fault]]
+name    = "mbist_no_read"
+build   = "patch -p1 < tests/cases/mbist_no_read.patch"
+command = "make bist-fault"
+says    = "ERROR self-test result with faulty tile macros"
+release = true
+
+[[fault]]
+name    = "mbist_no_read_netlist"
+build   = "sed -i -f tests/cases/mbist_no_read_netlist.sed build/flow/6_final.v"
+command = "make -o build/flow/6_final.v bist-fault-final"
+says    = "ERROR self-test result with faulty tile macros"
+needs   = ["build/flow/6_final.v"]
+release = true
