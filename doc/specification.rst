@@ -963,9 +963,13 @@ Most of the traffic crosses in the west gap, not at the east end that the plan e
 calibration reads and core value writes make up most of it, with 261 of their 310 nets in the west gap.
 The sensor ring, which feeds the sampler, and the calibration store both sit at the west end of the inner
 tiers, so the west gap is the shorter way for them. Only the locator's quads and fill handshake keep to
-the east end. The global route of run S4's layout ends with one track of overflow, on one gcell edge at
-(612, 1,238) um. That edge lies in the tightest area of the route, in band A above calibration bank 2 and
-away from both crossings. The detailed route has no marker.
+the east end. The global route of run S4's layout ended with one track of overflow, on one gcell edge at
+(612, 1,238) um, in band A above calibration bank 2 and away from both crossings, where the cells that
+drive the bank's address, enable and clock pins crowd Metal3. The incremental routes after repair and
+antenna diodes route only the nets that these touched, and cannot move others to clear such an edge. The
+global route stage therefore ends with a whole route, whose guides the detailed router follows, and its
+make rule fails if that route leaves any gcell edge over its adjusted capacity. From run G1 on it leaves
+none, and the detailed route has no marker.
 
 11.4 Pins and layers
 --------------------
@@ -999,20 +1003,33 @@ The block has one supply pair, ``VDD`` and ``VSS`` (1.2 V typical). The macros' 
    Metal5           east-west  1.0         52.92        straps over the logic, 14 rows apart, midway
                                                         between two followpins
    Metal5           east-west  2.0         20.16        straps across every macro's Metal4 supply pins
+   Metal5           east-west  8.6         one a rail   buses along the north and south core edges,
+                                                        ``VSS`` outside on the south edge, ``VDD`` on
+                                                        the north, in six rows kept free of cells
    TopMetal1        north-     4.0         60.13        straps over the full height, ``VDD`` from x =
                     south                               75.18 um and ``VSS`` from x = 105.25 um
+   TopMetal1        north-     4.0         60.13        second straps a quarter pitch east of the
+                    south                               first, ``VDD`` from x = 90.2 um and ``VSS``
+                                                        from x = 120.3 um, joined to Metal5 only
    Metal5,          ring       5.0         spacing 2.0  ring 2 um outside the core, Metal5 on the north
    TopMetal1                                            and south sides, TopMetal1 on the east and west
    ===============  =========  ==========  ===========  ==============================================
 
-Via stacks join the followpins to TopMetal1 over the logic, Metal5 meets TopMetal1 wherever they cross,
-and the macro straps join the macros' Metal4 pins. The Metal5 straps stay narrow and between
-followpins, since a wider strap or one over a followpin leaves the followpins' via stacks no room. The
-TopMetal1 pitch is a fifteenth of a third of the die width, rounded to 10 nm, so that a ``VDD`` strap
-lies under each ``VDD`` tap and a ``VSS`` strap half a pitch east under each ``VSS`` tap (section 12.2).
-In the layout of run S4 both nets are connected. Its grid stage reported 10 places, all on ``VDD`` at
-x = 1,155.5 um over the east end of sensor ring bank 2, where no via from Metal5 to TopMetal1 was
-inserted.
+Via stacks join the followpins to the first TopMetal1 straps over the logic, Metal5 meets TopMetal1
+wherever they cross, and the macro straps join the macros' Metal4 pins. The Metal5 straps stay narrow and
+between followpins, since a wider strap or one over a followpin leaves the followpins' via stacks no room.
+The second TopMetal1 straps have no via stack, so they take no track of Metal1 to Metal4. The TopMetal1
+pitch is a fifteenth of a third of the die width, rounded to 10 nm, so that a ``VDD`` strap lies under
+each ``VDD`` tap and a ``VSS`` strap half a pitch east under each ``VSS`` tap (section 12.2). The edge buses
+carry each tap's current to every TopMetal1 strap of its rail, where the ring and the 1 um Metal5 straps
+alone left it to the one strap beneath the tap. The rows under the buses hold no cell, and the via stacks of
+their followpins are taken out where they would cross the other rail's bus.
+
+A macro grid ends at its memory's east and west edges. The memories of a tier abut, and where an edge lies
+under a TopMetal1 strap the grid reaches 0.5 um past the strap, so that the strap meets a whole Metal5
+strap. Run S4's grid stage had reported 10 places on ``VDD`` at x = 1,155.5 um over sensor ring bank 2,
+where bank 3's grid cut bank 2's straps under a strap and no via from Metal5 to TopMetal1 was inserted.
+The grid stage now reports none (runs G1 to G3, ``runs/08_ir_hot_spots.rst``).
 
 12.2 Supply taps
 ----------------
@@ -1174,6 +1191,34 @@ voltages that the two runs' checks write, the locator's cells drop at most 10.3 
 on ``VSS`` in W2, against 9.7 mV and 9.8 mV in S4, so the added activity raises the locator by about
 0.5 mV and does not make it the hot spot. The analysis gives the drop at each point, not the parts of the
 budget above, which were not measured separately.
+
+A hot spot is a group of 10 um bins whose worst drop stands at least 0.25 mV above the mean of the bins
+within 150 um around it (``python3 scripts/ir_hotspots.py`` on a run's outputs, which also lists the cells
+and units under each). On the layout of S4 and S6 (run W2) the largest lie in the strips just past the
+halo on the memory tiers' pin sides, where the memories' pin registers and the clock buffers that drive
+them sit at 30 to 50 mW/mm2, and at one strong clock buffer in the west gap. The largest excess is
+1.43 mV, in band B above the west end of sensor ring bank 2. Most of the drop, though, grew with the
+distance from the taps, since each tap fed the one TopMetal1 strap beneath it. The edge buses and the
+second TopMetal1 straps of section 12.1 answer both, and run G3 (commit ``7519c75``) gives the following on
+the present workload.
+
+.. table:: Worst static drop before and after the grid changes, runs W2 and G3
+
+   ======  ===  ==========  ========  ============  =========================
+   Rail    Run  Worst (mV)  Share     Average (mV)  Largest hot spot excess
+   ======  ===  ==========  ========  ============  =========================
+   VDD     W2   10.86       0.905 %   8.78          1.43 mV
+   VSS     W2   10.93       0.911 %   8.96          1.11 mV
+   VDD     G3   6.82        0.568 %   5.51          0.92 mV
+   VSS     G3   6.86        0.572 %   5.46          0.72 mV
+   ======  ===  ==========  ========  ============  =========================
+
+At 1.25 times the workload's power the worst drop of G3 would be 0.715 %, against 2 %. Each hot spot of W2
+drops by 3.3 to 4.3 mV, and its excess over its surroundings by a third or more. Padding the clock buffers by
+two sites did not move them away from the memories' clock pins, since the leaves there drive the pin
+registers beside each memory (83 buffers within 50 um of the 16 memories' clock pins, against 84 in S6).
+Setup and hold stay above their former slack, at +0.409 ns and +0.109 ns in G3. The record is
+``runs/08_ir_hot_spots.rst``.
 
 12.4 Idle memory ports
 ----------------------
