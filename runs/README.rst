@@ -40,10 +40,14 @@ report was replaced by the next run).
    W1     layout of S4, workload of ``90670b3``    power           -       -      -       -         -    -           ``06_power_workload.rst``
    W2     layout of S4, workload of ``cd1bdc4``    power, IR       -       -      -       -         -    -           ``06_power_workload.rst``
    E1     register-by-register equivalence job     rtl check only  -       -      -       -         -    -           ``07_equivalence.rst``
+   G1     edge buses, workload of S4               power, IR       -       -      -       -         -    -           ``08_ir_hot_spots.rst``
+   G2     G1 with a last whole global route        grid to slack   +0.47   0      -0.02   0         -    -           ``08_ir_hot_spots.rst``
+   G3     second straps, hold margin ``7519c75``   slack, IR       +0.41   0      +0.11   0         -    -           ``08_ir_hot_spots.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
-varied calibration and lens terms.
+varied calibration and lens terms. G1 to G3 ran single checks on the grid changes of
+``08_ir_hot_spots.rst``, without the kit's decks.
 
 The cell count moved between runs because the RTL was made smaller while the layout was brought up;
 ``04_cell_count.rst`` records how. The slacks of V1 are those of the final netlist timed with the
