@@ -82,7 +82,9 @@
       "+test=windows",
       "+test=span",
       "+test=stream",
-      "+test=fold"
+      "+test=fold",
+      "+test=ignored",
+      "+test=assertion"
     ]
   },
   "spec": "doc/specification.rst",

@@ -217,6 +217,8 @@ module dewarp_tb;
       "stream":    return 6.0e6;
       "span":      return 8.0e6;
       "fold":      return 4.0e6;
+      "ignored":   return 8.0e6;
+      "assertion": return 6.0e6;
       default:     return 1.0e5;
     endcase
   endfunction
@@ -1499,6 +1501,265 @@ module dewarp_tb;
   endtask
 
   // ==========================================================================
+  // Run: ignored lines of any length, and bist_start during the self-test
+  // ==========================================================================
+
+  // Lines of a few pixels, back to back. They are driven 1 ns after the falling
+  // edge, once the idle feeder has cleared the strobes on that edge.
+  task automatic send_short_lines(input int lines, input int pixels, input string label);
+    wait_feed_idle(label);
+    waiting_for = label;
+    for (int line = 0; line < lines; line++) begin
+      for (int x = 0; x < pixels; x++) begin
+        @(negedge clk_pix);
+        #1;
+        if (x == 0 && !pix_ready) begin
+          fail($sformatf("%s: pix_ready low before line %0d", label, line));
+          return;
+        end
+        pix_valid = 1'b1;
+        pix_sof   = 1'b0;
+        pix_eol   = x == pixels - 1;
+        pix_data  = source_pixel(PATTERN_GARBAGE, x, line);
+      end
+    end
+    @(negedge clk_pix);
+  endtask
+
+  task automatic run_ignored();
+    localparam int BIST_OPERATIONS = 10 * (512 + 512 + 512 + 256);
+    realtime bist_start_ns;
+    realtime bist_ns;
+    load_table(TABLE_TOP);
+    load_calibration_file(BENCH_CALIBRATION);
+    power_up();
+
+    // with run clear a whole window is freed unused and closes at its line 511
+    queue_window(WINDOW_LINES);
+    wait_feed_idle("window with run clear");
+
+    // A line that took a ring slot would fill the ring within four short
+    // lines, long before the core side could free them.
+    send_short_lines(64, 1, "lines of one pixel after line 511");
+    send_short_lines(32, 2, "lines of two pixels after line 511");
+    send_short_lines(16, 3, "lines of three pixels after line 511");
+    queue_lines(WINDOW_LINES, 4, 1'b0);
+    wait_feed_idle("whole lines after line 511");
+    check_register(ADDRESS_STATUS, 32'h0, 32'h0000_070F, "STATUS after the lines beyond the window");
+
+    // A bist_start written while the self-test runs is ignored, so the test
+    // runs once, for its usual time, and every macro passes.
+    waiting_for = "self-test with bist_start written again";
+    reg_write(ADDRESS_CONTROL, CONTROL_BIST);
+    bist_start_ns = $realtime;
+    poll_status(STATUS_BIST_BUSY, 1'b1, 20, "bist_start with run clear");
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reg_write(ADDRESS_CONTROL, CONTROL_BIST);
+      check_register(ADDRESS_STATUS, 32'h200, 32'h0000_0300, "bist_start written during the self-test");
+      #(30000.0 + $urandom_range(1000) * 1.37);
+    end
+    poll_status(STATUS_BIST_DONE, 1'b1, 2000, "self-test with bist_start written again");
+    bist_ns = $realtime - bist_start_ns;
+    if (bist_ns < BIST_OPERATIONS * core_period || bist_ns > BIST_OPERATIONS * core_period + 20000.0) begin
+      fail($sformatf("self-test with bist_start written again took %0.0f ns, expected %0d operations", bist_ns,
+                     BIST_OPERATIONS));
+    end
+    check_register(ADDRESS_BIST_RESULT, 32'h0000_FFFF, 32'hFFFF_FFFF, "self-test with bist_start written again");
+    check_register(ADDRESS_STATUS, 32'h100, 32'h0000_070F, "STATUS after the self-test");
+
+    // the next window from its own pix_sof
+    load_calibration(0, 7);
+    set_lens(LENS_TOP);
+    expect_frame(0, TABLE_TOP, FIRST_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    queue_window(WINDOW_LINES);
+    wait_rows(0, FIRST_ROWS, "window after the ignored lines");
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "STATUS over the window after the ignored lines");
+  endtask
+
+  // ==========================================================================
+  // Run: ports at the instant a reset asserts
+  // ==========================================================================
+
+  localparam real ASSERTION_NS = 0.01;
+
+  int assertions_out_valid = 0;
+  int assertions_pix_ready = 0;
+  int assertions_reg_ack   = 0;
+
+  // {out_valid, out_sof, out_eol, out_data, pix_ready, reg_ack}
+  function automatic logic [34:0] port_levels();
+    return {out_valid, out_sof, out_eol, out_data, pix_ready, reg_ack};
+  endfunction
+
+  // A random instant between the falling and the next rising edge of clk_core
+  task automatic random_core_instant();
+    @(negedge clk_core);
+    #(0.2 + (core_period / 2.0 - 0.5) * $urandom_range(1000) / 1000.0);
+  endtask
+
+  // Asserts the chosen resets, checks the ports ASSERTION_NS later and
+  // releases them after the minimum length. A port of another domain must
+  // hold, unless its clock rose in between.
+  task automatic assert_resets(input bit core, input bit pixel, input bit register, input string label);
+    logic [34:0] levels_then;
+    logic [34:0] levels_now;
+    logic [2:0]  clocks_then;
+    logic [2:0]  clocks_now;
+    bit          core_rose;
+    bit          pix_rose;
+    bit          reg_rose;
+    if (core || pixel) begin
+      feed_abort = feed_busy;
+    end
+    levels_then = port_levels();
+    clocks_then = {clk_core, clk_pix, clk_reg};
+    if (core) rst_core_n = 1'b0;
+    if (pixel) rst_pix_n = 1'b0;
+    if (register) rst_reg_n = 1'b0;
+    #(ASSERTION_NS);
+    levels_now = port_levels();
+    clocks_now = {clk_core, clk_pix, clk_reg};
+    core_rose = !clocks_then[2] && clocks_now[2];
+    pix_rose  = !clocks_then[1] && clocks_now[1];
+    reg_rose  = !clocks_then[0] && clocks_now[0];
+
+    if (core) begin
+      if (levels_now[34:32] != 3'b000) begin
+        fail($sformatf("%s: out_valid, out_sof, out_eol %03b at once after rst_core_n fell", label, levels_now[34:32]));
+      end
+      assertions_out_valid += int'(levels_then[34]);
+    end else if (!core_rose && levels_now[34:2] != levels_then[34:2]) begin
+      fail($sformatf("%s: output stream changed between clock edges", label));
+    end
+    if (core || pixel) begin
+      if (levels_now[1]) begin
+        fail($sformatf("%s: pix_ready high at once after the reset asserted", label));
+      end
+      assertions_pix_ready += int'(levels_then[1]);
+    end else if (!pix_rose && levels_now[1] != levels_then[1]) begin
+      fail($sformatf("%s: pix_ready changed between clock edges", label));
+    end
+    if (core || register) begin
+      if (levels_now[0]) begin
+        fail($sformatf("%s: reg_ack high at once after the reset asserted", label));
+      end
+      assertions_reg_ack += int'(levels_then[0]);
+    end else if (!reg_rose && levels_now[0] != levels_then[0]) begin
+      fail($sformatf("%s: reg_ack changed between clock edges", label));
+    end
+
+    #(RESET_NS - ASSERTION_NS);
+    if (core) rst_core_n = 1'b1;
+    if (pixel) rst_pix_n = 1'b1;
+    if (register) rst_reg_n = 1'b1;
+  endtask
+
+  // A read whose request stays high after reg_ack, so reg_ack stays high too
+  task automatic hold_read(input int address, input string label);
+    @(negedge clk_reg);
+    reg_addr = 14'(address);
+    reg_we = 1'b0;
+    reg_req = 1'b1;
+    for (int waited = 0; waited < 2000 && !reg_ack; waited++) begin
+      @(negedge clk_reg);
+    end
+    if (!reg_ack) begin
+      fail($sformatf("%s: no reg_ack for a held read", label));
+    end
+  endtask
+
+  task automatic end_read(input string label);
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    for (int waited = 0; waited < 2000 && reg_ack; waited++) begin
+      @(negedge clk_reg);
+    end
+    if (reg_ack) begin
+      fail($sformatf("%s: reg_ack stuck high", label));
+    end
+    port_free_time = $realtime;
+  endtask
+
+  // a falling edge of clk_core with the stream stalled or moving, and reg_ack high
+  task automatic wait_busy_ports(input string label);
+    waiting_for = label;
+    for (int cycle = 0; cycle < 20000; cycle++) begin
+      @(negedge clk_core);
+      if (out_valid && pix_ready && reg_ack) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: out_valid, pix_ready and reg_ack never high together", label));
+  endtask
+
+  task automatic run_assertion();
+    load_table(TABLE_TOP);
+    load_calibration_file(BENCH_CALIBRATION);
+    power_up();
+    load_calibration(0, 7);
+    set_lens(LENS_TOP);
+    expect_frame(0, TABLE_TOP, 2);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    queue_window(WINDOW_LINES);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_rows(0, 2, "first rows");
+
+    // register resets with reg_ack held high by the master
+    for (int trial = 0; trial < 3; trial++) begin
+      hold_read(ADDRESS_ID, "read before a register reset");
+      random_core_instant();
+      assert_resets(1'b0, 1'b0, 1'b1, $sformatf("register reset %0d", trial));
+      reg_req = 1'b0;
+      check_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "access after a register reset at a random instant");
+    end
+
+    // pixel resets, the first while the window streams
+    for (int trial = 0; trial < 3; trial++) begin
+      waiting_for = "pix_ready before a pixel reset";
+      while (!pix_ready) @(negedge clk_pix);
+      repeat ($urandom_range(40)) @(negedge clk_pix);
+      random_core_instant();
+      assert_resets(1'b0, 1'b1, 1'b0, $sformatf("pixel reset %0d", trial));
+    end
+    check_register(ADDRESS_CONTROL, CONTROL_RUN, 32'hFFFF_FFFF, "CONTROL kept by the pixel and register resets");
+
+    // A core reset with a read acknowledged and held: the read is performed
+    // again after the reset, and the next window is sampled as the model says.
+    hold_read(ADDRESS_ID, "read before a core reset");
+    wait_busy_ports("ports high before a core reset");
+    random_core_instant();
+    assert_resets(1'b1, 1'b0, 1'b0, "core reset");
+    waiting_for = "held read after the core reset";
+    for (int waited = 0; waited < 2000 && !reg_ack; waited++) begin
+      @(negedge clk_reg);
+    end
+    if (!reg_ack || reg_rdata !== ID_VALUE) begin
+      fail($sformatf("read held over a core reset: reg_ack %0b, read %08x", reg_ack, reg_rdata));
+    end
+    end_read("read held over a core reset");
+    check_reset_values("after a core reset at a random instant", 64);
+    load_calibration(0, 7);
+    restart_window(LENS_TOP, CONTROL_RUN, TABLE_TOP, FIRST_ROWS, "window after a core reset at a random instant");
+
+    // all three together
+    hold_read(ADDRESS_ID, "read before all resets");
+    wait_busy_ports("ports high before all resets");
+    random_core_instant();
+    assert_resets(1'b1, 1'b1, 1'b1, "all resets");
+    reg_req = 1'b0;
+    check_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "access after all resets at a random instant");
+
+    if (assertions_out_valid == 0 || assertions_pix_ready == 0 || assertions_reg_ack == 0) begin
+      fail($sformatf("a port was never high when its reset asserted: out_valid %0d, pix_ready %0d, reg_ack %0d times",
+                     assertions_out_valid, assertions_pix_ready, assertions_reg_ack));
+    end
+    note($sformatf("resets asserted with out_valid high %0d times, pix_ready high %0d, reg_ack high %0d",
+                   assertions_out_valid, assertions_pix_ready, assertions_reg_ack));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1520,6 +1781,8 @@ module dewarp_tb;
       "stream":    run_stream();
       "span":      run_span();
       "fold":      run_fold();
+      "ignored":   run_ignored();
+      "assertion": run_assertion();
       default:     fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
