@@ -14,7 +14,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
 through it. The table below keeps each fault that they showed, its severity, the fix and the test or run
 that covers it. Cases D1 to D5 came from a second reading of the plan and the requirements. Cases M1 to
 M4 were found later, by the reference model, the frame model and the first synthesis, and changed the
-architecture, so they are kept here too. Cases F1 to F7 were found by the project's own checks, the
+architecture, so they are kept here too. Cases F1 to F8 were found by the project's own checks, the
 first routed layouts and the mutant check, around and after the RTL freeze. Run S4 is the whole sign-off run of the frozen design
 (Dewarper Specification, section 13).
 
@@ -134,4 +134,14 @@ A bench run is named by its plusarg (``+test=frame`` and so on), and a unit benc
           ring or set overrun, nor what a frame                    frame waits for its window; lines during  self-test and before the next window, and
           started without a window or pixel lines                  BIST are freed (Dewarper Interface,       checks the frame, the self-test result and
           during BIST do.                                          sections 2 and 5).                        the next window.
+   F8     The interface did not say what the ports do   minor      Settled in the interface (Dewarper        Bench ``+test=assertion`` (each reset at
+          at the instant a reset asserts, whether an               Interface, sections 2, 5 and 6). The      random instants between clock edges, ports
+          ignored line may be shorter than a window                design is unchanged.                      checked 10 ps later), seen to fail when the
+          line, or what a ``bist_start`` during the                                                          core reset does not reach the register side;
+          self-test does. The mutant check left                                                              ``+test=ignored`` (lines of one to three
+          control mutants that no run could tell from                                                        pixels after line 511, ``bist_start`` during
+          the design.                                                                                        the self-test), seen to fail when the line
+                                                                                                             counter stays at zero. Run M1 catches 14 of
+                                                                                                             20 control mutants (Dewarper Specification,
+                                                                                                             section 10.3).
    =====  ============================================  =========  ========================================  ============================================

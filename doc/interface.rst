@@ -61,8 +61,9 @@ pixel arrives while ``pix_ready`` is low is dropped whole, and the sticky overru
 line is not a line of the window, so the next accepted line takes its place. Pixels after the 512th of a
 line are ignored. Lines after line 511 are ignored until the next ``pix_sof``, as are lines before the first
 ``pix_sof`` after a pixel reset. An ignored line takes no space in the sensor ring, so it never lowers
-``pix_ready``, and one that starts while ``pix_ready`` is low does not set overrun. The source sends a line
-only while ``pix_ready`` is high.
+``pix_ready``, and one that starts while ``pix_ready`` is low does not set overrun. This holds for an
+ignored line of any length, down to a single pixel with ``pix_eol``. The source sends a line only while
+``pix_ready`` is high.
 
 A ``pix_sof`` before line 511 of the current window has been received ends that window early
 (Dewarper Specification, section 6.4) and starts a new one at that pixel.
@@ -144,6 +145,8 @@ core values (2) and tiles (3).
                                                 start, so the current frame is unchanged.
    ``bist_start`` while ``run`` is set or a     Ignored. BIST starts only with ``run`` clear and no frame or
    frame is busy                                window in progress.
+   ``bist_start`` while the self-test runs      Ignored. The running self-test continues, ends at its usual
+                                                time and reports its own result.
    register access during BIST                  Served. A calibration access during BIST reads or writes a
                                                 memory that BIST is overwriting, so its result is undefined.
    ``run`` cleared during a frame               The frame and its window finish, then processing stops.
@@ -190,6 +193,24 @@ ends. If the core had already performed it, it is performed again, which is harm
 No port accepts a transfer while the logic behind it is in reset: ``pix_ready`` is low while the pixel or
 the core domain is in reset, ``out_valid`` is low while the core domain is in reset, and ``reg_ack``
 stays low while the register or the core domain is in reset.
+
+A reset acts when it is asserted, also between clock edges. The port registers that it clears are reset
+asynchronously, so these ports fall at once, before the next edge of any clock. A port that the reset
+does not clear keeps its level until the next edge of its own clock. ``out_data`` and ``reg_rdata`` are
+not reset and keep their last values. The ports at the assertion of each reset are given below.
+
+.. table:: Ports at the assertion of a reset
+
+   ===============  ============================================  ============================================
+   Reset            Low at once                                   Unchanged until their own clock's next edge
+   ===============  ============================================  ============================================
+   ``rst_core_n``   ``out_valid``, ``out_sof``, ``out_eol``,      none
+                    ``pix_ready``, ``reg_ack``
+   ``rst_pix_n``    ``pix_ready``                                 ``out_valid``, ``out_sof``, ``out_eol``,
+                                                                  ``out_data``, ``reg_ack``
+   ``rst_reg_n``    ``reg_ack``                                   ``out_valid``, ``out_sof``, ``out_eol``,
+                                                                  ``out_data``, ``pix_ready``
+   ===============  ============================================  ============================================
 
 The minimum length of each reset is 400 ns with all three clocks running (20 cycles of ``clk_reg``), long
 enough for the two-stage synchronizers of every domain it reaches and the return of each crossing's

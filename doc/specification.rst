@@ -805,6 +805,92 @@ flops started at all ones and from three random starts. In each of these runs ``
 ``0x0000FFFF`` (all 16 macros pass), the self-test takes its 17,920 operations, and the calibration words
 read back afterwards are zero.
 
+10.3 Testbench
+--------------
+
+The testbench drives the block at its ports alone and compares each output row that it checks with the
+row CRC that the reference model gives for the same calibration, lens map and image (section 8). Every
+run is selected by its plusarg, and the runs are listed below.
+
+.. table:: Testbench runs
+
+   =============  ======================================================================================
+   Run            What it checks
+   =============  ======================================================================================
+   ``frame``      The reference window, calibration and lens map over the whole frame, and the frame
+                  time (``FIGURE frame_cycles``). 48 lines after line 511 arrive during the frame,
+                  during a self-test and before the next window, whose first 8 rows are compared.
+   ``virus``      The power workload with ``cache_off`` (section 12.3). The stream and the sensor lines
+                  must keep moving over its 50 us window, with no error flag.
+   ``bist``       The self-test's length, its result and the zeros it leaves, a frame after it, and
+                  ``bist_start`` ignored while ``run`` is set.
+   ``resets``     Register resets with a read in flight at six steps, pixel and core resets at four
+                  steps of a crossing, and all three together. The registers after each reset, and the
+                  next window.
+   ``registers``  Reset values, unmapped addresses, read-only registers and field widths, both entries
+                  of a calibration word, whole lattice rows at both ends, and the sticky flags with
+                  their clearing.
+   ``windows``    Windows ended by a pixel reset and by ``pix_sof``, lens writes during a frame, and the
+                  bottom right and top left maps over whole frames.
+   ``span``       The held span at its limit and one row beyond it, which sets ``span_error`` alone.
+   ``stream``     Lines sent with ``run`` clear, gaps in ``pix_valid``, a line of 515 pixels, and
+                  ``out_ready`` at random and held low for 100 us.
+   ``fold``       Folded and collapsed triangles, which end walks at the step limit and set
+                  ``step_error`` alone.
+   ``ignored``    Lines of one to three pixels after line 511, sent back to back, with ``pix_ready``
+                  high before each. ``bist_start`` written four times during the self-test, which must
+                  end once, on time, with every macro passing. The next window.
+   ``assertion``  Each reset, and all three together, asserted at random instants between clock edges,
+                  with the ports checked 10 ps later against Dewarper Interface, section 6. A read held
+                  over a core reset, and the window after it.
+   =============  ======================================================================================
+
+The sign-off's mutant check on the RTL draws 20 mutants in control logic and 30 over all modules. In
+run M1 the bench catches 14 of the 20 (70 %, the bar) and 28 of the 30, where one more was proved
+equivalent and replaced. Each surviving control mutant is listed below with the reason that no run of
+the bench shows it.
+
+.. table:: Surviving control mutants
+
+   =====  ==========================  ==================================================================
+   No.    Change                      Why no run shows it
+   =====  ==========================  ==================================================================
+   92     ``pick_valid`` without      Its input is the reset ``core_phase``, and the sampler's clock
+          reset                       runs in reset, so the first clock edge inside the minimum reset
+                                      clears it. Before that edge it drives only registers held in
+                                      reset, and no port can show it (``+test=assertion``).
+   99     ``color_valid`` without     The locator's pipeline clock is stopped in reset, so the flag
+          reset                       keeps its value, and its stale sample leaves the blend at the
+                                      first fill after the reset. That fill waits for lattice rows of
+                                      the new window, and the walks' start then clears the written flags
+                                      of every quad buffer, so the sample reaches no tile.
+   103    queue row taken in every    It matters only while the value queue is full with its oldest and
+          cycle                       newest entries in different lattice rows. The bench's calibrations
+                                      keep offsets within 2 px, so the last write of one row and the
+                                      first of the next are about one sensor line apart, and the locator
+                                      would have to read the oldest entry's bank in every cycle of it.
+                                      Offsets of 3 to 4 px, which the entry allows, would bring them
+                                      within a few cycles, but no case holds such a calibration.
+   104    a start outside the idle    The engine's start comes only from the register block, which drops
+          state clears the pass bits  ``bist_start`` while ``bist_busy`` is set, and ``bist_busy`` is
+                                      set exactly while the engine is outside its idle state
+                                      (``+test=ignored``).
+   106    the self-test never reads   Caught by ``make bist-fault``, which binds a stuck cell into the
+                                      tile macros' model (section 10.2). The sign-off's bench may not
+                                      reach inside the design.
+   107    element bit 1 toggles       CLEAR sets the element before every march, and outside MARCH the
+          outside the march           engine issues no read and no write, so only the data pin of an
+                                      idle or draining macro changes.
+   =====  ==========================  ==================================================================
+
+The reasons rest on the RTL and on copies of it simulated with the bench, outside the sign-off. With
+mutant 92, 99 or 107 made by hand, ``+test=assertion`` passes, and with mutant 104 ``+test=ignored`` and
+``+test=bist`` pass. With mutant 99 and a monitor, 7 of 16 core resets asserted during fills found the
+flag set, and the first 3 rows of each next frame matched the model. A monitor of the value queue in the
+RTL found it full 74 times in ``+test=frame``, 6 times in ``+test=windows`` and 4 times in
+``+test=virus``, never with two lattice rows in it, and the last write of one row at least 835 core
+cycles before the first of the next in ``frame``, ``windows`` and ``span``.
+
 11. Floorplan
 =============
 
@@ -1134,8 +1220,8 @@ runs S4 and S6 that does not pass is listed below.
    Check      State   Finding
    =========  ======  ==============================================================================
    mutants    open    90 % of the 30 mutants over all modules are caught (at least 85 %), but only 13
-                      of the 20 mutants in control logic, 65 % against at least 70 %. The seven
-                      survivors are listed with their reasons among the sign-off's open items.
+                      of the 20 mutants in control logic, 65 % against at least 70 %. With two more
+                      bench runs, run M1 catches 14 of the 20 on the same RTL (section 10.3).
    =========  ======  ==============================================================================
 
 The checks that pass give the following figures, besides those of sections 8 to 12. Where a check left

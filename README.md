@@ -19,7 +19,11 @@ The block is **not signed off**. The RTL is frozen at commit `a7fbb35` and the l
   70 %); 27 of the 30 drawn over all modules are caught (90 %, bar 85 %). Mutant 106 (a self-test that
   never reads) is caught by the project's own check `make bist-fault`, which binds a stuck cell into the
   tile macros' model; the sign-off bench may not reach inside the design, so it does not count there.
-  The pending row gives the reason for each other survivor.
+
+Run M1 then ran the bench and mutant checks on the RTL with two more bench runs, `+test=ignored` and
+`+test=assertion`. The bench catches 14 of the 20 control mutants (70 %) and 28 of the 30 over all
+modules (93 %), so the pending row is gone, and the specification (section 10.3) gives the reason for
+each survivor. No whole sign-off run has been made with the new bench yet.
 
 Run S7, `make signoff` on a fresh clone of commit `7f906ce`, rebuilt the layout from the committed files
 and ended the same way, with all 16 recorded figures equal to `runs/signoff.csv` (29 checks passed, mutants
@@ -48,10 +52,10 @@ the command named.
 | Routing | Metal1 to Metal5, no open or short | clean, 4.53 m of wire | S6, routing |
 | DRC, LVS | no marker; clean | 0 markers of 590 rules; 13 of 13 | S6, drc and lvs |
 | Coverage | >= 90 % lines and branches | 98.67 % and 97.69 % | S6, coverage |
-| Mutants | >= 85 % all, >= 70 % control | 90 %, **65 %** | S6, mutants (open) |
-| Bench time | <= 40 s for all runs on RTL | 34 to 43 s alone, 53 s in S6 beside other jobs | S6, bench; runs timed one by one |
+| Mutants | >= 85 % all, >= 70 % control | 93 %, 70 % | M1, mutants (S6: 90 %, **65 %**, open) |
+| Bench time | <= 40 s for all runs on RTL | 34.9 s for eleven runs in M1, 45.7 s one by one at a load of 16 | M1, bench; runs timed one by one |
 
-What is left out or open besides the pending row:
+What is left out or open:
 
 - The configuration leaves out the kit's extra DRC rules and its density rules. Run X1 ran them once on the
   layout of S6: the extra rules left no marker, and 13 density minima fail (97 markers), since the block
@@ -66,7 +70,8 @@ What is left out or open besides the pending row:
   stop elaboration, so the count was not recorded for them.
 - Global routing ends one track over on one gcell edge; detailed routing is clean.
 - No capture was simulated and no test patterns were generated.
-- The bench's nine runs take about 40 s together on this machine, at the edge of their budget.
+- The bench's eleven runs take 35 to 46 s together on this machine, depending on its load, at the edge of
+  their budget of 40 s.
 
 ## Using the repository
 
