@@ -195,3 +195,61 @@ committed ``signoff.csv``:
            levels, faults
 
 The layout rebuilt from the committed files gave the same figures as S4 and S6.
+
+6. Run M1: two bench runs for the control mutants
+=================================================
+
+S6 left seven control mutants, one short of the bar. Mutant 102 keeps the pixel side's line counter at
+zero, so the window never closes and every line after line 511 is stored. The core side frees such a
+line a few pixel cycles after its end, so 48 whole lines never raised the ring's fill to four. Lines of
+one to three pixels arrive faster than that, and with the mutant the fourth of them fills the ring and
+``pix_ready`` falls. The
+interface now says that an ignored line may have any length, and ``+test=ignored`` sends 112 such lines
+back to back after a window passed with ``run`` clear, then writes ``bist_start`` four times during a
+self-test and samples the next window. ``+test=assertion`` asserts each reset at random instants between
+clock edges and checks the ports 10 ps later, as the interface now gives them. It also catches mutant 22
+of the draw over all modules, whose core reset no longer reaches the register side, so ``reg_ack`` stays
+high.
+
+The first attempt, on commit ``a928097`` with the pending row still in, failed on that row alone:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 643 s
+           pass control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+           fail pending/control: nothing fails under the pending row dewarp:mutants:control: remove the row
+
+M1 is ``signoff run signoff/dewarp.toml --only lock,design,bench,mutants,coverage -j 4`` on commit
+``c02a180``, which drops the row:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 173 s
+   PASS  bench        16 of 16 items passed, 177 s
+           note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 749 s
+           pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+           pass control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+   SIGNOFF PARTIAL dewarp (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
+
+The figures of the checks that M1 ran are compared with S6 below.
+
+.. table:: Runs S6 and M1
+
+   ================================  ==============  ==============
+   Figure                            S6              M1
+   ================================  ==============  ==============
+   Bench runs                        9               11
+   Control mutants caught            13 of 20        14 of 20
+   Mutants caught over all modules   27 of 30        28 of 30
+   Lines covered (%)                 98.67           98.67
+   Branches covered (%)              97.69           97.86
+   Bench time, all runs (s)          53              50.0
+   ================================  ==============  ==============
+
+The bench is over its budget of 40 s. The first attempt's runs took 34.9 s, and the eleven runs one by
+one took 45.7 s and 47.3 s on the same day, at load averages of 16 and 3. Of these four measurements,
+``ignored`` and ``assertion`` took 2.7 to 3.9 s together, and the nine older runs 41.8 and 43.7 s one by
+one, against 32.4 s in S4. M1 ran no gate-level simulation, so the two new runs are not yet checked on
+the netlists. The surviving control mutants are listed with their reasons in the specification
+(Dewarper Specification, section 10.3).

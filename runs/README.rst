@@ -36,6 +36,7 @@ report was replaced by the next run).
    S6     stuck cell as an own check               whole sign-off  +0.08   0      +0.08   1         0    1.20        ``03_signoff.rst``
    X1     extra DRC rules and density of S6        DRC only        -       -      -       -         97   -           ``03_signoff.rst``
    S7     ``make signoff`` from a clean checkout   whole sign-off  +0.08   0      +0.08   1         0    1.20        ``03_signoff.rst``
+   M1     bench runs ``ignored``, ``assertion``    bench, mutants  -       -      -       -         -    -           ``03_signoff.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 The cell count moved between runs because the RTL was made smaller while the layout was brought up;

@@ -53,7 +53,7 @@ the command named.
 | DRC, LVS | no marker; clean | 0 markers of 590 rules; 13 of 13 | S6, drc and lvs |
 | Coverage | >= 90 % lines and branches | 98.67 % and 97.69 % | S6, coverage |
 | Mutants | >= 85 % all, >= 70 % control | 93 %, 70 % | M1, mutants (S6: 90 %, **65 %**, open) |
-| Bench time | <= 40 s for all runs on RTL | 34.9 s for eleven runs in M1, 45.7 s one by one at a load of 16 | M1, bench; runs timed one by one |
+| Bench time | <= 40 s for all runs on RTL | **50.0 s** for eleven runs in M1, 35 to 47 s in other runs that day | M1, bench; runs timed one by one |
 
 What is left out or open:
 
@@ -70,8 +70,8 @@ What is left out or open:
   stop elaboration, so the count was not recorded for them.
 - Global routing ends one track over on one gcell edge; detailed routing is clean.
 - No capture was simulated and no test patterns were generated.
-- The bench's eleven runs take 35 to 46 s together on this machine, depending on its load, at the edge of
-  their budget of 40 s.
+- The bench's eleven runs took 35 to 50 s together on this machine, over their budget of 40 s; the nine
+  runs that S4 timed at 32.4 s took 41.8 to 43.7 s one by one on the same day (`runs/03_signoff.rst`).
 
 ## Using the repository
 
