@@ -101,5 +101,5 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `constraints/` | SDC by clock and interface, one case-analysis file per mode |
 | `flow/`, `scripts/` | layout stages as Tcl and Python; the project's own checks |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | run table, records of deciding runs, layout picture |
