@@ -196,7 +196,7 @@ needs   = ["build/flow/3_place.def"]
 name    = "global_route_overflow"
 build   = "cp tests/cases/global_route_overflow.log build/flow/5_1_global_route.log"
 command = "awk -f scripts/global_route_check.awk build/flow/5_1_global_route.log"
-says    = "overflow after the last route"
+says    = "route: overflow after the last route"
 
 [[fault]]
 name    = "fourstate_write_pointer_reset"
