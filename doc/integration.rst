@@ -163,10 +163,13 @@ for each mode and corner, and equal those of run S4.
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its pins are the TopMetal1 straps, which run
 north and south over the full height, 4 um wide and 60.13 um apart for each net, and the TopMetal1 sides of
-its core ring. In the abstract of run V1 ``VDD`` has 46 pin shapes and ``VSS`` 45, all on TopMetal1. The
-chip's TopMetal2 feeds each rail at six taps, three on the north edge and three on the south, centered at
-x = W/6, W/2 and 5W/6 of the die width ``W``, with the ``VDD`` tap 15 um west and the ``VSS`` tap 15 um east
-of each center. The taps land on the ends of the block's TopMetal1 straps.
+its core ring. In the abstract of the layout of run S8 ``VDD`` has 46 pin shapes and ``VSS`` 45, all on
+TopMetal1. A second TopMetal1 strap of each net runs a quarter pitch east of each pin strap; it joins only
+the block's Metal5 and is not a pin. The chip's TopMetal2 feeds each rail at six taps, three on the north
+edge and three on the south, centered at x = W/6, W/2 and 5W/6 of the die width ``W``, with the ``VDD``
+tap 15 um west and the ``VSS`` tap 15 um east of each center. The taps land on the ends of the block's
+TopMetal1 pin straps, which Metal5 buses along the north and south core edges join to every other strap
+of their net.
 
 The twelve taps are fixed with the outline. The locked sign-off limits hold them as the points at which
 the IR analysis feeds the grid, so the chip's TopMetal2 must meet the block exactly there. The table
@@ -183,7 +186,7 @@ gives the points.
    VSS     22.68          465.96            1,367.88          2,269.80
    ======  =============  ================  ================  ================
 
-Every tap lands on a TopMetal1 strap of its own net in the layout of run S6 (Dewarper Specification,
+Every tap lands on a TopMetal1 strap of its own net in the layout of run S8 (Dewarper Specification,
 section 12.2).
 
 6.2 Drop budget and power
@@ -198,44 +201,47 @@ that the function leaves idle added per macro (Dewarper Specification, section 1
 from a simulation without cell delays at the typical corner, so glitch power is left out, and the idle
 port power is an estimate from the typical Liberty.
 
-.. table:: Power on the power workload, typical corner, run S6
+.. table:: Power on the power workload, typical corner, run S8
 
    ===================================  ============
    Part                                 Power (mW)
    ===================================  ============
-   Macros, 31.0 of it for idle ports    61.6
-   Registers                            37.7
-   Clock trees                          12.3
-   Logic between registers              4.7
-   Total                                116.3
+   Macros, 31.0 of it for idle ports    61.2
+   Registers                            39.6
+   Clock trees                          12.6
+   Logic between registers              9.1
+   Total                                122.5
    ===================================  ============
 
-At that power the worst static drop is 10.3 mV (0.862 %) on ``VDD`` and 10.4 mV (0.870 %) on ``VSS``, both
-at clock buffers in band B below the sensor ring, about 9 mV inside the block's share.
+At that power the worst static drop is 6.82 mV (0.568 %) on ``VDD`` and 6.86 mV (0.572 %) on ``VSS``, both
+in band B below the sensor ring, about 12 mV inside the block's share. At 1.25 times the power the drop
+would be 0.715 %, against 2 %.
 
-.. table:: Worst static drop, run S6
+.. table:: Worst static drop, run S8
 
-   ======  ==========  ========  ================================================
+   ======  ==========  ========  ==========================================================
    Rail    Worst (mV)  Share     Place
-   ======  ==========  ========  ================================================
-   VDD     10.3        0.862 %   ``clkbuf_7_12_0_clk_core`` at (815.76, 623.19) um
-   VSS     10.4        0.870 %   ``clkbuf_leaf_27__0921_`` at (935.22, 733.63) um
-   ======  ==========  ========  ================================================
+   ======  ==========  ========  ==========================================================
+   VDD     6.82        0.568 %   ``clkbuf_4_10__f_u_sampler__00003_`` at (825.56, 676.17) um
+   VSS     6.86        0.572 %   ``hold17847`` at (754.28, 718.41) um
+   ======  ==========  ========  ==========================================================
 
-The drop maps below are drawn from the node voltages of run S4, whose drop S6 repeated to the figure.
-North is up, the dark bands are the memory tiers and the white mark is the worst node. Both rails drop
-most in band B, west of the middle and just south of the inner memory tiers. The drop is least near the
-taps on the north and south edges.
+The drop maps below are drawn from the node voltages of run S8. North is up, the dark bands are the
+memory tiers and the white mark is the worst node; each map's scale runs from no drop (blue) to that
+rail's worst (red). Both rails drop most in band B, west of the middle and just south of the inner memory
+tiers, and least near the taps on the north and south edges. The largest hot spot, where the drop stands
+0.92 mV above the mean within 150 um around it, lies in band B above the west end of sensor ring bank 2
+(Dewarper Specification, section 12.3).
 
 .. figure:: ../runs/ir_VDD.png
    :width: 80 %
 
-   Static drop of ``VDD`` on the power workload, run S4
+   Static drop of ``VDD`` on the power workload, run S8
 
 .. figure:: ../runs/ir_VSS.png
    :width: 80 %
 
-   Static drop of ``VSS`` on the power workload, run S4
+   Static drop of ``VSS`` on the power workload, run S8
 
 7. Test modes and scan
 ======================
@@ -334,27 +340,28 @@ A good block reads ``0x0000_FFFF``. The results below come from simulation.
 
 The GDS carries filler cells but no density fill, and TopMetal2 over the block belongs to the chip. The
 chip's fill must therefore bring the block's area up to the kit's density minima. A run of the kit's
-density rules on the block's GDS (run X1, with the extra rules, which left no marker) measured the
-following global densities.
+density rules on the block's GDS (run X2, on the layout of run S8) measured the following global
+densities.
 
-.. table:: Global density of the block's GDS, run X1
+.. table:: Global density of the block's GDS, run X2
 
    ============  ==========  ==========================
    Layer         Density     Kit's range
    ============  ==========  ==========================
    Activ         31.8 %      35 to 55 %
-   GatPoly       22.5 %      at least 15 %
-   Metal1        26.7 %      35 to 60 %
-   Metal2        16.9 %      35 to 60 %
+   GatPoly       22.2 %      at least 15 %
+   Metal1        26.9 %      35 to 60 %
+   Metal2        17.0 %      35 to 60 %
    Metal3        20.3 %      35 to 60 %
-   Metal4        19.4 %      35 to 60 %
-   Metal5        13.5 %      35 to 60 %
-   TopMetal1     13.5 %      25 to 70 %
+   Metal4        19.5 %      35 to 60 %
+   Metal5        15.3 %      35 to 60 %
+   TopMetal1     26.2 %      25 to 70 %
    TopMetal2     0.0 %       25 to 70 %
    ============  ==========  ==========================
 
 Besides the global minima, the rules for any 800 x 800 um window (at least 25 % of each metal with its
-fill) fail in 5 windows on Metal1, 24 on Metal2, 17 on Metal3, 19 on Metal4 and 24 on Metal5.
+fill) fail in 5 windows on Metal1, 24 on Metal2, 17 on Metal3, 19 on Metal4 and 24 on Metal5. TopMetal1
+meets its minimum since the grid's second straps (run X1, on the layout of S6, measured 13.5 %).
 
 10. Hand-off views
 ==================

@@ -178,6 +178,11 @@ M1.b, 248 of M3.a, 267 of M3.b and 980 of NW.b1. A script that compared their pl
 outlines in the final DEF found all of them inside the kit's memory layouts, which the sign-off treats
 as black boxes.
 
+Run X2 repeated the density rules alone on the layout of S8 (``density = true``, ``extra_rules = false``
+in another copy of the configuration, 22 minutes). Twelve minima fail with 96 markers, the same as in X1
+but for TopMetal1, which the second straps of the grid bring from 13.5 % to 26.2 %, over its minimum of
+25 %. Metal5 rises from 13.5 % to 15.3 % with the edge buses, and the other layers move by under 0.3 %.
+
 5. Run S7: from a clean checkout
 ================================
 
@@ -253,3 +258,59 @@ one took 45.7 s and 47.3 s on the same day, at load averages of 16 and 3. Of the
 one, against 32.4 s in S4. M1 ran no gate-level simulation, so the two new runs are not yet checked on
 the netlists. The surviving control mutants are listed with their reasons in the specification
 (Dewarper Specification, section 10.3).
+
+7. Run S8: every check on the new grid and bench
+================================================
+
+S8 is ``signoff run signoff/dewarp.toml --record`` on commit ``895bd77``, after ``make flow views
+views-check checks checks-test clock-report`` on the same commit. It checks the layout of run G3 (the
+edge buses, second TopMetal1 straps and last whole global route of ``08_ir_hot_spots.rst``), the power
+workload of run W2, the eleven bench runs of M1 and the RTL with the locator's build at ``TRIANGLES = 1``
+(``04_cell_count.rst``). It took 19 minutes.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 109 s
+           note: the runs took 56 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        84 of 84 items passed, 249 s
+   PASS  gatesim      22 of 22 items passed, 620 s
+   PASS  ir           2 of 2 items passed, 828 s
+   PASS  mutants      2 of 2 items passed, 861 s
+   PASS  rtl          7 of 7 items passed, 982 s
+           note: not a full proof: 583 of 30997 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 1023 s
+   ERROR faults       4 of 5 items passed, 102 s
+           error global_route_overflow: the command prints 'overflow after the last route' without the fault too
+   SIGNOFF FAIL dewarp (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
+
+Every check of the design passed. The one that failed judged the configuration: the overflow check's
+message on a clean layout ("no overflow after the last route") contains the text that the fault entry
+expected of the faulty one. The entry now expects "route: overflow after the last route", and
+``signoff run signoff/dewarp.toml --only faults`` passed alone, 5 of 5 (the two stuck-cell faults run at a
+release only). S8 wrote its figures to ``runs/signoff.csv``.
+
+.. table:: Runs S6 and S8
+
+   ===============================  ===================  ===================
+   Figure                           S6                   S8
+   ===============================  ===================  ===================
+   Setup, worst (ns)                +0.084               +0.409
+   Hold, worst (ns)                 +0.078               +0.109
+   Power on the workload (mW)       116.3 (old load)     122.5
+   Worst drop                       0.870 % (old load)   0.572 %
+   Cells placed                     68,805               72,171
+   Cell area (mm2)                  1.20                 1.23
+   Utilization                      57.5 %               58.0 %
+   Wire (m) and vias                4.53, 517,812        4.59, 530,744
+   Port register skew (ns)          0.067                0.165
+   Clock slew (ps)                  112.9                124.2
+   Control mutants caught           13 of 20             14 of 20
+   Mutants over all modules         27 of 30             28 of 30
+   Lines and branches covered (%)   98.67, 97.69         98.67, 97.85
+   DRC markers, LVS                 0, 13 of 13          0, 13 of 13
+   ===============================  ===================  ===================
+
+The 3,366 more cells are mostly delay cells of the routed hold repair, which now keeps 0.15 ns. The bench
+took 56 s beside the other checks. Run one at a time on the idle machine, the eleven runs of S8's bench
+took 38.1 s by the fastest of three repeats of each and 42.3 s by the middle one; the machine's timing
+varies by up to a fifth between repeats of one run, and ``frame`` and ``windows`` take 14 to 16 s each.

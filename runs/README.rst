@@ -44,6 +44,8 @@ report was replaced by the next run).
    G2     G1 with a last whole global route        grid to slack   +0.47   0      -0.02   0         -    -           ``08_ir_hot_spots.rst``
    G3     second straps, hold margin ``7519c75``   slack, IR       +0.41   0      +0.11   0         -    -           ``08_ir_hot_spots.rst``
    M1     bench runs ``ignored``, ``assertion``    bench, mutants  -       -      -       -         -    -           ``03_signoff.rst``
+   S8     G3 layout, new bench ``895bd77``         whole sign-off  +0.41   0      +0.11   0         0    1.23        ``03_signoff.rst``
+   X2     density rules of S8                      DRC only        -       -      -       -         96   -           ``03_signoff.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
