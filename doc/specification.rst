@@ -1415,6 +1415,33 @@ a part unchecked, the table says so.
 The figures marked run S4 in this document come from its report, the reports of its checks and the logs
 of the layout that it checked.
 
+After the outline froze, the layout changed in its grid and routing stages only: the edge buses, second
+TopMetal1 straps and memory grid ends of section 12.1, the last whole global route of section 11.3 and a
+routed hold margin of 0.15 ns. Run S8, the whole sign-off run on commit ``895bd77``, checks that layout
+with the present power workload, the eleven bench runs of section 10.3 and the locator's build at 1. Every
+check of the design passes, and its figures are the following.
+
+.. table:: Figures of run S8
+
+   ===========  ==========================================================================================
+   Check        Result
+   ===========  ==========================================================================================
+   slack        Setup +0.409 ns (functional and self-test modes, slow corner). Hold +0.109 ns (scan
+                shift and capture, fast corner).
+   power, ir    122.5 mW on the power workload; worst drop 0.568 % on ``VDD`` and 0.572 % on ``VSS``.
+   drc          No marker from the kit's main rules; the extra rules and density not run (run X2 ran
+                the density rules alone).
+   lvs          13 of 13 items pass, with the memories as black boxes.
+   rtl          583 of the 30,997 compare points rest on 64 random runs of 20,000 cycles.
+   mutants      28 of 30 over all modules (93 %), 14 of 20 in control logic (70 %).
+   coverage     98.67 % of the lines and 97.85 % of the branches.
+   placement    72,171 cells placed, 58.0 % of the core, die 2,705.76 x 1,950.48 um.
+   ===========  ==========================================================================================
+
+The one check of S8 that failed, ``faults``, judged the configuration: an entry expected a message that
+the overflow check also prints on a clean layout. With the entry corrected it passed alone
+(``runs/03_signoff.rst``, section 7).
+
 The rtl check leaves the same 586 next states to random cycles in runs S4 to S7 and in run E1, which
 repeated it on an unchanged netlist. They belong to the registers below, each loaded from a product or
 from a sum of four terms. Synthesis builds every product in radix-4 digits and merges the sums around

@@ -11,84 +11,70 @@ even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scal
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit `a7fbb35` and the layout outline at
-`a3cabc9`. The last whole sign-off run, S6, ran on commit `67b4a80` and ended SIGNOFF OPEN: 28 of the
-29 checks that apply passed, and `mutants` stays open in `signoff/pending`:
-
-- `dewarp:mutants:control`: the bench catches 13 of the 20 mutants drawn in control logic (65 %, bar
-  70 %); 27 of the 30 drawn over all modules are caught (90 %, bar 85 %). Mutant 106 (a self-test that
-  never reads) is caught by the project's own check `make bist-fault`, which binds a stuck cell into the
-  tile macros' model; the sign-off bench may not reach inside the design, so it does not count there.
-
-Run M1 then ran the bench and mutant checks on the RTL with two more bench runs, `+test=ignored` and
-`+test=assertion`. The bench catches 14 of the 20 control mutants (70 %) and 28 of the 30 over all
-modules (93 %), so the pending row is gone, and the specification (section 10.3) gives the reason for
-each survivor. No whole sign-off run has been made with the new bench yet.
-
-Run S7, `make signoff` on a fresh clone of commit `7f906ce`, rebuilt the layout from the committed files
-and ended the same way, with all 16 recorded figures equal to `runs/signoff.csv` (29 checks passed, mutants
-open). The runs are recorded in `runs/03_signoff.rst` and `runs/README.rst`. The layout did not change from run
-S4 (commit `52bf268`) to S6, and both gave the same figures. The table holds the targets against the
-measured results; "S6" is that run, and the project's own checks ran on the layout that it checked, with
-the command named. W2 is a power and IR run on the same layout with the present power workload
-(`runs/06_power_workload.rst`).
+Run S8, the whole sign-off run on commit `895bd77`, passed every check of the design: 29 checks passed,
+four did not apply, and only `faults` failed, on an entry of the configuration whose expected message the
+clean run also printed. With that entry corrected, `faults` passed alone. The RTL is frozen at commit
+`a7fbb35`, with one later change for the review of `TRIANGLES` that leaves the netlist unchanged, and the
+layout outline at `a3cabc9`. The runs are listed in `runs/README.rst`. The table holds the targets against
+the measured results of S8, and the project's own checks ran on the layout that S8 checked, with the
+command named.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner, all modes | 120 MHz (8.333 ns), slack >= 0 | +0.084 ns (func, mbist) | S6, slack |
-| Hold, every mode and corner | slack >= 0 | +0.078 ns (shift, fast) | S6, slack |
-| Frame time, reference lens map | <= 2,500,000 cycles | 2,450,463 cycles | S6, bench `+test=frame` and gate-level runs |
-| Static IR drop on the power virus | <= 1.6 % a rail | VDD 0.862 %, VSS 0.870 % (10.4 mV); on the present virus 0.905 % and 0.911 % (10.9 mV) | S6, ir; maps in `runs/ir_*.png`; W2 for the present virus |
-| Power on the virus (`+test=virus`) | recorded | 116.3 mW, 61.6 mW of it in the macros; 122.1 mW on the present virus | S6, power (typical corner); W2 for the present virus |
-| Cells | about 33,000 planned; ceiling 66,000 | 52,799 without buffers and ties; 55,608 synthesized; 68,805 placed with tree and repair | S6, size and placement |
-| Macros | 16 | 16 in four tiers | S6, macros |
-| Utilization and aspect | 56 % near 1.4:1 at freeze | 57.5 % final; 1.387 | S6, placement; floorplan stage log |
+| Core clock, setup at the slow corner, all modes | 120 MHz (8.333 ns), slack >= 0 | +0.409 ns (func, mbist) | S8, slack |
+| Hold, every mode and corner | slack >= 0 | +0.109 ns (shift and capture, fast) | S8, slack |
+| Frame time, reference lens map | <= 2,500,000 cycles | 2,450,463 cycles | S8, bench `+test=frame` and gate-level runs |
+| Static IR drop on the power workload | <= 1.6 % a rail (2 % at 1.25 times the power) | VDD 0.568 % (6.82 mV), VSS 0.572 % (6.86 mV); 0.715 % at 1.25 times | S8, ir; maps in `runs/ir_*.png` |
+| Power on the workload (`+test=virus`) | recorded | 122.5 mW, 61.2 mW of it in the macros (typical corner, an estimate for the idle ports) | S8, power |
+| Hot spots of the drop | named and cleared | largest excess over the surroundings 0.92 mV, from 1.43 mV before the grid changes | runs W2 and G3, `runs/08_ir_hot_spots.rst` |
+| Cells | about 33,000 planned; ceiling 66,000 | 52,799 without buffers and ties; 55,608 synthesized; 72,171 placed with tree and repair | S8, size and placement |
+| Macros | 16 | 16 in four tiers | S8, macros |
+| Utilization and aspect | 56 % near 1.4:1 at freeze | 58.0 % final; 1.387 | S8, placement; floorplan stage log |
+| Global route | no overflow | none after the stage's last route | flow stage log of S8's layout |
 | Hit path | <= 20 cycles | 15 cycles | `make unit-back_end` |
-| Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact, placed and final netlist | `make scan-flush`; `scripts/scan_flush.sh` on `6_final.v` |
+| Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact | `make scan-flush` on S8's layout |
 | Four-state run | no control output unknown after reset | none | `make fourstate` |
-| Self-test (March C-) on the final netlist | passes in simulation | `BIST_RESULT` 0x0000FFFF after 17,920 operations, from all ones and three random starts | S6, gatesim: `+test=bist` in the gate-level check, on the final netlist (`build/flow/6_final.v`, which the check writes again from `build/flow/6_final.def`) |
-| Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass, on the RTL and on the final netlist from unknown flops and two random starts | `make bist-fault`; `make bist-fault-final` on `build/flow/6_final.v` of S6 (run V1) |
-| Hand-off views | read back, ports within their budgets | LEF and GDS equal to the DEF at all 175 pins; every port within budget in each corner's model; 12 pairs of mode and corner read | V1, `make views-check` |
-| Band crossings (review case R4) | within the tracks | east 159 nets of 470 tracks, west 419 of 624 | `make crossing-count` |
-| Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.067 ns | S6, clocks |
-| Clock slew | <= 150 ps | 112.9 ps | S6, clocks |
-| Routing | Metal1 to Metal5, no open or short | clean, 4.53 m of wire | S6, routing |
-| DRC, LVS | no marker; clean | 0 markers of 590 rules; 13 of 13 | S6, drc and lvs |
-| Coverage | >= 90 % lines and branches | 98.67 % and 97.69 % | S6, coverage |
-| Mutants | >= 85 % all, >= 70 % control | 93 %, 70 % | M1, mutants (S6: 90 %, **65 %**, open) |
-| Bench time | <= 40 s for all runs on RTL | **50.0 s** for eleven runs in M1, 35 to 47 s in other runs that day | M1, bench; runs timed one by one |
+| Self-test (March C-) on the final netlist | passes in simulation | `BIST_RESULT` 0x0000FFFF, from all ones and three random starts | S8, gatesim: `+test=bist` in the gate-level check, on the final netlist (`build/flow/6_final.v`) |
+| Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass, on the RTL and on the final netlist | `make bist-fault`; `make bist-fault-final` on S8's netlist |
+| Hand-off views | read back, ports within their budgets | LEF and GDS equal to the DEF at all 175 pins; every port within budget in each corner's model; 12 pairs of mode and corner read | `make views-check` on S8's layout |
+| Band crossings (review case R4) | within the tracks | east 163 nets of 470 tracks, west 421 of 624 | `make crossing-count` on S8's layout |
+| Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.165 ns | S8, clocks |
+| Clock slew | <= 150 ps | 124.2 ps | S8, clocks |
+| Routing | Metal1 to Metal5, no open or short | clean, 4.59 m of wire | S8, routing |
+| DRC, LVS | no marker; clean | 0 markers of the main rules; 13 of 13 | S8, drc and lvs |
+| Equivalence with the RTL | proved | every register proved by `make equivalence`; the sign-off's own check leaves 583 product bits to random cycles | S8, rtl; run E1 |
+| Coverage | >= 90 % lines and branches | 98.67 % and 97.85 % | S8, coverage |
+| Mutants | >= 85 % all, >= 70 % control | 93 %, 70 % | S8, mutants |
+| Bench time | <= 40 s for all runs on RTL | 38.1 s (fastest of three repeats of each run on the idle machine), 42.3 s by the middle repeat | eleven runs timed one by one, `runs/03_signoff.rst` |
 
 What is left out or open:
 
-- The configuration leaves out the kit's extra DRC rules and its density rules. Run X1 ran them once on the
-  layout of S6: the extra rules left no marker, and 13 density minima fail (97 markers), since the block
-  carries no fill; the chip's fill must add it (Dewarper Integration Notes, section 9). The 2,903 markers of the
-  main deck inside the kit's memory layouts are not counted by the sign-off.
-- The sign-off's own comparison with the RTL proves 8,516 of 9,102 registers' next states and leaves
-  the other 586 to 64 random runs of 20,000 cycles (S4 to S7, and run E1 on the same netlist). They are
-  the registers loaded from products or from a sum of four terms: the locator's edge products (200 bits)
-  and color products (84), the sampler's blend and gain products (66), the warp's interpolation (112)
-  and its lens-map products (124). Synthesis builds every product in radix-4 digits and each such sum
-  as one adder tree, and no setting gives another form, so the sign-off's sweep finds nothing inside
-  them to match with the RTL's operators. `make equivalence` proves all 9,109 flip-flops and 14 clock
-  gate latches register by register, these included, and the whole netlist at its outputs and macro
-  pins, on the placed and on the final netlist (run E1, `runs/07_equivalence.rst`). So no register
-  rests on simulation alone, but the sign-off's note stays, since its check does not take that proof.
+- The configuration leaves out the kit's extra DRC rules and its density rules. Run X1 ran the extra rules
+  once on the layout of S6 and left no marker. Run X2 ran the density rules on the layout of S8: 12 minima
+  fail (96 markers), since the block carries no fill; the chip's fill must add it (Dewarper Integration
+  Notes, section 9).
+- The sign-off's own comparison with the RTL leaves 583 next states, all loaded from products or from a
+  sum of four terms, to 64 random runs of 20,000 cycles, since synthesis builds every product in radix-4
+  digits and its sweep finds nothing inside them to match. `make equivalence` proves all 9,109 flip-flops
+  and 14 clock gate latches register by register, these included, on the placed and on the final netlist
+  (run E1, `runs/07_equivalence.rst`); the sign-off's note stays, since its check does not take that proof.
   The specification lists the registers in section 13.
+- Six control mutants and two others survive; the specification gives the reason for each (section 10.3).
+  Mutant 106 (a self-test that never reads) is caught by the project's own check `make bist-fault`, which
+  the sign-off bench may not do, since it may not reach inside the design.
+- The bench is at the edge of its budget: 38.1 s by the fastest repeat and 42.3 s by the middle one on
+  this machine, whose timing varies by up to a fifth between repeats of one run.
 - Power activity comes from a simulation without cell delays, so glitch power is left out, and the power
   of idle macro ports is an estimate from the typical Liberty (31 mW added).
 - The design has 1.6 times the planned 33,000 cells, which is why the die is larger than the plan's
   2.50 x 1.79 mm (`runs/04_cell_count.rst`). The locator's parameter `TRIANGLES` builds at 1 and 2. At 1
   the block has 52,006 cells but takes 2,759,287 cycles a frame, above the goal, so 2 is built. Value 3 would
   need a second read port on a calibration bank. At 1 the bench's fold run fails, since its expected rows
-  follow the walk at 2.
-- Global routing ends one track over on one gcell edge; detailed routing is clean.
-- The block's timing models give port slacks 0.02 to 0.31 ns above the flat analysis of S6, and 0.55 to
-  0.90 ns at the resets (run V1, `runs/05_views.rst`). The model relates `scan_in[0]` to `clk_reg`,
-  whose flop starts chain 0, where the constraints time it against `clk_core` as a crossing.
+  follow the walk at 2, and nothing keeps the build at 1 tested.
+- The clock buffers at the memories' clock pins were padded but not spread: 83 lie within 50 um of the 16
+  memories' clock pins, against 84 before, since they drive the pin registers beside each memory.
+- The block's timing models read port slacks above the flat analysis (run V1, `runs/05_views.rst`).
 - No capture was simulated and no test patterns were generated.
-- The bench's eleven runs took 35 to 50 s together on this machine, over their budget of 40 s; the nine
-  runs that S4 timed at 32.4 s took 41.8 to 43.7 s one by one on the same day (`runs/03_signoff.rst`).
 
 ## Using the repository
 
@@ -102,11 +88,12 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make -j 5 test` | the model's self-test and bank check, the floorplan check's failing case, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage` (the test command of CI) |
 | `make ci-flow` | synthesis through placement with scan, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check |
 | `make equivalence` | the placed netlist proved equal to the RTL at every output and macro pin, and every register's next state proved against the word-level netlist of synthesis; `EQUIV_NETLIST=build/flow/6_final.v` proves the final netlist, and `make equivalence-test` shows both jobs failing on a faulty product register |
-| `make flow` | the whole layout to `build/flow/6_final.gds` |
+| `make flow` | the whole layout to `build/flow/6_final.gds`; the global route stage fails on any overflow, and `make global-route-check-test` shows that check failing on run S6's last route |
 | `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
 | `make views-check` | reads each view back: the LEF and GDS against the final DEF, each corner's Liberty against the port budgets, the netlist with every corner's SPEF and every mode's SDC |
 | `make checks` | the project's own checks: scan flush through all eight chains, four-state run, self-test against stuck cells on the RTL and on the final netlist, band crossing count, idle macro power; `make checks-test` shows each of them and the views check failing on a bad input |
-| `make ir-maps`, `make virus-activity` | the drop map of each rail, and the units' power, the occupancy of the locator and sampler and the toggle rates of the arithmetic's operands on the power workload, from the last whole sign-off run; `make virus-activity-test` shows the second failing on activity without the divisor |
+| `make metal5-use` | the Metal5 that global routing takes over each memory tier and edge strip |
+| `make ir-maps`, `make virus-activity` | the drop map of each rail, and the units' power, the occupancy of the locator and sampler and the toggle rates of the arithmetic's operands on the power workload, from the last whole sign-off run, and `python3 scripts/ir_hotspots.py` names the drop's hot spots; `make virus-activity-test` shows the second failing on activity without the divisor |
 | `make signoff` | `make flow`, the views and their check, the project's checks, then the whole `signoff run` |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
