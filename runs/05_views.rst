@@ -3,9 +3,9 @@
 .. Hand-off views and the final netlist's self-test
 .. ======================================================================
 
-=========================================================
-Run V1: hand-off views read back, self-test at gate level
-=========================================================
+===================================================================
+Runs V1 and V2: hand-off views read back, self-test at gate level
+===================================================================
 
 1. What was read
 ================
@@ -161,3 +161,95 @@ DRC and LVS. The LEF's antenna figures were not compared. The models were timed 
 from which they are written; the self-test mode has the same SDC view. The two-state starts are a trial
 option of the simulator, and no run showed that the two seeds start the flops differently. The netlist
 run of the self-test has no cell delays.
+
+8. Run V2: the views of the layout of S8
+========================================
+
+V2 repeated the checks of V1, unchanged, on the views of the layout of run G3, the one that S8 checked.
+The views, the checks and their failing cases come from the make call before S8 that the record of S8
+names, which ran these targets among others:
+
+.. code-block:: text
+
+   make views views-check bist-fault-final views-check-test bist-fault-final-test
+
+By the times of its files the call ran on commit ``3b6f771``. That commit has the scripts, constraints
+and flow of ``895bd77``, and its bench lacks only the runs ``ignored`` and ``assertion``, which the
+stuck-cell run does not use. The views were written from the final DEF that S8 read, and the netlist
+view equals ``build/flow/6_final.v`` byte for byte. Every check passed, and the figures below are those
+that differ from V1.
+
+The abstract, the GDS and the supply pins read as in V1, apart from the span of the east and west pins:
+
+.. code-block:: text
+
+   lef: east  Metal3     34 pins, y 282.66 to 419.58 um
+   lef: west  Metal3     36 pins, y 319.62 to 710.22 um
+
+The models were timed as in V1. Their slacks are estimates and are compared with the flat analysis of S8
+(setup at the slow corner, hold at the fast one), which comes from the worst path of each endpoint in the
+timing reports of S8.
+
+.. table:: Worst port slack in ns, model of run V2 against the flat analysis of S8
+
+   ==========================  ===========  ===========  ===========  ==========  ==========
+   Ports                       Clock        Setup, V2    Setup, S8    Hold, V2    Hold, S8
+   ==========================  ===========  ===========  ===========  ==========  ==========
+   ``pix_*`` inputs            clk_pix      5.137        5.001        0.245       0.199
+   ``pix_ready``               clk_pix      5.223        5.109        0.531       0.468
+   ``out_*`` outputs           clk_core     3.400        3.134        0.423       0.329
+   ``out_ready``               clk_core     1.649        1.346        0.347       0.260
+   ``reg_*`` inputs            clk_reg      10.324       10.279       0.304       0.281
+   ``reg_*`` outputs           clk_reg      10.395       10.328       0.329       0.310
+   ``scan_in[7:1]``            clk_core     1.868        1.558        0.433       0.317
+   ``scan_out``                clk_core     1.379        0.932        0.483       0.414
+   ``rst_core_n``, recovery    all three    7.634        6.763        -           -
+   ==========================  ===========  ===========  ===========  ==========  ==========
+
+The models are 0.02 to 0.45 ns more optimistic than the flat analysis at the budgeted ports and 0.63 to
+1.03 ns at the resets (``rst_pix_n`` +8.028 against +7.002, ``rst_reg_n`` +7.556 against +6.927), against
+0.02 to 0.31 ns and 0.55 to 0.90 ns in V1. The largest gap at a port is again that of ``scan_out`` in
+setup. The model times ``scan_in[0]`` against ``clk_reg`` with a setup slack of +14.590 ns at slow, and
+the flat analysis meets the block's crossing bound on it by 0.839 ns.
+
+.. table:: Worst slack in ns of the final netlist with the views' SPEF and SDC, run V2
+
+   ========  ===================  ==================  ======================  =====================
+   Corner    func, mbist setup    func, mbist hold    shift, capture setup    shift, capture hold
+   ========  ===================  ==================  ======================  =====================
+   slow      +0.348               +0.423              +32.504                 +0.423
+   typ       +2.303               +0.256              +35.381                 +0.250
+   fast      +3.080               +0.151              +36.964                 +0.140
+   ========  ===================  ==================  ======================  =====================
+
+S8 timed the same modes and corners with the following worst slacks, from its report.
+
+.. table:: Worst slack in ns of run S8
+
+   ========  ===================  ==================  ======================  =====================
+   Corner    func, mbist setup    func, mbist hold    shift, capture setup    shift, capture hold
+   ========  ===================  ==================  ======================  =====================
+   slow      +0.409               +0.428              +32.517                 +0.397
+   typ       +2.208               +0.258              +35.356                 +0.214
+   fast      +2.992               +0.149              +36.919                 +0.109
+   ========  ===================  ==================  ======================  =====================
+
+The worst setup path at slow is the same in both (``u_calib_store.g_bank[1]`` read data to
+``u_locator.edge_start_x[3][14]``), 61 ps short with the views' parasitics. At the typical and fast
+corners the worst hold path in ``shift`` and ``capture`` is also the same in both, from ``pix_data[29]``
+to its flop, with 36 and 31 ps more slack in the views. At slow the views put that path above +0.423 ns,
+at least 26 ps above S8. Unlike in V1 the views differ from S8 at the typical corner too, on the paths
+from the ports and the resets: setup from ``scan_in[0]`` by 95 ps and scan recovery from ``rst_core_n``
+by 25 ps. The cause was not traced. Both analyses take each outside delay from the clock pin of one
+register, and the registers differ (``u_locator.u_quads.sample_store[3][146]`` in the views,
+``sample_store[3][213]`` in S8 at typical), but their arrivals differ by only 3 ps at typical. The chip
+will see the views' figures, which are 61 ps short of S8 in setup and up to 36 ps above it in hold.
+
+``make bist-fault-final`` ran its three starts on the final netlist of G3 and printed the same lines as
+in V1, in about 32 s together by the times of their logs. ``make views-check-test`` and
+``make bist-fault-final-test`` failed on the same bad inputs as in V1. Only the tight ``out_*`` budget of
+8 ns gives other figures, with 33 ports missing at slow and the worst setup at -0.850 ns on
+``out_valid``.
+
+The final netlist's scan flush was not repeated on this layout. ``make scan-flush`` passed on its placed
+netlist, with every chain intact. What V1 left out stays unchecked in V2.

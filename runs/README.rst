@@ -45,6 +45,7 @@ report was replaced by the next run).
    G3     second straps, hold margin ``7519c75``   slack, IR       +0.41   0      +0.11   0         -    -           ``08_ir_hot_spots.rst``
    M1     bench runs ``ignored``, ``assertion``    bench, mutants  -       -      -       -         -    -           ``03_signoff.rst``
    S8     G3 layout, new bench ``895bd77``         whole sign-off  +0.41   0      +0.11   0         0    1.23        ``03_signoff.rst``
+   V2     hand-off views of S8 read back           views only      +0.35   0      +0.14   -         -    -           ``05_views.rst``
    X2     density rules of S8                      DRC only        -       -      -       -         96   -           ``03_signoff.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
@@ -53,5 +54,5 @@ varied calibration and lens terms. G1 to G3 ran single checks on the grid change
 ``08_ir_hot_spots.rst``, without the kit's decks.
 
 The cell count moved between runs because the RTL was made smaller while the layout was brought up;
-``04_cell_count.rst`` records how. The slacks of V1 are those of the final netlist timed with the
+``04_cell_count.rst`` records how. The slacks of V1 and V2 are those of the final netlist timed with the
 hand-off views' own parasitics and constraints, not the sign-off's.
