@@ -16,13 +16,14 @@ its supply pins on TopMetal1. Signals inside the block use Metal1 to Metal5, and
 TopMetal1. TopMetal2 over the block belongs to the chip. The die is 2,705.76 x 1,950.48 um, an outline
 frozen with the RTL (Dewarper Specification, sections 11.1 and 13).
 
-The figures below that depend on the layout come from the whole sign-off run S6 or from the layout that
-it checked. S6 repeated run S4 on the same layout with the same figures, and run S7 rebuilt that layout
-from a clean checkout and reproduced every recorded figure. The figures of the hand-off views come from
-run V1, which read the views of the same layout back. Run S6 passed every check that applies except the
-mutant check, which stays open because the bench catches 13 of the 20 mutants in control logic (65 %)
-against a bar of 70 %. The block is therefore not signed off (Dewarper Specification, section 13). Each
-figure that the next layout will change names the run that made it.
+The figures below that depend on the layout come from the whole sign-off run S8 or from the layout that
+it checked, which has the grid's edge buses and second straps and keeps 0.15 ns of hold in its routed
+repair. The figures of the hand-off views come from run V2, which read the views of the same layout back.
+Run S8 passed every check of the design. Its one failed check, ``faults``, judges the sign-off
+configuration and not the design, and it passed alone once its entry for the overflow fault was
+corrected. The block is therefore not yet signed off (Dewarper Specification, section 13). Only the scan
+flush of the final netlist was not repeated on this layout, and its entry names the layout that it ran
+on. Each figure that the next layout will change names the run that made it.
 
 The function, the protocols at every port and the register map are specified in the interface
 description (Dewarper Interface). These notes give what the chip needs around them.
@@ -34,18 +35,18 @@ Each port group sits on the edge that faces its partner. Every data port is regi
 boundary, so an input goes straight to one flop and an output comes straight from one. The pins are
 placed by name within a region of each edge, which the floorplan fixes, and each pin is a rectangle of
 0.2 x 0.72 um that ends flush with the die edge. The table gives the regions and the pins of the layout
-of run S6, as the views check of run V1 read them from the abstract.
+of run S8, as the views check of run V2 read them from the abstract.
 
 .. table:: Port groups and their pins
 
    ======  ==========  =========  ====  ===================  =====================  ===================================
-   Edge    Clock       Pin layer  Pins  Region (um)          Pin centers, V1 (um)   Ports
+   Edge    Clock       Pin layer  Pins  Region (um)          Pin centers, V2 (um)   Ports
    ======  ==========  =========  ====  ===================  =====================  ===================================
-   west    clk_pix     Metal3     36    y 282.45 to 759.25   y 321.30 to 711.06     ``clk_pix``, ``rst_pix_n``,
+   west    clk_pix     Metal3     36    y 282.45 to 759.25   y 319.62 to 710.22     ``clk_pix``, ``rst_pix_n``,
                                                                                     ``pix_valid``, ``pix_sof``,
                                                                                     ``pix_eol``, ``pix_data[29:0]``,
                                                                                     ``pix_ready``
-   east    clk_core    Metal3     34    y 282.45 to 759.25   y 282.66 to 418.74     ``out_valid``, ``out_sof``,
+   east    clk_core    Metal3     34    y 282.45 to 759.25   y 282.66 to 419.58     ``out_valid``, ``out_sof``,
                                                                                     ``out_eol``, ``out_data[29:0]``,
                                                                                     ``out_ready``
    south   clk_reg,    Metal2     103   x 20.16 to 270.16    x 31.20 to 269.28      ``clk_core``, ``rst_core_n``,
@@ -128,32 +129,33 @@ reach, and their hold is not checked. ``test_mode`` and ``scan_en`` are held low
 modes. In scan shift and capture every port, resets included, is driven and strobed by the tester on
 ``clk_core`` at 50 ns, with 10 ns outside and 39.75 ns left inside.
 
-Run S6 timed the routed block against these budgets with its clock trees and extracted wires, at the
+Run S8 timed the routed block against these budgets with its clock trees and extracted wires, at the
 slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, with a derate of 5 %. Every
 port meets its budget. The worst slack of each port group is given below for the functional mode, which
 the self-test mode matches. Setup is worst at the slow corner and hold at the fast corner.
 
-.. table:: Port slack in the functional mode, run S6
+.. table:: Port slack in the functional mode, run S8
 
    =================================  ==========  ============  ============
    Ports                              Clock       Setup (ns)    Hold (ns)
    =================================  ==========  ============  ============
-   ``pix_*`` inputs                   clk_pix     4.966         0.301
-   ``pix_ready``                      clk_pix     5.719         0.223
-   ``out_*`` outputs                  clk_core    3.477         0.163
-   ``out_ready``                      clk_core    1.068         0.211
-   ``reg_*`` inputs                   clk_reg     10.258        0.332
-   ``reg_*`` outputs                  clk_reg     10.753        0.207
-   ``scan_in``                        clk_core    1.046         0.409
-   ``scan_out``                       clk_core    1.697         0.274
+   ``pix_*`` inputs                   clk_pix     5.001         0.199
+   ``pix_ready``                      clk_pix     5.109         0.468
+   ``out_*`` outputs                  clk_core    3.134         0.329
+   ``out_ready``                      clk_core    1.346         0.260
+   ``reg_*`` inputs                   clk_reg     10.279        0.281
+   ``reg_*`` outputs                  clk_reg     10.328        0.310
+   ``scan_in``                        clk_core    0.839         0.317
+   ``scan_out``                       clk_core    0.932         0.414
    =================================  ==========  ============  ============
 
 The worst ``scan_in`` setup figure belongs to ``scan_in[0]``, whose first flop is clocked by ``clk_reg``
 in the functional mode, so the path is a crossing held to the 8.333 ns bound. The reset pins reach their
-synchronizers with 6.613 ns of recovery slack against the 8.333 ns bound. In scan shift and capture the
-worst port slack is 31.71 ns for setup and recovery (``rst_core_n``), 0.163 ns for hold (``out_data``) and
-0.130 ns for removal (``rst_pix_n``). The figures are the worst over the timing reports that run S6 wrote
-for each mode and corner, and equal those of run S4.
+synchronizers with 6.763 ns of recovery slack against the 8.333 ns bound. In scan shift and capture the
+worst port slack is 32.52 ns for setup and recovery (``rst_core_n``), 0.109 ns for hold (``pix_data``) and
+0.186 ns for removal (``rst_pix_n``). The hold figure is also the worst hold slack of the whole block, and
+it rests on the tester's minimum input delay of 0 ns. The figures are the worst over the timing reports
+that run S8 wrote for each mode and corner.
 
 6. Supply and IR drop
 =====================
@@ -265,15 +267,16 @@ reset pins straight through and every clock gate is open. Eight scan chains run 
 ``scan_out[i]`` and shift while ``scan_en`` is high, at up to 20 MHz. The chains cover every flop, the
 memory self-test logic included. The macros are not in the chains.
 
-.. table:: Scan chains of the layout of run S6
+.. table:: Scan chains of the layout of run S8
 
    ==========  ======================  ===========================================
    Chains      Flops a chain           Shift
    ==========  ======================  ===========================================
    0 to 4      1,139                   1,139 cycles a load, 56.95 us at 20 MHz
    5 to 7      1,138
-   All         9,109                   pattern intact through all 8, placed and
-                                       final netlist
+   All         9,109                   pattern intact through all 8 in the placed
+                                       netlist, and in the final netlist of the
+                                       layout of run S6
    ==========  ======================  ===========================================
 
 No capture was simulated and no test patterns were generated. In functional use ``test_mode`` and
@@ -324,10 +327,10 @@ A good block reads ``0x0000_FFFF``. The results below come from simulation.
    ============================================  ==========================  ====================================
    Run                                           Design                      ``BIST_RESULT``
    ============================================  ==========================  ====================================
-   gate-level check of run S6, ``+test=bist``    final netlist, from all     ``0x0000_FFFF`` after 17,920
+   gate-level check of run S8, ``+test=bist``    final netlist, from all     ``0x0000_FFFF`` after 17,920
                                                  ones and three random       operations
                                                  starts
-   ``make bist-fault-final``, run V1             final netlist, from         ``0x0000_FFFF``, then with the cell
+   ``make bist-fault-final``, run V2             final netlist, from         ``0x0000_FFFF``, then with the cell
                                                  unknown and two random      set ``0xF000_0FFF``: tile macros 12
                                                  starts, then with a         to 15 fail, the others pass
                                                  stuck-at-one cell in
@@ -414,24 +417,26 @@ timing of the block's own netlist. Constraints for the models come from section 
 10.2 Views read back
 --------------------
 
-Run V1 read every view of the layout of run S6 back once (``make views-check``). The abstract matches
-the final DEF in every pin's layer, shape and place, and the GDS has the DEF's outline and a pin shape
-and label at each of its 175 pins. The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole
-die, so the chip routes over the block on TopMetal2 alone. Each model, timed alone in a top against the budgets of section 5,
-meets every budget at all three corners. The netlist read every corner's SPEF with every net annotated
-and every mode's SDC without an unmatched object.
+Run V2 read every view of the layout of run S8 back once (``make views-check``). The abstract matches the
+final DEF in every pin's layer, shape and place, and the GDS has the DEF's outline and a pin shape and
+label at each of its 175 pins. The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die,
+so the chip routes over the block on TopMetal2 alone. Each model, timed alone in a top against the
+budgets of section 5, meets every budget at all three corners. The netlist read every corner's SPEF with
+every net annotated and every mode's SDC without an unmatched object.
 
-The models are abstractions, and their port slacks are estimates: they lie 0.02 to 0.31 ns above the
-flat figures of section 5 at the budgeted ports and 0.55 to 0.90 ns above them at the resets, so the
+The models are abstractions, and their port slacks are estimates: they lie 0.02 to 0.45 ns above the
+flat figures of section 5 at the budgeted ports and 0.63 to 1.03 ns above them at the resets, so the
 chip must keep the budgets of section 5 and not count on the difference. The model relates
 ``scan_in[0]`` to ``clk_reg``, the clock of its first flop in the functional mode, whereas the block's
 constraints time it against ``clk_core`` as a crossing. The pin is unused in that mode.
 
-With the views' own parasitics and constraints the final netlist has a worst setup slack of +0.026 ns at
-the slow corner in ``func`` and ``mbist``, on the path that run S6 reports at +0.084 ns, and a worst hold
-slack of +0.094 ns at the fast corner in every mode, against +0.087 ns (``func``) and +0.078 ns
-(``shift``) in run S6. At the typical corner the views agree with run S6 to within 10 ps (hold +0.170
-against +0.171 ns, scan recovery +34.884 ns in both), so the differences lie in the parasitics of the
-slow and fast corners, which the views derive by scaling the nominal extraction. A chip timed with the
-views sees 58 ps less setup slack than run S6 and up to 16 ps more hold slack, which its own hold margin
+With the views' own parasitics and constraints the final netlist has a worst setup slack of +0.348 ns at
+the slow corner in ``func`` and ``mbist``, on the path that run S8 reports at +0.409 ns. Its worst hold
+slack at the fast corner is +0.151 ns in ``func`` and ``mbist`` and +0.140 ns in ``shift`` and
+``capture``, against +0.149 ns and +0.109 ns in run S8, the latter on the same path from ``pix_data[29]``.
+The views also differ from run S8 at the typical corner on the paths from the ports, with setup from
+``scan_in[0]`` at +2.303 against +2.208 ns and hold from ``pix_data[29]`` in ``shift`` at
++0.250 against +0.214 ns. The differences therefore do not lie in the scaled parasitics of the slow and
+fast corners alone, and their cause was not traced. A chip timed with the views sees 61 ps less setup
+slack than run S8 and up to 36 ps more hold slack (31 ps at the fast corner), which its own hold margin
 must cover.
