@@ -131,8 +131,8 @@ A bench run is named by its plusarg (``+test=frame`` and so on), and a unit benc
                                                                    bench may not reach into the design, so   reads. The sign-off's control mutant 106
                                                                    this is a check of the project's own.     stays a survivor for the same reason.
                                                                                                              ``make bist-fault-final`` gives the same
-                                                                                                             result on the final netlist of run S6 from
-                                                                                                             three starts (run V1).
+                                                                                                             result on the final netlist of runs S6
+                                                                                                             (run V1) and S8 (run V2) from three starts.
    F7     The interface did not say whether lines       minor      Settled in the interface: ignored lines   Bench ``+test=frame`` sends 48 lines beyond
           after line 511 take space in the sensor                  take no space and set no overrun; a       line 511, during the frame, during a
           ring or set overrun, nor what a frame                    frame waits for its window; lines during  self-test and before the next window, and

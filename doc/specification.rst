@@ -844,8 +844,8 @@ A second build of the testbench binds a stuck-at-one cell into the tile macros' 
 runs the self-test again, which must fail macros 12 to 15 and pass the rest (``make bist-fault``). It is
 kept out of the sign-off's bench, which may not reach inside the design. The same build on the final
 netlist (``make bist-fault-final``), with the flops started unknown and from two random seeds, gives the
-same result on the layout of run S6 (run V1).
-In run S4 it passes on the RTL and on the final netlist, where the gate-level simulation ran it with the
+same result on the layouts of runs S6 (run V1) and S8 (run V2).
+In runs S4 and S8 it passes on the RTL and on the final netlist, where the gate-level simulation ran it with the
 flops started at all ones and from three random starts. In each of these runs ``BIST_RESULT`` reads
 ``0x0000FFFF`` (all 16 macros pass), the self-test takes its 17,920 operations, and the calibration words
 read back afterwards are zero.

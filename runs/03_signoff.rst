@@ -263,7 +263,8 @@ the netlists. The surviving control mutants are listed with their reasons in the
 ================================================
 
 S8 is ``signoff run signoff/dewarp.toml --record`` on commit ``895bd77``, after ``make flow views
-views-check checks checks-test clock-report`` on the same commit. It checks the layout of run G3 (the
+views-check checks checks-test clock-report`` on commit ``3b6f771``, whose flow and scripts are the same
+(the bench's two new runs came in between). It checks the layout of run G3 (the
 edge buses, second TopMetal1 straps and last whole global route of ``08_ir_hot_spots.rst``), the power
 workload of run W2, the eleven bench runs of M1 and the RTL with the locator's build at ``TRIANGLES = 1``
 (``04_cell_count.rst``). It took 19 minutes.
