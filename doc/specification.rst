@@ -1442,6 +1442,10 @@ The one check of S8 that failed, ``faults``, judged the configuration: an entry 
 the overflow check also prints on a clean layout. With the entry corrected it passed alone
 (``runs/03_signoff.rst``, section 7).
 
+Run S9, ``make signoff`` on a fresh clone of commit ``b4d11c3``, rebuilt that layout from the committed
+files and ended SIGNOFF PASS with every figure of S8, and run S10 passed the release bars on the same
+checkout (``runs/03_signoff.rst``, sections 8 and 9). Release 1.0 is commit ``b4d11c3``.
+
 The rtl check leaves the same 586 next states to random cycles in runs S4 to S7 and in run E1, which
 repeated it on an unchanged netlist. They belong to the registers below, each loaded from a product or
 from a sum of four terms. Synthesis builds every product in radix-4 digits and merges the sums around

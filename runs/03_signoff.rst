@@ -315,3 +315,47 @@ The 3,366 more cells are mostly delay cells of the routed hold repair, which now
 took 56 s beside the other checks. Run one at a time on the idle machine, the eleven runs of S8's bench
 took 38.1 s by the fastest of three repeats of each and 42.3 s by the middle one; the machine's timing
 varies by up to a fifth between repeats of one run, and ``frame`` and ``windows`` take 14 to 16 s each.
+
+8. Run S9: from a clean checkout
+================================
+
+S9 is ``make signoff THREADS=8`` on a fresh clone of commit ``b4d11c3``, with ``build/`` an empty folder.
+It rebuilt the layout, the hand-off views and their check, and the project's checks from the committed
+files, then ran the whole sign-off. It took 19 minutes and ended as follows.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 108 s
+   PASS  mutants      2 of 2 items passed, 646 s
+   PASS  drc          3 of 3 items passed, 778 s
+   PASS  rtl          7 of 7 items passed, 779 s
+   PASS  faults       5 of 5 items passed, 102 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every figure that S8 recorded came out the same: setup +0.409 ns, hold +0.109 ns, 122.51 mW, a worst drop
+of 0.572 %, 72,171 cells placed and 4.59 m of wire. The eleven bench runs took 36.4 s in the bench check
+of S9. Nothing failed or was waived. The three checks that do not apply are the freeze of a layout for an
+ECO, the comparison of committed views (none are committed) and the levels of hardened blocks (the
+memories are the kit's).
+
+9. Run S10: the release bars
+============================
+
+S10 is ``signoff run signoff/dewarp.toml --release --out build/signoff/release`` in the checkout of S9,
+on its build. A release leaves nothing open and plants the faults marked for a release too, the two
+stuck-cell runs among them. It took 16 minutes.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 734 s
+   PASS  drc          3 of 3 items passed, 861 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  faults       7 of 7 items passed, 106 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+
+All seven faults made their checks fail with the expected message. S10 is the run of release 1.0, on
+commit ``b4d11c3``. The extra rules and the density rules stay outside the sign-off, as runs X1 and X2
+record.

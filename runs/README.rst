@@ -47,6 +47,8 @@ report was replaced by the next run).
    S8     G3 layout, new bench ``895bd77``         whole sign-off  +0.41   0      +0.11   0         0    1.23        ``03_signoff.rst``
    V2     hand-off views of S8 read back           views only      +0.35   0      +0.14   -         -    -           ``05_views.rst``
    X2     density rules of S8                      DRC only        -       -      -       -         96   -           ``03_signoff.rst``
+   S9     ``make signoff``, clean ``b4d11c3``      whole sign-off  +0.41   0      +0.11   0         0    1.23        ``03_signoff.rst``
+   S10    release bars on S9's checkout            release         +0.41   0      +0.11   0         0    1.23        ``03_signoff.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given

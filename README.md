@@ -11,41 +11,44 @@ even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scal
 
 ## Status
 
-Run S8, the whole sign-off run on commit `895bd77`, passed every check of the design: 29 checks passed,
-four did not apply, and only `faults` failed, on an entry of the configuration whose expected message the
-clean run also printed. With that entry corrected, `faults` passed alone. The RTL is frozen at commit
-`a7fbb35`, with one later change for the review of `TRIANGLES` that leaves the netlist unchanged, and the
-layout outline at `a3cabc9`. The runs are listed in `runs/README.rst`. The table holds the targets against
-the measured results of S8, and the project's own checks ran on the layout that S8 checked, with the
-command named.
+Release 1.0 is commit `b4d11c3`, and the block is **signed off** there. Run S9, `make signoff` on a fresh
+clone of that commit with an empty `build/`, rebuilt the layout, the hand-off views and the project's
+checks from the committed files and ended **SIGNOFF PASS**: 31 checks passed, three did not apply (no
+layout freeze for an ECO, no committed views, no hardened block), and all 18 recorded figures matched
+`runs/signoff.csv`. Run S10, `signoff run --release` on the same checkout, passed the release bars with
+every fault planted, and also ended SIGNOFF PASS. The RTL is frozen at commit `a7fbb35`, with one later
+change for the review of `TRIANGLES` that leaves the netlist unchanged, and the layout outline at
+`a3cabc9`. The runs are listed in `runs/README.rst` and recorded in `runs/03_signoff.rst`. The table holds
+the targets against the measured results of S9, whose figures equal those of S8 (commit `895bd77`); the
+project's own checks ran inside S9's `make signoff`, on the layout that it checked, with the command named.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner, all modes | 120 MHz (8.333 ns), slack >= 0 | +0.409 ns (func, mbist) | S8, slack |
-| Hold, every mode and corner | slack >= 0 | +0.109 ns (shift and capture, fast) | S8, slack |
-| Frame time, reference lens map | <= 2,500,000 cycles | 2,450,463 cycles | S8, bench `+test=frame` and gate-level runs |
-| Static IR drop on the power workload | <= 1.6 % a rail (2 % at 1.25 times the power) | VDD 0.568 % (6.82 mV), VSS 0.572 % (6.86 mV); 0.715 % at 1.25 times | S8, ir; maps in `runs/ir_*.png` |
-| Power on the workload (`+test=virus`) | recorded | 122.5 mW, 61.2 mW of it in the macros (typical corner, an estimate for the idle ports) | S8, power |
+| Core clock, setup at the slow corner, all modes | 120 MHz (8.333 ns), slack >= 0 | +0.409 ns (func, mbist) | S9, slack |
+| Hold, every mode and corner | slack >= 0 | +0.109 ns (shift and capture, fast) | S9, slack |
+| Frame time, reference lens map | <= 2,500,000 cycles | 2,450,463 cycles | S9, bench `+test=frame` and gate-level runs |
+| Static IR drop on the power workload | <= 1.6 % a rail (2 % at 1.25 times the power) | VDD 0.568 % (6.82 mV), VSS 0.572 % (6.86 mV); 0.715 % at 1.25 times | S9, ir; maps of S8, whose drop S9 repeated, in `runs/ir_*.png` |
+| Power on the workload (`+test=virus`) | recorded | 122.5 mW, 61.2 mW of it in the macros (typical corner, an estimate for the idle ports) | S9, power |
 | Hot spots of the drop | named and cleared | largest excess over the surroundings 0.92 mV, from 1.43 mV before the grid changes | runs W2 and G3, `runs/08_ir_hot_spots.rst` |
-| Cells | about 33,000 planned; ceiling 66,000 | 52,799 without buffers and ties; 55,608 synthesized; 72,171 placed with tree and repair | S8, size and placement |
-| Macros | 16 | 16 in four tiers | S8, macros |
-| Utilization and aspect | 56 % near 1.4:1 at freeze | 58.0 % final; 1.387 | S8, placement; floorplan stage log |
-| Global route | no overflow | none after the stage's last route | flow stage log of S8's layout |
+| Cells | about 33,000 planned; ceiling 66,000 | 52,799 without buffers and ties; 55,608 synthesized; 72,171 placed with tree and repair | S9, size and placement |
+| Macros | 16 | 16 in four tiers | S9, macros |
+| Utilization and aspect | 56 % near 1.4:1 at freeze | 58.0 % final; 1.387 | S9, placement; floorplan stage log |
+| Global route | no overflow | none after the stage's last route | global route stage of S9's `make signoff` |
 | Hit path | <= 20 cycles | 15 cycles | `make unit-back_end` |
-| Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact | `make scan-flush` on S8's layout |
+| Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact | `make scan-flush` in S9's `make signoff` |
 | Four-state run | no control output unknown after reset | none | `make fourstate` |
-| Self-test (March C-) on the final netlist | passes in simulation | `BIST_RESULT` 0x0000FFFF, from all ones and three random starts | S8, gatesim: `+test=bist` in the gate-level check, on the final netlist (`build/flow/6_final.v`) |
-| Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass, on the RTL and on the final netlist | `make bist-fault`; `make bist-fault-final` on S8's netlist |
-| Hand-off views | read back, ports within their budgets | LEF and GDS equal to the DEF at all 175 pins; every port within budget in each corner's model; 12 pairs of mode and corner read | `make views-check` on S8's layout |
-| Band crossings (review case R4) | within the tracks | east 163 nets of 470 tracks, west 421 of 624 | `make crossing-count` on S8's layout |
-| Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.165 ns | S8, clocks |
-| Clock slew | <= 150 ps | 124.2 ps | S8, clocks |
-| Routing | Metal1 to Metal5, no open or short | clean, 4.59 m of wire | S8, routing |
-| DRC, LVS | no marker; clean | 0 markers of the main rules; 13 of 13 | S8, drc and lvs |
-| Equivalence with the RTL | proved | every register proved by `make equivalence`; the sign-off's own check leaves 583 product bits to random cycles | S8, rtl; run E1 |
-| Coverage | >= 90 % lines and branches | 98.67 % and 97.85 % | S8, coverage |
-| Mutants | >= 85 % all, >= 70 % control | 93 %, 70 % | S8, mutants |
-| Bench time | <= 40 s for all runs on RTL | 38.1 s (fastest of three repeats of each run on the idle machine), 42.3 s by the middle repeat | eleven runs timed one by one, `runs/03_signoff.rst` |
+| Self-test (March C-) on the final netlist | passes in simulation | `BIST_RESULT` 0x0000FFFF, from all ones and three random starts | S9, gatesim: `+test=bist` in the gate-level check, on the final netlist (`build/flow/6_final.v`) |
+| Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass, on the RTL and on the final netlist | `make bist-fault`; `make bist-fault-final` on the final netlist, both in S9's `make signoff` |
+| Hand-off views | read back, ports within their budgets | LEF and GDS equal to the DEF at all 175 pins; every port within budget in each corner's model; 12 pairs of mode and corner read | `make views-check` in S9's `make signoff` |
+| Band crossings (review case R4) | within the tracks | east 163 nets of 470 tracks, west 421 of 624 | `make crossing-count` in S9's `make signoff` |
+| Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.165 ns | S9, clocks |
+| Clock slew | <= 150 ps | 124.2 ps | S9, clocks |
+| Routing | Metal1 to Metal5, no open or short | clean, 4.59 m of wire | S9, routing |
+| DRC, LVS | no marker; clean | 0 markers of the main rules; 13 of 13 | S9, drc and lvs |
+| Equivalence with the RTL | proved | every register proved by `make equivalence`; the sign-off's own check leaves 583 product bits to random cycles | S9, rtl; run E1 |
+| Coverage | >= 90 % lines and branches | 98.67 % and 97.85 % | S9, coverage |
+| Mutants | >= 85 % all, >= 70 % control | 93 %, 70 % | S9, mutants |
+| Bench time | <= 40 s for all runs on RTL | 36.4 s in S9's bench check; one by one on the idle machine 38.1 s by the fastest of three repeats of each run, 42.3 s by the middle one | S9, bench; runs timed one by one (`runs/03_signoff.rst`) |
 
 What is left out or open:
 
