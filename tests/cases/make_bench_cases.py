@@ -60,6 +60,18 @@ def on_hull(row, column):
     return row in (0, 63) or column in (0, 63)
 
 
+def load_rule_breakers(dx, dy, gain):
+    # the calibration of these fields, and the cores of its small triangles and concave cells
+    calibration = model.Calibration(model.encode_entry(dx, dy, gain).reshape(-1))
+    bad = set()
+    for triangle in np.nonzero(model.doubled_areas(calibration) < model.AREA_MIN)[0]:
+        bad.update(tuple(corner) for corner in model.TRIANGLES[triangle].tolist())
+    turns = model.quad_turns(calibration)
+    for strip, column in zip(*np.nonzero((turns <= 0).any(axis=0))):
+        bad.update([(strip, column), (strip, column + 1), (strip + 1, column), (strip + 1, column + 1)])
+    return calibration, bad
+
+
 def bench_calibration():
     generator = SplitMix64(BENCH_SEED)
     dx = np.zeros((64, 64), dtype=np.int64)
@@ -75,13 +87,7 @@ def bench_calibration():
 
     # redraw the cores of every small triangle or concave cell
     for _ in range(1000):
-        calibration = model.Calibration(model.encode_entry(dx, dy, gain).reshape(-1))
-        bad = set()
-        for triangle in np.nonzero(model.doubled_areas(calibration) < model.AREA_MIN)[0]:
-            bad.update(tuple(corner) for corner in model.TRIANGLES[triangle].tolist())
-        turns = model.quad_turns(calibration)
-        for strip, column in zip(*np.nonzero((turns <= 0).any(axis=0))):
-            bad.update([(strip, column), (strip, column + 1), (strip + 1, column), (strip + 1, column + 1)])
+        calibration, bad = load_rule_breakers(dx, dy, gain)
         bad = [(row, column) for row, column in bad if not on_hull(row, column)]
         if not bad:
             return calibration.entries
@@ -138,13 +144,7 @@ def virus_calibration():
 
     # redraw the cores of every small triangle or concave cell
     for _ in range(1000):
-        calibration = model.Calibration(model.encode_entry(dx, dy, gain).reshape(-1))
-        bad = set()
-        for triangle in np.nonzero(model.doubled_areas(calibration) < model.AREA_MIN)[0]:
-            bad.update(tuple(corner) for corner in model.TRIANGLES[triangle].tolist())
-        turns = model.quad_turns(calibration)
-        for strip, column in zip(*np.nonzero((turns <= 0).any(axis=0))):
-            bad.update([(strip, column), (strip, column + 1), (strip + 1, column), (strip + 1, column + 1)])
+        calibration, bad = load_rule_breakers(dx, dy, gain)
         if not bad:
             return calibration.entries
         for row, column in sorted(bad):
