@@ -275,8 +275,7 @@ memory self-test logic included. The macros are not in the chains.
    0 to 4      1,139                   1,139 cycles a load, 56.95 us at 20 MHz
    5 to 7      1,138
    All         9,109                   pattern intact through all 8 in the placed
-                                       netlist, and in the final netlist of the
-                                       layout of run S6
+                                       and in the final netlist of this layout
    ==========  ======================  ===========================================
 
 No capture was simulated and no test patterns were generated. In functional use ``test_mode`` and

@@ -35,7 +35,7 @@ project's own checks ran inside S9's `make signoff`, on the layout that it check
 | Utilization and aspect | 56 % near 1.4:1 at freeze | 58.0 % final; 1.387 | S9, placement; floorplan stage log |
 | Global route | no overflow | none after the stage's last route | global route stage of S9's `make signoff` |
 | Hit path | <= 20 cycles | 15 cycles | `make unit-back_end` |
-| Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact | `make scan-flush` in S9's `make signoff` |
+| Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact in the placed and the final netlist | `make scan-flush` in S9's `make signoff`; `make scan-flush SCAN_NETLIST=build/flow/6_final.v` on the same layout |
 | Four-state run | no control output unknown after reset | none | `make fourstate` |
 | Self-test (March C-) on the final netlist | passes in simulation | `BIST_RESULT` 0x0000FFFF, from all ones and three random starts | S9, gatesim: `+test=bist` in the gate-level check, on the final netlist (`build/flow/6_final.v`) |
 | Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass, on the RTL and on the final netlist | `make bist-fault`; `make bist-fault-final` on the final netlist, both in S9's `make signoff` |
