@@ -109,6 +109,18 @@ finds the largest at VDD-1 with 0.92 mV, in a grid whose level is 3.3 mV lower. 
 spread the buffers at the memories' clock pins: the leaves there drive the memories' pin registers, which
 stay in the row next to each memory, and the count within 50 um changed from 84 to 83.
 
+.. table:: Clock buffers within 50 um of each memory's clock pins, clock tree stage of S6 and G3
+
+   ============================  ===========  ===========
+   Memory                        S6           G3
+   ============================  ===========  ===========
+   calibration store banks 0-3   4, 5, 4, 6   5, 5, 4, 4
+   sensor ring banks 0-3         8, 9, 6, 5   7, 8, 6, 7
+   tile cache banks 0-3          5, 5, 6, 4   4, 4, 4, 3
+   core values banks 0-3         3, 4, 6, 4   4, 5, 6, 7
+   all 16                        84           83
+   ============================  ===========  ===========
+
 Metal5 in global route (``make metal5-use``) is unchanged over the tiers, where the bank buses cross the
 memories, since no Metal5 was added there.
 
