@@ -109,7 +109,7 @@ finds the largest at VDD-1 with 0.92 mV, in a grid whose level is 3.3 mV lower. 
 spread the buffers at the memories' clock pins: the leaves there drive the memories' pin registers, which
 stay in the row next to each memory, and the count within 50 um changed from 84 to 83.
 
-.. table:: Clock buffers within 50 um of each memory's clock pins, clock tree stage of S6 and G3
+.. table:: Clock buffers within 50 um of each memory's clock pins, by the clock tree stage's report (run on S6's database, and in G3's flow)
 
    ============================  ===========  ===========
    Memory                        S6           G3
