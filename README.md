@@ -88,7 +88,7 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make -j 5 test` | the model's self-test and bank check, the floorplan check's failing case, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage` (the test command of CI) |
+| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check and of the global route overflow check, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage` (the test command of CI) |
 | `make ci-flow` | synthesis through placement with scan, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check |
 | `make equivalence` | the placed netlist proved equal to the RTL at every output and macro pin, and every register's next state proved against the word-level netlist of synthesis; `EQUIV_NETLIST=build/flow/6_final.v` proves the final netlist, and `make equivalence-test` shows both jobs failing on a faulty product register |
 | `make flow` | the whole layout to `build/flow/6_final.gds`; the global route stage fails on any overflow, and `make global-route-check-test` shows that check failing on run S6's last route |
