@@ -31,9 +31,10 @@ write_db $::env(FLOW_DIR)/5_2_route.odb
 
 # Estimates before routing leave a few hold misses, the scan modes' among them, and loads over their
 # limit on long wires: both are repaired on the extracted wires at every mode and corner, and the
-# changed nets routed again
-extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+# changed nets routed again. The scan modes' scenes must exist before the extraction, which annotates
+# only the scenes that it finds, or their nets keep their pin loads alone.
 read_scan_modes
+extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
 report_stage routed
 
 remove_fillers
