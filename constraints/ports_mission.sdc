@@ -61,15 +61,22 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_pix_n
 set_false_path -hold -from [get_ports {rst_core_n rst_pix_n rst_reg_n}]
 
 # ----------------------------------------------------------------------
-# Scan chain ports, clk_core, south edge
+# Scan chain ports, clk_core and clk_reg, south edge
 # ----------------------------------------------------------------------
 
 # No tester is attached in these modes and scan_en holds the chains still, yet the first and last
 # flops of each chain stay timed: the chain ports get the output stream's budget.
-set scan_inputs  [get_ports scan_in*]
+set scan_inputs  [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_outputs [get_ports scan_out*]
 set scan_outside [at_mean_arrival clk_core]
 set_input_delay  {*}$scan_outside -max 3.75 $scan_inputs
 set_input_delay  {*}$scan_outside -min 0.0  $scan_inputs
 set_output_delay {*}$scan_outside -max 3.75 $scan_outputs
 set_output_delay {*}$scan_outside -min 0.0  $scan_outputs
+
+# The chains take the register port's flops first, so chain 0 starts on a clk_reg flop whenever
+# test_mode is low. scan_in[0] is therefore a clk_reg input here, with the same budget, and not a
+# crossing into that domain; the hand-off models relate it to clk_reg for the same reason.
+set scan_reg_inputs [get_ports {scan_in[0]}]
+set_input_delay  {*}$reg_outside -max 3.75 $scan_reg_inputs
+set_input_delay  {*}$reg_outside -min 0.0  $scan_reg_inputs
