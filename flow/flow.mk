@@ -300,14 +300,15 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=2.0 \
 	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
-# The small picture of the routed block that the README shows
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 \
-	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_final.log; exit 1; }
-
+# The small picture of the routed block that the README shows, from any final DEF; the DEF is not a
+# prerequisite, so that a released layout is drawn as it is and never rebuilt
 .PHONY: place-picture final-picture
 place-picture: $(FLOW_DIR)/place.png
-final-picture: $(FLOW_DIR)/layout.png
+
+final-picture:
+	@mkdir -p $(FLOW_DIR)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/layout.png PICTURE_RESOLUTION=4.0 \
+	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_final.log; exit 1; }
 
 # ----------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

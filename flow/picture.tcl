@@ -10,5 +10,50 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# The image writer needs an absolute path; resolution is in um a pixel
-save_image -resolution $::env(PICTURE_RESOLUTION) [file normalize $::env(PICTURE_PNG)]
+# Picture area and label spacing, in um; the image writer needs an absolute path
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+set die    [$block getDieArea]
+set margin 100.0
+set line   [expr {7.0 * $::env(PICTURE_RESOLUTION)}]
+set png    [file normalize $::env(PICTURE_PNG)]
+file delete $png
+set area [list [expr {[$die xMin] / $dbu - $margin}] [expr {[$die yMin] / $dbu - $margin}] \
+           [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin}]]
+
+# Labels exist only in the graphical viewer, so the picture is drawn inside it. The viewer cuts each
+# memory's name to its last levels, so that name is hidden and the unit and bank are written in two lines.
+# An error inside it would leave the offscreen viewer waiting for input, so it is caught and the viewer closed.
+gui::show {
+  set failed [catch {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {[regexp {^u_([a-z_]+)\.(?:g_bank\\?\[|u_bank_)([0-9]+)} [$inst getName] -> unit bank]} {
+        add_label -position [list $x [expr {$y + $line}]] -anchor center -color black $unit
+        add_label -position [list $x [expr {$y - $line}]] -anchor center -color black "bank $bank"
+      } else {
+        add_label -position [list $x $y] -anchor center -color black [$inst getName]
+      }
+    }
+
+    # Resolution is in um a pixel
+    save_image -resolution $::env(PICTURE_RESOLUTION) -area $area -display_option {Misc/Instances/Names false} \
+      $png
+  } message]
+  gui::hide
+}
+if {$failed} {
+  puts "picture: $message"
+  exit 1
+}
+
+# The image writer only warns when it cannot write
+if {![file exists $png]} {
+  puts "picture: $png was not written"
+  exit 1
+}
