@@ -17,7 +17,7 @@ MACRO_LIBS_typ = $(filter-out $(CELL_LIB_typ),$(LIBS_typ))
 .PHONY: checks checks-test
 checks: scan-flush fourstate bist-fault bist-fault-final crossing-count macro-power
 checks-test: scan-flush-test fourstate-test bist-fault-test bist-fault-final-test crossing-count-test macro-power-test \
-             clock-report-test views-check-test equivalence-test
+             clock-report-test views-check-test equivalence-test ir-maps-test
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
@@ -235,15 +235,42 @@ views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)
 
 SIGNOFF_RUN_DIR = $(BUILD)/signoff/dewarp
 SIGNOFF_IR      = $(SIGNOFF_RUN_DIR)/ir
-IR_SUPPLY ?= 1.2
-DIE_SIZE   = $(shell awk '/^DIEAREA/ {printf "%.2f %.2f", $$7 / 1000, $$8 / 1000}' $(FINAL_DEF))
+IR_SUPPLY      ?= 1.2
+IR_MAP          = python3 scripts/ir_map.py
 
-.PHONY: ir-maps
-ir-maps: $(FINAL_DEF)
+# Like the layout picture, the maps take the DEF as it is and never rebuild it
+.PHONY: ir-maps ir-maps-test run-pictures
+ir-maps:
 	@mkdir -p $(CHECKS_DIR)
 	for net in VDD VSS; do \
-	  python3 scripts/ir_map.py $(SIGNOFF_IR)/$$net.voltage.csv $(DIE_SIZE) $(IR_SUPPLY) $(CHECKS_DIR)/ir_$$net.png || exit 1; \
+	  $(IR_MAP) $(SIGNOFF_IR)/$$net.voltage.csv $(FINAL_DEF) $(LIMITS) $(IR_SUPPLY) $(CHECKS_DIR)/ir_$$net.png \
+	    $(MACRO_LEFS) || exit 1; \
 	done
+
+# Node voltages without their voltage column, a tap moved off the die and a missing file must each stop
+# the map before anything is drawn
+IR_MAP_BAD = $(CHECKS_DIR)/ir_map_bad
+
+ir-maps-test:
+	@mkdir -p $(IR_MAP_BAD)
+	@rm -f $(IR_MAP_BAD)/*.png
+	sed -f tests/cases/ir_map_tap_off_die.sed $(LIMITS) > $(IR_MAP_BAD)/limits.toml
+	@! cmp -s $(LIMITS) $(IR_MAP_BAD)/limits.toml || { echo "ir-maps-test: the tap did not move"; exit 1; }
+	@! $(IR_MAP) tests/cases/ir_map_no_voltage.csv $(FINAL_DEF) $(LIMITS) $(IR_SUPPLY) $(IR_MAP_BAD)/column.png \
+	  $(MACRO_LEFS) > $(IR_MAP_BAD)/column.log
+	@grep -q "^ir map: tests/cases/ir_map_no_voltage.csv has no column Voltage$$" $(IR_MAP_BAD)/column.log
+	@! $(IR_MAP) $(SIGNOFF_IR)/VSS.voltage.csv $(FINAL_DEF) $(IR_MAP_BAD)/limits.toml $(IR_SUPPLY) $(IR_MAP_BAD)/tap.png \
+	  $(MACRO_LEFS) > $(IR_MAP_BAD)/tap.log
+	@grep -q "^ir map: VSS tap on TopMetal1 at (2269.8, 2927.8) um lies off the die$$" $(IR_MAP_BAD)/tap.log
+	@! $(IR_MAP) $(IR_MAP_BAD)/VDD.voltage.csv $(FINAL_DEF) $(LIMITS) $(IR_SUPPLY) $(IR_MAP_BAD)/missing.png \
+	  $(MACRO_LEFS) > $(IR_MAP_BAD)/missing.log
+	@grep -q "^ir map: no node voltages " $(IR_MAP_BAD)/missing.log
+	@! ls $(IR_MAP_BAD)/*.png 2> /dev/null || { echo "ir-maps-test: a map was drawn"; exit 1; }
+	@echo "ir-maps-test: the missing column, the tap off the die and the missing file fail as expected"
+
+# The pictures that the documents show, redrawn in runs/
+run-pictures: ir-maps final-picture
+	cp $(CHECKS_DIR)/ir_VDD.png $(CHECKS_DIR)/ir_VSS.png $(FLOW_DIR)/layout.png runs/
 
 .PHONY: virus-activity virus-activity-test
 virus-activity:
