@@ -58,3 +58,17 @@ varied calibration and lens terms. G1 to G3 ran single checks on the grid change
 The cell count moved between runs because the RTL was made smaller while the layout was brought up;
 ``04_cell_count.rst`` records how. The slacks of V1 and V2 are those of the final netlist timed with the
 hand-off views' own parasitics and constraints, not the sign-off's.
+
+2. Pictures
+===========
+
+``layout.png`` is the routed layout of S9 and ``ir_VDD.png`` and ``ir_VSS.png`` are the static drop of each
+rail on the power workload of S9, all drawn by ``make run-pictures`` from S9's final DEF and node voltages.
+North is up in each. The layout labels every memory by its unit and bank.
+
+Each drop map shows the worst drop in 4 um bins, from blue for no drop to red at the top of its scale. The
+scale is in mV below 1.2 V on ``VDD`` and above 0 V on ``VSS``, and ends at the first tick at or above the
+rail's worst drop, whose node is framed in white and named in the title. The twelve TopMetal1 taps lie on the
+north and south edges, ``VDD`` as white squares and ``VSS`` as black ones 30 um east of them. The memories
+are outlined in white and labelled by the first word of their unit and their bank (``calib 2`` is
+``calib_store`` bank 2). Bins without a node are dark, which is most of each memory's area.
