@@ -207,14 +207,77 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock buffers keep their padding through every later legalisation
+# ----------------------------------------------------------------------
+# Clock buffers apart from the memories' pin registers
+# ----------------------------------------------------------------------
+
+# A trunk buffer stands where its branches meet, and one that lands over a memory or its halo is
+# legalised into the nearest free rows, which are the memory's pin strip among its read and write
+# registers. Every buffer that drives only other tree cells moves out of that strip, and the strong
+# ones keep wider padding, so that their current spreads along more of the rails.
 set clock_buffers {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
     lappend clock_buffers $inst
   }
 }
-set_placement_padding -instances $clock_buffers -left $clock_buffer_padding -right $clock_buffer_padding
+
+proc drives_registers {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl)} [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set dbu        [$block getDbUnitsPerMicron]
+set keepout    [expr {round($clock_trunk_keepout * $dbu)}]
+set halo       [expr {round($macro_halo * $dbu)}]
+set pin_strips {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    lappend pin_strips [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $keepout}] \
+                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] [expr {[$box yMin] - $keepout}] -1]
+  } else {
+    lappend pin_strips [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $keepout}] [expr {[$box yMax] + $keepout}] 1]
+  }
+}
+
+set moved 0
+foreach buffer $clock_buffers {
+  if {[drives_registers $buffer]} continue
+  set box [$buffer getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  foreach strip $pin_strips {
+    lassign $strip x_low y_low x_high y_high edge side
+    if {$x < $x_low || $x >= $x_high || $y < $y_low || $y >= $y_high} continue
+    set height [$box getDY]
+    set new_y [expr {$side > 0 ? $edge : $edge - $height}]
+    $buffer setLocation [$box xMin] $new_y
+    incr moved
+    break
+  }
+}
+puts "clock tree: $moved trunk buffers moved out of the memories' pin strips"
+
+foreach buffer $clock_buffers {
+  set sites [dict get $clock_buffer_padding default]
+  if {[dict exists $clock_buffer_padding [[$buffer getMaster] getName]]} {
+    set sites [dict get $clock_buffer_padding [[$buffer getMaster] getName]]
+  }
+  set_placement_padding -instances $buffer -left $sites -right $sites
+}
 
 global_connect
 detailed_placement

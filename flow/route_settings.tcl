@@ -18,10 +18,13 @@ set cts_cluster_size          8
 set cts_max_skew              0.15
 set cts_max_slew              0.18
 
-# Clock buffers stand apart by this many sites on each side, so that the strong ones at the memories'
-# clock pins do not bunch on one stretch of rail
-set clock_buffer_padding      2
+# Sites of padding on each side of a clock buffer, by its drive strength
+set clock_buffer_padding      {sg13g2_buf_16 6 sg13g2_buf_8 4 default 2}
 set clock_pin_radius          50.0
+
+# The cells on the memories' pins stand within 62 um of the pin edge (99 % of them, halo included);
+# trunk buffers of the clock trees keep clear of that strip
+set clock_trunk_keepout       70.0
 
 # Sign-off extracts the slow corner with 12% more capacitance than the flow's nominal rules, which
 # cost up to 0.35 ns on long paths; setup repair keeps more than that in hand, since at 0.3 ns a
