@@ -299,3 +299,13 @@ metal5-use: $(FLOW_DIR)/5_1_global_route.odb
 	@mkdir -p $(CHECKS_DIR)
 	METAL5_USE_LAYOUT=$< $(LAYOUT_RUN) scripts/metal5_use.tcl > $(CHECKS_DIR)/metal5_use.log 2>&1 || { tail -5 $(CHECKS_DIR)/metal5_use.log; exit 1; }
 	@grep "^metal5 use" $(CHECKS_DIR)/metal5_use.log
+
+# ----------------------------------------------------------------------
+# Clock tree power by bin, over the die and along the memories' pin sides
+# ----------------------------------------------------------------------
+
+.PHONY: clock-density
+clock-density:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/clock_density.py $(FINAL_DEF) $(SIGNOFF_RUN_DIR)/power/instances.tsv $(CELL_LEF) $(MACRO_LEFS) \
+	  | tee $(CHECKS_DIR)/clock_density.log

@@ -5,9 +5,8 @@
 # ======================================================================
 """Usage: clock_density.py DEF INSTANCES.tsv LEF... [--bin UM] [--depth UM] [--count N]
 
-The LEFs are the cells' and the memories'.
 Bins the clock buffers of a placed or routed DEF (cells named clkbuf* and clkload*) and their power from
-a sign-off run's INSTANCES.tsv into square bins of BIN um over the die. A memory's pin side is the strip
+a sign-off run's INSTANCES.tsv into square bins of BIN um over the die; the LEFs give the cells' and the memories' sizes. A memory's pin side is the strip
 DEPTH um deep along the memory's pin edge, which faces the south for orientation N and the north for FS,
 in bins of about BIN um that start at the memory's west edge and at its pin edge.
 The bands are the rows between the memory tiers: band A between the two northern tiers, band B
