@@ -20,6 +20,11 @@ LAYOUT_RUN      = $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS)
 PICTURE_TOOL   ?= openroad
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(THREADS)
 
+# The hand-off's parasitics come from the open OpenROAD's extraction, as the sign-off's do; laypnr's
+# extract_parasitics gave 5 % more capacitance on the same DEF
+EXTRACT_TOOL   ?= openroad
+EXTRACT_RUN     = $(EXTRACT_TOOL) -exit -no_init -threads $(THREADS)
+
 # Equivalence
 EQUIV_SCRIPT   ?= tools/equivalence.sh
 EQUIV_RUN       = THREADS=$(THREADS) SYNTH_TOOL=$(SYNTH_TOOL) bash $(EQUIV_SCRIPT)
