@@ -270,7 +270,17 @@ $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: $(FLOW_DIR)/6_fin
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=abstract $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views_abstract.log 2>&1 || { tail -30 $(FLOW_DIR)/views_abstract.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef &: $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_DIR)/ports_mission_undriven.sdc
+# The nominal parasitics come from the final DEF by the extraction that the sign-off also uses; the
+# layout tool's own read 5 % more capacitance on the clock trees (run V3)
+VIEWS_NOMINAL_SPEF = $(VIEWS_DIR)/$(DESIGN_TOP)_nominal.spef
+export VIEWS_NOMINAL_SPEF
+
+$(VIEWS_NOMINAL_SPEF): $(FLOW_DIR)/6_final.def flow/extract.tcl
+	@mkdir -p $(VIEWS_DIR)
+	FINAL_DEF=$< $(EXTRACT_RUN) flow/extract.tcl > $(FLOW_DIR)/views_extract.log 2>&1 || { tail -30 $(FLOW_DIR)/views_extract.log; exit 1; }
+	@grep "^cut resistance" $(FLOW_DIR)/views_extract.log
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef &: $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_DIR)/ports_mission_undriven.sdc $(VIEWS_NOMINAL_SPEF)
 	VIEW=corner VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/views_$*.log; exit 1; }
 	@grep -E "^stage" $(FLOW_DIR)/views_$*.log
 

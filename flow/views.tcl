@@ -40,18 +40,15 @@ set capacitance_scale(typ)  1.0
 set capacitance_scale(fast) 0.88
 
 proc write_corner_spef {corner file} {
-  extract_parasitics -ext_model_file $::env(RC_RULES)
-  write_spef $file.nominal
-  set input [open $file.nominal]
+  set input [open $::env(VIEWS_NOMINAL_SPEF)]
   set text [read $input]
   close $input
   if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::capacitance_scale($corner) PF" text]} {
-    fail "$file.nominal has no capacitance unit of 1 PF"
+    fail "$::env(VIEWS_NOMINAL_SPEF) has no capacitance unit of 1 PF"
   }
   set output [open $file w]
   puts -nonewline $output $text
   close $output
-  file delete $file.nominal
 }
 
 # ----------------------------------------------------------------------
@@ -90,6 +87,12 @@ if {$view eq "mode"} {
   extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
   read_built_mode $mode
   write_sdc $views/${top}_$mode.sdc
+
+  # The derates hold early and late paths apart, which the sign-off times on chip variation with the
+  # common clock path's pessimism removed; write_sdc leaves the analysis type out
+  set output [open $views/${top}_$mode.sdc a]
+  puts $output "set_operating_conditions -analysis_type on_chip_variation"
+  close $output
   exit
 }
 

@@ -187,12 +187,18 @@ views-check-model-%: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_LEF) $(VIEWS_MODEL
 	@if grep -E '$(TIMER_MESSAGES)' $(VIEWS_CHECK_DIR)/model_$*.log; then echo "views check: the timer warned"; exit 1; fi
 	@grep -E "^(model|views check)" $(VIEWS_CHECK_DIR)/model_$*.log
 
-# The final netlist with one corner's parasitics and one mode's constraints
+# The final netlist with one corner's parasitics and one mode's constraints, whose worst setup and hold
+# must lie within 10 ps of the last whole sign-off run's
+SIGNOFF_REPORT          ?= $(SIGNOFF_RUN_DIR)/report.json
+VIEWS_NETLIST_TOLERANCE ?= 0.010
+
 views-check-netlist-%: THREADS = $(CHECK_THREADS)
 views-check-netlist-%: $(VIEW_FILES)
 	@mkdir -p $(VIEWS_CHECK_DIR)
+	SIGNOFF_SLACK="$$(python3 scripts/signoff_slack.py $(SIGNOFF_REPORT) $(subst -, ,$*))" || exit 1; \
 	VIEWS_CHECK_STEP=netlist VIEW_MODE=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(word 2,$(subst -, ,$*)) \
-	  VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(VIEWS_TIMER) > $(VIEWS_CHECK_DIR)/netlist_$*.log 2>&1 \
+	  VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) SIGNOFF_SLACK="$$SIGNOFF_SLACK" VIEWS_NETLIST_TOLERANCE=$(VIEWS_NETLIST_TOLERANCE) \
+	  $(VIEWS_TIMER) > $(VIEWS_CHECK_DIR)/netlist_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/netlist_$*.log; exit 1; }
 	@if grep -E '$(TIMER_MESSAGES)|$(UNMATCHED)' $(VIEWS_CHECK_DIR)/netlist_$*.log; then echo "views check: the timer warned"; exit 1; fi
 	@grep -E "^(spef|netlist|views check)" $(VIEWS_CHECK_DIR)/netlist_$*.log
@@ -227,7 +233,16 @@ views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)
 	@! VIEWS_CHECK_STEP=model VIEW_CORNER=slow VIEWS_CHECK_DIR=$(VIEWS_BAD) $(VIEWS_TIMER) > $(VIEWS_BAD)/model_tight.log 2>&1
 	@grep -q "^views check: port out_valid misses its budget at slow: setup -" $(VIEWS_BAD)/model_tight.log
 	@grep -q "^views check: 33 ports at slow" $(VIEWS_BAD)/model_tight.log
-	@echo "views-check-test: the moved pin and the tight budget fail as expected"
+
+	@mkdir -p $(VIEWS_BAD)/views
+	sed -f tests/cases/spef_capacitance_high.sed $(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef > $(VIEWS_BAD)/views/$(DESIGN_TOP)_slow.spef
+	@! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef $(VIEWS_BAD)/views/$(DESIGN_TOP)_slow.spef || { echo "views-check-test: the scale did not change"; exit 1; }
+	ln -sf $(abspath $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc) $(VIEWS_BAD)/views/
+	@! SIGNOFF_SLACK="$$(python3 scripts/signoff_slack.py $(SIGNOFF_REPORT) func slow)" VIEWS_CHECK_STEP=netlist VIEW_MODE=func \
+	  VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_BAD)/views VIEWS_CHECK_DIR=$(VIEWS_BAD) VIEWS_NETLIST_TOLERANCE=$(VIEWS_NETLIST_TOLERANCE) \
+	  $(VIEWS_TIMER) > $(VIEWS_BAD)/netlist_capacitance.log 2>&1
+	@grep -q "^views check: func slow setup differs from the sign-off by -" $(VIEWS_BAD)/netlist_capacitance.log
+	@echo "views-check-test: the moved pin, the tight budget and the high capacitance fail as expected"
 
 # ----------------------------------------------------------------------
 # Pictures of each rail's static drop, and the workload's unit power, from the last whole sign-off run

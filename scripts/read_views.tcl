@@ -195,13 +195,25 @@ if {$step eq "netlist"} {
     check_setup -verbose -unconstrained_endpoints
     fail "unconstrained endpoints in mode $mode at $corner"
   }
+  # The chip must read the sign-off's figures from the handed-off netlist, parasitics and constraints
+  lassign $::env(SIGNOFF_SLACK) signoff(setup) signoff(hold)
+  set tolerance $::env(VIEWS_NETLIST_TOLERANCE)
+  set differ 0
   foreach delay {max min} check {setup hold} {
     set path [worst_path $delay]
     if {$path eq ""} {
       fail "no $check path in mode $mode at $corner"
     }
-    puts [format "netlist %s %s: worst %s %+.3f ns, %s to %s" $mode $corner $check [get_property $path slack] \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    set slack [get_property $path slack]
+    puts [format "netlist %s %s: worst %s %+.3f ns, sign-off %+.3f ns, %s to %s" $mode $corner $check $slack \
+            $signoff($check) [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if {abs($slack - $signoff($check)) > $tolerance} {
+      puts [format "views check: %s %s %s differs from the sign-off by %+.3f ns" $mode $corner $check [expr {$slack - $signoff($check)}]]
+      incr differ
+    }
+  }
+  if {$differ} {
+    fail "netlist $mode $corner off the sign-off by more than $tolerance ns"
   }
   puts "views check: netlist $mode $corner PASS"
   exit
