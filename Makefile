@@ -47,12 +47,14 @@ early: $(FLOW_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def
 
 # ----------------------------------------------------------------------
-# Sign-off: the whole layout, the project's own checks, then every check of the command
+# Sign-off: the whole layout, the project's own checks, every check of the command, then the hand-off
+# views against the run's timing
 # ----------------------------------------------------------------------
 
 .PHONY: signoff
-signoff: flow views views-check checks clock-report
+signoff: flow views checks clock-report
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) views-check
 
 # ----------------------------------------------------------------------
 # Housekeeping
