@@ -1306,6 +1306,17 @@ registers beside each memory (83 buffers within 50 um of the 16 memories' clock 
 Setup and hold stay above their former slack, at +0.409 ns and +0.109 ns in G3. The record is
 ``runs/08_ir_hot_spots.rst``.
 
+The strongest clock buffers at the pin sides were the trees' trunk buffers, ``sg13g2_buf_16`` and
+``sg13g2_buf_8`` cells that drive other tree buffers and draw 0.03 to 0.06 mW each, five to eight times a
+leaf. Where a branch point falls over a memory, legalization puts its buffer into the first free rows of
+the memory's pin strip. The clock tree stage moves each such buffer 70 um past the pin edge, beyond the
+62 um that holds 99 % of the cells on the memory's pins, and pads clock buffers by drive strength (six
+sites on each side for ``sg13g2_buf_16``, four for ``sg13g2_buf_8``, two for the rest). In run C4 the peak
+clock buffer power density in the 20 um bins of the 60 um pin strips fell from 146.0 to 51.3 mW/mm2, the
+worst drop to 6.81 mV on ``VDD`` and 6.77 mV on ``VSS``, and setup and hold rose to +0.475 ns and +0.157 ns.
+Four of the six ``VDD`` hot spots lost excess, and VDD-3 and VDD-6 gained 0.05 and 0.03 mV, less than the
+measure's scatter between two layouts of the same scripts (``runs/11_clock_spread.rst``).
+
 12.4 Idle memory ports
 ----------------------
 
