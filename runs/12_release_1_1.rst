@@ -17,7 +17,7 @@ its own:
 
 * X3 on the layout of release 1.0 (commit ``b4d11c3``, the layout of S9), the first run of the extra rules
   since the edge buses and the second TopMetal1 straps. 42 minutes.
-* X4 on the layout of release 1.1 (the layout of run C4, which S12 rebuilds byte for byte).
+* X4 on the layout of release 1.1 (the layout of run C4, which S11 signed off), 44 minutes.
 
 .. code-block:: text
 
@@ -25,6 +25,8 @@ its own:
    X3: deck pass ran 862 KLayout rules; markers in .../drc
    X3: note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, ... (the kit's)
    X3: note: density was not checked
+   X4: PASS  drc          3 of 3 items passed, 2658 s
+   X4: deck pass ran 862 KLayout rules; markers in .../drc
 
 Neither run left a marker of the main or the extra rules. Density stays unchecked there, and run X2 holds
 the block's densities without fill (runs/03_signoff.rst, section 4).
@@ -44,7 +46,7 @@ stays undecided to 64 random runs of 20,000 cycles. Each recorded run printed th
    S4 to S7, E1                           586           layout of S4 and S6
    S8, S9                                 583           layout of S8 (release 1.0)
    E2, the check alone again on S9        583           layout of S9, the same files
-   S11, S12                               see below     layout of C4 (release 1.1)
+   S11                                    584           layout of C4 (release 1.1)
    =====================================  ============  ==================================================
 
 A clean ``make signoff`` of commit ``f1b4b7f`` on another machine printed 713 of 30,997 points, with
