@@ -16,14 +16,10 @@ its supply pins on TopMetal1. Signals inside the block use Metal1 to Metal5, and
 TopMetal1. TopMetal2 over the block belongs to the chip. The die is 2,705.76 x 1,950.48 um, an outline
 frozen with the RTL (Dewarper Specification, sections 11.1 and 13).
 
-The figures below that depend on the layout come from the whole sign-off run S8 or from the layout that
-it checked, which has the grid's edge buses and second straps and keeps 0.15 ns of hold in its routed
-repair. The figures of the hand-off views come from run V2, which read the views of the same layout back.
-Run S8 passed every check of the design. Its one failed check, ``faults``, judges the sign-off
-configuration and not the design, and it passed alone once its entry for the overflow fault was
-corrected. The block is therefore not yet signed off (Dewarper Specification, section 13). Only the scan
-flush of the final netlist was not repeated on this layout, and its entry names the layout that it ran
-on. Each figure that the next layout will change names the run that made it.
+These notes describe release 1.1. The figures below that depend on the layout come from run S11, the
+whole sign-off run that signed off its layout, or from that layout, whose clock trees keep their trunk
+buffers off the memories' pin strips. S11 ended SIGNOFF PASS, and the clean-checkout run of the release
+is recorded in the README. Each figure names the run that made it.
 
 The function, the protocols at every port and the register map are specified in the interface
 description (Dewarper Interface). These notes give what the chip needs around them.
@@ -35,12 +31,12 @@ Each port group sits on the edge that faces its partner. Every data port is regi
 boundary, so an input goes straight to one flop and an output comes straight from one. The pins are
 placed by name within a region of each edge, which the floorplan fixes, and each pin is a rectangle of
 0.2 x 0.72 um that ends flush with the die edge. The table gives the regions and the pins of the layout
-of run S8, as the views check of run V2 read them from the abstract.
+of release 1.1, as the views check read them from the abstract. The pins are the same as in release 1.0.
 
 .. table:: Port groups and their pins
 
    ======  ==========  =========  ====  ===================  =====================  ===================================
-   Edge    Clock       Pin layer  Pins  Region (um)          Pin centers, V2 (um)   Ports
+   Edge    Clock       Pin layer  Pins  Region (um)          Pin centers (um)       Ports
    ======  ==========  =========  ====  ===================  =====================  ===================================
    west    clk_pix     Metal3     36    y 282.45 to 759.25   y 319.62 to 710.22     ``clk_pix``, ``rst_pix_n``,
                                                                                     ``pix_valid``, ``pix_sof``,
@@ -129,33 +125,35 @@ reach, and their hold is not checked. ``test_mode`` and ``scan_en`` are held low
 modes. In scan shift and capture every port, resets included, is driven and strobed by the tester on
 ``clk_core`` at 50 ns, with 10 ns outside and 39.75 ns left inside.
 
-Run S8 timed the routed block against these budgets with its clock trees and extracted wires, at the
-slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, with a derate of 5 %. Every
-port meets its budget. The worst slack of each port group is given below for the functional mode, which
-the self-test mode matches. Setup is worst at the slow corner and hold at the fast corner.
+The routed block was timed against these budgets with its clock trees and the sign-off's extracted
+wires, at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, with a derate
+of 5 %. Every port meets its budget. The worst slack of each port group is given below for the functional
+mode, which the self-test mode matches. Setup is taken at the slow corner and hold at the fast corner. The
+figures come from the final netlist with the hand-off SPEF and SDC (``make views-check``), whose worst
+setup and hold in every mode and corner lie within 9 ps of run S11's.
 
-.. table:: Port slack in the functional mode, run S8
+.. table:: Port slack in the functional mode, release 1.1
 
    =================================  ==========  ============  ============
    Ports                              Clock       Setup (ns)    Hold (ns)
    =================================  ==========  ============  ============
-   ``pix_*`` inputs                   clk_pix     5.001         0.199
-   ``pix_ready``                      clk_pix     5.109         0.468
-   ``out_*`` outputs                  clk_core    3.134         0.329
-   ``out_ready``                      clk_core    1.346         0.260
-   ``reg_*`` inputs                   clk_reg     10.279        0.281
-   ``reg_*`` outputs                  clk_reg     10.328        0.310
-   ``scan_in``                        clk_core    0.839         0.317
-   ``scan_out``                       clk_core    0.932         0.414
+   ``pix_*`` inputs                   clk_pix     4.950         0.272
+   ``pix_ready``                      clk_pix     5.666         0.230
+   ``out_*`` outputs                  clk_core    2.995         0.175
+   ``out_ready``                      clk_core    1.492         0.217
+   ``reg_*`` inputs                   clk_reg     10.343        0.284
+   ``reg_*`` outputs                  clk_reg     10.710        0.214
+   ``scan_in[7:1]``                   clk_core    2.122         0.191
+   ``scan_in[0]``                     clk_reg     14.658        0.330
+   ``scan_out``                       clk_core    1.508         0.260
    =================================  ==========  ============  ============
 
-The worst ``scan_in`` setup figure belongs to ``scan_in[0]``, whose first flop is clocked by ``clk_reg``
-in the functional mode, so the path is a crossing held to the 8.333 ns bound. The reset pins reach their
-synchronizers with 6.763 ns of recovery slack against the 8.333 ns bound. In scan shift and capture the
-worst port slack is 32.52 ns for setup and recovery (``rst_core_n``), 0.109 ns for hold (``pix_data``) and
-0.186 ns for removal (``rst_pix_n``). The hold figure is also the worst hold slack of the whole block, and
-it rests on the tester's minimum input delay of 0 ns. The figures are the worst over the timing reports
-that run S8 wrote for each mode and corner.
+``scan_in[0]`` is timed against ``clk_reg`` in the functional and self-test modes, since its first flop is
+a register port flop clocked by ``clk_reg`` there; the other chain ports belong to ``clk_core``. The reset
+pins reach their synchronizers with 6.713 ns of recovery slack against the 8.333 ns bound. In scan shift
+and capture the worst port slack is 31.84 ns for setup and recovery (``rst_core_n``), 0.159 ns for hold
+(``reg_rdata[2]``) and 0.253 ns for removal (``rst_pix_n``), all with the tester's minimum delays of 0 ns.
+The worst hold slack of the whole block is 0.157 ns, inside it (S11).
 
 6. Supply and IR drop
 =====================
@@ -165,7 +163,7 @@ that run S8 wrote for each mode and corner.
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its pins are the TopMetal1 straps, which run
 north and south over the full height, 4 um wide and 60.13 um apart for each net, and the TopMetal1 sides of
-its core ring. In the abstract of the layout of run S8 ``VDD`` has 46 pin shapes and ``VSS`` 45, all on
+its core ring. In the abstract of release 1.1 ``VDD`` has 46 pin shapes and ``VSS`` 45, all on
 TopMetal1. A second TopMetal1 strap of each net runs a quarter pitch east of each pin strap; it joins only
 the block's Metal5 and is not a pin. The chip's TopMetal2 feeds each rail at six taps, three on the north
 edge and three on the south, centered at x = W/6, W/2 and 5W/6 of the die width ``W``, with the ``VDD``
@@ -188,7 +186,7 @@ gives the points.
    VSS     22.68          465.96            1,367.88          2,269.80
    ======  =============  ================  ================  ================
 
-Every tap lands on a TopMetal1 strap of its own net in the layout of run S8 (Dewarper Specification,
+Every tap lands on a TopMetal1 strap of its own net in the layout of release 1.1 (Dewarper Specification,
 section 12.2).
 
 6.2 Drop budget and power
@@ -203,47 +201,48 @@ that the function leaves idle added per macro (Dewarper Specification, section 1
 from a simulation without cell delays at the typical corner, so glitch power is left out, and the idle
 port power is an estimate from the typical Liberty.
 
-.. table:: Power on the power workload, typical corner, run S8
+.. table:: Power on the power workload, typical corner, run S11
 
    ===================================  ============
    Part                                 Power (mW)
    ===================================  ============
    Macros, 31.0 of it for idle ports    61.2
    Registers                            39.6
-   Clock trees                          12.6
-   Logic between registers              9.1
-   Total                                122.5
+   Clock trees                          12.5
+   Logic between registers              9.0
+   Total                                122.4
    ===================================  ============
 
-At that power the worst static drop is 6.82 mV (0.568 %) on ``VDD`` and 6.86 mV (0.572 %) on ``VSS``, both
+At that power the worst static drop is 6.81 mV (0.567 %) on ``VDD`` and 6.77 mV (0.564 %) on ``VSS``, both
 in band B below the sensor ring, about 12 mV inside the block's share. At 1.25 times the power the drop
-would be 0.715 %, against 2 %.
+would be 0.709 %, against 2 %.
 
-.. table:: Worst static drop, run S8
+.. table:: Worst static drop, run S11
 
    ======  ==========  ========  ==========================================================
    Rail    Worst (mV)  Share     Place
    ======  ==========  ========  ==========================================================
-   VDD     6.82        0.568 %   ``clkbuf_4_10__f_u_sampler__00003_`` at (825.56, 676.17) um
-   VSS     6.86        0.572 %   ``hold17847`` at (754.28, 718.41) um
+   VDD     6.81        0.567 %   ``clkbuf_4_10__f_u_sampler__00003_`` at (825.56, 676.17) um
+   VSS     6.77        0.564 %   ``clkbuf_8_0_0_clk_core`` at (842.84, 673.14) um
    ======  ==========  ========  ==========================================================
 
-The drop maps below are drawn from the node voltages of run S8. North is up, the dark bands are the
-memory tiers and the white mark is the worst node; each map's scale runs from no drop (blue) to that
-rail's worst (red). Both rails drop most in band B, west of the middle and just south of the inner memory
-tiers, and least near the taps on the north and south edges. The largest hot spot, where the drop stands
-0.92 mV above the mean within 150 um around it, lies in band B above the west end of sensor ring bank 2
-(Dewarper Specification, section 12.3).
+The drop maps below are drawn from the node voltages of run S11. North is up, the memories are outlined
+and labelled, the twelve taps are marked (``VDD`` white, ``VSS`` black) and the worst node is framed. Each
+map's scale is in mV and runs from no drop (blue) to the first tick at or above that rail's worst (red).
+Both rails drop most in band B, west of the middle and just south of the inner memory tiers, and least
+near the taps on the north and south edges. The largest hot spot, where the drop stands 0.82 mV above the
+mean within 150 um around it, lies in band B above the west end of sensor ring bank 2 (Dewarper
+Specification, section 12.3).
 
 .. figure:: ../runs/ir_VDD.png
    :width: 80 %
 
-   Static drop of ``VDD`` on the power workload, run S8
+   Static drop of ``VDD`` on the power workload, run S11
 
 .. figure:: ../runs/ir_VSS.png
    :width: 80 %
 
-   Static drop of ``VSS`` on the power workload, run S8
+   Static drop of ``VSS`` on the power workload, run S11
 
 7. Test modes and scan
 ======================
@@ -267,7 +266,7 @@ reset pins straight through and every clock gate is open. Eight scan chains run 
 ``scan_out[i]`` and shift while ``scan_en`` is high, at up to 20 MHz. The chains cover every flop, the
 memory self-test logic included. The macros are not in the chains.
 
-.. table:: Scan chains of the layout of run S8
+.. table:: Scan chains of release 1.1
 
    ==========  ======================  ===========================================
    Chains      Flops a chain           Shift

@@ -49,6 +49,15 @@ report was replaced by the next run).
    X2     density rules of S8                      DRC only        -       -      -       -         96   -           ``03_signoff.rst``
    S9     ``make signoff``, clean ``b4d11c3``      whole sign-off  +0.41   0      +0.11   0         0    1.23        ``03_signoff.rst``
    S10    release bars on S9's checkout            release         +0.41   0      +0.11   0         0    1.23        ``03_signoff.rst``
+   X3     extra DRC rules on S9's layout           DRC only        -       -      -       -         0    -           ``12_release_1_1.rst``
+   E2     rtl check alone again on S9's layout     rtl only        -       -      -       -         -    -           ``12_release_1_1.rst``
+   C1     trunk buffers off the pin strips         slack, IR       +0.48   0      +0.05   0         0    -           ``11_clock_spread.rst``
+   C2     C1, scan scenes before extraction        slack, IR       +0.48   0      +0.15   0         0    -           ``11_clock_spread.rst``
+   C3     C2, strong buffers between via stacks    slack, IR       +0.17   0      +0.15   0         0    -           ``11_clock_spread.rst``
+   C4     C2 with ``scan_in[0]`` on ``clk_reg``    slack, IR       +0.47   0      +0.16   0         0    -           ``11_clock_spread.rst``
+   V3     views extracted as the sign-off does     views only      +0.47   0      +0.16   -         -    -           ``09_views_bounded.rst``
+   S11    C4 layout, ``--record`` on ``d6bb561``   whole sign-off  +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
+   X4     extra DRC rules on S11's layout          DRC only        -       -      -       -         0    -           ``12_release_1_1.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
@@ -62,8 +71,9 @@ hand-off views' own parasitics and constraints, not the sign-off's.
 2. Pictures
 ===========
 
-``layout.png`` is the routed layout of S9 and ``ir_VDD.png`` and ``ir_VSS.png`` are the static drop of each
-rail on the power workload of S9, all drawn by ``make run-pictures`` from S9's final DEF and node voltages.
+``layout.png`` is the routed layout of release 1.1 (run S11) and ``ir_VDD.png`` and ``ir_VSS.png`` are the
+static drop of each rail on the power workload of S11, all drawn by ``make run-pictures`` from S11's final
+DEF and node voltages.
 North is up in each. The layout labels every memory by its unit and bank.
 
 Each drop map shows the worst drop in 4 um bins, from blue for no drop to red at the top of its scale. The
