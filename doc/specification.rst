@@ -1457,6 +1457,14 @@ Run S9, ``make signoff`` on a fresh clone of commit ``b4d11c3``, rebuilt that la
 files and ended SIGNOFF PASS with every figure of S8, and run S10 passed the release bars on the same
 checkout (``runs/03_signoff.rst``, sections 8 and 9). Release 1.0 is commit ``b4d11c3``.
 
+Release 1.1 keeps the RTL and the outline. Its clock tree stage moves the trunk buffers out of the
+memories' pin strips (section 12.3), its routing stage extracts the scan modes' scenes before their hold
+repair, ``scan_in[0]`` is timed against ``clk_reg`` outside the scan modes, and the hand-off views are
+extracted as the sign-off extracts and held to its timing. Run S11, ``signoff run --record`` on that
+layout, ended SIGNOFF PASS with setup +0.475 ns, hold +0.157 ns, 122.4 mW and a worst drop of 0.567 %,
+and 584 compare points of the rtl check on random cycles. The clean-checkout run of the release and its
+release bars are recorded in ``runs/12_release_1_1.rst``.
+
 The rtl check leaves the same 586 next states to random cycles in runs S4 to S7 and in run E1, which
 repeated it on an unchanged netlist. They belong to the registers below, each loaded from a product or
 from a sum of four terms. Synthesis builds every product in radix-4 digits and merges the sums around

@@ -11,62 +11,86 @@ even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scal
 
 ## Status
 
-Release 1.0 is commit `b4d11c3`, and the block is **signed off** there. Run S9, `make signoff` on a fresh
+Release 1.1 is commit `RELEASE11`, and the block is **signed off** there. Run S12, `make signoff` on a fresh
 clone of that commit with an empty `build/`, rebuilt the layout, the hand-off views and the project's
-checks from the committed files and ended **SIGNOFF PASS**: 31 checks passed, three did not apply (no
-layout freeze for an ECO, no committed views, no hardened block), and all 18 recorded figures matched
-`runs/signoff.csv`. Run S10, `signoff run --release` on the same checkout, passed the release bars with
-every fault planted, and also ended SIGNOFF PASS. The RTL is frozen at commit `a7fbb35`, with one later
-change for the review of `TRIANGLES` that leaves the netlist unchanged, and the layout outline at
-`a3cabc9`. The runs are listed in `runs/README.rst` and recorded in `runs/03_signoff.rst`. The table holds
-the targets against the measured results of S9, whose figures equal those of S8 (commit `895bd77`); the
-project's own checks ran inside S9's `make signoff`, on the layout that it checked, with the command named.
+checks from the committed files and ended **SIGNOFF PASS**, with all 16 recorded figures matching
+`runs/signoff.csv` (written by run S11 on the same layout), and the views check held the hand-off views to
+that run afterwards. Run S13, `signoff run --release` on the same checkout, passed the release bars with
+every fault planted. Release 1.0 (commit `b4d11c3`, runs S9 and S10) stays signed off as it was. The RTL
+is frozen at commit `a7fbb35` (one later change for the review of `TRIANGLES` leaves the netlist
+unchanged), and the layout outline at `a3cabc9`. The runs are listed in `runs/README.rst`; release 1.1's
+are recorded in `runs/11_clock_spread.rst`, `runs/09_views_bounded.rst` and `runs/12_release_1_1.rst`.
+
+Changes from release 1.0 to 1.1:
+
+- The clock tree stage moves the trees' trunk buffers out of the memories' pin strips and pads clock
+  buffers by drive strength: the peak clock buffer power density along the pin sides fell from 146.0 to
+  51.3 mW/mm2 (runs C1 to C4).
+- The routing stage defines the scan modes' scenes before its extraction. Before, their routed hold
+  repair saw pin loads alone (found in run C1).
+- The hand-off SPEF is extracted as the sign-off extracts, with the technology LEF's cut resistance (the
+  layout database carried a tenth of it), and each mode's SDC gives the analysis type. The final netlist
+  with the hand-off SPEF and SDC now gives every mode's and corner's worst setup and hold within 9 ps of the
+  sign-off run, and `make views-check` fails beyond 10 ps (run V3).
+- `scan_in[0]` is timed against `clk_reg` in the functional and self-test modes, as the timing models
+  relate it, since its first flop is a register port flop there.
+- MODELS_CHANGE
+- BENCH_CHANGE
+- The drop maps carry their scale in mV, the taps and the memories' outlines; the layout picture labels
+  each memory by unit and bank. `make clock-density` bins the clock tree's power.
+- The kit's extra DRC rules ran on the layouts of both releases (runs X3 and X4): no marker.
+
+The table holds the targets against the measured results of S12, whose figures equal those of S11.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner, all modes | 120 MHz (8.333 ns), slack >= 0 | +0.409 ns (func, mbist) | S9, slack |
-| Hold, every mode and corner | slack >= 0 | +0.109 ns (shift and capture, fast) | S9, slack |
-| Frame time, reference lens map | <= 2,500,000 cycles | 2,450,463 cycles | S9, bench `+test=frame` and gate-level runs |
-| Static IR drop on the power workload | <= 1.6 % a rail (2 % at 1.25 times the power) | VDD 0.568 % (6.82 mV), VSS 0.572 % (6.86 mV); 0.715 % at 1.25 times | S9, ir; maps of S8, whose drop S9 repeated, in `runs/ir_*.png` |
-| Power on the workload (`+test=virus`) | recorded | 122.5 mW, 61.2 mW of it in the macros (typical corner, an estimate for the idle ports) | S9, power |
-| Hot spots of the drop | named and cleared | largest excess over the surroundings 0.92 mV, from 1.43 mV before the grid changes | runs W2 and G3, `runs/08_ir_hot_spots.rst` |
-| Cells | about 33,000 planned; ceiling 66,000 | 52,799 without buffers and ties; 55,608 synthesized; 72,171 placed with tree and repair | S9, size and placement |
-| Macros | 16 | 16 in four tiers | S9, macros |
-| Utilization and aspect | 56 % near 1.4:1 at freeze | 58.0 % final; 1.387 | S9, placement; floorplan stage log |
-| Global route | no overflow | none after the stage's last route | global route stage of S9's `make signoff` |
+| Core clock, setup at the slow corner, all modes | 120 MHz (8.333 ns), slack >= 0 | +0.475 ns (func, mbist); release 1.0 +0.409 ns | S12, slack |
+| Hold, every mode and corner | slack >= 0 | +0.157 ns (every mode, fast); release 1.0 +0.109 ns | S12, slack |
+| Frame time, reference lens map | <= 2,500,000 cycles | 2,450,463 cycles | S12, bench `+test=frame` and gate-level runs |
+| Static IR drop on the power workload | <= 1.6 % a rail (2 % at 1.25 times the power) | VDD 0.567 % (6.81 mV), VSS 0.564 % (6.77 mV); 0.709 % at 1.25 times | S12, ir; maps of S11 in `runs/ir_*.png` |
+| Power on the workload (`+test=virus`) | recorded | 122.4 mW, 61.2 mW of it in the macros (typical corner, an estimate for the idle ports) | S12, power |
+| Hot spots of the drop | named and cleared | largest excess over the surroundings 0.82 mV (0.92 mV in release 1.0, 1.43 mV before the grid changes) | runs W2, G3, C4 and S11, `runs/11_clock_spread.rst` |
+| Clock buffers at the memories' pin sides | spread | peak clock buffer power density 51.3 mW/mm2 in 20 um bins of the 60 um pin strips (146.0 in release 1.0); no trunk buffer in a strip | run C4, `make clock-density` |
+| Cells | about 33,000 planned; ceiling 66,000 | 52,799 without buffers and ties; 55,608 synthesized; 71,400 placed with tree and repair | S12, size and placement |
+| Macros | 16 | 16 in four tiers | S12, macros |
+| Utilization and aspect | 56 % near 1.4:1 at freeze | 57.9 % final; 1.387 | S12, placement; floorplan stage log |
+| Global route | no overflow | none after the stage's last route | global route stage of S12's `make signoff` |
 | Hit path | <= 20 cycles | 15 cycles | `make unit-back_end` |
-| Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact in the placed and the final netlist | `make scan-flush` in S9's `make signoff`; `make scan-flush SCAN_NETLIST=build/flow/6_final.v` on the same layout |
+| Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact in the placed and the final netlist | `make scan-flush` in S12's `make signoff`; `make scan-flush SCAN_NETLIST=build/flow/6_final.v` on the same layout |
 | Four-state run | no control output unknown after reset | none | `make fourstate` |
-| Self-test (March C-) on the final netlist | passes in simulation | `BIST_RESULT` 0x0000FFFF, from all ones and three random starts | S9, gatesim: `+test=bist` in the gate-level check, on the final netlist (`build/flow/6_final.v`) |
-| Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass, on the RTL and on the final netlist | `make bist-fault`; `make bist-fault-final` on the final netlist, both in S9's `make signoff` |
-| Hand-off views | read back, ports within their budgets | LEF and GDS equal to the DEF at all 175 pins; every port within budget in each corner's model; 12 pairs of mode and corner read | `make views-check` in S9's `make signoff` |
-| Band crossings (review case R4) | within the tracks | east 163 nets of 470 tracks, west 421 of 624 | `make crossing-count` in S9's `make signoff` |
-| Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.165 ns | S9, clocks |
-| Clock slew | <= 150 ps | 124.2 ps | S9, clocks |
-| Routing | Metal1 to Metal5, no open or short | clean, 4.59 m of wire | S9, routing |
-| DRC, LVS | no marker; clean | 0 markers of the main rules; 13 of 13 | S9, drc and lvs |
-| Equivalence with the RTL | proved | every register proved by `make equivalence`; the sign-off's own check leaves 583 product bits to random cycles | S9, rtl; run E1 |
-| Coverage | >= 90 % lines and branches | 98.67 % and 97.85 % | S9, coverage |
-| Mutants | >= 85 % all, >= 70 % control | 93 %, 70 % | S9, mutants |
-| Bench time | <= 40 s for all runs on RTL | 36.4 s in S9's bench check; one by one on the idle machine 38.1 s by the fastest of three repeats of each run, 42.3 s by the middle one | S9, bench; runs timed one by one (`runs/03_signoff.rst`) |
+| Self-test (March C-) on the final netlist | passes in simulation | `BIST_RESULT` 0x0000FFFF, from all ones and three random starts | S12, gatesim: `+test=bist` on the final netlist |
+| Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass, on the RTL and on the final netlist | `make bist-fault`; `make bist-fault-final`, both in S12's `make signoff` |
+| Hand-off views | read back; bounded by the sign-off | LEF and GDS equal to the DEF at all 175 pins; final netlist with the views within 9 ps of the sign-off in all 12 pairs of mode and corner; MODELS_FIGURE | `make views-check` after S12 |
+| Band crossings (review case R4) | within the tracks | east 163 nets of 470 tracks, west 421 of 624 | `make crossing-count` in S12's `make signoff` |
+| Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.156 ns | S12, clocks |
+| Clock slew | <= 150 ps | 121.0 ps | S12, clocks |
+| Routing | Metal1 to Metal5, no open or short | clean, 4.59 m of wire | S12, routing |
+| DRC, LVS | no marker; clean | 0 markers of the main rules; 0 of the extra rules (X4); 13 of 13 | S12, drc and lvs; run X4 |
+| Equivalence with the RTL | proved | every register proved by `make equivalence`; the sign-off's own check leaves 584 product bits to random cycles | S12, rtl; run E1 |
+| Coverage | >= 90 % lines and branches | COVERAGE_FIGURE | S12, coverage |
+| Mutants | >= 85 % all, >= 70 % control | MUTANTS_FIGURE | S12, mutants |
+| Bench time | <= 40 s for all runs on RTL | BENCH_FIGURE | S12, bench; BENCH_SOURCE |
 
 What is left out or open:
 
-- The configuration leaves out the kit's extra DRC rules and its density rules. Run X1 ran the extra rules
-  once on the layout of S6 and left no marker. Run X2 ran the density rules on the layout of S8: 12 minima
-  fail (96 markers), since the block carries no fill; the chip's fill must add it (Dewarper Integration
-  Notes, section 9).
-- The sign-off's own comparison with the RTL leaves 583 next states, all loaded from products or from a
-  sum of four terms, to 64 random runs of 20,000 cycles, since synthesis builds every product in radix-4
-  digits and its sweep finds nothing inside them to match. `make equivalence` proves all 9,109 flip-flops
-  and 14 clock gate latches register by register, these included, on the placed and on the final netlist
-  (run E1, `runs/07_equivalence.rst`); the sign-off's note stays, since its check does not take that proof.
-  The specification lists the registers in section 13.
-- Six control mutants and two others survive; the specification gives the reason for each (section 10.3).
-  Mutant 106 (a self-test that never reads) is caught by the project's own check `make bist-fault`, which
-  the sign-off bench may not do, since it may not reach inside the design.
-- The bench is at the edge of its budget: 38.1 s by the fastest repeat and 42.3 s by the middle one on
-  this machine, whose timing varies by up to a fifth between repeats of one run.
+- The configuration leaves out the kit's extra DRC rules and its density rules. Runs X3 and X4 ran the extra
+  rules on the layouts of both releases and left no marker. Run X2 ran the density rules on the layout of
+  release 1.0: 12 minima fail (96 markers), since the block carries no fill; the chip's fill must add it
+  (Dewarper Integration Notes, section 9).
+- The sign-off's own comparison with the RTL leaves the next states of product and four-term sum registers
+  to 64 random runs of 20,000 cycles, since synthesis builds every product in radix-4 digits and its sweep
+  finds nothing inside them to match: 586 points in runs S4 to S7, 583 in S8, S9 and E2, 584 in S11 and
+  S12_RTL. A clean run on another machine printed 713 for release 1.0; that count was not reproduced here
+  and its cause is not known (the check's proof limits are conflict counts, not times). `make equivalence`
+  proves all 9,109 flip-flops and 14 clock gate latches register by register, these included, on the
+  placed and on the final netlist (run E1, `runs/07_equivalence.rst`); the sign-off's note stays, since its
+  check does not take that proof. The specification lists the registers in section 13.
+- SURVIVORS
+- Two of the six named VDD hot spots gained excess over their surroundings with the spread clock buffers
+  (VDD-3 0.53 to 0.58 mV, VDD-6 0.38 to 0.41 mV), less than the measure's scatter between two layouts of
+  the same scripts (0.16 mV), while the worst drop fell on both rails. The die's strongest clock bins are
+  still single trunk buffers, now in the bands (`runs/11_clock_spread.rst`, section 3).
+- MODELS_OPEN
 - Power activity comes from a simulation without cell delays, so glitch power is left out, and the power
   of idle macro ports is an estimate from the typical Liberty (31 mW added).
 - The design has 1.6 times the planned 33,000 cells, which is why the die is larger than the plan's
@@ -74,9 +98,8 @@ What is left out or open:
   the block has 52,006 cells but takes 2,759,287 cycles a frame, above the goal, so 2 is built. Value 3 would
   need a second read port on a calibration bank. At 1 the bench's fold run fails, since its expected rows
   follow the walk at 2, and nothing keeps the build at 1 tested.
-- The clock buffers at the memories' clock pins were padded but not spread: 83 lie within 50 um of the 16
-  memories' clock pins, against 84 before, since they drive the pin registers beside each memory.
-- The block's timing models read port slacks above the flat analysis (run V1, `runs/05_views.rst`).
+- The flow's own extraction still takes the platform's reduced cut resistance, so its slack reads up to
+  0.15 ns above the sign-off's at the slow corner; the setup margin of 0.4 ns covers that.
 - No capture was simulated and no test patterns were generated.
 
 ## Using the repository
