@@ -91,6 +91,7 @@ module dewarp_tb;
   localparam string BENCH_CALIBRATION     = "tests/cases/bench_calibration.hex";
   localparam string FOLD_CALIBRATION      = "tests/cases/fold_calibration.hex";
   localparam string GAIN_CALIBRATION      = "tests/cases/bench_gain_calibration.hex";
+  localparam string LOW_CALIBRATION       = "tests/cases/bench_low_calibration.hex";
   localparam string VIRUS_CALIBRATION     = "tests/cases/virus_calibration.hex";
 
   // pixel patterns
@@ -1194,7 +1195,7 @@ module dewarp_tb;
     load_table(TABLE_BOTTOM_RIGHT);
     load_table(TABLE_TOP_LEFT);
     load_table(TABLE_TOP);
-    load_calibration_file(BENCH_CALIBRATION);
+    load_calibration_file(LOW_CALIBRATION);
     power_up();
     set_lens(LENS_BOTTOM_RIGHT);
     expect_frame(0, TABLE_BOTTOM_RIGHT, OUTPUT_SIZE);
@@ -1204,7 +1205,9 @@ module dewarp_tb;
 
     // The calibration loads while window 0 streams: a lattice row takes about
     // 16 us to load and the window reaches one every 48 us, so every entry is
-    // written well before its first read.
+    // written well before its first read. The last cores of each row lie on
+    // the first line of the next, so one visit writes the end of a row and
+    // the start of the next.
     queue_window(422);
     load_calibration(0, 63);
 

@@ -97,6 +97,38 @@ def bench_calibration():
     raise RuntimeError("no valid bench calibration")
 
 
+# The last cores of every row sit 3 to 4 px low, so that they lie on the first
+# line of the next row and the sampler writes the two rows back to back.
+LOW_SEED = 0x54420002
+LOW_COLUMNS = 4
+LOW_DY_MIN = 192
+
+
+def low_calibration(entries):
+    generator = SplitMix64(LOW_SEED)
+    base = model.Calibration(entries)
+    dx = base.dx.astype(np.int64)
+    dy = base.dy.astype(np.int64)
+    gain = (entries.reshape(64, 64) >> 20) & 0xFFF
+    lowered = set()
+    for row in range(1, 63):
+        present = [column for column in range(1, 63) if gain[row, column] > 0]
+        for column in present[-LOW_COLUMNS:]:
+            dy[row, column] = generator.between(LOW_DY_MIN, model.OFFSET_MAX)
+            lowered.add((row, column))
+
+    # redraw the other cores of every small triangle or concave cell
+    for _ in range(1000):
+        calibration, bad = load_rule_breakers(dx, dy, gain)
+        bad = sorted((row, column) for row, column in bad if not on_hull(row, column) and (row, column) not in lowered)
+        if not bad:
+            return calibration.entries, sorted(lowered)
+        for row, column in bad:
+            dx[row, column] = generator.between(-OFFSET_LIMIT, OFFSET_LIMIT)
+            dy[row, column] = generator.between(-OFFSET_LIMIT, OFFSET_LIMIT)
+    raise RuntimeError("no valid low calibration")
+
+
 def set_dy(entries, row, column, dy):
     index = 64 * row + column
     entries[index] = (entries[index] & ~np.int64(0x3FF << 10)) | ((dy & 0x3FF) << 10)
@@ -310,17 +342,26 @@ def main():
                                   "bench calibration with a folded and a collapsed triangle in strip 2")
     gain_path = write_calibration("bench_gain_calibration.hex", gain_calibration(bench),
                                   "bench calibration with every gain at three quarters")
+    low, lowered = low_calibration(bench)
+    low_path = write_calibration("bench_low_calibration.hex", low,
+                                 "bench calibration with the last 4 cores of every row 3 to 4 px low")
     areas = model.doubled_areas(model.Calibration(fold))
     fold_triangle = model.triangle_id(FOLD_STRIP, FOLD_COLUMN, 0)
     collapse_triangle = model.triangle_id(FOLD_STRIP, COLLAPSE_COLUMN, 0)
     require(len(model.calibration_faults(model.Calibration(bench))) == 0, "bench calibration is valid")
     require(areas[fold_triangle] < 0, "folded triangle area %d" % areas[fold_triangle])
     require(areas[collapse_triangle] == 0, "collapsed triangle area %d" % areas[collapse_triangle])
+    require(len(model.calibration_faults(model.Calibration(low))) == 0, "low calibration is valid")
+    low_field = model.Calibration(low)
+    shared = [row for row in range(1, 63)
+              if any(7 * row + 35 + (int(low_field.dy[row, column]) >> 6) == 7 * row + 38
+                     for column in range(64) if (row, column) in lowered)]
+    require(shared == list(range(1, 63)), "low: rows 1 to 62 end on the first line of the next row")
 
     print("model runs")
     top = model_crc("bench_top_crc.hex", bench_path, LENS_TOP)
     top_gain = model_crc("bench_top_gain_crc.hex", gain_path, LENS_TOP)
-    bottom_right = model_crc("bench_bottom_right_crc.hex", bench_path, LENS_BOTTOM_RIGHT, rows_absent_from=55)
+    bottom_right = model_crc("bench_bottom_right_crc.hex", low_path, LENS_BOTTOM_RIGHT, rows_absent_from=55)
     top_left = model_crc("bench_top_left_gain_crc.hex", gain_path, LENS_TOP_LEFT, rows_absent_from=50)
     limit = model_crc("bench_limit_crc.hex", bench_path, LENS_LIMIT)
     beyond = model_crc("bench_beyond_crc.hex", bench_path, LENS_BEYOND)
@@ -342,14 +383,14 @@ def main():
     # The pixel reset cuts the bottom right map at lattice row 55. The pix_sof
     # cut at row 50 lies below all that the top left map uses, so that frame
     # carries image to its last row and the next frame fills tiles at once.
-    whole = frame(bench, LENS_BOTTOM_RIGHT, walk_values=False)
+    whole = frame(low, LENS_BOTTOM_RIGHT, walk_values=False)
     differ = sum(a != b for a, b in zip(whole.row_crcs(), bottom_right))
     require(differ > 100, "pixel reset changes %d rows of the bottom right map" % differ)
     gain = gain_calibration(bench)
     require(top_left == frame(gain, LENS_TOP_LEFT, walk_values=False).row_crcs(), "rows 50 and up unused by the top left map")
 
     # Window 1 is sampled with the other gains, which the run loads into rows 0 to 15 only.
-    mixed = bench.copy()
+    mixed = low.copy()
     mixed[:64 * 16] = gain[:64 * 16]
     require(frame(mixed, LENS_TOP_LEFT, 50, walk_values=False).row_crcs() == top_left,
             "top left map uses calibration rows 0 to 15 alone")
@@ -368,7 +409,7 @@ def main():
             "bottom right map passes the bottom and right edges")
 
     # lens writes during a frame: the new terms, taken at once, would change the rest of that frame
-    top_left55 = frame(bench, LENS_TOP_LEFT, 55, walk_values=False).row_crcs()
+    top_left55 = frame(low, LENS_TOP_LEFT, 55, walk_values=False).row_crcs()
     top50 = frame(gain, LENS_TOP, 50, walk_values=False).row_crcs()
     require(sum(a != b for a, b in zip(bottom_right[500:], top_left55[500:])) > 400, "top left terms visible after row 500")
     require(sum(a != b for a, b in zip(top_left[400:], top50[400:])) > 400, "top terms visible after row 400")
