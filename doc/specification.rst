@@ -876,7 +876,8 @@ run is selected by its plusarg, and the runs are listed below.
                   of a calibration word, whole lattice rows at both ends, and the sticky flags with
                   their clearing.
    ``windows``    Windows ended by a pixel reset and by ``pix_sof``, lens writes during a frame, and the
-                  bottom right and top left maps over whole frames.
+                  bottom right and top left maps over whole frames. Window 0 is sampled with the last
+                  four cores of every row 3 to 4 px low, on the first line of the next row.
    ``span``       The held span at its limit and one row beyond it, which sets ``span_error`` alone.
    ``stream``     Lines sent with ``run`` clear, gaps in ``pix_valid``, a line of 515 pixels, and
                   ``out_ready`` at random and held low for 100 us.
@@ -891,9 +892,9 @@ run is selected by its plusarg, and the runs are listed below.
    =============  ======================================================================================
 
 The sign-off's mutant check on the RTL draws 20 mutants in control logic and 30 over all modules. In
-run M1 the bench catches 14 of the 20 (70 %, the bar) and 28 of the 30, where one more was proved
-equivalent and replaced. Each surviving control mutant is listed below with the reason that no run of
-the bench shows it.
+runs M1 and B1 the bench catches 14 of the 20 (70 %, the bar) and 28 of the 30, where one more was
+proved equivalent and replaced. Each surviving control mutant is listed below with the reason that no
+run of the bench shows it.
 
 .. table:: Surviving control mutants
 
@@ -910,12 +911,12 @@ the bench shows it.
                                       the new window, and the walks' start then clears the written flags
                                       of every quad buffer, so the sample reaches no tile.
    103    queue row taken in every    It matters only while the value queue is full with its oldest and
-          cycle                       newest entries in different lattice rows. The bench's calibrations
-                                      keep offsets within 2 px, so the last write of one row and the
-                                      first of the next are about one sensor line apart, and the locator
-                                      would have to read the oldest entry's bank in every cycle of it.
-                                      Offsets of 3 to 4 px, which the entry allows, would bring them
-                                      within a few cycles, but no case holds such a calibration.
+          cycle                       newest entries in different lattice rows. In window 0 of
+                                      ``+test=windows`` one visit writes the last cores of a row and,
+                                      6 or more cycles later, the first of the next. The locator reads
+                                      at most three of the four banks in a cycle, and the oldest entry
+                                      finds its bank free within a few cycles, long before three more
+                                      writes fill the queue.
    104    a start outside the idle    The engine's start comes only from the register block, which drops
           state clears the pass bits  ``bist_start`` while ``bist_busy`` is set, and ``bist_busy`` is
                                       set exactly while the engine is outside its idle state
@@ -931,10 +932,14 @@ the bench shows it.
 The reasons rest on the RTL and on copies of it simulated with the bench, outside the sign-off. With
 mutant 92, 99 or 107 made by hand, ``+test=assertion`` passes, and with mutant 104 ``+test=ignored`` and
 ``+test=bist`` pass. With mutant 99 and a monitor, 7 of 16 core resets asserted during fills found the
-flag set, and the first 3 rows of each next frame matched the model. A monitor of the value queue in the
-RTL found it full 74 times in ``+test=frame``, 6 times in ``+test=windows`` and 4 times in
-``+test=virus``, never with two lattice rows in it, and the last write of one row at least 835 core
-cycles before the first of the next in ``frame``, ``windows`` and ``span``.
+flag set, and the first 3 rows of each next frame matched the model. With mutant 103 made by hand,
+``+test=windows`` passes. A monitor of the value queue in the RTL found it full in 74 cycles of
+``+test=frame`` and 3 of ``+test=windows``, never with two lattice rows in it. In window 0 of
+``+test=windows`` the locator read no bank in the 15 cycles after any row change. Of all runs, only
+``+test=frame`` keeps the locator reading at most row changes. A copy of it sampled with the last 16 cores of every row 3 to 4 px low held two rows in the queue in 4
+cycles, with at most three entries, so the mutant changed nothing there either. A case that shows the
+mutant needs the locator to read the oldest entry's bank in about 15 cycles in a row at a row change.
+Runs B1 and B2 record the check and the run times.
 
 11. Floorplan
 =============

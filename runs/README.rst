@@ -49,6 +49,8 @@ report was replaced by the next run).
    X2     density rules of S8                      DRC only        -       -      -       -         96   -           ``03_signoff.rst``
    S9     ``make signoff``, clean ``b4d11c3``      whole sign-off  +0.41   0      +0.11   0         0    1.23        ``03_signoff.rst``
    S10    release bars on S9's checkout            release         +0.41   0      +0.11   0         0    1.23        ``03_signoff.rst``
+   B1     bench rows 3 to 4 px low ``787a5d8``     bench, mutants  -       -      -       -         -    -           ``10_bench.rst``
+   B2     bench run times of B1's commit           bench only      -       -      -       -         -    -           ``10_bench.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
