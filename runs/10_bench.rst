@@ -83,6 +83,9 @@ monitors bound into the value ring and with the mutant made by hand:
 * A copy of ``+test=frame`` sampled with the last 16 cores of each row of the bench calibration lowered
   held two rows in the queue in 4 cycles, with at most three entries. The first write of a row came 6
   cycles after the last of the one before.
+* Sixteen lowered cores in window 0 of ``+test=windows``, ``cache_off`` set while that window is
+  sampled, and the span run's limit map compared over 128 and 256 rows never filled the queue with two
+  rows either, and the mutant passed each of them.
 
 The locator reads three of the four banks for a sample and leaves the oldest entry's bank free within
 a few cycles, while three more writes take at least 9 cycles. A case that shows the mutant needs the
