@@ -176,12 +176,21 @@ views-check-abstract: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds
 	$(READ_VIEWS_GDS) abstract $(FINAL_DEF) $(VIEWS_LEF) $(TECH_LEF) $(LIMITS) \
 	  --gds $(FLOW_DIR)/6_final.gds --layer-map $(KLAYOUT_MAP) | tee $(VIEWS_CHECK_DIR)/abstract.log
 
-# The timing model of one corner in a plain top, its ports held to the budgets of the limits and the configuration
+# The timing model of one corner in a plain top, its ports held to the budgets of the limits and the
+# configuration, and to the flat netlist's slack: never above it, nor more than the tolerance below it
+VIEWS_MODEL_TOLERANCE ?= 0.050
+export VIEWS_MODEL_TOLERANCE
+
 views-check-model-%: THREADS = $(CHECK_THREADS)
-views-check-model-%: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_LEF) $(VIEWS_MODEL_SDC)
+views-check-model-%: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_LEF) $(VIEWS_MODEL_SDC) \
+                     $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef
 	@mkdir -p $(VIEWS_CHECK_DIR)/$*
 	$(READ_VIEWS) budgets $< $(VIEWS_LEF) $(LIMITS) $(CONFIG) $(VIEWS_MODEL_SDC) $(VIEWS_CHECK_DIR)/$* \
 	  | tee $(VIEWS_CHECK_DIR)/budgets_$*.log
+	VIEWS_CHECK_STEP=flat VIEW_CORNER=$* VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)/$* \
+	  $(VIEWS_TIMER) > $(VIEWS_CHECK_DIR)/flat_$*.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/flat_$*.log; exit 1; }
+	@if grep -E '$(TIMER_MESSAGES)' $(VIEWS_CHECK_DIR)/flat_$*.log; then echo "views check: the timer warned"; exit 1; fi
+	@grep -E "^flat" $(VIEWS_CHECK_DIR)/flat_$*.log
 	VIEWS_CHECK_STEP=model VIEW_CORNER=$* VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)/$* \
 	  $(VIEWS_TIMER) > $(VIEWS_CHECK_DIR)/model_$*.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/model_$*.log; exit 1; }
 	@if grep -E '$(TIMER_MESSAGES)' $(VIEWS_CHECK_DIR)/model_$*.log; then echo "views check: the timer warned"; exit 1; fi

@@ -24,10 +24,49 @@ proc worst_slack {delay args} {
   return [get_property $path slack]
 }
 
+proc read_flat {corner} {
+  foreach lib $::env(LIBS_$corner) {
+    read_liberty $lib
+  }
+  read_verilog $::env(VIEWS_DIR)/$::env(DESIGN_TOP).v
+  link_design $::env(DESIGN_TOP)
+  read_spef $::env(VIEWS_DIR)/$::env(DESIGN_TOP)_$corner.spef
+}
+
 set step   $::env(VIEWS_CHECK_STEP)
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEWS_DIR)
 set top    $::env(DESIGN_TOP)
+
+# ----------------------------------------------------------------------
+# Flat figures of every budgeted port, for the model to be held to
+# ----------------------------------------------------------------------
+
+if {$step eq "flat"} {
+  set work $::env(VIEWS_CHECK_DIR)
+  source $work/budgets.tcl
+  read_flat $corner
+  read_sdc $views/${top}_$budget_mode.sdc
+  set output [open $work/flat.tcl w]
+  set count 0
+  foreach entry $budget_ports {
+    lassign $entry name direction kind
+    if {$kind ni {budget reset}} {
+      continue
+    }
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set setup [worst_slack max $side [get_ports $name]]
+    set hold [worst_slack min $side [get_ports $name]]
+    if {$setup eq "" || ($kind eq "budget" && $hold eq "")} {
+      fail "port $name has no timed path in the flat netlist at $corner"
+    }
+    puts $output [list set flat($name) [list $setup $hold]]
+    incr count
+  }
+  close $output
+  puts "flat $corner: $count ports timed in mode $budget_mode"
+  exit
+}
 
 # ----------------------------------------------------------------------
 # Timing model of one corner against the port budgets
@@ -41,6 +80,8 @@ if {$step eq "model"} {
   read_verilog $work/top.v
   link_design ${top}_views_top
   source $work/budgets.tcl
+  source $work/flat.tcl
+  set tolerance $::env(VIEWS_MODEL_TOLERANCE)
 
   foreach clock $budget_clocks {
     lassign $clock name period setup hold
@@ -102,8 +143,34 @@ if {$step eq "model"} {
       puts [format "views check: port %s misses its budget at %s: setup %.3f, hold %s" $name $corner $setup $hold_text]
       incr failed
     }
+
+    # The model may be pessimistic by the tolerance, never optimistic
+    if {![info exists flat($name)]} {
+      puts "views check: port $name has no flat figure at $corner"
+      incr failed
+      continue
+    }
+    lassign $flat($name) flat_setup flat_hold
+    foreach check {setup hold} model [list $setup $hold] reference [list $flat_setup $flat_hold] {
+      if {$model eq "" && $reference eq ""} {
+        continue
+      }
+      if {$model eq "" || $reference eq ""} {
+        puts "views check: port $name has $check in only one of the model and the flat netlist at $corner"
+        incr failed
+        continue
+      }
+      set difference [expr {$model - $reference}]
+      if {$difference > 0.0005 || $difference < -$tolerance - 0.0005} {
+        puts [format "views check: port %s %s at %s: model %+.3f, flat %+.3f, model %s by %.3f ns" $name $check \
+                $corner $model $reference [expr {$difference > 0 ? "optimistic" : "pessimistic"}] [expr {abs($difference)}]]
+        incr failed
+      }
+    }
+
     set key "$group $direction $kind [join $related ,]"
     if {![info exists groups($key)]} {
+      set flat_groups($key) [list $flat_setup $flat_hold]
       set groups($key) [list $setup $hold 0 $minimum $maximum]
     }
     lassign $groups($key) worst_setup worst_hold count
@@ -114,14 +181,23 @@ if {$step eq "model"} {
       set worst_hold $hold
     }
     set groups($key) [list $worst_setup $worst_hold [incr count] $minimum $maximum]
+    lassign $flat_groups($key) worst_flat_setup worst_flat_hold
+    if {$flat_setup < $worst_flat_setup} {
+      set worst_flat_setup $flat_setup
+    }
+    if {$flat_hold ne "" && $flat_hold < $worst_flat_hold} {
+      set worst_flat_hold $flat_hold
+    }
+    set flat_groups($key) [list $worst_flat_setup $worst_flat_hold]
   }
   foreach key [lsort [array names groups]] {
     lassign $key group direction kind clock
     lassign $groups($key) setup hold count minimum maximum
     set window [expr {$kind eq "budget" ? "outside $minimum to $maximum ns" : "bound $budget_max_delay ns"}]
-    set hold_text [expr {$hold eq "" ? "hold not checked" : [format "hold %+.3f" $hold]}]
-    puts [format "model %s: %-9s %-6s %-8s %3d ports, %s: setup %+.3f, %s" \
-            $corner $group $direction $clock $count $window $setup $hold_text]
+    lassign $flat_groups($key) flat_setup flat_hold
+    set hold_text [expr {$hold eq "" ? "hold not checked" : [format "hold %+.3f (flat %+.3f)" $hold $flat_hold]}]
+    puts [format "model %s: %-9s %-6s %-8s %3d ports, %s: setup %+.3f (flat %+.3f), %s" \
+            $corner $group $direction $clock $count $window $setup $flat_setup $hold_text]
   }
 
   if {$failed} {
@@ -137,13 +213,7 @@ if {$step eq "model"} {
 
 if {$step eq "netlist"} {
   set mode $::env(VIEW_MODE)
-  foreach lib $::env(LIBS_$corner) {
-    read_liberty $lib
-  }
-  read_verilog $views/$top.v
-  link_design $top
-
-  read_spef $views/${top}_$corner.spef
+  read_flat $corner
 
   # A driver without parasitics passes only where it drives no net
   set report_file $::env(VIEWS_CHECK_DIR)/annotation_${mode}_$corner.rpt
