@@ -213,11 +213,13 @@ views-check-netlist-%: $(VIEW_FILES)
 	@grep -E "^(spef|netlist|views check)" $(VIEWS_CHECK_DIR)/netlist_$*.log
 
 # Pin out_valid moved in the abstract must fail the abstract; moved in the DEF and the abstract alike, it must
-# fail the GDS alone; and an output budget of 8 ns must fail the output stream's ports in the timing model
+# fail the GDS alone; an output budget of 8 ns must fail the output stream's ports in the timing model, and a
+# model whose time unit is a thousand times too short must fail against the flat netlist
 VIEWS_BAD = $(VIEWS_CHECK_DIR)/bad
 
 views-check-test: THREADS = $(CHECK_THREADS)
-views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_MODEL_SDC)
+views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_MODEL_SDC) \
+                  $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef
 	@mkdir -p $(VIEWS_BAD)
 	sed -f tests/cases/lef_pin_moved.sed $(VIEWS_LEF) > $(VIEWS_BAD)/$(DESIGN_TOP).lef
 	sed -f tests/cases/def_pin_moved.sed $(FINAL_DEF) > $(VIEWS_BAD)/6_final.def
@@ -239,9 +241,20 @@ views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)
 
 	$(READ_VIEWS) budgets $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_LEF) $(VIEWS_BAD)/limits.toml $(CONFIG) \
 	  $(VIEWS_MODEL_SDC) $(VIEWS_BAD) > $(VIEWS_BAD)/budgets.log
+	VIEWS_CHECK_STEP=flat VIEW_CORNER=slow VIEWS_CHECK_DIR=$(VIEWS_BAD) $(VIEWS_TIMER) > $(VIEWS_BAD)/flat.log 2>&1
 	@! VIEWS_CHECK_STEP=model VIEW_CORNER=slow VIEWS_CHECK_DIR=$(VIEWS_BAD) $(VIEWS_TIMER) > $(VIEWS_BAD)/model_tight.log 2>&1
 	@grep -q "^views check: port out_valid misses its budget at slow: setup -" $(VIEWS_BAD)/model_tight.log
-	@grep -q "^views check: 33 ports at slow" $(VIEWS_BAD)/model_tight.log
+	@test $$(grep -c "misses its budget at slow" $(VIEWS_BAD)/model_tight.log) -eq 33
+
+	@mkdir -p $(VIEWS_BAD)/optimistic $(VIEWS_BAD)/views
+	sed -f tests/cases/model_time_unit_short.sed $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib > $(VIEWS_BAD)/views/$(DESIGN_TOP)_slow.lib
+	@! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_BAD)/views/$(DESIGN_TOP)_slow.lib || { echo "views-check-test: the time unit did not change"; exit 1; }
+	$(READ_VIEWS) budgets $(VIEWS_BAD)/views/$(DESIGN_TOP)_slow.lib $(VIEWS_LEF) $(LIMITS) $(CONFIG) \
+	  $(VIEWS_MODEL_SDC) $(VIEWS_BAD)/optimistic > $(VIEWS_BAD)/optimistic/budgets.log
+	cp $(VIEWS_BAD)/flat.tcl $(VIEWS_BAD)/optimistic/
+	@! VIEWS_CHECK_STEP=model VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_BAD)/views VIEWS_CHECK_DIR=$(VIEWS_BAD)/optimistic \
+	  $(VIEWS_TIMER) > $(VIEWS_BAD)/model_optimistic.log 2>&1
+	@grep -q "^views check: port out_valid setup at slow: model +[0-9.]*, flat +[0-9.]*, model optimistic by" $(VIEWS_BAD)/model_optimistic.log
 
 	@mkdir -p $(VIEWS_BAD)/views
 	sed -f tests/cases/spef_capacitance_high.sed $(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef > $(VIEWS_BAD)/views/$(DESIGN_TOP)_slow.spef
@@ -251,7 +264,7 @@ views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)
 	  VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_BAD)/views VIEWS_CHECK_DIR=$(VIEWS_BAD) VIEWS_NETLIST_TOLERANCE=$(VIEWS_NETLIST_TOLERANCE) \
 	  $(VIEWS_TIMER) > $(VIEWS_BAD)/netlist_capacitance.log 2>&1
 	@grep -q "^views check: func slow setup differs from the sign-off by -" $(VIEWS_BAD)/netlist_capacitance.log
-	@echo "views-check-test: the moved pin, the tight budget and the high capacitance fail as expected"
+	@echo "views-check-test: the moved pin, the tight budget, the optimistic model and the high capacitance fail as expected"
 
 # ----------------------------------------------------------------------
 # Pictures of each rail's static drop, and the workload's unit power, from the last whole sign-off run
