@@ -24,6 +24,12 @@ proc worst_slack {delay args} {
   return [get_property $path slack]
 }
 
+# Worst setup and hold slack of the paths from an input or to an output
+proc port_slacks {name direction} {
+  set side [expr {$direction eq "input" ? "-from" : "-to"}]
+  return [list [worst_slack max $side [get_ports $name]] [worst_slack min $side [get_ports $name]]]
+}
+
 proc read_flat {corner} {
   foreach lib $::env(LIBS_$corner) {
     read_liberty $lib
@@ -54,9 +60,7 @@ if {$step eq "flat"} {
     if {$kind ni {budget reset}} {
       continue
     }
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set setup [worst_slack max $side [get_ports $name]]
-    set hold [worst_slack min $side [get_ports $name]]
+    lassign [port_slacks $name $direction] setup hold
     if {$setup eq "" || ($kind eq "budget" && $hold eq "")} {
       fail "port $name has no timed path in the flat netlist at $corner"
     }
@@ -130,9 +134,7 @@ if {$step eq "model"} {
     if {$kind ni {budget reset}} {
       continue
     }
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set setup [worst_slack max $side [get_ports $name]]
-    set hold [worst_slack min $side [get_ports $name]]
+    lassign [port_slacks $name $direction] setup hold
     if {$setup eq "" || ($kind eq "budget" && $hold eq "")} {
       puts "views check: port $name has no timed path at $corner"
       incr failed
