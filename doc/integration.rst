@@ -423,19 +423,19 @@ so the chip routes over the block on TopMetal2 alone. Each model, timed alone in
 budgets of section 5, meets every budget at all three corners. The netlist read every corner's SPEF with
 every net annotated and every mode's SDC without an unmatched object.
 
-The models are abstractions, and their port slacks are estimates: they lie 0.02 to 0.45 ns above the
-flat figures of section 5 at the budgeted ports and 0.63 to 1.03 ns above them at the resets, so the
-chip must keep the budgets of section 5 and not count on the difference. The model relates
+The models are abstractions, and their port slacks are estimates. Run V4 timed every budgeted port and
+reset of the layout of run C4 in the model and in the flat netlist with the views' parasitics and
+functional SDC. The model lies above the flat figure at every port and corner, by up to 0.46 ns in setup
+and 0.36 ns in hold at the ports in ``clk_core`` at the slow corner, and by 0.26 to 0.88 ns at the resets,
+so ``make views-check`` fails on the models. A Liberty arc holds one value for early and late analysis,
+so the model carries neither the 5 % clock and data derates apart nor the removal of the common path's
+pessimism, and the reset arcs take off the insertion delay that the reset bound ignores. The chip must
+therefore keep the budgets of section 5, time the resets against them, and treat a model slack as valid
+only after that gap is taken off. The model relates
 ``scan_in[0]`` to ``clk_reg``, the clock of its first flop in the functional mode, whereas the block's
 constraints time it against ``clk_core`` as a crossing. The pin is unused in that mode.
 
-With the views' own parasitics and constraints the final netlist has a worst setup slack of +0.348 ns at
-the slow corner in ``func`` and ``mbist``, on the path that run S8 reports at +0.409 ns. Its worst hold
-slack at the fast corner is +0.151 ns in ``func`` and ``mbist`` and +0.140 ns in ``shift`` and
-``capture``, against +0.149 ns and +0.109 ns in run S8, the latter on the same path from ``pix_data[29]``.
-The views also differ from run S8 at the typical corner on the paths from the ports, with setup from
-``scan_in[0]`` at +2.303 against +2.208 ns and hold from ``pix_data[29]`` in ``shift`` at
-+0.250 against +0.214 ns. The differences therefore do not lie in the scaled parasitics of the slow and
-fast corners alone, and their cause was not traced. A chip timed with the views sees 61 ps less setup
-slack than run S8 and up to 36 ps more hold slack (31 ps at the fast corner), which its own hold margin
-must cover.
+Since run V3 the views' SPEF is extracted as the sign-off extracts, with the technology LEF's cut
+resistance. With the views' own parasitics and constraints the final netlist has a worst setup slack of
++0.474 ns at the slow corner in ``func`` and ``mbist`` and a worst hold slack of +0.157 ns at the fast
+corner, and every mode and corner lies within 9 ps of run C4.

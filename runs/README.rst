@@ -49,6 +49,8 @@ report was replaced by the next run).
    X2     density rules of S8                      DRC only        -       -      -       -         96   -           ``03_signoff.rst``
    S9     ``make signoff``, clean ``b4d11c3``      whole sign-off  +0.41   0      +0.11   0         0    1.23        ``03_signoff.rst``
    S10    release bars on S9's checkout            release         +0.41   0      +0.11   0         0    1.23        ``03_signoff.rst``
+   V3     views of C4, sign-off's extraction       views only      +0.47   0      +0.16   -         -    -           ``09_views_bounded.rst``
+   V4     V3's models against the flat netlist     views only      +0.47   0      +0.16   -         -    -           ``09_views_bounded.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
