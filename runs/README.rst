@@ -55,11 +55,12 @@ report was replaced by the next run).
    C2     C1, scan scenes before extraction        slack, IR       +0.48   0      +0.15   0         0    -           ``11_clock_spread.rst``
    C3     C2, strong buffers between via stacks    slack, IR       +0.17   0      +0.15   0         0    -           ``11_clock_spread.rst``
    C4     C2 with ``scan_in[0]`` on ``clk_reg``    slack, IR       +0.47   0      +0.16   0         0    -           ``11_clock_spread.rst``
-   V3     views extracted as the sign-off does     views only      +0.47   0      +0.16   -         -    -           ``09_views_bounded.rst``
    S11    C4 layout, ``--record`` on ``d6bb561``   whole sign-off  +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
    X4     extra DRC rules on S11's layout          DRC only        -       -      -       -         0    -           ``12_release_1_1.rst``
    B1     bench rows 3 to 4 px low ``787a5d8``     bench, mutants  -       -      -       -         -    -           ``10_bench.rst``
    B2     bench run times of B1's commit           bench only      -       -      -       -         -    -           ``10_bench.rst``
+   V3     views of C4, sign-off's extraction       views only      +0.47   0      +0.16   -         -    -           ``09_views_bounded.rst``
+   V4     V3's models against the flat netlist     views only      +0.47   0      +0.16   -         -    -           ``09_views_bounded.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
