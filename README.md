@@ -34,8 +34,12 @@ Changes from release 1.0 to 1.1:
   sign-off run, and `make views-check` fails beyond 10 ps (run V3).
 - `scan_in[0]` is timed against `clk_reg` in the functional and self-test modes, as the timing models
   relate it, since its first flop is a register port flop there.
-- MODELS_CHANGE
-- BENCH_CHANGE
+- `make views-check` compares each corner's timing model with the flat analysis at every budgeted port and
+  reset, and fails where the model promises more than the flat figure or 50 ps less. The models fail it at
+  every corner (run V4), so `make signoff` ends with that step failing after the sign-off run.
+- The bench's windows run samples its first window with a calibration whose last four cores of each row
+  lie 3 to 4 px low, on the next row's first line, as the calibration entry allows. Mutant 103 still
+  survives (runs B1 and B2, `runs/10_bench.rst`).
 - The drop maps carry their scale in mV, the taps and the memories' outlines; the layout picture labels
   each memory by unit and bank. `make clock-density` bins the clock tree's power.
 - The kit's extra DRC rules ran on the layouts of both releases (runs X3 and X4): no marker.
@@ -60,16 +64,16 @@ The table holds the targets against the measured results of S12, whose figures e
 | Four-state run | no control output unknown after reset | none | `make fourstate` |
 | Self-test (March C-) on the final netlist | passes in simulation | `BIST_RESULT` 0x0000FFFF, from all ones and three random starts | S12, gatesim: `+test=bist` on the final netlist |
 | Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass, on the RTL and on the final netlist | `make bist-fault`; `make bist-fault-final`, both in S12's `make signoff` |
-| Hand-off views | read back; bounded by the sign-off | LEF and GDS equal to the DEF at all 175 pins; final netlist with the views within 9 ps of the sign-off in all 12 pairs of mode and corner; MODELS_FIGURE | `make views-check` after S12 |
+| Hand-off views | read back; bounded by the sign-off | LEF and GDS equal to the DEF at all 175 pins; final netlist with the views within 9 ps of the sign-off in all 12 pairs of mode and corner; timing models above the flat analysis by up to 0.46 ns in setup and 0.36 ns in hold at the ports and 0.26 to 0.88 ns at the resets, so the check fails (listed below) | `make views-check` after S12 |
 | Band crossings (review case R4) | within the tracks | east 163 nets of 470 tracks, west 421 of 624 | `make crossing-count` in S12's `make signoff` |
 | Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.156 ns | S12, clocks |
 | Clock slew | <= 150 ps | 121.0 ps | S12, clocks |
 | Routing | Metal1 to Metal5, no open or short | clean, 4.59 m of wire | S12, routing |
 | DRC, LVS | no marker; clean | 0 markers of the main rules; 0 of the extra rules (X4); 13 of 13 | S12, drc and lvs; run X4 |
 | Equivalence with the RTL | proved | every register proved by `make equivalence`; the sign-off's own check leaves 584 product bits to random cycles | S12, rtl; run E1 |
-| Coverage | >= 90 % lines and branches | COVERAGE_FIGURE | S12, coverage |
-| Mutants | >= 85 % all, >= 70 % control | MUTANTS_FIGURE | S12, mutants |
-| Bench time | <= 40 s for all runs on RTL | BENCH_FIGURE | S12, bench; BENCH_SOURCE |
+| Coverage | >= 90 % lines and branches | 98.67 % and 97.85 % | S12, coverage |
+| Mutants | >= 85 % all, >= 70 % control | 93 %, 70 % | S12, mutants |
+| Bench time | <= 40 s for all runs on RTL | 30.9 s by the middle of three repeats of each run (B2); 32.7 s in S11's bench check | run B2 (`runs/10_bench.rst`); S11, bench |
 
 What is left out or open:
 
@@ -85,12 +89,23 @@ What is left out or open:
   proves all 9,109 flip-flops and 14 clock gate latches register by register, these included, on the
   placed and on the final netlist (run E1, `runs/07_equivalence.rst`); the sign-off's note stays, since its
   check does not take that proof. The specification lists the registers in section 13.
-- SURVIVORS
+- Six control mutants and two others survive; the specification gives the reason for each (section 10.3).
+  Mutant 103 needs the value queue full with its oldest and newest entries in different lattice rows, which
+  a calibration with cores 3 to 4 px low did not bring about in any run that fits the bench's time (run
+  B1). Mutant 106 (a self-test that never reads) is caught by the project's own check `make bist-fault`,
+  which the sign-off bench may not do, since it may not reach inside the design. The control mutants stand
+  exactly at their bar of 70 %.
 - Two of the six named VDD hot spots gained excess over their surroundings with the spread clock buffers
   (VDD-3 0.53 to 0.58 mV, VDD-6 0.38 to 0.41 mV), less than the measure's scatter between two layouts of
   the same scripts (0.16 mV), while the worst drop fell on both rails. The die's strongest clock bins are
   still single trunk buffers, now in the bands (`runs/11_clock_spread.rst`, section 3).
-- MODELS_OPEN
+- The hand-off timing models promise more than the flat analysis (run V4, `runs/09_views_bounded.rst`). A
+  Liberty arc carries one delay for early and late analysis, so the flat analysis's 5 % clock and data
+  derates and its common path pessimism removal do not reach it, a plain top takes the model's clock tree
+  off as ideal delay, and the reset arcs gain the clock's insertion delay that the flat bound ignores.
+  Three ways of writing them (no derates, exchanged clock derates, derates on the model instance) did not
+  bound them, and separate early and late models were not tried. `make views-check` fails on them as it
+  must, and the integration notes (section 10.2) give the chip the gap to take off a model's slack.
 - Power activity comes from a simulation without cell delays, so glitch power is left out, and the power
   of idle macro ports is an estimate from the typical Liberty (31 mW added).
 - The design has 1.6 times the planned 33,000 cells, which is why the die is larger than the plan's
