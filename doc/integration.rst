@@ -415,11 +415,11 @@ timing of the block's own netlist. Constraints for the models come from section 
 10.2 Views read back
 --------------------
 
-Run V2 read every view of the layout of run S8 back once (``make views-check``). The abstract matches the
+``make views-check`` read every view of release 1.1 back after run S12. The abstract matches the
 final DEF in every pin's layer, shape and place, and the GDS has the DEF's outline and a pin shape and
 label at each of its 175 pins. The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die,
 so the chip routes over the block on TopMetal2 alone. Each model, timed alone in a top against the
-budgets of section 5, meets every budget at all three corners. The netlist read every corner's SPEF with
+budgets of section 5, meets every budget at all three corners (run V4). The netlist read every corner's SPEF with
 every net annotated and every mode's SDC without an unmatched object.
 
 The models are abstractions, and their port slacks are estimates. Run V4 timed every budgeted port and
@@ -430,11 +430,10 @@ so ``make views-check`` fails on the models. A Liberty arc holds one value for e
 so the model carries neither the 5 % clock and data derates apart nor the removal of the common path's
 pessimism, and the reset arcs take off the insertion delay that the reset bound ignores. The chip must
 therefore keep the budgets of section 5, time the resets against them, and treat a model slack as valid
-only after that gap is taken off. The model relates
-``scan_in[0]`` to ``clk_reg``, the clock of its first flop in the functional mode, whereas the block's
-constraints time it against ``clk_core`` as a crossing. The pin is unused in that mode.
+only after that gap is taken off. The model and the block's constraints both relate ``scan_in[0]`` to
+``clk_reg``, the clock of its first flop in the functional mode. The pin is unused in that mode.
 
 Since run V3 the views' SPEF is extracted as the sign-off extracts, with the technology LEF's cut
 resistance. With the views' own parasitics and constraints the final netlist has a worst setup slack of
 +0.474 ns at the slow corner in ``func`` and ``mbist`` and a worst hold slack of +0.157 ns at the fast
-corner, and every mode and corner lies within 9 ps of run C4.
+corner, and every mode and corner lies within 9 ps of run C4, whose layout release 1.1 keeps.
