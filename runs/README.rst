@@ -61,6 +61,8 @@ report was replaced by the next run).
    B2     bench run times of B1's commit           bench only      -       -      -       -         -    -           ``10_bench.rst``
    V3     views of C4, sign-off's extraction       views only      +0.47   0      +0.16   -         -    -           ``09_views_bounded.rst``
    V4     V3's models against the flat netlist     views only      +0.47   0      +0.16   -         -    -           ``09_views_bounded.rst``
+   S12    ``make signoff``, clean ``747b22f``      whole sign-off  +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
+   S13    release bars on S12's checkout           release         +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given

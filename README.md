@@ -11,7 +11,7 @@ even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scal
 
 ## Status
 
-Release 1.1 is commit `RELEASE11`, and the block is **signed off** there. Run S12, `make signoff` on a fresh
+Release 1.1 is commit `747b22f`, and the block is **signed off** there. Run S12, `make signoff` on a fresh
 clone of that commit with an empty `build/`, rebuilt the layout, the hand-off views and the project's
 checks from the committed files and ended **SIGNOFF PASS**, with all 16 recorded figures matching
 `runs/signoff.csv` (written by run S11 on the same layout), and the views check held the hand-off views to
@@ -73,7 +73,7 @@ The table holds the targets against the measured results of S12, whose figures e
 | Equivalence with the RTL | proved | every register proved by `make equivalence`; the sign-off's own check leaves 584 product bits to random cycles | S12, rtl; run E1 |
 | Coverage | >= 90 % lines and branches | 98.67 % and 97.85 % | S12, coverage |
 | Mutants | >= 85 % all, >= 70 % control | 93 %, 70 % | S12, mutants |
-| Bench time | <= 40 s for all runs on RTL | 30.9 s by the middle of three repeats of each run (B2); 32.7 s in S11's bench check | run B2 (`runs/10_bench.rst`); S11, bench |
+| Bench time | <= 40 s for all runs on RTL | 31.5 s in S12's bench check; 30.9 s by the middle of three repeats of each run (B2) | S12, bench; run B2 (`runs/10_bench.rst`) |
 
 What is left out or open:
 
@@ -84,7 +84,7 @@ What is left out or open:
 - The sign-off's own comparison with the RTL leaves the next states of product and four-term sum registers
   to 64 random runs of 20,000 cycles, since synthesis builds every product in radix-4 digits and its sweep
   finds nothing inside them to match: 586 points in runs S4 to S7, 583 in S8, S9 and E2, 584 in S11 and
-  S12_RTL. A clean run on another machine printed 713 for release 1.0; that count was not reproduced here
+  S12. A clean run on another machine printed 713 for release 1.0; that count was not reproduced here
   and its cause is not known (the check's proof limits are conflict counts, not times). `make equivalence`
   proves all 9,109 flip-flops and 14 clock gate latches register by register, these included, on the
   placed and on the final netlist (run E1, `runs/07_equivalence.rst`); the sign-off's note stays, since its
