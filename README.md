@@ -134,11 +134,13 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make equivalence` | the placed netlist proved equal to the RTL at every output and macro pin, and every register's next state proved against the word-level netlist of synthesis; `EQUIV_NETLIST=build/flow/6_final.v` proves the final netlist, and `make equivalence-test` shows both jobs failing on a faulty product register |
 | `make flow` | the whole layout to `build/flow/6_final.gds`; the global route stage fails on any overflow, and `make global-route-check-test` shows that check failing on run S6's last route |
 | `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
-| `make views-check` | reads each view back: the LEF and GDS against the final DEF, each corner's Liberty against the port budgets, the netlist with every corner's SPEF and every mode's SDC |
+| `make views-check` | reads each view back: the LEF and GDS against the final DEF, each corner's Liberty against the port budgets and against the flat analysis at every port (within 50 ps, never above), the netlist with every corner's SPEF and every mode's SDC against the last sign-off run's worst setup and hold (within 10 ps); needs that run's folder |
 | `make checks` | the project's own checks: scan flush through all eight chains, four-state run, self-test against stuck cells on the RTL and on the final netlist, band crossing count, idle macro power; `make checks-test` shows each of them and the views check failing on a bad input |
 | `make metal5-use` | the Metal5 that global routing takes over each memory tier and edge strip |
+| `make clock-density` | the clock tree's power in 20 um bins over the die and along each memory's pin side, from the final DEF and the last sign-off run |
+| `make run-pictures` | the layout picture and the drop maps into `runs/`, from a sign-off run's folder (`SIGNOFF_RUN_DIR`) and a final DEF (`FINAL_DEF`); `make ir-maps-test` shows the maps failing on bad input |
 | `make ir-maps`, `make virus-activity` | the drop map of each rail, and the units' power, the occupancy of the locator and sampler and the toggle rates of the arithmetic's operands on the power workload, from the last whole sign-off run, and `python3 scripts/ir_hotspots.py` names the drop's hot spots; `make virus-activity-test` shows the second failing on activity without the divisor |
-| `make signoff` | `make flow`, the views and their check, the project's checks, then the whole `signoff run` |
+| `make signoff` | `make flow`, the views, the project's checks, the whole `signoff run`, then the views check against that run |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
 
