@@ -18,22 +18,15 @@ import csv
 import re
 import sys
 
+from crossing_count import read_macro_sizes
+
 BIN_UM = 20.0
 DEPTH_UM = 60.0
 COUNT = 8
 
 
 def read_sizes(lefs):
-    sizes = {}
-    for path in lefs:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    macro = words[1]
-                elif words[:1] == ["SIZE"] and macro:
-                    sizes[macro] = (float(words[1]), float(words[3]))
+    sizes = read_macro_sizes(lefs)
     if not sizes:
         sys.exit("clock density: no MACRO with a SIZE in %s" % " ".join(lefs))
     return sizes
