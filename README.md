@@ -13,16 +13,17 @@ even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scal
 
 Release 1.1 is commit `747b22f`, and the block is **signed off** there. Run S12, `make signoff` on a fresh
 clone of that commit with an empty `build/`, rebuilt the layout, the hand-off views and the project's
-checks from the committed files and ended **SIGNOFF PASS**, with all 16 recorded figures matching
-`runs/signoff.csv` (written by run S11 on the same layout). The views check that follows it in
+checks from the committed files and ended **SIGNOFF PASS**, with every figure of `runs/signoff.csv`
+matching (record, 18 of 18 items; the file was written by run S11 on the same layout). The views check that follows it in
 `make signoff` passed the abstract, the GDS and the netlist with the hand-off SPEF and SDC (every mode and
 corner within 9 ps of S12), and **failed** on the timing models, which promise more than the flat analysis
-(listed below), so `make signoff` exits with an error after SIGNOFF PASS. Run S13, `signoff run --release` on the same checkout, passed the release bars with
-every fault planted. Release 1.0 (commit `b4d11c3`, runs S9 and S10) stays signed off as it was. The RTL
+(listed below), so `make signoff` exits with an error after SIGNOFF PASS. Run S13, `signoff run --release`
+on the same checkout, passed the release bars with every fault planted. Release 1.0 (commit `b4d11c3`, runs S9 and S10) stays signed off as it was. The RTL
 is frozen at commit `a7fbb35` (one later change for the review of `TRIANGLES` leaves the netlist
 unchanged), and the layout outline at `a3cabc9`. The runs are listed in `runs/README.rst`; release 1.1's
 are recorded in `runs/11_clock_spread.rst`, `runs/09_views_bounded.rst`, `runs/10_bench.rst` and
-`runs/12_release_1_1.rst`. Later commits change documents only.
+`runs/12_release_1_1.rst`. Later commits change documents, and the LEF reader of one report script without
+changing its output.
 
 Changes from release 1.0 to 1.1:
 
