@@ -255,6 +255,12 @@ flow: gds power-taps
 # The timing models are written from the functional constraints less the driving cells, which a
 # model would count into every arc
 VIEWS_DIR    ?= build/views
+VIEWS_WORK         ?= $(BUILD)/views_work
+VIEWS_ALIGN_MARGIN ?= 0.010
+VIEWS_LEF           = $(VIEWS_DIR)/$(DESIGN_TOP).lef
+VIEWS_MODEL_SDC     = $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc
+LIMITS             ?= signoff/dewarp.limits.toml
+export VIEWS_WORK
 VIEW_CORNERS  = slow typ fast
 VIEW_FILES    = $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v \
                 $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(c).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(c).spef) \
@@ -280,9 +286,50 @@ $(VIEWS_NOMINAL_SPEF): $(FLOW_DIR)/6_final.def flow/extract.tcl
 	FINAL_DEF=$< $(EXTRACT_RUN) flow/extract.tcl > $(FLOW_DIR)/views_extract.log 2>&1 || { tail -30 $(FLOW_DIR)/views_extract.log; exit 1; }
 	@grep "^cut resistance" $(FLOW_DIR)/views_extract.log
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef &: $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_DIR)/ports_mission_undriven.sdc $(VIEWS_NOMINAL_SPEF)
+$(VIEWS_WORK)/$(DESIGN_TOP)_%_written.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef &: $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_DIR)/ports_mission_undriven.sdc $(VIEWS_NOMINAL_SPEF)
+	@mkdir -p $(VIEWS_WORK)
 	VIEW=corner VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/views_$*.log; exit 1; }
 	@grep -E "^stage" $(FLOW_DIR)/views_$*.log
+
+# The timing model as written refers its output arcs to the latest or the earliest register, leaves
+# the derates out of its delay arcs and cannot hold the common clock path's credit, where the port
+# budgets count from a register at the mean arrival with the derates on clock and data paths apart
+# (run V5). It is aligned to the flat analysis with the handed-off netlist, parasitics and
+# constraints: its tables scaled by the derates, its clock tree arcs set to the mean arrival, then
+# each port's arcs moved by the difference of its slack in the budgets' plain top against the flat
+# slack, less a margin of 10 ps.
+
+$(VIEWS_WORK)/flat_%.txt $(VIEWS_WORK)/clocks_%.txt &: $(FLOW_DIR)/6_final.odb flow/views.tcl scripts/port_figures.tcl \
+                                                      $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(VIEWS_MODEL_SDC)
+	VIEW=flat VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views_flat_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/views_flat_$*.log; exit 1; }
+	@if grep -E '$(TIMER_MESSAGES)' $(FLOW_DIR)/views_flat_$*.log; then echo "views: the timer warned"; exit 1; fi
+	@grep -E "^stage" $(FLOW_DIR)/views_flat_$*.log
+
+# The steps' files stay for the record of the alignment
+.SECONDARY: $(foreach c,$(VIEW_CORNERS),$(foreach f,flat_$(c).txt clocks_$(c).txt model_$(c).txt \
+                     $(DESIGN_TOP)_$(c)_written.lib $(DESIGN_TOP)_$(c)_tabled.lib,$(VIEWS_WORK)/$(f)))
+
+$(VIEWS_WORK)/$(DESIGN_TOP)_%_tabled.lib: $(VIEWS_WORK)/$(DESIGN_TOP)_%_written.lib $(VIEWS_WORK)/clocks_%.txt $(VIEWS_MODEL_SDC) \
+                                            scripts/align_model.py
+	python3 scripts/align_model.py tables $(wordlist 1,3,$^) $@
+
+$(VIEWS_WORK)/model_%.txt: $(VIEWS_WORK)/$(DESIGN_TOP)_%_tabled.lib $(VIEWS_LEF) $(LIMITS) $(CONFIG) $(VIEWS_MODEL_SDC) \
+                           scripts/read_views.py scripts/read_views.tcl scripts/port_figures.tcl
+	@mkdir -p $(VIEWS_WORK)/$*
+	python3 scripts/read_views.py budgets $< $(VIEWS_LEF) $(LIMITS) $(CONFIG) $(VIEWS_MODEL_SDC) $(VIEWS_WORK)/$* \
+	  > $(VIEWS_WORK)/budgets_$*.log || { cat $(VIEWS_WORK)/budgets_$*.log; exit 1; }
+	VIEWS_CHECK_STEP=measure VIEW_CORNER=$* VIEWS_CHECK_DIR=$(VIEWS_WORK)/$* VIEWS_MODEL_LIB=$< VIEWS_MODEL_FIGURES=$@.tmp \
+	  $(LAYOUT_RUN) scripts/read_views.tcl > $(VIEWS_WORK)/measure_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/measure_$*.log; exit 1; }
+	@if grep -E '$(TIMER_MESSAGES)' $(VIEWS_WORK)/measure_$*.log; then echo "views: the timer warned"; exit 1; fi
+	@grep -E "^model" $(VIEWS_WORK)/measure_$*.log
+	@mv $@.tmp $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_WORK)/$(DESIGN_TOP)_%_tabled.lib $(VIEWS_WORK)/flat_%.txt $(VIEWS_WORK)/model_%.txt \
+                                  scripts/align_model.py
+	python3 scripts/align_model.py arcs $(wordlist 1,3,$^) $(VIEWS_ALIGN_MARGIN) $@.tmp > $(VIEWS_WORK)/align_$*.log \
+	  || { cat $(VIEWS_WORK)/align_$*.log; exit 1; }
+	@cat $(VIEWS_WORK)/align_$*.log
+	@mv $@.tmp $@
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl $(SDC_ALL)
 	@mkdir -p $(VIEWS_DIR)

@@ -7,10 +7,10 @@ source flow/settings.tcl
 source flow/route_settings.tcl
 
 # One session writes the abstract and the netlist, one each corner its timing model and parasitics,
-# and one each mode its constraints; with several corners loaded, a model would take the slow corner's
-# clock-to-output at the fast one too
+# one each corner the flat figures that the model is aligned to, and one each mode its constraints;
+# with several corners loaded, a model would take the slow corner's clock-to-output at the fast one too
 set view $::env(VIEW)
-if {$view eq "corner"} {
+if {$view in {corner flat}} {
   set load_corners [list $::env(VIEW_CORNER)]
 }
 source flow/load.tcl
@@ -74,7 +74,40 @@ if {$view eq "corner"} {
     }
   }
   puts [format "stage views_%s: clock pin slew %.3f at %s" $corner $worst $worst_pin]
-  write_timing_model -corner $corner -library_name ${top}_$corner $views/${top}_$corner.lib
+  write_timing_model -corner $corner -library_name ${top}_$corner $::env(VIEWS_WORK)/${top}_${corner}_written.lib
+  exit
+}
+
+# ----------------------------------------------------------------------
+# Flat figures of one corner, for the model's alignment
+# ----------------------------------------------------------------------
+
+# The handed-off functional constraints, with their drivers and the registers that the port budgets
+# refer to, as the chip reads them: the worst setup and hold slack of each port against each clock,
+# and each clock's mean register arrival, which the budgets count from
+if {$view eq "flat"} {
+  source scripts/port_figures.tcl
+  source /opt/signoff/sdc.tcl
+  set corner $::env(VIEW_CORNER)
+  read_spef $views/${top}_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc $views/${top}_func.sdc
+  set_propagated_clock [all_clocks]
+  set clocks [lmap clock [all_clocks] {get_name $clock}]
+  set ports [lmap port [concat [all_inputs] [all_outputs]] {
+    set name [get_name $port]
+    if {$name in $clocks} continue
+    set name
+  }]
+  set count [write_port_figures $ports $clocks $::env(VIEWS_WORK)/flat_$corner.txt]
+  set output [open $::env(VIEWS_WORK)/clocks_$corner.txt w]
+  foreach clock $clocks {
+    set mean [mean_clock_arrival $clock]
+    puts $output [format "%s %.5f" $clock $mean]
+    puts [format "stage views_flat_%s: clock %s mean register arrival %.3f" $corner $clock $mean]
+  }
+  close $output
+  puts "stage views_flat_$corner: $count figures of ports and clocks"
   exit
 }
 

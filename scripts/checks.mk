@@ -161,10 +161,7 @@ READ_VIEWS      = python3 scripts/read_views.py
 READ_VIEWS_GDS  = $(PYTHON_EXE) scripts/read_views.py
 VIEWS_TIMER     = $(LAYOUT_RUN) scripts/read_views.tcl
 VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
-LIMITS         ?= signoff/dewarp.limits.toml
 TIMER_MESSAGES  = \[(WARNING|ERROR) STA-
-VIEWS_LEF       = $(VIEWS_DIR)/$(DESIGN_TOP).lef
-VIEWS_MODEL_SDC = $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc
 
 .PHONY: views-check views-check-abstract views-check-test
 views-check: views-check-abstract $(foreach c,$(VIEW_CORNERS),views-check-model-$(c)) \

@@ -11,24 +11,7 @@ proc fail {message} {
   exit 1
 }
 
-proc worst_path {delay args} {
-  set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
-  return [lindex $paths 0]
-}
-
-proc worst_slack {delay args} {
-  set path [worst_path $delay {*}$args]
-  if {$path eq ""} {
-    return ""
-  }
-  return [get_property $path slack]
-}
-
-# Worst setup and hold slack of the paths from an input or to an output
-proc port_slacks {name direction} {
-  set side [expr {$direction eq "input" ? "-from" : "-to"}]
-  return [list [worst_slack max $side [get_ports $name]] [worst_slack min $side [get_ports $name]]]
-}
+source [file join [file dirname [info script]] port_figures.tcl]
 
 proc read_flat {corner} {
   foreach lib $::env(LIBS_$corner) {
@@ -77,15 +60,14 @@ if {$step eq "flat"} {
 # ----------------------------------------------------------------------
 
 # The model stands alone in a plain top, clocked ideally at its pins, as the chip sees the block
-if {$step eq "model"} {
+proc read_model_top {lib} {
+  global budget_clocks budget_ports budget_max_delay
   set work $::env(VIEWS_CHECK_DIR)
-  read_liberty [lindex $::env(LIBS_$corner) 0]
-  read_liberty $views/${top}_$corner.lib
+  read_liberty [lindex $::env(LIBS_$::corner) 0]
+  read_liberty $lib
   read_verilog $work/top.v
-  link_design ${top}_views_top
+  link_design ${::top}_views_top
   source $work/budgets.tcl
-  source $work/flat.tcl
-  set tolerance $::env(VIEWS_MODEL_TOLERANCE)
 
   foreach clock $budget_clocks {
     lassign $clock name period setup hold
@@ -125,6 +107,28 @@ if {$step eq "model"} {
       }
     }
   }
+}
+
+# Figures of the written model in the plain top, for each budgeted port and clock, from which the
+# views' writing aligns the model's arcs
+if {$step eq "measure"} {
+  read_model_top $::env(VIEWS_MODEL_LIB)
+  set ports {}
+  foreach entry $budget_ports {
+    lassign $entry name direction kind
+    if {$kind in {budget reset}} {
+      lappend ports $name
+    }
+  }
+  set count [write_port_figures $ports [lmap clock $budget_clocks {lindex $clock 0}] $::env(VIEWS_MODEL_FIGURES)]
+  puts "model $corner: $count figures of ports and clocks written"
+  exit
+}
+
+if {$step eq "model"} {
+  read_model_top $views/${top}_$corner.lib
+  source $::env(VIEWS_CHECK_DIR)/flat.tcl
+  set tolerance $::env(VIEWS_MODEL_TOLERANCE)
 
   # Worst setup and hold slack of every port, grouped as the budgets are
   set failed 0
