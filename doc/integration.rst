@@ -406,32 +406,39 @@ characterized colder than the cells'.
 
 The timing models are written from the functional constraints without the driving cells, which a model
 would otherwise count into every arc. A model relates each data port to one clock and carries each
-clock's insertion delay, pulse width and period checks. Each reset has a setup arc, which stands for
-its recovery, to every clock that it reaches. ``test_mode`` and ``scan_en`` have no arc, and the chip must
-hold them low. The SDC views refer each outside delay
-to the clock pin of one register inside the block, which stands for the mean arrival, so they serve the
-timing of the block's own netlist. Constraints for the models come from section 5.
+clock's insertion delay, pulse width and period checks. Each delay arc has a late table and an early
+table, the early one in the group with an ``sdf_cond``, and the timer takes the early one for hold.
+Each reset has a setup arc, which stands for its recovery, to every clock that it reaches.
+``test_mode`` and ``scan_en`` have no arc, and the chip must hold them low.
+
+Each model is aligned to the flat analysis of the block with the handed-off netlist, SPEF and
+functional SDC. Its tables carry the 5 % derates (late tables and setup arcs times 1.05, early tables
+and hold arcs times 0.95), both clock tree arcs give the clock's mean register arrival, which the port
+budgets of section 5 count from, and each port's arcs are moved so that the model's setup and hold
+slack under those budgets lies 10 ps below the flat figure (run V5). The model thus holds the block's
+own variation, and a chip that derates the model's instance again adds 5 % to its arcs. The SDC views
+refer each outside delay to the clock pin of one register inside the block, which stands for the mean
+arrival, so they serve the timing of the block's own netlist. Constraints for the models come from
+section 5.
 
 10.2 Views read back
 --------------------
 
-``make views-check`` read every view of release 1.1 back after run S12. The abstract matches the
+``make views-check`` read every view of release 1.1 back after run S14. The abstract matches the
 final DEF in every pin's layer, shape and place, and the GDS has the DEF's outline and a pin shape and
 label at each of its 175 pins. The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die,
 so the chip routes over the block on TopMetal2 alone. Each model, timed alone in a top against the
-budgets of section 5, meets every budget at all three corners (run V4). The netlist read every corner's SPEF with
+budgets of section 5, meets every budget at all three corners. The netlist read every corner's SPEF with
 every net annotated and every mode's SDC without an unmatched object.
 
-The models are abstractions, and their port slacks are estimates. Run V4 timed every budgeted port and
-reset of the layout of run C4 in the model and in the flat netlist with the views' parasitics and
-functional SDC. The model lies above the flat figure at every port and corner, by up to 0.46 ns in setup
-and 0.36 ns in hold at the ports in ``clk_core`` at the slow corner, and by 0.26 to 0.88 ns at the resets,
-so ``make views-check`` fails on the models. A Liberty arc holds one value for early and late analysis,
-so the model carries neither the 5 % clock and data derates apart nor the removal of the common path's
-pessimism, and the reset arcs take off the insertion delay that the reset bound ignores. The chip must
-therefore keep the budgets of section 5, time the resets against them, and treat a model slack as valid
-only after that gap is taken off. The model and the block's constraints both relate ``scan_in[0]`` to
-``clk_reg``, the clock of its first flop in the functional mode. The pin is unused in that mode.
+Each model's setup and hold slack at every budgeted port and reset lies 9 to 10 ps below the flat
+figure of the final netlist with the views' parasitics and functional SDC, at every corner (run V5).
+At that driver and load the check agrees by construction, since the alignment reads the same views. A
+probe at the slow corner with every data input driven by ``sg13g2_buf_8`` and every output loaded with
+0.05 pF found the model 8 to 11 ps below the flat figure. The models were aligned and compared in
+``func`` alone, and their clock tree arcs were not tried in a chip timed with propagated clocks. The
+model and the block's constraints both relate ``scan_in[0]`` to ``clk_reg``, the clock of its first flop
+in the functional mode. The pin is unused in that mode.
 
 Since run V3 the views' SPEF is extracted as the sign-off extracts, with the technology LEF's cut
 resistance. With the views' own parasitics and constraints the final netlist has a worst setup slack of

@@ -1465,13 +1465,17 @@ checkout (``runs/03_signoff.rst``, sections 8 and 9). Release 1.0 is commit ``b4
 Release 1.1 keeps the RTL and the outline. Its clock tree stage moves the trunk buffers out of the
 memories' pin strips (section 12.3), its routing stage extracts the scan modes' scenes before their hold
 repair, ``scan_in[0]`` is timed against ``clk_reg`` outside the scan modes, and the hand-off views are
-extracted as the sign-off extracts and held to its timing. Run S11, ``signoff run --record`` on that
-layout, ended SIGNOFF PASS with setup +0.475 ns, hold +0.157 ns, 122.4 mW and a worst drop of 0.567 %,
-and 584 compare points of the rtl check on random cycles. The clean-checkout run of the release and its
-release bars are recorded in ``runs/12_release_1_1.rst``.
+extracted as the sign-off extracts and held to its timing, the timing models aligned to the flat
+analysis at the port budgets (Dewarper Integration Notes, section 10). Run S11, ``signoff run --record``
+on that layout, ended SIGNOFF PASS with setup +0.475 ns, hold +0.157 ns, 122.4 mW and a worst drop of
+0.567 %, and 584 compare points of the rtl check on random cycles. Run S14, ``make signoff`` on a fresh
+clone of commit ``b77e670``, rebuilt the layout with the same figures and passed the views check, and
+run S15 passed the release bars on it (``runs/12_release_1_1.rst``). Release 1.1 is commit ``b77e670``.
 
 The rtl check leaves the same 586 next states to random cycles in runs S4 to S7 and in run E1, which
-repeated it on an unchanged netlist. They belong to the registers below, each loaded from a product or
+repeated it on an unchanged netlist, and 583 or 584 in later runs. Run S14 left 704, 18 of them in
+``u_locator.base_y``, ``u_locator.u_quads.sample_store`` and ``u_warp.u_source.head``, which the equivalence
+job proves as well. They belong to the registers below, each loaded from a product or
 from a sum of four terms. Synthesis builds every product in radix-4 digits and merges the sums around
 it, and each sum of several terms, into one adder tree with a single carry network. No synthesis setting
 gives another form, and the check's sweep finds no point inside such a tree that matches the RTL's

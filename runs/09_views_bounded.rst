@@ -176,3 +176,125 @@ The model was compared in ``func`` alone, the mode it is written from. Models sp
 late library, and per-port margins added to the model or to the chip's constraints, were not tried. The
 reset gap was not traced beyond the recovery arc of ``rst_core_n``. Whether the chip's timer reads the
 clock tree arcs as the plain top does was not checked.
+
+3. Run V5: timing models aligned to the flat analysis
+=====================================================
+
+Run V5 is ``make views`` and the three ``make views-check-model-CORNER`` of commit ``b77e670`` on the layout of run C4, rebuilt
+from the committed files. The same steps ran again in run S14 (``runs/12_release_1_1.rst``) with the same
+figures.
+
+3.1 Cause
+---------
+
+The path of ``out_valid`` at the slow corner was read in the flat netlist and in the model's plain top.
+
+.. table:: Setup of ``out_valid`` at the slow corner, run V4's model against the flat netlist (ns)
+
+   ==========================================  =========  ==========  ===========
+   Term                                        Model      Flat        Model gains
+   ==========================================  =========  ==========  ===========
+   Launch, clock pin to port                   2.938      3.200       0.262
+   Reference taken off the launch              2.327      2.146       0.181
+   Arrival after the reference                 0.610      1.054       0.443
+   ==========================================  =========  ==========  ===========
+
+Three causes stand behind the gap.
+
+* The written model gives each delay arc a late table and an early table, the early one in the group with
+  an ``sdf_cond`` (its header says so, which run V4 missed). Moving the early group of ``out_valid`` by
+  -1.0 ns moved its hold arrival in the top by -1.0 ns and left setup alone; moving the late group by
+  +0.5 ns moved setup alone. The two groups differ by under 1 ps, since the writer leaves the 5 %
+  derates out of both: the flat launch of 3.200 ns is late-derated, the arc of 2.938 ns is not.
+* The model's clock tree arcs give the latest register's insertion delay (2.327 ns) for the setup launch
+  and the earliest (1.954 ns) for the hold launch, and a top with ideal clocks takes them off. The budgets
+  count from one register at the mean arrival, early for a setup capture (2.101 ns) with the common
+  path's credit (0.045 ns). So the model refers setup to a later point and hold to an earlier one than
+  the budgets do.
+* The common path's credit depends on the register that stands for the mean arrival, which each session
+  chooses anew. Timed from the committed constraints on the views' parasitics, the budgets of ``clk_core``
+  referred to ``u_calib_store.g_bank[3].u_bank.write_mask_q[16]`` where the handed-off SDC names
+  ``u_locator.u_blend.u_divider.stage_quotient[3][13]``, and ``scan_out[3]`` read +1.598 ns of setup
+  slack against +1.508 ns (credit 0.200 against 0.118 ns). No table can hold that credit.
+
+The reset arcs are setup arcs whose value already takes off the capture register's insertion delay,
+while the reset bound ignores clock latency.
+
+3.2 Fix
+-------
+
+``make views`` now writes each corner's model in three more steps (``flow/flow.mk``):
+
+1. ``flow/views.tcl``, step ``flat``: the final layout with the corner's handed-off SPEF and the
+   handed-off functional SDC gives the worst setup and hold slack of each port against each clock, and
+   each clock's mean register arrival.
+2. ``scripts/align_model.py tables``: each table is scaled by the SDC's derates, late tables and setup
+   arcs by 1.05, early tables and hold arcs by 0.95, so that their slopes over slew and load are those of
+   the flat analysis, and both clock tree arcs are set to the mean register arrival at an ideal edge.
+3. ``scripts/read_views.tcl``, step ``measure``, times that model in the budgets' plain top, and
+   ``scripts/align_model.py arcs`` moves each port's arcs, for each clock and check, by the difference
+   to the flat slack plus 10 ps: late delay arcs and setup arcs for setup, early delay arcs and hold
+   arcs for hold.
+
+The moves that remain after step 2 are the part that a table cannot carry.
+
+.. table:: Moves of the port arcs after the derates and the mean arrival, in ns of slack
+
+   ======  ==================  ==================  ====================
+   Corner  Ports, setup        Ports, hold         Resets, setup
+   ======  ==================  ==================  ====================
+   slow    -0.199 to +0.094    -0.312 to +0.163    -2.158 to -0.592
+   typ     -0.124 to +0.048    -0.199 to +0.096    -1.411 to -0.372
+   fast    -0.076 to +0.020    -0.130 to +0.052    -0.973 to -0.249
+   ======  ==================  ==================  ====================
+
+Each reset's move is near its capture clock's insertion delay (slow: about -2.03 ns to ``clk_core``,
+-0.86 ns to ``clk_pix``, -0.60 ns to ``clk_reg``), as the cause above says.
+
+3.3 Result
+----------
+
+``make views-check`` passed all three models: every budgeted port and reset lies 9 to 10 ps below the flat
+figure in setup and in hold, at every corner. ``make views-check-test`` still fails the model whose time
+unit reads 1 ps.
+
+.. table:: Run V5, model against flat, worst of each group (ns)
+
+   ========================  ======  ==================  ==================  ==================
+   Ports                     Clock   Slow setup / hold   Typical             Fast
+   ========================  ======  ==================  ==================  ==================
+   ``out_*`` outputs         core    +2.985 / +0.540     +3.487 / +0.301     +3.787 / +0.165
+   flat                              +2.995 / +0.550     +3.497 / +0.311     +3.797 / +0.175
+   ``out_ready``             core    +1.482 / +0.593     +2.560 / +0.344     +3.171 / +0.207
+   flat                              +1.492 / +0.603     +2.570 / +0.354     +3.181 / +0.217
+   ``pix_*`` inputs          pix     +4.940 / +0.762     +5.574 / +0.443     +5.918 / +0.262
+   flat                              +4.950 / +0.772     +5.584 / +0.453     +5.928 / +0.272
+   ``reg_*`` outputs         reg     +10.700 / +0.637    +11.112 / +0.355    +11.354 / +0.204
+   flat                              +10.710 / +0.647    +11.122 / +0.365    +11.363 / +0.214
+   ``scan_out*``             core    +1.498 / +0.780     +2.691 / +0.440     +3.356 / +0.250
+   flat                              +1.508 / +0.790     +2.701 / +0.450     +3.366 / +0.260
+   ``rst_core_n``            bound   +6.703              +7.333              +7.680
+   flat                              +6.713              +7.343              +7.690
+   ========================  ======  ==================  ==================  ==================
+
+The other groups (``pix_ready``, ``reg_*`` inputs, ``scan_in``, the other resets) lie 9 to 10 ps below
+their flat figures as well (``build/checks/views/model_CORNER.log``).
+
+3.4 Away from the budgets
+-------------------------
+
+A probe timed the slow model and the flat netlist with every data input driven by ``sg13g2_buf_8`` and
+every output loaded with 0.05 pF, two to five times the budgets' load. Every group of the model lay 8 to
+11 ps below the flat figure, none above. Before the tables were scaled by the derates, the same probe
+found the outputs' setup 1 to 2 ps above the flat figure at that load.
+
+3.5 What the check does not show
+--------------------------------
+
+The alignment reads the netlist, parasitics and constraints that the views check reads, so at the
+budgets' driver and load the check passes by construction. It shows that the models are written, aligned
+and read as intended (a wrong time unit still fails it), not that the writing extracts them well; the
+probe of section 3.4 is the only comparison away from the budgets, at one corner. The models were aligned
+and compared in ``func`` alone. A chip that times the block with propagated clocks reads the clock tree
+arcs as the mean register arrival at both early and late analysis; that reading was not tried in such a
+top. A chip that derates the model's instance again adds 5 % pessimism to its arcs.

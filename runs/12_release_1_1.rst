@@ -4,7 +4,7 @@
 .. ======================================================================
 
 =====================================================
-Release 1.1: runs X3, X4, E2 and S11 to S13
+Release 1.1: runs X3, X4, E2 and S11 to S15
 =====================================================
 
 1. Extra DRC rules
@@ -46,14 +46,25 @@ stays undecided to 64 random runs of 20,000 cycles. Each recorded run printed th
    S4 to S7, E1                           586           layout of S4 and S6
    S8, S9                                 583           layout of S8 (release 1.0)
    E2, the check alone again on S9        583           layout of S9, the same files
-   S11                                    584           layout of C4 (release 1.1)
+   S11, S12                               584           layout of C4 (release 1.1)
+   S14                                    704           layout of C4, rebuilt (release 1.1)
    =====================================  ============  ==================================================
 
 A clean ``make signoff`` of commit ``f1b4b7f`` on another machine printed 713 of 30,997 points, with
 every recorded figure matching. That count was not reproduced here, and its cause was not established:
 the limits are counts, so the machine's speed does not enter, and E2 repeated 583 on this machine.
-Every one of these points belongs to the product and sum registers that the specification lists in
-section 13, whose next states ``make equivalence`` proves register by register (run E1).
+Up to S12 every one of these points belonged to the product and sum registers that the specification
+lists in section 13. S14 ran while another sign-off run (a bench and mutant check of its own) loaded the
+machine, and 18 of its 704 points lie in other registers: ``u_locator.base_y`` (4),
+``u_locator.u_quads.sample_store`` (13) and ``u_warp.u_source.head`` (1). So the count varies between
+runs of one netlist, and load may play a part, which the stated limits do not explain. ``make equivalence``
+proves every register's next state (run E1), and ``make equivalence EQUIV_NETLIST=build/flow/6_final.v``
+on S14's checkout passed both of its jobs:
+
+.. code-block:: text
+
+   equivalence registers: pass, 31060 compare points (67 outputs, 3624 macro pins, 27369 register pins), 9123 flip-flops and latches, registers paired
+   equivalence design: pass, 3733 compare points (67 outputs, 3624 macro pins, 42 register pins), 9123 flip-flops and latches, registers free
 
 3. Sign-off runs
 ================
@@ -119,8 +130,48 @@ planted every fault, the two stuck-cell ones of a release included, and ended SI
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
 
+3.1 Release candidate with aligned models, runs S14 and S15
+-----------------------------------------------------------
+
+S14 is ``make signoff THREADS=8`` on a fresh clone of commit ``b77e670`` with an empty ``build/``, in 40
+minutes while a bench and mutant check ran beside it. It rebuilt the layout with the figures of S11, its
+final DEF equal byte for byte to a second rebuild from the same files, and its hand-off models equal to
+those of run V5. The project's own checks passed, the sign-off ended SIGNOFF PASS, and the views check
+passed every step, so ``make signoff`` ended without an error:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 212 s
+           note: the runs took 69 s in all; over 40 s makes gatesim and mutants slow
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=122.37 period_ns=8.333 setup_slack_ns=0.47471 hold_slack_ns=0.15709 ...
+   SIGNOFF PASS dewarp: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   model slow: out_*     output clk_core  33 ports, outside 0.0 to 3.75 ns: setup +2.985 (flat +2.995), hold +0.540 (flat +0.550)
+   views check: model slow PASS
+   views check: model typ PASS
+   views check: model fast PASS
+   netlist func slow: worst setup +0.474 ns, sign-off +0.475 ns, ...
+   views check: netlist capture fast PASS
+
+The clone stood where the lock of the limits cannot be seen, so its lock check was not applicable. The
+bench's 69 s were taken under that load. Run B2 gives 30.9 s on the idle machine for the same bench.
+
+S15 is ``signoff run signoff/dewarp.toml --release`` on commit ``b77e670`` and the layout that S14 built,
+in a clone beside the lock, so the lock was compared. It planted every fault and ended SIGNOFF PASS in
+29 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rtl          7 of 7 items passed, 1452 s
+           note: not a full proof: 704 of 30997 compare points rest on 20000 random cycles (...)
+   PASS  faults       7 of 7 items passed, 151 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+
 4. Not checked here
 ===================
 
 Density was not run on the layout of release 1.1 (run X2 holds release 1.0's, and the grid is the same).
-The timing models stay above the flat analysis, as section 3 and run V4 give.
+The models of the earlier candidate, ``747b22f``, stay above the flat analysis (run V4); those of
+``b77e670`` are aligned to it (run V5).

@@ -63,6 +63,9 @@ report was replaced by the next run).
    V4     V3's models against the flat netlist     views only      +0.47   0      +0.16   -         -    -           ``09_views_bounded.rst``
    S12    ``make signoff``, clean ``747b22f``      whole sign-off  +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
    S13    release bars on S12's checkout           release         +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
+   V5     models aligned, ``b77e670``              views only      +0.47   0      +0.16   -         -    -           ``09_views_bounded.rst``
+   S14    ``make signoff``, clean ``b77e670``      whole sign-off  +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
+   S15    release bars on ``b77e670``              release         +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
