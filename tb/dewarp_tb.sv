@@ -15,6 +15,7 @@ module dewarp_tb;
   localparam int WINDOW_LINES = 512;
   localparam int LINE_PIXELS  = 512;
   localparam int FIRST_ROWS   = 8;
+  localparam int QUARTER_ROWS = 200;
   localparam int EXTRA_LINES  = 16;
   localparam int MAX_FRAMES   = 64;
   localparam real RESET_NS    = 400.0;
@@ -53,8 +54,9 @@ module dewarp_tb;
   localparam int LENS_LIMIT        = 5;
   localparam int LENS_BEYOND       = 6;
   localparam int LENS_VIRUS        = 7;
+  localparam int LENS_QUARTER      = 8;
 
-  localparam int LENS_TERMS [8][5] = '{
+  localparam int LENS_TERMS [9][5] = '{
     '{32640, 32640, 1572864, -188744, 15729},
     '{32640, 13304,  524288,       0,     0},
     '{32640, 14840,  524288,       0,     0},
@@ -62,7 +64,8 @@ module dewarp_tb;
     '{ 4096,  4096,  524288,       0,     0},
     '{32640, 29688,  524288,       0,     0},
     '{32640, 31736,  524288,       0,     0},
-    '{32640, 32640, 1638400, -699051, 699050}
+    '{32640, 32640, 1638400, -699051, 699050},
+    '{65535, 65535, 4194304,       0,     0}
   };
 
   // expected row CRC tables
@@ -74,7 +77,8 @@ module dewarp_tb;
   localparam int TABLE_BEYOND       = 5;
   localparam int TABLE_FOLD         = 6;
   localparam int TABLE_TOP_GAIN     = 7;
-  localparam int TABLES             = 8;
+  localparam int TABLE_QUARTER      = 8;
+  localparam int TABLES             = 9;
 
   localparam string TABLE_FILES [TABLES] = '{
     "tests/cases/reference_frame_crc.hex",
@@ -84,7 +88,8 @@ module dewarp_tb;
     "tests/cases/bench_limit_crc.hex",
     "tests/cases/bench_beyond_crc.hex",
     "tests/cases/bench_fold_crc.hex",
-    "tests/cases/bench_top_gain_crc.hex"
+    "tests/cases/bench_top_gain_crc.hex",
+    "tests/cases/bench_quarter_crc.hex"
   };
 
   localparam string REFERENCE_CALIBRATION = "tests/cases/reference_calibration.hex";
@@ -214,7 +219,7 @@ module dewarp_tb;
       "windows":   return 40.0e6;
       "resets":    return 10.0e6;
       "stream":    return 6.0e6;
-      "span":      return 8.0e6;
+      "span":      return 16.0e6;
       "fold":      return 4.0e6;
       "ignored":   return 8.0e6;
       "assertion": return 6.0e6;
@@ -1439,8 +1444,10 @@ module dewarp_tb;
 
   task automatic run_span();
     logic [31:0] status;
+    int          frame;
     load_table(TABLE_LIMIT);
     load_table(TABLE_BEYOND);
+    load_table(TABLE_QUARTER);
     load_calibration_file(BENCH_CALIBRATION);
     power_up();
     load_calibration(0, 31);
@@ -1464,6 +1471,23 @@ module dewarp_tb;
     end
     reg_write(ADDRESS_STATUS, 32'h1 << STATUS_SPAN_ERROR);
     check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "span_error cleared");
+
+    // The quarter map shows the whole window at one pixel per sensor pixel
+    // and refills its tiles on every output row. The sampler waits at line
+    // 199 until the span leaves lattice row 0, then writes the low end of
+    // row 23 and the start of row 24 while the locator fills the next tile
+    // row, so the value queue holds both rows. Rows 188 and up use row 23.
+    stop_feed();
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+    load_calibration_file(LOW_CALIBRATION);
+    set_lens(LENS_QUARTER);
+    frame = frames_started;
+    expect_frame(frame, TABLE_QUARTER, QUARTER_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    queue_window(WINDOW_LINES);
+    load_calibration(0, 63);
+    wait_rows(frame, QUARTER_ROWS, "rows held at the span limit");
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "span held by the quarter map");
   endtask
 
   // ==========================================================================

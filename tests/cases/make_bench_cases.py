@@ -30,8 +30,10 @@ LENS_TOP_LEFT     = ( 4096,  4096, 524288, 0, 0)
 LENS_LIMIT        = (32640, 29688, 524288, 0, 0)
 LENS_BEYOND       = (32640, 31736, 524288, 0, 0)
 LENS_VIRUS        = (32640, 32640, 1638400, -699051, 699050)
+LENS_QUARTER      = (65535, 65535, 4194304, 0, 0)
 
 FIRST_ROWS = 8
+QUARTER_ROWS = 200
 
 # ----------------------------------------------------------------------
 # Calibrations
@@ -366,6 +368,7 @@ def main():
     limit = model_crc("bench_limit_crc.hex", bench_path, LENS_LIMIT)
     beyond = model_crc("bench_beyond_crc.hex", bench_path, LENS_BEYOND)
     folded = model_crc("bench_fold_crc.hex", fold_path, LENS_FOLD, walk_values=True)
+    quarter = model_crc("bench_quarter_crc.hex", low_path, LENS_QUARTER)
 
     print("checks")
     for name, crcs in (("top", top), ("limit", limit), ("fold", folded)):
@@ -431,6 +434,23 @@ def main():
     print("  fold walks in tile row 3: %s" % walks)
     require(walks["hull"] == 0 and walks["stuck"] == 0 and walks["limit"] > 0,
             "fold: tile row 3 leaves the hull at its sides alone, and some walks reach the step limit")
+
+    # The quarter map holds the sampler at line 199 until the span moves off
+    # lattice row 0, so the end of row 23 and the start of row 24 are written
+    # while the locator fills a new tile row. The rows compared must show the
+    # last low core of row 23.
+    require(lens_faults(LENS_QUARTER)[0] == [], "quarter lens keeps the load rule")
+    quarter_frame = frame(low, LENS_QUARTER, walk_values=False)
+    require(quarter_frame.span.span_error_rows == [], "quarter map: no span error")
+    require(quarter[:QUARTER_ROWS] == quarter_frame.row_crcs()[:QUARTER_ROWS], "quarter map: rows from the command line")
+    last_low = max(column for row, column in lowered if row == 23)
+    dropped = low.copy()
+    dropped[64 * 23 + last_low] &= 0xFFFFF
+    changed = [row for row, (a, b) in enumerate(zip(quarter[:QUARTER_ROWS],
+                                                     frame(dropped, LENS_QUARTER, walk_values=False).row_crcs()))
+               if a != b]
+    require(len(changed) > 0, "quarter map: core (23, %d) as zero changes rows %s of the first %d"
+            % (last_low, "%d to %d" % (changed[0], changed[-1]) if changed else "none", QUARTER_ROWS))
 
     if failures:
         print("%d checks failed" % len(failures))
