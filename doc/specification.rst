@@ -879,6 +879,11 @@ run is selected by its plusarg, and the runs are listed below.
                   bottom right and top left maps over whole frames. Window 0 is sampled with the last
                   four cores of every row 3 to 4 px low, on the first line of the next row.
    ``span``       The held span at its limit and one row beyond it, which sets ``span_error`` alone.
+                  Then the first 200 rows of the quarter map (``cu`` and ``cv`` 65,535, ``k0``
+                  4,194,304, one output pixel a sensor pixel) over a window sampled with the calibration
+                  of window 0 of ``windows``. The sampler waits at line 199 until the span moves, and
+                  then writes the end of lattice row 23 and the start of row 24 while the locator fills
+                  the next tile row.
    ``stream``     Lines sent with ``run`` clear, gaps in ``pix_valid``, a line of 515 pixels, and
                   ``out_ready`` at random and held low for 100 us.
    ``fold``       Folded and collapsed triangles, which end walks at the step limit and set
@@ -892,7 +897,7 @@ run is selected by its plusarg, and the runs are listed below.
    =============  ======================================================================================
 
 The sign-off's mutant check on the RTL draws 20 mutants in control logic and 30 over all modules. In
-runs M1 and B1 the bench catches 14 of the 20 (70 %, the bar) and 28 of the 30, where one more was
+run B3 the bench catches 15 of the 20 (75 %, against a bar of 70 %) and 28 of the 30, where one more was
 proved equivalent and replaced. Each surviving control mutant is listed below with the reason that no
 run of the bench shows it.
 
@@ -910,13 +915,6 @@ run of the bench shows it.
                                       first fill after the reset. That fill waits for lattice rows of
                                       the new window, and the walks' start then clears the written flags
                                       of every quad buffer, so the sample reaches no tile.
-   103    queue row taken in every    It matters only while the value queue is full with its oldest and
-          cycle                       newest entries in different lattice rows. In window 0 of
-                                      ``+test=windows`` one visit writes the last cores of a row and,
-                                      6 or more cycles later, the first of the next. The locator reads
-                                      at most three of the four banks in a cycle, and the oldest entry
-                                      finds its bank free within a few cycles, long before three more
-                                      writes fill the queue.
    104    a start outside the idle    The engine's start comes only from the register block, which drops
           state clears the pass bits  ``bist_start`` while ``bist_busy`` is set, and ``bist_busy`` is
                                       set exactly while the engine is outside its idle state
@@ -932,14 +930,14 @@ run of the bench shows it.
 The reasons rest on the RTL and on copies of it simulated with the bench, outside the sign-off. With
 mutant 92, 99 or 107 made by hand, ``+test=assertion`` passes, and with mutant 104 ``+test=ignored`` and
 ``+test=bist`` pass. With mutant 99 and a monitor, 7 of 16 core resets asserted during fills found the
-flag set, and the first 3 rows of each next frame matched the model. With mutant 103 made by hand,
-``+test=windows`` passes. A monitor of the value queue in the RTL found it full in 74 cycles of
-``+test=frame`` and 3 of ``+test=windows``, never with two lattice rows in it. In window 0 of
-``+test=windows`` the locator read no bank in the 15 cycles after any row change. Of all runs, only
-``+test=frame`` keeps the locator reading at most row changes. A copy of it sampled with the last 16 cores of every row 3 to 4 px low held two rows in the queue in 4
-cycles, with at most three entries, so the mutant changed nothing there either. A case that shows the
-mutant needs the locator to read the oldest entry's bank in about 15 cycles in a row at a row change.
-Runs B1 and B2 record the check and the run times.
+flag set, and the first 3 rows of each next frame matched the model. Mutant 103 (the value queue's row field taken in every
+cycle) matters only while the queue is full with its oldest and newest entries in different lattice
+rows, which needs the locator to read the oldest entry's bank for about 13 cycles in a row at a row
+change. The quarter map of ``+test=span`` refills its tiles on every output row, and the sampler, held at
+line 199 until the span leaves lattice row 0, writes the low end of row 23 and the start of row 24 while
+the locator fills the next tile row. The queue is then full for 8 cycles with core (23, 62) at its head.
+The mutant writes that core's value to row 24, so the core keeps the zero of its first line and rows 188
+to 199 of the frame differ from the model. Runs B1 to B4 record the checks and the run times.
 
 11. Floorplan
 =============

@@ -47,8 +47,9 @@ Changes from release 1.0 to 1.1:
 - `scan_in[0]` is timed against `clk_reg` in the functional and self-test modes, as the timing models
   relate it, since its first flop is a register port flop there.
 - The bench's windows run samples its first window with a calibration whose last four cores of each row
-  lie 3 to 4 px low, on the next row's first line, as the calibration entry allows. Mutant 103 still
-  survives (runs B1 and B2, `runs/10_bench.rst`).
+  lie 3 to 4 px low, on the next row's first line, as the calibration entry allows. The span run samples
+  a window with the same calibration under the quarter map and catches mutant 103 (runs B3 and B4,
+  `runs/13_value_queue.rst`).
 - The drop maps carry their scale in mV, the taps and the memories' outlines; the layout picture labels
   each memory by unit and bank. `make clock-density` bins the clock tree's power.
 - The kit's extra DRC rules ran on the layouts of both releases (runs X3 and X4): no marker.
@@ -101,12 +102,10 @@ What is left out or open:
   these included, on the placed and on the final netlist (run E1, `runs/07_equivalence.rst`), and passed
   on S14's final netlist. The sign-off's note stays, since its check does not take that proof. The
   specification lists the registers in section 13.
-- Six control mutants and two others survive; the specification gives the reason for each (section 10.3).
-  Mutant 103 needs the value queue full with its oldest and newest entries in different lattice rows, which
-  a calibration with cores 3 to 4 px low did not bring about in any run that fits the bench's time (run
-  B1). Mutant 106 (a self-test that never reads) is caught by the project's own check `make bist-fault`,
+- Five control mutants and two others survive; the specification gives the reason for each (section 10.3).
+  Mutant 106 (a self-test that never reads) is caught by the project's own check `make bist-fault`,
   which the sign-off bench may not do, since it may not reach inside the design. The control mutants stand
-  exactly at their bar of 70 %.
+  at 75 % against their bar of 70 % (run B3).
 - Two of the six named VDD hot spots gained excess over their surroundings with the spread clock buffers
   (VDD-3 0.53 to 0.58 mV, VDD-6 0.38 to 0.41 mV), less than the measure's scatter between two layouts of
   the same scripts (0.16 mV), while the worst drop fell on both rails. The die's strongest clock bins are
