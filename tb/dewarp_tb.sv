@@ -850,9 +850,10 @@ module dewarp_tb;
   endtask
 
   // A new window after a core reset: one stray line of the old window first,
-  // which the block must drop, then a window from pix_sof.
+  // which the block must drop, then a window from pix_sof. Calibration rows 0
+  // to last_row load while that window streams, none with a last_row of -1.
   task automatic restart_window(input int lens, input logic [31:0] control, input int table_index,
-                                input int rows, input string label);
+                                input int rows, input int last_row, input string label);
     int frame;
     set_lens(lens);
     reg_write(ADDRESS_CONTROL, control);
@@ -861,6 +862,9 @@ module dewarp_tb;
     frame = frames_started;
     expect_frame(frame, table_index, rows);
     queue_window(WINDOW_LINES);
+    if (last_row >= 0) begin
+      load_calibration(0, last_row);
+    end
     wait_rows(frame, rows, label);
   endtask
 
@@ -931,11 +935,11 @@ module dewarp_tb;
 
     // Still more with run set and the block waiting for a window, then the
     // next window, which must be sampled from its own line 0.
-    load_calibration(0, 63);
     expect_frame(1, TABLE_REFERENCE, FIRST_ROWS);
     reg_write(ADDRESS_CONTROL, CONTROL_RUN);
     queue_lines(WINDOW_LINES + 2 * EXTRA_LINES, EXTRA_LINES, 1'b0);
     queue_window(WINDOW_LINES);
+    load_calibration(0, 63);
     wait_rows(1, FIRST_ROWS, "window after the lines beyond line 511");
     check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "STATUS over the window after the lines beyond line 511");
     check_register(ADDRESS_FRAME_COUNT, 32'd1, 32'hFFFF_FFFF, "frame count during the next frame");
@@ -1358,8 +1362,7 @@ module dewarp_tb;
     end else begin
       load_calibration_file(BENCH_CALIBRATION);
     end
-    load_calibration(0, 7);
-    restart_window(LENS_TOP, CONTROL_RUN, (step % 2 == 0) ? TABLE_TOP_GAIN : TABLE_TOP, FIRST_ROWS,
+    restart_window(LENS_TOP, CONTROL_RUN, (step % 2 == 0) ? TABLE_TOP_GAIN : TABLE_TOP, FIRST_ROWS, 7,
                    $sformatf("window after a core reset, %s", label));
   endtask
 
@@ -1369,11 +1372,11 @@ module dewarp_tb;
     load_calibration_file(BENCH_CALIBRATION);
     power_up();
     check_reset_values("reset values after power-up", -1);
-    load_calibration(0, 7);
     set_lens(LENS_TOP);
     expect_frame(0, TABLE_TOP, FIRST_ROWS);
     reg_write(ADDRESS_CONTROL, CONTROL_RUN);
     queue_window(WINDOW_LINES);
+    load_calibration(0, 7);
     wait_rows(0, 2, "first window");
 
     // register resets while the frame streams
@@ -1393,8 +1396,7 @@ module dewarp_tb;
     check_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "access in the first cycle after all resets");
     check_reset_values("after all resets", 300);
     load_calibration_file(GAIN_CALIBRATION);
-    load_calibration(0, 7);
-    restart_window(LENS_TOP, CONTROL_RUN, TABLE_TOP_GAIN, FIRST_ROWS, "window after all resets");
+    restart_window(LENS_TOP, CONTROL_RUN, TABLE_TOP_GAIN, FIRST_ROWS, 7, "window after all resets");
   endtask
 
   // ==========================================================================
@@ -1450,11 +1452,11 @@ module dewarp_tb;
     load_table(TABLE_QUARTER);
     load_calibration_file(BENCH_CALIBRATION);
     power_up();
-    load_calibration(0, 31);
     set_lens(LENS_LIMIT);
     expect_frame(0, TABLE_LIMIT, FIRST_ROWS);
     reg_write(ADDRESS_CONTROL, CONTROL_RUN);
     queue_window(WINDOW_LINES);
+    load_calibration(0, 31);
     wait_rows(0, FIRST_ROWS, "span at the limit");
     check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "span at the limit");
 
@@ -1498,11 +1500,11 @@ module dewarp_tb;
     load_table(TABLE_FOLD);
     load_calibration_file(FOLD_CALIBRATION);
     power_up();
-    load_calibration(0, 7);
     set_lens(LENS_FOLD);
     expect_frame(0, TABLE_FOLD, FIRST_ROWS);
     reg_write(ADDRESS_CONTROL, CONTROL_RUN);
     queue_window(WINDOW_LINES);
+    load_calibration(0, 7);
     wait_rows(0, FIRST_ROWS, "rows over the folded triangles");
 
     // Walks around the fold run into the step limit, and nothing else fails.
@@ -1579,11 +1581,11 @@ module dewarp_tb;
     check_register(ADDRESS_STATUS, 32'h100, 32'h0000_070F, "STATUS after the self-test");
 
     // the next window from its own pix_sof
-    load_calibration(0, 7);
     set_lens(LENS_TOP);
     expect_frame(0, TABLE_TOP, FIRST_ROWS);
     reg_write(ADDRESS_CONTROL, CONTROL_RUN);
     queue_window(WINDOW_LINES);
+    load_calibration(0, 7);
     wait_rows(0, FIRST_ROWS, "window after the ignored lines");
     check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "STATUS over the window after the ignored lines");
   endtask
@@ -1752,7 +1754,7 @@ module dewarp_tb;
     end_read("read held over a core reset");
     check_reset_values("after a core reset at a random instant", 64);
     load_calibration(0, 7);
-    restart_window(LENS_TOP, CONTROL_RUN, TABLE_TOP, FIRST_ROWS, "window after a core reset at a random instant");
+    restart_window(LENS_TOP, CONTROL_RUN, TABLE_TOP, FIRST_ROWS, -1, "window after a core reset at a random instant");
 
     // all three together
     hold_read(ADDRESS_ID, "read before all resets");
