@@ -78,7 +78,7 @@ line.
 ================
 
 Run B6 is ``signoff run signoff/dewarp.toml -j 4 --only lock,design,bench,mutants,coverage`` on commit
-``93c06ec``. Every run passed and ``bench_frame_cycles`` stayed at 2,450,463. The bench's runs shared the
+``ec7e9ed``. Every run passed and ``bench_frame_cycles`` stayed at 2,450,463. The bench's runs shared the
 machine with the coverage runs.
 
 .. code-block:: text
@@ -110,7 +110,7 @@ Both simulation times were taken on a loaded machine and do not compare with eac
 4. Run times, run B5
 ====================
 
-The bench was built as in section 1 from commit ``dfabd48`` and from ``93c06ec``. Each was timed with
+The bench was built as in section 1 from commit ``dfabd48`` and from ``ec7e9ed``. Each was timed with
 three passes over all eleven runs at the same time, pinned to cores 11, 12 and 13, the second build
 right after the first. The load average was 0.03 before the first and 2.18 before the second. The
 table gives the shortest, middle and longest walltimes in seconds.
@@ -135,6 +135,12 @@ table gives the shortest, middle and longest walltimes in seconds.
    ``assertion``    1.29    1.44    1.58    1.02    1.05    1.11
    Total                    73.17                   71.49
    ===============  ======  ======  ======  ======  ======  ======
+
+An earlier timing on the idle machine (load average 0.00 before, 1.99 after), with the same protocol,
+gave 53.9 s in all for the bench of ``b77e670`` (the span run at 2.88 s) and 64.0 s for that of
+``c7602c9`` (span 9.81 s, windows 22.68 s against 18.31 s, though that run is the same in both), by the
+middle of three passes. Run B2 gave 30.9 s for the bench of ``787a5d8`` on a faster machine, where every
+run simulated at about 2 ms a second.
 
 The machine's speed varied by up to a quarter between passes, more than the change (``frame`` simulates
 0.9 ms less and took 5 s longer, and ``registers``, whose simulation is the same, took 60 % longer). The saving

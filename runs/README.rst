@@ -68,6 +68,8 @@ report was replaced by the next run).
    S15    release bars on ``b77e670``              release         +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
    B3     quarter map in span run ``c7602c9``      bench, mutants  -       -      -       -         -    -           ``13_value_queue.rst``
    B4     span run times before and after B3       bench only      -       -      -       -         -    -           ``13_value_queue.rst``
+   B5     bench profile and run times ``ec7e9ed``  bench only      -       -      -       -         -    -           ``14_bench_time.rst``
+   B6     calibration loads behind the window      bench, mutants  -       -      -       -         -    -           ``14_bench_time.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
