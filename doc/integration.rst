@@ -424,7 +424,7 @@ section 5.
 10.2 Views read back
 --------------------
 
-``make views-check`` read every view of release 1.1 back after run S14. The abstract matches the
+``make views-check`` read every view of release 1.1 back after run S16. The abstract matches the
 final DEF in every pin's layer, shape and place, and the GDS has the DEF's outline and a pin shape and
 label at each of its 175 pins. The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die,
 so the chip routes over the block on TopMetal2 alone. Each model, timed alone in a top against the

@@ -1466,14 +1466,15 @@ repair, ``scan_in[0]`` is timed against ``clk_reg`` outside the scan modes, and 
 extracted as the sign-off extracts and held to its timing, the timing models aligned to the flat
 analysis at the port budgets (Dewarper Integration Notes, section 10). Run S11, ``signoff run --record``
 on that layout, ended SIGNOFF PASS with setup +0.475 ns, hold +0.157 ns, 122.4 mW and a worst drop of
-0.567 %, and 584 compare points of the rtl check on random cycles. Run S14, ``make signoff`` on a fresh
-clone of commit ``b77e670``, rebuilt the layout with the same figures and passed the views check, and
-run S15 passed the release bars on it (``runs/12_release_1_1.rst``). Release 1.1 is commit ``b77e670``.
+0.567 %, and 584 compare points of the rtl check on random cycles. The bench's span run gained the
+window that catches mutant 103 (section 10.3). Run S16, ``make signoff`` on a fresh clone of commit
+``1dd10b5``, rebuilt the layout with the same figures and passed the views check, and run S17 passed
+the release bars on it (``runs/12_release_1_1.rst``). Release 1.1 is commit ``1dd10b5``.
 
 The rtl check leaves the same 586 next states to random cycles in runs S4 to S7 and in run E1, which
-repeated it on an unchanged netlist, and 583 or 584 in later runs. Run S14 left 704, 18 of them in
-``u_locator.base_y``, ``u_locator.u_quads.sample_store`` and ``u_warp.u_source.head``, which the equivalence
-job proves as well. They belong to the registers below, each loaded from a product or
+repeated it on an unchanged netlist, and 583 or 584 in later runs. Runs S14 to S16, on another machine,
+left 704, 18 of them in ``u_locator.base_y``, ``u_locator.u_quads.sample_store`` and ``u_warp.u_source.head``,
+which the equivalence job proves as well. They belong to the registers below, each loaded from a product or
 from a sum of four terms. Synthesis builds every product in radix-4 digits and merges the sums around
 it, and each sum of several terms, into one adder tree with a single carry network. No synthesis setting
 gives another form, and the check's sweep finds no point inside such a tree that matches the RTL's

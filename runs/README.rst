@@ -70,6 +70,8 @@ report was replaced by the next run).
    B4     span run times before and after B3       bench only      -       -      -       -         -    -           ``13_value_queue.rst``
    B5     bench profile and run times ``ec7e9ed``  bench only      -       -      -       -         -    -           ``14_bench_time.rst``
    B6     calibration loads behind the window      bench, mutants  -       -      -       -         -    -           ``14_bench_time.rst``
+   S16    ``make signoff``, clean ``1dd10b5``      whole sign-off  +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
+   S17    release bars on S16's checkout           release         +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given

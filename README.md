@@ -11,21 +11,21 @@ even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scal
 
 ## Status
 
-Release 1.1 is commit `b77e670`, and the block is **signed off** there. Run S14, `make signoff` on a fresh
+Release 1.1 is commit `1dd10b5`, and the block is **signed off** there. Run S16, `make signoff` on a fresh
 clone of that commit with an empty `build/`, rebuilt the layout, the hand-off views and the project's
 checks from the committed files and ended **SIGNOFF PASS**, with every figure of `runs/signoff.csv`
-matching (record, 18 of 18 items; the file was written by run S11 on the layout that S14
-rebuilt). The views check that ends `make signoff` passed as well: the abstract, the GDS,
-the netlist with the hand-off SPEF and SDC (every mode and corner within 9 ps of S14), and the timing
-models, which now lie 9 to 10 ps below the flat analysis at every budgeted port and reset (run V5), so
-`make signoff` exits without an error. Run S15, `signoff run --release` on the same commit and layout,
-passed the release bars with every fault planted. An earlier candidate, commit `747b22f` (runs S12 and
-S13), passed the same sign-off but failed the views check on its models. Release 1.0 (commit `b4d11c3`,
-runs S9 and S10) stays signed off as it was. The RTL is frozen at commit `a7fbb35` (one later change for
-the review of `TRIANGLES` leaves the netlist unchanged), and the layout outline at `a3cabc9`. The runs are
-listed in `runs/README.rst`; release 1.1's are recorded in `runs/11_clock_spread.rst`,
-`runs/09_views_bounded.rst`, `runs/10_bench.rst` and `runs/12_release_1_1.rst`. Later commits change
-documents only.
+matching (record, 18 of 18 items; the file was written by run S11 on the layout that S16 rebuilt). The
+views check that ends `make signoff` passed as well: the abstract, the GDS, the netlist with the hand-off
+SPEF and SDC (every mode and corner within 9 ps of S16), and the timing models, which lie 9 to 10 ps
+below the flat analysis at every budgeted port and reset (run V5), so `make signoff` exits without an
+error. Run S17, `signoff run --release` on the same checkout, passed the release bars with every fault
+planted. Two earlier candidates passed the same sign-off: commit `747b22f` (runs S12 and S13), whose
+models failed the views check, and commit `b77e670` (runs S14 and S15), before the bench caught mutant
+103. Release 1.0 (commit `b4d11c3`, runs S9 and S10) stays signed off as it was. The RTL is frozen at
+commit `a7fbb35` (one later change for the review of `TRIANGLES` leaves the netlist unchanged), and the
+layout outline at `a3cabc9`. The runs are listed in `runs/README.rst`; release 1.1's are recorded in
+`runs/11_clock_spread.rst`, `runs/09_views_bounded.rst`, `runs/10_bench.rst`, `runs/13_value_queue.rst`,
+`runs/14_bench_time.rst` and `runs/12_release_1_1.rst`. Later commits change documents only.
 
 Changes from release 1.0 to 1.1:
 
@@ -49,41 +49,42 @@ Changes from release 1.0 to 1.1:
 - The bench's windows run samples its first window with a calibration whose last four cores of each row
   lie 3 to 4 px low, on the next row's first line, as the calibration entry allows. The span run samples
   a window with the same calibration under the quarter map and catches mutant 103 (runs B3 and B4,
-  `runs/13_value_queue.rst`).
+  `runs/13_value_queue.rst`). Five runs load their calibration while the window streams in, which takes
+  3.3 % off the bench's simulated time (runs B5 and B6, `runs/14_bench_time.rst`).
 - The drop maps carry their scale in mV, the taps and the memories' outlines; the layout picture labels
   each memory by unit and bank. `make clock-density` bins the clock tree's power.
 - The kit's extra DRC rules ran on the layouts of both releases (runs X3 and X4): no marker.
 
-The table holds the targets against the measured results of S14, whose figures equal those of S11 and S12.
+The table holds the targets against the measured results of S16, whose layout figures equal those of S11, S12 and S14.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner, all modes | 120 MHz (8.333 ns), slack >= 0 | +0.475 ns (func, mbist); release 1.0 +0.409 ns | S14, slack |
-| Hold, every mode and corner | slack >= 0 | +0.157 ns (every mode, fast); release 1.0 +0.109 ns | S14, slack |
-| Frame time, reference lens map | <= 2,500,000 cycles | 2,450,463 cycles | S14, bench `+test=frame` and gate-level runs |
-| Static IR drop on the power workload | <= 1.6 % a rail (2 % at 1.25 times the power) | VDD 0.567 % (6.81 mV), VSS 0.564 % (6.77 mV); 0.709 % at 1.25 times | S14, ir; maps of S11 in `runs/ir_*.png` |
-| Power on the workload (`+test=virus`) | recorded | 122.4 mW, 61.2 mW of it in the macros (typical corner, an estimate for the idle ports) | S14, power |
+| Core clock, setup at the slow corner, all modes | 120 MHz (8.333 ns), slack >= 0 | +0.475 ns (func, mbist); release 1.0 +0.409 ns | S16, slack |
+| Hold, every mode and corner | slack >= 0 | +0.157 ns (every mode, fast); release 1.0 +0.109 ns | S16, slack |
+| Frame time, reference lens map | <= 2,500,000 cycles | 2,450,463 cycles | S16, bench `+test=frame` and gate-level runs |
+| Static IR drop on the power workload | <= 1.6 % a rail (2 % at 1.25 times the power) | VDD 0.567 % (6.81 mV), VSS 0.564 % (6.77 mV); 0.709 % at 1.25 times | S16, ir; maps of S11 in `runs/ir_*.png` |
+| Power on the workload (`+test=virus`) | recorded | 122.4 mW, 61.2 mW of it in the macros (typical corner, an estimate for the idle ports) | S16, power |
 | Hot spots of the drop | named and cleared | largest excess over the surroundings 0.82 mV (0.92 mV in release 1.0, 1.43 mV before the grid changes) | runs W2, G3, C4 and S11, `runs/11_clock_spread.rst` |
 | Clock buffers at the memories' pin sides | spread | peak clock buffer power density 51.3 mW/mm2 in 20 um bins of the 60 um pin strips (146.0 in release 1.0); no trunk buffer in a strip | run C4, `make clock-density` |
-| Cells | about 33,000 planned; ceiling 66,000 | 52,799 without buffers and ties; 55,608 synthesized; 71,400 placed with tree and repair | S14, size and placement |
-| Macros | 16 | 16 in four tiers | S14, macros |
-| Utilization and aspect | 56 % near 1.4:1 at freeze | 57.9 % final; 1.387 | S14, placement; floorplan stage log |
-| Global route | no overflow | none after the stage's last route | global route stage of S14's `make signoff` |
+| Cells | about 33,000 planned; ceiling 66,000 | 52,799 without buffers and ties; 55,608 synthesized; 71,400 placed with tree and repair | S16, size and placement |
+| Macros | 16 | 16 in four tiers | S16, macros |
+| Utilization and aspect | 56 % near 1.4:1 at freeze | 57.9 % final; 1.387 | S16, placement; floorplan stage log |
+| Global route | no overflow | none after the stage's last route | global route stage of S16's `make signoff` |
 | Hit path | <= 20 cycles | 15 cycles | `make unit-back_end` |
-| Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact in the placed and the final netlist | `make scan-flush` in S14's `make signoff`; `make scan-flush SCAN_NETLIST=build/flow/6_final.v` on the same layout |
+| Scan | 8 chains within one flop, flushed | 1,138 to 1,139 flops, all 8 intact in the placed and the final netlist | `make scan-flush` in S16's `make signoff`; `make scan-flush SCAN_NETLIST=build/flow/6_final.v` on the same layout |
 | Four-state run | no control output unknown after reset | none | `make fourstate` |
-| Self-test (March C-) on the final netlist | passes in simulation | `BIST_RESULT` 0x0000FFFF, from all ones and three random starts | S14, gatesim: `+test=bist` on the final netlist |
-| Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass, on the RTL and on the final netlist | `make bist-fault`; `make bist-fault-final`, both in S14's `make signoff` |
-| Hand-off views | read back; bounded by the sign-off | LEF and GDS equal to the DEF at all 175 pins; final netlist with the views within 9 ps of the sign-off in all 12 pairs of mode and corner; timing models 9 to 10 ps below the flat analysis at every budgeted port and reset, in setup and hold, at all three corners | `make views-check` in S14 (runs V3 and V5) |
-| Band crossings (review case R4) | within the tracks | east 163 nets of 470 tracks, west 421 of 624 | `make crossing-count` in S14's `make signoff` |
-| Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.156 ns | S14, clocks |
-| Clock slew | <= 150 ps | 121.0 ps | S14, clocks |
-| Routing | Metal1 to Metal5, no open or short | clean, 4.59 m of wire | S14, routing |
-| DRC, LVS | no marker; clean | 0 markers of the main rules; 0 of the extra rules (X4); 13 of 13 | S14, drc and lvs; run X4 |
-| Equivalence with the RTL | proved | every register proved by `make equivalence`, on S14's final netlist too; the sign-off's own check leaves 704 points to random cycles (584 in S11 and S12) | S14, rtl; run E1; `make equivalence` on S14's final netlist |
-| Coverage | >= 90 % lines and branches | 98.67 % and 97.85 % | S14, coverage |
-| Mutants | >= 85 % all, >= 70 % control | 93 %, 70 % | S14, mutants |
-| Bench time | <= 40 s for all runs on RTL | 30.9 s by the middle of three repeats of each run on the idle machine (B2); 31.5 s in S12's bench check; 69 s in S14's, with another sign-off run beside it | run B2 (`runs/10_bench.rst`); S12 and S14, bench |
+| Self-test (March C-) on the final netlist | passes in simulation | `BIST_RESULT` 0x0000FFFF, from all ones and three random starts | S16, gatesim: `+test=bist` on the final netlist |
+| Self-test finds a stuck cell | faulty macros fail, good ones pass | macros 12 to 15 fail, 0 to 11 pass, on the RTL and on the final netlist | `make bist-fault`; `make bist-fault-final`, both in S16's `make signoff` |
+| Hand-off views | read back; bounded by the sign-off | LEF and GDS equal to the DEF at all 175 pins; final netlist with the views within 9 ps of the sign-off in all 12 pairs of mode and corner; timing models 9 to 10 ps below the flat analysis at every budgeted port and reset, in setup and hold, at all three corners | `make views-check` in S16 (runs V3 and V5) |
+| Band crossings (review case R4) | within the tracks | east 163 nets of 470 tracks, west 421 of 624 | `make crossing-count` in S16's `make signoff` |
+| Port register skew | <= 0.5 ns (0.6 ns `clk_reg`) | 0.156 ns | S16, clocks |
+| Clock slew | <= 150 ps | 121.0 ps | S16, clocks |
+| Routing | Metal1 to Metal5, no open or short | clean, 4.59 m of wire | S16, routing |
+| DRC, LVS | no marker; clean | 0 markers of the main rules; 0 of the extra rules (X4); 13 of 13 | S16, drc and lvs; run X4 |
+| Equivalence with the RTL | proved | every register proved by `make equivalence`, on the final netlist of S14 and S16 too; the sign-off's own check leaves 704 points to random cycles on this machine (584 in S11 and S12 on the earlier one) | S16, rtl; run E1; `make equivalence` on S14's final netlist, which S16 rebuilt unchanged |
+| Coverage | >= 90 % lines and branches | 98.67 % and 97.85 % | S16, coverage |
+| Mutants | >= 85 % all, >= 70 % control | 93 %, 75 % (mutant 103 caught by the span run) | S16, mutants |
+| Bench time | <= 40 s for all runs on RTL | **not met on this machine**: 64.0 s by the middle of three repeats of each run on the idle machine, before five runs' calibration loads moved behind their windows (3.3 % less simulated time since), 41 s of it in the three whole frames of `frame` and `windows`; 30.9 s for the bench of run B1 on the earlier, faster machine (B2) | runs B2 and B5 (`runs/10_bench.rst`, `runs/14_bench_time.rst`); S16, bench |
 
 What is left out or open:
 
@@ -94,11 +95,12 @@ What is left out or open:
 - The sign-off's own comparison with the RTL leaves some next states to 64 random runs of 20,000 cycles:
   586 points in runs S4 to S7, 583 in S8, S9 and E2, 584 in S11 and S12, all in product and four-term sum
   registers, since synthesis builds every product in radix-4 digits and the check's sweep finds nothing
-  inside them to match. S14 printed 704 on the rebuilt netlist of the same layout, and 18 of those points lie in registers
-  outside that list (`u_locator.base_y`, `u_locator.u_quads.sample_store`, `u_warp.u_source.head`). It ran
-  while another sign-off run loaded the machine; a clean run on another machine printed 713 for release
-  1.0. The cause of the spread was not established (the check's stated limits are conflict counts, not
-  times). `make equivalence` proves all 9,109 flip-flops and 14 clock gate latches register by register,
+  inside them to match. On this machine S14, S15 and S16 printed 704, the same points each time, on the
+  netlist of the same layout, and 18 of them lie in registers outside that list (`u_locator.base_y`,
+  `u_locator.u_quads.sample_store`, `u_warp.u_source.head`); a clean run on a third machine printed 713
+  for release 1.0. The count thus follows the machine, and why was not established (the check's stated
+  limits are conflict counts, not times). `make equivalence` proves all 9,109 flip-flops and 14 clock gate
+  latches register by register,
   these included, on the placed and on the final netlist (run E1, `runs/07_equivalence.rst`), and passed
   on S14's final netlist. The sign-off's note stays, since its check does not take that proof. The
   specification lists the registers in section 13.
@@ -115,6 +117,11 @@ What is left out or open:
   models are written, aligned and read as intended. One probe at the slow corner, with stronger drivers
   and five times the output load, found them 8 to 11 ps below the flat figure (run V5). They were aligned
   in `func` alone, and their clock tree arcs were not tried in a chip timed with propagated clocks.
+- The bench runs take about 64 s on this machine (run B5), above the specification's 40 s. The bench
+  before the span run's quarter map took 53.9 s here and 30.9 s on the earlier machine (run B2). The simulator spends 67 % of its time in the design
+  and under 2 % in the testbench's own code, and the three whole frames that `+test=frame` and
+  `+test=windows` must carry take about 41 s alone, so the bound cannot be met here without dropping a
+  whole frame. The sign-off's bench check notes the time and passes.
 - Power activity comes from a simulation without cell delays, so glitch power is left out, and the power
   of idle macro ports is an estimate from the typical Liberty (31 mW added).
 - The design has 1.6 times the planned 33,000 cells, which is why the die is larger than the plan's
