@@ -100,9 +100,8 @@ What is left out or open:
   `u_locator.u_quads.sample_store`, `u_warp.u_source.head`); a clean run on a third machine printed 713
   for release 1.0. The count thus follows the machine, and why was not established (the check's stated
   limits are conflict counts, not times). `make equivalence` proves all 9,109 flip-flops and 14 clock gate
-  latches register by register,
-  these included, on the placed and on the final netlist (run E1, `runs/07_equivalence.rst`), and passed
-  on S14's final netlist. The sign-off's note stays, since its check does not take that proof. The
+  latches register by register, these included, on the placed and on the final netlist (run E1,
+  `runs/07_equivalence.rst`), and passed on S14's final netlist, which S16 rebuilt unchanged. The sign-off's note stays, since its check does not take that proof. The
   specification lists the registers in section 13.
 - Five control mutants and two others survive; the specification gives the reason for each (section 10.3).
   Mutant 106 (a self-test that never reads) is caught by the project's own check `make bist-fault`,
@@ -118,10 +117,11 @@ What is left out or open:
   and five times the output load, found them 8 to 11 ps below the flat figure (run V5). They were aligned
   in `func` alone, and their clock tree arcs were not tried in a chip timed with propagated clocks.
 - The bench runs take about 64 s on this machine (run B5), above the specification's 40 s. The bench
-  before the span run's quarter map took 53.9 s here and 30.9 s on the earlier machine (run B2). The simulator spends 67 % of its time in the design
-  and under 2 % in the testbench's own code, and the three whole frames that `+test=frame` and
-  `+test=windows` must carry take about 41 s alone, so the bound cannot be met here without dropping a
-  whole frame. The sign-off's bench check notes the time and passes.
+  before the span run's quarter map took 53.9 s here and 30.9 s on the earlier machine (run B2). The
+  simulator spends 67 % of its time in the design and under 2 % in the testbench's own code, and the
+  three whole frames that `+test=frame` and `+test=windows` must carry take about 41 s alone, so the
+  bound cannot be met here without dropping a whole frame. The sign-off's bench check notes the time
+  and passes.
 - Power activity comes from a simulation without cell delays, so glitch power is left out, and the power
   of idle macro ports is an estimate from the typical Liberty (31 mW added).
 - The design has 1.6 times the planned 33,000 cells, which is why the die is larger than the plan's
