@@ -3,6 +3,9 @@
 # Release 1.2: surround color ECO on the routed layout of release 1.1
 # ----------------------------------------------------------------------
 
+# The release's own rules serve the ECO's sub-makes, which leave these out
+ifndef ECO_STAGE
+
 ECO_NAME     = surround_color
 ECO_DIR      = eco/$(ECO_NAME)
 ECO_BUILD    = $(BUILD)/eco/$(ECO_NAME)
@@ -40,6 +43,60 @@ eco-src: $(ECO_SRC)/design.json
 
 ECO_SYNTH_NETLIST = $(ECO_SYNTH)/$(DESIGN_TOP).synth.v
 
+# The sub-make redoes synthesis only when the patched sources' content changes
+$(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json flow-always
+	$(MAKE) ECO_STAGE=synth FLOW_DIR=$(ECO_SYNTH) DESIGN_JSON=$(ECO_SRC)/design.json synth
+
 .PHONY: eco-synth
-eco-synth: $(ECO_SRC)/design.json
-	$(MAKE) FLOW_DIR=$(ECO_SYNTH) DESIGN_JSON=$(ECO_SRC)/design.json synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------
+# ECO stages on the released routed database
+# ----------------------------------------------------------------------
+
+ECO_BASE_ODB = $(FLOW_DIR)/6_final.odb
+ECO_PLAN     = $(ECO_FLOW)/eco_plan.tcl
+export ECO_BASE_ODB ECO_PLAN ECO_FLOW
+
+define eco_layout
+	@mkdir -p $(ECO_FLOW)
+	$(LAYOUT_RUN) $(1) > $(ECO_FLOW)/$(2).log 2>&1 || { tail -30 $(ECO_FLOW)/$(2).log; exit 1; }
+	@if grep -E '$(UNMATCHED)' $(ECO_FLOW)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi
+endef
+
+# The edits: new registers with their cones from the resynthesized netlist, one AND-OR gate at each
+# changed register and at the locator's sample value
+$(ECO_PLAN): $(ECO_SYNTH_NETLIST) $(FLOW_DIR)/6_final.v $(ECO_DIR)/plan.py
+	@mkdir -p $(ECO_FLOW)
+	python3 $(ECO_DIR)/plan.py $(ECO_SYNTH_NETLIST) $(FLOW_DIR)/6_final.v $(CELL_LEF) $(CELL_LIB) $@.tmp
+	@mv $@.tmp $@
+
+ECO_SETTINGS = flow/settings.tcl flow/route_settings.tcl flow/load.tcl $(SDC_ALL)
+
+$(ECO_BUILD)/stamps/patch: flow-always $(ECO_PLAN) $(ECO_BASE_ODB)
+	$(call stamp,$(ECO_PLAN) $(ECO_BASE_ODB) $(ECO_DIR)/eco_patch.tcl $(ECO_SETTINGS),)
+
+$(ECO_FLOW)/7_1_patch.odb $(ECO_FLOW)/7_1_patch.def $(ECO_FLOW)/7_1_patch.v &: $(ECO_BUILD)/stamps/patch
+	$(call eco_layout,$(ECO_DIR)/eco_patch.tcl,7_1_patch)
+	@grep -E "^(eco|scan chain)" $(ECO_FLOW)/7_1_patch.log
+
+$(ECO_BUILD)/stamps/repair: flow-always $(ECO_FLOW)/7_1_patch.odb
+	$(call stamp,$(ECO_FLOW)/7_1_patch.odb $(ECO_PLAN) $(ECO_DIR)/eco_repair.tcl $(ECO_SETTINGS),)
+
+$(ECO_FLOW)/7_2_repair.odb: $(ECO_BUILD)/stamps/repair
+	$(call eco_layout,$(ECO_DIR)/eco_repair.tcl,7_2_repair)
+	@grep -E "^(eco|stage)" $(ECO_FLOW)/7_2_repair.log
+
+$(ECO_BUILD)/stamps/route: flow-always $(ECO_FLOW)/7_2_repair.odb
+	$(call stamp,$(ECO_FLOW)/7_2_repair.odb $(ECO_DIR)/eco_route.tcl $(ECO_SETTINGS),)
+
+$(ECO_FLOW)/5_2_route.odb: $(ECO_BUILD)/stamps/route
+	$(call eco_layout,$(ECO_DIR)/eco_route.tcl,5_2_route)
+	@grep -E "^(eco|stage|route)" $(ECO_FLOW)/5_2_route.log
+
+.PHONY: eco-patch eco-repair eco-route
+eco-patch: $(ECO_FLOW)/7_1_patch.odb
+eco-repair: $(ECO_FLOW)/7_2_repair.odb
+eco-route: $(ECO_FLOW)/5_2_route.odb
+
+endif

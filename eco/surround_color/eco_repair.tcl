@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------
+# eco_repair.tcl
+# Routes and repair of the patch's new and touched nets
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/route_settings.tcl
+set load_corners $repair_corners
+source flow/load.tcl
+
+read_db $::env(ECO_FLOW)/7_1_patch.odb
+
+set_mode func
+read_built_mode func
+set_macro_margins
+source $::env(RC_SETTINGS)
+set_dont_use $layout_dont_use
+read_scan_modes
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
+foreach layer [lsort [array names route_adjustment]] {
+  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+
+# ----------------------------------------------------------------------
+# Global routes of the changed nets
+# ----------------------------------------------------------------------
+
+# The router's session keeps the released wires and routes only the nets that the patch changed
+source $::env(ECO_PLAN)
+set new_registers [dict create]
+foreach flop $eco_flops {
+  dict set new_registers [lindex $flop 0] 1
+}
+set released {}
+foreach inst [$block getInsts] {
+  if {[string match eco_* [$inst getName]] || [dict exists $new_registers [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend released $inst
+  }
+}
+set result [follow_edits]
+puts "eco route: patched nets routed, $result"
+report_stage patched
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Released cells keep their size and place, so repair buffers and sizes only the patch's cells and
+# nets; the new registers' flags and colors reach across the die
+foreach inst $released {
+  $inst setDoNotTouch 1
+}
+repair_design
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -setup -setup_margin $setup_margin
+foreach inst $released {
+  $inst setDoNotTouch 0
+}
+
+set result [follow_edits]
+puts "eco route: repair cells placed and routed, $result"
+global_route -end_incremental
+report_stage repaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 40
+
+foreach inst $released {
+  $inst setPlacementStatus PLACED
+}
+write_db $::env(ECO_FLOW)/7_2_repair.odb

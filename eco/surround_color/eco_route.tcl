@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------
+# eco_route.tcl
+# Fill and detailed routing of the patched layout
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/route_settings.tcl
+set load_corners $repair_corners
+source flow/load.tcl
+
+read_db $::env(ECO_FLOW)/7_2_repair.odb
+
+set_mode func
+read_built_mode func
+set_macro_margins
+source $::env(RC_SETTINGS)
+set_dont_use $layout_dont_use
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+# Fill goes back into the gaps that the patch left, ahead of detailed routing as in the release
+filler_placement $fill_cells
+global_connect
+check_supplies $block
+if {[catch {check_placement -verbose} result]} {
+  fail "placement is not legal: $result"
+}
+
+# ----------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------
+
+# The router keeps the released wires where they still serve and routes the patch's nets along their
+# guides; rerouted long nets can break the antenna rule again, so diodes and routing repeat until none
+# is left
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
+set drc_report $::env(ECO_FLOW)/5_2_route_drc.rpt
+detailed_route -output_drc $drc_report \
+  -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
+
+foreach round {1 2 3} {
+  if {![check_antennas]} break
+  puts "eco route: antenna violations after round $round"
+  remove_fillers
+  global_route -start_incremental
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
+}
+
+write_db $::env(ECO_FLOW)/5_2_route.odb
+
+read_scan_modes
+extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+report_stage routed
+
+set report [open $drc_report]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "route: $markers markers"
+if {[check_antennas]} {
+  puts "route: antenna violations left"
+}
