@@ -163,3 +163,37 @@ from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
 macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 6.68
 macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.08
+
+# ----------------------------------------------------------------------
+# Against the routed layout of release 1.1
+# ----------------------------------------------------------------------
+
+# The ECO adds cells on release 1.1's routed database and moves none of them. The new registers hang on
+# new leaves beside their neighbours, and fill gives way in the gaps that the new cells take
+[frozen]
+start  = "build/flow/6_final.def"
+keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "eco_leaf_*", "u_regs.border_color*", "u_sampler.*absent*"]
+reason = "fill cells are placed again after the new cells; eco_leaf_* are the new clock, reset and scan enable leaf buffers, each a copy of a neighbouring leaf on the same parent; the color register and the sampler's absent flags are the new sinks"
+
+# ----------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------
+
+# Release 1.1's slack (run S16) less 50 ps, its frame time, and twice the estimated cell count
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.425
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.107
+
+[[goal]]
+figure = "bench_frame_cycles"
+min    = 2450463
+max    = 2450463
+
+[[goal]]
+figure = "cells_added"
+max    = 600

@@ -99,4 +99,42 @@ eco-patch: $(ECO_FLOW)/7_1_patch.odb
 eco-repair: $(ECO_FLOW)/7_2_repair.odb
 eco-route: $(ECO_FLOW)/5_2_route.odb
 
+# ----------------------------------------------------------------------
+# The release's final, GDS, view and check steps on the ECO's layout
+# ----------------------------------------------------------------------
+
+# A sub-make runs the release's own rules with the ECO's folders; the routed database is taken as
+# given there (-o), so that the sub-make never walks back into the release's flow
+ECO_MAKE = $(MAKE) ECO_STAGE=layout FLOW_DIR=$(ECO_FLOW) CONFIG=$(ECO_CONFIG) VIEWS_DIR=$(ECO_BUILD)/views \
+           VIEWS_WORK=$(ECO_BUILD)/views_work CHECKS_DIR=$(ECO_BUILD)/checks SIGNOFF_RUN_DIR=$(BUILD)/signoff/dewarp_surround \
+           SCAN_NETLIST=$(ECO_FLOW)/6_final.v SCAN_LOG=$(ECO_FLOW)/7_1_patch.log DESIGN_JSON=$(ECO_SRC)/design.json \
+           -o $(ECO_FLOW)/5_2_route.odb
+
+.PHONY: eco-final eco-gds eco-views eco-checks eco-views-check eco-clock-report eco-picture
+eco-final: $(ECO_FLOW)/5_2_route.odb
+	$(ECO_MAKE) final
+
+eco-gds: eco-final
+	$(ECO_MAKE) gds
+
+eco-views: eco-gds
+	$(ECO_MAKE) views
+
+# Scan flush on the ECO's final netlist, with the chain lengths that the patch printed, and the
+# self-test against stuck cells on it
+eco-checks: eco-gds
+	$(ECO_MAKE) scan-flush bist-fault-final
+
+eco-clock-report: eco-final
+	$(ECO_MAKE) clock-report
+
+eco-views-check: eco-views
+	$(ECO_MAKE) views-check
+
+eco-picture: eco-final
+	$(ECO_MAKE) FINAL_DEF=$(ECO_FLOW)/6_final.def final-picture
+
+.PHONY: eco
+eco: eco-gds
+
 endif

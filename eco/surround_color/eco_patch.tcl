@@ -159,7 +159,7 @@ foreach patch $eco_register_patches {
 # The locator's gate that joins the present flag drives either the value or its complement; the
 # complement takes (flag NAND color) ANDed in
 foreach patch $eco_net_patches {
-  lassign $patch site net_name sense flag color
+  lassign $patch site net_name sense gate_name flag color
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     fail "no net $net_name"
@@ -172,16 +172,18 @@ foreach patch $eco_net_patches {
   }
   set root [driver_of $net]
   if {$sense eq "value"} {
-    set gate [add_inst sg13g2_a21o_1 "eco_${site}_[incr patch_count]"]
+    set gate [add_inst sg13g2_a21o_1 $gate_name]
+    incr patch_count
     set patched [output_net $gate X]
     [$gate findITerm B1] connect $net
     [$gate findITerm A1] connect [ref_net $flag $gate]
     [$gate findITerm A2] connect [ref_net $color $gate]
   } else {
-    set mask [add_inst sg13g2_nand2_1 "eco_${site}_[incr patch_count]_mask"]
+    set mask [add_inst sg13g2_nand2_1 ${gate_name}_mask]
     [$mask findITerm A] connect [ref_net $flag $mask]
     [$mask findITerm B] connect [ref_net $color $mask]
-    set gate [add_inst sg13g2_and2_1 "eco_${site}_$patch_count"]
+    set gate [add_inst sg13g2_and2_1 $gate_name]
+    incr patch_count
     set patched [output_net $gate X]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect [output_net $mask Y]
@@ -193,6 +195,20 @@ foreach patch $eco_net_patches {
     $iterm connect $patched
   }
 }
+# Where the layout merged the flag into a buffer register's write mux, the mux takes the flag's
+# active level and the patched complement of the value
+foreach patch $eco_mux_patches {
+  lassign $patch mux_name flag_pin level value_pin complement
+  set mux [inst_of $mux_name]
+  set flag_iterm [$mux findITerm $flag_pin]
+  $flag_iterm disconnect
+  $flag_iterm connect [ref_net [list tie $level] $mux]
+  set value_iterm [$mux findITerm $value_pin]
+  $value_iterm disconnect
+  $value_iterm connect [ref_net $complement $mux]
+  incr patch_count
+}
+
 puts "eco patch: [llength $eco_flops] registers, [llength $eco_cells] cone and read-back cells, $patch_count AND-OR gates"
 
 # ----------------------------------------------------------------------
@@ -584,16 +600,12 @@ proc behind_port {net} {
 }
 
 proc port_driver_pin {port} {
-  set net [$port getNet]
-  set pin ""
-  while 1 {
-    set driver [driver_of $net]
-    if {$driver eq "" || [link_cell $driver] != 0} {
-      return $pin
-    }
-    set pin [$driver findITerm A]
-    set net [$pin getNet]
+  # the port's own output buffer; buffers before it may also serve the functional loads of the old end
+  set driver [driver_of [$port getNet]]
+  if {$driver eq "" || [link_cell $driver] != 0} {
+    return ""
   }
+  return [$driver findITerm A]
 }
 
 set changed 0

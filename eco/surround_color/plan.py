@@ -312,42 +312,93 @@ class Simulator:
         return self.value(net) in (0, self.mask)
 
 
+def through_buffers(netlist, net):
+    """The net that buffers and inverters repeat, and whether an odd number of inverters lies between."""
+    inverted = False
+    while True:
+        inst, pin = netlist.driver.get(net, (None, None))
+        if inst is None or not re.match(r"sg13g2_(buf|inv)_\d+$", netlist.insts[inst][0]):
+            return net, inverted
+        inverted ^= netlist.insts[inst][0].startswith("sg13g2_inv")
+        net = netlist.insts[inst][1]["A"]
+
+
 def sample_value_roots(netlist, flops, stop, functions):
     """The gates that give one bit of the sample value, with the sense of their output.
 
-    With the present flag low the sample value is zero. Back from each buffer register's D pin, the
-    first nets that stay constant over random register values with the flag low are the write mux's
-    data inputs; back from each through buffers and inverters lies the gate that forms the value, or
-    its complement where the constant is one. The layout's clones of that gate each count."""
+    With the present flag low the sample value is zero, and it does not depend on the write select of
+    the buffers, which the write mux's own gates do. Back from each buffer register's D pin, the first
+    net that stays constant over random register values with the flag low, and has no select register
+    in its cone, is the value or its complement; back from it through buffers and inverters lies the
+    gate that forms it. The layout's clones of that gate each count."""
     simulator = Simulator(netlist, functions, stop)
+    select = {}
+
+    def selected(net):
+        # whether the net's cone holds a register of the write select or of the buffers themselves
+        stack = [net]
+        order = []
+        while stack:
+            top = stack.pop()
+            if top in select:
+                continue
+            inst, pin = netlist.driver.get(top, (None, None))
+            if inst is None:
+                select[top] = False
+                continue
+            master, pins = netlist.insts[inst]
+            if is_flop(master) or master.startswith("RM_IHPSG13"):
+                select[top] = inst.startswith(("u_locator.u_quads.", "u_locator.u_blend.product_valid",
+                                               "u_locator.u_blend.product_tag"))
+                continue
+            inputs = [n for p, n in pins.items() if p != pin]
+            if all(n in select for n in inputs):
+                select[top] = any(select[n] for n in inputs)
+            else:
+                stack.append(top)
+                stack.extend(n for n in inputs if n not in select)
+        return select[net]
+
+    present = netlist.insts[stop][1]["Q"]
     roots = {}
+    merged = []
     for flop in flops:
-        frontier = [netlist.insts[flop][1]["D"]]
+        frontier = [(netlist.insts[flop][1]["D"], None)]
         data = []
-        for depth in range(5):
+        for depth in range(6):
             following = []
-            for net in frontier:
-                if simulator.constant(net):
-                    data.append(net)
+            for net, consumer in frontier:
+                if simulator.constant(net) and not selected(net):
+                    data.append((net, consumer))
                     continue
                 inst, pin = netlist.driver.get(net, (None, None))
                 if inst is None or is_flop(netlist.insts[inst][0]):
                     continue
-                following.extend(n for p, n in netlist.insts[inst][1].items() if p != pin)
+                following.extend((n, inst) for p, n in netlist.insts[inst][1].items() if p != pin)
             frontier = following
         if len(set(data)) != 1:
-            sys.exit(f"plan: the write mux of {flop} has {len(set(data))} constant inputs with the flag low")
-        net = data[0]
+            sys.exit(f"plan: the write mux of {flop} has {len(set(data))} inputs that carry the value")
+        net, consumer = data[0]
         while True:
             inst, pin = netlist.driver[net]
             master, pins = netlist.insts[inst]
             if not re.match(r"sg13g2_(buf|inv)_\d+$", master):
                 break
             net = pins["A"]
-        if not simulator.constant(net):
-            sys.exit(f"plan: gate {inst} ({master}) before {flop} is not constant with the flag low")
+        if net == present:
+            # The layout merged the flag into this register's write mux (select AND flag AND value):
+            # the mux gate takes the flag's active level and the patched complement in place of the
+            # flag and the value's complement
+            master, pins = netlist.insts[consumer]
+            flag_pin = [p for p, n in pins.items() if n == data[0][0]][0]
+            value_pins = [p for p, n in pins.items()
+                          if p != flag_pin and not is_output(DIRECTIONS, master, p) and not selected(n)]
+            if len(value_pins) != 1:
+                sys.exit(f"plan: merged write mux {consumer} ({master}) has value inputs {value_pins}")
+            merged.append([consumer, flag_pin, "low" if simulator.value(data[0][0]) else "high", value_pins[0]])
+            continue
         roots[net] = "complement" if simulator.value(net) else "value"
-    return sorted(roots.items())
+    return sorted(roots.items()), merged
 
 
 def reaches(netlist, net, stop, seen=None, depth=0):
@@ -368,7 +419,8 @@ def reaches(netlist, net, stop, seen=None, depth=0):
 
 def main():
     resynth_path, released_path, lef_path, liberty_path, out_path = sys.argv[1:6]
-    directions = read_directions(lef_path)
+    global DIRECTIONS
+    directions = DIRECTIONS = read_directions(lef_path)
     functions = liberty_functions(liberty_path)
     resynth = Netlist(resynth_path, directions)
     released = Netlist(released_path, directions)
@@ -413,11 +465,21 @@ def main():
         if name.startswith("u_locator.u_quads.sample_store[") and is_flop(master):
             stores[bit_of(name) % 30].append(name)
     net_patches = []
+    mux_patches = []
     for bit in range(30):
         if len(stores[bit]) != 32:
             sys.exit(f"plan: sample value bit {bit} has {len(stores[bit])} buffer registers, not 32")
-        for net, sense in sample_value_roots(released, stores[bit], present[1], functions):
-            net_patches.append(["locator", net, sense, ["new", "eco_absent_sample", "Y"], color(bit)])
+        roots, merged = sample_value_roots(released, stores[bit], present[1], functions)
+        complement = None
+        for index, (net, sense) in enumerate(roots):
+            gate = f"eco_locator_{bit}_{index}"
+            net_patches.append(["locator", net, sense, gate, ["new", "eco_absent_sample", "Y"], color(bit)])
+            if sense == "complement":
+                complement = gate
+        for consumer, flag_pin, level, value_pin in merged:
+            if complement is None:
+                sys.exit(f"plan: bit {bit} has a merged write mux but no complement to give it")
+            mux_patches.append([consumer, flag_pin, level, value_pin, ["new", complement, "X"]])
 
     counts = {"sampler": 30, "warp": 30, "regs": 30}
     for site, count in counts.items():
@@ -438,8 +500,9 @@ def main():
         out.write(f"set eco_cells {tcl(cells)}\n")
         out.write(f"set eco_register_patches {tcl(or_patches)}\n")
         out.write(f"set eco_net_patches {tcl(net_patches)}\n")
+        out.write(f"set eco_mux_patches {tcl(mux_patches)}\n")
     print(f"plan: {len(plan.flops)} new registers, {len(plan.cells)} cone and read-back cells, "
-          f"{len(or_patches)} register patches, {len(net_patches)} net patches")
+          f"{len(or_patches)} register patches, {len(net_patches)} net patches, {len(mux_patches)} merged muxes")
     for name in sorted({f[0].split('[')[0].split('$')[0] for f in plan.flops}):
         print(f"plan: new register {name}")
 
