@@ -76,7 +76,7 @@ ECO_SETTINGS = flow/settings.tcl flow/route_settings.tcl flow/load.tcl $(SDC_ALL
 $(ECO_BUILD)/stamps/patch: flow-always $(ECO_PLAN) $(ECO_BASE_ODB)
 	$(call stamp,$(ECO_PLAN) $(ECO_BASE_ODB) $(ECO_DIR)/eco_patch.tcl $(ECO_SETTINGS),)
 
-$(ECO_FLOW)/7_1_patch.odb $(ECO_FLOW)/7_1_patch.def $(ECO_FLOW)/7_1_patch.v &: $(ECO_BUILD)/stamps/patch
+$(ECO_FLOW)/7_1_patch.odb $(ECO_FLOW)/7_1_patch.def $(ECO_FLOW)/7_1_patch.v $(ECO_FLOW)/7_1_relinked.txt &: $(ECO_BUILD)/stamps/patch
 	$(call eco_layout,$(ECO_DIR)/eco_patch.tcl,7_1_patch)
 	@grep -E "^(eco|scan chain)" $(ECO_FLOW)/7_1_patch.log
 

@@ -140,6 +140,10 @@ foreach cell $eco_cells {
 # ----------------------------------------------------------------------
 
 # The released next state is zero under the site's flag, so the new one is old OR (flag AND color)
+# The sampler's and the warp's flags come from a register of the same clock a few cells away, so each
+# reaches its 30 gates through one delay cell, which holds them all where hold repair would pad each
+# D pin
+set flag_delays [dict create sampler 1 warp 1]
 set patch_count 0
 set patch_anchors {}
 foreach patch $eco_register_patches {
@@ -150,7 +154,16 @@ foreach patch $eco_register_patches {
   set gate [add_inst sg13g2_a21o_1 "eco_${site}_[incr patch_count]"]
   lappend patch_anchors $gate $inst
   [$gate findITerm B1] connect $old
-  [$gate findITerm A1] connect [ref_net $flag $gate]
+  if {[dict exists $flag_delays $site]} {
+    if {[dict get $flag_delays $site] eq 1} {
+      set delay [add_inst sg13g2_dlygate4sd3_1 "eco_${site}_flag_delay"]
+      [$delay findITerm A] connect [ref_net $flag $delay]
+      dict set flag_delays $site [output_net $delay X]
+    }
+    [$gate findITerm A1] connect [dict get $flag_delays $site]
+  } else {
+    [$gate findITerm A1] connect [ref_net $flag $gate]
+  }
   [$gate findITerm A2] connect [ref_net $color $gate]
   $d disconnect
   $d connect [output_net $gate X]
@@ -172,7 +185,7 @@ foreach patch $eco_net_patches {
   }
   set root [driver_of $net]
   if {$sense eq "value"} {
-    set gate [add_inst sg13g2_a21o_1 $gate_name]
+    set gate [add_inst sg13g2_a21o_2 $gate_name]
     incr patch_count
     set patched [output_net $gate X]
     [$gate findITerm B1] connect $net
@@ -182,7 +195,7 @@ foreach patch $eco_net_patches {
     set mask [add_inst sg13g2_nand2_1 ${gate_name}_mask]
     [$mask findITerm A] connect [ref_net $flag $mask]
     [$mask findITerm B] connect [ref_net $color $mask]
-    set gate [add_inst sg13g2_and2_1 $gate_name]
+    set gate [add_inst sg13g2_and2_2 $gate_name]
     incr patch_count
     set patched [output_net $gate X]
     [$gate findITerm A] connect $net
@@ -609,6 +622,7 @@ proc port_driver_pin {port} {
 }
 
 set changed 0
+set relinked {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set previous [behind_port [[$block findBTerm "scan_in\[$chain\]"] getNet]]
   foreach flop $chains($chain) {
@@ -617,6 +631,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       set old [$scan_in getNet]
       $scan_in disconnect
       $scan_in connect $previous
+      lappend relinked [$previous getName]
       if {$old ne "NULL"} {
         remove_unloaded $old
       }
@@ -632,6 +647,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     $pin disconnect
     $pin connect $previous
+    lappend relinked [$previous getName]
     incr changed
   }
   puts "scan chain $chain: [llength $chains($chain)] flops, ends on [[lindex $chains($chain) end] getName], released $released_length($chain)"
@@ -649,6 +665,10 @@ if {[catch {check_placement -verbose} result]} {
   fail "placement is not legal: $result"
 }
 puts "eco patch: [llength $eco_added] cells added, [llength $removed] removed"
+# Scan links that changed end on released flops: repair must see their nets, which carry no new cell
+set out [open $::env(ECO_FLOW)/7_1_relinked.txt w]
+puts $out [join [lsort -unique $relinked] "\n"]
+close $out
 write_db $::env(ECO_FLOW)/7_1_patch.odb
 write_def $::env(ECO_FLOW)/7_1_patch.def
 write_verilog -remove_cells $fill_cells $::env(ECO_FLOW)/7_1_patch.v
