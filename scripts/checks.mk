@@ -15,8 +15,8 @@ CELL_LIB_typ   = $(firstword $(LIBS_typ))
 MACRO_LIBS_typ = $(filter-out $(CELL_LIB_typ),$(LIBS_typ))
 
 .PHONY: checks checks-test
-checks: scan-flush fourstate bist-fault bist-fault-final crossing-count macro-power
-checks-test: scan-flush-test fourstate-test bist-fault-test bist-fault-final-test crossing-count-test macro-power-test \
+checks: scan-flush fourstate fourstate-netlist bist-fault bist-fault-final crossing-count macro-power
+checks-test: scan-flush-test fourstate-test fourstate-netlist-test bist-fault-test bist-fault-final-test crossing-count-test macro-power-test \
              clock-report-test views-check-test equivalence-test ir-maps-test
 
 # ----------------------------------------------------------------------
@@ -41,7 +41,7 @@ scan-flush-test: $(SCAN_NETLIST)
 	@echo "scan-flush-test: the cut chain fails as expected"
 
 # ----------------------------------------------------------------------
-# Four-state reset check of the RTL
+# Four-state reset check of the RTL and of a netlist
 # ----------------------------------------------------------------------
 
 FOURSTATE = FOURSTATE_RUN="$(FOURSTATE_RUN)" scripts/fourstate.sh
@@ -57,6 +57,30 @@ fourstate-test:
 	  > $(CHECKS_DIR)/fourstate_test.log 2>&1
 	@grep -q "^unknown after reset: u_sensor_ring.write_pointer" $(CHECKS_DIR)/fourstate_test.log
 	@echo "fourstate-test: the missing reset fails as expected"
+
+# The same on a netlist, from unknown flops, with the final one as default
+FOURSTATE_NETLIST ?= $(FINAL_NETLIST)
+FOURSTATE_BAD      = $(CHECKS_DIR)/fourstate_netlist_bad
+
+.PHONY: fourstate-netlist fourstate-netlist-test
+fourstate-netlist: $(FOURSTATE_NETLIST)
+	$(FOURSTATE) --netlist $(FOURSTATE_NETLIST) $(CHECKS_DIR)/fourstate_netlist
+
+# A copy of the netlist with the resets of a write pointer bit, the command strobe and out_valid tied
+# inactive must show all three unknown in reset; the write pointer bit, which holds its value, stays
+# unknown after every reset, while the other two load known values at the first clock edge
+fourstate-netlist-test: $(FOURSTATE_NETLIST)
+	@mkdir -p $(FOURSTATE_BAD)
+	sed -f tests/cases/fourstate_reset_tied_netlist.sed $(FOURSTATE_NETLIST) > $(FOURSTATE_BAD)/6_final.v
+	@! cmp -s $(FOURSTATE_NETLIST) $(FOURSTATE_BAD)/6_final.v || { echo "fourstate-netlist-test: the tie did not apply"; exit 1; }
+	@! $(FOURSTATE) --netlist $(FOURSTATE_BAD)/6_final.v $(FOURSTATE_BAD)/run > $(CHECKS_DIR)/fourstate_netlist_test.log 2>&1
+	@grep -q "^unknown after reset: u_sensor_ring.write_pointer\[0\]$$" $(CHECKS_DIR)/fourstate_netlist_test.log
+	@grep -q "^unknown after reset: u_reg_port.command_valid$$" $(CHECKS_DIR)/fourstate_netlist_test.log
+	@grep -q "^unknown after reset: out_valid$$" $(CHECKS_DIR)/fourstate_netlist_test.log
+	@grep -q ": in reset: 3 control signals unknown$$" $(CHECKS_DIR)/fourstate_netlist_test.log
+	@grep -q ": rst_reg_n: 1 control signals unknown$$" $(CHECKS_DIR)/fourstate_netlist_test.log
+	@grep -q "^fourstate: FAIL (simulator exit 1," $(CHECKS_DIR)/fourstate_netlist_test.log
+	@echo "fourstate-netlist-test: the tied resets fail as expected"
 
 # ----------------------------------------------------------------------
 # Self-test against a stuck cell in every tile macro

@@ -148,7 +148,8 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make flow` | the whole layout to `build/flow/6_final.gds`; the global route stage fails on any overflow, and `make global-route-check-test` shows that check failing on run S6's last route |
 | `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
 | `make views-check` | reads each view back: the LEF and GDS against the final DEF, each corner's Liberty against the port budgets and against the flat analysis at every port (within 50 ps, never above), the netlist with every corner's SPEF and every mode's SDC against the last sign-off run's worst setup and hold (within 10 ps); needs that run's folder |
-| `make checks` | the project's own checks: scan flush through all eight chains, four-state run, self-test against stuck cells on the RTL and on the final netlist, band crossing count, idle macro power; `make checks-test` shows each of them and the views check failing on a bad input |
+| `make checks` | the project's own checks: scan flush through all eight chains, four-state run on the RTL and on the final netlist, self-test against stuck cells on the RTL and on the final netlist, band crossing count, idle macro power; `make checks-test` shows each of them and the views check failing on a bad input |
+| `make fourstate-netlist` | the four-state run on a netlist (`FOURSTATE_NETLIST`, by default `build/flow/6_final.v`) with the kit's cell and memory models: every control output and each flop of the control registers in `tests/fourstate/control_registers.txt` known in reset before the first clock edge and after each reset; `make fourstate-netlist-test` shows it failing on a copy with three resets tied inactive |
 | `make metal5-use` | the Metal5 that global routing takes over each memory tier and edge strip |
 | `make clock-density` | the clock tree's power in 20 um bins over the die and along each memory's pin side, from the final DEF and the last sign-off run |
 | `make run-pictures` | the layout picture and the drop maps into `runs/`, from a sign-off run's folder (`SIGNOFF_RUN_DIR`) and a final DEF (`FINAL_DEF`); `make ir-maps-test` shows the maps failing on bad input |
