@@ -149,3 +149,42 @@ A bench run is named by its plusarg (``+test=frame`` and so on), and a unit benc
                                                                                                              20 control mutants (Dewarper Specification,
                                                                                                              section 10.3).
    =====  ============================================  =========  ========================================  ============================================
+
+2. Release 1.2
+==============
+
+Release 1.2 gives a programmable color, ``BORDER_COLOR``, wherever release 1.1 gives zero for want of
+data, and is built as an ECO on the routed layout of release 1.1 (Dewarper Specification, section 14).
+Cases E1 to E5 are the faults found in its first plan. No run of release 1.2 is recorded yet, so the last
+column names the bench runs and the sign-off checks of the ECO that cover each case. The faults are
+listed below.
+
+.. table:: Faults of the release 1.2 plan and their coverage
+
+   =====  ============================================  =========  ========================================  ============================================
+   No.    Failing case                                  Severity   Fix                                       Covered by
+   =====  ============================================  =========  ========================================  ============================================
+   E1     The first plan colored only the pixels whose  serious    The color is given at all three places:   Bench ``+test=windows`` (two maps off the
+          source lies outside the grid. The reference              absent cores, absent samples and pixels   grid and the hull, three hull cores moved
+          map keeps every source point inside the                  outside the grid. The bench sets a color  off the window), ``+test=frame`` (the
+          grid, and its black surround is absent cores             with maps that leave both the grid and    reference surround in the color, a write
+          beyond the disk's radius of 110 samples,                 the lattice hull.                         during the frame), ``+test=fold`` (invalid
+          which the corners reach at 120.                                                                    triangles, step limit) and ``+test=span``
+                                                                                                             (samples beyond the held span).
+   E2     Copying the fan-in cones of the warp's        serious    One AND-OR gate in front of each changed  The sign-off's equiv and rtl checks on the
+          ``pixel_data`` and of the sampler's value                D pin, since the old next state is zero   ECO's final netlist, and its ``cells_added``
+          register from the resynthesized netlist                  under the site's flag, proved by          goal.
+          brings in the blend and gain multipliers,                equivalence. At most 600 cells added.
+          about 800 cells on full-cycle paths.
+   E3     Stitching the new flops into the nearest      serious    New flops spliced into the                ``make eco-checks`` (scan flush of the ECO's
+          chains leaves two chains near 1,169 flops                location-ordered snake, and the seven     final netlist at the chain lengths that the
+          against 1,138.                                           cut points slid along it.                 patch prints), and the patch log.
+   E4     A shadow of the color on the lens terms'      serious    No shadow. The new sinks and the new      The sign-off's frozen check against the
+          gated clock would add 30 sinks to a gate                 leaf buffers are both excepted in the     routed layout of release 1.1.
+          that drives 106 flops in clusters of 8. A                frozen table.
+          frozen clock tree that excepts only the new
+          sinks could not take a new leaf buffer.
+   E5     The plan said that after any reset the block  minor      Stated for each reset. Only               Bench ``+test=resets`` (each domain reset
+          behaves as release 1.1, but ``rst_pix_n``                ``rst_core_n`` returns the color to       alone, the color read back after each).
+          and ``rst_reg_n`` keep ``BORDER_COLOR``.                 zero.
+   =====  ============================================  =========  ========================================  ============================================

@@ -21,6 +21,10 @@ whole sign-off run that signed off its layout, or from that layout, whose clock 
 buffers off the memories' pin strips. S11 ended SIGNOFF PASS, and the clean-checkout run of the release
 is recorded in the README. Each figure names the run that made it.
 
+Release 1.2 adds one register, ``BORDER_COLOR``, as an ECO on the routed layout of release 1.1, and keeps
+its die, pins, ports, supply taps and frame time (Dewarper Specification, section 14). Section 11 gives
+what it asks of software and its hand-off. The figures of the other sections are those of release 1.1.
+
 The function, the protocols at every port and the register map are specified in the interface
 description (Dewarper Interface). These notes give what the chip needs around them.
 
@@ -298,8 +302,8 @@ port:
 
 The self-test overwrites the calibration, the core values and the tiles, and leaves zero in every word.
 The tiles are invalidated by the block itself, and the next window rewrites the core values, but the
-calibration must be reloaded. The lens registers are not touched. The test groups four macros of one
-kind at a time, so its current stays below that of the power workload.
+calibration must be reloaded. The lens registers and, in release 1.2, ``BORDER_COLOR`` are not touched.
+The test groups four macros of one kind at a time, so its current stays below that of the power workload.
 
 8.2 Result
 ----------
@@ -444,3 +448,29 @@ Since run V3 the views' SPEF is extracted as the sign-off extracts, with the tec
 resistance. With the views' own parasitics and constraints the final netlist has a worst setup slack of
 +0.474 ns at the slow corner in ``func`` and ``mbist`` and a worst hold slack of +0.157 ns at the fast
 corner, and every mode and corner lies within 9 ps of run C4, whose layout release 1.1 keeps.
+
+11. Release 1.2
+===============
+
+11.1 Software
+-------------
+
+``BORDER_COLOR`` (Dewarper Interface, section 4.2) sets the color of every core, sample and output pixel
+that has no data, and zero gives the black of release 1.1. The register has no shadow, so a write during
+a frame reaches the frames in progress. Software must do one of the following:
+
+1. Write ``BORDER_COLOR`` before it sets ``CONTROL.run``.
+2. Accept mixed colors in the output frames whose windows had started before the write's ``reg_ack``
+   rose (Dewarper Interface, section 5). Every later frame has the new color.
+
+A core reset returns ``BORDER_COLOR`` to zero with the other registers, so software writes it again
+after each ``rst_core_n``, together with ``CONTROL`` and any lens terms that differ from the reference
+map. A pixel or register reset leaves it unchanged.
+
+11.2 Hand-off
+-------------
+
+The hand-off of release 1.2 is the set of views of section 10.1, with the same names, written from the
+ECO's routed layout. ``make eco-views`` writes them into ``build/eco/surround_color/views`` and
+``make eco-gds`` the merged GDS into ``build/eco/surround_color/flow/6_final.gds``, and
+``make eco-views-check`` reads them back as section 10.2 describes.

@@ -113,10 +113,16 @@ Addresses are word addresses. Fields not listed read as zero and ignore writes.
    0x000A            ``LENS_K0``        RW      bits 23:0, signed
    0x000B            ``LENS_K1``        RW      bits 23:0, signed
    0x000C            ``LENS_K2``        RW      bits 23:0, signed
+   0x000D            ``BORDER_COLOR``   RW      bits 29:0, color in RGB 10:10:10 (release 1.2)
    0x1000 - 0x1FFF   ``CALIBRATION``    RW      entry of core index ``address - 0x1000``
    ================  =================  ======  =============================================================
 
 The lens registers reset to the reference lens map. The calibration memory is not reset.
+
+Release 1.2 adds ``BORDER_COLOR``, whose address is unmapped in release 1.1. It holds the color that the
+block gives wherever it has no data: an absent core, an absent sample and an output pixel whose source
+lies outside the sample grid (Dewarper Specification, section 14). Its reset value, zero, gives the black
+of release 1.1.
 
 ``run`` lets the sampler start a window and the warp start a frame. Clearing it lets the current frame
 finish, and no new one starts. While ``run`` is clear, the core side frees every accepted line unused, so
@@ -143,6 +149,12 @@ core values (2) and tiles (3).
    core values bank                             next free cycle.
    lens register write during a frame           Loaded into the warp's shadow terms at the next output frame
                                                 start, so the current frame is unchanged.
+   ``BORDER_COLOR`` write during a frame        Release 1.2. Takes effect for every value computed after the
+                                                write, and which values of the frames in progress see it is
+                                                free. The output frame made from the first window whose
+                                                ``pix_sof`` is accepted after the write's ``reg_ack`` has
+                                                risen, and every later one, has the new color in every core,
+                                                sample and pixel.
    ``bist_start`` while ``run`` is set or a     Ignored. BIST starts only with ``run`` clear and no frame or
    frame is busy                                window in progress.
    ``bist_start`` while the self-test runs      Ignored. The running self-test continues, ends at its usual
@@ -177,14 +189,16 @@ acts directly.
    Reset            Effect
    ===============  ===================================================================================
    ``rst_core_n``   Ends the output frame: ``out_valid`` falls, and the next frame starts with
-                    ``out_sof``. Registers return to their reset values (``run`` clear). Tiles and core
-                    values are invalidated. The sensor ring is emptied on both sides, and lines are
-                    dropped until the next ``pix_sof``. The calibration memory keeps its contents.
+                    ``out_sof``. Registers return to their reset values (``run`` clear, and in release 1.2
+                    ``BORDER_COLOR`` zero). Tiles and core values are invalidated. The sensor ring is
+                    emptied on both sides, and lines are dropped until the next ``pix_sof``. The
+                    calibration memory keeps its contents.
    ``rst_pix_n``    Ends the input window early (Dewarper Specification, section 6.4). The sensor ring is
                     emptied on both sides, ``pix_ready`` is low during the reset, and the next window
-                    starts with the next ``pix_sof``.
+                    starts with the next ``pix_sof``. ``BORDER_COLOR`` keeps its value.
    ``rst_reg_n``    Abandons the request in flight. If the core side has already started the access it
-                    completes it. ``reg_ack`` is low during the reset.
+                    completes it. ``reg_ack`` is low during the reset. ``BORDER_COLOR`` keeps its
+                    value.
    ===============  ===================================================================================
 
 A request that is in flight when ``rst_core_n`` asserts is held and performed after the core reset

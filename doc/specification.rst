@@ -22,6 +22,9 @@ Every figure in this document that the reference model computes is marked as suc
 model's command. Every figure of the layout names the run or the command that gave it. Run S4 is the
 whole sign-off run of the frozen design (section 13).
 
+Release 1.2 adds a programmable surround color, built as an ECO on the layout of release 1.1, and
+marks each change in place (section 14).
+
 2. Data formats
 ===============
 
@@ -55,7 +58,8 @@ triangles do not overlap, every sample has at most one containing triangle, and 
 -------------------
 
 The core values ring stores one 32-bit word per core: the core's color in bits 29 to 0, and zero in bits
-31 and 30. An absent core has the value zero.
+31 and 30. An absent core (section 4.1) has the value zero, and in release 1.2 the value of
+``BORDER_COLOR`` (section 14).
 
 3. Geometry
 ===========
@@ -93,7 +97,8 @@ holds samples ``i = 8 * tx .. 8 * tx + 7`` and ``j = 8 * ty .. 8 * ty + 7``.
 For core ``(r, c)`` with calibrated center ``(X, Y)``:
 
 * ``x0 = X >> 6``, ``fx = X mod 64``, ``y0 = Y >> 6``, ``fy = Y mod 64``.
-* If ``x0 < 0`` or ``x0 > 510`` the core value is zero. (``y0`` always lies in 31 to 483.)
+* If ``x0 < 0`` or ``x0 > 510``, or the gain is zero, the core is absent. Its value is zero, and in
+  release 1.2 it is ``BORDER_COLOR``. (``y0`` always lies in 31 to 483.)
 * With ``p00 = pix(x0, y0)``, ``p10 = pix(x0 + 1, y0)``, ``p01 = pix(x0, y0 + 1)`` and
   ``p11 = pix(x0 + 1, y0 + 1)``, for each channel
 
@@ -157,8 +162,10 @@ Two divisions a sample, shared by the three channels, keep the blend to a fracti
 exact division of each channel. The shares quantize a weight to 1/1024, so a sample may differ from the
 exact barycentric value by at most two codes.
 
-An absent sample has the value zero. The colors are the core values of section 4.1, and a core in a row
-that an ended window left unsampled (section 6.4) counts as zero.
+A sample is also absent in an invalid triangle (section 4.2), at the step limit (section 4.4) and beyond
+the held span (section 6.2). An absent sample has the value zero, and in release 1.2 the value of
+``BORDER_COLOR``. The colors are the core values of section 4.1, and a core in a row that an ended window
+left unsampled (section 6.4) counts as zero in both releases.
 
 4.4 Walk
 --------
@@ -190,7 +197,8 @@ bits).
 * ``u = cu + ((dx * s) >> 16)``, ``v = cv + ((dy * s) >> 16)``
 
 All shifts of signed values round towards minus infinity. If ``u`` or ``v`` lies outside 0 .. 65,279
-(the source point is not inside the grid's last cell), the pixel is black. Otherwise
+(the source point is not inside the grid's last cell), the pixel is black, and in release 1.2 it takes
+``BORDER_COLOR``. Otherwise
 ``i0 = u >> 8``, ``fu = u mod 256``, ``j0 = v >> 8``, ``fv = v mod 256``, and for each channel
 
 * ``top = S(i0, j0) * (256 - fu) + S(i0 + 1, j0) * fu``
@@ -217,8 +225,9 @@ registers' reset values.
 
 The map is monotone in the radius (``d(r * s)/dr > 0`` over the whole frame) and keeps every output pixel
 inside the grid. The middle output row spans 180 samples, inside the disk's 220, and the corners reach
-120 samples from the center, outside the disk's radius of 110, so they are black. A map that spans the
-whole grid needs more fills and misses the frame goal (section 8.4).
+120 samples from the center, outside the disk's radius of 110, so they are black, or ``BORDER_COLOR`` in
+release 1.2, since their cores are absent. A map that spans the whole grid needs more fills and misses
+the frame goal (section 8.4).
 
 5. Memories
 ===========
@@ -308,7 +317,8 @@ prefetch in flight has ended), after memory BIST, and on a core reset.
 A window ends early when the pixel domain is reset, or when ``pix_sof`` arrives before line 511 has been
 received. The sampler then marks every lattice row of the window that is not complete as sampled and
 absent, so its cores count as zero, and sets the sticky frame error. The warp finishes the frame, with
-black where those rows are needed.
+black where those rows are needed. These cores count as zero in release 1.2 as well, not as
+``BORDER_COLOR``, because they mark an error rather than the surround.
 
 7. Microarchitecture
 ====================
@@ -1513,3 +1523,122 @@ so no register of the block rests on simulation alone. The register job takes th
 account of the register bits that synthesis removed (equal or constant ones) on trust, and those are
 covered by the design job alone.
 
+
+14. Release 1.2
+===============
+
+14.1 Surround color
+-------------------
+
+Release 1.2 replaces every zero that release 1.1 gives for want of data with a programmable color, the
+register ``BORDER_COLOR`` (Dewarper Interface, section 4.2). The black surround of the reference map
+comes from absent cores beyond the bundle's disk (section 4.6), so the color is given at three places,
+one in each unit that forms a value without data, as the table shows.
+
+.. table:: Values that take BORDER_COLOR
+
+   ==================  ========  ========  ===============================================================
+   Value               Sections  Unit      Absent when
+   ==================  ========  ========  ===============================================================
+   core                2.3, 4.1  sampler   gain zero, or center outside the window
+   sample              4.3, 6.2  locator   outside the lattice hull, in an invalid triangle, at the step
+                                           limit, or beyond the held span
+   output pixel        4.5       warp      source point outside the grid
+   ==================  ========  ========  ===============================================================
+
+A core of a lattice row that an ended window left unsampled still counts as zero (section 6.4).
+``BORDER_COLOR`` is reset to zero by ``rst_core_n`` alone, so after a core reset the block gives the
+output of release 1.1. A pixel or register reset alone leaves it unchanged.
+
+The register stands in ``regs`` beside the lens terms, on the ungated core clock. Unlike the lens terms
+it has no shadow, and the sampler, the locator and the warp take it directly. A write takes effect for
+every value computed after it, and which values of the frames in progress see it is not specified. Every
+core, sample and pixel has the new color from the first input window whose ``pix_sof`` is accepted after
+``reg_ack`` of the write has risen, that is in the output frame made from that window and in every later
+frame. No sample of an earlier window reaches that frame, because every tile is invalidated at each
+output frame start (section 6.3). What software must do about this is given in the integration notes
+(Dewarper Integration Notes, section 11).
+
+The paths from the register to the three units are ordinary single-cycle paths on ``clk_core``, with no
+timing exception. The frame time, the hit path, the memories, the ports and the pins are those of
+release 1.1.
+
+14.2 Sources
+------------
+
+``rtl/`` holds release 1.1 unchanged. ``eco/surround_color/`` holds the change as patches of the RTL, the
+reference model, the testbench and the bench cases. The build copies these sources and the design
+description to ``build/eco/surround_color/src``, applies the patches there and resynthesizes the copy
+with the released synthesis script and settings. The patched model takes the color as ``--border-color``,
+and the patched testbench sets a color in its ``frame``, ``windows``, ``span``, ``fold``, ``resets`` and
+``registers`` runs (Design Review, section 2).
+
+14.3 Layout
+-----------
+
+The layout of release 1.2 is an ECO on the routed database of release 1.1. Every released cell keeps its
+place and size, and the new cells are the following:
+
+* The 30 flops of ``BORDER_COLOR`` and their address decode, taken from the resynthesized netlist.
+* The 10 flops of the sampler's absent flag along its pipeline (``stage_absent[4:1]``, ``core_absent``,
+  ``pick_absent``, ``mix_absent``, ``row_absent``, ``mixed_absent`` and ``gain_absent``). The first flag
+  is formed from the next states of ``stage_valid[1]`` and ``stage_sampled[1]`` and the line match, in 13
+  cells instead of the 144 of the resynthesized cone.
+* One AND-OR gate in front of each changed D pin, at the sampler's ``value_write_data``, the warp's
+  ``pixel_data`` and the read-back register ``response_read_data`` of ``regs``. The released next state
+  of each is zero under its flag, so the new next state is the old one ORed with the color gated by the
+  flag, and the blend and gain multipliers are not copied.
+* One gate for each bit of the locator's sample value. That value is one net a bit, shared by the 32 quad
+  buffer registers, so each bit is patched once, at the gate that joins the present flag. A net that
+  carries the value gets an AND-OR gate, and a net that carries its complement gets the NAND of the flag
+  and the color ANDed in. One buffer register whose write multiplexer the layout merged with the flag
+  takes the flag's active level and the patched complement.
+
+The released cells are locked while the new cells are legalized into free sites. A new flop takes the
+nearest leaf of its clock with room under the fan-out limit of 8, a ``clk_core`` leaf near ``regs`` for
+the color and a leaf of the sampler's gated clock for the flags. Where every leaf within reach is full, a
+new leaf buffer of its neighbours' kind is placed beside one of them on the same parent, so that its
+latency is theirs. Reset and scan enable leaves are added in the same way. The new flops are spliced into
+the location-ordered snake of the released chains, each after the last flop of its clock domain that
+comes before it, and the seven cut points are slid so that the eight chains differ by one flop at most.
+The changed nets are then routed and repaired with the released cells untouched, fill is placed again and
+the layout is routed in detail.
+
+The steps are run by the make targets below, and each runs the steps before it.
+
+.. table:: ECO steps
+
+   ==========================================  ==================================================================
+   Target                                      Work
+   ==========================================  ==================================================================
+   ``make eco-src``                            patched copy of the sources
+   ``make eco-synth``                          resynthesis of the copy
+   ``make eco-patch``                          plan of the edits from the resynthesized and the released
+                                               netlists, and the edits on the routed database
+   ``make eco-repair``                         global routes and repair of the changed nets
+   ``make eco-route``                          fill and detailed routing
+   ``make eco-final``, ``eco-gds``,            final netlist, GDS and hand-off views by the release's own
+   ``eco-views``                               rules
+   ``make eco-checks``                         scan flush and self-test against stuck cells on the ECO's final
+                                               netlist
+   ==========================================  ==================================================================
+
+14.4 Sign-off
+-------------
+
+Release 1.2 has a sign-off configuration of its own, ``signoff/dewarp_surround.toml``, with the locked
+limits of release 1.1. It reads the design description of the patched copy, and its frozen table holds
+the pins, their order, the outline, the placement and the clock tree to the routed layout of release 1.1.
+Only the fill, the new leaf buffers (``eco_leaf_*``), the color register and the sampler's absent flags
+may differ. The configuration sets the goals below.
+
+.. table:: Goals of the release 1.2 sign-off
+
+   ===================================  ===============  ==============================================
+   Figure                               Goal             Basis
+   ===================================  ===============  ==============================================
+   Setup slack                          >= 0.425 ns      release 1.1 (run S16) less 50 ps
+   Hold slack                           >= 0.107 ns      release 1.1 (run S16) less 50 ps
+   ``frame_cycles`` of ``+test=frame``  2,450,463        release 1.1, unchanged
+   Cells added                          <= 600           twice the patch's estimate
+   ===================================  ===============  ==============================================
