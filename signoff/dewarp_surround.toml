@@ -169,12 +169,14 @@ macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.08
 # ----------------------------------------------------------------------
 
 # The ECO adds cells on release 1.1's routed database and moves none of them. The new registers hang on
-# new leaves beside their neighbours, and fill gives way in the gaps that the new cells take
+# new leaves beside their neighbours. Six hold cells of scan links that the spliced chains no longer
+# use drive nothing and are removed.
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "eco_leaf_*", "u_regs.border_color*", "u_sampler.*absent*"]
-reason = "fill cells are placed again after the new cells; eco_leaf_* are the new clock, reset and scan enable leaf buffers, each a copy of a neighbouring leaf on the same parent; the color register and the sampler's absent flags are the new sinks"
+except = ["eco_leaf_*", "u_regs.border_color*", "u_sampler.*absent*",
+          "hold18868", "hold20295", "hold21088", "hold22031", "rebuffer8277", "rebuffer8278"]
+reason = "eco_leaf_* are the new clock, reset and scan enable leaf buffers, each a copy of a neighbouring leaf on the same parent, and the color register and the sampler's absent flags are the new sinks of the clock tree; hold18868, hold20295, hold21088, hold22031 and the inverter pair rebuffer8277 and rebuffer8278 padded scan links that the slid cut points replaced, and drive nothing after the splice"
 
 # ----------------------------------------------------------------------
 # Targets of the ECO

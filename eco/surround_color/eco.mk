@@ -56,7 +56,7 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 
 ECO_BASE_ODB = $(FLOW_DIR)/6_final.odb
 ECO_PLAN     = $(ECO_FLOW)/eco_plan.tcl
-export ECO_BASE_ODB ECO_PLAN ECO_FLOW
+export ECO_BASE_ODB ECO_PLAN ECO_FLOW ECO_DIR
 
 define eco_layout
 	@mkdir -p $(ECO_FLOW)
@@ -81,14 +81,14 @@ $(ECO_FLOW)/7_1_patch.odb $(ECO_FLOW)/7_1_patch.def $(ECO_FLOW)/7_1_patch.v $(EC
 	@grep -E "^(eco|scan chain)" $(ECO_FLOW)/7_1_patch.log
 
 $(ECO_BUILD)/stamps/repair: flow-always $(ECO_FLOW)/7_1_patch.odb
-	$(call stamp,$(ECO_FLOW)/7_1_patch.odb $(ECO_PLAN) $(ECO_DIR)/eco_repair.tcl $(ECO_SETTINGS),)
+	$(call stamp,$(ECO_FLOW)/7_1_patch.odb $(ECO_PLAN) $(ECO_DIR)/eco_repair.tcl $(ECO_DIR)/eco_hold.tcl $(ECO_SETTINGS),)
 
 $(ECO_FLOW)/7_2_repair.odb: $(ECO_BUILD)/stamps/repair
 	$(call eco_layout,$(ECO_DIR)/eco_repair.tcl,7_2_repair)
 	@grep -E "^(eco|stage)" $(ECO_FLOW)/7_2_repair.log
 
 $(ECO_BUILD)/stamps/route: flow-always $(ECO_FLOW)/7_2_repair.odb
-	$(call stamp,$(ECO_FLOW)/7_2_repair.odb $(ECO_DIR)/eco_route.tcl $(ECO_SETTINGS),)
+	$(call stamp,$(ECO_FLOW)/7_2_repair.odb $(ECO_PLAN) $(ECO_DIR)/eco_route.tcl $(ECO_DIR)/eco_hold.tcl $(ECO_SETTINGS),)
 
 $(ECO_FLOW)/5_2_route.odb: $(ECO_BUILD)/stamps/route
 	$(call eco_layout,$(ECO_DIR)/eco_route.tcl,5_2_route)
@@ -123,7 +123,7 @@ eco-views: eco-gds
 # Scan flush on the ECO's final netlist, with the chain lengths that the patch printed, and the
 # self-test against stuck cells on it
 eco-checks: eco-gds
-	$(ECO_MAKE) scan-flush bist-fault-final
+	$(ECO_MAKE) scan-flush bist-fault-final fourstate-netlist
 
 eco-clock-report: eco-final
 	$(ECO_MAKE) clock-report
@@ -134,7 +134,13 @@ eco-views-check: eco-views
 eco-picture: eco-final
 	$(ECO_MAKE) FINAL_DEF=$(ECO_FLOW)/6_final.def final-picture
 
-.PHONY: eco
+.PHONY: eco eco-signoff
 eco: eco-gds
+
+# The ECO's layout, views and own checks, every check of the command on its configuration, then the
+# hand-off views against that run's timing
+eco-signoff: eco-views eco-checks eco-clock-report
+	$(SIGNOFF) run $(ECO_CONFIG)
+	$(MAKE) eco-views-check
 
 endif

@@ -260,6 +260,13 @@ foreach round {1 2 3 4 5 6 7 8} {
     $inst setPlacementStatus PLACED
   }
 }
+# The read-back's calibration term stands at the calibration store's done flag, whose long net to the
+# register block has no room for a second branch (run E3: 357 fF against 300)
+set anchor [inst_of eco_read_calibration]
+set box [[driver_of [[$anchor findITerm B] getNet]] getBBox]
+$anchor setLocation [$box xMax] [$box yMin]
+$anchor setPlacementStatus PLACED
+
 foreach {tie load} $tie_loads {
   set box [$load getBBox]
   $tie setLocation [$box xMax] [$box yMin]

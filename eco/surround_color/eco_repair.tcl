@@ -9,6 +9,7 @@ set load_corners $repair_corners
 source flow/load.tcl
 
 read_db $::env(ECO_FLOW)/7_1_patch.odb
+source $::env(ECO_DIR)/eco_hold.tcl
 
 set_mode func
 read_built_mode func
@@ -51,51 +52,19 @@ report_stage patched
 
 # Released cells keep their size and place, so repair buffers and sizes only the patch's cells and
 # nets; the new registers' flags and colors reach across the die
-foreach inst $released {
-  $inst setDoNotTouch 1
-}
-
-# Only nets with a new cell on them are repaired; the others keep their released buffering
-set touched_nets [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM"} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set touched_nets [$iterm getNet] 1
-    }
-  }
-}
-set relinked [open $::env(ECO_FLOW)/7_1_relinked.txt]
-foreach name [split [string trim [read $relinked]] "\n"] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    fail "no relinked scan net $name"
-  }
-  dict set touched_nets $net 1
-}
-close $relinked
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched_nets $net]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-puts "eco repair: [dict size $touched_nets] nets touched by new cells"
+hold_released $released
 
 # The colors and flags run across the die to up to 60 loads; strong buffers carry them in fewer
 # stages, and hold repair pads with delay cells, each worth several small buffers
 set_dont_use [concat $layout_dont_use sg13g2_buf_1 sg13g2_buf_2]
-repair_design
+
+# The sign-off extracts the slow corner with 12 % more capacitance than the flow's estimate of a new
+# route (run E3: a new branch on cal_reg_done read 357 fF against 300), so repair keeps 20 % in hand
+repair_design -cap_margin 20 -slew_margin 20
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $routed_hold_margin
 repair_timing -setup -setup_margin $setup_margin
-foreach inst $released {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+free_released $released
 
 set result [follow_edits]
 puts "eco route: repair cells placed and routed, $result"

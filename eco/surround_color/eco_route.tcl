@@ -9,6 +9,7 @@ set load_corners $repair_corners
 source flow/load.tcl
 
 read_db $::env(ECO_FLOW)/7_2_repair.odb
+source $::env(ECO_DIR)/eco_hold.tcl
 
 set_mode func
 read_built_mode func
@@ -57,9 +58,52 @@ foreach round {1 2 3} {
 
 write_db $::env(ECO_FLOW)/5_2_route.odb
 
+# ----------------------------------------------------------------------
+# Hold on extracted wires
+# ----------------------------------------------------------------------
+
+# The estimates before routing left new scan links between neighbouring new flops 10 ps or more under
+# the sign-off's hold (run E3); as in the release, hold is repaired once more on the extracted wires,
+# here on the patch's nets and the relinked scan nets alone, and the changed nets are routed again.
+# The flow's timer read these links 50 to 60 ps above the sign-off (run E4), so the margin is the
+# release's 0.15 ns plus 0.06 ns.
+set eco_hold_margin [expr {$routed_hold_margin + 0.06}]
 read_scan_modes
 extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
 report_stage routed
+
+source $::env(ECO_PLAN)
+set new_registers [dict create]
+foreach flop $eco_flops {
+  dict set new_registers [lindex $flop 0] 1
+}
+set released {}
+foreach inst [$block getInsts] {
+  if {[string match eco_* [$inst getName]] || [dict exists $new_registers [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend released $inst
+  }
+}
+hold_released $released
+remove_fillers
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+global_route -end_incremental
+free_released $released
+foreach inst $released {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $drc_report \
+  -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
+write_db $::env(ECO_FLOW)/5_2_route.odb
+
+extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+report_stage routed_repaired
 
 set report [open $drc_report]
 set markers [regexp -all -line {^violation type} [read $report]]
