@@ -131,8 +131,13 @@ eco-clock-report: eco-final
 eco-views-check: eco-views
 	$(ECO_MAKE) views-check
 
+# The ECO's picture marks every cell that it added to release 1.1's layout
 eco-picture: eco-final
-	$(ECO_MAKE) FINAL_DEF=$(ECO_FLOW)/6_final.def final-picture
+	python3 $(ECO_DIR)/new_cells.py $(FLOW_DIR)/6_final.def $(ECO_FLOW)/6_final.def $(ECO_FLOW)/new_cells.txt
+	PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_PNG=$(ECO_FLOW)/layout_eco.png PICTURE_RESOLUTION=4.0 \
+	  PICTURE_MARK=$(ECO_FLOW)/new_cells.txt $(PICTURE_RUN) $(ECO_DIR)/eco_picture.tcl > $(ECO_FLOW)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/picture.log; exit 1; }
+	@grep "^picture" $(ECO_FLOW)/picture.log
 
 .PHONY: eco eco-signoff
 eco: eco-gds
