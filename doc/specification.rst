@@ -1619,8 +1619,10 @@ The steps are run by the make targets below, and each runs the steps before it.
    ``make eco-route``                          fill and detailed routing
    ``make eco-final``, ``eco-gds``,            final netlist, GDS and hand-off views by the release's own
    ``eco-views``                               rules
-   ``make eco-checks``                         scan flush and self-test against stuck cells on the ECO's final
-                                               netlist
+   ``make eco-checks``                         scan flush, self-test against stuck cells and four-state run on
+                                               the ECO's final netlist
+   ``make eco-signoff``                        the steps above, the whole sign-off run of release 1.2 and the
+                                               views check against it
    ==========================================  ==================================================================
 
 14.4 Sign-off
@@ -1629,8 +1631,9 @@ The steps are run by the make targets below, and each runs the steps before it.
 Release 1.2 has a sign-off configuration of its own, ``signoff/dewarp_surround.toml``, with the locked
 limits of release 1.1. It reads the design description of the patched copy, and its frozen table holds
 the pins, their order, the outline, the placement and the clock tree to the routed layout of release 1.1.
-Only the fill, the new leaf buffers (``eco_leaf_*``), the color register and the sampler's absent flags
-may differ. The configuration sets the goals below.
+Only the new leaf buffers (``eco_leaf_*``), the color register and the sampler's absent flags, which are
+new sinks of the clock trees, and six released hold cells of scan links that the slid cut points replaced
+may differ (run Q7). The configuration sets the goals below.
 
 .. table:: Goals of the release 1.2 sign-off
 

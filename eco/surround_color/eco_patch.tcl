@@ -24,7 +24,14 @@ proc master {name} {
   return $master
 }
 
+# Layout names keep the netlist's escaped brackets, as the released registers' do, so that the
+# extracted parasitics and the sign-off's netlist name the new registers alike
+proc layout_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc add_inst {master_name name} {
+  set name [layout_name $name]
   if {[$::block findInst $name] ne "NULL"} {
     fail "instance $name exists already"
   }
@@ -49,7 +56,7 @@ proc output_net {inst pin} {
   }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [add_net "[regsub {\$.*} [$inst getName] {}]_$pin"]
+    set net [add_net "[regsub -all {[\\\[\]]} [regsub {\$.*} [$inst getName] {}] _]_$pin"]
     $iterm connect $net
   }
   return $net
@@ -65,7 +72,7 @@ proc driver_of {net} {
 }
 
 proc inst_of {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [layout_name $name]]
   if {$inst eq "NULL"} {
     fail "no instance $name in the released layout"
   }
@@ -143,6 +150,9 @@ foreach cell $eco_cells {
 # The sampler's and the warp's flags come from a register of the same clock a few cells away, so each
 # reaches its 30 gates through one delay cell, which holds them all where hold repair would pad each
 # D pin
+# Nets whose pins change without a new cell on them; their wires are routed again with the others
+set relinked {}
+
 set flag_delays [dict create sampler 1 warp 1]
 set patch_count 0
 set patch_anchors {}
@@ -214,6 +224,7 @@ foreach patch $eco_mux_patches {
   lassign $patch mux_name flag_pin level value_pin complement
   set mux [inst_of $mux_name]
   set flag_iterm [$mux findITerm $flag_pin]
+  lappend relinked [[$flag_iterm getNet] getName] [[[$mux findITerm $value_pin] getNet] getName]
   $flag_iterm disconnect
   $flag_iterm connect [ref_net [list tie $level] $mux]
   set value_iterm [$mux findITerm $value_pin]
@@ -629,13 +640,15 @@ proc port_driver_pin {port} {
 }
 
 set changed 0
-set relinked {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set previous [behind_port [[$block findBTerm "scan_in\[$chain\]"] getNet]]
   foreach flop $chains($chain) {
     set scan_in [$flop findITerm SCD]
     if {[$scan_in getNet] eq "NULL" || ![fed_by [$scan_in getNet] $previous]} {
       set old [$scan_in getNet]
+      if {$old ne "NULL"} {
+        lappend relinked [$old getName]
+      }
       $scan_in disconnect
       $scan_in connect $previous
       lappend relinked [$previous getName]
@@ -652,6 +665,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {$pin eq ""} {
       fail "scan_out\[$chain\] has no buffer"
     }
+    lappend relinked [[$pin getNet] getName]
     $pin disconnect
     $pin connect $previous
     lappend relinked [$previous getName]
@@ -672,9 +686,10 @@ if {[catch {check_placement -verbose} result]} {
   fail "placement is not legal: $result"
 }
 puts "eco patch: [llength $eco_added] cells added, [llength $removed] removed"
-# Scan links that changed end on released flops: repair must see their nets, which carry no new cell
+# Scan links and merged muxes change nets that carry no new cell: repair and routing must see them. A
+# net that the splice removed is gone by now
 set out [open $::env(ECO_FLOW)/7_1_relinked.txt w]
-puts $out [join [lsort -unique $relinked] "\n"]
+puts $out [join [lmap name [lsort -unique $relinked] {expr {[$block findNet $name] eq "NULL" ? [continue] : $name}}] "\n"]
 close $out
 write_db $::env(ECO_FLOW)/7_1_patch.odb
 write_def $::env(ECO_FLOW)/7_1_patch.def

@@ -32,7 +32,7 @@ foreach layer [lsort [array names route_adjustment]] {
 source $::env(ECO_PLAN)
 set new_registers [dict create]
 foreach flop $eco_flops {
-  dict set new_registers [lindex $flop 0] 1
+  dict set new_registers [string map {[ \\[ ] \\]} [lindex $flop 0]] 1
 }
 set released {}
 foreach inst [$block getInsts] {
@@ -42,6 +42,31 @@ foreach inst [$block getInsts] {
     lappend released $inst
   }
 }
+# Every net whose pins changed loses its released wires, which would otherwise keep their branches to
+# pins that moved to another net, and is routed again from its pins
+set changed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" || [$inst getPlacementStatus] eq "FIRM"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set changed [$iterm getNet] 1
+    }
+  }
+}
+set relinked [open $::env(ECO_FLOW)/7_1_relinked.txt]
+foreach name [split [string trim [read $relinked]] "\n"] {
+  dict set changed [$block findNet $name] 1
+}
+close $relinked
+set stripped 0
+foreach net [dict keys $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+}
+puts "eco route: wires of $stripped changed nets removed"
+
 set result [follow_edits]
 puts "eco route: patched nets routed, $result"
 report_stage patched

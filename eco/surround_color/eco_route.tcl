@@ -75,13 +75,19 @@ report_stage routed
 source $::env(ECO_PLAN)
 set new_registers [dict create]
 foreach flop $eco_flops {
-  dict set new_registers [lindex $flop 0] 1
+  dict set new_registers [string map {[ \\[ ] \\]} [lindex $flop 0]] 1
 }
+# Every routed cell stays where it is, new ones too, so that only the hold cells need places and wires;
+# the nets that a hold cell splits lose their old wires and are routed again
 set released {}
+set locked {}
+set before [dict create]
 foreach inst [$block getInsts] {
-  if {[string match eco_* [$inst getName]] || [dict exists $new_registers [$inst getName]]} continue
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
+  dict set before [$inst getName] 1
+  if {[$inst getPlacementStatus] ne "PLACED" || [string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+  if {![string match eco_* [$inst getName]] && ![dict exists $new_registers [$inst getName]]} {
     lappend released $inst
   }
 }
@@ -91,9 +97,21 @@ global_route -start_incremental
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
+set split 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr split
+    }
+  }
+}
+puts "eco route: $split split nets to route again"
 global_route -end_incremental
 free_released $released
-foreach inst $released {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 filler_placement $fill_cells
