@@ -72,6 +72,15 @@ report was replaced by the next run).
    B6     calibration loads behind the window      bench, mutants  -       -      -       -         -    -           ``14_bench_time.rst``
    S16    ``make signoff``, clean ``1dd10b5``      whole sign-off  +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
    S17    release bars on S16's checkout           release         +0.47   0      +0.16   0         0    1.22        ``12_release_1_1.rst``
+   Q1     first ECO patch, early equiv and rtl     equiv, rtl      -       -      -       -         -    -           ``15_surround_eco.rst``
+   Q2     locator roots by constant nets           equiv, rtl      -       -      -       -         -    -           ``15_surround_eco.rst``
+   Q3     roots without select, merged mux         equiv, rtl      -       -      -       -         -    -           ``15_surround_eco.rst``
+   Q4     port buffers kept on the chains          equiv, rtl      -       -      -       -         -    -           ``15_surround_eco.rst``
+   Q5     first ECO route, 656 cells added         detailed route  -       -      -       0         0    -           ``15_surround_eco.rst``
+   Q6     repair on the patch's nets, 429 cells    sign-off part   +0.47   0      +0.09   0         0    -           ``15_surround_eco.rst``
+   Q7     extracted hold repair, 543 cells         sign-off part   +0.47   0      +0.11   0         0    -           ``15_surround_eco.rst``
+   Q8     new registers' names escaped             sign-off part   +0.47   0      +0.11   0         0    -           ``15_surround_eco.rst``
+   Q9     Q8 layout, ``--record`` of release 1.2   whole sign-off  @@Q9@@
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given

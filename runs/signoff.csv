@@ -15,3 +15,19 @@ dewarp,setup_slack_ns,0.474713
 dewarp,synth_cells,55608
 dewarp,timed_endpoints,84706
 dewarp,wire_length_um,4.58829e+06
+dewarp_surround,bench_frame_cycles,2.45046e+06
+dewarp_surround,bench_virus_end_ns,968488
+dewarp_surround,bench_virus_start_ns,918488
+dewarp_surround,cell_area_um2,1.22869e+06
+dewarp_surround,core_area_um2,5.07798e+06
+dewarp_surround,die_area_um2,5.27753e+06
+dewarp_surround,excepted_endpoints,972
+dewarp_surround,exceptions,18
+dewarp_surround,hold_slack_ns,0.10818
+dewarp_surround,max_delays_ns,8.333
+dewarp_surround,period_ns,8.333
+dewarp_surround,power_mw,122.715
+dewarp_surround,setup_slack_ns,0.47466
+dewarp_surround,synth_cells,55926
+dewarp_surround,timed_endpoints,85164
+dewarp_surround,wire_length_um,4.75113e+06

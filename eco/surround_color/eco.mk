@@ -125,6 +125,13 @@ eco-views: eco-gds
 eco-checks: eco-gds
 	$(ECO_MAKE) scan-flush bist-fault-final fourstate-netlist
 
+# The ECO's final netlist proved register by register against the patched RTL, by the word-level
+# netlist and the stages of its resynthesis
+.PHONY: eco-equivalence
+eco-equivalence: eco-final $(ECO_SYNTH_NETLIST)
+	$(MAKE) ECO_STAGE=equivalence FLOW_DIR=$(ECO_SYNTH) DESIGN_JSON=$(ECO_SRC)/design.json \
+	  EQUIV_NETLIST=$(ECO_FLOW)/6_final.v equivalence
+
 eco-clock-report: eco-final
 	$(ECO_MAKE) clock-report
 

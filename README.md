@@ -11,6 +11,44 @@ even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scal
 
 ## Status
 
+### Release 1.2
+
+Release 1.2 adds `BORDER_COLOR` (address 0x000D), a programmable color that replaces the black of absent
+cores, absent samples and pixels whose source lies outside the grid (Dewarper Specification, section 14).
+It is built as an ECO on the routed layout of release 1.1: `rtl/` still holds release 1.1, and
+`eco/surround_color/` holds the change as patches of the RTL, model, bench and cases, which make applies
+to a copy under `build/` and resynthesizes with the released script, and the scripted ECO stages on
+release 1.1's routed database. Its own sign-off configuration, `signoff/dewarp_surround.toml`, includes
+the same locked limits and holds the layout to release 1.1's by a `[frozen]` table. @@STATUS12@@
+
+Changes from release 1.1 to 1.2:
+
+- `BORDER_COLOR`, reset to zero by `rst_core_n` alone, used without a shadow by the sampler (absent
+  cores), the locator (absent samples) and the warp (pixels outside the grid); an ended window's
+  unsampled rows stay black. Every value has the new color from the first window whose `pix_sof` is
+  accepted after the write's `reg_ack` (Dewarper Interface, sections 4.2 and 5).
+- The layout adds 543 cells and moves none: 40 register flops (30 color bits, 10 absent flags of the
+  sampler) with the decode from the resynthesized netlist, one AND-OR gate at each changed D pin, 32
+  gates at the locator's sample value, 18 new clock, reset and scan enable leaves beside full ones, and
+  the repair of the new nets. The chains take the new flops in their snake and hold 1,143 to 1,144 flops.
+  The early equivalence check, the failed attempts and their fixes are in `runs/15_surround_eco.rst`.
+- The bench sets a color in its frame, windows, span, fold, resets and registers runs, still 11 runs
+  (Design Review, section 2, cases E1 to E5).
+- `make fourstate-netlist` runs the four-state reset check on a routed netlist (release 1.1's and the
+  ECO's).
+
+The table holds release 1.2's targets against run @@RUN12@@, beside release 1.1's figures of S16.
+
+| Target | Required | Release 1.2 | Release 1.1 (S16) | Source |
+|---|---|---|---|---|
+@@TABLE12@@
+
+What stays open in release 1.2:
+
+@@OPEN12@@
+
+### Release 1.1
+
 Release 1.1 is commit `1dd10b5`, and the block is **signed off** there. Run S16, `make signoff` on a fresh
 clone of that commit with an empty `build/`, rebuilt the layout, the hand-off views and the project's
 checks from the committed files and ended **SIGNOFF PASS**, with every figure of `runs/signoff.csv`
@@ -142,7 +180,7 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check and of the global route overflow check, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage` (the test command of CI) |
+| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check and of the global route overflow check, the unit benches, the self-test against stuck cells, `signoff run --only lock,design,bench,mutants,coverage`, and the patched design and bench of release 1.2 (`--only design,bench`) (the test command of CI) |
 | `make ci-flow` | synthesis through placement with scan, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check |
 | `make equivalence` | the placed netlist proved equal to the RTL at every output and macro pin, and every register's next state proved against the word-level netlist of synthesis; `EQUIV_NETLIST=build/flow/6_final.v` proves the final netlist, and `make equivalence-test` shows both jobs failing on a faulty product register |
 | `make flow` | the whole layout to `build/flow/6_final.gds`; the global route stage fails on any overflow, and `make global-route-check-test` shows that check failing on run S6's last route |
@@ -154,7 +192,9 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make clock-density` | the clock tree's power in 20 um bins over the die and along each memory's pin side, from the final DEF and the last sign-off run |
 | `make run-pictures` | the layout picture and the drop maps into `runs/`, from a sign-off run's folder (`SIGNOFF_RUN_DIR`) and a final DEF (`FINAL_DEF`); `make ir-maps-test` shows the maps failing on bad input |
 | `make ir-maps`, `make virus-activity` | the drop map of each rail, and the units' power, the occupancy of the locator and sampler and the toggle rates of the arithmetic's operands on the power workload, from the last whole sign-off run, and `python3 scripts/ir_hotspots.py` names the drop's hot spots; `make virus-activity-test` shows the second failing on activity without the divisor |
-| `make signoff` | `make flow`, the views, the project's checks, the whole `signoff run`, then the views check against that run |
+| `make signoff` | `make flow`, the views, the project's checks, the whole `signoff run`, then the views check against that run, for release 1.1 and then for release 1.2 (`make eco-signoff`) |
+| `make eco` | release 1.2: the patched copy (`eco-src`), its resynthesis (`eco-synth`), the ECO stages on release 1.1's routed database (`eco-patch`, `eco-repair`, `eco-route`) and the release's final and GDS steps, in `build/eco/surround_color/` |
+| `make eco-views`, `eco-checks`, `eco-equivalence`, `eco-picture` | release 1.2's hand-off views; scan flush, self-test against stuck cells and four-state run on its final netlist; its final netlist proved against the patched RTL; its layout picture with the added cells marked |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
 
@@ -162,7 +202,8 @@ with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 |---|---|
 | `doc/` | specification (the plan, with floorplan and clocking), interface, integration notes, design review |
 | `model/` | bit-exact reference model, frame-time model, bank check |
-| `rtl/` | one module per file; `dewarp.sv` is the top |
+| `rtl/` | one module per file; `dewarp.sv` is the top (release 1.1) |
+| `eco/surround_color/` | release 1.2: patches of the RTL, model, bench and cases, and the ECO's scripts and make rules |
 | `tb/`, `tests/` | top-level testbench; unit benches, scan, four-state and stuck-cell benches, generated and failing cases |
 | `constraints/` | SDC by clock and interface, one case-analysis file per mode |
 | `flow/`, `scripts/` | layout stages as Tcl and Python; the project's own checks |
