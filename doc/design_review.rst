@@ -156,8 +156,8 @@ A bench run is named by its plusarg (``+test=frame`` and so on), and a unit benc
 Release 1.2 gives a programmable color, ``BORDER_COLOR``, wherever release 1.1 gives zero for want of
 data, and is built as an ECO on the routed layout of release 1.1 (Dewarper Specification, section 14).
 Cases E1 to E5 are the faults found in its first plan. The last column names the bench runs and the
-sign-off checks of the ECO that cover each case, all of which passed in run Q9 (run records, section 15). The faults are
-listed below.
+sign-off checks of the ECO that cover each case, all of which passed in run Q9 (run records, Release
+1.2: the surround color ECO). The faults are listed below.
 
 .. table:: Faults of the release 1.2 plan and their coverage
 

@@ -1645,3 +1645,8 @@ may differ (run Q7). The configuration sets the goals below.
    ``frame_cycles`` of ``+test=frame``  2,450,463        release 1.1, unchanged
    Cells added                          <= 600           twice the patch's estimate
    ===================================  ===============  ==============================================
+
+Run Q9, the configuration's first whole run, on the ECO layout of commit ``5c92d03``, ended SIGNOFF PASS
+with every goal met: setup +0.475 ns, hold +0.108 ns, 2,450,463 frame cycles and 543 cells added (6 hold
+cells of replaced scan links removed, none moved). Its other figures, and the views check that is still
+open, are in the run records (Release 1.2: the surround color ECO).

@@ -63,7 +63,7 @@ every released cell locked. Fill is removed for that and placed again before rou
    Run   Change                                              Added  Setup     Hold     Sign-off checks
    ====  ==================================================  =====  ========  =======  =============================
    Q5    first route, repair on the whole design             656    -         -        not run
-   Q6    strong locator gates, one delay cell a flag, repair 429    +0.4747   +0.0907  frozen, electrical fail
+   Q6    strong locator gates, a delay cell a flag, repair   429    +0.4747   +0.0907  frozen, electrical fail
          only on nets with a new cell
    Q7    read-back term at the done flag, hold repaired on   543    +0.4747   +0.1119  slack, electrical, frozen
          extracted wires with a 0.21 ns margin                                         pass; parasitics fail
@@ -133,8 +133,84 @@ changed. The ECO's final netlist shifts 512 or 513 bits through each chain (``ma
    5 to 7   1,138                      1,143
    =======  =========================  ======================
 
-4. Not covered here
-===================
+4. Whole sign-off run Q9
+========================
 
-The figures of the whole sign-off run (Q8) and of the clean ``make signoff`` follow in section 5 once
-they exist; until then this record holds only the partial runs above.
+Q9 ran ``signoff run signoff/dewarp_surround.toml --record`` on Q8's layout (commit ``5c92d03``), the
+configuration's first whole run, which wrote its 16 figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed; placement: frozen.except allows 6 changes; clock_tree: 47
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed; 584 of 31117 compare points rest on 20000 random cycles
+   PASS  goals        7 of 7 items passed
+   figures: ... power_mw=122.71 period_ns=8.333 setup_slack_ns=0.47466 hold_slack_ns=0.10818 ...
+   SIGNOFF PASS dewarp_surround: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The table compares the ECO with release 1.1 (run S16).
+
+.. table:: Release 1.1 and the ECO
+
+   ==============================  =======================  =======================
+   Figure                          Release 1.1 (S16)        Release 1.2 (Q9)
+   ==============================  =======================  =======================
+   Cells placed                    71,400                   71,937
+   Cells added, removed, moved     -                        543, 6, 0
+   Nets rerouted                   -                        1,069
+   Setup, func and mbist, slow     +0.475 ns                +0.475 ns
+   Hold, every mode, fast          +0.157 ns                +0.108 ns
+   Setup, func, typical, fast      -                        +2.570, +3.186 ns
+   Power on the workload           122.4 mW                 122.7 mW
+   Worst drop VDD, VSS             0.567 %, 0.564 %         0.572 %, 0.566 %
+   Scan chains                     1,138 to 1,139           1,143 to 1,144
+   Wire length                     4.59 m                   4.75 m
+   Port skew, clock slew           0.156 ns, 121.0 ps       0.226 ns, 121.0 ps
+   DRC markers (main rules), LVS   0, 13 of 13              0, 13 of 13
+   ==============================  =======================  =======================
+
+``make eco-equivalence`` proved the ECO's final netlist against the word-level netlist of the patched
+RTL's synthesis: 31,180 register compare points and 3,733 design points. ``make eco-checks`` flushed all
+eight chains (512 or 513 bits intact), passed the self-test against stuck cells from unknown and two random
+starts, and the four-state run on the netlist.
+
+``make eco-views-check`` after Q9 passed the abstract, the port lists and the timing models of all three
+corners, and the netlist with the hand-off SPEF and SDC at the slow corner, then failed at the typical one:
+
+.. code-block:: text
+
+   netlist func typ: worst setup +2.594 ns, sign-off +2.570 ns, out_ready to u_warp.u_output.fill_level[3]$_DFF_PN0_/D
+   views check: func typ setup differs from the sign-off by +0.024 ns
+   views check: FAIL
+
+The path starts at an input whose budget counts from a register at the clock's mean arrival; the sign-off
+took ``u_value_ring.queue_tail[1]`` there. With ``make -k`` the other steps ran too: 6 of the 12 mode and
+corner pairs pass; func and mbist read setup 24 ps (typical) and 33 ps (fast) above the sign-off on the
+same path, shift and capture 12 ps at the slow corner on ``rst_core_n`` to a reset pin; hold agrees within
+1 ps in every pair. In release 1.1 (S16) every pair agreed within 9 ps. The likely cause is the register
+that each session takes at the mean arrival, which the 40 new sinks and 18 leaves moved; it was not traced,
+and the views check stays open for release 1.2.
+
+5. Clean ``make signoff`` and release bars
+==========================================
+
+S18 ran ``make signoff THREADS=8`` on a fresh clone of ``5c92d03`` beside the lock, with an empty
+``build/``, in 40.5 minutes. It rebuilt release 1.1's layout, views and checks, whose sign-off run ended
+SIGNOFF PASS (31 checks, record 18 of 18, faults 5 of 5) and whose views check passed, then the ECO from
+the rebuilt database, its views and checks, and its sign-off run:
+
+.. code-block:: text
+
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS dewarp_surround: 31 passed; not applicable: rebuilt, levels, faults
+   figures: ... power_mw=122.71 period_ns=8.333 setup_slack_ns=0.47466 hold_slack_ns=0.10818 ...
+   views check: func typ setup differs from the sign-off by +0.024 ns
+   views check: FAIL
+
+Every figure of the ECO equals Q9's, so the ECO stages rebuild the same layout from a clean checkout. The
+ECO's views check failed as after Q9 (section 4), so ``make signoff`` ended with exit status 2.
+
+S19 ran ``signoff run signoff/dewarp_surround.toml --release`` and S20 ``signoff run signoff/dewarp.toml
+--release`` on the same checkout. Both ended SIGNOFF PASS, S20 with its seven faults planted and caught.
+The ECO's configuration lists no fault of its own, and its views check stays open.

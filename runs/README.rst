@@ -80,7 +80,10 @@ report was replaced by the next run).
    Q6     repair on the patch's nets, 429 cells    sign-off part   +0.47   0      +0.09   0         0    -           ``15_surround_eco.rst``
    Q7     extracted hold repair, 543 cells         sign-off part   +0.47   0      +0.11   0         0    -           ``15_surround_eco.rst``
    Q8     new registers' names escaped             sign-off part   +0.47   0      +0.11   0         0    -           ``15_surround_eco.rst``
-   Q9     Q8 layout, ``--record`` of release 1.2   whole sign-off  @@Q9@@
+   Q9     Q8 layout, ``--record`` on ``5c92d03``   whole sign-off  +0.47   0      +0.11   0         0    1.23        ``15_surround_eco.rst``
+   S18    ``make signoff``, clean ``5c92d03``      whole sign-off  +0.47   0      +0.11   0         0    1.23        ``15_surround_eco.rst``
+   S19    release bars, release 1.2 on S18         release         +0.47   0      +0.11   0         0    1.23        ``15_surround_eco.rst``
+   S20    release bars, release 1.1 on S18         release         +0.47   0      +0.16   0         0    1.22        ``15_surround_eco.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given

@@ -7,7 +7,7 @@ onto a 256 x 256 grid by a walk over the core lattice's triangles, corrects the 
 even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scaler at 120 MHz. It holds
 16 SRAM macros and 55,608 standard cells as synthesized.
 
-![Routed layout, 2.71 x 1.95 mm](runs/layout.png)
+![Routed layout of release 1.2, 2.71 x 1.95 mm, the cells that the ECO added marked by red crosses](runs/layout_eco.png)
 
 ## Status
 
@@ -19,7 +19,26 @@ It is built as an ECO on the routed layout of release 1.1: `rtl/` still holds re
 `eco/surround_color/` holds the change as patches of the RTL, model, bench and cases, which make applies
 to a copy under `build/` and resynthesizes with the released script, and the scripted ECO stages on
 release 1.1's routed database. Its own sign-off configuration, `signoff/dewarp_surround.toml`, includes
-the same locked limits and holds the layout to release 1.1's by a `[frozen]` table. @@STATUS12@@
+the same locked limits and holds the layout to release 1.1's by a `[frozen]` table.
+
+Release 1.2 is commit `5c92d03`. Run Q9, the whole sign-off run of its configuration on the ECO layout,
+ended **SIGNOFF PASS** and wrote the configuration's figures to `runs/signoff.csv`; every goal of the ECO
+holds: setup +0.475 ns and hold +0.108 ns against +0.425 and +0.107 ns, 543 cells added of at most 600,
+none moved, frame time unchanged. Run S18, `make signoff` on a fresh clone of `5c92d03` with an empty
+`build/`, rebuilt both releases and ended SIGNOFF PASS for each configuration (release 1.1: 31 checks,
+record 18 of 18, faults 5 of 5; release 1.2: 31 checks, record 18 of 18, every figure equal to Q9's). Run
+S19, `signoff run signoff/dewarp_surround.toml --release` on that checkout, passed the release bars, and
+run S20, `signoff run signoff/dewarp.toml --release`, passed release 1.1's bars again with every fault
+planted (7 of 7).
+
+The ECO's hand-off views do not pass `make eco-views-check`, so S18's `make signoff` ended with an error:
+the abstract, the port lists and the timing models of all three corners pass, but the final netlist with
+the hand-off SPEF and SDC reads setup 12 to 33 ps above the sign-off run (limit 10 ps) in 6 of its 12
+pairs of mode and corner (func and mbist at typical and fast, on `out_ready` to
+`u_warp.u_output.fill_level[3]`; shift and capture at slow, on `rst_core_n` to a reset pin), all paths
+whose budgets count from the clock's mean arrival; hold agrees within 1 ps everywhere. Release 1.2 is
+therefore **not signed off** as a whole: both sign-off configurations pass, and the views check stays open
+(listed below). Release 1.1 (commit `1dd10b5`) stays signed off as it was.
 
 Changes from release 1.1 to 1.2:
 
@@ -37,15 +56,44 @@ Changes from release 1.1 to 1.2:
 - `make fourstate-netlist` runs the four-state reset check on a routed netlist (release 1.1's and the
   ECO's).
 
-The table holds release 1.2's targets against run @@RUN12@@, beside release 1.1's figures of S16.
+The table holds release 1.2's targets against run Q9 (`runs/15_surround_eco.rst`), beside release 1.1's figures of S16.
 
 | Target | Required | Release 1.2 | Release 1.1 (S16) | Source |
 |---|---|---|---|---|
-@@TABLE12@@
+| Setup, slow corner, all modes | >= +0.425 ns (S16 less 50 ps) | +0.475 ns (func, mbist) | +0.475 ns | Q9, slack; goals |
+| Hold, every mode and corner | >= +0.107 ns (S16 less 50 ps) | +0.108 ns (every mode, fast) | +0.157 ns | Q9, slack; goals |
+| Cells added | <= 600; none moved | 543 added, 6 removed (hold cells of replaced scan links), 0 moved, 0 resized; 1,069 nets rerouted | - | Q9, frozen; goals |
+| Pins, pin order, outline, placement, clock tree | unchanged but the listed cells | unchanged; 40 new sinks and 18 new leaf buffers listed | - | Q9, frozen |
+| Frame time, reference lens map | 2,450,463 cycles | 2,450,463 cycles | 2,450,463 cycles | Q9, bench and gate-level runs; goals |
+| Static IR drop on the power workload | <= 1.6 % a rail | VDD 0.572 % (6.86 mV), VSS 0.566 % (6.80 mV); maps `runs/ir_eco_*.png` | VDD 0.567 %, VSS 0.564 % | Q9, ir; `make eco` maps |
+| Power on the workload | recorded | 122.7 mW, 61.2 mW of it in the macros (typical corner, an estimate for the idle ports) | 122.4 mW | Q9, power |
+| Cells, utilization | - | 71,937 placed, 58.1 % | 71,400, 57.9 % | Q9, placement |
+| Scan | 8 chains within one flop, flushed on the final netlist | 1,143 to 1,144 flops, all 8 intact | 1,138 to 1,139 | patch log; `make eco-checks` |
+| Self-test (March C-) on the final netlist | passes; finds stuck cells | passes from all ones and three random starts; macros 12 to 15 fail with stuck cells, 0 to 11 pass | same | Q9, gatesim; `make eco-checks` |
+| Four-state run on the final netlist | no control output unknown after reset | none | none | `make eco-checks` (`fourstate-netlist`) |
+| Equivalence with the patched RTL | proved | equiv 6 of 6, rtl 7 of 7 (584 points on random cycles), `make eco-equivalence` proves all 9,163 flip-flops and latches (31,180 register points) | see release 1.1 | Q9, equiv and rtl; `make eco-equivalence` |
+| Coverage, mutants | >= 90 %; >= 85 % and 70 % | 98.68 % lines, 97.87 % branches; 93 %, 75 % | 98.67 %, 97.85 %; 93 %, 75 % | Q9, coverage and mutants |
+| Port register skew, clock slew | <= 0.5 ns; <= 150 ps | 0.226 ns; 121.0 ps | 0.156 ns; 121.0 ps | Q9, clocks |
+| Routing, DRC, LVS | clean; no marker; clean | clean, 4.75 m of wire; 0 markers of the main rules; 13 of 13 | 4.59 m; 0; 13 of 13 | Q9, routing, drc and lvs |
+| Hand-off views | built by make and read back | **not met**: abstract, port lists and the models of all three corners pass; the netlist with SPEF and SDC passes 6 of 12 mode and corner pairs and reads setup 12 to 33 ps above the sign-off in the others (limit 10 ps) | passed (S16) | `make eco-views-check` after Q9, run with `-k` |
+| Bench time | <= 40 s | 42 s in Q9's bench check (11 runs); see release 1.1 for this machine's repeats | see below | Q9, bench |
 
 What stays open in release 1.2:
 
-@@OPEN12@@
+- `make eco-views-check` fails in 6 of the 12 mode and corner pairs of the netlist with the hand-off SPEF
+  and SDC, whose setup reads 12 to 33 ps above the sign-off run (limit 10 ps), on port and reset paths
+  whose budgets count from the clock's mean arrival; the models, the abstract, every hold figure and the
+  other six pairs pass. The likely cause, the register that each session takes at the mean arrival after
+  the 40 new sinks, was not traced in this release, so `make signoff` ends with an error after both sign-off
+  runs have passed.
+- The sampler's absent flag without the line match (a hand-made mutant, not one of the sign-off's draw)
+  survives the bench: it colors only the zero that a row's first visit writes, which the bench's ended
+  windows never leave behind.
+- The bench sets a color in one nonzero value besides zero for the warp's site, so a color bit stuck where
+  that value also has it is not caught there (the other sites use other values).
+- Hold stands 1 ps above the ECO's goal (+0.108 ns against +0.107 ns), on new scan links in the register
+  block; the flow's timer reads such links 50 to 60 ps above the sign-off.
+- Everything listed open for release 1.1 below stays open for 1.2.
 
 ### Release 1.1
 
