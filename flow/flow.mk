@@ -331,9 +331,13 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_WORK)/$(DESIGN_TOP)_%_tabled.lib $(VIE
 	@cat $(VIEWS_WORK)/align_$*.log
 	@mv $@.tmp $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl $(SDC_ALL)
+# A mode's constraints are written with every corner's hand-off parasitics loaded (run V7)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl $(SDC_ALL) \
+                                  $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(c).spef)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=mode VIEW_MODE=$* $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views_$*_sdc.log 2>&1 || { tail -30 $(FLOW_DIR)/views_$*_sdc.log; exit 1; }
+	@if grep -E '$(TIMER_MESSAGES)' $(FLOW_DIR)/views_$*_sdc.log; then echo "views: the timer warned"; exit 1; fi
+	@grep -E "^stage" $(FLOW_DIR)/views_$*_sdc.log
 
 .PHONY: views
 views: $(VIEW_FILES)

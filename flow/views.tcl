@@ -13,6 +13,13 @@ set view $::env(VIEW)
 if {$view in {corner flat}} {
   set load_corners [list $::env(VIEW_CORNER)]
 }
+
+# A mode's constraints serve every corner: they are written with all three corners loaded, each with
+# its hand-off parasitics, so that each port budget's reference register is the one nearest the mean
+# arrival at every corner (run V7)
+if {$view eq "mode"} {
+  set load_corners {slow typ fast}
+}
 source flow/load.tcl
 
 read_db $::env(FLOW_DIR)/6_final.odb
@@ -117,9 +124,44 @@ if {$view eq "flat"} {
 
 if {$view eq "mode"} {
   set mode $::env(VIEW_MODE)
-  extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+  foreach corner $load_corners {
+    read_spef -corner $corner $views/${top}_$corner.spef
+  }
   read_built_mode $mode
   write_sdc $views/${top}_$mode.sdc
+
+  # With several corners loaded, write_sdc names the slow corner's cell library in each driving cell,
+  # which no other corner has: the driving cells name the cell alone, as a one-corner session writes
+  set input [open $views/${top}_$mode.sdc]
+  set text [read $input]
+  close $input
+  regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+  regsub -all -line {^# libraries: .*$} $text "# corners: $load_corners, each with its hand-off parasitics" text
+  if {[regexp -- {-library } $text]} {
+    fail "$views/${top}_$mode.sdc still names a cell library"
+  }
+  set output [open $views/${top}_$mode.sdc w]
+  puts -nonewline $output $text
+  close $output
+
+  # Each clock's reference register and its distance from the mean register arrival at each corner
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set found [::clock_arrival::sinks $name]
+    if {![dict size $found]} {
+      continue
+    }
+    set pin [lindex [at_mean_arrival $name] end]
+    set offsets {}
+    foreach corner $load_corners {
+      if {![dict exists $found $corner $pin]} {
+        fail "clock $name: reference [get_full_name $pin] has no arrival at $corner"
+      }
+      set mean [::clock_arrival::mean [dict get $found $corner]]
+      lappend offsets [format "%s %+.1f ps" $corner [expr {1000.0 * ([dict get $found $corner $pin] - $mean)}]]
+    }
+    puts "stage views_$mode: clock $name reference [get_full_name $pin], from the mean arrival [join $offsets {, }]"
+  }
 
   # The derates hold early and late paths apart, which the sign-off times on chip variation with the
   # common clock path's pessimism removed; write_sdc leaves the analysis type out
