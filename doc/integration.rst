@@ -425,6 +425,17 @@ refer each outside delay to the clock pin of one register inside the block, whic
 arrival, so they serve the timing of the block's own netlist. Constraints for the models come from
 section 5.
 
+Each mode's SDC is written with the slow, typical and fast corners loaded, each with its hand-off SPEF,
+and names for each clock the register whose arrival lies nearest the clock's mean register arrival at
+all three corners at once. Since release 1.2.1 that register lies within 1.5 ps of the mean at every
+corner, in both releases' views (run V7), so one SDC serves all three SPEFs. Before, the SDC was written
+with the slow corner alone and the layout tool's own extraction, and for release 1.2 it named a
+``clk_core`` register that arrives 22.5 ps (typical) and 31.5 ps (fast) before the mean: a chip that
+timed release 1.2's netlist with those files saw the ``out_*``, ``scan_*`` and reset paths up to 33 ps
+better than the block's sign-off (run V6). The register is named by the ``-reference_pin`` option of each
+``set_input_delay`` and ``set_output_delay``. A chip that times the block's netlist keeps it, and one
+that times the models needs none, since a model's clock tree arcs give the mean arrival itself.
+
 10.2 Views read back
 --------------------
 
@@ -447,7 +458,9 @@ in the functional mode. The pin is unused in that mode.
 Since run V3 the views' SPEF is extracted as the sign-off extracts, with the technology LEF's cut
 resistance. With the views' own parasitics and constraints the final netlist has a worst setup slack of
 +0.474 ns at the slow corner in ``func`` and ``mbist`` and a worst hold slack of +0.157 ns at the fast
-corner, and every mode and corner lies within 9 ps of run C4, whose layout release 1.1 keeps.
+corner, and every mode and corner lies within 9 ps of run C4, whose layout release 1.1 keeps. With the
+SDC written at all three corners (release 1.2.1), every mode and corner lies within 3 ps of run S20, the
+sign-off run of release 1.1's layout on the release 1.2 checkout (run V7).
 
 11. Release 1.2
 ===============
@@ -474,3 +487,10 @@ The hand-off of release 1.2 is the set of views of section 10.1, with the same n
 ECO's routed layout. ``make eco-views`` writes them into ``build/eco/surround_color/views`` and
 ``make eco-gds`` the merged GDS into ``build/eco/surround_color/flow/6_final.gds``, and
 ``make eco-views-check`` reads them back as section 10.2 describes.
+
+Release 1.2.1 keeps release 1.2's layout, so its GDS, LEF, netlist and SPEF are those of release 1.2.
+Its SDC of each mode names other reference registers (section 10.1), and its timing models, which are
+aligned to the netlist timed with the functional SDC, are written again. With them the final netlist
+lies within 1 ps of the ECO's sign-off run Q9 in every mode and corner (run V7), where release 1.2's
+files lay up to 33 ps above it in 6 of the 12 pairs. The chip should take release 1.2.1's SDC and
+Liberty files in place of release 1.2's.

@@ -1650,3 +1650,49 @@ Run Q9, the configuration's first whole run, on the ECO layout of commit ``5c92d
 with every goal met: setup +0.475 ns, hold +0.108 ns, 2,450,463 frame cycles and 543 cells added (6 hold
 cells of replaced scan links removed, none moved). Its other figures, and the views check that is still
 open, are in the run records (Release 1.2: the surround color ECO).
+
+14.5 Release 1.2.1
+------------------
+
+Release 1.2.1 keeps the function and the layout of release 1.2. It changes the hand-off constraints and
+the ECO's testbench and cases.
+
+Each mode's hand-off SDC is written with all three corners loaded, each with its hand-off parasitics, so
+that the register that stands for a clock's mean arrival in the port budgets lies within 1.5 ps of the
+mean at every corner (Dewarper Integration Notes, section 10.1). Release 1.2's SDC was written at the
+slow corner alone and named a register up to 31.5 ps off the mean at the fast corner (runs V6 and V7).
+
+The patched testbench's ``span`` run gains a window between the span's frames and the quarter map: the
+first 8 rows of the top left map, which lie wholly off the grid, with ``BORDER_COLOR`` at the windows
+run's color inverted. The warp, which gives the color itself to every pixel off the grid, then shows each
+of bits 29 to 0 at both levels across the runs, as the sampler and the locator already did. The case
+generator ``tests/cases/make_bench_cases.py`` of the patched copy checks this for each of the three
+places: it inverts one bit of one place's color at a time, recomputes the rows that each run compares with
+the model, and requires that for every place, bit and level some run's rows change. Without the new window
+the check names the 13 bits that are low in the windows run's color as never shown high by the warp.
+
+The table lists the hand-made mutants of the surround logic, simulated outside the sign-off on copies of
+the patched RTL with the patched bench (run B7).
+
+.. table:: Hand-made mutants of the surround logic
+
+   =====  ===================================================  ==================================================
+   No.    Change                                               Result
+   =====  ===================================================  ==================================================
+   H1     The sampler's absent flag taken without the line     Not caught: no run fails, and no input can show
+          match (``issue & ~sampled``)                         it. The flag then also marks the cores that a
+                                                               lattice row's first visit writes before their
+                                                               line has come, and colors them. Every such core
+                                                               is written again on the visit of its own line
+                                                               before the row counts as complete, and the value
+                                                               ring returns zero for every row that is not
+                                                               complete (section 7.2), the rows of a window that
+                                                               ended early included (section 6.4). The ring slot
+                                                               that a row's first visit shares with the row 24
+                                                               below belongs to a row under ``base``, whose
+                                                               samples are absent by the span rule (section 6.2).
+                                                               The mutant is therefore equivalent at the ports.
+   H2     Bit 1 of the warp's color held low (a bit that the   Caught by ``+test=span`` (rows 0 to 7 of the top
+          windows run's color has low)                         left map in the inverted color); ``+test=windows``
+                                                               and ``+test=frame`` pass with it.
+   =====  ===================================================  ==================================================

@@ -9,11 +9,12 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
    localparam int ADDRESS_CALIBRATION = 'h1000;
  
    localparam logic [31:0] ID_VALUE      = 32'h4457_0001;
-@@ -45,6 +46,13 @@
+@@ -45,6 +46,14 @@
    localparam int STATUS_FRAME_BUSY  = 10;
    localparam logic [31:0] STATUS_STICKY = 32'h0000_000F;
  
-+  // border colors (the same as in make_bench_cases.py)
++  // border colors (the same as in make_bench_cases.py); COLOR_FRAME is
++  // COLOR_WINDOWS inverted and COLOR_SPAN is COLOR_FOLD inverted
 +  localparam logic [31:0] COLOR_WINDOWS = 32'h2B56_9BC9;
 +  localparam logic [31:0] COLOR_FRAME   = 32'h14A9_6436;
 +  localparam logic [31:0] COLOR_FOLD    = 32'h3E11_F21F;
@@ -23,7 +24,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
    // lens maps, CU CV K0 K1 K2 (the same terms as in make_bench_cases.py)
    localparam int LENS_REFERENCE    = 0;
    localparam int LENS_TOP          = 1;
-@@ -69,35 +77,41 @@
+@@ -69,35 +78,43 @@
    };
  
    // expected row CRC tables
@@ -47,7 +48,8 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
 +  localparam int TABLE_TOP_GAIN           = 7;
 +  localparam int TABLE_QUARTER            = 8;
 +  localparam int TABLE_REFERENCE_COLOR    = 9;
-+  localparam int TABLES                   = 10;
++  localparam int TABLE_TOP_LEFT_INVERSE   = 10;
++  localparam int TABLES                   = 11;
 +
 +  // The bench runs from the project root on the patched copy of the sources.
 +  localparam string CASES = "build/eco/surround_color/src/tests/cases/";
@@ -71,7 +73,8 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
 +    {CASES, "bench_fold_color_crc.hex"},
 +    {CASES, "bench_top_gain_crc.hex"},
 +    {CASES, "bench_quarter_crc.hex"},
-+    {CASES, "reference_color_crc.hex"}
++    {CASES, "reference_color_crc.hex"},
++    {CASES, "bench_top_left_inverse_crc.hex"}
    };
  
 -  localparam string REFERENCE_CALIBRATION = "tests/cases/reference_calibration.hex";
@@ -90,7 +93,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
  
    // pixel patterns
    localparam int PATTERN_TEST    = 0;
-@@ -789,6 +803,7 @@
+@@ -789,6 +806,7 @@
      check_register(ADDRESS_STATUS, 32'h0, 32'h0000_070F, label);
      check_register(ADDRESS_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, label);
      check_lens(LENS_REFERENCE, label);
@@ -98,7 +101,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
      if (first_index >= 0) begin
        check_calibration(first_index, label);
        check_calibration(first_index + 2, label);
-@@ -889,6 +904,7 @@
+@@ -889,6 +907,7 @@
    task automatic run_frame();
      logic [31:0] status;
      load_table(TABLE_REFERENCE);
@@ -106,7 +109,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
      load_calibration_file(REFERENCE_CALIBRATION);
      power_up();
      check_lens(LENS_REFERENCE, "lens reset values");
-@@ -909,6 +925,13 @@
+@@ -909,6 +928,13 @@
      wait_feed_idle("reference window and the lines after line 511");
      note($sformatf("%0d lines after line 511 sent by frame 0 row %0d", EXTRA_LINES, frame_rows[0]));
      reg_write(ADDRESS_CONTROL, 32'h0);
@@ -120,7 +123,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
      wait_rows(0, OUTPUT_SIZE, "reference frame");
      $display("FIGURE frame_cycles %0d", last_pixel_cycle - window_start_cycle);
      check_register(ADDRESS_FRAME_COUNT, 32'd1, 32'hFFFF_FFFF, "frame count");
-@@ -932,10 +955,12 @@
+@@ -932,10 +958,12 @@
      poll_status(STATUS_BIST_DONE, 1'b1, 2000, "self-test after the lines beyond the window");
      wait_feed_idle("lines after line 511 during the self-test");
      check_register(ADDRESS_BIST_RESULT, 32'h0000_FFFF, 32'hFFFF_FFFF, "self-test with lines beyond the window");
@@ -135,7 +138,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
      reg_write(ADDRESS_CONTROL, CONTROL_RUN);
      queue_lines(WINDOW_LINES + 2 * EXTRA_LINES, EXTRA_LINES, 1'b0);
      queue_window(WINDOW_LINES);
-@@ -1073,7 +1098,10 @@
+@@ -1073,7 +1101,10 @@
    // ==========================================================================
  
    task automatic run_registers();
@@ -147,7 +150,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
      logic [31:0] previous;
      logic [31:0] busy;
      int          index;
-@@ -1085,6 +1113,7 @@
+@@ -1085,6 +1116,7 @@
      check_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset value");
      check_register(ADDRESS_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, "FRAME_COUNT reset value");
      check_lens(LENS_REFERENCE, "lens reset values");
@@ -155,7 +158,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
  
      // unmapped addresses
      foreach (unmapped[item]) begin
-@@ -1098,6 +1127,7 @@
+@@ -1098,6 +1130,7 @@
      check_register(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after unmapped writes");
      check_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after unmapped writes");
      check_lens(LENS_REFERENCE, "lens after unmapped writes");
@@ -163,7 +166,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
  
      // read-only registers and field widths
      reg_write(ADDRESS_ID, 32'h0);
-@@ -1126,6 +1156,17 @@
+@@ -1126,6 +1159,17 @@
      check_register(ADDRESS_LENS + 4, 32'h00AA_AAAA, 32'hFFFF_FFFF, "LENS_K2 width");
      set_lens(LENS_REFERENCE);
      check_lens(LENS_REFERENCE, "lens restored");
@@ -181,7 +184,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
  
      // both entries of one calibration word, and the last core
      foreach (calibration[entry]) begin
-@@ -1201,14 +1242,19 @@
+@@ -1201,14 +1245,19 @@
  
    task automatic run_windows();
      logic [31:0] status;
@@ -205,7 +208,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
      expect_frame(2, TABLE_TOP, FIRST_ROWS);
      reg_write(ADDRESS_CONTROL, CONTROL_RUN);
  
-@@ -1230,8 +1276,9 @@
+@@ -1230,8 +1279,9 @@
      reg_write(ADDRESS_STATUS, 32'h1 << STATUS_FRAME_ERROR);
  
      // Window 1 is sampled with other gains, so a frame 1 made from window 0
@@ -217,7 +220,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
      load_calibration(0, 15);
  
      // Window 1 waits behind frame 0, so pix_ready falls within a few lines.
-@@ -1306,8 +1353,9 @@
+@@ -1306,8 +1356,9 @@
      if (access_done) begin
        fail($sformatf("register access completed across a register reset, read %08x (step %0d)", value, step));
      end
@@ -229,7 +232,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
      check_register(ADDRESS_CONTROL, CONTROL_RUN, 32'hFFFF_FFFF,
                     $sformatf("CONTROL kept by a register reset (step %0d)", step));
    endtask
-@@ -1324,6 +1372,8 @@
+@@ -1324,6 +1375,8 @@
      #(step * core_period + 0.37);
      pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
      queue_window(WINDOW_LINES);
@@ -238,7 +241,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
      poll_status(STATUS_FRAME_ERROR, 1'b1, 200, $sformatf("pixel reset, %s", label));
      if (frames_started != frame + 1) begin
        fail($sformatf("pixel reset restarted the output frame, %s", label));
-@@ -1350,11 +1400,15 @@
+@@ -1350,11 +1403,15 @@
        if (!access_done || value !== ID_VALUE) begin
          fail($sformatf("read held over a core reset returned %08x (done %0b), %s", value, access_done, label));
        end
@@ -254,7 +257,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
  
      // The other gains make stale core values or tiles show in the next frame.
      if (step % 2 == 0) begin
-@@ -1372,6 +1426,7 @@
+@@ -1372,6 +1429,7 @@
      load_calibration_file(BENCH_CALIBRATION);
      power_up();
      check_reset_values("reset values after power-up", -1);
@@ -262,16 +265,18 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
      set_lens(LENS_TOP);
      expect_frame(0, TABLE_TOP, FIRST_ROWS);
      reg_write(ADDRESS_CONTROL, CONTROL_RUN);
-@@ -1448,7 +1503,7 @@
+@@ -1448,8 +1506,9 @@
      logic [31:0] status;
      int          frame;
      load_table(TABLE_LIMIT);
 -    load_table(TABLE_BEYOND);
 +    load_table(TABLE_BEYOND_COLOR);
      load_table(TABLE_QUARTER);
++    load_table(TABLE_TOP_LEFT_INVERSE);
      load_calibration_file(BENCH_CALIBRATION);
      power_up();
-@@ -1460,10 +1515,12 @@
+     set_lens(LENS_LIMIT);
+@@ -1460,10 +1519,12 @@
      wait_rows(0, FIRST_ROWS, "span at the limit");
      check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "span at the limit");
  
@@ -285,7 +290,28 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
      reg_write(ADDRESS_CONTROL, CONTROL_RUN);
      queue_window(WINDOW_LINES);
      wait_rows(frames_started, FIRST_ROWS, "span one row beyond");
-@@ -1482,6 +1539,10 @@
+@@ -1474,6 +1535,20 @@
+     reg_write(ADDRESS_STATUS, 32'h1 << STATUS_SPAN_ERROR);
+     check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "span_error cleared");
+ 
++    // The first rows of the top left map lie wholly off the grid, where the
++    // warp gives the color itself. They take the windows run's color
++    // inverted, so that the warp shows every bit of the color at both levels.
++    stop_feed();
++    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
++    set_lens(LENS_TOP_LEFT);
++    reg_write(ADDRESS_BORDER, COLOR_FRAME);
++    frame = frames_started;
++    expect_frame(frame, TABLE_TOP_LEFT_INVERSE, FIRST_ROWS);
++    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
++    queue_window(WINDOW_LINES);
++    wait_rows(frame, FIRST_ROWS, "top left map in the inverted color");
++    check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "top left map in the inverted color");
++
+     // The quarter map shows the whole window at one pixel per sensor pixel
+     // and refills its tiles on every output row. The sampler waits at line
+     // 199 until the span leaves lattice row 0, then writes the low end of
+@@ -1482,6 +1557,10 @@
      stop_feed();
      pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
      load_calibration_file(LOW_CALIBRATION);
@@ -296,7 +322,7 @@ diff -ruN a/tb/dewarp_tb.sv b/tb/dewarp_tb.sv
      set_lens(LENS_QUARTER);
      frame = frames_started;
      expect_frame(frame, TABLE_QUARTER, QUARTER_ROWS);
-@@ -1497,11 +1558,14 @@
+@@ -1497,11 +1576,14 @@
    // ==========================================================================
  
    task automatic run_fold();
