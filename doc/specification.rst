@@ -1696,3 +1696,8 @@ the patched RTL with the patched bench (run B7).
           windows run's color has low)                         left map in the inverted color); ``+test=windows``
                                                                and ``+test=frame`` pass with it.
    =====  ===================================================  ==================================================
+
+Run S21, ``make signoff`` on a fresh clone of commit ``e88bd5f``, ended SIGNOFF PASS for both
+configurations with every figure of runs Q9 and S18, and both views checks passed; runs S22 and S23
+passed the release bars on the same checkout (run records, Release 1.2.1). Release 1.2.1 is commit
+``e88bd5f``.

@@ -157,3 +157,127 @@ before and after.
 Release 1.1's hold stayed at +0.457, +0.271 and +0.157 ns, equal to S20. The models of both releases
 were aligned again to the netlist with the new SDC, and each lies 10 ps below the flat figure at every
 budgeted port and reset.
+
+3. Run B7: the bench's gaps in the surround logic
+=================================================
+
+3.1 The warp's bits
+-------------------
+
+The windows run gives the warp's site (pixels off the grid) ``0x2B569BC9``, and the quarter map of the
+span run gives it zero, so 13 bits of the color (1, 2, 4, 5, 10, 13, 14, 16, 19, 21, 23, 26 and 28) were
+never shown high there. The span run now has a window between the span's frames and the quarter map:
+after a core reset, ``BORDER_COLOR`` at ``0x14A96436`` (the windows run's color inverted, the frame run's
+color) and the top left map, whose first 8 rows lie wholly off the grid, compared with
+``bench_top_left_inverse_crc.hex``.
+
+The case generator of the patched copy checks each place's bits from the model. For every run frame
+that the bench compares with a color set, it inverts one bit of one place's color (the sampler's cores,
+the locator's samples or the warp's pixels) and recomputes the rows that the run compares; a bit is shown
+at a level when some run whose color has it at that level changes. Run on commit ``e88bd5f`` (2 min 43 s):
+
+.. code-block:: text
+
+     frame, reference map: bits shown by site: core 30, sample 0, pixel 0
+     windows, bottom right map: bits shown by site: core 0, sample 30, pixel 30
+     windows, top left map: bits shown by site: core 30, sample 30, pixel 30
+     fold: bits shown by site: core 0, sample 30, pixel 0
+     span, beyond map: bits shown by site: core 0, sample 30, pixel 0
+     span, top left map: bits shown by site: core 0, sample 0, pixel 30
+     span, quarter map: bits shown by site: core 30, sample 30, pixel 30
+     ok   core: every bit of the color shown at both levels
+     ok   sample: every bit of the color shown at both levels
+     ok   pixel: every bit of the color shown at both levels
+
+With the new window taken out of the generator's list, the check fails as it should:
+
+.. code-block:: text
+
+     FAIL pixel: every bit of the color shown at both levels; not shown: 1 at 1, 2 at 1, 4 at 1, 5 at 1, 10 at 1, 13 at 1, 14 at 1, 16 at 1, 19 at 1, 21 at 1, 23 at 1, 26 at 1, 28 at 1
+   1 checks failed
+
+The other generated files are unchanged.
+
+3.2 Hand-made mutants
+---------------------
+
+Both mutants were made by hand in copies of the patched RTL and run with the patched bench, built as
+the sign-off's bench check builds it (Verilator 5.046), outside the sign-off:
+
+* H1, the sampler's absent flag without the line match (``stage_absent <= {..., issue & ~sampled}``):
+  all 11 runs pass. Dewarper Specification, section 14.5, gives the reason that no input shows it: every
+  core that a row's first visit writes before its line has come is written again on its line's visit
+  before the row counts as complete, and the ring reads zero for every row that is not complete, also
+  after a window that ended early. It stays listed as equivalent at the ports; no case from the
+  specification can leave such a value where the output reads it.
+* H2, bit 1 of the warp's color held low (``border_color[10*c +: 10] & ~(c == 0 ? 10'h002 : 10'h000)``):
+  ``+test=span`` fails at the new window (``ERROR frame 2 row 0 CRC ca5e24bf, expected 0fc518e4
+  (bench_top_left_inverse_crc.hex)``), and ``+test=windows`` and ``+test=frame`` pass, as the old bench
+  did.
+
+3.3 Sign-off's bench, coverage and mutants on the patched RTL
+-------------------------------------------------------------
+
+``signoff run signoff/dewarp_surround.toml -j 4 --only design,bench,mutants,coverage`` on commit
+``e88bd5f`` (12 min 40 s) passed every item: 11 runs of at most 12, lines 98.68 % and branches 97.87 %,
+mutants 28 of 30 over all modules (93.3 %) and 15 of 20 in control logic (75 %), the same survivors as
+release 1.2's (6, 26, 92, 99, 104, 106 and 107). The frame took 2,450,463 cycles. The run times, on a
+machine that ran a layout flow beside it:
+
+.. table:: Bench run times of run B7 (s, Verilator's wall time)
+
+   =============  ======  =============  ======
+   Run            Time    Run            Time
+   =============  ======  =============  ======
+   ``frame``      16.3    ``ignored``    3.5
+   ``windows``    14.3    ``assertion``  1.1
+   ``span``       6.6     ``stream``     0.8
+   ``resets``     3.0     ``bist``       0.7
+   ``virus``      0.6     ``fold``       0.3
+   ``registers``  0.2                    
+   =============  ======  =============  ======
+
+The runs took 48 s together (the sign-off's note), against 60 s in an earlier run of the same bench
+beside a case generation and 42 s in Q9. The span run took 6.6 s here and 8.1 s in Q9: its new window
+needs no lattice row and ends after 8 rows, too little to tell apart from the machine's load. The
+bench's aim of 40 s stays missed, as in release 1.2.
+
+4. Runs S21 to S23: release 1.2.1
+=================================
+
+S21 ran ``make signoff THREADS=8`` on a fresh clone of ``e88bd5f`` beside the lock, with an empty
+``build/``, in 56 minutes beside other runs. It rebuilt release 1.1's layout, views and checks, whose
+sign-off run ended SIGNOFF PASS and whose views check passed, then the ECO from the rebuilt database,
+its views and checks, its sign-off run and its views check, and exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  record       18 of 18 items passed
+   PASS  faults       5 of 5 items passed
+   SIGNOFF PASS dewarp_surround: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       18 of 18 items passed
+   figures: ... power_mw=122.71 period_ns=8.333 setup_slack_ns=0.47466 hold_slack_ns=0.10818 ...
+   views check: netlist func fast PASS          (and the other 23 netlist pairs of both releases)
+
+Every figure of both configurations equals run Q9's (the ECO) and S18's (release 1.1), so the flow and
+the ECO stages rebuild the same layouts from a clean checkout.
+
+S22 ran ``signoff run signoff/dewarp_surround.toml --release`` and S23 ``signoff run signoff/dewarp.toml
+--release`` on the same checkout, one after the other (20 min each). Both ended SIGNOFF PASS; S23 planted
+and caught all seven faults of release 1.1's configuration, and the ECO's configuration lists none:
+
+.. code-block:: text
+
+   S22  SIGNOFF PASS dewarp_surround: 31 passed; not applicable: rebuilt, levels, faults
+   S23  PASS  faults       7 of 7 items passed
+   S23  SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+
+5. Not checked
+==============
+
+* Hand-made mutant H1 has no run that shows it; its equivalence rests on the reasoning of section 3.2
+  and on the eleven runs that pass with it, not on a proof.
+* The timing models were aligned and compared in ``func`` alone, as in release 1.1.
+* The bench runs were timed on a machine with other runs beside them; the 40 s aim was not measured
+  alone.

@@ -84,6 +84,12 @@ report was replaced by the next run).
    S18    ``make signoff``, clean ``5c92d03``      whole sign-off  +0.47   0      +0.11   0         0    1.23        ``15_surround_eco.rst``
    S19    release bars, release 1.2 on S18         release         +0.47   0      +0.11   0         0    1.23        ``15_surround_eco.rst``
    S20    release bars, release 1.1 on S18         release         +0.47   0      +0.16   0         0    1.22        ``15_surround_eco.rst``
+   V6     ECO views' port reference traced         views only      +0.47   0      +0.11   -         -    -           ``16_release_1_2_1.rst``
+   V7     SDC at three corners, both views          views only      +0.47   0      +0.11   -         -    -           ``16_release_1_2_1.rst``
+   B7     ECO bench: warp color bits, mutants       bench, mutants  -       -      -       -         -    -           ``16_release_1_2_1.rst``
+   S21    ``make signoff``, clean ``e88bd5f``      whole sign-off  +0.47   0      +0.11   0         0    1.23        ``16_release_1_2_1.rst``
+   S22    release bars, release 1.2.1 on S21       release         +0.47   0      +0.11   0         0    1.23        ``16_release_1_2_1.rst``
+   S23    release bars, release 1.1 on S21         release         +0.47   0      +0.16   0         0    1.22        ``16_release_1_2_1.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given

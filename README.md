@@ -11,6 +11,57 @@ even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scal
 
 ## Status
 
+### Release 1.2.1
+
+Release 1.2.1 keeps release 1.2's function and layout and closes its hand-off views: each mode's SDC is
+now written with all three corners loaded, each with its hand-off SPEF, so that the register that stands
+for a clock's mean arrival in the port budgets lies within 1.5 ps of the mean at every corner. Release
+1.2's SDC named a register picked at the slow corner with the layout tool's own extraction, 22.5 ps
+(typical) and 31.5 ps (fast) before the mean of `clk_core` (runs V6 and V7, `runs/16_release_1_2_1.rst`).
+The ECO's bench shows every bit of the color at both levels at all three places, which the case
+generator now checks from the model (run B7).
+
+Release 1.2.1 is commit `e88bd5f`, and it is **signed off** as a whole. Run S21, `make signoff` on a fresh
+clone of `e88bd5f` with an empty `build/`, rebuilt both releases and ended **SIGNOFF PASS** for each
+configuration (release 1.1: 31 checks, record 18 of 18, faults 5 of 5; release 1.2.1: 31 checks, record 18
+of 18), and both views checks passed, so `make signoff` exited 0 (56 min, beside other runs). Every figure
+of both configurations equals run Q9's and S18's. Run S22, `signoff run signoff/dewarp_surround.toml
+--release`, and run S23, `signoff run signoff/dewarp.toml --release`, on the same checkout both ended
+SIGNOFF PASS, S23 with all seven faults planted and caught.
+
+| Target | Required | Release 1.2.1 | Source |
+|---|---|---|---|
+| Setup, slow corner, all modes | >= +0.425 ns | +0.475 ns (func, mbist) | S21, slack; goals |
+| Hold, every mode and corner | >= +0.107 ns | +0.108 ns (every mode, fast) | S21, slack; goals |
+| Cells added | <= 600; none moved | 543 added, 6 removed, 0 moved, 0 resized | S21, frozen; goals |
+| Frame time, reference lens map | 2,450,463 cycles | 2,450,463 cycles | S21, bench and gate-level runs |
+| Static IR drop on the power workload | <= 1.6 % a rail | VDD 0.572 %, VSS 0.566 % | S21, ir |
+| Power on the workload | recorded | 122.7 mW (typical corner; idle macro ports an estimate) | S21, power |
+| Equivalence with the patched RTL | proved | equiv 6 of 6, rtl 7 of 7 | S21 |
+| Coverage, mutants | >= 90 %; >= 85 % and 70 % | 98.68 % lines, 97.87 % branches; 93 %, 75 % | B7 |
+| Every color bit at both levels at each place | checked | core, sample and pixel: all 30 bits at 0 and 1 | B7, case generator |
+| Hand-off views | within 10 ps of the sign-off | all 12 mode and corner pairs within 1 ps; models 10 ps below the flat figures; abstract and ports pass | S21, `make eco-views-check` |
+| Release 1.1's views with the same script | within 10 ps | all 12 pairs within 3 ps | S21, `make views-check` |
+
+Changes from release 1.2 to 1.2.1:
+
+- `flow/views.tcl` writes each mode's SDC with the slow, typical and fast corners and their hand-off SPEFs
+  loaded, and drops the slow library's name that the layout tool then writes into each driving cell. The
+  SDC files and the timing models aligned to them change in both releases' views; the layouts, netlists,
+  SPEFs, abstracts and GDS do not.
+- The ECO's span run gains a window with the top left map, whose first 8 rows lie off the grid, in the
+  windows run's color inverted, so the warp's color shows every bit high and low; the bench stays at 11
+  runs. The case generator checks every place's bits by inverting them in the model, and fails without the
+  new window.
+- Hand-made mutants of the surround logic (Dewarper Specification, section 14.5): H2, a warp color bit
+  held low, is caught by the new window; H1, the sampler's absent flag without the line match, is
+  equivalent at the ports, since the ring reads zero for every row that is not complete and every
+  first-visit value is overwritten before its row completes.
+
+What stays open in release 1.2.1: the bench's 40 s aim (48 s in run B7, 42 s in Q9), the hold goal met by
+1 ps, and everything listed for release 1.2 and 1.1 below except the views check and the two bench gaps,
+which this release closes.
+
 ### Release 1.2
 
 Release 1.2 adds `BORDER_COLOR` (address 0x000D), a programmable color that replaces the black of absent
@@ -21,7 +72,7 @@ to a copy under `build/` and resynthesizes with the released script, and the scr
 release 1.1's routed database. Its own sign-off configuration, `signoff/dewarp_surround.toml`, includes
 the same locked limits and holds the layout to release 1.1's by a `[frozen]` table.
 
-Release 1.2 is commit `5c92d03`. Run Q9, the whole sign-off run of its configuration on the ECO layout,
+Release 1.2 is commit `5c92d03`; release 1.2.1 (above) replaces its hand-off SDC and models. Run Q9, the whole sign-off run of its configuration on the ECO layout,
 ended **SIGNOFF PASS** and wrote the configuration's figures to `runs/signoff.csv`; every goal of the ECO
 holds: setup +0.475 ns and hold +0.108 ns against +0.425 and +0.107 ns, 543 cells added of at most 600,
 none moved, frame time unchanged. Run S18, `make signoff` on a fresh clone of `5c92d03` with an empty
