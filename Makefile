@@ -15,18 +15,15 @@ include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
-include eco/surround_color/eco.mk
 
 # ----------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------
 
-# The project's own checks, then the bench on the RTL through the sign-off command, for release 1.1
-# and for the patched design of release 1.2
+# The project's own checks, then the bench on the RTL through the sign-off command
 .PHONY: test
-test: model-check check-floorplan-test global-route-check-test unit bist-fault eco-src
+test: model-check check-floorplan-test global-route-check-test unit bist-fault
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test
-	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench --out $(BUILD)/signoff/eco-test
 
 # Unit benches of the locator, the back end, the front end and the register block
 UNIT_BENCHES ?= locator back_end front_end calib_store ctl
@@ -44,7 +41,7 @@ unit-%:
 # ----------------------------------------------------------------------
 
 .PHONY: ci-flow early
-ci-flow: place place-def equivalence early check-floorplan
+ci-flow: place place-def equivalence early check-floorplan check-spares-test
 
 early: $(FLOW_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def
@@ -54,12 +51,10 @@ early: $(FLOW_DIR)/3_place.def
 # views against the run's timing
 # ----------------------------------------------------------------------
 
-# Release 1.1 first, whose routed database the ECO of release 1.2 starts from; one sign-off run at a time
 .PHONY: signoff
 signoff: flow views checks clock-report
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) views-check
-	$(MAKE) eco-signoff
 
 # ----------------------------------------------------------------------
 # Housekeeping

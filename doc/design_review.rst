@@ -188,3 +188,41 @@ sign-off checks of the ECO that cover each case, all of which passed in run Q9 (
           behaves as release 1.1, but ``rst_pix_n``                ``rst_core_n`` returns the color to       alone, the color read back after each).
           and ``rst_reg_n`` keep ``BORDER_COLOR``.                 zero.
    =====  ============================================  =========  ========================================  ============================================
+
+
+3. Release 2.0
+==============
+
+Release 2.0 is a new layout of release 1.2.1's function from its RTL, with islands of spare cells for
+later metal-only changes and a flow whose routed timing reads the sign-off's parasitics (Dewarper
+Specification, section 15). Cases S1 to S4 are the faults found in its plan. The last column names the
+runs and checks that cover each case (run records, Release 2.0).
+
+.. table:: Faults of the release 2.0 plan and their coverage
+
+   =====  ============================================  =========  ========================================  ============================================
+   No.    Failing case                                  Severity   Fix                                       Covered by
+   =====  ============================================  =========  ========================================  ============================================
+   S1     A drive-1 spare gate used 200 um from the     serious    Drive-2 spares where the kit has them     The spare stage's reach (150 um in band A,
+          locator net that it taps adds 0.5 to 0.6 ns              (``o21ai`` and ``xor2`` exist at drive 1  200 um in band B, measured from the island's
+          on a path, against a worst setup slack of                only), islands within 150 um in band A    middle) and ``make check-spares-final`` on
+          +0.475 ns in the locator, and a metal-only               and 200 um in band B, a design point of   the final layout; the final stage's count of
+          change can neither resize nor buffer.                    paths with at least 0.6 ns of slack and   endpoints below 0.6 ns, unit by unit (run
+                                                                   a count, unit by unit, of the endpoints   N8).
+                                                                   below it.
+   S2     Aligning the cut resistance alone leaves the  serious    The routed stages extract with the open   The flow's final figures against the
+          corner scales (1.12 and 0.88) and the layout             extraction and the LEF's cut resistance,  sign-off's in every mode and corner (run N2,
+          tool's own extraction (4.8 % high), so the               scale it by corner as the sign-off does,  and run N8 against its whole sign-off run).
+          flow would still miss the sign-off by more               and read it before the constraints.
+          than 20 ps.
+   S3     Spare flops all on ``clk_core`` and the core  serious    Each island's flops take the domain of    The spare stage's domain count and
+          reset: a fix in the pixel front end or the               the flops around it, on that domain's     ``make check-floorplan`` (the chains by
+          register port would move a flop to a full                ungated clock net and synchronized        domain); ``crossings`` on the placed and
+          leaf and between ``clk_core`` neighbours in              reset, stitched into that domain's part   final netlists.
+          the chains.                                              of the chains by location.
+   S4     Hot spots and the pin-side clock density      moderate   The largest hot-spot excess within 0.98   ``scripts/ir_hotspots.py`` and
+          had no tolerance, while repeated runs of the             mV (0.82 plus the 0.16 mV scatter); no    ``scripts/clock_density.py`` on the whole
+          same scripts differ by 0.16 mV and one                   trunk buffer in a pin strip, and the      sign-off run of release 2.0.
+          buffer's 20 um bin.                                      peak within one buffer's bin of 51.3
+                                                                   mW/mm2.
+   =====  ============================================  =========  ========================================  ============================================

@@ -494,3 +494,39 @@ aligned to the netlist timed with the functional SDC, are written again. With th
 lies within 1 ps of the ECO's sign-off run Q9 in every mode and corner (run V7), where release 1.2's
 files lay up to 33 ps above it in 6 of the 12 pairs. The chip should take release 1.2.1's SDC and
 Liberty files in place of release 1.2's.
+
+12. Release 2.0
+===============
+
+12.1 What changes for the chip
+------------------------------
+
+Release 2.0 has the function, the ports, the pins, the outline, the memories' places and the power grid
+of release 1.2.1, from a new layout: every mask changes. ``BORDER_COLOR`` behaves as section 11.1 says.
+The hand-off views have the names of section 10.1 and are written by ``make views`` from release 2.0's
+layout; they replace release 1.2.1's. The SDC of each mode is written as section 10.1 describes.
+
+12.2 Spare cells and metal-only changes
+---------------------------------------
+
+Islands of spare cells stand over the standard-cell area, so that a later fix of up to about 20 gates
+and 4 flops needs only metal and via masks. Each island (cells named ``spare_N_KIND``, ``N`` from 0) holds
+two ``sg13g2_sdfrbp_1``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_2``, an
+``sg13g2_a21oi_2``, an ``sg13g2_o21ai_1``, an ``sg13g2_mux2_2``, an ``sg13g2_xor2_1``, an ``sg13g2_buf_4``
+and its own ``sg13g2_tiehi`` and ``sg13g2_tielo``. What a metal-only change can use:
+
+* Gates: every input is tied to the island's ties (NAND, inverter, XOR and buffer inputs high, the others
+  low) and every output is open. A change cuts the tie wires it needs and wires the inputs and the
+  output; the gates and the ties are ``dont_touch`` in the layout database.
+* Flops: each is clocked by the ungated clock of the domain around its island (``clk_core``, ``clk_pix``
+  or ``clk_reg``, on that domain's leaf), takes that domain's synchronized reset, has D tied low, and sits
+  in the scan chains like any other flop, so a flop put to use keeps its clock, reset and chain.
+* Reach: the islands were placed so that every standard cell has an island within 150 um (band A) or
+  200 um (band B), Manhattan, from the island's middle; the final layout's exceptions are listed in the
+  README.
+* Slack: a spare gate used at that distance adds some 0.5 to 0.6 ns to a path at the slow corner, so the
+  design point is a fix on paths with at least 0.6 ns of setup slack. The final flow stage counts, unit by
+  unit, the endpoints below that slack.
+
+A spare flop's Q reaches only the next flop's scan input, and its D is tied low, so the chip's tests see
+it as one more flop of its chain: the chain lengths of section 7 include the spare flops.

@@ -811,7 +811,8 @@ arrive within 0.067 ns of it in the functional mode (limit 0.5 ns, 0.6 ns on ``c
 ---------
 
 Full scan replaces every flop with ``sg13g2_sdfrbp_1`` after the floorplan. Eight chains are stitched by
-location after the first global placement, balanced to within one flop, with the domains following each
+location after the first global placement (from release 2.0 after the repairs of detailed placement, with
+the spare flops among the others, section 15.2), balanced to within one flop, with the domains following each
 other in the order ``clk_reg``, ``clk_core``, ``clk_pix``, so the few links between domains run only where
 a crossing bound already holds. No chain ends on a synchronizer's first stage. The chains shift at
 20 MHz on ``clk_core`` with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low.
@@ -987,6 +988,8 @@ sized its 2.50 x 1.79 mm. The locator at ``TRIANGLES = 1`` would still give 52,0
 frame goal (section 7.3). After the clock trees, hold repair and routing, the layout of run S4 holds
 68,805 cells of 1,198,424 um2 besides the fill, and cells and macros take 57.5 % of the core
 (placement check).
+
+From release 2.0 the standard-cell area also holds islands of spare cells (section 15.2).
 
 11.2 Tiers and bands
 --------------------
@@ -1378,7 +1381,11 @@ power.
 13. Freeze
 ==========
 
-The RTL is frozen at commit ``a7fbb35``, and the layout outline at commit ``a3cabc9`` (section 11.1). After
+From release 2.0 the RTL is frozen at the commit that applied release 1.2.1's patches to ``rtl/``
+(section 15.1), and the rule below holds for it as it held for the first freeze. The outline stays that
+of commit ``a3cabc9``.
+
+The RTL was first frozen at commit ``a7fbb35``, and the layout outline at commit ``a3cabc9`` (section 11.1). After
 the freeze the RTL changes only for a reason given by a report, a review or a failing test: a finding in
 a sign-off or layout report, a fault in the design review (Design Review, section 1), or a testbench,
 unit bench or project check that fails on the frozen RTL. The change names that reason.
@@ -1701,3 +1708,57 @@ Run S21, ``make signoff`` on a fresh clone of commit ``e88bd5f``, ended SIGNOFF 
 configurations with every figure of runs Q9 and S18, and both views checks passed; runs S22 and S23
 passed the release bars on the same checkout (run records, Release 1.2.1). Release 1.2.1 is commit
 ``e88bd5f``.
+
+
+15. Release 2.0
+===============
+
+15.1 Sources
+------------
+
+Release 2.0 carries exactly release 1.2.1's function (section 14) as a new layout of its own RTL: the
+patches of release 1.2.1's ECO were applied to ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/`` and
+committed as ordinary source, and the ECO's folder and configuration left the tree. The bench reads its
+cases from ``tests/cases/``, and ``tests/cases/make_bench_cases.py`` still writes them. The RTL freeze moved
+to that commit (section 13). Releases 1.1 and 1.2.1 stay buildable from their own commits (README).
+
+15.2 Spare cells
+----------------
+
+Islands of spare cells stand over the standard-cell area so that a later fix of up to about 20 gates and
+4 flops needs only metal and via masks (Dewarper Integration Notes, section 12.2). An island is a tie-high
+and a tie-low of its own, two ``sg13g2_sdfrbp_1``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two
+``sg13g2_inv_2``, an ``sg13g2_a21oi_2``, an ``sg13g2_o21ai_1``, an ``sg13g2_mux2_2``, an ``sg13g2_xor2_1``
+and an ``sg13g2_buf_4``, 15 cells and 283 um2 (the kit has no ``o21ai`` or ``xor2`` of drive 2).
+
+The islands are placed by the detailed placement stage (``flow/spares.tcl``), after the port buffers and
+the repairs and before the chains are stitched and the cells legalized. Sites are found by query on a 10 um
+grid: the footprint (27.84 um by three rows) on the rows, outside every memory's halo, the 60 um strip in
+front of its pins, the placement keep-outs and the channel between the bands beside the inner tiers. The
+points to reach are every placed cell (150 um in band A, 200 um elsewhere), every pin and every row point of
+the channels, less a margin of 5 um; ``scripts/spare_sites.py`` chooses the fewest sites greedily, drops the
+chosen sites that others cover, and takes a site where cells fill more than 68 % of a 60 um square only for
+points that no other site reaches (above the memories' pins such a spot is where global routing is
+tightest). Gate inputs go to the island's ties and outputs stay open; gates and ties are ``dont_touch``.
+Each flop takes the ungated clock net of its domain's reset synchronizer and the domain's synchronized
+reset, D tied low: the domain is that of the flops within 100 um, ``clk_core`` unless another domain holds
+a quarter of them, and a domain that no island takes gets the island nearest to its flops. The stitcher
+puts the spare flops into their domain's part of the chains by location.
+
+The spares' design point is a fix on paths with at least 0.6 ns of setup slack: a spare gate used 150 to
+200 um from the net it taps adds some 0.5 to 0.6 ns at the slow corner. The final stage counts the timed
+endpoints below 0.6 ns unit by unit (run records, Release 2.0). ``make check-floorplan`` holds the placed
+layout to each island's cells, the islands' numbering, their outputs and their reach, and ``make
+check-spares-final`` holds the final layout to the same and to the spares' share of at most 2.5 % of the
+placed cells. ``make spares-picture`` marks each island's middle on the layout.
+
+15.3 The flow's timer
+---------------------
+
+The routed stages (``flow/route.tcl``, ``flow/final.tcl``) write the routed DEF, extract it with the open
+extraction and the technology LEF's cut resistance (``flow/extract.tcl``, as the hand-off does), scale the
+capacitance by 1.12 at the slow corner and 0.88 at the fast one, as the sign-off does, and read it into
+every scene before the constraints, so that the port budgets' reference registers are those of the routed
+trees. Repair after routing then works on the figures that the sign-off judges: setup is repaired again on
+the routed wires (margin 0.5 ns) as well as hold (0.15 ns). The final stage reports every mode at the slow,
+typical and fast corners.

@@ -223,7 +223,12 @@ foreach inst [$block getInsts] {
 }
 
 proc drives_registers {inst} {
-  set net [[$inst findITerm X] getNet]
+  # The tree's buffers drive X; a dummy load of the tree builder drives nothing
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set net [$output getNet]
   if {$net eq "NULL"} {
     return 0
   }

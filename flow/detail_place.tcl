@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # detail_place.tcl
-# Design repair and legal placement
+# Design repair, spare islands, scan chains and legal placement
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -22,6 +22,25 @@ repair_design
 # repair mends slews on the cones that timing repair rebuilt.
 repair_timing -setup
 repair_design
+
+# ----------------------------------------------------------------------
+# Spare islands, then the chains
+# ----------------------------------------------------------------------
+
+# The islands are placed once the port buffers and the repairs stand, which are cells to reach too, and
+# the chains are stitched by location with the spare flops among the others
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set scan_family [string range $scan_flop 0 [string last _ $scan_flop]]
+foreach band {band_a band_b} {
+  set property [odb::dbStringProperty_find $block "${band}_boxes"]
+  if {$property eq "NULL"} {
+    fail "3_global.odb holds no boxes of $band"
+  }
+  set band_boxes($band) [$property getValue]
+}
+source flow/spares.tcl
+source flow/stitch.tcl
 
 detailed_placement
 optimize_mirroring

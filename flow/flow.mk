@@ -49,7 +49,7 @@ SDC_capture   = constraints/clocks_scan.sdc constraints/mode_capture.sdc constra
 MODES         = func mbist shift capture
 SDC_ALL       = $(sort $(foreach m,$(MODES),$(SDC_$(m))))
 
-export DESIGN_TOP FLOW_DIR SIGNOFF_DIR CORNER TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB MACRO_LIBS RC_SETTINGS RC_RULES THREADS
+export DESIGN_TOP FLOW_DIR SIGNOFF_DIR CORNER TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB MACRO_LIBS RC_SETTINGS RC_RULES THREADS EXTRACT_TOOL
 export LIBS_slow LIBS_fast LIBS_typ
 export RTL_FILES RTL_INCLUDES
 
@@ -147,13 +147,15 @@ $(STAMPS)/global: flow-always $(FLOW_DIR)/2_grid.odb
 
 $(FLOW_DIR)/3_global.odb: $(STAMPS)/global
 	$(call run_layout,flow/global_place.tcl,3_global)
-	@grep -E "^(band|read registers|scan chain)" $(FLOW_DIR)/3_global.log
+	@grep -E "^(band|read registers)" $(FLOW_DIR)/3_global.log
 
 $(STAMPS)/place: flow-always $(FLOW_DIR)/3_global.odb
-	$(call stamp,$(FLOW_DIR)/3_global.odb flow/detail_place.tcl flow/settings.tcl flow/load.tcl $(SDC_func),)
+	$(call stamp,$(FLOW_DIR)/3_global.odb flow/detail_place.tcl flow/spares.tcl flow/stitch.tcl scripts/spare_sites.py \
+	  flow/settings.tcl flow/load.tcl $(SDC_func),)
 
 $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(STAMPS)/place
 	$(call run_layout,flow/detail_place.tcl,3_place)
+	@grep -E "^(spares|spare sites|scan chain)" $(FLOW_DIR)/3_place.log
 
 .PHONY: place place-def
 place: $(FLOW_DIR)/3_place.odb place-timing
@@ -164,6 +166,7 @@ place-def: $(FLOW_DIR)/3_place.def
 # ----------------------------------------------------------------------
 
 ROUTE_SETTINGS = flow/route_settings.tcl flow/settings.tcl flow/load.tcl
+ROUTED_PARASITICS = flow/parasitics.tcl flow/extract.tcl
 
 $(STAMPS)/cts: flow-always $(FLOW_DIR)/3_place.odb
 	$(call stamp,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(ROUTE_SETTINGS) $(SDC_ALL),)
@@ -190,7 +193,7 @@ $(FLOW_DIR)/5_1_global_route.odb: $(STAMPS)/global_route
 	@awk -f scripts/global_route_check.awk $(FLOW_DIR)/5_1_global_route.log || { rm -f $@; exit 1; }
 
 $(STAMPS)/route: flow-always $(FLOW_DIR)/5_1_global_route.odb
-	$(call stamp,$(FLOW_DIR)/5_1_global_route.odb flow/route.tcl $(ROUTE_SETTINGS) $(SDC_ALL),)
+	$(call stamp,$(FLOW_DIR)/5_1_global_route.odb flow/route.tcl $(ROUTE_SETTINGS) $(ROUTED_PARASITICS) $(SDC_ALL),)
 
 $(FLOW_DIR)/5_2_route.odb: $(STAMPS)/route
 	$(call run_layout,flow/route.tcl,5_2_route)
@@ -214,7 +217,7 @@ global-route-check-test:
 FINAL = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v
 
 $(STAMPS)/final: flow-always $(FLOW_DIR)/5_2_route.odb
-	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/final.tcl $(ROUTE_SETTINGS) $(SDC_func),)
+	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/final.tcl $(ROUTE_SETTINGS) $(ROUTED_PARASITICS) $(SDC_ALL),)
 
 $(FINAL) &: $(STAMPS)/final
 	$(call run_layout,flow/final.tcl,6_final)
@@ -371,6 +374,13 @@ final-picture:
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/layout.png PICTURE_RESOLUTION=4.0 \
 	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_final.log; exit 1; }
 
+# The same with a red cross at the middle of each spare island
+.PHONY: spares-picture
+spares-picture:
+	@mkdir -p $(FLOW_DIR)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/layout_spares.png PICTURE_RESOLUTION=4.0 PICTURE_SPARES=1 \
+	  $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_spares.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_spares.log; exit 1; }
+
 # ----------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ----------------------------------------------------------------------
@@ -402,9 +412,23 @@ equivalence-test: $(FLOW_DIR)/3_place.v $(SYNTH_NETLIST)
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py
 CHECK_LEFS      = $(CELL_LEF) $(MACRO_LEFS)
 
-.PHONY: check-floorplan check-floorplan-test
+.PHONY: check-floorplan check-floorplan-test check-spares-test
 check-floorplan: $(FLOW_DIR)/3_place.def
 	$(CHECK_FLOORPLAN) $(FLOW_DIR)/3_place.def flow/settings.tcl $(CHECK_LEFS)
+
+# The placed design with spare island 0 removed must fail the same check, by the missing island
+check-spares-test: $(FLOW_DIR)/3_place.def
+	sed -f tests/cases/spare_island_removed.sed $(FLOW_DIR)/3_place.def > $(FLOW_DIR)/3_place_island_removed.def
+	@! cmp -s $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place_island_removed.def || { echo "check-spares-test: the removal did not apply"; exit 1; }
+	@! $(CHECK_FLOORPLAN) $(FLOW_DIR)/3_place_island_removed.def flow/settings.tcl $(CHECK_LEFS) > $(FLOW_DIR)/check_spares_test.log
+	@grep -q "^FAIL spare island 0 is missing" $(FLOW_DIR)/check_spares_test.log
+	@grep "^FAIL" $(FLOW_DIR)/check_spares_test.log
+	@echo "check-spares-test: the layout without island 0 fails as expected"
+
+# The final layout against the spares' targets: the same check on the routed DEF
+.PHONY: check-spares-final
+check-spares-final: $(FINAL_DEF)
+	$(CHECK_FLOORPLAN) --spares-only $(FINAL_DEF) flow/settings.tcl $(CHECK_LEFS)
 
 # The kept bad layout has one fault of each kind; the check must fail on it and name all four
 check-floorplan-test:

@@ -21,6 +21,25 @@ file delete $png
 set area [list [expr {[$die xMin] / $dbu - $margin}] [expr {[$die yMin] / $dbu - $margin}] \
            [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin}]]
 
+# With PICTURE_SPARES set, a red cross marks the middle of each spare island's cells
+set islands {}
+if {[info exists ::env(PICTURE_SPARES)]} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> island]} continue
+    set box [$inst getBBox]
+    lappend xs($island) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys($island) [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  foreach island [lsort -integer [array names xs]] {
+    lappend islands [list [expr {[tcl::mathop::+ {*}$xs($island)] / [llength $xs($island)]}] \
+                          [expr {[tcl::mathop::+ {*}$ys($island)] / [llength $ys($island)]}]]
+  }
+  if {![llength $islands]} {
+    puts "picture: no spare island in $::env(PICTURE_DEF)"
+    exit 1
+  }
+}
+
 # Labels exist only in the graphical viewer, so the picture is drawn inside it. The viewer cuts each
 # memory's name to its last levels, so that name is hidden and the unit and bank are written in two lines.
 # An error inside it would leave the offscreen viewer waiting for input, so it is caught and the viewer closed.
@@ -39,6 +58,10 @@ gui::show {
       } else {
         add_label -position [list $x $y] -anchor center -color black [$inst getName]
       }
+    }
+
+    foreach island $islands {
+      add_label -position $island -anchor center -color red "+"
     }
 
     # Resolution is in um a pixel

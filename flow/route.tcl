@@ -5,15 +5,11 @@
 
 source flow/settings.tcl
 source flow/route_settings.tcl
+source flow/parasitics.tcl
 set load_corners $repair_corners
 source flow/load.tcl
 
 read_db $::env(FLOW_DIR)/5_1_global_route.odb
-
-# The functional constraints form a mode of their own, since the scan modes join them for hold
-set_mode func
-read_built_mode func
-set_macro_margins
 source $::env(RC_SETTINGS)
 set_dont_use $layout_dont_use
 
@@ -21,25 +17,31 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal
 set drc_report $::env(FLOW_DIR)/5_2_route_drc.rpt
 detailed_route -output_drc $drc_report \
   -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
-
-# Written ahead of each extraction, which drops the router's patches
 write_db $::env(FLOW_DIR)/5_2_route.odb
 
 # ----------------------------------------------------------------------
-# Repair on extracted wires
+# Repair on the sign-off's parasitics
 # ----------------------------------------------------------------------
 
-# Estimates before routing leave a few hold misses, the scan modes' among them, and loads over their
-# limit on long wires: both are repaired on the extracted wires at every mode and corner, and the
-# changed nets routed again. The scan modes' scenes must exist before the extraction, which annotates
-# only the scenes that it finds, or their nets keep their pin loads alone.
-read_scan_modes
-extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+# Estimates before routing leave setup and hold misses, the scan modes' among them, and loads over their
+# limit on long wires: all are repaired on the routed wires at every mode and corner, with the
+# parasitics that the sign-off reads, and the changed nets routed again. The parasitics come first, so
+# that the port budgets' reference registers (at_mean_arrival) are those of the routed clock trees.
+write_def $::env(FLOW_DIR)/5_2_routed.def
+extract_routed $::env(FLOW_DIR)/5_2_routed.def routed $repair_corners
+annotate_scenes routed
+
+# The functional constraints form a mode of their own, since the scan modes join them for hold
+set_mode func
+read_built_mode func
+set_macro_margins
+read_scan_modes_routed routed
 report_stage routed
 
 remove_fillers
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin $routed_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
@@ -50,8 +52,16 @@ detailed_route -output_drc $drc_report \
   -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
 write_db $::env(FLOW_DIR)/5_2_route.odb
 
-extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+write_def $::env(FLOW_DIR)/5_2_routed.def
+extract_routed $::env(FLOW_DIR)/5_2_routed.def routed_repaired $repair_corners
+annotate_scenes routed_repaired
 report_stage routed_repaired
+foreach name {routed routed_repaired} {
+  foreach corner $repair_corners {
+    file delete $::env(FLOW_DIR)/${name}_$corner.spef
+  }
+}
+file delete $::env(FLOW_DIR)/5_2_routed.def
 
 # Markers left by the router, as its report lists them
 set report [open $drc_report]

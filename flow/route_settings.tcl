@@ -9,6 +9,12 @@
 
 set repair_corners            {slow fast}
 
+# The kit's extraction rules are nominal; the sign-off and the hand-off take the slow corner with 12%
+# more capacitance and the fast one with 12% less, the spread of the kit's other rule sets
+set capacitance_scale(slow)   1.12
+set capacitance_scale(typ)    1.0
+set capacitance_scale(fast)   0.88
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
@@ -26,10 +32,11 @@ set clock_pin_radius          50.0
 # trunk buffers of the clock trees keep clear of that strip
 set clock_trunk_keepout       70.0
 
-# Sign-off extracts the slow corner with 12% more capacitance than the flow's nominal rules, which
-# cost up to 0.35 ns on long paths; setup repair keeps more than that in hand, since at 0.3 ns a
-# changed route left one memory read path 10 ps short at sign-off
-set setup_margin              0.4
+# Setup repair before routing works on estimated wires. Release 1.1 kept 0.4 ns in hand for the sign-off's
+# 12 % more capacitance at the slow corner. Release 2.0's first layout with the flow's timer aligned to the
+# sign-off (run N2) read the worst path 0.18 ns below its global-route estimate once routed, so the margin
+# is the release's goal of 0.425 ns and that 0.18 ns
+set setup_margin              0.6
 
 # Hold margins before routing; the memories' pins get 0.1 ns more, and the routed repair settles the rest.
 # The routed repair keeps 0.15 ns, since routing the hold cells takes back some 15 ps and the
@@ -40,6 +47,10 @@ set macro_setup_uncertainty   0.25
 set macro_clock_pins          {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set hold_cells                {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set routed_hold_margin        0.15
+
+# Setup repaired again on the routed wires, with the sign-off's parasitics, to the release's setup goal
+# (0.425 ns) and more: at 0.45 the repair stopped at 0.422 ns in run N2
+set routed_setup_margin       0.5
 
 # ----------------------------------------------------------------------
 # Buffer trees of test and reset nets
@@ -58,11 +69,14 @@ set reset_tree_least_sinks    16
 # ----------------------------------------------------------------------
 
 # Capacity withheld from global routing by layer; crowding Metal2 slows detailed routing most, but the
-# vertical layers also carry the crossings between the bands past the inner tiers
+# vertical layers also carry the crossings between the bands past the inner tiers. Release 1.1 withheld
+# 0.3, 0.25 and 0.05 on Metal2 to Metal4. With the surround color's RTL the last global route left a track
+# over on Metal2, Metal3 or Metal4 edges in one spot above calib_store bank 0's pins (runs N1 to N4),
+# which the power grid's via stacks already narrow, at either placement density tried
 set route_adjustment(Metal1)  0.3
-set route_adjustment(Metal2)  0.3
-set route_adjustment(Metal3)  0.25
-set route_adjustment(Metal4)  0.05
+set route_adjustment(Metal2)  0.1
+set route_adjustment(Metal3)  0.15
+set route_adjustment(Metal4)  0.0
 set route_adjustment(Metal5)  0.0
 
 set antenna_diode             sg13g2_antennanp

@@ -132,3 +132,49 @@ set scan_chain_end_clock      clk_core
 set place_density             0.65
 set macro_read_pins           {*DOUT*}
 set layout_dont_use           {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*}
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# One island: kind, cell, count and the tie that its inputs take, besides a tie-high and a tie-low of
+# its own. The kit has no o21ai or xor2 of drive 2, so those two are of drive 1.
+set spare_island              {flop sg13g2_sdfrbp_1 2 low
+                               nand sg13g2_nand2_2  2 high
+                               nor  sg13g2_nor2_2   2 low
+                               inv  sg13g2_inv_2    2 high
+                               aoi  sg13g2_a21oi_2  1 low
+                               oai  sg13g2_o21ai_1  1 low
+                               mux  sg13g2_mux2_2   1 low
+                               xor  sg13g2_xor2_1   1 high
+                               buf  sg13g2_buf_4    1 high}
+set spare_tie_high            sg13g2_tiehi
+set spare_tie_low             sg13g2_tielo
+
+# An island takes three rows of this width
+set spare_island_width        27.84
+
+# Every cell has an island within its band's reach, Manhattan; the sites are chosen for a reach shorter
+# by the margin, which legalization and the cells of later stages take up
+set spare_reach(band_a)       150.0
+set spare_reach(band_b)       200.0
+set spare_reach_margin        5.0
+set spare_site_step           10.0
+
+# Islands stay out of the strip in front of a memory's pins, as the clock tree's trunk buffers do
+set spare_pin_strip           60.0
+
+# A site whose square of this side holds more than this share of cell area is taken only for cells that
+# no other site reaches: above the memories' pins such a spot is also where global routing is tightest
+set spare_density_window      60.0
+set spare_density_max         0.68
+
+# A spare flop takes the domain of the flops within this distance of its island (clk_core unless another
+# domain holds the share given of them), on the clock net of that domain's reset synchronizer, which no
+# clock gate follows
+set spare_domain_radius       100.0
+set spare_domain_share        0.25
+set spare_domain_synchronizers {clk_core u_core_reset_sync clk_pix u_pix_reset_sync clk_reg u_reg_reset_sync}
+
+# Spare cells may be this share of the placed cells at most
+set spare_share_max           0.025

@@ -40,23 +40,8 @@ if {$view eq "abstract"} {
 # Parasitics
 # ----------------------------------------------------------------------
 
-# The kit's extraction rules are nominal; the slow corner takes 12% more capacitance and the fast
-# one 12% less, the spread of the kit's other rule sets
-set capacitance_scale(slow) 1.12
-set capacitance_scale(typ)  1.0
-set capacitance_scale(fast) 0.88
-
-proc write_corner_spef {corner file} {
-  set input [open $::env(VIEWS_NOMINAL_SPEF)]
-  set text [read $input]
-  close $input
-  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::capacitance_scale($corner) PF" text]} {
-    fail "$::env(VIEWS_NOMINAL_SPEF) has no capacitance unit of 1 PF"
-  }
-  set output [open $file w]
-  puts -nonewline $output $text
-  close $output
-}
+# The nominal file of the open extraction, its capacitance scaled by corner (flow/parasitics.tcl)
+source flow/parasitics.tcl
 
 # ----------------------------------------------------------------------
 # Timing model of one corner
@@ -64,7 +49,7 @@ proc write_corner_spef {corner file} {
 
 if {$view eq "corner"} {
   set corner $::env(VIEW_CORNER)
-  write_corner_spef $corner $views/${top}_$corner.spef
+  write_corner_spef $::env(VIEWS_NOMINAL_SPEF) $corner $views/${top}_$corner.spef
   read_spef $views/${top}_$corner.spef
   read_built_mode views
   report_stage views_$corner

@@ -34,6 +34,8 @@ WEIGHT_BITS = 10
 WEIGHT_ONE = 1 << WEIGHT_BITS
 REFERENCE_LENS = (32640, 32640, 1572864, -188744, 15729)
 
+COLOR_MAX = (1 << 30) - 1
+
 WALK_FOUND = 0
 WALK_HULL = 1
 WALK_LIMIT = 2
@@ -127,11 +129,16 @@ def unpack(words):
     return np.stack([(words >> 20) & 0x3FF, (words >> 10) & 0x3FF, words & 0x3FF])
 
 
+def color_channels(color, dimensions):
+    """The three channels of a 30-bit color, shaped to broadcast over arrays of the given rank."""
+    return unpack(np.int64(color)).reshape((3,) + (1,) * dimensions)
+
+
 # ----------------------------------------------------------------------
 # Core sampler
 # ----------------------------------------------------------------------
 
-def core_values(calibration, image, rows_absent_from=LATTICE_SIZE):
+def core_values(calibration, image, rows_absent_from=LATTICE_SIZE, border_color=0):
     x0 = calibration.x >> 6
     fx = calibration.x & 63
     y0 = calibration.y >> 6
@@ -146,7 +153,10 @@ def core_values(calibration, image, rows_absent_from=LATTICE_SIZE):
     bottom = p01 * (64 - fx) + p11 * fx
     mixed = top * (64 - fy) + bottom * fy
     value = np.minimum(1023, (mixed * calibration.gain + (1 << 21)) >> 22)
-    value = np.where(inside, value, 0)
+    present = inside & (calibration.gain > 0)
+    value = np.where(present, value, color_channels(border_color, 2))
+
+    # rows that an ended window left unsampled stay black
     value[:, rows_absent_from:, :] = 0
     return value
 
@@ -225,7 +235,7 @@ def quad_turns(calibration):
 class Samples:
     """Owning triangle and value of every grid sample (order-free definition)."""
 
-    def __init__(self, calibration, cores):
+    def __init__(self, calibration, cores, border_color=0):
         x, y = triangle_positions(calibration)
         self.area = edge_value(x[:, 0], y[:, 0], x[:, 1], y[:, 1], x[:, 2], y[:, 2])
 
@@ -266,10 +276,10 @@ class Samples:
         self.overlaps = [(int(k % GRID_SIZE), int(k // GRID_SIZE), sorted(int(t) for t in triangle[index == k]))
                          for k in np.nonzero(count > 1)[0]]
         self.strip = np.where(self.owner >= 0, self.owner // (2 * STRIPS), -1)
-        self.value = blend(calibration, cores, self.owner)
+        self.value = blend(calibration, cores, self.owner, border_color)
 
 
-def blend(calibration, cores, owner):
+def blend(calibration, cores, owner, border_color=0):
     """Barycentric value of each sample from the triangle given by owner (-1 or -2: absent)."""
     jj, ii = np.nonzero(owner >= 0)
     triangle = owner[jj, ii]
@@ -289,12 +299,13 @@ def blend(calibration, cores, owner):
     share_a = (WEIGHT_ONE * weight_a) // divisor
     share_b = (WEIGHT_ONE * weight_b) // divisor
     share_c = WEIGHT_ONE - share_a - share_b
-    value = np.zeros((3, GRID_SIZE, GRID_SIZE), dtype=np.int64)
+    border = color_channels(border_color, 0)
+    value = np.zeros((3, GRID_SIZE, GRID_SIZE), dtype=np.int64) + border[:, None, None]
     for channel in range(3):
         colors = cores[channel][corner_rows, corner_columns]
         mixed = share_a * colors[:, 0] + share_b * colors[:, 1] + share_c * colors[:, 2]
         result = (mixed + WEIGHT_ONE // 2) >> WEIGHT_BITS
-        value[channel, jj, ii] = np.where(valid, result, 0)
+        value[channel, jj, ii] = np.where(valid, result, border[channel])
     return value
 
 
@@ -478,27 +489,29 @@ def bilinear(sample_values, u, v):
     return np.stack(out)
 
 
-def masked_samples(sample_values, sample_strip, base, tiles):
+def masked_samples(sample_values, sample_strip, base, tiles, border_color=0):
     masked = sample_values.copy()
     for tile_x, tile_y in tiles:
         rows = slice(TILE_SIZE * tile_y, TILE_SIZE * tile_y + TILE_SIZE)
         columns = slice(TILE_SIZE * tile_x, TILE_SIZE * tile_x + TILE_SIZE)
         strip = sample_strip[rows, columns]
         outside = (strip >= 0) & ((strip < base) | (strip + 1 > base + SPAN_ROWS - 1))
-        masked[:, rows, columns] = np.where(outside, 0, masked[:, rows, columns])
+        masked[:, rows, columns] = np.where(outside, color_channels(border_color, 2), masked[:, rows, columns])
     return masked
 
 
 class Frame:
     def __init__(self, calibration, image, lens=REFERENCE_LENS, rows_absent_from=LATTICE_SIZE,
-                 walk_values=False):
-        self.cores = core_values(calibration, image, rows_absent_from)
-        self.samples = Samples(calibration, self.cores)
+                 walk_values=False, border_color=0):
+        if not 0 <= border_color <= COLOR_MAX:
+            raise ValueError("a border color has 30 bits, got %#x" % border_color)
+        self.cores = core_values(calibration, image, rows_absent_from, border_color)
+        self.samples = Samples(calibration, self.cores, border_color)
         self.sample_values = self.samples.value
         self.sample_strip = self.samples.strip
         if walk_values:
             walks = TileWalks(calibration)
-            self.sample_values = blend(calibration, self.cores, walks.triangle)
+            self.sample_values = blend(calibration, self.cores, walks.triangle, border_color)
             self.sample_strip = np.where(walks.triangle >= 0, walks.triangle // (2 * STRIPS), -1)
         self.u, self.v, self.black = warp_sources(lens)
         self.span = SpanTrace(self.u, self.v, self.black, self.sample_strip)
@@ -507,9 +520,10 @@ class Frame:
         v = np.where(self.black, 0, self.v)
         channels = bilinear(self.sample_values, u, v)
         for row, tiles in self.span.partial.items():
-            masked = masked_samples(self.sample_values, self.sample_strip, self.span.base[row], tiles)
+            masked = masked_samples(self.sample_values, self.sample_strip, self.span.base[row], tiles,
+                                    border_color)
             channels[:, row, :] = bilinear(masked, u[row], v[row])
-        channels = np.where(self.black[None, :, :], 0, channels)
+        channels = np.where(self.black[None, :, :], color_channels(border_color, 2), channels)
         self.pixels = pack(channels).astype(np.uint32)
 
     def row_crcs(self):
@@ -550,6 +564,8 @@ def main():
                         help="window ended early: lattice rows from N on are absent")
     parser.add_argument("--walk-values", action="store_true",
                         help="take each sample's triangle from the walk instead of the ownership rule")
+    parser.add_argument("--border-color", type=lambda text: int(text, 0), default=0,
+                        help="BORDER_COLOR, the 30-bit color of absent cores, samples and pixels (default 0)")
     parser.add_argument("--crc", help="write the CRC-32 of each output row")
     parser.add_argument("--dump-frame", help="write every output pixel (debugging only)")
     parser.add_argument("--dump-cores", help="write every core value word")
@@ -561,7 +577,10 @@ def main():
     calibration = Calibration.from_file(arguments.calibration)
     image = test_image() if arguments.image == "test" else image_from_file(arguments.image)
     lens = parse_lens(arguments.lens)
-    frame = Frame(calibration, image, lens, arguments.rows_absent_from, arguments.walk_values)
+    if not 0 <= arguments.border_color <= COLOR_MAX:
+        parser.error("--border-color takes 30 bits")
+    frame = Frame(calibration, image, lens, arguments.rows_absent_from, arguments.walk_values,
+                  arguments.border_color)
     command = command_line()
 
     faults = calibration_faults(calibration, frame.samples)

@@ -327,6 +327,63 @@ def test_frame_against_scalar_path():
 
 
 # ----------------------------------------------------------------------
+# Border color
+# ----------------------------------------------------------------------
+
+BORDER_COLOR = (0x2B5 << 20) | (0x1A6 << 10) | 0x3C9
+
+
+def test_border_color_at_every_site():
+    image = model.test_image()
+    border = model.unpack(np.int64(BORDER_COLOR))
+
+    # absent cores: gain zero, a center left of the window; an ended window's rows stay black
+    gains = np.full((64, 64), 1024, dtype=np.int64)
+    gains[5, 7] = 0
+    offsets_x = np.zeros((64, 64), dtype=np.int64)
+    offsets_x[4, 0] = -256
+    calibration = model.Calibration(model.encode_entry(offsets_x, np.zeros_like(offsets_x), gains).reshape(-1))
+    plain = model.core_values(calibration, image, rows_absent_from=40)
+    cores = model.core_values(calibration, image, rows_absent_from=40, border_color=BORDER_COLOR)
+    assert (cores[:, 5, 7] == border).all() and (cores[:, 4, 0] == border).all()
+    assert (plain[:, 5, 7] == 0).all() and (plain[:, 4, 0] == 0).all()
+    assert (cores[:, 40:, :] == 0).all()
+    assert int((cores != plain).any(axis=0).sum()) == 2
+
+    # absent samples: outside the hull, in an invalid triangle, without a triangle from the walk
+    offsets_y = np.zeros((64, 64), dtype=np.int64)
+    offsets_y[1, 2] = 96
+    offsets_y[2, 2] = -256
+    offsets_y[2, 3] = -256
+    thin = flat_calibration(dy=offsets_y)
+    values = np.full((3, 64, 64), 500, dtype=np.int64)
+    samples = model.Samples(thin, values, BORDER_COLOR)
+    assert samples.owner[0, 0] == -1 and (samples.value[:, 0, 0] == border).all()
+    assert samples.owner[22, 11] == model.triangle_id(1, 2, 0) and (samples.value[:, 22, 11] == border).all()
+    assert (samples.value[:, 22, 12] == 500).all()
+    owner = np.full((256, 256), -1, dtype=np.int64)
+    assert (model.blend(thin, values, owner, BORDER_COLOR) == border[:, None, None]).all()
+
+    # a sample that the held span cuts off
+    strip = np.full((256, 256), 30, dtype=np.int64)
+    masked = model.masked_samples(np.zeros((3, 256, 256), dtype=np.int64), strip, 0, [(0, 0)], BORDER_COLOR)
+    assert (masked[:, :8, :8] == border[:, None, None]).all() and (masked[:, 8:, :] == 0).all()
+
+    # pixels outside the grid, black at the default color
+    lens = (65279 - 32 * 1023 + 1, 32640, 2097152, 0, 0)
+    colored = model.Frame(flat_calibration(), image, lens, border_color=BORDER_COLOR)
+    black = model.Frame(flat_calibration(), image, lens)
+    assert colored.pixels[511, 1023] == BORDER_COLOR and black.pixels[511, 1023] == 0
+    assert colored.pixels[511, 600] == black.pixels[511, 600] != 0
+    try:
+        model.Frame(flat_calibration(), image, lens, border_color=1 << 30)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a color of 31 bits was taken")
+
+
+# ----------------------------------------------------------------------
 # Memory banks
 # ----------------------------------------------------------------------
 

@@ -184,6 +184,7 @@ module dewarp (
   logic [23:0] lens_k0;
   logic [23:0] lens_k1;
   logic [23:0] lens_k2;
+  logic [29:0] border_color;
 
   logic        cal_reg_request;
   logic        cal_reg_write;
@@ -251,6 +252,7 @@ module dewarp (
     .lens_k0            (lens_k0),
     .lens_k1            (lens_k1),
     .lens_k2            (lens_k2),
+    .border_color       (border_color),
     .cal_reg_request    (cal_reg_request),
     .cal_reg_write      (cal_reg_write),
     .cal_reg_index      (cal_reg_index),
@@ -368,6 +370,7 @@ module dewarp (
     .frame_done           (frame_done),
     .base_row             (base_row),
     .pix_reset_event      (pix_reset_event),
+    .border_color         (border_color),
     .frame_error          (frame_error),
     .window_busy          (window_busy),
     .head_valid           (head_valid),
@@ -467,6 +470,7 @@ module dewarp (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
     .clock_gate_test  (clock_gate_test),
+    .border_color     (border_color),
     .cal_block        (cal_block),
     .cal_read_valid   (cal_read_valid),
     .cal_read_address (cal_read_address),
@@ -555,6 +559,7 @@ module dewarp (
     .lens_k0         (lens_k0),
     .lens_k1         (lens_k1),
     .lens_k2         (lens_k2),
+    .border_color    (border_color),
     .frame_start     (frame_start),
     .frame_done      (frame_done),
     .frame_busy      (frame_busy),

@@ -9,6 +9,7 @@ module locator #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             clock_gate_test,
+  input  logic [29:0]      border_color,
 
   input  logic             cal_block,
   output logic [3:0]       cal_read_valid,
@@ -914,6 +915,7 @@ module locator #(
     .record_weight  (record_weight),
     .record_bank    (record_bank),
     .val_read_data  (val_read_data),
+    .border_color   (border_color),
     .sample_valid   (sample_valid),
     .sample_tag     (sample_tag),
     .sample_value   (sample_value)

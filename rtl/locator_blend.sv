@@ -16,6 +16,7 @@ module locator_blend #(
   input  logic [2:0][1:0]      record_bank,
 
   input  logic [3:0][31:0]     val_read_data,
+  input  logic [29:0]          border_color,
 
   output logic                 sample_valid,
   output logic [TAG_WIDTH-1:0] sample_tag,
@@ -174,6 +175,6 @@ module locator_blend #(
 
   assign sample_valid = product_valid;
   assign sample_tag   = product_tag;
-  assign sample_value = product_present ? result : 30'd0;
+  assign sample_value = product_present ? result : border_color;
 
 endmodule

@@ -24,6 +24,7 @@ module regs (
   output logic [23:0] lens_k0,
   output logic [23:0] lens_k1,
   output logic [23:0] lens_k2,
+  output logic [29:0] border_color,
 
   // calibration access
   output logic        cal_reg_request,
@@ -64,6 +65,7 @@ module regs (
   localparam logic [3:0]  ADDRESS_LENS_K0     = 4'hA;
   localparam logic [3:0]  ADDRESS_LENS_K1     = 4'hB;
   localparam logic [3:0]  ADDRESS_LENS_K2     = 4'hC;
+  localparam logic [3:0]  ADDRESS_BORDER      = 4'hD;
 
   localparam logic [31:0] IDENTIFIER          = 32'h4457_0001;
 
@@ -102,6 +104,7 @@ module regs (
       lens_k0    <= RESET_K0;
       lens_k1    <= RESET_K1;
       lens_k2    <= RESET_K2;
+      border_color <= 30'd0;
     end else begin
       bist_start <= register_write && register_index == ADDRESS_CONTROL && command_write_data[1] && bist_allowed;
       if (register_write && register_index == ADDRESS_CONTROL) begin
@@ -122,6 +125,9 @@ module regs (
       end
       if (register_write && register_index == ADDRESS_LENS_K2) begin
         lens_k2 <= command_write_data[23:0];
+      end
+      if (register_write && register_index == ADDRESS_BORDER) begin
+        border_color <= command_write_data[29:0];
       end
     end
   end
@@ -194,6 +200,7 @@ module regs (
         ADDRESS_LENS_K0:     register_read_data = {8'd0, lens_k0};
         ADDRESS_LENS_K1:     register_read_data = {8'd0, lens_k1};
         ADDRESS_LENS_K2:     register_read_data = {8'd0, lens_k2};
+        ADDRESS_BORDER:      register_read_data = {2'd0, border_color};
         default:             register_read_data = 32'd0;
       endcase
     end

@@ -14,6 +14,7 @@ module sampler #(
   input  logic                  frame_done,
   input  logic [6:0]            base_row,
   input  logic                  pix_reset_event,
+  input  logic [29:0]           border_color,
   output logic                  frame_error,
   output logic                  window_busy,
 
@@ -484,6 +485,7 @@ module sampler #(
   // stage 1 reads the sensor ring, whose pixels arrive in stage 4
   logic [4:1]       stage_valid;
   logic [4:1]       stage_sampled;
+  logic [4:1]       stage_absent;
   logic [4:1][5:0]  stage_row;
   logic [4:1][5:0]  stage_column;
   logic [4:1][5:0]  stage_fx;
@@ -494,10 +496,12 @@ module sampler #(
     if (!rst_n) begin
       stage_valid   <= '0;
       stage_sampled <= '0;
+      stage_absent  <= '0;
       pixel_read    <= 1'b0;
     end else begin
       stage_valid   <= {stage_valid[3:1], issue & write_core};
       stage_sampled <= {stage_sampled[3:1], issue & sampled};
+      stage_absent  <= {stage_absent[3:1], issue & line_match & ~sampled};
       pixel_read    <= issue & sampled;
     end
   end
@@ -524,6 +528,7 @@ module sampler #(
   logic [11:0]      core_gain;
   logic [5:0]       core_row;
   logic [5:0]       core_column;
+  logic             core_absent;
 
   // absent cores take black pixels
   assign top_pixels    = top_parity ? odd_row_pixels : even_row_pixels;
@@ -540,6 +545,7 @@ module sampler #(
       core_gain   <= stage_gain[4];
       core_row    <= stage_row[4];
       core_column <= stage_column[4];
+      core_absent <= stage_absent[4];
     end
   end
 
@@ -613,6 +619,7 @@ module sampler #(
   logic [11:0]      pick_gain;
   logic [5:0]       pick_row;
   logic [5:0]       pick_column;
+  logic             pick_absent;
 
   logic             mix_valid;
   logic             mix_last;
@@ -622,6 +629,7 @@ module sampler #(
   logic [11:0]      mix_gain;
   logic [5:0]       mix_row;
   logic [5:0]       mix_column;
+  logic             mix_absent;
 
   logic             row_valid;
   logic             row_last;
@@ -631,6 +639,7 @@ module sampler #(
   logic [11:0]      row_gain;
   logic [5:0]       row_row;
   logic [5:0]       row_column;
+  logic             row_absent;
 
   logic             mixed_valid;
   logic             mixed_last;
@@ -638,6 +647,7 @@ module sampler #(
   logic [11:0]      mixed_gain;
   logic [5:0]       mixed_row;
   logic [5:0]       mixed_column;
+  logic             mixed_absent;
 
   logic             gain_valid;
   logic             gain_last;
@@ -645,6 +655,7 @@ module sampler #(
   logic [27:0]      product_high;
   logic [5:0]       gain_row;
   logic [5:0]       gain_column;
+  logic             gain_absent;
 
   logic [9:0]       channel_value;
   logic [19:0]      collected;
@@ -682,6 +693,7 @@ module sampler #(
     pick_gain        <= core_gain;
     pick_row         <= core_row;
     pick_column      <= core_column;
+    pick_absent      <= core_absent;
 
     mix_last   <= pick_last;
     mix_top    <= blend_pixel(pick_top, pick_top_step, pick_fx);
@@ -690,6 +702,7 @@ module sampler #(
     mix_gain   <= pick_gain;
     mix_row    <= pick_row;
     mix_column <= pick_column;
+    mix_absent <= pick_absent;
 
     row_last       <= mix_last;
     row_near       <= mix_top;
@@ -698,21 +711,26 @@ module sampler #(
     row_gain       <= mix_gain;
     row_row        <= mix_row;
     row_column     <= mix_column;
+    row_absent     <= mix_absent;
 
     mixed_last   <= row_last;
     mixed        <= blend_row(row_near, row_step_value, row_fy);
     mixed_gain   <= row_gain;
     mixed_row    <= row_row;
     mixed_column <= row_column;
+    mixed_absent <= row_absent;
 
     gain_last    <= mixed_last;
     product_low  <= mixed * mixed_gain[5:0];
     product_high <= mixed * mixed_gain[11:6];
     gain_row     <= mixed_row;
     gain_column  <= mixed_column;
+    gain_absent  <= mixed_absent;
 
+    // An absent core's channels are all zero here, so the color is ORed in
+    // rather than selected; the patch of the routed layout does the same.
     collected          <= {channel_value, collected[19:10]};
-    value_write_data   <= {channel_value, collected};
+    value_write_data   <= {channel_value, collected} | ({30{gain_absent}} & border_color);
     value_write_row    <= gain_row;
     value_write_column <= gain_column;
   end

@@ -14,6 +14,7 @@ module warp (
   input  logic [23:0]      lens_k0,
   input  logic [23:0]      lens_k1,
   input  logic [23:0]      lens_k2,
+  input  logic [29:0]      border_color,
 
   output logic             frame_start,
   output logic             frame_done,
@@ -113,6 +114,7 @@ module warp (
     .issue_column_fraction (lookup_column_fraction),
     .issue_row_fraction    (lookup_row_fraction),
     .bank_sample           (bank_sample),
+    .border_color          (border_color),
     .pixel_valid           (pixel_valid),
     .pixel_sof             (pixel_sof),
     .pixel_row_end         (pixel_row_end),

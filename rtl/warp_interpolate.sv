@@ -18,6 +18,7 @@ module warp_interpolate (
   input  logic [7:0]       issue_column_fraction,
   input  logic [7:0]       issue_row_fraction,
   input  logic [3:0][29:0] bank_sample,
+  input  logic [29:0]      border_color,
 
   output logic             pixel_valid,
   output logic             pixel_sof,
@@ -174,7 +175,7 @@ module warp_interpolate (
   always_ff @(posedge blend_clk) begin
     {pixel_last, pixel_row_end, pixel_sof} <= b1_marks;
     for (int c = 0; c < 3; c++) begin
-      pixel_data[10*c +: 10] <= b1_black ? 10'd0 : blend[c][25:16];
+      pixel_data[10*c +: 10] <= b1_black ? border_color[10*c +: 10] : blend[c][25:16];
     end
   end
 

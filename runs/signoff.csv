@@ -2,19 +2,19 @@ name,figure,value
 dewarp,bench_frame_cycles,2.45046e+06
 dewarp,bench_virus_end_ns,968488
 dewarp,bench_virus_start_ns,918488
-dewarp,cell_area_um2,1.22054e+06
+dewarp,cell_area_um2,1.2687e+06
 dewarp,core_area_um2,5.07798e+06
 dewarp,die_area_um2,5.27753e+06
 dewarp,excepted_endpoints,968
 dewarp,exceptions,18
-dewarp,hold_slack_ns,0.157088
+dewarp,hold_slack_ns,0.158739
 dewarp,max_delays_ns,8.333
 dewarp,period_ns,8.333
-dewarp,power_mw,122.373
-dewarp,setup_slack_ns,0.474713
-dewarp,synth_cells,55608
-dewarp,timed_endpoints,84706
-dewarp,wire_length_um,4.58829e+06
+dewarp,power_mw,124.689
+dewarp,setup_slack_ns,0.470437
+dewarp,synth_cells,55926
+dewarp,timed_endpoints,87146
+dewarp,wire_length_um,5.13037e+06
 dewarp_surround,bench_frame_cycles,2.45046e+06
 dewarp_surround,bench_virus_end_ns,968488
 dewarp_surround,bench_virus_start_ns,918488

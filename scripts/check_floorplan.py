@@ -3,7 +3,10 @@
 # check_floorplan.py
 # Placed design against the floorplan and scan targets
 # ----------------------------------------------------------------------
-"""Usage: check_floorplan.py PLACED.def flow/settings.tcl CELLS.lef MACRO.lef..."""
+"""Usage: check_floorplan.py [--spares-only] PLACED.def flow/settings.tcl CELLS.lef MACRO.lef...
+
+With --spares-only only the spare islands are checked, as on a routed DEF, whose fill and repairs the
+floorplan and scan targets of placement do not foresee."""
 import re
 import sys
 from collections import defaultdict
@@ -79,18 +82,162 @@ def read_def(path):
             location = (int(placed.group(1)) / units, int(placed.group(2)) / units) if placed else None
             design["pins"][name] = (layer.group(1) if layer else None, location)
         elif section == "NETS":
-            pairs = re.findall(r"\( (\S+) (\S+) \)", statement)
+            # The connections come before the first option; a routed net's points follow it
+            pairs = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", statement, maxsplit=1)[0])
             design["nets"][name] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in pairs]
     return design
 
 
+def spares_alone(settings, design, sizes, failures):
+    """The spare checks alone, with the core and the tiers that they need."""
+    die_left, die_bottom, die_right, die_top = design["die"]
+    core = (die_left + float(settings["core_margin_x"]), die_bottom + float(settings["core_margin_y"]),
+            die_right - float(settings["core_margin_x"]), die_top - float(settings["core_margin_y"]))
+    cells, boxes = {}, {}
+    for name, (master, location) in design["components"].items():
+        if location is None or master not in sizes:
+            failures.append("%s is not placed or has no LEF size" % name)
+        elif master.startswith("RM_IHPSG13"):
+            boxes[name] = (location[0], location[1], location[0] + sizes[master][0], location[1] + sizes[master][1])
+        else:
+            cells[name] = (master, location)
+    tiers = {}
+    for tier in settings["tier_order"].split():
+        words = settings["tier_macros(%s)" % tier].split()
+        members = [box for unit, bank in zip(words[0::2], words[1::2]) for name, box in boxes.items()
+                   if re.search(r"u_%s\W+(?:u_bank_|g_bank\W+)%s\W" % (unit, bank), name)]
+        tiers[tier] = [min(b[0] for b in members), min(b[1] for b in members),
+                       max(b[2] for b in members), max(b[3] for b in members)] if members else None
+    check_spares(settings, sys.argv[2], design, sizes, cells, core, tiers.get("n_inner"), tiers.get("n_outer"), failures,
+                 final=True)
+    for failure in failures:
+        print("FAIL " + failure)
+    print("spare check: %d failed" % len(failures) if failures else "spare check: passed")
+    sys.exit(1 if failures else 0)
+
+
+SPARE_NAME     = re.compile(r"^spare_(\d+)_")
+PHYSICAL_ONLY  = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
+GATE_OUTPUTS   = ("X", "Y", "Q", "Q_N", "L_HI", "L_LO")
+
+
+def check_spares(settings, settings_path, design, sizes, cells, core, n_inner, n_outer, failures, final=False):
+    """Every island whole and numbered, their outputs, an island within reach of every cell, and on the
+    final layout the spares' share of the placed cells. At placement the share is printed only: the clock
+    trees and the repairs of later stages add some 9,000 cells."""
+    text = open(settings_path).read()
+    island = re.search(r"set\s+spare_island\s+\{([^}]*)\}", text, re.S)
+    if not island:
+        failures.append("no spare_island in %s" % settings_path)
+        return
+    words = island.group(1).split()
+    expected = defaultdict(int)
+    combinational = set()
+    for kind, cell, count, _ in zip(words[0::4], words[1::4], words[2::4], words[3::4]):
+        expected[cell] += int(count)
+        if kind != "flop":
+            combinational.add(cell)
+    expected[settings["spare_tie_high"]] += 1
+    expected[settings["spare_tie_low"]] += 1
+    combinational |= {settings["spare_tie_high"], settings["spare_tie_low"]}
+
+    islands = defaultdict(list)
+    for name, (master, location) in cells.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            islands[int(match.group(1))].append((name, master, location))
+    placed = sum(1 for master, _ in cells.values() if not master.startswith(PHYSICAL_ONLY))
+    spare_cells = sum(len(members) for members in islands.values())
+    if not islands:
+        failures.append("no spare island")
+        return
+    # Islands are numbered from 0 without a gap, so a lost island shows by its number
+    for number in sorted(set(range(max(islands) + 1)) - set(islands))[:5]:
+        failures.append("spare island %d is missing" % number)
+    broken = 0
+    scan_family = settings["scan_flop"].rsplit("_", 1)[0] + "_"
+    resized = 0
+    for number, members in sorted(islands.items()):
+        found = defaultdict(int)
+        for _, master, _ in members:
+            # Repair may resize a spare flop, which is no dont_touch; any drive of the scan flop counts
+            if master.startswith(scan_family) and master != settings["scan_flop"]:
+                resized += 1
+                master = settings["scan_flop"]
+            found[master] += 1
+        if found != expected:
+            broken += 1
+            if broken <= 5:
+                missing = {cell: count - found.get(cell, 0) for cell, count in expected.items() if found.get(cell, 0) != count}
+                failures.append("spare island %d is not whole: %s" % (number, ", ".join(
+                    "%s %+d" % (cell, -difference) for cell, difference in sorted(missing.items()))))
+    share = spare_cells / placed
+    share_most = float(settings["spare_share_max"])
+    if final and share > share_most:
+        failures.append("spare cells are %.2f %% of the placed cells, at most %.1f %% asked" % (100 * share, 100 * share_most))
+
+    # Outputs: the combinational spares' open, the spare flops' on the chains alone
+    spare_names = {name for members in islands.values() for name, _, _ in members}
+    flops_and_ports = ("SCD",)
+    for net, pairs in design["nets"].items():
+        drivers = [(inst, pin) for inst, pin in pairs if inst in spare_names and pin in GATE_OUTPUTS]
+        for inst, pin in drivers:
+            master = cells[inst][0]
+            if master in combinational and pin not in ("L_HI", "L_LO"):
+                failures.append("spare %s drives net %s" % (inst, net))
+            elif master not in combinational:
+                others = [(i, p) for i, p in pairs if (i, p) != (inst, pin)]
+                bad = [(i, p) for i, p in others
+                       if not (p in flops_and_ports or (i == "PIN" and p.startswith("scan_out"))
+                               or (i != "PIN" and p == "A" and cells.get(i, ("",))[0].startswith(CHAIN_FOLLOW)))]
+                if bad:
+                    failures.append("spare flop %s drives %s beyond the chain" % (inst, " ".join("%s/%s" % b for b in bad[:3])))
+
+    # Reach: the island's middle within band A's reach of every cell of band A, band B's of every other
+    middles = []
+    for members in islands.values():
+        xs = [location[0] + sizes[master][0] / 2 for _, master, location in members]
+        ys = [location[1] + sizes[master][1] / 2 for _, master, location in members]
+        middles.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+    reach_a, reach_b = float(settings["spare_reach(band_a)"]), float(settings["spare_reach(band_b)"])
+    band_a = (core[0], n_inner[3], core[2], n_outer[1]) if n_inner and n_outer else None
+    worst = {"band_a": (0.0, None), "band_b": (0.0, None)}
+    out_of_reach = 0
+    for name, (master, (x, y, _)) in cells.items():
+        if name in spare_names or master.startswith(PHYSICAL_ONLY):
+            continue
+        cx, cy = x + sizes[master][0] / 2, y + sizes[master][1] / 2
+        band = "band_a" if band_a and band_a[0] <= cx <= band_a[2] and band_a[1] <= cy <= band_a[3] else "band_b"
+        distance = min(abs(cx - mx) + abs(cy - my) for mx, my in middles)
+        if distance > worst[band][0]:
+            worst[band] = (distance, name)
+        if distance > (reach_a if band == "band_a" else reach_b):
+            out_of_reach += 1
+            if out_of_reach <= 5:
+                failures.append("%s (%s) lies %.0f um from the nearest spare island" % (name, band, distance))
+    if out_of_reach > 5:
+        failures.append("%d more cells out of a spare island's reach" % (out_of_reach - 5))
+    print("spares: %d islands, %d cells, %.2f %% of %d placed cells (%d without spares), %d spare flops resized; "
+          "farthest cell %.0f um in band A (%s), %.0f um in band B (%s); %d cells out of reach"
+          % (len(islands), spare_cells, 100 * share, placed, placed - spare_cells, resized, worst["band_a"][0],
+             worst["band_a"][1], worst["band_b"][0], worst["band_b"][1], out_of_reach))
+    if not final:
+        print("spares: share not judged at placement, only on the final layout (--spares-only)")
+
+
 def main():
+    spares_only = len(sys.argv) > 1 and sys.argv[1] == "--spares-only"
+    if spares_only:
+        del sys.argv[1]
     if len(sys.argv) < 4:
         sys.exit(__doc__)
     settings = read_settings(sys.argv[2])
     sizes, pins_low = read_lefs(sys.argv[3:])
     design = read_def(sys.argv[1])
     failures = []
+    if spares_only:
+        spares_alone(settings, design, sizes, failures)
+        return
 
     # ----------------------------------------------------------------------
     # Outline and utilization
@@ -287,6 +434,11 @@ def main():
     if len(stitched) != len(flops):
         failures.append("%d of %d scan flops are on no chain" % (len(flops) - len(stitched), len(flops)))
     print("scan chains: %s flops" % " ".join(str(length) for length in lengths))
+
+    # ----------------------------------------------------------------------
+    # Spare islands
+    # ----------------------------------------------------------------------
+    check_spares(settings, sys.argv[2], design, sizes, cells, core, n_inner, n_outer, failures)
 
     for failure in failures:
         print("FAIL " + failure)

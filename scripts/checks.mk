@@ -8,7 +8,7 @@ CHECK_THREADS ?= 3
 
 SCAN_NETLIST   = $(FLOW_DIR)/3_place.v
 FINAL_NETLIST  = $(FLOW_DIR)/6_final.v
-SCAN_LOG       = $(FLOW_DIR)/3_global.log
+SCAN_LOG       = $(FLOW_DIR)/3_place.log
 PLACED_DEF     = $(FLOW_DIR)/3_place.def
 FINAL_DEF      = $(FLOW_DIR)/6_final.def
 CELL_LIB_typ   = $(firstword $(LIBS_typ))

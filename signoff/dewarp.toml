@@ -165,6 +165,24 @@ macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 6.68
 macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.08
 
 # ----------------------------------------------------------------------
+# Targets of release 2.0
+# ----------------------------------------------------------------------
+
+# Release 1.1's slack (run S16) less 50 ps, and its frame time on the reference lens map
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.425
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.107
+
+[[goal]]
+figure = "bench_frame_cycles"
+min    = 2450463
+max    = 2450463
+
+# ----------------------------------------------------------------------
 # Faults for the project's own checks
 # ----------------------------------------------------------------------
 
@@ -176,7 +194,7 @@ name    = "scan_chain_cut"
 build   = "sed -i -f tests/cases/scan_chain_cut.sed build/flow/3_place.v"
 command = "make -o build/flow/3_place.v scan-flush"
 says    = "pattern never arrives intact"
-needs   = ["build/flow/3_place.v", "build/flow/3_global.log"]
+needs   = ["build/flow/3_place.v", "build/flow/3_place.log"]
 
 [[fault]]
 name    = "crossing_narrow"

@@ -59,6 +59,28 @@ PYTHON
 drop_scan_out "$netlist" "$work/in/netlist.v"
 drop_scan_out "$words" "$work/in/words.v"
 
+# The register job pairs every register of the netlist with one of the word level, which has no spare
+# flop. A spare flop's D is tied low and its Q reaches only the next flop's scan input, which scan_en = 0
+# shuts, so its copy for that job drops the spare cells and drives each spare flop's output net low. The
+# design job reads the netlist whole.
+python3 - "$work/in/netlist.v" "$work/in/registers_netlist.v" <<'PYTHON'
+import re, sys
+source, target = sys.argv[1:3]
+text = open(source).read()
+cells = list(re.finditer(r"\n\s*(sg13g2_\w+)\s+\\?(spare_\d+_\w+)\s*\((.*?)\);", text, re.S))
+tied = []
+for cell in cells:
+    output = re.search(r"\.Q\(([^)]*)\)", cell.group(3))
+    if output and output.group(1).strip():
+        tied.append(output.group(1).strip())
+for cell in reversed(cells):
+    text = text[:cell.start()] + "\n" + text[cell.end():]
+end = text.rindex("endmodule")
+text = text[:end] + "".join("  assign %s = 1'b0;\n" % net for net in tied) + text[end:]
+open(target, "w").write(text)
+print("spare cells left out of the register job: %d, %d flop outputs tied low" % (len(cells), len(tied)))
+PYTHON
+
 # Findings of x or undriven values would need dont_care; they are shown, not hidden
 grep -E "^(x|undriven|full_case|parallel_case)\b" "$work/in/findings.txt" || true
 
@@ -92,7 +114,7 @@ YAML
 cat > "$work/registers.yaml" <<YAML
 input_paths:
   - ['in/words.v', 'in/reference.v.boxes']
-  - ['in/netlist.v', 'in/reference.v.boxes']
+  - ['in/registers_netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: '$DESIGN_TOP'
 verilog_design2_top: '$DESIGN_TOP'
 liberty_files: $liberty

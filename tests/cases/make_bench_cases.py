@@ -7,6 +7,7 @@
 import os
 import subprocess
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
@@ -34,6 +35,20 @@ LENS_QUARTER      = (65535, 65535, 4194304, 0, 0)
 
 FIRST_ROWS = 8
 QUARTER_ROWS = 200
+
+# ----------------------------------------------------------------------
+# Border colors of the runs, repeated in the testbench
+# ----------------------------------------------------------------------
+
+# The frame run's color is the complement of the windows run's, and the span
+# run's that of the fold run's, so that the sampler and the blend each take
+# every bit of the register both high and low. The span run shows the frame
+# run's color off the grid as well, so that the warp does too.
+COLOR_WINDOWS = (0x2B5 << 20) | (0x1A6 << 10) | 0x3C9
+COLOR_FRAME   = COLOR_WINDOWS ^ model.COLOR_MAX
+COLOR_FOLD    = (0x3E1 << 20) | (0x07C << 10) | 0x21F
+COLOR_SPAN    = COLOR_FOLD ^ model.COLOR_MAX
+COLOR_RESETS  = model.COLOR_MAX
 
 # ----------------------------------------------------------------------
 # Calibrations
@@ -156,6 +171,19 @@ def gain_calibration(entries):
     return (entries & 0xFFFFF) | (((gain * 3) // 4) << 20)
 
 
+# Three cores of the left hull, absent by their gain in the bench calibration,
+# get a gain and lie 4 px left, so that their centers fall outside the window.
+EDGE_CORES = [(2, 0), (4, 0), (6, 0)]
+EDGE_GAIN = 900
+
+
+def edge_calibration(entries):
+    entries = entries.copy()
+    for row, column in EDGE_CORES:
+        entries[64 * row + column] = model.encode_entry(model.OFFSET_MIN, 0, EDGE_GAIN)
+    return entries
+
+
 # The power workload draws every field over its whole range, hull cores
 # included, so that neighbouring cells and cores drive the locator's edges,
 # the divider and the sampler's weights with unrelated words.
@@ -200,13 +228,15 @@ def write_calibration(name, entries, note):
 # Expected row CRCs from the model's command line
 # ----------------------------------------------------------------------
 
-def model_crc(name, calibration, lens, rows_absent_from=None, walk_values=False):
+def model_crc(name, calibration, lens, rows_absent_from=None, walk_values=False, border_color=None):
     command = ["python3", "model/dewarp_model.py", "--calibration", calibration,
                "--lens", ",".join(str(term) for term in lens), "--image", "test"]
     if rows_absent_from is not None:
         command += ["--rows-absent-from", str(rows_absent_from)]
     if walk_values:
         command += ["--walk-values"]
+    if border_color is not None:
+        command += ["--border-color", "0x%08x" % border_color]
     command += ["--crc", os.path.join(CASES_DIR, name)]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
@@ -229,13 +259,14 @@ def require(condition, text):
         failures.append(text)
 
 
-def frame(entries, lens, rows_absent_from=64, walk_values=True):
-    return model.Frame(model.Calibration(entries), model.test_image(), lens, rows_absent_from, walk_values)
+def frame(entries, lens, rows_absent_from=64, walk_values=True, border_color=0):
+    return model.Frame(model.Calibration(entries), model.test_image(), lens, rows_absent_from, walk_values,
+                       border_color)
 
 
-def first_rows_independent(entries, lens, loaded_rows):
+def first_rows_independent(entries, lens, loaded_rows, border_color=0):
     """Rows 0 to FIRST_ROWS - 1 do not depend on calibration rows that the run leaves unloaded."""
-    reference = frame(entries, lens).row_crcs()[:FIRST_ROWS]
+    reference = frame(entries, lens, border_color=border_color).row_crcs()[:FIRST_ROWS]
     generator = SplitMix64(0x5EED)
     fills = {
         "zeros": np.zeros(64 * (64 - loaded_rows), dtype=np.int64),
@@ -246,8 +277,9 @@ def first_rows_independent(entries, lens, loaded_rows):
     for fill_name, fill in fills.items():
         changed = entries.copy()
         changed[64 * loaded_rows:] = fill
-        rows = frame(changed, lens).row_crcs()[:FIRST_ROWS]
-        require(rows == reference, "first rows independent of unloaded rows %d+ (%s)" % (loaded_rows, fill_name))
+        rows = frame(changed, lens, border_color=border_color).row_crcs()[:FIRST_ROWS]
+        require(rows == reference, "first rows independent of unloaded rows %d+ (%s%s)"
+                % (loaded_rows, fill_name, ", color %08x" % border_color if border_color else ""))
 
 
 def nonblack_rows(crcs):
@@ -329,6 +361,250 @@ def virus_cases():
     require(needed < VIRUS_LOADED_ROWS, "virus: the first rows need lattice rows up to %d" % needed)
     limit_needed = first_rows_needed(frame(entries, LENS_LIMIT, walk_values=False))
     require(limit_needed >= VIRUS_LOADED_ROWS, "limit map: its first rows need lattice rows up to %d, beyond those loaded" % limit_needed)
+
+
+def absent_cores(entries):
+    calibration = model.Calibration(entries)
+    x0 = calibration.x >> 6
+    return (calibration.gain == 0) | (x0 < 0) | (x0 > model.SENSOR_SIZE - 2)
+
+
+def footprints(output):
+    """Sample rows and columns of the four footprint corners of every pixel (0 for a pixel off the grid)."""
+    u = np.where(output.black, 0, output.u)
+    v = np.where(output.black, 0, output.v)
+    i0 = u >> 8
+    j0 = v >> 8
+    return [(j0, i0), (j0, i0 + 1), (j0 + 1, i0), (j0 + 1, i0 + 1)]
+
+
+def color_sites(entries, output, owner):
+    """Pixels by what the border color reaches: off the grid, through an absent sample, through an absent
+    core, and those whose four samples hold nothing but the color (owner: each sample's triangle)."""
+    absent = absent_cores(entries)
+    valid = np.zeros(owner.shape, dtype=bool)
+    area = model.doubled_areas(model.Calibration(entries))
+    found = owner >= 0
+    triangle = np.where(found, owner, 0)
+    valid[found] = area[triangle[found]] >= model.AREA_MIN
+    corner_absent = absent[model.TRIANGLES[triangle, :, 0], model.TRIANGLES[triangle, :, 1]]
+    some_absent = valid & corner_absent.any(axis=-1)
+    all_absent = ~valid | corner_absent.all(axis=-1)
+    sites = {"grid": output.black.copy(),
+             "sample": np.zeros(output.black.shape, dtype=bool),
+             "core": np.zeros(output.black.shape, dtype=bool),
+             "color alone": output.black.copy()}
+    inside = ~output.black
+    every = inside.copy()
+    for rows, columns in footprints(output):
+        sites["sample"] |= inside & ~valid[rows, columns]
+        sites["core"] |= inside & some_absent[rows, columns]
+        every &= all_absent[rows, columns]
+    sites["color alone"] |= every
+    return sites
+
+
+def frame_with_black_cores(entries, lens, rows_absent_from, border_color, cores):
+    """The frame of a block that left the given cores black instead of giving them the color."""
+    original = model.core_values
+
+    def blackened(*arguments):
+        values = original(*arguments)
+        for row, column in cores:
+            values[:, row, column] = 0
+        return values
+
+    model.core_values = blackened
+    try:
+        return frame(entries, lens, rows_absent_from, walk_values=False, border_color=border_color)
+    finally:
+        model.core_values = original
+
+
+def site_counts(sites, rows):
+    return ", ".join("%s %d" % (name, int(pixels[rows].sum())) for name, pixels in sites.items())
+
+
+# ----------------------------------------------------------------------
+# Every bit of the color at both levels, at each site
+# ----------------------------------------------------------------------
+
+SITES = ("core", "sample", "pixel")
+
+
+def site_color_frame(entries, lens, rows_absent_from, walk_values, color, site, site_color):
+    """The frame of a block whose site takes site_color where the others take color."""
+    core_values, blend, masked_samples = model.core_values, model.blend, model.masked_samples
+    if site == "core":
+        model.core_values = lambda calibration, image, absent_from, _: core_values(calibration, image, absent_from,
+                                                                                    site_color)
+    elif site == "sample":
+        model.blend = lambda calibration, cores, owner, _=0: blend(calibration, cores, owner, site_color)
+        model.masked_samples = lambda values, strip, base, tiles, _=0: masked_samples(values, strip, base, tiles,
+                                                                                       site_color)
+    try:
+        result = frame(entries, lens, rows_absent_from, walk_values, color)
+    finally:
+        model.core_values, model.blend, model.masked_samples = core_values, blend, masked_samples
+    if site == "pixel":
+        result.pixels = np.where(result.black, np.uint32(site_color), result.pixels)
+    return result
+
+
+def bit_shown(job):
+    """Whether the rows that a run compares change when one bit of one site's color is inverted."""
+    entries, lens, rows_absent_from, walk_values, color, rows, site, bit = job
+    expected = frame(entries, lens, rows_absent_from, walk_values, color).row_crcs()[:rows]
+    changed = site_color_frame(entries, lens, rows_absent_from, walk_values, color, site, color ^ (1 << bit))
+    return changed.row_crcs()[:rows] != expected
+
+
+def site_bits(runs):
+    """For each site and bit, the levels at which some run's compared rows show it: a bit that a run
+    shows at level v is one that a site stuck at the other level would change there."""
+    jobs = [(entries, lens, absent_from, walk_values, color, rows, site, bit)
+            for _, entries, lens, absent_from, walk_values, color, rows in runs
+            for site in SITES for bit in range(30)]
+    with Pool(min(8, os.cpu_count() or 1)) as pool:
+        shown = pool.map(bit_shown, jobs)
+    levels = {(site, bit): set() for site in SITES for bit in range(30)}
+    by_run = {}
+    for job, changed in zip(jobs, shown):
+        _, _, _, _, color, _, site, bit = job
+        if changed:
+            levels[(site, bit)].add((color >> bit) & 1)
+    for index, (name, *_) in enumerate(runs):
+        for offset, site in enumerate(SITES):
+            start = (index * len(SITES) + offset) * 30
+            by_run[(name, site)] = sum(shown[start:start + 30])
+    return levels, by_run
+
+
+def border_cases(bench, low, gain, fold):
+    print("border color")
+    reference_path = os.path.join(CASES_DIR, "reference_calibration.hex")
+    reference = model.read_hex(os.path.join(ROOT, reference_path))
+    edge = edge_calibration(gain)
+    edge_path = write_calibration("bench_edge_calibration.hex", edge,
+                                  "bench calibration with three quarters of each gain and cores %s outside the window"
+                                  % ", ".join("(%d, %d)" % core for core in EDGE_CORES))
+
+    reference_color = model_crc("reference_color_crc.hex", reference_path, model.REFERENCE_LENS,
+                                border_color=COLOR_FRAME)
+    bottom_right = model_crc("bench_bottom_right_color_crc.hex", os.path.join(CASES_DIR, "bench_low_calibration.hex"),
+                             LENS_BOTTOM_RIGHT, rows_absent_from=55, border_color=COLOR_WINDOWS)
+    top_left = model_crc("bench_top_left_color_crc.hex", edge_path, LENS_TOP_LEFT, rows_absent_from=50,
+                         border_color=COLOR_WINDOWS)
+    folded = model_crc("bench_fold_color_crc.hex", os.path.join(CASES_DIR, "fold_calibration.hex"), LENS_FOLD,
+                       walk_values=True, border_color=COLOR_FOLD)
+    beyond = model_crc("bench_beyond_color_crc.hex", os.path.join(CASES_DIR, "bench_calibration.hex"), LENS_BEYOND,
+                       border_color=COLOR_SPAN)
+
+    # Reference map: the surround takes the color, and a pixel that no absent core reaches keeps its value.
+    plain = frame(reference, model.REFERENCE_LENS, walk_values=False)
+    colored = frame(reference, model.REFERENCE_LENS, walk_values=False, border_color=COLOR_FRAME)
+    require(colored.row_crcs() == reference_color, "reference color: rows from the command line")
+    sites = color_sites(reference, colored, colored.samples.owner)
+    touched = sites["grid"] | sites["sample"] | sites["core"]
+    print("  reference color, first rows: %s" % site_counts(sites, slice(0, FIRST_ROWS)))
+    require(not colored.black.any(), "reference color: no pixel leaves the grid")
+    require((colored.pixels[~touched] == plain.pixels[~touched]).all(),
+            "reference color: %d pixels that no absent core reaches unchanged" % int((~touched).sum()))
+    require((colored.pixels[sites["color alone"]] == COLOR_FRAME).all(),
+            "reference color: %d surround pixels in the color" % int(sites["color alone"].sum()))
+    first = slice(0, FIRST_ROWS)
+    edge_pixels = touched[first] & ~sites["color alone"][first]
+    require(sites["color alone"][first].any() and (~touched[first]).any() and
+            (colored.pixels[first][edge_pixels] != plain.pixels[first][edge_pixels]).any(),
+            "reference color: the first rows hold surround, disk and changed pixels at the disk edge")
+    require(all(a != b for a, b in zip(reference_color[:FIRST_ROWS], plain.row_crcs()[:FIRST_ROWS])),
+            "reference color: color visible in every first row")
+
+    # Windows run: every site shows the color in frames 0 and 1, and the rows of the ended window stay black.
+    require(len(model.calibration_faults(model.Calibration(edge))) == 0, "edge calibration is valid")
+    edge_field = model.Calibration(edge)
+    require(all(edge_field.gain[row, column] > 0 and edge_field.x[row, column] >> 6 < 0 for row, column in EDGE_CORES),
+            "edge: cores %s present, with centers left of the window" % EDGE_CORES)
+    walks = model.TileWalks(edge_field)
+    owner = model.Samples(edge_field, np.zeros((3, 64, 64), dtype=np.int64)).owner
+    require((walks.triangle == np.maximum(owner, -1)).all(), "edge: every walk ends in the owning triangle")
+    top_left_frame = frame(edge, LENS_TOP_LEFT, 50, walk_values=False, border_color=COLOR_WINDOWS)
+    require(top_left_frame.row_crcs() == top_left, "top left color: rows from the command line")
+    mixed = low.copy()
+    mixed[:64 * 16] = edge[:64 * 16]
+    require(frame(mixed, LENS_TOP_LEFT, 50, walk_values=False, border_color=COLOR_WINDOWS).row_crcs() == top_left,
+            "top left color: calibration rows 0 to 15 alone used")
+    sites = color_sites(edge, top_left_frame, top_left_frame.samples.owner)
+    print("  top left color: %s" % site_counts(sites, slice(0, model.OUTPUT_SIZE)))
+    require(sites["grid"].any() and sites["sample"].any() and sites["core"].any(),
+            "top left color: off the grid, absent samples and absent cores in one frame")
+    blackened = frame_with_black_cores(edge, LENS_TOP_LEFT, 50, COLOR_WINDOWS, EDGE_CORES).row_crcs()
+    differ = [row for row, (a, b) in enumerate(zip(top_left, blackened)) if a != b]
+    require(len(differ) > 0, "top left color: the cores outside the window in the color change %d rows" % len(differ))
+
+    bottom_right_frame = frame(low, LENS_BOTTOM_RIGHT, 55, walk_values=False, border_color=COLOR_WINDOWS)
+    require(bottom_right_frame.row_crcs() == bottom_right, "bottom right color: rows from the command line")
+    sites = color_sites(low, bottom_right_frame, bottom_right_frame.samples.owner)
+    print("  bottom right color: %s" % site_counts(sites, slice(0, model.OUTPUT_SIZE)))
+    require(sites["grid"].any() and sites["sample"].any(), "bottom right color: off the grid and absent samples")
+    unsampled = (bottom_right_frame.pixels == 0) & ~sites["color alone"]
+    require(unsampled.sum() > 10000 and (frame(low, LENS_BOTTOM_RIGHT, walk_values=False,
+                                               border_color=COLOR_WINDOWS).pixels[unsampled] != 0).all(),
+            "bottom right color: %d pixels black from the rows of the ended window" % int(unsampled.sum()))
+    require(frame(low, LENS_BOTTOM_RIGHT, 55, walk_values=False).row_crcs() != bottom_right,
+            "bottom right color: color visible")
+
+    # Fold and span runs: the step limit, the invalid triangles and the span error give the color.
+    require(all(a != b for a, b in zip(folded[1:FIRST_ROWS], frame(fold, LENS_FOLD).row_crcs()[1:FIRST_ROWS])),
+            "fold color: color visible in rows 1 to %d" % (FIRST_ROWS - 1))
+    first_rows_independent(fold, LENS_FOLD, 8, COLOR_FOLD)
+    color_row = model.zlib.crc32(np.full(model.OUTPUT_SIZE, COLOR_SPAN, dtype="<u4").tobytes())
+    plain_beyond = frame(bench, LENS_BEYOND, walk_values=False).row_crcs()
+    require(beyond[0] == color_row and beyond[1:FIRST_ROWS] == plain_beyond[1:FIRST_ROWS],
+            "beyond color: row 0 in the color from the span rule, rows 1 to %d unchanged" % (FIRST_ROWS - 1))
+    first_rows_independent(bench, LENS_BEYOND, 32, COLOR_SPAN)
+
+    # The span run's core reset must clear the color before the quarter map, whose rows show it.
+    quarter = frame(low, LENS_QUARTER, walk_values=False)
+    quarter_color = frame(low, LENS_QUARTER, walk_values=False, border_color=COLOR_SPAN)
+    changed = sum(a != b for a, b in zip(quarter.row_crcs()[:QUARTER_ROWS], quarter_color.row_crcs()[:QUARTER_ROWS]))
+    require(changed == QUARTER_ROWS, "quarter map: a color left by the core reset would change %d of the first %d rows"
+            % (changed, QUARTER_ROWS))
+
+    # Span run: the first rows of the top left map lie off the grid, in the windows run's color inverted.
+    inverse = model_crc("bench_top_left_inverse_crc.hex", os.path.join(CASES_DIR, "bench_calibration.hex"),
+                        LENS_TOP_LEFT, border_color=COLOR_FRAME)
+    inverse_row = model.zlib.crc32(np.full(model.OUTPUT_SIZE, COLOR_FRAME, dtype="<u4").tobytes())
+    require(COLOR_FRAME == COLOR_WINDOWS ^ model.COLOR_MAX and inverse[:FIRST_ROWS] == [inverse_row] * FIRST_ROWS,
+            "top left inverse: the first rows wholly off the grid, in the windows run's color inverted")
+    first_rows_independent(bench, LENS_TOP_LEFT, 32, COLOR_FRAME)
+
+    # Each site shows every bit of the color at both levels in the rows that the runs compare, found by
+    # inverting one bit at one site and recomputing the rows.
+    runs = [("frame, reference map", reference, model.REFERENCE_LENS, 64, False, COLOR_FRAME, FIRST_ROWS),
+            ("windows, bottom right map", low, LENS_BOTTOM_RIGHT, 55, False, COLOR_WINDOWS, model.OUTPUT_SIZE),
+            ("windows, top left map", edge, LENS_TOP_LEFT, 50, False, COLOR_WINDOWS, model.OUTPUT_SIZE),
+            ("fold", fold, LENS_FOLD, 64, True, COLOR_FOLD, FIRST_ROWS),
+            ("span, beyond map", bench, LENS_BEYOND, 64, False, COLOR_SPAN, FIRST_ROWS),
+            ("span, top left map", bench, LENS_TOP_LEFT, 64, False, COLOR_FRAME, FIRST_ROWS),
+            ("span, quarter map", low, LENS_QUARTER, 64, False, 0, QUARTER_ROWS)]
+    levels, by_run = site_bits(runs)
+    for name, *_ in runs:
+        print("  %s: bits shown by site: %s" % (name, ", ".join("%s %d" % (site, by_run[(name, site)])
+                                                                for site in SITES)))
+    for site in SITES:
+        missing = ["%d at %d" % (bit, level) for bit in range(30) for level in (0, 1)
+                   if level not in levels[(site, bit)]]
+        require(not missing, "%s: every bit of the color shown at both levels%s"
+                % (site, "; not shown: " + ", ".join(missing) if missing else ""))
+
+    # Runs that keep their released tables with a color set
+    for name, entries, lens, color in (("top", bench, LENS_TOP, COLOR_WINDOWS), ("top", bench, LENS_TOP, COLOR_RESETS),
+                                       ("top gain", gain, LENS_TOP, COLOR_RESETS)):
+        require(frame(entries, lens, border_color=color).row_crcs()[:FIRST_ROWS] ==
+                frame(entries, lens).row_crcs()[:FIRST_ROWS],
+                "%s: first rows the same with color %08x" % (name, color))
+        first_rows_independent(entries, lens, 8, color)
 
 
 def main():
@@ -451,6 +727,8 @@ def main():
                if a != b]
     require(len(changed) > 0, "quarter map: core (23, %d) as zero changes rows %s of the first %d"
             % (last_low, "%d to %d" % (changed[0], changed[-1]) if changed else "none", QUARTER_ROWS))
+
+    border_cases(bench, low, gain_calibration(bench), fold)
 
     if failures:
         print("%d checks failed" % len(failures))

@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------
+# stitch.tcl
+# Scan chains stitched by location
+# ----------------------------------------------------------------------
+
+# Sourced by detail_place.tcl once the repairs and the spare islands stand and before legalization,
+# with block, dbu and scan_family set.
+
+# ----------------------------------------------------------------------
+# Scan chain order
+# ----------------------------------------------------------------------
+
+# One snake through the flops of each clock domain in turn, in horizontal strips that turn at each end,
+# cut into equal chains; each chain then stays local and few of its links cross between the bands
+set core_bottom [[$block getCoreArea] yMin]
+set strip [expr {round($scan_strip_height * $dbu)}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match $scan_family* [[$inst getMaster] getName]]} continue
+  set clocks [lmap clock [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks] {get_name $clock}]
+  set domain [lsearch -exact $scan_domain_order [lindex $clocks 0]]
+  if {[llength $clocks] != 1 || $domain < 0} {
+    fail "flop [$inst getName] has clocks {$clocks}, not one of $scan_domain_order"
+  }
+  set box [$inst getBBox]
+  set row [expr {([$box yCenter] - $core_bottom) / $strip}]
+  set along [expr {$row % 2 ? -[$box xCenter] : [$box xCenter]}]
+  lappend flops [list $domain $row $along $inst]
+  set flop_clock($inst) [lindex $clocks 0]
+}
+set flops [lsort -integer -index 2 $flops]
+set flops [lsort -integer -index 1 $flops]
+set flops [lmap flop [lsort -integer -index 0 $flops] {lindex $flop 3}]
+
+set flop_count [llength $flops]
+set chain_length [expr {$flop_count / $scan_chain_count}]
+set longer_chains [expr {$flop_count % $scan_chain_count}]
+
+set start 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set length [expr {$chain_length + ($chain < $longer_chains)}]
+  set members [lrange $flops $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # A chain ends on a flop of the port's clock that is no first stage of a synchronizer: the nearest
+  # such flop goes last
+  for {set last [expr {$length - 1}]} {$last >= 0} {incr last -1} {
+    set flop [lindex $members $last]
+    if {![string match $scan_chain_no_end [$flop getName]] && $flop_clock($flop) eq $scan_chain_end_clock} break
+  }
+  if {$last < 0} {
+    fail "scan chain $chain has no flop that may end it"
+  }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  set chains($chain) $members
+}
+
+# ----------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------
+
+# Removes a cell that drives nothing any more, and the cells before it that only it read
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} return
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    set driver [$iterm getInst]
+  }
+  if {$driver eq {}} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_unloaded $input
+  }
+}
+
+proc port_net {block name} {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach flop $chains($chain) {
+    set scan_in [$flop findITerm SCD]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [[$flop findITerm Q] getNet]
+  }
+
+  # scan_out is tied low in the RTL; its tie logic goes
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tied ne "NULL"} {
+    remove_unloaded $tied
+  }
+  puts "scan chain $chain: [llength $chains($chain)] flops, ends on [[lindex $chains($chain) end] getName]"
+}
+
+
+# The chains' ports get a buffer each, as buffer_ports gives every other port: it ran before the chains
+# were stitched, when these ports had no load
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$input getName]] -buffer_name scan_input -net_name scan_input
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_ports "scan_out\[$chain\]"] -buffer_name scan_output \
+    -net_name scan_output
+}
+puts "scan chains: buffers at $scan_chain_count inputs and $scan_chain_count outputs"

@@ -1,0 +1,261 @@
+.. ======================================================================
+.. 17_release_2_0.rst
+.. Release 2.0: spare islands and the flow's timer aligned to sign-off,
+.. runs N1 to N6
+.. ======================================================================
+
+=======================================================================
+Release 2.0: spare islands, the flow's timer on the sign-off's figures
+=======================================================================
+
+Release 2.0 is a new layout of release 1.2.1's function from its RTL, with islands of spare cells over
+the standard-cell area and a flow whose routed timing reads the sign-off's parasitics. The runs below
+were made on this machine with ``make flow THREADS=6`` or ``THREADS=8``; each run redoes the stages whose
+inputs changed.
+
+1. Sources
+==========
+
+Release 1.2.1's patches of the RTL, the model, the bench and the cases were applied to ``rtl/``,
+``model/``, ``tb/`` and ``tests/cases/`` and committed as ordinary source; the bench reads its cases from
+``tests/cases/``. The ECO's folder and configuration left the tree, and ``make test`` runs the bench of
+the one design. ``rtl/`` now synthesizes to 55,926 cells (53,139 without buffers and ties).
+
+2. Spare islands
+================
+
+``flow/spares.tcl``, run inside the global placement stage after ``global_placement`` and before the
+chains are stitched, finds the islands by query:
+
+* Sites: every point of a 10 um grid whose island footprint (27.84 um by three rows) lies on the rows and
+  outside every memory's halo, the 60 um strip in front of every memory's pins, the placement
+  keep-outs and the channel between the bands beside the inner tiers.
+* Points to reach: every placed cell (band A's reach inside band A's boxes, band B's elsewhere), every pin
+  taken just inside the core (for the port buffers to come) and every row point outside the bands (for
+  the repeaters to come), each with its reach less a margin of 5 um.
+* ``scripts/spare_sites.py`` chooses the sites greedily, each the one that reaches the most points still
+  out of reach, drops a chosen site whose points the others all reach, and takes a site where the cells
+  fill more than 68 % of a 60 um square only for points that no other site reaches.
+* Each island gets a tie-high and a tie-low, two ``sg13g2_sdfrbp_1``, two ``sg13g2_nand2_2``, two
+  ``sg13g2_nor2_2``, two ``sg13g2_inv_2``, an ``sg13g2_a21oi_2``, an ``sg13g2_o21ai_1``, an
+  ``sg13g2_mux2_2``, an ``sg13g2_xor2_1`` and an ``sg13g2_buf_4`` (the kit has no o21ai or xor2 of drive
+  2). Gate inputs go to the island's ties, outputs stay open, gates and ties are ``dont_touch``. The
+  flops take the clock net of their domain's reset synchronizer and the domain's synchronized reset, D
+  tied low, and the stitcher puts them into their domain's part of the chains by location.
+* A flop's domain is that of the flops within 100 um, ``clk_core`` unless another domain holds a
+  quarter of them; a domain that no island takes so gets the island nearest the middle of its flops.
+
+3. Early check, run N0
+======================
+
+On the first placed netlist with spares (the spare stage then ran inside global placement; 121 islands,
+1,815 cells), the sign-off's ``equiv``, ``rtl``, ``structure`` and ``crossings`` checks were run with a
+configuration that differed from ``signoff/dewarp.toml`` only in taking ``build/flow/3_place.def`` as its
+layout (``signoff run ... --only equiv,rtl,structure,crossings``):
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 17 s
+   PASS  equiv        6 of 6 items passed, 29 s
+           note: compared only with scan_en = 0, test_mode = 0
+   PASS  crossings    13 of 13 items passed, 65 s
+
+The ``rtl`` check had not ended when that placement was replaced by the next run's, and was not repeated
+on it; the whole sign-off runs below run it on the final netlist. The sign-off takes the spares as
+ordinary cells: the spare gates drive nothing, and the spare flops' outputs reach only scan inputs that
+``scan_en = 0`` shuts. The project's own ``make equivalence`` did not: its register job pairs every
+register of the netlist with one of synthesis's word-level netlist, and stopped at the first flop whose
+scan input a spare flop drives:
+
+.. code-block:: text
+
+   equivalence registers: FAIL (exit 2), registers do not pair one to one: open at u_mbist.state[2]$_DFFE_PN0P_:data;
+   a port or a register's pin rests on a register that has no partner, such as a copy or a cloned clock gate
+   equivalence design: pass, 3733 compare points (67 outputs, 3624 macro pins, 42 register pins), 9405 flip-flops and latches, registers free
+
+``tools/equivalence.sh`` now gives the register job a copy of the netlist without the spare cells, each
+spare flop's output net driven low (D is tied low and the output reaches only scan inputs that
+``scan_en = 0`` shuts); the design job reads the netlist whole. Both jobs then passed on the placed
+netlist (31,180 register points, 9,163 flops and latches paired; 9,409 in the design job).
+
+4. Layout runs
+==============
+
+.. table:: Layout runs of release 2.0 (flow's own figures at the slow corner, func)
+
+   ====  =============================================================  ==========  ===========  =============================
+   Run   Change                                                          Islands     Final setup  Result
+   ====  =============================================================  ==========  ===========  =============================
+   N1    spare stage in global placement, reaching the cells alone;     121         -0.056 ns    worst path calib_store bank 3
+         Metal3 adjustment 0.15 after the last global route left a                               read data to the locator, its
+         track over above calib_store bank 0 at 0.25 and 0.2 (and with                           data 0.5 ns slower than in
+         and without spares)                                                                     release 1.1
+   N2    timing-driven global placement; setup repaired again on the    121         +0.422 ns    the flow's figures within 10
+         routed wires (margin 0.45)                                                              ps of the sign-off's in all 12
+                                                                                                 pairs (section 5)
+   N3    setup margins 0.6 before routing and 0.5 after                 121         -            global route a track over on
+                                                                                                 Metal4 above calib_store 0
+   N4    placement density 0.60                                         123         -            the same on Metal2
+   N5    density 0.65; Metal2 and Metal4 adjustments 0.25 and 0.0       121         +0.500 ns    49 flops sized up by timing-
+                                                                                                 driven placement were left
+                                                                                                 out of the chains
+   N6    every drive of the scan flop stitched                          121         +0.397 ns    392 of 760 read registers at
+                                                                                                 the memory pins: placement's
+                                                                                                 buffers stood before the rest
+   N7    buffers between memory pins and read registers removed;        124         -            global route a track over on
+         spare stage after the repairs of detailed placement                                     Metal2 above calib_store 0
+   N8    Metal2 adjustment 0.1                                          124         +0.471 ns    whole sign-off run: faults 4
+                                                                                                 of 5 (the scan inputs had no
+                                                                                                 buffer to cut)
+   N9    the chains' ports buffered after stitching, as buffer_ports    124         +0.460 ns    whole sign-off run with
+         buffers the others; scan modes read with their parasitics                               ``--record`` (section 6)
+         before their constraints
+   ====  =============================================================  ==========  ===========  =============================
+
+The global route's overflow of runs N1, N3, N4 and N7 lay each time on one gcell edge within 100 um of
+the same spot, 60 to 130 um above calib_store bank 0's pins, a track over the adjusted capacity with the
+real tracks free (``GRT-9010``). Release 1.1 had its tightest area there too (118 to 119 % of what detailed
+routing can fill). A run of N1's settings without the spare stage overflowed the same way, so the spot
+comes from the new RTL's placement, not from the islands. Routability-driven placement (tried with N1's
+settings) spread the cells over the channels and overflowed on 19 edges; a region adjustment in front of
+the memory pins takes capacity away rather than giving it, and 100 rounds of the last global route left
+the same edges over. The adjustments of Metal2 to Metal4 went to 0.1, 0.15 and 0.0 (release 1.1: 0.3, 0.25
+and 0.05), and detailed routing ended with 0 markers in N8 and N9.
+
+5. The flow's timer against the sign-off
+========================================
+
+Run N2 was the first layout timed by the aligned flow. ``signoff run signoff/dewarp.toml --only slack`` on
+it gave every mode and corner within 10 ps of the flow's final stage. Run N9's whole sign-off run gives
+the table below.
+
+.. table:: Worst slack of the flow's final stage against the sign-off, run N9 (ns)
+
+   ==========================  =======  ==========  ==============  ===========  ==============
+   Modes                       Corner   Flow setup  Sign-off setup  Flow hold    Sign-off hold
+   ==========================  =======  ==========  ==============  ===========  ==============
+   func, mbist                 slow     +0.460      +0.470          +0.413       +0.413
+   func, mbist                 typ      +2.447      +2.447          +0.265       +0.265
+   func, mbist                 fast     +3.104      +3.105          +0.159       +0.159
+   shift, capture              slow     +30.566     +30.568         +0.413       +0.413
+   shift, capture              typ      +34.141     +34.142         +0.265       +0.265
+   shift, capture              fast     +36.143     +36.144         +0.159       +0.159
+   ==========================  =======  ==========  ==============  ===========  ==============
+
+Every pair lies within 10 ps (flow ``func`` and ``mbist`` at slow 10 ps below the sign-off). In run N8
+the flow read ``capture`` 76 to 92 ps above the sign-off, because its scan scenes got their parasitics
+after their constraints, so their port budgets counted from a register picked without routed wires; N9
+reads them before (``read_scan_modes_routed`` in ``flow/parasitics.tcl``).
+
+The margins set from these records: setup before routing 0.6 ns (the release's goal of 0.425 ns and the
+0.18 ns by which N2's worst path read lower once routed than at global routing), setup after routing
+0.5 ns (at 0.45 the repair stopped at +0.422 ns in N2). The routed hold margin stays 0.15 ns: its
+allowance of 35 ps for the sign-off's fast extraction is no longer needed, but every hold figure of N9
+stands 52 ps above the goal, and a smaller margin would need a new layout and sign-off run, which this
+release did not make.
+
+6. Run N9: the layout of release 2.0
+====================================
+
+Run N9 is ``signoff run signoff/dewarp.toml --record`` on the layout of ``make flow THREADS=8`` from the
+sources of release 2.0; it ended SIGNOFF PASS (29 checks; lock and record are not judged in a recording
+run) and wrote the configuration's figures to ``runs/signoff.csv``. Its goals (setup at least +0.425 ns,
+hold at least +0.107 ns, frame time 2,450,463 cycles) passed. The project's checks were run on the same
+layout: ``make check-floorplan``, ``make check-spares-final``, ``make scan-flush`` on the placed and on the
+final netlist, ``make equivalence`` on the final netlist, ``make checks`` and ``make views-check`` (the
+clean ``make signoff`` of the release repeats them).
+
+.. code-block:: text
+
+   SIGNOFF PASS dewarp: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   figures: ... synth_cells=55926 cell_area_um2=1.2687e+06 wire_length_um=5.1304e+06 power_mw=124.69
+            setup_slack_ns=0.47044 hold_slack_ns=0.15874 ...
+   spares: 124 islands, 1860 cells, 2.49 % of 74634 placed cells (72774 without spares), 1 spare flops resized;
+           farthest cell 301 um in band A (rebuffer17717), 208 um in band B (rebuffer14893); 13 cells out of reach
+   SCAN FLUSH PASS        (final netlist: chains of 1,174 and 1,175 flops, 512 or 513 bits intact each)
+   equivalence registers: pass, 31180 compare points ..., 9163 flip-flops and latches, registers paired
+   equivalence design: pass, 3733 compare points ..., 9411 flip-flops and latches, registers free
+
+6.1 Spares
+----------
+
+124 islands (120 of ``clk_core``, 3 of ``clk_pix`` and 1 of ``clk_reg``, which took the island nearest
+the middle of its flops, 74 um away), 1,860 cells, 2.49 % of the 74,634 placed cells (2.85 % of the placed cells
+at detailed placement, before the tree and the repairs). At placement every cell lies in reach
+(farthest 147 um in band A, 198 um in band B). On the final layout 13 cells do not, all added after the
+islands by the clock tree stage and the repairs of global and detailed routing:
+
+.. table:: Cells out of a spare island's reach on the final layout, run N9
+
+   =====================  ============  ===========  ============
+   Cell                   Place (um)    Distance     Over reach
+   =====================  ============  ===========  ============
+   ``rebuffer17717``      2606, 1510    301 um       151 um (A)
+   ``load_slew16819``     87, 1370      185 um       35 um (A)
+   ``reset_1_tree_0_58``  89, 1370      185 um       35 um (A)
+   ``rebuffer18474``      100, 1355     181 um       31 um (A)
+   ``rebuffer17725``      2599, 1355    177 um       27 um (A)
+   ``rebuffer14893``      2448, 656     208 um       8 um (B)
+   ``rebuffer5559``       216, 1302     157 um       7 um (A)
+   7 more                                            1 to 4 um
+   =====================  ============  ===========  ============
+
+Three attempts set the islands: reaching the cells of global placement alone (N1 to N6: 250 cells out of
+reach at detailed placement, port buffers and repairs), adding the pins and the channels' rows (N5, N6:
+23 cells out on the final layout), and placing the islands after the repairs of detailed placement (N7 to
+N9: none out at placement, 13 on the final layout). A larger margin does not fit the share: with the sites
+and points of N9, a margin of 15 um takes 137 islands (2,055 cells, about 2.75 %), and reaching every row
+point of the standard-cell area takes 140 islands (2.8 %), both computed by ``scripts/spare_sites.py`` on
+N9's files. The reach target stays missed on the final layout, and ``make check-spares-final`` fails with
+the cells above.
+
+.. table:: Timed endpoints below 0.6 ns of setup slack, slow corner, func, run N9 (flow's final stage)
+
+   =================  =========  ===============
+   Unit               Below      Timed endpoints
+   =================  =========  ===============
+   ``u_locator``      11         6,249
+   ``u_tile_cache``   5          2,703
+   ``u_warp``         2          2,631
+   ``u_sensor_ring``  1          1,713
+   ``u_calib_store``  0          2,842
+   ``u_sampler``      0          2,065
+   ``u_value_ring``   0          1,791
+   ``u_regs``         0          589
+   ``u_reg_port``     0          346
+   ``u_mbist``        0          222
+   spare flops        0          496
+   =================  =========  ===============
+
+The synchronizers and the top level have no endpoint below 0.6 ns. The timed endpoints are the data
+pins of registers and memories.
+
+6.2 Drop, hot spots and the clock tree
+--------------------------------------
+
+Worst static drop 6.97 mV (0.581 %) on each rail (release 1.1: 0.567 and 0.564 %). ``scripts/ir_hotspots.py``
+on N9's drop finds the largest excess at VDD-1 (380, 290)-(610, 340) um, 0.82 mV over its background,
+within the bound of 0.98 mV, and 0.56 mV at VSS-1. ``make clock-density`` gives a pin-side peak of 49.3
+mW/mm2 (two buffers at ``u_value_ring`` bank 3), against release 1.1's 51.3 mW/mm2. The tree stage moved 88
+trunk buffers out of the memories' pin strips; the final layout was not searched for trunk buffers in a
+strip again. Maps: ``runs/ir_2_0_VDD.png`` and ``runs/ir_2_0_VSS.png``.
+
+6.3 Releases side by side
+-------------------------
+
+.. table:: Releases 1.1, 1.2.1 and 2.0 (runs S16, S21 and N9)
+
+   ==========================  ==============  ==============  ==============================
+   Figure                      1.1             1.2.1           2.0
+   ==========================  ==============  ==============  ==============================
+   Placed cells                71,400          71,937          74,634 (72,774 without spares)
+   Utilization                 57.9 %          58.1 %          58.9 %
+   Setup, worst                +0.475 ns       +0.475 ns       +0.470 ns
+   Hold, worst                 +0.157 ns       +0.108 ns       +0.159 ns
+   Power on the workload       122.4 mW        122.7 mW        124.7 mW
+   Drop VDD / VSS              0.567 / 0.564   0.572 / 0.566   0.581 / 0.581 %
+   Largest hot-spot excess     0.82 mV         -               0.82 mV
+   Chains                      1,138 to 1,139  1,143 to 1,144  1,174 to 1,175
+   Wire                        4.59 m          4.75 m          5.13 m
+   DRC markers, LVS            0, 13 of 13     0, 13 of 13     0, 13 of 13
+   ==========================  ==============  ==============  ==============================

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ======================================================================
+# spare_sites.py
+# Sites of the spare islands: the fewest that bring every cell in reach
+# ======================================================================
+"""Usage: spare_sites.py SITES CELLS ISLANDS WINDOW DENSITY
+
+SITES holds one free site a line (band, corner x and y, middle x and y, database units), CELLS one
+placed cell a line (middle x and y, reach, area). A site whose square of side WINDOW around its middle
+holds more than the share DENSITY of cell area is crowded, and is taken only in a second round for the
+cells that no other site reaches. The cells are gathered in square bins, each bin taking the
+shortest reach of its cells and the box around its cells, whose every corner is counted, and sites are chosen greedily, each
+the one that brings the most bins still out of reach within reach of its middle, Manhattan; a chosen
+site whose bins the others all reach is then dropped. ISLANDS gets the chosen sites (band, corner x and y) in the order chosen. A bin that no site reaches ends the script
+with an error."""
+
+import sys
+
+import numpy as np
+
+BIN = 20000  # 20 um in database units
+CHUNK = 256
+
+
+def main():
+    if len(sys.argv) != 6:
+        sys.exit(__doc__)
+    window, density_max = int(sys.argv[4]), float(sys.argv[5])
+    sites = [line.split() for line in open(sys.argv[1]) if line.strip()]
+    if not sites:
+        sys.exit("spare sites: no free site")
+    middles = np.array([[int(s[3]), int(s[4])] for s in sites], dtype=np.int64)
+
+    cells = np.loadtxt(sys.argv[2], dtype=np.int64, ndmin=2)
+
+    # Cell area around each site's middle, from a grid of the window's quarters
+    cell = window // 4
+    origin = cells[:, :2].min(axis=0) - window
+    shape = tuple((cells[:, :2].max(axis=0) - origin) // cell + 8)
+    area = np.zeros(shape, dtype=np.float64)
+    np.add.at(area, tuple(((cells[:, :2] - origin) // cell).T), cells[:, 3].astype(np.float64))
+    total = np.zeros((shape[0] + 1, shape[1] + 1))
+    total[1:, 1:] = area.cumsum(axis=0).cumsum(axis=1)
+    lows = np.clip((middles - window // 2 - origin) // cell, 0, np.array(shape) - 1)
+    highs = np.clip(lows + 4, 0, np.array(shape))
+    held = (total[highs[:, 0], highs[:, 1]] - total[lows[:, 0], highs[:, 1]]
+            - total[highs[:, 0], lows[:, 1]] + total[lows[:, 0], lows[:, 1]])
+    crowded = held / float(window) ** 2 > density_max
+
+    bins = {}
+    for x, y, reach, _ in cells:
+        key = (x // BIN, y // BIN)
+        if key in bins:
+            box = bins[key]
+            bins[key] = [min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y), min(box[4], reach)]
+        else:
+            bins[key] = [x, y, x, y, reach]
+    keys = np.array(list(bins.keys()), dtype=np.int64)
+    boxes = np.array(list(bins.values()), dtype=np.int64)
+    low = boxes[:, 0:2]
+    high = boxes[:, 2:4]
+    reach = boxes[:, 4]
+
+    # A site reaches a bin when it reaches the farthest corner of the box around the bin's cells
+    covers = np.zeros((len(middles), len(keys)), dtype=bool)
+    for start in range(0, len(middles), CHUNK):
+        part = middles[start:start + CHUNK]
+        dx = np.maximum(np.abs(part[:, None, 0] - low[None, :, 0]), np.abs(part[:, None, 0] - high[None, :, 0]))
+        dy = np.maximum(np.abs(part[:, None, 1] - low[None, :, 1]), np.abs(part[:, None, 1] - high[None, :, 1]))
+        covers[start:start + CHUNK] = (dx + dy) <= reach[None, :]
+
+    unreached = ~covers.any(axis=0)
+    if unreached.any():
+        corners = ", ".join("(%.0f, %.0f) um" % (k[0] * BIN / 1000, k[1] * BIN / 1000) for k in keys[unreached][:5])
+        sys.exit("spare sites: %d bins of cells out of every site's reach, such as %s" % (unreached.sum(), corners))
+
+    open_bins = np.ones(len(keys), dtype=bool)
+    chosen = []
+    for allowed in (~crowded, np.ones(len(middles), dtype=bool)):
+        while open_bins.any():
+            gains = np.where(allowed, covers[:, open_bins].sum(axis=1), 0)
+            best = int(np.argmax(gains))
+            if gains[best] == 0:
+                break
+            chosen.append(best)
+            open_bins &= ~covers[best]
+
+    # A site whose bins the others all reach as well is dropped, the earliest chosen last
+    counts = covers[chosen].sum(axis=0)
+    for index in list(reversed(chosen)):
+        if (counts[covers[index]] > 1).all():
+            chosen.remove(index)
+            counts -= covers[index]
+
+    with open(sys.argv[3], "w") as output:
+        for index in chosen:
+            band, x, y = sites[index][:3]
+            output.write("%s %s %s\n" % (band, x, y))
+    bands = [sites[index][0] for index in chosen]
+    print("spare sites: %d chosen of %d (%d crowded, %d of them chosen) for %d cells in %d bins (%s)" % (
+        len(chosen), len(sites), crowded.sum(), crowded[chosen].sum(), len(cells), len(keys),
+        ", ".join("%s %d" % (band, bands.count(band)) for band in sorted(set(bands)))))
+
+
+if __name__ == "__main__":
+    main()

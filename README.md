@@ -5,11 +5,75 @@ block in IHP SG13G2. It takes the 512 x 512 RGB window of the demosaic stage on 
 clock, samples each of up to 4,096 fiber cores at its calibrated center, interpolates the core values
 onto a 256 x 256 grid by a walk over the core lattice's triangles, corrects the lens distortion with an
 even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scaler at 120 MHz. It holds
-16 SRAM macros and 55,608 standard cells as synthesized.
+16 SRAM macros and 55,926 standard cells as synthesized (release 2.0).
 
-![Routed layout of release 1.2, 2.71 x 1.95 mm, the cells that the ECO added marked by red crosses](runs/layout_eco.png)
+![Routed layout of release 2.0, 2.71 x 1.95 mm, a red cross at each of its 124 spare islands](runs/layout_2_0.png)
 
 ## Status
+
+### Release 2.0
+
+Release 2.0 is a new layout, on every mask, of release 1.2.1's function from its RTL: the patches of
+release 1.2.1's ECO are now ordinary source in `rtl/`, `model/`, `tb/` and `tests/cases/`, and the RTL
+freeze moved to that commit. It adds 124 islands of spare cells for later metal-only changes, and a flow
+whose routed stages time the layout on the parasitics that the sign-off reads (Dewarper Specification,
+section 15; Design Review, section 3, cases S1 to S4; run records in `runs/17_release_2_0.rst`).
+
+Release 2.0's layout is the one of run N9, rebuilt from the committed sources by `make flow`. Run N9, the
+whole sign-off run of `signoff/dewarp.toml` with `--record` on that layout, ended **SIGNOFF PASS** and
+wrote its figures to `runs/signoff.csv`; the clean-checkout `make signoff` and the release run of this
+commit are recorded in the commit that follows it.
+
+| Target | Required | Release 2.0 (N9) | Source |
+|---|---|---|---|
+| Every sign-off check at the locked limits | SIGNOFF PASS | SIGNOFF PASS, 29 checks | N9 |
+| Setup, every mode and corner | >= +0.425 ns | +0.470 ns (func, mbist, slow) | N9, slack; goals |
+| Hold, every mode and corner | >= +0.107 ns | +0.159 ns (fast) | N9, slack; goals |
+| Frame time, reference lens map | 2,450,463 cycles | 2,450,463 cycles | N9, bench and gate-level runs |
+| Static drop, power workload | <= 1.6 % a rail | VDD 0.581 %, VSS 0.581 % (6.97 mV); maps `runs/ir_2_0_*.png` | N9, ir |
+| Largest hot-spot excess | <= 0.98 mV | 0.82 mV (VDD-1) | N9, `scripts/ir_hotspots.py` |
+| Pin-side clock density | no trunk buffer in a pin strip; peak within one buffer's bin of 51.3 mW/mm2 | 88 trunk buffers moved out by the tree stage (final layout not searched again); peak 49.3 mW/mm2 | N9, `make clock-density` |
+| Power on the workload | recorded | 124.7 mW (typical corner; idle macro ports an estimate) | N9, power |
+| Spares: reach | every cell within 150 um (band A) or 200 um (band B) of an island | **missed**: all cells at placement; on the final layout 13 of 72,774 cells, added by the tree and the routed repairs, lie 1 to 151 um beyond | `make check-spares-final` |
+| Spares: share | <= 2.5 % of the placed cells | 1,860 cells, 2.49 % of 74,634 (72,774 without spares) | `make check-spares-final` |
+| Spares: islands whole, outputs | every island complete; gate outputs open; flop outputs on the chains only | 124 islands whole (one spare flop sized up by repair); outputs as required | `make check-spares-final` |
+| Scan | 8 chains within one flop, flushed on the final netlist | 1,174 to 1,175 flops, spare flops included, all intact | `make scan-flush` on the final netlist |
+| Self-test | March C- on the final netlist; stuck cells caught | passes; macros 12 to 15 with stuck cells fail | N9, gatesim; `make checks` |
+| Equivalence | equiv, rtl and `make equivalence` on the final netlist | equiv 6 of 6, rtl 7 of 7 (583 of 31,117 points on random cycles), `make equivalence` both jobs | N9 |
+| Four-state | RTL and final netlist | both pass | `make checks` |
+| Flow's timer against sign-off | within 20 ps in every mode and corner | within 10 ps in all 12 pairs | N9 against the flow's final stage |
+| Coverage, mutants | release 1.2.1's or better | 98.68 % lines, 97.87 % branches; 93 %, 75 % (equal) | N9 |
+| DRC, LVS | clean | 0 markers; 13 of 13 | N9 |
+| Hand-off views | built by make, views check passes | see the following commit | `make views-check` |
+
+Changes from release 1.2.1 to 2.0:
+
+- Sources: the surround color is in `rtl/`; `eco/surround_color/` and `signoff/dewarp_surround.toml` left
+  the tree. `signoff/dewarp.toml` gains the release's goals.
+- Spare islands, placed by detailed placement after its repairs (`flow/spares.tcl`,
+  `scripts/spare_sites.py`), the chains stitched after them (`flow/stitch.tcl`) with buffers on the
+  chains' ports; `make check-floorplan` (CI) holds the placed layout to the islands, and
+  `make check-spares-final` the final one; `make check-spares-test` sees the check fail without island 0.
+- The routed stages extract as the sign-off does and read the parasitics before the constraints
+  (`flow/parasitics.tcl`); setup is repaired again after routing; the final stage reports every mode at
+  three corners and counts endpoints below 0.6 ns by unit.
+- Timing-driven global placement; buffers that placement leaves between a memory's read pins and its
+  read registers are removed before the registers are moved to the pins; every drive of the scan flop is
+  stitched.
+- Global-route adjustments 0.1, 0.15 and 0.0 on Metal2 to Metal4 (release 1.1: 0.3, 0.25, 0.05), for one
+  spot above calib_store bank 0 that the new RTL's placement overflowed by a track.
+- `make equivalence`'s register job reads the netlist without the spare cells.
+
+What stays open in release 2.0: the spares' reach on the final layout (13 cells); the routed hold margin,
+which the timer's agreement would let fall from 0.15 ns but which was not changed without a new layout;
+the final layout was not searched again for trunk buffers in pin strips; and the open items of release 1.1
+below (no fill or density, glitch power, idle macro power an estimate, no ATPG, `TRIANGLES = 1` untested,
+the rtl check's random points) and the bench's 40 s aim.
+
+Earlier releases are rebuilt from their own commits: release 1.2.1 at `e88bd5f` and release 1.1 at
+`1dd10b5` with `make signoff` (on `e88bd5f` it builds both 1.1 and 1.2.1), and each release run with
+`signoff run signoff/dewarp.toml --release` (and `signoff run signoff/dewarp_surround.toml --release`
+at `e88bd5f`).
 
 ### Release 1.2.1
 
