@@ -506,6 +506,12 @@ of release 1.2.1, from a new layout: every mask changes. ``BORDER_COLOR`` behave
 The hand-off views have the names of section 10.1 and are written by ``make views`` from release 2.0's
 layout; they replace release 1.2.1's. The SDC of each mode is written as section 10.1 describes.
 
+Release 2.0's final netlist with its hand-off SPEF and SDC reads every mode and corner within 1 ps of the
+sign-off (run S24) except ``func`` and ``mbist`` at the slow corner, where it reads the worst setup at
++0.460 ns against the sign-off's +0.470 ns, on a sensor ring memory's read path whose register stands
+127 fF of wire from the pin; the views are the pessimistic side there. The abstract and the three timing
+models pass their checks.
+
 12.2 Spare cells and metal-only changes
 ---------------------------------------
 

@@ -1573,10 +1573,11 @@ release 1.1.
 14.2 Sources
 ------------
 
-``rtl/`` holds release 1.1 unchanged. ``eco/surround_color/`` holds the change as patches of the RTL, the
-reference model, the testbench and the bench cases. The build copies these sources and the design
-description to ``build/eco/surround_color/src``, applies the patches there and resynthesizes the copy
-with the released synthesis script and settings. The patched model takes the color as ``--border-color``,
+In releases 1.2 and 1.2.1 (commit ``e88bd5f``), ``rtl/`` held release 1.1 unchanged, and
+``eco/surround_color/`` held the change as patches of the RTL, the reference model, the testbench and the
+bench cases; from release 2.0 they are in the sources (section 15.1). The build copied these sources and
+the design description to ``build/eco/surround_color/src``, applied the patches there and resynthesized
+the copy with the released synthesis script and settings. The patched model takes the color as ``--border-color``,
 and the patched testbench sets a color in its ``frame``, ``windows``, ``span``, ``fold``, ``resets`` and
 ``registers`` runs (Design Review, section 2).
 
@@ -1762,3 +1763,14 @@ every scene before the constraints, so that the port budgets' reference register
 trees. Repair after routing then works on the figures that the sign-off judges: setup is repaired again on
 the routed wires (margin 0.5 ns) as well as hold (0.15 ns). The final stage reports every mode at the slow,
 typical and fast corners.
+
+15.4 Sign-off
+-------------
+
+Release 2.0 is signed off by ``signoff/dewarp.toml``, whose goals are release 1.1's setup and hold less
+50 ps (+0.425 and +0.107 ns) and the frame time of 2,450,463 cycles. Run N9 recorded its figures: setup
++0.470 ns, hold +0.159 ns, 124.7 mW, a worst drop of 0.581 % on each rail, 74,634 placed cells with 1,860
+spare cells. Run S24, ``make signoff`` on a fresh clone of commit ``4286f17``, rebuilt that layout with
+every recorded figure and ended SIGNOFF PASS; its views check missed the 10 ps bound at the slow corner in
+``func`` and ``mbist`` (Dewarper Integration Notes, section 12.1). Release 2.0 is commit ``4286f17``. What
+stays open is listed in the README and the run records (Release 2.0).

@@ -61,7 +61,9 @@ layout (``signoff run ... --only equiv,rtl,structure,crossings``):
    PASS  crossings    13 of 13 items passed, 65 s
 
 The ``rtl`` check had not ended when that placement was replaced by the next run's, and was not repeated
-on it; the whole sign-off runs below run it on the final netlist. The sign-off takes the spares as
+on it; the whole sign-off runs below run it on the final netlist. ``signoff run signoff/dewarp.toml
+--early build/flow/3_place.def`` (``make early``) was run on N9's placed layout, not on N0's: its three
+checks (constrained, sdc, exceptions) passed. The sign-off takes the spares as
 ordinary cells: the spare gates drive nothing, and the spare flops' outputs reach only scan inputs that
 ``scan_en = 0`` shuts. The project's own ``make equivalence`` did not: its register job pairs every
 register of the netlist with one of synthesis's word-level netlist, and stopped at the first flop whose
@@ -108,9 +110,15 @@ netlist (31,180 register points, 9,163 flops and latches paired; 9,409 in the de
                                                                                                  of 5 (the scan inputs had no
                                                                                                  buffer to cut)
    N9    the chains' ports buffered after stitching, as buffer_ports    124         +0.460 ns    whole sign-off run with
-         buffers the others; scan modes read with their parasitics                               ``--record`` (section 6)
-         before their constraints
+         buffers the others; scan modes read with their parasitics                               ``--record`` (section 6); the
+         before their constraints                                                                views check misses by < 1 ps
+   N10   pairs of inverters between memory pins and read registers      124         -            global route a track over on
+         removed too (all 760 registers at their pins)                                           Metal2 above calib_store 2
+   N11   N10 with half density kept over the middle third of each       132         -            the same edge a track over;
+         inner calibration bank's pin edge                                                       132 islands
    ====  =============================================================  ==========  ===========  =============================
+
+Runs N10 and N11 were not kept: release 2.0 is N9's layout, and their changes are not in the sources.
 
 The global route's overflow of runs N1, N3, N4 and N7 lay each time on one gcell edge within 100 um of
 the same spot, 60 to 130 um above calib_store bank 0's pins, a track over the adjusted capacity with the
@@ -259,3 +267,67 @@ strip again. Maps: ``runs/ir_2_0_VDD.png`` and ``runs/ir_2_0_VSS.png``.
    Wire                        4.59 m          4.75 m          5.13 m
    DRC markers, LVS            0, 13 of 13     0, 13 of 13     0, 13 of 13
    ==========================  ==============  ==============  ==============================
+
+7. Hand-off views
+=================
+
+``make -k views-check`` on N9's views against N9's sign-off run: the abstract, the port lists and the
+three timing models pass, and 10 of the 12 netlist pairs lie within 1 ps of the sign-off. ``func`` and
+``mbist`` at the slow corner read the worst setup at +0.460 ns against the sign-off's +0.470 ns, just over
+the 10 ps bound (the check prints a difference of -0.010 ns and fails on more than 0.010 ns):
+
+.. code-block:: text
+
+   netlist func slow: worst setup +0.460 ns, sign-off +0.470 ns, u_sensor_ring.g_bank[3].u_bank.u_macro/B_DOUT[29] to u_sensor_ring.g_bank[3].u_bank.read_data_b[29]$_DFF_P_/D
+   views check: func slow setup differs from the sign-off by -0.010 ns
+
+The path runs from a sensor ring memory's read pin through two inverters that timing-driven placement
+left there to its read register, which therefore stands away from the pin: the last inverter drives
+127 fF of wire (sign-off's figure). On that long net the open extraction, which the views and the flow
+share (the flow's final stage also reads +0.460 ns), gives some 10 ps more delay than the sign-off's own.
+The views are the pessimistic side here. Runs N10 and N11 removed the inverter pairs as well, so that all
+760 read registers stood at their pins, but their global routes overflowed at the spot of section 4, and
+N11's half-density area raised the islands to 132; neither was kept. The views check of release 2.0
+therefore stays missed, and ``make signoff`` ends with an error after the sign-off has passed.
+
+8. Runs S24 and S25: release 2.0
+================================
+
+S24 ran ``make signoff THREADS=8`` on a fresh clone of ``4286f17`` beside the lock, with an empty
+``build/``, in 28 minutes. It rebuilt the layout, the views and the project's checks, and its sign-off run
+ended SIGNOFF PASS with every figure that N9 recorded; the views check then failed as in section 7, so
+``make signoff`` exited 2:
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed
+   PASS  record       18 of 18 items passed
+   figures: ... synth_cells=55926 ... power_mw=124.69 period_ns=8.333 setup_slack_ns=0.47044 hold_slack_ns=0.15874 ...
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+   views check: func slow setup differs from the sign-off by -0.010 ns
+   views check: FAIL
+
+The flow's final stage in S24 read setup +0.460 ns and hold +0.413 ns at the slow corner, as in N9: the
+flow rebuilds the same layout from a clean checkout at eight threads.
+
+S25 ran ``signoff run signoff/dewarp.toml --release`` on the same checkout after S24 (18 min) and ended
+SIGNOFF PASS with all seven faults planted and caught:
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+
+``.ci/run`` passed on a fresh clone of ``4286f17`` with an empty HOME in 11 min 56 s; its placement at six
+threads gave the same 124 islands as N9's at eight.
+
+9. Not checked
+==============
+
+* The final layout was not searched again for trunk buffers in the memories' pin strips after the tree
+  stage moved 88 of them out.
+* The routed hold margin was not lowered, although the timer's agreement would allow it.
+* ``rtl`` was not run on N0's placed netlist (section 3); ``--early`` ran on N9's.
+* Hand-made mutant H1 of the surround logic (section 14.5 of the specification) was not run again on
+  release 2.0's bench, which carries release 1.2.1's unchanged.

@@ -90,6 +90,20 @@ report was replaced by the next run).
    S21    ``make signoff``, clean ``e88bd5f``      whole sign-off  +0.47   0      +0.11   0         0    1.23        ``16_release_1_2_1.rst``
    S22    release bars, release 1.2.1 on S21       release         +0.47   0      +0.11   0         0    1.23        ``16_release_1_2_1.rst``
    S23    release bars, release 1.1 on S21         release         +0.47   0      +0.16   0         0    1.22        ``16_release_1_2_1.rst``
+   N0     early check, placed netlist with spares   equiv, rtl      -       -      -       -         -    -           ``17_release_2_0.rst``
+   N1     release 2.0 sources, spare islands        detailed route  -0.06   -      +0.16   0         0    -           ``17_release_2_0.rst``
+   N2     timing-driven placement, routed repair    detailed route  +0.42   0      +0.16   0         0    -           ``17_release_2_0.rst``
+   N3     setup margins 0.6 and 0.5                 global route    -       -      -       1         -    -           ``17_release_2_0.rst``
+   N4     placement density 0.60                    global route    -       -      -       1         -    -           ``17_release_2_0.rst``
+   N5     Metal2 and Metal4 adjustments             detailed route  +0.50   0      +0.16   0         0    -           ``17_release_2_0.rst``
+   N6     every scan flop drive stitched            detailed route  +0.40   0      +0.16   0         0    -           ``17_release_2_0.rst``
+   N7     spares after the repairs                  global route    -       -      -       1         -    -           ``17_release_2_0.rst``
+   N8     Metal2 adjustment 0.1                     whole sign-off  +0.48   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
+   N9     scan port buffers, scan scenes' wires     whole sign-off  +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
+   N10    read registers' inverters removed         global route    -       -      -       1         -    -           ``17_release_2_0.rst``
+   N11    half density above calib_store pins       global route    -       -      -       1         -    -           ``17_release_2_0.rst``
+   S24    ``make signoff``, clean ``4286f17``      whole sign-off  +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
+   S25    release bars, release 2.0 on S24          release         +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
@@ -103,7 +117,9 @@ hand-off views' own parasitics and constraints, not the sign-off's.
 2. Pictures
 ===========
 
-``layout.png`` is the routed layout of release 1.1 (run S11) and ``ir_VDD.png`` and ``ir_VSS.png`` are the
+``layout_2_0.png`` is the routed layout of release 2.0 (run N9) with a red cross at each spare island,
+drawn by ``make spares-picture``, and ``ir_2_0_VDD.png`` and ``ir_2_0_VSS.png`` its drop maps (``make
+ir-maps`` on N9). ``layout.png`` is the routed layout of release 1.1 (run S11) and ``ir_VDD.png`` and ``ir_VSS.png`` are the
 static drop of each rail on the power workload of S11, all drawn by ``make run-pictures`` from S11's final
 DEF and node voltages.
 North is up in each. The layout labels every memory by its unit and bank.

@@ -19,14 +19,25 @@ freeze moved to that commit. It adds 124 islands of spare cells for later metal-
 whose routed stages time the layout on the parasitics that the sign-off reads (Dewarper Specification,
 section 15; Design Review, section 3, cases S1 to S4; run records in `runs/17_release_2_0.rst`).
 
-Release 2.0's layout is the one of run N9, rebuilt from the committed sources by `make flow`. Run N9, the
-whole sign-off run of `signoff/dewarp.toml` with `--record` on that layout, ended **SIGNOFF PASS** and
-wrote its figures to `runs/signoff.csv`; the clean-checkout `make signoff` and the release run of this
-commit are recorded in the commit that follows it.
+Release 2.0 is commit `4286f17`. Run N9, the whole sign-off run of `signoff/dewarp.toml` with `--record`
+on its layout, ended **SIGNOFF PASS** and wrote its figures to `runs/signoff.csv`. Run S24, `make signoff`
+on a fresh clone of `4286f17` with an empty `build/`, rebuilt the layout with every figure of N9 and ended
+**SIGNOFF PASS** (31 checks, record 18 of 18, faults 5 of 5) with the project's checks of `make checks`
+passing (`make check-spares-final`, not part of `make signoff`, fails on the spares' reach); run S25,
+`signoff run signoff/dewarp.toml --release` on the same checkout, ended SIGNOFF PASS with all seven faults
+planted and caught. CI (`.ci/run`) passed on a fresh clone of `4286f17` with an empty HOME in 12 minutes.
+
+The hand-off views do not pass `make views-check`, so S24's `make signoff` ended with an error after the
+sign-off had passed: the abstract, the port lists, the three timing models and 10 of the 12 netlist pairs
+pass, but `func` and `mbist` at the slow corner read +0.460 ns against the sign-off's +0.470 ns, just over
+the 10 ps bound, on a memory read path whose register stands behind two inverters that timing-driven
+placement left, 127 fF of wire from the pin, where the open extraction that the views share with the flow
+reads some 10 ps slower than the sign-off's (run records, Release 2.0, section 7). Release 2.0 is therefore
+**not signed off** as a whole: its sign-off passes, the views check and the spares' reach stay open.
 
 | Target | Required | Release 2.0 (N9) | Source |
 |---|---|---|---|
-| Every sign-off check at the locked limits | SIGNOFF PASS | SIGNOFF PASS, 29 checks | N9 |
+| Every sign-off check at the locked limits | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record 18 of 18, faults 5 of 5 | S24 (N9: 29 checks, recording) |
 | Setup, every mode and corner | >= +0.425 ns | +0.470 ns (func, mbist, slow) | N9, slack; goals |
 | Hold, every mode and corner | >= +0.107 ns | +0.159 ns (fast) | N9, slack; goals |
 | Frame time, reference lens map | 2,450,463 cycles | 2,450,463 cycles | N9, bench and gate-level runs |
@@ -44,7 +55,7 @@ commit are recorded in the commit that follows it.
 | Flow's timer against sign-off | within 20 ps in every mode and corner | within 10 ps in all 12 pairs | N9 against the flow's final stage |
 | Coverage, mutants | release 1.2.1's or better | 98.68 % lines, 97.87 % branches; 93 %, 75 % (equal) | N9 |
 | DRC, LVS | clean | 0 markers; 13 of 13 | N9 |
-| Hand-off views | built by make, views check passes | see the following commit | `make views-check` |
+| Hand-off views | built by make, views check passes | **missed**: abstract, ports and models pass; 10 of 12 netlist pairs within 1 ps; func and mbist slow 10 ps below the sign-off, just over the bound | S24, `make views-check` |
 
 Changes from release 1.2.1 to 2.0:
 
@@ -64,7 +75,8 @@ Changes from release 1.2.1 to 2.0:
   spot above calib_store bank 0 that the new RTL's placement overflowed by a track.
 - `make equivalence`'s register job reads the netlist without the spare cells.
 
-What stays open in release 2.0: the spares' reach on the final layout (13 cells); the routed hold margin,
+What stays open in release 2.0: the views check (func and mbist slow just over 10 ps, pessimistic); the
+spares' reach on the final layout (13 cells); the routed hold margin,
 which the timer's agreement would let fall from 0.15 ns but which was not changed without a new layout;
 the final layout was not searched again for trunk buffers in pin strips; and the open items of release 1.1
 below (no fill or density, glitch power, idle macro power an estimate, no ATPG, `TRIANGLES = 1` untested,
