@@ -325,8 +325,13 @@ threads gave the same 124 islands as N9's at eight.
 9. Not checked
 ==============
 
-* The final layout was not searched again for trunk buffers in the memories' pin strips after the tree
-  stage moved 88 of them out.
+* Trunk buffers in the pin strips were counted on S24's final DEF by a script run outside the project
+  (a buffer or dummy load of a tree that drives no register or memory, its middle within a memory's
+  halo-wide and 70 um deep strip, as ``flow/cts.tcl`` draws it): 299 trunk buffers, 13 overlapping a strip
+  by up to one row and 7 by 4.7 to 6.3 um. The same count gives 23 and 1 on release 1.1's layout (S21).
+  The target of no trunk buffer in a strip is therefore missed to the letter on the final layout, as it
+  was in release 1.1; the tree stage moves them to the strip's edge, and legalization shifts some a row
+  or two. The count is no project check and was not seen to fail on a bad input.
 * The routed hold margin was not lowered, although the timer's agreement would allow it.
 * ``rtl`` was not run on N0's placed netlist (section 3); ``--early`` ran on N9's.
 * Hand-made mutant H1 of the surround logic (section 14.5 of the specification) was not run again on

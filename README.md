@@ -43,7 +43,7 @@ reads some 10 ps slower than the sign-off's (run records, Release 2.0, section 7
 | Frame time, reference lens map | 2,450,463 cycles | 2,450,463 cycles | N9, bench and gate-level runs |
 | Static drop, power workload | <= 1.6 % a rail | VDD 0.581 %, VSS 0.581 % (6.97 mV); maps `runs/ir_2_0_*.png` | N9, ir |
 | Largest hot-spot excess | <= 0.98 mV | 0.82 mV (VDD-1) | N9, `scripts/ir_hotspots.py` |
-| Pin-side clock density | no trunk buffer in a pin strip; peak within one buffer's bin of 51.3 mW/mm2 | 88 trunk buffers moved out by the tree stage (final layout not searched again); peak 49.3 mW/mm2 | N9, `make clock-density` |
+| Pin-side clock density | no trunk buffer in a pin strip; peak within one buffer's bin of 51.3 mW/mm2 | peak 49.3 mW/mm2 met; **missed** to the letter: the tree stage moves 88 trunk buffers to the strips' edges, and on the final layout 13 overlap a strip by up to one row and 7 by 4.7 to 6.3 um (release 1.1: 23 and 1, by the same count) | N9, `make clock-density`; a count on S24's final DEF |
 | Power on the workload | recorded | 124.7 mW (typical corner; idle macro ports an estimate) | N9, power |
 | Spares: reach | every cell within 150 um (band A) or 200 um (band B) of an island | **missed**: all cells at placement; on the final layout 13 of 72,774 cells, added by the tree and the routed repairs, lie 1 to 151 um beyond | `make check-spares-final` |
 | Spares: share | <= 2.5 % of the placed cells | 1,860 cells, 2.49 % of 74,634 (72,774 without spares) | `make check-spares-final` |
@@ -76,9 +76,11 @@ Changes from release 1.2.1 to 2.0:
 - `make equivalence`'s register job reads the netlist without the spare cells.
 
 What stays open in release 2.0: the views check (func and mbist slow just over 10 ps, pessimistic); the
-spares' reach on the final layout (13 cells); the routed hold margin,
+spares' reach on the final layout (13 cells); 7 trunk buffers 4.7 to 6.3 um inside a memory's pin strip on
+the final layout, where legalization left them after the tree stage moved them to the strip's edge (1 in
+release 1.1); the routed hold margin,
 which the timer's agreement would let fall from 0.15 ns but which was not changed without a new layout;
-the final layout was not searched again for trunk buffers in pin strips; and the open items of release 1.1
+and the open items of release 1.1
 below (no fill or density, glitch power, idle macro power an estimate, no ATPG, `TRIANGLES = 1` untested,
 the rtl check's random points) and the bench's 40 s aim.
 
