@@ -245,8 +245,8 @@ Worst static drop 6.97 mV (0.581 %) on each rail (release 1.1: 0.567 and 0.564 %
 on N9's drop finds the largest excess at VDD-1 (380, 290)-(610, 340) um, 0.82 mV over its background,
 within the bound of 0.98 mV, and 0.56 mV at VSS-1. ``make clock-density`` gives a pin-side peak of 49.3
 mW/mm2 (two buffers at ``u_value_ring`` bank 3), against release 1.1's 51.3 mW/mm2. The tree stage moved 88
-trunk buffers out of the memories' pin strips; the final layout was not searched for trunk buffers in a
-strip again. Maps: ``runs/ir_2_0_VDD.png`` and ``runs/ir_2_0_VSS.png``.
+trunk buffers out of the memories' pin strips; on the final layout 7 stand 4.7 to 6.3 um inside one
+(section 9). Maps: ``runs/ir_2_0_VDD.png`` and ``runs/ir_2_0_VSS.png``.
 
 6.3 Releases side by side
 -------------------------
