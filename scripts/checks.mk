@@ -184,6 +184,7 @@ clock-report-test: $(PLACED_DEF)
 READ_VIEWS      = python3 scripts/read_views.py
 READ_VIEWS_GDS  = $(PYTHON_EXE) scripts/read_views.py
 VIEWS_TIMER     = $(LAYOUT_RUN) scripts/read_views.tcl
+NETLIST_TIMER   = $(TIMER_RUN) scripts/read_views.tcl
 VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
 TIMER_MESSAGES  = \[(WARNING|ERROR) STA-
 
@@ -218,7 +219,8 @@ views-check-model-%: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_LEF) $(VIEWS_MODEL
 	@grep -E "^(model|views check)" $(VIEWS_CHECK_DIR)/model_$*.log
 
 # The final netlist with one corner's parasitics and one mode's constraints, whose worst setup and hold
-# must lie within 10 ps of the last whole sign-off run's
+# must lie within 10 ps of the last whole sign-off run's; timed in OpenSTA, as the sign-off times it
+# (TIMER_RUN in tools/tools.mk)
 SIGNOFF_REPORT          ?= $(SIGNOFF_RUN_DIR)/report.json
 VIEWS_NETLIST_TOLERANCE ?= 0.010
 
@@ -228,7 +230,7 @@ views-check-netlist-%: $(VIEW_FILES)
 	SIGNOFF_SLACK="$$(python3 scripts/signoff_slack.py $(SIGNOFF_REPORT) $(subst -, ,$*))" || exit 1; \
 	VIEWS_CHECK_STEP=netlist VIEW_MODE=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(word 2,$(subst -, ,$*)) \
 	  VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) SIGNOFF_SLACK="$$SIGNOFF_SLACK" VIEWS_NETLIST_TOLERANCE=$(VIEWS_NETLIST_TOLERANCE) \
-	  $(VIEWS_TIMER) > $(VIEWS_CHECK_DIR)/netlist_$*.log 2>&1 \
+	  $(NETLIST_TIMER) > $(VIEWS_CHECK_DIR)/netlist_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_CHECK_DIR)/netlist_$*.log; exit 1; }
 	@if grep -E '$(TIMER_MESSAGES)|$(UNMATCHED)' $(VIEWS_CHECK_DIR)/netlist_$*.log; then echo "views check: the timer warned"; exit 1; fi
 	@grep -E "^(spef|netlist|views check)" $(VIEWS_CHECK_DIR)/netlist_$*.log
@@ -283,7 +285,7 @@ views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)
 	ln -sf $(abspath $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc) $(VIEWS_BAD)/views/
 	@! SIGNOFF_SLACK="$$(python3 scripts/signoff_slack.py $(SIGNOFF_REPORT) func slow)" VIEWS_CHECK_STEP=netlist VIEW_MODE=func \
 	  VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_BAD)/views VIEWS_CHECK_DIR=$(VIEWS_BAD) VIEWS_NETLIST_TOLERANCE=$(VIEWS_NETLIST_TOLERANCE) \
-	  $(VIEWS_TIMER) > $(VIEWS_BAD)/netlist_capacitance.log 2>&1
+	  $(NETLIST_TIMER) > $(VIEWS_BAD)/netlist_capacitance.log 2>&1
 	@grep -q "^views check: func slow setup differs from the sign-off by -" $(VIEWS_BAD)/netlist_capacitance.log
 	@echo "views-check-test: the moved pin, the tight budget, the optimistic model and the high capacitance fail as expected"
 

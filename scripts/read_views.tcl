@@ -3,7 +3,10 @@
 # Timing views read back in the timer
 # ----------------------------------------------------------------------
 
-set_thread_count $::env(THREADS)
+# laypnr takes the thread count here, OpenSTA (the netlist step) on its command line
+if {[info commands set_thread_count] ne ""} {
+  set_thread_count $::env(THREADS)
+}
 
 proc fail {message} {
   puts "views check: $message"

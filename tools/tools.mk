@@ -25,6 +25,12 @@ PICTURE_RUN     = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -thre
 EXTRACT_TOOL   ?= openroad
 EXTRACT_RUN     = $(EXTRACT_TOOL) -exit -no_init -threads $(THREADS)
 
+# The hand-off's netlist, parasitics and constraints are timed in OpenSTA, the timer that the sign-off
+# runs: laypnr reads a memory's output slew without its library's slew thresholds and derate (30 to
+# 70 %, 0.5), a third more than OpenSTA (run V8)
+TIMER_TOOL     ?= sta
+TIMER_RUN       = $(TIMER_TOOL) -exit -no_init -threads $(THREADS)
+
 # Equivalence
 EQUIV_SCRIPT   ?= tools/equivalence.sh
 EQUIV_RUN       = THREADS=$(THREADS) SYNTH_TOOL=$(SYNTH_TOOL) bash $(EQUIV_SCRIPT)
