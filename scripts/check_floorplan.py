@@ -3,10 +3,11 @@
 # check_floorplan.py
 # Placed design against the floorplan and scan targets
 # ----------------------------------------------------------------------
-"""Usage: check_floorplan.py [--spares-only] PLACED.def flow/settings.tcl CELLS.lef MACRO.lef...
+"""Usage: check_floorplan.py [--spares-only | --trunk-only] PLACED.def flow/settings.tcl CELLS.lef MACRO.lef...
 
 With --spares-only only the spare islands are checked, as on a routed DEF, whose fill and repairs the
-floorplan and scan targets of placement do not foresee."""
+floorplan and scan targets of placement do not foresee. With --trunk-only only the clock trees' trunk
+cells are checked, on a DEF after the clock tree stage: none may overlap a memory's pin strip."""
 import re
 import sys
 from collections import defaultdict
@@ -113,6 +114,70 @@ def spares_alone(settings, design, sizes, failures):
     for failure in failures:
         print("FAIL " + failure)
     print("spare check: %d failed" % len(failures) if failures else "spare check: passed")
+    sys.exit(1 if failures else 0)
+
+
+def trunk_alone(settings, design, sizes, pins_low, failures):
+    """The clock trees' trunk cells against the memories' pin strips.
+
+    A trunk cell is a buffer or dummy load of a tree (named clkbuf* or clkload*) that drives no register,
+    latch or memory, as the clock tree stage tells them apart. A pin strip spans the memory's width and
+    its halo on each side, and reaches spare_pin_strip um from the memory's pin edge."""
+    halo, depth = float(settings["macro_halo"]), float(settings["spare_pin_strip"])
+    components = design["components"]
+    strips = []
+    for name, (master, location) in components.items():
+        if not master.startswith("RM_IHPSG13"):
+            continue
+        if location is None or master not in sizes:
+            failures.append("%s is not placed or has no LEF size" % name)
+            continue
+        x, y, orient = location
+        width, height = sizes[master]
+        pins_south = pins_low[master] == (orient == "N")
+        low, high = (y - depth, y) if pins_south else (y + height, y + height + depth)
+        strips.append((name, x - halo, low, x + width + halo, high, pins_south))
+    if len(strips) != 16:
+        failures.append("%d memories, 16 expected" % len(strips))
+    register = re.compile(r"sg13g2_(s?df|dl)")
+    drivers = {}
+    for net, pairs in design["nets"].items():
+        for inst, pin in pairs:
+            if pin == "X" and inst in components:
+                drivers[inst] = net
+
+    def drives_registers(inst):
+        net = drivers.get(inst)
+        return net is not None and any(
+            other != "PIN" and other != inst and
+            (components[other][0].startswith("RM_IHPSG13") or register.match(components[other][0]))
+            for other, _ in design["nets"][net])
+
+    trunk, inside = 0, []
+    for name, (master, location) in components.items():
+        if not name.startswith(("clkbuf", "clkload")) or drives_registers(name):
+            continue
+        trunk += 1
+        if location is None or master not in sizes:
+            failures.append("%s is not placed or has no LEF size" % name)
+            continue
+        x, y, _ = location
+        width, height = sizes[master]
+        for memory, left, low, right, high, pins_south in strips:
+            across = min(x + width, right) - max(x, left)
+            # How far the cell reaches into the strip from its outer edge, towards the memory's pins
+            deep = min(y + height, high) - low if pins_south else high - max(y, low)
+            if across > 0 and 0 < deep and (y < high and y + height > low):
+                inside.append("trunk cell %s (%s) at (%.2f, %.2f) reaches %.2f um into the pin strip of %s"
+                              % (name, master, x, y, deep, memory))
+                break
+    if not trunk:
+        failures.append("no trunk cell of a clock tree found")
+    failures.extend(inside)
+    print("trunk cells: %d, %d in the %d memories' %.0f um pin strips" % (trunk, len(inside), len(strips), depth))
+    for failure in failures:
+        print("FAIL " + failure)
+    print("trunk check: %d failed" % len(failures) if failures else "trunk check: passed")
     sys.exit(1 if failures else 0)
 
 
@@ -227,7 +292,8 @@ def check_spares(settings, settings_path, design, sizes, cells, core, n_inner, n
 
 def main():
     spares_only = len(sys.argv) > 1 and sys.argv[1] == "--spares-only"
-    if spares_only:
+    trunk_only = len(sys.argv) > 1 and sys.argv[1] == "--trunk-only"
+    if spares_only or trunk_only:
         del sys.argv[1]
     if len(sys.argv) < 4:
         sys.exit(__doc__)
@@ -237,6 +303,9 @@ def main():
     failures = []
     if spares_only:
         spares_alone(settings, design, sizes, failures)
+        return
+    if trunk_only:
+        trunk_alone(settings, design, sizes, pins_low, failures)
         return
 
     # ----------------------------------------------------------------------
