@@ -122,7 +122,9 @@ def trunk_alone(settings, design, sizes, pins_low, failures):
 
     A trunk cell is a buffer or dummy load of a tree (named clkbuf* or clkload*) that drives no register,
     latch or memory, as the clock tree stage tells them apart. A pin strip spans the memory's width and
-    its halo on each side, and reaches spare_pin_strip um from the memory's pin edge."""
+    its halo on each side, and reaches spare_pin_strip um from the memory's pin edge. A trunk cell whose
+    middle lies in a strip fails, as the clock tree stage judges them; one that only overlaps a strip's
+    outer edge, where the rows do not meet that edge, is counted apart."""
     halo, depth = float(settings["macro_halo"]), float(settings["spare_pin_strip"])
     components = design["components"]
     strips = []
@@ -153,7 +155,7 @@ def trunk_alone(settings, design, sizes, pins_low, failures):
             (components[other][0].startswith("RM_IHPSG13") or register.match(components[other][0]))
             for other, _ in design["nets"][net])
 
-    trunk, inside = 0, []
+    trunk, inside, edge = 0, [], []
     for name, (master, location) in components.items():
         if not name.startswith(("clkbuf", "clkload")) or drives_registers(name):
             continue
@@ -168,13 +170,18 @@ def trunk_alone(settings, design, sizes, pins_low, failures):
             # How far the cell reaches into the strip from its outer edge, towards the memory's pins
             deep = min(y + height, high) - low if pins_south else high - max(y, low)
             if across > 0 and 0 < deep and (y < high and y + height > low):
-                inside.append("trunk cell %s (%s) at (%.2f, %.2f) reaches %.2f um into the pin strip of %s"
-                              % (name, master, x, y, deep, memory))
+                middle_x, middle_y = x + width / 2, y + height / 2
+                if left <= middle_x < right and low <= middle_y < high:
+                    inside.append("trunk cell %s (%s) at (%.2f, %.2f) reaches %.2f um into the pin strip of %s"
+                                  % (name, master, x, y, deep, memory))
+                else:
+                    edge.append(deep)
                 break
     if not trunk:
         failures.append("no trunk cell of a clock tree found")
     failures.extend(inside)
-    print("trunk cells: %d, %d in the %d memories' %.0f um pin strips" % (trunk, len(inside), len(strips), depth))
+    print("trunk cells: %d, %d in the %d memories' %.0f um pin strips; %d more overlap a strip's outer edge%s"
+          % (trunk, len(inside), len(strips), depth, len(edge), " by up to %.2f um" % max(edge) if edge else ""))
     for failure in failures:
         print("FAIL " + failure)
     print("trunk check: %d failed" % len(failures) if failures else "trunk check: passed")
