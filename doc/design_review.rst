@@ -222,7 +222,7 @@ runs and checks that cover each case (run records, Release 2.0).
           the chains.                                              of the chains by location.
    S4     Hot spots and the pin-side clock density      moderate   The largest hot-spot excess within 0.98   ``scripts/ir_hotspots.py`` and
           had no tolerance, while repeated runs of the             mV (0.82 plus the 0.16 mV scatter); no    ``scripts/clock_density.py`` on the whole
-          same scripts differ by 0.16 mV and one                   trunk buffer in a pin strip, and the      sign-off run of release 2.0.
-          buffer's 20 um bin.                                      peak within one buffer's bin of 51.3
-                                                                   mW/mm2.
+          same scripts differ by 0.16 mV and one                   trunk buffer in a pin strip, and the      sign-off run of release 2.0; ``make
+          buffer's 20 um bin.                                      peak within one buffer's bin of 51.3      check-trunk-final`` on its final layout,
+                                                                   mW/mm2.                                   seen to fail by ``make check-trunk-test``.
    =====  ============================================  =========  ========================================  ============================================

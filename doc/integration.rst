@@ -506,11 +506,14 @@ of release 1.2.1, from a new layout: every mask changes. ``BORDER_COLOR`` behave
 The hand-off views have the names of section 10.1 and are written by ``make views`` from release 2.0's
 layout; they replace release 1.2.1's. The SDC of each mode is written as section 10.1 describes.
 
-Release 2.0's final netlist with its hand-off SPEF and SDC reads every mode and corner within 1 ps of the
-sign-off (run S24) except ``func`` and ``mbist`` at the slow corner, where it reads the worst setup at
-+0.460 ns against the sign-off's +0.470 ns, on a sensor ring memory's read path whose register stands
-127 fF of wire from the pin; the views are the pessimistic side there. The abstract and the three timing
-models pass their checks.
+Release 2.0's final netlist with its hand-off SPEF and SDC, timed in OpenSTA, reads every mode and corner
+within 1 ps of the sign-off (run S27). A timer that reads a memory's output slew without the memory
+library's slew thresholds (30 to 70 %) and derate (0.5) reads the memories' read paths slower: laypnr read
+the worst setup at +0.460 ns against the sign-off's +0.470 ns (run V8). The abstract and the three timing
+models pass their checks. The models are aligned to laypnr's flat figures, which take an output delay's
+``-reference_pin`` at the reference register's early clock arrival for setup and its late one for hold;
+OpenSTA takes the opposite edges, so in OpenSTA the models read 0.07 to 0.24 ns below the flat figures
+at the output ports, on the pessimistic side.
 
 12.2 Spare cells and metal-only changes
 ---------------------------------------

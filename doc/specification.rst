@@ -1751,7 +1751,14 @@ The spares' design point is a fix on paths with at least 0.6 ns of setup slack: 
 endpoints below 0.6 ns unit by unit (run records, Release 2.0). ``make check-floorplan`` holds the placed
 layout to each island's cells, the islands' numbering, their outputs and their reach, and ``make
 check-spares-final`` holds the final layout to the same and to the spares' share of at most 2.5 % of the
-placed cells. ``make spares-picture`` marks each island's middle on the layout.
+placed cells. ``make spares-picture`` marks each island's middle on the layout. On release 2.0's final
+layout 13 cells that the clock tree and the routed repairs add lie 1 to 151 um beyond an island's reach,
+so that check fails (``signoff/pending``). Islands moved after the greedy choice to reach the rows as
+well reached every cell of a routed probe, but the layout then overflowed global routing in front of
+calib_store bank 2's control pins (runs N12 to N14), and that move is not part of the flow.
+
+The clock tree stage keeps the trees' trunk cells out of the memories' 60 um pin strips (section 12.3),
+and ``make check-trunk-final`` holds the final layout to it: no trunk cell has its middle in a strip.
 
 15.3 The flow's timer
 ---------------------
@@ -1764,6 +1771,11 @@ trees. Repair after routing then works on the figures that the sign-off judges: 
 the routed wires (margin 0.5 ns) as well as hold (0.15 ns). The final stage reports every mode at the slow,
 typical and fast corners.
 
+The flow's timer is laypnr, which reads a memory's output slew without the memory library's slew
+thresholds and derate (30 to 70 % and 0.5, against the cells' 20 to 80 % and 1): it reads the memories'
+read paths at the slow corner up to 10 ps slower than OpenSTA, the sign-off's timer (run V8). The flow is
+thus pessimistic there, and the views check times the hand-off netlist in OpenSTA.
+
 15.4 Sign-off
 -------------
 
@@ -1772,5 +1784,9 @@ Release 2.0 is signed off by ``signoff/dewarp.toml``, whose goals are release 1.
 +0.470 ns, hold +0.159 ns, 124.7 mW, a worst drop of 0.581 % on each rail, 74,634 placed cells with 1,860
 spare cells. Run S24, ``make signoff`` on a fresh clone of commit ``4286f17``, rebuilt that layout with
 every recorded figure and ended SIGNOFF PASS; its views check missed the 10 ps bound at the slow corner in
-``func`` and ``mbist`` (Dewarper Integration Notes, section 12.1). Release 2.0 is commit ``4286f17``. What
+``func`` and ``mbist``, which run V8 traced to laypnr's reading of the memories' output slews (section
+15.3). With the netlist timed in OpenSTA, run S27, ``make signoff`` on a fresh clone of commit
+``c3a9924``, rebuilt the same layout, ended SIGNOFF PASS and passed the project's checks and the views
+check, and run S28 passed the release bars on that checkout. Release 2.0 is commit ``c3a9924``. It is not
+signed off as a whole while ``make check-spares-final`` fails on the spares' reach (section 15.2). What
 stays open is listed in the README and the run records (Release 2.0).

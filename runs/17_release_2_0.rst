@@ -1,7 +1,7 @@
 .. ======================================================================
 .. 17_release_2_0.rst
 .. Release 2.0: spare islands and the flow's timer aligned to sign-off,
-.. runs N1 to N6
+.. runs N0 to N14, V8 and S24 to S28
 .. ======================================================================
 
 =======================================================================
@@ -61,7 +61,15 @@ layout (``signoff run ... --only equiv,rtl,structure,crossings``):
    PASS  crossings    13 of 13 items passed, 65 s
 
 The ``rtl`` check had not ended when that placement was replaced by the next run's, and was not repeated
-on it; the whole sign-off runs below run it on the final netlist. ``signoff run signoff/dewarp.toml
+on it; the whole sign-off runs below run it on the final netlist. Run N9p ran it on N9's placed netlist,
+with the same configuration taking ``build/flow/3_place.def`` as its layout (``--only rtl``):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 438 s
+           note: not a full proof: 584 of 31117 compare points rest on 20000 random cycles (u_locator.g_edge[0].u_edge.product_x[10], ...)
+
+``signoff run signoff/dewarp.toml
 --early build/flow/3_place.def`` (``make early``) was run on N9's placed layout, not on N0's: its three
 checks (constrained, sdc, exceptions) passed. The sign-off takes the spares as
 ordinary cells: the spare gates drive nothing, and the spare flops' outputs reach only scan inputs that
@@ -86,7 +94,7 @@ netlist (31,180 register points, 9,163 flops and latches paired; 9,409 in the de
 .. table:: Layout runs of release 2.0 (flow's own figures at the slow corner, func)
 
    ====  =============================================================  ==========  ===========  =============================
-   Run   Change                                                          Islands     Final setup  Result
+   Run   Change                                                         Islands     Final setup  Result
    ====  =============================================================  ==========  ===========  =============================
    N1    spare stage in global placement, reaching the cells alone;     121         -0.056 ns    worst path calib_store bank 3
          Metal3 adjustment 0.15 after the last global route left a                               read data to the locator, its
@@ -116,9 +124,20 @@ netlist (31,180 register points, 9,163 flops and latches paired; 9,409 in the de
          removed too (all 760 registers at their pins)                                           Metal2 above calib_store 2
    N11   N10 with half density kept over the middle third of each       132         -            the same edge a track over;
          inner calibration bank's pin edge                                                       132 islands
+   N12   N9 with each island moved, after the greedy choice, to the     124         -            global route two tracks over
+         site that reaches the most points of the rows (20 um grid)                              (Metal1, Metal2) in front of
+         that the other islands leave out, keeping every cell in reach                           calib_store bank 2's control
+                                                                                                 pins
+   N12r  N12 routed past the overflow check (a probe: the check was     124         +0.504 ns    detailed route 0 markers;
+         skipped in a scratch copy)                                                              every cell in an island's
+                                                                                                 reach on the final layout
+   N13   N12 with Metal1 and Metal2 adjustments 0.25 and 0.05           124         -            three Metal1 edges over at
+                                                                                                 the same spot
+   N14   N12 with the cells within 10 um of an edge over padded and     124         -            five edges over in the same
+         legalized again before each of three more whole routes                                  gcell column
    ====  =============================================================  ==========  ===========  =============================
 
-Runs N10 and N11 were not kept: release 2.0 is N9's layout, and their changes are not in the sources.
+Runs N10 to N14 were not kept: release 2.0 is N9's layout, and their changes are not in the sources.
 
 The global route's overflow of runs N1, N3, N4 and N7 lay each time on one gcell edge within 100 um of
 the same spot, 60 to 130 um above calib_store bank 0's pins, a track over the adjusted capacity with the
@@ -129,6 +148,20 @@ settings) spread the cells over the channels and overflowed on 19 edges; a regio
 the memory pins takes capacity away rather than giving it, and 100 rounds of the last global route left
 the same edges over. The adjustments of Metal2 to Metal4 went to 0.1, 0.15 and 0.0 (release 1.1: 0.3, 0.25
 and 0.05), and detailed routing ended with 0 markers in N8 and N9.
+
+The overflow of N10 to N14 lies in one gcell column, x 576.0 to 590.4 um, between y 1173.6 and 1238.4 um:
+the pin strip in front of calib_store bank 2 (orientation FS, its pins facing north at y 1172.4 um). Its
+address and control pins (``A_ADDR``, ``A_BIST_ADDR``, ``A_CLK``, ``A_MEN``, ``A_WEN``, ``A_REN`` and their
+self-test twins, about 30 pins) stand between x 546 and 579 um, and a ``VSS`` TopMetal1 strap runs at x
+584.3 to 588.3 um, whose via stacks reach every Metal1 rail and leave that column 9 Metal2 tracks of
+adjusted capacity (congestion report: ``capacity:9 usage:10``), against 13 in a column without a strap
+(15 tracks of 0.48 um less the adjustment of 0.1). In N9, global placement fills 0.42 of the area of the
+box (560, 1200) to (610, 1250) um, detailed placement 0.47, and the clock tree stage 0.62, with 22 delay
+cells of the memories' hold repair among its 119 cells. The tightest area of N9, N12 and N14, (648, 1267)
+to (677, 1296) um, holds a cluster of 107 ``sg13g2_a22oi`` cells at 0.93 of its area, at 124 to 125 % of
+what detailed routing can fill in each of them. N9 routed without overflow at the column: the spot is at
+the edge in every layout of these sources, and a change elsewhere tips it. Lower adjustments moved the
+overflow to Metal1 (N13), and spreading the cells around the edges did not lower it (N14).
 
 5. The flow's timer against the sign-off
 ========================================
@@ -214,8 +247,18 @@ reach at detailed placement, port buffers and repairs), adding the pins and the 
 N9: none out at placement, 13 on the final layout). A larger margin does not fit the share: with the sites
 and points of N9, a margin of 15 um takes 137 islands (2,055 cells, about 2.75 %), and reaching every row
 point of the standard-cell area takes 140 islands (2.8 %), both computed by ``scripts/spare_sites.py`` on
-N9's files. The reach target stays missed on the final layout, and ``make check-spares-final`` fails with
-the cells above.
+N9's files.
+
+A fourth attempt kept the 124 islands and moved them (run N12): after the greedy choice, each island in
+turn went to the free site that keeps every cell of placement in reach and reaches the most points of the
+rows, on a 20 um grid, that the other islands leave out, until no move gained (25 moves; row points out
+of reach 605 of 7,732 before, 287 after). The clock tree and routing then add their cells near the rows
+so reached: run N12r, N12 routed past the overflow check in a scratch copy as a probe, ended with every
+cell within reach on the final layout (farthest 147 um in band A, 199 um in band B; 124 islands, 2.49 % of
+74,759 placed cells) and the flow's final setup at +0.504 ns. But N12's last global route left two
+tracks over at the spot of section 4, and neither lower adjustments (N13) nor spreading the cells there
+(N14) cleared it, so the move is not in the sources. The reach target stays missed on the final layout,
+and ``make check-spares-final`` fails with the cells above; ``signoff/pending`` lists it.
 
 .. table:: Timed endpoints below 0.6 ns of setup slack, slow corner, func, run N9 (flow's final stage)
 
@@ -245,8 +288,11 @@ Worst static drop 6.97 mV (0.581 %) on each rail (release 1.1: 0.567 and 0.564 %
 on N9's drop finds the largest excess at VDD-1 (380, 290)-(610, 340) um, 0.82 mV over its background,
 within the bound of 0.98 mV, and 0.56 mV at VSS-1. ``make clock-density`` gives a pin-side peak of 49.3
 mW/mm2 (two buffers at ``u_value_ring`` bank 3), against release 1.1's 51.3 mW/mm2. The tree stage moved 88
-trunk buffers out of the memories' pin strips; on the final layout 7 stand 4.7 to 6.3 um inside one
-(section 9). Maps: ``runs/ir_2_0_VDD.png`` and ``runs/ir_2_0_VSS.png``.
+trunk buffers out of the memories' pin strips. On the final layout no trunk cell (a tree's buffer or
+dummy load that drives no register, latch or memory) has its middle in a memory's 60 um pin strip, and
+none overlaps one: ``make check-trunk-final`` counts 299 trunk cells and 0 in the strips. Seven stand 4.7
+to 6.3 um inside the tree stage's own keep-out of 70 um, which is 10 um deeper than the strip (section
+9). Maps: ``runs/ir_2_0_VDD.png`` and ``runs/ir_2_0_VSS.png``.
 
 6.3 Releases side by side
 -------------------------
@@ -271,10 +317,14 @@ trunk buffers out of the memories' pin strips; on the final layout 7 stand 4.7 t
 7. Hand-off views
 =================
 
+7.1 The views check of N9 and S24
+---------------------------------
+
 ``make -k views-check`` on N9's views against N9's sign-off run: the abstract, the port lists and the
-three timing models pass, and 10 of the 12 netlist pairs lie within 1 ps of the sign-off. ``func`` and
+three timing models passed, and 10 of the 12 netlist pairs lay within 1 ps of the sign-off. ``func`` and
 ``mbist`` at the slow corner read the worst setup at +0.460 ns against the sign-off's +0.470 ns, just over
-the 10 ps bound (the check prints a difference of -0.010 ns and fails on more than 0.010 ns):
+the 10 ps bound (the check prints a difference of -0.010 ns and fails on more than 0.010 ns); S24 failed
+the same way:
 
 .. code-block:: text
 
@@ -282,16 +332,57 @@ the 10 ps bound (the check prints a difference of -0.010 ns and fails on more th
    views check: func slow setup differs from the sign-off by -0.010 ns
 
 The path runs from a sensor ring memory's read pin through two inverters that timing-driven placement
-left there to its read register, which therefore stands away from the pin: the last inverter drives
-127 fF of wire (sign-off's figure). On that long net the open extraction, which the views and the flow
-share (the flow's final stage also reads +0.460 ns), gives some 10 ps more delay than the sign-off's own.
-The views are the pessimistic side here. Runs N10 and N11 removed the inverter pairs as well, so that all
-760 read registers stood at their pins, but their global routes overflowed at the spot of section 4, and
-N11's half-density area raised the islands to 132; neither was kept. The views check of release 2.0
-therefore stays missed, and ``make signoff`` ends with an error after the sign-off has passed.
+left there to its read register, 127 fF of wire from the pin. The record of N9 put the difference down to
+the extraction on that long net. Run V8 showed that this was wrong.
 
-8. Runs S24 and S25: release 2.0
-================================
+7.2 Run V8: the timer, not the views
+------------------------------------
+
+The sign-off's own report of the path (``timing/func/slow_1p08V_125C/setup.rpt``) and the views check's
+report differ in no parasitic: the capacitance of each of the path's nets is the same to the femtofarad. The same
+netlist, SPEF and SDC timed in OpenROAD's OpenSTA (``sta``, or ``openroad`` with the LEFs read) give
++0.4704 ns, the sign-off's figure; timed in laypnr, with or without the LEFs, they give +0.4602 ns.
+``report_dcalc`` of the memory's read arc in both tools:
+
+.. code-block:: text
+
+   OpenSTA   B_CLK ^ -> B_DOUT[29] ^   Ceff=0.0257   Delay = 6.6591   Slew = 0.1279   Driver waveform slew = 0.0961
+   laypnr    B_CLK ^ -> B_DOUT[29] ^   Ceff=0.0257   Delay = 6.6591   Slew = 0.1279   Driver waveform slew = 0.1255
+
+   path, OpenSTA: rebuffer6886/Y (sg13g2_inv_8) 0.0632, rebuffer6885/Y (sg13g2_inv_16) 0.0603, arrival 9.7269, slack 0.4704
+   path, laypnr:  rebuffer6886/Y (sg13g2_inv_8) 0.0713, rebuffer6885/Y (sg13g2_inv_16) 0.0618, arrival 9.7374, slack 0.4602
+
+The memory's library measures its slews from 30 to 70 % with ``slew_derate_from_library : 0.5``, the cell
+library from 20 to 80 % with 1. OpenSTA converts the memory's table value to the cells' thresholds
+(0.1279 x 0.5 x 60 / 40 = 0.0959 ns); laypnr takes it nearly as it stands. The first inverter then reads
+8 ps more delay in laypnr, and the path 10 ps in all. The difference lies on every memory read path at the
+slow corner; at the typical and fast corners the worst paths are elsewhere, and the pairs agree within
+1 ps. The flow's final stage runs in laypnr too, so it also reads +0.460 ns: the flow is pessimistic on the
+memories' read paths by up to 10 ps, on the safe side.
+
+Fix: the views check times the netlist with OpenSTA, the timer that the sign-off runs (``TIMER_RUN`` in
+``tools/tools.mk``, ``NETLIST_TIMER`` in ``scripts/checks.mk``); the timing models, which laypnr writes and
+aligns, are still read back in laypnr. The check's failing case (the slow SPEF with raised capacitance)
+still fails in OpenSTA. On N9's views every pair then reads within 1 ps of the sign-off:
+
+.. code-block:: text
+
+   netlist func slow: worst setup +0.470 ns, sign-off +0.470 ns, u_sensor_ring.g_bank[3].u_bank.u_macro/B_DOUT[29] to u_sensor_ring.g_bank[3].u_bank.read_data_b[29]$_DFF_P_/D
+   netlist func slow: worst hold +0.413 ns, sign-off +0.413 ns, u_locator.g_edge[2].u_edge.weight[12]$_DFF_P_/Q to u_calib_store.g_bank[0].u_bank.bist_access_q$_DFF_P_/SCD
+   views check: netlist func slow PASS
+   views-check-test: the moved pin, the tight budget, the optimistic model and the high capacitance fail as expected
+
+A probe read the timing models back in OpenSTA as well: the models of all three corners then fail their
+own check at ``scan_out[5]`` to ``scan_out[7]``, 0.07 to 0.24 ns below the flat figures, because the two
+timers read an output delay's ``-reference_pin`` from opposite edges. For ``out_valid`` at the slow corner
+OpenSTA takes the reference register's late clock arrival for setup (2.628 ns, no common path credit) and
+its early arrival for hold (2.378 ns); laypnr takes the early one for setup with 0.079 ns of credit and the
+late one for hold, so its flat slack is 0.17 ns lower at each port. The models follow laypnr's flat
+figures and so lie on the pessimistic side of the sign-off's reading at the output ports. This was not
+changed (section 9).
+
+8. Runs S24 to S28: release 2.0
+===============================
 
 S24 ran ``make signoff THREADS=8`` on a fresh clone of ``4286f17`` beside the lock, with an empty
 ``build/``, in 28 minutes. It rebuilt the layout, the views and the project's checks, and its sign-off run
@@ -322,17 +413,56 @@ SIGNOFF PASS with all seven faults planted and caught:
 ``.ci/run`` passed on a fresh clone of ``4286f17`` with an empty HOME in 11 min 56 s; its placement at six
 threads gave the same 124 islands as N9's at eight.
 
+S26 ran ``make signoff THREADS=8`` on a fresh clone of ``0301727``, the commit that times the views
+check's netlist in OpenSTA (section 7.2), with an empty ``build/``, in 26 minutes. Its sign-off run ended
+SIGNOFF PASS with every figure of N9 (31 checks, record 18 of 18, faults 5 of 5), all 12 netlist pairs of
+the views check lay within 1 ps of it, and ``make signoff`` exited 0.
+
+S27 ran ``make signoff THREADS=8`` on a fresh clone of ``c3a9924``, which adds the trunk check to ``make
+checks`` and ``signoff/pending``, with an empty ``build/``, in 28 minutes, and exited 0. Its final DEF is
+byte for byte S24's (and so N9's):
+
+.. code-block:: text
+
+   trunk cells: 299, 0 in the 16 memories' 60 um pin strips; 0 more overlap a strip's outer edge
+   trunk check: passed
+   PASS  faults       5 of 5 items passed, 116 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... synth_cells=55926 ... power_mw=124.69 period_ns=8.333 setup_slack_ns=0.47044 hold_slack_ns=0.15874 ...
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+   netlist func slow: worst setup +0.470 ns, sign-off +0.470 ns, u_sensor_ring.g_bank[3].u_bank.u_macro/B_DOUT[29] to u_sensor_ring.g_bank[3].u_bank.read_data_b[29]$_DFF_P_/D
+   views check: netlist func slow PASS
+   ...
+   views check: netlist capture fast PASS
+
+S28 ran ``signoff run signoff/dewarp.toml --release`` on the same checkout after S27 (17 min) and ended
+SIGNOFF PASS with all seven faults planted and caught, with the project's row of ``signoff/pending``
+(the spares' reach, a key of no sign-off check) in place:
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 139 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+
+Release 2.0 is commit ``c3a9924``.
+
 9. Not checked
 ==============
 
-* Trunk buffers in the pin strips were counted on S24's final DEF by a script run outside the project
-  (a buffer or dummy load of a tree that drives no register or memory, its middle within a memory's
-  halo-wide and 70 um deep strip, as ``flow/cts.tcl`` draws it): 299 trunk buffers, 13 overlapping a strip
-  by up to one row and 7 by 4.7 to 6.3 um. The same count gives 23 and 1 on release 1.1's layout (S21).
-  The target of no trunk buffer in a strip is therefore missed to the letter on the final layout, as it
-  was in release 1.1; the tree stage moves them to the strip's edge, and legalization shifts some a row
-  or two. The count is no project check and was not seen to fail on a bad input.
+* The earlier count of trunk buffers in the pin strips (13 overlapping by up to one row and 7 by 4.7 to
+  6.3 um on S24's layout, 23 and 1 on release 1.1's) measured them against the tree stage's 70 um
+  keep-out, not against the 60 um pin strip of the specification and of the clock density figures. The
+  project's check ``make check-trunk-final`` now judges the 60 um strip: 0 of 299 trunk cells on release
+  2.0's final layout, 0 of 289 on release 1.2.1's; ``make check-trunk-test`` sees it fail with
+  ``clk_core``'s root buffer moved into sensor ring bank 1's strip.
+* In OpenSTA the timing models read 0.07 to 0.24 ns below the flat figures at the output ports, since
+  OpenSTA and laypnr read a ``-reference_pin`` from opposite clock edges (section 7.2); the models stay
+  aligned to laypnr's reading, the pessimistic one, and were not tried in another timer.
+* Run N12r skipped the global route's overflow check in a scratch copy; it is a probe of the islands'
+  reach, and its layout is no candidate.
 * The routed hold margin was not lowered, although the timer's agreement would allow it.
-* ``rtl`` was not run on N0's placed netlist (section 3); ``--early`` ran on N9's.
+* ``rtl`` was not run on N0's placed netlist; it passed on N9's (run N9p, section 3), where ``--early``
+  also ran.
 * Hand-made mutant H1 of the surround logic (section 14.5 of the specification) was not run again on
   release 2.0's bench, which carries release 1.2.1's unchanged.

@@ -85,25 +85,34 @@ report was replaced by the next run).
    S19    release bars, release 1.2 on S18         release         +0.47   0      +0.11   0         0    1.23        ``15_surround_eco.rst``
    S20    release bars, release 1.1 on S18         release         +0.47   0      +0.16   0         0    1.22        ``15_surround_eco.rst``
    V6     ECO views' port reference traced         views only      +0.47   0      +0.11   -         -    -           ``16_release_1_2_1.rst``
-   V7     SDC at three corners, both views          views only      +0.47   0      +0.11   -         -    -           ``16_release_1_2_1.rst``
-   B7     ECO bench: warp color bits, mutants       bench, mutants  -       -      -       -         -    -           ``16_release_1_2_1.rst``
+   V7     SDC at three corners, both views         views only      +0.47   0      +0.11   -         -    -           ``16_release_1_2_1.rst``
+   B7     ECO bench: warp color bits, mutants      bench, mutants  -       -      -       -         -    -           ``16_release_1_2_1.rst``
    S21    ``make signoff``, clean ``e88bd5f``      whole sign-off  +0.47   0      +0.11   0         0    1.23        ``16_release_1_2_1.rst``
    S22    release bars, release 1.2.1 on S21       release         +0.47   0      +0.11   0         0    1.23        ``16_release_1_2_1.rst``
    S23    release bars, release 1.1 on S21         release         +0.47   0      +0.16   0         0    1.22        ``16_release_1_2_1.rst``
-   N0     early check, placed netlist with spares   equiv, rtl      -       -      -       -         -    -           ``17_release_2_0.rst``
-   N1     release 2.0 sources, spare islands        detailed route  -0.06   -      +0.16   0         0    -           ``17_release_2_0.rst``
-   N2     timing-driven placement, routed repair    detailed route  +0.42   0      +0.16   0         0    -           ``17_release_2_0.rst``
-   N3     setup margins 0.6 and 0.5                 global route    -       -      -       1         -    -           ``17_release_2_0.rst``
-   N4     placement density 0.60                    global route    -       -      -       1         -    -           ``17_release_2_0.rst``
-   N5     Metal2 and Metal4 adjustments             detailed route  +0.50   0      +0.16   0         0    -           ``17_release_2_0.rst``
-   N6     every scan flop drive stitched            detailed route  +0.40   0      +0.16   0         0    -           ``17_release_2_0.rst``
-   N7     spares after the repairs                  global route    -       -      -       1         -    -           ``17_release_2_0.rst``
-   N8     Metal2 adjustment 0.1                     whole sign-off  +0.48   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
-   N9     scan port buffers, scan scenes' wires     whole sign-off  +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
-   N10    read registers' inverters removed         global route    -       -      -       1         -    -           ``17_release_2_0.rst``
-   N11    half density above calib_store pins       global route    -       -      -       1         -    -           ``17_release_2_0.rst``
+   N0     early check, placed netlist with spares  equiv, rtl      -       -      -       -         -    -           ``17_release_2_0.rst``
+   N1     release 2.0 sources, spare islands       detailed route  -0.06   -      +0.16   0         0    -           ``17_release_2_0.rst``
+   N2     timing-driven placement, routed repair   detailed route  +0.42   0      +0.16   0         0    -           ``17_release_2_0.rst``
+   N3     setup margins 0.6 and 0.5                global route    -       -      -       1         -    -           ``17_release_2_0.rst``
+   N4     placement density 0.60                   global route    -       -      -       1         -    -           ``17_release_2_0.rst``
+   N5     Metal2 and Metal4 adjustments            detailed route  +0.50   0      +0.16   0         0    -           ``17_release_2_0.rst``
+   N6     every scan flop drive stitched           detailed route  +0.40   0      +0.16   0         0    -           ``17_release_2_0.rst``
+   N7     spares after the repairs                 global route    -       -      -       1         -    -           ``17_release_2_0.rst``
+   N8     Metal2 adjustment 0.1                    whole sign-off  +0.48   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
+   N9     scan port buffers, scan scenes' wires    whole sign-off  +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
+   N10    read registers' inverters removed        global route    -       -      -       1         -    -           ``17_release_2_0.rst``
+   N11    half density above calib_store pins      global route    -       -      -       1         -    -           ``17_release_2_0.rst``
    S24    ``make signoff``, clean ``4286f17``      whole sign-off  +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
-   S25    release bars, release 2.0 on S24          release         +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
+   S25    release bars, release 2.0 on S24         release         +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
+   N9p    rtl check, N9's placed netlist           rtl             -       -      -       -         -    -           ``17_release_2_0.rst``
+   V8     views check timed in OpenSTA             views only      +0.47   0      +0.16   -         -    -           ``17_release_2_0.rst``
+   S26    ``make signoff``, clean ``0301727``      whole sign-off  +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
+   N12    islands moved to reach the rows          global route    -       -      -       2         -    -           ``17_release_2_0.rst``
+   N12r   N12 past the overflow check, probe       detailed route  +0.50   0      +0.15   2         0    -           ``17_release_2_0.rst``
+   N13    N12, Metal1 and Metal2 adjustments       global route    -       -      -       3         -    -           ``17_release_2_0.rst``
+   N14    N12, cells padded at the edges over      global route    -       -      -       5         -    -           ``17_release_2_0.rst``
+   S27    ``make signoff``, clean ``c3a9924``      whole sign-off  +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
+   S28    release bars, release 2.0 on S27         release         +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
@@ -112,7 +121,9 @@ varied calibration and lens terms. G1 to G3 ran single checks on the grid change
 
 The cell count moved between runs because the RTL was made smaller while the layout was brought up;
 ``04_cell_count.rst`` records how. The slacks of V1 and V2 are those of the final netlist timed with the
-hand-off views' own parasitics and constraints, not the sign-off's.
+hand-off views' own parasitics and constraints, not the sign-off's. V8's are those of S24's final netlist
+timed in OpenSTA with the hand-off views, and N12r's the flow's own after routing: N12r skipped the global
+route's overflow check in a scratch copy, as a probe of the islands' reach, and is no candidate layout.
 
 2. Pictures
 ===========
