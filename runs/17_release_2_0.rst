@@ -445,6 +445,10 @@ SIGNOFF PASS with all seven faults planted and caught, with the project's row of
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
 
+``make checks-test`` on S27's checkout after S28 saw every project check fail on its bad input, the new
+``check-trunk-test`` among them (``check-trunk-test: the root buffer in a pin strip fails as expected``).
+``.ci/run`` passed on a fresh clone of ``c3a9924`` with an empty HOME in 12 min 5 s.
+
 Release 2.0 is commit ``c3a9924``.
 
 9. Not checked

@@ -25,7 +25,8 @@ layout, ended **SIGNOFF PASS** and wrote its figures to `runs/signoff.csv`. Run 
 fresh clone of `c3a9924` with an empty `build/`, rebuilt the layout with every figure of N9, ended
 **SIGNOFF PASS** (31 checks, record 18 of 18, faults 5 of 5), passed the project's checks of
 `make checks` and the views check, and exited 0; run S28, `signoff run signoff/dewarp.toml --release`
-on the same checkout, ended SIGNOFF PASS with all seven faults planted and caught.
+on the same checkout, ended SIGNOFF PASS with all seven faults planted and caught. CI (`.ci/run`) passed
+on a fresh clone of `c3a9924` with an empty HOME in 12 minutes.
 
 The views check had failed in S24 (commit `4286f17`): the netlist with its SPEF and SDC read `func` and
 `mbist` at the slow corner 10 ps below the sign-off, on a memory read path. Run V8 traced that to the
