@@ -293,12 +293,23 @@ No capture was simulated and no test patterns were generated. In functional use 
 The memory self-test runs March C- over all 16 macros and is started by software over the register
 port:
 
-1. Clear ``CONTROL.run`` and wait until ``STATUS.frame_busy`` is low and no window is being received.
-2. Write ``CONTROL.bist_start``. A start while ``run`` is set or a frame is busy is ignored.
-3. Poll ``STATUS.bist_done`` (``STATUS.bist_busy`` is high meanwhile). A run takes 17,920 core cycles and
+1. Read ``ID``. Bits 15:0 hold the revision, 2 in release 2.1 and 1 in every earlier release.
+2. Clear ``CONTROL.run`` and wait until ``STATUS.frame_busy``, ``STATUS.window_busy`` and
+   ``STATUS.bist_busy`` read low. Release 2.0 and earlier have no ``window_busy`` bit, so software on
+   those releases must also know that no window is being received.
+3. Write ``CONTROL.bist_start`` with ``run`` clear in the same write.
+4. In release 2.1, read ``STATUS.bist_ignored``. If it is set, the self-test has not started. Software
+   then clears the flag by writing 1 to it, waits again as in step 2 and repeats step 3. Release 2.0 and
+   earlier set no flag for a refused start, so software there cannot see a refusal.
+5. Poll ``STATUS.bist_done`` (``STATUS.bist_busy`` is high meanwhile). A run takes 17,920 core cycles and
    the drain of each group, about 18,000 cycles or 150 us.
-4. Read ``BIST_RESULT``.
-5. Load the whole calibration again, then set ``run``.
+6. Read ``BIST_RESULT``.
+7. Load the whole calibration again, then set ``run``.
+
+With ``run`` clear no window can start, so once the three busy bits of step 2 read low the start is
+accepted (Dewarper Interface, section 5). If ``run`` was set and cleared before a window arrived, the
+warp's frame waits for that window and ``frame_busy`` stays high. Software then sets ``run`` again and
+lets that frame run whole, or applies ``rst_core_n``, and the wait of step 2 can end.
 
 The self-test overwrites the calibration, the core values and the tiles, and leaves zero in every word.
 The tiles are invalidated by the block itself, and the next window rewrites the core values, but the
@@ -508,10 +519,11 @@ layout; they replace release 1.2.1's. The SDC of each mode is written as section
 
 Release 2.0's final netlist with its hand-off SPEF and SDC, timed in OpenSTA, reads every mode and corner
 within 1 ps of the sign-off (run S27). A timer that reads a memory's output slew without the memory
-library's slew thresholds (30 to 70 %) and derate (0.5) reads the memories' read paths slower: laypnr read
-the worst setup at +0.460 ns against the sign-off's +0.470 ns (run V8). The abstract and the three timing
-models pass their checks. The models are aligned to laypnr's flat figures, which take an output delay's
-``-reference_pin`` at the reference register's early clock arrival for setup and its late one for hold;
+library's slew thresholds (30 to 70 %) and derate (0.5) reads the memories' read paths slower: the
+layout tool read the worst setup at +0.460 ns against the sign-off's +0.470 ns (run V8). The abstract and
+the three timing models pass their checks. The models are aligned to the layout tool's flat figures,
+which take an output delay's ``-reference_pin`` at the reference register's early clock arrival for
+setup and its late one for hold;
 OpenSTA takes the opposite edges, so in OpenSTA the models read 0.07 to 0.24 ns below the flat figures
 at the output ports, on the pessimistic side.
 
@@ -539,3 +551,19 @@ and its own ``sg13g2_tiehi`` and ``sg13g2_tielo``. What a metal-only change can 
 
 A spare flop's Q reaches only the next flop's scan input, and its D is tied low, so the chip's tests see
 it as one more flop of its chain: the chain lengths of section 7 include the spare flops.
+
+13. Release 2.1
+===============
+
+Release 2.1 is a metal-only change on release 2.0, made with release 2.0's spare cells (section 12.2).
+It adds no cell and keeps the ports, the pins, the memories, the modes, the clocks and the frame time of
+release 2.0. What changes is seen by software alone (Dewarper Interface, section 4.2):
+
+* ``STATUS`` bit 4, ``bist_ignored``, is set by every ``CONTROL.bist_start`` write that does not start the
+  self-test. It is sticky and cleared by writing 1 to it. A core reset clears it, and a pixel or register
+  reset leaves it unchanged.
+* ``STATUS`` bit 11, ``window_busy``, is high while the sampler receives a window.
+* ``ID`` reads 0x4457_0002, where every earlier release reads 0x4457_0001.
+
+Software reads bits 15:0 of ``ID`` to tell the metal revision, and starts the self-test as section 8.1
+describes.

@@ -100,12 +100,15 @@ Addresses are word addresses. Fields not listed read as zero and ignore writes.
    ================  =================  ======  =============================================================
    Address           Name               Access  Fields
    ================  =================  ======  =============================================================
-   0x0000            ``ID``             RO      0x4457_0001
+   0x0000            ``ID``             RO      0x4457_0002 in release 2.1, 0x4457_0001 in every earlier
+                                                release, bits 15:0 revision
    0x0001            ``CONTROL``        RW      bit 0 ``run``, bit 1 ``bist_start`` (write 1, reads 0),
                                                 bit 2 ``cache_off``
    0x0002            ``STATUS``         RO/W1C  bit 0 ``overrun``, bit 1 ``span_error``, bit 2 ``frame_error``,
-                                                bit 3 ``step_error`` (sticky, write 1 to clear);
-                                                bit 8 ``bist_done``, bit 9 ``bist_busy``, bit 10 ``frame_busy``
+                                                bit 3 ``step_error``, bit 4 ``bist_ignored`` (release 2.1)
+                                                (sticky, write 1 to clear);
+                                                bit 8 ``bist_done``, bit 9 ``bist_busy``, bit 10 ``frame_busy``,
+                                                bit 11 ``window_busy`` (release 2.1)
    0x0003            ``BIST_RESULT``    RO      bits 15:0 pass, bits 31:16 fail, one bit per macro
    0x0004            ``FRAME_COUNT``    RO      output frames completed since reset
    0x0008            ``LENS_CU``        RW      bits 15:0, unsigned, 1/256 sample
@@ -123,6 +126,11 @@ Release 1.2 adds ``BORDER_COLOR``, whose address is unmapped in release 1.1. It 
 block gives wherever it has no data: an absent core, an absent sample and an output pixel whose source
 lies outside the sample grid (Dewarper Specification, section 14). Its reset value, zero, gives the black
 of release 1.1.
+
+Release 2.1 adds two bits to ``STATUS`` and raises the revision in bits 15:0 of ``ID`` from 1 to 2, which
+software reads to tell the metal revision. ``bist_ignored`` is set by a ``bist_start`` write that does not
+start the self-test (section 5), and is cleared by writing 1 to it or by ``rst_core_n``. ``window_busy``
+is high while the sampler receives a window. Both bits read zero in release 2.0 and earlier.
 
 ``run`` lets the sampler start a window and the warp start a frame. Clearing it lets the current frame
 finish, and no new one starts. While ``run`` is clear, the core side frees every accepted line unused, so
@@ -155,16 +163,20 @@ core values (2) and tiles (3).
                                                 ``pix_sof`` is accepted after the write's ``reg_ack`` has
                                                 risen, and every later one, has the new color in every core,
                                                 sample and pixel.
-   ``bist_start`` while ``run`` is set or a     Ignored. BIST starts only with ``run`` clear and no frame or
-   frame is busy                                window in progress.
-   ``bist_start`` while the self-test runs      Ignored. The running self-test continues, ends at its usual
-                                                time and reports its own result.
+   ``bist_start`` while ``run`` is set or a     Ignored, and in release 2.1 ``bist_ignored`` is set. ``run``
+   frame or window is in progress               counts when it is set before the write or by the same write.
+   ``bist_start`` while the self-test runs      Ignored, and in release 2.1 ``bist_ignored`` is set. The
+                                                running self-test continues, ends at its usual time and
+                                                reports its own result.
    register access during BIST                  Served. A calibration access during BIST reads or writes a
                                                 memory that BIST is overwriting, so its result is undefined.
    ``run`` cleared during a frame               The frame and its window finish, then processing stops.
-   ``run`` set and cleared with no window       The warp has started a frame, which waits for its window, so
-                                                ``frame_busy`` stays set and ``bist_start`` is ignored until a
-                                                window has been received or ``rst_core_n`` is applied.
+   ``run`` set and cleared with no window       The warp has started a frame, which waits for its window.
+                                                No window can start while ``run`` is clear, so
+                                                ``frame_busy`` stays set until ``rst_core_n`` is applied, or
+                                                until ``run`` is set again and that frame has run whole.
+                                                Until then ``bist_start`` is ignored, and in release 2.1 it
+                                                sets ``bist_ignored``.
    pixel lines during BIST                      Accepted and freed unused, as with ``run`` clear. They do not
                                                 change the self-test's result.
    quad write and warp read on one tile bank    The quad write is served first and the warp stalls one cycle.
@@ -174,6 +186,14 @@ BIST overwrites the calibration store, the core values and the tiles, so softwar
 calibration again afterwards. It leaves zero in every word. It runs ten operations a word, one a core
 cycle, over 1,792 words (four groups of 512, 512, 512 and 256), so it takes 17,920 core cycles and a few
 more for each group's start and drain, about 150 us.
+
+A ``bist_start`` write starts BIST only if ``run`` is clear before the write and in the written value, and
+``frame_busy``, ``window_busy`` and ``bist_busy`` are low. In release 2.1 every other ``bist_start`` write
+sets ``bist_ignored``, so each such write either starts BIST or sets the flag. A set and a clear of
+``bist_ignored`` cannot fall in the same cycle, because both come from register writes and the block
+performs one write at a time. No window can start while ``run`` is clear, so once ``frame_busy``,
+``window_busy`` and ``bist_busy`` read low, the next ``bist_start`` write that leaves ``run`` clear is
+accepted.
 
 6. Resets
 =========
@@ -189,16 +209,17 @@ acts directly.
    Reset            Effect
    ===============  ===================================================================================
    ``rst_core_n``   Ends the output frame: ``out_valid`` falls, and the next frame starts with
-                    ``out_sof``. Registers return to their reset values (``run`` clear, and in release 1.2
-                    ``BORDER_COLOR`` zero). Tiles and core values are invalidated. The sensor ring is
-                    emptied on both sides, and lines are dropped until the next ``pix_sof``. The
-                    calibration memory keeps its contents.
+                    ``out_sof``. Registers return to their reset values (``run`` clear, in release 1.2
+                    ``BORDER_COLOR`` zero and in release 2.1 ``bist_ignored`` clear). Tiles and core
+                    values are invalidated. The sensor ring is emptied on both sides, and lines are
+                    dropped until the next ``pix_sof``. The calibration memory keeps its contents.
    ``rst_pix_n``    Ends the input window early (Dewarper Specification, section 6.4). The sensor ring is
                     emptied on both sides, ``pix_ready`` is low during the reset, and the next window
-                    starts with the next ``pix_sof``. ``BORDER_COLOR`` keeps its value.
+                    starts with the next ``pix_sof``. ``BORDER_COLOR`` and, in release 2.1,
+                    ``bist_ignored`` keep their values.
    ``rst_reg_n``    Abandons the request in flight. If the core side has already started the access it
-                    completes it. ``reg_ack`` is low during the reset. ``BORDER_COLOR`` keeps its
-                    value.
+                    completes it. ``reg_ack`` is low during the reset. ``BORDER_COLOR`` and, in
+                    release 2.1, ``bist_ignored`` keep their values.
    ===============  ===================================================================================
 
 A request that is in flight when ``rst_core_n`` asserts is held and performed after the core reset
