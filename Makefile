@@ -15,6 +15,7 @@ include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/bist_status/eco.mk
 
 # ----------------------------------------------------------------------
 # Tests
