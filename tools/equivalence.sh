@@ -60,25 +60,109 @@ drop_scan_out "$netlist" "$work/in/netlist.v"
 drop_scan_out "$words" "$work/in/words.v"
 
 # The register job pairs every register of the netlist with one of the word level, which has no spare
-# flop. A spare flop's D is tied low and its Q reaches only the next flop's scan input, which scan_en = 0
-# shuts, so its copy for that job drops the spare cells and drives each spare flop's output net low. The
-# design job reads the netlist whole.
-python3 - "$work/in/netlist.v" "$work/in/registers_netlist.v" <<'PYTHON'
+# flop. Its copy leaves out each spare cell whose outputs reach only scan data inputs (SCD), or
+# nothing, through buffers, inverters and delay cells, and drives the nets they still feed low, since
+# scan_en = 0 shuts every SCD. A spare that an ECO wired to real logic reaches another pin and stays,
+# and so does a tie cell that feeds it. The design job reads the netlist whole.
+python3 - "$work/in/netlist.v" "$work/in/registers_netlist.v" "${libs[@]}" <<'PYTHON'
 import re, sys
-source, target = sys.argv[1:3]
+from collections import Counter, defaultdict
+source, target, liberty = sys.argv[1], sys.argv[2], sys.argv[3:]
 text = open(source).read()
-cells = list(re.finditer(r"\n\s*(sg13g2_\w+)\s+\\?(spare_\d+_\w+)\s*\((.*?)\);", text, re.S))
+
+# Output pins by cell, buses by their base name
+outputs = defaultdict(set)
+for path in liberty:
+    cell = pin = None
+    for line in open(path):
+        found = re.match(r"\s*(cell|pin|bus)\s*\(\s*\"?([^\"\s)]+)", line)
+        if found and found.group(1) == "cell":
+            cell, pin = found.group(2), None
+        elif found:
+            pin = found.group(2).split("[")[0]
+        elif pin and re.match(r"\s*direction\s*:\s*\"?output", line):
+            outputs[cell].add(pin)
+
+def nets_of(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        expression = expression[1:-1]
+    return [net.strip() for net in expression.split(",") if net.strip() and "'" not in net]
+
+def base(net):
+    return net if net.startswith("\\") else net.split("[")[0]
+
+# Connectivity: each net's loads, each cell's output nets
+module = re.search(r"\bmodule\s+\S+\s*\(.*?\);", text, re.S)
+ports = set(re.findall(r"\boutput\s+(?:\[[^\]]*\]\s*)?(\S+?)\s*;", text))
+cells = []
+loads = defaultdict(list)
+for match in re.finditer(r"\n\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text[module.end():], re.S):
+    kind, name, body = match.groups()
+    driven = []
+    for pin, expression in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", body):
+        for net in nets_of(expression):
+            if pin in outputs.get(kind, ()):
+                driven.append(net)
+            else:
+                loads[net].append((len(cells), pin))
+    cells.append((kind, name.lstrip("\\"), driven, match.start() + module.end(), match.end() + module.end()))
+
+def loads_of(net):
+    found = list(loads.get(net, []))
+    if base(net) != net:
+        found += loads.get(base(net), [])
+    return found
+
+spares = {index for index, cell in enumerate(cells) if re.match(r"spare_\d+_\w+$", cell[1])}
+
+# A spare reaches real logic when a path through buffers, inverters and delay cells ends at any pin
+# but a scan flop's SCD, at an output port, or at a spare that stays. Inverters count because the
+# repair rebuffers scan links with chains of them (spare_86_flop0 on release 2.0's final netlist).
+def reaches_logic(index, left_out):
+    seen, queue = set(), list(cells[index][2])
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in ports or base(net) in ports:
+            return True
+        for load, pin in loads_of(net):
+            kind = cells[load][0]
+            if load in left_out or (kind.startswith("sg13g2_sdf") and pin == "SCD"):
+                continue
+            if kind.startswith(("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")):
+                queue.extend(cells[load][2])
+                continue
+            return True
+    return False
+
+left_out = set(spares)
+while True:
+    kept = {index for index in left_out if reaches_logic(index, left_out)}
+    if not kept:
+        break
+    left_out -= kept
+
+# Flop outputs are driven low; other outputs only where a cell that stays still loads them
 tied = []
-for cell in cells:
-    output = re.search(r"\.Q\(([^)]*)\)", cell.group(3))
-    if output and output.group(1).strip():
-        tied.append(output.group(1).strip())
-for cell in reversed(cells):
-    text = text[:cell.start()] + "\n" + text[cell.end():]
+for index in sorted(left_out):
+    for net in cells[index][2]:
+        if cells[index][0].startswith("sg13g2_sdf") or any(load not in left_out for load, pin in loads_of(net)):
+            tied.append(net)
+
+for index in sorted(left_out, reverse=True):
+    text = text[:cells[index][3]] + "\n" + text[cells[index][4]:]
 end = text.rindex("endmodule")
 text = text[:end] + "".join("  assign %s = 1'b0;\n" % net for net in tied) + text[end:]
 open(target, "w").write(text)
-print("spare cells left out of the register job: %d, %d flop outputs tied low" % (len(cells), len(tied)))
+
+kinds = Counter(re.sub(r"^spare_\d+_|\d+$", "", cells[index][1]) for index in left_out)
+print("spare cells left out of the register job: %d (%s), %d outputs tied low"
+      % (len(left_out), ", ".join("%d %s" % (kinds[kind], kind) for kind in sorted(kinds)), len(tied)))
+used = sorted(cells[index][1] for index in spares - left_out)
+print("spare cells kept in the register job: %d%s" % (len(used), (" (%s)" % ", ".join(used)) if used else ""))
 PYTHON
 
 # Findings of x or undriven values would need dont_care; they are shown, not hidden
