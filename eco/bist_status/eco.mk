@@ -159,7 +159,20 @@ ECO_LAYERS = Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
 .PHONY: eco-gds-layers
 eco-gds-layers: eco-gds
 	$(PYTHON_EXE) scripts/gds_layers.py $(FLOW_DIR)/6_final.gds $(ECO_FLOW)/6_final.gds --allow $(ECO_LAYERS) \
-	  | tee $(ECO_FLOW)/gds_layers.txt
+	  --threads $(THREADS) | tee $(ECO_FLOW)/gds_layers.txt
+
+# Release 2.0's GDS with one cell moved by a site must fail the comparison on the base layers
+GDS_LAYERS_TEST = $(ECO_BUILD)/gds_layers_test
+
+.PHONY: gds-layers-test
+gds-layers-test: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(GDS_LAYERS_TEST)
+	$(PYTHON_EXE) tests/cases/gds_one_cell_moved.py $(FLOW_DIR)/6_final.gds $(GDS_LAYERS_TEST)/6_final_one_cell_moved.gds
+	@! $(PYTHON_EXE) scripts/gds_layers.py $(FLOW_DIR)/6_final.gds $(GDS_LAYERS_TEST)/6_final_one_cell_moved.gds \
+	  --allow $(ECO_LAYERS) --threads $(THREADS) > $(GDS_LAYERS_TEST)/gds_layers_test.log 2>&1
+	@grep -q "^gds layers: changed: Activ 1/0, GatPoly 5/0, Cont 6/0, pSD 14/0;" $(GDS_LAYERS_TEST)/gds_layers_test.log
+	@grep -q "^gds layers: FAIL$$" $(GDS_LAYERS_TEST)/gds_layers_test.log
+	@echo "gds-layers-test: the moved cell fails as expected"
 
 eco-picture: eco-final
 	PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_PNG=$(ECO_FLOW)/layout_eco.png PICTURE_RESOLUTION=4.0 \

@@ -177,6 +177,8 @@ taps = {
     "status_index":    tap("index 2", index(2), near_control),
     "id_read":         tap("an ID access without a calibration response",
                            register_access & index(0) & (ONES ^ calibration_done), near_control),
+    "id_read_n":       tap("no ID access without a calibration response",
+                           ONES ^ (register_access & index(0) & (ONES ^ calibration_done)), near_control),
     "write_data1":     q("u_reg_port.command_write_data[1]"),
     "write_data4":     q("u_reg_port.command_write_data[4]"),
     "window_busy":     q("u_sampler.window_busy"),
@@ -240,11 +242,12 @@ gates = [
     (r + "nand1", {"A": taps["window_busy"]}, "Y", "eco_window_busy_n"),
     (r + "oai0",  {"A1": "eco_status_read_n", "A2": "eco_window_busy_n", "B1": "eco_read_terms11_n"}, "Y",
      "eco_read_data11"),
-    # identifier 0x4457_0002: bit 1 set and bit 0 clear at ID
+    # identifier 0x4457_0002: bit 1 set and bit 0 clear at ID; the ID select feeds each bit in its own
+    # polarity, since one more load on the true select breaks its fanout limit of 8 (run R2)
     (f + "nor1",  {"A": read_pins[1][2], "B": taps["id_read"]}, "Y", "eco_read_data1_n"),
     (f + "inv1",  {"A": "eco_read_data1_n"}, "Y", "eco_read_data1"),
-    (r + "inv0",  {"A": read_pins[0][2]}, "Y", "eco_read_data0_n"),
-    (r + "nor0",  {"A": "eco_read_data0_n", "B": taps["id_read"]}, "Y", "eco_read_data0"),
+    (r + "nand0", {"A": read_pins[0][2], "B": taps["id_read_n"]}, "Y", "eco_read_data0_n"),
+    (r + "inv0",  {"A": "eco_read_data0_n"}, "Y", "eco_read_data0"),
 ]
 rewired = [(read_pins[bit][0], read_pins[bit][1], "eco_read_data%d" % bit) for bit in (0, 1, 4, 11)]
 
@@ -257,6 +260,12 @@ for name, inputs, output, net in gates:
             sys.exit("plan: %s pin %s is not on its island's ties" % (name, pin))
     if pins.get(output):
         sys.exit("plan: %s output %s is already connected" % (name, output))
+
+# The Liberty's fanout limit of 8 holds on every tapped net
+for label, net in taps.items():
+    added = sum(1 for _, inputs, _, _ in gates for other in inputs.values() if other == net)
+    if len(loads.get(net, [])) + added > 8:
+        sys.exit("plan: tapped net %s (%s) would drive %d pins" % (net, label, len(loads[net]) + added))
 
 # ----------------------------------------------------------------------
 # Self-check by simulation against the patched register block
