@@ -1790,3 +1790,74 @@ every recorded figure and ended SIGNOFF PASS; its views check missed the 10 ps b
 check, and run S28 passed the release bars on that checkout. Release 2.0 is commit ``c3a9924``. It is not
 signed off as a whole while ``make check-spares-final`` fails on the spares' reach (section 15.2). What
 stays open is listed in the README and the run records (Release 2.0).
+
+16. Release 2.1
+===============
+
+16.1 BIST start status
+----------------------
+
+Release 2.1 is a metal-only change on release 2.0's routed layout. A ``bist_start`` write that BIST does
+not take was silent in every earlier release. Release 2.1 makes the refusal visible and gives software the
+sampler's window state and the metal revision (Dewarper Interface, sections 4.2, 5 and 6):
+
+- ``STATUS`` bit 4 ``bist_ignored`` is set by every ``CONTROL`` write with bit 1 set that does not start
+  BIST (``run`` set before or in the write, ``frame_busy``, ``window_busy`` or ``bist_busy``). It is
+  sticky, cleared by a ``STATUS`` write with bit 4 set, and reset by the core reset alone.
+- ``STATUS`` bit 11 reads ``window_busy``.
+- ``ID`` reads 0x4457_0002. Bits 15:0 are the revision.
+
+The change is held as patches in ``eco/bist_status/`` (RTL, bench and design description), which make
+applies to a copy under ``build/``. The patched RTL is resynthesized with the released script as the
+reference of the proofs. Nothing else changes in function, and the frame time stays 2,450,463 cycles.
+
+16.2 Spare cells used
+---------------------
+
+The patch needs 15 gates and one flop. ``eco/bist_status/plan.py`` finds the nets that it taps by their
+function in the released netlist (random words on the registers and inputs, compared with the register
+block's decodes), takes the ``clk_core`` island nearest the ``bist_start`` register for the flag and the
+island nearest the bit 11 read term for the rest, maps the logic onto the islands' cells, and simulates the
+patched cones against the change before it writes the plan. The table lists the cells used.
+
+.. table:: Spare cells used by release 2.1
+
+   =========================  ===========  ==========================================================
+   Cell                       Kind         Function
+   =========================  ===========  ==========================================================
+   ``spare_3_flop0``          sdfrbp_1     ``bist_ignored``; keeps its name, clock, reset and chain place
+   ``spare_3_nand0``          nand2_2      CONTROL write with bit 1, inverted
+   ``spare_3_xor0``           xor2_1       set term, inverted (the start's next state implies the write)
+   ``spare_3_inv0``           inv_2        write data bit 4, inverted
+   ``spare_3_nor0``           nor2_2       clear term (STATUS write with bit 4)
+   ``spare_3_oai0``           o21ai_1      next state of the flag
+   ``spare_3_nand1``          nand2_2      STATUS read select, inverted
+   ``spare_3_mux0``           mux2_2       read data bit 4
+   ``spare_3_nor1``           nor2_2       read data bit 1, ID term added (inverted)
+   ``spare_3_inv1``           inv_2        read data bit 1
+   ``spare_78_inv1``          inv_2        read data bit 11 terms, inverted
+   ``spare_78_nand1``         nand2_2      ``window_busy`` inverted (second input on the tie)
+   ``spare_78_oai0``          o21ai_1      read data bit 11
+   ``spare_78_nand0``         nand2_2      read data bit 0, ID term removed (inverted)
+   ``spare_78_inv0``          inv_2        read data bit 0
+   =========================  ===========  ==========================================================
+
+Four input pins of the released read data gates move from their old nets to the new ones. After the change
+island 3 keeps its second flop, AOI21 and buffer, and island 78 its two flops, NOR2s, AOI21, multiplexer,
+XOR2 and buffer; the other 122 islands are untouched and stay for the next change. Island 78's multiplexer
+lies under a released Metal2 wire that left its inputs no clean access (run F1), and one more load on the
+ID select would break its fanout limit of 8 (run F2), so the plan avoids both.
+
+16.3 Metal-only stages
+----------------------
+
+The patch stage (``eco/bist_status/eco_patch.tcl``) connects the spare pins on release 2.0's final
+database, with no cell added, removed, moved or resized, removes the wires of every net whose connections
+changed, and times the result with the extracted wires of the held nets and an estimate for the changed
+ones. The route stage (``eco/bist_status/eco_route.tcl``) reads the patched DEF in a scratch session, turns
+every other net's wires into special shapes that the routers leave alone, routes the changed nets, and
+``eco/bist_status/splice.py`` takes their routes into the patched DEF. The release's final, GDS, view and
+check steps then run on that layout. ``signoff/dewarp_bist_status.toml`` holds the ECO to the locked
+limits, to release 2.0's final layout by its ``[frozen]`` table (base layers, placement, clock tree, pins,
+pin order, outline, and the power grid's TopVia1 and TopMetal1), and to release 2.0's setup and hold less
+20 ps (+0.450 and +0.139 ns).

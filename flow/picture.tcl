@@ -21,11 +21,13 @@ file delete $png
 set area [list [expr {[$die xMin] / $dbu - $margin}] [expr {[$die yMin] / $dbu - $margin}] \
            [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin}]]
 
-# With PICTURE_SPARES set, a red cross marks the middle of each spare island's cells
+# With PICTURE_SPARES set, a red cross marks the middle of each spare island's cells; PICTURE_ISLANDS
+# names the islands to mark alone
 set islands {}
-if {[info exists ::env(PICTURE_SPARES)]} {
+if {[info exists ::env(PICTURE_SPARES)] || [info exists ::env(PICTURE_ISLANDS)]} {
   foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_} [$inst getName] -> island]} continue
+    if {[info exists ::env(PICTURE_ISLANDS)] && $island ni $::env(PICTURE_ISLANDS)} continue
     set box [$inst getBBox]
     lappend xs($island) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     lappend ys($island) [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]

@@ -75,7 +75,7 @@ fi
   echo "$models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   echo "$here/tests/unit/clock_gate_cell_model.sv"
   echo "$here/tests/bist_fault/macro_fault.sv"
-  echo "$here/tb/dewarp_tb.sv"
+  python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["files"][0])' "${DESIGN_JSON:-$here/design.json}"
 } > "$build/files.f"
 
 # ----------------------------------------------------------------------

@@ -5,7 +5,7 @@
 # ======================================================================
 
 # Usage: rtl_files.sh BUILD_DIR [PATCH]
-# Prints the RTL files of design.json, one a line. With a patch, the files
+# Prints the RTL files of design.json (or DESIGN_JSON), one a line. With a patch, the files
 # that it names are copied to BUILD_DIR/patched and patched there, and the
 # copies are listed in their place.
 set -euo pipefail
@@ -14,7 +14,8 @@ build=$1
 patch_file=${2:-}
 here=$(cd "$(dirname "$0")/.." && pwd)
 
-mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$here/design.json")
+# A patched copy of the design names its own description in DESIGN_JSON
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-$here/design.json}")
 if [ -n "$patch_file" ]; then
   mapfile -t patched < <(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$patch_file")
   if [ "${#patched[@]}" -eq 0 ]; then

@@ -121,9 +121,10 @@ eco-gds: eco-final
 eco-views: eco-gds
 	$(ECO_MAKE) views
 
-# Scan flush, the self-test against stuck cells and the four-state run on the ECO's final netlist
+# Scan flush, the self-test against stuck cells and the four-state run on the ECO's final netlist, and
+# the four-state run on the patched RTL
 eco-checks: eco-gds
-	$(ECO_MAKE) scan-flush bist-fault-final fourstate-netlist
+	$(ECO_MAKE) scan-flush bist-fault-final fourstate-netlist fourstate
 
 # The ECO's final netlist proved register by register against the patched RTL
 .PHONY: eco-equivalence eco-equivalence-patch
@@ -178,7 +179,11 @@ eco-picture: eco-final
 	PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_PNG=$(ECO_FLOW)/layout_eco.png PICTURE_RESOLUTION=4.0 \
 	  PICTURE_ISLANDS="$$(sed -n 's/^set eco_islands {\(.*\)}/\1/p' $(ECO_PLAN))" \
 	  $(PICTURE_RUN) flow/picture.tcl > $(ECO_FLOW)/picture.log 2>&1 || { tail -20 $(ECO_FLOW)/picture.log; exit 1; }
-	@grep "^picture" $(ECO_FLOW)/picture.log
+
+# Hand-made mutants of the flag's logic, each run by the bench's register runs
+.PHONY: eco-hand-mutants
+eco-hand-mutants:
+	JOBS=$(THREADS) $(ECO_DIR)/hand_mutants.sh $(ECO_BUILD)/hand_mutants
 
 .PHONY: eco eco-signoff
 eco: eco-gds

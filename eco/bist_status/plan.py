@@ -235,7 +235,7 @@ gates = [
      "eco_bist_ignored_next"),
     (f + "flop0", {"D": "eco_bist_ignored_next"}, "Q_N", "eco_bist_ignored_n"),
     # STATUS read select and bits 4 and 11; the second island's multiplexer lies under a released Metal2
-    # wire that leaves its inputs no clean access (run R1), so bit 11 takes its OR-AND-invert gate
+    # wire that leaves its inputs no clean access (run F1), so bit 11 takes its OR-AND-invert gate
     (f + "nand1", {"A": taps["register_read"], "B": taps["status_index"]}, "Y", "eco_status_read_n"),
     (f + "mux0",  {"A0": flag, "A1": read_pins[4][2], "S": "eco_status_read_n"}, "X", "eco_read_data4"),
     (r + "inv1",  {"A": read_pins[11][2]}, "Y", "eco_read_terms11_n"),
@@ -243,7 +243,7 @@ gates = [
     (r + "oai0",  {"A1": "eco_status_read_n", "A2": "eco_window_busy_n", "B1": "eco_read_terms11_n"}, "Y",
      "eco_read_data11"),
     # identifier 0x4457_0002: bit 1 set and bit 0 clear at ID; the ID select feeds each bit in its own
-    # polarity, since one more load on the true select breaks its fanout limit of 8 (run R2)
+    # polarity, since one more load on the true select breaks its fanout limit of 8 (run F2)
     (f + "nor1",  {"A": read_pins[1][2], "B": taps["id_read"]}, "Y", "eco_read_data1_n"),
     (f + "inv1",  {"A": "eco_read_data1_n"}, "Y", "eco_read_data1"),
     (r + "nand0", {"A": read_pins[0][2], "B": taps["id_read_n"]}, "Y", "eco_read_data0_n"),
