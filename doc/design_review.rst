@@ -226,3 +226,38 @@ runs and checks that cover each case (run records, Release 2.0).
           buffer's 20 um bin.                                      peak within one buffer's bin of 51.3      check-trunk-final`` on its final layout,
                                                                    mW/mm2.                                   seen to fail by ``make check-trunk-test``.
    =====  ============================================  =========  ========================================  ============================================
+
+4. Release 2.1
+==============
+
+Release 2.1 makes a refused ``bist_start`` visible through release 2.0's spare cells, on its routed
+layout with the base layers kept (Dewarper Specification, section 16). The plan was reviewed in the same
+way before the change was built. The table lists the faults found, the fixes and the runs and checks that
+cover each case (run records, Release 2.1).
+
+.. table:: Faults of the release 2.1 plan and their coverage
+
+   =====  ============================================  =========  ========================================  ============================================
+   No.    Failing case                                  Severity   Fix                                       Covered by
+   =====  ============================================  =========  ========================================  ============================================
+   T1     The register-by-register proof dropped every  serious    The proof leaves out only spare cells     ``make eco-equivalence-patch`` on the
+          cell with a spare name and tied spare flops              whose outputs reach nothing but scan      patched, unrouted netlist and ``make
+          low, so on a patch built from spares it                  data inputs, or nothing, by               eco-equivalence`` on the final one: 16 used
+          would delete the patch's gates and the flag,             connectivity, through buffers, inverters  cells kept, 9,164 flip-flops and latches
+          and the early check did not run it.                      and delay cells; ``make equivalence``     proved; release 2.0's placed and final
+                                                                   joins the early check.                    netlists leave out the same 1,860 cells.
+   T2     "Frozen figures all zero" cannot hold: the    moderate   Zero cells added, removed, moved or       The early check and the sign-off's
+          changed nets are rerouted, and a renamed                 resized; the spare flop's name decided    ``frozen`` on the final layout (runs F3 and
+          spare flop counts as removed and added.                  by the early check; ``nets_rerouted``     S29): the flop keeps its spare name, no
+                                                                   equal to the nets whose connections       ``except`` is needed, and 0 cells are
+                                                                   changed.                                  added, removed, moved or resized.
+   T3     A per-unit screen at 0.6 ns does not protect  moderate   Every lengthened endpoint and every       The timing screen of run records, Release
+          +0.450 ns: a read-data bit at +0.70 ns that              endpoint behind each tapped net needs     2.1, section 1 (worst 1.605 ns); the patch
+          gains one spare gate 150 um away can end                 about 1.05 ns on release 2.0's reports;   stage's timing with estimated wires (+1.24
+          near +0.1 to +0.2 ns.                                    islands nearest the tapped drivers; the   ns through the patch) and S29's slack.
+                                                                   patched database timed before routing.
+   T4     The interface notes let ``frame_busy`` fall   minor      The row states the real exits (core       Dewarper Interface, section 5; the bench's
+          "once a window has been received" after                  reset, or ``run`` set again and a whole   ``bist_status`` run refuses a start in that
+          ``run`` was set and cleared with no window,              frame); the bench leaves that state by    state and leaves it by a core reset.
+          which cannot happen with ``run`` clear.                  a core reset.
+   =====  ============================================  =========  ========================================  ============================================
