@@ -113,7 +113,14 @@ report was replaced by the next run).
    N14    N12, cells padded at the edges over      global route    -       -      -       5         -    -           ``17_release_2_0.rst``
    S27    ``make signoff``, clean ``c3a9924``      whole sign-off  +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
    S28    release bars, release 2.0 on S27         release         +0.47   0      +0.16   0         0    1.27        ``17_release_2_0.rst``
+   F1     2.1: island 78's mux for bit 11          detailed route  -       -      -       0         2    1.27        ``18_release_2_1.rst``
+   F2     2.1: ID select at fanout 9               final stage     +0.46   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
+   F3     2.1: final plan, 15 spare gates          whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
+   S29    F3 with ``--record``                     whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
+
+F1 to F3 and S29 are runs of release 2.1's metal-only stages on release 2.0's layout; overflow there is
+that of the changed nets' global route, and F1's and F2's slacks are the flow's own.
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
 varied calibration and lens terms. G1 to G3 ran single checks on the grid changes of

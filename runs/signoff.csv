@@ -15,6 +15,22 @@ dewarp,setup_slack_ns,0.470437
 dewarp,synth_cells,55926
 dewarp,timed_endpoints,87146
 dewarp,wire_length_um,5.13037e+06
+dewarp_bist_status,bench_frame_cycles,2.45046e+06
+dewarp_bist_status,bench_virus_end_ns,968488
+dewarp_bist_status,bench_virus_start_ns,918488
+dewarp_bist_status,cell_area_um2,1.2687e+06
+dewarp_bist_status,core_area_um2,5.07798e+06
+dewarp_bist_status,die_area_um2,5.27753e+06
+dewarp_bist_status,excepted_endpoints,968
+dewarp_bist_status,exceptions,18
+dewarp_bist_status,hold_slack_ns,0.158739
+dewarp_bist_status,max_delays_ns,8.333
+dewarp_bist_status,period_ns,8.333
+dewarp_bist_status,power_mw,124.694
+dewarp_bist_status,setup_slack_ns,0.474305
+dewarp_bist_status,synth_cells,55964
+dewarp_bist_status,timed_endpoints,87150
+dewarp_bist_status,wire_length_um,5.13201e+06
 dewarp_surround,bench_frame_cycles,2.45046e+06
 dewarp_surround,bench_virus_end_ns,968488
 dewarp_surround,bench_virus_start_ns,918488

@@ -1,0 +1,167 @@
+.. ======================================================================
+.. 18_release_2_1.rst
+.. Release 2.1: BIST start status through spare cells, runs F1 to S29
+.. ======================================================================
+
+=====================================================================
+Release 2.1: BIST start status, a metal-only change through spares
+=====================================================================
+
+Release 2.1 adds ``STATUS.bist_ignored``, ``STATUS.window_busy`` and the identifier 0x4457_0002 to
+release 2.0 by connecting spare cells on its routed layout (Dewarper Specification, section 16). The runs
+below were made on this machine at eight threads (four for the proofs and the GDS comparison) on release
+2.0's layout of run N9, rebuilt unchanged from commit ``131d869``.
+
+1. Timing screen
+================
+
+Before any island was chosen, every endpoint that the patch lengthens and every other endpoint of each
+net that it taps was looked up in release 2.0's sign-off reports (worst setup over the four modes at the
+slow corner, ``timing/*/slow_1p08V_125C/sta.tsv`` of run S27). Every one has more than the 1.05 ns asked
+for (the target of +0.450 ns plus a spare gate's 0.6 ns).
+
+.. table:: Worst setup slack behind each tapped net, release 2.0
+
+   ================================  ================================  ========  ===================================
+   Tapped net                        Function                          Slack     Worst endpoint behind it
+   ================================  ================================  ========  ===================================
+   ``u_regs._0242_``                 CONTROL write                     4.475     ``u_regs.cache_off``
+   ``u_reg_port._002_``              write data bit 1                  2.783     ``u_calib_store.register_data[1]``
+   ``u_regs._0245_``                 next state of ``bist_start``      4.374     ``u_regs.bist_start``
+   ``u_regs._0121_``                 no STATUS write                   3.433     ``u_regs.sticky[0]``
+   ``_0788_``                        write data bit 4                  2.725     ``u_calib_store.register_data[4]``
+   ``u_regs._0131_``                 register access, no calibration   1.605     ``u_regs.response_read_data[4]``
+   ``u_regs._0120_``                 index 2                           2.960     ``u_regs.response_read_data[3]``
+   ``u_regs._0278_``, ``_0277_``     ID select, both polarities        1.949     ``u_regs.response_read_data[20]``
+   ``_0901_``                        ``window_busy``                   1.816     ``u_sampler.fetch_row[4]``
+   read terms of bits 0, 1, 4, 11    rewired to the patch              1.605     ``u_regs.response_read_data[4]``
+   ``spare_3_flop0_q``               the new flag, on the chain        7.376     ``u_regs.lens_cv[14]`` (SCD)
+   ================================  ================================  ========  ===================================
+
+2. Plan and early check
+=======================
+
+``eco/bist_status/plan.py`` finds the tapped nets by function, chooses island 3 (the ``clk_core`` island
+nearest ``bist_start``, 60 to 80 um from the control decode) and island 78, maps the patch onto 15 of
+their cells and simulates the patched cones on 8,192 random words against the change. A copy with the
+bit 4 multiplexer's inputs swapped and the set term's polarity lost failed that check as it should
+(``plan: the simulated patch differs from the change: bist_ignored next state, read data bit 4``).
+
+F1, the first plan, took island 78's multiplexer for read bit 11. The route of the changed nets left two
+markers that no iteration cleared:
+
+.. code-block:: text
+
+   violation type: Metal Spacing   srcs: net:_0901_ net:u_regs._0702_     on Layer Metal1
+   violation type: Short           srcs: net:_0901_ net:u_regs._0715_     on Layer Metal2
+
+The released net ``u_regs._0715_`` runs on Metal2 at x = 870.72 um straight over the multiplexer's
+inputs, so both new inputs had to reach their pins on Metal1 side by side. Bit 11 now takes the island's
+OAI21, an inverter and a NAND2 with one input on the tie, whose pins lie outside that wire.
+
+F2 routed clean, but its final stage counted a fanout of 9 on ``u_regs._1046_/Y`` (the ID select) against
+the Liberty's limit of 8, from one more load on each of read bits 0 and 1. Bit 0 now takes the select's
+inverted copy (``u_regs._0277_``, one load before), and the plan fails on any tapped net above 8 loads.
+
+F3 is the plan of release 2.1. Its patch stage reported, with estimated wires on the changed nets:
+
+.. code-block:: text
+
+   eco patch: 46 pins connected, 15 new nets, 19 nets unrouted, 225469 cells before and 225469 after
+   stage patch slow: setup wns 0.460 tns 0.00, hold wns 0.413 tns 0.00
+   stage patch fast: setup wns 3.105 tns 0.00, hold wns 0.159 tns 0.00
+
+The worst path through a changed net had +1.24 ns of setup (``u_regs.response_read_data[11]``) and +0.18
+ns of hold (the flag's scan link into ``u_regs.lens_cv[14]``). The sign-off's early check on the patched,
+unrouted DEF (``make eco-early``) passed, with the used spare flop under its own name:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 64 s
+   PASS  frozen       8 of 8 items passed, 114 s
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 19
+
+``make eco-equivalence-patch`` proved the same netlist register by register (31,183 compare points,
+9,164 flip-flops and latches, one more than release 2.0's) and at the outputs and macro pins (3,733
+points). The proof's register job now leaves out only spares whose outputs reach scan inputs or nothing
+(1,844 cells, 247 flop outputs tied low) and keeps the 15 used cells and the tie-high of island 78. On
+release 2.0's placed and final netlists it leaves out the same 1,860 cells as before, and both jobs pass.
+So the spare flop keeps its name and no cell is listed under ``except``.
+
+3. Route
+========
+
+``eco/bist_status/eco_route.tcl`` read F3's patched DEF in a scratch session, made 74,117 held nets
+special with their 1,255,149 wire and via shapes, and routed the 34 changed nets (the 15 new nets, the 14
+tapped nets and the island's four tie nets, and the flag's output). Global routing found one antenna
+violation and mended it by a layer change; detailed routing ended with 0 markers and no antenna
+violation. ``splice.py`` took the 34 routes into the patched DEF.
+
+.. code-block:: text
+
+   eco route: 74117 nets held as 1255149 special shapes, 34 nets to route
+   eco route: 0 markers
+   splice: 34 routed nets taken into build/eco/bist_status/flow/5_2_route.def
+
+The changed nets use Metal1 to Metal5 (14 Metal5 segments). A probe that routed the same nets with
+Metal1 to Metal4 alone ended with 0 markers and no antenna violation, so Metal5 could be held as well;
+that route was not taken through the sign-off, and release 2.1 changes Metal5.
+
+4. Mask layers
+==============
+
+``make eco-gds-layers`` compared release 2.0's and 2.1's GDS layer by layer (``scripts/gds_layers.py``,
+408 s): of 35 layers, Metal1 to Metal5 and Via1 to Via4 changed, and nothing else. Activ, GatPoly, Cont,
+pSD, NWell, the pin and text layers, TopVia1 and TopMetal1 are the same, and every placed cell is where
+it was (the placements that differ are vias of the changed nets). The XOR areas are 3.1 um2 on Metal1,
+102.4 on Metal2, 601.8 on Metal3, 144.8 on Metal4 and 205.2 on Metal5. ``make gds-layers-test`` moves one
+cell of release 2.0's GDS by one site and fails as expected, with Activ, GatPoly, Cont and pSD changed.
+
+5. Sign-off
+===========
+
+F3's whole sign-off run of ``signoff/dewarp_bist_status.toml`` passed every check but ``record``, which
+had no row for the new configuration yet (30 passed). S29 ran it again with ``--record`` (20 min) and
+wrote the row to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 342 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=34 ...
+   SIGNOFF PASS dewarp_bist_status: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. table:: Release 2.1 against release 2.0
+
+   ==============================  =====================  =====================  ===========================
+   Figure                          Release 2.0 (N9)       Release 2.1 (S29)      Target of release 2.1
+   ==============================  =====================  =====================  ===========================
+   Setup, every mode and corner    +0.470 ns              +0.474 ns              >= +0.450 ns
+   Hold, every mode and corner     +0.159 ns              +0.159 ns              >= +0.139 ns
+   Frame time                      2,450,463 cycles       2,450,463 cycles       2,450,463 cycles
+   Cells added, removed, moved     -                      0, 0, 0, 0 resized     none
+   Power on the workload           124.7 mW               124.7 mW               recorded
+   Synthesized cells               55,926                 55,964 (resynthesis)   reference only
+   Coverage, lines and branches    98.68 %, 97.87 %       98.69 %, 97.87 %       release 2.0's or better
+   Static drop, worse rail         0.581 % (6.97 mV)      0.581 % (6.97 mV)      <= 1.6 %
+   Nets rerouted (frozen)          -                      34                     the 34 changed nets
+   Mutants, all and control        93 %, 75 %             93 %, 75 %             release 2.0's or better
+   ==============================  =====================  =====================  ===========================
+
+The flow's final stage on the ECO layout read setup +0.464 ns and hold +0.159 ns at the slow and fast
+corners (release 2.0: +0.460 and +0.159 ns). ``make eco-equivalence`` proved the final netlist against
+the resynthesized patched RTL in both jobs, and the sign-off's ``equiv`` (6 of 6) and ``rtl`` (7 of 7,
+583 points on random cycles) passed. The chains flushed on the final netlist with their release 2.0
+lengths (1,174 to 1,175 flops), and ``gatesim`` ran every bench run, the new one included, on the final
+netlist from three random starts and from all ones.
+
+6. Not checked
+==============
+
+- Two of the 26 hand-made mutants of the flag's set term survive: dropping ``run`` before the write, or
+  ``window_busy``, from the refusal condition. With ``run`` set ``frame_busy`` is high in every cycle
+  that a register write can reach but one between back-to-back frames, and a window only starts within a
+  busy frame, so no port-level test short of that cycle tells them apart. This is argued, not proved, and
+  ``eco/bist_status/hand_mutants.sh`` exits 1 (``signoff/pending``).
+- The route limited to Metal4 (section 3) was a probe only.

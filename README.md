@@ -7,9 +7,50 @@ onto a 256 x 256 grid by a walk over the core lattice's triangles, corrects the 
 even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scaler at 120 MHz. It holds
 16 SRAM macros and 55,926 standard cells as synthesized (release 2.0).
 
-![Routed layout of release 2.0, 2.71 x 1.95 mm, a red cross at each of its 124 spare islands](runs/layout_2_0.png)
+![Routed layout of release 2.1, 2.71 x 1.95 mm, a red cross at each of the two spare islands that its change uses](runs/layout_2_1.png)
 
 ## Status
+
+### Release 2.1
+
+Release 2.1 makes a refused `bist_start` visible to software: `STATUS` bit 4 `bist_ignored` (sticky,
+write 1 to clear, core reset only) is set by every `CONTROL` write with bit 1 that does not start BIST,
+`STATUS` bit 11 reads `window_busy`, and `ID` reads 0x4457_0002 (Dewarper Interface, sections 4.2, 5 and
+6). It is a metal-only change on release 2.0's routed layout: 15 spare gates and one spare flop of
+islands 3 and 78 are connected, and only the 34 nets whose connections changed are routed again, with
+every other wire held (Dewarper Specification, section 16; Design Review, section 4, cases T1 to T4; run
+records in `runs/18_release_2_1.rst`). The change lives in `eco/bist_status/` (patches of the RTL, bench
+and design description, the plan, the patch and route stages) with its own configuration
+`signoff/dewarp_bist_status.toml`; release 2.0's sources are not edited.
+
+Run S29, the whole sign-off run of `signoff/dewarp_bist_status.toml` with `--record` on the layout of
+run F3, ended **SIGNOFF PASS** and wrote its figures to `runs/signoff.csv`. The figures below come from F3 and
+S29, on the layout built from commit `0cba41c`'s sources (later commits change checks and documents). Release 2.1 is **not signed off as a whole**: `make signoff` from a clean
+checkout of release 2.1 has not been run, nor the release bars of its configuration, and two of the 26
+hand-made mutants of the new logic survive (`signoff/pending`); release 2.0's open item (the spares'
+reach) stands for 2.1's layout too.
+
+| Target | Required | Release 2.1 | Source |
+|---|---|---|---|
+| Every sign-off check of the ECO's configuration | SIGNOFF PASS | SIGNOFF PASS | S29 |
+| Metal-only | no cell added, removed, moved or resized; base layers unchanged | 0, 0, 0, 0; frozen 8 of 8 (base layers, placement, clock tree, pins, pin order, outline, TopVia1 and TopMetal1) | F3 early check, S29 frozen |
+| Nets rerouted | the nets with a changed connection | 34 routed in a session that held every other wire; 19 of them had wires before (the rest are new) | F3 route, splice |
+| Mask layers | none below Metal1, none of TopMetal1 or TopMetal2 and their vias | Metal1 to Metal5 and Via1 to Via4 changed, nothing else (35 layers compared); a route on Metal1 to Metal4 alone was clean, so Metal5 could be held too (probe only) | `make eco-gds-layers`, `make gds-layers-test` |
+| Setup, every mode and corner | >= +0.450 ns | +0.474 ns | S29, slack; goals |
+| Hold, every mode and corner | >= +0.139 ns | +0.159 ns | S29, slack; goals |
+| Frame time | 2,450,463 cycles | 2,450,463 cycles | S29, bench and gate-level runs |
+| Static drop | <= 1.6 % a rail | 0.581 % (6.97 mV) on the worse rail, as release 2.0 | S29, ir |
+| Scan | chains unchanged, flushed on the final netlist | 1,174 to 1,175 flops, all 8 intact | `make eco-checks` |
+| Self-test | March C- on the final netlist | passes; stuck cells in macros 12 to 15 caught | S29 gatesim; `make eco-checks` |
+| Four-state | patched RTL and final netlist | both pass | `make eco-checks` |
+| Equivalence with the patched RTL | equiv, rtl and `make equivalence` | equiv 6 of 6, rtl 7 of 7 (583 points on random cycles), `make eco-equivalence` both jobs (9,164 flip-flops and latches) | S29; `make eco-equivalence` |
+| Bench cases of the change | refusals in each condition, W1C, resets, `window_busy`, `ID`, also on the final netlist | the `bist_status` run and a port-level monitor of every `bist_start` write; on the final netlist from four starts | S29 bench and gatesim |
+| Mutants of the new logic | every one caught | **missed**: 24 of 26 hand-made mutants; the sign-off's draw has none in the register block | `make eco-hand-mutants`, S29 mutants |
+| Coverage, mutants | release 2.0's or better | 98.69 % lines, 97.87 % branches; mutants 93 %, 75 % (equal) | S29 |
+| Hand-off views | built, views check passes | built; views check on S29 not yet run | `make eco-views-check` |
+
+Release 2.0 stays buildable from this tree: `make signoff` builds and signs off release 2.0, then goes on
+to release 2.1 (`make eco-signoff`). Release 2.0's own figures are those below.
 
 ### Release 2.0
 
@@ -368,7 +409,7 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 
 | Command | What it does |
 |---|---|
-| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check and of the global route overflow check, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage` (the test command of CI) |
+| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check and of the global route overflow check, the unit benches, the self-test against stuck cells, `signoff run --only lock,design,bench,mutants,coverage`, and the patched design and bench of release 2.1 (`--only design,bench`); the test command of CI |
 | `make ci-flow` | synthesis through placement with scan and spare islands, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan, scan and spare check, and that check failing on the placed DEF without island 0 (`check-spares-test`) |
 | `make check-spares-final`, `make check-trunk-final` | the final layout against the spares' reach, share, wholeness and outputs, and its clock trees against the memories' 60 um pin strips (no trunk cell in one); `make check-trunk-test` shows the second failing with a trunk buffer moved into a strip |
 | `make equivalence` | the placed netlist proved equal to the RTL at every output and macro pin, and every register's next state proved against the word-level netlist of synthesis; `EQUIV_NETLIST=build/flow/6_final.v` proves the final netlist, and `make equivalence-test` shows both jobs failing on a faulty product register |
@@ -381,7 +422,13 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 | `make clock-density` | the clock tree's power in 20 um bins over the die and along each memory's pin side, from the final DEF and the last sign-off run |
 | `make run-pictures` | the layout picture and the drop maps into `runs/`, from a sign-off run's folder (`SIGNOFF_RUN_DIR`) and a final DEF (`FINAL_DEF`); `make ir-maps-test` shows the maps failing on bad input |
 | `make ir-maps`, `make virus-activity` | the drop map of each rail, and the units' power, the occupancy of the locator and sampler and the toggle rates of the arithmetic's operands on the power workload, from the last whole sign-off run, and `python3 scripts/ir_hotspots.py` names the drop's hot spots; `make virus-activity-test` shows the second failing on activity without the divisor |
-| `make signoff` | `make flow`, the views, the project's checks, the whole `signoff run`, then the views check against that run |
+| `make signoff` | `make flow`, the views, the project's checks, the whole `signoff run`, then the views check against that run, then the same for release 2.1 (`make eco-signoff`) |
+| `make eco-src`, `make eco-synth` | release 2.1's patched copy of the sources under `build/eco/bist_status/src` and its resynthesis with the released script |
+| `make eco-patch`, `make eco-route`, `make eco-gds` | release 2.1's plan (tapped nets by function, islands by place, simulated against the change), the spare cells connected on release 2.0's final database, the changed nets routed with every other wire held, and the release's final and GDS steps on that layout |
+| `make eco-early` | the sign-off's equiv and frozen checks and `make equivalence` on the patched, unrouted netlist |
+| `make eco-checks`, `make eco-equivalence`, `make eco-views-check` | scan flush, self-test with stuck cells and four-state runs on the ECO's final netlist (four-state also on the patched RTL), its register-by-register proof, and its views against its sign-off run |
+| `make eco-gds-layers`, `make gds-layers-test` | release 2.0's and 2.1's GDS compared layer by layer, failing on any change outside Metal1 to Metal5 and Via1 to Via4; the test moves one cell of release 2.0's GDS and sees it fail |
+| `make eco-hand-mutants` | the 26 hand-made mutants of the new logic, each run by the bench's register runs |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
 
