@@ -47,7 +47,7 @@ reach) stands for 2.1's layout too.
 | Bench cases of the change | refusals in each condition, W1C, resets, `window_busy`, `ID`, also on the final netlist | the `bist_status` run and a port-level monitor of every `bist_start` write; on the final netlist from four starts | S29 bench and gatesim |
 | Mutants of the new logic | every one caught | **missed**: 24 of 26 hand-made mutants; the sign-off's draw has none in the register block | `make eco-hand-mutants`, S29 mutants |
 | Coverage, mutants | release 2.0's or better | 98.69 % lines, 97.87 % branches; mutants 93 %, 75 % (equal) | S29 |
-| Hand-off views | built, views check passes | built; views check on S29 not yet run | `make eco-views-check` |
+| Hand-off views | built, views check passes | abstract, ports and models pass; all 12 netlist pairs within 1 ps of S29 (timed in OpenSTA) | `make eco-views-check` |
 
 Release 2.0 stays buildable from this tree: `make signoff` builds and signs off release 2.0, then goes on
 to release 2.1 (`make eco-signoff`). Release 2.0's own figures are those below.
