@@ -1771,7 +1771,7 @@ trees. Repair after routing then works on the figures that the sign-off judges: 
 the routed wires (margin 0.5 ns) as well as hold (0.15 ns). The final stage reports every mode at the slow,
 typical and fast corners.
 
-The flow's timer is laypnr, which reads a memory's output slew without the memory library's slew
+The flow's timer, the layout tool, reads a memory's output slew without the memory library's slew
 thresholds and derate (30 to 70 % and 0.5, against the cells' 20 to 80 % and 1): it reads the memories'
 read paths at the slow corner up to 10 ps slower than OpenSTA, the sign-off's timer (run V8). The flow is
 thus pessimistic there, and the views check times the hand-off netlist in OpenSTA.
@@ -1784,7 +1784,7 @@ Release 2.0 is signed off by ``signoff/dewarp.toml``, whose goals are release 1.
 +0.470 ns, hold +0.159 ns, 124.7 mW, a worst drop of 0.581 % on each rail, 74,634 placed cells with 1,860
 spare cells. Run S24, ``make signoff`` on a fresh clone of commit ``4286f17``, rebuilt that layout with
 every recorded figure and ended SIGNOFF PASS; its views check missed the 10 ps bound at the slow corner in
-``func`` and ``mbist``, which run V8 traced to laypnr's reading of the memories' output slews (section
+``func`` and ``mbist``, which run V8 traced to the layout tool's reading of the memories' output slews (section
 15.3). With the netlist timed in OpenSTA, run S27, ``make signoff`` on a fresh clone of commit
 ``c3a9924``, rebuilt the same layout, ended SIGNOFF PASS and passed the project's checks and the views
 check, and run S28 passed the release bars on that checkout. Release 2.0 is commit ``c3a9924``. It is not

@@ -49,8 +49,15 @@ reach) stands for 2.1's layout too.
 | Coverage, mutants | release 2.0's or better | 98.69 % lines, 97.87 % branches; mutants 93 %, 75 % (equal) | S29 |
 | Hand-off views | built, views check passes | abstract, ports and models pass; all 12 netlist pairs within 1 ps of S29 (timed in OpenSTA) | `make eco-views-check` |
 
-Release 2.0 stays buildable from this tree: `make signoff` builds and signs off release 2.0, then goes on
-to release 2.1 (`make eco-signoff`). Release 2.0's own figures are those below.
+Release 2.0 stays buildable from this tree, since its sources, scripts and configuration are unchanged:
+`make flow views checks` and `signoff run signoff/dewarp.toml` rebuild and sign off release 2.0's layout
+(`build/flow/`), and `make signoff` does that, then goes on to release 2.1 (`make eco-signoff`, in
+`build/eco/bist_status/`). Release 2.0 is also rebuilt at its own commit `c3a9924`. Its figures are those
+below.
+
+What stays open in release 2.1: the two surviving hand-made mutants (argued equivalent at the ports, not
+proved); Metal5 changes although a route on Metal1 to Metal4 alone was clean (a probe, not signed off);
+and release 2.0's open items, the spares' reach among them.
 
 ### Release 2.0
 
@@ -71,7 +78,7 @@ on a fresh clone of `c3a9924` with an empty HOME in 12 minutes.
 
 The views check had failed in S24 (commit `4286f17`): the netlist with its SPEF and SDC read `func` and
 `mbist` at the slow corner 10 ps below the sign-off, on a memory read path. Run V8 traced that to the
-timer, not the views: laypnr reads a memory's output slew without the memory library's slew thresholds
+timer, not the views: the layout tool reads a memory's output slew without the memory library's slew thresholds
 and derate (0.1255 ns where OpenSTA, the sign-off's timer, reads 0.0961 ns). The views check now times
 the netlist in OpenSTA, and every mode and corner reads within 1 ps of the sign-off (run records,
 Release 2.0, section 7).
@@ -128,7 +135,7 @@ Changes from release 1.2.1 to 2.0:
   `signoff/pending` lists the spares' reach.
 
 What stays open in release 2.0: the spares' reach on the final layout (13 cells, listed in
-`signoff/pending`); the timing models, aligned to laypnr's reading of the output delays' reference
+`signoff/pending`); the timing models, aligned to the layout tool's reading of the output delays' reference
 register, read 0.07 to 0.24 ns below the flat figures at output ports when OpenSTA reads them (pessimistic;
 run V8); the routed hold margin, which the timer's agreement would let fall from 0.15 ns but which was not
 changed without a new layout; and the open items of release 1.1 below (no fill or density, glitch power,
