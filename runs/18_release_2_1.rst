@@ -156,8 +156,24 @@ the resynthesized patched RTL in both jobs, and the sign-off's ``equiv`` (6 of 6
 lengths (1,174 to 1,175 flops), and ``gatesim`` ran every bench run, the new one included, on the final
 netlist from three random starts and from all ones.
 
-6. Not checked
+6. Clean checkout and CI
+========================
+
+S30 runs ``make signoff THREADS=8`` on a fresh clone of ``df5ea81`` beside the lock, with an empty
+``build/``. Its release 2.0 part rebuilt release 2.0's layout and ended SIGNOFF PASS with every figure of
+N9 (31 checks, record 18 of 18, faults 5 of 5) in 35 minutes; it then went on to release 2.1's stages
+(``make eco-signoff``). That part was still running when these records were written, so its outcome is
+not known here, and the release bars (``--release``) of either configuration were not run on it.
+
+``.ci/run`` passed on a fresh clone of ``ac38b4e`` with an empty HOME in 16 min 5 s, on a machine that was
+also running S30. Its test step now runs the patched design and bench of release 2.1 as well (``design``
+and ``bench`` of ``signoff/dewarp_bist_status.toml``: 12 runs pass).
+
+7. Not checked
 ==============
+
+- ``make signoff`` from a clean checkout through release 2.1's sign-off, and ``signoff run
+  signoff/dewarp_bist_status.toml --release``: not completed (section 6).
 
 - Two of the 26 hand-made mutants of the flag's set term survive: dropping ``run`` before the write, or
   ``window_busy``, from the refusal condition. With ``run`` set ``frame_busy`` is high in every cycle

@@ -117,9 +117,11 @@ report was replaced by the next run).
    F2     2.1: ID select at fanout 9               final stage     +0.46   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    F3     2.1: final plan, 15 spare gates          whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    S29    F3 with ``--record``                     whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
+   S30    ``make signoff``, clean ``df5ea81``      whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
-F1 to F3 and S29 are runs of release 2.1's metal-only stages on release 2.0's layout; overflow there is
+F1 to F3 and S29 are runs of release 2.1's metal-only stages on release 2.0's layout, and S30's figures are
+those of its release 2.0 part, the only one finished when the table was written; overflow there is
 that of the changed nets' global route, and F1's and F2's slacks are the flow's own.
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
