@@ -123,7 +123,7 @@ eco-views: eco-gds
 
 # Scan flush, the self-test against stuck cells and the four-state run on the ECO's final netlist, and
 # the four-state run on the patched RTL
-eco-checks: eco-gds
+eco-checks: eco-gds eco-src
 	$(ECO_MAKE) scan-flush bist-fault-final fourstate-netlist fourstate
 
 # The ECO's final netlist proved register by register against the patched RTL
@@ -190,7 +190,7 @@ eco: eco-gds
 
 # The ECO's layout, views and own checks, every check of the command on its configuration, then the
 # hand-off views against that run's timing
-eco-signoff: eco-views eco-checks eco-clock-report eco-equivalence eco-gds-layers
+eco-signoff: eco-src eco-synth eco-views eco-checks eco-clock-report eco-equivalence eco-gds-layers
 	$(SIGNOFF) run $(ECO_CONFIG)
 	$(MAKE) eco-views-check
 
