@@ -159,11 +159,22 @@ netlist from three random starts and from all ones.
 6. Clean checkout and CI
 ========================
 
-S30 runs ``make signoff THREADS=8`` on a fresh clone of ``df5ea81`` beside the lock, with an empty
-``build/``. Its release 2.0 part rebuilt release 2.0's layout and ended SIGNOFF PASS with every figure of
-N9 (31 checks, record 18 of 18, faults 5 of 5) in 35 minutes; it then went on to release 2.1's stages
-(``make eco-signoff``). That part was still running when these records were written, so its outcome is
-not known here, and the release bars (``--release``) of either configuration were not run on it.
+S30 ran ``make signoff THREADS=8`` on a fresh clone of ``df5ea81`` beside the lock, with an empty
+``build/``. Its release 2.0 part rebuilt release 2.0's layout (final DEF byte for byte N9's) and ended
+SIGNOFF PASS with every figure of N9 (31 checks, record 18 of 18, faults 5 of 5) in 35 minutes. It then
+rebuilt release 2.1's plan, patch, route, final layout, GDS and views, and the ECO's final DEF is byte for
+byte F3's. ``make signoff`` then stopped with exit 2 in ``make eco-checks``: the self-test on the final
+netlist reads the patched bench from ``build/eco/bist_status/src``, which nothing on that path had
+written yet (in the working tree it stood from earlier stages):
+
+.. code-block:: text
+
+   FileNotFoundError: [Errno 2] No such file or directory: 'build/eco/bist_status/src/design.json'
+   make[2]: *** [scripts/checks.mk:107: bist-fault-final] Error 1
+
+Commit ``8b70fd0`` makes the ECO's checks and sign-off build the patched sources first. S31, ``make
+eco-signoff THREADS=8`` on S30's checkout brought to ``8b70fd0``, was running when these records were
+written; its outcome is not known here.
 
 ``.ci/run`` passed on a fresh clone of ``ac38b4e`` with an empty HOME in 16 min 5 s, on a machine that was
 also running S30. Its test step now runs the patched design and bench of release 2.1 as well (``design``
@@ -172,8 +183,9 @@ and ``bench`` of ``signoff/dewarp_bist_status.toml``: 12 runs pass).
 7. Not checked
 ==============
 
-- ``make signoff`` from a clean checkout through release 2.1's sign-off, and ``signoff run
-  signoff/dewarp_bist_status.toml --release``: not completed (section 6).
+- ``make signoff`` from a clean checkout through release 2.1's sign-off (S30 stopped at a missing
+  dependency, S31 not finished) and ``signoff run signoff/dewarp_bist_status.toml --release``: not
+  completed (section 6).
 
 - Two of the 26 hand-made mutants of the flag's set term survive: dropping ``run`` before the write, or
   ``window_busy``, from the refusal condition. With ``run`` set ``frame_busy`` is high in every cycle

@@ -121,7 +121,7 @@ report was replaced by the next run).
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 F1 to F3 and S29 are runs of release 2.1's metal-only stages on release 2.0's layout, and S30's figures are
-those of its release 2.0 part, the only one finished when the table was written; overflow there is
+those of its release 2.0 part (it stopped in release 2.1's checks); overflow there is
 that of the changed nets' global route, and F1's and F2's slacks are the flow's own.
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
