@@ -172,9 +172,12 @@ written yet (in the working tree it stood from earlier stages):
    FileNotFoundError: [Errno 2] No such file or directory: 'build/eco/bist_status/src/design.json'
    make[2]: *** [scripts/checks.mk:107: bist-fault-final] Error 1
 
-Commit ``8b70fd0`` makes the ECO's checks and sign-off build the patched sources first. S31, ``make
-eco-signoff THREADS=8`` on S30's checkout brought to ``8b70fd0``, was running when these records were
-written; its outcome is not known here.
+Commit ``8b70fd0`` makes the ECO's checks and sign-off build the patched sources first. S31 ran ``make
+eco-signoff THREADS=8`` on S30's checkout brought to ``8b70fd0`` (30 min): the ECO's checks, clock report,
+register-by-register proof and mask layer comparison passed, its whole sign-off run ended SIGNOFF PASS
+(31 checks, record within 2 % of S29, setup +0.474 ns), the views check passed against it, and make exited 0.
+S30 and S31 together thus rebuild and sign off both releases from a clean checkout, though not in one
+``make signoff`` call.
 
 ``.ci/run`` passed on a fresh clone of ``ac38b4e`` with an empty HOME in 16 min 5 s, on a machine that was
 also running S30. Its test step now runs the patched design and bench of release 2.1 as well (``design``
@@ -183,9 +186,8 @@ and ``bench`` of ``signoff/dewarp_bist_status.toml``: 12 runs pass).
 7. Not checked
 ==============
 
-- ``make signoff`` from a clean checkout through release 2.1's sign-off (S30 stopped at a missing
-  dependency, S31 not finished) and ``signoff run signoff/dewarp_bist_status.toml --release``: not
-  completed (section 6).
+- One ``make signoff`` call from a clean checkout that exits 0 (S30 stopped at a missing dependency and S31
+  finished its release 2.1 part), and ``signoff run signoff/dewarp_bist_status.toml --release``: not run.
 
 - Two of the 26 hand-made mutants of the flag's set term survive: dropping ``run`` before the write, or
   ``window_busy``, from the refusal condition. With ``run`` set ``frame_busy`` is high in every cycle

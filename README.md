@@ -28,7 +28,9 @@ run F3, ended **SIGNOFF PASS** and wrote its figures to `runs/signoff.csv`. The 
 S29, on the layout built from commit `0cba41c`'s sources (later commits change checks and documents). Release 2.1 is **not signed off as a whole**: run S30, `make signoff` on a
 fresh clone of `df5ea81`, passed its release 2.0 part (SIGNOFF PASS with every figure of N9) and rebuilt
 release 2.1's layout byte for byte, but stopped with exit 2 in `make eco-checks` on a missing dependency
-(fixed in `8b70fd0`; its continuation S31 had not finished when this status was written), the release bars of the ECO's configuration
+(fixed in `8b70fd0`); its continuation S31, `make eco-signoff` on that checkout at `8b70fd0`, then passed
+release 2.1's checks, proofs, mask layer comparison, sign-off (SIGNOFF PASS) and views check, and exited 0.
+One `make signoff` call from a clean checkout has not yet exited 0, the release bars of the ECO's configuration
 have not been run, and two of the 26 hand-made mutants of the new logic survive (`signoff/pending`);
 release 2.0's open item (the spares' reach) stands for 2.1's layout too. CI (`.ci/run`) passed on a
 fresh clone of `ac38b4e` with an empty HOME, with the patched design and bench.
@@ -36,7 +38,7 @@ fresh clone of `ac38b4e` with an empty HOME, with the patched design and bench.
 | Target | Required | Release 2.1 | Source |
 |---|---|---|---|
 | Every sign-off check of the ECO's configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks (record written) | S29 |
-| `make signoff` from a clean checkout, both releases | exits 0 | **missed**: exit 2 in `make eco-checks` (missing dependency, fixed in `8b70fd0`); release 2.0 part SIGNOFF PASS, release 2.1's layout rebuilt byte for byte; `--release` not run | S30, S31 unfinished |
+| `make signoff` from a clean checkout, both releases | exits 0 | **missed** in one call: S30 exit 2 in `make eco-checks` (missing dependency, fixed in `8b70fd0`) after release 2.0's SIGNOFF PASS and release 2.1's layout rebuilt byte for byte; S31 (`make eco-signoff` at `8b70fd0`) SIGNOFF PASS and exit 0; `--release` not run | S30, S31 |
 | Metal-only | no cell added, removed, moved or resized; base layers unchanged | 0, 0, 0, 0; frozen 8 of 8 (base layers, placement, clock tree, pins, pin order, outline, TopVia1 and TopMetal1) | F3 early check, S29 frozen |
 | Nets rerouted | the nets with a changed connection | 34 routed in a session that held every other wire; 19 of them had wires before (the rest are new) | F3 route, splice |
 | Mask layers | none below Metal1, none of TopMetal1 or TopMetal2 and their vias | Metal1 to Metal5 and Via1 to Via4 changed, nothing else (35 layers compared); a route on Metal1 to Metal4 alone was clean, so Metal5 could be held too (probe only) | `make eco-gds-layers`, `make gds-layers-test` |
