@@ -22,9 +22,9 @@ include eco/bist_status/eco.mk
 # ----------------------------------------------------------------------
 
 # The project's own checks, then the bench on the RTL through the sign-off command, for release 2.0
-# and for the patched design of release 2.1
+# and for the patched design of release 2.1 (with its register block's unit bench)
 .PHONY: test
-test: model-check check-floorplan-test global-route-check-test unit bist-fault eco-src
+test: model-check check-floorplan-test global-route-check-test unit bist-fault eco-unit
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test
 	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench --out $(BUILD)/signoff/eco-test
 

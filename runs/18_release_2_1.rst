@@ -183,15 +183,52 @@ S30 and S31 together thus rebuild and sign off both releases from a clean checko
 also running S30. Its test step now runs the patched design and bench of release 2.1 as well (``design``
 and ``bench`` of ``signoff/dewarp_bist_status.toml``: 12 runs pass).
 
-7. Not checked
+7. Hand-made mutants and the register block's unit bench
+========================================================
+
+Run B8 ran ``make eco-hand-mutants THREADS=6`` on the sources of the commit that brings
+``eco/bist_status/unit.patch`` (14 min). Before it, two of the 26 hand-made mutants of the flag survived
+the bench's six register runs: the refusal without ``run`` set before the write (07) and the refusal
+without ``window_busy`` (09). Through the ports, ``run`` set before the write is the one term of the
+refusal left alone in a single cycle, between back-to-back frames, where ``frame_busy`` has fallen and
+rises again; reaching it takes a register write that lands in that cycle, after a whole frame of 1,048,576
+pixels. The bench has no such run.
+
+The register block's unit bench (``tests/unit/ctl_tb.sv``), which drives ``frame_busy`` and
+``window_busy`` itself, gains in ``unit.patch`` every combination of the four conditions that the bench
+can set (``run`` before the write, ``run`` in the write, ``frame_busy``, ``window_busy``; 15 that refuse),
+each after ``bist_ignored`` is cleared, checking that the write sets the flag, starts nothing and writes
+``run``; the refusal during the self-test (``bist_busy``) and an accepted start leaving the flag clear;
+write 1 to clear of bit 4 alone; and the identifier. ``hand_mutants.sh`` runs it after the bench's runs,
+and ``make eco-unit`` runs it on the patched copy (in ``make test`` and ``make eco-checks``):
+
+.. code-block:: text
+
+   ctl: 189 passed, 0 failed                      (patched copy)
+   07_set_no_run          run before the write not counted     unit ctl
+   09_set_no_window_busy  window_busy not counted              unit ctl
+   hand-mutants: PASS (26 of 26 caught)
+
+The other 24 are caught by the bench's ``bist_status`` run as before. On the two, the unit bench fails
+where the refusal rests on the dropped term alone:
+
+.. code-block:: text
+
+   FAIL: STATUS after bist_start refused with run 1 before, 0 written, frame_busy 0, window_busy 0:
+         read 0x00000000, expected 0x00000010                                  (mutant 07)
+   FAIL: STATUS after bist_start refused with run 0 before, 0 written, frame_busy 0, window_busy 1:
+         read 0x00000800, expected 0x00000810                                  (mutant 09)
+
+The same damage is a fault of ``signoff/dewarp_bist_status.toml`` (``bist_ignored_no_run``: mutant 07
+patched into the copy, ``make eco-unit`` must print one failure), so every whole sign-off run of release
+2.1 now shows the unit bench failing on it. The bench itself still has no run that tells mutant 07 apart
+at the ports.
+
+8. Not checked
 ==============
 
 - One ``make signoff`` call from a clean checkout that exits 0 (S30 stopped at a missing dependency and S31
   finished its release 2.1 part), and ``signoff run signoff/dewarp_bist_status.toml --release``: not run.
 
-- Two of the 26 hand-made mutants of the flag's set term survive: dropping ``run`` before the write, or
-  ``window_busy``, from the refusal condition. With ``run`` set ``frame_busy`` is high in every cycle
-  that a register write can reach but one between back-to-back frames, and a window only starts within a
-  busy frame, so no port-level test short of that cycle tells them apart. This is argued, not proved, and
-  ``eco/bist_status/hand_mutants.sh`` exits 1 (``signoff/pending``).
+- A port-level run that catches hand-made mutant 07 (section 7): only the register block's unit bench does.
 - The route limited to Metal4 (section 3) was a probe only.

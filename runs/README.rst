@@ -119,6 +119,7 @@ report was replaced by the next run).
    S29    F3 with ``--record``                     whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    S30    ``make signoff``, clean ``df5ea81``      whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    S31    ``make eco-signoff`` on S30 at 8b70fd0   whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
+   B8     2.1: hand-made mutants, unit bench       bench, mutants  -       -      -       -         -    -           ``18_release_2_1.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 F1 to F3 and S29 are runs of release 2.1's metal-only stages on release 2.0's layout, and S30's figures are

@@ -213,3 +213,16 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# ----------------------------------------------------------------------
+# Faults for the release's own checks
+# ----------------------------------------------------------------------
+
+# The register block's unit bench on the patched copy, with the refusal left without run set before
+# the write (hand-made mutant 07), which the whole bench reaches only one cycle between back-to-back
+# frames; make keeps the damaged copy as it is (-o)
+[[fault]]
+name    = "bist_ignored_no_run"
+build   = "patch -p1 -d build/eco/bist_status/src < eco/bist_status/mutants/07_set_no_run.patch"
+command = "make -o build/eco/bist_status/src/design.json eco-unit"
+says    = "ctl: 188 passed, 1 failed"

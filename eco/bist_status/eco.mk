@@ -21,7 +21,7 @@ ECO_PATCHES  = $(sort $(wildcard $(ECO_DIR)/*.patch))
 
 # The released sources are copied and patched under build/, and the copy's design description names the
 # copy's files; the released tree is never changed
-ECO_COPIED = rtl tb model tests/cases design.json
+ECO_COPIED = rtl tb model tests/cases tests/unit design.json
 
 $(ECO_BUILD)/stamps/src: flow-always
 	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort) $(ECO_DIR)/design_copy.py,)
@@ -30,12 +30,19 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/stamps/src
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model design.json $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
+	cp -r tests/cases tests/unit $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 $(ECO_DIR)/design_copy.py $(ECO_SRC)
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/design.json
+
+# The register block's unit bench on the patched copy: every bist_start refusal condition alone and
+# together, which the whole bench reaches only one cycle between back-to-back frames
+.PHONY: eco-unit
+eco-unit: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_BUILD)/unit/ctl
+	cd $(ECO_SRC) && $(CURDIR)/scripts/run_unit.sh ctl $(abspath $(ECO_BUILD))/unit/ctl
 
 # ----------------------------------------------------------------------
 # Resynthesis of the patched RTL with the released script and settings
@@ -122,8 +129,8 @@ eco-views: eco-gds
 	$(ECO_MAKE) views
 
 # Scan flush, the self-test against stuck cells and the four-state run on the ECO's final netlist, and
-# the four-state run on the patched RTL
-eco-checks: eco-gds eco-src
+# the four-state run and the register block's unit bench on the patched RTL
+eco-checks: eco-gds eco-src eco-unit
 	$(ECO_MAKE) scan-flush bist-fault-final fourstate-netlist fourstate
 
 # The ECO's final netlist proved register by register against the patched RTL
@@ -180,7 +187,8 @@ eco-picture: eco-final
 	  PICTURE_ISLANDS="$$(sed -n 's/^set eco_islands {\(.*\)}/\1/p' $(ECO_PLAN))" \
 	  $(PICTURE_RUN) flow/picture.tcl > $(ECO_FLOW)/picture.log 2>&1 || { tail -20 $(ECO_FLOW)/picture.log; exit 1; }
 
-# Hand-made mutants of the flag's logic, each run by the bench's register runs
+# Hand-made mutants of the flag's logic, each run by the bench's register runs and the register
+# block's unit bench
 .PHONY: eco-hand-mutants
 eco-hand-mutants:
 	JOBS=$(THREADS) $(ECO_DIR)/hand_mutants.sh $(ECO_BUILD)/hand_mutants

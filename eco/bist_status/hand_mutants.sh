@@ -5,9 +5,11 @@
 # ======================================================================
 
 # Usage: hand_mutants.sh BUILD_DIR [MUTANT.patch ...]
-# Each mutant is applied to regs.sv after rtl.patch, and the bench, after
-# tb.patch, runs RUNS on it. A mutant is caught when a run ends without
-# BENCH PASS. The unmutated copy runs first and must pass every run.
+# Each mutant is applied to regs.sv after rtl.patch; the bench, after
+# tb.patch, runs RUNS on it, then the register block's unit bench, after
+# unit.patch. A mutant is caught when a run ends without BENCH PASS or the
+# unit bench counts a failure. The unmutated copy runs first and must pass
+# every run.
 set -euo pipefail
 
 build=$1
@@ -32,10 +34,12 @@ build=$(realpath "$build")
 
 source_tree=$build/source
 rm -rf "$source_tree"
-mkdir -p "$source_tree"
+mkdir -p "$source_tree/tests"
 cp -r "$here/rtl" "$here/tb" "$source_tree/"
+cp -r "$here/tests/unit" "$source_tree/tests/"
 patch -s -p1 -d "$source_tree" < "$eco/rtl.patch"
 patch -s -p1 -d "$source_tree" < "$eco/tb.patch"
+patch -s -p1 -d "$source_tree" < "$eco/unit.patch"
 mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$here/design.json")
 
 # ----------------------------------------------------------------------
@@ -48,7 +52,7 @@ judge() {
   local tree=$build/$name
   rm -rf "$tree"
   mkdir -p "$tree"
-  cp -r "$source_tree/rtl" "$tree/"
+  cp -r "$source_tree/rtl" "$source_tree/tests" "$tree/"
   if [ -n "$patch_file" ]; then
     patch -s -p1 -d "$tree" < "$patch_file"
   fi
@@ -82,6 +86,9 @@ judge() {
       return
     fi
   done
+  if ! (cd "$tree" && "$here/scripts/run_unit.sh" ctl "$tree/unit_ctl") > "$tree/unit_ctl.log" 2>&1; then
+    echo "unit ctl"
+  fi
 }
 
 # ----------------------------------------------------------------------

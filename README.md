@@ -30,9 +30,8 @@ fresh clone of `df5ea81`, passed its release 2.0 part (SIGNOFF PASS with every f
 release 2.1's layout byte for byte, but stopped with exit 2 in `make eco-checks` on a missing dependency
 (fixed in `8b70fd0`); its continuation S31, `make eco-signoff` on that checkout at `8b70fd0`, then passed
 release 2.1's checks, proofs, mask layer comparison, sign-off (SIGNOFF PASS) and views check, and exited 0.
-One `make signoff` call from a clean checkout has not yet exited 0, the release bars of the ECO's configuration
-have not been run, and two of the 26 hand-made mutants of the new logic survive (`signoff/pending`);
-release 2.0's open item (the spares' reach) stands for 2.1's layout too. CI (`.ci/run`) passed on a
+One `make signoff` call from a clean checkout has not yet exited 0, and the release bars of the ECO's configuration
+have not been run; release 2.0's open item (the spares' reach) stands for 2.1's layout too. CI (`.ci/run`) passed on a
 fresh clone of `ac38b4e` with an empty HOME, with the patched design and bench.
 
 | Target | Required | Release 2.1 | Source |
@@ -51,7 +50,7 @@ fresh clone of `ac38b4e` with an empty HOME, with the patched design and bench.
 | Four-state | patched RTL and final netlist | both pass | `make eco-checks` |
 | Equivalence with the patched RTL | equiv, rtl and `make equivalence` | equiv 6 of 6, rtl 7 of 7 (583 points on random cycles), `make eco-equivalence` both jobs (9,164 flip-flops and latches) | S29; `make eco-equivalence` |
 | Bench cases of the change | refusals in each condition, W1C, resets, `window_busy`, `ID`, also on the final netlist | the `bist_status` run and a port-level monitor of every `bist_start` write; on the final netlist from four starts | S29 bench and gatesim |
-| Mutants of the new logic | every one caught | **missed**: 24 of 26 hand-made mutants; the sign-off's draw has none in the register block | `make eco-hand-mutants`, S29 mutants |
+| Mutants of the new logic | every one caught | 26 of 26 hand-made mutants caught: 24 by the bench's `bist_status` run, 2 (refusal without `run` before the write, without `window_busy`) only by the register block's unit bench; the sign-off's draw has none in the register block | B8 (`make eco-hand-mutants`), S29 mutants |
 | Coverage, mutants | release 2.0's or better | 98.69 % lines, 97.87 % branches; mutants 93 %, 75 % (equal) | S29 |
 | Hand-off views | built, views check passes | abstract, ports and models pass; all 12 netlist pairs within 1 ps of S29 (timed in OpenSTA) | `make eco-views-check` |
 
@@ -61,8 +60,9 @@ Release 2.0 stays buildable from this tree, since its sources, scripts and confi
 `build/eco/bist_status/`). Release 2.0 is also rebuilt at its own commit `c3a9924`. Its figures are those
 below.
 
-What stays open in release 2.1: the two surviving hand-made mutants (argued equivalent at the ports, not
-proved); Metal5 changes although a route on Metal1 to Metal4 alone was clean (a probe, not signed off);
+What stays open in release 2.1: no bench run tells hand-made mutant 07 (the refusal without `run` set
+before the write) apart at the ports, since that term alone decides only in the one cycle between
+back-to-back frames; the register block's unit bench catches it and mutant 09 (run B8). Metal5 changes although a route on Metal1 to Metal4 alone was clean (a probe, not signed off);
 and release 2.0's open items, the spares' reach among them.
 
 ### Release 2.0
@@ -439,9 +439,10 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 | `make eco-src`, `make eco-synth` | release 2.1's patched copy of the sources under `build/eco/bist_status/src` and its resynthesis with the released script |
 | `make eco-patch`, `make eco-route`, `make eco-gds` | release 2.1's plan (tapped nets by function, islands by place, simulated against the change), the spare cells connected on release 2.0's final database, the changed nets routed with every other wire held, and the release's final and GDS steps on that layout |
 | `make eco-early` | the sign-off's equiv and frozen checks and `make equivalence` on the patched, unrouted netlist |
-| `make eco-checks`, `make eco-equivalence`, `make eco-views-check` | scan flush, self-test with stuck cells and four-state runs on the ECO's final netlist (four-state also on the patched RTL), its register-by-register proof, and its views against its sign-off run |
+| `make eco-checks`, `make eco-equivalence`, `make eco-views-check` | scan flush, self-test with stuck cells and four-state runs on the ECO's final netlist (four-state and the register block's unit bench also on the patched RTL), its register-by-register proof, and its views against its sign-off run |
+| `make eco-unit` | the register block's unit bench on release 2.1's patched copy: every `bist_start` refusal condition alone and together (in `make test`) |
 | `make eco-gds-layers`, `make gds-layers-test` | release 2.0's and 2.1's GDS compared layer by layer, failing on any change outside Metal1 to Metal5 and Via1 to Via4; the test moves one cell of release 2.0's GDS and sees it fail |
-| `make eco-hand-mutants` | the 26 hand-made mutants of the new logic, each run by the bench's register runs |
+| `make eco-hand-mutants` | the 26 hand-made mutants of the new logic, each run by the bench's register runs and the register block's unit bench |
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
 
