@@ -1807,8 +1807,11 @@ sampler's window state and the metal revision (Dewarper Interface, sections 4.2,
 - ``STATUS`` bit 11 reads ``window_busy``.
 - ``ID`` reads 0x4457_0002. Bits 15:0 are the revision.
 
-The change is held as patches in ``eco/bist_status/`` (RTL, bench and design description), which make
-applies to a copy under ``build/``. The patched RTL is resynthesized with the released script as the
+The change is held as patches in ``eco/bist_status/`` (RTL, bench, the register block's unit bench and
+design description), which make applies to a copy under ``build/``. The unit bench drives ``frame_busy`` and
+``window_busy`` itself and writes ``bist_start`` under every combination of the refusal conditions; through
+the ports, ``run`` set before the write is the only refusal condition in one cycle between back-to-back
+frames, which no bench run reaches. The patched RTL is resynthesized with the released script as the
 reference of the proofs. Nothing else changes in function, and the frame time stays 2,450,463 cycles.
 
 16.2 Spare cells used
