@@ -179,9 +179,28 @@ register-by-register proof and mask layer comparison passed, its whole sign-off 
 S30 and S31 together thus rebuild and sign off both releases from a clean checkout, though not in one
 ``make signoff`` call.
 
+S32 ran ``make signoff THREADS=8`` on a fresh clone of ``03e87c0`` beside the lock, with an empty
+``build/``, in one call: it exited 0 after 71 min 15 s (the machine also ran B8 and CI for part of it).
+Release 2.0: final DEF byte for byte N9's, SIGNOFF PASS (31 checks, record 18 of 18, faults 5 of 5), views
+check passed. Release 2.1: final DEF byte for byte F3's; scan flush, self-test with stuck cells, four-state
+runs, clock report, ``make eco-equivalence`` and the mask layer comparison (9 of 35 layers changed, all
+allowed) passed; SIGNOFF PASS (31 checks, record 18 of 18); views check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+   gds layers: 35 layers, 9 changed, 9 of them allowed; read 5 s, XOR 96 s, all 226 s, 8 threads
+   SIGNOFF PASS dewarp_bist_status: 31 passed; not applicable: rebuilt, levels, faults
+   exit 0
+
+S32's checkout predates the register block's unit bench (section 7), so its ECO checks ran without it and
+its ECO configuration had no fault.
+
 ``.ci/run`` passed on a fresh clone of ``ac38b4e`` with an empty HOME in 16 min 5 s, on a machine that was
 also running S30. Its test step now runs the patched design and bench of release 2.1 as well (``design``
-and ``bench`` of ``signoff/dewarp_bist_status.toml``: 12 runs pass).
+and ``bench`` of ``signoff/dewarp_bist_status.toml``: 12 runs pass). It passed again on a fresh clone of
+``513f4ea`` with an empty HOME in 14 min 48 s (the machine also running S32), with the unit bench on the
+patched copy (``ctl: 189 passed, 0 failed``).
 
 7. Hand-made mutants and the register block's unit bench
 ========================================================
