@@ -1,6 +1,6 @@
 .. ======================================================================
 .. 18_release_2_1.rst
-.. Release 2.1: BIST start status through spare cells, runs F1 to S29
+.. Release 2.1: BIST start status through spare cells, runs F1 to S35
 .. ======================================================================
 
 =====================================================================
@@ -196,6 +196,33 @@ allowed) passed; SIGNOFF PASS (31 checks, record 18 of 18); views check passed:
 S32's checkout predates the register block's unit bench (section 7), so its ECO checks ran without it and
 its ECO configuration had no fault.
 
+S33 ran ``make signoff THREADS=8`` the same way on a fresh clone of ``fbedaf4``, which has the unit bench
+and the ECO configuration's fault: it exited 0 after 70 min 4 s, with both final DEFs byte for byte S32's
+(so N9's and F3's), the unit bench on the patched copy passing (``ctl: 189 passed, 0 failed``) and the
+planted mutant caught:
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed, 134 s
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+   gds layers: 35 layers, 9 changed, 9 of them allowed; read 6 s, XOR 97 s, all 242 s, 8 threads
+   PASS  faults       1 of 1 items passed, 32 s
+   SIGNOFF PASS dewarp_bist_status: 32 passed; not applicable: rebuilt, levels
+   exit 0
+
+On the same checkout, S34 (``signoff run signoff/dewarp.toml --release``, 18 min) and S35 (``signoff run
+signoff/dewarp_bist_status.toml --release``, 19 min) passed the release bars:
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 130 s
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  faults       1 of 1 items passed, 32 s
+   SIGNOFF PASS dewarp_bist_status: 32 passed; not applicable: rebuilt, levels
+
+Every recorded figure of S33 to S35 equals, to the digits printed, the configuration's row in
+``runs/signoff.csv`` (setup +0.4743 ns, hold +0.15874 ns, 124.69 mW for release 2.1).
+
 ``.ci/run`` passed on a fresh clone of ``ac38b4e`` with an empty HOME in 16 min 5 s, on a machine that was
 also running S30. Its test step now runs the patched design and bench of release 2.1 as well (``design``
 and ``bench`` of ``signoff/dewarp_bist_status.toml``: 12 runs pass). It passed again on a fresh clone of
@@ -245,9 +272,6 @@ at the ports.
 
 8. Not checked
 ==============
-
-- One ``make signoff`` call from a clean checkout that exits 0 (S30 stopped at a missing dependency and S31
-  finished its release 2.1 part), and ``signoff run signoff/dewarp_bist_status.toml --release``: not run.
 
 - A port-level run that catches hand-made mutant 07 (section 7): only the register block's unit bench does.
 - The route limited to Metal4 (section 3) was a probe only.

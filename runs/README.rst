@@ -121,12 +121,15 @@ report was replaced by the next run).
    S31    ``make eco-signoff`` on S30 at 8b70fd0   whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    S32    ``make signoff``, clean ``03e87c0``      whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    B8     2.1: hand-made mutants, unit bench       bench, mutants  -       -      -       -         -    -           ``18_release_2_1.rst``
+   S33    ``make signoff``, clean ``fbedaf4``      whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
+   S34    release bars, release 2.0 on S33         release         +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
+   S35    release bars, release 2.1 on S33         release         +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 F1 to F3 and S29 are runs of release 2.1's metal-only stages on release 2.0's layout, and S30's figures are
 those of its release 2.0 part (it stopped in release 2.1's checks); overflow in F1 to F3 is that of the
-changed nets' global route, and F1's and F2's slacks are the flow's own. S32's figures are those of both
-releases, which agree at this precision.
+changed nets' global route, and F1's and F2's slacks are the flow's own. S32's and S33's figures are those of
+both releases, which agree at this precision.
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
 varied calibration and lens terms. G1 to G3 ran single checks on the grid changes of

@@ -23,21 +23,25 @@ records in `runs/18_release_2_1.rst`). The change lives in `eco/bist_status/` (p
 and design description, the plan, the patch and route stages) with its own configuration
 `signoff/dewarp_bist_status.toml`; release 2.0's sources are not edited.
 
-Run S29, the whole sign-off run of `signoff/dewarp_bist_status.toml` with `--record` on the layout of
-run F3, ended **SIGNOFF PASS** and wrote its figures to `runs/signoff.csv`. The figures below come from F3 and
-S29, on the layout built from commit `0cba41c`'s sources (later commits change checks and documents). Release 2.1 is **not signed off as a whole**: run S30, `make signoff` on a
-fresh clone of `df5ea81`, passed its release 2.0 part (SIGNOFF PASS with every figure of N9) and rebuilt
-release 2.1's layout byte for byte, but stopped with exit 2 in `make eco-checks` on a missing dependency
-(fixed in `8b70fd0`); its continuation S31, `make eco-signoff` on that checkout at `8b70fd0`, then passed
-release 2.1's checks, proofs, mask layer comparison, sign-off (SIGNOFF PASS) and views check, and exited 0.
-One `make signoff` call from a clean checkout has not yet exited 0, and the release bars of the ECO's configuration
-have not been run; release 2.0's open item (the spares' reach) stands for 2.1's layout too. CI (`.ci/run`) passed on a
-fresh clone of `ac38b4e` with an empty HOME, with the patched design and bench.
+Release 2.1 is commit `fbedaf4`, and it is **signed off** as a whole. Run S33, `make signoff THREADS=8`
+on a fresh clone of `fbedaf4` with an empty `build/`, rebuilt release 2.0's layout (final DEF byte for
+byte N9's) and ended **SIGNOFF PASS** on it (31 checks, record 18 of 18, faults 5 of 5), passed its views
+check, then rebuilt release 2.1's plan, patch, route and final layout (final DEF byte for byte F3's), its
+checks (scan flush, self-test with stuck cells, four-state, the register block's unit bench), the
+register-by-register proof and the mask layer comparison, ended **SIGNOFF PASS** on it (32 checks, record
+18 of 18 against S29's row, the unit bench's fault caught) and passed its views check: `make signoff`
+exited 0 (70 min). Run S34, `signoff run signoff/dewarp.toml --release`, and run S35, `signoff run
+signoff/dewarp_bist_status.toml --release`, on the same checkout both ended **SIGNOFF PASS** (S34 with all
+seven faults planted and caught). Every recorded figure (16 a configuration) equals, to the digits printed, S29's row for release 2.1 and N9's for release 2.0. CI
+(`.ci/run`) passed on a fresh clone of `513f4ea` (same sources and scripts as `fbedaf4`, which changes the
+specification only) with an empty HOME in 14 min 48 s. Earlier runs of the same layout: S29 wrote the
+record row; S30 and S31 rebuilt and signed it off in two calls; S32 did so in one call on `03e87c0`,
+before the unit bench. Release 2.0's open item (the spares' reach) stands for 2.1's layout too.
 
 | Target | Required | Release 2.1 | Source |
 |---|---|---|---|
-| Every sign-off check of the ECO's configuration | SIGNOFF PASS | SIGNOFF PASS, 30 checks (record written) | S29 |
-| `make signoff` from a clean checkout, both releases | exits 0 | **missed** in one call: S30 exit 2 in `make eco-checks` (missing dependency, fixed in `8b70fd0`) after release 2.0's SIGNOFF PASS and release 2.1's layout rebuilt byte for byte; S31 (`make eco-signoff` at `8b70fd0`) SIGNOFF PASS and exit 0; `--release` not run | S30, S31 |
+| Every sign-off check of the ECO's configuration | SIGNOFF PASS | SIGNOFF PASS, 32 checks (record 18 of 18, fault caught); release bars passed | S33, S35 (S29 wrote the record) |
+| `make signoff` from a clean checkout, both releases | exits 0 | exits 0 in one call on `fbedaf4`, both configurations SIGNOFF PASS, both views checks pass; `--release` on both SIGNOFF PASS | S33, S34, S35 (S30 had stopped on a missing dependency, fixed in `8b70fd0`; S32 exit 0 on `03e87c0`) |
 | Metal-only | no cell added, removed, moved or resized; base layers unchanged | 0, 0, 0, 0; frozen 8 of 8 (base layers, placement, clock tree, pins, pin order, outline, TopVia1 and TopMetal1) | F3 early check, S29 frozen |
 | Nets rerouted | the nets with a changed connection | 34 routed in a session that held every other wire; 19 of them had wires before (the rest are new) | F3 route, splice |
 | Mask layers | none below Metal1, none of TopMetal1 or TopMetal2 and their vias | Metal1 to Metal5 and Via1 to Via4 changed, nothing else (35 layers compared); a route on Metal1 to Metal4 alone was clean, so Metal5 could be held too (probe only) | `make eco-gds-layers`, `make gds-layers-test` |
@@ -62,8 +66,9 @@ below.
 
 What stays open in release 2.1: no bench run tells hand-made mutant 07 (the refusal without `run` set
 before the write) apart at the ports, since that term alone decides only in the one cycle between
-back-to-back frames; the register block's unit bench catches it and mutant 09 (run B8). Metal5 changes although a route on Metal1 to Metal4 alone was clean (a probe, not signed off);
-and release 2.0's open items, the spares' reach among them.
+back-to-back frames; the register block's unit bench catches it and mutant 09 (run B8). Metal5 changes
+although a route on Metal1 to Metal4 alone was clean (a probe, not signed off). The bench takes 54 to 59 s
+against the 40 s aim. Release 2.0's open items stand, the spares' reach among them.
 
 ### Release 2.0
 
