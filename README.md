@@ -23,7 +23,7 @@ records in `runs/18_release_2_1.rst`). The change lives in `eco/bist_status/` (p
 and design description, the plan, the patch and route stages) with its own configuration
 `signoff/dewarp_bist_status.toml`; release 2.0's sources are not edited.
 
-Release 2.1 is commit `fbedaf4`, and it is **signed off** as a whole. Run S33, `make signoff THREADS=8`
+Release 2.1 is commit `fbedaf4`. It meets every target of its own (table below) and both configurations are at **SIGNOFF PASS**, also under the release bars; it inherits release 2.0's one open item, the spares' reach on the shared layout (`make check-spares-final`, `signoff/pending`), which keeps release 2.0, and so the layout that both releases share, from being signed off as a whole. Run S33, `make signoff THREADS=8`
 on a fresh clone of `fbedaf4` with an empty `build/`, rebuilt release 2.0's layout (final DEF byte for
 byte N9's) and ended **SIGNOFF PASS** on it (31 checks, record 18 of 18, faults 5 of 5), passed its views
 check, then rebuilt release 2.1's plan, patch, route and final layout (final DEF byte for byte F3's), its
@@ -36,7 +36,7 @@ seven faults planted and caught). Every recorded figure (16 a configuration) equ
 (`.ci/run`) passed on a fresh clone of `513f4ea` (same sources and scripts as `fbedaf4`, which changes the
 specification only) with an empty HOME in 14 min 48 s. Earlier runs of the same layout: S29 wrote the
 record row; S30 and S31 rebuilt and signed it off in two calls; S32 did so in one call on `03e87c0`,
-before the unit bench. Release 2.0's open item (the spares' reach) stands for 2.1's layout too.
+before the unit bench.
 
 | Target | Required | Release 2.1 | Source |
 |---|---|---|---|
