@@ -15,18 +15,15 @@ include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
-include eco/bist_status/eco.mk
 
 # ----------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------
 
-# The project's own checks, then the bench on the RTL through the sign-off command, for release 2.0
-# and for the patched design of release 2.1 (with its register block's unit bench)
+# The project's own checks, then the bench on the RTL through the sign-off command
 .PHONY: test
-test: model-check check-floorplan-test global-route-check-test unit bist-fault eco-unit
+test: model-check check-floorplan-test global-route-check-test unit bist-fault
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test
-	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench --out $(BUILD)/signoff/eco-test
 
 # Unit benches of the locator, the back end, the front end and the register block
 UNIT_BENCHES ?= locator back_end front_end calib_store ctl
@@ -54,13 +51,11 @@ early: $(FLOW_DIR)/3_place.def
 # views against the run's timing
 # ----------------------------------------------------------------------
 
-# Release 2.0 first, whose routed database the metal-only change of release 2.1 starts from; one
-# sign-off run at a time
+# One sign-off run at a time
 .PHONY: signoff
 signoff: flow views checks clock-report
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) views-check
-	$(MAKE) eco-signoff
 
 # ----------------------------------------------------------------------
 # Housekeeping

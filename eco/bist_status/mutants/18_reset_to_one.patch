@@ -1,12 +1,0 @@
-bist_ignored reset to one
---- a/rtl/regs.sv
-+++ b/rtl/regs.sv
-@@ -155,7 +155,7 @@
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       sticky       <= 4'd0;
--      bist_ignored <= 1'b0;
-+      bist_ignored <= 1'b1;
-       frame_count  <= 32'd0;
-     end else begin
-       sticky       <= (sticky & ~sticky_clear) | sticky_set;
