@@ -14,6 +14,7 @@ CONFIG       ?= signoff/dewarp.toml
 include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
+include scripts/analysis.mk
 include scripts/checks.mk
 
 # ----------------------------------------------------------------------

@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------
+# analysis.mk
+# Register-group and memory-port activity of the RTL, measured by simulation
+# ----------------------------------------------------------------------
+
+ANALYSIS_DIR       ?= $(BUILD)/analysis
+ANALYSIS_DESIGN    ?= design.json
+ANALYSIS_JOBS      ?= 3
+ANALYSIS_WINDOW_NS ?= 50000
+ANALYSIS_EOL       ?= 2
+ANALYSIS_MODELS    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+ANALYSIS_FIELD  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(ANALYSIS_DESIGN))
+ANALYSIS_RTL   := $(call ANALYSIS_FIELD,["files"])
+ANALYSIS_MACRO := $(call ANALYSIS_FIELD,["macros"])
+ANALYSIS_BENCH := $(call ANALYSIS_FIELD,["bench"]["files"])
+ANALYSIS_TOOLS  = scripts/register_groups.py scripts/register_groups.ys scripts/activity_probe.py
+ANALYSIS_SIM    = $(ANALYSIS_DIR)/obj/activity
+
+.PHONY: register-activity register-activity-test
+
+register-activity: $(ANALYSIS_DIR)/register_activity_summary.txt
+	@cat $<
+
+# Register groups and memory ports from Yosys
+$(ANALYSIS_DIR)/register_groups.json: $(ANALYSIS_DESIGN) $(ANALYSIS_RTL) scripts/register_groups.py scripts/register_groups.ys
+	@mkdir -p $(ANALYSIS_DIR)
+	python3 scripts/register_groups.py $(ANALYSIS_DIR) --design $(ANALYSIS_DESIGN)
+
+# The probe top around the bench
+$(ANALYSIS_DIR)/activity_probe.sv: $(ANALYSIS_DIR)/register_groups.json scripts/activity_probe.py
+	python3 scripts/activity_probe.py $< $@
+
+# Built as the sign-off runs the bench: Verilator, the kit's memory models, own models of the kit cells
+$(ANALYSIS_SIM): $(ANALYSIS_DIR)/activity_probe.sv $(ANALYSIS_RTL) $(ANALYSIS_BENCH) \
+                 tests/unit/clock_gate_cell_model.sv tests/bist_fault/clock_mux_cell_model.sv
+	@{ echo "-DFUNCTIONAL"; \
+	   DESIGN_JSON=$(ANALYSIS_DESIGN) scripts/rtl_files.sh $(ANALYSIS_DIR); \
+	   echo "$(CURDIR)/tests/bist_fault/clock_mux_cell_model.sv"; \
+	   for macro in $(ANALYSIS_MACRO); do echo "$(ANALYSIS_MODELS)/$$macro.v"; done; \
+	   echo "$(ANALYSIS_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; \
+	   echo "$(ANALYSIS_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"; \
+	   echo "$(CURDIR)/tests/unit/clock_gate_cell_model.sv"; \
+	   for file in $(ANALYSIS_BENCH); do echo "$(CURDIR)/$$file"; done; \
+	   echo "$(abspath $(ANALYSIS_DIR)/activity_probe.sv)"; } > $(ANALYSIS_DIR)/files.f
+	@echo "register-activity: building the probe top ($(ANALYSIS_JOBS) jobs, log $(ANALYSIS_DIR)/build.log)"
+	@start=$$(date +%s); \
+	verilator --binary --timing -j $(ANALYSIS_JOBS) --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module activity_top --Mdir $(ANALYSIS_DIR)/obj -o activity -f $(ANALYSIS_DIR)/files.f \
+	  > $(ANALYSIS_DIR)/build.log 2>&1 \
+	  || { tail -20 $(ANALYSIS_DIR)/build.log; echo "register-activity: FAIL (build, log $(ANALYSIS_DIR)/build.log)"; exit 1; }; \
+	echo "register-activity: build took $$(( $$(date +%s) - start )) s"
+
+# Power window: the virus run prints virus_start_ns and virus_end_ns; a second run counts between them.
+# Both runs must pass and print the same window.
+$(ANALYSIS_DIR)/counts_virus.txt: $(ANALYSIS_SIM)
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(ANALYSIS_SIM) +test=virus +activity_run=virus_window +activity_counts=$(ANALYSIS_DIR)/counts_virus_window.txt \
+	  > $(ANALYSIS_DIR)/virus_window.log 2>&1 || true; \
+	grep -qx "BENCH PASS" $(ANALYSIS_DIR)/virus_window.log \
+	  || { echo "register-activity: FAIL (virus run, log $(ANALYSIS_DIR)/virus_window.log)"; exit 1; }; \
+	window_start=$$(sed -n 's/^FIGURE virus_start_ns \([0-9][0-9]*\)$$/\1/p' $(ANALYSIS_DIR)/virus_window.log); \
+	window_end=$$(sed -n 's/^FIGURE virus_end_ns \([0-9][0-9]*\)$$/\1/p' $(ANALYSIS_DIR)/virus_window.log); \
+	if [ -z "$$window_start" ] || [ -z "$$window_end" ]; then \
+	  echo "register-activity: FAIL (no virus_start_ns or virus_end_ns in $(ANALYSIS_DIR)/virus_window.log)"; exit 1; fi; \
+	echo "register-activity: power window $$window_start ns to $$window_end ns"; \
+	$(ANALYSIS_SIM) +test=virus +activity_run=virus +activity_start_ns=$$window_start +activity_end_ns=$$window_end \
+	  +activity_counts=$@.part > $(ANALYSIS_DIR)/virus.log 2>&1 || true; \
+	grep -qx "BENCH PASS" $(ANALYSIS_DIR)/virus.log \
+	  || { echo "register-activity: FAIL (virus run, log $(ANALYSIS_DIR)/virus.log)"; exit 1; }; \
+	cmp -s <(grep "^FIGURE" $(ANALYSIS_DIR)/virus_window.log) <(grep "^FIGURE" $(ANALYSIS_DIR)/virus.log) \
+	  || { echo "register-activity: FAIL (the two virus runs printed different figures)"; exit 1; }; \
+	mv $@.part $@; \
+	echo "register-activity: virus runs took $$(( $$(date +%s) - start )) s"
+
+# Reference-frame window: from the clk_core edge at which output row $(ANALYSIS_EOL) is accepted; the probe
+# ends the run after it
+$(ANALYSIS_DIR)/counts_frame.txt: $(ANALYSIS_SIM)
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(ANALYSIS_SIM) +test=frame +activity_run=frame +activity_eol=$(ANALYSIS_EOL) +activity_length_ns=$(ANALYSIS_WINDOW_NS) \
+	  +activity_counts=$@.part > $(ANALYSIS_DIR)/frame.log 2>&1 || true; \
+	if ! grep -q "^ACTIVITY window done" $(ANALYSIS_DIR)/frame.log || grep -q "ERROR\|BENCH FAIL" $(ANALYSIS_DIR)/frame.log; then \
+	  echo "register-activity: FAIL (frame run, log $(ANALYSIS_DIR)/frame.log)"; exit 1; fi; \
+	grep "^ACTIVITY window " $(ANALYSIS_DIR)/frame.log | head -1 | sed 's/^ACTIVITY/register-activity: frame/'; \
+	mv $@.part $@; \
+	echo "register-activity: frame run took $$(( $$(date +%s) - start )) s"
+
+$(ANALYSIS_DIR)/register_activity_summary.txt: $(ANALYSIS_DIR)/register_groups.json $(ANALYSIS_DIR)/counts_virus.txt \
+                                               $(ANALYSIS_DIR)/counts_frame.txt scripts/register_activity.py
+	python3 scripts/register_activity.py $(ANALYSIS_DIR)/register_groups.json $(ANALYSIS_DIR)/counts_virus.txt \
+	  $(ANALYSIS_DIR)/counts_frame.txt $(ANALYSIS_DIR) --power-log $(ANALYSIS_DIR)/virus.log \
+	  --window-ns $(ANALYSIS_WINDOW_NS) --eol $(ANALYSIS_EOL) > $(ANALYSIS_DIR)/register_activity.log \
+	  || { cat $(ANALYSIS_DIR)/register_activity.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# The table tool's refusals, on a small groups file of three groups and two ports
+# ----------------------------------------------------------------------
+
+ANALYSIS_TEST = $(ANALYSIS_DIR)/test
+ANALYSIS_CASE = tests/cases/activity_groups_small.json
+ANALYSIS_GOOD = tests/cases/activity_counts_small.txt
+ANALYSIS_BAD  = tests/cases/activity_counts_bad.txt
+
+register-activity-test:
+	@rm -rf $(ANALYSIS_TEST)
+	@mkdir -p $(ANALYSIS_TEST)
+	@python3 scripts/register_activity.py $(ANALYSIS_CASE) $(ANALYSIS_GOOD) $(ANALYSIS_GOOD) $(ANALYSIS_TEST)/good \
+	  > $(ANALYSIS_TEST)/good.log || { cat $(ANALYSIS_TEST)/good.log; echo "register-activity-test: the good counts were refused"; exit 1; }
+	@test -s $(ANALYSIS_TEST)/good/register_groups.csv
+	@! python3 scripts/register_activity.py $(ANALYSIS_CASE) $(ANALYSIS_GOOD) $(ANALYSIS_BAD) $(ANALYSIS_TEST)/bad \
+	  > $(ANALYSIS_TEST)/bad.log
+	@grep -q "activity_counts_bad.txt: refused" $(ANALYSIS_TEST)/bad.log
+	@grep -q "^  misses group 1 u_unit.beta$$" $(ANALYSIS_TEST)/bad.log
+	@grep -q "^  line 14 does not parse: 'group 2 u_unit.gamma 10'$$" $(ANALYSIS_TEST)/bad.log
+	@! ls $(ANALYSIS_TEST)/bad/*.csv > /dev/null 2>&1 || { echo "register-activity-test: tables written from refused counts"; exit 1; }
+	@sed '/^group 1 /d' $(ANALYSIS_GOOD) > $(ANALYSIS_TEST)/missing.txt
+	@! python3 scripts/register_activity.py $(ANALYSIS_CASE) $(ANALYSIS_TEST)/missing.txt $(ANALYSIS_GOOD) \
+	  $(ANALYSIS_TEST)/missing > $(ANALYSIS_TEST)/missing.log
+	@grep -q "^  misses group 1 u_unit.beta$$" $(ANALYSIS_TEST)/missing.log
+	@sed 's/^end$$/edges clk_core 6000 extra\nend/' $(ANALYSIS_GOOD) > $(ANALYSIS_TEST)/unparsed.txt
+	@! python3 scripts/register_activity.py $(ANALYSIS_CASE) $(ANALYSIS_TEST)/unparsed.txt $(ANALYSIS_GOOD) \
+	  $(ANALYSIS_TEST)/unparsed > $(ANALYSIS_TEST)/unparsed.log
+	@grep -q "does not parse: 'edges clk_core 6000 extra'$$" $(ANALYSIS_TEST)/unparsed.log
+	@echo "register-activity-test: counts missing a group or with an unparsed line are refused as expected"
