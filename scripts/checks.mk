@@ -142,18 +142,22 @@ crossing-count-test: $(PLACED_DEF)
 # ----------------------------------------------------------------------
 
 MACRO_POWER = python3 scripts/macro_power.py
+MEMORY_SHARES = $(ANALYSIS_DIR)/memory_ports.csv
 
 .PHONY: macro-power macro-power-test
-macro-power:
-	$(MACRO_POWER) $(MACRO_LIBS_typ)
+macro-power: $(ANALYSIS_DIR)/register_activity_summary.txt
+	$(MACRO_POWER) $(MEMORY_SHARES) $(MACRO_LIBS_typ)
 
-# A view whose clock pin has no read energy must stop the figures
-macro-power-test:
+# A view whose clock pin has no read energy must stop the figures, and so must a port without a measured share
+macro-power-test: $(ANALYSIS_DIR)/register_activity_summary.txt
 	@mkdir -p $(CHECKS_DIR)
-	@! $(MACRO_POWER) $(filter-out %RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib,$(MACRO_LIBS_typ)) \
+	@! $(MACRO_POWER) $(MEMORY_SHARES) $(filter-out %RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib,$(MACRO_LIBS_typ)) \
 	  tests/cases/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_no_read.lib > $(CHECKS_DIR)/macro_power_test.log
 	@grep -q "^macro power: pin A_CLK has no internal_power for a read alone" $(CHECKS_DIR)/macro_power_test.log
-	@echo "macro-power-test: the view without read energy fails as expected"
+	@grep -v "RM_IHPSG13_1P_256x32" $(MEMORY_SHARES) > $(CHECKS_DIR)/memory_ports_no_tile.csv
+	@! $(MACRO_POWER) $(CHECKS_DIR)/memory_ports_no_tile.csv $(MACRO_LIBS_typ) > $(CHECKS_DIR)/macro_power_test_shares.log
+	@grep -q "^macro power: no measured access share for RM_IHPSG13_1P_256x32_c2_bm_bist port A" $(CHECKS_DIR)/macro_power_test_shares.log
+	@echo "macro-power-test: the view without read energy and the port without a share fail as expected"
 
 # ----------------------------------------------------------------------
 # Utilization, skew and insertion delay of the routed layout

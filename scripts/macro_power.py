@@ -5,27 +5,28 @@
 # ======================================================================
 
 import argparse
+import csv
 import re
 import sys
 
 CORE_MHZ = 120.0
 PIXEL_MHZ = 74.25
 
-# Share of each port's full activity that the function can never use, by macro kind:
-# (port, access, clock in MHz, idle share)
-IDLE_PORTS = {
+# Each port at full activity: (port, access, clock in MHz). The share of the power window in which a
+# port is idle comes from the measured access shares (make register-activity).
+PORTS = {
     "RM_IHPSG13_2P_512x32_c2_bm_bist": [
-        ("A", "write", PIXEL_MHZ, 0.75),
-        ("B", "read", CORE_MHZ, 1.0),
+        ("A", "write", PIXEL_MHZ),
+        ("B", "read", CORE_MHZ),
     ],
     "RM_IHPSG13_1P_512x64_c2_bm_bist": [
-        ("A", "read", CORE_MHZ, 0.0),
+        ("A", "read", CORE_MHZ),
     ],
     "RM_IHPSG13_1P_512x32_c2_bm_bist": [
-        ("A", "read", CORE_MHZ, 0.25),
+        ("A", "read", CORE_MHZ),
     ],
     "RM_IHPSG13_1P_256x32_c2_bm_bist": [
-        ("A", "read", CORE_MHZ, 0.0),
+        ("A", "read", CORE_MHZ),
     ],
 }
 
@@ -68,14 +69,34 @@ def access_energy(text, port):
     return energies
 
 
+def idle_shares(path):
+    """Mean idle share of each macro kind's port over its instances, from the access shares."""
+    shares = {}
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows:
+        fail(f"{path} has no ports")
+    for row in rows:
+        try:
+            access = float(row["access_power"])
+        except (KeyError, TypeError, ValueError):
+            fail(f"{path}: no access share in {row}")
+        if not 0.0 <= access <= 1.0:
+            fail(f"{path}: access share {access} of {row['instance']} port {row['port']} out of range")
+        shares.setdefault((row["macro"], row["port"]), []).append(1.0 - access)
+    return {key: sum(values) / len(values) for key, values in shares.items()}
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("shares", help="memory ports' access shares in the power window (memory_ports.csv)")
     parser.add_argument("liberty", nargs="+", help="typical corner Liberty of each memory kind")
     args = parser.parse_args()
 
+    idle_by_port = idle_shares(args.shares)
     seen = set()
     lines = []
-    print(f"{'macro':34s} {'port':4s} {'access':6s} {'pJ':>8s} {'MHz':>7s} {'full mW':>8s} {'idle':>5s} {'added mW':>9s}")
+    print(f"{'macro':34s} {'port':4s} {'access':6s} {'pJ':>8s} {'MHz':>7s} {'full mW':>8s} {'idle':>6s} {'added mW':>9s}")
     for path in args.liberty:
         with open(path) as handle:
             text = handle.read()
@@ -85,27 +106,30 @@ def main():
         macro = match.group(1)
         if "_typ_" not in path:
             fail(f"{path} is not a typical corner view")
-        if macro not in IDLE_PORTS:
-            fail(f"{macro} has no idle port entry")
+        if macro not in PORTS:
+            fail(f"{macro} has no port entry")
         if not re.search(r'internal_power\s*unit\s*:\s*"1e-12 \* J/toggle', text):
             fail(f"{path} does not give internal power in pJ a toggle")
         total = 0.0
-        for port, access, clock_mhz, idle in IDLE_PORTS[macro]:
+        for port, access, clock_mhz in PORTS[macro]:
+            if (macro, port) not in idle_by_port:
+                fail(f"no measured access share for {macro} port {port}")
+            idle = idle_by_port[(macro, port)]
             energy = access_energy(text, port)[access]
             full = energy * clock_mhz / 1000.0
             added = full * idle
             total += added
-            print(f"{macro:34s} {port:4s} {access:6s} {energy:8.4f} {clock_mhz:7.2f} {full:8.3f} {idle:5.2f} {added:9.3f}")
+            print(f"{macro:34s} {port:4s} {access:6s} {energy:8.4f} {clock_mhz:7.2f} {full:8.3f} {idle:6.4f} {added:9.3f}")
         lines.append(f"macro_mw.{macro} = {total:.2f}")
         seen.add(macro)
 
-    missing = set(IDLE_PORTS) - seen
+    missing = set(PORTS) - seen
     if missing:
         fail("no Liberty for " + ", ".join(sorted(missing)))
 
     print()
     print("[power]")
-    print("# Idle ports at full activity, estimates from typical Liberty")
+    print("# Each port at full activity in the cycles that the power window leaves it idle, from typical Liberty")
     for line in lines:
         print(line)
 

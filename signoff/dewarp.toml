@@ -155,32 +155,44 @@ extra_rules = false
 # ----------------------------------------------------------------------
 
 # The chip's twelve supply taps stand in the limits; flow/power_taps.py prints them from the routed
-# DEF and fails if one misses its strap. macro_mw adds the full-activity power of the ports that the
-# virus cannot keep busy, derived from the typical Liberty's access energy at each port's clock
-# (scripts/macro_power.py).
+# DEF and fails if one misses its strap. macro_mw adds, to each memory, its ports' full-activity power
+# in the cycles of the power window that leave them idle, so that the figure is that of every memory
+# busy in every cycle: typical Liberty's access energy at each port's clock times the port's measured
+# idle share (scripts/macro_power.py on make register-activity's memory_ports.csv).
 [power]
 from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 6.68
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.08
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 6.64
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 3.51
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 2.95
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 2.14
 
 # ----------------------------------------------------------------------
-# Targets of release 2.0
+# Targets of release 3.0
 # ----------------------------------------------------------------------
 
-# Release 1.1's slack (run S16) less 50 ps, and its frame time on the reference lens map
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.425
+min    = 0.250
 
 [[goal]]
 figure = "hold_slack_ns"
-min    = 0.107
+min    = 0.050
 
 [[goal]]
 figure = "bench_frame_cycles"
 min    = 2450463
 max    = 2450463
+
+# The instances' own power: the figure less the memory additions above, four memories of each kind
+[[goal]]
+figure = "instance_power_mw"
+value  = "power_mw - 4 * (6.64 + 3.51 + 2.95 + 2.14)"
+max    = 86.2
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.6
 
 # ----------------------------------------------------------------------
 # Faults for the project's own checks
