@@ -20,6 +20,30 @@ set block [ord::get_db_block]
 # Clock trees
 # ----------------------------------------------------------------------
 
+# Each clock gate at the middle of the flops that it clocks
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {![llength $xs]} continue
+  set master [$inst getMaster]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs])) - [$master getWidth] / 2}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys])) - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  incr gates_moved
+}
+detailed_placement
+puts "clock gates: $gates_moved placed at the middle of their flops"
+
 # clk_pix and clk_reg reach their registers through the test clock muxes, clk_core directly and through
 # the clock gates; the memories' clock pins are sinks of the same trees
 estimate_parasitics -placement
@@ -206,6 +230,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# ----------------------------------------------------------------------
+# Gated nets beyond the fan-out limit
+# ----------------------------------------------------------------------
+
+# The tree builder leaves a gated net of ten flops or fewer without buffers, so a gate would drive more
+# loads than the Liberty allows; such a net gets a tree of its own
+set gated_trees 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= $tree_fanout} continue
+  lassign [build_tree $net $sinks clkbuf_gated_[incr gated_trees]] count levels
+  puts "gated net [$net getName]: [llength $sinks] sinks, $count buffers in $levels levels"
+}
+puts "clock tree: $gated_trees gated nets buffered beyond the tree builder"
 
 # ----------------------------------------------------------------------
 # Clock buffers apart from the memories' pin registers

@@ -11,7 +11,7 @@ source flow/parasitics.tcl
 set load_corners {slow typ fast}
 source flow/load.tcl
 
-read_db $::env(FLOW_DIR)/5_2_route.odb
+read_db $::env(FLOW_DIR)/5_3_repair.odb
 set block [ord::get_db_block]
 
 # Fill and repair cells take their supplies by the grid's rules

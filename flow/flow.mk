@@ -173,7 +173,7 @@ $(STAMPS)/cts: flow-always $(FLOW_DIR)/3_place.odb
 
 $(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(call run_layout,flow/cts.tcl,4_cts)
-	@grep -E "^(stage|buffer tree)" $(FLOW_DIR)/4_cts.log
+	@grep -E "^(stage|buffer tree|clock gates|clock tree|gated net)" $(FLOW_DIR)/4_cts.log
 
 .PHONY: cts
 cts: $(FLOW_DIR)/4_cts.odb
@@ -193,15 +193,24 @@ $(FLOW_DIR)/5_1_global_route.odb: $(STAMPS)/global_route
 	@awk -f scripts/global_route_check.awk $(FLOW_DIR)/5_1_global_route.log || { rm -f $@; exit 1; }
 
 $(STAMPS)/route: flow-always $(FLOW_DIR)/5_1_global_route.odb
-	$(call stamp,$(FLOW_DIR)/5_1_global_route.odb flow/route.tcl $(ROUTE_SETTINGS) $(ROUTED_PARASITICS) $(SDC_ALL),)
+	$(call stamp,$(FLOW_DIR)/5_1_global_route.odb flow/route.tcl $(ROUTE_SETTINGS) $(SDC_ALL),)
 
 $(FLOW_DIR)/5_2_route.odb: $(STAMPS)/route
 	$(call run_layout,flow/route.tcl,5_2_route)
 	@grep -E "^(stage|route)" $(FLOW_DIR)/5_2_route.log
 
-.PHONY: global-route route global-route-check-test
+# Downsizing on the routed wires, then the repairs and the changed nets routed again
+$(STAMPS)/repair: flow-always $(FLOW_DIR)/5_2_route.odb
+	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/routed_repair.tcl $(ROUTE_SETTINGS) $(ROUTED_PARASITICS) $(SDC_ALL),)
+
+$(FLOW_DIR)/5_3_repair.odb: $(STAMPS)/repair
+	$(call run_layout,flow/routed_repair.tcl,5_3_repair)
+	@grep -E "^(stage|route)" $(FLOW_DIR)/5_3_repair.log
+
+.PHONY: global-route route routed-repair global-route-check-test
 global-route: $(FLOW_DIR)/5_1_global_route.odb
 route: $(FLOW_DIR)/5_2_route.odb
+routed-repair: $(FLOW_DIR)/5_3_repair.odb
 
 # The last table of run S6's global route, one edge a track over, must fail the overflow check
 global-route-check-test:
@@ -216,8 +225,8 @@ global-route-check-test:
 
 FINAL = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v
 
-$(STAMPS)/final: flow-always $(FLOW_DIR)/5_2_route.odb
-	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/final.tcl $(ROUTE_SETTINGS) $(ROUTED_PARASITICS) $(SDC_ALL),)
+$(STAMPS)/final: flow-always $(FLOW_DIR)/5_3_repair.odb
+	$(call stamp,$(FLOW_DIR)/5_3_repair.odb flow/final.tcl $(ROUTE_SETTINGS) $(ROUTED_PARASITICS) $(SDC_ALL),)
 
 $(FINAL) &: $(STAMPS)/final
 	$(call run_layout,flow/final.tcl,6_final)

@@ -19,55 +19,8 @@ detailed_route -output_drc $drc_report \
   -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
 write_db $::env(FLOW_DIR)/5_2_route.odb
 
-# ----------------------------------------------------------------------
-# Repair on the sign-off's parasitics
-# ----------------------------------------------------------------------
-
-# Estimates before routing leave setup and hold misses, the scan modes' among them, and loads over their
-# limit on long wires: all are repaired on the routed wires at every mode and corner, with the
-# parasitics that the sign-off reads, and the changed nets routed again. The parasitics come first, so
-# that the port budgets' reference registers (at_mean_arrival) are those of the routed clock trees.
-write_def $::env(FLOW_DIR)/5_2_routed.def
-extract_routed $::env(FLOW_DIR)/5_2_routed.def routed $repair_corners
-annotate_scenes routed
-
-# The functional constraints form a mode of their own, since the scan modes join them for hold
-set_mode func
-read_built_mode func
-set_macro_margins
-read_scan_modes_routed routed
-report_stage routed
-
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $routed_setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $routed_hold_margin
-detailed_placement
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $drc_report \
-  -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
-write_db $::env(FLOW_DIR)/5_2_route.odb
-
-write_def $::env(FLOW_DIR)/5_2_routed.def
-extract_routed $::env(FLOW_DIR)/5_2_routed.def routed_repaired $repair_corners
-annotate_scenes routed_repaired
-report_stage routed_repaired
-foreach name {routed routed_repaired} {
-  foreach corner $repair_corners {
-    file delete $::env(FLOW_DIR)/${name}_$corner.spef
-  }
-}
-file delete $::env(FLOW_DIR)/5_2_routed.def
-
 # Markers left by the router, as its report lists them
 set report [open $drc_report]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 puts "route: $markers markers"
-if {[check_antennas]} {
-  puts "route: antenna violations left"
-}

@@ -32,25 +32,28 @@ set clock_pin_radius          50.0
 # trunk buffers of the clock trees keep clear of that strip
 set clock_trunk_keepout       70.0
 
-# Setup repair before routing works on estimated wires. Release 1.1 kept 0.4 ns in hand for the sign-off's
-# 12 % more capacitance at the slow corner. Release 2.0's first layout with the flow's timer aligned to the
-# sign-off (run N2) read the worst path 0.18 ns below its global-route estimate once routed, so the margin
-# is the release's goal of 0.425 ns and that 0.18 ns
-set setup_margin              0.6
+# Setup repair before routing works on estimated wires. Release 2.0's first layout with the flow's timer
+# aligned to the sign-off (run N2) read the worst path 0.18 ns below its global-route estimate once
+# routed, so the margin is release 3.0's goal of 0.250 ns and that 0.18 ns
+set setup_margin              0.43
 
 # Hold margins before routing; the memories' pins get 0.1 ns more, and the routed repair settles the rest.
-# The routed repair keeps 0.15 ns, since routing the hold cells takes back some 15 ps and the
-# sign-off's fast extraction, at 0.88 times the rules' capacitance, some 35 ps more
+# The routed repair aims at release 3.0's hold goal of 0.050 ns, the flow's agreement with the sign-off
+# (10 ps at the fast corner in run N9) and the 15 ps that routing the hold cells took back in release 2.0
 set hold_margin               0.03
 set macro_hold_uncertainty    0.15
 set macro_setup_uncertainty   0.25
 set macro_clock_pins          {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set hold_cells                {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set routed_hold_margin        0.15
+set routed_hold_margin        0.08
 
 # Setup repaired again on the routed wires, with the sign-off's parasitics, to the release's setup goal
-# (0.425 ns) and more: at 0.45 the repair stopped at 0.422 ns in run N2
-set routed_setup_margin       0.5
+# (0.250 ns) and 80 ps more, since at a margin of 0.45 ns the repair stopped at 0.422 ns in run N2
+set routed_setup_margin       0.33
+
+# Downsizing on the routed wires keeps this much setup slack, the goal and a guard of 0.15 ns that the
+# repair after it and the changed routes can take back
+set downsize_setup_margin     0.40
 
 # ----------------------------------------------------------------------
 # Buffer trees of test and reset nets
