@@ -16,6 +16,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/analysis.mk
 include scripts/checks.mk
+include scripts/lockstep.mk
 
 # ----------------------------------------------------------------------
 # Tests
@@ -52,9 +53,9 @@ early: $(FLOW_DIR)/3_place.def
 # views against the run's timing
 # ----------------------------------------------------------------------
 
-# One sign-off run at a time
+# One sign-off run at a time; the lockstep comparison with release 2.1 runs here and not in CI
 .PHONY: signoff
-signoff: flow views checks clock-report
+signoff: flow views checks clock-report lockstep
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) views-check
 

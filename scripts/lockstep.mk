@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------
+# lockstep.mk
+# Release 3.0 in lockstep with release 2.1
+# ----------------------------------------------------------------------
+
+LOCKSTEP_DIR ?= $(BUILD)/lockstep
+LOCKSTEP      = scripts/lockstep.sh
+
+.PHONY: lockstep lockstep-test
+lockstep:
+	$(LOCKSTEP) $(LOCKSTEP_DIR)/all
+
+# Output port registers that wait for out_ready while the port is empty must differ at the ports in the
+# two runs with a random out_ready, while the bench itself passes them
+LOCKSTEP_FAULT      = tests/cases/lockstep_wrong_enable.patch
+LOCKSTEP_FAULT_RUNS = stream assertion
+LOCKSTEP_FAULT_LOG  = $(LOCKSTEP_DIR)/lockstep_test.log
+
+lockstep-test:
+	@mkdir -p $(LOCKSTEP_DIR)
+	@! $(LOCKSTEP) --patch $(LOCKSTEP_FAULT) --runs "$(LOCKSTEP_FAULT_RUNS)" $(LOCKSTEP_DIR)/wrong_enable \
+	  > $(LOCKSTEP_FAULT_LOG) 2>&1 || { cat $(LOCKSTEP_FAULT_LOG); exit 1; }
+	@cat $(LOCKSTEP_FAULT_LOG)
+	@grep -q "^lockstep: release 3.0 with lockstep_wrong_enable.patch$$" $(LOCKSTEP_FAULT_LOG)
+	@grep -q "LOCKSTEP MISMATCH clk_[a-z]* cycle [0-9]* port out_valid release 3.0 0 release 2.1 1 " $(LOCKSTEP_FAULT_LOG)
+	@for run in $(LOCKSTEP_FAULT_RUNS); do \
+	  grep -Eq "^$$run .* FAIL \([0-9]+ mismatches\)$$" $(LOCKSTEP_FAULT_LOG) || { echo "lockstep-test: $$run did not fail on mismatches alone"; exit 1; }; \
+	done
+	@grep -q "^lockstep: FAIL ($(words $(LOCKSTEP_FAULT_RUNS)) of $(words $(LOCKSTEP_FAULT_RUNS)) runs," $(LOCKSTEP_FAULT_LOG)
+	@echo "lockstep-test: the late output load fails as expected"
