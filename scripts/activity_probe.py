@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ======================================================================
 # activity_probe.py
-# Probe top that counts the cycles in which each register group holds
+# Probe top counting held register groups and stopped clock gates
 # ======================================================================
 
 """Usage: activity_probe.py REGISTER_GROUPS_JSON PROBE_SV"""
@@ -19,6 +19,10 @@ def main():
     data = json.load(open(sys.argv[1]))
     groups = data["groups"]
     ports = data["ports"]
+    if "gates" not in data:
+        print(f"activity probe: {sys.argv[1]} lists no clock gates; rerun register_groups.py")
+        sys.exit(1)
+    gates = data["gates"]
     sources = {s["name"]: dict(s, index=i) for i, s in enumerate(data["sources"])}
 
     lines = []
@@ -32,6 +36,8 @@ def main():
     out("")
     out(f"  localparam int GROUPS = {len(groups)};")
     out(f"  localparam int PORTS  = {len(ports)};")
+    out(f"  localparam int GATES  = {len(gates)};")
+    out("  localparam int GATE_SLOTS = GATES > 0 ? GATES : 1;")
     out("")
     out("  string  counts_file = \"activity_counts.txt\";")
     out("  string  run_name    = \"none\";")
@@ -56,6 +62,11 @@ def main():
     out("  bit     port_ren [PORTS];")
     out("  bit     port_bist_en [PORTS];")
     out("  bit     pending [3];")
+    out("  longint gate_stopped [GATE_SLOTS];")
+    out("  longint gate_passed [GATE_SLOTS];")
+    out("  longint gate_disagree [GATE_SLOTS];")
+    out("  bit     gate_open [GATE_SLOTS];")
+    out("  bit     gate_pulse [GATE_SLOTS];")
     out("")
     out("  function automatic bit in_window(input real t);")
     out("    return window_known && t >= window_start_ns && t < window_end_ns;")
@@ -84,6 +95,9 @@ def main():
     out("      port_edges[i] = 0; port_access[i] = 0; port_read[i] = 0; port_write[i] = 0; port_bist[i] = 0;")
     out("    end")
     out("    for (int i = 0; i < 3; i++) begin edges[i] = 0; pending[i] = 1'b0; end")
+    out("    for (int i = 0; i < GATE_SLOTS; i++) begin")
+    out("      gate_stopped[i] = 0; gate_passed[i] = 0; gate_disagree[i] = 0; gate_open[i] = 1'b0; gate_pulse[i] = 1'b0;")
+    out("    end")
     out("    for (int i = 0; i < 4; i++) eol_time[i] = -1.0;")
     out("    void'($value$plusargs(\"activity_counts=%s\", counts_file));")
     out("    void'($value$plusargs(\"activity_run=%s\", run_name));")
@@ -121,14 +135,20 @@ def main():
 
     by_base = {base: [g for g in groups if g["clock_base"] == base] for base in BASES}
     ports_by_base = {base: [p for p in ports if p["clock"] == base] for base in BASES}
-    for base in set(g["clock_base"] for g in groups) | set(p["clock"] for p in ports):
+    gates_by_base = {base: [g for g in gates if g["clock_base"] == base] for base in BASES}
+    for gate in gates:
+        if gate["outer_id"] is not None and gate["outer_id"] >= gate["id"]:
+            print(f"activity probe: {gate['gate']} is listed before its outer gate")
+            sys.exit(1)
+    for base in set(g["clock_base"] for g in groups) | set(p["clock"] for p in ports) | set(g["clock_base"] for g in gates):
         if base not in BASES:
             print(f"activity probe: unknown clock {base}")
             sys.exit(1)
 
     for number, base in enumerate(BASES):
         clock = f"tb.{base}"
-        out(f"  // ---- {base}: {len(by_base[base])} groups, {len(ports_by_base[base])} memory ports")
+        out(f"  // ---- {base}: {len(by_base[base])} groups, {len(ports_by_base[base])} memory ports, "
+            f"{len(gates_by_base[base])} clock gates")
         out(f"  always @(posedge {clock}) begin")
         if base == "clk_core":
             out("    if (tb.out_valid && tb.out_ready && tb.out_eol) begin")
@@ -141,6 +161,13 @@ def main():
             out("      end")
             out("    end")
         out(f"    pending[{number}] = in_window($realtime);")
+        if gates_by_base[base]:
+            out("    // read before the edge's updates: what each gate's latch closes on")
+        for gate in gates_by_base[base]:
+            i = gate["id"]
+            cell = f"tb.dut.{gate['cell']}"
+            outer = f" && gate_open[{gate['outer_id']}]" if gate["outer_id"] is not None else ""
+            out(f"    gate_open[{i}] = ({cell}.GATE || {cell}.SCE){outer};")
         out(f"    if (pending[{number}]) begin")
         out(f"      edges[{number}]++;")
         for port in ports_by_base[base]:
@@ -165,6 +192,14 @@ def main():
             condition = " && ".join(f"s{s}_c[{hi}:{lo}] == s{s}_p[{hi}:{lo}]" for hi, lo in group["ranges"])
             out(f"      if ({condition}) hold[{group['id']}]++;")
         out("    end")
+        for gate in gates_by_base[base]:
+            i = gate["id"]
+            out(f"    if (pending[{number}]) begin")
+            out(f"      if (!gate_open[{i}]) gate_stopped[{i}]++;")
+            out(f"      if (gate_pulse[{i}]) gate_passed[{i}]++;")
+            out(f"      if (gate_pulse[{i}] == !gate_open[{i}]) gate_disagree[{i}]++;")
+            out("    end")
+            out(f"    gate_pulse[{i}] = 1'b0;")
         for name in used:
             out(f"    s{sources[name]['index']}_p = s{sources[name]['index']}_c;")
         for port in ports_by_base[base]:
@@ -177,6 +212,12 @@ def main():
         out(f"    pending[{number}] = 1'b0;")
         out("  end")
         out("")
+
+    # the same by pulses: the rising edges of each gated clock
+    out("  // ---- cross-check: pulses of the gated clocks")
+    for gate in gates:
+        out(f"  always @(posedge tb.dut.{gate['cell']}.GCLK) gate_pulse[{gate['id']}] = 1'b1;")
+    out("")
 
     # the same by value changes: every change of a group's bits at a time inside the window
     out("  // ---- cross-check: value changes inside the window, counted as they happen")
@@ -204,7 +245,7 @@ def main():
     out("    end else begin")
     out("      $fdisplay(fd, \"activity_counts 1\");")
     out("      $fdisplay(fd, \"run %s\", run_name);")
-    out(f"      $fdisplay(fd, \"groups {len(groups)} ports {len(ports)}\");")
+    out(f"      $fdisplay(fd, \"groups {len(groups)} ports {len(ports)} gates {len(gates)}\");")
     out("      $fdisplay(fd, \"window %0d %0.3f %0.3f\", window_known, window_start_ns, window_end_ns);")
     out("      $fdisplay(fd, \"sim_end_ns %0.3f\", $realtime);")
     out("      for (int i = 0; i < 4; i++) $fdisplay(fd, \"eol %0d %0.3f\", i + 1, eol_time[i]);")
@@ -213,6 +254,10 @@ def main():
     for group in groups:
         out(f"      $fdisplay(fd, \"group {group['id']} {group['group']} %0d %0d\", hold[{group['id']}], "
             f"changes[{group['id']}]);")
+    for gate in gates:
+        i = gate["id"]
+        out(f"      $fdisplay(fd, \"gate {i} {gate['gate']} %0d %0d %0d\", gate_stopped[{i}], gate_passed[{i}], "
+            f"gate_disagree[{i}]);")
     for port in ports:
         i = port["id"]
         out(f"      $fdisplay(fd, \"port {i} {port['instance']} {port['port']} %0d %0d %0d %0d %0d\", "
@@ -225,8 +270,8 @@ def main():
     out("")
     out("endmodule")
     open(sys.argv[2], "w").write("\n".join(lines) + "\n")
-    print(f"activity probe: {len(groups)} groups from {len(sources)} sources, {len(ports)} memory ports "
-          f"-> {sys.argv[2]}")
+    print(f"activity probe: {len(groups)} groups from {len(sources)} sources, {len(ports)} memory ports, "
+          f"{len(gates)} clock gates -> {sys.argv[2]}")
 
 
 if __name__ == "__main__":

@@ -95,7 +95,7 @@ $(ANALYSIS_DIR)/register_activity_summary.txt: $(ANALYSIS_DIR)/register_groups.j
 	  || { cat $(ANALYSIS_DIR)/register_activity.log; exit 1; }
 
 # ----------------------------------------------------------------------
-# The table tool's refusals, on a small groups file of three groups and two ports
+# The table tool's refusals, on a small groups file of three groups, two nested clock gates and two ports
 # ----------------------------------------------------------------------
 
 ANALYSIS_TEST = $(ANALYSIS_DIR)/test
@@ -109,11 +109,17 @@ register-activity-test:
 	@python3 scripts/register_activity.py $(ANALYSIS_CASE) $(ANALYSIS_GOOD) $(ANALYSIS_GOOD) $(ANALYSIS_TEST)/good \
 	  > $(ANALYSIS_TEST)/good.log || { cat $(ANALYSIS_TEST)/good.log; echo "register-activity-test: the good counts were refused"; exit 1; }
 	@test -s $(ANALYSIS_TEST)/good/register_groups.csv
+	@tr -d '\r' < $(ANALYSIS_TEST)/good/clock_gates.csv | grep -qx "u_unit,u_unit.u_inner_gate,u_unit.u_gate,16,0.3000,0.3000" \
+	  || { echo "register-activity-test: wrong row for the nested gate in clock_gates.csv"; exit 1; }
+	@grep -q "^block  *28  *24  *0.857  *0.283  *0.283$$" $(ANALYSIS_TEST)/good/register_activity_summary.txt \
+	  || { echo "register-activity-test: wrong block line in the clock gating table"; exit 1; }
 	@! python3 scripts/register_activity.py $(ANALYSIS_CASE) $(ANALYSIS_GOOD) $(ANALYSIS_BAD) $(ANALYSIS_TEST)/bad \
 	  > $(ANALYSIS_TEST)/bad.log
 	@grep -q "activity_counts_bad.txt: refused" $(ANALYSIS_TEST)/bad.log
 	@grep -q "^  misses group 1 u_unit.beta$$" $(ANALYSIS_TEST)/bad.log
 	@grep -q "^  line 14 does not parse: 'group 2 u_unit.gamma 10'$$" $(ANALYSIS_TEST)/bad.log
+	@grep -q "^  line 16: gate 0 u_unit.u_gate repeated$$" $(ANALYSIS_TEST)/bad.log
+	@grep -q "^  misses gate 1 u_unit.u_inner_gate$$" $(ANALYSIS_TEST)/bad.log
 	@! ls $(ANALYSIS_TEST)/bad/*.csv > /dev/null 2>&1 || { echo "register-activity-test: tables written from refused counts"; exit 1; }
 	@sed '/^group 1 /d' $(ANALYSIS_GOOD) > $(ANALYSIS_TEST)/missing.txt
 	@! python3 scripts/register_activity.py $(ANALYSIS_CASE) $(ANALYSIS_TEST)/missing.txt $(ANALYSIS_GOOD) \
@@ -123,4 +129,20 @@ register-activity-test:
 	@! python3 scripts/register_activity.py $(ANALYSIS_CASE) $(ANALYSIS_TEST)/unparsed.txt $(ANALYSIS_GOOD) \
 	  $(ANALYSIS_TEST)/unparsed > $(ANALYSIS_TEST)/unparsed.log
 	@grep -q "does not parse: 'edges clk_core 6000 extra'$$" $(ANALYSIS_TEST)/unparsed.log
-	@echo "register-activity-test: counts missing a group or with an unparsed line are refused as expected"
+	@sed '/^gate 1 /d' $(ANALYSIS_GOOD) > $(ANALYSIS_TEST)/missing_gate.txt
+	@! python3 scripts/register_activity.py $(ANALYSIS_CASE) $(ANALYSIS_GOOD) $(ANALYSIS_TEST)/missing_gate.txt \
+	  $(ANALYSIS_TEST)/missing_gate > $(ANALYSIS_TEST)/missing_gate.log
+	@grep -q "^  misses gate 1 u_unit.u_inner_gate$$" $(ANALYSIS_TEST)/missing_gate.log
+	@sed 's/^\(gate 1 .*\) 0$$/\1 3/' $(ANALYSIS_GOOD) > $(ANALYSIS_TEST)/disagree.txt
+	@! python3 scripts/register_activity.py $(ANALYSIS_CASE) $(ANALYSIS_TEST)/disagree.txt $(ANALYSIS_GOOD) \
+	  $(ANALYSIS_TEST)/disagree > $(ANALYSIS_TEST)/disagree.log
+	@grep -q "^  gate 1 u_unit.u_inner_gate: at 3 edges the gated clock did not follow the latched enable$$" \
+	  $(ANALYSIS_TEST)/disagree.log
+	@sed 's/^gate 1 u_unit.u_inner_gate 1800 /gate 1 u_unit.u_inner_gate 2500 /' $(ANALYSIS_GOOD) > $(ANALYSIS_TEST)/stopped.txt
+	@! python3 scripts/register_activity.py $(ANALYSIS_CASE) $(ANALYSIS_TEST)/stopped.txt $(ANALYSIS_GOOD) \
+	  $(ANALYSIS_TEST)/stopped > $(ANALYSIS_TEST)/stopped.log
+	@grep -q "^  gate 1 u_unit.u_inner_gate: 2500 edges stopped and 4200 passed, not the 6000 edges$$" $(ANALYSIS_TEST)/stopped.log
+	@grep -q "^  group 1 u_unit.beta holds at 2000 edges, fewer than the 2500 at which u_unit.u_inner_gate stopped$$" \
+	  $(ANALYSIS_TEST)/stopped.log
+	@echo "register-activity-test: counts missing a group or a gate, repeating a gate, with an unparsed line or" \
+	  "with gate counts that disagree are refused as expected"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ======================================================================
 # register_activity.py
-# Hold shares of the register groups and access shares of the memory ports
+# Hold, clock-stop and memory access shares, as tables
 # ======================================================================
 
 """Usage: register_activity.py GROUPS_JSON POWER_COUNTS FRAME_COUNTS OUT_DIR [--power-log LOG] [--window-ns NS] [--eol N]"""
@@ -23,21 +23,24 @@ class Refused(Exception):
 
 
 def parse_counts(path, design):
-    """The counts of one run, checked against the groups and ports of DESIGN."""
+    """The counts of one run, checked against the groups, gates and ports of DESIGN."""
     groups = {g["id"]: g for g in design["groups"]}
     ports = {p["id"]: p for p in design["ports"]}
-    counts = {"groups": {}, "ports": {}, "edges": {}, "eol": {}}
+    gates = {g["id"]: g for g in design["gates"]}
+    gate_ids = {g["gate"]: g["id"] for g in design["gates"]}
+    counts = {"groups": {}, "ports": {}, "gates": {}, "edges": {}, "eol": {}}
     problems = []
     patterns = [
         ("header", re.compile(r"activity_counts 1")),
         ("run", re.compile(r"run (\S+)")),
-        ("sizes", re.compile(r"groups (\d+) ports (\d+)")),
+        ("sizes", re.compile(r"groups (\d+) ports (\d+) gates (\d+)")),
         ("window", re.compile(rf"window ([01]) ({NUMBER}) ({NUMBER})")),
         ("sim_end", re.compile(rf"sim_end_ns ({NUMBER})")),
         ("eol", re.compile(rf"eol (\d+) ({NUMBER})")),
         ("edges", re.compile(r"edges (\S+) (\d+)")),
         ("group", re.compile(r"group (\d+) (\S+) (\d+) (\d+)")),
         ("port", re.compile(r"port (\d+) (\S+) ([AB]) (\d+) (\d+) (\d+) (\d+) (\d+)")),
+        ("gate", re.compile(r"gate (\d+) (\S+) (\d+) (\d+) (\d+)")),
         ("end", re.compile(r"end")),
     ]
     try:
@@ -61,9 +64,10 @@ def parse_counts(path, design):
         elif kind == "run":
             counts["run"] = match.group(1)
         elif kind == "sizes":
-            if (int(match.group(1)), int(match.group(2))) != (len(groups), len(ports)):
-                problems.append(f"line {number}: {match.group(1)} groups and {match.group(2)} ports, "
-                                f"the groups file has {len(groups)} and {len(ports)}")
+            sizes = tuple(int(match.group(i)) for i in (1, 2, 3))
+            if sizes != (len(groups), len(ports), len(gates)):
+                problems.append(f"line {number}: {sizes[0]} groups, {sizes[1]} ports and {sizes[2]} gates, "
+                                f"the groups file has {len(groups)}, {len(ports)} and {len(gates)}")
         elif kind == "window":
             counts["window"] = (match.group(1) == "1", float(match.group(2)), float(match.group(3)))
         elif kind == "sim_end":
@@ -98,6 +102,17 @@ def parse_counts(path, design):
                 problems.append(f"line {number}: port {pid} repeated")
             else:
                 counts["ports"][pid] = dict(zip(("edges", "access", "read", "write", "bist"), values))
+        elif kind == "gate":
+            gid, name = int(match.group(1)), match.group(2)
+            if gid not in gates:
+                problems.append(f"line {number}: unknown gate {gid} {name}")
+            elif gates[gid]["gate"] != name:
+                problems.append(f"line {number}: gate {gid} is {gates[gid]['gate']}, not {name}")
+            elif gid in counts["gates"]:
+                problems.append(f"line {number}: gate {gid} {name} repeated")
+            else:
+                counts["gates"][gid] = dict(zip(("stopped", "passed", "disagree"),
+                                                (int(match.group(i)) for i in (3, 4, 5))))
         elif kind == "end":
             seen_end = True
 
@@ -113,6 +128,11 @@ def parse_counts(path, design):
         problems.append(f"misses group {gid} {groups[gid]['group']}")
     if len(missing) > 10:
         problems.append(f"misses {len(missing) - 10} more groups")
+    missing = [g for g in gates if g not in counts["gates"]]
+    for gid in missing[:10]:
+        problems.append(f"misses gate {gid} {gates[gid]['gate']}")
+    if len(missing) > 10:
+        problems.append(f"misses {len(missing) - 10} more gates")
     for pid in ports:
         if pid not in counts["ports"]:
             problems.append(f"misses port {pid} {ports[pid]['instance']} {ports[pid]['port']}")
@@ -139,6 +159,21 @@ def parse_counts(path, design):
             elif hold + counts["changes"][gid] != edges:
                 problems.append(f"group {gid} {groups[gid]['group']}: {hold} edges held and {counts['changes'][gid]} "
                                 f"value changes, not the {edges} edges")
+        # a stopped edge must be seen as a missing pulse, and the flops behind it must hold
+        for gid, values in counts["gates"].items():
+            gate = gates[gid]
+            edges = counts["edges"].get(gate["clock_base"], 0)
+            if values["stopped"] + values["passed"] != edges:
+                problems.append(f"gate {gid} {gate['gate']}: {values['stopped']} edges stopped and "
+                                f"{values['passed']} passed, not the {edges} edges")
+            if values["disagree"]:
+                problems.append(f"gate {gid} {gate['gate']}: at {values['disagree']} edges the gated clock "
+                                f"did not follow the latched enable")
+        for gid, hold in counts["groups"].items():
+            inner = gate_ids.get(groups[gid]["clock_gates"][-1]) if groups[gid]["clock_gates"] else None
+            if inner in counts["gates"] and hold < counts["gates"][inner]["stopped"]:
+                problems.append(f"group {gid} {groups[gid]['group']} holds at {hold} edges, fewer than the "
+                                f"{counts['gates'][inner]['stopped']} at which {gates[inner]['gate']} stopped")
         for pid, values in counts["ports"].items():
             if values["edges"] != counts["edges"].get(ports[pid]["clock"]):
                 problems.append(f"port {pid} counted {values['edges']} edges, its clock {ports[pid]['clock']} "
@@ -167,6 +202,14 @@ def main():
     args = parser.parse_args()
 
     design = json.load(open(args.groups_json))
+    if "gates" not in design:
+        print(f"register activity: {args.groups_json}: refused, it lists no clock gates (rerun register_groups.py)")
+        sys.exit(1)
+    gate_names = {g["gate"] for g in design["gates"]}
+    unlisted = sorted({name for g in design["groups"] for name in g["clock_gates"]} - gate_names)
+    if unlisted:
+        print(f"register activity: {args.groups_json}: refused, groups behind unlisted gates {unlisted}")
+        sys.exit(1)
     try:
         power = parse_counts(args.power_counts, design)
         frame = parse_counts(args.frame_counts, design)
@@ -200,32 +243,57 @@ def main():
 
     out = Path(args.out_dir)
     out.mkdir(parents=True, exist_ok=True)
+    gate_rows = []
+    for gate in design["gates"]:
+        base = gate["clock_base"]
+        gate_rows.append(dict(gate,
+                              stopped_power=share(power["gates"][gate["id"]]["stopped"], power["edges"][base]),
+                              stopped_frame=share(frame["gates"][gate["id"]]["stopped"], frame["edges"][base])))
+    gate_by_name = {g["gate"]: g for g in gate_rows}
+    gate_rows.sort(key=lambda g: (g["unit"], g["gate"]))
+
+    # the innermost gate's count already holds the stops of the gates outside it
     rows = []
     for group in design["groups"]:
         base = group["clock_base"]
+        inner = gate_by_name[group["clock_gates"][-1]] if group["clock_gates"] else None
         rows.append(dict(group,
                          hold_power=share(power["groups"][group["id"]], power["edges"][base]),
-                         hold_frame=share(frame["groups"][group["id"]], frame["edges"][base])))
+                         hold_frame=share(frame["groups"][group["id"]], frame["edges"][base]),
+                         stopped_power=inner["stopped_power"] if inner else 0.0,
+                         stopped_frame=inner["stopped_frame"] if inner else 0.0,
+                         stopped_power_edges=power["gates"][inner["id"]]["stopped"] if inner else 0,
+                         stopped_frame_edges=frame["gates"][inner["id"]]["stopped"] if inner else 0))
     rows.sort(key=lambda r: (r["unit"], r["group"]))
 
     with open(out / "register_groups.csv", "w", newline="") as f:
         writer = csv.writer(f)
-        writer.writerow(["unit", "group", "width", "reset", "clock", "enable", "hold_power_window", "hold_frame_window"])
+        writer.writerow(["unit", "group", "width", "reset", "clock", "enable", "hold_power_window", "hold_frame_window",
+                         "stopped_power_window", "stopped_frame_window"])
         for r in rows:
             clock = r["clock"] if r["clock_base"] == "clk_core" or r["clock_gates"] else f"{r['clock']} (own edges)"
             writer.writerow([r["unit"], r["group"], r["width"], r["reset"], clock, r["enable"],
-                             f"{r['hold_power']:.4f}", f"{r['hold_frame']:.4f}"])
+                             f"{r['hold_power']:.4f}", f"{r['hold_frame']:.4f}",
+                             f"{r['stopped_power']:.4f}", f"{r['stopped_frame']:.4f}"])
     with open(out / "register_groups_detail.csv", "w", newline="") as f:
         writer = csv.writer(f)
         writer.writerow(["id", "unit", "group", "width", "reset", "reset_net", "clock_base", "clock_gates", "enable",
                          "source_line", "yosys_cells", "yosys_type", "hold_power_edges", "power_edges",
-                         "hold_frame_edges", "frame_edges"])
+                         "hold_frame_edges", "frame_edges", "stopped_power_edges", "stopped_frame_edges"])
         for r in rows:
             base = r["clock_base"]
             writer.writerow([r["id"], r["unit"], r["group"], r["width"], r["reset"], r["reset_net"] or "", base,
                              " > ".join(r["clock_gates"]), r["enable"], r["src"], r["yosys_cells"], r["yosys_type"],
                              power["groups"][r["id"]], power["edges"][base],
-                             frame["groups"][r["id"]], frame["edges"][base]])
+                             frame["groups"][r["id"]], frame["edges"][base],
+                             r["stopped_power_edges"], r["stopped_frame_edges"]])
+
+    with open(out / "clock_gates.csv", "w", newline="") as f:
+        writer = csv.writer(f)
+        writer.writerow(["unit", "gate", "clock", "flops", "stopped_power_window", "stopped_frame_window"])
+        for g in gate_rows:
+            writer.writerow([g["unit"], g["gate"], g["clock"], g["flops"],
+                             f"{g['stopped_power']:.4f}", f"{g['stopped_frame']:.4f}"])
 
     port_rows = []
     for port in design["ports"]:
@@ -286,8 +354,8 @@ def main():
              f"edges: " + ", ".join(f"{b} {power['edges'][b]}" for b in BASES))
     out_line(f"reference-frame window (frame run, from output row {args.eol} accepted at a clk_core edge): "
              f"{frame_start:.3f} to {frame_end:.3f} ns; edges: " + ", ".join(f"{b} {frame['edges'][b]}" for b in BASES))
-    out_line(f"hold share: share of the group's clock edges (clk_core edges for gated groups) in the window at "
-             f"which none of its bits changed")
+    out_line(f"hold share: share of the group's clock edges (its base clock's edges for gated groups) in the "
+             f"window at which none of its bits changed")
     out_line(f"flops: {design['flop_bits']} in {len(rows)} groups ({design['flop_cells']} Yosys flop cells; "
              f"{design['flop_bits_before_opt'] - design['flop_bits']} more bits before enable extraction were constant or unused)")
     out_line("")
@@ -309,6 +377,39 @@ def main():
              "both, both and not behind a clock gate); the last, bits in groups of >= 8 bits, not behind a clock gate, "
              "holding >= 0.9 in both windows")
     out_line("")
+
+    # clock gating by unit
+    gating = defaultdict(lambda: defaultdict(float))
+    for r in rows:
+        for name in (r["unit"], None):
+            u = gating[name]
+            u["flops"] += r["width"]
+            if r["clock_gates"]:
+                u["gated"] += r["width"]
+                u["stopped_power"] += r["width"] * r["stopped_power"]
+                u["stopped_frame"] += r["width"] * r["stopped_frame"]
+    out_line(f"Clock gating by unit ({len(gate_rows)} clock gates)")
+    out_line("stopped: mean over the gated flops of the share of base clock edges at which some gate on the flop's "
+             "clock path passes no pulse")
+    header = ("unit", "flops", "gated", "gated share", "stopped power", "stopped frame")
+    widths = [24, 7, 7, 11, 13, 13]
+    out_line("  ".join(h.rjust(w) if i else h.ljust(w) for i, (h, w) in enumerate(zip(header, widths))))
+    for name in sorted((n for n in gating if n is not None), key=lambda n: (-gating[n]["flops"], n)) + [None]:
+        u = gating[name]
+        cells = [("block" if name is None else name).ljust(widths[0]), f"{u['flops']:.0f}".rjust(widths[1]),
+                 f"{u['gated']:.0f}".rjust(widths[2]), f"{u['gated'] / u['flops']:.3f}".rjust(widths[3])]
+        for key, width in (("stopped_power", widths[4]), ("stopped_frame", widths[5])):
+            cells.append((f"{u[key] / u['gated']:.3f}" if u["gated"] else "-").rjust(width))
+        out_line("  ".join(cells))
+    out_line("")
+    out_line("Clock gates (flops behind the gate, stopped shares: power window, frame window)")
+    gate_width = max([len(g["gate"]) for g in gate_rows] + [4])
+    clock_width = max([len(g["clock"]) for g in gate_rows] + [5])
+    for g in gate_rows:
+        out_line(f"  {g['unit']:<16} {g['gate']:<{gate_width}} {g['clock']:<{clock_width}} {g['flops']:>5}  "
+                 f"{g['stopped_power']:.3f}  {g['stopped_frame']:.3f}  enable {g['enable']}, "
+                 f"test enable {g['test_enable']}")
+    out_line("")
     out_line("Groups of >= 8 bits (hold shares: power window, frame window)")
     for r in rows:
         if r["width"] >= 8:
@@ -324,8 +425,8 @@ def main():
     out_line(f"  edges with a macro's BIST port enabled in the windows: {bist}")
     (out / "register_activity_summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines[:len(units) + 12]))
-    print(f"register activity: wrote {out / 'register_groups.csv'}, {out / 'memory_ports.csv'}, "
-          f"{out / 'register_activity_summary.txt'}")
+    print(f"register activity: wrote {out / 'register_groups.csv'}, {out / 'clock_gates.csv'}, "
+          f"{out / 'memory_ports.csv'}, {out / 'register_activity_summary.txt'}")
 
 
 if __name__ == "__main__":

@@ -168,7 +168,7 @@ def main():
 
     design = json.load(open(args.design))
     top = design["top"]
-    out = Path(args.out_dir)
+    out = Path(args.out_dir).resolve()
     work = out / "yosys"
     work.mkdir(parents=True, exist_ok=True)
     run_yosys(design, work)
@@ -252,9 +252,14 @@ def main():
     # Clocks
     # ------------------------------------------------------------------
 
+    def gate_of(cell_name):
+        """The clock gate that a kit gate cell stands for: its clock_gate wrapper, else the cell."""
+        parent = cell_name.rsplit(".", 1)[0] if "." in cell_name else ""
+        return parent if instance_module.get(parent) == "clock_gate" else cell_name
+
     def trace_clock(bit, seen=0):
-        """(base clock port, [clock gate instances]) of a clock net."""
-        if seen > 8:
+        """(base clock port, [clock gate instances, outermost first]) of a clock net."""
+        if seen > 16:
             fail("clock trace loops")
         if bit in coarse.ports:
             name, _ = coarse.ports[bit]
@@ -265,10 +270,9 @@ def main():
             fail(f"clock net {coarse.net_name(bit)} has no driver")
         cell_name, port, _ = coarse.driver[bit]
         cell = coarse.module["cells"][cell_name]
-        instance = cell_name.rsplit(".", 1)[0]
         if cell["type"] == GATE_CELL:
             base, gates = trace_clock(cell["connections"]["CLK"][0], seen + 1)
-            return base, gates + [instance]
+            return base, gates + [gate_of(cell_name)]
         if cell["type"] == MUX_CELL:
             return trace_clock(cell["connections"]["A0"][0], seen + 1)
         fail(f"clock net {coarse.net_name(bit)} driven by {cell['type']} {cell_name}")
@@ -517,6 +521,53 @@ def main():
                           "bist_pin": f"{port}_BIST_EN" if f"{port}_BIST_EN" in conns else None})
 
     # ------------------------------------------------------------------
+    # Clock gates
+    # ------------------------------------------------------------------
+
+    gates = []
+    for cell_name, cell in sorted(coarse.module["cells"].items()):
+        if cell["type"] != GATE_CELL:
+            continue
+        conns = cell["connections"]
+        name = gate_of(cell_name)
+        clock, outer = trace_clock(conns["CLK"][0])
+        scope = name.rsplit(".", 1)[0] if "." in name else ""
+        first = name.split(".")[0]
+        behind = [row for row in table if name in row["clock_gates"]]
+        direct = [row for row in behind if row["clock_gates"][-1] == name]
+        gates.append({
+            "unit": first if "." in name and first in instance_module else "top",
+            "gate": name,
+            "cell": cell_name,
+            "clock": clock if not outer else " > ".join(outer),
+            "clock_base": clock,
+            "clock_gates": outer,
+            "enable": coarse.net_name(conns["GATE"][0], prefer=scope) or "unnamed net",
+            "test_enable": coarse.net_name(conns["SCE"][0]) or "unnamed net",
+            "groups": [row["id"] for row in behind],
+            "flops": sum(row["width"] for row in behind),
+            "flops_direct": sum(row["width"] for row in direct),
+        })
+
+    # outer gates ahead of the gates they clock, as the probe evaluates them
+    gates.sort(key=lambda gate: (len(gate["clock_gates"]), gate["gate"]))
+    for number, gate in enumerate(gates):
+        gate["id"] = number
+    index = {gate["gate"]: gate["id"] for gate in gates}
+    for gate in gates:
+        gate["outer_id"] = index[gate["clock_gates"][-1]] if gate["clock_gates"] else None
+
+    # every gate of the instance tree must be in the netlist, or the probe would miss it
+    expected = {path for path, module in instance_module.items() if module == "clock_gate"}
+    expected |= {path for path, module in instance_module.items()
+                 if module == GATE_CELL and gate_of(path) == path}
+    if expected != set(index):
+        fail(f"clock gates of the instance tree and of the netlist differ: only in the tree "
+             f"{sorted(expected - set(index))}, only in the netlist {sorted(set(index) - expected)}")
+    if len(index) != len(gates):
+        fail("two kit gate cells in one clock_gate instance")
+
+    # ------------------------------------------------------------------
     # Checks and output
     # ------------------------------------------------------------------
 
@@ -538,6 +589,7 @@ def main():
         "groups": table,
         "sources": sorted(sources.values(), key=lambda s: s["name"]),
         "ports": ports,
+        "gates": gates,
     }
     out.mkdir(parents=True, exist_ok=True)
     with open(out / "register_groups.json", "w") as f:
@@ -553,7 +605,8 @@ def main():
             log.write(f"name chosen {first} over {second}\n")
     merged = sum(1 for row in table if row["yosys_cells"] > 1)
     print(f"register groups: {bits_total} flop bits in {cells_total} Yosys cells, {len(table)} groups "
-          f"({merged} of them merged from slices with one enable function), {len(ports)} memory ports; "
+          f"({merged} of them merged from slices with one enable function), {len(ports)} memory ports, "
+          f"{len(gates)} clock gates ({sum(1 for g in gates if g['clock_gates'])} nested); "
           f"{pre_bits - bits_total} bits removed by enable extraction (constant or unused); "
           f"opt_merge would share {bits_total - merged_bits} bits with identical ones")
     print(f"register groups: wrote {out / 'register_groups.json'}")
