@@ -17,6 +17,7 @@ include flow/flow.mk
 include scripts/analysis.mk
 include scripts/checks.mk
 include scripts/lockstep.mk
+include scripts/power.mk
 
 # ----------------------------------------------------------------------
 # Tests

@@ -1,0 +1,109 @@
+.. ======================================================================
+.. 19_release_3_0.rst
+.. Release 3.0: power analysis, clock gates and sign-off
+.. ======================================================================
+
+==============================================
+Runs of release 3.0: clock gating on new masks
+==============================================
+
+1. Analysis on release 2.0 (runs A1 and A2)
+===========================================
+
+Run A1 measured where release 2.0 spends its power before any RTL changed. The power by unit and class
+comes from ``make power-table`` on the sign-off's instance power of run S33 (release 2.0's final layout,
+power workload, memory additions kept apart) and from ``make frame-power`` on the same layout, which
+simulates the final netlist under the bench's ``frame`` run and times its power in OpenSTA at the typical
+corner over 50 us from the second complete output row (1,712,860.65 to 1,762,860.65 ns). Release 2.0's
+own bench drove its netlist, since the locked bench expects release 3.0's ``ID``; both benches drive the
+same stimulus in these runs. The same script on the power workload's window gave 93.643 mW against the
+sign-off's 93.649 mW for the same instances, one clock edge apart at the window's rounded ends.
+
+The table gives release 2.0's power by class in mW.
+
+.. table:: Release 2.0 by class (run A1)
+
+   =====================  ===============  =============
+   Class                  Power workload   Frame window
+   =====================  ===============  =============
+   Memories               30.191           36.643
+   Memory additions       31.040           0
+   Registers              41.285           42.747
+   Clock trees            13.153           14.136
+   Logic                  8.174            8.429
+   Hold buffers           0.846            0.411
+   Total                  124.689          102.366
+   =====================  ===============  =============
+
+The units' shares follow. The locator draws most of its power in registers (15.7 mW of 25.1 in the frame
+window), and the calibration store, tile cache and value ring each spend 3 to 5 mW in registers beside their
+memories.
+
+.. table:: Release 2.0 by unit in mW (run A1)
+
+   =================  ===============  =============
+   Unit               Power workload   Frame window
+   =================  ===============  =============
+   ``u_locator``      23.447           25.057
+   ``u_calib_store``  27.052           29.620
+   ``u_tile_cache``   10.392           13.603
+   ``u_value_ring``   14.206           11.019
+   ``u_sensor_ring``  34.379           4.858
+   ``u_warp``         3.518            6.229
+   ``u_sampler``      5.545            5.916
+   Registers, port,   2.421            2.420
+   BIST engine
+   Clock trunk        2.055            2.055
+   Spares, top        1.675            1.589
+   =================  ===============  =============
+
+The power workload's figures of ``u_sensor_ring`` and ``u_value_ring`` hold the memory additions of
+release 2.0 (26.72 and 4.32 mW). ``clk_core``'s tree had 1,547 buffers and 14 gates, with its sinks 12 to
+14 levels below the port, and drew 12.66 mW of the power workload's 13.15 mW of clock trees; ``clk_pix``
+had 53 buffers and ``clk_reg`` 20, all sinks 6 levels down. The 7,296 hold buffers drew 0.85 mW.
+
+``make register-activity`` then measured every register group of the RTL (release 2.1's function, which
+differs from release 2.0 only in the register block) in the same two windows: 8,954 flops in 894 groups,
+of which 7,927 lie in groups of 8 bits or more and 7,473 of those hold their value in a third of the
+reference frame's cycles or more. Only 5,105 flops stood behind one of the 14 gates, and those were
+stopped in 0.337 of the power window's cycles and 0.227 of the frame window's on average; the sampler's
+gate never closed in either window. The table sums the candidates by unit.
+
+.. table:: Groups of 8 bits or more that hold in a third of the frame window (run A1)
+
+   =================  ======  ==========  ================  ====================
+   Unit               Flops   Candidates  Behind a gate     Ungated candidates
+   =================  ======  ==========  ================  ====================
+   ``u_locator``      3,122   2,660       2,660             0
+   ``u_warp``         1,317   1,224       1,122             102
+   ``u_calib_store``  979     913         0                 913
+   ``u_sampler``      968     693         684               9
+   ``u_tile_cache``   909     706         0                 706
+   ``u_sensor_ring``  626     373         0                 373
+   ``u_value_ring``   565     500         0                 500
+   ``u_regs``         208     198         0                 198
+   ``u_reg_port``     168     156         0                 156
+   ``u_mbist``        74      50          0                 50
+   =================  ======  ==========  ================  ====================
+
+The memory ports' access shares in the power window were 0.578 and 0.573 for the calibration store's
+macros, 0.314 for each tile macro (0.210 reads), 0.304 to 0.337 for the value ring's, 0.245 to 0.256 for
+the sensor ring's writes on ``clk_pix`` and 0.010 for its reads. No self-test port was enabled in either
+window. Release 2.0's memory additions counted the tile and calibration ports as always busy, so the
+power figure was a lower bound on the power virus.
+
+Run A2 took release 2.0's layout (run S33) through ``signoff run --only power,ir`` again with the
+additions derived from these shares (``make macro-power``, 60.96 mW in all). The table compares it with the
+released figures.
+
+.. table:: Release 2.0's power workload with the measured additions (run A2)
+
+   ==========================  ==============  ==============
+   Figure                      S33 (released)  A2
+   ==========================  ==============  ==============
+   Memory additions (mW)       31.04           60.96
+   Power (mW)                  124.69          154.61
+   Instances' own power (mW)   93.65           93.65
+   Static drop, worse rail     0.581 %         0.680 %
+                               (6.97 mV)       (8.16 mV)
+   ==========================  ==============  ==============
