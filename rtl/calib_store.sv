@@ -6,6 +6,7 @@
 module calib_store (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  clock_gate_test,
 
   // register block
   input  logic                  cal_reg_request,
@@ -91,19 +92,36 @@ module calib_store (
 
   assign sample_grant = sampler_owner;
 
+  // access registers, one gate for each owner
+  logic register_clk;
+  logic sampler_clk;
+
+  clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (register_start),
+    .test_enable (clock_gate_test),
+    .gated_clk   (register_clk)
+  );
+
+  clock_gate u_sampler_gate (
+    .clk         (clk),
+    .enable      (sampler_start),
+    .test_enable (clock_gate_test),
+    .gated_clk   (sampler_clk)
+  );
+
   // entry (r, c): bank 2 (r mod 2) + (c mod 2 xor r bit 1), word 16 (r >> 1) + (c >> 2)
-  always_ff @(posedge clk) begin
-    if (register_start) begin
-      register_write   <= cal_reg_write;
-      register_data    <= cal_reg_write_data;
-      register_bank    <= {cal_reg_index[6], cal_reg_index[0] ^ cal_reg_index[7]};
-      register_address <= {cal_reg_index[11:7], cal_reg_index[5:2]};
-      register_high    <= cal_reg_index[1];
-    end
-    if (sampler_start) begin
-      owned_row   <= sample_row;
-      owned_group <= sample_group;
-    end
+  always_ff @(posedge register_clk) begin
+    register_write   <= cal_reg_write;
+    register_data    <= cal_reg_write_data;
+    register_bank    <= {cal_reg_index[6], cal_reg_index[0] ^ cal_reg_index[7]};
+    register_address <= {cal_reg_index[11:7], cal_reg_index[5:2]};
+    register_high    <= cal_reg_index[1];
+  end
+
+  always_ff @(posedge sampler_clk) begin
+    owned_row   <= sample_row;
+    owned_group <= sample_group;
   end
 
   // --------------------------------------------------------------------------
@@ -141,19 +159,20 @@ module calib_store (
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_1p_512x64 u_bank (
-      .clk          (clk),
-      .enable       (bank_enable[bank] & ~bist_enable),
-      .write        (bank_write[bank]),
-      .read         (~bank_write[bank]),
-      .address      (bank_address[bank]),
-      .write_data   (register_word),
-      .write_mask   (register_mask),
-      .read_data    (cal_read_data[bank]),
-      .bist_enable  (bist_enable),
-      .bist_write   (bist_write),
-      .bist_read    (bist_read),
-      .bist_address (bist_address),
-      .bist_value   (bist_value)
+      .clk             (clk),
+      .clock_gate_test (clock_gate_test),
+      .enable          (bank_enable[bank] & ~bist_enable),
+      .write           (bank_write[bank]),
+      .read            (~bank_write[bank]),
+      .address         (bank_address[bank]),
+      .write_data      (register_word),
+      .write_mask      (register_mask),
+      .read_data       (cal_read_data[bank]),
+      .bist_enable     (bist_enable),
+      .bist_write      (bist_write),
+      .bist_read       (bist_read),
+      .bist_address    (bist_address),
+      .bist_value      (bist_value)
     );
   end
 
@@ -162,10 +181,17 @@ module calib_store (
 
   assign register_read_word = cal_read_data[register_bank];
 
-  always_ff @(posedge clk) begin
-    if (register_stage[3]) begin
-      cal_reg_read_data <= register_high ? register_read_word[63:32] : register_read_word[31:0];
-    end
+  logic register_read_clk;
+
+  clock_gate u_register_read_gate (
+    .clk         (clk),
+    .enable      (register_stage[3]),
+    .test_enable (clock_gate_test),
+    .gated_clk   (register_read_clk)
+  );
+
+  always_ff @(posedge register_read_clk) begin
+    cal_reg_read_data <= register_high ? register_read_word[63:32] : register_read_word[31:0];
   end
 
   // --------------------------------------------------------------------------

@@ -216,6 +216,7 @@ module dewarp (
   logic [15:0] bist_fail;
 
   reg_port u_reg_port (
+    .clock_gate_test    (clock_gate_test),
     .clk_reg            (reg_clock),
     .rst_reg_n          (rst_reg_domain_n),
     .reg_req            (reg_req),
@@ -236,6 +237,7 @@ module dewarp (
   );
 
   regs u_regs (
+    .clock_gate_test    (clock_gate_test),
     .clk                (clk_core),
     .rst_n              (core_reset_n),
     .command_valid      (command_valid),
@@ -274,6 +276,7 @@ module dewarp (
   );
 
   mbist u_mbist (
+    .clock_gate_test  (clock_gate_test),
     .clk              (clk_core),
     .rst_n            (core_reset_n),
     .start            (bist_start),
@@ -332,6 +335,7 @@ module dewarp (
   logic [6:0]       base_row;
 
   sensor_ring u_sensor_ring (
+    .clock_gate_test (clock_gate_test),
     .clk_pix         (pix_clock),
     .rst_pix_n       (rst_pix_domain_n),
     .pix_valid       (pix_valid),
@@ -398,6 +402,7 @@ module dewarp (
   );
 
   calib_store u_calib_store (
+    .clock_gate_test    (clock_gate_test),
     .clk                (clk_core),
     .rst_n              (core_reset_n),
     .cal_reg_request    (cal_reg_request),
@@ -424,6 +429,7 @@ module dewarp (
   );
 
   value_ring u_value_ring (
+    .clock_gate_test      (clock_gate_test),
     .clk                  (clk_core),
     .rst_n                (core_reset_n),
     .val_read_valid       (val_read_valid),
@@ -514,6 +520,7 @@ module dewarp (
   logic [3:0][29:0] bank_sample;
 
   tile_cache u_tile_cache (
+    .clock_gate_test  (clock_gate_test),
     .clk              (clk_core),
     .rst_n            (core_reset_n),
     .cache_off        (cache_off),

@@ -211,7 +211,11 @@ module locator #(
   // --------------------------------------------------------------------------
 
   logic [7:0]      walk_pending;
+  // Packed, because every entry has its own gated clock and synthesis maps no
+  // memory written on several clocks.
+  /* verilator lint_off MULTIDRIVEN */
   step_t [7:0]     walk_step;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0][2:0] quads_sent_count;
   logic [7:0]      walk_eligible;
 
@@ -273,11 +277,37 @@ module locator #(
                            || quad_open(decide_next.sample[2:1], quads_sent_count[decide_step.walk[2:1]]);
   assign bypass = issue_free && !pick_found && decide_valid && decide_continue && decide_eligible;
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  // The walk start settles late in the cycle, so the gates of the walk state
+  // open for the whole wait and the registers keep their own load condition.
+  // The issue gate opens for any pending walk or decide stage, because the
+  // pick is too deep for its latch and the bypass follows the containment.
+  logic waiting;
+  logic pending_enable;
+  logic issue_enable;
+  logic pending_clk;
+  logic issue_clk;
+
+  assign waiting        = fill_state == FILL_WAIT;
+  assign pending_enable = waiting || decide_valid || (issue_free && walk_pending != 8'd0);
+  assign issue_enable   = issue_free && (walk_pending != 8'd0 || decide_valid);
+
+  clock_gate u_pending_gate (
+    .clk         (pipeline_clk),
+    .enable      (pending_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (pending_clk)
+  );
+
+  clock_gate u_issue_gate (
+    .clk         (pipeline_clk),
+    .enable      (issue_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_pending  <= 8'd0;
-      issue_valid   <= 1'b0;
-      issue_pointer <= 3'd0;
+      walk_pending <= 8'd0;
     end else begin
       if (walks_start) begin
         walk_pending <= 8'hFF;
@@ -289,6 +319,14 @@ module locator #(
           walk_pending[decide_step.walk] <= decide_continue && !bypass;
         end
       end
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid   <= 1'b0;
+      issue_pointer <= 3'd0;
+    end else begin
       if (issue_free) begin
         issue_valid <= pick_found || bypass;
         if (pick_found) begin
@@ -300,17 +338,29 @@ module locator #(
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    if (walks_start) begin
-      for (int walk = 0; walk < 8; walk++) begin
+  for (genvar walk = 0; walk < 8; walk++) begin : g_walk
+    logic walk_clk;
+
+    clock_gate u_walk_gate (
+      .clk         (pipeline_clk),
+      .enable      (waiting || (decide_valid && decide_step.walk == 3'(walk))),
+      .test_enable (clock_gate_test),
+      .gated_clk   (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
+      if (walks_start) begin
         walk_step[walk].row    <= start_row[walk];
         walk_step[walk].column <= start_column;
         walk_step[walk].sample <= 3'd0;
         walk_step[walk].steps  <= 4'd0;
+      end else if (decide_valid && decide_step.walk == 3'(walk)) begin
+        walk_step[walk] <= decide_next;
       end
-    end else if (decide_valid) begin
-      walk_step[decide_step.walk] <= decide_next;
     end
+  end
+
+  always_ff @(posedge issue_clk) begin
     if (issue_free && pick_found) begin
       issue_step       <= walk_step[pick_walk];
       issue_step.walk  <= pick_walk;
@@ -330,7 +380,9 @@ module locator #(
   // --------------------------------------------------------------------------
 
   logic        read_valid   [1:3];
-  step_t       read_step    [1:3];
+  /* verilator lint_off MULTIDRIVEN */
+  step_t [3:1] read_step;
+  /* verilator lint_on MULTIDRIVEN */
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -344,11 +396,34 @@ module locator #(
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    read_step[1] <= issue_step;
-    read_step[2] <= read_step[1];
-    read_step[3] <= read_step[2];
-  end
+  // Stage data loads only with its valid, and every reader qualifies it
+  // with that valid.
+  logic read_clk [1:3];
+
+  clock_gate u_read_first_gate (
+    .clk         (pipeline_clk),
+    .enable      (issue_fire),
+    .test_enable (clock_gate_test),
+    .gated_clk   (read_clk[1])
+  );
+
+  clock_gate u_read_second_gate (
+    .clk         (pipeline_clk),
+    .enable      (read_valid[1]),
+    .test_enable (clock_gate_test),
+    .gated_clk   (read_clk[2])
+  );
+
+  clock_gate u_read_third_gate (
+    .clk         (pipeline_clk),
+    .enable      (read_valid[2]),
+    .test_enable (clock_gate_test),
+    .gated_clk   (read_clk[3])
+  );
+
+  always_ff @(posedge read_clk[1]) read_step[1] <= issue_step;
+  always_ff @(posedge read_clk[2]) read_step[2] <= read_step[1];
+  always_ff @(posedge read_clk[3]) read_step[3] <= read_step[2];
 
   // P = (128 i, 128 j), V0 nominal = (512 c + 256 (s mod 2) + 128, 64 (7 s + 35))
   logic signed [16:0] point_x;
@@ -391,19 +466,24 @@ module locator #(
     end
   endfunction
 
+  logic signed [POSITION_WIDTH-1:0] clipped_x;
+  logic signed [POSITION_WIDTH-1:0] clipped_y;
   logic signed [POSITION_WIDTH-1:0] base_x;
   logic signed [POSITION_WIDTH-1:0] base_y;
 
-  always_ff @(posedge pipeline_clk) begin
-    base_x <= clip(relative_x);
-    base_y <= clip(relative_y);
+  assign clipped_x = clip(relative_x);
+  assign clipped_y = clip(relative_y);
+
+  always_ff @(posedge read_clk[3]) begin
+    base_x <= clipped_x;
+    base_y <= clipped_y;
   end
 
   // calibration bank and word half of each corner
   logic [3:0][1:0] vertex_bank;
   logic [3:0]      vertex_half;
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge read_clk[3]) begin
     for (int vertex = 0; vertex < 4; vertex++) begin
       logic down;
       logic right;
@@ -469,6 +549,8 @@ module locator #(
 
   logic        edge_valid;
   step_t       edge_step;
+  logic        product_valid;
+  step_t       product_step;
   logic signed [10:0] edge_delta_x [EDGES];
   logic signed [10:0] edge_delta_y [EDGES];
   logic signed [POSITION_WIDTH-1:0] edge_start_x [EDGES];
@@ -490,8 +572,17 @@ module locator #(
     end
   end
 
+  logic edge_clk;
+
+  clock_gate u_edge_gate (
+    .clk         (pipeline_clk),
+    .enable      (read_valid[3]),
+    .test_enable (clock_gate_test),
+    .gated_clk   (edge_clk)
+  );
+
   if (TRIANGLES == 2) begin : g_cell_edges
-    always_ff @(posedge pipeline_clk) begin
+    always_ff @(posedge edge_clk) begin
       logic odd;
       odd = read_step[3].row[0];
       edge_step <= read_step[3];
@@ -539,11 +630,29 @@ module locator #(
   logic [EDGES-1:0]       edge_accept;
   logic [EDGES-1:0]       edge_accept_reverse;
 
+  logic product_clk;
+  logic decide_clk;
+
+  clock_gate u_product_gate (
+    .clk         (pipeline_clk),
+    .enable      (edge_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_decide_gate (
+    .clk         (pipeline_clk),
+    .enable      (product_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (decide_clk)
+  );
+
   for (genvar index = 0; index < EDGES; index++) begin : g_edge
     locator_edge #(
       .POSITION_WIDTH (POSITION_WIDTH)
     ) u_edge (
-      .clk            (pipeline_clk),
+      .product_clk    (product_clk),
+      .weight_clk     (decide_clk),
       .delta_x        (edge_delta_x[index]),
       .delta_y        (edge_delta_y[index]),
       .offset_x       (edge_start_x[index]),
@@ -555,9 +664,6 @@ module locator #(
     );
   end
 
-  logic  product_valid;
-  step_t product_step;
-
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -568,10 +674,8 @@ module locator #(
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    product_step <= edge_step;
-    decide_step  <= product_step;
-  end
+  always_ff @(posedge product_clk) product_step <= edge_step;
+  always_ff @(posedge decide_clk)  decide_step  <= product_step;
 
   // ==========================================================================
   // Decision
@@ -776,7 +880,7 @@ module locator #(
     // Edges A-B, B-C and C-A
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge pipeline_clk) begin
+    always_ff @(posedge edge_clk) begin
       logic            odd;
       logic [2:0][1:0] vertex;
       logic [1:0]      head;
@@ -858,10 +962,54 @@ module locator #(
   // The core values are read three cycles after the record, so they arrive
   // with the shares and need no delay stages of their own.
   logic [3:0] fetch_valid  [3];
-  logic [5:0] fetch_row    [3];
-  logic [5:0] fetch_column [3];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [2:0][5:0] fetch_row;
+  logic [2:0][5:0] fetch_column;
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  // Every valid bit here is zero again once the decide stage and these
+  // registers are all empty, so the gate opens only while one of them is set.
+  logic valid_clk;
+  logic record_clk;
+  logic fetch_clk [1:3];
+
+  clock_gate u_valid_gate (
+    .clk         (pipeline_clk),
+    .enable      (decide_valid || record_valid || fetch_valid[0] != 4'd0 || fetch_valid[1] != 4'd0
+                  || fetch_valid[2] != 4'd0 || val_read_valid != 4'd0),
+    .test_enable (clock_gate_test),
+    .gated_clk   (valid_clk)
+  );
+
+  clock_gate u_record_gate (
+    .clk         (pipeline_clk),
+    .enable      (decide_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (record_clk)
+  );
+
+  clock_gate u_fetch_first_gate (
+    .clk         (pipeline_clk),
+    .enable      (fetch_valid[0] != 4'd0),
+    .test_enable (clock_gate_test),
+    .gated_clk   (fetch_clk[1])
+  );
+
+  clock_gate u_fetch_second_gate (
+    .clk         (pipeline_clk),
+    .enable      (fetch_valid[1] != 4'd0),
+    .test_enable (clock_gate_test),
+    .gated_clk   (fetch_clk[2])
+  );
+
+  clock_gate u_fetch_third_gate (
+    .clk         (pipeline_clk),
+    .enable      (fetch_valid[2] != 4'd0),
+    .test_enable (clock_gate_test),
+    .gated_clk   (fetch_clk[3])
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid   <= 1'b0;
       fetch_valid[0] <= 4'd0;
@@ -881,7 +1029,7 @@ module locator #(
   end
 
   // core values: bank 2 (r mod 2) + (c mod 2)
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge record_clk) begin
     record_present <= contained && !span_bad;
     record_tag     <= {decide_step.walk, decide_step.sample[1:0]};
     record_weight  <= weight;
@@ -890,10 +1038,21 @@ module locator #(
     end
     fetch_row[0]    <= decide_step.row;
     fetch_column[0] <= decide_step.column;
+  end
+
+  always_ff @(posedge fetch_clk[1]) begin
     fetch_row[1]    <= fetch_row[0];
     fetch_column[1] <= fetch_column[0];
+  end
+
+  always_ff @(posedge fetch_clk[2]) begin
     fetch_row[2]    <= fetch_row[1];
     fetch_column[2] <= fetch_column[1];
+  end
+
+  // The value ring compares the row with its valid rows in every cycle, but
+  // only the banks read with a valid reach the blend.
+  always_ff @(posedge fetch_clk[3]) begin
     for (int bank = 0; bank < 4; bank++) begin
       val_read_row[bank]    <= fetch_row[2] + 6'(fetch_row[2][0] ^ bank[1]);
       val_read_column[bank] <= fetch_column[2] + 6'(fetch_column[2][0] ^ bank[0]);
@@ -907,18 +1066,19 @@ module locator #(
   locator_blend #(
     .TAG_WIDTH (5)
   ) u_blend (
-    .clk            (pipeline_clk),
-    .rst_n          (rst_n),
-    .record_valid   (record_valid),
-    .record_present (record_present),
-    .record_tag     (record_tag),
-    .record_weight  (record_weight),
-    .record_bank    (record_bank),
-    .val_read_data  (val_read_data),
-    .border_color   (border_color),
-    .sample_valid   (sample_valid),
-    .sample_tag     (sample_tag),
-    .sample_value   (sample_value)
+    .clk             (pipeline_clk),
+    .rst_n           (rst_n),
+    .clock_gate_test (clock_gate_test),
+    .record_valid    (record_valid),
+    .record_present  (record_present),
+    .record_tag      (record_tag),
+    .record_weight   (record_weight),
+    .record_bank     (record_bank),
+    .val_read_data   (val_read_data),
+    .border_color    (border_color),
+    .sample_valid    (sample_valid),
+    .sample_tag      (sample_tag),
+    .sample_value    (sample_value)
   );
 
   // ==========================================================================
@@ -926,22 +1086,24 @@ module locator #(
   // ==========================================================================
 
   locator_quads u_quads (
-    .clk          (pipeline_clk),
-    .rst_n        (rst_n),
-    .start        (walks_start),
-    .slot         (tile_slot),
-    .write_valid  (sample_valid),
-    .write_walk   (sample_tag[4:2]),
-    .write_sample (sample_tag[1:0]),
-    .write_value  (sample_value),
-    .sent         (quads_sent_count),
-    .all_sent     (quads_sent),
-    .quad_valid   (quad_valid),
-    .quad_ready   (quad_ready),
-    .quad_beat    (quad_beat),
-    .quad_slot    (quad_slot),
-    .quad_index   (quad_index),
-    .quad_data    (quad_data)
+    .clk             (pipeline_clk),
+    .rst_n           (rst_n),
+    .clock_gate_test (clock_gate_test),
+    .waiting         (waiting),
+    .start           (walks_start),
+    .slot            (tile_slot),
+    .write_valid     (sample_valid),
+    .write_walk      (sample_tag[4:2]),
+    .write_sample    (sample_tag[1:0]),
+    .write_value     (sample_value),
+    .sent            (quads_sent_count),
+    .all_sent        (quads_sent),
+    .quad_valid      (quad_valid),
+    .quad_ready      (quad_ready),
+    .quad_beat       (quad_beat),
+    .quad_slot       (quad_slot),
+    .quad_index      (quad_index),
+    .quad_data       (quad_data)
   );
 
 endmodule

@@ -8,6 +8,7 @@ module locator_blend #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 clock_gate_test,
 
   input  logic                 record_valid,
   input  logic                 record_present,
@@ -52,8 +53,17 @@ module locator_blend #(
     end
   end
 
+  logic area_clk;
+
+  clock_gate u_area_gate (
+    .clk         (clk),
+    .enable      (record_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (area_clk)
+  );
+
   // AREA_MIN = 2^16
-  always_ff @(posedge clk) begin
+  always_ff @(posedge area_clk) begin
     area_tag   <= {record_bank, record_present && area_sum[21:16] != 6'd0, record_tag};
     area_whole <= whole;
     area       <= area_sum[20:0];
@@ -120,7 +130,16 @@ module locator_blend #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic color_clk;
+
+  clock_gate u_color_gate (
+    .clk         (clk),
+    .enable      (quotient_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (color_clk)
+  );
+
+  always_ff @(posedge color_clk) begin
     color_present <= quotient_present;
     color_tag     <= quotient_tag[TAG_WIDTH-1:0];
     color_share   <= quotient;
@@ -151,7 +170,16 @@ module locator_blend #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (color_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_present <= color_present;
     product_tag     <= color_tag;
     product_base    <= color_base;

@@ -6,7 +6,8 @@
 module locator_edge #(
   parameter int POSITION_WIDTH = 15
 ) (
-  input  logic                             clk,
+  input  logic                             product_clk,
+  input  logic                             weight_clk,
   input  logic signed [10:0]               delta_x,
   input  logic signed [10:0]               delta_y,
   input  logic signed [POSITION_WIDTH-1:0] offset_x,
@@ -28,7 +29,7 @@ module locator_edge #(
   logic                            tie_forward;
   logic                            tie_reverse;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product_y   <= delta_x * offset_y;
     product_x   <= delta_y * offset_x;
     tie_forward <= delta_y < 0 || (delta_y == 0 && delta_x > 0);
@@ -49,7 +50,7 @@ module locator_edge #(
   assign zero     = value == '0;
   assign positive = !value[PRODUCT_WIDTH] && !zero;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clk) begin
     weight         <= value[20:0];
     weight_reverse <= 21'(product_x - product_y);
     accept_forward <= positive || (zero && tie_forward);

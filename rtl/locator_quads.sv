@@ -6,6 +6,8 @@
 module locator_quads (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 clock_gate_test,
+  input  logic                 waiting,
   input  logic                 start,
   input  logic [3:0]           slot,
 
@@ -31,7 +33,10 @@ module locator_quads (
 
   // Each pair of walks holds two quads, indexed by quad column parity. A quad
   // is complete when all four of its samples were written.
-  logic [29:0]      sample_store [4][2][4];
+  // packed, so that synthesis maps no memory written on 32 clocks
+  /* verilator lint_off MULTIDRIVEN */
+  logic [3:0][1:0][3:0][29:0] sample_store;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0][1:0][3:0] written;
   logic [3:0]       complete;
   logic [1:0]       write_pair;
@@ -42,9 +47,22 @@ module locator_quads (
   assign write_buffer   = write_sample[1];
   assign write_position = {write_walk[0], write_sample[0]};
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      sample_store[write_pair][write_buffer][write_position] <= write_value;
+  // one gate a sample, opened by its write
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+      for (genvar position = 0; position < 4; position++) begin : g_position
+        logic sample_clk;
+
+        clock_gate u_sample_gate (
+          .clk         (clk),
+          .enable      (write_valid && write_pair == 2'(pair) && write_buffer == 1'(buffer)
+                        && write_position == 2'(position)),
+          .test_enable (clock_gate_test),
+          .gated_clk   (sample_clk)
+        );
+
+        always_ff @(posedge sample_clk) sample_store[pair][buffer][position] <= write_value;
+      end
     end
   end
 
@@ -64,6 +82,25 @@ module locator_quads (
 
   assign load = !quad_valid || quad_ready;
 
+  // The start of the walks is late in the cycle, so the gate of the buffer
+  // state opens for the whole wait and the start keeps its own condition.
+  logic written_clk;
+  logic sent_clk;
+
+  clock_gate u_written_gate (
+    .clk         (clk),
+    .enable      (waiting || write_valid || (load && second_pending)),
+    .test_enable (clock_gate_test),
+    .gated_clk   (written_clk)
+  );
+
+  clock_gate u_sent_gate (
+    .clk         (clk),
+    .enable      (waiting || (load && second_pending)),
+    .test_enable (clock_gate_test),
+    .gated_clk   (sent_clk)
+  );
+
   always_comb begin
     found  = 1'b0;
     chosen = 2'd0;
@@ -75,16 +112,11 @@ module locator_quads (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge written_clk or negedge rst_n) begin
     if (!rst_n) begin
-      quad_valid     <= 1'b0;
-      second_pending <= 1'b0;
-      current_pair   <= 2'd0;
-      sent           <= '0;
-      written        <= '0;
+      written <= '0;
     end else begin
       if (start) begin
-        sent    <= '0;
         written <= '0;
       end else begin
         if (write_valid) begin
@@ -92,9 +124,29 @@ module locator_quads (
         end
         if (load && second_pending) begin
           written[current_pair][sent[current_pair][0]] <= 4'b0000;
-          sent[current_pair]                           <= sent[current_pair] + 3'd1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge sent_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent <= '0;
+    end else begin
+      if (start) begin
+        sent <= '0;
+      end else if (load && second_pending) begin
+        sent[current_pair] <= sent[current_pair] + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quad_valid     <= 1'b0;
+      second_pending <= 1'b0;
+      current_pair   <= 2'd0;
+    end else begin
       if (load) begin
         if (second_pending) begin
           quad_valid     <= 1'b1;
@@ -116,16 +168,23 @@ module locator_quads (
   assign beat_pair   = second_pending ? current_pair : chosen;
   assign beat_buffer = sent[beat_pair][0];
 
-  always_ff @(posedge clk) begin
-    if (load && (second_pending || found)) begin
-      quad_beat  <= second_pending;
-      quad_slot  <= slot;
-      quad_index <= {beat_pair, sent[beat_pair][1:0]};
-      if (second_pending) begin
-        quad_data <= {sample_store[beat_pair][beat_buffer][3], sample_store[beat_pair][beat_buffer][2]};
-      end else begin
-        quad_data <= {sample_store[beat_pair][beat_buffer][1], sample_store[beat_pair][beat_buffer][0]};
-      end
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (load && (second_pending || found)),
+    .test_enable (clock_gate_test),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    quad_beat  <= second_pending;
+    quad_slot  <= slot;
+    quad_index <= {beat_pair, sent[beat_pair][1:0]};
+    if (second_pending) begin
+      quad_data <= {sample_store[beat_pair][beat_buffer][3], sample_store[beat_pair][beat_buffer][2]};
+    end else begin
+      quad_data <= {sample_store[beat_pair][beat_buffer][1], sample_store[beat_pair][beat_buffer][0]};
     end
   end
 

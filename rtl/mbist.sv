@@ -6,6 +6,7 @@
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clock_gate_test,
   input  logic        start,
 
   // shared operation bus, one enable per group
@@ -97,7 +98,22 @@ module mbist (
   // Control
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The start pulse is the only way out of IDLE, and the edge after FINISH
+  // clears invalidate_tiles with busy already low, so both open the gate.
+  // The operation register only follows state changes made under busy.
+  logic engine_enable;
+  logic engine_clk;
+
+  assign engine_enable = start | bist_busy | invalidate_tiles;
+
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       state            <= IDLE;
       group            <= 2'd0;
@@ -173,7 +189,7 @@ module mbist (
   end
 
   // operation register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_write   <= 1'b0;
       bist_read    <= 1'b0;

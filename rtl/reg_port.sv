@@ -7,6 +7,7 @@ module reg_port (
   // register clock side
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        clock_gate_test,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [13:0] reg_addr,
@@ -74,10 +75,20 @@ module reg_port (
   end
 
   // read data, held by the core while its acknowledge is high
-  always_ff @(posedge clk_reg) begin
-    if (request_level && acknowledge_seen) begin
-      reg_rdata <= response_hold;
-    end
+  logic read_data_load;
+  logic read_data_clk;
+
+  assign read_data_load = request_level & acknowledge_seen;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk_reg),
+    .enable      (read_data_load),
+    .test_enable (clock_gate_test),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    reg_rdata <= response_hold;
   end
 
   synchronizer u_acknowledge_sync (
@@ -93,6 +104,10 @@ module reg_port (
 
   logic request_seen;
   logic waiting;
+  logic command_issue;
+  logic command_clk;
+  logic response_load;
+  logic response_clk;
 
   synchronizer u_request_sync (
     .clk   (clk_core),
@@ -101,21 +116,34 @@ module reg_port (
     .q     (request_seen)
   );
 
+  assign command_issue = request_seen & ~acknowledge_level & ~waiting & command_ready;
+  assign response_load = response_valid & waiting;
+
   // The address, write flag and data are stable from the rise of the
   // request level until the acknowledge returns, so they are taken here
   // without a synchronizer.
-  always_ff @(posedge clk_core) begin
-    if (request_seen && !acknowledge_level && !waiting && command_ready) begin
-      command_write      <= write_in;
-      command_address    <= address_in;
-      command_write_data <= write_data_in;
-    end
+  clock_gate u_command_gate (
+    .clk         (clk_core),
+    .enable      (command_issue),
+    .test_enable (clock_gate_test),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_write      <= write_in;
+    command_address    <= address_in;
+    command_write_data <= write_data_in;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (response_valid && waiting) begin
-      response_hold <= response_read_data;
-    end
+  clock_gate u_response_gate (
+    .clk         (clk_core),
+    .enable      (response_load),
+    .test_enable (clock_gate_test),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_hold <= response_read_data;
   end
 
   // command issue and acknowledge level
@@ -125,13 +153,13 @@ module reg_port (
       waiting           <= 1'b0;
       acknowledge_level <= 1'b0;
     end else begin
-      command_valid <= request_seen && !acknowledge_level && !waiting && command_ready;
-      if (request_seen && !acknowledge_level && !waiting && command_ready) begin
+      command_valid <= command_issue;
+      if (command_issue) begin
         waiting <= 1'b1;
       end else if (response_valid) begin
         waiting <= 1'b0;
       end
-      if (response_valid && waiting) begin
+      if (response_load) begin
         acknowledge_level <= 1'b1;
       end else if (!request_seen) begin
         acknowledge_level <= 1'b0;

@@ -6,6 +6,7 @@
 module regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clock_gate_test,
 
   // register commands from the port
   input  logic        command_valid,
@@ -96,17 +97,39 @@ module regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run        <= 1'b0;
-      cache_off  <= 1'b0;
       bist_start <= 1'b0;
-      lens_cu    <= RESET_CU;
-      lens_cv    <= RESET_CV;
-      lens_k0    <= RESET_K0;
-      lens_k1    <= RESET_K1;
-      lens_k2    <= RESET_K2;
-      border_color <= 30'd0;
     end else begin
       bist_start <= register_write && register_index == ADDRESS_CONTROL && command_write_data[1] && bist_allowed;
+    end
+  end
+
+  // The full address decode is too deep for a gate enable, so the gate opens
+  // on any write command and the decode stays in each load condition. It
+  // also opens in reset: the lens terms reset to nonzero values, and a
+  // simulation that starts with the reset already low sees no falling edge.
+  logic config_enable;
+  logic config_clk;
+
+  assign config_enable = (command_valid & command_write) | ~rst_n;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run          <= 1'b0;
+      cache_off    <= 1'b0;
+      lens_cu      <= RESET_CU;
+      lens_cv      <= RESET_CV;
+      lens_k0      <= RESET_K0;
+      lens_k1      <= RESET_K1;
+      lens_k2      <= RESET_K2;
+      border_color <= 30'd0;
+    end else begin
       if (register_write && register_index == ADDRESS_CONTROL) begin
         run       <= command_write_data[0];
         cache_off <= command_write_data[2];
@@ -156,13 +179,27 @@ module regs (
     if (!rst_n) begin
       sticky       <= 4'd0;
       bist_ignored <= 1'b0;
-      frame_count  <= 32'd0;
     end else begin
       sticky       <= (sticky & ~sticky_clear) | sticky_set;
       bist_ignored <= (bist_ignored & ~bist_ignored_clear) | bist_ignored_set;
-      if (frame_done) begin
-        frame_count <= frame_count + 32'd1;
-      end
+    end
+  end
+
+  // frame counter
+  logic frame_count_clk;
+
+  clock_gate u_frame_count_gate (
+    .clk         (clk),
+    .enable      (frame_done),
+    .test_enable (clock_gate_test),
+    .gated_clk   (frame_count_clk)
+  );
+
+  always_ff @(posedge frame_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= 32'd0;
+    end else begin
+      frame_count <= frame_count + 32'd1;
     end
   end
 
@@ -223,12 +260,23 @@ module regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cal_reg_request && cal_reg_done) begin
-      response_read_data <= cal_reg_read_data;
-    end else if (command_valid) begin
-      response_read_data <= register_read_data;
-    end
+  // response data, calibration reads first
+  logic calibration_response;
+  logic response_load;
+  logic response_clk;
+
+  assign calibration_response = cal_reg_request & cal_reg_done;
+  assign response_load        = command_valid | calibration_response;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (clock_gate_test),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_read_data <= calibration_response ? cal_reg_read_data : register_read_data;
   end
 
 endmodule

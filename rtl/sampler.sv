@@ -172,11 +172,6 @@ module sampler #(
       released            <= 1'b1;
       ended_early         <= 1'b0;
       start_entry_pending <= 1'b0;
-      line                <= 9'd0;
-      pass_active         <= 1'b0;
-      pass_row            <= 7'd0;
-      pass_phase          <= 3'd0;
-      rows_done           <= 7'd0;
       top_parity          <= 1'b0;
       line_free           <= 1'b0;
       frame_error         <= 1'b0;
@@ -209,29 +204,50 @@ module sampler #(
       if (visit_start) begin
         top_parity <= head_parity;
       end
+    end
+  end
 
-      if (window_start) begin
-        line        <= 9'd0;
-        pass_active <= 1'b0;
+  // line count and lattice pass
+  logic line_enable;
+  logic line_clk;
+
+  assign line_enable = window_start | advance;
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line        <= 9'd0;
+      pass_active <= 1'b0;
+      pass_row    <= 7'd0;
+      pass_phase  <= 3'd0;
+      rows_done   <= 7'd0;
+    end else if (window_start) begin
+      line        <= 9'd0;
+      pass_active <= 1'b0;
+      pass_row    <= 7'd0;
+      pass_phase  <= 3'd0;
+      rows_done   <= 7'd0;
+    end else begin
+      line <= line + 9'd1;
+      if (line == 9'd30) begin
+        pass_active <= 1'b1;
         pass_row    <= 7'd0;
         pass_phase  <= 3'd0;
-        rows_done   <= 7'd0;
-      end else if (advance) begin
-        line <= line + 9'd1;
-        if (line == 9'd30) begin
-          pass_active <= 1'b1;
-          pass_row    <= 7'd0;
-          pass_phase  <= 3'd0;
-        end else if (pass_active && pass_phase == 3'd6) begin
-          pass_row   <= pass_row + 7'd1;
-          pass_phase <= 3'd0;
-        end else if (pass_active) begin
-          pass_phase <= pass_phase + 3'd1;
-        end
-        // the last visit of a lattice row completes it
-        if (low_visit) begin
-          rows_done <= pass_row;
-        end
+      end else if (pass_active && pass_phase == 3'd6) begin
+        pass_row   <= pass_row + 7'd1;
+        pass_phase <= 3'd0;
+      end else if (pass_active) begin
+        pass_phase <= pass_phase + 3'd1;
+      end
+      // the last visit of a lattice row completes it
+      if (low_visit) begin
+        rows_done <= pass_row;
       end
     end
   end
@@ -409,13 +425,20 @@ module sampler #(
   assign even_bank = {sample_row[0], sample_row[1]};
   assign odd_bank  = {sample_row[0], ~sample_row[1]};
 
-  always_ff @(posedge datapath_clk) begin
-    if (fetch_capture) begin
-      group_entry[0] <= cal_read_data[even_bank][31:0];
-      group_entry[1] <= cal_read_data[odd_bank][31:0];
-      group_entry[2] <= cal_read_data[even_bank][63:32];
-      group_entry[3] <= cal_read_data[odd_bank][63:32];
-    end
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (datapath_clk),
+    .enable      (fetch_capture),
+    .test_enable (clock_gate_test),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    group_entry[0] <= cal_read_data[even_bank][31:0];
+    group_entry[1] <= cal_read_data[odd_bank][31:0];
+    group_entry[2] <= cal_read_data[even_bank][63:32];
+    group_entry[3] <= cal_read_data[odd_bank][63:32];
   end
 
   // --------------------------------------------------------------------------
@@ -506,7 +529,22 @@ module sampler #(
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
+  // Every stage is read only under its own valid, so the stage registers
+  // clock while a group can issue or any stage is valid. Stage 1 takes this
+  // superset because the issue condition is too deep for a gate enable.
+  logic stage_enable;
+  logic stage_clk;
+
+  assign stage_enable = ((state == S_VISIT) & group_valid) | (stage_valid[3:1] != 3'd0);
+
+  clock_gate u_stage_gate (
+    .clk         (datapath_clk),
+    .enable      (stage_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     pixel_read_x <= first_x[8:0];
     stage_row    <= {stage_row[3:1], group_row};
     stage_column <= {stage_column[3:1], column};
@@ -534,19 +572,26 @@ module sampler #(
   assign top_pixels    = top_parity ? odd_row_pixels : even_row_pixels;
   assign bottom_pixels = top_parity ? even_row_pixels : odd_row_pixels;
 
-  always_ff @(posedge datapath_clk) begin
-    if (stage_valid[4]) begin
-      pixel_00    <= stage_sampled[4] ? top_pixels[0] : 30'd0;
-      pixel_10    <= stage_sampled[4] ? top_pixels[1] : 30'd0;
-      pixel_01    <= stage_sampled[4] ? bottom_pixels[0] : 30'd0;
-      pixel_11    <= stage_sampled[4] ? bottom_pixels[1] : 30'd0;
-      core_fx     <= stage_fx[4];
-      core_fy     <= stage_fy[4];
-      core_gain   <= stage_gain[4];
-      core_row    <= stage_row[4];
-      core_column <= stage_column[4];
-      core_absent <= stage_absent[4];
-    end
+  logic core_clk;
+
+  clock_gate u_core_gate (
+    .clk         (datapath_clk),
+    .enable      (stage_valid[4]),
+    .test_enable (clock_gate_test),
+    .gated_clk   (core_clk)
+  );
+
+  always_ff @(posedge core_clk) begin
+    pixel_00    <= stage_sampled[4] ? top_pixels[0] : 30'd0;
+    pixel_10    <= stage_sampled[4] ? top_pixels[1] : 30'd0;
+    pixel_01    <= stage_sampled[4] ? bottom_pixels[0] : 30'd0;
+    pixel_11    <= stage_sampled[4] ? bottom_pixels[1] : 30'd0;
+    core_fx     <= stage_fx[4];
+    core_fy     <= stage_fy[4];
+    core_gain   <= stage_gain[4];
+    core_row    <= stage_row[4];
+    core_column <= stage_column[4];
+    core_absent <= stage_absent[4];
   end
 
   // one channel a cycle: blue, green, red
@@ -682,7 +727,61 @@ module sampler #(
 
   assign channel_value = round_gain(product_low, product_high);
 
-  always_ff @(posedge datapath_clk) begin
+  // Each channel stage loads only under the valid of the stage before it,
+  // since every reader takes a stage's registers only with its valid.
+  logic pick_enable;
+  logic pick_clk;
+  logic mix_clk;
+  logic row_clk;
+  logic mixed_clk;
+  logic gain_clk;
+  logic output_clk;
+
+  assign pick_enable = core_phase != 3'd0;
+
+  clock_gate u_pick_gate (
+    .clk         (datapath_clk),
+    .enable      (pick_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (pick_clk)
+  );
+
+  clock_gate u_mix_gate (
+    .clk         (datapath_clk),
+    .enable      (pick_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (mix_clk)
+  );
+
+  clock_gate u_row_gate (
+    .clk         (datapath_clk),
+    .enable      (mix_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (row_clk)
+  );
+
+  clock_gate u_mixed_gate (
+    .clk         (datapath_clk),
+    .enable      (row_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (mixed_clk)
+  );
+
+  clock_gate u_gain_gate (
+    .clk         (datapath_clk),
+    .enable      (mixed_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (gain_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk         (datapath_clk),
+    .enable      (gain_valid),
+    .test_enable (clock_gate_test),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
     pick_last        <= core_phase[2];
     pick_top         <= channel_of(pixel_00, core_phase[1], core_phase[2]);
     pick_top_step    <= pixel_step(channel_of(pixel_00, core_phase[1], core_phase[2]), channel_of(pixel_10, core_phase[1], core_phase[2]));
@@ -694,7 +793,9 @@ module sampler #(
     pick_row         <= core_row;
     pick_column      <= core_column;
     pick_absent      <= core_absent;
+  end
 
+  always_ff @(posedge mix_clk) begin
     mix_last   <= pick_last;
     mix_top    <= blend_pixel(pick_top, pick_top_step, pick_fx);
     mix_bottom <= blend_pixel(pick_bottom, pick_bottom_step, pick_fx);
@@ -703,7 +804,9 @@ module sampler #(
     mix_row    <= pick_row;
     mix_column <= pick_column;
     mix_absent <= pick_absent;
+  end
 
+  always_ff @(posedge row_clk) begin
     row_last       <= mix_last;
     row_near       <= mix_top;
     row_step_value <= row_step(mix_top, mix_bottom);
@@ -712,23 +815,31 @@ module sampler #(
     row_row        <= mix_row;
     row_column     <= mix_column;
     row_absent     <= mix_absent;
+  end
 
+  always_ff @(posedge mixed_clk) begin
     mixed_last   <= row_last;
     mixed        <= blend_row(row_near, row_step_value, row_fy);
     mixed_gain   <= row_gain;
     mixed_row    <= row_row;
     mixed_column <= row_column;
     mixed_absent <= row_absent;
+  end
 
+  always_ff @(posedge gain_clk) begin
     gain_last    <= mixed_last;
     product_low  <= mixed * mixed_gain[5:0];
     product_high <= mixed * mixed_gain[11:6];
     gain_row     <= mixed_row;
     gain_column  <= mixed_column;
     gain_absent  <= mixed_absent;
+  end
 
-    // An absent core's channels are all zero here, so the color is ORed in
-    // rather than selected; the patch of the routed layout does the same.
+  // The three channels of a core are valid in consecutive cycles, so the
+  // collected channels are the same as with a free-running shift.
+  // An absent core's channels are all zero here, so the color is ORed in
+  // rather than selected; the patch of the routed layout does the same.
+  always_ff @(posedge output_clk) begin
     collected          <= {channel_value, collected[19:10]};
     value_write_data   <= {channel_value, collected} | ({30{gain_absent}} & border_color);
     value_write_row    <= gain_row;

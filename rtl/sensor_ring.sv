@@ -7,6 +7,7 @@ module sensor_ring (
   // pixel port
   input  logic                  clk_pix,
   input  logic                  rst_pix_n,
+  input  logic                  clock_gate_test,
   input  logic                  pix_valid,
   input  logic                  pix_sof,
   input  logic                  pix_eol,
@@ -131,7 +132,6 @@ module sensor_ring (
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
       window_open    <= 1'b0;
-      line_number    <= 9'd0;
       in_line        <= 1'b0;
       keep           <= 1'b0;
       column         <= 10'd0;
@@ -144,15 +144,13 @@ module sensor_ring (
         window_open <= 1'b0;
       end
       if (line_end) begin
-        line_number <= commit ? line_number_now + 9'd1 : line_number_now;
-        in_line     <= 1'b0;
-        keep        <= 1'b0;
-        column      <= 10'd0;
+        in_line <= 1'b0;
+        keep    <= 1'b0;
+        column  <= 10'd0;
       end else begin
-        line_number <= line_number_now;
-        in_line     <= 1'b1;
-        keep        <= keep_now;
-        column      <= column_now[9] ? column_now : column_now + 10'd1;
+        in_line <= 1'b1;
+        keep    <= keep_now;
+        column  <= column_now[9] ? column_now : column_now + 10'd1;
       end
       if (commit) begin
         start_pending <= 1'b0;
@@ -162,6 +160,24 @@ module sensor_ring (
       if (drop) begin
         overrun_toggle <= ~overrun_toggle;
       end
+    end
+  end
+
+  // The line number moves only at a start of frame or an end of line.
+  logic line_clk;
+
+  clock_gate u_line_gate (
+    .clk         (clk_pix),
+    .enable      (valid_q & (sof_q | eol_q)),
+    .test_enable (clock_gate_test),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      line_number <= 9'd0;
+    end else begin
+      line_number <= line_number_now + {8'd0, commit};
     end
   end
 
@@ -213,6 +229,7 @@ module sensor_ring (
   // Line memory
   // --------------------------------------------------------------------------
 
+  logic [3:0]       bank_slot;
   logic [3:0]       bank_write;
   logic [8:0]       write_address;
   logic [31:0]      write_word;
@@ -228,9 +245,11 @@ module sensor_ring (
   assign write_address = {allocate_pointer[1], column_now[8:1]};
   assign write_word    = {2'b00, data_q};
 
+  // bank_slot covers bank_write without the deep keep decision, for the gates
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_write[bank] = store & (allocate_pointer[0] == bank[1]) & (column_now[0] == bank[0]);
+      bank_slot[bank]  = valid_q & (allocate_pointer[0] == bank[1]) & (column_now[0] == bank[0]);
+      bank_write[bank] = bank_slot[bank] & store;
     end
   end
 
@@ -248,20 +267,22 @@ module sensor_ring (
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_2p_512x32 u_bank (
-      .clk_a          (clk_pix),
-      .write_a        (bank_write[bank]),
-      .address_a      (write_address),
-      .write_data_a   (write_word),
-      .clk_b          (clk_core),
-      .read_b         (bank_read[bank]),
-      .address_b      (read_address[bank]),
-      .read_data_b    (read_word[bank]),
-      .bist_enable    (bist_enable),
-      .bist_write     (bist_write),
-      .bist_read      (bist_read),
-      .bist_address   (bist_address),
-      .bist_value     (bist_value),
-      .bist_read_data (bist_word[bank])
+      .clock_gate_test (clock_gate_test),
+      .clk_a           (clk_pix),
+      .clock_enable_a  (bank_slot[bank]),
+      .write_a         (bank_write[bank]),
+      .address_a       (write_address),
+      .write_data_a    (write_word),
+      .clk_b           (clk_core),
+      .read_b          (bank_read[bank]),
+      .address_b       (read_address[bank]),
+      .read_data_b     (read_word[bank]),
+      .bist_enable     (bist_enable),
+      .bist_write      (bist_write),
+      .bist_read       (bist_read),
+      .bist_address    (bist_address),
+      .bist_value      (bist_value),
+      .bist_read_data  (bist_word[bank])
     );
   end
 

@@ -5,6 +5,7 @@
 
 module sram_1p_256x32 (
   input  logic        clk,
+  input  logic        clock_gate_test,
   input  logic        enable,
   input  logic        write,
   input  logic        read,
@@ -32,16 +33,49 @@ module sram_1p_256x32 (
   logic [7:0]  bist_address_q;
   logic        bist_value_q;
   logic [31:0] macro_data;
+  logic        macro_read;
+  logic        read_done;
 
-  // macro input register, no reset
+  // --------------------------------------------------------------------------
+  // Pin registers, no reset
+  // --------------------------------------------------------------------------
+
+  // The macro samples its data pins only with the enables that are
+  // registered beside them, so they load only with those. The address stays
+  // ungated because the tile cache's bank enable holds its tag compare.
+  logic write_clk;
+  logic bist_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (clock_gate_test),
+    .gated_clk   (write_clk)
+  );
+
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (bist_clk)
+  );
+
   always_ff @(posedge clk) begin
-    enable_q       <= enable;
-    write_q        <= write;
-    read_q         <= read;
-    address_q      <= address;
-    write_data_q   <= write_data;
-    write_mask_q   <= write_mask;
-    bist_enable_q  <= bist_enable;
+    enable_q      <= enable;
+    write_q       <= write;
+    read_q        <= read;
+    address_q     <= address;
+    bist_enable_q <= bist_enable;
+  end
+
+  // write data
+  always_ff @(posedge write_clk) begin
+    write_data_q <= write_data;
+    write_mask_q <= write_mask;
+  end
+
+  // BIST access
+  always_ff @(posedge bist_clk) begin
     bist_access_q  <= bist_write | bist_read;
     bist_write_q   <= bist_write;
     bist_read_q    <= bist_read;
@@ -69,8 +103,28 @@ module sram_1p_256x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // read data register
+  // --------------------------------------------------------------------------
+  // Read data register
+  // --------------------------------------------------------------------------
+
+  // The macro's output changes only at an edge that reads, functional or
+  // BIST, so the register loads only after such an edge.
+  logic data_clk;
+
+  assign macro_read = bist_enable_q ? bist_read_q : enable_q & read_q;
+
   always_ff @(posedge clk) begin
+    read_done <= macro_read;
+  end
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (clock_gate_test),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     read_data <= macro_data;
   end
 

@@ -4,7 +4,9 @@
 // ============================================================================
 
 module sram_2p_512x32 (
+  input  logic        clock_gate_test,
   input  logic        clk_a,
+  input  logic        clock_enable_a,
   input  logic        write_a,
   input  logic [8:0]  address_a,
   input  logic [31:0] write_data_a,
@@ -33,19 +35,64 @@ module sram_2p_512x32 (
   logic        bist_value_q;
   logic [31:0] macro_data_a;
   logic [31:0] macro_data_b;
+  logic        read_b_done;
+  logic        bist_read_done;
 
-  // port A input register, no reset
+  // --------------------------------------------------------------------------
+  // Pin registers, no reset
+  // --------------------------------------------------------------------------
+
+  // Port A takes its address and data under clock_enable_a, which must
+  // cover every write_a, because the macro samples them only with a write.
+  logic write_a_clk;
+
+  clock_gate u_write_a_gate (
+    .clk         (clk_a),
+    .enable      (clock_enable_a),
+    .test_enable (clock_gate_test),
+    .gated_clk   (write_a_clk)
+  );
+
   always_ff @(posedge clk_a) begin
-    write_a_q      <= write_a;
+    write_a_q <= write_a;
+  end
+
+  always_ff @(posedge write_a_clk) begin
     address_a_q    <= address_a;
     write_data_a_q <= write_data_a;
   end
 
-  // port B and BIST input register, no reset
+  // Port B takes its address only with a read and the BIST pins only while
+  // this bank is under test, the only times the macro samples them.
+  logic read_b_clk;
+  logic bist_clk;
+
+  clock_gate u_read_b_gate (
+    .clk         (clk_b),
+    .enable      (read_b),
+    .test_enable (clock_gate_test),
+    .gated_clk   (read_b_clk)
+  );
+
+  clock_gate u_bist_gate (
+    .clk         (clk_b),
+    .enable      (bist_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (bist_clk)
+  );
+
   always_ff @(posedge clk_b) begin
-    read_b_q       <= read_b;
-    address_b_q    <= address_b;
-    bist_enable_q  <= bist_enable;
+    read_b_q      <= read_b;
+    bist_enable_q <= bist_enable;
+  end
+
+  // port B address
+  always_ff @(posedge read_b_clk) begin
+    address_b_q <= address_b;
+  end
+
+  // BIST access
+  always_ff @(posedge bist_clk) begin
     bist_access_q  <= bist_write | bist_read;
     bist_write_q   <= bist_write;
     bist_read_q    <= bist_read;
@@ -91,9 +138,40 @@ module sram_2p_512x32 (
     .B_BIST_BM   ({32{1'b0}})
   );
 
-  // read data registers
+  // --------------------------------------------------------------------------
+  // Read data registers
+  // --------------------------------------------------------------------------
+
+  // Port B's output changes only at a read, and port A's only at a BIST read
+  // since its functional port never reads, so each register loads only after
+  // such an edge.
+  logic data_b_clk;
+  logic bist_data_clk;
+
   always_ff @(posedge clk_b) begin
-    read_data_b    <= macro_data_b;
+    read_b_done    <= read_b_q;
+    bist_read_done <= bist_enable_q & bist_read_q;
+  end
+
+  clock_gate u_data_b_gate (
+    .clk         (clk_b),
+    .enable      (read_b_done),
+    .test_enable (clock_gate_test),
+    .gated_clk   (data_b_clk)
+  );
+
+  clock_gate u_bist_data_gate (
+    .clk         (clk_b),
+    .enable      (bist_read_done),
+    .test_enable (clock_gate_test),
+    .gated_clk   (bist_data_clk)
+  );
+
+  always_ff @(posedge data_b_clk) begin
+    read_data_b <= macro_data_b;
+  end
+
+  always_ff @(posedge bist_data_clk) begin
     bist_read_data <= macro_data_a;
   end
 

@@ -6,6 +6,7 @@
 module tile_cache (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clock_gate_test,
 
   input  logic             cache_off,
   input  logic             invalidate_tiles,
@@ -209,14 +210,30 @@ module tile_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (quad_accept & !quad_beat) begin
-      even_row_samples <= quad_data;
-    end
-    if (quad_accept & quad_beat) begin
-      odd_row_samples <= quad_data;
-      quad_address    <= {quad_slot, quad_index};
-    end
+  logic even_clk;
+  logic odd_clk;
+
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (quad_accept & !quad_beat),
+    .test_enable (clock_gate_test),
+    .gated_clk   (even_clk)
+  );
+
+  clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (quad_accept & quad_beat),
+    .test_enable (clock_gate_test),
+    .gated_clk   (odd_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_row_samples <= quad_data;
+  end
+
+  always_ff @(posedge odd_clk) begin
+    odd_row_samples <= quad_data;
+    quad_address    <= {quad_slot, quad_index};
   end
 
   // ==========================================================================
@@ -244,67 +261,71 @@ module tile_cache (
   end
 
   sram_1p_256x32 u_bank_0 (
-    .clk          (clk),
-    .enable       (bank_enable[0]),
-    .write        (quad_write),
-    .read         (bank_read[0]),
-    .address      (bank_address[0]),
-    .write_data   (bank_write_data[0]),
-    .write_mask   ({32{1'b1}}),
-    .read_data    (bank_read_data[0]),
-    .bist_enable  (bist_enable),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address[7:0]),
-    .bist_value   (bist_value)
+    .clk             (clk),
+    .clock_gate_test (clock_gate_test),
+    .enable          (bank_enable[0]),
+    .write           (quad_write),
+    .read            (bank_read[0]),
+    .address         (bank_address[0]),
+    .write_data      (bank_write_data[0]),
+    .write_mask      ({32{1'b1}}),
+    .read_data       (bank_read_data[0]),
+    .bist_enable     (bist_enable),
+    .bist_write      (bist_write),
+    .bist_read       (bist_read),
+    .bist_address    (bist_address[7:0]),
+    .bist_value      (bist_value)
   );
 
   sram_1p_256x32 u_bank_1 (
-    .clk          (clk),
-    .enable       (bank_enable[1]),
-    .write        (quad_write),
-    .read         (bank_read[1]),
-    .address      (bank_address[1]),
-    .write_data   (bank_write_data[1]),
-    .write_mask   ({32{1'b1}}),
-    .read_data    (bank_read_data[1]),
-    .bist_enable  (bist_enable),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address[7:0]),
-    .bist_value   (bist_value)
+    .clk             (clk),
+    .clock_gate_test (clock_gate_test),
+    .enable          (bank_enable[1]),
+    .write           (quad_write),
+    .read            (bank_read[1]),
+    .address         (bank_address[1]),
+    .write_data      (bank_write_data[1]),
+    .write_mask      ({32{1'b1}}),
+    .read_data       (bank_read_data[1]),
+    .bist_enable     (bist_enable),
+    .bist_write      (bist_write),
+    .bist_read       (bist_read),
+    .bist_address    (bist_address[7:0]),
+    .bist_value      (bist_value)
   );
 
   sram_1p_256x32 u_bank_2 (
-    .clk          (clk),
-    .enable       (bank_enable[2]),
-    .write        (quad_write),
-    .read         (bank_read[2]),
-    .address      (bank_address[2]),
-    .write_data   (bank_write_data[2]),
-    .write_mask   ({32{1'b1}}),
-    .read_data    (bank_read_data[2]),
-    .bist_enable  (bist_enable),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address[7:0]),
-    .bist_value   (bist_value)
+    .clk             (clk),
+    .clock_gate_test (clock_gate_test),
+    .enable          (bank_enable[2]),
+    .write           (quad_write),
+    .read            (bank_read[2]),
+    .address         (bank_address[2]),
+    .write_data      (bank_write_data[2]),
+    .write_mask      ({32{1'b1}}),
+    .read_data       (bank_read_data[2]),
+    .bist_enable     (bist_enable),
+    .bist_write      (bist_write),
+    .bist_read       (bist_read),
+    .bist_address    (bist_address[7:0]),
+    .bist_value      (bist_value)
   );
 
   sram_1p_256x32 u_bank_3 (
-    .clk          (clk),
-    .enable       (bank_enable[3]),
-    .write        (quad_write),
-    .read         (bank_read[3]),
-    .address      (bank_address[3]),
-    .write_data   (bank_write_data[3]),
-    .write_mask   ({32{1'b1}}),
-    .read_data    (bank_read_data[3]),
-    .bist_enable  (bist_enable),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address[7:0]),
-    .bist_value   (bist_value)
+    .clk             (clk),
+    .clock_gate_test (clock_gate_test),
+    .enable          (bank_enable[3]),
+    .write           (quad_write),
+    .read            (bank_read[3]),
+    .address         (bank_address[3]),
+    .write_data      (bank_write_data[3]),
+    .write_mask      ({32{1'b1}}),
+    .read_data       (bank_read_data[3]),
+    .bist_enable     (bist_enable),
+    .bist_write      (bist_write),
+    .bist_read       (bist_read),
+    .bist_address    (bist_address[7:0]),
+    .bist_value      (bist_value)
   );
 
   // ==========================================================================
@@ -402,11 +423,12 @@ module tile_cache (
 
   logic       row_end;
   logic [9:0] output_row;
+  logic       slot_clk;
 
   assign row_end     = lookup_done & lookup_row_end;
   assign final_pixel = lookup_valid & lookup_row_end & (output_row == 10'd1023);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       output_row <= '0;
     end else if (frame_start) begin
@@ -434,6 +456,21 @@ module tile_cache (
   assign request          = request_miss | request_prefetch;
   assign request_tile_x   = request_miss ? miss_tile_x : prefetch_tile_x;
   assign request_tile_y   = request_miss ? miss_tile_y : prefetch_tile_y;
+
+  // Tags and the fill request load on request, whose final pixel and clear
+  // terms are too deep for a gate latch. The gate opens on the shallower
+  // request_window and the loads keep their condition.
+  logic request_window;
+  logic request_clk;
+
+  assign request_window = !fill_busy & (miss_pending | (prefetch_want & !cache_off));
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_window),
+    .test_enable (clock_gate_test),
+    .gated_clk   (request_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -463,9 +500,6 @@ module tile_cache (
       fill_busy    <= 1'b0;
       fill_valid   <= 1'b0;
       fill_discard <= 1'b0;
-      fill_slot    <= '0;
-      fill_tile_x  <= '0;
-      fill_tile_y  <= '0;
     end else begin
       if (fill_valid & fill_ready) begin
         fill_valid <= 1'b0;
@@ -480,10 +514,19 @@ module tile_cache (
         fill_busy    <= 1'b1;
         fill_valid   <= 1'b1;
         fill_discard <= 1'b0;
-        fill_slot    <= victim;
-        fill_tile_x  <= request_tile_x;
-        fill_tile_y  <= request_tile_y;
       end
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_slot   <= '0;
+      fill_tile_x <= '0;
+      fill_tile_y <= '0;
+    end else if (request) begin
+      fill_slot   <= victim;
+      fill_tile_x <= request_tile_x;
+      fill_tile_y <= request_tile_y;
     end
   end
 
@@ -541,27 +584,66 @@ module tile_cache (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Slot state and the row count change only on a clear, a fill request or
+  // completion, or a lookup at the row end. Valid tiles also leave on every
+  // lookup with the cache off. The lookup terms are taken ahead of the tag
+  // compare, so both gates open on a superset.
+  logic slot_enable;
+  logic valid_enable;
+  logic valid_clk;
+
+  assign slot_enable  = clear_all | fill_done | request_window | (lookup_valid & lookup_row_end);
+  assign valid_enable = slot_enable | (lookup_valid & cache_off);
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (slot_clk)
+  );
+
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_enable),
+    .test_enable (clock_gate_test),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid       <= '0;
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= valid_next;
+    end
+  end
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       slot_filling     <= '0;
       slot_partial     <= '0;
-      touched_row      <= '0;
       touched_previous <= '0;
-      last_read_slots  <= '0;
     end else begin
-      slot_valid       <= valid_next;
       slot_filling     <= filling_next;
       slot_partial     <= partial_next;
-      touched_row      <= touched_row_next;
       touched_previous <= touched_previous_next;
+    end
+  end
+
+  // The read slots come from the tag compare, which must stay out of any
+  // gate enable, so these two keep the free-running clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      touched_row     <= '0;
+      last_read_slots <= '0;
+    end else begin
+      touched_row <= touched_row_next;
       if (lookup_done) begin
         last_read_slots <= read_slots;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (request) begin
       tag_x[victim] <= request_tile_x;
       tag_y[victim] <= request_tile_y;
@@ -569,10 +651,19 @@ module tile_cache (
   end
 
   // completion order, newer_than[i][j] kept for i < j only
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic order_clk;
+
+  clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (completed),
+    .test_enable (clock_gate_test),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       newer_than <= '0;
-    end else if (completed) begin
+    end else begin
       for (int i = 0; i < SLOTS; i++) begin
         for (int j = i + 1; j < SLOTS; j++) begin
           if (4'(i) == fill_slot) begin

@@ -6,6 +6,7 @@
 module value_ring (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  clock_gate_test,
 
   // locator
   input  logic [3:0]            val_read_valid,
@@ -86,18 +87,26 @@ module value_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (value_write) begin
-      queue_row[queue_tail]    <= value_write_row;
-      queue_column[queue_tail] <= value_write_column;
-      queue_data[queue_tail]   <= value_write_data;
-    end
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (value_write),
+    .test_enable (clock_gate_test),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_row[queue_tail]    <= value_write_row;
+    queue_column[queue_tail] <= value_write_column;
+    queue_data[queue_tail]   <= value_write_data;
   end
 
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
 
+  logic [3:0]       head_wants;
   logic [3:0]       bank_enable;
   logic [3:0]       bank_write;
   logic [3:0][8:0]  bank_address;
@@ -119,10 +128,13 @@ module value_ring (
     return {ring_pair, column_pair};
   endfunction
 
+  // Bank enables and writes open the pin register gates, so they are built
+  // from the head entry's bank directly rather than through queue_pop.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_write[bank]  = queue_pop & (head_bank == bank[1:0]);
-      bank_enable[bank] = val_read_valid[bank] | bank_write[bank];
+      head_wants[bank]  = queue_valid[queue_head] & (head_bank == bank[1:0]);
+      bank_write[bank]  = head_wants[bank] & ~val_read_valid[bank] & ~bist_enable;
+      bank_enable[bank] = val_read_valid[bank] | head_wants[bank];
       if (val_read_valid[bank]) begin
         bank_address[bank] = word_address(val_read_row[bank][5:1], val_read_column[bank][5:1]);
       end else begin
@@ -134,19 +146,20 @@ module value_ring (
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_1p_512x32 u_bank (
-      .clk          (clk),
-      .enable       (bank_enable[bank] & ~bist_enable),
-      .write        (bank_write[bank]),
-      .read         (~bank_write[bank]),
-      .address      (bank_address[bank]),
-      .write_data   ({2'b00, queue_data[queue_head]}),
-      .write_mask   ({32{1'b1}}),
-      .read_data    (bank_word[bank]),
-      .bist_enable  (bist_enable),
-      .bist_write   (bist_write),
-      .bist_read    (bist_read),
-      .bist_address (bist_address),
-      .bist_value   (bist_value)
+      .clk             (clk),
+      .clock_gate_test (clock_gate_test),
+      .enable          (bank_enable[bank] & ~bist_enable),
+      .write           (bank_write[bank]),
+      .read            (~bank_write[bank]),
+      .address         (bank_address[bank]),
+      .write_data      ({2'b00, queue_data[queue_head]}),
+      .write_mask      ({32{1'b1}}),
+      .read_data       (bank_word[bank]),
+      .bist_enable     (bist_enable),
+      .bist_write      (bist_write),
+      .bist_read       (bist_read),
+      .bist_address    (bist_address),
+      .bist_value      (bist_value)
     );
   end
 

@@ -105,6 +105,7 @@ module warp (
     .rst_n                 (rst_n),
     .clock_gate_test       (clock_gate_test),
     .issue                 (lookup_done),
+    .issue_window          (lookup_valid & read_allow),
     .issue_inside          (lookup_inside),
     .issue_sof             (lookup_sof),
     .issue_row_end         (lookup_row_end),

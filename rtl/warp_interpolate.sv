@@ -9,6 +9,7 @@ module warp_interpolate (
   input  logic             clock_gate_test,
 
   input  logic             issue,
+  input  logic             issue_window,
   input  logic             issue_inside,
   input  logic             issue_sof,
   input  logic             issue_row_end,
@@ -33,11 +34,22 @@ module warp_interpolate (
 
   logic       blend_clk;
   logic       blend_enable;
-  logic [2:0] wait_valid;
+  logic       issued;
+  logic [2:1] wait_valid;
   logic       d_valid;
   logic       b1_valid;
 
-  assign blend_enable = issue | (|wait_valid) | d_valid | b1_valid | pixel_valid;
+  // Issue is the tag compare result, which comes too late for a gate latch,
+  // so its flag takes the free-running clock and the gate starts behind it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= 1'b0;
+    end else begin
+      issued <= issue;
+    end
+  end
+
+  assign blend_enable = issued | (|wait_valid) | d_valid | b1_valid | pixel_valid;
 
   clock_gate u_blend_gate (
     .clk         (clk),
@@ -53,7 +65,7 @@ module warp_interpolate (
       b1_valid    <= 1'b0;
       pixel_valid <= 1'b0;
     end else begin
-      wait_valid  <= {wait_valid[1:0], issue};
+      wait_valid  <= {wait_valid[1], issued};
       d_valid     <= wait_valid[2];
       b1_valid    <= d_valid;
       pixel_valid <= b1_valid;
@@ -76,12 +88,28 @@ module warp_interpolate (
   assign row_weight    = issue_row_parity ? 9'd256 - {1'b0, issue_row_fraction} : {1'b0, issue_row_fraction};
 
   // black, markers, weights
-  logic [2:0][21:0] wait_info;
+  logic [21:0] issue_info;
+  logic [21:0] wait_info_1;
+  logic [21:0] wait_info_2;
+
+  // The first stage is read only together with issued. Its gate opens on
+  // issue_window, a superset of issue taken ahead of the tag compare.
+  logic issue_clk;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_window),
+    .test_enable (clock_gate_test),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_info <= {!issue_inside, issue_last, issue_row_end, issue_sof, column_weight, row_weight};
+  end
 
   always_ff @(posedge blend_clk) begin
-    wait_info[0] <= {!issue_inside, issue_last, issue_row_end, issue_sof, column_weight, row_weight};
-    wait_info[1] <= wait_info[0];
-    wait_info[2] <= wait_info[1];
+    wait_info_1 <= issue_info;
+    wait_info_2 <= wait_info_1;
   end
 
   logic       read_black;
@@ -89,10 +117,10 @@ module warp_interpolate (
   logic [8:0] read_column_weight;
   logic [8:0] read_row_weight;
 
-  assign read_black         = wait_info[2][21];
-  assign read_marks         = wait_info[2][20:18];
-  assign read_column_weight = wait_info[2][17:9];
-  assign read_row_weight    = wait_info[2][8:0];
+  assign read_black         = wait_info_2[21];
+  assign read_marks         = wait_info_2[20:18];
+  assign read_column_weight = wait_info_2[17:9];
+  assign read_row_weight    = wait_info_2[8:0];
 
   // ==========================================================================
   // Stage D: corners and differences
@@ -117,9 +145,23 @@ module warp_interpolate (
   logic signed [10:0] d_step_y [3];
   logic signed [11:0] d_twist  [3];
 
+  // Corner terms and weights feed only the blend of an inside pixel, and a
+  // black pixel takes the border color, so they load on a valid inside pixel.
+  logic corner_clk;
+
+  clock_gate u_corner_gate (
+    .clk         (clk),
+    .enable      (wait_valid[2] & !read_black),
+    .test_enable (clock_gate_test),
+    .gated_clk   (corner_clk)
+  );
+
   always_ff @(posedge blend_clk) begin
-    d_black         <= read_black;
-    d_marks         <= read_marks;
+    d_black <= read_black;
+    d_marks <= read_marks;
+  end
+
+  always_ff @(posedge corner_clk) begin
     d_column_weight <= read_column_weight;
     d_row_weight    <= read_row_weight;
     for (int c = 0; c < 3; c++) begin
@@ -150,9 +192,21 @@ module warp_interpolate (
     end
   end
 
+  logic top_clk;
+
+  clock_gate u_top_gate (
+    .clk         (clk),
+    .enable      (d_valid & !d_black),
+    .test_enable (clock_gate_test),
+    .gated_clk   (top_clk)
+  );
+
   always_ff @(posedge blend_clk) begin
-    b1_black      <= d_black;
-    b1_marks      <= d_marks;
+    b1_black <= d_black;
+    b1_marks <= d_marks;
+  end
+
+  always_ff @(posedge top_clk) begin
     b1_row_weight <= d_row_weight;
     for (int c = 0; c < 3; c++) begin
       b1_top[c]  <= top_wide[c][17:0];

@@ -95,8 +95,19 @@ module warp_output (
     end
   end
 
+  // Pop depends on out_ready, which arrives too late for a gate latch, so
+  // the gate opens whenever the buffer holds a pixel and pop stays the load.
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (!buffer_empty),
+    .test_enable (clock_gate_test),
+    .gated_clk   (port_clk)
+  );
+
   // markers reset, so that no control output is unknown after reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_last <= 1'b0;
       out_eol  <= 1'b0;
@@ -106,7 +117,7 @@ module warp_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (pop) begin
       out_data <= entry[read_pointer][29:0];
     end

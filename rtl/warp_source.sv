@@ -124,17 +124,29 @@ module warp_source (
     raster_q_pair <= {1'b0, raster_radius[20:6]} + {1'b0, radius_next[20:6]};
     if (frame_start) begin
       raster_dx     <= EDGE_LOW;
-      raster_dy     <= EDGE_LOW;
       raster_radius <= CORNER_RADIUS;
     end else begin
       if (raster_eol) begin
         raster_dx <= EDGE_LOW;
-        raster_dy <= raster_dy + 11'sd2;
       end else begin
         raster_dx <= raster_dx + 11'sd2;
       end
       raster_radius <= radius_next;
     end
+  end
+
+  // row counter, nested under the raster gate
+  logic raster_row_clk;
+
+  clock_gate u_raster_row_gate (
+    .clk         (raster_clk),
+    .enable      (frame_start | raster_eol),
+    .test_enable (clock_gate_test),
+    .gated_clk   (raster_row_clk)
+  );
+
+  always_ff @(posedge raster_row_clk) begin
+    raster_dy <= frame_start ? EDGE_LOW : raster_dy + 11'sd2;
   end
 
   // ==========================================================================
@@ -272,15 +284,25 @@ module warp_source (
 
   // raster position again, counted at stage 5
   always_ff @(posedge pipe_clk) begin
-    if (p4_marks[0]) begin
+    if (p4_marks[0] | p5_marks[1]) begin
       p5_dx <= EDGE_LOW;
-      p5_dy <= EDGE_LOW;
-    end else if (p5_marks[1]) begin
-      p5_dx <= EDGE_LOW;
-      p5_dy <= p5_dy + 11'sd2;
     end else begin
       p5_dx <= p5_dx + 11'sd2;
     end
+  end
+
+  // row counter, nested under the pipeline gate
+  logic p5_row_clk;
+
+  clock_gate u_p5_row_gate (
+    .clk         (pipe_clk),
+    .enable      (p4_marks[0] | p5_marks[1]),
+    .test_enable (clock_gate_test),
+    .gated_clk   (p5_row_clk)
+  );
+
+  always_ff @(posedge p5_row_clk) begin
+    p5_dy <= p4_marks[0] ? EDGE_LOW : p5_dy + 11'sd2;
   end
 
   // stage 6: saturated to 0 .. 2^23 - 1, offsets from the center in two parts

@@ -10,8 +10,8 @@ LOCKSTEP      = scripts/lockstep.sh
 lockstep:
 	$(LOCKSTEP) $(LOCKSTEP_DIR)/all
 
-# Output port registers that wait for out_ready while the port is empty must differ at the ports in the
-# two runs with a random out_ready, while the bench itself passes them
+# An output port gate that also waits for out_ready leaves the data behind when a pixel is taken into the
+# empty port, which must show at the ports in the two runs with a random out_ready
 LOCKSTEP_FAULT      = tests/cases/lockstep_wrong_enable.patch
 LOCKSTEP_FAULT_RUNS = stream assertion
 LOCKSTEP_FAULT_LOG  = $(LOCKSTEP_DIR)/lockstep_test.log
@@ -22,9 +22,9 @@ lockstep-test:
 	  > $(LOCKSTEP_FAULT_LOG) 2>&1 || { cat $(LOCKSTEP_FAULT_LOG); exit 1; }
 	@cat $(LOCKSTEP_FAULT_LOG)
 	@grep -q "^lockstep: release 3.0 with lockstep_wrong_enable.patch$$" $(LOCKSTEP_FAULT_LOG)
-	@grep -q "LOCKSTEP MISMATCH clk_[a-z]* cycle [0-9]* port out_valid release 3.0 0 release 2.1 1 " $(LOCKSTEP_FAULT_LOG)
+	@grep -q "LOCKSTEP MISMATCH clk_[a-z]* cycle [0-9]* port out_data release 3.0 " $(LOCKSTEP_FAULT_LOG)
 	@for run in $(LOCKSTEP_FAULT_RUNS); do \
-	  grep -Eq "^$$run .* FAIL \([0-9]+ mismatches\)$$" $(LOCKSTEP_FAULT_LOG) || { echo "lockstep-test: $$run did not fail on mismatches alone"; exit 1; }; \
+	  grep -Eq "^$$run .* mismatches [1-9][0-9]* .* FAIL \(.*[0-9]+ mismatches\)$$" $(LOCKSTEP_FAULT_LOG) || { echo "lockstep-test: $$run did not fail on mismatches"; exit 1; }; \
 	done
 	@grep -q "^lockstep: FAIL ($(words $(LOCKSTEP_FAULT_RUNS)) of $(words $(LOCKSTEP_FAULT_RUNS)) runs," $(LOCKSTEP_FAULT_LOG)
-	@echo "lockstep-test: the late output load fails as expected"
+	@echo "lockstep-test: the output gate waiting for out_ready fails as expected"

@@ -97,6 +97,7 @@ module back_end_tb;
   );
 
   tile_cache u_tile_cache (
+    .clock_gate_test  (1'b0),
     .clk              (clk),
     .rst_n            (rst_n),
     .cache_off        (cache_off),

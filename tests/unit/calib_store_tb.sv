@@ -29,6 +29,7 @@ module calib_store_tb;
   logic [3:0]  bist_fail;
 
   calib_store u_dut (
+    .clock_gate_test    (1'b0),
     .clk                (clk),
     .rst_n              (rst_n),
     .cal_reg_request    (cal_reg_request),

@@ -100,19 +100,20 @@ module ctl_tb_tile_group (
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_1p_256x32 u_bank (
-      .clk          (clk),
-      .enable       (1'b0),
-      .write        (1'b0),
-      .read         (1'b0),
-      .address      (8'd0),
-      .write_data   (32'd0),
-      .write_mask   (32'd0),
-      .read_data    (read_data[bank]),
-      .bist_enable  (bist_enable),
-      .bist_write   (bist_write),
-      .bist_read    (bist_read),
-      .bist_address (bist_address[7:0]),
-      .bist_value   (bist_value)
+      .clk             (clk),
+      .clock_gate_test (1'b0),
+      .enable          (1'b0),
+      .write           (1'b0),
+      .read            (1'b0),
+      .address         (8'd0),
+      .write_data      (32'd0),
+      .write_mask      (32'd0),
+      .read_data       (read_data[bank]),
+      .bist_enable     (bist_enable),
+      .bist_write      (bist_write),
+      .bist_read       (bist_read),
+      .bist_address    (bist_address[7:0]),
+      .bist_value      (bist_value)
     );
   end
 
@@ -232,6 +233,7 @@ module ctl_tb;
   logic [15:0] bist_fail;
 
   reg_port u_reg_port (
+    .clock_gate_test    (1'b0),
     .clk_reg            (clk_reg),
     .rst_reg_n          (rst_reg_n),
     .reg_req            (reg_req),
@@ -252,6 +254,7 @@ module ctl_tb;
   );
 
   regs u_regs (
+    .clock_gate_test    (1'b0),
     .clk                (clk_core),
     .rst_n              (rst_core_n),
     .command_valid      (command_valid),
@@ -289,6 +292,7 @@ module ctl_tb;
   );
 
   mbist u_mbist (
+    .clock_gate_test  (1'b0),
     .clk              (clk_core),
     .rst_n            (rst_core_n),
     .start            (bist_start),

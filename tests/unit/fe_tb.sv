@@ -134,6 +134,7 @@ module fe_tb;
   logic        bist_clear   = 1'b0;
 
   sensor_ring u_sensor_ring (
+    .clock_gate_test (1'b0),
     .clk_pix         (clk_pix),
     .rst_pix_n       (rst_pix_n),
     .pix_valid       (pix_valid),
@@ -199,6 +200,7 @@ module fe_tb;
   );
 
   calib_store u_calib_store (
+    .clock_gate_test    (1'b0),
     .clk                (clk_core),
     .rst_n              (rst_core_n),
     .cal_reg_request    (cal_reg_request),
@@ -225,6 +227,7 @@ module fe_tb;
   );
 
   value_ring u_value_ring (
+    .clock_gate_test      (1'b0),
     .clk                  (clk_core),
     .rst_n                (rst_core_n),
     .val_read_valid       (val_read_valid),
