@@ -74,5 +74,30 @@ foreach corner $load_corners {
   report_clock_latency -corner $corner
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+# ----------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------
+
+# Each gate's latch setup at its enable pin, timed against the gate's own early clock
+set gate_report [open $::env(FLOW_DIR)/clock_gate_enables.txt w]
+set gate_worst ""
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/GATE]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  puts $gate_report [format "%-60s setup %8.3f hold %8.3f" [$inst getName] $setup $hold]
+  if {$gate_worst eq "" || $setup < [lindex $gate_worst 1]} {
+    set gate_worst [list [$inst getName] $setup]
+  }
+  incr gate_count
+}
+close $gate_report
+if {$gate_count} {
+  puts [format "stage final: clock gate enables: %d gates, worst setup slack %.3f ns at %s" $gate_count \
+          [lindex $gate_worst 1] [lindex $gate_worst 0]]
+}
+
 report_checks -path_delay max -group_path_count 5 -format summary
 report_checks -path_delay min -group_path_count 5 -format summary

@@ -231,6 +231,7 @@ $(STAMPS)/final: flow-always $(FLOW_DIR)/5_3_repair.odb
 $(FINAL) &: $(STAMPS)/final
 	$(call run_layout,flow/final.tcl,6_final)
 	@grep -E "^stage" $(FLOW_DIR)/6_final.log
+	@grep -q "^stage final: clock gate enables:" $(FLOW_DIR)/6_final.log || { echo "final: no clock gate enable report"; exit 1; }
 
 .PHONY: final
 final: $(FINAL)
