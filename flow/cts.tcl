@@ -305,22 +305,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-set moved 0
-foreach buffer $clock_buffers {
-  if {[drives_registers $buffer]} continue
-  set box [$buffer getBBox]
-  set x [$box xCenter]
-  set y [$box yCenter]
-  foreach strip $pin_strips {
-    lassign $strip x_low y_low x_high y_high edge side
-    if {$x < $x_low || $x >= $x_high || $y < $y_low || $y >= $y_high} continue
-    set height [$box getDY]
-    set new_y [expr {$side > 0 ? $edge : $edge - $height}]
-    $buffer setLocation [$box xMin] $new_y
-    incr moved
-    break
+# Moves each trunk buffer whose middle lies in a strip past the strip's outer edge, rows more rows out
+proc move_trunk_buffers {rows} {
+  global clock_buffers pin_strips
+  set moved 0
+  foreach buffer $clock_buffers {
+    if {[drives_registers $buffer]} continue
+    set box [$buffer getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    foreach strip $pin_strips {
+      lassign $strip x_low y_low x_high y_high edge side
+      if {$x < $x_low || $x >= $x_high || $y < $y_low || $y >= $y_high} continue
+      set height [$box getDY]
+      set new_y [expr {$side > 0 ? $edge + $rows * $height : $edge - ($rows + 1) * $height}]
+      $buffer setLocation [$box xMin] $new_y
+      incr moved
+      break
+    }
   }
+  return $moved
 }
+
+set moved [move_trunk_buffers 0]
 puts "clock tree: $moved trunk buffers moved out of the memories' pin strips"
 
 foreach buffer $clock_buffers {
@@ -350,6 +357,17 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Legalization can push a moved trunk buffer back into a full strip; such buffers go further out
+for {set rows 2} {$rows <= 6} {incr rows 2} {
+  set moved [move_trunk_buffers $rows]
+  if {!$moved} break
+  detailed_placement
+  puts "clock tree: $moved trunk buffers back in a pin strip after legalization, moved $rows rows further out"
+}
+if {[move_trunk_buffers 0]} {
+  fail "trunk buffers remain in the memories' pin strips"
+}
 optimize_mirroring
 if {[catch {check_placement -verbose} result]} {
   fail "placement is not legal: $result"
