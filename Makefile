@@ -18,6 +18,7 @@ include scripts/analysis.mk
 include scripts/checks.mk
 include scripts/lockstep.mk
 include scripts/power.mk
+include tests/mutants/mutants.mk
 
 # ----------------------------------------------------------------------
 # Tests
@@ -25,7 +26,7 @@ include scripts/power.mk
 
 # The project's own checks, then the bench on the RTL through the sign-off command
 .PHONY: test
-test: model-check check-floorplan-test global-route-check-test unit bist-fault
+test: model-check check-floorplan-test global-route-check-test register-activity-test unit bist-fault
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test
 
 # Unit benches of the locator, the back end, the front end and the register block
@@ -54,9 +55,10 @@ early: $(FLOW_DIR)/3_place.def
 # views against the run's timing
 # ----------------------------------------------------------------------
 
-# One sign-off run at a time; the lockstep comparison with release 2.1 runs here and not in CI
+# One sign-off run at a time; the lockstep comparison with release 2.1 and the survivor mutants run here
+# and not in CI
 .PHONY: signoff
-signoff: flow views checks clock-report lockstep
+signoff: flow views checks clock-report lockstep survivor-mutants
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) views-check
 

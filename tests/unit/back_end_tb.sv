@@ -636,6 +636,90 @@ module back_end_tb;
   end
 
   // ==========================================================================
+  // Issue stage gate and stage-6 offsets
+  // ==========================================================================
+
+  // The issue stage's gated clock may pulse only at an edge that finds
+  // lookup_valid and read_allow high. Both come from registers, so the value
+  // taken at the rising edge is the one that the gate's latch holds.
+  logic   pipeline_watch = 1'b0;
+  longint issue_open_cycles;
+  longint issue_closed_cycles;
+  longint issue_gate_errors;
+  logic   issue_window_at_edge = 1'b0;
+  logic   issue_pulsed = 1'b0;
+
+  always @(posedge clk) begin
+    issue_window_at_edge = lookup_valid & read_allow;
+  end
+
+  always @(posedge u_warp.u_interpolate.issue_clk) begin
+    issue_pulsed = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && pipeline_watch) begin
+      if (issue_pulsed && !issue_window_at_edge) begin
+        issue_gate_errors++;
+        if (issue_gate_errors <= 5) begin
+          $display("ERROR cycle %0d: issue stage clock pulse without lookup_valid and read_allow", cycle);
+        end
+      end
+      if (issue_window_at_edge) begin
+        issue_open_cycles++;
+      end else begin
+        issue_closed_cycles++;
+      end
+    end
+    issue_pulsed = 1'b0;
+  end
+
+  // At each load of stage 6 the high part times 2^12 plus the low part must
+  // equal dx (or dy) times the saturated scale that the stage took. The
+  // expected sums are taken at the falling edge before the load.
+  longint           offset_checks;
+  longint           offset_errors;
+  logic      [34:0] offset_u_expected;
+  logic      [34:0] offset_v_expected;
+  logic             offset_loaded = 1'b0;
+
+  function automatic logic [34:0] offset_parts (input logic [21:0] high, input logic [22:0] low);
+    return {high[21], high, 12'h000} + {{12{low[22]}}, low};
+  endfunction
+
+  always @(posedge u_warp.u_source.pipe_clk) begin
+    offset_loaded = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    logic signed [10:0] dx;
+    logic signed [10:0] dy;
+    logic signed [34:0] scale;
+    logic signed [34:0] u_parts;
+    logic signed [34:0] v_parts;
+    if (offset_loaded && rst_n && pipeline_watch) begin
+      u_parts = offset_parts(u_warp.u_source.p6_offset_u_high, u_warp.u_source.p6_offset_u_low);
+      v_parts = offset_parts(u_warp.u_source.p6_offset_v_high, u_warp.u_source.p6_offset_v_low);
+      offset_checks++;
+      if (u_parts != offset_u_expected || v_parts != offset_v_expected) begin
+        offset_errors++;
+        if (offset_errors <= 5) begin
+          $display("ERROR cycle %0d: stage-6 offsets %h and %h, expected %h and %h", cycle, u_parts, v_parts,
+                   offset_u_expected, offset_v_expected);
+        end
+      end
+    end
+    offset_loaded = 1'b0;
+    dx    = u_warp.u_source.p5_dx;
+    dy    = u_warp.u_source.p5_dy;
+    scale = $signed({12'd0, u_warp.u_source.scale});
+    u_parts = dx * scale;
+    v_parts = dy * scale;
+    offset_u_expected = u_parts;
+    offset_v_expected = v_parts;
+  end
+
+  // ==========================================================================
   // Test sequence
   // ==========================================================================
 
@@ -732,6 +816,39 @@ module back_end_tb;
       failed++;
       $display("TEST %s FAILED (%0d errors)", name, errors - errors_before);
     end
+  endtask
+
+  // issue stage gate and stage-6 offsets over a frame with random back-pressure
+  task automatic test_issue_gate ();
+    int errors_before;
+    begin_test(errors_before);
+    reset_units();
+    set_reference_lens();
+    issue_open_cycles   = 0;
+    issue_closed_cycles = 0;
+    issue_gate_errors   = 0;
+    offset_checks       = 0;
+    offset_errors       = 0;
+    ready_mode     = 1;
+    pipeline_watch = 1'b1;
+    run_frames(1);
+    pipeline_watch = 1'b0;
+    ready_mode     = 0;
+    $display("INFO issue gate: %0d cycles open, %0d closed; %0d stage-6 loads checked", issue_open_cycles,
+             issue_closed_cycles, offset_checks);
+    if (issue_gate_errors != 0) begin
+      fail($sformatf("%0d issue stage clock pulses without lookup_valid and read_allow", issue_gate_errors));
+    end
+    if ((issue_open_cycles < 100000) || (issue_closed_cycles < 100000)) begin
+      fail("too few open or closed cycles of the issue gate");
+    end
+    if (offset_errors != 0) begin
+      fail($sformatf("%0d stage-6 loads whose offset parts do not add up", offset_errors));
+    end
+    if (offset_checks < 100000) begin
+      fail("too few stage-6 loads checked");
+    end
+    finish_test("issue_gate_and_offsets", errors_before);
   endtask
 
   function automatic bit wanted (input string name);
@@ -1071,6 +1188,9 @@ module back_end_tb;
     end
     if (wanted("bist")) begin
       test_bist();
+    end
+    if (wanted("issue_gate")) begin
+      test_issue_gate();
     end
 
     $finish;

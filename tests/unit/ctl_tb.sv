@@ -132,6 +132,103 @@ module ctl_tb_tile_group (
 endmodule
 
 // ============================================================================
+// March C- order on an engine's operation bus
+// ============================================================================
+
+// Sampled on the falling edge. A group's march starts in the cycle after
+// bist_clear and issues one operation a cycle, 10 a word; outside a march
+// the bus issues no read or write and bist_value stays low.
+module ctl_tb_march_check (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [3:0] bist_enable,
+  input  logic       bist_write,
+  input  logic       bist_read,
+  input  logic [8:0] bist_address,
+  input  logic       bist_value,
+  input  logic       bist_clear,
+  output int         marches,
+  output int         errors
+);
+
+  int group = 0;
+  int depth = 512;
+  int step  = -1;
+
+  initial begin
+    marches = 0;
+    errors  = 0;
+  end
+
+  // {write, read, value, address} of operation k: up w0, up r0 w1,
+  // up r1 w0, down r0 w1, down r1 w0, up r0
+  function automatic logic [11:0] operation(input int words, input int k);
+    int element;
+    int position;
+    int address;
+    if (k < words) begin
+      return {3'b100, 9'(k)};
+    end
+    k -= words;
+    if (k >= 8 * words) begin
+      return {3'b010, 9'(k - 8 * words)};
+    end
+    element  = 1 + k / (2 * words);
+    position = (k % (2 * words)) / 2;
+    address  = (element <= 2) ? position : words - 1 - position;
+    if (k % 2 == 0) begin
+      return {2'b01, element == 2 || element == 4, 9'(address)};
+    end
+    return {2'b10, element == 1 || element == 3, 9'(address)};
+  endfunction
+
+  task automatic report(input string what);
+    errors++;
+    if (errors <= 5) begin
+      $display("FAIL %0t ns: %m: %s", $time, what);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    logic [11:0] expected;
+    logic [11:0] seen;
+    seen = {bist_write, bist_read, bist_value, bist_address};
+    if (!rst_n) begin
+      step = -1;
+    end else if (step >= 0) begin
+      expected = operation(depth, step);
+      if (seen != expected || bist_enable != 4'b0001 << group || bist_clear) begin
+        report($sformatf("group %0d operation %0d: bus %h, enable %b, expected %h", group, step, seen, bist_enable, expected));
+      end
+      step++;
+      if (step == 10 * depth) begin
+        step = -1;
+        marches++;
+      end
+    end else begin
+      if (bist_write || bist_read || bist_value) begin
+        report($sformatf("bus %h outside a march", seen));
+      end
+      if (bist_clear) begin
+        group = -1;
+        for (int g = 0; g < 4; g++) begin
+          if (bist_enable == 4'b0001 << g) begin
+            group = g;
+          end
+        end
+        if (group < 0) begin
+          report($sformatf("bist_clear with enable %b", bist_enable));
+          group = 0;
+        end
+        depth = (group == 3) ? 256 : 512;
+        step  = 0;
+      end
+    end
+  end
+
+endmodule
+
+// ============================================================================
 // Testbench
 // ============================================================================
 
@@ -367,6 +464,123 @@ module ctl_tb;
       overlap_errors <= overlap_errors + 1;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Operation order of both engines
+  // --------------------------------------------------------------------------
+
+  int march_count;
+  int march_errors;
+
+  ctl_tb_march_check u_march_check (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_address (bist_address),
+    .bist_value   (bist_value),
+    .bist_clear   (bist_clear),
+    .marches      (march_count),
+    .errors       (march_errors)
+  );
+
+  // --------------------------------------------------------------------------
+  // Second engine, started by the testbench
+  // --------------------------------------------------------------------------
+
+  // The register block sends bist_start only to an idle engine. This engine
+  // takes its start from the testbench, so that a start can arrive in every
+  // other state, and its fail flags from a fixed pattern.
+  logic        direct_start = 1'b0;
+  logic [15:0] direct_fail = 16'h0420;
+  logic [3:0]  direct_enable;
+  logic        direct_write;
+  logic        direct_read;
+  logic [8:0]  direct_address;
+  logic        direct_value;
+  logic        direct_clear;
+  logic        direct_busy;
+  logic        direct_done;
+  logic [15:0] direct_pass;
+  logic [15:0] direct_fail_result;
+  logic        direct_invalidate;
+
+  mbist u_direct_mbist (
+    .clock_gate_test  (1'b0),
+    .clk              (clk_core),
+    .rst_n            (rst_core_n),
+    .start            (direct_start),
+    .bist_enable      (direct_enable),
+    .bist_write       (direct_write),
+    .bist_read        (direct_read),
+    .bist_address     (direct_address),
+    .bist_value       (direct_value),
+    .bist_clear       (direct_clear),
+    .bist_fail        (direct_fail),
+    .bist_busy        (direct_busy),
+    .bist_done        (direct_done),
+    .macro_pass       (direct_pass),
+    .macro_fail       (direct_fail_result),
+    .invalidate_tiles (direct_invalidate)
+  );
+
+  int direct_march_count;
+  int direct_march_errors;
+
+  ctl_tb_march_check u_direct_march_check (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .bist_enable  (direct_enable),
+    .bist_write   (direct_write),
+    .bist_read    (direct_read),
+    .bist_address (direct_address),
+    .bist_value   (direct_value),
+    .bist_clear   (direct_clear),
+    .marches      (direct_march_count),
+    .errors       (direct_march_errors)
+  );
+
+  int   direct_busy_cycles = 0;
+  int   direct_runs = 0;
+  logic direct_busy_seen = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (direct_busy) begin
+      direct_busy_cycles++;
+    end
+    if (direct_busy && !direct_busy_seen) begin
+      direct_runs++;
+    end
+    direct_busy_seen = direct_busy;
+  end
+
+  // engine states: 0 IDLE, 1 CLEAR, 2 MARCH, 3 DRAIN, 4 FINISH
+  task automatic direct_start_in(input int state, input int group, input int drain_left);
+    int cycles;
+    cycles = 0;
+    while (!(int'(u_direct_mbist.state) == state && int'(u_direct_mbist.group) == group
+             && (state != 3 || int'(u_direct_mbist.drain_count) == drain_left)) && cycles < 40000) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    check(cycles < 40000, $sformatf("second engine reaches state %0d in group %0d", state, group));
+    direct_start = 1'b1;
+    @(negedge clk_core);
+    direct_start = 1'b0;
+  endtask
+
+  task automatic direct_run_end(input string what);
+    int cycles;
+    cycles = 0;
+    while (!direct_done && cycles < 40000) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    check(direct_done && !direct_busy, $sformatf("%s: second engine ends", what));
+    check(direct_pass == ~16'h0420 && direct_fail_result == 16'h0420,
+          $sformatf("%s: pass %h, fail %h, expected %h and %h", what, direct_pass, direct_fail_result, ~16'h0420, 16'h0420));
+  endtask
 
   // --------------------------------------------------------------------------
   // Calibration stand-in: accepts a held request once, answers after a delay
@@ -775,6 +989,50 @@ module ctl_tb;
     expect_register(14'h0008, 32'd32640, "LENS_CU reset again");
     check(lens_k1 == 24'hFD_1EB8, "lens_k1 output reset");
     check(!run, "run clear after the core reset");
+
+    // second engine: a plain run, then one with a start in each state after
+    // IDLE, which must be ignored and leave result and length unchanged
+    begin
+      int plain_cycles;
+      int plain_runs;
+      direct_busy_cycles = 0;
+      direct_runs        = 0;
+      @(negedge clk_core);
+      direct_start = 1'b1;
+      @(negedge clk_core);
+      direct_start = 1'b0;
+      direct_run_end("plain run");
+      plain_cycles = direct_busy_cycles;
+      plain_runs   = direct_runs;
+      // busy through CLEAR, the march and 16 drain cycles of each group, and FINISH
+      check(plain_runs == 1 && plain_cycles == 3 * (5120 + 17) + 2560 + 17 + 1,
+            $sformatf("plain run: %0d runs, %0d busy cycles", plain_runs, plain_cycles));
+
+      direct_busy_cycles = 0;
+      direct_runs        = 0;
+      @(negedge clk_core);
+      direct_start = 1'b1;
+      @(negedge clk_core);
+      direct_start = 1'b0;
+      direct_start_in(1, 0, 0);
+      direct_start_in(2, 1, 0);
+      direct_start_in(3, 1, 15);
+      direct_start_in(3, 2, 0);
+      direct_start_in(1, 3, 0);
+      direct_start_in(2, 3, 0);
+      // the group count has wrapped to 0 by FINISH
+      direct_start_in(4, 0, 0);
+      direct_run_end("run with starts outside IDLE");
+      check(direct_runs == 1 && direct_busy_cycles == plain_cycles,
+            $sformatf("starts outside IDLE: %0d runs, %0d busy cycles against %0d", direct_runs, direct_busy_cycles, plain_cycles));
+      repeat (5) @(negedge clk_core);
+      check(!direct_busy && direct_done, "second engine idle after the run");
+    end
+
+    check(march_count == 12 && march_errors == 0,
+          $sformatf("March C- order of the register-started engine: %0d marches, %0d errors", march_count, march_errors));
+    check(direct_march_count == 8 && direct_march_errors == 0,
+          $sformatf("March C- order of the second engine: %0d marches, %0d errors", direct_march_count, direct_march_errors));
 
     check(ack_in_reset == 0, "no acknowledge while a side is in reset");
 

@@ -281,6 +281,41 @@ module fe_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Sensor ring write enables
+  // --------------------------------------------------------------------------
+
+  // A bank's macro sees its write enable only in the pixel cycle after the
+  // ring wrote that bank, and never through dropped lines, columns past 511
+  // or idle cycles. The enable is taken at the rising edge, since a pixel
+  // reset can clear it in the middle of a cycle.
+  int ring_enable_errors = 0;
+  int ring_writes        = 0;
+  int ring_quiet_cycles  = 0;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_ring_enable
+    logic written = 1'b0;
+
+    always @(posedge clk_pix) begin
+      written = u_sensor_ring.bank_write[bank];
+    end
+
+    always @(negedge clk_pix) begin
+      if (u_sensor_ring.g_bank[bank].u_bank.u_macro.A_MEN != written) begin
+        ring_enable_errors++;
+        if (ring_enable_errors <= 5) begin
+          $display("FAIL bank %0d write enable %b after bank_write %b at %0t", bank,
+                   u_sensor_ring.g_bank[bank].u_bank.u_macro.A_MEN, written, $time);
+        end
+      end
+      if (written) begin
+        ring_writes++;
+      end else begin
+        ring_quiet_cycles++;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Reference data
   // --------------------------------------------------------------------------
 
@@ -910,6 +945,44 @@ module fe_tb;
       check(window_busy == 1'b0 && rows_complete == 7'd64, $sformatf("window ends at a reset %0d cycles after a grant", delay));
       pulse_frame_done;
     end
+    // Core reset while the sampler works on a group: registers that are read
+    // only after a load must still be clear right after the reset.
+    gap_percent = 10;
+    fork
+      begin
+        for (int y = 0; y <= 39; y++) begin
+          send_line(0, y, y == 0, 1'b0);
+        end
+      end
+      begin
+        int cycles;
+        logic [3:0] column_before;
+        logic       pick_before;
+        cycles = 0;
+        do begin
+          @(negedge clk_core);
+          cycles++;
+        end while (!(u_sampler.pick_valid && u_sampler.group_column != 4'd0) && cycles < 200000);
+        column_before = u_sampler.group_column;
+        pick_before   = u_sampler.pick_valid;
+        core_reset_in_n = 1'b0;
+        #1;
+        check(pick_before && column_before != 4'd0, "sampler busy on a group when the core reset comes");
+        check(!u_sampler.pick_valid, "pick_valid clear right after the core reset");
+        check(u_sampler.group_column == 4'd0, "group_column clear right after the core reset");
+        repeat (60) @(posedge clk_core);
+        core_reset_in_n = 1'b1;
+      end
+    join
+    repeat (100) @(posedge clk_core);
+    pix_reset_in_n = 1'b0;
+    repeat (50) @(posedge clk_core);
+    pix_reset_in_n = 1'b1;
+    repeat (20) @(posedge clk_core);
+
+    check(ring_enable_errors == 0 && ring_writes > 100000 && ring_quiet_cycles > 100000,
+          $sformatf("ring write enables follow the writes: %0d errors, %0d writes, %0d quiet bank cycles",
+                    ring_enable_errors, ring_writes, ring_quiet_cycles));
     check(early_rows == 0, "no row complete before its last line");
 
     $display("  longest sampling of one line: %0d core cycles", visit_cycles_most);

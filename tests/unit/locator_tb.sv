@@ -653,6 +653,36 @@ module locator_tb;
     repeat (3) @(posedge clk);
     run_fill(9, 13, 2, low_row(13), "after reset");
 
+    // Core reset with a sample in the blend's color stage. The pipeline clock
+    // stops in reset, so only the reset itself can clear the stage's flag.
+    @(posedge clk);
+    #1;
+    base_row    = 7'(low_row(13));
+    fill_valid  = 1'b1;
+    fill_tile_x = 5'd9;
+    fill_tile_y = 5'd13;
+    fill_slot   = 4'd2;
+    begin
+      int cycles;
+      cycles = 0;
+      while (!dut.u_blend.color_valid && cycles < 5000) begin
+        @(posedge clk);
+        #1;
+        cycles++;
+      end
+      check(dut.u_blend.color_valid, "a sample reaches the color stage before the reset");
+      rst_n = 1'b0;
+      #1;
+      check(!dut.u_blend.color_valid, "color_valid clear right after the reset");
+      repeat (4) @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      repeat (3) @(posedge clk);
+      #1;
+      check(!dut.u_blend.color_valid, "color_valid still clear before the next fill");
+    end
+    run_fill(9, 13, 2, low_row(13), "after a reset in the color stage");
+
     // span rule: base_row above the lowest rows of the tile, and far below
     block_percent = 5;
     ready_percent = 90;
