@@ -58,7 +58,7 @@ early: $(FLOW_DIR)/3_place.def
 # One sign-off run at a time; the lockstep comparison with release 2.1 and the survivor mutants run here
 # and not in CI
 .PHONY: signoff
-signoff: flow views checks clock-report lockstep survivor-mutants
+signoff: flow views checks clock-report lockstep survivor-mutants frame-power
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) views-check
 
