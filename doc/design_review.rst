@@ -261,3 +261,45 @@ cover each case (run records, Release 2.1).
           ``run`` was set and cleared with no window,              frame); the bench leaves that state by    state and leaves it by a core reset.
           which cannot happen with ``run`` clear.                  a core reset.
    =====  ============================================  =========  ========================================  ============================================
+
+5. Release 3.0
+==============
+
+Release 3.0 gates the clocks of the register groups that hold their value, on a new layout of release 2.1's
+function (Dewarper Specification, section 17). The plan was reviewed before the RTL changed. The table
+lists the faults found, the fixes and the runs and checks that cover each case (run records, Release 3.0).
+
+.. table:: Faults of the release 3.0 plan and their coverage
+
+   =====  ============================================  =========  ========================================  ============================================
+   No.    Failing case                                  Severity   Fix                                       Covered by
+   =====  ============================================  =========  ========================================  ============================================
+   P1     The BIST engine gated by its own busy flag    serious    The engine's gate opens on the start      The locked bench's ``bist``, ``frame``,
+          loses every start, since ``bist_start`` is               pulse, busy and ``invalidate_tiles``      ``ignored`` and ``bist_status`` runs on the
+          a one-cycle pulse taken in IDLE; ``busy OR               (``u_mbist.u_engine_gate``), the whole    RTL and the final netlist; the lockstep
+          start`` still leaves ``invalidate_tiles``                load condition of its registers.          comparison with release 2.1 (0
+          set and hangs the next frame.                                                                      mismatches); ``make bist-fault`` and
+                                                                                                             ``make bist-fault-final``.
+   P2     An enable taken from the stage before the     serious    ``u_warp.u_source.head``,                 The locked bench's frame CRCs and pixel
+          tag compare breaks registers that load on                ``u_tile_cache.last_read_slots`` and the  counts, and the lockstep comparison on all
+          its result: ``head`` would take the spare                other groups that load on the compare     12 runs (0 mismatches in 7.97 M core
+          pixel on a miss, and ``last_read_slots``                 keep their multiplexers ungated; the      cycles).
+          would clear on every stall.                              interpolator's blend gate takes a
+                                                                   registered copy of the issue instead of
+                                                                   the compare result.
+   P3     Coverage at release 2.0's figures fails by    minor      No uncovered line or branch beyond        The sign-off's coverage (release 2.0's 13
+          construction, since every gated load drops               release 2.0's list; survivors compared    points, 98.73 % lines and 97.87 %
+          covered branch arms; the mutant draw                     by list, each examined and given a        branches); its mutants and ``make
+          changes too.                                             better test.                              survivor-mutants`` (run records, Release
+                                                                                                             3.0, section 3).
+   P4     A gated group of 9 or 10 flops can be left    minor      The tree stage buffers every gated net    The tree stage's count (no such net in run
+          without a tree, so its gate drives more                  above the fan-out limit of 8 that the     K1, the builder buffered every one); the
+          loads than the fan-out limit of 8.                       builder leaves unbuffered.                sign-off's electrical and clocks checks.
+   P5     Release 3.0 would read release 2.1's ``ID``.  minor      ``ID`` reads 0x4457_0003; the lockstep    The locked bench's ``ID`` reads; the
+                                                                   comparison excepts ``ID`` read data.      lockstep's ID exceptions (31 in 12 runs).
+   P6     The power workload's memory additions         serious    Each port's addition is its              Run A2 (release 2.0 measured again, 154.61
+          covered only the structurally idle ports,                full-activity power times its measured    mW, drop 0.680 %) and release 3.0's
+          so 124.7 mW was a lower bound on the power               idle share in the power window (60.96     sign-off run; the goal on the instances'
+          virus and the drop was judged below its                  mW in all); the power target is set on    own power.
+          current.                                                 the instances' own power.
+   =====  ============================================  =========  ========================================  ============================================

@@ -1336,54 +1336,44 @@ measure's scatter between two layouts of the same scripts (``runs/11_clock_sprea
 12.4 Idle memory ports
 ----------------------
 
-The power workload cannot keep every memory port busy, so the sign-off power adds, for each macro, the
-power of the port activity that the function can never use. Each figure is the access energy of the
-port's clock pin in the typical corner Liberty (``typ_1p20V_25C``, the ``rise_power`` of the clock pin
-for a read alone or a write alone) times the port's clock, times the idle share of its cycles. The
-figures are estimates from typical Liberty and do not count address and data pin power.
+The requirements' power virus keeps every memory busy in every cycle, and the power workload cannot: the
+function leaves some ports idle by its structure, and the workload leaves more idle between the
+locator's fills and the warp's tiles. The sign-off power therefore adds, for each macro, the power of
+its ports at full activity in the cycles of the power window that leave them idle. Each figure is the
+access energy of the port's clock pin in the typical corner Liberty (``typ_1p20V_25C``, the
+``rise_power`` of the clock pin for a read alone or a write alone) times the port's clock, times the
+port's idle share, one less its measured access share in the power window (``make register-activity``,
+mean over the macros of a kind). The figures are estimates from typical Liberty and do not count address
+and data pin power.
 
-The idle shares follow from the banking and the access pattern of each memory.
+.. table:: Idle port power per macro, typical corner (run A1's access shares)
 
-* Sensor ring, port A. A pixel writes one bank, and the four banks take a line's pixels by column
-  parity and alternate lines by line parity, so each bank is written in at most a quarter of the
-  ``clk_pix`` cycles. Three quarters of the writes at 74.25 MHz are added.
-* Sensor ring, port B. The sampler reads one core's footprint at a time, one word a bank, which keeps
-  each bank's read port busy in under 2 % of the ``clk_core`` cycles. A full read every cycle at
-  120 MHz is added.
-* Calibration store. Each locator step reads all four banks, one step a cycle, so the read port can be
-  busy in every cycle and nothing is added.
-* Core values ring. The locator reads the three corners of a sample's triangle from three of the four
-  banks, so each bank is read in at most three quarters of the cycles. A quarter of the reads at
-  120 MHz is added.
-* Tile cache. The warp reads the four samples of a bilinear footprint from the four banks, one pixel a
-  cycle, so the port can be busy in every cycle and nothing is added.
+   ===============================  ====  ======  ===========  =========  =========  ======  ==========
+   Macro                            Port  Access  Energy (pJ)  Clock      Full (mW)  Idle    Added (mW)
+   ===============================  ====  ======  ===========  =========  =========  ======  ==========
+   RM_IHPSG13_2P_512x32_c2_bm_bist  A     write   42.32        74.25 MHz  3.14       0.7500  2.36
+   RM_IHPSG13_2P_512x32_c2_bm_bist  B     read    36.01        120 MHz    4.32       0.9902  4.28
+   RM_IHPSG13_1P_512x64_c2_bm_bist  A     read    68.90        120 MHz    8.27       0.4249  3.51
+   RM_IHPSG13_1P_512x32_c2_bm_bist  A     read    36.01        120 MHz    4.32       0.6831  2.95
+   RM_IHPSG13_1P_256x32_c2_bm_bist  A     read    26.01        120 MHz    3.12       0.6858  2.14
+   ===============================  ====  ======  ===========  =========  =========  ======  ==========
 
-The energies and the added power per macro are listed below.
-
-.. table:: Idle port power per macro, typical corner
-
-   ===============================  ====  ======  ===========  =========  ============  =========  ============
-   Macro                            Port  Access  Energy (pJ)  Clock      Full (mW)     Idle       Added (mW)
-   ===============================  ====  ======  ===========  =========  ============  =========  ============
-   RM_IHPSG13_2P_512x32_c2_bm_bist  A     write   42.32        74.25 MHz  3.14          3/4        2.36
-   RM_IHPSG13_2P_512x32_c2_bm_bist  B     read    36.01        120 MHz    4.32          all        4.32
-   RM_IHPSG13_1P_512x64_c2_bm_bist  A     read    68.90        120 MHz    8.27          none       0
-   RM_IHPSG13_1P_512x32_c2_bm_bist  A     read    36.01        120 MHz    4.32          1/4        1.08
-   RM_IHPSG13_1P_256x32_c2_bm_bist  A     read    26.01        120 MHz    3.12          none       0
-   ===============================  ====  ======  ===========  =========  ============  =========  ============
-
-The sign-off power settings therefore add 6.68 mW to each sensor ring macro and 1.08 mW to each core
-values macro, 31.0 mW over the block. The workload's own activity (``+test=virus``) is not subtracted
-from these shares: where it leaves a port idle for longer than the structure demands, for example
-between locator fills, that time is not added, and the total is a lower bound on the full-activity
-power.
+The sign-off power settings add 6.64 mW to each sensor ring macro, 3.51 mW to each calibration macro,
+2.95 mW to each core values macro and 2.14 mW to each tile macro, 60.96 mW over the block. Releases 1.1 to
+2.1 added only the structurally idle share (31.0 mW: sensor ring 6.68 mW and core values 1.08 mW a macro)
+and counted the calibration and tile ports as busy, so their power figures were lower bounds on the
+power virus. Release 2.0's layout measured with the new additions (run A2) draws 154.61 mW with a static
+drop of 0.680 % on the worse rail, against the 124.69 mW and 0.581 % of its release. The instances' own
+power, the figure less the additions, is the same in both (93.65 mW), and release 3.0's power target is
+set on it.
 
 13. Freeze
 ==========
 
-From release 2.0 the RTL is frozen at the commit that applied release 1.2.1's patches to ``rtl/``
-(section 15.1), and the rule below holds for it as it held for the first freeze. The outline stays that
-of commit ``a3cabc9``.
+Release 3.0 lifted the freeze for its clock gates, with run A1's analysis as the reason for each change
+(section 17.2), and set it again at commit ``003c21d``, which ends that work. Release 2.0's freeze was at
+the commit that applied release 1.2.1's patches to ``rtl/`` (section 15.1). The rule below holds for each
+freeze as it held for the first. The outline stays that of commit ``a3cabc9``.
 
 The RTL was first frozen at commit ``a7fbb35``, and the layout outline at commit ``a3cabc9`` (section 11.1). After
 the freeze the RTL changes only for a reason given by a report, a review or a failing test: a finding in
@@ -1807,8 +1797,9 @@ sampler's window state and the metal revision (Dewarper Interface, sections 4.2,
 - ``STATUS`` bit 11 reads ``window_busy``.
 - ``ID`` reads 0x4457_0002. Bits 15:0 are the revision.
 
-The change is held as patches in ``eco/bist_status/`` (RTL, bench, the register block's unit bench and
-design description), which make applies to a copy under ``build/``. The unit bench drives ``frame_busy`` and
+At release 2.1's commit ``fbedaf4`` the change is held as patches in ``eco/bist_status/`` (RTL, bench,
+the register block's unit bench and design description), which make applies to a copy under
+``build/``; release 3.0 carries them as ordinary source. The unit bench drives ``frame_busy`` and
 ``window_busy`` itself and writes ``bist_start`` under every combination of the refusal conditions; through
 the ports, ``run`` set before the write is the only refusal condition in one cycle between back-to-back
 frames, which no bench run reaches. The patched RTL is resynthesized with the released script as the
@@ -1864,3 +1855,167 @@ check steps then run on that layout. ``signoff/dewarp_bist_status.toml`` holds t
 limits, to release 2.0's final layout by its ``[frozen]`` table (base layers, placement, clock tree, pins,
 pin order, outline, and the power grid's TopVia1 and TopMetal1), and to release 2.0's setup and hold less
 20 ps (+0.450 and +0.139 ns).
+
+17. Release 3.0
+===============
+
+17.1 Power recovery
+-------------------
+
+Release 3.0 is a new layout, on every mask, of release 2.1's function, with clock gates on the register
+groups that hold their value. Release 2.0 clocked 5,105 of its 8,954 RTL flops through 14 gates, and the
+kit's scan flop takes about 0.021 pJ on its clock pin in every cycle whether or not its value changes.
+Release 2.1's patches are ordinary source, ``ID`` reads 0x4457_0003, and the ports behave as release
+2.1's in every cycle. The testbench and its cases are those of the sign-off lock. The outline, pins,
+macro placement, power grid, supply taps and spare-island rule are release 2.0's.
+
+17.2 Analysis
+-------------
+
+Run A1 measured release 2.0's layout before the RTL changed (run records, Release 3.0, section 1): power
+by unit and class on the power workload and on a reference frame window of 50 us from the second complete
+output row, the hold share of each of 894 register groups in both windows, each memory port's access
+share, the hold buffers and the clock trees. Registers drew 41.3 mW of the power workload's 93.6 mW of
+instances' own power and 42.7 of the frame window's 102.4 mW, and 7,473 flops lay in groups of 8 bits or
+more that held their value in a third of the frame window's cycles or more. Those groups are gated.
+
+17.3 Clock gates
+----------------
+
+Each gate is an instance of ``clock_gate`` (``sg13g2_slgcp_1``) in the RTL, with ``test_mode OR scan_en``
+as its test enable, so the netlist holds the same gates as the RTL and every flop still shifts and
+captures. The rules are these:
+
+- A gate's enable is its group's whole load condition or a superset of it. Where it is exactly the load
+  condition the hold multiplexer is removed; otherwise it stays.
+- The BIST engine's gate opens on the start pulse, ``bist_busy`` and ``invalidate_tiles``, so that it
+  takes the one-cycle start and both invalidate cycles.
+- Registers that load on the tile cache's tag compare result (``u_warp.u_source.head``,
+  ``u_tile_cache.last_read_slots`` and their like) keep their multiplexers and stay ungated, since no
+  earlier superset of their condition closes in a measured cycle. The interpolator's blend gate takes a
+  registered copy of the issue instead of the compare result.
+- A pipeline register that loaded in every cycle takes its stage's valid as enable where every reader
+  uses it only with that valid. The memory wrappers' pin registers load with the access enables, and
+  each read data register with a registered read strobe, since the macro's output changes only after a
+  read.
+- Gates under the locator's, sampler's and warp's coarse gates take the coarse gated clock, so that a
+  flop is stopped whenever any gate on its path is.
+- Enables come from registers or from a few gates after them; the worst enable setup slack is listed by
+  the final stage (section 17.5).
+
+The table lists the gates by group, with the share of clock edges at which the flops behind each gate
+are stopped in the power window and the frame window (``make register-activity``), and the groups of 8
+bits or more left ungated. A share of 1.00 marks a group whose load condition never arose in the window.
+
+.. table:: Clock gates of release 3.0 (stopped shares of run K3's RTL)
+
+   ============================================  =====  =======================================  =====  =====  ========
+   Gate or group                                 Flops  Enable                                   Power  Frame  Hold mux
+   ============================================  =====  =======================================  =====  =====  ========
+   u_locator.g_walk[*].u_walk_gate x8            176    waiting | (decide_valid & decide_ste ..  0.92   0.91   kept
+   u_locator.u_pending_gate                      8      waiting | decide_valid | (issue_free ..  0.37   0.28   kept
+   u_locator.u_issue_gate                        58     issue_free & (walk_pending != 0 | de ..  0.39   0.30   kept
+   u_locator.u_read_first_gate                   22     issue_fire                               0.44   0.35   none
+   u_locator.u_read_second_gate                  22     read_valid[1]                            0.44   0.35   none
+   u_locator.u_read_third_gate                   64     read_valid[2]                            0.44   0.35   none
+   u_locator.u_edge_gate                         282    read_valid[3]                            0.44   0.35   none
+   u_locator.u_product_gate                      288    edge_valid                               0.44   0.35   none
+   u_locator.u_decide_gate                       154    product_valid                            0.44   0.35   none
+   u_locator.u_valid_gate                        17     decide_valid | record_valid | fetch_ ..  0.36   0.27   none
+   u_locator.u_record_gate                       87     decide_valid                             0.44   0.35   none
+   u_locator.u_fetch_first_gate                  12     fetch_valid[0] != 0                      0.58   0.50   none
+   u_locator.u_fetch_second_gate                 12     fetch_valid[1] != 0                      0.58   0.50   none
+   u_locator.u_fetch_third_gate                  48     fetch_valid[2] != 0                      0.58   0.50   none
+   u_locator.u_blend.u_area_gate                 77     record_valid                             0.58   0.50   none
+   u_locator.u_blend.u_color_gate                124    quotient_valid                           0.58   0.50   none
+   u_locator.u_blend.u_product_gate              168    color_valid                              0.58   0.50   none
+   u_locator.u_quads...u_sample_gate x32         960    write_valid & write_pair == p & writ ..  0.99   0.98   removed
+   u_locator.u_quads.u_written_gate              32     waiting | write_valid | (load & seco ..  0.54   0.45   kept
+   u_locator.u_quads.u_sent_gate                 12     waiting | (load & second_pending)        0.89   0.87   kept
+   u_locator.u_quads.u_beat_gate                 69     load & (second_pending | found)          0.79   0.75   removed
+   u_calib_store.u_register_gate                 45     register_start                           1.00   1.00   removed
+   u_calib_store.u_sampler_gate                  10     sampler_start                            0.98   0.98   removed
+   u_calib_store.u_register_read_gate            32     register_stage[3]                        1.00   1.00   removed
+   u_calib_store.g_bank[*].u_access_gate         44     enable (bank_enable & ~bist_enable)      0.42   0.34   none
+   u_calib_store.g_bank[*].u_write_gate          512    write (register_owner & register_wri ..  1.00   1.00   none
+   u_calib_store.g_bank[*].u_bist_gate           52     bist_enable                              1.00   1.00   none
+   u_calib_store.g_bank[*].u_data_gate           256    read_done (flop: bist_enable_q ? bis ..  0.42   0.34   none
+   u_value_ring.u_queue_gate                     168    value_write                              0.98   0.97   removed
+   u_value_ring.g_bank[*].u_access_gate          44     enable ((val_read_valid | head_wants ..  0.68   0.62   none
+   u_value_ring.g_bank[*].u_write_gate           120    write (head_wants & ~val_read_valid ..   1.00   0.99   none
+   u_value_ring.g_bank[*].u_bist_gate            52     bist_enable                              1.00   1.00   none
+   u_value_ring.g_bank[*].u_data_gate            128    read_done (registered read strobe)       0.69   0.63   none
+   u_sensor_ring.u_line_gate                     9      valid_q & (sof_q | eol_q) (clk_pix)      1.00   1.00   removed
+   u_sensor_ring.g_bank[*].u_write_a_gate        156    clock_enable_a = bank_slot (valid_q ..   0.75   0.75   none
+   u_sensor_ring.g_bank[*].u_read_b_gate         36     read_b (pixel_read & ~bist_enable)       0.99   0.99   none
+   u_sensor_ring.g_bank[*].u_bist_gate           52     bist_enable                              1.00   1.00   none
+   u_sensor_ring.g_bank[*].u_data_b_gate         128    read_b_done (flop of read_b_q)           0.99   0.99   none
+   u_sensor_ring.g_bank[*].u_bist_data_gate      128    bist_read_done (flop of bist_enable_ ..  1.00   1.00   none
+   u_tile_cache.u_bank_*.u_write_gate            120    write (quad_write flop)                  0.90   0.88   none
+   u_tile_cache.u_bank_*.u_bist_gate             48     bist_enable                              1.00   1.00   none
+   u_tile_cache.u_bank_*.u_data_gate             128    read_done (registered read strobe)       0.79   0.53   none
+   u_tile_cache.u_bank_*.address_q               32     none                                     -      -      none
+   u_value_ring.row_present_delay                12     none                                     -      -      kept
+   u_tile_cache.u_request_gate                   174    request_window = !fill_busy & (miss_ ..  0.99   0.99   kept
+   u_tile_cache.u_order_gate                     120    completed = fill_done & !fill_discard    0.99   0.99   removed
+   u_tile_cache.u_even_gate                      60     quad_accept & !quad_beat                 0.90   0.88   removed
+   u_tile_cache.u_odd_gate                       68     quad_accept & quad_beat                  0.90   0.88   removed
+   u_tile_cache.u_slot_gate                      58     clear_all | fill_done | request_wind ..  0.99   0.98   kept
+   u_tile_cache.u_valid_gate                     16     slot_enable | lookup_valid & cache_off   0.00   0.98   kept
+   u_tile_cache.last_read_slots                  16     none                                     -      -      kept
+   u_tile_cache.touched_row                      16     none                                     -      -      kept
+   u_tile_cache.prefetch_tile_x prefetch_tile_y  10     none                                     -      -      kept
+   u_tile_cache.miss_tile_x miss_tile_y          10     none                                     -      -      none
+   u_warp.u_source.u_raster_row_gate             11     frame_start | raster_eol (with coars ..  1.00   1.00   removed
+   u_warp.u_source.u_p5_row_gate                 11     p4_marks[0] | p5_marks[1] (with coar ..  1.00   1.00   removed
+   u_warp.u_output.u_port_gate                   33     !buffer_empty (fill_level != 0)          0.79   0.53   kept
+   u_warp.u_interpolate.u_corner_gate            150    wait_valid[2] & !read_black              0.79   0.53   none
+   u_warp.u_interpolate.u_top_gate               120    d_valid & !d_black                       0.79   0.53   none
+   u_warp.u_interpolate.u_issue_gate             22     issue_window = lookup_valid & read_a ..  0.00   0.00   none
+   u_warp.u_interpolate.u_blend_gate             90     issued | wait_valid | d_valid | b1_v ..  0.76   0.47   none
+   u_warp.u_source.head                          36     none                                     -      -      kept
+   u_warp.u_source.spare                         36     none                                     -      -      kept
+   u_warp.u_source.u_pipe_gate                   22     pipe_enable                              0.79   0.53   none
+   u_regs.u_config_gate                          136    (command_valid & command_write) | ~r ..  1.00   1.00   kept
+   u_regs.u_frame_count_gate                     32     frame_done                               1.00   1.00   removed
+   u_regs.u_response_gate                        32     command_valid | (cal_reg_request & c ..  1.00   1.00   removed
+   u_reg_port.u_read_data_gate                   32     request_level & acknowledge_seen         1.00   1.00   removed
+   u_reg_port.u_command_gate                     47     request_seen & ~acknowledge_level & ..   1.00   1.00   removed
+   u_reg_port.u_response_gate                    32     response_valid & waiting                 1.00   1.00   removed
+   u_mbist.u_engine_gate                         74     start | bist_busy | invalidate_tiles     1.00   1.00   kept
+   u_sampler.u_line_gate                         27     window_start | advance                   1.00   1.00   removed
+   u_sampler.u_entry_gate                        128    fetch_capture                            0.98   0.98   removed
+   u_sampler.u_core_gate                         157    stage_valid[4]                           0.98   0.97   removed
+   u_sampler.u_stage_gate                        153    ((state == S_VISIT) & group_valid) | ..  0.87   0.83   none
+   u_sampler.u_pick_gate                         80     core_phase != 0                          0.94   0.92   none
+   u_sampler.u_mix_gate                          64     pick_valid                               0.94   0.92   none
+   u_sampler.u_row_gate                          65     mix_valid                                0.94   0.92   none
+   u_sampler.u_mixed_gate                        48     row_valid                                0.94   0.92   none
+   u_sampler.u_gain_gate                         70     mixed_valid                              0.94   0.92   none
+   u_sampler.u_output_gate                       62     gain_valid                               0.94   0.92   none
+   u_reg_port.address_in                         14     none                                     -      -      none
+   u_reg_port.write_data_in                      32     none                                     -      -      none
+   ============================================  =====  =======================================  =====  =====  ========
+
+The groups without a gate of their own load on the tag compare (``head``, ``spare``, ``last_read_slots``,
+``touched_row``, ``prefetch_tile_x`` and ``_y``), load in every cycle with a condition too deep for an
+enable (the tile banks' address registers, whose bank enable holds the compare, and the value ring's
+``row_present_delay``), or sample the register port's pins in every ``clk_reg`` cycle as crossing sources
+(``address_in``, ``write_data_in``). The locator's divider stages (84 bits and more, holding in 0.23 to
+0.35 of the frame window) stay behind the locator's coarse gate alone. The interpolator's issue gate
+(22 flops) was open in every measured cycle and saves nothing; it exists because the blend gate may not
+take the compare result.
+
+17.4 Layout
+-----------
+
+The clock tree stage places each gate at the middle of its flops before the tree is built, and builds a
+tree of its own for any gated net that the builder leaves above the fan-out limit of 8 (none in release
+3.0's layout). Trunk buffers keep out of the memories' pin strips as in release 1.1; where legalization
+pushes one back into a full strip it is moved further out and legalized again. The margins follow the
+release's goals and the flow's agreement with the sign-off (within 10 ps in run N9): setup 0.43 ns before
+routing (the goal of 0.250 ns and the 0.18 ns that routing took in run N2) and 0.33 ns on the routed
+wires, routed hold 0.08 ns (the goal of 0.050 ns, the 10 ps agreement and the 15 ps that routing the
+hold cells took back in release 2.0). A routed-repair stage (``flow/routed_repair.tcl``) first downsizes
+the cells of paths with more than 0.40 ns of setup slack, the goal and a guard of 0.15 ns, then repairs
+design rules, setup and hold as before, routes the changed nets and reports the timing.

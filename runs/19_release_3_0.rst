@@ -107,3 +107,80 @@ released figures.
    Static drop, worse rail     0.581 %         0.680 %
                                (6.97 mV)       (8.16 mV)
    ==========================  ==============  ==============
+
+2. Clock gates and layouts (runs R0, K1 to K3)
+==============================================
+
+Run R0 took release 2.1's RTL through release 3.0's flow (gate placement, the routed-repair stage with
+downsizing, and the lower margins) before any gate was added. It routed with no marker and drew 124.48 mW
+on the power workload with release 2.0's additions, against S33's 124.69 mW: the margins and the
+downsizing alone recovered 0.2 mW and 18,900 um2 of cell area.
+
+Commit ``003c21d`` added 157 gates to the RTL (171 with release 2.0's 14), chosen from run A1's table
+(Dewarper Specification, section 17.3). Run K1 was its first layout, and its sign-off checks of power,
+slack, clocks and electrical passed. Its final netlist on the reference frame (``make frame-power``)
+drew 74.90 mW. K2 added the final stage's report of each gate's enable slack and left the layout as it
+was. ``make check-trunk-final`` then failed on K2: one trunk buffer of the tile cache's gated trees had been
+legalized 3.83 um into sensor ring bank 1's pin strip. K3 moves such buffers further out after
+legalization (56 of them two rows, one four rows) and passes.
+
+.. table:: Layouts of release 3.0 against release 2.0
+
+   ===============================  ===========  ===========  ===========  ===========
+   Figure                           S33 (2.0)    R0           K1           K3
+   ===============================  ===========  ===========  ===========  ===========
+   Logic cells after synthesis      53,139       53,013       50,543       50,543
+   Clock gates                      14           14           171          171
+   Setup slack, flow (ns)           +0.474       +0.338       +0.503       +0.349
+   Hold slack, flow (ns)            +0.159       +0.123       +0.092       +0.104
+   Worst gate enable setup (ns)     -            -            -            +0.439
+   Design area (um2)                2,988,547    2,969,646    2,963,136    2,962,958
+   Power workload, own (mW)         93.65        93.44        64.91        see S36
+   Reference frame, own (mW)        102.37       -            74.90        see S36
+   ===============================  ===========  ===========  ===========  ===========
+
+K1's power workload figure is the sign-off's (``--only power``, 125.87 mW less the 60.96 mW of additions),
+and ``make frame-power`` gave the same 64.91 mW on it. Registers fell from 41.29 to 19.72 mW, clock trees
+from 13.15 to 8.44 mW and logic from 9.02 to 7.43 mW; the memories' own power fell by 0.9 mW, since their
+address and data pins now hold between accesses.
+
+3. Coverage and surviving mutants (runs C1, C2 and B9)
+======================================================
+
+Run C1 (``signoff run --only lock,design,bench,mutants,coverage`` on the gated RTL) passed both checks but
+listed two uncovered branch arms beyond release 2.0's 13 points: the saturation arms of the locator's
+position clip. Behind its stage gate the clip is evaluated only on valid positions, which never saturate
+in the bench; release 2.0 reached those arms only with the values of idle cycles. Evaluating the clip as a
+continuous assignment, as release 2.0 did in effect, gives the same netlist and the same coverage as
+release 2.0 (run C2: 98.73 % lines, 97.87 % branches, the same 13 points). Note that the saturation is
+still exercised by no valid position in the bench.
+
+The mutation check drew 30 mutants over all modules and 20 in control logic and caught 26 of 30 (86.7 %)
+and 15 of 20 (75 %), at its bars. Seven survivors are those of every earlier release (other numbers, same
+faults); two are new with the gates: the issue stage's gate enable held open (14) and a sensor ring bank's
+write enable stuck at 1 (16). Run B9 (``make survivor-mutants``) planted each survivor by hand in the RTL
+and ran the unit bench that now checks it. The table lists them.
+
+.. table:: Surviving mutants and their tests (run B9)
+
+   ======  =========================================  =============================  ==========================================  ======
+   Mutant  Fault                                      At the ports                   Test added                                  Caught
+   ======  =========================================  =============================  ==========================================  ======
+   6       ``p6_offset_u_low[4]`` stuck at 1          never (bits 11:0 are dropped)  stage-6 offset sum against dx times scale   yes
+   14      issue stage gate enable held open          never (extra loads unread)     gated clock pulses only with the issue      yes
+                                                                                     window, 100 k open and closed cycles
+   16      sensor ring bank 1 write enable stuck at   not shown by any bench run;    each bank's ``A_MEN`` against its write     yes
+           1                                          possibly after an overrun      the cycle before
+   26      ``group_column`` without reset             never (read only after load)   value right after a core reset              yes
+   93      ``pick_valid`` without reset               never (cleared by the edges    value right after a core reset              yes
+                                                      that release the reset)
+   98      ``color_valid`` without reset              inside the locator only        value after reset and before the next fill  yes
+   101     a start clears ``macro_pass``              only with a start during BIST,  engine restarted in every state             yes
+                                                      which the registers refuse
+   104     March C- never reads                       only with a faulty macro       cycle-by-cycle March C- checker             yes
+   106     data pin toggles outside the march         never (no access is made)      idle bus held low outside a march           yes
+   ======  =========================================  =============================  ==========================================  ======
+
+Each of the nine fails its unit bench (9 of 9, 11.5 minutes), and ``make survivor-mutants-test`` shows a
+comment-only patch reported as not caught. Mutants 6 and 106 are caught only by checks of internal detail
+that no port depends on, and mutant 16's reach at the ports was reasoned, not simulated.

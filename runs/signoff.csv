@@ -2,35 +2,20 @@ name,figure,value
 dewarp,bench_frame_cycles,2.45046e+06
 dewarp,bench_virus_end_ns,968488
 dewarp,bench_virus_start_ns,918488
-dewarp,cell_area_um2,1.2687e+06
+dewarp,cell_area_um2,1.23506e+06
 dewarp,core_area_um2,5.07798e+06
 dewarp,die_area_um2,5.27753e+06
 dewarp,excepted_endpoints,968
 dewarp,exceptions,18
-dewarp,hold_slack_ns,0.158739
+dewarp,hold_slack_ns,0.098517
+dewarp,instance_power_mw,64.2484
 dewarp,max_delays_ns,8.333
 dewarp,period_ns,8.333
-dewarp,power_mw,124.689
-dewarp,setup_slack_ns,0.470437
-dewarp,synth_cells,55926
-dewarp,timed_endpoints,87146
-dewarp,wire_length_um,5.13037e+06
-dewarp_bist_status,bench_frame_cycles,2.45046e+06
-dewarp_bist_status,bench_virus_end_ns,968488
-dewarp_bist_status,bench_virus_start_ns,918488
-dewarp_bist_status,cell_area_um2,1.2687e+06
-dewarp_bist_status,core_area_um2,5.07798e+06
-dewarp_bist_status,die_area_um2,5.27753e+06
-dewarp_bist_status,excepted_endpoints,968
-dewarp_bist_status,exceptions,18
-dewarp_bist_status,hold_slack_ns,0.158739
-dewarp_bist_status,max_delays_ns,8.333
-dewarp_bist_status,period_ns,8.333
-dewarp_bist_status,power_mw,124.694
-dewarp_bist_status,setup_slack_ns,0.474305
-dewarp_bist_status,synth_cells,55964
-dewarp_bist_status,timed_endpoints,87150
-dewarp_bist_status,wire_length_um,5.13201e+06
+dewarp,power_mw,125.208
+dewarp,setup_slack_ns,0.459036
+dewarp,synth_cells,52812
+dewarp,timed_endpoints,88042
+dewarp,wire_length_um,5.03819e+06
 dewarp_surround,bench_frame_cycles,2.45046e+06
 dewarp_surround,bench_virus_end_ns,968488
 dewarp_surround,bench_virus_start_ns,918488

@@ -58,11 +58,13 @@ before the unit bench.
 | Coverage, mutants | release 2.0's or better | 98.69 % lines, 97.87 % branches; mutants 93 %, 75 % (equal) | S29 |
 | Hand-off views | built, views check passes | abstract, ports and models pass; all 12 netlist pairs within 1 ps of S29 (timed in OpenSTA) | `make eco-views-check` |
 
-Release 2.0 stays buildable from this tree, since its sources, scripts and configuration are unchanged:
-`make flow views checks` and `signoff run signoff/dewarp.toml` rebuild and sign off release 2.0's layout
-(`build/flow/`), and `make signoff` does that, then goes on to release 2.1 (`make eco-signoff`, in
-`build/eco/bist_status/`). Release 2.0 is also rebuilt at its own commit `c3a9924`. Its figures are those
-below.
+Releases 2.0 and 2.1 are rebuilt at their own commits, each from an empty `build/`: at `c3a9924`, `make flow
+views checks` and `signoff run signoff/dewarp.toml` rebuild and sign off release 2.0; at `fbedaf4` the same
+commands rebuild release 2.0, and `make eco-signoff` then release 2.1 (in `build/eco/bist_status/`). The
+sign-off lock now holds release 3.0's bench (`ID` 0x4457_0003), so at those commits the lock item fails,
+since their `tb/` differs from the lock, and `make signoff` stops after release 2.0's sign-off run; every
+other check runs as at the release. These rebuilds have not been run since the lock changed. Release 2.0's
+figures are those below.
 
 What stays open in release 2.1: no bench run tells hand-made mutant 07 (the refusal without `run` set
 before the write) apart at the ports, since that term alone decides only in the one cycle between
@@ -77,6 +79,11 @@ release 1.2.1's ECO are now ordinary source in `rtl/`, `model/`, `tb/` and `test
 freeze moved to that commit. It adds 124 islands of spare cells for later metal-only changes, and a flow
 whose routed stages time the layout on the parasitics that the sign-off reads (Dewarper Specification,
 section 15; Design Review, section 3, cases S1 to S4; run records in `runs/17_release_2_0.rst`).
+
+The power figures of release 2.0 below count release 2.0's memory additions (31.0 mW), which covered only
+the structurally idle ports. With the additions measured for release 3.0 (Dewarper Specification, section
+12.4), run A2 reads release 2.0's layout at 154.61 mW with a static drop of 0.680 % (8.16 mV) on the worse
+rail; the instances' own power stays 93.65 mW.
 
 Release 2.0 is commit `c3a9924`; its layout is that of run N9 (commit `4286f17`), which the later
 commits leave unchanged. Run N9, the whole sign-off run of `signoff/dewarp.toml` with `--record` on that
@@ -427,7 +434,7 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 
 | Command | What it does |
 |---|---|
-| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check and of the global route overflow check, the unit benches, the self-test against stuck cells, `signoff run --only lock,design,bench,mutants,coverage`, and the patched design and bench of release 2.1 (`--only design,bench`); the test command of CI |
+| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check, of the global route overflow check and of the register activity tables, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage`; the test command of CI |
 | `make ci-flow` | synthesis through placement with scan and spare islands, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan, scan and spare check, and that check failing on the placed DEF without island 0 (`check-spares-test`) |
 | `make check-spares-final`, `make check-trunk-final` | the final layout against the spares' reach, share, wholeness and outputs, and its clock trees against the memories' 60 um pin strips (no trunk cell in one); `make check-trunk-test` shows the second failing with a trunk buffer moved into a strip |
 | `make equivalence` | the placed netlist proved equal to the RTL at every output and macro pin, and every register's next state proved against the word-level netlist of synthesis; `EQUIV_NETLIST=build/flow/6_final.v` proves the final netlist, and `make equivalence-test` shows both jobs failing on a faulty product register |
@@ -440,14 +447,14 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 | `make clock-density` | the clock tree's power in 20 um bins over the die and along each memory's pin side, from the final DEF and the last sign-off run |
 | `make run-pictures` | the layout picture and the drop maps into `runs/`, from a sign-off run's folder (`SIGNOFF_RUN_DIR`) and a final DEF (`FINAL_DEF`); `make ir-maps-test` shows the maps failing on bad input |
 | `make ir-maps`, `make virus-activity` | the drop map of each rail, and the units' power, the occupancy of the locator and sampler and the toggle rates of the arithmetic's operands on the power workload, from the last whole sign-off run, and `python3 scripts/ir_hotspots.py` names the drop's hot spots; `make virus-activity-test` shows the second failing on activity without the divisor |
-| `make signoff` | `make flow`, the views, the project's checks, the whole `signoff run`, then the views check against that run, then the same for release 2.1 (`make eco-signoff`) |
-| `make eco-src`, `make eco-synth` | release 2.1's patched copy of the sources under `build/eco/bist_status/src` and its resynthesis with the released script |
-| `make eco-patch`, `make eco-route`, `make eco-gds` | release 2.1's plan (tapped nets by function, islands by place, simulated against the change), the spare cells connected on release 2.0's final database, the changed nets routed with every other wire held, and the release's final and GDS steps on that layout |
-| `make eco-early` | the sign-off's equiv and frozen checks and `make equivalence` on the patched, unrouted netlist |
-| `make eco-checks`, `make eco-equivalence`, `make eco-views-check` | scan flush, self-test with stuck cells and four-state runs on the ECO's final netlist (four-state and the register block's unit bench also on the patched RTL), its register-by-register proof, and its views against its sign-off run |
-| `make eco-unit` | the register block's unit bench on release 2.1's patched copy: every `bist_start` refusal condition alone and together (in `make test`) |
-| `make eco-gds-layers`, `make gds-layers-test` | release 2.0's and 2.1's GDS compared layer by layer, failing on any change outside Metal1 to Metal5 and Via1 to Via4; the test moves one cell of release 2.0's GDS and sees it fail |
-| `make eco-hand-mutants` | the 26 hand-made mutants of the new logic, each run by the bench's register runs and the register block's unit bench |
+| `make signoff` | `make flow`, the views, the project's checks, the lockstep comparison, the survivor mutants and the frame power, the whole `signoff run`, then the views check against that run |
+| `make register-activity` | every register group's hold share, every clock gate's stopped share and every memory port's access share in the power window and in the reference frame's window, by RTL simulation under the bench (`build/analysis/`); `make register-activity-test` shows the tables refusing bad counts |
+| `make power-table`, `make frame-power` | power by unit and class from a sign-off run's instance power (`POWER_SIGNOFF_DIR`), with the memory additions apart, and the final layout's power on the reference frame (and the power workload with `POWER_WORKLOADS="frame virus"`) by gate-level simulation and OpenSTA at the typical corner; `make power-table-test` shows bad tables refused |
+| `make macro-power` | the memory additions of the power workload from typical Liberty and the measured access shares; `make macro-power-test` shows a view without read energy and a port without a share refused |
+| `make lockstep` | release 2.1's RTL (from its commit) beside the working RTL under all 12 bench runs, every output port compared at every clock edge, `ID` read data excepted; `make lockstep-test` shows a wrong gate enable failing |
+| `make survivor-mutants` | the sign-off's surviving mutants planted by hand, each failing its unit bench; `make survivor-mutants-test` shows a harmless patch reported as not caught |
+
+The ECO targets of release 2.1 (`make eco-*`) are those of commit `fbedaf4`.
 
 `build/` may be a link to a folder outside the checkout; every result is rebuilt from committed files.
 
