@@ -567,3 +567,13 @@ release 2.0. What changes is seen by software alone (Dewarper Interface, section
 
 Software reads bits 15:0 of ``ID`` to tell the metal revision, and starts the self-test as section 8.1
 describes.
+
+14. Release 3.0
+===============
+
+Release 3.0 is a new mask set with release 2.1's function: the ports, pins, memories, modes, clocks,
+register map and frame time are release 2.1's, and ``ID`` reads 0x4457_0003. Clock gates stop most
+registers in the cycles that they hold, so the block draws 64.25 mW of its own on the power workload
+(release 2.0: 93.65 mW) and 74.03 mW on the reference frame (102.37 mW), typical corner. The sign-off's
+power figure now counts every memory busy in every cycle (125.21 mW with the memory additions, static
+drop 0.542 %), and the hand-off views carry release 3.0's timing. The twelve supply taps are unchanged.

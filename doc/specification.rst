@@ -2019,3 +2019,101 @@ wires, routed hold 0.08 ns (the goal of 0.050 ns, the 10 ps agreement and the 15
 hold cells took back in release 2.0). A routed-repair stage (``flow/routed_repair.tcl``) first downsizes
 the cells of paths with more than 0.40 ns of setup slack, the goal and a guard of 0.15 ns, then repairs
 design rules, setup and hold as before, routes the changed nets and reports the timing.
+
+17.5 Results
+------------
+
+Release 3.0's layout is that of run K5, and run S37 is its whole sign-off run. The gates stop the flops
+behind them in most cycles of both windows. The table gives the share of each unit's flops behind a gate
+and their mean stopped share, against release 2.1's RTL (``make register-activity``).
+
+.. table:: Clock gating by unit (release 2.1's RTL against release 3.0's)
+
+   =================  ======  ==============  ==============  ==============  ==============
+   Unit               Flops   Gated, 2.1      Gated, 3.0      Stopped, power  Stopped, frame
+   =================  ======  ==============  ==============  ==============  ==============
+   ``u_locator``      3,122   0.993           0.993           0.236 / 0.638   0.129 / 0.582
+   ``u_warp``         1,317   0.894           0.919           0.838 / 0.836   0.643 / 0.658
+   ``u_calib_store``  983     0               0.967           - / 0.818       - / 0.792
+   ``u_sampler``      968     0.854           0.882           0.000 / 0.943   0.000 / 0.924
+   ``u_tile_cache``   913     0               0.867           - / 0.910       - / 0.881
+   ``u_sensor_ring``  634     0               0.803           - / 0.920       - / 0.921
+   ``u_value_ring``   569     0               0.900           - / 0.887       - / 0.863
+   ``u_regs``         208     0               0.962           - / 1.000       - / 1.000
+   ``u_reg_port``     168     0               0.661           - / 1.000       - / 1.000
+   ``u_mbist``        74      0               1.000           - / 1.000       - / 1.000
+   Block              8,974   0.570           0.926           0.337 / 0.794   0.227 / 0.738
+   =================  ======  ==============  ==============  ==============  ==============
+
+The stopped shares are release 2.1's and release 3.0's, in that order; release 2.1's RTL has 8,954 flops
+in the same count. The instances' own power by class, typical corner, is given below for release 2.0
+(run A1) and release 3.0 (run S37 on the power workload, ``make frame-power`` on run K5's layout for the
+reference frame), without the memory additions.
+
+.. table:: Instances' own power by class in mW
+
+   ================  ==========  ==========  ==========  ==========
+   Class             Power, 2.0  Power, 3.0  Frame, 2.0  Frame, 3.0
+   ================  ==========  ==========  ==========  ==========
+   Memories          30.19       29.33       36.64       36.33
+   Registers         41.29       19.72       42.75       21.31
+   Clock trees       13.15       7.83        14.14       8.63
+   Logic             8.17        7.24        8.43        7.57
+   Hold buffers      0.85        0.14        0.41        0.19
+   Total             93.65       64.25       102.37      74.03
+   ================  ==========  ==========  ==========  ==========
+
+The same by unit follows. The calibration store, value ring and tile cache keep most of their power in the
+memories, and the locator in the registers of its busy stages.
+
+.. table:: Instances' own power by unit in mW
+
+   =================================  ==========  ==========  ==========  ==========
+   Unit                               Power, 2.0  Power, 3.0  Frame, 2.0  Frame, 3.0
+   =================================  ==========  ==========  ==========  ==========
+   ``u_locator``                      23.45       16.95       25.06       17.89
+   ``u_calib_store``                  27.05       22.50       29.62       25.18
+   ``u_tile_cache``                   10.39       5.68        13.60       9.03
+   ``u_value_ring``                   9.89        6.59        11.02       7.67
+   ``u_sensor_ring``                  7.66        3.05        4.86        2.25
+   ``u_warp``                         3.52        3.28        6.23        5.76
+   ``u_sampler``                      5.55        1.45        5.92        1.58
+   Registers, port, BIST engine       2.42        0.23        2.42        0.23
+   Clock trunk                        2.06        2.45        2.06        2.45
+   Spares and top                     1.68        2.07        1.59        1.99
+   Total                              93.65       64.25       102.37      74.03
+   =================================  ==========  ==========  ==========  ==========
+
+With the memory additions of section 12.4 (60.96 mW) the power workload reads 125.21 mW, and the static
+drop is 0.542 % (6.50 mV) on the worse rail, against 154.61 mW and 0.680 % for release 2.0 measured the
+same way (run A2). The largest hot-spot excess is 0.75 mV (``VDD``, above the register port), and the
+clock trees' peak along the memories' pin sides is 36.9 mW/mm2, against 49.3 mW/mm2 in release 2.0.
+``clk_core``'s tree has 2,011 buffers and 165 gates, with its sinks 14 to 18 levels below the port, and
+draws 7.48 mW of the power workload; release 2.0's had 1,547 buffers and 14 gates at 12 to 14 levels and
+drew 12.66 mW. The 6,416 hold buffers draw 0.14 mW, against 7,296 and 0.85 mW.
+
+The table compares the cells and areas. Synthesis gave 2,596 fewer logic cells, most of them hold multiplexers, and
+the layout 3,375 placed cells, most of them hold buffers.
+
+.. table:: Cells and area (runs S33 and S37)
+
+   ========================================  ============  ============
+   Figure                                    Release 2.0   Release 3.0
+   ========================================  ============  ============
+   Cells after synthesis                     55,926        52,812
+   Logic cells after synthesis               53,139        50,543
+   Placed cells                              74,635        71,260
+   Placed cells without spares               72,775        69,310
+   Spare islands, cells                      124, 1,860    130, 1,950
+   Cell area (um2)                           1,268,703     1,235,058
+   Cell area without spares (um2)            1,233,602     1,198,258
+   Utilization                               58.9 %        58.2 %
+   ========================================  ============  ============
+
+Setup slack is +0.459 ns and hold slack +0.099 ns at their worst mode and corner (the functional mode at
+the slow corner, and scan shift and capture at the fast corner), against goals of +0.250 and +0.050 ns,
+and the flow's final timer agrees with the sign-off within 1 ps in every mode and corner. The worst setup
+slack at a gate's enable is +1.428 ns (``u_calib_store.g_bank[0].u_bank.u_access_gate``); the final stage
+lists every gate's in ``build/flow/clock_gate_enables.txt``. The frame time stays 2,450,463 cycles, and the
+lockstep comparison finds the ports equal to release 2.1's in every cycle of the 12 bench runs, ``ID``
+read data apart. What stays open is listed in the README and the run records (Release 3.0).

@@ -184,3 +184,50 @@ and ran the unit bench that now checks it. The table lists them.
 Each of the nine fails its unit bench (9 of 9, 11.5 minutes), and ``make survivor-mutants-test`` shows a
 comment-only patch reported as not caught. Mutants 6 and 106 are caught only by checks of internal detail
 that no port depends on, and mutant 16's reach at the ports was reasoned, not simulated.
+
+4. Sign-off runs (S36 and S37)
+==============================
+
+Run S36 took K3's layout through the whole sign-off with ``--record``. Every check passed but the faults:
+the clean run of the floorplan fault, ``make check-floorplan`` on the placed DEF, failed because three
+placed cells lay 150 to 201 um from the nearest spare island. The spare sites had been chosen 5 um inside
+the reach, and release 3.0's placement moved cells up to 7 um after that. Run K4 chose them 10 um inside
+and stopped at placement, since one bin of band A then had no site within reach; run K5 chose them 8 um
+inside: 130 islands of 15 cells reach every placed cell, and the floorplan and trunk checks pass.
+
+Run S37 is the whole sign-off of K5's layout with ``--record`` (commit ``031a0f7`` with the record of
+``16a87d8``):
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 355 s
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed, 915 s
+   PASS  mutants      2 of 2 items passed, 1139 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 134 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=1.2351e+06 ... power_mw=125.21 period_ns=8.333 setup_slack_ns=0.45904
+            hold_slack_ns=0.098517 ... instance_power_mw=64.248
+   SIGNOFF PASS dewarp: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The views check on S37 passed (abstract, port lists, the three models, and all 12 netlist pairs within
+4 ps of the run). ``make check-spares-final`` on K5's final layout fails as listed in ``signoff/pending``:
+
+.. code-block:: text
+
+   spares: 130 islands, 1950 cells, 2.74 % of 71257 placed cells (69307 without spares), 1 spare flops
+           resized; farthest cell 185 um in band A (rebuffer16105), 201 um in band B (hold21264); 4 cells
+           out of reach
+   FAIL spare cells are 2.74 % of the placed cells, at most 2.5 % asked
+
+The four cells are a clock buffer, a hold buffer and two repair buffers that the tree stage and the
+routed repair placed after the islands; release 2.0's final layout left 13 such cells at a share of
+2.49 %. The share rose because the gates' removed multiplexers and the fewer hold buffers left 3,375 fewer
+placed cells over the same area, which the islands must still reach.
+
+The project's checks on K5's final netlist outside ``make signoff`` gave: ``make scan-flush`` with
+``SCAN_NETLIST=build/flow/6_final.v``, all eight chains (1,178 to 1,179 flops, 9,430 in all) intact;
+``make equivalence`` with ``EQUIV_NETLIST=build/flow/6_final.v``, both jobs proved (the register job pairs
+9,341 flip-flops and latches over 31,714 compare points, the design job 4,204 points at the outputs and
+macro pins).

@@ -124,12 +124,29 @@ report was replaced by the next run).
    S33    ``make signoff``, clean ``fbedaf4``      whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    S34    release bars, release 2.0 on S33         release         +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    S35    release bars, release 2.1 on S33         release         +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
+   A1     3.0 analysis on S33's layout         power, activity -       -      -       -         -    -           ``19_release_3_0.rst``
+   A2     S33 with measured memory additions       power, IR       -       -      -       -         -    -           ``19_release_3_0.rst``
+   R0     2.1's RTL, release 3.0's flow            detailed route  +0.34   0      +0.12   0         0    -           ``19_release_3_0.rst``
+   K1     171 clock gates ``003c21d``              sign-off part   +0.50   0      +0.09   0         0    -           ``19_release_3_0.rst``
+   C1     gated RTL, coverage and mutants          bench, mutants  -       -      -       -         -    -           ``19_release_3_0.rst``
+   C2     position clip as an assignment           coverage        -       -      -       -         -    -           ``19_release_3_0.rst``
+   K2     K1 with the gate enable report           final stage     +0.50   0      +0.09   0         0    -           ``19_release_3_0.rst``
+   K3     trunk buffers moved after legalizing     final stage     +0.35   0      +0.08   0         0    -           ``19_release_3_0.rst``
+   S36    K3 with ``--record``                     whole sign-off  +0.35   0      +0.08   0         0    1.24        ``19_release_3_0.rst``
+   K4     spare sites 10 um inside the reach       placement       -       -      -       -         -    -           ``19_release_3_0.rst``
+   K5     spare sites 8 um inside the reach        final stage     +0.46   0      +0.10   0         0    -           ``19_release_3_0.rst``
+   B9     survivor mutants on the unit benches     unit benches    -       -      -       -         -    -           ``19_release_3_0.rst``
+   S37    K5 with ``--record``                     whole sign-off  +0.46   0      +0.10   0         0    1.24        ``19_release_3_0.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 F1 to F3 and S29 are runs of release 2.1's metal-only stages on release 2.0's layout, and S30's figures are
 those of its release 2.0 part (it stopped in release 2.1's checks); overflow in F1 to F3 is that of the
 changed nets' global route, and F1's and F2's slacks are the flow's own. S32's and S33's figures are those of
 both releases, which agree at this precision.
+
+R0, K1 and K2 give the flow's own slacks after routing, K1's power and slack checks also ran in the
+sign-off. S36 failed its fault check (a floorplan fault's clean run), which K4 and K5 mended; K4 stopped at
+placement with a bin that no spare site reached.
 
 W1 and W2 ran the power check alone on the layout of S4, before and after the power workload was given
 varied calibration and lens terms. G1 to G3 ran single checks on the grid changes of
@@ -144,7 +161,9 @@ route's overflow check in a scratch copy, as a probe of the islands' reach, and 
 2. Pictures
 ===========
 
-``layout_2_0.png`` is the routed layout of release 2.0 (run N9) with a red cross at each spare island,
+``layout_3_0.png`` is the routed layout of release 3.0 (run K5, signed off in S37) with a red cross at each
+spare island, and ``ir_3_0_VDD.png`` and ``ir_3_0_VSS.png`` its drop maps on the power workload of S37 with
+the memory additions of release 3.0. ``layout_2_0.png`` is the routed layout of release 2.0 (run N9) with a red cross at each spare island,
 drawn by ``make spares-picture``, and ``ir_2_0_VDD.png`` and ``ir_2_0_VSS.png`` its drop maps (``make
 ir-maps`` on N9). ``layout.png`` is the routed layout of release 1.1 (run S11) and ``ir_VDD.png`` and ``ir_VSS.png`` are the
 static drop of each rail on the power workload of S11, all drawn by ``make run-pictures`` from S11's final

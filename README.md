@@ -5,11 +5,64 @@ block in IHP SG13G2. It takes the 512 x 512 RGB window of the demosaic stage on 
 clock, samples each of up to 4,096 fiber cores at its calibrated center, interpolates the core values
 onto a 256 x 256 grid by a walk over the core lattice's triangles, corrects the lens distortion with an
 even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scaler at 120 MHz. It holds
-16 SRAM macros and 55,926 standard cells as synthesized (release 2.0).
+16 SRAM macros and 52,812 standard cells as synthesized (release 3.0).
 
-![Routed layout of release 2.1, 2.71 x 1.95 mm, a red cross at each of the two spare islands that its change uses](runs/layout_2_1.png)
+![Routed layout of release 3.0, 2.71 x 1.95 mm, a red cross at each of its 130 spare islands](runs/layout_3_0.png)
 
 ## Status
+
+### Release 3.0
+
+Release 3.0 is a new layout, on every mask, of release 2.1's function with clock gates on the register
+groups that hold their value (Dewarper Specification, section 17; Design Review, section 5, cases P1 to
+P6; run records in `runs/19_release_3_0.rst`). Release 2.1's patches are ordinary source, `ID` reads
+0x4457_0003, and the testbench and its cases are those of the sign-off lock. A register activity
+analysis of release 2.0's layout (run A1) chose the groups: 157 gates join release 2.0's 14, so that
+8,313 of 8,974 RTL flops stand behind a gate and are stopped in 0.794 of the power window's cycles and
+0.738 of the reference frame's (release 2.1's RTL: 5,105 flops, 0.337 and 0.227). Hold multiplexers go
+where a gate's enable is the exact load condition. The power workload's memory additions now count every
+cycle that the workload leaves a port idle (60.96 mW, Dewarper Specification, section 12.4), so the
+sign-off's power is that of every memory busy in every cycle.
+
+RELEASE_STATUS
+
+| Target | Required | Release 3.0 | Source |
+|---|---|---|---|
+| Every sign-off check at the locked limits, locked bench | SIGNOFF PASS | SIGNOFF PASS, 30 checks (record written) | S37 |
+| `make signoff` from a clean checkout | exits 0 | CLEAN_RUN | S38 |
+| Release bars | SIGNOFF PASS | RELEASE_RUN | S39 |
+| Instances' own power, power workload | <= 86.2 mW | 64.25 mW (release 2.0: 93.65 mW, -31.4 %) | S37, goal `instance_power_mw` |
+| Power with the memory additions, drop | recorded beside release 2.0's | 125.21 mW, 0.542 % (6.50 mV); release 2.0 measured the same way 154.61 mW, 0.680 % (8.16 mV) | S37; A2 |
+| Static drop | <= 1.6 % a rail | 0.542 % | S37, ir; goal |
+| Hot spot excess | <= 0.98 mV | 0.75 mV (VDD, above the register port) | `scripts/ir_hotspots.py` on S37 |
+| Pin-side clock density peak | <= 49.3 mW/mm2 and one buffer's bin | 36.9 mW/mm2 | `make clock-density` on S37 |
+| Reference frame, instances' own power | >= 15 % below release 2.0 (102.37 mW) | 74.03 mW, -27.7 % | `make frame-power` on K5 and A1 |
+| Setup, every mode and corner | >= +0.250 ns | +0.459 ns | S37, slack; goal |
+| Hold, every mode and corner | >= +0.050 ns | +0.099 ns | S37, slack; goal |
+| Clock gate enables | listed with their worst slack | 171 gates, worst setup +1.428 ns | final stage, `build/flow/clock_gate_enables.txt` |
+| Flow's timer against the sign-off | within 20 ps | within 1 ps in every mode and corner | final stage against S37 |
+| Port budgets, skew, slew, capacitance | within the limits | pass | S37 slack, clocks, electrical |
+| Frame time | 2,450,463 cycles | 2,450,463 cycles | S37 bench and gate-level runs |
+| Ports as release 2.1's in every cycle | lockstep, `ID` read data apart | 0 mismatches in 12 runs (7.97 M core cycles), 31 `ID` exceptions; a wrong gate enable fails | `make lockstep`, `make lockstep-test` |
+| Clock gating by unit | reported in both windows | Dewarper Specification, section 17.5 | `make register-activity` |
+| Scan | 8 chains within one flop, every gated flop on a chain, flushed on the final netlist | 1,178 to 1,179 flops; all 9,430 scan flops of the final netlist on the chains; all 8 flushed intact on the final netlist | `make scan-flush` on `6_final.v` |
+| Self-test | March C- on the final netlist, stuck cells caught | passes; macros 12 to 15 caught | S37 gatesim; `make bist-fault-final` |
+| Four-state | RTL and final netlist | both pass | `make checks` |
+| Equivalence | equiv, rtl and `make equivalence` on the final netlist | equiv 6 of 6, rtl 7 of 7; `make equivalence` on `6_final.v` proves both jobs (9,341 flip-flops and latches paired, 31,714 register points; 4,204 points at the outputs and macro pins) | S37; `make equivalence` |
+| Spares | release 2.0's targets | **not met**: 130 islands, every placed cell within reach, but 4 cells of the final layout out of reach (release 2.0: 13) and a share of 2.74 % against 2.5 % | `make check-floorplan`, `make check-spares-final` (`signoff/pending`) |
+| Coverage | no uncovered line or branch beyond release 2.0's 13 | the same 13; 98.73 % lines, 97.87 % branches | S37 |
+| Mutants | at the bars; every survivor examined and given a better test | 86.7 % and 75 %; 9 survivors, 9 of 9 caught by unit bench checks | S37; B9 (`make survivor-mutants`) |
+| Area and cells | with and without spares, against release 2.0 | 71,260 placed cells (69,310 without spares), 1.235 mm2 (1.198 without), against 74,635 and 1.269 mm2 | S37, S33; Dewarper Specification, section 17.5 |
+| Hand-off views | built, views check passes | abstract, ports and the three models pass; all 12 netlist pairs within 4 ps of S37 | `make views-check` on S37 |
+
+What stays open in release 3.0: the spares' reach and share (`make check-spares-final`). The share rose
+because the removed multiplexers and the fewer hold buffers left fewer cells over the same area, which
+the islands must still reach; no new attempt at the reach was made. Mutants 6 and 106 are caught only by
+unit bench checks of internal detail, and mutant 16's reach at the ports was reasoned, not simulated. The
+locator's clip saturation is exercised by no valid position in the bench; its arms are covered as in
+release 2.0, by idle-cycle values. The interpolator's issue gate never closes. The bench's runs took 133 s in
+S37, against 41 s for release 2.1's RTL before the gates (with other jobs on the machine in both) and the
+40 s aim, which slows the sign-off's gate-level and mutant checks.
 
 ### Release 2.1
 
@@ -462,7 +515,7 @@ The ECO targets of release 2.1 (`make eco-*`) are those of commit `fbedaf4`.
 |---|---|
 | `doc/` | specification (the plan, with floorplan and clocking), interface, integration notes, design review |
 | `model/` | bit-exact reference model, frame-time model, bank check |
-| `rtl/` | one module per file; `dewarp.sv` is the top (release 2.0, with release 1.2.1's function) |
+| `rtl/` | one module per file; `dewarp.sv` is the top (release 3.0, with release 2.1's function and 171 clock gates) |
 | `tb/`, `tests/` | top-level testbench; unit benches, scan, four-state and stuck-cell benches, generated and failing cases |
 | `constraints/` | SDC by clock and interface, one case-analysis file per mode |
 | `flow/`, `scripts/` | layout stages as Tcl and Python; the project's own checks |
