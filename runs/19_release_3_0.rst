@@ -231,3 +231,29 @@ The project's checks on K5's final netlist outside ``make signoff`` gave: ``make
 ``make equivalence`` with ``EQUIV_NETLIST=build/flow/6_final.v``, both jobs proved (the register job pairs
 9,341 flip-flops and latches over 31,714 compare points, the design job 4,204 points at the outputs and
 macro pins).
+
+5. Release runs (S38, S39) and CI
+=================================
+
+Run S38 is ``make signoff THREADS=8`` on a fresh clone of commit ``16a87d8`` with an empty ``build/``. It
+exited 0 in 55 min: the flow rebuilt K5's layout (final DEF and netlist byte for byte those of S37), the
+project's checks, the lockstep comparison (12 runs, 0 mismatches), the survivor mutants (9 of 9 caught)
+and the frame power (74.034 mW, as on K5) passed, and the whole sign-off run ended
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 127 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels
+
+after which the views check passed. CI (``.ci/run``) passed on a fresh clone of ``b43441c``, which
+changes only the documents against ``16a87d8``, with an empty HOME in 15 min 11 s.
+
+Run S39, ``signoff run signoff/dewarp.toml --release`` on S38's checkout, took 21.5 minutes:
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 211 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dewarp: 31 passed; not applicable: frozen, rebuilt, levels

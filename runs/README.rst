@@ -137,6 +137,8 @@ report was replaced by the next run).
    K5     spare sites 8 um inside the reach        final stage     +0.46   0      +0.10   0         0    -           ``19_release_3_0.rst``
    B9     survivor mutants on the unit benches     unit benches    -       -      -       -         -    -           ``19_release_3_0.rst``
    S37    K5 with ``--record``                     whole sign-off  +0.46   0      +0.10   0         0    1.24        ``19_release_3_0.rst``
+   S38    ``make signoff``, clean ``16a87d8``      whole sign-off  +0.46   0      +0.10   0         0    1.24        ``19_release_3_0.rst``
+   S39    release bars, release 3.0 on S38         release         +0.46   0      +0.10   0         0    1.24        ``19_release_3_0.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 F1 to F3 and S29 are runs of release 2.1's metal-only stages on release 2.0's layout, and S30's figures are

@@ -24,13 +24,21 @@ where a gate's enable is the exact load condition. The power workload's memory a
 cycle that the workload leaves a port idle (60.96 mW, Dewarper Specification, section 12.4), so the
 sign-off's power is that of every memory busy in every cycle.
 
-RELEASE_STATUS
+Release 3.0 is commit `16a87d8`. Run S38, `make signoff THREADS=8` on a fresh clone of that commit with an
+empty `build/`, rebuilt the layout of run K5 (final DEF and netlist byte for byte those of S37), passed the
+project's checks, the lockstep comparison, the survivor mutants and the frame power, ended **SIGNOFF PASS**
+(31 checks, record 19 of 19 against S37's row) and passed the views check: `make signoff` exited 0 in 55 min.
+Run S39, `signoff run signoff/dewarp.toml --release` on the same checkout, ended **SIGNOFF PASS** with all
+seven faults planted and caught. CI (`.ci/run`) passed on a fresh clone of `b43441c` (documents only
+against `16a87d8`) with an empty HOME in 15 min 11 s. Every target below is met but the spares' reach and
+share (`make check-spares-final`, `signoff/pending`), so release 3.0 is at SIGNOFF PASS but not called
+signed off as a whole. Figures are those of S37, which S38 and S39 reproduce to the digits printed.
 
 | Target | Required | Release 3.0 | Source |
 |---|---|---|---|
 | Every sign-off check at the locked limits, locked bench | SIGNOFF PASS | SIGNOFF PASS, 30 checks (record written) | S37 |
-| `make signoff` from a clean checkout | exits 0 | CLEAN_RUN | S38 |
-| Release bars | SIGNOFF PASS | RELEASE_RUN | S39 |
+| `make signoff` from a clean checkout | exits 0 | exits 0 in 55 min on `16a87d8`, SIGNOFF PASS with 31 checks, views check passes | S38 |
+| Release bars | SIGNOFF PASS | SIGNOFF PASS, faults 7 of 7 | S39 |
 | Instances' own power, power workload | <= 86.2 mW | 64.25 mW (release 2.0: 93.65 mW, -31.4 %) | S37, goal `instance_power_mw` |
 | Power with the memory additions, drop | recorded beside release 2.0's | 125.21 mW, 0.542 % (6.50 mV); release 2.0 measured the same way 154.61 mW, 0.680 % (8.16 mV) | S37; A2 |
 | Static drop | <= 1.6 % a rail | 0.542 % | S37, ir; goal |
