@@ -341,28 +341,28 @@ the extraction on that long net. Run V8 showed that this was wrong.
 The sign-off's own report of the path (``timing/func/slow_1p08V_125C/setup.rpt``) and the views check's
 report differ in no parasitic: the capacitance of each of the path's nets is the same to the femtofarad. The same
 netlist, SPEF and SDC timed in OpenROAD's OpenSTA (``sta``, or ``openroad`` with the LEFs read) give
-+0.4704 ns, the sign-off's figure; timed in laypnr, with or without the LEFs, they give +0.4602 ns.
++0.4704 ns, the sign-off's figure; timed in the layout tool, with or without the LEFs, they give +0.4602 ns.
 ``report_dcalc`` of the memory's read arc in both tools:
 
 .. code-block:: text
 
    OpenSTA   B_CLK ^ -> B_DOUT[29] ^   Ceff=0.0257   Delay = 6.6591   Slew = 0.1279   Driver waveform slew = 0.0961
-   laypnr    B_CLK ^ -> B_DOUT[29] ^   Ceff=0.0257   Delay = 6.6591   Slew = 0.1279   Driver waveform slew = 0.1255
+   layout    B_CLK ^ -> B_DOUT[29] ^   Ceff=0.0257   Delay = 6.6591   Slew = 0.1279   Driver waveform slew = 0.1255
 
    path, OpenSTA: rebuffer6886/Y (sg13g2_inv_8) 0.0632, rebuffer6885/Y (sg13g2_inv_16) 0.0603, arrival 9.7269, slack 0.4704
-   path, laypnr:  rebuffer6886/Y (sg13g2_inv_8) 0.0713, rebuffer6885/Y (sg13g2_inv_16) 0.0618, arrival 9.7374, slack 0.4602
+   path, layout:  rebuffer6886/Y (sg13g2_inv_8) 0.0713, rebuffer6885/Y (sg13g2_inv_16) 0.0618, arrival 9.7374, slack 0.4602
 
 The memory's library measures its slews from 30 to 70 % with ``slew_derate_from_library : 0.5``, the cell
 library from 20 to 80 % with 1. OpenSTA converts the memory's table value to the cells' thresholds
-(0.1279 x 0.5 x 60 / 40 = 0.0959 ns); laypnr takes it nearly as it stands. The first inverter then reads
-8 ps more delay in laypnr, and the path 10 ps in all. The difference lies on every memory read path at the
+(0.1279 x 0.5 x 60 / 40 = 0.0959 ns); the layout tool takes it nearly as it stands. The first inverter then reads
+8 ps more delay in the layout tool, and the path 10 ps in all. The difference lies on every memory read path at the
 slow corner; at the typical and fast corners the worst paths are elsewhere, and the pairs agree within
-1 ps. The flow's final stage runs in laypnr too, so it also reads +0.460 ns: the flow is pessimistic on the
+1 ps. The flow's final stage runs in the layout tool too, so it also reads +0.460 ns: the flow is pessimistic on the
 memories' read paths by up to 10 ps, on the safe side.
 
 Fix: the views check times the netlist with OpenSTA, the timer that the sign-off runs (``TIMER_RUN`` in
-``tools/tools.mk``, ``NETLIST_TIMER`` in ``scripts/checks.mk``); the timing models, which laypnr writes and
-aligns, are still read back in laypnr. The check's failing case (the slow SPEF with raised capacitance)
+``tools/tools.mk``, ``NETLIST_TIMER`` in ``scripts/checks.mk``); the timing models, which the layout tool writes and
+aligns, are still read back in the layout tool. The check's failing case (the slow SPEF with raised capacitance)
 still fails in OpenSTA. On N9's views every pair then reads within 1 ps of the sign-off:
 
 .. code-block:: text
@@ -376,8 +376,8 @@ A probe read the timing models back in OpenSTA as well: the models of all three 
 own check at ``scan_out[5]`` to ``scan_out[7]``, 0.07 to 0.24 ns below the flat figures, because the two
 timers read an output delay's ``-reference_pin`` from opposite edges. For ``out_valid`` at the slow corner
 OpenSTA takes the reference register's late clock arrival for setup (2.628 ns, no common path credit) and
-its early arrival for hold (2.378 ns); laypnr takes the early one for setup with 0.079 ns of credit and the
-late one for hold, so its flat slack is 0.17 ns lower at each port. The models follow laypnr's flat
+its early arrival for hold (2.378 ns); the layout tool takes the early one for setup with 0.079 ns of credit and the
+late one for hold, so its flat slack is 0.17 ns lower at each port. The models follow the layout tool's flat
 figures and so lie on the pessimistic side of the sign-off's reading at the output ports. This was not
 changed (section 9).
 
@@ -461,8 +461,8 @@ Release 2.0 is commit ``c3a9924``.
   2.0's final layout, 0 of 289 on release 1.2.1's; ``make check-trunk-test`` sees it fail with
   ``clk_core``'s root buffer moved into sensor ring bank 1's strip.
 * In OpenSTA the timing models read 0.07 to 0.24 ns below the flat figures at the output ports, since
-  OpenSTA and laypnr read a ``-reference_pin`` from opposite clock edges (section 7.2); the models stay
-  aligned to laypnr's reading, the pessimistic one, and were not tried in another timer.
+  OpenSTA and the layout tool read a ``-reference_pin`` from opposite clock edges (section 7.2); the models stay
+  aligned to the layout tool's reading, the pessimistic one, and were not tried in another timer.
 * Run N12r skipped the global route's overflow check in a scratch copy; it is a probe of the islands'
   reach, and its layout is no candidate.
 * The routed hold margin was not lowered, although the timer's agreement would allow it.

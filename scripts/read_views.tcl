@@ -3,7 +3,7 @@
 # Timing views read back in the timer
 # ----------------------------------------------------------------------
 
-# laypnr takes the thread count here, OpenSTA (the netlist step) on its command line
+# The layout tool takes the thread count here, OpenSTA (the netlist step) on its command line
 if {[info commands set_thread_count] ne ""} {
   set_thread_count $::env(THREADS)
 }
