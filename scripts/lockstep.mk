@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # lockstep.mk
-# Release 3.0 in lockstep with release 2.1
+# Release 4.0 in lockstep with release 3.0
 # ----------------------------------------------------------------------
 
 LOCKSTEP_DIR ?= $(BUILD)/lockstep
@@ -21,8 +21,8 @@ lockstep-test:
 	@! $(LOCKSTEP) --patch $(LOCKSTEP_FAULT) --runs "$(LOCKSTEP_FAULT_RUNS)" $(LOCKSTEP_DIR)/wrong_enable \
 	  > $(LOCKSTEP_FAULT_LOG) 2>&1 || { cat $(LOCKSTEP_FAULT_LOG); exit 1; }
 	@cat $(LOCKSTEP_FAULT_LOG)
-	@grep -q "^lockstep: release 3.0 with lockstep_wrong_enable.patch$$" $(LOCKSTEP_FAULT_LOG)
-	@grep -q "LOCKSTEP MISMATCH clk_[a-z]* cycle [0-9]* port out_data release 3.0 " $(LOCKSTEP_FAULT_LOG)
+	@grep -q "^lockstep: release 4.0 with lockstep_wrong_enable.patch$$" $(LOCKSTEP_FAULT_LOG)
+	@grep -q "LOCKSTEP MISMATCH clk_[a-z]* cycle [0-9]* port out_data release 4.0 " $(LOCKSTEP_FAULT_LOG)
 	@for run in $(LOCKSTEP_FAULT_RUNS); do \
 	  grep -Eq "^$$run .* mismatches [1-9][0-9]* .* FAIL \(.*[0-9]+ mismatches\)$$" $(LOCKSTEP_FAULT_LOG) || { echo "lockstep-test: $$run did not fail on mismatches"; exit 1; }; \
 	done

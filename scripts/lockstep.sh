@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ======================================================================
 # lockstep.sh
-# Release 3.0 against release 2.1, cycle by cycle
+# Release 4.0 against release 3.0, cycle by cycle
 # ======================================================================
 
 # Usage: lockstep.sh [--patch PATCH] [--runs "NAME ..."] BUILD_DIR
@@ -28,8 +28,7 @@ for tool in verilator python3 git patch timeout; do
   command -v "$tool" > /dev/null || { echo "lockstep: FAIL (no $tool)"; exit 1; }
 done
 
-release_21=fbedaf4
-release_21_patch=eco/bist_status/rtl.patch
+release_30=16a87d8
 run_timeout=${LOCKSTEP_TIMEOUT:-900}
 
 rm -rf "$1"
@@ -61,35 +60,33 @@ if [ "${#runs[@]}" -eq 0 ]; then
 fi
 
 # ----------------------------------------------------------------------
-# Release 3.0 from the working tree
+# Release 4.0 from the working tree
 # ----------------------------------------------------------------------
 
 # A snapshot, because the tree may change while the build runs
-mapfile -t files_30 < <(json '"\n".join(d["files"])' "$design_json")
+mapfile -t files_40 < <(json '"\n".join(d["files"])' "$design_json")
 top=$(json 'd["top"]' "$design_json")
-mkdir -p "$build/release_30"
-(cd "$here" && cp --parents "${files_30[@]}" "$build/release_30/")
+mkdir -p "$build/release_40"
+(cd "$here" && cp --parents "${files_40[@]}" "$build/release_40/")
 if [ -n "$patch_file" ]; then
-  before=$(cd "$build/release_30" && cat "${files_30[@]}" | md5sum)
-  patch -p1 -d "$build/release_30" < "$patch_file" > "$build/patch.log" \
+  before=$(cd "$build/release_40" && cat "${files_40[@]}" | md5sum)
+  patch -p1 -d "$build/release_40" < "$patch_file" > "$build/patch.log" \
     || { cat "$build/patch.log"; echo "lockstep: FAIL (patch $patch_file does not apply)"; exit 1; }
-  if [ "$(cd "$build/release_30" && cat "${files_30[@]}" | md5sum)" = "$before" ]; then
+  if [ "$(cd "$build/release_40" && cat "${files_40[@]}" | md5sum)" = "$before" ]; then
     echo "lockstep: FAIL (patch $patch_file changes nothing)"
     exit 1
   fi
-  echo "lockstep: release 3.0 with $(basename "$patch_file")"
+  echo "lockstep: release 4.0 with $(basename "$patch_file")"
 fi
 
 # ----------------------------------------------------------------------
-# Release 2.1 from git, renamed
+# Release 3.0 from git, renamed
 # ----------------------------------------------------------------------
 
-mkdir -p "$build/release_21"
-git -C "$here" archive "$release_21" design.json rtl "$release_21_patch" | tar -x -C "$build/release_21"
-patch -p1 -d "$build/release_21" < "$build/release_21/$release_21_patch" > "$build/release_21/patch.log" \
-  || { cat "$build/release_21/patch.log"; echo "lockstep: FAIL (release 2.1 patch)"; exit 1; }
-mapfile -t files_21 < <(json '"\n".join(d["files"])' "$build/release_21/design.json")
-(cd "$build/release_21" && python3 "$here/scripts/lockstep_shadow.py" rename r21_ "${files_21[@]}")
+mkdir -p "$build/release_30"
+git -C "$here" archive "$release_30" design.json rtl | tar -x -C "$build/release_30"
+mapfile -t files_30 < <(json '"\n".join(d["files"])' "$build/release_30/design.json")
+(cd "$build/release_30" && python3 "$here/scripts/lockstep_shadow.py" rename r30_ "${files_30[@]}")
 
 # Kit cells and memory models, shared by both releases
 kit=(
@@ -106,25 +103,25 @@ for model in "${kit[@]}"; do
   [ -f "$model" ] || { echo "lockstep: FAIL (no model $model)"; exit 1; }
 done
 
-# A missed rename would let release 2.1 take a unit of release 3.0, so the
+# A missed rename would let release 3.0 take a unit of release 4.0, so the
 # renamed sources must build on their own
 verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module "r21_$top" "${kit[@]}" "${files_21[@]/#/$build/release_21/}" > "$build/release_21/lint.log" 2>&1 \
-  || { tail -20 "$build/release_21/lint.log"; echo "lockstep: FAIL (release 2.1 does not build alone)"; exit 1; }
+  --top-module "r30_$top" "${kit[@]}" "${files_30[@]/#/$build/release_30/}" > "$build/release_30/lint.log" 2>&1 \
+  || { tail -20 "$build/release_30/lint.log"; echo "lockstep: FAIL (release 3.0 does not build alone)"; exit 1; }
 
 # ----------------------------------------------------------------------
 # Shadow and bench
 # ----------------------------------------------------------------------
 
-python3 "$here/scripts/lockstep_shadow.py" shadow "$build/release_30/rtl/$top.sv" \
-  "$build/release_21/rtl/$top.sv" r21_ "$design_json" "$build/lockstep_shadow.sv"
+python3 "$here/scripts/lockstep_shadow.py" shadow "$build/release_40/rtl/$top.sv" \
+  "$build/release_30/rtl/$top.sv" r30_ "$design_json" "$build/lockstep_shadow.sv"
 
 mapfile -t bench < <(json '"\n".join(d["bench"]["files"])' "$design_json")
 {
   echo "-DFUNCTIONAL"
   printf '%s\n' "${kit[@]}"
+  printf "$build/release_40/%s\n" "${files_40[@]}"
   printf "$build/release_30/%s\n" "${files_30[@]}"
-  printf "$build/release_21/%s\n" "${files_21[@]}"
   printf "$here/%s\n" "${bench[@]}"
   echo "$build/lockstep_shadow.sv"
 } > "$build/files.f"

@@ -124,8 +124,8 @@ def shadow(top_file, shadow_top_file, prefix, design_json, out_path):
             fail(f"clock {clock} is no port of {top}")
 
     id_port = os.environ.get("LOCKSTEP_ID_PORT", "reg_rdata")
-    id_design = os.environ.get("LOCKSTEP_ID_DESIGN", "32'h4457_0003")
-    id_shadow = os.environ.get("LOCKSTEP_ID_SHADOW", "32'h4457_0002")
+    id_design = os.environ.get("LOCKSTEP_ID_DESIGN", "32'h4457_0004")
+    id_shadow = os.environ.get("LOCKSTEP_ID_SHADOW", "32'h4457_0003")
     if id_port not in {name for _, name in outputs}:
         fail(f"identifier port {id_port} is no output of {top}")
 
@@ -134,7 +134,7 @@ def shadow(top_file, shadow_top_file, prefix, design_json, out_path):
     lines = [
         "// " + "=" * 76,
         f"// {Path(out_path).name}",
-        "// Release 2.1 in lockstep beside the design",
+        "// Release 3.0 in lockstep beside the design",
         "// " + "=" * 76,
         "",
         "`timescale 1ns/1ps",
@@ -145,9 +145,9 @@ def shadow(top_file, shadow_top_file, prefix, design_json, out_path):
               for i, (_, width, name) in enumerate(ports)]
     lines += [");", ""]
 
-    lines += ["  // " + "=" * 74, "  // Release 2.1 on the same inputs", "  // " + "=" * 74, ""]
+    lines += ["  // " + "=" * 74, "  // Release 3.0 on the same inputs", "  // " + "=" * 74, ""]
     lines += [f"  {('logic ' + width).strip():<{type_width}} shadow_{name};" for width, name in outputs]
-    lines += ["", f"  {prefix}{top} u_release_21 ("]
+    lines += ["", f"  {prefix}{top} u_release_30 ("]
     connections = []
     for direction, _, name in ports:
         signal = f"shadow_{name}" if direction == "output" else name
@@ -166,7 +166,7 @@ def shadow(top_file, shadow_top_file, prefix, design_json, out_path):
               "                                 input longint port_count);",
               "    mismatches++;",
               f"    if (mismatches <= {MISMATCH_LINES}) begin",
-              "      $display(\"[%0.3f ns] LOCKSTEP MISMATCH %s cycle %0d port %s release 3.0 %0h release 2.1 %0h (mismatch %0d, %0d on this port)\",",
+              "      $display(\"[%0.3f ns] LOCKSTEP MISMATCH %s cycle %0d port %s release 4.0 %0h release 3.0 %0h (mismatch %0d, %0d on this port)\",",
               "               $realtime, clock, cycle, port, design_value, shadow_value, mismatches, port_count);",
               "    end",
               "  endfunction",

@@ -32,7 +32,7 @@ module dewarp_tb;
   localparam int ADDRESS_BORDER      = 'h000D;
   localparam int ADDRESS_CALIBRATION = 'h1000;
 
-  localparam logic [31:0] ID_VALUE      = 32'h4457_0003;
+  localparam logic [31:0] ID_VALUE      = 32'h4457_0004;
   localparam logic [31:0] CONTROL_RUN   = 32'h1;
   localparam logic [31:0] CONTROL_BIST  = 32'h2;
   localparam logic [31:0] CONTROL_CACHE = 32'h4;

@@ -745,7 +745,7 @@ module ctl_tb;
     release_resets();
 
     // reset values
-    expect_register(14'h0000, 32'h4457_0003, "ID");
+    expect_register(14'h0000, 32'h4457_0004, "ID");
     expect_register(14'h0001, 32'h0000_0000, "CONTROL after reset");
     expect_register(14'h0002, 32'h0000_0000, "STATUS after reset");
     expect_register(14'h0004, 32'h0000_0000, "FRAME_COUNT after reset");

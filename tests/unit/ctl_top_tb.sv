@@ -113,7 +113,7 @@ module ctl_top_tb;
 
     check(scan_out == 8'd0, "scan_out tied low");
     access(1'b0, 14'h0000, 32'd0, data);
-    check(data == 32'h4457_0003, $sformatf("ID reads 0x%08h", data));
+    check(data == 32'h4457_0004, $sformatf("ID reads 0x%08h", data));
 
     access(1'b0, 14'h0002, 32'd0, data);
     check(data == 32'd0, $sformatf("STATUS after reset 0x%08h", data));
