@@ -42,3 +42,11 @@ FOURSTATE_RUN   = $(SIM_TOOL) sim -nospecify --seed 1 --threads 1 --build-thread
 # Gate-level runs of the top-level testbench: four states from unknown flops, or two states from a seed
 GATESIM_RUN     = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 3 --top dewarp_tb
 GATESIM_RANDOM  = --two-state-module $(DESIGN_TOP) --two-state=random:
+
+# Area analysis: operators mapped alone, and plain tables of synthesis's own findings
+OPERATOR_AREA_FILES = tools/operator_area.sh tools/operator_area.tcl
+OPERATOR_AREA_RUN   = SYNTH_TOOL=$(SYNTH_TOOL) bash tools/operator_area.sh
+SYNTH_BUILT_FILES   = tools/operators_built.awk
+SYNTH_BUILT_TABLE   = awk -f tools/operators_built.awk
+SYNTH_REMOVED_FILES = tools/registers_removed.awk
+SYNTH_REMOVED_TABLE = awk -f tools/registers_removed.awk
