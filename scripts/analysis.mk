@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # analysis.mk
-# Register-group and memory-port activity of the RTL, measured by simulation
+# Register activity of the RTL and standard-cell area of a layout
 # ----------------------------------------------------------------------
 
 ANALYSIS_DIR       ?= $(BUILD)/analysis
@@ -146,3 +146,105 @@ register-activity-test:
 	  $(ANALYSIS_TEST)/stopped.log
 	@echo "register-activity-test: counts missing a group or a gate, repeating a gate, with an unparsed line or" \
 	  "with gate counts that disagree are refused as expected"
+
+# ----------------------------------------------------------------------
+# Standard-cell area of a final layout, release 3.0's unless named
+# ----------------------------------------------------------------------
+
+AREA_DIR           ?= $(ANALYSIS_DIR)/area
+AREA_RECORD        ?= /var/cache/records/r30
+AREA_DEF           ?= $(AREA_RECORD)/6_final.def
+AREA_NETLIST       ?= $(AREA_RECORD)/6_final.v
+AREA_SYNTH_NETLIST ?= $(AREA_RECORD)/$(DESIGN_TOP).synth.v
+AREA_SYNTH_REPORT  ?= $(AREA_RECORD)/synth_estimate.rpt
+AREA_FLOORPLAN_LOG ?= $(AREA_RECORD)/1_floorplan.log
+AREA_REMOVED       ?= /var/cache/syn_exp/nokeep/removed.txt
+AREA_FREE_NETLIST  ?= $(dir $(AREA_REMOVED))$(DESIGN_TOP).synth.v
+AREA_KEPT_NETLIST  ?= /var/cache/syn_exp/base/$(DESIGN_TOP).synth.v
+AREA_Q_ONLY        ?= sg13g2_sdfrbpq_1
+AREA_PERIOD_NS     ?= $(shell python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"))' $(ANALYSIS_DESIGN))
+AREA_LEFS           = $(CELL_LEF) $(MACRO_LEFS)
+AREA_STAMPS         = $(AREA_DIR)/stamps
+
+.PHONY: area-analysis area-analysis-test
+
+area-analysis: $(AREA_DIR)/area_summary.txt
+	@cat $<
+
+# Inputs by content, so that a layout named on the command line is read again
+$(AREA_STAMPS)/layout: flow-always
+	$(call stamp,$(AREA_DEF) $(AREA_NETLIST) $(AREA_LEFS),)
+
+$(AREA_STAMPS)/synthesis: flow-always
+	$(call stamp,$(AREA_SYNTH_NETLIST) $(AREA_SYNTH_REPORT) $(AREA_FLOORPLAN_LOG) $(AREA_LEFS) flow/settings.tcl,$(AREA_Q_ONLY))
+
+$(AREA_STAMPS)/registers: flow-always
+	$(call stamp,$(AREA_REMOVED) $(AREA_FREE_NETLIST) $(AREA_KEPT_NETLIST) $(AREA_SYNTH_NETLIST),$(AREA_Q_ONLY))
+
+# Operators of the RTL, each shape mapped alone for area and at the core clock's period
+$(AREA_DIR)/operators_rtl.tsv: $(ANALYSIS_DESIGN) $(ANALYSIS_RTL) scripts/area_operators.py scripts/register_groups.py
+	@mkdir -p $(AREA_DIR)
+	python3 scripts/area_operators.py list $(AREA_DIR) --design $(ANALYSIS_DESIGN)
+
+$(AREA_DIR)/shape_areas.tsv: $(AREA_DIR)/operators_rtl.tsv $(OPERATOR_AREA_FILES) $(CELL_LIB)
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(OPERATOR_AREA_RUN) $(AREA_DIR) $(AREA_PERIOD_NS) $@
+
+$(AREA_DIR)/operators_built.tsv: $(AREA_STAMPS)/synthesis $(SYNTH_BUILT_FILES)
+	$(SYNTH_BUILT_TABLE) $(AREA_SYNTH_REPORT) > $@
+
+$(AREA_DIR)/arithmetic.json: $(AREA_DIR)/shape_areas.tsv $(AREA_DIR)/operators_built.tsv scripts/area_operators.py
+	python3 scripts/area_operators.py table $(AREA_DIR) --areas $(AREA_DIR)/shape_areas.tsv \
+	  --built $(AREA_DIR)/operators_built.tsv --built-source $(AREA_SYNTH_REPORT) --period $(AREA_PERIOD_NS) \
+	  > $(AREA_DIR)/arithmetic.log \
+	  || { cat $(AREA_DIR)/arithmetic.log; exit 1; }
+
+# Placed cells by unit and class, with the operators' estimates and the RTL's flop count
+$(AREA_DIR)/area_cells.json: $(AREA_STAMPS)/layout $(AREA_DIR)/arithmetic.json $(ANALYSIS_DIR)/register_groups.json \
+                             scripts/area_cells.py
+	python3 scripts/area_cells.py $(AREA_DEF) $(AREA_NETLIST) $(AREA_LEFS) \
+	  --register-groups $(ANALYSIS_DIR)/register_groups.json --arithmetic $(AREA_DIR)/arithmetic_operators.tsv \
+	  --out $(AREA_DIR) > $(AREA_DIR)/area_cells.log || { cat $(AREA_DIR)/area_cells.log; exit 1; }
+
+# The synthesized netlist by the outline rule's count, which the floorplan's log must repeat
+$(AREA_DIR)/synth_area.json: $(AREA_STAMPS)/synthesis scripts/area_synth.py scripts/area_cells.py
+	python3 scripts/area_synth.py $(AREA_SYNTH_NETLIST) $(AREA_LEFS) --settings flow/settings.tcl \
+	  --q-only $(AREA_Q_ONLY) --floorplan-log $(AREA_FLOORPLAN_LOG) --out $(AREA_DIR) > $(AREA_DIR)/synth_area.log \
+	  || { cat $(AREA_DIR)/synth_area.log; exit 1; }
+
+# Register bits that synthesis drops when it need not keep every register
+$(AREA_DIR)/registers_removed.tsv: $(AREA_STAMPS)/registers $(SYNTH_REMOVED_FILES)
+	$(SYNTH_REMOVED_TABLE) $(AREA_REMOVED) > $@
+
+$(AREA_DIR)/register_candidates.json: $(AREA_DIR)/registers_removed.tsv scripts/area_registers.py scripts/area_cells.py
+	python3 scripts/area_registers.py $< $(AREA_SYNTH_NETLIST) $(AREA_LEFS) --kept $(AREA_KEPT_NETLIST) \
+	  --free $(AREA_FREE_NETLIST) --q-only $(AREA_Q_ONLY) --source " ($(AREA_REMOVED))" --out $(AREA_DIR) \
+	  > $(AREA_DIR)/register_candidates.log || { cat $(AREA_DIR)/register_candidates.log; exit 1; }
+
+$(AREA_DIR)/area_summary.txt: $(AREA_DIR)/area_cells.json $(AREA_DIR)/synth_area.json $(AREA_DIR)/arithmetic.json \
+                              $(AREA_DIR)/register_candidates.json scripts/area_summary.py
+	python3 scripts/area_summary.py $(AREA_DIR) $(AREA_LEFS) > $(AREA_DIR)/area_summary.log \
+	  || { cat $(AREA_DIR)/area_summary.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# The cell tables' refusals: an unknown master, an unparsed statement and a missing DEF
+# ----------------------------------------------------------------------
+
+AREA_TEST  = $(AREA_DIR)/test
+AREA_CELLS = python3 scripts/area_cells.py
+
+area-analysis-test:
+	@rm -rf $(AREA_TEST)
+	@mkdir -p $(AREA_TEST)
+	@sed -f tests/cases/area_unknown_master.sed $(AREA_NETLIST) > $(AREA_TEST)/unknown_master.v
+	@! cmp -s $(AREA_NETLIST) $(AREA_TEST)/unknown_master.v || { echo "area-analysis-test: the master did not change"; exit 1; }
+	@! $(AREA_CELLS) $(AREA_DEF) $(AREA_TEST)/unknown_master.v $(AREA_LEFS) --out $(AREA_TEST)/unknown_master \
+	  > $(AREA_TEST)/unknown_master.log
+	@grep -q "^area cells: instance rebuffer1: cell sg13g2_inv_3 is in no LEF file$$" $(AREA_TEST)/unknown_master.log
+	@grep -q "^area cells: FAIL$$" $(AREA_TEST)/unknown_master.log
+	@! test -e $(AREA_TEST)/unknown_master || { echo "area-analysis-test: tables written for an unknown master"; exit 1; }
+	@sed 's/^endmodule$$/ sg13g2_inv_1 broken_statement .A(net1) ;\nendmodule/' $(AREA_NETLIST) > $(AREA_TEST)/unparsed.v
+	@! $(AREA_CELLS) $(AREA_DEF) $(AREA_TEST)/unparsed.v $(AREA_LEFS) --out $(AREA_TEST)/unparsed > $(AREA_TEST)/unparsed.log
+	@grep -q "^area cells: .*unparsed.v: unparsed statement: sg13g2_inv_1 broken_statement .A(net1)$$" $(AREA_TEST)/unparsed.log
+	@! $(AREA_CELLS) $(AREA_TEST)/missing.def $(AREA_NETLIST) $(AREA_LEFS) --out $(AREA_TEST)/missing > $(AREA_TEST)/missing.log
+	@grep -q "^area cells: missing input $(AREA_TEST)/missing.def$$" $(AREA_TEST)/missing.log
+	@echo "area-analysis-test: an unknown master, an unparsed statement and a missing DEF are refused as expected"
