@@ -15,6 +15,7 @@ include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/analysis.mk
+include scripts/timing.mk
 include scripts/checks.mk
 include scripts/lockstep.mk
 include scripts/power.mk
