@@ -1,0 +1,150 @@
+.. ======================================================================
+.. 20_release_4_0.rst
+.. Release 4.0: area analysis, recovery and the smaller outline
+.. ======================================================================
+
+==================================================
+Runs of release 4.0: area recovery and the outline
+==================================================
+
+1. Analysis on release 3.0 (runs A3 and A4)
+===========================================
+
+Runs A3 and A4 measured where release 3.0 spends its standard-cell area before any RTL or layout script of
+release 4.0 changed. Both read release 3.0's final layout (run K5, signed off in run S37): ``make
+area-analysis`` its DEF, its final and synthesized netlists and the synthesis reports (run A3), and ``make
+timing-analysis`` the same DEF with the sign-off's parasitics of run S37, in one session per mode and
+corner (run A4). Run A4's worst slacks are within 1 ps of the sign-off's (setup +0.4588 ns at slow against
++0.459 ns, hold +0.0985 ns at fast against +0.099 ns).
+
+1.1 Area by class
+-----------------
+
+The table gives the placed standard cells of release 3.0 by class (run A3). Fill and the 16 macros stand
+apart. The arithmetic column is a part of the logic, estimated by mapping each of the RTL's 623 operators
+alone at the core clock's period, since the flat netlist names no operator.
+
+.. table:: Standard-cell area of release 3.0 by class (run A3)
+
+   ==========================  ======  ==========  =====
+   Class                       Cells   Area (um2)  Share
+   ==========================  ======  ==========  =====
+   Flops, ``sg13g2_sdfrbp_1``  9,128   629,350     51.0 %
+   Flops, ``sg13g2_sdfrbp_2``  42      3,048       0.2 %
+   Clock gates                 171     5,274       0.4 %
+   Logic and multiplexers      40,116  384,382     31.1 %
+   of which arithmetic (est.)  623     300,286     24.3 %
+   Hold cells                  6,416   73,554      6.0 %
+   Repair buffers              8,534   59,592      4.8 %
+   Clock tree cells            2,118   22,459      1.8 %
+   Port and net tree buffers   1,416   10,669      0.9 %
+   Ties                        1,366   9,914       0.8 %
+   Antenna diodes              3       16          0.0 %
+   Spares                      1,950   36,800      3.0 %
+   Total                       71,260  1,235,058   100 %
+   Without spares              69,310  1,198,259
+   ==========================  ======  ==========  =====
+
+By unit, ``u_locator`` holds 420,685 um2, ``u_warp`` 211,699, ``u_tile_cache`` 121,694, ``u_sampler``
+116,448, ``u_calib_store`` 111,235, ``u_value_ring`` 82,299 and ``u_sensor_ring`` 69,932; the register
+block, register port and BIST engine together 44,341. The memory units hold 82 % of the hold cells
+(``u_calib_store`` 2,069, ``u_value_ring`` 1,572, ``u_tile_cache`` 998, ``u_sensor_ring`` 650). No scan
+flop has ``Q_N`` connected (0 of 9,430, spares included). 1,364 of the 1,366 tie cells each drive one
+memory pin.
+
+The synthesized netlist holds 52,812 cells and 9,170 flops. By the outline rule's count (specification,
+section 11.1) it comes to 1,050,574 um2 with every flop at ``sg13g2_sdfrbp_1``, as release 3.0's floorplan
+printed, and to 1,000,660 um2 (-4.75 %) at ``sg13g2_sdfrbpq_1``.
+
+1.2 Arithmetic
+--------------
+
+Synthesis built 40 operators whole, planned at 188,149 um2, and reported every one of them in its small
+form. Mapped alone, the RTL's 623 operators take 295,446 um2 when built for area and 300,285 um2 at the core
+clock, 1.6 % apart. The multipliers are 39 of them with 186,135 um2, the largest the warp source's 24 x 9
+and 24 x 8 products (7,935 and 6,561 um2) and the locator edges' eight 11 x 15 products (6,165 um2 each).
+Synthesis at a higher effort gave 0.15 % less area on the whole netlist with 0.04 ns of estimated slack
+left. The arithmetic is therefore already mapped for area, and no arithmetic lever was taken.
+
+1.3 Hold cells
+--------------
+
+Run A4 followed each hold cell forward to the endpoint that it pads, counting the delay cells and the hold
+repair's buffers (6,506 cells of 74,996 um2, the 6,416 named cells and 90 delay cells of other names). The
+tightest hold check of every endpoint is at the fast corner. The table sums them by the kind of endpoint.
+
+.. table:: Hold cells by the endpoint that they pad (run A4)
+
+   ====================  =====  ==========  =====  =========  ===========================
+   Kind                  Cells  Area (um2)  Share  Endpoints  Skew at the endpoint (ns)
+   ====================  =====  ==========  =====  =========  ===========================
+   Memory inputs         4,385  58,549      78.1 % 1,600      -0.094 to 0.113, mean 0.047
+   Scan links            1,681  12,790      17.1 % 1,067      0.048 to 0.257, mean 0.131
+   Ports                 321    2,785       3.7 %  152        0.133 to 0.152, mean 0.138
+   Register to register  119    873         1.2 %  105        0.046 to 0.240, mean 0.130
+   ====================  =====  ==========  =====  =========  ===========================
+
+At the memories the cells pad the data pins (1,794 cells), the write masks (1,555), the BIST pins (485),
+the addresses (483) and the enables (68). Under the constraints alone these inputs keep at least 0.197 ns
+of hold at the fast corner (median 0.278 ns), against a goal of 0.050 ns: most of their cells were put in
+for the flow's own extra hold uncertainty of 0.15 ns on the memories' clock pins, not for the sign-off's
+checks. The scan links keep at least 0.113 ns, and their cells stand on links whose capture flop is
+clocked 0.05 to 0.26 ns after the launch flop, across gated branches of the tree.
+
+1.4 Setup by unit
+-----------------
+
+The table gives each unit's endpoints, worst setup slack and the counts below 0.6 ns and 1.05 ns, the
+worst of ``func`` and ``mbist`` at the slow corner (run A4).
+
+.. table:: Setup slack by unit, release 3.0 (run A4)
+
+   =================  =========  ==========  ========  =========
+   Unit               Endpoints  Worst (ns)  < 0.6 ns  < 1.05 ns
+   =================  =========  ==========  ========  =========
+   ``u_locator``      3,132      0.459       33        199
+   ``u_warp``         1,309      0.589       1         23
+   ``u_sampler``      973        0.630       0         8
+   ``u_tile_cache``   1,403      0.646       0         196
+   ``u_value_ring``   1,066      1.116       0         0
+   ``u_sensor_ring``  1,039      0.888       0         120
+   ``u_calib_store``  1,866      0.992       0         170
+   ``u_regs``         211        1.656       0         0
+   ``u_reg_port``     171        4.886       0         0
+   ``u_mbist``        75         0.706       0         2
+   top                93         0.731       0         1
+   =================  =========  ==========  ========  =========
+
+The endpoints that a metal-only change relies on are kept at 1.05 ns or more in release 4.0 (specification,
+section 18). Run A4 lists 875 of them in ``flow/kept_endpoints.txt``: every endpoint of ``u_regs``,
+``u_reg_port`` and ``u_mbist`` and every clock gate enable, state, valid, enable and handshake register of
+the other units that had at least 1.05 ns in release 3.0 (the name patterns are in the file's generator,
+``scripts/timing_tables.py``).
+
+1.5 Recovery list
+-----------------
+
+The levers were chosen from these tables. The table gives each with the area that it was expected to
+recover against the 1,198,259 um2 without spares.
+
+.. table:: Recovery levers chosen from runs A3 and A4
+
+   =====================================  ======================================  ==============  =====
+   Lever                                  Basis                                   Expected (um2)  Share
+   =====================================  ======================================  ==============  =====
+   Q-only scan flops                      9,170 flops, ``Q_N`` open               49,990          4.2 %
+   Duplicate registers                    501 flops that synthesis finds equal    33,025          2.8 %
+                                          to another, each to be proven
+   Constant registers                     292 flops that synthesis finds          19,248          1.6 %
+                                          constant, each to be proven
+   Memory clocks earlier, hold margin     4,385 cells at memory inputs            about 36,800    3.1 %
+   as the goal asks, scan links           and 1,681 on scan links                 (half the hold
+   reordered                                                                      cells' area)
+   Arithmetic                             all whole operators already small       0               0
+   =====================================  ======================================  ==============  =====
+
+Synthesis's list of registers that it would drop without its keep policy (793 flops, 48 groups of
+duplicates and 21 of constants) is its finding and not a proof. The largest groups are the calibration
+store's write masks (252 flops) and write data (128), and the constant write masks of the core values ring
+(128) and the tile cache (128). Each removal in release 4.0 is proven from reset (section 2). The tie cells
+at memory pins (9,914 um2) stay one a pin, so that a metal-only change can retie any pin alone.
