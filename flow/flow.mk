@@ -201,7 +201,7 @@ $(FLOW_DIR)/5_2_route.odb: $(STAMPS)/route
 
 # Downsizing on the routed wires, then the repairs and the changed nets routed again
 $(STAMPS)/repair: flow-always $(FLOW_DIR)/5_2_route.odb
-	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/routed_repair.tcl $(ROUTE_SETTINGS) $(ROUTED_PARASITICS) $(SDC_ALL),)
+	$(call stamp,$(FLOW_DIR)/5_2_route.odb flow/routed_repair.tcl flow/kept_endpoints.txt $(ROUTE_SETTINGS) $(ROUTED_PARASITICS) $(SDC_ALL),)
 
 $(FLOW_DIR)/5_3_repair.odb: $(STAMPS)/repair
 	$(call run_layout,flow/routed_repair.tcl,5_3_repair)
