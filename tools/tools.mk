@@ -50,3 +50,7 @@ SYNTH_BUILT_FILES   = tools/operators_built.awk
 SYNTH_BUILT_TABLE   = awk -f tools/operators_built.awk
 SYNTH_REMOVED_FILES = tools/registers_removed.awk
 SYNTH_REMOVED_TABLE = awk -f tools/registers_removed.awk
+
+# Register proofs: each unit against release 3.0's from reset
+PROOF_SCRIPT   ?= tools/register_proofs.sh
+PROOF_RUN       = THREADS=$(THREADS) SYNTH_TOOL=$(SYNTH_TOOL) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" bash $(PROOF_SCRIPT)
