@@ -18,6 +18,7 @@ include scripts/analysis.mk
 include scripts/timing.mk
 include scripts/checks.mk
 include scripts/lockstep.mk
+include scripts/register_proofs.mk
 include scripts/power.mk
 include tests/mutants/mutants.mk
 
