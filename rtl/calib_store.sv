@@ -131,12 +131,8 @@ module calib_store (
   logic [3:0]       bank_enable;
   logic [3:0]       bank_write;
   logic [3:0][8:0]  bank_address;
-  logic [63:0]      register_word;
-  logic [63:0]      register_mask;
   logic [8:0]       sampler_address;
 
-  assign register_word   = {register_data, register_data};
-  assign register_mask   = register_high ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
   assign sampler_address = {owned_row[5:1], owned_group};
 
   always_comb begin
@@ -165,8 +161,8 @@ module calib_store (
       .write           (bank_write[bank]),
       .read            (~bank_write[bank]),
       .address         (bank_address[bank]),
-      .write_data      (register_word),
-      .write_mask      (register_mask),
+      .write_data      (register_data),
+      .write_high      (register_high),
       .read_data       (cal_read_data[bank]),
       .bist_enable     (bist_enable),
       .bist_write      (bist_write),

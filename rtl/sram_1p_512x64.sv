@@ -10,8 +10,8 @@ module sram_1p_512x64 (
   input  logic        write,
   input  logic        read,
   input  logic [8:0]  address,
-  input  logic [63:0] write_data,
-  input  logic [63:0] write_mask,
+  input  logic [31:0] write_data,
+  input  logic        write_high,
   output logic [63:0] read_data,
   input  logic        bist_enable,
   input  logic        bist_write,
@@ -24,8 +24,8 @@ module sram_1p_512x64 (
   logic        write_q;
   logic        read_q;
   logic [8:0]  address_q;
-  logic [63:0] write_data_q;
-  logic [63:0] write_mask_q;
+  logic [31:0] write_data_q;
+  logic        write_high_q;
   logic        bist_enable_q;
   logic        bist_access_q;
   logic        bist_write_q;
@@ -79,10 +79,11 @@ module sram_1p_512x64 (
     address_q <= address;
   end
 
-  // write data
+  // A write stores one 32-bit half of the word, so the data goes to both
+  // halves and the bit mask follows from a single half select.
   always_ff @(posedge write_clk) begin
     write_data_q <= write_data;
-    write_mask_q <= write_mask;
+    write_high_q <= write_high;
   end
 
   // BIST access
@@ -100,10 +101,10 @@ module sram_1p_512x64 (
     .A_WEN       (write_q),
     .A_REN       (read_q),
     .A_ADDR      (address_q),
-    .A_DIN       (write_data_q),
+    .A_DIN       ({write_data_q, write_data_q}),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_data),
-    .A_BM        (write_mask_q),
+    .A_BM        ({{32{write_high_q}}, {32{~write_high_q}}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_enable_q),
     .A_BIST_MEN  (bist_access_q),
