@@ -10,8 +10,7 @@ module sram_1p_256x32 (
   input  logic        write,
   input  logic        read,
   input  logic [7:0]  address,
-  input  logic [31:0] write_data,
-  input  logic [31:0] write_mask,
+  input  logic [29:0] write_data,
   output logic [31:0] read_data,
   input  logic        bist_enable,
   input  logic        bist_write,
@@ -24,8 +23,7 @@ module sram_1p_256x32 (
   logic        write_q;
   logic        read_q;
   logic [7:0]  address_q;
-  logic [31:0] write_data_q;
-  logic [31:0] write_mask_q;
+  logic [29:0] write_data_q;
   logic        bist_enable_q;
   logic        bist_access_q;
   logic        bist_write_q;
@@ -68,10 +66,10 @@ module sram_1p_256x32 (
     bist_enable_q <= bist_enable;
   end
 
-  // write data
+  // Every write stores a 30-bit color, so the two top data bits go to the
+  // macro low and its bit mask is tied high, with no register.
   always_ff @(posedge write_clk) begin
     write_data_q <= write_data;
-    write_mask_q <= write_mask;
   end
 
   // BIST access
@@ -89,10 +87,10 @@ module sram_1p_256x32 (
     .A_WEN       (write_q),
     .A_REN       (read_q),
     .A_ADDR      (address_q),
-    .A_DIN       (write_data_q),
+    .A_DIN       ({2'b00, write_data_q}),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_data),
-    .A_BM        (write_mask_q),
+    .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_enable_q),
     .A_BIST_MEN  (bist_access_q),

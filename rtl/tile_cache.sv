@@ -243,13 +243,13 @@ module tile_cache (
   logic [3:0]       bank_enable;
   logic [3:0]       bank_read;
   logic [3:0][7:0]  bank_address;
-  logic [3:0][31:0] bank_write_data;
+  logic [3:0][29:0] bank_write_data;
   logic [3:0][31:0] bank_read_data;
 
-  assign bank_write_data[0] = {2'b00, even_row_samples[29:0]};
-  assign bank_write_data[1] = {2'b00, even_row_samples[59:30]};
-  assign bank_write_data[2] = {2'b00, odd_row_samples[29:0]};
-  assign bank_write_data[3] = {2'b00, odd_row_samples[59:30]};
+  assign bank_write_data[0] = even_row_samples[29:0];
+  assign bank_write_data[1] = even_row_samples[59:30];
+  assign bank_write_data[2] = odd_row_samples[29:0];
+  assign bank_write_data[3] = odd_row_samples[59:30];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -268,7 +268,6 @@ module tile_cache (
     .read            (bank_read[0]),
     .address         (bank_address[0]),
     .write_data      (bank_write_data[0]),
-    .write_mask      ({32{1'b1}}),
     .read_data       (bank_read_data[0]),
     .bist_enable     (bist_enable),
     .bist_write      (bist_write),
@@ -285,7 +284,6 @@ module tile_cache (
     .read            (bank_read[1]),
     .address         (bank_address[1]),
     .write_data      (bank_write_data[1]),
-    .write_mask      ({32{1'b1}}),
     .read_data       (bank_read_data[1]),
     .bist_enable     (bist_enable),
     .bist_write      (bist_write),
@@ -302,7 +300,6 @@ module tile_cache (
     .read            (bank_read[2]),
     .address         (bank_address[2]),
     .write_data      (bank_write_data[2]),
-    .write_mask      ({32{1'b1}}),
     .read_data       (bank_read_data[2]),
     .bist_enable     (bist_enable),
     .bist_write      (bist_write),
@@ -319,7 +316,6 @@ module tile_cache (
     .read            (bank_read[3]),
     .address         (bank_address[3]),
     .write_data      (bank_write_data[3]),
-    .write_mask      ({32{1'b1}}),
     .read_data       (bank_read_data[3]),
     .bist_enable     (bist_enable),
     .bist_write      (bist_write),
