@@ -232,7 +232,6 @@ module sensor_ring (
   logic [3:0]       bank_slot;
   logic [3:0]       bank_write;
   logic [8:0]       write_address;
-  logic [31:0]      write_word;
   logic [3:0]       bank_read;
   logic [3:0][8:0]  read_address;
   logic [3:0][31:0] read_word;
@@ -243,7 +242,6 @@ module sensor_ring (
   logic [7:0]       read_word_next;
 
   assign write_address = {allocate_pointer[1], column_now[8:1]};
-  assign write_word    = {2'b00, data_q};
 
   // bank_slot covers bank_write without the deep keep decision, for the gates
   always_comb begin
@@ -272,7 +270,7 @@ module sensor_ring (
       .clock_enable_a  (bank_slot[bank]),
       .write_a         (bank_write[bank]),
       .address_a       (write_address),
-      .write_data_a    (write_word),
+      .write_data_a    (data_q),
       .clk_b           (clk_core),
       .read_b          (bank_read[bank]),
       .address_b       (read_address[bank]),

@@ -9,7 +9,7 @@ module sram_2p_512x32 (
   input  logic        clock_enable_a,
   input  logic        write_a,
   input  logic [8:0]  address_a,
-  input  logic [31:0] write_data_a,
+  input  logic [29:0] write_data_a,
   input  logic        clk_b,
   input  logic        read_b,
   input  logic [8:0]  address_b,
@@ -24,7 +24,7 @@ module sram_2p_512x32 (
 
   logic        write_a_q;
   logic [8:0]  address_a_q;
-  logic [31:0] write_data_a_q;
+  logic [29:0] write_data_a_q;
   logic        read_b_q;
   logic [8:0]  address_b_q;
   logic        bist_enable_q;
@@ -44,6 +44,8 @@ module sram_2p_512x32 (
 
   // Port A takes its address and data under clock_enable_a, which must
   // cover every write_a, because the macro samples them only with a write.
+  // A write stores a 30-bit pixel, so the two top data bits go to the
+  // macro low, with no register.
   logic write_a_clk;
 
   clock_gate u_write_a_gate (
@@ -107,7 +109,7 @@ module sram_2p_512x32 (
     .A_WEN       (write_a_q),
     .A_REN       (1'b0),
     .A_ADDR      (address_a_q),
-    .A_DIN       (write_data_a_q),
+    .A_DIN       ({2'b00, write_data_a_q}),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_data_a),
     .A_BM        ({32{1'b1}}),
