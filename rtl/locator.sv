@@ -1051,13 +1051,30 @@ module locator #(
   end
 
   // The value ring compares the row with its valid rows in every cycle, but
-  // only the banks read with a valid reach the blend.
+  // only the banks read with a valid reach the blend. Banks 0 and 1 read the
+  // even row at or after the fetched one and banks 2 and 3 the odd row, banks
+  // 0 and 2 the even column and banks 1 and 3 the odd column, so each pair of
+  // banks shares one register and the lowest bit is a constant.
+  logic [4:0] even_row;
+  logic [4:0] odd_row;
+  logic [4:0] even_column;
+  logic [4:0] odd_column;
+
   always_ff @(posedge fetch_clk[3]) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      val_read_row[bank]    <= fetch_row[2] + 6'(fetch_row[2][0] ^ bank[1]);
-      val_read_column[bank] <= fetch_column[2] + 6'(fetch_column[2][0] ^ bank[0]);
-    end
+    even_row    <= fetch_row[2][5:1] + 5'(fetch_row[2][0]);
+    odd_row     <= fetch_row[2][5:1];
+    even_column <= fetch_column[2][5:1] + 5'(fetch_column[2][0]);
+    odd_column  <= fetch_column[2][5:1];
   end
+
+  assign val_read_row[0]    = {even_row, 1'b0};
+  assign val_read_row[1]    = {even_row, 1'b0};
+  assign val_read_row[2]    = {odd_row, 1'b1};
+  assign val_read_row[3]    = {odd_row, 1'b1};
+  assign val_read_column[0] = {even_column, 1'b0};
+  assign val_read_column[1] = {odd_column, 1'b1};
+  assign val_read_column[2] = {even_column, 1'b0};
+  assign val_read_column[3] = {odd_column, 1'b1};
 
   logic        sample_valid;
   logic [4:0]  sample_tag;
