@@ -360,16 +360,37 @@ module locator #(
     end
   end
 
+  // Banks 2 and 3 read the pair of the cell's own row, which issue_step
+  // holds, and banks 0 and 1 share the pair at or after it.
+  logic [3:0][8:0] pick_address;
+  logic [3:0][8:0] bypass_address;
+  logic [4:0]      issue_row_pair;
+  logic [3:0][3:0] issue_word_column;
+
+  assign pick_address   = cell_address(walk_step[pick_walk].row, walk_step[pick_walk].column);
+  assign bypass_address = cell_address(decide_next.row, decide_next.column);
+
   always_ff @(posedge issue_clk) begin
     if (issue_free && pick_found) begin
-      issue_step       <= walk_step[pick_walk];
-      issue_step.walk  <= pick_walk;
-      cal_read_address <= cell_address(walk_step[pick_walk].row, walk_step[pick_walk].column);
+      issue_step      <= walk_step[pick_walk];
+      issue_step.walk <= pick_walk;
+      issue_row_pair  <= pick_address[0][8:4];
+      for (int bank = 0; bank < 4; bank++) begin
+        issue_word_column[bank] <= pick_address[bank][3:0];
+      end
     end else if (issue_free && bypass) begin
-      issue_step       <= decide_next;
-      cal_read_address <= cell_address(decide_next.row, decide_next.column);
+      issue_step     <= decide_next;
+      issue_row_pair <= bypass_address[0][8:4];
+      for (int bank = 0; bank < 4; bank++) begin
+        issue_word_column[bank] <= bypass_address[bank][3:0];
+      end
     end
   end
+
+  assign cal_read_address[0] = {issue_row_pair, issue_word_column[0]};
+  assign cal_read_address[1] = {issue_row_pair, issue_word_column[1]};
+  assign cal_read_address[2] = {issue_step.row[5:1], issue_word_column[2]};
+  assign cal_read_address[3] = {issue_step.row[5:1], issue_word_column[3]};
 
   // ==========================================================================
   // Cell test
