@@ -6,7 +6,8 @@
 PROOF_DIR ?= $(BUILD)/proofs
 
 # unit:clocks:resets, each reset low active
-PROOF_UNITS ?= calib_store:clk:rst_n \
+PROOF_UNITS ?= locator:clk:rst_n \
+               calib_store:clk:rst_n \
                value_ring:clk:rst_n \
                tile_cache:clk:rst_n \
                sensor_ring:clk_pix,clk_core:rst_pix_n,rst_core_n,rst_ring_core_n
