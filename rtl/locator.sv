@@ -491,14 +491,26 @@ module locator #(
   logic signed [POSITION_WIDTH-1:0] clipped_y;
   logic signed [POSITION_WIDTH-1:0] base_x;
   logic signed [POSITION_WIDTH-1:0] base_y;
+  logic [POSITION_WIDTH-1:7]        base_x_high;
+  logic [POSITION_WIDTH-1:6]        base_y_high;
+  logic                             base_x_low;
+  logic                             base_y_low;
 
   assign clipped_x = clip(relative_x);
   assign clipped_y = clip(relative_y);
 
+  // P and the corners lie on multiples of 128 in x and of 64 in y, so the
+  // low bits of a position are all zero, or all one where it saturates high,
+  // and one register holds them.
   always_ff @(posedge read_clk[3]) begin
-    base_x <= clipped_x;
-    base_y <= clipped_y;
+    base_x_high <= clipped_x[POSITION_WIDTH-1:7];
+    base_x_low  <= clipped_x[0];
+    base_y_high <= clipped_y[POSITION_WIDTH-1:6];
+    base_y_low  <= clipped_y[0];
   end
+
+  assign base_x = {base_x_high, {7{base_x_low}}};
+  assign base_y = {base_y_high, {6{base_y_low}}};
 
   // calibration bank and word half of each corner
   logic [3:0][1:0] vertex_bank;
