@@ -512,21 +512,29 @@ module locator #(
   assign base_x = {base_x_high, {7{base_x_low}}};
   assign base_y = {base_y_high, {6{base_y_low}}};
 
-  // calibration bank and word half of each corner
+  // Calibration bank and word half of each corner. The bank of a corner is
+  // {row[0] ^ down, column[0] ^ right ^ row[1] ^ (row[0] & down)} and its half
+  // column[1] ^ (column[0] & right). Only the terms that read_step[3] does not
+  // hold beside them have registers.
   logic [3:0][1:0] vertex_bank;
   logic [3:0]      vertex_half;
+  logic [1:0]      left_bank;
+  logic            right_half;
 
   always_ff @(posedge read_clk[3]) begin
-    for (int vertex = 0; vertex < 4; vertex++) begin
-      logic down;
-      logic right;
-      down  = vertex >= 2;
-      right = vertex % 2 == 1;
-      vertex_bank[vertex] <= {read_step[2].row[0] ^ down,
-                              read_step[2].column[0] ^ right ^ read_step[2].row[1] ^ (read_step[2].row[0] & down)};
-      vertex_half[vertex] <= read_step[2].column[1] ^ (read_step[2].column[0] & right);
-    end
+    left_bank[0] <= read_step[2].column[0] ^ read_step[2].row[1];
+    left_bank[1] <= read_step[2].column[0] ^ read_step[2].row[1] ^ read_step[2].row[0];
+    right_half   <= read_step[2].column[1] ^ read_step[2].column[0];
   end
+
+  assign vertex_bank[0] = {read_step[3].row[0], left_bank[0]};
+  assign vertex_bank[1] = {read_step[3].row[0], !left_bank[0]};
+  assign vertex_bank[2] = {!read_step[3].row[0], left_bank[1]};
+  assign vertex_bank[3] = {!read_step[3].row[0], !left_bank[1]};
+  assign vertex_half[0] = read_step[3].column[1];
+  assign vertex_half[1] = right_half;
+  assign vertex_half[2] = read_step[3].column[1];
+  assign vertex_half[3] = right_half;
 
   // P minus each nominal corner; V1 = V0 + (512, 0), V2 = V0 + (+-256, 448), V3 = V2 + (512, 0)
   logic signed [POSITION_WIDTH-1:0] nominal_x [4];
