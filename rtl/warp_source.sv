@@ -77,11 +77,21 @@ module warp_source (
   logic signed [10:0] raster_dx;
   logic signed [10:0] raster_dy;
   logic        [20:0] raster_radius;
+  logic        [10:1] raster_dx_high;
+  logic        [10:1] raster_dy_high;
+  logic        [20:3] raster_radius_high;
   logic signed [7:0]  raster_q_step;
   logic        [15:0] raster_q_pair;
   logic               raster_sof;
   logic               raster_eol;
   logic               raster_last;
+
+  // dx and dy start at -1023 and step by 2, so both stay odd, and the squared
+  // radius steps by multiples of 8 and keeps the low bits of its start value.
+  // Those bits have no register.
+  assign raster_dx     = {raster_dx_high, 1'b1};
+  assign raster_dy     = {raster_dy_high, 1'b1};
+  assign raster_radius = {raster_radius_high, CORNER_RADIUS[2:0]};
 
   assign raster_step = raster_valid & advance;
   assign raster_sof  = (raster_dx == EDGE_LOW) & (raster_dy == EDGE_LOW);
@@ -123,15 +133,15 @@ module warp_source (
     raster_q_step <= radius_low_sum[13:6];
     raster_q_pair <= {1'b0, raster_radius[20:6]} + {1'b0, radius_next[20:6]};
     if (frame_start) begin
-      raster_dx     <= EDGE_LOW;
-      raster_radius <= CORNER_RADIUS;
+      raster_dx_high     <= EDGE_LOW[10:1];
+      raster_radius_high <= CORNER_RADIUS[20:3];
     end else begin
       if (raster_eol) begin
-        raster_dx <= EDGE_LOW;
+        raster_dx_high <= EDGE_LOW[10:1];
       end else begin
-        raster_dx <= raster_dx + 11'sd2;
+        raster_dx_high <= raster_dx_high + 10'd1;
       end
-      raster_radius <= radius_next;
+      raster_radius_high <= radius_next[20:3];
     end
   end
 
@@ -146,7 +156,7 @@ module warp_source (
   );
 
   always_ff @(posedge raster_row_clk) begin
-    raster_dy <= frame_start ? EDGE_LOW : raster_dy + 11'sd2;
+    raster_dy_high <= frame_start ? EDGE_LOW[10:1] : raster_dy_high + 10'd1;
   end
 
   // ==========================================================================
