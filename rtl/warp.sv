@@ -175,29 +175,33 @@ module warp (
   logic       used_now;
   logic [4:0] lowest_now;
   logic [5:0] lowest_row_now;
+  logic [5:0] base_lattice_row;
 
   assign used_now       = row_used | lookup_inside;
   assign lowest_now     = (!row_used | (lookup_inside & (lookup_row[7:3] < row_lowest_tile)))
                         ? lookup_row[7:3] : row_lowest_tile;
   assign lowest_row_now = LOWEST_ROW[lowest_now];
 
+  // Lattice rows are below 64, so the top bit of base_row is a constant zero.
+  assign base_row = {1'b0, base_lattice_row};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_used        <= 1'b0;
-      row_lowest_tile <= '0;
-      base_row        <= '0;
+      row_used         <= 1'b0;
+      row_lowest_tile  <= '0;
+      base_lattice_row <= '0;
     end else begin
       if (lookup_done & lookup_row_end) begin
         row_used <= 1'b0;
-        if (used_now & ({1'b0, lowest_row_now} > base_row)) begin
-          base_row <= {1'b0, lowest_row_now};
+        if (used_now & (lowest_row_now > base_lattice_row)) begin
+          base_lattice_row <= lowest_row_now;
         end
       end else if (lookup_done & lookup_inside) begin
         row_used        <= 1'b1;
         row_lowest_tile <= lowest_now;
       end
       if (frame_done) begin
-        base_row <= '0;
+        base_lattice_row <= '0;
       end
     end
   end
