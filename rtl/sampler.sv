@@ -402,21 +402,13 @@ module sampler #(
   // --------------------------------------------------------------------------
 
   // The datapath registers have no reset. Their clock runs from the cycle
-  // after a window starts until the window has ended and drained.
-  logic datapath_enable;
+  // after a window starts until the window has ended and drained, which is
+  // while window_busy is set.
   logic datapath_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      datapath_enable <= 1'b0;
-    end else begin
-      datapath_enable <= (state_next != S_IDLE) & (state_next != S_DISCARD);
-    end
-  end
 
   clock_gate u_datapath_gate (
     .clk         (clk),
-    .enable      (datapath_enable),
+    .enable      (window_busy),
     .test_enable (clock_gate_test),
     .gated_clk   (datapath_clk)
   );
@@ -520,14 +512,15 @@ module sampler #(
       stage_valid   <= '0;
       stage_sampled <= '0;
       stage_absent  <= '0;
-      pixel_read    <= 1'b0;
     end else begin
       stage_valid   <= {stage_valid[3:1], issue & write_core};
       stage_sampled <= {stage_sampled[3:1], issue & sampled};
       stage_absent  <= {stage_absent[3:1], issue & line_match & ~sampled};
-      pixel_read    <= issue & sampled;
     end
   end
+
+  // stage 1 of a sampled core reads the sensor ring
+  assign pixel_read = stage_sampled[1];
 
   // Every stage is read only under its own valid, so the stage registers
   // clock while a group can issue or any stage is valid. Stage 1 takes this
