@@ -8,6 +8,7 @@ PROOF_DIR ?= $(BUILD)/proofs
 # unit:clocks:resets, each reset low active
 PROOF_UNITS ?= locator:clk:rst_n \
                warp:clk:rst_n \
+               sampler:clk:rst_n \
                calib_store:clk:rst_n \
                value_ring:clk:rst_n \
                tile_cache:clk:rst_n \

@@ -513,7 +513,7 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 | `make power-table`, `make frame-power` | power by unit and class from a sign-off run's instance power (`POWER_SIGNOFF_DIR`), with the memory additions apart, and the final layout's power on the reference frame (and the power workload with `POWER_WORKLOADS="frame virus"`) by gate-level simulation and OpenSTA at the typical corner; `make power-table-test` shows bad tables refused |
 | `make macro-power` | the memory additions of the power workload from typical Liberty and the measured access shares; `make macro-power-test` shows a view without read energy and a port without a share refused |
 | `make lockstep` | release 2.1's RTL (from its commit) beside the working RTL under all 12 bench runs, every output port compared at every clock edge, `ID` read data excepted; `make lockstep-test` shows a wrong gate enable failing |
-| `make register-proofs` | each unit whose registers release 4.0 removes or narrows (locator, warp, calibration store, core values ring, tile cache, sensor ring) proved equal to release 3.0's unit from reset, at its ports and macro pins, one line a unit in `build/proofs/all/register_proofs.log`; `make register-proofs-test` shows the proof failing on an output row counter cut to 9 bits |
+| `make register-proofs` | each unit whose registers release 4.0 removes or narrows (locator, warp, sampler, calibration store, core values ring, tile cache, sensor ring) proved equal to release 3.0's unit from reset, at its ports and macro pins, one line a unit in `build/proofs/all/register_proofs.log`; `make register-proofs-test` shows the proof failing on an output row counter cut to 9 bits |
 | `make survivor-mutants` | the sign-off's surviving mutants planted by hand, each failing its unit bench; `make survivor-mutants-test` shows a harmless patch reported as not caught |
 
 The ECO targets of release 2.1 (`make eco-*`) are those of commit `fbedaf4`.
