@@ -20,7 +20,6 @@ module sram_1p_256x32 (
 );
 
   logic        enable_q;
-  logic        write_q;
   logic        read_q;
   logic [7:0]  address_q;
   logic [29:0] write_data_q;
@@ -60,7 +59,6 @@ module sram_1p_256x32 (
 
   always_ff @(posedge clk) begin
     enable_q      <= enable;
-    write_q       <= write;
     read_q        <= read;
     address_q     <= address;
     bist_enable_q <= bist_enable;
@@ -81,10 +79,12 @@ module sram_1p_256x32 (
     bist_value_q   <= bist_value;
   end
 
+  // Every functional access either reads or writes, so the write pin is
+  // the complement of the registered read.
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable_q),
-    .A_WEN       (write_q),
+    .A_WEN       (~read_q),
     .A_REN       (read_q),
     .A_ADDR      (address_q),
     .A_DIN       ({2'b00, write_data_q}),

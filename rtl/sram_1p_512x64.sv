@@ -21,7 +21,6 @@ module sram_1p_512x64 (
 );
 
   logic        enable_q;
-  logic        write_q;
   logic        read_q;
   logic [8:0]  address_q;
   logic [31:0] write_data_q;
@@ -74,7 +73,6 @@ module sram_1p_512x64 (
 
   // access
   always_ff @(posedge access_clk) begin
-    write_q   <= write;
     read_q    <= read;
     address_q <= address;
   end
@@ -95,10 +93,12 @@ module sram_1p_512x64 (
     bist_value_q   <= bist_value;
   end
 
+  // Every functional access either reads or writes, so the write pin is
+  // the complement of the registered read.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable_q),
-    .A_WEN       (write_q),
+    .A_WEN       (~read_q),
     .A_REN       (read_q),
     .A_ADDR      (address_q),
     .A_DIN       ({write_data_q, write_data_q}),
