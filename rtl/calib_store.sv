@@ -153,6 +153,13 @@ module calib_store (
     end
   end
 
+  // one register of the BIST enable for the four macros
+  logic bist_enable_q;
+
+  always_ff @(posedge clk) begin
+    bist_enable_q <= bist_enable;
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_1p_512x64 u_bank (
       .clk             (clk),
@@ -165,6 +172,7 @@ module calib_store (
       .write_high      (register_high),
       .read_data       (cal_read_data[bank]),
       .bist_enable     (bist_enable),
+      .bist_enable_q   (bist_enable_q),
       .bist_write      (bist_write),
       .bist_read       (bist_read),
       .bist_address    (bist_address),

@@ -13,6 +13,7 @@ module sram_1p_512x32 (
   input  logic [29:0] write_data,
   output logic [31:0] read_data,
   input  logic        bist_enable,
+  input  logic        bist_enable_q,
   input  logic        bist_write,
   input  logic        bist_read,
   input  logic [8:0]  bist_address,
@@ -23,7 +24,6 @@ module sram_1p_512x32 (
   logic        read_q;
   logic [8:0]  address_q;
   logic [29:0] write_data_q;
-  logic        bist_enable_q;
   logic        bist_access_q;
   logic        bist_write_q;
   logic        bist_read_q;
@@ -64,9 +64,10 @@ module sram_1p_512x32 (
     .gated_clk   (bist_clk)
   );
 
+  // The BIST enable arrives registered from the unit, which shares one
+  // register among its banks.
   always_ff @(posedge clk) begin
-    enable_q      <= enable;
-    bist_enable_q <= bist_enable;
+    enable_q <= enable;
   end
 
   // access

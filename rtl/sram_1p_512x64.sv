@@ -14,6 +14,7 @@ module sram_1p_512x64 (
   input  logic        write_high,
   output logic [63:0] read_data,
   input  logic        bist_enable,
+  input  logic        bist_enable_q,
   input  logic        bist_write,
   input  logic        bist_read,
   input  logic [8:0]  bist_address,
@@ -25,7 +26,6 @@ module sram_1p_512x64 (
   logic [8:0]  address_q;
   logic [31:0] write_data_q;
   logic        write_high_q;
-  logic        bist_enable_q;
   logic        bist_access_q;
   logic        bist_write_q;
   logic        bist_read_q;
@@ -66,9 +66,10 @@ module sram_1p_512x64 (
     .gated_clk   (bist_clk)
   );
 
+  // The BIST enable arrives registered from the unit, which shares one
+  // register among its banks.
   always_ff @(posedge clk) begin
-    enable_q      <= enable;
-    bist_enable_q <= bist_enable;
+    enable_q <= enable;
   end
 
   // access

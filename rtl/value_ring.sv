@@ -144,6 +144,13 @@ module value_ring (
     end
   end
 
+  // one register of the BIST enable for the four macros
+  logic bist_enable_q;
+
+  always_ff @(posedge clk) begin
+    bist_enable_q <= bist_enable;
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_1p_512x32 u_bank (
       .clk             (clk),
@@ -155,6 +162,7 @@ module value_ring (
       .write_data      (queue_data[queue_head]),
       .read_data       (bank_word[bank]),
       .bist_enable     (bist_enable),
+      .bist_enable_q   (bist_enable_q),
       .bist_write      (bist_write),
       .bist_read       (bist_read),
       .bist_address    (bist_address),
