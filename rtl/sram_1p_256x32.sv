@@ -6,24 +6,21 @@
 module sram_1p_256x32 (
   input  logic        clk,
   input  logic        clock_gate_test,
-  input  logic        enable,
+  input  logic        enable_q,
+  input  logic        read_q,
+  input  logic [7:0]  address_q,
   input  logic        write,
-  input  logic        read,
-  input  logic [7:0]  address,
   input  logic [29:0] write_data,
   output logic [31:0] read_data,
   input  logic        bist_enable,
+  input  logic        bist_enable_q,
   input  logic        bist_write,
   input  logic        bist_read,
   input  logic [7:0]  bist_address,
   input  logic        bist_value
 );
 
-  logic        enable_q;
-  logic        read_q;
-  logic [7:0]  address_q;
   logic [29:0] write_data_q;
-  logic        bist_enable_q;
   logic        bist_access_q;
   logic        bist_write_q;
   logic        bist_read_q;
@@ -38,8 +35,9 @@ module sram_1p_256x32 (
   // --------------------------------------------------------------------------
 
   // The macro samples its data pins only with the enables that are
-  // registered beside them, so they load only with those. The address stays
-  // ungated because the tile cache's bank enable holds its tag compare.
+  // registered beside them, so they load only with those. The enable, read,
+  // address and BIST enable pins arrive registered from the tile cache, whose
+  // four banks share most of them.
   logic write_clk;
   logic bist_clk;
 
@@ -56,13 +54,6 @@ module sram_1p_256x32 (
     .test_enable (clock_gate_test),
     .gated_clk   (bist_clk)
   );
-
-  always_ff @(posedge clk) begin
-    enable_q      <= enable;
-    read_q        <= read;
-    address_q     <= address;
-    bist_enable_q <= bist_enable;
-  end
 
   // Every write stores a 30-bit color, so the two top data bits go to the
   // macro low and its bit mask is tied high, with no register.

@@ -240,8 +240,6 @@ module tile_cache (
   // Banks
   // ==========================================================================
 
-  logic [3:0]       bank_enable;
-  logic [3:0]       bank_read;
   logic [3:0][7:0]  bank_address;
   logic [3:0][29:0] bank_write_data;
   logic [3:0][31:0] bank_read_data;
@@ -253,23 +251,54 @@ module tile_cache (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_enable[b]  = !bist_enable & (quad_write | read_issue);
-      bank_read[b]    = !quad_write;
       bank_address[b] = quad_write ? quad_address : read_address[b];
       bank_sample[b]  = bank_read_data[b][29:0];
+    end
+  end
+
+  // Pin registers of the four banks. They share the enable, the read and the
+  // BIST enable. A read address takes its column bits by bank bit 0 and its
+  // row bits by bank bit 1, and a quad write sends one address to all, so
+  // banks 0 and 2 share the column bits and banks 0 and 1 the row bits. The
+  // address stays ungated because the bank enable holds the tag compare.
+  logic            bank_enable_q;
+  logic            bank_read_q;
+  logic            bist_enable_q;
+  logic [3:0][3:0] slot_q;
+  logic [1:0][1:0] row_q;
+  logic [1:0][1:0] column_q;
+  logic [3:0][7:0] bank_address_q;
+
+  always_ff @(posedge clk) begin
+    bank_enable_q <= !bist_enable & (quad_write | read_issue);
+    bank_read_q   <= !quad_write;
+    bist_enable_q <= bist_enable;
+    for (int b = 0; b < 4; b++) begin
+      slot_q[b] <= bank_address[b][7:4];
+    end
+    for (int half = 0; half < 2; half++) begin
+      row_q[half]    <= bank_address[2 * half][3:2];
+      column_q[half] <= bank_address[half][1:0];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_address_q[b] = {slot_q[b], row_q[b / 2], column_q[b % 2]};
     end
   end
 
   sram_1p_256x32 u_bank_0 (
     .clk             (clk),
     .clock_gate_test (clock_gate_test),
-    .enable          (bank_enable[0]),
+    .enable_q        (bank_enable_q),
+    .read_q          (bank_read_q),
+    .address_q       (bank_address_q[0]),
     .write           (quad_write),
-    .read            (bank_read[0]),
-    .address         (bank_address[0]),
     .write_data      (bank_write_data[0]),
     .read_data       (bank_read_data[0]),
     .bist_enable     (bist_enable),
+    .bist_enable_q   (bist_enable_q),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address[7:0]),
@@ -279,13 +308,14 @@ module tile_cache (
   sram_1p_256x32 u_bank_1 (
     .clk             (clk),
     .clock_gate_test (clock_gate_test),
-    .enable          (bank_enable[1]),
+    .enable_q        (bank_enable_q),
+    .read_q          (bank_read_q),
+    .address_q       (bank_address_q[1]),
     .write           (quad_write),
-    .read            (bank_read[1]),
-    .address         (bank_address[1]),
     .write_data      (bank_write_data[1]),
     .read_data       (bank_read_data[1]),
     .bist_enable     (bist_enable),
+    .bist_enable_q   (bist_enable_q),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address[7:0]),
@@ -295,13 +325,14 @@ module tile_cache (
   sram_1p_256x32 u_bank_2 (
     .clk             (clk),
     .clock_gate_test (clock_gate_test),
-    .enable          (bank_enable[2]),
+    .enable_q        (bank_enable_q),
+    .read_q          (bank_read_q),
+    .address_q       (bank_address_q[2]),
     .write           (quad_write),
-    .read            (bank_read[2]),
-    .address         (bank_address[2]),
     .write_data      (bank_write_data[2]),
     .read_data       (bank_read_data[2]),
     .bist_enable     (bist_enable),
+    .bist_enable_q   (bist_enable_q),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address[7:0]),
@@ -311,13 +342,14 @@ module tile_cache (
   sram_1p_256x32 u_bank_3 (
     .clk             (clk),
     .clock_gate_test (clock_gate_test),
-    .enable          (bank_enable[3]),
+    .enable_q        (bank_enable_q),
+    .read_q          (bank_read_q),
+    .address_q       (bank_address_q[3]),
     .write           (quad_write),
-    .read            (bank_read[3]),
-    .address         (bank_address[3]),
     .write_data      (bank_write_data[3]),
     .read_data       (bank_read_data[3]),
     .bist_enable     (bist_enable),
+    .bist_enable_q   (bist_enable_q),
     .bist_write      (bist_write),
     .bist_read       (bist_read),
     .bist_address    (bist_address[7:0]),

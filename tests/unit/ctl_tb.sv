@@ -97,18 +97,24 @@ module ctl_tb_tile_group (
   logic [3:0][31:0] read_data;
   logic [2:0]       compare_pipe;
   logic [2:0]       expected_pipe;
+  logic             bist_enable_q;
+
+  always_ff @(posedge clk) begin
+    bist_enable_q <= bist_enable;
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_1p_256x32 u_bank (
       .clk             (clk),
       .clock_gate_test (1'b0),
-      .enable          (1'b0),
+      .enable_q        (1'b0),
+      .read_q          (1'b0),
+      .address_q       (8'd0),
       .write           (1'b0),
-      .read            (1'b0),
-      .address         (8'd0),
       .write_data      (30'd0),
       .read_data       (read_data[bank]),
       .bist_enable     (bist_enable),
+      .bist_enable_q   (bist_enable_q),
       .bist_write      (bist_write),
       .bist_read       (bist_read),
       .bist_address    (bist_address[7:0]),
