@@ -263,6 +263,18 @@ module sensor_ring (
   assign read_address[3] = {odd_half, pixel_read_x[8:1]};
   assign bank_read       = {4{pixel_read & ~bist_enable}};
 
+  // one port B read, its delayed copy and one BIST enable register for the
+  // four macros
+  logic bank_read_q;
+  logic bank_read_done;
+  logic bist_enable_q;
+
+  always_ff @(posedge clk_core) begin
+    bank_read_q    <= pixel_read & ~bist_enable;
+    bank_read_done <= bank_read_q;
+    bist_enable_q  <= bist_enable;
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_2p_512x32 u_bank (
       .clock_gate_test (clock_gate_test),
@@ -273,9 +285,12 @@ module sensor_ring (
       .write_data_a    (data_q),
       .clk_b           (clk_core),
       .read_b          (bank_read[bank]),
+      .read_b_q        (bank_read_q),
+      .read_b_done     (bank_read_done),
       .address_b       (read_address[bank]),
       .read_data_b     (read_word[bank]),
       .bist_enable     (bist_enable),
+      .bist_enable_q   (bist_enable_q),
       .bist_write      (bist_write),
       .bist_read       (bist_read),
       .bist_address    (bist_address),

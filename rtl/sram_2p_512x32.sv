@@ -12,9 +12,12 @@ module sram_2p_512x32 (
   input  logic [29:0] write_data_a,
   input  logic        clk_b,
   input  logic        read_b,
+  input  logic        read_b_q,
+  input  logic        read_b_done,
   input  logic [8:0]  address_b,
   output logic [31:0] read_data_b,
   input  logic        bist_enable,
+  input  logic        bist_enable_q,
   input  logic        bist_write,
   input  logic        bist_read,
   input  logic [8:0]  bist_address,
@@ -25,9 +28,7 @@ module sram_2p_512x32 (
   logic        write_a_q;
   logic [8:0]  address_a_q;
   logic [29:0] write_data_a_q;
-  logic        read_b_q;
   logic [8:0]  address_b_q;
-  logic        bist_enable_q;
   logic        bist_access_q;
   logic        bist_write_q;
   logic        bist_read_q;
@@ -35,7 +36,6 @@ module sram_2p_512x32 (
   logic        bist_value_q;
   logic [31:0] macro_data_a;
   logic [31:0] macro_data_b;
-  logic        read_b_done;
   logic        bist_read_done;
 
   // --------------------------------------------------------------------------
@@ -65,7 +65,9 @@ module sram_2p_512x32 (
   end
 
   // Port B takes its address only with a read and the BIST pins only while
-  // this bank is under test, the only times the macro samples them.
+  // this bank is under test, the only times the macro samples them. The
+  // read, its delayed copy and the BIST enable arrive registered from the
+  // sensor ring, which shares them among its banks.
   logic read_b_clk;
   logic bist_clk;
 
@@ -82,11 +84,6 @@ module sram_2p_512x32 (
     .test_enable (clock_gate_test),
     .gated_clk   (bist_clk)
   );
-
-  always_ff @(posedge clk_b) begin
-    read_b_q      <= read_b;
-    bist_enable_q <= bist_enable;
-  end
 
   // port B address
   always_ff @(posedge read_b_clk) begin
@@ -151,7 +148,6 @@ module sram_2p_512x32 (
   logic bist_data_clk;
 
   always_ff @(posedge clk_b) begin
-    read_b_done    <= read_b_q;
     bist_read_done <= bist_enable_q & bist_read_q;
   end
 
