@@ -69,6 +69,7 @@ module sensor_ring (
   logic [2:0]  read_pointer_gray_pix;
   logic [2:0]  read_pointer_pix;
   logic [2:0]  read_pointer;
+  logic [1:0]  read_slot;
   logic [2:0]  read_pointer_gray;
 
   logic [3:0]  slot_start;
@@ -344,23 +345,26 @@ module sensor_ring (
 
   always_ff @(posedge clk_core or negedge rst_ring_core_n) begin
     if (!rst_ring_core_n) begin
-      read_pointer      <= 3'd0;
+      read_slot         <= 2'd0;
       read_pointer_gray <= 3'd0;
       head_valid        <= 1'b0;
       next_valid        <= 1'b0;
       head_start        <= 1'b0;
       next_start        <= 1'b0;
-      head_parity       <= 1'b0;
     end else begin
-      read_pointer      <= read_pointer_next;
+      read_slot         <= read_pointer_next[1:0];
       read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
       head_valid        <= filled_next != 3'd0;
       next_valid        <= filled_next[2] | filled_next[1];
       head_start        <= slot_start[head_slot_next];
       next_start        <= slot_start[next_slot_next];
-      head_parity       <= read_pointer_next[0];
     end
   end
+
+  // The top bit of the gray pointer is that of the binary one, so only the
+  // slot bits have a register of their own.
+  assign read_pointer = {read_pointer_gray[2], read_slot};
+  assign head_parity  = read_slot[0];
 
   // overrun toggle to pulse
   synchronizer #(.WIDTH(1)) u_overrun_sync (
