@@ -66,7 +66,6 @@ module calib_store (
     if (!rst_n) begin
       register_armed <= 1'b1;
       register_busy  <= 1'b0;
-      register_owner <= 1'b0;
       sampler_owner  <= 1'b0;
       cal_block      <= 1'b0;
       register_stage <= 4'd0;
@@ -82,7 +81,6 @@ module calib_store (
       end else if (register_stage[3]) begin
         register_busy <= 1'b0;
       end
-      register_owner <= register_start;
       sampler_owner  <= sampler_start;
       cal_block      <= register_start | sampler_start;
       register_stage <= {register_stage[2:0], register_start};
@@ -90,7 +88,8 @@ module calib_store (
     end
   end
 
-  assign sample_grant = sampler_owner;
+  assign sample_grant   = sampler_owner;
+  assign register_owner = register_stage[0];
 
   // access registers, one gate for each owner
   logic register_clk;
