@@ -31,7 +31,6 @@ repair_design
 # the chains are stitched by location with the spare flops among the others
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set scan_family [string range $scan_flop 0 [string last _ $scan_flop]]
 foreach band {band_a band_b} {
   set property [odb::dbStringProperty_find $block "${band}_boxes"]
   if {$property eq "NULL"} {

@@ -53,9 +53,12 @@ if {[array size macro] != 16} {
 # Outline from area
 # ----------------------------------------------------------------------
 
-# Flops count at the area of the scan flop that replaces them
-set scan_master [$db findMaster $scan_flop]
-set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+# Flops count at the area of the scan flop that replaces each
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach band [array names band_units] {
@@ -71,8 +74,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master getName] in $scan_swap_masters} {
-    set area $scan_area
+  if {[is_plain_flop $master]} {
+    set area [master_area [scan_master_of $inst]]
   }
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^u_(\w+)\.} [$inst getName] -> unit] && [info exists unit_band($unit)]} {

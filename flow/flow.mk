@@ -132,6 +132,29 @@ $(FLOW_DIR)/2_scan.odb: $(STAMPS)/scan
 	$(call run_layout,flow/scan_swap.tcl,2_scan)
 	@grep "^scan swap" $(FLOW_DIR)/2_scan.log
 
+# The swap cases must give a flop whose Q_N drives a net the scan flop with Q_N, and the others the Q-only
+# one; a flop master that the swap does not know must stop it
+SCAN_SWAP_TEST = $(FLOW_DIR)/scan_swap_test
+.PHONY: scan-swap-test
+scan-swap-test:
+	@mkdir -p $(SCAN_SWAP_TEST)/cases $(SCAN_SWAP_TEST)/unknown
+	cp tests/scan/swap_cases.v $(SCAN_SWAP_TEST)/cases/swap_cases.v
+	sed -f tests/cases/scan_swap_unknown_master.sed tests/scan/swap_cases.v > $(SCAN_SWAP_TEST)/unknown/swap_cases.v
+	@! cmp -s tests/scan/swap_cases.v $(SCAN_SWAP_TEST)/unknown/swap_cases.v || { echo "scan-swap-test: the change did not apply"; exit 1; }
+	@for case in cases unknown; do \
+	  SWAP_NETLIST=$(SCAN_SWAP_TEST)/$$case/swap_cases.v FLOW_DIR=$(SCAN_SWAP_TEST)/$$case \
+	    $(LAYOUT_RUN) tests/scan/swap_floorplan.tcl > $(SCAN_SWAP_TEST)/$$case/floorplan.log 2>&1 \
+	    || { tail -20 $(SCAN_SWAP_TEST)/$$case/floorplan.log; exit 1; }; \
+	done
+	FLOW_DIR=$(SCAN_SWAP_TEST)/cases SDC_func=tests/scan/swap_cases.sdc $(LAYOUT_RUN) flow/scan_swap.tcl \
+	  > $(SCAN_SWAP_TEST)/cases/scan.log 2>&1 || { tail -20 $(SCAN_SWAP_TEST)/cases/scan.log; exit 1; }
+	@grep "^scan swap" $(SCAN_SWAP_TEST)/cases/scan.log
+	@grep -Eq "^scan swap: 3 flops, (2 sg13g2_sdfrbpq_1, 1 sg13g2_sdfrbp_1|1 sg13g2_sdfrbp_1, 2 sg13g2_sdfrbpq_1)$$" $(SCAN_SWAP_TEST)/cases/scan.log
+	@! FLOW_DIR=$(SCAN_SWAP_TEST)/unknown SDC_func=tests/scan/swap_cases.sdc $(LAYOUT_RUN) flow/scan_swap.tcl \
+	  > $(SCAN_SWAP_TEST)/unknown/scan.log 2>&1
+	@grep -q "^FLOW ERROR: flop q_only is a sg13g2_dfrbp_2, which has no scan flop in scan_swap_masters$$" $(SCAN_SWAP_TEST)/unknown/scan.log
+	@echo "scan-swap-test: Q_N in use keeps the flop with Q_N, and the unknown master fails as expected"
+
 $(STAMPS)/grid: flow-always $(FLOW_DIR)/2_scan.odb
 	$(call stamp,$(FLOW_DIR)/2_scan.odb flow/power_grid.tcl flow/settings.tcl flow/load.tcl $(SDC_func),)
 

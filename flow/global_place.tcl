@@ -14,9 +14,6 @@ set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Timing-driven placement may size a scan flop up, so every drive of it counts as a scan flop
-set scan_family [string range $scan_flop 0 [string last _ $scan_flop]]
-
 # ----------------------------------------------------------------------
 # Units to their bands
 # ----------------------------------------------------------------------

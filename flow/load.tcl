@@ -42,6 +42,25 @@ proc fail {message} {
   exit 1
 }
 
+# Scan flop that replaces a plain flop: the Q-only one unless the flop's Q_N is on a net
+proc scan_master_of {inst} {
+  set name [[$inst getMaster] getName]
+  if {$name ni $::scan_swap_masters} {
+    fail "flop [$inst getName] is a $name, which has no scan flop in scan_swap_masters"
+  }
+  set inverted [$inst findITerm Q_N]
+  if {$inverted ne "NULL" && [$inverted getNet] ne "NULL"} {
+    return $::scan_flop_inverted
+  }
+  return $::scan_flop
+}
+
+# Clock gates are the one kind of sequential cell that is not a flop
+proc is_plain_flop {master} {
+  expr {[$master isSequential] && ![$master isBlock] && ![string match *slgcp* [$master getName]]
+        && ![string match $::scan_family* [$master getName]]}
+}
+
 # Every supply pin of every instance must be on VDD or VSS as its kind asks
 proc check_supplies {block} {
   set open 0

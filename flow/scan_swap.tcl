@@ -24,12 +24,12 @@ if {$scan_en_net eq "NULL"} {
 # Swap
 # ----------------------------------------------------------------------
 
-# The scan flop has the pins of the plain flops and two more. Each flop is rebuilt under its own name,
+# A scan flop has the pins of its plain flop and two more. Each flop is rebuilt under its own name,
 # since swapMaster takes only masters of equal pins and scan_replace is not available here.
-set scan_master [$db findMaster $scan_flop]
-set swapped 0
+set swapped [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_swap_masters} continue
+  if {![is_plain_flop [$inst getMaster]]} continue
+  set target [scan_master_of $inst]
   set name [$inst getName]
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -39,9 +39,13 @@ foreach inst [$block getInsts] {
     }
   }
   odb::dbInst_destroy $inst
-  set flop [odb::dbInst_create $block $scan_master $name]
+  set flop [odb::dbInst_create $block [$db findMaster $target] $name]
   foreach {pin net} $nets {
-    [$flop findITerm $pin] connect $net
+    set iterm [$flop findITerm $pin]
+    if {$iterm eq "NULL"} {
+      fail "flop $name: $target has no pin $pin"
+    }
+    $iterm connect $net
   }
   [$flop findITerm SCE] connect $scan_en_net
 
@@ -52,16 +56,14 @@ foreach inst [$block getInsts] {
     [$flop findITerm Q] connect $q_net
   }
   [$flop findITerm SCD] connect $q_net
-  incr swapped
+  dict incr swapped $target
 }
-puts "scan swap: $swapped flops"
+puts "scan swap: [tcl::mathop::+ 0 {*}[dict values $swapped]] flops, [join [lmap {master count} $swapped {list $count $master}] {, }]"
 
 # No plain flop may stay behind
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isSequential] && [$master getName] ne $scan_flop && ![$master isBlock]
-      && ![string match *slgcp* [$master getName]]} {
-    fail "flop [$inst getName] of [$master getName] was not swapped"
+  if {[is_plain_flop [$inst getMaster]]} {
+    fail "flop [$inst getName] of [[$inst getMaster] getName] was not swapped"
   }
 }
 

@@ -112,8 +112,12 @@ set edge_bus_outer(north)     VDD
 # Scan
 # ----------------------------------------------------------------------
 
-set scan_flop                 sg13g2_sdfrbp_1
+# A flop becomes the Q-only scan flop, or the one with Q_N where its Q_N drives a net. Any other
+# sequential master stops the swap. Every drive of both starts with scan_family.
+set scan_flop                 sg13g2_sdfrbpq_1
+set scan_flop_inverted        sg13g2_sdfrbp_1
 set scan_swap_masters         {sg13g2_dfrbpq_1 sg13g2_dfrbp_1}
+set scan_family               sg13g2_sdfrbp
 set scan_chain_count          8
 set scan_strip_height         40.0
 set scan_chain_no_end         {*first_stage*}
@@ -139,7 +143,7 @@ set layout_dont_use           {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g
 
 # One island: kind, cell, count and the tie that its inputs take, besides a tie-high and a tie-low of
 # its own. The kit has no o21ai or xor2 of drive 2, so those two are of drive 1.
-set spare_island              {flop sg13g2_sdfrbp_1 2 low
+set spare_island              {flop sg13g2_sdfrbpq_1 2 low
                                nand sg13g2_nand2_2  2 high
                                nor  sg13g2_nor2_2   2 low
                                inv  sg13g2_inv_2    2 high

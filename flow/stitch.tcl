@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 # Sourced by detail_place.tcl once the repairs and the spare islands stand and before legalization,
-# with block, dbu and scan_family set.
+# with block and dbu set.
 
 # ----------------------------------------------------------------------
 # Scan chain order

@@ -56,10 +56,17 @@ else
     echo "bist-fault: read_liberty now writes sg13g2_slgcp_1; drop the own model"
     exit 1
   fi
-  if ! grep -q "^module sg13g2_sdfrbp_1\b" "$build/cells.v"; then
-    echo "bist-fault: no scan flop model in $cell_lib"
+  scan_masters=$(grep -o "^ *sg13g2_sdf[a-z0-9_]*" "$netlist" | tr -d " " | sort -u || true)
+  if [ -z "$scan_masters" ]; then
+    echo "bist-fault: no scan flop in $netlist"
     exit 1
   fi
+  for master in $scan_masters; do
+    if ! grep -q "^module $master\b" "$build/cells.v"; then
+      echo "bist-fault: no model of the scan flop $master in $cell_lib"
+      exit 1
+    fi
+  done
   design=("$build/cells.v" "$netlist")
 fi
 

@@ -227,15 +227,16 @@ def check_spares(settings, settings_path, design, sizes, cells, core, n_inner, n
     for number in sorted(set(range(max(islands) + 1)) - set(islands))[:5]:
         failures.append("spare island %d is missing" % number)
     broken = 0
-    scan_family = settings["scan_flop"].rsplit("_", 1)[0] + "_"
+    spare_flop = next(cell for kind, cell in zip(words[0::4], words[1::4]) if kind == "flop")
+    flop_family = spare_flop.rsplit("_", 1)[0] + "_"
     resized = 0
     for number, members in sorted(islands.items()):
         found = defaultdict(int)
         for _, master, _ in members:
-            # Repair may resize a spare flop, which is no dont_touch; any drive of the scan flop counts
-            if master.startswith(scan_family) and master != settings["scan_flop"]:
+            # Repair may resize a spare flop, which is no dont_touch; any drive of the island's flop counts
+            if master.startswith(flop_family) and master != spare_flop:
                 resized += 1
-                master = settings["scan_flop"]
+                master = spare_flop
             found[master] += 1
         if found != expected:
             broken += 1
@@ -441,8 +442,8 @@ def main():
     # ----------------------------------------------------------------------
     # Scan chains
     # ----------------------------------------------------------------------
-    # Repair may resize a scan flop; any drive strength of it counts
-    scan_family = settings["scan_flop"].rsplit("_", 1)[0] + "_"
+    # Repair may resize a scan flop; any drive strength of either scan flop counts
+    scan_family = settings["scan_family"]
     loads = defaultdict(list)
     output_net = {}
     for net, pairs in design["nets"].items():

@@ -126,7 +126,11 @@ yosys -q -p "read_liberty -ignore_miss_func ${libs[0]}; write_verilog -noattr $b
 if grep -q "^module sg13g2_slgcp_1\b" "$build/cells.v"; then
   fail "read_liberty now writes sg13g2_slgcp_1; drop the own model"
 fi
-grep -q "^module sg13g2_sdfrbp_1\b" "$build/cells.v" || fail "no scan flop model in ${libs[0]}"
+scan_masters=$(grep -o "^ *sg13g2_sdf[a-z0-9_]*" "$netlist" | tr -d " " | sort -u || true)
+[ -n "$scan_masters" ] || fail "no scan flop in $netlist"
+for master in $scan_masters; do
+  grep -q "^module $master\b" "$build/cells.v" || fail "no model of the scan flop $master in ${libs[0]}"
+done
 
 bench=${POWER_BENCH:-$here/$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["files"][0])' \
                               "${DESIGN_JSON:-$here/design.json}")}
