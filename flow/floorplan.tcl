@@ -61,6 +61,7 @@ proc master_area {name} {
 }
 set cell_area 0.0
 set macro_area 0.0
+set flops [dict create]
 foreach band [array names band_units] {
   set band_area($band) 0.0
   foreach unit $band_units($band) {
@@ -75,36 +76,58 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[is_plain_flop $master]} {
-    set area [master_area [scan_master_of $inst]]
+    set target [scan_master_of $inst]
+    set area [master_area $target]
+    dict incr flops $target
   }
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^u_(\w+)\.} [$inst getName] -> unit] && [info exists unit_band($unit)]} {
     set band_area($unit_band($unit)) [expr {$band_area($unit_band($unit)) + $area}]
   }
 }
-
-# The core is as wide as the aspect asks, and never narrower than the widest tier and both crossing gaps
 set placed_area [expr {$cell_area * (1 + $repair_allowance) + $macro_area}]
 set core_area [expr {$placed_area / $core_utilization}]
-set widest_tier [tcl::mathfunc::max {*}[lmap tier $tier_order {set tier_width($tier)}]]
-set core_width [snap [expr {max($widest_tier + $crossing_gap + $inner_tier_west_gap, sqrt($core_area * $die_aspect_target))}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
-if {$core_width_fixed > 0 && $core_height_fixed > 0} {
-  set core_width $core_width_fixed
-  set core_height $core_height_fixed
-}
+puts [format "outline: cells %.0f um2 (flops as %s), macros %.0f um2, core %.0f um2 at %.0f %% utilization with %.0f %% repair" \
+  $cell_area [join [lmap {master count} $flops {format "%d %s of %.2f um2" $count $master [master_area $master]}] ", "] \
+  $macro_area $core_area [expr {100 * $core_utilization}] [expr {100 * $repair_allowance}]]
 
-# A netlist too small for the tiers' width is held to the aspect limit and falls below the utilization
+# The core is as wide as the aspect asks, and never narrower than the widest tier with the west gap and
+# the crossing gap
+set widest_tier [tcl::mathfunc::max {*}[lmap tier $tier_order {set tier_width($tier)}]]
+set tier_row_width [expr {$widest_tier + $inner_tier_west_gap + $crossing_gap}]
+set aspect_width [expr {sqrt($core_area * $core_aspect_target)}]
+if {$tier_row_width > $aspect_width} {
+  set core_width [snap $tier_row_width $site_width]
+  puts [format "outline: width %.2f um set by the tier row with both crossing gaps (tier %.2f, west gap %.2f, crossing gap %.2f um), wider than the %.2f um of core aspect %.2f" \
+    $core_width $widest_tier $inner_tier_west_gap $crossing_gap $aspect_width $core_aspect_target]
+} else {
+  set core_width [snap $aspect_width $site_width]
+  puts [format "outline: width %.2f um set by core aspect %.2f, wider than the tier row with both crossing gaps (%.2f um)" \
+    $core_width $core_aspect_target $tier_row_width]
+}
+set core_height [snap [expr {$core_area / $core_width}] $row_height]
+
+# A netlist too small for the tiers' width is held to the die aspect limit and falls below the utilization
 set die_height_least [expr {($core_width + 2 * $core_margin_x) / $die_aspect_max}]
 if {$core_height + 2 * $core_margin_y < $die_height_least} {
   set core_height [snap [expr {$die_height_least - 2 * $core_margin_y}] $row_height]
+  puts [format "outline: height raised to %.2f um to hold the die aspect at %.2f" $core_height $die_aspect_max]
+}
+if {$core_width_fixed > 0 && $core_height_fixed > 0} {
+  puts [format "outline: core fixed at %.2f x %.2f um in place of the derived %.2f x %.2f um" \
+    $core_width_fixed $core_height_fixed $core_width $core_height]
+  set core_width $core_width_fixed
+  set core_height $core_height_fixed
 }
 set die_width  [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
-puts [format "outline: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f, utilization %.3f with repair" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
-  [expr {$placed_area / ($core_width * $core_height)}]]
+puts [format "outline: core %.2f x %.2f um (%d rows), aspect %.3f; die %.2f x %.2f um, aspect %.3f (at most %.2f); utilization %.3f with repair" \
+  $core_width $core_height [expr {round($core_height / $row_height)}] [expr {$core_width / $core_height}] \
+  $die_width $die_height [expr {$die_width / $die_height}] $die_aspect_max [expr {$placed_area / ($core_width * $core_height)}]]
+if {$die_width / $die_height > $die_aspect_max + 1e-6} {
+  fail [format "die aspect %.3f above %.2f" [expr {$die_width / $die_height}] $die_aspect_max]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]] \

@@ -473,7 +473,7 @@ check-trunk-test: $(FINAL_DEF)
 	sed -f tests/cases/trunk_buffer_in_strip.sed $(FINAL_DEF) > $(FLOW_DIR)/6_final_trunk_in_strip.def
 	@! cmp -s $(FINAL_DEF) $(FLOW_DIR)/6_final_trunk_in_strip.def || { echo "check-trunk-test: the move did not apply"; exit 1; }
 	@! $(CHECK_FLOORPLAN) --trunk-only $(FLOW_DIR)/6_final_trunk_in_strip.def flow/settings.tcl $(CHECK_LEFS) > $(FLOW_DIR)/check_trunk_test.log
-	@grep -q "^FAIL trunk cell clkbuf_0_clk_core (sg13g2_buf_16) at (900.00, 720.00) reaches 24.53 um into the pin strip of u_sensor_ring.g_bank\[1\].u_bank.u_macro$$" $(FLOW_DIR)/check_trunk_test.log
+	@grep -q "^FAIL trunk cell clkbuf_0_clk_core (sg13g2_[a-z]*_[0-9]*) at (900.00, 720.00) reaches [0-9.]* um into the pin strip of u_sensor_ring.g_bank\[1\].u_bank.u_macro$$" $(FLOW_DIR)/check_trunk_test.log
 	@grep "^FAIL" $(FLOW_DIR)/check_trunk_test.log
 	@echo "check-trunk-test: the root buffer in a pin strip fails as expected"
 

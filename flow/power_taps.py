@@ -3,20 +3,20 @@
 # power_taps.py
 # Supply tap points of the chip's grid, from the DEF
 # ----------------------------------------------------------------------
-"""Usage: power_taps.py LAYOUT.def [DRAFT.toml]
+"""Usage: power_taps.py LAYOUT.def [DRAFT.toml] [--settings flow/settings.tcl]
 
 Prints the [power] sources of sign-off: three VDD and three VSS taps on each of the north and south
-core edges, and fails unless each lies on a TopMetal1 wire of its own net. With DRAFT.toml, the
-sources replace that file's [power] sources, or are added to it.
+core edges, and fails unless each lies on a TopMetal1 wire of its own net. The die and the core edges
+come from the DEF, the taps' offset from the settings. With DRAFT.toml, the sources replace that file's
+[power] sources, or are added to it.
 """
 
+import argparse
 import re
 import sys
 
 LAYER = "TopMetal1"
-TAP_OFFSET = 15.0
 CENTERS = (1 / 6, 1 / 2, 5 / 6)
-ROW_HEIGHT = 3.78
 
 
 def read_def(path):
@@ -65,16 +65,29 @@ def read_def(path):
     return die, rows, shapes
 
 
-def tap_points(die, rows):
+def read_tap_offset(path):
+    for line in open(path):
+        match = re.match(r"\s*set\s+supply_tap_offset\s+(\S+)", line)
+        if match:
+            return float(match.group(1))
+    sys.exit("power_taps: no supply_tap_offset in %s" % path)
+
+
+# The rows span the core; the top row's height is the step between two rows
+def tap_points(die, rows, offset):
     width = die[2] - die[0]
-    south = min(y for _, y in rows)
-    north = max(y for _, y in rows) + ROW_HEIGHT
+    heights = sorted({y for _, y in rows})
+    steps = [high - low for low, high in zip(heights, heights[1:])]
+    if not steps:
+        sys.exit("power_taps: fewer than two rows")
+    south = heights[0]
+    north = heights[-1] + min(steps)
     points = {"VDD": [], "VSS": []}
     for y in (north, south):
         for share in CENTERS:
             center = die[0] + share * width
-            points["VDD"].append((round(center - TAP_OFFSET, 3), round(y, 3)))
-            points["VSS"].append((round(center + TAP_OFFSET, 3), round(y, 3)))
+            points["VDD"].append((round(center - offset, 3), round(y, 3)))
+            points["VSS"].append((round(center + offset, 3), round(y, 3)))
     return points
 
 
@@ -105,10 +118,13 @@ def write_draft(path, lines):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        sys.exit(__doc__)
-    die, rows, shapes = read_def(sys.argv[1])
-    points = tap_points(die, rows)
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("layout")
+    parser.add_argument("draft", nargs="?")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    arguments = parser.parse_args()
+    die, rows, shapes = read_def(arguments.layout)
+    points = tap_points(die, rows, read_tap_offset(arguments.settings))
     missing = [(net, point) for net in points for point in points[net] if not covered(point, shapes[net])]
     for net, (x, y) in missing:
         print("FAIL %s tap at (%.3f, %.3f) lies on no %s wire of %s" % (net, x, y, LAYER, net))
@@ -116,8 +132,8 @@ def main():
     print("\n".join(lines))
     if missing:
         sys.exit(1)
-    if len(sys.argv) == 3:
-        write_draft(sys.argv[2], lines)
+    if arguments.draft:
+        write_draft(arguments.draft, lines)
 
 
 if __name__ == "__main__":

@@ -8,7 +8,7 @@
 # ----------------------------------------------------------------------
 
 set core_utilization          0.56
-set die_aspect_target         1.40
+set core_aspect_target        1.40
 set die_aspect_max            1.45
 set core_margin_x             20.16
 set core_margin_y             22.68
@@ -19,10 +19,10 @@ set row_height                3.78
 # Cell area that design repair adds before the placement is legal, as a share of the netlist's
 set repair_allowance          0.05
 
-# A fixed core outline overrides the one derived from the netlist's area (0 derives). The outline is
-# frozen at RTL freeze, from the derivation on the frozen netlist (55,624 cells)
-set core_width_fixed          2665.44
-set core_height_fixed         1905.12
+# A fixed core outline overrides the one derived from the netlist's area. Both stay 0, so the outline
+# follows the netlist, until it is frozen from the derivation on the frozen netlist
+set core_width_fixed          0
+set core_height_fixed         0
 
 # ----------------------------------------------------------------------
 # Macro tiers, north to south, west to east
@@ -44,12 +44,14 @@ set outer_tier_inset          40.0
 set s_outer_align             east
 set macro_halo                10.0
 
-# Gap east of the inner tiers for the wires between the bands
+# Gap east of the inner tiers for the wires between the bands. The crossing count of run S4 put 159 nets
+# there, 42 % of the Metal2 and Metal4 tracks of 90 um and 48 % of 80 um
 set crossing_gap_min          80.0
 set crossing_gap              90.0
 
-# The inner tiers also stand off the west core edge: the register port and the test logic in the
-# south-west reach the north band there, some 400 nets, which the core margin alone cannot carry
+# The inner tiers also stand off the west core edge: the register port, the test logic and the
+# sampler's reads reach the north band there. The crossing count of run S4 put 419 nets into this gap,
+# 67 % of its tracks, which the core margin alone cannot carry
 set inner_tier_west_gap       150.0
 
 # The inner tiers stand back to back with a seam between them: the memories' Metal4 supply pins run
