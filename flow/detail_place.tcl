@@ -41,8 +41,16 @@ foreach band {band_a band_b} {
 source flow/spares.tcl
 source flow/stitch.tcl
 
+# The islands hold their sites while legalization moves the cells around them, since it moved an
+# island's middle by up to 6 um otherwise, beyond the margin of the reach
+foreach inst $spare_cells {
+  $inst setPlacementStatus FIRM
+}
 detailed_placement
 optimize_mirroring
+foreach inst $spare_cells {
+  $inst setPlacementStatus PLACED
+}
 if {[catch {check_placement -verbose} result]} {
   fail "placement is not legal: $result"
 }

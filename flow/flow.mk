@@ -449,19 +449,41 @@ CHECK_LEFS      = $(CELL_LEF) $(MACRO_LEFS)
 check-floorplan: $(FLOW_DIR)/3_place.def
 	$(CHECK_FLOORPLAN) $(FLOW_DIR)/3_place.def flow/settings.tcl $(CHECK_LEFS)
 
-# The placed design with spare island 0 removed must fail the same check, by the missing island
-check-spares-test: $(FLOW_DIR)/3_place.def
-	sed -f tests/cases/spare_island_removed.sed $(FLOW_DIR)/3_place.def > $(FLOW_DIR)/3_place_island_removed.def
-	@! cmp -s $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place_island_removed.def || { echo "check-spares-test: the removal did not apply"; exit 1; }
-	@! $(CHECK_FLOORPLAN) $(FLOW_DIR)/3_place_island_removed.def flow/settings.tcl $(CHECK_LEFS) > $(FLOW_DIR)/check_spares_test.log
-	@grep -q "^FAIL spare island 0 is missing" $(FLOW_DIR)/check_spares_test.log
-	@grep "^FAIL" $(FLOW_DIR)/check_spares_test.log
-	@echo "check-spares-test: the layout without island 0 fails as expected"
+# A layout with spare island 0 removed must fail the check by the missing island, and the same layout
+# held to a reach of 100 um and a share of 1 % must fail by the row sites of both bands and by the share
+SPARES_TIGHT = $(FLOW_DIR)/settings_spares_tight.tcl
+$(SPARES_TIGHT): flow/settings.tcl
+	@mkdir -p $(@D)
+	sed -e 's/^set spare_reach  .*/set spare_reach               100.0/' \
+	    -e 's/^set spare_share_max  .*/set spare_share_max           0.01/' $< > $@
+	@grep -q "^set spare_reach  *100.0$$" $@ && grep -q "^set spare_share_max  *0.01$$" $@ \
+	  || { echo "$@: the tighter rule did not apply"; rm -f $@; exit 1; }
+
+define spares_test
+	sed -f tests/cases/spare_island_removed.sed $(1) > $(2)_island_removed.def
+	@! cmp -s $(1) $(2)_island_removed.def || { echo "$(3): the removal did not apply"; exit 1; }
+	@! $(CHECK_FLOORPLAN) $(4) $(2)_island_removed.def flow/settings.tcl $(CHECK_LEFS) > $(2)_island_removed.log
+	@grep -q "^FAIL spare island 0 is missing" $(2)_island_removed.log
+	@grep "^FAIL" $(2)_island_removed.log
+	@! $(CHECK_FLOORPLAN) --spares-only $(1) $(SPARES_TIGHT) $(CHECK_LEFS) > $(2)_tight.log
+	@grep -q "^FAIL [0-9]* row sites of band_a lie beyond 100 um of every spare island" $(2)_tight.log
+	@grep -q "^FAIL [0-9]* row sites of band_b lie beyond 100 um of every spare island" $(2)_tight.log
+	@grep -q "^FAIL spare cells are [0-9.]* % of the placed cells, at most 1.0 % asked" $(2)_tight.log
+	@grep -E "^FAIL ([0-9]* row sites|spare cells)" $(2)_tight.log
+	@echo "$(3): the layout without island 0 and the layout held to the tighter rule fail as expected"
+endef
+
+.PHONY: check-spares-final-test
+check-spares-test: $(FLOW_DIR)/3_place.def $(SPARES_TIGHT)
+	$(call spares_test,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/check_spares_test,check-spares-test,)
 
 # The final layout against the spares' targets: the same check on the routed DEF
 .PHONY: check-spares-final
 check-spares-final: $(FINAL_DEF)
 	$(CHECK_FLOORPLAN) --spares-only $(FINAL_DEF) flow/settings.tcl $(CHECK_LEFS)
+
+check-spares-final-test: $(FINAL_DEF) $(SPARES_TIGHT)
+	$(call spares_test,$(FINAL_DEF),$(FLOW_DIR)/check_spares_final_test,check-spares-final-test,--spares-only)
 
 # The final layout's clock trees: no trunk cell in a memory's pin strip
 .PHONY: check-trunk-final check-trunk-test

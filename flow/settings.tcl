@@ -160,13 +160,12 @@ set spare_tie_low             sg13g2_tielo
 # An island takes three rows of this width
 set spare_island_width        27.84
 
-# Every cell has an island within its band's reach, Manhattan; the sites are chosen for a reach shorter
-# by the margin, which legalization and the cells of later stages take up. Release 3.0's placement moved
-# cells up to 7 um after the islands were chosen (run K3), so the margin is 8 um; at 10 um one bin of band
-# A had no site within reach (run K4)
-set spare_reach(band_a)       150.0
-set spare_reach(band_b)       200.0
-set spare_reach_margin        8.0
+# Every row site of the standard-cell area has an island within this reach, Manhattan, from the site's
+# middle to the island's. The sites are chosen for a reach shorter by the margin, which the legalization
+# of later stages takes up when it moves the islands' cells: by 1.9 um at most on the layout of release
+# 3.0's netlist in this floorplan.
+set spare_reach               200.0
+set spare_reach_margin        5.0
 set spare_site_step           10.0
 
 # Islands stay out of the strip in front of a memory's pins, as the clock tree's trunk buffers do

@@ -4,11 +4,11 @@
 # ----------------------------------------------------------------------
 
 # Sourced by detail_place.tcl once the cells have their global places and the repairs and port buffers
-# stand, before the chains are stitched, with band_boxes(BAND) holding the bands' boxes in database units. Each island is one group
-# of spare_island's cells at a site found by query: the sites lie on the rows, in no macro's halo, pin
-# strip, keep-out or the channel between the bands, and are chosen so that every placed cell, every pin
-# and every row point outside the bands has an island within its band's reach, less a margin for
-# legalization and the cells that later stages add.
+# stand, before the chains are stitched, with band_boxes(BAND) holding the bands' boxes in database
+# units. Each island is one group of spare_island's cells at a site found by query: the sites lie on the
+# rows, in no macro's halo, pin strip, keep-out or the channel between the bands, and are chosen so that
+# every row site outside the keep-outs and every pin has an island within reach, less a margin for the
+# moves of later stages.
 
 set dbu   [$block getDbUnitsPerMicron]
 set halo  [expr {round($macro_halo * $dbu)}]
@@ -59,10 +59,59 @@ proc inside {x y boxes} {
 }
 
 # An island takes about spare_island_width by three rows; every corner and the middle of that footprint
-# must lie on a row of the band and outside every excluded box
+# must lie on a row and outside every excluded box. Its corner lies on the row and site grid, so that
+# the island's middle is where the choice puts it.
 set width  [expr {round($spare_island_width * $dbu)}]
 set height [expr {3 * round($row_height * $dbu)}]
 set step   [expr {round($spare_site_step * $dbu)}]
+set row_pitch [expr {round($row_height * $dbu)}]
+
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} {
+    fail "spares: no cell $name in the libraries"
+  }
+  return $found
+}
+
+# Offsets of an island's cells from its corner: three rows from the corner up, each filled from the west
+proc island_layout {masters} {
+  global width row_pitch
+  set offsets {}
+  set row 0
+  set cursor 0
+  foreach master $masters {
+    set cell_width [$master getWidth]
+    if {$cursor + $cell_width > $width} {
+      incr row
+      set cursor 0
+    }
+    lappend offsets [list $cursor [expr {$row * $row_pitch}]]
+    incr cursor $cell_width
+  }
+  if {$row > 2} {
+    fail "spares: the island's cells need [expr {$row + 1}] rows of $::spare_island_width um"
+  }
+  return $offsets
+}
+
+# The island's middle is the mean of its cells' middles, as the checks take it
+set island_masters [list [master $spare_tie_high] [master $spare_tie_low]]
+foreach {kind cell count tie} $spare_island {
+  for {set n 0} {$n < $count} {incr n} {
+    lappend island_masters [master $cell]
+  }
+}
+set sum_x 0
+set sum_y 0
+foreach master $island_masters offset [island_layout $island_masters] {
+  lassign $offset dx dy
+  incr sum_x [expr {2 * $dx + [$master getWidth]}]
+  incr sum_y [expr {2 * $dy + [$master getHeight]}]
+}
+set middle_x [expr {round($sum_x / (2.0 * [llength $island_masters]))}]
+set middle_y [expr {round($sum_y / (2.0 * [llength $island_masters]))}]
+
 # The channel is the height of the inner tiers, between the bands, where the wires between the bands
 # pass the tiers; no island stands there
 set channel [list [[$block getCoreArea] xMin] [tcl::mathfunc::max {*}[lmap box $band_boxes(band_b) {lindex $box 3}]] \
@@ -72,32 +121,30 @@ lappend excluded $channel
 set sites [open $work/sites.txt w]
 set site_count 0
 set core [$block getCoreArea]
-foreach box [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] {
-    lassign $box x_low y_low x_high y_high
-    for {set x [expr {$x_low + $step / 2}]} {$x + $width <= $x_high} {incr x $step} {
-      for {set y [expr {$y_low + $step / 2}]} {$y + $height <= $y_high} {incr y $step} {
-        set band [expr {[inside $x $y $band_boxes(band_a)] ? "band_a" : "band_b"}]
-        set ok 1
-        foreach {px py} [list $x $y [expr {$x + $width - 1}] $y $x [expr {$y + $height - 1}] \
-                           [expr {$x + $width - 1}] [expr {$y + $height - 1}] \
-                           [expr {$x + $width / 2}] [expr {$y + $height / 2}]] {
-          if {![inside $px $py $rows] || [inside $px $py $excluded]} {
-            set ok 0
-            break
-          }
-        }
-        if {$ok} {
-          puts $sites "$band $x $y [expr {$x + $width / 2}] [expr {$y + $height / 2}]"
-          incr site_count
-        }
+set column_step [expr {max(1, round($spare_site_step / $site_width)) * $site_pitch}]
+set row_step [expr {max(1, round($spare_site_step / $row_height)) * $row_pitch}]
+for {set x [$core xMin]} {$x + $width <= [$core xMax]} {incr x $column_step} {
+  for {set y $row_bottom} {$y + $height <= [$core yMax]} {incr y $row_step} {
+    set band [expr {[inside $x $y $band_boxes(band_a)] ? "band_a" : "band_b"}]
+    set ok 1
+    foreach {px py} [list $x $y [expr {$x + $width - 1}] $y $x [expr {$y + $height - 1}] \
+                       [expr {$x + $width - 1}] [expr {$y + $height - 1}] \
+                       [expr {$x + $width / 2}] [expr {$y + $height / 2}]] {
+      if {![inside $px $py $rows] || [inside $px $py $excluded]} {
+        set ok 0
+        break
       }
     }
+    if {$ok} {
+      puts $sites "$band $x $y [expr {$x + $middle_x}] [expr {$y + $middle_y}]"
+      incr site_count
+    }
+  }
 }
 close $sites
 
-# Every placed cell with the reach of its band: band A's inside band A's boxes, every other cell band B's.
-# A cell that global placement left over a memory or its halo goes to the rows beside it, so it is left
-# out here.
+# Placed cells give the density around a site; a cell that global placement left over a memory or its
+# halo goes to the rows beside it, so it is left out
 set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -106,6 +153,7 @@ foreach inst [$block getInsts] {
                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
+set reach [expr {round(($spare_reach - $spare_reach_margin) * $dbu)}]
 set cells [open $work/cells.txt w]
 set cell_count 0
 set over_memories 0
@@ -118,40 +166,53 @@ foreach inst [$block getInsts] {
     incr over_memories
     continue
   }
-  set band [expr {[inside $x $y $band_boxes(band_a)] ? "band_a" : "band_b"}]
-  puts $cells "$x $y [expr {round(($spare_reach($band) - $spare_reach_margin) * $dbu)}] [expr {[$box getDX] * [$box getDY]}]"
+  puts $cells "$x $y $reach [expr {[$box getDX] * [$box getDY]}]"
   incr cell_count
 }
 
-# Later stages put port buffers at the pins and repeaters into the channels between the bands: each pin,
-# taken just inside the core, and each point of a row outside the bands on the site step is reached too
-set core [$block getCoreArea]
+# Points to reach: each pin, taken just inside the core, where its port buffer goes, and the middles of
+# every row's sites outside the keep-outs, on the site step, at each row's ends and on both sides of
+# every boundary of the choice's 20 um bins, so that every site lies between two points of one bin
 set points 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} continue
   set box [$bterm getBBox]
   set x [expr {min(max([$box xCenter], [$core xMin] + $step), [$core xMax] - $step)}]
   set y [expr {min(max([$box yCenter], [$core yMin] + $step), [$core yMax] - $step)}]
-  set band [expr {[inside $x $y $band_boxes(band_a)] ? "band_a" : "band_b"}]
-  puts $cells "$x $y [expr {round(($spare_reach($band) - $spare_reach_margin) * $dbu)}] 0"
+  puts $cells "$x $y $reach 0"
   incr points
 }
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set bin [expr {20 * $dbu}]
 foreach box $rows {
   lassign $box x_low y_low x_high y_high
   set y [expr {($y_low + $y_high) / 2}]
-  for {set x [expr {$x_low + $step / 2}]} {$x < $x_high} {incr x $step} {
-    if {[inside $x $y $band_boxes(band_a)] || [inside $x $y $band_boxes(band_b)] || [inside $x $y [lrange $excluded 0 end-1]]} continue
-    puts $cells "$x $y [expr {round(($spare_reach(band_b) - $spare_reach_margin) * $dbu)}] 0"
+  set first [expr {$x_low + $site_pitch / 2}]
+  set last [expr {$x_high - $site_pitch / 2}]
+  set along [list $first $last]
+  for {set x [expr {$first + $step}]} {$x < $last} {incr x $step} {
+    lappend along $x
+  }
+  for {set edge [expr {($x_low / $bin + 1) * $bin}]} {$edge < $x_high} {incr edge $bin} {
+    lappend along [expr {$edge - 1}] $edge
+  }
+  foreach x [lsort -integer -unique $along] {
+    if {$x < $first || $x > $last || [inside $x $y $blockages]} continue
+    puts $cells "$x $y $reach 0"
     incr points
   }
 }
 close $cells
-puts "spares: $site_count sites, $cell_count cells and $points points of pins and channels to reach, $over_memories cells over memories left out"
+puts "spares: $site_count sites, $cell_count cells, $points points of pins and row sites to reach, $over_memories cells over memories left out"
 
-# The fewest sites, chosen greedily, that bring every cell within its reach; sites where the placed cells
-# crowd are taken only for cells that no other site reaches
+# The fewest sites, chosen greedily, that bring every point within reach; sites where the placed cells
+# crowd are taken only for points that no other site reaches
 if {[catch {exec python3 scripts/spare_sites.py $work/sites.txt $work/cells.txt $work/islands.txt \
-               [expr {round($spare_density_window * $dbu)}] $spare_density_max} result]} {
+               [expr {round($spare_density_window * $dbu)}] $spare_density_max $width $height} result]} {
   fail "spare sites: $result"
 }
 puts $result
@@ -222,24 +283,12 @@ proc site_domain {x y} {
 # Islands
 # ----------------------------------------------------------------------
 
-proc master {name} {
-  set found [[ord::get_db] findMaster $name]
-  if {$found eq "NULL"} {
-    fail "spares: no cell $name in the libraries"
-  }
-  return $found
-}
-
 set scan_en_net [[$block findBTerm scan_en] getNet]
-# Each island's corner on the row grid and the site grid, and its domain. A domain that no island takes
-# so gets the island nearest to the middle of its flops.
-set row_pitch [expr {round($row_height * $dbu)}]
+# Each island's domain. A domain that no island takes gets the island nearest to the middle of its flops.
 set input [open $work/islands.txt]
 set sites_chosen {}
 foreach line [split [string trim [read $input]] \n] {
   lassign $line band x y
-  set y [expr {$row_bottom + (($y - $row_bottom + $row_pitch - 1) / $row_pitch) * $row_pitch}]
-  set x [expr {(($x + $site_pitch - 1) / $site_pitch) * $site_pitch}]
   lappend sites_chosen [list $x $y [site_domain [expr {$x + $width / 2}] [expr {$y + $height / 2}]]]
 }
 close $input
@@ -274,6 +323,7 @@ foreach {clock synchronizer} $spare_domain_synchronizers {
 
 set island 0
 set counts [dict create]
+set spare_cells {}
 foreach site $sites_chosen {
   lassign $site x y domain
   dict incr counts $domain
@@ -314,24 +364,17 @@ foreach site $sites_chosen {
   $hi_net setDoNotTouch 1
   $lo_net setDoNotTouch 1
 
-  # Three rows from the site up, each filled from the west
-  set row 0
-  set cursor $x
-  foreach inst $members {
-    set cell_width [[$inst getMaster] getWidth]
-    if {$cursor + $cell_width > $x + $width} {
-      incr row
-      set cursor $x
-    }
-    set cell_y [expr {$y + $row * $row_pitch}]
+  foreach inst $members offset [island_layout [lmap inst $members {$inst getMaster}]] {
+    lassign $offset dx dy
+    set cell_y [expr {$y + $dy}]
     if {![info exists row_orient($cell_y)]} {
       fail "spares: island $island has no row at [expr {$cell_y / double($dbu)}] um"
     }
     $inst setOrient $row_orient($cell_y)
-    $inst setLocation $cursor $cell_y
+    $inst setLocation [expr {$x + $dx}] $cell_y
     $inst setPlacementStatus PLACED
-    incr cursor $cell_width
   }
+  lappend spare_cells {*}$members
   incr island
 }
 foreach {clock synchronizer} $spare_domain_synchronizers {

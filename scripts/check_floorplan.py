@@ -12,6 +12,8 @@ import re
 import sys
 from collections import defaultdict
 
+import numpy as np
+
 DIE_ASPECT_LEAST      = 1.35
 UTILIZATION_TOLERANCE = 0.01
 TIER_INSET_TOLERANCE  = 1.0
@@ -52,7 +54,7 @@ def read_lefs(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": []}
     section = None
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -68,6 +70,15 @@ def read_def(path):
         if words[:1] and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS", "BLOCKAGES"):
             section = words[0]
             words = words[2:]
+        if words[:1] == ["ROW"]:
+            design["rows"].append((int(words[3]) / units, int(words[4]) / units, int(words[7]), int(words[11]) / units))
+            continue
+        # Hard placement blockages alone keep every cell out
+        if section == "BLOCKAGES" and words[:2] == ["-", "PLACEMENT"] and not {"SOFT", "PARTIAL"} & set(words):
+            corners = [int(v) / units for v in re.findall(r"-?\d+", " ".join(words[words.index("RECT"):]))[:4]]
+            design["blockages"].append((min(corners[0], corners[2]), min(corners[1], corners[3]),
+                                        max(corners[0], corners[2]), max(corners[1], corners[3])))
+            continue
         if not words or words[0] != "-" or section not in ("COMPONENTS", "PINS", "NETS"):
             continue
         name = words[1].replace("\\", "")
@@ -109,8 +120,7 @@ def spares_alone(settings, design, sizes, failures):
                    if re.search(r"u_%s\W+(?:u_bank_|g_bank\W+)%s\W" % (unit, bank), name)]
         tiers[tier] = [min(b[0] for b in members), min(b[1] for b in members),
                        max(b[2] for b in members), max(b[3] for b in members)] if members else None
-    check_spares(settings, sys.argv[2], design, sizes, cells, core, tiers.get("n_inner"), tiers.get("n_outer"), failures,
-                 final=True)
+    check_spares(settings, sys.argv[2], design, sizes, cells, core, tiers.get("n_inner"), failures)
     for failure in failures:
         print("FAIL " + failure)
     print("spare check: %d failed" % len(failures) if failures else "spare check: passed")
@@ -193,10 +203,10 @@ PHYSICAL_ONLY  = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
 GATE_OUTPUTS   = ("X", "Y", "Q", "Q_N", "L_HI", "L_LO")
 
 
-def check_spares(settings, settings_path, design, sizes, cells, core, n_inner, n_outer, failures, final=False):
-    """Every island whole and numbered, their outputs, an island within reach of every cell, and on the
-    final layout the spares' share of the placed cells. At placement the share is printed only: the clock
-    trees and the repairs of later stages add some 9,000 cells."""
+def check_spares(settings, settings_path, design, sizes, cells, core, n_inner, failures):
+    """Every island whole and numbered, their outputs, the spares' share of the placed cells, and an island
+    within reach of every row site outside the placement blockages and of every placed cell. The share is
+    judged at placement too, where it is highest, since the clock trees and later repairs add cells."""
     text = open(settings_path).read()
     island = re.search(r"set\s+spare_island\s+\{([^}]*)\}", text, re.S)
     if not island:
@@ -246,7 +256,7 @@ def check_spares(settings, settings_path, design, sizes, cells, core, n_inner, n
                     "%s %+d" % (cell, -difference) for cell, difference in sorted(missing.items()))))
     share = spare_cells / placed
     share_most = float(settings["spare_share_max"])
-    if final and share > share_most:
+    if share > share_most:
         failures.append("spare cells are %.2f %% of the placed cells, at most %.1f %% asked" % (100 * share, 100 * share_most))
 
     # Outputs: the combinational spares' open, the spare flops' on the chains alone
@@ -266,36 +276,72 @@ def check_spares(settings, settings_path, design, sizes, cells, core, n_inner, n
                 if bad:
                     failures.append("spare flop %s drives %s beyond the chain" % (inst, " ".join("%s/%s" % b for b in bad[:3])))
 
-    # Reach: the island's middle within band A's reach of every cell of band A, band B's of every other
+    # Reach: the island's middle within reach of the middle of every row site and every placed cell
     middles = []
     for members in islands.values():
         xs = [location[0] + sizes[master][0] / 2 for _, master, location in members]
         ys = [location[1] + sizes[master][1] / 2 for _, master, location in members]
         middles.append((sum(xs) / len(xs), sum(ys) / len(ys)))
-    reach_a, reach_b = float(settings["spare_reach(band_a)"]), float(settings["spare_reach(band_b)"])
-    band_a = (core[0], n_inner[3], core[2], n_outer[1]) if n_inner and n_outer else None
+    reach = float(settings["spare_reach"])
+    # Band A takes the standard-cell area north of the inner tiers' seam, band B the rest
+    seam = n_inner[1] if n_inner else core[3]
+
+    def band_of(x, y):
+        return "band_a" if y >= seam else "band_b"
+
     worst = {"band_a": (0.0, None), "band_b": (0.0, None)}
     out_of_reach = 0
     for name, (master, (x, y, _)) in cells.items():
         if name in spare_names or master.startswith(PHYSICAL_ONLY):
             continue
         cx, cy = x + sizes[master][0] / 2, y + sizes[master][1] / 2
-        band = "band_a" if band_a and band_a[0] <= cx <= band_a[2] and band_a[1] <= cy <= band_a[3] else "band_b"
+        band = band_of(cx, cy)
         distance = min(abs(cx - mx) + abs(cy - my) for mx, my in middles)
         if distance > worst[band][0]:
             worst[band] = (distance, name)
-        if distance > (reach_a if band == "band_a" else reach_b):
+        if distance > reach:
             out_of_reach += 1
             if out_of_reach <= 5:
                 failures.append("%s (%s) lies %.0f um from the nearest spare island" % (name, band, distance))
     if out_of_reach > 5:
         failures.append("%d more cells out of a spare island's reach" % (out_of_reach - 5))
-    print("spares: %d islands, %d cells, %.2f %% of %d placed cells (%d without spares), %d spare flops resized; "
-          "farthest cell %.0f um in band A (%s), %.0f um in band B (%s); %d cells out of reach"
-          % (len(islands), spare_cells, 100 * share, placed, placed - spare_cells, resized, worst["band_a"][0],
-             worst["band_a"][1], worst["band_b"][0], worst["band_b"][1], out_of_reach))
-    if not final:
-        print("spares: share not judged at placement, only on the final layout (--spares-only)")
+
+    row_height = float(settings["row_height"])
+    island_x = np.array([m[0] for m in middles])
+    island_y = np.array([m[1] for m in middles])
+    sites, far_sites, farthest = 0, defaultdict(int), {"band_a": (0.0, None), "band_b": (0.0, None)}
+    if not design["rows"]:
+        failures.append("the layout has no rows")
+    for x, y, count, step in design["rows"]:
+        middle_y = y + row_height / 2
+        xs = x + (np.arange(count) + 0.5) * step
+        for left, bottom, right, top in design["blockages"]:
+            if bottom <= middle_y < top:
+                xs = xs[(xs < left) | (xs >= right)]
+        if not len(xs):
+            continue
+        distance = (np.abs(xs[:, None] - island_x[None, :]) + np.abs(middle_y - island_y)[None, :]).min(axis=1)
+        sites += len(xs)
+        index = int(np.argmax(distance))
+        band = band_of(xs[index], middle_y)
+        if distance[index] > farthest[band][0]:
+            farthest[band] = (float(distance[index]), (float(xs[index]), middle_y))
+        far_sites[band] += int((distance > reach).sum())
+    for band in ("band_a", "band_b"):
+        if far_sites[band]:
+            failures.append("%d row sites of %s lie beyond %.0f um of every spare island, the farthest %.1f um at "
+                            "(%.2f, %.2f)" % (far_sites[band], band, reach, farthest[band][0], *farthest[band][1]))
+
+    def where(figure):
+        return "%.1f um at (%.2f, %.2f)" % (figure[0], *figure[1]) if figure[1] else "none"
+
+    print("spares: %d islands, %d cells, %.2f %% of %d placed cells (%d without spares), at most %.1f %%; "
+          "%d spare flops resized" % (len(islands), spare_cells, 100 * share, placed, placed - spare_cells,
+                                      100 * share_most, resized))
+    print("spares: reach %.0f um; farthest cell %.0f um in band A (%s), %.0f um in band B (%s); %d cells out of reach"
+          % (reach, worst["band_a"][0], worst["band_a"][1], worst["band_b"][0], worst["band_b"][1], out_of_reach))
+    print("spares: %d row sites; farthest in band A %s, in band B %s; %d beyond reach"
+          % (sites, where(farthest["band_a"]), where(farthest["band_b"]), sum(far_sites.values())))
 
 
 def main():
@@ -515,7 +561,7 @@ def main():
     # ----------------------------------------------------------------------
     # Spare islands
     # ----------------------------------------------------------------------
-    check_spares(settings, sys.argv[2], design, sizes, cells, core, n_inner, n_outer, failures)
+    check_spares(settings, sys.argv[2], design, sizes, cells, core, n_inner, failures)
 
     for failure in failures:
         print("FAIL " + failure)

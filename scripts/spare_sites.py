@@ -1,18 +1,21 @@
 #!/usr/bin/env python3
 # ======================================================================
 # spare_sites.py
-# Sites of the spare islands: the fewest that bring every cell in reach
+# Spare island sites within reach of every row site
 # ======================================================================
-"""Usage: spare_sites.py SITES CELLS ISLANDS WINDOW DENSITY
+"""Usage: spare_sites.py SITES CELLS ISLANDS WINDOW DENSITY WIDTH HEIGHT
 
 SITES holds one free site a line (band, corner x and y, middle x and y, database units), CELLS one
-placed cell a line (middle x and y, reach, area). A site whose square of side WINDOW around its middle
-holds more than the share DENSITY of cell area is crowded, and is taken only in a second round for the
-cells that no other site reaches. The cells are gathered in square bins, each bin taking the
-shortest reach of its cells and the box around its cells, whose every corner is counted, and sites are chosen greedily, each
-the one that brings the most bins still out of reach within reach of its middle, Manhattan; a chosen
-site whose bins the others all reach is then dropped. ISLANDS gets the chosen sites (band, corner x and y) in the order chosen. A bin that no site reaches ends the script
-with an error."""
+point to reach a line (x and y, reach, area): a placed cell's middle with its area, or a row site or a
+pin with none. A site whose square of side WINDOW around its middle holds more than the share DENSITY
+of cell area is crowded, and is taken only in a second round for the points that no other site
+reaches. The points are gathered in square bins, each bin taking the shortest reach of its points and
+the box around them, whose every corner is counted, and sites are chosen greedily, each the one that
+brings the most bins still out of reach within reach of its middle, Manhattan; a chosen site whose bins
+the others all reach is then dropped, and two chosen sites whose bins one uncrowded site can take over
+alone are replaced by it. No two chosen sites are closer than an island's WIDTH and HEIGHT, so that
+the islands never overlap. ISLANDS gets the chosen sites (band, corner x and y) in the order chosen. A
+bin that no site reaches ends the script with an error."""
 
 import sys
 
@@ -22,14 +25,30 @@ BIN = 20000  # 20 um in database units
 CHUNK = 256
 
 
+def drop_redundant(covers, chosen):
+    """Drops each chosen site whose bins the others all reach as well, the earliest chosen last."""
+    chosen = list(chosen)
+    counts = covers[chosen].sum(axis=0)
+    for index in list(reversed(chosen)):
+        if (counts[covers[index]] > 1).all():
+            chosen.remove(index)
+            counts -= covers[index]
+    return chosen
+
+
 def main():
-    if len(sys.argv) != 6:
+    if len(sys.argv) != 8:
         sys.exit(__doc__)
     window, density_max = int(sys.argv[4]), float(sys.argv[5])
+    footprint = np.array([int(sys.argv[6]), int(sys.argv[7])], dtype=np.int64)
     sites = [line.split() for line in open(sys.argv[1]) if line.strip()]
     if not sites:
         sys.exit("spare sites: no free site")
+    corners = np.array([[int(s[1]), int(s[2])] for s in sites], dtype=np.int64)
     middles = np.array([[int(s[3]), int(s[4])] for s in sites], dtype=np.int64)
+
+    def overlapping(index):
+        return (np.abs(corners - corners[index]) < footprint).all(axis=1)
 
     cells = np.loadtxt(sys.argv[2], dtype=np.int64, ndmin=2)
 
@@ -72,32 +91,64 @@ def main():
     unreached = ~covers.any(axis=0)
     if unreached.any():
         corners = ", ".join("(%.0f, %.0f) um" % (k[0] * BIN / 1000, k[1] * BIN / 1000) for k in keys[unreached][:5])
-        sys.exit("spare sites: %d bins of cells out of every site's reach, such as %s" % (unreached.sum(), corners))
+        sys.exit("spare sites: %d bins of points out of every site's reach, such as %s" % (unreached.sum(), corners))
 
+    # Each site's gain is the count of open bins that it reaches, lowered as bins close
     open_bins = np.ones(len(keys), dtype=bool)
+    gains = covers.sum(axis=1, dtype=np.int64)
+    taken = np.zeros(len(middles), dtype=bool)
     chosen = []
     for allowed in (~crowded, np.ones(len(middles), dtype=bool)):
         while open_bins.any():
-            gains = np.where(allowed, covers[:, open_bins].sum(axis=1), 0)
-            best = int(np.argmax(gains))
-            if gains[best] == 0:
+            best = int(np.argmax(np.where(allowed & ~taken, gains, 0)))
+            if not allowed[best] or taken[best] or gains[best] == 0:
                 break
             chosen.append(best)
-            open_bins &= ~covers[best]
+            taken |= overlapping(best)
+            closed = covers[best] & open_bins
+            gains -= covers[:, closed].sum(axis=1, dtype=np.int64)
+            open_bins &= ~closed
+    if open_bins.any():
+        left = ", ".join("(%.0f, %.0f) um" % (k[0] * BIN / 1000, k[1] * BIN / 1000) for k in keys[open_bins][:5])
+        sys.exit("spare sites: %d bins of points are reached by no site clear of the chosen islands, such as %s"
+                 % (open_bins.sum(), left))
 
-    # A site whose bins the others all reach as well is dropped, the earliest chosen last
-    counts = covers[chosen].sum(axis=0)
-    for index in list(reversed(chosen)):
-        if (counts[covers[index]] > 1).all():
-            chosen.remove(index)
-            counts -= covers[index]
+    chosen = drop_redundant(covers, chosen)
+
+    # Two chosen sites whose bins that no other chosen site reaches lie within one uncrowded site's reach
+    # give way to that site, until no such pair is left
+    pair_span = 2 * int(reach.max())
+    changed = True
+    while changed:
+        changed = False
+        first = 0
+        while first < len(chosen):
+            second = first + 1
+            while second < len(chosen):
+                a, b = chosen[first], chosen[second]
+                if np.abs(middles[a] - middles[b]).sum() <= pair_span:
+                    others = covers[chosen].sum(axis=0, dtype=np.int64) - covers[a] - covers[b]
+                    alone = (covers[a] | covers[b]) & (others == 0)
+                    fits = covers[:, alone].all(axis=1) & ~crowded
+                    if fits.any():
+                        for other in chosen:
+                            if other not in (a, b):
+                                fits &= ~overlapping(other)
+                    if fits.any():
+                        candidates = np.nonzero(fits)[0]
+                        best = int(candidates[np.argmax(covers[candidates].sum(axis=1))])
+                        chosen = drop_redundant(covers, [c for c in chosen if c not in (a, b)] + [best])
+                        changed = True
+                        continue
+                second += 1
+            first += 1
 
     with open(sys.argv[3], "w") as output:
         for index in chosen:
             band, x, y = sites[index][:3]
             output.write("%s %s %s\n" % (band, x, y))
     bands = [sites[index][0] for index in chosen]
-    print("spare sites: %d chosen of %d (%d crowded, %d of them chosen) for %d cells in %d bins (%s)" % (
+    print("spare sites: %d chosen of %d (%d crowded, %d of them chosen) for %d points in %d bins (%s)" % (
         len(chosen), len(sites), crowded.sum(), crowded[chosen].sum(), len(cells), len(keys),
         ", ".join("%s %d" % (band, bands.count(band)) for band in sorted(set(bands)))))
 
