@@ -495,9 +495,9 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 
 | Command | What it does |
 |---|---|
-| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check, of the global route overflow check and of the register activity tables, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage`; the test command of CI |
-| `make ci-flow` | synthesis through placement with scan and spare islands, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan, scan and spare check, and that check failing on the placed DEF without island 0 (`check-spares-test`) |
-| `make check-spares-final`, `make check-trunk-final` | the final layout against the spares' reach, share, wholeness and outputs, and its clock trees against the memories' 60 um pin strips (no trunk cell in one); `make check-trunk-test` shows the second failing with a trunk buffer moved into a strip |
+| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check, of the scan swap, of the global route overflow check and of the register activity tables, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage`; the test command of CI |
+| `make ci-flow` | synthesis through placement with scan and spare islands, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan, scan and spare check, and that check failing on the placed DEF without island 0 and under a reach of 100 um and a share of 1 % (`check-spares-test`) |
+| `make check-spares-final`, `make check-trunk-final` | the final layout against the spares' reach (every row site), share, wholeness and outputs, and its clock trees against the memories' 60 um pin strips (no trunk cell in one); `make check-spares-final-test` shows the first failing as `check-spares-test` does, and `make check-trunk-test` the second with a trunk buffer moved into a strip |
 | `make equivalence` | the placed netlist proved equal to the RTL at every output and macro pin, and every register's next state proved against the word-level netlist of synthesis; `EQUIV_NETLIST=build/flow/6_final.v` proves the final netlist, and `make equivalence-test` shows both jobs failing on a faulty product register |
 | `make flow` | the whole layout to `build/flow/6_final.gds`; the global route stage fails on any overflow, and `make global-route-check-test` shows that check failing on run S6's last route |
 | `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
