@@ -19,10 +19,11 @@ set row_height                3.78
 # Cell area that design repair adds before the placement is legal, as a share of the netlist's
 set repair_allowance          0.05
 
-# A fixed core outline overrides the one derived from the netlist's area. Both stay 0, so the outline
-# follows the netlist, until it is frozen from the derivation on the frozen netlist
-set core_width_fixed          0
-set core_height_fixed         0
+# A fixed core outline overrides the one derived from the netlist's area (0 derives). Release 4.0's
+# outline is frozen from the derivation on the netlist of the RTL frozen at acb557f (51,825 cells,
+# 949,958 um2 with Q-only scan flops): the tier row with both crossing gaps sets the width
+set core_width_fixed          2642.40
+set core_height_fixed         1837.08
 
 # ----------------------------------------------------------------------
 # Macro tiers, north to south, west to east
