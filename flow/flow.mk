@@ -192,11 +192,11 @@ ROUTE_SETTINGS = flow/route_settings.tcl flow/settings.tcl flow/load.tcl
 ROUTED_PARASITICS = flow/parasitics.tcl flow/extract.tcl
 
 $(STAMPS)/cts: flow-always $(FLOW_DIR)/3_place.odb
-	$(call stamp,$(FLOW_DIR)/3_place.odb flow/cts.tcl $(ROUTE_SETTINGS) $(SDC_ALL),)
+	$(call stamp,$(FLOW_DIR)/3_place.odb flow/cts.tcl flow/stitch.tcl $(ROUTE_SETTINGS) $(SDC_ALL),)
 
 $(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(call run_layout,flow/cts.tcl,4_cts)
-	@grep -E "^(stage|buffer tree|clock gates|clock tree|gated net)" $(FLOW_DIR)/4_cts.log
+	@grep -E "^(stage|buffer tree|clock gates|clock tree|gated net|memory clock|scan (chain|links|lockup))" $(FLOW_DIR)/4_cts.log
 
 .PHONY: cts
 cts: $(FLOW_DIR)/4_cts.odb

@@ -32,20 +32,43 @@ set clock_pin_radius          50.0
 # trunk buffers of the clock trees keep clear of that strip
 set clock_trunk_keepout       70.0
 
+# Memory clock pins hang on buffers of their own off an earlier net of the tree, climbing while their
+# inputs lack hold, up to this much earlier than before at the slow corner. Below their registers' leaves
+# the inputs lack up to 0.85 ns of hold at the slow corner and 0.47 ns at the fast one, the memories'
+# 0.15 ns included, with 6.1 to 7.1 ns of setup, the enables' included. A tree level gives some 0.17 ns
+# at the slow corner and 0.07 ns at the fast one, so the fast corner decides how far a group climbs. At
+# 1.5 ns the inputs keep over 4.5 ns of setup.
+set macro_clock_advance       1.50
+
+# Each of those buffers drives at most this much wire, which keeps the memory clock pins' slew within
+# the tree's
+set macro_clock_buffer        sg13g2_buf_16
+set macro_clock_reach         800.0
+
+# A port's functional and test clock pins may differ by this much at any corner
+set macro_clock_pair_skew     0.020
+
+# The test clock's copy of the pixel clock mux selects its clk_core input by a tie cell: input, tie cell
+# and its pin
+set clock_mux_cell            sg13g2_mux2_2
+set clock_mux_select          {A0 {sg13g2_tielo L_LO} A1 {sg13g2_tiehi L_HI}}
+
 # Setup repair before routing works on estimated wires. Release 2.0's first layout with the flow's timer
 # aligned to the sign-off (run N2) read the worst path 0.18 ns below its global-route estimate once
 # routed, so the margin is release 3.0's goal of 0.250 ns and that 0.18 ns
 set setup_margin              0.43
 
-# Hold margins before routing; the memories' pins get 0.1 ns more, and the routed repair settles the rest.
-# The routed repair aims at release 3.0's hold goal of 0.050 ns, the flow's agreement with the sign-off
-# (10 ps at the fast corner in run N9) and the 15 ps that routing the hold cells took back in release 2.0
+# Hold margin before routing. The memories' pins get 0.15 ns more, and the routed repair settles the rest.
 set hold_margin               0.03
 set macro_hold_uncertainty    0.15
 set macro_setup_uncertainty   0.25
 set macro_clock_pins          {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set hold_cells                {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set routed_hold_margin        0.08
+
+# The routed repair aims at the hold goal of 0.050 ns, plus the flow's agreement with the sign-off (its
+# final hold within 1 ps of the sign-off's in every mode and corner on release 3.0's layout, run S37) and
+# a guard of 15 ps for the hold that routing the repaired nets took back in release 2.0
+set routed_hold_margin        0.066
 
 # Setup repaired again on the routed wires, with the sign-off's parasitics, to the release's setup goal
 # (0.250 ns) and 80 ps more, since at a margin of 0.45 ns the repair stopped at 0.422 ns in run N2

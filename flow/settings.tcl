@@ -132,6 +132,13 @@ set scan_domain_order         {clk_reg clk_core clk_pix}
 # The last flop of a chain drives scan_out, which is timed on clk_core
 set scan_chain_end_clock      clk_core
 
+# A link into a later-clocked branch that would need two delay cells or more gets a lockup latch, its
+# reset tied high. One sg13g2_dlygate4sd3_1 gives about these delays at the slow and fast corners.
+set scan_lockup_cell          sg13g2_dllrq_1
+set scan_lockup_tie           sg13g2_tiehi
+set scan_lockup_delay(slow)   0.66
+set scan_lockup_delay(fast)   0.29
+
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
