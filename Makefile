@@ -28,7 +28,7 @@ include tests/mutants/mutants.mk
 
 # The project's own checks, then the bench on the RTL through the sign-off command
 .PHONY: test
-test: model-check check-floorplan-test scan-swap-test global-route-check-test register-activity-test unit bist-fault
+test: model-check check-floorplan-test scan-swap-test check-scan-test global-route-check-test register-activity-test unit bist-fault
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test
 
 # Unit benches of the locator, the back end, the front end and the register block

@@ -485,6 +485,24 @@ check-spares-final: $(FINAL_DEF)
 check-spares-final-test: $(FINAL_DEF) $(SPARES_TIGHT)
 	$(call spares_test,$(FINAL_DEF),$(FLOW_DIR)/check_spares_final_test,check-spares-final-test,--spares-only)
 
+# The final layout's scan chains, which the clock tree stage orders again, lockup latches included
+.PHONY: check-scan-final check-scan-test
+check-scan-final: $(FINAL_DEF)
+	$(CHECK_FLOORPLAN) --scan-only $(FINAL_DEF) flow/settings.tcl $(CHECK_LEFS)
+
+# Eight short chains with a lockup latch in one link pass, and must fail with the latch's gate on the
+# capture flop's clock net
+check-scan-test:
+	@mkdir -p $(FLOW_DIR)
+	$(CHECK_FLOORPLAN) --scan-only tests/cases/scan_lockup.def flow/settings.tcl $(CHECK_LEFS) > $(FLOW_DIR)/check_scan_test.log
+	@grep -q "^scan chains: 2 1 1 1 1 1 1 1 flops, 1 lockup latches$$" $(FLOW_DIR)/check_scan_test.log
+	sed -f tests/cases/scan_lockup_gate.sed tests/cases/scan_lockup.def > $(FLOW_DIR)/scan_lockup_gate.def
+	@! cmp -s tests/cases/scan_lockup.def $(FLOW_DIR)/scan_lockup_gate.def || { echo "check-scan-test: the gate did not move"; exit 1; }
+	@! $(CHECK_FLOORPLAN) --scan-only $(FLOW_DIR)/scan_lockup_gate.def flow/settings.tcl $(CHECK_LEFS) > $(FLOW_DIR)/check_scan_test_gate.log
+	@grep -q "^FAIL scan chain 0: lockup latch scan_lockup_0 is not open on the low phase of chain0_first's clock$$" \
+	  $(FLOW_DIR)/check_scan_test_gate.log
+	@echo "check-scan-test: the latch on the launch clock passes and the latch on the capture clock fails as expected"
+
 # The final layout's clock trees: no trunk cell in a memory's pin strip
 .PHONY: check-trunk-final check-trunk-test
 check-trunk-final: $(FINAL_DEF)

@@ -3,11 +3,13 @@
 # check_floorplan.py
 # Placed design against the floorplan and scan targets
 # ----------------------------------------------------------------------
-"""Usage: check_floorplan.py [--spares-only | --trunk-only] PLACED.def flow/settings.tcl CELLS.lef MACRO.lef...
+"""Usage: check_floorplan.py [--spares-only | --trunk-only | --scan-only] PLACED.def flow/settings.tcl CELLS.lef MACRO.lef...
 
 With --spares-only only the spare islands are checked, as on a routed DEF, whose fill and repairs the
 floorplan and scan targets of placement do not foresee. With --trunk-only only the clock trees' trunk
-cells are checked, on a DEF after the clock tree stage: none may overlap a memory's pin strip."""
+cells are checked, on a DEF after the clock tree stage: none may overlap a memory's pin strip. With
+--scan-only only the scan chains are checked, as on a DEF after the clock tree stage, which orders them
+again and may put lockup latches into their links."""
 import re
 import sys
 from collections import defaultdict
@@ -198,6 +200,106 @@ def trunk_alone(settings, design, sizes, pins_low, failures):
     sys.exit(1 if failures else 0)
 
 
+def check_chains(settings, design, failures):
+    """Eight chains from scan_in to scan_out within one flop of each other, every scan flop on one, none
+    ending on a synchronizer's first stage. A link may pass buffers, pairs of inverters and delay cells,
+    and one lockup latch, which must be open while its launch flop's clock is low (GATE_N on that flop's
+    clock net) and never reset (RESET_B on a tie-high cell)."""
+    # Repair may resize a scan flop; any drive strength of either scan flop counts
+    scan_family = settings["scan_family"]
+    lockup_cell = settings["scan_lockup_cell"]
+    tie_high = settings["scan_lockup_tie"]
+    loads = defaultdict(list)
+    output_net = {}
+    pin_net = {}
+    for net, pairs in design["nets"].items():
+        for inst, pin in pairs:
+            loads[net].append((inst, pin))
+            pin_net[(inst, pin)] = net
+            if inst != "PIN" and pin in ("Q", "X", "Y", "L_HI"):
+                output_net[(inst, pin)] = net
+    components = design["components"]
+    flops = {name for name, (master, _) in components.items() if master.startswith(scan_family)}
+    latches = {name for name, (master, _) in components.items() if master == lockup_cell}
+    plain = [name for name, (master, _) in components.items()
+             if re.match(r"sg13g2_(s?dfr|dfrbp|dl[hl])", master) and not master.startswith(scan_family)
+             and name not in latches]
+    for name in plain[:5]:
+        failures.append("flop %s is no scan flop" % name)
+
+    # Repair may put buffers or pairs of inverters into a link; an odd count would invert the chain
+    def next_in_chain(net, chain_out):
+        found, seen, todo = [], set(), [(net, 0, ())]
+        while todo:
+            current, inverted, passed = todo.pop()
+            if (current, inverted) in seen:
+                continue
+            seen.add((current, inverted))
+            for inst, pin in loads[current]:
+                if inst == "PIN" and pin == chain_out:
+                    found.append(("port", pin, inverted, passed))
+                elif inst in flops and pin == "SCD":
+                    found.append(("flop", inst, inverted, passed))
+                elif inst in latches and pin == "D" and output_net.get((inst, "Q")):
+                    todo.append((output_net[(inst, "Q")], inverted, passed + (inst,)))
+                elif inst != "PIN" and pin == "A" and components[inst][0].startswith(CHAIN_FOLLOW):
+                    output = output_net.get((inst, "X")) or output_net.get((inst, "Y"))
+                    if output:
+                        todo.append((output, inverted ^ components[inst][0].startswith("sg13g2_inv"), passed))
+        return found
+
+    def lockup_problem(latch, launch):
+        if launch is None or pin_net.get((latch, "GATE_N")) != pin_net.get((launch, "CLK")):
+            return "lockup latch %s is not open on the low phase of %s's clock" % (latch, launch or "the chain input")
+        high = [(inst, pin) for inst, pin in loads.get(pin_net.get((latch, "RESET_B")), [])
+                if inst != "PIN" and pin == "L_HI" and components[inst][0] == tie_high]
+        if not high:
+            return "lockup latch %s is not held out of reset by a tie-high cell" % latch
+        return None
+
+    chain_count = int(settings["scan_chain_count"])
+    lengths, stitched, latched = [], set(), set()
+    no_end = settings["scan_chain_no_end"].replace("*", "")
+    for chain in range(chain_count):
+        chain_in, chain_out = "scan_in[%d]" % chain, "scan_out[%d]" % chain
+        net = next((n for n, pairs in loads.items() if ("PIN", chain_in) in pairs), None)
+        members, problem = [], None
+        while net is not None and problem is None:
+            found = next_in_chain(net, chain_out)
+            if len(found) != 1:
+                problem = "%d scan loads after %s" % (len(found), members[-1] if members else chain_in)
+                break
+            kind, name, inverted, passed = found[0]
+            if inverted:
+                problem = "the link after %s is inverted" % (members[-1] if members else chain_in)
+            elif len(passed) > 1:
+                problem = "the link after %s passes %d lockup latches" % (members[-1] if members else chain_in, len(passed))
+            elif passed:
+                problem = lockup_problem(passed[0], members[-1] if members else None)
+                latched.add(passed[0])
+            if problem or kind == "port":
+                break
+            if name in stitched:
+                problem = "%s is reached twice" % name
+            members.append(name)
+            stitched.add(name)
+            net = output_net.get((name, "Q"))
+        if net is None:
+            problem = "the chain breaks after %s" % (members[-1] if members else chain_in)
+        if problem:
+            failures.append("scan chain %d: %s" % (chain, problem))
+        elif no_end in members[-1]:
+            failures.append("scan chain %d ends on %s" % (chain, members[-1]))
+        lengths.append(len(members))
+    if lengths and max(lengths) - min(lengths) > 1:
+        failures.append("scan chains from %d to %d flops" % (min(lengths), max(lengths)))
+    if len(stitched) != len(flops):
+        failures.append("%d of %d scan flops are on no chain" % (len(flops) - len(stitched), len(flops)))
+    for latch in sorted(latches - latched)[:5]:
+        failures.append("lockup latch %s is on no chain link" % latch)
+    print("scan chains: %s flops, %d lockup latches" % (" ".join(str(length) for length in lengths), len(latched)))
+
+
 SPARE_NAME     = re.compile(r"^spare_(\d+)_")
 PHYSICAL_ONLY  = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
 GATE_OUTPUTS   = ("X", "Y", "Q", "Q_N", "L_HI", "L_LO")
@@ -347,7 +449,8 @@ def check_spares(settings, settings_path, design, sizes, cells, core, n_inner, f
 def main():
     spares_only = len(sys.argv) > 1 and sys.argv[1] == "--spares-only"
     trunk_only = len(sys.argv) > 1 and sys.argv[1] == "--trunk-only"
-    if spares_only or trunk_only:
+    scan_only = len(sys.argv) > 1 and sys.argv[1] == "--scan-only"
+    if spares_only or trunk_only or scan_only:
         del sys.argv[1]
     if len(sys.argv) < 4:
         sys.exit(__doc__)
@@ -361,6 +464,12 @@ def main():
     if trunk_only:
         trunk_alone(settings, design, sizes, pins_low, failures)
         return
+    if scan_only:
+        check_chains(settings, design, failures)
+        for failure in failures:
+            print("FAIL " + failure)
+        print("scan check: %d failed" % len(failures) if failures else "scan check: passed")
+        sys.exit(1 if failures else 0)
 
     # ----------------------------------------------------------------------
     # Outline and utilization
@@ -488,75 +597,7 @@ def main():
     # ----------------------------------------------------------------------
     # Scan chains
     # ----------------------------------------------------------------------
-    # Repair may resize a scan flop; any drive strength of either scan flop counts
-    scan_family = settings["scan_family"]
-    loads = defaultdict(list)
-    output_net = {}
-    for net, pairs in design["nets"].items():
-        for inst, pin in pairs:
-            loads[net].append((inst, pin))
-            if inst != "PIN" and pin in ("Q", "X", "Y"):
-                output_net[(inst, pin)] = net
-    components = design["components"]
-    flops = {name for name, (master, _) in components.items() if master.startswith(scan_family)}
-    plain = [name for name, (master, _) in components.items()
-             if re.match(r"sg13g2_(s?dfr|dfrbp|dl[hl])", master) and not master.startswith(scan_family)]
-    for name in plain[:5]:
-        failures.append("flop %s is no scan flop" % name)
-
-    # Repair may put buffers or pairs of inverters into a link; an odd count would invert the chain
-    def next_in_chain(net, chain_out):
-        found, seen, todo = [], set(), [(net, 0)]
-        while todo:
-            current, inverted = todo.pop()
-            if (current, inverted) in seen:
-                continue
-            seen.add((current, inverted))
-            for inst, pin in loads[current]:
-                if inst == "PIN" and pin == chain_out:
-                    found.append(("port", pin, inverted))
-                elif inst in flops and pin == "SCD":
-                    found.append(("flop", inst, inverted))
-                elif inst != "PIN" and pin == "A" and components[inst][0].startswith(CHAIN_FOLLOW):
-                    output = output_net.get((inst, "X")) or output_net.get((inst, "Y"))
-                    if output:
-                        todo.append((output, inverted ^ components[inst][0].startswith("sg13g2_inv")))
-        return found
-
-    chain_count = int(settings["scan_chain_count"])
-    lengths, stitched = [], set()
-    no_end = settings["scan_chain_no_end"].replace("*", "")
-    for chain in range(chain_count):
-        chain_in, chain_out = "scan_in[%d]" % chain, "scan_out[%d]" % chain
-        net = next((n for n, pairs in loads.items() if ("PIN", chain_in) in pairs), None)
-        members, problem = [], None
-        while net is not None and problem is None:
-            found = next_in_chain(net, chain_out)
-            if len(found) != 1:
-                problem = "%d scan loads after %s" % (len(found), members[-1] if members else chain_in)
-            elif found[0][2]:
-                problem = "the link after %s is inverted" % (members[-1] if members else chain_in)
-            elif found[0][0] == "port":
-                break
-            else:
-                flop = found[0][1]
-                if flop in stitched:
-                    problem = "%s is reached twice" % flop
-                members.append(flop)
-                stitched.add(flop)
-                net = output_net.get((flop, "Q"))
-        if net is None:
-            problem = "the chain breaks after %s" % (members[-1] if members else chain_in)
-        if problem:
-            failures.append("scan chain %d: %s" % (chain, problem))
-        elif no_end in members[-1]:
-            failures.append("scan chain %d ends on %s" % (chain, members[-1]))
-        lengths.append(len(members))
-    if lengths and max(lengths) - min(lengths) > 1:
-        failures.append("scan chains from %d to %d flops" % (min(lengths), max(lengths)))
-    if len(stitched) != len(flops):
-        failures.append("%d of %d scan flops are on no chain" % (len(flops) - len(stitched), len(flops)))
-    print("scan chains: %s flops" % " ".join(str(length) for length in lengths))
+    check_chains(settings, design, failures)
 
     # ----------------------------------------------------------------------
     # Spare islands

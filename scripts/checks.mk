@@ -8,16 +8,21 @@ CHECK_THREADS ?= 3
 
 SCAN_NETLIST   = $(FLOW_DIR)/3_place.v
 FINAL_NETLIST  = $(FLOW_DIR)/6_final.v
-SCAN_LOG       = $(FLOW_DIR)/3_place.log
+
+# The clock tree stage stitches the chains again, so a netlist after it takes the chain lengths from that
+# stage's log
+SCAN_LOG       = $(if $(filter $(FLOW_DIR)/3_place.v,$(SCAN_NETLIST)),$(FLOW_DIR)/3_place.log,$(FLOW_DIR)/4_cts.log)
 PLACED_DEF     = $(FLOW_DIR)/3_place.def
 FINAL_DEF      = $(FLOW_DIR)/6_final.def
 CELL_LIB_typ   = $(firstword $(LIBS_typ))
 MACRO_LIBS_typ = $(filter-out $(CELL_LIB_typ),$(LIBS_typ))
 
 .PHONY: checks checks-test
-checks: scan-flush fourstate fourstate-netlist bist-fault bist-fault-final crossing-count macro-power check-trunk-final
+checks: scan-flush fourstate fourstate-netlist bist-fault bist-fault-final crossing-count macro-power check-trunk-final \
+        check-scan-final
 checks-test: scan-flush-test fourstate-test fourstate-netlist-test bist-fault-test bist-fault-final-test crossing-count-test macro-power-test \
-             clock-report-test views-check-test equivalence-test ir-maps-test check-trunk-test check-spares-final-test
+             clock-report-test views-check-test equivalence-test ir-maps-test check-trunk-test check-spares-final-test \
+             check-scan-test
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
