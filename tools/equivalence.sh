@@ -60,10 +60,11 @@ drop_scan_out "$netlist" "$work/in/netlist.v"
 drop_scan_out "$words" "$work/in/words.v"
 
 # The register job pairs every register of the netlist with one of the word level, which has no spare
-# flop. Its copy leaves out each spare cell whose outputs reach only scan data inputs (SCD), or
-# nothing, through buffers, inverters and delay cells, and drives the nets they still feed low, since
-# scan_en = 0 shuts every SCD. A spare that an ECO wired to real logic reaches another pin and stays,
-# and so does a tie cell that feeds it. The design job reads the netlist whole.
+# flop and no lockup latch. Its copy leaves out each spare cell, lockup latch and latch tie whose
+# outputs reach only scan data inputs (SCD), or nothing, through buffers, inverters and delay cells, and
+# drives the nets they still feed low, since scan_en = 0 shuts every SCD. A spare that an ECO wired to
+# real logic reaches another pin and stays, and so does a tie cell that feeds it. The design job reads
+# the netlist whole.
 python3 - "$work/in/netlist.v" "$work/in/registers_netlist.v" "${libs[@]}" <<'PYTHON'
 import re, sys
 from collections import Counter, defaultdict
@@ -114,7 +115,7 @@ def loads_of(net):
         found += loads.get(base(net), [])
     return found
 
-spares = {index for index, cell in enumerate(cells) if re.match(r"spare_\d+_\w+$", cell[1])}
+spares = {index for index, cell in enumerate(cells) if re.match(r"(spare_\d+_\w+|scan_lockup_\d+(_tie)?)$", cell[1])}
 
 # A spare reaches real logic when a path through buffers, inverters and delay cells ends at any pin
 # but a scan flop's SCD, at an output port, or at a spare that stays. Inverters count because the
@@ -158,8 +159,8 @@ end = text.rindex("endmodule")
 text = text[:end] + "".join("  assign %s = 1'b0;\n" % net for net in tied) + text[end:]
 open(target, "w").write(text)
 
-kinds = Counter(re.sub(r"^spare_\d+_|\d+$", "", cells[index][1]) for index in left_out)
-print("spare cells left out of the register job: %d (%s), %d outputs tied low"
+kinds = Counter(re.sub(r"^spare_\d+_|^scan_(lockup)_\d+|\d+$", r"\1", cells[index][1]) for index in left_out)
+print("spare cells and lockup latches left out of the register job: %d (%s), %d outputs tied low"
       % (len(left_out), ", ".join("%d %s" % (kinds[kind], kind) for kind in sorted(kinds)), len(tied)))
 used = sorted(cells[index][1] for index in spares - left_out)
 print("spare cells kept in the register job: %d%s" % (len(used), (" (%s)" % ", ".join(used)) if used else ""))
