@@ -672,7 +672,7 @@ foreach entry $memory_ports {
         set core_net $source
       }
     }
-    if {$core_input eq "" || [[$mux getMaster] getName] ne $clock_mux_cell} {
+    if {$core_input eq "" || ![string match $clock_mux_cell [[$mux getMaster] getName]]} {
       fail "the functional clock of [$inst getName] does not come from a clock mux with a clk_core input"
     }
     set mux_copy [odb::dbInst_create $block [$mux getMaster] clkmux_memory]

@@ -49,8 +49,8 @@ set macro_clock_reach         800.0
 set macro_clock_pair_skew     0.020
 
 # The test clock's copy of the pixel clock mux selects its clk_core input by a tie cell: input, tie cell
-# and its pin
-set clock_mux_cell            sg13g2_mux2_2
+# and its pin. Placement's repair may resize the mux, and the copy takes whatever drive it has
+set clock_mux_cell            sg13g2_mux2_*
 set clock_mux_select          {A0 {sg13g2_tielo L_LO} A1 {sg13g2_tiehi L_HI}}
 
 # Setup repair before routing works on estimated wires. Release 2.0's first layout with the flow's timer

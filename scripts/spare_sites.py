@@ -10,7 +10,8 @@ point to reach a line (x and y, reach, area): a placed cell's middle with its ar
 pin with none. A site whose square of side WINDOW around its middle holds more than the share DENSITY
 of cell area is crowded, and is taken only in a second round for the points that no other site
 reaches. The points are gathered in square bins, each bin taking the shortest reach of its points and
-the box around them, whose every corner is counted, and sites are chosen greedily, each the one that
+the box around them, whose every corner is counted. A bin that at most three sites reach takes the
+best of them first; the other sites are then chosen greedily, each the one that
 brings the most bins still out of reach within reach of its middle, Manhattan; a chosen site whose bins
 the others all reach is then dropped, and two chosen sites whose bins one uncrowded site can take over
 alone are replaced by it. No two chosen sites are closer than an island's WIDTH and HEIGHT, so that
@@ -23,6 +24,7 @@ import numpy as np
 
 BIN = 20000  # 20 um in database units
 CHUNK = 256
+RARE = 3    # sites at most that reach a bin taken first
 
 
 def drop_redundant(covers, chosen):
@@ -98,6 +100,25 @@ def main():
     gains = covers.sum(axis=1, dtype=np.int64)
     taken = np.zeros(len(middles), dtype=bool)
     chosen = []
+
+    # Bins that few sites reach, such as the rows beside the inner tiers' middle, take a site first, since
+    # an island chosen nearby for its gain could cover those few sites and leave the bin out of reach
+    coverers = covers.sum(axis=0, dtype=np.int64)
+    for rare in np.argsort(coverers, kind="stable"):
+        if coverers[rare] > RARE:
+            break
+        if not open_bins[rare]:
+            continue
+        candidates = np.flatnonzero(covers[:, rare] & ~taken)
+        if not len(candidates):
+            continue
+        best = int(candidates[np.argmax(gains[candidates])])
+        chosen.append(best)
+        taken |= overlapping(best)
+        closed = covers[best] & open_bins
+        gains -= covers[:, closed].sum(axis=1, dtype=np.int64)
+        open_bins &= ~closed
+
     for allowed in (~crowded, np.ones(len(middles), dtype=bool)):
         while open_bins.any():
             best = int(np.argmax(np.where(allowed & ~taken, gains, 0)))
