@@ -22,7 +22,8 @@ HOLD_NAME = re.compile(r"hold\d+$")
 REPAIR_NAME = re.compile(r"(rebuffer|fanout|load_slew|max_cap|remap|split|wire|clone)\d+$")
 NET_BUFFER_NAME = re.compile(r"((input|output|scan_input|scan_output)\d+|(scan_en_port|test_mode_port|clock_gate_enable)\d*"
                              r"|(scan_en_tree|reset_\d+_tree)_\d+_\d+)$")
-CLOCK_NAME = re.compile(r"(clkbuf|clkload)_\S+$")
+CLOCK_NAME = re.compile(r"(clkbuf|clkload|clkmux)_\S+$")
+LINK_NAME = re.compile(r"(clkmux_memory_tie|scan_lockup_\d+(_tie)?)$")
 ANTENNA_NAME = re.compile(r"ANTENNA_\d+$")
 SPARE_NAME = re.compile(r"spare_\d+_\w+$")
 
@@ -280,7 +281,7 @@ def cell_class(name, master, masters, clock_drivers):
         return "repair buffers"
     if NET_BUFFER_NAME.match(name):
         return "port and tree buffers"
-    if CLOCK_NAME.match(name):
+    if CLOCK_NAME.match(name) and not LINK_NAME.match(name):
         if name not in clock_drivers:
             raise Failure(f"instance {name}: a clock tree cell by name that drives no clock net")
         return "clock tree"
@@ -309,7 +310,7 @@ def named_unit(name, units):
     if SPARE_NAME.match(name):
         return SPARES
     if (HOLD_NAME.match(name) or REPAIR_NAME.match(name) or NET_BUFFER_NAME.match(name) or CLOCK_NAME.match(name)
-            or ANTENNA_NAME.match(name)):
+            or ANTENNA_NAME.match(name) or LINK_NAME.match(name)):
         return None
     if SYNTH_TOP_NAME.match(name):
         return TOP

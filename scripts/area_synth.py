@@ -14,7 +14,7 @@ import sys
 from area_cells import Failure, read_lefs, read_netlist, read_settings
 
 # The floorplan prints its count on this line
-OUTLINE_LINE = re.compile(r"^outline: cells (\d+) um2 with scan flops, macros (\d+) um2")
+OUTLINE_LINE = re.compile(r"^outline: cells (\d+) um2 (?:with scan flops|\(flops as [^)]*\)), macros (\d+) um2")
 
 
 def main():
@@ -48,7 +48,7 @@ def main():
         if unswapped:
             raise Failure(f"flops that the scan swap does not take: {', '.join(unswapped)}")
 
-        cells = {"plain": 0.0, scan_flop: 0.0, args.q_only: 0.0}
+        cells = {"plain": 0.0, "scan": 0.0, "q_only": 0.0}
         macro_area = 0.0
         rows = []
         for master, count in sorted(counts.items(), key=lambda item: -item[1] * masters[item[0]]["area"]):
@@ -61,8 +61,8 @@ def main():
             at_scan = masters[scan_flop]["area"] if flop else area
             at_q_only = masters[args.q_only]["area"] if flop else area
             cells["plain"] += count * area
-            cells[scan_flop] += count * at_scan
-            cells[args.q_only] += count * at_q_only
+            cells['scan'] += count * at_scan
+            cells['q_only'] += count * at_q_only
             rows.append((master, "flop" if flop else "cell", count, area, at_scan, at_q_only))
         flops = sum(counts[master] for master in swapped)
         standard = sum(count for master, count in counts.items() if masters[master]["class"] != "BLOCK")
@@ -76,8 +76,8 @@ def main():
             for master, kind, count, area, at_scan, at_q_only in rows:
                 handle.write(f"{master}\t{kind}\t{count}\t{area:.4f}\t{at_scan:.4f}\t{at_q_only:.4f}\t{count * area:.2f}"
                              f"\t{count * at_scan:.2f}\t{count * at_q_only:.2f}\n")
-            handle.write(f"standard cells\t\t{standard}\t\t\t\t{cells['plain']:.2f}\t{cells[scan_flop]:.2f}"
-                         f"\t{cells[args.q_only]:.2f}\n")
+            handle.write(f"standard cells\t\t{standard}\t\t\t\t{cells['plain']:.2f}\t{cells['scan']:.2f}"
+                         f"\t{cells['q_only']:.2f}\n")
             handle.write(f"macros\t\t{len(instances) - standard}\t\t\t\t{macro_area:.2f}\t{macro_area:.2f}\t{macro_area:.2f}\n")
 
         lines = [f"3. Synthesized area by the outline rule's count ({args.netlist})", ""]
@@ -85,10 +85,10 @@ def main():
                      + ", ".join(f"{master} {counts[master]:,}" for master in swapped if counts[master]) + ")")
         lines.append(f"Cell area as synthesized: {cells['plain']:,.2f} um2")
         lines.append(f"Cell area with each flop at {scan_flop} ({masters[scan_flop]['area']:.2f} um2): "
-                     f"{cells[scan_flop]:,.2f} um2")
+                     f"{cells['scan']:,.2f} um2")
         lines.append(f"Cell area with each flop at {args.q_only} ({masters[args.q_only]['area']:.2f} um2): "
-                     f"{cells[args.q_only]:,.2f} um2 ({cells[args.q_only] - cells[scan_flop]:+,.2f} um2, "
-                     f"{100 * (cells[args.q_only] / cells[scan_flop] - 1):+.2f} %)")
+                     f"{cells['q_only']:,.2f} um2 ({cells['q_only'] - cells['scan']:+,.2f} um2, "
+                     f"{100 * (cells['q_only'] / cells['scan'] - 1):+.2f} %)")
         lines.append(f"Macros apart: {len(instances) - standard}, {macro_area:,.2f} um2")
         if args.floorplan_log:
             printed = None
@@ -99,9 +99,9 @@ def main():
                         printed = (int(match.group(1)), int(match.group(2)))
             if printed is None:
                 raise Failure(f"{args.floorplan_log} has no outline line")
-            if abs(printed[0] - cells[scan_flop]) > 0.5 or abs(printed[1] - macro_area) > 0.5:
+            if abs(printed[0] - cells['scan']) > 0.5 or abs(printed[1] - macro_area) > 0.5:
                 raise Failure(f"the floorplan printed cells {printed[0]} um2 and macros {printed[1]} um2, this count gives "
-                              f"{cells[scan_flop]:.2f} and {macro_area:.2f}")
+                              f"{cells['scan']:.2f} and {macro_area:.2f}")
             lines.append(f"The floorplan's log ({args.floorplan_log}) printed cells {printed[0]:,} um2 and macros "
                          f"{printed[1]:,} um2: the same count")
         lines.append("")
@@ -110,8 +110,8 @@ def main():
             handle.write(text)
         with open(os.path.join(args.out, "synth_area.json"), "w") as handle:
             json.dump({"cells": standard, "flops": flops, "area_um2": cells["plain"],
-                       "scan_flop": scan_flop, "area_scan_flop_um2": cells[scan_flop],
-                       "q_only_flop": args.q_only, "area_q_only_um2": cells[args.q_only],
+                       "scan_flop": scan_flop, "area_scan_flop_um2": cells['scan'],
+                       "q_only_flop": args.q_only, "area_q_only_um2": cells['q_only'],
                        "macro_area_um2": macro_area}, handle, indent=1)
         print(text, end="")
     except Failure as failure:

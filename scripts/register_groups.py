@@ -513,6 +513,12 @@ def main():
                 if isinstance(bit, int):
                     driver_cell = coarse.driver.get(bit)
                     driver = coarse.module["cells"][driver_cell[0]]["type"] if driver_cell else "port"
+                    # A write enable may be the complement of the registered read, a glitch-free net as well
+                    if driver == "$not":
+                        source = coarse.module["cells"][driver_cell[0]]["connections"]["A"][0]
+                        source_cell = coarse.driver.get(source) if isinstance(source, int) else None
+                        if source_cell and "dff" in coarse.module["cells"][source_cell[0]]["type"]:
+                            driver = "complement of " + coarse.module["cells"][source_cell[0]]["type"]
                     if "dff" not in driver:
                         fail(f"{cell_name}.{port}_{pin} is not driven by a flop ({driver})")
                 pins[pin] = {"net": coarse.net_name(bit, prefer=cell_name.rsplit(".", 1)[0]), "driver": driver}
