@@ -303,3 +303,49 @@ lists the faults found, the fixes and the runs and checks that cover each case (
           virus and the drop was judged below its                  mW in all); the power target is set on    own power.
           current.                                                 the instances' own power.
    =====  ============================================  =========  ========================================  ============================================
+
+6. Release 4.0
+==============
+
+Release 4.0 recovers standard-cell area without changing any port's behaviour and shrinks the outline
+(Dewarper Specification, section 18). The plan was reviewed before the RTL and the layout scripts changed.
+The table lists the faults found, the fixes and the runs and checks that cover each case (run records,
+Release 4.0).
+
+.. table:: Faults of the release 4.0 plan and their coverage
+
+   =====  ============================================  =========  ========================================  ============================================
+   No.    Failing case                                  Severity   Fix                                       Covered by
+   =====  ============================================  =========  ========================================  ============================================
+   Q1     A memory clock pin scheduled early while      serious    A port's functional and BIST clock pins   The tree stage's pin-pair report at slow
+          its BIST clock pin stays late credits a                  hang on one buffer off the earlier net    and fast, which fails above 20 ps (run L1:
+          BIST read with time that it does not have,               (the sensor ring's port A, whose pins     0 ps on the single-clock ports, at most 10
+          since the Liberty times ``DOUT`` from the                take two clocks, through a copy of the    ps on the sensor ring's port A); the
+          functional pin alone.                                    pixel clock mux); the macro's clock       ``mbist`` mode's setup at the slow corner
+                                                                   moves earlier, its registers' clocks      in run S40.
+                                                                   never later.
+   Q2     A width cut or removal checked only on the    serious    Each changed unit is proven against       ``make register-proofs`` (7 units, every
+          bench and against its own RTL passes every               release 3.0's unit from reset over        proof a certificate, run record section
+          check and differs from release 3.0 later                 every input sequence, memories compared   2); ``make register-proofs-test`` (a
+          (a frame counter cut to 16 bits at frame                 at their pins, an undecided proof a       counter cut to 9 bits fails at frame
+          65,536); constant configuration flops                    failure; the lockstep comparison stays    1,116); the lockstep comparison with
+          would be taken for removable.                            a test.                                   release 3.0 (0 mismatches in 12 runs).
+   Q3     Lockup latches on links into earlier-clocked  moderate   The chains are ordered again by clock     The scan flush on the final netlist, the
+          branches keep the failing links' delay                   net in the tree stage before hold         chain check with its latch case (``make
+          cells, a latch takes twice a delay cell's                repair; a latch, open on the launch       check-scan-test``), the shift mode's hold
+          area, and chains stitched before the tree                clock's low phase, only on a link into    at the fast corner and the hold area
+          cannot know which flops share a leaf.                    a later-clocked branch that would need    figure (run L1: no latch needed).
+                                                                   two delay cells or more; latches count
+                                                                   with the hold cells by area.
+   Q4     Arithmetic remapping and the routed           moderate   The register block, register port, BIST   ``make check-kept-slack`` on the final
+          downsizing take the slack that a                         engine and every unit's control state     layout (875 endpoints listed by run A4),
+          metal-only change needs, unseen since no                 keep 1.05 ns where release 3.0 had it;    which fails on a bound raised to 1.5 ns
+          release counted endpoints below 0.6 ns.                  the downsizing leaves their fan-in cones  (``make check-kept-slack-test``); each
+                                                                   alone; counts below 0.6 and 1.05 ns by    unit's counts against release 3.0's.
+                                                                   unit against release 3.0's.
+   Q5     The plan said an older release's lock and     minor      The README says that an older commit's    README, release history.
+          ir items change once the lock moves; its                 own limits are unchanged and its
+          configuration includes its own limits,                   sign-off now ends on the lock item
+          so only the lock item fails.                             alone, judged against the lock as it
+                                                                   stood at its release.
+   =====  ============================================  =========  ========================================  ============================================

@@ -2117,3 +2117,153 @@ slack at a gate's enable is +1.428 ns (``u_calib_store.g_bank[0].u_bank.u_access
 lists every gate's in ``build/flow/clock_gate_enables.txt``. The frame time stays 2,450,463 cycles, and the
 lockstep comparison finds the ports equal to release 2.1's in every cycle of the 12 bench runs, ``ID``
 read data apart. What stays open is listed in the README and the run records (Release 3.0).
+
+18. Release 4.0
+===============
+
+18.1 Area recovery
+------------------
+
+Release 4.0 keeps release 3.0's function, and every output port behaves as in release 3.0 in every cycle.
+A new mask set is a new revision, so ``ID`` reads 0x4457_0004. The standard-cell area is recovered by four
+levers chosen from the analysis of release 3.0's layout (run records, Release 4.0, section 1), and the
+outline is derived again from the smaller netlist. The RTL is frozen again at commit ``acb557f``, and the
+outline is frozen from that commit's netlist. Release 4.0 is built in two parts: this first pass on the new
+outline, and the closure once the sign-off limits hold the new die and its supply taps.
+
+18.2 Levers
+-----------
+
+The table gives each lever with the cells and area that it changed and what proves it, from release 3.0's
+layout (run K5) to release 4.0's first full layout (run L1).
+
+.. table:: Area recovery of release 4.0
+
+   ==========================  ================================  =====================  ====================================
+   Lever                       Cells                             Area                   Proof
+   ==========================  ================================  =====================  ====================================
+   Q-only scan flops           8,398 flops as                    -5.44 um2 a flop       Same pins less ``Q_N``, which no
+                               ``sg13g2_sdfrbpq_1`` (305 at      (-49,914 um2 by the    net reads; the equivalence of the
+                               drive 2 after repair)             outline count on       final netlist and the scan flush
+                                                                 release 3.0's flops)
+   Registers removed           772 flops in 7 units (table       -50,702 um2 of flops   ``make register-proofs``: each unit
+                               below)                            and logic by the       against release 3.0's from reset
+                                                                 outline count
+   Memory clocks earlier and   Hold cells 6,416 to 869, no       73,554 to 8,735 um2    The sign-off's slack in every mode
+   scan links by clock net     lockup latch needed                                      and corner; the scan flush
+   Arithmetic                  none                              0                      Every operator built whole was
+                                                                                        already in its small form
+   ==========================  ================================  =====================  ====================================
+
+The registers removed are pin registers that the memory wrappers held twice or at a constant value, and
+address, position and control bits that held another register's value. The table lists them by unit.
+
+.. table:: Registers removed, each unit proven against release 3.0's
+
+   =================  =====  =================================================================
+   Unit               Flops  Registers
+   =================  =====  =================================================================
+   ``u_calib_store``  388    Write masks and write data held per half word (twins), write,
+                             BIST enable and register owner copies
+   ``u_tile_cache``   157    Constant write masks, top data bits, write, enable, read, BIST
+                             enable and shared address copies
+   ``u_value_ring``   143    Constant write masks, top data bits, write and BIST enable copies
+   ``u_locator``      59     Shared value ring rows and columns, calibration address pair,
+                             base position low bits, corner bank and word half
+   ``u_sensor_ring``  19     Constant port A data bits, port B read, read delay and BIST enable
+                             copies, read pointer and head parity bits
+   ``u_warp``         4      Raster step and radius bits, top bit of the base row
+   ``u_sampler``      2      Datapath enable and pixel read copies
+   Total              772    9,170 flops in release 3.0, 8,398 in release 4.0
+   =================  =====  =================================================================
+
+Each proof compares the changed unit with release 3.0's unit over every input sequence from the unit's
+reset, with the memories compared at their pins, and claims that every run of release 4.0's unit is a run
+of release 3.0's unit from the same reset and some power-up state. A stricter claim, equal from the reset
+whatever either unit powers up in, does not hold: a pin register without a reset that release 4.0 removes
+shows its power-up value at the memory pin in release 3.0 until its first load, where release 4.0 shows
+the constant, while the memory is neither read nor written. An undecided proof fails the target.
+
+18.3 Outline
+------------
+
+The outline follows the rule of section 11.1 with every flop at ``sg13g2_sdfrbpq_1`` (63.50 um2). The
+frozen netlist holds 51,809 cells, of which 8,398 flops, and counts 949,958 um2, 9.58 % below release 3.0's
+1,050,574 um2 by the same count (release 3.0's flops at ``sg13g2_sdfrbp_1``). The core area is
+(1.05 x 949,958 + 1,719,844) / 0.56 = 4,852,321 um2. A core of aspect 1.40 would be 2,606.39 um wide,
+narrower than the widest tier with its west gap and the crossing gap (2,402.24 + 150 + 90 = 2,642.24 um),
+so the tier row sets the width at 2,642.40 um (5,505 sites). The height is 1,837.08 um (486 rows), the core
+aspect 1.438, and with the margins of 20.16 and 22.68 um the die is 2,682.72 x 1,882.44 um (aspect 1.425),
+4.3 % less area than release 3.0's 2,705.76 x 1,950.48 um.
+
+The tiers keep their order, orientations and gaps: each memory's four banks face one band, the sensor ring
+lies nearest the west pins and the tile cache nearest the east pins. The crossing count on the placed
+layout left the gaps as they were (the west gap carries 419 signal nets at 67 % of its tracks, the east
+gap 191 at 51 %, reset and clock nets aside). The tiers stand as follows (x and y from the die's south-west
+corner).
+
+.. table:: Macro tiers of release 4.0 (run L1)
+
+   =======  ====================================  ======================  ======================  ===========
+   Tier     Macros, west to east                  x (um)                  y (um)                  Orientation
+   =======  ====================================  ======================  ======================  ===========
+   N-outer  calibration 0, 1, core values 0, 1    20.16 to 2,422.40       1,628.42 to 1,819.76    N (R0)
+   N-inner  calibration 2, 3, core values 2, 3    170.16 to 2,572.40      969.68 to 1,161.02      FS (MX)
+   S-inner  sensor ring 0, 1, tiles 0, 1          170.16 to 2,374.42      747.91 to 967.68        N (R0)
+   S-outer  sensor ring 2, 3, tiles 2, 3          458.30 to 2,662.56      62.68 to 282.45         FS (MX)
+   =======  ====================================  ======================  ======================  ===========
+
+Band A is 468.3 um high and band B 464.6 um. Pins keep their sides and layers, and the grid its layers and
+strap rules. The twelve supply taps follow the tap rule of section 12.2 on the new die, at the north and
+south core edges.
+
+.. table:: Supply taps of release 4.0 on TopMetal1 (x, y in um)
+
+   ======  ======================  ======================  ======================
+   Rail    West (W/6 - 15 / + 15)  Middle (W/2)            East (5W/6)
+   ======  ======================  ======================  ======================
+   VDD     432.12, 1,859.76        1,326.36, 1,859.76      2,220.60, 1,859.76
+           432.12, 22.68           1,326.36, 22.68         2,220.60, 22.68
+   VSS     462.12, 1,859.76        1,356.36, 1,859.76      2,250.60, 1,859.76
+           462.12, 22.68           1,356.36, 22.68         2,250.60, 22.68
+   ======  ======================  ======================  ======================
+
+18.4 Spare islands
+------------------
+
+The islands keep release 3.0's content, with Q-only flops, and are placed so that every row site of the
+standard-cell area, not only every placed cell, lies within 200 um (Manhattan) of an island in both bands.
+A cell that a later stage adds is then within reach by construction. The islands are at most 2.5 % of the
+placed cells. Bins that at most three sites reach, such as the rows beside the inner tiers' middle in both
+crossing gaps, take their island first. Release 4.0's first layout has 91 islands, 2.10 % of its 64,975
+placed cells, with the farthest row site 194.6 um from an island (``make check-spares-final``).
+
+18.5 Clock trees and hold
+-------------------------
+
+After the tree is built, each memory's clock pins of one clock hang on buffers of their own off an earlier
+net of the same tree, so that the memory is clocked before its pin and read registers. A group climbs one
+tree net at a time while its inputs still lack hold at either corner, up to 1.5 ns earlier at the slow
+corner, as far as the inputs' setup (2 to 7 ns before the move) keeps the goal. A port's functional and BIST clock pins move together,
+since the Liberty times ``DOUT`` from the functional pin alone. The sensor ring's port A takes the pixel
+clock on its functional pin and the core clock on its BIST pin; its functional pin hangs on the pixel clock
+mux, and its BIST pin on a copy of that mux with the core clock selected, so that both see one edge in the
+scan modes. The tree stage reports the arrival difference of each port's two pins at the slow and fast
+corners and fails above 20 ps. The constraints set no latency or uncertainty for the schedule.
+
+The scan chains are stitched again in the tree stage, before hold repair, with the flops of each clock net
+together: eight chains within one flop, the domain order and chain ends as before. A link into a
+later-clocked branch that would still need two delay cells or more takes a lockup latch
+(``sg13g2_dllrq_1``, open while the launch clock is low, reset tied off) instead; release 4.0's first
+layout needs none. The routed hold margin is the goal of 0.050 ns, the flow's agreement with the sign-off
+(1 ps) and a guard of 15 ps, 0.066 ns.
+
+18.6 Slack kept for metal-only changes
+--------------------------------------
+
+The endpoints that a metal-only change relies on keep at least 1.05 ns of setup slack where release 3.0
+had it: every endpoint of the register block, the register port and the BIST engine, and every clock gate
+enable, state machine, valid, enable and handshake register of the other units (875 endpoints, listed in
+``flow/kept_endpoints.txt``). The routed downsizing stage leaves their fan-in cones alone and repairs their
+registers' setup to that bound. ``make check-kept-slack`` times a final layout against the list and
+reports each unit's endpoints below 0.6 and 1.05 ns against release 3.0's.

@@ -148,3 +148,122 @@ duplicates and 21 of constants) is its finding and not a proof. The largest grou
 store's write masks (252 flops) and write data (128), and the constant write masks of the core values ring
 (128) and the tile cache (128). Each removal in release 4.0 is proven from reset (section 2). The tie cells
 at memory pins (9,914 um2) stay one a pin, so that a metal-only change can retie any pin alone.
+
+2. Registers removed and their proofs (run Y1)
+==============================================
+
+The RTL changes removed 772 of release 3.0's 9,170 flops, group by group from the list of section 1.5,
+each named in its commit by the analysis line that justified it. Synthesis's list held 793 flops. Of the
+rest, 17 locator bits depend on the ``TRIANGLES`` build and were left, two value ring bits are equal only
+because of what the locator sends (no proof at the value ring's own ports can show it), and two warp bits
+are read by name by a unit bench and the virus activity script. Four groups of the list (the tile cache's
+``newer_than``, the locator's ``walk_step`` and divider quotients, the warp's low offset bits) were no
+flops of release 3.0's netlist, which synthesis had already swept.
+
+Run Y1 (``make register-proofs`` at commit ``acb557f``, the RTL freeze) proved each changed unit against
+release 3.0's unit from its reset over every input sequence, with the memories compared at their pins. The
+table gives each proof.
+
+.. table:: Register proofs of run Y1
+
+   =================  =======  ============  ==========  ===========  ==========
+   Unit               Outputs  Memory pins   Flops, 3.0  Flops, 4.0   Time (s)
+   =================  =======  ============  ==========  ===========  ==========
+   ``u_calib_store``  295      1,136         983         595          2
+   ``u_tile_cache``   141      616           1,049       892          3
+   ``u_value_ring``   147      624           705         562          2
+   ``u_locator``      167      0             3,082       3,019        32
+   ``u_sensor_ring``  131      1,248         634         615          1
+   ``u_warp``         63       0             1,291       1,287        7
+   ``u_sampler``      81       0             962         960          5
+   =================  =======  ============  ==========  ===========  ==========
+
+Every proof ended with a checked certificate. The claim is that every run of release 4.0's unit from the
+reset is a run of release 3.0's unit from the same reset and some power-up state (specification, section
+18.2): the stricter claim from any power-up of both fails on the first change, since release 3.0's write
+mask register shows its power-up value at ``A_BM`` until its first load. ``make register-proofs-test``
+cuts the tile cache's output row counter to 9 bits and its proof fails at frame 1,116, as it must. Two
+further faults tried by hand (the calibration mask halves swapped, a wrong write pin) failed at ``A_BM[63]``
+in frame 4 and at ``A_WEN`` in frame 2; they are not kept as tests.
+
+On the same commit the unit benches pass (the tile-hit path reads 15 cycles), the locked bench passes
+through the sign-off command (frame 2,450,463 cycles), and the lockstep comparison with release 3.0's RTL
+(``make lockstep``) finds 0 mismatches in 12 runs and 7.97 M core cycles, with the 31 ``ID`` reads the one
+exception; ``make lockstep-test`` fails on its planted output gate. Synthesis gives 51,825 cells and 8,398
+flops, against 52,622 and 9,170 for release 3.0's RTL on the same machine.
+
+3. Layouts
+==========
+
+Three layouts tried the layout changes one at a time on release 3.0's netlist before they were merged.
+Run O1 put release 3.0's netlist, with Q-only scan flops, into the derived outline (die 2,682.72 x
+1,916.46 um) with the new spare rule: it routed with no marker, 93 islands took 2.00 % of the final cells
+with every row site in reach, and the sign-off's slack check read +0.409 ns setup and +0.118 ns hold. One
+variant of it, with islands that could overlap, ended global routing one track over at (576, 1205) um
+above calibration bank 2, the layout's tightest spot in every run. Run T1 added the memory clock schedule
+and the chain order by clock net on release 3.0's outline: hold cells fell from 3,576 to 403 after the
+tree and from 6,416 to 1,449 at the end, links sharing a clock net rose from 3,506 to 8,007 of 9,428, no
+lockup latch was needed, and the sign-off's slack check read +0.431 and +0.118 ns. Run D1 took release
+3.0's RTL through the routed repair stage that holds the kept endpoints' cones: the kept endpoints' worst
+slack went from 0.811 ns before the stage to 1.142 ns after it, where release 3.0's stage would have
+resized 319 cells of those cones.
+
+On the frozen netlist and outline, run L0a stopped at placement: four bins of rows beside the inner tiers'
+middle, in the west gap and east of the inner tiers, were reached by one or two island sites each, and
+islands chosen nearby for their gain had covered those sites. The spare site script now gives such bins
+their island first (91 islands). Run L0b stopped in the tree stage, where placement's repair had resized
+the pixel clock mux to ``sg13g2_mux2_1``, which the memory clock step did not expect; it now takes the mux
+at any drive. Run L1 (commit ``ef7c0da``) then ran to GDS in about 9 minutes at 8 threads.
+
+.. table:: Release 3.0 (run K5) against release 4.0's first layout (run L1)
+
+   ======================================  ====================  ====================
+   Figure                                  Release 3.0, K5       Release 4.0, L1
+   ======================================  ====================  ====================
+   Die (um)                                2,705.76 x 1,950.48   2,682.72 x 1,882.44
+   Synthesized area, outline count (um2)   1,050,574             949,958 (-9.58 %)
+   Placed cells, with spares               71,260                64,975
+   Placed cells, without spares            69,310                63,610
+   Cell area with spares (um2)             1,235,058             1,067,470
+   Cell area without spares (um2)          1,198,259             1,042,694 (-12.98 %)
+   Flops                                   9,170                 8,398
+   Hold cells (area, um2)                  6,416 (73,554)        869 (8,735)
+   Lockup latches                          -                     0
+   Spare islands, share of placed cells    130, 2.74 %           91, 2.10 %
+   Cells out of an island's reach          4                     0
+   Global route usage, overflow            -, 0                  18.92 %, 0
+   Router markers                          0                     0
+   ======================================  ====================  ====================
+
+After the tree the memory clock pins of each port differ by at most 10 ps (the sensor ring's port A; 0 on
+the single-clock ports), and the stage's hold was +0.046 ns at the fast corner before routing. Of the
+8,572 scan links, 3,325 shared a clock net as placed and 7,234 after the chains were ordered by clock net;
+two links fell short of the hold margin before repair and none needed a latch. The flow's final timing
+read +0.384 ns setup and +0.117 ns hold, against the sign-off's +0.386 and +0.117 ns (run S40).
+
+``make check-kept-slack`` on L1 found 829 of the 875 kept endpoints (46 belonged to removed registers),
+the worst at 1.114 ns. The table gives each unit's endpoints below 0.6 and 1.05 ns, worst of ``func`` and
+``mbist`` at the slow corner, against release 3.0's (run A4). The memory units gain most, since their reads
+start earlier.
+
+.. table:: Setup counts by unit, release 3.0 (run A4) against release 4.0 (run L1)
+
+   =================  ===============  ===============  ===============
+   Unit               Worst, L1 (ns)   < 0.6 ns         < 1.05 ns
+   =================  ===============  ===============  ===============
+   ``u_locator``      0.443            33 to 19         199 to 239
+   ``u_warp``         0.514            1 to 1           23 to 41
+   ``u_sampler``      0.498            0 to 2           8 to 12
+   ``u_tile_cache``   0.827            0 to 0           196 to 94
+   ``u_value_ring``   1.178            0 to 0           0 to 0
+   ``u_sensor_ring``  0.832            0 to 0           120 to 1
+   ``u_calib_store``  1.225            0 to 0           170 to 0
+   ``u_regs``         1.591            0 to 0           0 to 0
+   ``u_reg_port``     4.743            0 to 0           0 to 0
+   ``u_mbist``        1.114            0 to 0           2 to 0
+   top                0.610            0 to 0           1 to 4
+   =================  ===============  ===============  ===============
+
+The locator, warp and sampler have more endpoints below 1.05 ns than in release 3.0, none of them kept
+endpoints. Their datapaths are release 3.0's; the cause was not traced path by path, and the longer wires
+of the denser layout (5.72 mm of signal wire against 5.04 mm) are the likely one.
