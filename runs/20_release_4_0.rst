@@ -267,3 +267,56 @@ start earlier.
 The locator, warp and sampler have more endpoints below 1.05 ns than in release 3.0, none of them kept
 endpoints. Their datapaths are release 3.0's; the cause was not traced path by path, and the longer wires
 of the denser layout (5.72 mm of signal wire against 5.04 mm) are the likely one.
+
+4. Sign-off of the first pass (runs S40 and I1)
+===============================================
+
+Run S40 ran the whole sign-off (``signoff run signoff/dewarp.toml``, 19 minutes) on L1's layout before the
+pending rows were written, and ended SIGNOFF FAIL with 28 checks passed and three failed:
+
+::
+
+   ERROR ir           0 of 2 items passed, 506 s
+           error drop/VDD: power.sources: ['TopMetal1', 435.96, 1927.8] lies on no wire of VDD
+   ERROR goals        7 of 8 items passed, 0 s
+           error ir_drop_pct: this run measured no figure ir_drop_pct
+   FAIL  record       13 of 19 items passed, 0 s
+           fail cell_area_um2: 1.0675e+06, recorded as 1.2351e+06 (within 2.47e+04)
+           fail die_area_um2: 5.0501e+06, recorded as 5.2775e+06 (within 1.06e+05)
+           fail instance_power_mw: 61.954, recorded as 64.248 (within 1.28)
+   SIGNOFF FAIL dewarp (not signed off): 28 passed; failed: ir, goals, record
+
+The locked taps are release 3.0's, whose north taps stand at y = 1,927.80 um, above release 4.0's die; the
+drop goal has no figure without the ir check; and the record holds release 3.0's figures, which release
+4.0 moves by design (wire length 5.72 mm against 5.04 mm and 81,234 timed endpoints against 88,042 also
+leave the 2 % band). The three are listed in ``signoff/pending`` with these causes. Every other check
+passed: slack (+0.386 ns setup in ``func`` and ``mbist`` at slow, +0.117 ns hold at fast), clocks,
+electrical, equivalence, rtl (528 of 28,864 compare points on 20,000 random cycles), structure, crossings,
+gate-level bench and self-test, coverage (98.72 % lines, 97.85 % branches), mutants (86.7 %), routing, DRC
+and LVS (the kit's memories as black boxes), power and faults (5 of 5). The power workload reads 122.91 mW
+with the memory additions of release 3.0 (60.96 mW), so the instances' own power is 61.95 mW against
+release 3.0's 64.25 mW.
+
+Run I1 ran the power and ir checks alone (``--only power,ir``) with a scratch configuration in ``build/``
+whose limits are the locked ones with the twelve taps of the new die (specification, section 18.3). Its
+drop is a preview, never sign-off: 0.546 % (6.55 mV) on the worse rail at 122.91 mW, against release
+3.0's 0.542 % at 125.21 mW on its larger die. Hot spots and the pin-side clock density were not measured.
+
+At ``16a87d8`` (release 3.0), ``signoff run --only lock,design,bench`` fails the lock item on
+``tb/dewarp_tb.sv`` alone, since the lock holds release 4.0's bench, and passes design and bench (run
+Z1). Its whole sign-off was not run again.
+
+After S40, ``make checks`` passed on L1 (scan flush of the placed netlist, four-state on the RTL and the
+final netlist, self-test with stuck cells on the RTL and the final netlist, crossing count, memory power,
+trunk and chain checks), as did ``make check-spares-final``, ``make check-kept-slack``, the scan flush of
+the final netlist (eight chains of 1,072 and 1,073 flops intact, ``make scan-flush
+SCAN_NETLIST=build/flow/6_final.v``) and ``make equivalence`` on the final netlist (both jobs: 8,569
+flip-flops and latches paired with 29,398 compare points, and 4,204 points at the outputs and memory pins). Not run in this
+part: the frame power, the hand-off views and their check, the survivor mutants, the release bars and
+``make signoff`` from a clean checkout.
+
+5. Pictures
+===========
+
+``layout_4_0_first_pass.png`` is the routed layout of run L1 with a red cross at each of its 91 spare
+islands (``make spares-picture``). North is up, and every memory is labelled by its unit and bank.

@@ -139,7 +139,23 @@ report was replaced by the next run).
    S37    K5 with ``--record``                     whole sign-off  +0.46   0      +0.10   0         0    1.24        ``19_release_3_0.rst``
    S38    ``make signoff``, clean ``16a87d8``      whole sign-off  +0.46   0      +0.10   0         0    1.24        ``19_release_3_0.rst``
    S39    release bars, release 3.0 on S38         release         +0.46   0      +0.10   0         0    1.24        ``19_release_3_0.rst``
+   A3     4.0 area analysis on K5's layout         area            -       -      -       -         -    1.24        ``20_release_4_0.rst``
+   A4     4.0 timing analysis on K5 with S37's RC  timing          +0.46   0      +0.10   -         -    -           ``20_release_4_0.rst``
+   Y1     register proofs at ``acb557f``           proofs          -       -      -       -         -    -           ``20_release_4_0.rst``
+   O1     3.0 netlist, Q-only flops, new outline   final stage     +0.41   0      +0.12   0         0    -           ``20_release_4_0.rst``
+   T1     3.0 netlist, memory clocks, chain order  final stage     +0.43   0      +0.12   0         0    -           ``20_release_4_0.rst``
+   D1     3.0 RTL, downsizing holds kept cones     final stage     +0.51   0      +0.10   0         0    -           ``20_release_4_0.rst``
+   L0a    frozen RTL and outline                   placement       -       -      -       -         -    -           ``20_release_4_0.rst``
+   L0b    L0a with rare bins first                 tree            -       -      -       -         -    -           ``20_release_4_0.rst``
+   L1     L0b with any mux drive, ``ef7c0da``      final stage     +0.38   0      +0.12   0         0    1.07        ``20_release_4_0.rst``
+   S40    L1, whole sign-off                       whole sign-off  +0.39   0      +0.12   0         0    1.07        ``20_release_4_0.rst``
+   I1     L1, power and ir with the new taps       power, ir       -       -      -       -         -    -           ``20_release_4_0.rst``
+   Z1     ``16a87d8`` against the new lock         lock, bench     -       -      -       -         -    -           ``20_release_4_0.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
+
+O1, T1 and D1 ran each layout change alone on release 3.0's netlist before it was merged, and their slacks
+are those of the sign-off's slack check; L0a and L0b stopped at placement and in the tree stage, and L1's
+slacks are the flow's own. I1 is a preview of the drop with the new die's taps, not sign-off.
 
 F1 to F3 and S29 are runs of release 2.1's metal-only stages on release 2.0's layout, and S30's figures are
 those of its release 2.0 part (it stopped in release 2.1's checks); overflow in F1 to F3 is that of the
@@ -163,7 +179,8 @@ route's overflow check in a scratch copy, as a probe of the islands' reach, and 
 2. Pictures
 ===========
 
-``layout_3_0.png`` is the routed layout of release 3.0 (run K5, signed off in S37) with a red cross at each
+``layout_4_0_first_pass.png`` is release 4.0's first routed layout (run L1, whole sign-off S40) with a red
+cross at each spare island. ``layout_3_0.png`` is the routed layout of release 3.0 (run K5, signed off in S37) with a red cross at each
 spare island, and ``ir_3_0_VDD.png`` and ``ir_3_0_VSS.png`` its drop maps on the power workload of S37 with
 the memory additions of release 3.0. ``layout_2_0.png`` is the routed layout of release 2.0 (run N9) with a red cross at each spare island,
 drawn by ``make spares-picture``, and ``ir_2_0_VDD.png`` and ``ir_2_0_VSS.png`` its drop maps (``make

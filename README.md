@@ -5,11 +5,61 @@ block in IHP SG13G2. It takes the 512 x 512 RGB window of the demosaic stage on 
 clock, samples each of up to 4,096 fiber cores at its calibrated center, interpolates the core values
 onto a 256 x 256 grid by a walk over the core lattice's triangles, corrects the lens distortion with an
 even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scaler at 120 MHz. It holds
-16 SRAM macros and 52,812 standard cells as synthesized (release 3.0).
+16 SRAM macros and 52,812 standard cells as synthesized (release 3.0; 51,809 in release 4.0's first pass).
 
 ![Routed layout of release 3.0, 2.71 x 1.95 mm, a red cross at each of its 130 spare islands](runs/layout_3_0.png)
 
 ## Status
+
+### Release 4.0, in progress
+
+Release 4.0 recovers standard-cell area on a new mask set without changing any port's behaviour in any
+cycle, and shrinks the outline to what the outline rule gives for the smaller netlist (Dewarper
+Specification, section 18; Design Review, section 6, cases Q1 to Q5; run records in
+`runs/20_release_4_0.rst`). `ID` reads 0x4457_0004, and the testbench and its cases are those of the
+sign-off lock. This is the first part: the analysis of release 3.0's layout (runs A3 and A4), the recovery,
+the RTL freeze at `acb557f`, the outline frozen from its netlist, and a first full layout and sign-off run on
+it (runs L1 and S40, layout of commit `ef7c0da`, which the later commits leave unchanged). The second part,
+closure and the release, follows once the sign-off lock holds the new die and its supply taps.
+
+![Release 4.0's first routed layout, 2.68 x 1.88 mm, a red cross at each of its 91 spare islands](runs/layout_4_0_first_pass.png)
+
+| Target of the first part | Required | Release 4.0, first pass | Source |
+|---|---|---|---|
+| Synthesized area, outline count | >= 8 % below release 3.0's 1,050,574 um2 | 949,958 um2, -9.58 % (Q-only flops -4.75 %, 772 flops removed) | floorplan stage of L1; `make area-analysis` |
+| Placed standard-cell area without spares | >= 10 % below 1,198,258 um2 | 1,042,694 um2, -12.98 % (63,610 cells); with spares 1,067,470 um2 (64,975 cells) | `make area-analysis` on L1; S40 placement |
+| Hold cells and lockup latches | <= half of release 3.0's 73,554 um2 | 869 cells of 8,735 um2 (11.9 %), no latch | `make area-analysis` on L1 |
+| Kept endpoints' setup | >= 1.05 ns where release 3.0 had it | 829 of 875 found (46 removed), worst 1.114 ns; counts by unit in the run records | `make check-kept-slack` on L1 |
+| Ports as release 3.0's in every cycle | lockstep, `ID` read data apart | 0 mismatches in 12 runs (7.97 M core cycles), 31 `ID` exceptions; a wrong gate enable fails | `make lockstep`, `make lockstep-test` at `acb557f` |
+| Every register removal or cut proven | from reset, undecided fails | 7 units, 772 flops, every proof a checked certificate; a counter cut to 9 bits fails | Y1, `make register-proofs`, `make register-proofs-test` |
+| Locked bench, frame time, tile-hit path | pass; 2,450,463 cycles; 15 cycles | pass; 2,450,463; 15 | S40 bench; `make unit-back_end` |
+| New outline | derived at the freeze, tiers, gaps, pins, taps | core 2,642.40 x 1,837.08 um set by the tier row with both gaps, die 2,682.72 x 1,882.44 um (aspect 1.425, -4.3 % area); taps in section 18.3 | floorplan stage of L1 |
+| Global route, routed layout, GDS | no overflow; routed; GDS | 18.92 % usage, no overflow; 0 router markers; GDS streamed | L1 |
+| Whole sign-off run | every item but ir passing or listed | 28 checks pass; ir fails on the locked taps, goals on the drop that ir could not measure, record on figures that release 4.0 moves by design (`signoff/pending`) | S40 (SIGNOFF FAIL before the rows were listed) |
+| Instances' own power, power workload | <= release 3.0's 64.25 mW | 61.95 mW | S40, `instance_power_mw` |
+| Setup and hold, every mode and corner | aim +0.250 ns and +0.050 ns | +0.386 ns (`mbist` at slow the same), +0.117 ns | S40 slack |
+| Memory clock pin pairs | tree stage report passes (20 ps) | at most 10 ps | tree stage of L1 |
+| Scan, equivalence, self-test, four-state | chains flushed on the final netlist; proofs | 8 chains of 1,072 to 1,073 flops intact, no latch; `make equivalence` on `6_final.v` both jobs; self-test and four-state on the final netlist pass | `make scan-flush`, `make equivalence`, `make checks` on L1; S40 |
+| Spare islands | every row site within 200 um, share <= 2.5 % | 91 islands, 2.10 %, farthest row site 194.6 um, no cell out of reach | `make check-spares-final` on L1 |
+
+What stays open in release 4.0: the static drop is not signed off, because the locked taps are release
+3.0's and lie off the new die. With the twelve taps of the new die in a scratch copy of the limits, the
+power and ir checks read 122.91 mW and a drop of 0.546 % (6.55 mV) on the worse rail, a preview only (run
+I1; release 3.0: 125.21 mW, 0.542 %). The recorded figures (`runs/signoff.csv`) are release 3.0's
+until the second part records the new ones. The locator, warp and sampler have more endpoints below 1.05 ns
+than in release 3.0 (none of them kept endpoints), and the sign-off's clock skew figure reads 0.768 ns
+against 0.383 ns, because the memories are now clocked before their registers; the clocks check passes.
+Coverage reads 98.72 % lines and 97.85 % branches (release 3.0: 98.73 % and 97.87 %); the list of
+uncovered points against release 3.0's is a target of the second part and was not compared. The frame
+power, the hand-off views, the survivor mutants and `make signoff` from a clean checkout were not run in
+this part. Synthesis's list of removable registers held 21 more flops that were left (run records,
+section 2).
+
+Release 3.0 stays buildable at `16a87d8`, and every older release at its own commit, each with its own
+copy of the limits, which are unchanged. Each is judged against the lock as it stood at its release: since
+the lock now holds release 4.0's bench (`ID` 0x4457_0004), an older commit's sign-off fails on the lock
+item alone. At `16a87d8`, `signoff run signoff/dewarp.toml --only lock,design,bench` fails the lock item
+on `tb/dewarp_tb.sv` alone and passes design and bench; its whole sign-off was not run again.
 
 ### Release 3.0
 
