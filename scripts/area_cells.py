@@ -561,33 +561,22 @@ def write_tables(args, masters, table, by_master, apart, hold_units, scan_flops,
               ["other logic"], None, ["clock tree"], ["hold cells"], ["repair buffers"], ["port and tree buffers"],
               ["antenna diodes"], ["ties"], ["spares"]]
     width = max(len(unit) for unit in order + ["total"]) + 2
-    lines.append("area um2".ljust(width) + "".join(head.rjust(11) for head in heads))
-    sums = [0.0] * len(heads)
-    for unit in order:
-        values = []
-        for group in groups:
-            if group is None:
-                values.append(arithmetic.get(unit, [0, 0.0])[1])
-            else:
-                values.append(sum(table.get((unit, label), [0, 0.0])[1] for label in group))
-        values.append(sum(value for value, group in zip(values, groups) if group is not None))
-        sums = [a + b for a, b in zip(sums, values)]
-        lines.append(unit.ljust(width) + "".join(f"{value:11.0f}" for value in values))
-    lines.append("total".ljust(width) + "".join(f"{value:11.0f}" for value in sums))
-    lines.append("")
-    lines.append("cells".ljust(width) + "".join(head.rjust(11) for head in heads))
-    cell_sums = [0] * len(heads)
-    for unit in order:
-        values = []
-        for group in groups:
-            if group is None:
-                values.append(arithmetic.get(unit, [0, 0.0])[0])
-            else:
-                values.append(sum(table.get((unit, label), [0, 0.0])[0] for label in group))
-        values.append(sum(value for value, group in zip(values, groups) if group is not None))
-        cell_sums = [a + b for a, b in zip(cell_sums, values)]
-        lines.append(unit.ljust(width) + "".join(f"{value:11d}" for value in values))
-    lines.append("total".ljust(width) + "".join(f"{value:11d}" for value in cell_sums))
+    for title, index, form in (("area um2", 1, "11.0f"), ("cells", 0, "11d")):
+        lines.append(title.ljust(width) + "".join(head.rjust(11) for head in heads))
+        sums = [0] * len(heads)
+        for unit in order:
+            values = []
+            for group in groups:
+                if group is None:
+                    values.append(arithmetic.get(unit, [0, 0.0])[index])
+                else:
+                    values.append(sum(table.get((unit, label), [0, 0.0])[index] for label in group))
+            values.append(sum(value for value, group in zip(values, groups) if group is not None))
+            sums = [a + b for a, b in zip(sums, values)]
+            lines.append(unit.ljust(width) + "".join(f"{value:{form}}" for value in values))
+        lines.append("total".ljust(width) + "".join(f"{value:{form}}" for value in sums))
+        if index:
+            lines.append("")
     lines.append("(arith est: operators of the RTL mapped alone at the core clock, a part of logic; cells = operators)")
     lines.append("")
     lines.append(f"Placed standard cells: {total_cells:,} cells, {total_area:,.2f} um2; without spares "
