@@ -34,9 +34,15 @@ set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI}
 # ----------------------------------------------------------------------
 
 # Registers keep their names, values and polarity, so that the sign-off's register-by-register check
-# and the equivalence check pair them with the RTL
-set_register_policy keep
-set_keep_registers
+# and the equivalence check pair them with the RTL. The area analysis asks instead for the registers that
+# gatesyn would drop by its default policy, listed in removed.txt
+set removed_list {}
+if {[info exists ::env(SYNTH_FREE_REGISTERS)] && $::env(SYNTH_FREE_REGISTERS)} {
+  set removed_list [list -removed $out_dir/removed.txt]
+} else {
+  set_register_policy keep
+  set_keep_registers
+}
 set_design_rules -same_polarity
 
 # Units stay modules so that every cell carries its unit's name into the layout, which places by unit
@@ -53,7 +59,7 @@ foreach sdc $::env(SYNTH_SDC) {
 
 # The word-level netlist keeps the RTL's operators with the netlist's flip-flop names, so that the
 # equivalence job can pair every register; it leaves the netlist as it is
-synthesize -stages $out_dir/synth_stages -words $words
+synthesize {*}$removed_list -stages $out_dir/synth_stages -words $words
 report_results                > $out_dir/synth_results.rpt
 report_estimate               > $out_dir/synth_estimate.rpt
 report_cell_usage -flat       > $out_dir/synth_cells.rpt
