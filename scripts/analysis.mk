@@ -151,16 +151,35 @@ register-activity-test:
 # Standard-cell area of a final layout, release 3.0's unless named
 # ----------------------------------------------------------------------
 
+# Release 3.0's layout, rebuilt at its commit into its own folder: the final layout and netlist, the
+# sign-off's parasitics by corner, and a synthesis that lists the registers it need not keep
+RELEASE_30     ?= 16a87d8
+RELEASE_30_DIR ?= $(BUILD)/release_30
+
+.PHONY: release-30-record
+release-30-record:
+	rm -rf $(RELEASE_30_DIR)
+	mkdir -p $(RELEASE_30_DIR)/tree $(RELEASE_30_DIR)/free
+	git archive $(RELEASE_30) | tar -x -C $(RELEASE_30_DIR)/tree
+	$(MAKE) -C $(RELEASE_30_DIR)/tree flow THREADS=$(THREADS)
+	cd $(RELEASE_30_DIR)/tree && $(SIGNOFF) run signoff/dewarp.toml --only parasitics --out build/signoff/parasitics
+	cd $(RELEASE_30_DIR)/tree/build/flow && cp 6_final.def 6_final.v $(DESIGN_TOP).synth.v synth_estimate.rpt 1_floorplan.log \
+	  $(abspath $(RELEASE_30_DIR))/
+	mkdir -p $(RELEASE_30_DIR)/signoff && cp -r $(RELEASE_30_DIR)/tree/build/signoff/parasitics/parasitics $(RELEASE_30_DIR)/signoff/
+	SYNTH_FREE_REGISTERS=1 $(MAKE) -C $(RELEASE_30_DIR)/tree synth FLOW_DIR=build/free THREADS=$(THREADS) \
+	  SYNTH_SCRIPT=$(abspath $(SYNTH_SCRIPT))
+	cp $(RELEASE_30_DIR)/tree/build/free/removed.txt $(RELEASE_30_DIR)/tree/build/free/$(DESIGN_TOP).synth.v $(RELEASE_30_DIR)/free/
+
 AREA_DIR           ?= $(ANALYSIS_DIR)/area
-AREA_RECORD        ?= /var/cache/records/r30
+AREA_RECORD        ?= $(RELEASE_30_DIR)
 AREA_DEF           ?= $(AREA_RECORD)/6_final.def
 AREA_NETLIST       ?= $(AREA_RECORD)/6_final.v
 AREA_SYNTH_NETLIST ?= $(AREA_RECORD)/$(DESIGN_TOP).synth.v
 AREA_SYNTH_REPORT  ?= $(AREA_RECORD)/synth_estimate.rpt
 AREA_FLOORPLAN_LOG ?= $(AREA_RECORD)/1_floorplan.log
-AREA_REMOVED       ?= /var/cache/syn_exp/nokeep/removed.txt
+AREA_REMOVED       ?= $(AREA_RECORD)/free/removed.txt
 AREA_FREE_NETLIST  ?= $(dir $(AREA_REMOVED))$(DESIGN_TOP).synth.v
-AREA_KEPT_NETLIST  ?= /var/cache/syn_exp/base/$(DESIGN_TOP).synth.v
+AREA_KEPT_NETLIST  ?= $(AREA_RECORD)/$(DESIGN_TOP).synth.v
 AREA_Q_ONLY        ?= sg13g2_sdfrbpq_1
 AREA_PERIOD_NS     ?= $(shell python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"))' $(ANALYSIS_DESIGN))
 AREA_LEFS           = $(CELL_LEF) $(MACRO_LEFS)

@@ -8,7 +8,7 @@ TIMING_CORNERS   = slow typ fast
 TIMING_SCRIPTS   = scripts/timing_session.tcl flow/load.tcl flow/route_settings.tcl flow/parasitics.tcl
 
 # Release 3.0's final layout (run K5) with the parasitics of its sign-off run S37, and that run's worst slacks
-TIMING_RECORD   ?= /var/cache/records/r30
+TIMING_RECORD   ?= $(RELEASE_30_DIR)
 TIMING_DEF      ?= $(TIMING_RECORD)/6_final.def
 TIMING_SPEF_slow ?= $(TIMING_RECORD)/signoff/parasitics/$(CORNER).spef
 TIMING_SPEF_typ  ?= $(TIMING_RECORD)/signoff/parasitics/$(TYP_CORNER).spef
