@@ -545,7 +545,7 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 
 | Command | What it does |
 |---|---|
-| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check, of the scan swap, of the global route overflow check and of the register activity tables, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage`; the test command of CI |
+| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check, of the scan swap, of the chain check with a lockup latch, of the global route overflow check and of the register activity tables, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage`; the test command of CI |
 | `make ci-flow` | synthesis through placement with scan and spare islands, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan, scan and spare check, and that check failing on the placed DEF without island 0 and under a reach of 100 um and a share of 1 % (`check-spares-test`) |
 | `make check-spares-final`, `make check-trunk-final` | the final layout against the spares' reach (every row site), share, wholeness and outputs, and its clock trees against the memories' 60 um pin strips (no trunk cell in one); `make check-spares-final-test` shows the first failing as `check-spares-test` does, and `make check-trunk-test` the second with a trunk buffer moved into a strip |
 | `make equivalence` | the placed netlist proved equal to the RTL at every output and macro pin, and every register's next state proved against the word-level netlist of synthesis; `EQUIV_NETLIST=build/flow/6_final.v` proves the final netlist, and `make equivalence-test` shows both jobs failing on a faulty product register |
@@ -562,8 +562,12 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 | `make register-activity` | every register group's hold share, every clock gate's stopped share and every memory port's access share in the power window and in the reference frame's window, by RTL simulation under the bench (`build/analysis/`); `make register-activity-test` shows the tables refusing bad counts |
 | `make power-table`, `make frame-power` | power by unit and class from a sign-off run's instance power (`POWER_SIGNOFF_DIR`), with the memory additions apart, and the final layout's power on the reference frame (and the power workload with `POWER_WORKLOADS="frame virus"`) by gate-level simulation and OpenSTA at the typical corner; `make power-table-test` shows bad tables refused |
 | `make macro-power` | the memory additions of the power workload from typical Liberty and the measured access shares; `make macro-power-test` shows a view without read energy and a port without a share refused |
-| `make lockstep` | release 2.1's RTL (from its commit) beside the working RTL under all 12 bench runs, every output port compared at every clock edge, `ID` read data excepted; `make lockstep-test` shows a wrong gate enable failing |
+| `make lockstep` | release 3.0's RTL (from `16a87d8`) beside the working RTL under all 12 bench runs, every output port compared at every clock edge, `ID` read data excepted; `make lockstep-test` shows a wrong gate enable failing |
 | `make register-proofs` | each unit whose registers release 4.0 removes or narrows (locator, warp, sampler, calibration store, core values ring, tile cache, sensor ring) proved equal to release 3.0's unit from reset, at its ports and macro pins, one line a unit in `build/proofs/all/register_proofs.log`; `make register-proofs-test` shows the proof failing on an output row counter cut to 9 bits |
+| `make release-30-record` | release 3.0's layout rebuilt at `16a87d8` into `build/release_30`: the flow, the sign-off's parasitics by corner, and a synthesis that lists the registers it need not keep |
+| `make area-analysis` | standard-cell area by unit and class, the RTL's operators each mapped alone, the synthesized area by the outline rule's count, synthesis's removable registers and the levers (`build/analysis/area/`), of release 3.0's layout unless `AREA_RECORD` names another folder; `make area-analysis-test` shows an unknown master, an unparsed line and a missing DEF refused |
+| `make timing-analysis`, `make check-kept-slack` | every hold cell with the endpoint it pads, setup by unit and the kept endpoints, one session a mode and corner (`build/analysis/timing/`), of release 3.0's layout by default; the kept endpoints of `flow/kept_endpoints.txt` timed on the final layout against 1.05 ns, with each unit's counts against release 3.0's; `make check-kept-slack-test` shows the check failing at a bound of 1.5 ns |
+| `make check-scan-final` | the final layout's eight chains, lockup latches included, within one flop of each other; `make check-scan-test` shows a latch on the capture clock failing |
 | `make survivor-mutants` | the sign-off's surviving mutants planted by hand, each failing its unit bench; `make survivor-mutants-test` shows a harmless patch reported as not caught |
 
 The ECO targets of release 2.1 (`make eco-*`) are those of commit `fbedaf4`.
