@@ -577,3 +577,15 @@ registers in the cycles that they hold, so the block draws 64.25 mW of its own o
 (release 2.0: 93.65 mW) and 74.03 mW on the reference frame (102.37 mW), typical corner. The sign-off's
 power figure now counts every memory busy in every cycle (125.21 mW with the memory additions, static
 drop 0.542 %), and the hand-off views carry release 3.0's timing. The twelve supply taps are unchanged.
+
+15. Release 4.0
+===============
+
+Release 4.0 is a new mask set with release 3.0's function: the ports, pins, memories, modes, clocks,
+register map and frame time are release 3.0's, every output port behaves as in release 3.0 in every
+cycle, and ``ID`` reads 0x4457_0004. The standard-cell area is about 13 % smaller, and the die shrinks to
+2,682.72 x 1,882.44 um (release 3.0: 2,705.76 x 1,950.48 um). The pins keep their sides and layers at
+positions that follow the new die, and the twelve supply taps follow the tap rule on it (Dewarper
+Specification, section 18.3). The memories are clocked before their pin registers; the block's port
+timing and hand-off views are those of the release, which is still in progress.
+

@@ -100,8 +100,9 @@ Addresses are word addresses. Fields not listed read as zero and ignore writes.
    ================  =================  ======  =============================================================
    Address           Name               Access  Fields
    ================  =================  ======  =============================================================
-   0x0000            ``ID``             RO      0x4457_0003 in release 3.0, 0x4457_0002 in release 2.1,
-                                                0x4457_0001 in every earlier release, bits 15:0 revision
+   0x0000            ``ID``             RO      0x4457_0004 in release 4.0, 0x4457_0003 in release 3.0,
+                                                0x4457_0002 in release 2.1, 0x4457_0001 in every earlier
+                                                release, bits 15:0 revision
    0x0001            ``CONTROL``        RW      bit 0 ``run``, bit 1 ``bist_start`` (write 1, reads 0),
                                                 bit 2 ``cache_off``
    0x0002            ``STATUS``         RO/W1C  bit 0 ``overrun``, bit 1 ``span_error``, bit 2 ``frame_error``,
