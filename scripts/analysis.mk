@@ -177,6 +177,8 @@ AREA_NETLIST       ?= $(AREA_RECORD)/6_final.v
 AREA_SYNTH_NETLIST ?= $(AREA_RECORD)/$(DESIGN_TOP).synth.v
 AREA_SYNTH_REPORT  ?= $(AREA_RECORD)/synth_estimate.rpt
 AREA_FLOORPLAN_LOG ?= $(AREA_RECORD)/1_floorplan.log
+# The scan flop that the layout's own settings name, release 3.0's in its record
+AREA_SETTINGS      ?= $(firstword $(wildcard $(AREA_RECORD)/tree/flow/settings.tcl) flow/settings.tcl)
 AREA_REMOVED       ?= $(AREA_RECORD)/free/removed.txt
 AREA_FREE_NETLIST  ?= $(dir $(AREA_REMOVED))$(DESIGN_TOP).synth.v
 AREA_KEPT_NETLIST  ?= $(AREA_RECORD)/$(DESIGN_TOP).synth.v
@@ -195,7 +197,7 @@ $(AREA_STAMPS)/layout: flow-always
 	$(call stamp,$(AREA_DEF) $(AREA_NETLIST) $(AREA_LEFS),)
 
 $(AREA_STAMPS)/synthesis: flow-always
-	$(call stamp,$(AREA_SYNTH_NETLIST) $(AREA_SYNTH_REPORT) $(AREA_FLOORPLAN_LOG) $(AREA_LEFS) flow/settings.tcl,$(AREA_Q_ONLY))
+	$(call stamp,$(AREA_SYNTH_NETLIST) $(AREA_SYNTH_REPORT) $(AREA_FLOORPLAN_LOG) $(AREA_LEFS) $(AREA_SETTINGS),$(AREA_Q_ONLY))
 
 $(AREA_STAMPS)/registers: flow-always
 	$(call stamp,$(AREA_REMOVED) $(AREA_FREE_NETLIST) $(AREA_KEPT_NETLIST) $(AREA_SYNTH_NETLIST),$(AREA_Q_ONLY))
@@ -226,7 +228,7 @@ $(AREA_DIR)/area_cells.json: $(AREA_STAMPS)/layout $(AREA_DIR)/arithmetic.json $
 
 # The synthesized netlist by the outline rule's count, which the floorplan's log must repeat
 $(AREA_DIR)/synth_area.json: $(AREA_STAMPS)/synthesis scripts/area_synth.py scripts/area_cells.py
-	python3 scripts/area_synth.py $(AREA_SYNTH_NETLIST) $(AREA_LEFS) --settings flow/settings.tcl \
+	python3 scripts/area_synth.py $(AREA_SYNTH_NETLIST) $(AREA_LEFS) --settings $(AREA_SETTINGS) \
 	  --q-only $(AREA_Q_ONLY) --floorplan-log $(AREA_FLOORPLAN_LOG) --out $(AREA_DIR) > $(AREA_DIR)/synth_area.log \
 	  || { cat $(AREA_DIR)/synth_area.log; exit 1; }
 
