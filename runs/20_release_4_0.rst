@@ -147,7 +147,13 @@ Synthesis's list of registers that it would drop without its keep policy (793 fl
 duplicates and 21 of constants) is its finding and not a proof. The largest groups are the calibration
 store's write masks (252 flops) and write data (128), and the constant write masks of the core values ring
 (128) and the tile cache (128). Each removal in release 4.0 is proven from reset (section 2). The tie cells
-at memory pins (9,914 um2) stay one a pin, so that a metal-only change can retie any pin alone.
+at memory pins (9,914 um2, one a pin) were not taken as a lever in this release.
+
+``make release-30-record`` later rebuilt release 3.0's layout from ``16a87d8`` into ``build/release_30``
+(final DEF byte for byte run K5's, 7 minutes at 6 threads), and both analyses run on it by default: run A4's
+worst slacks came out within 1 ps of the sign-off's as before, and run A3's tables the same but for the
+arithmetic estimate, which maps the working RTL's operators (299,441 um2 with release 4.0's RTL against
+300,286).
 
 2. Registers removed and their proofs (run Y1)
 ==============================================
@@ -268,8 +274,8 @@ The locator, warp and sampler have more endpoints below 1.05 ns than in release 
 endpoints. Their datapaths are release 3.0's; the cause was not traced path by path, and the longer wires
 of the denser layout (5.72 mm of signal wire against 5.04 mm) are the likely one.
 
-4. Sign-off of the first pass (runs S40 and I1)
-===============================================
+4. Sign-off of the first pass (runs S40, S41 and I1)
+====================================================
 
 Run S40 ran the whole sign-off (``signoff run signoff/dewarp.toml``, 19 minutes) on L1's layout before the
 pending rows were written, and ended SIGNOFF FAIL with 28 checks passed and three failed:
@@ -296,6 +302,16 @@ gate-level bench and self-test, coverage (98.72 % lines, 97.85 % branches), muta
 and LVS (the kit's memories as black boxes), power and faults (5 of 5). The power workload reads 122.91 mW
 with the memory additions of release 3.0 (60.96 mW), so the instances' own power is 61.95 mW against
 release 3.0's 64.25 mW.
+
+Run S41 ran the whole sign-off again on the same layout once the pending rows stood (commit ``1386e74``,
+whose layout scripts, RTL and constraints are ``ef7c0da``'s, 16 minutes) and ended with the same figures:
+
+::
+
+   OPEN  ir           0 of 2 items passed, 474 s
+   OPEN  goals        7 of 8 items passed, 0 s
+   OPEN  record       13 of 19 items passed, 0 s
+   SIGNOFF OPEN dewarp (not signed off): 28 passed; open: ir, goals, record
 
 Run I1 ran the power and ir checks alone (``--only power,ir``) with a scratch configuration in ``build/``
 whose limits are the locked ones with the twelve taps of the new die (specification, section 18.3). Its

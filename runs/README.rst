@@ -149,6 +149,7 @@ report was replaced by the next run).
    L0b    L0a with rare bins first                 tree            -       -      -       -         -    -           ``20_release_4_0.rst``
    L1     L0b with any mux drive, ``ef7c0da``      final stage     +0.38   0      +0.12   0         0    1.07        ``20_release_4_0.rst``
    S40    L1, whole sign-off                       whole sign-off  +0.39   0      +0.12   0         0    1.07        ``20_release_4_0.rst``
+   S41    L1 with the pending rows, ``1386e74``    whole sign-off  +0.39   0      +0.12   0         0    1.07        ``20_release_4_0.rst``
    I1     L1, power and ir with the new taps       power, ir       -       -      -       -         -    -           ``20_release_4_0.rst``
    Z1     ``16a87d8`` against the new lock         lock, bench     -       -      -       -         -    -           ``20_release_4_0.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================

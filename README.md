@@ -19,7 +19,8 @@ Specification, section 18; Design Review, section 6, cases Q1 to Q5; run records
 `runs/20_release_4_0.rst`). `ID` reads 0x4457_0004, and the testbench and its cases are those of the
 sign-off lock. This is the first part: the analysis of release 3.0's layout (runs A3 and A4), the recovery,
 the RTL freeze at `acb557f`, the outline frozen from its netlist, and a first full layout and sign-off run on
-it (runs L1 and S40, layout of commit `ef7c0da`, which the later commits leave unchanged). The second part,
+it (runs L1, S40 and S41; layout of commit `ef7c0da`, which the later commits leave unchanged). CI (`.ci/run`)
+passed on a fresh clone of `742fa40` with an empty HOME in 13 min 11 s. The second part,
 closure and the release, follows once the sign-off lock holds the new die and its supply taps.
 
 ![Release 4.0's first routed layout, 2.68 x 1.88 mm, a red cross at each of its 91 spare islands](runs/layout_4_0_first_pass.png)
@@ -35,7 +36,7 @@ closure and the release, follows once the sign-off lock holds the new die and it
 | Locked bench, frame time, tile-hit path | pass; 2,450,463 cycles; 15 cycles | pass; 2,450,463; 15 | S40 bench; `make unit-back_end` |
 | New outline | derived at the freeze, tiers, gaps, pins, taps | core 2,642.40 x 1,837.08 um set by the tier row with both gaps, die 2,682.72 x 1,882.44 um (aspect 1.425, -4.3 % area); taps in section 18.3 | floorplan stage of L1 |
 | Global route, routed layout, GDS | no overflow; routed; GDS | 18.92 % usage, no overflow; 0 router markers; GDS streamed | L1 |
-| Whole sign-off run | every item but ir passing or listed | 28 checks pass; ir fails on the locked taps, goals on the drop that ir could not measure, record on figures that release 4.0 moves by design (`signoff/pending`) | S40 (SIGNOFF FAIL before the rows were listed) |
+| Whole sign-off run | every item but ir passing or listed | **SIGNOFF OPEN**: 28 checks pass; open are ir (the locked taps lie off the new die), goals (the drop that ir could not measure) and record (figures that release 4.0 moves by design), each listed in `signoff/pending` | S41 (S40 on the same layout: SIGNOFF FAIL before the rows were listed) |
 | Instances' own power, power workload | <= release 3.0's 64.25 mW | 61.95 mW | S40, `instance_power_mw` |
 | Setup and hold, every mode and corner | aim +0.250 ns and +0.050 ns | +0.386 ns (`mbist` at slow the same), +0.117 ns | S40 slack |
 | Memory clock pin pairs | tree stage report passes (20 ps) | at most 10 ps | tree stage of L1 |
@@ -58,7 +59,7 @@ section 2).
 Release 3.0 stays buildable at `16a87d8`, and every older release at its own commit, each with its own
 copy of the limits, which are unchanged. Each is judged against the lock as it stood at its release: since
 the lock now holds release 4.0's bench (`ID` 0x4457_0004), an older commit's sign-off fails on the lock
-item alone. At `16a87d8`, `signoff run signoff/dewarp.toml --only lock,design,bench` fails the lock item
+item alone (Q5). At `16a87d8`, `signoff run signoff/dewarp.toml --only lock,design,bench` fails the lock item
 on `tb/dewarp_tb.sv` alone and passes design and bench; its whole sign-off was not run again.
 
 ### Release 3.0
