@@ -366,11 +366,16 @@ module dewarp (
     .bist_fail       (bist_fail[3:0])
   );
 
+  // no window starts during the self-test, so its lines are freed unused
+  logic window_run;
+
+  assign window_run = run & ~bist_busy;
+
   sampler u_sampler (
     .clk                  (clk_core),
     .rst_n                (core_reset_n),
     .clock_gate_test      (clock_gate_test),
-    .run                  (run),
+    .run                  (window_run),
     .frame_done           (frame_done),
     .base_row             (base_row),
     .pix_reset_event      (pix_reset_event),
