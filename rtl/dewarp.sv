@@ -198,6 +198,7 @@ module dewarp (
   logic        span_error;
   logic        step_error;
   logic        window_busy;
+  logic        window_taken;
   logic        frame_busy;
   logic        frame_done;
 
@@ -382,6 +383,7 @@ module dewarp (
     .border_color         (border_color),
     .frame_error          (frame_error),
     .window_busy          (window_busy),
+    .window_taken         (window_taken),
     .head_valid           (head_valid),
     .head_start           (head_start),
     .head_parity          (head_parity),
@@ -566,6 +568,7 @@ module dewarp (
     .rst_n           (core_reset_n),
     .clock_gate_test (clock_gate_test),
     .run             (run),
+    .window_taken    (window_taken),
     .lens_cu         (lens_cu),
     .lens_cv         (lens_cv),
     .lens_k0         (lens_k0),

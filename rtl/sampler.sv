@@ -17,6 +17,7 @@ module sampler #(
   input  logic [29:0]           border_color,
   output logic                  frame_error,
   output logic                  window_busy,
+  output logic                  window_taken,
 
   // sensor ring
   input  logic                  head_valid,
@@ -110,6 +111,7 @@ module sampler #(
   assign head_current = head_valid & ~(head_start & ~start_entry_pending);
   assign last_line    = line == 9'd511;
   assign window_start = (state == S_IDLE) & head_valid & run & head_start & released;
+  assign window_taken = ~released;
   assign advance      = state == S_FREE;
   assign early_end    = (pix_reset_event & window_busy & (state != S_DRAIN) & (state != S_FLUSH))
                       | ((state == S_CHECK) & head_valid & ~head_current)

@@ -9,6 +9,7 @@ module warp (
   input  logic             clock_gate_test,
 
   input  logic             run,
+  input  logic             window_taken,
   input  logic [15:0]      lens_cu,
   input  logic [15:0]      lens_cv,
   input  logic [23:0]      lens_k0,
@@ -67,12 +68,15 @@ module warp (
   logic       lookup_last;
   logic [7:0] lookup_column_fraction;
   logic [7:0] lookup_row_fraction;
+  logic       first_row_found;
+  logic [4:0] first_row_tile;
 
   warp_source u_source (
     .clk                    (clk),
     .rst_n                  (rst_n),
     .clock_gate_test        (clock_gate_test),
     .frame_start            (frame_start),
+    .window_taken           (window_taken),
     .lens_cu                (lens_cu),
     .lens_cv                (lens_cv),
     .lens_k0                (lens_k0),
@@ -87,7 +91,9 @@ module warp (
     .lookup_row             (lookup_row),
     .lookup_column_fraction (lookup_column_fraction),
     .lookup_row_fraction    (lookup_row_fraction),
-    .lookup_done            (lookup_done)
+    .lookup_done            (lookup_done),
+    .first_row_found        (first_row_found),
+    .first_row_tile         (first_row_tile)
   );
 
   // ==========================================================================
@@ -202,6 +208,8 @@ module warp (
       end
       if (frame_done) begin
         base_lattice_row <= '0;
+      end else if (first_row_found) begin
+        base_lattice_row <= LOWEST_ROW[first_row_tile];
       end
     end
   end

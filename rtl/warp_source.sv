@@ -9,6 +9,7 @@ module warp_source (
   input  logic        clock_gate_test,
 
   input  logic        frame_start,
+  input  logic        window_taken,
   input  logic [15:0] lens_cu,
   input  logic [15:0] lens_cv,
   input  logic [23:0] lens_k0,
@@ -24,7 +25,10 @@ module warp_source (
   output logic [7:0]  lookup_row,
   output logic [7:0]  lookup_column_fraction,
   output logic [7:0]  lookup_row_fraction,
-  input  logic        lookup_done
+  input  logic        lookup_done,
+
+  output logic        first_row_found,
+  output logic [4:0]  first_row_tile
 );
 
   // corner pixel (-1023, -1023): R = 2 * 1023^2, q = 32704, q^2 mod 2^15
@@ -85,6 +89,8 @@ module warp_source (
   logic               raster_sof;
   logic               raster_eol;
   logic               raster_last;
+  logic               raster_init;
+  logic               scan_end;
 
   // dx and dy start at -1023 and step by 2, so both stay odd, and the squared
   // radius steps by multiples of 8 and keeps the low bits of its start value.
@@ -101,9 +107,9 @@ module warp_source (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raster_valid <= 1'b0;
-    end else if (frame_start) begin
+    end else if (raster_init) begin
       raster_valid <= 1'b1;
-    end else if (raster_step & raster_last) begin
+    end else if ((raster_step & raster_last) | scan_end) begin
       raster_valid <= 1'b0;
     end
   end
@@ -123,7 +129,7 @@ module warp_source (
 
   clock_gate u_raster_gate (
     .clk         (clk),
-    .enable      (frame_start | raster_step),
+    .enable      (raster_init | raster_step),
     .test_enable (clock_gate_test),
     .gated_clk   (raster_clk)
   );
@@ -132,7 +138,7 @@ module warp_source (
   always_ff @(posedge raster_clk) begin
     raster_q_step <= radius_low_sum[13:6];
     raster_q_pair <= {1'b0, raster_radius[20:6]} + {1'b0, radius_next[20:6]};
-    if (frame_start) begin
+    if (raster_init) begin
       raster_dx_high     <= EDGE_LOW[10:1];
       raster_radius_high <= CORNER_RADIUS[20:3];
     end else begin
@@ -150,13 +156,13 @@ module warp_source (
 
   clock_gate u_raster_row_gate (
     .clk         (raster_clk),
-    .enable      (frame_start | raster_eol),
+    .enable      (raster_init | raster_eol),
     .test_enable (clock_gate_test),
     .gated_clk   (raster_row_clk)
   );
 
   always_ff @(posedge raster_row_clk) begin
-    raster_dy_high <= frame_start ? EDGE_LOW[10:1] : raster_dy_high + 10'd1;
+    raster_dy_high <= raster_init ? EDGE_LOW[10:1] : raster_dy_high + 10'd1;
   end
 
   // ==========================================================================
@@ -183,6 +189,13 @@ module warp_source (
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
+      p1_valid <= 1'b0;
+      p2_valid <= 1'b0;
+      p3_valid <= 1'b0;
+      p4_valid <= 1'b0;
+      p5_valid <= 1'b0;
+      p6_valid <= 1'b0;
+    end else if (scan_end) begin
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
       p3_valid <= 1'b0;
@@ -368,6 +381,84 @@ module warp_source (
   assign inside_v     = (source_v[18:16] == 3'b000) & (source_v[15:8] != 8'hFF);
 
   // ==========================================================================
+  // First-row scan and window wait
+  // ==========================================================================
+
+  // A frame first runs the raster without issuing lookups, up to the end of
+  // the first row that has a pixel inside the grid, so that the held span can
+  // start at that row's lattice rows. The raster starts again from the corner
+  // once the frame's window has started, and only that pass reaches the tags.
+  logic       scanning;
+  logic       pass_waiting;
+  logic       pass_start;
+  logic       scan_step;
+  logic       scan_valid;
+  logic       scan_row_end;
+  logic       scan_frame_end;
+  logic       scan_inside;
+  logic [4:0] scan_tile;
+  logic       scan_row_seen;
+  logic [4:0] scan_row_lowest;
+  logic       scan_seen_now;
+  logic [4:0] scan_lowest_now;
+
+  assign scan_step  = scanning & p6_valid & advance;
+  assign pass_start = pass_waiting & window_taken;
+  assign raster_init = frame_start | pass_start;
+
+  // the scanned pixel is registered first, to keep the compare off the sum
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_valid <= 1'b0;
+    end else begin
+      scan_valid <= scan_step & ~scan_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_step) begin
+      scan_row_end   <= p6_marks[1];
+      scan_frame_end <= p6_marks[2];
+      scan_inside    <= inside_u & inside_v;
+      scan_tile      <= source_v[15:11];
+    end
+  end
+
+  assign scan_seen_now   = scan_row_seen | scan_inside;
+  assign scan_lowest_now = (!scan_row_seen | (scan_inside & (scan_tile < scan_row_lowest)))
+                         ? scan_tile : scan_row_lowest;
+  assign scan_end        = scan_valid & ((scan_row_end & scan_seen_now) | scan_frame_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scanning        <= 1'b0;
+      pass_waiting    <= 1'b0;
+      scan_row_seen   <= 1'b0;
+      scan_row_lowest <= '0;
+      first_row_found <= 1'b0;
+      first_row_tile  <= '0;
+    end else begin
+      first_row_found <= scan_end & scan_seen_now;
+      if (frame_start) begin
+        scanning      <= 1'b1;
+        scan_row_seen <= 1'b0;
+      end else if (scan_end) begin
+        scanning     <= 1'b0;
+        pass_waiting <= 1'b1;
+      end else if (pass_start) begin
+        pass_waiting <= 1'b0;
+      end
+      if (scan_valid & ~scan_end) begin
+        scan_row_seen   <= scan_seen_now & ~scan_row_end;
+        scan_row_lowest <= scan_lowest_now;
+      end
+      if (scan_end) begin
+        first_row_tile <= scan_lowest_now;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Tag stage buffer, two entries so that the stall is registered
   // ==========================================================================
 
@@ -378,7 +469,7 @@ module warp_source (
   logic [35:0] head;
 
   assign advance  = !spare_valid;
-  assign push     = p6_valid & advance;
+  assign push     = p6_valid & advance & ~scanning;
   assign incoming = {p6_marks, inside_u & inside_v, source_u[15:0], source_v[15:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin

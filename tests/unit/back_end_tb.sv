@@ -72,6 +72,7 @@ module back_end_tb;
     .rst_n           (rst_n),
     .clock_gate_test (1'b0),
     .run             (run),
+    .window_taken    (1'b1),
     .lens_cu         (lens_cu),
     .lens_cv         (lens_cv),
     .lens_k0         (lens_k0),
@@ -569,7 +570,7 @@ module back_end_tb;
       end
 
       // hit path latency
-      if (u_warp.u_source.raster_step) begin
+      if (u_warp.u_source.raster_step && !u_warp.u_source.scanning) begin
         raster_times.push_back(int'(cycle));
       end
       if (out_valid && !port_seen) begin
