@@ -220,6 +220,7 @@ module dewarp (
     .clock_gate_test    (clock_gate_test),
     .clk_reg            (reg_clock),
     .rst_reg_n          (rst_reg_domain_n),
+    .rst_bus_n          (reg_reset_n),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_addr           (reg_addr),

@@ -7,6 +7,7 @@ module reg_port (
   // register clock side
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        rst_bus_n,
   input  logic        clock_gate_test,
   input  logic        reg_req,
   input  logic        reg_we,
@@ -32,6 +33,7 @@ module reg_port (
   // ==========================================================================
 
   logic        request_in;
+  logic        request_served;
   logic        write_in;
   logic [13:0] address_in;
   logic [31:0] write_data_in;
@@ -49,6 +51,26 @@ module reg_port (
     end
   end
 
+  // A request that the master has seen acknowledged is not taken again after
+  // a core reset while reg_req stays high, since the bus may then hold the
+  // next request's fields. Only the register reset clears the flag and the
+  // copy of reg_req that ends it.
+  logic request_held;
+
+  always_ff @(posedge clk_reg or negedge rst_bus_n) begin
+    if (!rst_bus_n) begin
+      request_held   <= 1'b0;
+      request_served <= 1'b0;
+    end else begin
+      request_held <= reg_req;
+      if (!request_held) begin
+        request_served <= 1'b0;
+      end else if (reg_ack) begin
+        request_served <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk_reg) begin
     write_in      <= reg_we;
     address_in    <= reg_addr;
@@ -63,7 +85,7 @@ module reg_port (
     end else begin
       if (request_level && acknowledge_seen) begin
         request_level <= 1'b0;
-      end else if (request_in && !reg_ack && !acknowledge_seen) begin
+      end else if (request_in && !reg_ack && !acknowledge_seen && !request_served) begin
         request_level <= 1'b1;
       end
       if (request_level && acknowledge_seen) begin

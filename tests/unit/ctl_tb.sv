@@ -338,6 +338,7 @@ module ctl_tb;
     .clock_gate_test    (1'b0),
     .clk_reg            (clk_reg),
     .rst_reg_n          (rst_reg_n),
+    .rst_bus_n          (rst_reg_only_n),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_addr           (reg_addr),
