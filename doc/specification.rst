@@ -741,17 +741,54 @@ side of each crossing are combined, so both sides of a crossing leave reset toge
 .. table:: Reset synchronizers and the resets they form
 
    ============================  ===========  =============  ==========================================
-   Reset net                     Clock        Built from     Clears
+   Reset net                     Clock        Built from     Clears asynchronously
    ============================  ===========  =============  ==========================================
-   ``core_reset_n``              clk_core     core           every core unit
-   ``rst_pix_domain_n``          clk_pix      pix AND core   pixel side of the sensor ring
-   ``rst_ring_core_n``           clk_core     core AND pix   core side of the sensor ring crossing
-   ``rst_reg_domain_n``          clk_reg      reg AND core   register side of the port
-   ``rst_reg_core_n``            clk_core     core AND reg   core side of the register crossing
+   ``core_reset_n``              clk_core     core           every core register
+   ``rst_pix_domain_n``          clk_pix      pix AND core   pixel side of the sensor ring, but for the
+                                                             write pointer and overrun toggle
+   ``core_reset_pix_n``          clk_pix      core           write pointer and overrun toggle
+   ``rst_reg_domain_n``          clk_reg      reg AND core   request level, ``reg_ack`` and the
+                                                             acknowledge synchronizer
+   ``reg_reset_n``               clk_reg      reg            request input register, ``request_held``
+                                                             and ``request_served``
    ============================  ===========  =============  ==========================================
 
-A pixel reset also reaches the sampler as ``pix_reset_event``, a one-cycle pulse taken from the pixel
-reset's core copy through a further synchronizer, about three core cycles after the reset asserts. The
+The pixel and the register reset clear no core register asynchronously, so every core register sees
+them change only on ``clk_core`` edges. Their core copies (``pix_reset_core_n``, ``reg_reset_core_n``) each
+pass a further two-flop synchronizer, and while its output is low the core registers of the ring crossing
+(read pointer, head and next flags and start marks, overrun) are cleared synchronously by ``ring_clear``,
+and the port's command and handshake registers (``command_valid``, ``waiting``, ``acknowledge_level``) by
+``command_clear``, which also stops a new command. The clear acts three core cycles after the reset asserts
+and ends four core cycles after it is released, well inside the minimum reset length of 400 ns.
+
+On the pixel side the pixel reset clears the two registers that cross to the core, the write pointer and
+the overrun toggle, only through a two-flop synchronizer on ``clk_pix`` (``pointer_clear``). Their reset
+values therefore leave the pixel side at least two ``clk_pix`` periods (26.9 ns) after the reset asserts
+and pass the core's two-flop synchronizer, while ``ring_clear`` is in force 25 ns after it at the latest.
+The core side never compares a new write pointer with an old read pointer. The core reset still clears
+both sides at once.
+
+.. table:: Reset-assertion crossings
+
+   ==================  ================================  ===============================================
+   Reset               Registers reached                 Scheme
+   ==================  ================================  ===============================================
+   ``rst_pix_n``       core side of the ring, sampler    two-flop synchronizer of the core copy,
+                                                         synchronous clear and ``pix_reset_event``
+   ``rst_pix_n``       ring write pointer, overrun       two-flop synchronizer on ``clk_pix``,
+                       toggle                            synchronous clear
+   ``rst_reg_n``       port command and handshake        two-flop synchronizer of the core copy,
+                       registers                         synchronous clear
+   ``rst_core_n``      pixel side of the ring, register  asynchronous clear, every register of those
+                       side of the port                  sides that reads them is cleared with them,
+                                                         but for ``request_served``
+   ==================  ================================  ===============================================
+
+``request_served`` samples ``reg_ack``, which the core reset clears at once (Dewarper Interface, section 6),
+so it records a request as served exactly when the master can have seen its acknowledge.
+
+A pixel reset also reaches the sampler as ``pix_reset_event``, a one-cycle pulse taken from the same
+synchronizer as ``ring_clear`` one cycle after it, about three core cycles after the reset asserts. The
 sampler ends an open window on it (section 6.4). The minimum length of each reset and its effect at the
 ports are given in the interface description (Dewarper Interface, section 6).
 

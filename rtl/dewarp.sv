@@ -81,9 +81,7 @@ module dewarp (
   logic core_reset_reg_n;
   logic reg_reset_core_n;
   logic rst_pix_domain_n;
-  logic rst_ring_core_n;
   logic rst_reg_domain_n;
-  logic rst_reg_core_n;
 
   // own domain
   reset_sync u_core_reset_sync (
@@ -137,23 +135,36 @@ module dewarp (
   );
 
   assign rst_pix_domain_n = pix_reset_n & core_reset_pix_n;
-  assign rst_ring_core_n  = core_reset_n & pix_reset_core_n;
   assign rst_reg_domain_n = reg_reset_n & core_reset_reg_n;
-  assign rst_reg_core_n   = core_reset_n & reg_reset_core_n;
 
-  // pixel reset event
+  // pixel and register resets on the core side
   logic pix_reset_seen_n;
   logic pix_reset_seen_last_n;
   logic pix_reset_event;
+  logic reg_reset_seen_n;
+  logic ring_clear;
+  logic command_clear;
 
-  // The pixel reset asserts asynchronously even on the core side, so its
-  // level passes a synchronizer before the edge is taken.
+  // The pixel and register resets assert asynchronously even on the core side,
+  // so their levels pass a synchronizer, and the core registers of the ring and
+  // the register port are cleared synchronously from them. Their only
+  // asynchronous reset is the core reset.
   synchronizer u_pix_reset_event_sync (
     .clk   (clk_core),
     .rst_n (core_reset_n),
     .d     (pix_reset_core_n),
     .q     (pix_reset_seen_n)
   );
+
+  synchronizer u_reg_reset_event_sync (
+    .clk   (clk_core),
+    .rst_n (core_reset_n),
+    .d     (reg_reset_core_n),
+    .q     (reg_reset_seen_n)
+  );
+
+  assign ring_clear    = ~pix_reset_seen_n;
+  assign command_clear = ~reg_reset_seen_n;
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -228,7 +239,8 @@ module dewarp (
     .reg_ack            (reg_ack),
     .reg_rdata          (reg_rdata),
     .clk_core           (clk_core),
-    .rst_reg_core_n     (rst_reg_core_n),
+    .rst_core_n         (core_reset_n),
+    .command_clear      (command_clear),
     .command_valid      (command_valid),
     .command_write      (command_write),
     .command_address    (command_address),
@@ -340,6 +352,7 @@ module dewarp (
     .clock_gate_test (clock_gate_test),
     .clk_pix         (pix_clock),
     .rst_pix_n       (rst_pix_domain_n),
+    .rst_pointer_n   (core_reset_pix_n),
     .pix_valid       (pix_valid),
     .pix_sof         (pix_sof),
     .pix_eol         (pix_eol),
@@ -347,7 +360,7 @@ module dewarp (
     .pix_ready       (pix_ready),
     .clk_core        (clk_core),
     .rst_core_n      (core_reset_n),
-    .rst_ring_core_n (rst_ring_core_n),
+    .ring_clear      (ring_clear),
     .overrun         (overrun),
     .head_valid      (head_valid),
     .head_start      (head_start),

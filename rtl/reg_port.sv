@@ -18,7 +18,8 @@ module reg_port (
 
   // core clock side
   input  logic        clk_core,
-  input  logic        rst_reg_core_n,
+  input  logic        rst_core_n,
+  input  logic        command_clear,
   output logic        command_valid,
   output logic        command_write,
   output logic [13:0] command_address,
@@ -133,12 +134,12 @@ module reg_port (
 
   synchronizer u_request_sync (
     .clk   (clk_core),
-    .rst_n (rst_reg_core_n),
+    .rst_n (rst_core_n),
     .d     (request_level),
     .q     (request_seen)
   );
 
-  assign command_issue = request_seen & ~acknowledge_level & ~waiting & command_ready;
+  assign command_issue = request_seen & ~acknowledge_level & ~waiting & command_ready & ~command_clear;
   assign response_load = response_valid & waiting;
 
   // The address, write flag and data are stable from the rise of the
@@ -168,9 +169,15 @@ module reg_port (
     response_hold <= response_read_data;
   end
 
-  // command issue and acknowledge level
-  always_ff @(posedge clk_core or negedge rst_reg_core_n) begin
-    if (!rst_reg_core_n) begin
+  // The register reset clears these on clk_core edges only (command_clear is
+  // its synchronized copy), so the register block never decodes a command
+  // that changes between edges.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      command_valid     <= 1'b0;
+      waiting           <= 1'b0;
+      acknowledge_level <= 1'b0;
+    end else if (command_clear) begin
       command_valid     <= 1'b0;
       waiting           <= 1'b0;
       acknowledge_level <= 1'b0;

@@ -7,6 +7,7 @@ module sensor_ring (
   // pixel port
   input  logic                  clk_pix,
   input  logic                  rst_pix_n,
+  input  logic                  rst_pointer_n,
   input  logic                  clock_gate_test,
   input  logic                  pix_valid,
   input  logic                  pix_sof,
@@ -17,7 +18,7 @@ module sensor_ring (
   // core side
   input  logic                  clk_core,
   input  logic                  rst_core_n,
-  input  logic                  rst_ring_core_n,
+  input  logic                  ring_clear,
   output logic                  overrun,
 
   // oldest two lines, for the sampler
@@ -137,7 +138,6 @@ module sensor_ring (
       keep           <= 1'b0;
       column         <= 10'd0;
       start_pending  <= 1'b0;
-      overrun_toggle <= 1'b0;
     end else if (valid_q) begin
       if (sof_q) begin
         window_open <= 1'b1;
@@ -157,9 +157,6 @@ module sensor_ring (
         start_pending <= 1'b0;
       end else if (sof_q) begin
         start_pending <= 1'b1;
-      end
-      if (drop) begin
-        overrun_toggle <= ~overrun_toggle;
       end
     end
   end
@@ -197,21 +194,51 @@ module sensor_ring (
 
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
-      allocate_pointer   <= 3'd0;
-      commit_first       <= 1'b0;
-      commit_second      <= 1'b0;
-      write_pointer      <= 3'd0;
-      write_pointer_gray <= 3'd0;
-      pix_ready          <= 1'b0;
+      allocate_pointer <= 3'd0;
+      commit_first     <= 1'b0;
+      commit_second    <= 1'b0;
+      pix_ready        <= 1'b0;
     end else begin
       allocate_pointer <= allocate_pointer_next;
       commit_first     <= commit;
       commit_second    <= commit_first;
+      pix_ready        <= occupied_next < 3'd4;
+    end
+  end
+
+  // The registers that cross to the core are cleared by a pixel reset only
+  // two clk_pix edges after it asserts, through pointer_clear, so that the
+  // core side's own clear (ring_clear) is in force before their reset values
+  // can reach it. The core reset still clears them at once.
+  logic pointer_run_n;
+  logic pointer_clear;
+
+  synchronizer u_pointer_clear_sync (
+    .clk   (clk_pix),
+    .rst_n (rst_pointer_n),
+    .d     (rst_pix_n),
+    .q     (pointer_run_n)
+  );
+
+  assign pointer_clear = ~pointer_run_n;
+
+  always_ff @(posedge clk_pix or negedge rst_pointer_n) begin
+    if (!rst_pointer_n) begin
+      write_pointer      <= 3'd0;
+      write_pointer_gray <= 3'd0;
+      overrun_toggle     <= 1'b0;
+    end else if (pointer_clear) begin
+      write_pointer      <= 3'd0;
+      write_pointer_gray <= 3'd0;
+      overrun_toggle     <= 1'b0;
+    end else begin
       if (commit_second) begin
         write_pointer      <= write_pointer + 3'd1;
         write_pointer_gray <= (write_pointer + 3'd1) ^ ((write_pointer + 3'd1) >> 1);
       end
-      pix_ready <= occupied_next < 3'd4;
+      if (drop) begin
+        overrun_toggle <= ~overrun_toggle;
+      end
     end
   end
 
@@ -325,9 +352,11 @@ module sensor_ring (
   logic       overrun_toggle_core;
   logic       overrun_toggle_seen;
 
+  // A pixel reset clears the core side through ring_clear, on clk_core edges
+  // only.
   synchronizer #(.WIDTH(3)) u_write_pointer_sync (
     .clk   (clk_core),
-    .rst_n (rst_ring_core_n),
+    .rst_n (rst_core_n),
     .d     (write_pointer_gray),
     .q     (write_pointer_gray_core)
   );
@@ -343,8 +372,15 @@ module sensor_ring (
   assign head_slot_next    = read_pointer_next[1:0];
   assign next_slot_next    = read_pointer_next[1:0] + 2'd1;
 
-  always_ff @(posedge clk_core or negedge rst_ring_core_n) begin
-    if (!rst_ring_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_slot         <= 2'd0;
+      read_pointer_gray <= 3'd0;
+      head_valid        <= 1'b0;
+      next_valid        <= 1'b0;
+      head_start        <= 1'b0;
+      next_start        <= 1'b0;
+    end else if (ring_clear) begin
       read_slot         <= 2'd0;
       read_pointer_gray <= 3'd0;
       head_valid        <= 1'b0;
@@ -369,13 +405,16 @@ module sensor_ring (
   // overrun toggle to pulse
   synchronizer #(.WIDTH(1)) u_overrun_sync (
     .clk   (clk_core),
-    .rst_n (rst_ring_core_n),
+    .rst_n (rst_core_n),
     .d     (overrun_toggle),
     .q     (overrun_toggle_core)
   );
 
-  always_ff @(posedge clk_core or negedge rst_ring_core_n) begin
-    if (!rst_ring_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      overrun_toggle_seen <= 1'b0;
+      overrun             <= 1'b0;
+    end else if (ring_clear) begin
       overrun_toggle_seen <= 1'b0;
       overrun             <= 1'b0;
     end else begin

@@ -268,7 +268,7 @@ module ctl_tb;
   logic rst_core_to_reg_n;
   logic rst_reg_to_core_n;
   logic rst_reg_n;
-  logic rst_reg_core_n;
+  logic rst_reg_seen_n;
 
   reset_sync u_core_reset_sync (.clk(clk_core), .rst_async_n(rst_core_port_n), .test_mode(1'b0), .rst_n(rst_core_n));
   reset_sync u_reg_reset_sync (.clk(clk_reg), .rst_async_n(rst_reg_port_n), .test_mode(1'b0), .rst_n(rst_reg_only_n));
@@ -276,7 +276,7 @@ module ctl_tb;
   reset_sync u_reg_reset_to_core_sync (.clk(clk_core), .rst_async_n(rst_reg_port_n), .test_mode(1'b0), .rst_n(rst_reg_to_core_n));
 
   assign rst_reg_n      = rst_reg_only_n & rst_core_to_reg_n;
-  assign rst_reg_core_n = rst_core_n & rst_reg_to_core_n;
+  synchronizer u_reg_reset_event_sync (.clk(clk_core), .rst_n(rst_core_n), .d(rst_reg_to_core_n), .q(rst_reg_seen_n));
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -346,7 +346,8 @@ module ctl_tb;
     .reg_ack            (reg_ack),
     .reg_rdata          (reg_rdata),
     .clk_core           (clk_core),
-    .rst_reg_core_n     (rst_reg_core_n),
+    .rst_core_n         (rst_core_n),
+    .command_clear      (~rst_reg_seen_n),
     .command_valid      (command_valid),
     .command_write      (command_write),
     .command_address    (command_address),

@@ -21,7 +21,8 @@ module fe_tb;
   logic pix_reset_in_n  = 1'b0;
   logic rst_core_n;
   logic rst_pix_n;
-  logic rst_ring_core_n;
+  logic rst_pointer_n;
+  logic pix_reset_seen_n;
   logic pix_reset_core_n;
   logic pix_reset_seen;
   logic pix_reset_event;
@@ -40,11 +41,11 @@ module fe_tb;
     .rst_n       (rst_pix_n)
   );
 
-  reset_sync u_ring_reset_sync (
-    .clk         (clk_core),
-    .rst_async_n (pix_reset_in_n & core_reset_in_n),
+  reset_sync u_core_reset_to_pix_sync (
+    .clk         (clk_pix),
+    .rst_async_n (core_reset_in_n),
     .test_mode   (1'b0),
-    .rst_n       (rst_ring_core_n)
+    .rst_n       (rst_pointer_n)
   );
 
   reset_sync u_pix_reset_to_core_sync (
@@ -52,6 +53,14 @@ module fe_tb;
     .rst_async_n (pix_reset_in_n),
     .test_mode   (1'b0),
     .rst_n       (pix_reset_core_n)
+  );
+
+  // the ring's core side is cleared on clk_core edges
+  synchronizer u_pix_reset_event_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (pix_reset_core_n),
+    .q     (pix_reset_seen_n)
   );
 
   // pulse when the pixel reset reaches the core domain
@@ -137,6 +146,7 @@ module fe_tb;
     .clock_gate_test (1'b0),
     .clk_pix         (clk_pix),
     .rst_pix_n       (rst_pix_n),
+    .rst_pointer_n   (rst_pointer_n),
     .pix_valid       (pix_valid),
     .pix_sof         (pix_sof),
     .pix_eol         (pix_eol),
@@ -144,7 +154,7 @@ module fe_tb;
     .pix_ready       (pix_ready),
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
-    .rst_ring_core_n (rst_ring_core_n),
+    .ring_clear      (~pix_reset_seen_n),
     .overrun         (overrun),
     .head_valid      (head_valid),
     .head_start      (head_start),
