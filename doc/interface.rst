@@ -156,8 +156,10 @@ core values (2) and tiles (3).
                                                 samples of the current frame see the new entry is free.
    sampler write and locator read on one        The locator read is served first and the sampler write in the
    core values bank                             next free cycle.
-   lens register write during a frame           Loaded into the warp's shadow terms at the next output frame
-                                                start, so the current frame is unchanged.
+   lens register write during a frame           The warp's shadow terms keep the current frame unchanged. A
+                                                frame starts, and takes the lens terms, in the cycle after
+                                                ``run`` is set while no frame is in progress, before its
+                                                window arrives.
    ``BORDER_COLOR`` write during a frame        Release 1.2. Takes effect for every value computed after the
                                                 write, and which values of the frames in progress see it is
                                                 free. The output frame made from the first window whose
