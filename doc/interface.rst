@@ -109,8 +109,11 @@ Addresses are word addresses. Fields not listed read as zero and ignore writes.
                                                 bit 3 ``step_error``, bit 4 ``bist_ignored`` (release 2.1)
                                                 (sticky, write 1 to clear);
                                                 bit 8 ``bist_done``, bit 9 ``bist_busy``, bit 10 ``frame_busy``,
-                                                bit 11 ``window_busy`` (release 2.1)
-   0x0003            ``BIST_RESULT``    RO      bits 15:0 pass, bits 31:16 fail, one bit per macro
+                                                bit 11 ``window_busy`` (release 2.1). ``bist_done`` is set when
+                                                a self-test ends and cleared when the next one starts or by
+                                                ``rst_core_n``.
+   0x0003            ``BIST_RESULT``    RO      bits 15:0 pass, bits 31:16 fail, one bit per macro, zero from
+                                                ``rst_core_n`` until a self-test has run
    0x0004            ``FRAME_COUNT``    RO      output frames completed since reset
    0x0008            ``LENS_CU``        RW      bits 15:0, unsigned, 1/256 sample
    0x0009            ``LENS_CV``        RW      bits 15:0, unsigned, 1/256 sample
