@@ -562,7 +562,8 @@ release 2.0. What changes is seen by software alone (Dewarper Interface, section
 * ``STATUS`` bit 4, ``bist_ignored``, is set by every ``CONTROL.bist_start`` write that does not start the
   self-test. It is sticky and cleared by writing 1 to it. A core reset clears it, and a pixel or register
   reset leaves it unchanged.
-* ``STATUS`` bit 11, ``window_busy``, is high while the sampler receives a window.
+* ``STATUS`` bit 11, ``window_busy``, shows that the sampler holds a window (Dewarper Interface,
+  section 4.2).
 * ``ID`` reads 0x4457_0002, where every earlier release reads 0x4457_0001.
 
 Software reads bits 15:0 of ``ID`` to tell the metal revision, and starts the self-test as section 8.1

@@ -134,7 +134,8 @@ of release 1.1.
 Release 2.1 adds two bits to ``STATUS`` and raises the revision in bits 15:0 of ``ID`` from 1 to 2, which
 software reads to tell the metal revision. ``bist_ignored`` is set by a ``bist_start`` write that does not
 start the self-test (section 5), and is cleared by writing 1 to it or by ``rst_core_n``. ``window_busy``
-is high while the sampler receives a window. Both bits read zero in release 2.0 and earlier.
+is high from the sampler's start of a window until it has freed the window's last line or ended the
+window early. Both bits read zero in release 2.0 and earlier.
 
 ``run`` lets the sampler start a window and the warp start a frame. Clearing it lets the current frame
 finish, and no new one starts. While ``run`` is clear, the core side frees every accepted line unused, so
