@@ -137,6 +137,10 @@ start the self-test (section 5), and is cleared by writing 1 to it or by ``rst_c
 is high from the sampler's start of a window until it has freed the window's last line or ended the
 window early. Both bits read zero in release 2.0 and earlier.
 
+``overrun``, ``bist_ignored``, the busy bits and ``FRAME_COUNT`` show their cause to every read whose
+``reg_req`` rises 1 us after it. ``frame_error``, ``span_error`` and ``step_error`` are set before the end
+of the output frame made from the window concerned.
+
 ``run`` lets the sampler start a window and the warp start a frame. Clearing it lets the current frame
 finish, and no new one starts. While ``run`` is clear, the core side frees every accepted line unused, so
 ``pix_ready`` stays high and the lines are lost. ``cache_off`` invalidates each tile as soon as the warp has left it, so
@@ -191,8 +195,8 @@ core values (2) and tiles (3).
 
 BIST overwrites the calibration store, the core values and the tiles, so software loads the
 calibration again afterwards. It leaves zero in every word. It runs ten operations a word, one a core
-cycle, over 1,792 words (four groups of 512, 512, 512 and 256), so it takes 17,920 core cycles and a few
-more for each group's start and drain, about 150 us.
+cycle, over 1,792 words (four groups of 512, 512, 512 and 256), 17,920 operations in all. ``bist_done``
+rises within 18,000 core cycles (150 us) of the start write's ``reg_ack``.
 
 A ``bist_start`` write starts BIST only if ``run`` is clear before the write and in the written value, and
 ``frame_busy``, ``window_busy`` and ``bist_busy`` are low. In release 2.1 every other ``bist_start`` write
