@@ -181,6 +181,7 @@ core values (2) and tiles (3).
                                                 reports its own result.
    register access during BIST                  Served. A calibration access during BIST reads or writes a
                                                 memory that BIST is overwriting, so its result is undefined.
+                                                It does not change the self-test's result.
    ``run`` cleared during a frame               The frame and its window finish, then processing stops.
    ``run`` set and cleared with no window       The warp has started a frame, which waits for its window.
                                                 No window can start while ``run`` is clear, so
