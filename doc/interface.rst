@@ -85,7 +85,8 @@ computed from input window ``n``.
 
 The register port is a four-phase handshake on ``clk_reg``. The master sets ``reg_addr``, ``reg_we`` and
 ``reg_wdata`` and raises ``reg_req`` in the same cycle or later. The block performs the access and
-raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The master then lowers
+raises ``reg_ack``. Outside resets, ``reg_ack`` rises within 16 ``clk_reg`` cycles of ``reg_req`` at the
+rated clocks. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The master then lowers
 ``reg_req`` and the block lowers ``reg_ack``. The master holds address, write enable and data from the
 rise of ``reg_req`` to the rise of ``reg_ack``, and starts the next request only after ``reg_ack`` has
 fallen. A request to an unmapped address completes, with read data zero, and writes nothing.
