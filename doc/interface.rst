@@ -59,11 +59,12 @@ edge of ``clk_pix`` with ``pix_valid`` high. ``pix_sof`` is high with the first 
 cycle in which its first pixel is transferred, and all of its pixels are then stored. A line whose first
 pixel arrives while ``pix_ready`` is low is dropped whole, and the sticky overrun flag is set. A dropped
 line is not a line of the window, so the next accepted line takes its place. Pixels after the 512th of a
-line are ignored. Lines after line 511 are ignored until the next ``pix_sof``, as are lines before the first
-``pix_sof`` after a pixel reset. An ignored line takes no space in the sensor ring, so it never lowers
-``pix_ready``, and one that starts while ``pix_ready`` is low does not set overrun. This holds for an
-ignored line of any length, down to a single pixel with ``pix_eol``. The source sends a line only while
-``pix_ready`` is high.
+line are ignored. An accepted line that ends before its 512th pixel leaves its missing pixels free, and
+the next line is received as usual. Lines after line 511 are ignored until the next ``pix_sof``, as are
+lines before the first ``pix_sof`` after a pixel reset. An ignored line takes no space in the sensor
+ring, so it never lowers ``pix_ready``, and one that starts while ``pix_ready`` is low does not set
+overrun. This holds for an ignored line of any length, down to a single pixel with ``pix_eol``. The source
+sends a line only while ``pix_ready`` is high.
 
 A ``pix_sof`` before line 511 of the current window has been received ends that window early
 (Dewarper Specification, section 6.4) and starts a new one at that pixel.
