@@ -74,9 +74,9 @@ A ``pix_sof`` before line 511 of the current window has been received ends that 
 
 The output is a valid/ready stream of 1,024 x 1,024 pixels a frame in raster order. A pixel is
 transferred on a rising edge of ``clk_core`` with ``out_valid`` and ``out_ready`` both high.
-``out_sof`` marks pixel (0, 0) and ``out_eol`` the last pixel (x = 1,023) of every line. While
-``out_valid`` is high and ``out_ready`` low, ``out_data`` and the markers hold. Output frame ``n`` is
-computed from input window ``n``.
+``out_sof`` marks pixel (0, 0) and ``out_eol`` the last pixel (x = 1,023) of every line. Once
+``out_valid`` is high it stays high, with ``out_data`` and the markers, until the pixel is transferred.
+Output frame ``n`` is computed from input window ``n``.
 
 4. Register port
 ================
