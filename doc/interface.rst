@@ -76,7 +76,8 @@ The output is a valid/ready stream of 1,024 x 1,024 pixels a frame in raster ord
 transferred on a rising edge of ``clk_core`` with ``out_valid`` and ``out_ready`` both high.
 ``out_sof`` marks pixel (0, 0) and ``out_eol`` the last pixel (x = 1,023) of every line. Once
 ``out_valid`` is high it stays high, with ``out_data`` and the markers, until the pixel is transferred.
-Output frame ``n`` is computed from input window ``n``.
+Output frame ``n`` is computed from input window ``n``, not counting windows dropped whole by a pixel
+reset.
 
 4. Register port
 ================
@@ -227,10 +228,12 @@ acts directly.
                     ``BORDER_COLOR`` zero and in release 2.1 ``bist_ignored`` clear). Tiles and core
                     values are invalidated. The sensor ring is emptied on both sides, and lines are
                     dropped until the next ``pix_sof``. The calibration memory keeps its contents.
-   ``rst_pix_n``    Ends the input window early (Dewarper Specification, section 6.4). The sensor ring is
-                    emptied on both sides, ``pix_ready`` is low during the reset, and the next window
-                    starts with the next ``pix_sof``. ``BORDER_COLOR`` and, in release 2.1,
-                    ``bist_ignored`` keep their values.
+   ``rst_pix_n``    Ends early the window that the sampler is receiving (Dewarper Specification, section
+                    6.4). A window that the sampler has not started when the reset asserts is dropped
+                    whole, with no frame and no ``frame_error``. The sensor ring is emptied on both
+                    sides, ``pix_ready`` is low during the reset, and the next window starts with the
+                    next ``pix_sof``. ``BORDER_COLOR`` and, in release 2.1, ``bist_ignored`` keep their
+                    values.
    ``rst_reg_n``    Abandons the request in flight. If the core side has already started the access it
                     completes it. ``reg_ack`` is low during the reset. ``BORDER_COLOR`` and, in
                     release 2.1, ``bist_ignored`` keep their values.
