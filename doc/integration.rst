@@ -76,6 +76,9 @@ block needs no phase relation between them. The block has no divider, PLL or clo
    ``clk_reg``    50 MHz     20.0         clock of the register bus, times every ``reg_*`` port
    =============  =========  ===========  ================================================================
 
+``clk_pix`` and ``clk_reg`` may run at any frequency up to their rated ones, and each reset must then last
+at least 400 ns and 20 cycles of the slowest clock.
+
 Each port group is timed against the clock of its partner as it arrives at the block boundary. In
 ``test_mode`` the block clocks its pixel and register domains from ``clk_core`` through its own clock
 muxes, so ``clk_pix`` and ``clk_reg`` may stop during scan.
@@ -85,9 +88,9 @@ muxes, so ``clk_pix`` and ``clk_reg`` may stop during scan.
 
 The three resets are low active and asynchronous. Each may be asserted and released at any time, with
 no relation to any clock, because the block synchronizes every release into each domain that the reset
-clears. Each reset must stay asserted for at least 400 ns with all three clocks running (Dewarper
-Interface, section 6), which is 20 cycles of ``clk_reg``. The same section gives the effect of each reset
-alone, and which ports stay quiet during it.
+clears. Each reset must stay asserted, with all three clocks running, for the minimum length of
+section 3. The interface description (Dewarper Interface, section 6) gives the effect of each reset alone,
+and which ports stay quiet during it.
 
 .. table:: Resets
 

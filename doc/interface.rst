@@ -264,6 +264,7 @@ not reset and keep their last values. The ports at the assertion of each reset a
                                                                   ``out_data``, ``pix_ready``
    ===============  ============================================  ============================================
 
-The minimum length of each reset is 400 ns with all three clocks running (20 cycles of ``clk_reg``), long
-enough for the two-stage synchronizers of every domain it reaches and the return of each crossing's
+``clk_pix`` and ``clk_reg`` may run at any frequency up to their rated ones (section 1), and each reset
+must then last at least 400 ns and 20 cycles of the slowest clock, with all three clocks running. This is
+long enough for the two-stage synchronizers of every domain it reaches and the return of each crossing's
 handshake. A transfer may start in the first cycle after a reset ends.
