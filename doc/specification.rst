@@ -177,7 +177,8 @@ cell where the previous sample's walk ended. Each step reads one cell and tests 
 neither contains ``P``, the walk moves across the first failing outer edge, in the order top
 (``s - 1``), bottom (``s + 1``), left (``c - 1``), right (``c + 1``), that is not on the lattice hull. It
 ends with an absent sample only when every failing outer edge lies on the hull. A walk that has not
-ended after ``STEP_LIMIT = 16`` steps gives an absent sample and sets the sticky step error. With a
+ended after ``STEP_LIMIT = 16`` steps gives an absent sample and sets the sticky step error. A walk cut
+off at ``STEP_LIMIT`` still makes its last move, and the next sample starts from there. With a
 calibration that keeps the load rule of section 2.2 the walk ends in the containing triangle, so the
 sample value does not depend on the walk. Trying the hull edge first would be wrong: a sample just
 inside the hull can fail the top edge of its previous cell, which lies on the hull, while its owner is
@@ -412,11 +413,13 @@ in progress.
 The parameter ``TRIANGLES`` sets the triangles that one step tests, and the locator builds at 1 and 2.
 At 2, the built value, a step tests both triangles of a cell with five edge functions as above. At 1 a
 step still reads the four corners of the cell but tests one triangle with three edge functions (its
-edges A to B, B to C and C to A), and the walk also holds its triangle of the cell. It crosses the first failing outer edge of that triangle that is
-not on the hull, in the order of section 4.4, into the triangle of the neighboring cell that holds the
-same edge. When there is none it crosses the diagonal into the other triangle of the cell. A sample is
-absent on the hull only when the walk came across the diagonal for want of such an edge and the second
-triangle has none either, so the hull rule remains the cell's. ``STEP_LIMIT`` then counts triangles.
+edges A to B, B to C and C to A), and the walk also holds its triangle of the cell. The first walk of a
+tile row starts in triangle a of its cell, and each later walk in the triangle where the previous one
+ended. The walk crosses the first failing outer edge of its triangle that is not on the hull, in the
+order of section 4.4, into the triangle of the neighboring cell that holds the same edge. When there is
+none it crosses the diagonal into the other triangle of the cell. A sample is absent on the hull only
+when the walk came across the diagonal for want of such an edge and the second triangle has none either,
+so the hull rule remains the cell's. ``STEP_LIMIT`` then counts triangles.
 With a calibration that keeps the load rule both walks give the sample values of section 4.3. Around a
 fold they take different routes, so the bench's run over folded triangles (``+test=fold``), whose
 expected rows follow the walk at 2, fails at 1.
