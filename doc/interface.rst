@@ -141,8 +141,10 @@ is high from the sampler's start of a window until it has freed the window's las
 window early. Both bits read zero in release 2.0 and earlier.
 
 ``overrun``, ``bist_ignored``, the busy bits and ``FRAME_COUNT`` show their cause to every read whose
-``reg_req`` rises 1 us after it. ``frame_error``, ``span_error`` and ``step_error`` are set before the end
-of the output frame made from the window concerned.
+``reg_req`` rises 1 us after it, and ``overrun`` one ``clk_pix`` period later than that. ``frame_error``,
+``span_error`` and ``step_error`` are set before the end of the output frame made from the window
+concerned. A window that a pixel reset or an early ``pix_sof`` ends after its frame has ended sets
+``frame_error`` when it ends.
 
 ``run`` lets the sampler start a window and the warp start a frame. Clearing it lets the current frame
 finish, and no new one starts. While ``run`` is clear, the core side frees every accepted line unused, so
@@ -186,21 +188,23 @@ core values (2) and tiles (3).
                                                 memory that BIST is overwriting, so its result is undefined.
                                                 It does not change the self-test's result.
    ``run`` cleared during a frame               The frame and its window finish, then processing stops.
-   ``run`` set and cleared with no window       The warp has started a frame, which waits for its window.
-                                                No window can start while ``run`` is clear, so
-                                                ``frame_busy`` stays set until ``rst_core_n`` is applied, or
-                                                until ``run`` is set again and that frame has run whole.
-                                                Until then ``bist_start`` is ignored, and in release 2.1 it
-                                                sets ``bist_ignored``.
-   pixel lines during BIST                      Accepted and freed unused, as with ``run`` clear. They do not
-                                                change the self-test's result.
+   ``run`` set and cleared with no window       The warp has started a frame, which sends no pixel before
+                                                its window has started. No window can start while ``run``
+                                                is clear, so ``frame_busy`` stays set until ``rst_core_n`` is
+                                                applied, or until ``run`` is set again and that frame has
+                                                run whole. Until then ``bist_start`` is ignored, and in
+                                                release 2.1 it sets ``bist_ignored``.
+   pixel lines during BIST                      Accepted and freed unused, as with ``run`` clear, whether
+                                                ``run`` is set or not. No window starts while ``bist_busy`` is
+                                                high. The lines do not change the self-test's result.
    quad write and warp read on one tile bank    The quad write is served first and the warp stalls one cycle.
    ===========================================  ===============================================================
 
-BIST overwrites the calibration store, the core values and the tiles, so software loads the
-calibration again afterwards. It leaves zero in every word. It runs ten operations a word, one a core
-cycle, over 1,792 words (four groups of 512, 512, 512 and 256), 17,920 operations in all. ``bist_done``
-rises within 18,000 core cycles (150 us) of the start write's ``reg_ack``.
+BIST overwrites the calibration store, the core values and the tiles, so software loads the calibration
+again afterwards. It leaves zero in every word but the calibration entries written after the calibration
+group's march. It runs ten operations a word, one a core cycle, over 1,792 words (four groups of 512, 512,
+512 and 256), 17,920 operations in all. ``bist_done`` rises within 18,000 core cycles (150 us) of the start
+write's ``reg_ack``.
 
 A ``bist_start`` write starts BIST only if ``run`` is clear before the write and in the written value, and
 ``frame_busy``, ``window_busy`` and ``bist_busy`` are low. In release 2.1 every other ``bist_start`` write
@@ -239,8 +243,9 @@ acts directly.
                     release 2.1, ``bist_ignored`` keep their values.
    ===============  ===================================================================================
 
-A request that is in flight when ``rst_core_n`` asserts is held and performed after the core reset
-ends. If the core had already performed it, it is performed again, which is harmless for every register.
+A request whose ``reg_ack`` has not risen when ``rst_core_n`` asserts is held and performed after the core
+reset ends, while the master still holds the bus. A request whose ``reg_ack`` has risen is not performed
+again: no access follows the core reset until ``reg_req`` has fallen and a new request has risen.
 
 No port accepts a transfer while the logic behind it is in reset: ``pix_ready`` is low while the pixel or
 the core domain is in reset, ``out_valid`` is low while the core domain is in reset, and ``reg_ack``

@@ -292,10 +292,13 @@ has ended. A sample whose triangle uses a row below ``base`` or above ``base + 2
 the sticky span error. A tile with such a sample is marked partial and is invalidated at the end of the
 output row, so a later row fills it again.
 
-At the end of each output row, ``base`` becomes the larger of its old value and the smallest ``lo(ty)``
-of the tiles that the row used. For a monotone lens map no later row needs an older lattice row, so the
-sampler never waits for a row that the warp still needs, and the ring cannot deadlock. At the end of the
-output frame all rows are released and ``base`` returns to zero for the next window.
+Each frame starts ``base`` where its first row needs it. Before its first lookup the warp runs its raster
+once without reading tiles, up to the end of the first output row that has a pixel inside the grid, and
+``base`` becomes the smallest ``lo(ty)`` of that row's tiles. At the end of each output row, ``base`` becomes
+the larger of its old value and the smallest ``lo(ty)`` of the tiles that the row used. For a monotone lens
+map no later row needs an older lattice row, so the sampler never waits for a row that the warp still
+needs, and the ring cannot deadlock. At the end of the output frame all rows are released and ``base``
+returns to zero until the next frame has scanned its first row.
 
 6.3 Tile cache and replacement
 ------------------------------
