@@ -444,19 +444,28 @@ class SpanTrace:
         self.tile_first_row = np.where(used, strip, LATTICE_SIZE).min(axis=(1, 3))
         self.tile_last_row = np.where(used, strip + 1, -1).max(axis=(1, 3))
 
-        self.base = np.zeros(OUTPUT_SIZE, dtype=np.int64)
-        self.partial = {}
-        self.below_base = []
-        base = 0
+        # tiles read by each output row
+        row_tiles = []
         for row in range(OUTPUT_SIZE):
-            self.base[row] = base
             visible = ~black[row]
-            if not visible.any():
-                continue
             tiles = set()
             for xs in (left[row][visible], right[row][visible]):
                 for ys in (top[row][visible], bottom[row][visible]):
                     tiles.update(zip(xs.tolist(), ys.tolist()))
+            row_tiles.append(tiles)
+
+        # The span starts at the lowest lattice row that the first row reading a tile can need, since the
+        # rows before it read none. A frame that reads no tile starts it at zero.
+        first_tiles = next((tiles for tiles in row_tiles if tiles), None)
+        base = min(low_of[t[1]] for t in first_tiles) if first_tiles else 0
+
+        self.base = np.zeros(OUTPUT_SIZE, dtype=np.int64)
+        self.partial = {}
+        self.below_base = []
+        for row, tiles in enumerate(row_tiles):
+            self.base[row] = base
+            if not tiles:
+                continue
             partial = []
             for tile_x, tile_y in tiles:
                 first = self.tile_first_row[tile_y, tile_x]

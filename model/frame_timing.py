@@ -84,7 +84,7 @@ def fill_schedule(steps):
 # ----------------------------------------------------------------------
 
 class FrontEnd:
-    def __init__(self, calibration):
+    def __init__(self, calibration, base=0):
         y0 = (calibration.y >> 6)
         self.last_row_on_line = np.full(model.SENSOR_SIZE, -1, dtype=np.int64)
         for row in range(model.LATTICE_SIZE):
@@ -93,7 +93,7 @@ class FrontEnd:
         self.line_end = []
         self.line_free = []
         self.sampler_time = 0.0
-        self.base_changes = [(0.0, 0)]
+        self.base_changes = [(0.0, base)]
 
     def visited_rows(self, line):
         return sum(1 for row in range(model.LATTICE_SIZE) if 7 * row + 31 <= line <= 7 * row + 38)
@@ -173,7 +173,8 @@ class FrameTiming:
                 block = walks.steps[8 * tile_y:8 * tile_y + 8, 8 * tile_x:8 * tile_x + 8]
                 self.schedules[(tile_x, tile_y)] = fill_schedule(block.tolist()) + (int(block.sum()),)
         self.u, self.v, self.black = model.warp_sources(lens)
-        self.front = FrontEnd(calibration)
+        self.base = self.first_base()
+        self.front = FrontEnd(calibration, self.base)
         self.statistics = Statistics()
 
         self.slot_tile = [None] * SLOTS
@@ -184,7 +185,6 @@ class FrameTiming:
         self.resident = {}
         self.flight = None
         self.locator_free = 0.0
-        self.base = 0
         self.time = float(FRONT_LATENCY)
 
     # runs of equal footprints
@@ -206,6 +206,14 @@ class FrameTiming:
                     tiles.append(tile)
             runs.append((tiles, end - first))
         return runs
+
+    # The span starts where the first row that reads a tile needs it, as in model.SpanTrace.
+    def first_base(self):
+        for row in range(model.OUTPUT_SIZE):
+            tiles = [tile for run_tiles, _ in self.row_runs(row) if run_tiles for tile in run_tiles]
+            if tiles:
+                return min(model.tile_low(tile[1]) for tile in tiles)
+        return 0
 
     # replacement
     def victim(self, protected):

@@ -21,6 +21,11 @@ OFFSET_LIMIT = 128
 GAIN_LOW = 870
 GAIN_HIGH = 1177
 
+# Zoom on the grid center, about 69 samples across, whose first row reads tile row 12 alone.
+# The color is the frame run's, which no pixel of this frame takes.
+ZOOM_LENS = (31339, 34551, 566793, -37629, 0)
+ZOOM_COLOR = 0x14A96436
+
 
 class SplitMix64:
     """Fixed generator, so the calibration never depends on a library's stream."""
@@ -100,9 +105,18 @@ def main():
     crc_path = os.path.join(arguments.output, "reference_frame_crc.hex")
     model.write_hex(crc_path, frame.row_crcs(), 8, command)
 
+    # zoom map: no absent sample anywhere, so the color must not show
+    zoom = model.Frame(calibration, model.test_image(), ZOOM_LENS, border_color=ZOOM_COLOR)
+    if zoom.span.span_error_rows or zoom.black.any() or (zoom.pixels == ZOOM_COLOR).any():
+        print("span errors or pixels in the border color in the zoom frame", file=sys.stderr)
+        return 1
+    zoom_path = os.path.join(arguments.output, "zoom_color_crc.hex")
+    model.write_hex(zoom_path, zoom.row_crcs(), 8, command)
+
     present = int((calibration.gain > 0).sum())
     print("%s: %d cores present, %d redraw rounds" % (calibration_path, present, redraws))
     print("%s: %d rows" % (crc_path, model.OUTPUT_SIZE))
+    print("%s: %d rows, span from lattice row %d" % (zoom_path, model.OUTPUT_SIZE, zoom.span.base[0]))
     return 0
 
 

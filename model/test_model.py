@@ -238,6 +238,29 @@ def test_tile_rows_bound_the_lattice_rows():
 # Warp
 # ----------------------------------------------------------------------
 
+def test_span_starts_at_first_row_reading_a_tile():
+    # The zoom map's first row reads tile row 12 alone, so the span starts at lattice row 21.
+    calibration = model.Calibration.from_file(REFERENCE_CALIBRATION)
+    frame = model.Frame(calibration, model.test_image(), make_cases.ZOOM_LENS)
+    assert model.tile_low(12) == 21
+    assert frame.span.base[0] == 21 and frame.span.span_error_rows == []
+    timing = frame_timing.FrameTiming(calibration, make_cases.ZOOM_LENS)
+    assert timing.base == 21 and timing.front.base_changes == [(0.0, 21)]
+
+    # a frame that reads no tile starts at zero
+    u, v, black = model.warp_sources((65535, 65535, 0, 0, 0))
+    trace = model.SpanTrace(u, v, black, frame.sample_strip)
+    assert black.all() and (trace.base == 0).all() and trace.partial == {}
+
+    # rows off the grid before the first row that reads a tile hold its span
+    u = np.full((1024, 1024), 128 * 256, dtype=np.int64)
+    v = np.full((1024, 1024), 100 * 256, dtype=np.int64)
+    black = np.zeros((1024, 1024), dtype=bool)
+    black[:10] = True
+    trace = model.SpanTrace(u, v, black, frame.sample_strip)
+    assert (trace.base == 21).all() and trace.partial == {}
+
+
 def test_warp_center_and_corner():
     u, v, black = model.warp_sources(model.REFERENCE_LENS)
     assert (u[511, 511], v[511, 511]) == (32616, 32616)
@@ -436,6 +459,9 @@ def test_committed_cases_are_current():
     frame = model.Frame(calibration, model.test_image())
     committed = model.read_hex(os.path.join(CASES, "reference_frame_crc.hex"))
     assert (np.array(frame.row_crcs()) == committed).all()
+    zoom = model.Frame(calibration, model.test_image(), make_cases.ZOOM_LENS, border_color=make_cases.ZOOM_COLOR)
+    committed = model.read_hex(os.path.join(CASES, "zoom_color_crc.hex"))
+    assert (np.array(zoom.row_crcs()) == committed).all()
 
 
 def test_reference_calibration_rules():
