@@ -68,8 +68,9 @@ module dewarp_tb;
   localparam int LENS_BEYOND       = 6;
   localparam int LENS_VIRUS        = 7;
   localparam int LENS_QUARTER      = 8;
+  localparam int LENS_ZOOM         = 9;
 
-  localparam int LENS_TERMS [9][5] = '{
+  localparam int LENS_TERMS [10][5] = '{
     '{32640, 32640, 1572864, -188744, 15729},
     '{32640, 13304,  524288,       0,     0},
     '{32640, 14840,  524288,       0,     0},
@@ -78,7 +79,8 @@ module dewarp_tb;
     '{32640, 29688,  524288,       0,     0},
     '{32640, 31736,  524288,       0,     0},
     '{32640, 32640, 1638400, -699051, 699050},
-    '{65535, 65535, 4194304,       0,     0}
+    '{65535, 65535, 4194304,       0,     0},
+    '{31339, 34551,  566793,  -37629,     0}
   };
 
   // expected row CRC tables
@@ -93,7 +95,8 @@ module dewarp_tb;
   localparam int TABLE_QUARTER            = 8;
   localparam int TABLE_REFERENCE_COLOR    = 9;
   localparam int TABLE_TOP_LEFT_INVERSE   = 10;
-  localparam int TABLES                   = 11;
+  localparam int TABLE_ZOOM_COLOR         = 11;
+  localparam int TABLES                   = 12;
 
   // The bench runs from the project root.
   localparam string CASES = "tests/cases/";
@@ -109,7 +112,8 @@ module dewarp_tb;
     {CASES, "bench_top_gain_crc.hex"},
     {CASES, "bench_quarter_crc.hex"},
     {CASES, "reference_color_crc.hex"},
-    {CASES, "bench_top_left_inverse_crc.hex"}
+    {CASES, "bench_top_left_inverse_crc.hex"},
+    {CASES, "zoom_color_crc.hex"}
   };
 
   localparam string REFERENCE_CALIBRATION = {CASES, "reference_calibration.hex"};
@@ -247,6 +251,7 @@ module dewarp_tb;
       "ignored":     return 8.0e6;
       "assertion":   return 6.0e6;
       "bist_status": return 1.5e6;
+      "zoom":        return 4.0e6;
       default:       return 1.0e5;
     endcase
   endfunction
@@ -2153,6 +2158,30 @@ module dewarp_tb;
   endtask
 
   // ==========================================================================
+  // Run: zoom on the grid center, whose first row needs a raised span
+  // ==========================================================================
+
+  // Row 0 reads tile row 12 alone, which needs lattice rows 21 to 26 at most,
+  // so the span must start at row 21 and not at row 0. The border color marks
+  // any sample that the span drops.
+  task automatic run_zoom();
+    load_table(TABLE_ZOOM_COLOR);
+    load_calibration_file(REFERENCE_CALIBRATION);
+    power_up();
+    set_lens(LENS_ZOOM);
+    reg_write(ADDRESS_BORDER, COLOR_FRAME);
+    expect_frame(0, TABLE_ZOOM_COLOR, FIRST_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+
+    // As in the windows run, every calibration row is written well before the
+    // sampler reaches its lines.
+    queue_window(WINDOW_LINES);
+    load_calibration(0, 63);
+    wait_rows(0, FIRST_ROWS, "first rows of the zoom map");
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "STATUS over the first rows of the zoom map");
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -2177,6 +2206,7 @@ module dewarp_tb;
       "ignored":     run_ignored();
       "assertion":   run_assertion();
       "bist_status": run_bist_status();
+      "zoom":        run_zoom();
       default:       fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
