@@ -252,6 +252,7 @@ module dewarp_tb;
       "assertion":   return 6.0e6;
       "bist_status": return 1.5e6;
       "zoom":        return 4.0e6;
+      "acknowledge": return 1.0e6;
       default:       return 1.0e5;
     endcase
   endfunction
@@ -2182,6 +2183,111 @@ module dewarp_tb;
   endtask
 
   // ==========================================================================
+  // Run: register requests across a core reset
+  // ==========================================================================
+
+  // A write of LENS_CV is acknowledged, and in the next cycle the master puts
+  // a write of all ones to another register on the bus, holds reg_req for 40
+  // more cycles and a core reset starts. The acknowledged request must not be
+  // performed again, so reg_ack stays low until reg_req falls and the register
+  // keeps its reset value.
+  task automatic acknowledged_over_core_reset(input int address, input logic [31:0] reset_value,
+                                              input string label);
+    localparam int HOLD_CYCLES = 40;
+    int waited;
+    int acknowledged;
+    waiting_for = label;
+    @(negedge clk_reg);
+    reg_addr = 14'(ADDRESS_LENS + 1);
+    reg_we = 1'b1;
+    reg_wdata = 32'h0000_1234;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (!reg_ack && waited < 2000);
+    if (!reg_ack) begin
+      reg_req = 1'b0;
+      fail($sformatf("%s: no reg_ack for the write of LENS_CV", label));
+      return;
+    end
+
+    // new bus and core reset together, reg_req still high
+    reg_addr = 14'(address);
+    reg_wdata = 32'h3FFF_FFFF;
+    acknowledged = 0;
+    fork
+      pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+      repeat (HOLD_CYCLES) begin
+        @(negedge clk_reg);
+        if (rst_core_n && reg_ack) begin
+          acknowledged++;
+        end
+      end
+    join
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack && waited < 2000) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    port_free_time = $realtime;
+    if (acknowledged > 0) begin
+      fail($sformatf("%s: reg_ack high for %0d cycles after the core reset with the acknowledged reg_req still high",
+                     label, acknowledged));
+    end
+    check_register(address, reset_value, 32'hFFFF_FFFF, $sformatf("%s: register on the bus", label));
+    check_register(ADDRESS_LENS + 1, 32640, 32'hFFFF_FFFF, $sformatf("%s: LENS_CV", label));
+  endtask
+
+  // A write that is still waiting for reg_ack when the core reset asserts is
+  // performed after the reset and acknowledged. The reset clears the register,
+  // so the value read back shows that the write came after it.
+  task automatic waiting_over_core_reset(input logic [31:0] data, input string label);
+    realtime reset_end;
+    int      waited;
+    waiting_for = label;
+    @(negedge clk_reg);
+    reg_addr = 14'(ADDRESS_BORDER);
+    reg_we = 1'b1;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    // one edge of clk_reg with the request, far too early for the core to act on it
+    @(posedge clk_reg);
+    #1;
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+    reset_end = $realtime;
+    waited = 0;
+    while (!reg_ack && waited < 2000) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (!reg_ack) begin
+      fail($sformatf("%s: no reg_ack after the core reset", label));
+    end else begin
+      note($sformatf("%s: reg_ack %0.1f ns after the core reset", label, $realtime - reset_end));
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack && waited < 2000) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    port_free_time = $realtime;
+    check_register(ADDRESS_BORDER, data & 32'h3FFF_FFFF, 32'hFFFF_FFFF, $sformatf("%s: BORDER_COLOR", label));
+  endtask
+
+  task automatic run_acknowledge();
+    power_up();
+    acknowledged_over_core_reset(ADDRESS_BORDER, 32'h0, "BORDER_COLOR on the bus over a core reset");
+    acknowledged_over_core_reset(ADDRESS_LENS, 32640, "LENS_CU on the bus over a core reset");
+    check_reset_values("after the core resets", -1);
+    waiting_over_core_reset(COLOR_WINDOWS, "write waiting over a core reset");
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -2207,6 +2313,7 @@ module dewarp_tb;
       "assertion":   run_assertion();
       "bist_status": run_bist_status();
       "zoom":        run_zoom();
+      "acknowledge": run_acknowledge();
       default:       fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
