@@ -69,8 +69,9 @@ module dewarp_tb;
   localparam int LENS_VIRUS        = 7;
   localparam int LENS_QUARTER      = 8;
   localparam int LENS_ZOOM         = 9;
+  localparam int LENS_OUTSIDE      = 10;
 
-  localparam int LENS_TERMS [10][5] = '{
+  localparam int LENS_TERMS [11][5] = '{
     '{32640, 32640, 1572864, -188744, 15729},
     '{32640, 13304,  524288,       0,     0},
     '{32640, 14840,  524288,       0,     0},
@@ -80,7 +81,8 @@ module dewarp_tb;
     '{32640, 31736,  524288,       0,     0},
     '{32640, 32640, 1638400, -699051, 699050},
     '{65535, 65535, 4194304,       0,     0},
-    '{31339, 34551,  566793,  -37629,     0}
+    '{31339, 34551,  566793,  -37629,     0},
+    '{65535, 65535,       0,       0,     0}
   };
 
   // expected row CRC tables
@@ -96,7 +98,8 @@ module dewarp_tb;
   localparam int TABLE_REFERENCE_COLOR    = 9;
   localparam int TABLE_TOP_LEFT_INVERSE   = 10;
   localparam int TABLE_ZOOM_COLOR         = 11;
-  localparam int TABLES                   = 12;
+  localparam int TABLE_COLOR_ONLY         = 12;
+  localparam int TABLES                   = 13;
 
   // The bench runs from the project root.
   localparam string CASES = "tests/cases/";
@@ -113,7 +116,8 @@ module dewarp_tb;
     {CASES, "bench_quarter_crc.hex"},
     {CASES, "reference_color_crc.hex"},
     {CASES, "bench_top_left_inverse_crc.hex"},
-    {CASES, "zoom_color_crc.hex"}
+    {CASES, "zoom_color_crc.hex"},
+    "every pixel in the border color, computed by the testbench"
   };
 
   localparam string REFERENCE_CALIBRATION = {CASES, "reference_calibration.hex"};
@@ -253,6 +257,7 @@ module dewarp_tb;
       "bist_status": return 1.5e6;
       "zoom":        return 4.0e6;
       "acknowledge": return 1.0e6;
+      "late_window": return 20.0e6;
       default:       return 1.0e5;
     endcase
   endfunction
@@ -357,6 +362,18 @@ module dewarp_tb;
     end
     return crc;
   endfunction
+
+  // row CRCs of a frame in one color
+  task automatic color_table(input int table_index, input logic [29:0] color);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int x = 0; x < OUTPUT_SIZE; x++) begin
+      crc = crc_pixel(crc, color);
+    end
+    for (int y = 0; y < OUTPUT_SIZE; y++) begin
+      crc_expected[table_index * OUTPUT_SIZE + y] = ~crc;
+    end
+  endtask
 
   // ==========================================================================
   // Sensor images
@@ -2288,6 +2305,67 @@ module dewarp_tb;
   endtask
 
   // ==========================================================================
+  // Run: a frame that reads no tile waits for its window
+  // ==========================================================================
+
+  // Frame 0 maps every pixel off the grid, so it reads no tile, and starts when
+  // run is set. It must still wait for window 0, and frame 1 must be made from
+  // window 1. Window 0 carries the power workload's pattern and window 1 the
+  // test image, so a frame made from the wrong window shows in its rows.
+  task automatic run_late_window();
+    int first_pixel_lines;
+    load_table(TABLE_TOP);
+    load_calibration_file(BENCH_CALIBRATION);
+    power_up();
+    color_table(TABLE_COLOR_ONLY, COLOR_WINDOWS);
+    load_calibration(0, 7);
+    set_lens(LENS_OUTSIDE);
+    reg_write(ADDRESS_BORDER, COLOR_WINDOWS);
+    expect_frame(0, TABLE_COLOR_ONLY, OUTPUT_SIZE);
+    expect_frame(1, TABLE_TOP, FIRST_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+
+    // the next frame's terms during the wait
+    waiting_for = "frame 0 with no window";
+    set_lens(LENS_TOP);
+    #50000;
+
+    // A frame 0 that leaves without its window is let finish before window 0
+    // is sent, as after a long wait, so that frame 1 shows which window it
+    // takes. Otherwise the first pixel is watched for.
+    first_pixel_lines = -1;
+    if (out_transfers != 0) begin
+      fail($sformatf("frame 0 sent %0d pixels with no pixel received", out_transfers));
+      waiting_for = "frame 0 sent with no window";
+      while (frames_completed == 0) @(negedge clk_core);
+    end else begin
+      fork
+        begin
+          while (out_transfers == 0) @(negedge clk_core);
+          first_pixel_lines = lines_accepted;
+        end
+      join_none
+    end
+
+    // window 1 right behind window 0, whatever the frames do meanwhile
+    feed_pattern = PATTERN_VIRUS;
+    queue_window(WINDOW_LINES);
+    fork
+      begin
+        while (!feed_idle()) @(negedge clk_pix);
+        note($sformatf("window 0 sent by frame %0d row %0d", frames_started - 1, row));
+        feed_pattern = PATTERN_TEST;
+        queue_window(WINDOW_LINES);
+      end
+    join_none
+    wait_rows(1, FIRST_ROWS, "frame 1 from window 1");
+    if (first_pixel_lines == 0) begin
+      fail("frame 0 sent its first pixel before the first line of window 0");
+    end
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "STATUS over frames 0 and 1");
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -2314,6 +2392,7 @@ module dewarp_tb;
       "bist_status": run_bist_status();
       "zoom":        run_zoom();
       "acknowledge": run_acknowledge();
+      "late_window": run_late_window();
       default:       fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
