@@ -258,6 +258,7 @@ module dewarp_tb;
       "zoom":        return 4.0e6;
       "acknowledge": return 1.0e6;
       "late_window": return 20.0e6;
+      "bist_lines":  return 3.0e6;
       default:       return 1.0e5;
     endcase
   endfunction
@@ -2366,6 +2367,48 @@ module dewarp_tb;
   endtask
 
   // ==========================================================================
+  // Run: pixel lines during the self-test with run set
+  // ==========================================================================
+
+  // Lines sent while bist_busy is high start no window, even once run is set,
+  // so the first frame after the self-test comes from the next window.
+  task automatic run_bist_lines();
+    localparam logic [31:0] BUSY = (32'h1 << STATUS_BIST_BUSY) | (32'h1 << STATUS_WINDOW_BUSY);
+    int delay;
+    load_table(TABLE_TOP);
+    load_calibration_file(BENCH_CALIBRATION);
+    power_up();
+    load_calibration(0, 7);
+    set_lens(LENS_TOP);
+    expect_frame(0, TABLE_TOP, FIRST_ROWS);
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_FIELDS, "STATUS before the self-test");
+
+    // run set 10 to 8,000 core cycles into the self-test, then six lines from pix_sof
+    waiting_for = "self-test with run set";
+    reg_write(ADDRESS_CONTROL, CONTROL_BIST);
+    delay = $urandom_range(8000, 10);
+    #(delay * core_period);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    note($sformatf("run set %0d core cycles after bist_start", delay));
+    queue_window(6);
+    wait_line("first line during the self-test");
+    wait_line("second line during the self-test");
+    check_register(ADDRESS_STATUS, 32'h1 << STATUS_BIST_BUSY, BUSY, "STATUS during lines in the self-test");
+    wait_feed_idle("six lines during the self-test");
+    check_register(ADDRESS_STATUS, 32'h1 << STATUS_BIST_BUSY, BUSY, "STATUS after six lines in the self-test");
+    poll_status(STATUS_BIST_DONE, 1'b1, 2000, "self-test with run set");
+    check_register(ADDRESS_BIST_RESULT, 32'h0000_FFFF, 32'hFFFF_FFFF, "self-test with run set");
+    check_register(ADDRESS_STATUS, 32'h100, BUSY | STATUS_STICKY | (32'h1 << STATUS_BIST_DONE),
+                   "STATUS after the self-test");
+
+    // the first window after the self-test
+    load_calibration(0, 7);
+    queue_window(WINDOW_LINES);
+    wait_rows(0, FIRST_ROWS, "first frame after the self-test");
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "STATUS over the first frame after the self-test");
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -2393,6 +2436,7 @@ module dewarp_tb;
       "zoom":        run_zoom();
       "acknowledge": run_acknowledge();
       "late_window": run_late_window();
+      "bist_lines":  run_bist_lines();
       default:       fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
