@@ -195,6 +195,16 @@ figure = "ir_drop_pct"
 max    = 1.6
 
 # ----------------------------------------------------------------------
+# More runs of the testbench
+# ----------------------------------------------------------------------
+
+# design.json holds the twelve runs that a bench may have; these run the same testbench
+[[extra_bench]]
+top      = "dewarp_tb"
+files    = ["tb/dewarp_tb.sv"]
+plusargs = ["+test=zoom", "+test=acknowledge", "+test=late_window", "+test=bist_lines"]
+
+# ----------------------------------------------------------------------
 # Faults for the project's own checks
 # ----------------------------------------------------------------------
 
