@@ -538,7 +538,9 @@ The expected output of the reference case (test image, reference calibration, re
 complete window) is given as one CRC-32 per output row, in ``tests/cases/reference_frame_crc.hex``,
 written by the same command. The CRC of row ``Y`` is the CRC-32 of IEEE 802.3 (reflected, initial value
 and final XOR ``0xFFFFFFFF``, as zlib's ``crc32``) over the row's 1,024 pixels in order, each pixel as
-four bytes, little-endian, with the 30-bit value zero-extended.
+four bytes, little-endian, with the 30-bit value zero-extended. The same command writes
+``tests/cases/zoom_color_crc.hex`` for the testbench's ``zoom`` run (section 10.3): the reference
+calibration and test image under its zoom map, with ``BORDER_COLOR`` 0x14A9_6436.
 
 Other cases are computed with
 
@@ -949,6 +951,34 @@ run is selected by its plusarg, and the runs are listed below.
                   with the ports checked 10 ps later against Dewarper Interface, section 6. A read held
                   over a core reset, and the window after it.
    =============  ======================================================================================
+
+The bench of the design description holds at most twelve runs, so four more runs of the same testbench
+stand in the sign-off's extra bench, which the coverage and mutant checks run. They are listed below.
+
+.. table:: Testbench runs of the extra bench
+
+   ===============  ====================================================================================
+   Run              What it checks
+   ===============  ====================================================================================
+   ``zoom``         The reference calibration and test image under a zoom on the grid center (``cu``
+                    31,339, ``cv`` 34,551, ``k0`` 566,793, ``k1`` -37,629, ``k2`` 0). Its first output row
+                    reads tile row 12 alone, so the held span starts at lattice row 21 (section 6.2).
+                    The first 8 rows, in a border color that no pixel of the frame takes, and no
+                    sticky flag.
+   ``acknowledge``  A write acknowledged as a core reset starts, with a write of all ones to
+                    ``BORDER_COLOR`` or ``LENS_CU`` then put on the bus and ``reg_req`` held for 40 more
+                    cycles. ``reg_ack`` stays low until ``reg_req`` falls, and every register reads its
+                    reset value. A write still waiting for ``reg_ack`` when the reset asserts is
+                    acknowledged and performed after it.
+   ``late_window``  A frame that reads no tile, with every source point off the grid, started by ``run``
+                    50 us before any pixel. No pixel leaves before the first line of window 0, every
+                    pixel takes the border color, and frame 1 is made from window 1. Window 0 carries
+                    the power workload's pattern and window 1 the test image, and 8 rows of frame 1 are
+                    compared.
+   ``bist_lines``   ``run`` set 10 to 8,000 core cycles into the self-test, and six lines from
+                    ``pix_sof`` during it. ``window_busy`` stays low, every macro passes, and the first
+                    frame is made from the next whole window, with no sticky flag.
+   ===============  ====================================================================================
 
 The sign-off's mutant check on the RTL draws 20 mutants in control logic and 30 over all modules. In
 run B3 the bench catches 15 of the 20 (75 %, against a bar of 70 %) and 28 of the 30, where one more was
