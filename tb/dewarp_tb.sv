@@ -2244,7 +2244,11 @@ module dewarp_tb;
         end
       end
     join
+
+    // A block that keeps reg_ack low has none to lower here, so reg_req stays
+    // low for two cycles before the next request, as after a normal access.
     reg_req = 1'b0;
+    repeat (2) @(negedge clk_reg);
     waited = 0;
     while (reg_ack && waited < 2000) begin
       @(negedge clk_reg);
@@ -2289,10 +2293,10 @@ module dewarp_tb;
     end
     reg_req = 1'b0;
     waited = 0;
-    while (reg_ack && waited < 2000) begin
+    do begin
       @(negedge clk_reg);
       waited++;
-    end
+    end while (reg_ack && waited < 2000);
     port_free_time = $realtime;
     check_register(ADDRESS_BORDER, data & 32'h3FFF_FFFF, 32'hFFFF_FFFF, $sformatf("%s: BORDER_COLOR", label));
   endtask
