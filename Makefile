@@ -28,8 +28,23 @@ include tests/mutants/mutants.mk
 
 # The project's own checks, then the bench on the RTL through the sign-off command
 .PHONY: test
-test: model-check check-floorplan-test scan-swap-test check-scan-test global-route-check-test register-activity-test unit bist-fault
+test: model-check check-floorplan-test scan-swap-test check-scan-test global-route-check-test register-activity-test unit bist-fault \
+      bench-extra bench-extra-test
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test
+
+# The testbench's runs beyond design.json's twelve, which the sign-off's bench check leaves to coverage
+# and mutants; a run name that the bench does not know must fail
+EXTRA_RUNS ?= zoom acknowledge late_window bist_lines
+
+.PHONY: bench-extra bench-extra-test
+bench-extra:
+	scripts/bench_runs.sh $(BUILD)/bench_extra $(EXTRA_RUNS)
+
+bench-extra-test:
+	@! scripts/bench_runs.sh $(BUILD)/bench_extra_test no_such_run > $(BUILD)/bench_extra_test.log 2>&1 \
+	  || { cat $(BUILD)/bench_extra_test.log; exit 1; }
+	@grep -q "^no_such_run .* FAIL" $(BUILD)/bench_extra_test.log
+	@echo "bench-extra-test: an unknown run fails as expected"
 
 # Unit benches of the locator, the back end, the front end and the register block
 UNIT_BENCHES ?= locator back_end front_end calib_store ctl

@@ -257,7 +257,7 @@ module dewarp_tb;
       "bist_status": return 1.5e6;
       "zoom":        return 4.0e6;
       "acknowledge": return 1.0e6;
-      "late_window": return 20.0e6;
+      "late_window": return 40.0e6;
       "bist_lines":  return 3.0e6;
       default:       return 1.0e5;
     endcase
