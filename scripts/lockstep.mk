@@ -16,6 +16,10 @@ LOCKSTEP_FAULT      = tests/cases/lockstep_wrong_enable.patch
 LOCKSTEP_FAULT_RUNS = stream assertion
 LOCKSTEP_FAULT_LOG  = $(LOCKSTEP_DIR)/lockstep_test.log
 
+# A run that reaches a repaired case passes only from that case's first mismatch on
+LOCKSTEP_WRONG_TABLE = tests/cases/lockstep_repaired_wrong.txt
+LOCKSTEP_TABLE_LOG   = $(LOCKSTEP_DIR)/lockstep_table_test.log
+
 lockstep-test:
 	@mkdir -p $(LOCKSTEP_DIR)
 	@! $(LOCKSTEP) --patch $(LOCKSTEP_FAULT) --runs "$(LOCKSTEP_FAULT_RUNS)" $(LOCKSTEP_DIR)/wrong_enable \
@@ -28,3 +32,7 @@ lockstep-test:
 	done
 	@grep -q "^lockstep: FAIL ($(words $(LOCKSTEP_FAULT_RUNS)) of $(words $(LOCKSTEP_FAULT_RUNS)) runs," $(LOCKSTEP_FAULT_LOG)
 	@echo "lockstep-test: the output gate waiting for out_ready fails as expected"
+	@! $(LOCKSTEP) --repaired $(LOCKSTEP_WRONG_TABLE) --runs assertion $(LOCKSTEP_DIR)/wrong_table \
+	  > $(LOCKSTEP_TABLE_LOG) 2>&1 || { cat $(LOCKSTEP_TABLE_LOG); exit 1; }
+	@grep -q "^assertion .* FAIL (.*first mismatch is not the repaired case at 580118.461 ns on reg_ack" $(LOCKSTEP_TABLE_LOG)
+	@echo "lockstep-test: a repaired case one core cycle off fails as expected"

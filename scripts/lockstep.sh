@@ -4,21 +4,23 @@
 # Release 4.0 against release 3.0, cycle by cycle
 # ======================================================================
 
-# Usage: lockstep.sh [--patch PATCH] [--runs "NAME ..."] BUILD_DIR
+# Usage: lockstep.sh [--patch PATCH] [--runs "NAME ..."] [--repaired TABLE] BUILD_DIR
 set -euo pipefail
 
 patch_file=""
+repaired_cases=""
 runs_wanted=""
 runs_given=0
 while [ $# -gt 1 ]; do
   case $1 in
     --patch) patch_file=$(realpath "$2"); shift 2 ;;
     --runs)  runs_wanted=$2; runs_given=1; shift 2 ;;
+    --repaired) repaired_cases=$(realpath "$2"); shift 2 ;;
     *)       echo "lockstep: unknown option $1"; exit 1 ;;
   esac
 done
 if [ $# -ne 1 ]; then
-  echo "usage: lockstep.sh [--patch PATCH] [--runs \"NAME ...\"] BUILD_DIR"
+  echo "usage: lockstep.sh [--patch PATCH] [--runs \"NAME ...\"] [--repaired TABLE] BUILD_DIR"
   exit 1
 fi
 here=$(cd "$(dirname "$0")/.." && pwd)
@@ -29,6 +31,8 @@ for tool in verilator python3 git patch timeout; do
 done
 
 release_30=16a87d8
+repaired_cases=${repaired_cases:-$here/tests/cases/lockstep_repaired.txt}
+[ -f "$repaired_cases" ] || { echo "lockstep: FAIL (no $repaired_cases)"; exit 1; }
 run_timeout=${LOCKSTEP_TIMEOUT:-900}
 
 rm -rf "$1"
@@ -206,6 +210,27 @@ for name in "${runs[@]}"; do
 
   grep "LOCKSTEP MISMATCH\|LOCKSTEP PORT\| ERROR \|BENCH FAIL" "$log" | head -25 || true
   verdict=PASS
+
+  # A run that reaches a repaired case passes only if its first mismatch is
+  # that case's; its bench errors from there on are the bench's own listed misses.
+  repaired=$(awk -v run="$name" '$1 == run {print $2, $3}' "$repaired_cases")
+  if [ -n "$repaired" ] && [ "${#problems[@]}" -ne 0 ] && [ -z "$patch_file" ]; then
+    read -r repaired_ns repaired_port <<< "$repaired"
+    first=$(grep -m1 "LOCKSTEP MISMATCH" "$log" || true)
+    if [[ $first =~ ^\[([0-9.]+)\ ns\]\ LOCKSTEP\ MISMATCH\ clk_[a-z]+\ cycle\ [0-9]+\ port\ ([a-z_]+)\  ]] \
+       && [ "${BASH_REMATCH[1]}" = "$repaired_ns" ] && [ "${BASH_REMATCH[2]}" = "$repaired_port" ]; then
+      kept=()
+      for problem in "${problems[@]}"; do
+        [[ $problem =~ ^(no\ BENCH\ PASS|bench\ error|exit\ 1|[0-9]+\ mismatches)$ ]] || kept+=("$problem")
+      done
+      problems=("${kept[@]}")
+      verdict="PASS (repaired case from $repaired_ns ns on $repaired_port)"
+    else
+      problems+=("first mismatch is not the repaired case at $repaired_ns ns on $repaired_port")
+    fi
+  elif [ -n "$repaired" ] && [ -z "$patch_file" ]; then
+    problems+=("repaired case listed but not reached")
+  fi
   if [ "${#problems[@]}" -ne 0 ]; then
     verdict="FAIL ($(printf '%s, ' "${problems[@]}" | sed 's/, $//'))"
     failed=$((failed + 1))
