@@ -294,11 +294,13 @@ output row, so a later row fills it again.
 
 Each frame starts ``base`` where its first row needs it. Before its first lookup the warp runs its raster
 once without reading tiles, up to the end of the first output row that has a pixel inside the grid, and
-``base`` becomes the smallest ``lo(ty)`` of that row's tiles. At the end of each output row, ``base`` becomes
-the larger of its old value and the smallest ``lo(ty)`` of the tiles that the row used. For a monotone lens
-map no later row needs an older lattice row, so the sampler never waits for a row that the warp still
-needs, and the ring cannot deadlock. At the end of the output frame all rows are released and ``base``
-returns to zero until the next frame has scanned its first row.
+``base`` becomes the smallest ``lo(ty)`` of that row's tiles. The scan of the reference map's first row ends
+while the frame still waits for its window's first lattice rows, so the frame time does not change, but a
+frame that reads no tile at all scans every row first and takes twice its output time. At the end of each
+output row, ``base`` becomes the larger of its old value and the smallest ``lo(ty)`` of the tiles that the
+row used. For a monotone lens map no later row needs an older lattice row, so the sampler never waits for a
+row that the warp still needs, and the ring cannot deadlock. At the end of the output frame all rows are
+released and ``base`` returns to zero until the next frame has scanned its first row.
 
 6.3 Tile cache and replacement
 ------------------------------
