@@ -375,6 +375,36 @@ proc pin_arrival {iterm scene} {
   return $late
 }
 
+# Arrivals back along a clock pin's path, through buffers and muxes, for a pair that misses its bound
+proc clock_path_arrivals {iterm scene} {
+  set steps {}
+  for {set level 0} {$level < 8} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 4 [sta_pin $driver]
+    set text [sta::redirect_string_end]
+    set late -
+    regexp {\([^ ]+ [\^v]\) [rf] -?[0-9.]+:(-?[0-9.]+)} $text -> late
+    lappend steps "[$inst getName] $late"
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A1]
+    }
+    if {$input eq "NULL"} break
+    set iterm $input
+  }
+  return [join $steps ", "]
+}
+
 proc load_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -621,9 +651,14 @@ for {set round 1} {$round <= 16} {incr round} {
 
 # The scan modes drive clk_core through the pixel clock mux to port A's functional pin, while its test
 # pin takes clk_core from the core tree. Both must see one edge at every corner, so both start at the
-# mux: the functional pin hangs on the mux's output, and the test pin's group on a copy of the mux fed
-# from the same clk_core net with its select tied to that input, through the same buffers from the same
-# place. The same cells in the same order keep the two within the bound at both corners.
+# mux: the functional pin's group hangs on a clone of the mux (same inputs and select), and the test
+# pin's group on a copy whose select and other input are tied to the value that selects its clk_core
+# input, through the same buffers from the same place. In the scan modes both then take the same arc of
+# the same cell from the same net, and each copy drives one clock buffer, which drives its four groups.
+# On the mux itself the pixel tree's root added up to 40 ps to the functional side at the slow corner
+# (run L3); with the groups straight on the copies their loads left 21 ps between the copies (run L6);
+# and with clk_core on both of the test copy's inputs the timer took its slower unselected arc as well,
+# 15 ps late (run L8).
 proc group_of {iterm} {
   global groups
   set index 0
@@ -654,10 +689,7 @@ foreach entry $memory_ports {
   set group [lindex $groups $functional_group]
   set top [expr {[llength [dict get $group candidates]] - 1}]
   lassign [lindex [dict get $group candidates] $top] net place level tap
-  if {[dict get $group choice] != $top} {
-    lset groups $functional_group [dict replace $group choice $top]
-    hang_group $functional_group $net $place
-  }
+  lset groups $functional_group [dict replace $group choice $top]
   if {$mux_copy eq ""} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -680,18 +712,38 @@ foreach entry $memory_ports {
     set tie [odb::dbInst_create $block [$db findMaster $tie_cell] clkmux_memory_tie]
     set tied [odb::dbNet_create $block clkmux_memory_select]
     [$tie findITerm $tie_pin] connect $tied
-    [$mux_copy findITerm S] connect $tied
-    [$mux_copy findITerm A0] connect $core_net
-    [$mux_copy findITerm A1] connect $core_net
-    set copy_net [odb::dbNet_create $block clknet_memory_mux]
-    $copy_net setSigType CLOCK
-    [$mux_copy findITerm X] connect $copy_net
-    set box [$mux getBBox]
-    foreach cell [list $mux_copy $tie] {
-      $cell setLocation [$box xMin] [$box yMin]
-      $cell setPlacementStatus PLACED
+    [$mux_copy findITerm $core_input] connect $core_net
+    foreach pin {A0 A1 S} {
+      if {$pin ne $core_input} {
+        [$mux_copy findITerm $pin] connect $tied
+      }
     }
+    set mux_clone [odb::dbInst_create $block [$mux getMaster] clkmux_memory_functional]
+    foreach pin {A0 A1 S} {
+      [$mux_clone findITerm $pin] connect [[$mux findITerm $pin] getNet]
+    }
+    set box [$mux getBBox]
+    set tie_box [$mux getBBox]
+    $tie setLocation [$tie_box xMin] [$tie_box yMin]
+    $tie setPlacementStatus PLACED
+    foreach {cell side} [list $mux_copy test $mux_clone functional] {
+      set raw [odb::dbNet_create $block clknet_memory_${side}_mux]
+      $raw setSigType CLOCK
+      [$cell findITerm X] connect $raw
+      set driver [odb::dbInst_create $block $buffer_master clkbuf_memory_$side]
+      [$driver findITerm A] connect $raw
+      set side_net($side) [odb::dbNet_create $block clknet_memory_$side]
+      $side_net($side) setSigType CLOCK
+      [$driver findITerm X] connect $side_net($side)
+      foreach placed [list $cell $driver] {
+        $placed setLocation [$box xMin] [$box yMin]
+        $placed setPlacementStatus PLACED
+      }
+    }
+    set copy_net $side_net(test)
+    set clone_net $side_net(functional)
   }
+  hang_group $functional_group $clone_net $place
   hang_group $test_group $copy_net $place
 }
 
@@ -985,6 +1037,9 @@ foreach entry $memory_ports {
     append line [format ", %s %.3f and %.3f ns, %.0f ps apart" $corner $early $late [expr {1000 * $difference}]]
     if {$difference > $macro_clock_pair_skew} {
       incr pair_failures
+      foreach iterm [list $functional $test] {
+        puts "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $mode$corner: [clock_path_arrivals $iterm $mode$corner]"
+      }
     }
   }
   puts $line
@@ -992,6 +1047,7 @@ foreach entry $memory_ports {
 puts [format "stage cts: memory clock pins: worst difference %.0f ps, bound %.0f ps" [expr {1000 * $pair_worst}] \
         [expr {1000 * $macro_clock_pair_skew}]]
 if {$pair_failures} {
+  write_db $::env(FLOW_DIR)/4_cts_failed.odb
   fail "$pair_failures memory clock pin pairs differ by more than [expr {1000 * $macro_clock_pair_skew}] ps"
 }
 report_clock_skew

@@ -79,13 +79,79 @@ foreach inst [$block getInsts] {
   }
   $band_group($cell_band($inst)) addInst $inst
 }
+
+# Synthesis ties the constant pins of the whole block (every unreset flop's RESET_B among them) to one
+# cell, which lands in band B, and placement's buffering then strings that net across the seam, where
+# its branches took up to 115 of the west crossing's tracks (run L2). Band A's cells get a tie cell of
+# their own.
+proc nearest_band {inst} {
+  global block band_units
+  set box [$inst getBBox]
+  set best ""
+  foreach band [array names band_units] {
+    foreach boundary [[$block findRegion $band] getBoundaries] {
+      set dx [expr {max(0, max([$boundary xMin] - [$box xCenter], [$box xCenter] - [$boundary xMax]))}]
+      set dy [expr {max(0, max([$boundary yMin] - [$box yCenter], [$box yCenter] - [$boundary yMax]))}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $band
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_tie* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set moving [dict create]
+    foreach load [$net getITerms] {
+      set other [$load getInst]
+      if {$other eq $inst} continue
+      set band [expr {[info exists cell_band($other)] ? $cell_band($other) : [nearest_band $other]}]
+      if {$band ne $cell_band($inst)} {
+        dict lappend moving $band $load
+      }
+    }
+    dict for {band loads} $moving {
+      set tie [odb::dbInst_create $block $master "[$inst getName]_$band"]
+      set tied [odb::dbNet_create $block "[$net getName]_$band"]
+      [$tie findITerm [[$iterm getMTerm] getName]] connect $tied
+      foreach load $loads {
+        $load disconnect
+        $load connect $tied
+      }
+      set cell_band($tie) $band
+      $band_group($band) addInst $tie
+      puts "tie cells: [llength $loads] pins of [$net getName] moved to a tie cell in $band"
+    }
+  }
+}
 foreach band [array names band_units] {
   puts "$band: [llength [$band_group($band) getInsts]] cells"
+}
+
+# The locator's cells above calib_store bank 2's pins make the one standing routing hot spot: the final
+# global route found it the tightest area at 121 to 124 % of what detailed routing can fill in every
+# layout of this outline (runs L1, L2 and L7). L7 left a track over on a Metal1 and a Metal3 edge at
+# x = 634 um there, and L9, with that spot held to 45 %, one on Metal1 at x = 457 um, both just above the
+# bank's edge. Placement holds the cell density under the limits given along the whole edge.
+set density_blockages {}
+foreach window $place_density_windows {
+  lassign $window x1 y1 x2 y2 density
+  lappend density_blockages [create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density]
 }
 
 # Timing-driven: the surround color's RTL placed without it left the worst path (calib_store bank 3's
 # read data to the locator's edge start) 0.5 ns slower than in release 1.1 (run N1)
 global_placement -density $place_density -timing_driven
+foreach blockage $density_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 foreach band [array names band_units] {
   set region [$block findRegion $band]

@@ -48,8 +48,8 @@ set macro_clock_reach         800.0
 # A port's functional and test clock pins may differ by this much at any corner
 set macro_clock_pair_skew     0.020
 
-# The test clock's copy of the pixel clock mux selects its clk_core input by a tie cell: input, tie cell
-# and its pin. Placement's repair may resize the mux, and the copy takes whatever drive it has
+# The pixel clock mux's copies for the sensor ring's port A take whatever drive placement's repair gave it.
+# The test clock's copy selects its clk_core input by a tie cell: input, tie cell and its pin
 set clock_mux_cell            sg13g2_mux2_*
 set clock_mux_select          {A0 {sg13g2_tielo L_LO} A1 {sg13g2_tiehi L_HI}}
 

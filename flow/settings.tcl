@@ -144,6 +144,10 @@ set scan_lockup_delay(fast)   0.29
 # ----------------------------------------------------------------------
 
 set place_density             0.65
+
+# Windows {x1 y1 x2 y2 percent} in um whose cell density global placement holds under the percent given:
+# the strip above calib_store bank 2's pins, from its halo 120 um up, and tighter at the hot spot
+set place_density_windows     {{170 1171 560 1291 55} {560 1171 760 1291 45} {760 1171 955 1291 55}}
 set macro_read_pins           {*DOUT*}
 set layout_dont_use           {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*}
 
