@@ -112,15 +112,15 @@ max    = 2500000
 # Outline and supply taps, fixed at RTL freeze
 # ----------------------------------------------------------------------
 
-# Die 2,705.76 x 1,950.48 um (aspect 1.387), from 56% utilization
+# Die 2,682.72 x 1,882.44 um (aspect 1.425) of release 4.0, from 56% utilization
 [[goal]]
 figure = "die_area_um2"
-max    = 5278000
+max    = 5051000
 
 # The chip's TopMetal2 taps: x = W/6, W/2, 5W/6 of the die, VDD 15 um west and
 # VSS 15 um east of each, on the north and south core edges
 [power.sources]
-VDD = [["TopMetal1",  435.960, 1927.800], ["TopMetal1", 1337.880, 1927.800], ["TopMetal1", 2239.800, 1927.800],
-       ["TopMetal1",  435.960,   22.680], ["TopMetal1", 1337.880,   22.680], ["TopMetal1", 2239.800,   22.680]]
-VSS = [["TopMetal1",  465.960, 1927.800], ["TopMetal1", 1367.880, 1927.800], ["TopMetal1", 2269.800, 1927.800],
-       ["TopMetal1",  465.960,   22.680], ["TopMetal1", 1367.880,   22.680], ["TopMetal1", 2269.800,   22.680]]
+VDD = [["TopMetal1",  432.120, 1859.760], ["TopMetal1", 1326.360, 1859.760], ["TopMetal1", 2220.600, 1859.760],
+       ["TopMetal1",  432.120,   22.680], ["TopMetal1", 1326.360,   22.680], ["TopMetal1", 2220.600,   22.680]]
+VSS = [["TopMetal1",  462.120, 1859.760], ["TopMetal1", 1356.360, 1859.760], ["TopMetal1", 2250.600, 1859.760],
+       ["TopMetal1",  462.120,   22.680], ["TopMetal1", 1356.360,   22.680], ["TopMetal1", 2250.600,   22.680]]
