@@ -1148,6 +1148,12 @@ global route stage therefore ends with a whole route, whose guides the detailed 
 make rule fails if that route leaves any gcell edge over its adjusted capacity. From run G1 on it leaves
 none, and the detailed route has no marker.
 
+Two placement rules keep the crossings and that spot clear. Synthesis ties the constant pins of the whole
+block, every unreset flop's ``RESET_B`` among them, to one tie cell, and each band gets its own, since
+the buffers of one such net across the seam took over a hundred tracks of the west gap. Global placement
+holds the cell density in the 120 um above calibration bank 2's pins to 55 %, and to 45 % from x = 560 to
+760 um, where the last global route of every layout on release 4.0's outline found its tightest area.
+
 11.4 Pins and layers
 --------------------
 
