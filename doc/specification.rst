@@ -2205,12 +2205,13 @@ read data apart. What stays open is listed in the README and the run records (Re
 18.1 Area recovery
 ------------------
 
-Release 4.0 keeps release 3.0's function, and every output port behaves as in release 3.0 in every cycle.
-A new mask set is a new revision, so ``ID`` reads 0x4457_0004. The standard-cell area is recovered by four
-levers chosen from the analysis of release 3.0's layout (run records, Release 4.0, section 1), and the
-outline is derived again from the smaller netlist. The RTL is frozen again at commit ``acb557f``, and the
-outline is frozen from that commit's netlist. Release 4.0 is built in two parts: this first pass on the new
-outline, and the closure once the sign-off limits hold the new die and its supply taps.
+Release 4.0 keeps release 3.0's function, and every output port behaves as in release 3.0 in every cycle but
+in the five cases of section 18.7, where release 3.0 broke its interface on legal input. A new mask set is a
+new revision, so ``ID`` reads 0x4457_0004. The standard-cell area is recovered by four levers chosen from
+the analysis of release 3.0's layout (run records, Release 4.0, section 1), and the outline is derived again
+from the smaller netlist. The RTL is frozen again at commit ``acb557f``, and the outline is frozen from that
+commit's netlist. Release 4.0 is built in two parts: this first pass on the new outline, and the closure
+once the sign-off limits hold the new die and its supply taps.
 
 18.2 Levers
 -----------
@@ -2348,3 +2349,29 @@ enable, state machine, valid, enable and handshake register of the other units (
 ``flow/kept_endpoints.txt``). The routed downsizing stage leaves their fan-in cones alone and repairs their
 registers' setup to that bound. ``make check-kept-slack`` times a final layout against the list and
 reports each unit's endpoints below 0.6 and 1.05 ns against release 3.0's.
+
+18.7 Behaviour that differs from release 3.0
+--------------------------------------------
+
+Five faults of release 3.0 on legal input are repaired in release 4.0, after the RTL freeze and before its
+layout. The register proofs of section 18.2 hold at the freeze (``acb557f``). Since then the sensor ring,
+the sampler, the warp and the register port differ from release 3.0's, and ``make lockstep`` compares the
+ports with release 3.0's in every cycle up to the first cycle of a repaired case
+(``tests/cases/lockstep_repaired.txt``).
+
+.. table:: Repaired behaviour
+
+   ==============================  ========================================================  ======================
+   Case                            Release 4.0                                               Where stated
+   ==============================  ========================================================  ======================
+   Held span of a frame's first    Starts at the smallest ``lo(ty)`` of the first row that   Section 6.2
+   rows                            reads a tile, not at lattice row 0
+   Request acknowledged before a   Not performed again; ``reg_ack`` stays low until          Interface, section 6
+   core reset                      ``reg_req`` has fallen
+   Frame that reads no tile        Sends its first pixel only once its window has started,   Interface, sections 3
+                                   so frame ``n`` is made from window ``n``                  and 5
+   ``run`` set during the          No window starts while ``bist_busy`` is high              Interface, section 5
+   self-test
+   Pixel or register reset on      Clears the core registers of the ring and the register    Section 9.3
+   the core side                   port only on ``clk_core`` edges
+   ==============================  ========================================================  ======================
