@@ -318,11 +318,11 @@ Release 4.0).
    No.    Failing case                                  Severity   Fix                                       Covered by
    =====  ============================================  =========  ========================================  ============================================
    Q1     A memory clock pin scheduled early while      serious    A port's functional and BIST clock pins   The tree stage's pin-pair report at slow
-          its BIST clock pin stays late credits a                  hang on one buffer off the earlier net    and fast, which fails above 20 ps (run L1:
+          its BIST clock pin stays late credits a                  hang on one buffer off the earlier net    and fast, which fails above 20 ps (run L10:
           BIST read with time that it does not have,               (the sensor ring's port A, whose pins     0 ps on the single-clock ports, at most 10
-          since the Liberty times ``DOUT`` from the                take two clocks, through a copy of the    ps on the sensor ring's port A); the
-          functional pin alone.                                    pixel clock mux); the macro's clock       ``mbist`` mode's setup at the slow corner
-                                                                   moves earlier, its registers' clocks      in run S40.
+          since the Liberty times ``DOUT`` from the                take two clocks, through two copies of    ps on the sensor ring's port A); the
+          functional pin alone.                                    the pixel clock mux); the macro's clock   ``mbist`` mode's setup at the slow corner
+                                                                   moves earlier, its registers' clocks      in run S42.
                                                                    never later.
    Q2     A width cut or removal checked only on the    serious    Each changed unit is proven against       ``make register-proofs`` (7 units, every
           bench and against its own RTL passes every               release 3.0's unit from reset over        proof a certificate, run record section
@@ -348,4 +348,34 @@ Release 4.0).
           configuration includes its own limits,                   sign-off now ends on the lock item
           so only the lock item fails.                             alone, judged against the lock as it
                                                                    stood at its release.
+   =====  ============================================  =========  ========================================  ============================================
+
+Five faults of release 3.0's RTL on legal input were found after the freeze and are repaired in release
+4.0 (Dewarper Specification, section 18.7). Each of the first four has a testbench run that fails on the
+RTL before the repair and passes after it (run records, Release 4.0, section 6).
+
+.. table:: Faults of release 3.0's RTL repaired in release 4.0
+
+   =====  ============================================  =========  ========================================  ============================================
+   No.    Failing case                                  Severity   Fix                                       Covered by
+   =====  ============================================  =========  ========================================  ============================================
+   Q6     A zoomed monotone map whose first row reads   serious    Before its first lookup the warp scans    Run ``zoom``; the model's test of the new
+          tile row 12 loses output row 0 to the                    its raster to the end of the first row    start; make_cases.py's zoom case.
+          border color and sets span_error, since                  that reads a tile, and base starts there
+          base starts every frame at lattice row 0.                (specification 6.2).
+   Q7     A request acknowledged just before a core     serious    A flag that only the register reset       Run ``acknowledge``; lockstep: the first
+          reset is performed again after it with                   clears, set with reg_ack and cleared      difference in run ``assertion``.
+          whatever the bus then holds.                             when reg_req falls.
+   Q8     A frame that reads no tile leaves before its  serious    The warp issues a frame's first lookup    Run ``late_window``.
+          window, and every later frame is made from               only once the sampler has taken its
+          the window before its own.                               window.
+   Q9     With run set during the self-test, lines      moderate   The sampler takes run only while          Run ``bist_lines``.
+          start a window, which makes the next frame               bist_busy is low.
+          with frame_error.
+   Q10    The pixel and register resets clear core      serious    Those core registers are reset by the     Specification 9.3 and the structure in
+          registers between clock edges, which the                 core reset alone and cleared              the netlist (equivalence with the RTL);
+          sampler and the register block decode by                 synchronously from a synchronized copy;   no zero-delay simulation shows the
+          their own path delays: the video can stop                the pixel side clears the pointer that    fault; the resets, registers and
+          until rst_core_n.                                        crosses to the core two clk_pix edges     assertion runs and the lockstep
+                                                                   late.                                     comparison pass on the repaired ports.
    =====  ============================================  =========  ========================================  ============================================
