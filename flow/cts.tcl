@@ -722,10 +722,27 @@ foreach entry $memory_ports {
     foreach pin {A0 A1 S} {
       [$mux_clone findITerm $pin] connect [[$mux findITerm $pin] getNet]
     }
+
+    # The clone would give the pixel clock's port two cells to drive, and every port needs a buffer of
+    # its own ahead of any logic, so a buffer takes the port and feeds both muxes
+    set pixel_input [expr {$core_input eq "A0" ? "A1" : "A0"}]
+    set port_net [[$mux findITerm $pixel_input] getNet]
+    set port_buffer [odb::dbInst_create $block [$db findMaster $clock_port_buffer] clkbuf_pix_port]
+    set buffered [odb::dbNet_create $block clknet_pix_port]
+    $buffered setSigType CLOCK
+    [$port_buffer findITerm A] connect $port_net
+    [$port_buffer findITerm X] connect $buffered
+    foreach cell [list $mux $mux_clone] {
+      set iterm [$cell findITerm $pixel_input]
+      $iterm disconnect
+      $iterm connect $buffered
+    }
     set box [$mux getBBox]
     set tie_box [$mux getBBox]
-    $tie setLocation [$tie_box xMin] [$tie_box yMin]
-    $tie setPlacementStatus PLACED
+    foreach cell [list $tie $port_buffer] {
+      $cell setLocation [$tie_box xMin] [$tie_box yMin]
+      $cell setPlacementStatus PLACED
+    }
     foreach {cell side} [list $mux_copy test $mux_clone functional] {
       set raw [odb::dbNet_create $block clknet_memory_${side}_mux]
       $raw setSigType CLOCK

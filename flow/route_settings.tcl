@@ -53,6 +53,9 @@ set macro_clock_pair_skew     0.020
 set clock_mux_cell            sg13g2_mux2_*
 set clock_mux_select          {A0 {sg13g2_tielo L_LO} A1 {sg13g2_tiehi L_HI}}
 
+# The pixel clock's port drives the mux and its clone through one buffer
+set clock_port_buffer         sg13g2_buf_8
+
 # Setup repair before routing works on estimated wires. Release 2.0's first layout with the flow's timer
 # aligned to the sign-off (run N2) read the worst path 0.18 ns below its global-route estimate once
 # routed, so the margin is release 3.0's goal of 0.250 ns and that 0.18 ns
