@@ -330,7 +330,7 @@ ir-maps-test:
 	@grep -q "^ir map: tests/cases/ir_map_no_voltage.csv has no column Voltage$$" $(IR_MAP_BAD)/column.log
 	@! $(IR_MAP) $(SIGNOFF_IR)/VSS.voltage.csv $(FINAL_DEF) $(IR_MAP_BAD)/limits.toml $(IR_SUPPLY) $(IR_MAP_BAD)/tap.png \
 	  $(MACRO_LEFS) > $(IR_MAP_BAD)/tap.log
-	@grep -q "^ir map: VSS tap on TopMetal1 at (2269.8, 2927.8) um lies off the die$$" $(IR_MAP_BAD)/tap.log
+	@grep -q "^ir map: VSS tap on TopMetal1 at (2250.6, 2859.76) um lies off the die$$" $(IR_MAP_BAD)/tap.log
 	@! $(IR_MAP) $(IR_MAP_BAD)/VDD.voltage.csv $(FINAL_DEF) $(LIMITS) $(IR_SUPPLY) $(IR_MAP_BAD)/missing.png \
 	  $(MACRO_LEFS) > $(IR_MAP_BAD)/missing.log
 	@grep -q "^ir map: no node voltages " $(IR_MAP_BAD)/missing.log
