@@ -336,3 +336,160 @@ part: the frame power, the hand-off views and their check, the survivor mutants,
 
 ``layout_4_0_first_pass.png`` is the routed layout of run L1 with a red cross at each of its 91 spare
 islands (``make spares-picture``). North is up, and every memory is labelled by its unit and bank.
+
+6. Repairs of release 3.0's faults and the second layout (runs Z2, J1, L2 to L11, S42, S44, S45)
+=================================================================================================
+
+6.1 Faults and their runs
+-------------------------
+
+Five faults of the RTL on legal input were repaired after the freeze, each in a commit of its own
+(Dewarper Specification, section 18.7; Design Review, cases Q6 to Q10). Run Z2 (``signoff run --only
+lock,design,bench`` on ``f98bc01``) passed the twelve runs before any change, with the frame time of
+2,450,463 cycles. The four new runs of the testbench stand as an extra bench (``make bench-extra``), since
+design.json holds its twelve runs. On the RTL before the repairs each fails:
+
+::
+
+   zoom         ERROR frame 0 row 0 CRC 0fc518e4, expected e5df7781; STATUS reads 00000c02 (span_error)
+   acknowledge  ERROR reg_ack high for 13 cycles after the core reset with the acknowledged reg_req still
+                high; address 000d reads 3fffffff, expected 00000000
+   late_window  ERROR frame 0 sent 6097 pixels with no pixel received; frame 1 row 0 CRC f815b5b2,
+                expected f32d5c10
+   bist_lines   ERROR STATUS reads 00000e00 during the self-test; every compared row CRC c71c0011;
+                STATUS reads 00000504 (frame_error)
+
+On the repaired RTL all four pass (zoom 3 s, acknowledge under 1 s, late_window 48 s and bist_lines 3 s
+of wall time). A first version of the register port's flag, taken from ``reg_ack`` a cycle after it rose,
+still failed run acknowledge, whose master samples ``reg_ack`` on the falling edge of ``clk_reg``; the
+flag is now set with ``reg_ack``. The fifth fault, reset assertions between clock edges, shows in no
+zero-delay simulation. Its repaired structure stands in the netlist that the sign-off's equivalence and
+rtl checks compare with the RTL, and the lockstep comparison shows the repair adds no cycle.
+
+.. table:: Bench figures before and after the repairs
+
+   ===============================  ==============  ===============
+   Figure                           Before (Z2)     After (S44)    
+   ===============================  ==============  ===============
+   Reference frame time (cycles)    2,450,463       2,450,463
+   Tile-hit path (cycles)           15              15
+   Bench runs passing               12 of 12        9 of 12
+   Extra bench runs passing         0 of 4          4 of 4
+   ===============================  ==============  ===============
+
+Three of the twelve runs fail after the repairs, and they stay as they were. Their checks expect the
+behaviour that two repairs remove: runs span and windows expect span_error on row 0 of the one-row-beyond
+and bottom-right maps and that row's CRC in the locked cases ``bench_beyond_color_crc.hex`` and
+``bench_bottom_right_color_crc.hex``, both made by a held span that starts at lattice row 0, and run
+assertion expects a read acknowledged before a core reset to be performed again. The reference model under
+the repaired rule gives the RTL's row-0 CRCs exactly (027a665b and 461ee31c), and changes no other row of
+any case. ``signoff/pending`` lists the three runs and the checks that repeat them (gatesim, coverage and
+mutants), which therefore give no coverage figure and draw no mutant. Coverage and the mutant score of this
+RTL are not measured.
+
+6.2 Lockstep against release 3.0 (run J1)
+-----------------------------------------
+
+``make lockstep`` compares every port with release 3.0's RTL in every cycle of the twelve runs. Nine runs
+show no mismatch. Three differ from the first cycle of a repaired case on, and only from there, as
+``tests/cases/lockstep_repaired.txt`` requires to the nanosecond:
+
+.. table:: Runs that reach a repaired case
+
+   ==========  ==================  =========  ===========================================================
+   Run         First mismatch      Port       Case
+   ==========  ==================  =========  ===========================================================
+   assertion   580,110.128 ns      reg_ack    the read held over a core reset is not acknowledged again
+   span        2,662,910.146 ns    out_valid  first pixel of the one-row-beyond map, whose first fill now
+                                              waits for lattice row 26
+   windows     1,295,881.496 ns    out_valid  the same for the bottom-right map
+   ==========  ==================  =========  ===========================================================
+
+``make lockstep-test`` fails, as it must, on the wrong output gate and on a table one core cycle off. An
+earlier version of the register port took ``request_in`` under the register reset alone, which moved a
+request raised at the end of a core reset one ``clk_reg`` cycle earlier than release 3.0 in runs resets,
+registers and bist_status; ``request_in`` kept its reset, and those runs show no mismatch.
+
+6.3 Layouts
+-----------
+
+Every layout is a new run of the flow on the frozen outline (``make flow THREADS=8``).
+
+.. table:: Layouts of the repaired RTL
+
+   =====  ==================================================  ==============================================
+   Run    Change                                              Result
+   =====  ==================================================  ==============================================
+   L2     repaired RTL                                        global route 58 tracks over in the west gap
+                                                              (x 0 to 150 um, y 800 to 1,150 um)
+   L3     a tie cell for each band                            west gap 426 nets (68.3 %), east 195 (52.1 %);
+                                                              tree stage: sensor ring port A pairs 35 to 40 ps
+   L4     port A's functional pins on a clone of the mux      pairs 25 to 31 ps, now the other way
+   L5     the test copy's select from the mux's select        the same 31 ps
+   L6     arrivals printed along a failing pair               the copies' outputs 21 ps apart
+   L7     a clock buffer after each copy                      pairs at most 19 ps; global route 2 tracks
+                                                              over at x = 634 um above calib bank 2
+   L8     density 45 % in that spot                           pairs 21 ps: the test copy's unselected arc
+   L9     test copy's select and other input tied             pairs at most 5 ps; 1 Metal1 track over at
+                                                              x = 457 um above calib bank 2
+   L10    density 55 % along bank 2's whole pin edge          no overflow (18.7 %), 0 router markers; whole
+                                                              sign-off S42
+   L11    a clock buffer at the ``clk_pix`` port              no overflow, 0 router markers; whole sign-off
+                                                              S44
+   =====  ==================================================  ==============================================
+
+L2's overflow came from the constant pins of the whole block, every unreset flop's ``RESET_B`` among them,
+which synthesis ties to one cell in band B: placement's buffers of that net crossed the seam, 115 of them
+through the west gap, where the crossing count read 533 nets (85.4 %) against 419 on L1. The tree stage's
+pin pairs of the sensor ring's port A differ in the scan modes when the two muxes that feed them see
+different loads or arcs: the pixel tree's root on the mux (L3), the group buffers straight on the copies
+(L4 to L6), and clk_core on both data inputs of the test copy, whose unselected arc the timer also takes
+(L8). The hot spot above calibration bank 2's pins was the tightest area of the last global route in every
+layout of this outline (121 to 124 % of what detailed routing can fill in L1, L2 and L7).
+
+6.4 Sign-off (runs S42, S44 and S45)
+------------------------------------
+
+The lock now holds release 4.0's die and its twelve taps, so the ir item and its goal run, and the pending
+rows of the first part went. Run S42 (whole sign-off of L10 with ``--record``) passed 24 checks and the drop,
+and failed on two items besides the listed ones: the electrical check found ``clk_pix`` driving the pixel
+clock mux and its new clone with no buffer between (L11 adds one), and the four-state fault's patch no
+longer applied to the repaired sensor ring (it now removes the write pointer's reset from both branches,
+and the four-state run still names the register unknown). Run S44 on L11, at ``4f141de``, recorded the
+figures:
+
+::
+
+   OPEN  bench        14 of 17 items passed
+   OPEN  coverage     1 of 2 items passed      (stops at run windows)
+   OPEN  mutants      0 of 1 items passed      (with no mutant on, run windows does not pass)
+   OPEN  gatesim      18 of 24 items passed    (span, windows, assertion on both netlists)
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        84 of 84 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  faults       5 of 5 items passed
+   SIGNOFF OPEN dewarp (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+
+.. table:: Figures of the first pass and of the repaired layout
+
+   ================================  ===============  ===============
+   Figure                            L1 (S40)         L11 (S44)
+   ================================  ===============  ===============
+   Setup, slow corner (ns)           +0.386           +0.449
+   Hold, fast corner (ns)            +0.117           +0.116
+   Static drop, worse rail           0.546 % (I1)     0.529 % (6.34 mV)
+   Power, power workload (mW)        122.91           122.67
+   Instances' own power (mW)         61.95            61.71
+   Cell area with spares (um2)       1,067,470        1,075,584
+   Synthesized cells                 -                52,113
+   Registers                         8,398            8,427
+   Wire length (mm)                  5.72             5.48
+   Clock skew figure (ns)            0.768            0.815
+   ================================  ===============  ===============
+
+The repaired RTL has 29 more registers (the first-row scan, the served-request flag and its copy of
+``reg_req``, and two synchronizers of the resets), and L11 has 8,114 um2 more cell area than L1. On L11,
+``make checks views clock-report``, ``make check-spares-final`` (91 islands, 2.09 %, farthest row site 194.6
+um) and ``make check-kept-slack`` (829 of 875 present, worst 1.124 ns) pass. Run S45 is ``make signoff
+THREADS=8`` on a fresh clone of ``a54a8ed`` with an empty ``build/``.

@@ -152,6 +152,17 @@ report was replaced by the next run).
    S41    L1 with the pending rows, ``1386e74``    whole sign-off  +0.39   0      +0.12   0         0    1.07        ``20_release_4_0.rst``
    I1     L1, power and ir with the new taps       power, ir       -       -      -       -         -    -           ``20_release_4_0.rst``
    Z1     ``16a87d8`` against the new lock         lock, bench     -       -      -       -         -    -           ``20_release_4_0.rst``
+   Z2     ``f98bc01`` before the repairs           lock, bench     -       -      -       -         -    -           ``20_release_4_0.rst``
+   J1     lockstep, repaired RTL                   lockstep        -       -      -       -         -    -           ``20_release_4_0.rst``
+   L2     repaired RTL, one tie cell               global route    +0.87   0      +0.06   58        -    -           ``20_release_4_0.rst``
+   L3     a tie cell for each band                 tree stage      -       -      -       -         -    -           ``20_release_4_0.rst``
+   L7     mux copies with buffers                  global route    +0.70   0      +0.05   2         -    -           ``20_release_4_0.rst``
+   L9     test copy tied, 45 % spot                global route    +0.78   0      +0.03   1         -    -           ``20_release_4_0.rst``
+   L10    density along calib bank 2               final stage     +0.45   0      +0.10   0         0    1.08        ``20_release_4_0.rst``
+   S42    L10, ``--record``                        whole sign-off  +0.45   0      +0.08   0         0    1.08        ``20_release_4_0.rst``
+   L11    buffer at the clk_pix port               final stage     +0.45   0      +0.09   0         0    1.08        ``20_release_4_0.rst``
+   S44    L11, ``--record``, ``4f141de``           whole sign-off  +0.45   0      +0.12   0         0    1.08        ``20_release_4_0.rst``
+   S45    ``make signoff``, clean ``a54a8ed``      whole sign-off  +0.45   0      +0.12   0         0    1.08        ``20_release_4_0.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 O1, T1 and D1 ran each layout change alone on release 3.0's netlist before it was merged, and their slacks
@@ -180,7 +191,9 @@ route's overflow check in a scratch copy, as a probe of the islands' reach, and 
 2. Pictures
 ===========
 
-``layout_4_0_first_pass.png`` is release 4.0's first routed layout (run L1, whole sign-off S40) with a red
+``layout_4_0.png`` is release 4.0's routed layout (run L11, whole sign-off S44) with a red cross at each
+spare island, and ``ir_4_0_VDD.png`` and ``ir_4_0_VSS.png`` its drop maps on the power workload of S44 (``make
+ir-maps``). ``layout_4_0_first_pass.png`` is release 4.0's first routed layout (run L1, whole sign-off S40) with a red
 cross at each spare island. ``layout_3_0.png`` is the routed layout of release 3.0 (run K5, signed off in S37) with a red cross at each
 spare island, and ``ir_3_0_VDD.png`` and ``ir_3_0_VSS.png`` its drop maps on the power workload of S37 with
 the memory additions of release 3.0. ``layout_2_0.png`` is the routed layout of release 2.0 (run N9) with a red cross at each spare island,

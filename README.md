@@ -5,25 +5,67 @@ block in IHP SG13G2. It takes the 512 x 512 RGB window of the demosaic stage on 
 clock, samples each of up to 4,096 fiber cores at its calibrated center, interpolates the core values
 onto a 256 x 256 grid by a walk over the core lattice's triangles, corrects the lens distortion with an
 even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scaler at 120 MHz. It holds
-16 SRAM macros and 52,812 standard cells as synthesized (release 3.0; 51,809 in release 4.0's first pass).
+16 SRAM macros and 52,113 standard cells as synthesized (release 4.0; 52,812 in release 3.0).
 
-![Routed layout of release 3.0, 2.71 x 1.95 mm, a red cross at each of its 130 spare islands](runs/layout_3_0.png)
+![Routed layout of release 4.0, 2.68 x 1.88 mm, a red cross at each of its 91 spare islands](runs/layout_4_0.png)
 
 ## Status
 
-### Release 4.0, in progress
+### Release 4.0
 
-Release 4.0 recovers standard-cell area on a new mask set without changing any port's behaviour in any
-cycle, and shrinks the outline to what the outline rule gives for the smaller netlist (Dewarper
-Specification, section 18; Design Review, section 6, cases Q1 to Q5; run records in
-`runs/20_release_4_0.rst`). `ID` reads 0x4457_0004, and the testbench and its cases are those of the
-sign-off lock. This is the first part: the analysis of release 3.0's layout (runs A3 and A4), the recovery,
-the RTL freeze at `acb557f`, the outline frozen from its netlist, and a first full layout and sign-off run on
-it (runs L1, S40 and S41; layout of commit `ef7c0da`, which the later commits leave unchanged). CI (`.ci/run`)
-passed on a fresh clone of `742fa40` with an empty HOME in 13 min 11 s. The second part,
-closure and the release, follows once the sign-off lock holds the new die and its supply taps.
+Release 4.0 recovers standard-cell area on a new mask set, shrinks the outline to what the outline rule
+gives for the smaller netlist, and repairs five faults of release 3.0's RTL on legal input (Dewarper
+Specification, section 18; Design Review, section 6, cases Q1 to Q10; run records in
+`runs/20_release_4_0.rst`). `ID` reads 0x4457_0004. Every port behaves as in release 3.0 in every cycle
+but in the five repaired cases (specification, section 18.7), and the lockstep comparison with release
+3.0's RTL shows exactly that. The documents state the ports' behaviour in the cases that they used to
+leave open (Dewarper Interface, sections 2 to 6).
 
-![Release 4.0's first routed layout, 2.68 x 1.88 mm, a red cross at each of its 91 spare islands](runs/layout_4_0_first_pass.png)
+**Not signed off.** The layout of commit `a54a8ed` (run L11) ends **SIGNOFF OPEN** in `make signoff`
+from a clean checkout (run S45, RESULT_S45) and in the whole sign-off run S44: 26 checks pass, drop and
+record included, and four stay open in `signoff/pending`. Three of the testbench's twelve runs (span,
+windows, assertion) check the behaviour that two repairs remove: a span error on row 0 of two maps whose
+expected rows lie in locked cases, and a read acknowledged before a core reset that is performed again.
+They fail on the repaired RTL and stay as they were, and gatesim, coverage and mutants, which repeat them,
+give no coverage figure and draw no mutant. The reference model under the repaired rule gives the RTL's
+rows exactly. The four runs added for the repairs pass (`make bench-extra`), and failed on the RTL
+before the repairs.
+
+| Figure | Required | Release 4.0 | Source |
+|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 pass; bench, gatesim, coverage and mutants open on the three runs above | S44 on L11; S45 |
+| Setup, hold, every mode and corner | >= 0, aim +0.250 and +0.050 ns | +0.449 ns (`func`, `mbist` at slow), +0.116 ns (`func` at fast) | S44 slack |
+| Static drop, power workload | goal of the limits | 0.529 % (6.34 mV) on `VDD`, 0.521 % on `VSS`, at 122.67 mW, on the twelve taps of the new die | S44 ir, goals |
+| Instances' own power | <= release 3.0's 64.25 mW | 61.71 mW | S44 power |
+| Die | goal 5,051,000 um2 | 2,682.72 x 1,882.44 um, 5,050,059 um2 | S44 size |
+| Standard-cell area | >= 10 % below release 3.0 | 1,075,584 um2 with the 91 spare islands (65,300 cells), -12.9 % against 1,235,058 | S44 placement |
+| Synthesized area, outline count | >= 8 % below 1,050,574 um2 | 952,344 um2, -9.35 % | floorplan stage of L11 |
+| Reference frame time, tile-hit path | <= 2,500,000 and <= 20 cycles | 2,450,463 and 15 cycles, as before the repairs | S44 bench; `make unit-back_end` |
+| Ports against release 3.0 | every cycle up to a repaired case | 9 runs with no mismatch, 3 from their repaired case on, to the nanosecond | `make lockstep`, run J1 |
+| Repair runs | fail before, pass after | zoom, acknowledge, late_window, bist_lines: all four failed on `f98bc01`'s RTL, pass now | `make bench-extra` |
+| Routing | no overflow, clean | global route 18.7 %, no overflow; 0 router markers; DRC and LVS pass | L11; S44 |
+| Kept endpoints | >= 1.05 ns | 829 of 875 present, worst 1.124 ns | `make check-kept-slack` on L11 |
+| Spare islands | every row site within 200 um, <= 2.5 % | 91 islands, 2.09 %, farthest row site 194.6 um | `make check-spares-final` on L11 |
+| Project checks | pass | scan flush, four-state on RTL and netlist, self-test against stuck cells, crossing count, idle macro power, trunk, chains, views, clock report, survivor mutants (9 of 9) | `make checks views clock-report` on L11; S45 |
+
+Open in release 4.0: the three bench runs and the checks that repeat them (above); coverage and the mutant
+score of the repaired RTL are not measured. The register proofs of the area recovery (`make
+register-proofs`) hold at the RTL freeze `acb557f` and run there; the repaired units differ from release
+3.0's since. After a pixel or register reset, the write pointer and the ring's clear reach the core through
+separate synchronizers that assert in a known order (specification, section 9.3); the register port's
+served-request flag is set with `reg_ack`, so a master that has not yet sampled `reg_ack` when the core
+reset asserts sees no acknowledge and must raise a new request. A frame that reads no tile scans every row
+before its pass and takes twice its output time. The locator, warp and sampler have more endpoints below
+1.05 ns than in release 3.0 (none of them kept endpoints), and the sign-off's clock skew figure reads
+0.815 ns against 0.383 ns, since the memories are clocked before their registers; the clocks check passes.
+The frame power (`make frame-power`) runs in S45 only. Runs S42 and S44, `make signoff` (S45) and the figures
+above come from commit `a54a8ed`; later commits change documents only.
+
+#### Release 4.0, first part
+
+The first part analysed release 3.0's layout (runs A3 and A4), recovered the area, froze the RTL at
+`acb557f` and the outline from its netlist, and ran a first full layout and sign-off on it (runs L1, S40
+and S41; layout of commit `ef7c0da`). Its figures follow.
 
 | Target of the first part | Required | Release 4.0, first pass | Source |
 |---|---|---|---|
@@ -43,18 +85,11 @@ closure and the release, follows once the sign-off lock holds the new die and it
 | Scan, equivalence, self-test, four-state | chains flushed on the final netlist; proofs | 8 chains of 1,072 to 1,073 flops intact, no latch; `make equivalence` on `6_final.v` both jobs; self-test and four-state on the final netlist pass | `make scan-flush`, `make equivalence`, `make checks` on L1; S40 |
 | Spare islands | every row site within 200 um, share <= 2.5 % | 91 islands, 2.10 %, farthest row site 194.6 um, no cell out of reach | `make check-spares-final` on L1 |
 
-What stays open in release 4.0: the static drop is not signed off, because the locked taps are release
-3.0's and lie off the new die. With the twelve taps of the new die in a scratch copy of the limits, the
-power and ir checks read 122.91 mW and a drop of 0.546 % (6.55 mV) on the worse rail, a preview only (run
-I1; release 3.0: 125.21 mW, 0.542 %). The recorded figures (`runs/signoff.csv`) are release 3.0's
-until the second part records the new ones. The locator, warp and sampler have more endpoints below 1.05 ns
-than in release 3.0 (none of them kept endpoints), and the sign-off's clock skew figure reads 0.768 ns
-against 0.383 ns, because the memories are now clocked before their registers; the clocks check passes.
-Coverage reads 98.72 % lines and 97.85 % branches (release 3.0: 98.73 % and 97.87 %); the list of
-uncovered points against release 3.0's is a target of the second part and was not compared. The frame
-power, the hand-off views, the survivor mutants and `make signoff` from a clean checkout were not run in
-this part. Synthesis's list of removable registers held 21 more flops that were left (run records,
-section 2).
+At the end of the first part the static drop could not be judged, because the lock still held release
+3.0's taps; a preview with the new die's taps read 0.546 % (run I1). Coverage read 98.72 % lines and 97.85 %
+branches (release 3.0: 98.73 % and 97.87 %); the list of uncovered points against release 3.0's was not
+compared. Synthesis's list of removable registers held 21 more flops that were left (run records, section
+2).
 
 Release 3.0 stays buildable at `16a87d8`, and every older release at its own commit, each with its own
 copy of the limits, which are unchanged. Each is judged against the lock as it stood at its release: since
@@ -546,7 +581,7 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 
 | Command | What it does |
 |---|---|
-| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check, of the scan swap, of the chain check with a lockup latch, of the global route overflow check and of the register activity tables, the unit benches, the self-test against stuck cells, and `signoff run --only lock,design,bench,mutants,coverage`; the test command of CI |
+| `make -j 5 test` | the model's self-test and bank check, the failing cases of the floorplan check, of the scan swap, of the chain check with a lockup latch, of the global route overflow check and of the register activity tables, the unit benches, the self-test against stuck cells, the extra bench runs (`make bench-extra`, and `make bench-extra-test` failing on an unknown run), and `signoff run --only lock,design,bench,mutants,coverage`; the test command of CI |
 | `make ci-flow` | synthesis through placement with scan and spare islands, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed DEF, the floorplan, scan and spare check, and that check failing on the placed DEF without island 0 and under a reach of 100 um and a share of 1 % (`check-spares-test`) |
 | `make check-spares-final`, `make check-trunk-final` | the final layout against the spares' reach (every row site), share, wholeness and outputs, and its clock trees against the memories' 60 um pin strips (no trunk cell in one); `make check-spares-final-test` shows the first failing as `check-spares-test` does, and `make check-trunk-test` the second with a trunk buffer moved into a strip |
 | `make equivalence` | the placed netlist proved equal to the RTL at every output and macro pin, and every register's next state proved against the word-level netlist of synthesis; `EQUIV_NETLIST=build/flow/6_final.v` proves the final netlist, and `make equivalence-test` shows both jobs failing on a faulty product register |
@@ -563,8 +598,9 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 | `make register-activity` | every register group's hold share, every clock gate's stopped share and every memory port's access share in the power window and in the reference frame's window, by RTL simulation under the bench (`build/analysis/`); `make register-activity-test` shows the tables refusing bad counts |
 | `make power-table`, `make frame-power` | power by unit and class from a sign-off run's instance power (`POWER_SIGNOFF_DIR`), with the memory additions apart, and the final layout's power on the reference frame (and the power workload with `POWER_WORKLOADS="frame virus"`) by gate-level simulation and OpenSTA at the typical corner; `make power-table-test` shows bad tables refused |
 | `make macro-power` | the memory additions of the power workload from typical Liberty and the measured access shares; `make macro-power-test` shows a view without read energy and a port without a share refused |
-| `make lockstep` | release 3.0's RTL (from `16a87d8`) beside the working RTL under all 12 bench runs, every output port compared at every clock edge, `ID` read data excepted; `make lockstep-test` shows a wrong gate enable failing |
-| `make register-proofs` | each unit whose registers release 4.0 removes or narrows (locator, warp, sampler, calibration store, core values ring, tile cache, sensor ring) proved equal to release 3.0's unit from reset, at its ports and macro pins, one line a unit in `build/proofs/all/register_proofs.log`; `make register-proofs-test` shows the proof failing on an output row counter cut to 9 bits |
+| `make lockstep` | release 3.0's RTL (from `16a87d8`) beside the working RTL under all 12 bench runs, every output port compared at every clock edge, `ID` read data excepted; a run listed in `tests/cases/lockstep_repaired.txt` may differ only from the first cycle of its repaired case on; `make lockstep-test` shows a wrong gate enable and a table one core cycle off failing |
+| `make bench-extra` | the testbench's runs zoom, acknowledge, late_window and bist_lines on the RTL, one for each repaired fault, which the sign-off's bench check leaves to coverage and mutants |
+| `make register-proofs` | at the RTL freeze `acb557f`, where they run (the repaired units differ from release 3.0's since): each unit whose registers release 4.0 removes or narrows (locator, warp, sampler, calibration store, core values ring, tile cache, sensor ring) proved equal to release 3.0's unit from reset, at its ports and macro pins, one line a unit in `build/proofs/all/register_proofs.log`; `make register-proofs-test` shows the proof failing on an output row counter cut to 9 bits |
 | `make release-30-record` | release 3.0's layout rebuilt at `16a87d8` into `build/release_30`: the flow, the sign-off's parasitics by corner, and a synthesis that lists the registers it need not keep |
 | `make area-analysis` | standard-cell area by unit and class, the RTL's operators each mapped alone, the synthesized area by the outline rule's count, synthesis's removable registers and the levers (`build/analysis/area/`), of release 3.0's layout unless `AREA_RECORD` names another folder; `make area-analysis-test` shows an unknown master, an unparsed line and a missing DEF refused |
 | `make timing-analysis`, `make check-kept-slack` | every hold cell with the endpoint it pads, setup by unit and the kept endpoints, one session a mode and corner (`build/analysis/timing/`), of release 3.0's layout by default; the kept endpoints of `flow/kept_endpoints.txt` timed on the final layout against 1.05 ns, with each unit's counts against release 3.0's; `make check-kept-slack-test` shows the check failing at a bound of 1.5 ns |
@@ -579,7 +615,7 @@ The ECO targets of release 2.1 (`make eco-*`) are those of commit `fbedaf4`.
 |---|---|
 | `doc/` | specification (the plan, with floorplan and clocking), interface, integration notes, design review |
 | `model/` | bit-exact reference model, frame-time model, bank check |
-| `rtl/` | one module per file; `dewarp.sv` is the top (release 3.0, with release 2.1's function and 171 clock gates) |
+| `rtl/` | one module per file; `dewarp.sv` is the top (release 4.0) |
 | `tb/`, `tests/` | top-level testbench; unit benches, scan, four-state and stuck-cell benches, generated and failing cases |
 | `constraints/` | SDC by clock and interface, one case-analysis file per mode |
 | `flow/`, `scripts/` | layout stages as Tcl and Python; the project's own checks |
