@@ -198,6 +198,33 @@ for workload in "${workloads[@]}"; do
       || fail "virus: window at $start_ns ns, the bench's virus window at $bench_start ns"
   fi
   printf "window_start_ns\t%s\nwindow_end_ns\t%s\n" "$start_ns" "$end_ns" > "$run/window.tsv"
+
+  # The timer's reader stops on the bench's real and event variables (stoll), which carry no net's
+  # activity: their declarations and value changes are dropped
+  python3 - "$run/window.vcd" <<'PYTHON' || fail "$workload: the window's VCD could not be filtered"
+import sys
+path = sys.argv[1]
+dropped = set()
+with open(path) as source, open(path + ".kept", "w") as kept:
+    in_definitions = True
+    for line in source:
+        if in_definitions:
+            fields = line.split()
+            if len(fields) >= 4 and fields[0] == "$var" and fields[1] in ("real", "event"):
+                dropped.add(fields[3])
+                continue
+            if line.startswith("$enddefinitions"):
+                in_definitions = False
+            kept.write(line)
+            continue
+        if line[0] == "r" and line.split()[-1] in dropped:
+            continue
+        if line[0] in "01xz" and line[1:].strip() in dropped:
+            continue
+        kept.write(line)
+print(f"window VCD: {len(dropped)} real and event variables dropped")
+PYTHON
+  mv "$run/window.vcd.kept" "$run/window.vcd"
   step_done "$workload simulation"
 
   POWER_OUT=$run POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_VCD=$run/window.vcd POWER_SCOPE=$scope \

@@ -27,12 +27,14 @@ CLASSES = ["memories", "memory additions", "registers", "clock trees", "logic", 
 TOP_BLOCK = re.compile(r"u_\w+_(sync|mux)$")
 
 # Cells that synthesis leaves at the top level: its own names and register names
-TOP_CELL = re.compile(r"(_\d+_|\S+\$_\w+_)$")
+TOP_CELL = re.compile(r"(_\d+_(_band_[ab])?|\S+\$_\w+_)$")
 
 # Cells that layout adds without hierarchy; each names the rule that gives its unit
 ADDED = [
     (re.compile(r"hold\d+$"), "sinks"),
     (re.compile(r"clkbuf_\S+$"), "clock"),
+    (re.compile(r"clkmux_memory(_functional)?$"), "clock"),
+    (re.compile(r"clkmux_memory_tie$"), "driver"),
     (re.compile(r"(rebuffer|fanout|load_slew|max_cap|split|wire|clone|remap)\d+$"), "driver"),
     (re.compile(r"(input|output|scan_input|scan_output)\d+$"), "driver"),
     (re.compile(r"(scan_en_port|test_mode_port|clock_gate_enable)\d*$"), "driver"),
@@ -48,8 +50,10 @@ CLOCK_GATE_CELL = re.compile(r"sg13g2_s?lgcp_\d+$")
 FILL_CELL = re.compile(r"sg13g2_(fill|decap)_\d+$")
 MUX_CELL = re.compile(r"sg13g2_mux2_\d+$")
 
-# The clock mux passes its functional clock on A0 (rtl/clock_mux.sv); A1 is the test clock
+# The clock mux passes its functional clock on A0 (rtl/clock_mux.sv); A1 is the test clock. The test
+# clock's copy of the pixel clock mux has A0 tied and passes clk_core on A1
 MUX_FUNCTIONAL_PIN = "A0"
+MUX_TEST_PIN = "A1"
 
 # A clock tree cell belongs to a unit that holds at least this share of its end sinks
 CLOCK_UNIT_SHARE = 0.75
@@ -280,13 +284,21 @@ def clock_tree_cells(layout):
     return tree
 
 
+def mux_clock_pin(layout, inst):
+    """The mux input whose clock goes on: the functional one, or the test one where that is tied."""
+    for pin, net in layout.inputs[inst]:
+        if pin == MUX_FUNCTIONAL_PIN and net not in layout.clock_nets:
+            return MUX_TEST_PIN
+    return MUX_FUNCTIONAL_PIN
+
+
 def passes_clock(layout, tree, inst, pin):
     """Whether a clock arriving on this pin goes on through the cell."""
     if inst not in tree:
         return False
     cell = layout.cells[inst]
     if MUX_CELL.match(cell):
-        return pin == MUX_FUNCTIONAL_PIN
+        return pin == mux_clock_pin(layout, inst)
     if CLOCK_GATE_CELL.match(cell):
         return pin == "CLK"
     return True
@@ -432,7 +444,7 @@ def clock_trees(layout, tree, rows):
         while frontier:
             net, depth = frontier.pop()
             for load, pin in layout.loads[net]:
-                if load in tree and MUX_CELL.match(layout.cells[load]) and pin != MUX_FUNCTIONAL_PIN:
+                if load in tree and MUX_CELL.match(layout.cells[load]) and pin != mux_clock_pin(layout, load):
                     test_inputs += 1
                     continue
                 if not passes_clock(layout, tree, load, pin):
