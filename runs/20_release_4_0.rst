@@ -492,4 +492,15 @@ The repaired RTL has 29 more registers (the first-row scan, the served-request f
 ``reg_req``, and two synchronizers of the resets), and L11 has 8,114 um2 more cell area than L1. On L11,
 ``make checks views clock-report``, ``make check-spares-final`` (91 islands, 2.09 %, farthest row site 194.6
 um) and ``make check-kept-slack`` (829 of 875 present, worst 1.124 ns) pass. Run S45 is ``make signoff
-THREADS=8`` on a fresh clone of ``a54a8ed`` with an empty ``build/``.
+THREADS=8`` on a fresh clone of ``a54a8ed`` with an empty ``build/``. It rebuilt L11's final DEF and netlist
+byte for byte, and passed the views, the project's checks, the clock report, the lockstep comparison (12
+runs) and the survivor mutants (9 of 9 caught). The frame power then stopped: the timer's VCD reader ends on
+the bench's real and event variables (``Error: stoll``), and the power table knew neither the mux copies and
+tie of the sensor ring's port A clocks nor band A's tie cell. With both scripts mended at ``af138cb`` (the
+VCD without those variables, and the copies as clock tree cells) the frame power passed, 71.61 mW for the
+reference frame's window at the typical corner (release 3.0: 74.03 mW), and the rest of the recipe ran in
+the same checkout: the whole sign-off run, SIGNOFF OPEN with 27 checks passed (record included) and bench,
+coverage, mutants and gatesim open, and the views check, which failed on one of its ten items: timed with
+the views' netlist, SPEF and SDC at the fast corner, hold came out 0.023 ns below the sign-off's and setup
+0.012 ns above it (tolerance 0.010 ns). The abstract, the corner models and the slow and typical netlist
+timing pass. The cause was not traced, and the item stands in ``signoff/pending``.

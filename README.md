@@ -21,15 +21,16 @@ but in the five repaired cases (specification, section 18.7), and the lockstep c
 3.0's RTL shows exactly that. The documents state the ports' behaviour in the cases that they used to
 leave open (Dewarper Interface, sections 2 to 6).
 
-**Not signed off.** The layout of commit `a54a8ed` (run L11) ends **SIGNOFF OPEN** in `make signoff`
-from a clean checkout (run S45, RESULT_S45) and in the whole sign-off run S44: 26 checks pass, drop and
-record included, and four stay open in `signoff/pending`. Three of the testbench's twelve runs (span,
-windows, assertion) check the behaviour that two repairs remove: a span error on row 0 of two maps whose
-expected rows lie in locked cases, and a read acknowledged before a core reset that is performed again.
-They fail on the repaired RTL and stay as they were, and gatesim, coverage and mutants, which repeat them,
-give no coverage figure and draw no mutant. The reference model under the repaired rule gives the RTL's
-rows exactly. The four runs added for the repairs pass (`make bench-extra`), and failed on the RTL
-before the repairs.
+**Not signed off.** The layout of commit `a54a8ed` (run L11) ends **SIGNOFF OPEN** in the whole sign-off run
+S44 and in `make signoff` from a clean checkout (run S45, which rebuilt L11's final DEF and netlist byte for
+byte and ran its recipe to the end once the frame power's scripts were mended at `af138cb`): 27 checks pass
+in S45 (26 in S44, which recorded the figures), drop and record included, and four stay open in
+`signoff/pending`. Three of the testbench's twelve runs (span, windows, assertion) check the behaviour that
+two repairs remove: a span error on row 0 of two maps whose expected rows lie in locked cases, and a read
+acknowledged before a core reset that is performed again. They fail on the repaired RTL and stay as they
+were, and gatesim, coverage and mutants, which repeat them, give no coverage figure and draw no mutant. The
+reference model under the repaired rule gives the RTL's rows exactly. The four runs added for the repairs
+pass (`make bench-extra`), and failed on the RTL before the repairs.
 
 | Figure | Required | Release 4.0 | Source |
 |---|---|---|---|
@@ -46,20 +47,24 @@ before the repairs.
 | Routing | no overflow, clean | global route 18.7 %, no overflow; 0 router markers; DRC and LVS pass | L11; S44 |
 | Kept endpoints | >= 1.05 ns | 829 of 875 present, worst 1.124 ns | `make check-kept-slack` on L11 |
 | Spare islands | every row site within 200 um, <= 2.5 % | 91 islands, 2.09 %, farthest row site 194.6 um | `make check-spares-final` on L11 |
-| Project checks | pass | scan flush, four-state on RTL and netlist, self-test against stuck cells, crossing count, idle macro power, trunk, chains, views, clock report, survivor mutants (9 of 9) | `make checks views clock-report` on L11; S45 |
+| Reference frame, instances' own power | release 3.0: 74.03 mW | 71.61 mW at the typical corner (an estimate on typical Liberty) | `make frame-power` in S45 |
+| Project checks | pass | scan flush, four-state on RTL and netlist, self-test against stuck cells, crossing count, idle macro power, trunk, chains, clock report, survivor mutants (9 of 9), lockstep; views check 9 of 10 (fast-corner netlist timing 0.023 ns off) | `make checks views clock-report` on L11; S45 |
 
 Open in release 4.0: the three bench runs and the checks that repeat them (above); coverage and the mutant
-score of the repaired RTL are not measured. The register proofs of the area recovery (`make
-register-proofs`) hold at the RTL freeze `acb557f` and run there; the repaired units differ from release
-3.0's since. After a pixel or register reset, the write pointer and the ring's clear reach the core through
-separate synchronizers that assert in a known order (specification, section 9.3); the register port's
-served-request flag is set with `reg_ack`, so a master that has not yet sampled `reg_ack` when the core
-reset asserts sees no acknowledge and must raise a new request. A frame that reads no tile scans every row
-before its pass and takes twice its output time. The locator, warp and sampler have more endpoints below
-1.05 ns than in release 3.0 (none of them kept endpoints), and the sign-off's clock skew figure reads
-0.815 ns against 0.383 ns, since the memories are clocked before their registers; the clocks check passes.
-The frame power (`make frame-power`) runs in S45 only. Runs S42 and S44, `make signoff` (S45) and the figures
-above come from commit `a54a8ed`; later commits change documents only.
+score of the repaired RTL are not measured. The views check fails on one item: the hand-off views time hold
+at the fast corner 0.023 ns below the sign-off (tolerance 0.010 ns, run S45); its cause was not traced, and
+it stands in `signoff/pending`. The register proofs of the area recovery (`make register-proofs`) hold at
+the RTL freeze `acb557f` and run there; the repaired units differ from release 3.0's since. After a pixel or
+register reset, the write pointer and the ring's clear reach the core through separate synchronizers that
+assert in a known order (specification, section 9.3); the register port's served-request flag is set with
+`reg_ack`, so a master that has not yet sampled `reg_ack` when the core reset asserts sees no acknowledge
+and must raise a new request. A frame that reads no tile scans every row before its pass and takes twice its
+output time. The locator, warp and sampler have more endpoints below 1.05 ns than in release 3.0 (none of
+them kept endpoints), and the sign-off's clock skew figure reads 0.815 ns against 0.383 ns, since the
+memories are clocked before their registers; the clocks check passes. CI (`.ci/run`, empty HOME, fresh clone
+of `16fa639`) passed in 21 min 30 s beside run S45, over its aim of 20 minutes. Runs S42 and S44, `make
+signoff` (S45) and the figures above come from commit `a54a8ed`; later commits change documents and the
+frame power's scripts only.
 
 #### Release 4.0, first part
 
