@@ -34,7 +34,7 @@ test: model-check check-floorplan-test scan-swap-test check-scan-test global-rou
 
 # The testbench's runs beyond design.json's twelve, which the sign-off's bench check leaves to coverage
 # and mutants; a run name that the bench does not know must fail
-EXTRA_RUNS ?= zoom acknowledge late_window bist_lines
+EXTRA_RUNS ?= zoom acknowledge unseen_acknowledge late_window bist_lines
 
 .PHONY: bench-extra bench-extra-test
 bench-extra:

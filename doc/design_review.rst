@@ -363,9 +363,10 @@ RTL before the repair and passes after it (run records, Release 4.0, section 6).
           tile row 12 loses output row 0 to the                    its raster to the end of the first row    start; make_cases.py's zoom case.
           border color and sets span_error, since                  that reads a tile, and base starts there
           base starts every frame at lattice row 0.                (specification 6.2).
-   Q7     A request acknowledged just before a core     serious    A flag that only the register reset       Run ``acknowledge``; lockstep: the first
-          reset is performed again after it with                   clears, set with reg_ack and cleared      difference in run ``assertion``.
-          whatever the bus then holds.                             when reg_req falls.
+   Q7     A request acknowledged just before a core     serious    A flag that only the register reset       Runs ``acknowledge`` and
+          reset is performed again after it with                   clears, set at a rising edge of clk_reg   ``unseen_acknowledge``; lockstep: the
+          whatever the bus then holds.                             with reg_ack high and cleared when        first difference in run ``assertion``.
+                                                                   reg_req falls.
    Q8     A frame that reads no tile leaves before its  serious    The warp issues a frame's first lookup    Run ``late_window``.
           window, and every later frame is made from               only once the sampler has taken its
           the window before its own.                               window.

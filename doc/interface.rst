@@ -243,9 +243,9 @@ acts directly.
                     release 2.1, ``bist_ignored`` keep their values.
    ===============  ===================================================================================
 
-A request whose ``reg_ack`` has not risen when ``rst_core_n`` asserts is held and performed after the core
-reset ends, while the master still holds the bus. A request whose ``reg_ack`` has risen is not performed
-again: no access follows the core reset until ``reg_req`` has fallen and a new request has risen.
+A request is held over a core reset and performed after it, while the master still holds the bus, unless
+``reg_ack`` was high at a rising edge of ``clk_reg`` before ``rst_core_n`` asserted. Such a request is not
+performed again: no access follows the core reset until ``reg_req`` has fallen and a new request has risen.
 
 No port accepts a transfer while the logic behind it is in reset: ``pix_ready`` is low while the pixel or
 the core domain is in reset, ``out_valid`` is low while the core domain is in reset, and ``reg_ack``

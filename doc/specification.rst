@@ -794,8 +794,10 @@ both sides at once.
                                                          but for ``request_served``
    ==================  ================================  ===============================================
 
-``request_served`` samples ``reg_ack``, which the core reset clears at once (Dewarper Interface, section 6),
-so it records a request as served exactly when the master can have seen its acknowledge.
+``request_served`` is set at a rising edge of ``clk_reg`` at which ``reg_ack`` is high, the first edge at
+which the master can sample the acknowledge. The core reset clears ``reg_ack`` at once (Dewarper Interface,
+section 6), so a reset that asserts before that edge leaves the flag low, and the request is performed
+after the reset.
 
 A pixel reset also reaches the sampler as ``pix_reset_event``, a one-cycle pulse taken from the same
 synchronizer as ``ring_clear`` one cycle after it, about three core cycles after the reset asserts. The
@@ -954,33 +956,39 @@ run is selected by its plusarg, and the runs are listed below.
                   over a core reset, and the window after it.
    =============  ======================================================================================
 
-The bench of the design description holds at most twelve runs, so four more runs of the same testbench
+The bench of the design description holds at most twelve runs, so five more runs of the same testbench
 stand in the sign-off's extra bench, which the coverage and mutant checks run. They are listed below.
 
 .. table:: Testbench runs of the extra bench
 
-   ===============  ====================================================================================
-   Run              What it checks
-   ===============  ====================================================================================
-   ``zoom``         The reference calibration and test image under a zoom on the grid center (``cu``
-                    31,339, ``cv`` 34,551, ``k0`` 566,793, ``k1`` -37,629, ``k2`` 0). Its first output row
-                    reads tile row 12 alone, so the held span starts at lattice row 21 (section 6.2).
-                    The first 8 rows, in a border color that no pixel of the frame takes, and no
-                    sticky flag.
-   ``acknowledge``  A write acknowledged as a core reset starts, with a write of all ones to
-                    ``BORDER_COLOR`` or ``LENS_CU`` then put on the bus and ``reg_req`` held for 40 more
-                    cycles. ``reg_ack`` stays low until ``reg_req`` falls, and every register reads its
-                    reset value. A write still waiting for ``reg_ack`` when the reset asserts is
-                    acknowledged and performed after it.
-   ``late_window``  A frame that reads no tile, with every source point off the grid, started by ``run``
-                    50 us before any pixel. No pixel leaves before the first line of window 0, every
-                    pixel takes the border color, and frame 1 is made from window 1. Window 0 carries
-                    the power workload's pattern and window 1 the test image, and 8 rows of frame 1 are
-                    compared.
-   ``bist_lines``   ``run`` set 10 to 8,000 core cycles into the self-test, and six lines from
-                    ``pix_sof`` during it. ``window_busy`` stays low, every macro passes, and the first
-                    frame is made from the next whole window, with no sticky flag.
-   ===============  ====================================================================================
+   ======================  ====================================================================================
+   Run                     What it checks
+   ======================  ====================================================================================
+   ``zoom``                The reference calibration and test image under a zoom on the grid center (``cu``
+                           31,339, ``cv`` 34,551, ``k0`` 566,793, ``k1`` -37,629, ``k2`` 0). Its first output row
+                           reads tile row 12 alone, so the held span starts at lattice row 21 (section 6.2).
+                           The first 8 rows, in a border color that no pixel of the frame takes, and no
+                           sticky flag.
+   ``acknowledge``         A write acknowledged as a core reset starts, with a write of all ones to
+                           ``BORDER_COLOR`` or ``LENS_CU`` then put on the bus and ``reg_req`` held for 40 more
+                           cycles. ``reg_ack`` stays low until ``reg_req`` falls, and every register reads its
+                           reset value. A write still waiting for ``reg_ack`` when the reset asserts is
+                           acknowledged and performed after it. The master samples ``reg_ack`` at the rising
+                           edge of ``clk_reg``.
+   ``unseen_acknowledge``  A write of ``LENS_CU`` and a read of ``ID`` whose ``reg_ack`` rises at a rising edge
+                           of ``clk_reg``, with ``rst_core_n`` asserted 1, 5, 10, 15 or 18 ns after that edge,
+                           before the master samples ``reg_ack`` at the next one. The master keeps the bus, and
+                           ``reg_ack`` must rise within 16 ``clk_reg`` cycles of the reset's end, the read must
+                           return the ID and the written value must read back.
+   ``late_window``         A frame that reads no tile, with every source point off the grid, started by ``run``
+                           50 us before any pixel. No pixel leaves before the first line of window 0, every
+                           pixel takes the border color, and frame 1 is made from window 1. Window 0 carries
+                           the power workload's pattern and window 1 the test image, and 8 rows of frame 1 are
+                           compared.
+   ``bist_lines``          ``run`` set 10 to 8,000 core cycles into the self-test, and six lines from
+                           ``pix_sof`` during it. ``window_busy`` stays low, every macro passes, and the first
+                           frame is made from the next whole window, with no sticky flag.
+   ======================  ====================================================================================
 
 The sign-off's mutant check on the RTL draws 20 mutants in control logic and 30 over all modules. In
 run B3 the bench catches 15 of the 20 (75 %, against a bar of 70 %) and 28 of the 30, where one more was
@@ -2366,8 +2374,10 @@ ports with release 3.0's in every cycle up to the first cycle of a repaired case
    ==============================  ========================================================  ======================
    Held span of a frame's first    Starts at the smallest ``lo(ty)`` of the first row that   Section 6.2
    rows                            reads a tile, not at lattice row 0
-   Request acknowledged before a   Not performed again; ``reg_ack`` stays low until          Interface, section 6
-   core reset                      ``reg_req`` has fallen
+   Request acknowledged before a   Not performed again once ``reg_ack`` was high at a        Interface, section 6
+   core reset                      rising edge of ``clk_reg``, and ``reg_ack`` stays low
+                                   until ``reg_req`` has fallen. Performed after the reset
+                                   if the reset asserted before that edge
    Frame that reads no tile        Sends its first pixel only once its window has started,   Interface, sections 3
                                    so frame ``n`` is made from window ``n``                  and 5
    ``run`` set during the          No window starts while ``bist_busy`` is high              Interface, section 5

@@ -52,10 +52,13 @@ module reg_port (
     end
   end
 
-  // A request whose reg_ack has risen is not taken again after a core reset
-  // while reg_req stays high, since the bus may then hold the next request's
-  // fields. The flag is set with reg_ack, and only the register reset clears
-  // it and the copy of reg_req that ends it.
+  // A request whose reg_ack the master has sampled high is not taken again
+  // after a core reset while reg_req stays high, since the bus may then hold
+  // the next request's fields. The flag is set at the first rising edge of
+  // clk_reg with reg_ack high, the edge at which the master can see it; a
+  // core reset that drops reg_ack before that edge leaves the request to be
+  // performed after the reset. Only the register reset clears the flag and
+  // the copy of reg_req that ends it.
   logic request_held;
 
   always_ff @(posedge clk_reg or negedge rst_bus_n) begin
@@ -66,7 +69,7 @@ module reg_port (
       request_held <= reg_req;
       if (!request_held) begin
         request_served <= 1'b0;
-      end else if (request_level && acknowledge_seen) begin
+      end else if (reg_ack) begin
         request_served <= 1'b1;
       end
     end

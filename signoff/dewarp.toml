@@ -202,7 +202,8 @@ max    = 1.6
 [[extra_bench]]
 top      = "dewarp_tb"
 files    = ["tb/dewarp_tb.sv"]
-plusargs = ["+test=zoom", "+test=acknowledge", "+test=late_window", "+test=bist_lines"]
+plusargs = ["+test=zoom", "+test=acknowledge", "+test=unseen_acknowledge", "+test=late_window",
+            "+test=bist_lines"]
 
 # ----------------------------------------------------------------------
 # Faults for the project's own checks

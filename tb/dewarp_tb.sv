@@ -243,23 +243,24 @@ module dewarp_tb;
 
   function automatic real watchdog_limit(input string name);
     case (name)
-      "frame":       return 45.0e6;
-      "virus":       return 6.0e6;
-      "bist":        return 4.0e6;
-      "registers":   return 4.0e6;
-      "windows":     return 40.0e6;
-      "resets":      return 10.0e6;
-      "stream":      return 6.0e6;
-      "span":        return 16.0e6;
-      "fold":        return 4.0e6;
-      "ignored":     return 8.0e6;
-      "assertion":   return 6.0e6;
-      "bist_status": return 1.5e6;
-      "zoom":        return 4.0e6;
-      "acknowledge": return 1.0e6;
-      "late_window": return 40.0e6;
-      "bist_lines":  return 3.0e6;
-      default:       return 1.0e5;
+      "frame":              return 45.0e6;
+      "virus":              return 6.0e6;
+      "bist":               return 4.0e6;
+      "registers":          return 4.0e6;
+      "windows":            return 40.0e6;
+      "resets":             return 10.0e6;
+      "stream":             return 6.0e6;
+      "span":               return 16.0e6;
+      "fold":               return 4.0e6;
+      "ignored":            return 8.0e6;
+      "assertion":          return 6.0e6;
+      "bist_status":        return 1.5e6;
+      "zoom":               return 4.0e6;
+      "acknowledge":        return 1.0e6;
+      "unseen_acknowledge": return 1.0e6;
+      "late_window":        return 40.0e6;
+      "bist_lines":         return 3.0e6;
+      default:              return 1.0e5;
     endcase
   endfunction
 
@@ -306,6 +307,22 @@ module dewarp_tb;
       #(REG_PERIOD / 2.0) clk_reg = 1'b0;
       #(REG_PERIOD / 2.0);
     end
+  end
+
+  // The master's own flop on reg_ack, which samples it at the rising edge of
+  // clk_reg as the port timing of the integration notes allows; the runs that
+  // cross a core reset act on this copy at the falling edge.
+  logic    master_ack    = 1'b0;
+  realtime reg_edge_time = 0.0;
+  realtime ack_rise_time = 0.0;
+
+  always @(posedge clk_reg) begin
+    master_ack <= reg_ack;
+    reg_edge_time = $realtime;
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
   end
 
   // ==========================================================================
@@ -399,7 +416,7 @@ module dewarp_tb;
     case (pattern)
       PATTERN_VIRUS:   return virus_pixel(x, y);
       PATTERN_GARBAGE: return 30'($urandom);
-      default:         return test_pixel(x, y);
+      default:              return test_pixel(x, y);
     endcase
   endfunction
 
@@ -2224,8 +2241,8 @@ module dewarp_tb;
     do begin
       @(negedge clk_reg);
       waited++;
-    end while (!reg_ack && waited < 2000);
-    if (!reg_ack) begin
+    end while (!master_ack && waited < 2000);
+    if (!master_ack) begin
       reg_req = 1'b0;
       fail($sformatf("%s: no reg_ack for the write of LENS_CV", label));
       return;
@@ -2239,7 +2256,7 @@ module dewarp_tb;
       pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
       repeat (HOLD_CYCLES) begin
         @(negedge clk_reg);
-        if (rst_core_n && reg_ack) begin
+        if (rst_core_n && master_ack) begin
           acknowledged++;
         end
       end
@@ -2250,7 +2267,7 @@ module dewarp_tb;
     reg_req = 1'b0;
     repeat (2) @(negedge clk_reg);
     waited = 0;
-    while (reg_ack && waited < 2000) begin
+    while (master_ack && waited < 2000) begin
       @(negedge clk_reg);
       waited++;
     end
@@ -2282,11 +2299,11 @@ module dewarp_tb;
     pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
     reset_end = $realtime;
     waited = 0;
-    while (!reg_ack && waited < 2000) begin
+    while (!master_ack && waited < 2000) begin
       @(negedge clk_reg);
       waited++;
     end
-    if (!reg_ack) begin
+    if (!master_ack) begin
       fail($sformatf("%s: no reg_ack after the core reset", label));
     end else begin
       note($sformatf("%s: reg_ack %0.1f ns after the core reset", label, $realtime - reset_end));
@@ -2296,7 +2313,7 @@ module dewarp_tb;
     do begin
       @(negedge clk_reg);
       waited++;
-    end while (reg_ack && waited < 2000);
+    end while (master_ack && waited < 2000);
     port_free_time = $realtime;
     check_register(ADDRESS_BORDER, data & 32'h3FFF_FFFF, 32'hFFFF_FFFF, $sformatf("%s: BORDER_COLOR", label));
   endtask
@@ -2307,6 +2324,92 @@ module dewarp_tb;
     acknowledged_over_core_reset(ADDRESS_LENS, 32640, "LENS_CU on the bus over a core reset");
     check_reset_values("after the core resets", -1);
     waiting_over_core_reset(COLOR_WINDOWS, "write waiting over a core reset");
+  endtask
+
+  // ==========================================================================
+  // Run: a core reset before the master has seen reg_ack
+  // ==========================================================================
+
+  // The core reset asserts between the rising edge at which reg_ack rises and
+  // the next one, so the master never samples reg_ack and keeps its request
+  // on the bus. The request must be performed after the reset and acknowledged
+  // within 16 clk_reg cycles of the reset's end.
+  task automatic unseen_over_core_reset(input bit write, input int address, input logic [31:0] data,
+                                        input real delay, input string label);
+    localparam int ACK_CYCLES = 16;
+    realtime     reset_end;
+    logic [31:0] read_data;
+    int          waited;
+    waiting_for = label;
+    @(negedge clk_reg);
+    reg_addr = 14'(address);
+    reg_we = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    // reg_ack rises just after a rising edge; the reset follows within the cycle
+    waited = 0;
+    while (!reg_ack && waited < 2000) begin
+      @(reg_ack or negedge clk_reg);
+      if (!clk_reg) begin
+        waited++;
+      end
+    end
+    if (!reg_ack) begin
+      reg_req = 1'b0;
+      fail($sformatf("%s: no reg_ack before the core reset", label));
+      return;
+    end
+    #(reg_edge_time + delay - $realtime);
+    if (master_ack) begin
+      fail($sformatf("%s: the reset came after the master sampled reg_ack", label));
+    end
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+    reset_end = $realtime;
+
+    // the master still holds the bus
+    waited = 0;
+    while (!master_ack && rst_core_n && waited < 2000) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (!master_ack) begin
+      reg_req = 1'b0;
+      fail($sformatf("%s: no reg_ack after the core reset", label));
+      port_free_time = -1.0;
+      repeat (4) @(negedge clk_reg);
+      return;
+    end
+    if (ack_rise_time - reset_end > ACK_CYCLES * REG_PERIOD) begin
+      fail($sformatf("%s: reg_ack %0.1f ns after the core reset, more than %0d clk_reg cycles", label,
+                     ack_rise_time - reset_end, ACK_CYCLES));
+    end
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (master_ack && waited < 2000);
+    port_free_time = $realtime;
+    if (!write && read_data !== data) begin
+      fail($sformatf("%s: read of %04x after the reset returned %08x, expected %08x", label, address,
+                     read_data, data));
+    end
+    if (write) begin
+      check_register(address, data, 32'hFFFF_FFFF, $sformatf("%s: read back", label));
+    end
+  endtask
+
+  task automatic run_unseen_acknowledge();
+    real delays [5] = '{1.0, 5.0, 10.0, 15.0, 18.0};
+    power_up();
+    foreach (delays[index]) begin
+      unseen_over_core_reset(1'b1, ADDRESS_LENS, 32'h0000_1234 + index, delays[index],
+                             $sformatf("write of LENS_CU, core reset %0.0f ns after reg_ack", delays[index]));
+      unseen_over_core_reset(1'b0, ADDRESS_ID, ID_VALUE, delays[index],
+                             $sformatf("read of ID, core reset %0.0f ns after reg_ack", delays[index]));
+    end
   endtask
 
   // ==========================================================================
@@ -2425,23 +2528,24 @@ module dewarp_tb;
     watchdog_ns = watchdog_limit(test_name);
     note($sformatf("run %s, core period %0.3f ns", test_name, core_period));
     case (test_name)
-      "frame":       run_frame();
-      "virus":       run_virus();
-      "bist":        run_bist();
-      "registers":   run_registers();
-      "windows":     run_windows();
-      "resets":      run_resets();
-      "stream":      run_stream();
-      "span":        run_span();
-      "fold":        run_fold();
-      "ignored":     run_ignored();
-      "assertion":   run_assertion();
-      "bist_status": run_bist_status();
-      "zoom":        run_zoom();
-      "acknowledge": run_acknowledge();
-      "late_window": run_late_window();
-      "bist_lines":  run_bist_lines();
-      default:       fail($sformatf("unknown run '%s'", test_name));
+      "frame":              run_frame();
+      "virus":              run_virus();
+      "bist":               run_bist();
+      "registers":          run_registers();
+      "windows":            run_windows();
+      "resets":             run_resets();
+      "stream":             run_stream();
+      "span":               run_span();
+      "fold":               run_fold();
+      "ignored":            run_ignored();
+      "assertion":          run_assertion();
+      "bist_status":        run_bist_status();
+      "zoom":               run_zoom();
+      "acknowledge":        run_acknowledge();
+      "unseen_acknowledge": run_unseen_acknowledge();
+      "late_window":        run_late_window();
+      "bist_lines":         run_bist_lines();
+      default:              fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
   end

@@ -56,9 +56,7 @@ at the fast corner 0.023 ns below the sign-off (tolerance 0.010 ns, run S45); it
 it stands in `signoff/pending`. The register proofs of the area recovery (`make register-proofs`) hold at
 the RTL freeze `acb557f` and run there; the repaired units differ from release 3.0's since. After a pixel or
 register reset, the write pointer and the ring's clear reach the core through separate synchronizers that
-assert in a known order (specification, section 9.3); the register port's served-request flag is set with
-`reg_ack`, so a master that has not yet sampled `reg_ack` when the core reset asserts sees no acknowledge
-and must raise a new request. A frame that reads no tile scans every row before its pass and takes twice its
+assert in a known order (specification, section 9.3). A frame that reads no tile scans every row before its pass and takes twice its
 output time. The locator, warp and sampler have more endpoints below 1.05 ns than in release 3.0 (none of
 them kept endpoints), and the sign-off's clock skew figure reads 0.815 ns against 0.383 ns, since the
 memories are clocked before their registers; the clocks check passes. CI (`.ci/run`, empty HOME, fresh clone
