@@ -79,6 +79,7 @@ proc report_kept {stage} {
     }
     if {$slack < $::kept_bound} {
       incr below
+      puts [format "stage %s: kept endpoint %s setup slack %.3f ns" $stage [get_full_name $pin] $slack]
     }
   }
   puts [format "stage %s: kept endpoints: %d of %d found, worst setup slack %.3f ns, %d below %.2f ns" $stage \
@@ -120,11 +121,12 @@ unset_dont_touch $kept_cells
 # A kept endpoint can reach this stage below its bound, and holding its cone keeps it there. Its register's
 # clock pin takes the constraints' setup uncertainty of 0.25 ns and the bound less the routed setup margin
 # during the repairs, so that the setup repair lifts it to the bound and the hold repair leaves it there.
-# Clock gates are left out, since their clock pin feeds the tree behind them.
+# A clock gate's clock pin passes the uncertainty on to the registers that it clocks, so a kept gate takes
+# it only when below its bound, and those registers are then repaired to the bound as well.
 set kept_clock_pins {}
 foreach pin $kept_pins {
   set cell [$pin instance]
-  if {[get_property $cell ref_name] eq $clock_gate_cell} continue
+  if {[get_property $cell ref_name] eq $clock_gate_cell && [get_property $pin slack_max] >= $kept_bound} continue
   foreach cell_pin [get_pins -of_objects $cell] {
     if {[get_property $cell_pin is_clock]} {
       lappend kept_clock_pins $cell_pin
