@@ -25,6 +25,12 @@ PICTURE_RUN     = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -thre
 EXTRACT_TOOL   ?= openroad
 EXTRACT_RUN     = $(EXTRACT_TOOL) -exit -no_init -threads $(THREADS)
 
+# The hand-off's constraints are written in the open OpenROAD, in which the sign-off times each corner:
+# its at_mean_arrival names the sign-off's reference register for each clock, where the layout tool's,
+# built from its own arrival reports, names another up to 20 ps away from it at the fast corner
+CONSTRAINTS_TOOL ?= openroad
+CONSTRAINTS_RUN   = $(CONSTRAINTS_TOOL) -exit -no_init -threads $(THREADS)
+
 # The hand-off's netlist, parasitics and constraints are timed in OpenSTA, the timer that the sign-off
 # runs: laypnr reads a memory's output slew without its library's slew thresholds and derate (30 to
 # 70 %, 0.5), a third more than OpenSTA (run V8)
