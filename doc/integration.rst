@@ -405,8 +405,11 @@ merged GDS into ``build/flow/6_final.gds`` by ``make gds``.
    SPEF per corner              extracted parasitics of the routed block, capacitance     ``dewarp_slow.spef``,
                                 x 1.12 at slow and x 0.88 at fast                         ``dewarp_typ.spef``,
                                                                                           ``dewarp_fast.spef``
-   SDC per mode                 ``func``, ``mbist``, ``shift``, ``capture``               ``dewarp_func.sdc`` and
-                                                                                          so on
+   SDC per mode and corner      ``func``, ``mbist``, ``shift``, ``capture``, each at      ``dewarp_func_slow.sdc``,
+                                slow, typical and fast, for that corner's SPEF and        ``dewarp_func_typ.sdc``,
+                                Liberty                                                   ``dewarp_func_fast.sdc``,
+                                                                                          ``dewarp_mbist_slow.sdc``
+                                                                                          and so on
    ===========================  ========================================================  ==========================
 
 The corners pair the cells' and the memories' Liberty as follows. The memories' fast corner is
@@ -439,16 +442,30 @@ refer each outside delay to the clock pin of one register inside the block, whic
 arrival, so they serve the timing of the block's own netlist. Constraints for the models come from
 section 5.
 
-Each mode's SDC is written with the slow, typical and fast corners loaded, each with its hand-off SPEF,
-and names for each clock the register whose arrival lies nearest the clock's mean register arrival at
-all three corners at once. Since release 1.2.1 that register lies within 1.5 ps of the mean at every
-corner, in both releases' views (run V7), so one SDC serves all three SPEFs. Before, the SDC was written
-with the slow corner alone and the layout tool's own extraction, and for release 1.2 it named a
-``clk_core`` register that arrives 22.5 ps (typical) and 31.5 ps (fast) before the mean: a chip that
-timed release 1.2's netlist with those files saw the ``out_*``, ``scan_*`` and reset paths up to 33 ps
-better than the block's sign-off (run V6). The register is named by the ``-reference_pin`` option of each
+Each mode's SDC is written once for each corner, ``dewarp_MODE_CORNER.sdc``, in a session with that
+corner alone and its hand-off SPEF, as the sign-off reads the constraint files afresh at each corner. It
+names for each clock the register whose arrival lies nearest the clock's mean register arrival at that
+corner, which is the register that the sign-off names there, and serves that corner's SPEF and Liberty
+alone: a chip that times the block's netlist at the fast corner reads ``dewarp_fast.spef`` with
+``dewarp_func_fast.sdc``. The register is named by the ``-reference_pin`` option of each
 ``set_input_delay`` and ``set_output_delay``. A chip that times the block's netlist keeps it, and one
-that times the models needs none, since a model's clock tree arcs give the mean arrival itself.
+that times the models needs none, since a model's clock tree arcs give the mean arrival itself. The
+files are written in the sign-off's timer, the open OpenROAD: the layout tool reads the tree's arrivals
+from its own reports, and at release 4.0's fast corner it named a ``clk_pix`` register 20 ps from the
+sign-off's.
+
+From release 1.2.1 to release 4.0's first views one SDC of each mode served all three SPEFs. It was
+written with the slow, typical and fast corners loaded, each with its hand-off SPEF, and named for each
+clock the register nearest the mean at all three corners at once, which on release 1.2.1's layout lay
+within 1.5 ps of the mean at every corner (run V7). On release 4.0's layout no register does: the one
+named for ``clk_pix`` lies 4.3 ps after the sign-off's mean at slow, 10.5 ps before it at typical and
+17.2 ps before it at fast, and the one for ``clk_core`` 11.5 ps after it at fast, so the final netlist
+timed with that SDC read the fast corner's hold 23 ps below the sign-off (``pix_data`` inputs) and its
+setup 12 ps above it (``scan_out`` outputs). Before release 1.2.1 the SDC was written with the slow corner
+alone and the layout tool's own extraction, and for release 1.2 it named a ``clk_core`` register that
+arrives 22.5 ps (typical) and 31.5 ps (fast) before the mean: a chip that timed release 1.2's netlist
+with those files saw the ``out_*``, ``scan_*`` and reset paths up to 33 ps better than the block's
+sign-off (run V6).
 
 10.2 Views read back
 --------------------
@@ -475,6 +492,12 @@ resistance. With the views' own parasitics and constraints the final netlist has
 corner, and every mode and corner lies within 9 ps of run C4, whose layout release 1.1 keeps. With the
 SDC written at all three corners (release 1.2.1), every mode and corner lies within 3 ps of run S20, the
 sign-off run of release 1.1's layout on the release 1.2 checkout (run V7).
+
+With an SDC for each mode and corner, release 4.0's final netlist with its hand-off SPEF and SDC, timed
+in OpenSTA, reads the worst setup and hold of the sign-off run S45 to the picosecond in all 12 modes and
+corners; with one SDC for each mode it had read the fast corner's hold at +0.093 ns and setup at
++2.958 ns, against the sign-off's +0.116 ns and +2.946 ns. The three models meet every budget and lie
+9 to 10 ps below the flat figures, as before.
 
 11. Release 1.2
 ===============
@@ -592,4 +615,6 @@ cycle, and ``ID`` reads 0x4457_0004. The standard-cell area is about 13 % smalle
 positions that follow the new die, and the twelve supply taps follow the tap rule on it (Dewarper
 Specification, section 18.3). The memories are clocked before their pin registers; the block's port
 timing and hand-off views are those of the release, which is still in progress.
+Release 4.0's hand-off has an SDC for each mode and corner (``dewarp_func_fast.sdc`` and so on, section
+10.1) in place of one for each mode: a chip reads each corner's SDC with that corner's SPEF and Liberty.
 

@@ -1748,6 +1748,9 @@ Each mode's hand-off SDC is written with all three corners loaded, each with its
 that the register that stands for a clock's mean arrival in the port budgets lies within 1.5 ps of the
 mean at every corner (Dewarper Integration Notes, section 10.1). Release 1.2's SDC was written at the
 slow corner alone and named a register up to 31.5 ps off the mean at the fast corner (runs V6 and V7).
+Release 4.0's hand-off writes each mode's SDC once for each corner instead, with that corner alone
+loaded, since on its layout no register lies near the mean at all three corners at once (Dewarper
+Integration Notes, section 10.1).
 
 The patched testbench's ``span`` run gains a window between the span's frames and the quarter map: the
 first 8 rows of the top left map, which lie wholly off the grid, with ``BORDER_COLOR`` at the windows

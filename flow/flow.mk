@@ -294,13 +294,14 @@ VIEWS_DIR    ?= build/views
 VIEWS_WORK         ?= $(BUILD)/views_work
 VIEWS_ALIGN_MARGIN ?= 0.010
 VIEWS_LEF           = $(VIEWS_DIR)/$(DESIGN_TOP).lef
-VIEWS_MODEL_SDC     = $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc
+# The functional constraints of a corner, $(call VIEWS_MODEL_SDC,CORNER)
+VIEWS_MODEL_SDC     = $(VIEWS_DIR)/$(DESIGN_TOP)_func_$(1).sdc
 LIMITS             ?= signoff/dewarp.limits.toml
 export VIEWS_WORK
 VIEW_CORNERS  = slow typ fast
 VIEW_FILES    = $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v \
                 $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(c).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(c).spef) \
-                $(foreach m,$(MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(m).sdc)
+                $(foreach m,$(MODES),$(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(m)_$(c).sdc))
 SDC_views     = $(filter-out constraints/ports_mission.sdc,$(SDC_func)) $(VIEWS_DIR)/ports_mission_undriven.sdc
 export VIEWS_DIR SDC_views
 
@@ -336,7 +337,7 @@ $(VIEWS_WORK)/$(DESIGN_TOP)_%_written.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef &: $
 # slack, less a margin of 10 ps.
 
 $(VIEWS_WORK)/flat_%.txt $(VIEWS_WORK)/clocks_%.txt &: $(FLOW_DIR)/6_final.odb flow/views.tcl scripts/port_figures.tcl \
-                                                      $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(VIEWS_MODEL_SDC)
+                                                      $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(call VIEWS_MODEL_SDC,%)
 	VIEW=flat VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views_flat_$*.log 2>&1 || { tail -30 $(FLOW_DIR)/views_flat_$*.log; exit 1; }
 	@if grep -E '$(TIMER_MESSAGES)' $(FLOW_DIR)/views_flat_$*.log; then echo "views: the timer warned"; exit 1; fi
 	@grep -E "^stage" $(FLOW_DIR)/views_flat_$*.log
@@ -345,14 +346,14 @@ $(VIEWS_WORK)/flat_%.txt $(VIEWS_WORK)/clocks_%.txt &: $(FLOW_DIR)/6_final.odb f
 .SECONDARY: $(foreach c,$(VIEW_CORNERS),$(foreach f,flat_$(c).txt clocks_$(c).txt model_$(c).txt \
                      $(DESIGN_TOP)_$(c)_written.lib $(DESIGN_TOP)_$(c)_tabled.lib,$(VIEWS_WORK)/$(f)))
 
-$(VIEWS_WORK)/$(DESIGN_TOP)_%_tabled.lib: $(VIEWS_WORK)/$(DESIGN_TOP)_%_written.lib $(VIEWS_WORK)/clocks_%.txt $(VIEWS_MODEL_SDC) \
+$(VIEWS_WORK)/$(DESIGN_TOP)_%_tabled.lib: $(VIEWS_WORK)/$(DESIGN_TOP)_%_written.lib $(VIEWS_WORK)/clocks_%.txt $(call VIEWS_MODEL_SDC,%) \
                                             scripts/align_model.py
 	python3 scripts/align_model.py tables $(wordlist 1,3,$^) $@
 
-$(VIEWS_WORK)/model_%.txt: $(VIEWS_WORK)/$(DESIGN_TOP)_%_tabled.lib $(VIEWS_LEF) $(LIMITS) $(CONFIG) $(VIEWS_MODEL_SDC) \
+$(VIEWS_WORK)/model_%.txt: $(VIEWS_WORK)/$(DESIGN_TOP)_%_tabled.lib $(VIEWS_LEF) $(LIMITS) $(CONFIG) $(call VIEWS_MODEL_SDC,%) \
                            scripts/read_views.py scripts/read_views.tcl scripts/port_figures.tcl
 	@mkdir -p $(VIEWS_WORK)/$*
-	python3 scripts/read_views.py budgets $< $(VIEWS_LEF) $(LIMITS) $(CONFIG) $(VIEWS_MODEL_SDC) $(VIEWS_WORK)/$* \
+	python3 scripts/read_views.py budgets $< $(VIEWS_LEF) $(LIMITS) $(CONFIG) $(call VIEWS_MODEL_SDC,$*) $(VIEWS_WORK)/$* \
 	  > $(VIEWS_WORK)/budgets_$*.log || { cat $(VIEWS_WORK)/budgets_$*.log; exit 1; }
 	VIEWS_CHECK_STEP=measure VIEW_CORNER=$* VIEWS_CHECK_DIR=$(VIEWS_WORK)/$* VIEWS_MODEL_LIB=$< VIEWS_MODEL_FIGURES=$@.tmp \
 	  $(LAYOUT_RUN) scripts/read_views.tcl > $(VIEWS_WORK)/measure_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/measure_$*.log; exit 1; }
@@ -367,13 +368,22 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_WORK)/$(DESIGN_TOP)_%_tabled.lib $(VIE
 	@cat $(VIEWS_WORK)/align_$*.log
 	@mv $@.tmp $@
 
-# A mode's constraints are written with every corner's hand-off parasitics loaded (run V7)
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl $(SDC_ALL) \
-                                  $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(c).spef)
-	@mkdir -p $(VIEWS_DIR)
-	VIEW=mode VIEW_MODE=$* $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views_$*_sdc.log 2>&1 || { tail -30 $(FLOW_DIR)/views_$*_sdc.log; exit 1; }
-	@if grep -E '$(TIMER_MESSAGES)' $(FLOW_DIR)/views_$*_sdc.log; then echo "views: the timer warned"; exit 1; fi
-	@grep -E "^stage" $(FLOW_DIR)/views_$*_sdc.log
+# A mode's constraints at one corner, written in a session with that corner alone and its hand-off
+# parasitics, as the sign-off reads the constraint files afresh at each corner: each port budget's
+# reference register is the one nearest the clock's mean register arrival at that corner, which the
+# sign-off names there too. No one register lies near the mean at all three corners at once: a session
+# with all three loaded named for clk_pix a register 17 ps before the sign-off's mean at the fast corner,
+# and the netlist's hold there read 23 ps below the sign-off. The sign-off's timer writes them from the
+# final DEF (CONSTRAINTS_RUN in tools/tools.mk)
+define mode_sdc
+$$(VIEWS_DIR)/$$(DESIGN_TOP)_$(1)_%.sdc: $$(FLOW_DIR)/6_final.def flow/views.tcl flow/load.tcl $$(SDC_ALL) $$(VIEWS_DIR)/$$(DESIGN_TOP)_%.spef
+	@mkdir -p $$(VIEWS_DIR)
+	FINAL_DEF=$$< VIEW=mode VIEW_MODE=$(1) VIEW_CORNER=$$* $$(CONSTRAINTS_RUN) flow/views.tcl > $$(FLOW_DIR)/views_$(1)_$$*_sdc.log 2>&1 \
+	  || { tail -30 $$(FLOW_DIR)/views_$(1)_$$*_sdc.log; exit 1; }
+	@if grep -E '$$(TIMER_MESSAGES)' $$(FLOW_DIR)/views_$(1)_$$*_sdc.log; then echo "views: the timer warned"; exit 1; fi
+	@grep -E "^stage" $$(FLOW_DIR)/views_$(1)_$$*_sdc.log
+endef
+$(foreach m,$(MODES),$(eval $(call mode_sdc,$(m))))
 
 .PHONY: views
 views: $(VIEW_FILES)

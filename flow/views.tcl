@@ -7,22 +7,23 @@ source flow/settings.tcl
 source flow/route_settings.tcl
 
 # One session writes the abstract and the netlist, one each corner its timing model and parasitics,
-# one each corner the flat figures that the model is aligned to, and one each mode its constraints;
-# with several corners loaded, a model would take the slow corner's clock-to-output at the fast one too
+# one each corner the flat figures that the model is aligned to, and one each mode and corner its
+# constraints. With several corners loaded, a model would take the slow corner's clock-to-output at the
+# fast one too, and a mode's constraints would time the fast corner's clocks with slow-corner delays
 set view $::env(VIEW)
-if {$view in {corner flat}} {
+if {$view in {corner flat mode}} {
   set load_corners [list $::env(VIEW_CORNER)]
-}
-
-# A mode's constraints serve every corner: they are written with all three corners loaded, each with
-# its hand-off parasitics, so that each port budget's reference register is the one nearest the mean
-# arrival at every corner (run V7)
-if {$view eq "mode"} {
-  set load_corners {slow typ fast}
 }
 source flow/load.tcl
 
-read_db $::env(FLOW_DIR)/6_final.odb
+# A mode's constraints are written in the sign-off's timer, the open OpenROAD, whose reference register
+# for each clock is the sign-off's (the layout tool's at_mean_arrival reads the tree from its own arrival
+# reports and picks another); it reads the final DEF, as the layout tool's database is of a newer schema
+if {$view eq "mode"} {
+  read_def $::env(FINAL_DEF)
+} else {
+  read_db $::env(FLOW_DIR)/6_final.odb
+}
 set views $::env(VIEWS_DIR)
 set top $::env(DESIGN_TOP)
 
@@ -83,7 +84,7 @@ if {$view eq "flat"} {
   set corner $::env(VIEW_CORNER)
   read_spef $views/${top}_$corner.spef
   set ::clock_tree_built 1
-  read_sdc $views/${top}_func.sdc
+  read_sdc $views/${top}_func_$corner.sdc
   set_propagated_clock [all_clocks]
   set clocks [lmap clock [all_clocks] {get_name $clock}]
   set ports [lmap port [concat [all_inputs] [all_outputs]] {
@@ -104,53 +105,52 @@ if {$view eq "flat"} {
 }
 
 # ----------------------------------------------------------------------
-# Constraints of one mode
+# Constraints of one mode at one corner
 # ----------------------------------------------------------------------
 
+# The sign-off reads the constraint files afresh at each corner, in a session of its own, so each port
+# budget counts from the register nearest the clock's mean register arrival at that corner. A mode's
+# constraints are written the same way, once for each corner with that corner's hand-off parasitics,
+# and name that corner's register; no one register lies near the mean at all three corners at once
 if {$view eq "mode"} {
   set mode $::env(VIEW_MODE)
-  foreach corner $load_corners {
-    read_spef -corner $corner $views/${top}_$corner.spef
-  }
+  set corner $::env(VIEW_CORNER)
+  set sdc $views/${top}_${mode}_$corner.sdc
+  read_spef $views/${top}_$corner.spef
   read_built_mode $mode
-  write_sdc $views/${top}_$mode.sdc
+  write_sdc $sdc
 
-  # With several corners loaded, write_sdc names the slow corner's cell library in each driving cell,
-  # which no other corner has: the driving cells name the cell alone, as a one-corner session writes
-  set input [open $views/${top}_$mode.sdc]
+  # A driving cell names the cell alone, which the chip finds in its own library of the corner
+  set input [open $sdc]
   set text [read $input]
   close $input
-  regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
-  regsub -all -line {^# libraries: .*$} $text "# corners: $load_corners, each with its hand-off parasitics" text
   if {[regexp -- {-library } $text]} {
-    fail "$views/${top}_$mode.sdc still names a cell library"
+    fail "$sdc names a cell library"
   }
-  set output [open $views/${top}_$mode.sdc w]
+  set output [open $sdc w]
+  puts $output "# $top, mode $mode, corner $corner: for ${top}_$corner.spef and this corner's libraries alone"
   puts -nonewline $output $text
   close $output
 
-  # Each clock's reference register and its distance from the mean register arrival at each corner
+  # Each clock's reference register and its distance from the mean register arrival at the corner
   foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set found [::clock_arrival::sinks $name]
-    if {![dict size $found]} {
+    lassign [::clock_arrival::measure [get_name $clock]] name pins means
+    if {![dict size $means]} {
       continue
     }
     set pin [lindex [at_mean_arrival $name] end]
-    set offsets {}
-    foreach corner $load_corners {
-      if {![dict exists $found $corner $pin]} {
-        fail "clock $name: reference [get_full_name $pin] has no arrival at $corner"
-      }
-      set mean [::clock_arrival::mean [dict get $found $corner]]
-      lappend offsets [format "%s %+.1f ps" $corner [expr {1000.0 * ([dict get $found $corner $pin] - $mean)}]]
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner] || ![dict exists $means $corner]} {
+      fail "clock $name: reference [get_full_name $pin] has no arrival at $corner"
     }
-    puts "stage views_$mode: clock $name reference [get_full_name $pin], from the mean arrival [join $offsets {, }]"
+    set mean [dict get $means $corner]
+    puts [format "stage views_%s_%s: clock %s reference %s, mean register arrival %.4f ns, reference %+.2f ps from it" \
+            $mode $corner $name [get_full_name $pin] [expr {1e9 * $mean}] [expr {1e12 * ([dict get $rising $name $corner] - $mean)}]]
   }
 
   # The derates hold early and late paths apart, which the sign-off times on chip variation with the
   # common clock path's pessimism removed; write_sdc leaves the analysis type out
-  set output [open $views/${top}_$mode.sdc a]
+  set output [open $sdc a]
   puts $output "set_operating_conditions -analysis_type on_chip_variation"
   close $output
   exit

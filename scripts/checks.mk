@@ -213,10 +213,10 @@ VIEWS_MODEL_TOLERANCE ?= 0.050
 export VIEWS_MODEL_TOLERANCE
 
 views-check-model-%: THREADS = $(CHECK_THREADS)
-views-check-model-%: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_LEF) $(VIEWS_MODEL_SDC) \
+views-check-model-%: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_LEF) $(call VIEWS_MODEL_SDC,%) \
                      $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef
 	@mkdir -p $(VIEWS_CHECK_DIR)/$*
-	$(READ_VIEWS) budgets $< $(VIEWS_LEF) $(LIMITS) $(CONFIG) $(VIEWS_MODEL_SDC) $(VIEWS_CHECK_DIR)/$* \
+	$(READ_VIEWS) budgets $< $(VIEWS_LEF) $(LIMITS) $(CONFIG) $(call VIEWS_MODEL_SDC,$*) $(VIEWS_CHECK_DIR)/$* \
 	  | tee $(VIEWS_CHECK_DIR)/budgets_$*.log
 	VIEWS_CHECK_STEP=flat VIEW_CORNER=$* VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)/$* \
 	  $(VIEWS_TIMER) > $(VIEWS_CHECK_DIR)/flat_$*.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/flat_$*.log; exit 1; }
@@ -227,9 +227,9 @@ views-check-model-%: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_LEF) $(VIEWS_MODEL
 	@if grep -E '$(TIMER_MESSAGES)' $(VIEWS_CHECK_DIR)/model_$*.log; then echo "views check: the timer warned"; exit 1; fi
 	@grep -E "^(model|views check)" $(VIEWS_CHECK_DIR)/model_$*.log
 
-# The final netlist with one corner's parasitics and one mode's constraints, whose worst setup and hold
-# must lie within 10 ps of the last whole sign-off run's; timed in OpenSTA, as the sign-off times it
-# (TIMER_RUN in tools/tools.mk)
+# The final netlist with one corner's parasitics and one mode's constraints of that corner, whose worst
+# setup and hold must lie within 10 ps of the last whole sign-off run's; timed in OpenSTA, as the
+# sign-off times it (TIMER_RUN in tools/tools.mk)
 SIGNOFF_REPORT          ?= $(SIGNOFF_RUN_DIR)/report.json
 VIEWS_NETLIST_TOLERANCE ?= 0.010
 
@@ -250,7 +250,7 @@ views-check-netlist-%: $(VIEW_FILES)
 VIEWS_BAD = $(VIEWS_CHECK_DIR)/bad
 
 views-check-test: THREADS = $(CHECK_THREADS)
-views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_MODEL_SDC) \
+views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(call VIEWS_MODEL_SDC,slow) \
                   $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef
 	@mkdir -p $(VIEWS_BAD)
 	sed -f tests/cases/lef_pin_moved.sed $(VIEWS_LEF) > $(VIEWS_BAD)/$(DESIGN_TOP).lef
@@ -272,7 +272,7 @@ views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)
 	@grep -q "^views check: FAIL (2 problems in the abstract)" $(VIEWS_BAD)/gds_pin_moved.log
 
 	$(READ_VIEWS) budgets $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_LEF) $(VIEWS_BAD)/limits.toml $(CONFIG) \
-	  $(VIEWS_MODEL_SDC) $(VIEWS_BAD) > $(VIEWS_BAD)/budgets.log
+	  $(call VIEWS_MODEL_SDC,slow) $(VIEWS_BAD) > $(VIEWS_BAD)/budgets.log
 	VIEWS_CHECK_STEP=flat VIEW_CORNER=slow VIEWS_CHECK_DIR=$(VIEWS_BAD) $(VIEWS_TIMER) > $(VIEWS_BAD)/flat.log 2>&1
 	@! VIEWS_CHECK_STEP=model VIEW_CORNER=slow VIEWS_CHECK_DIR=$(VIEWS_BAD) $(VIEWS_TIMER) > $(VIEWS_BAD)/model_tight.log 2>&1
 	@grep -q "^views check: port out_valid misses its budget at slow: setup -" $(VIEWS_BAD)/model_tight.log
@@ -282,7 +282,7 @@ views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)
 	sed -f tests/cases/model_time_unit_short.sed $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib > $(VIEWS_BAD)/views/$(DESIGN_TOP)_slow.lib
 	@! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_BAD)/views/$(DESIGN_TOP)_slow.lib || { echo "views-check-test: the time unit did not change"; exit 1; }
 	$(READ_VIEWS) budgets $(VIEWS_BAD)/views/$(DESIGN_TOP)_slow.lib $(VIEWS_LEF) $(LIMITS) $(CONFIG) \
-	  $(VIEWS_MODEL_SDC) $(VIEWS_BAD)/optimistic > $(VIEWS_BAD)/optimistic/budgets.log
+	  $(call VIEWS_MODEL_SDC,slow) $(VIEWS_BAD)/optimistic > $(VIEWS_BAD)/optimistic/budgets.log
 	cp $(VIEWS_BAD)/flat.tcl $(VIEWS_BAD)/optimistic/
 	@! VIEWS_CHECK_STEP=model VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_BAD)/views VIEWS_CHECK_DIR=$(VIEWS_BAD)/optimistic \
 	  $(VIEWS_TIMER) > $(VIEWS_BAD)/model_optimistic.log 2>&1
@@ -291,7 +291,7 @@ views-check-test: $(FINAL_DEF) $(VIEWS_LEF) $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_BAD)/views
 	sed -f tests/cases/spef_capacitance_high.sed $(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef > $(VIEWS_BAD)/views/$(DESIGN_TOP)_slow.spef
 	@! cmp -s $(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef $(VIEWS_BAD)/views/$(DESIGN_TOP)_slow.spef || { echo "views-check-test: the scale did not change"; exit 1; }
-	ln -sf $(abspath $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc) $(VIEWS_BAD)/views/
+	ln -sf $(abspath $(VIEWS_DIR)/$(DESIGN_TOP).v $(call VIEWS_MODEL_SDC,slow)) $(VIEWS_BAD)/views/
 	@! SIGNOFF_SLACK="$$(python3 scripts/signoff_slack.py $(SIGNOFF_REPORT) func slow)" VIEWS_CHECK_STEP=netlist VIEW_MODE=func \
 	  VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_BAD)/views VIEWS_CHECK_DIR=$(VIEWS_BAD) VIEWS_NETLIST_TOLERANCE=$(VIEWS_NETLIST_TOLERANCE) \
 	  $(NETLIST_TIMER) > $(VIEWS_BAD)/netlist_capacitance.log 2>&1

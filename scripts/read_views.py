@@ -534,7 +534,7 @@ def main():
     budgets.add_argument("lef")
     budgets.add_argument("limits")
     budgets.add_argument("config")
-    budgets.add_argument("sdc", help="constraints view of the model's mode, for its case analysis")
+    budgets.add_argument("sdc", help="constraints view of the model's mode at the model's corner, for its case analysis")
     budgets.add_argument("out")
 
     args = parser.parse_args()

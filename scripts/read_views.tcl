@@ -38,7 +38,7 @@ if {$step eq "flat"} {
   set work $::env(VIEWS_CHECK_DIR)
   source $work/budgets.tcl
   read_flat $corner
-  read_sdc $views/${top}_$budget_mode.sdc
+  read_sdc $views/${top}_${budget_mode}_$corner.sdc
   set output [open $work/flat.tcl w]
   set count 0
   foreach entry $budget_ports {
@@ -269,7 +269,7 @@ if {$step eq "netlist"} {
     fail "spef $corner: $driving drivers of nets without parasitics"
   }
 
-  read_sdc $views/${top}_$mode.sdc
+  read_sdc $views/${top}_${mode}_$corner.sdc
   if {![check_setup -unconstrained_endpoints]} {
     check_setup -verbose -unconstrained_endpoints
     fail "unconstrained endpoints in mode $mode at $corner"
