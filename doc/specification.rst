@@ -937,9 +937,14 @@ run is selected by its plusarg, and the runs are listed below.
                   their clearing.
    ``windows``    Windows ended by a pixel reset and by ``pix_sof``, lens writes during a frame, and the
                   bottom right and top left maps over whole frames. Window 0 is sampled with the last
-                  four cores of every row 3 to 4 px low, on the first line of the next row.
-   ``span``       The held span at its limit and one row beyond it, which sets ``span_error`` alone.
-                  Then the first 200 rows of the quarter map (``cu`` and ``cv`` 65,535, ``k0``
+                  four cores of every row 3 to 4 px low, on the first line of the next row. Frame 0
+                  sets no ``span_error``, because its span starts at the lattice rows of its first row.
+   ``span``       The held span at its limit and one row beyond it, where the span starts at lattice
+                  row 19 and no flag is set. A map that folds back towards the grid center (``cu`` and
+                  ``cv`` 32,640, ``k0`` 6,000,000, ``k1`` -8,388,608, ``k2`` 0) reads lattice rows 0 to
+                  34 in each of its first 8 rows, so the samples beyond the span take the border color
+                  and ``span_error`` alone is set. A write of 1 clears it while ``out_ready`` is held
+                  low. Then the first 200 rows of the quarter map (``cu`` and ``cv`` 65,535, ``k0``
                   4,194,304, one output pixel a sensor pixel) over a window sampled with the calibration
                   of window 0 of ``windows``. The sampler waits at line 199 until the span moves, and
                   then writes the end of lattice row 23 and the start of row 24 while the locator fills
@@ -952,8 +957,10 @@ run is selected by its plusarg, and the runs are listed below.
                   high before each. ``bist_start`` written four times during the self-test, which must
                   end once, on time, with every macro passing. The next window.
    ``assertion``  Each reset, and all three together, asserted at random instants between clock edges,
-                  with the ports checked 10 ps later against Dewarper Interface, section 6. A read held
-                  over a core reset, and the window after it.
+                  with the ports checked 10 ps later against Dewarper Interface, section 6. A read
+                  acknowledged and held over a core reset is not performed again. ``reg_ack`` stays
+                  low for 20 ``clk_reg`` cycles after the reset with ``reg_req`` still high, and the
+                  next read, one cycle after ``reg_req`` falls, is served. The window after it.
    =============  ======================================================================================
 
 The bench of the design description holds at most twelve runs, so five more runs of the same testbench

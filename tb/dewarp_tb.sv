@@ -70,8 +70,9 @@ module dewarp_tb;
   localparam int LENS_QUARTER      = 8;
   localparam int LENS_ZOOM         = 9;
   localparam int LENS_OUTSIDE      = 10;
+  localparam int LENS_FOLD_BACK    = 11;
 
-  localparam int LENS_TERMS [11][5] = '{
+  localparam int LENS_TERMS [12][5] = '{
     '{32640, 32640, 1572864, -188744, 15729},
     '{32640, 13304,  524288,       0,     0},
     '{32640, 14840,  524288,       0,     0},
@@ -82,7 +83,8 @@ module dewarp_tb;
     '{32640, 32640, 1638400, -699051, 699050},
     '{65535, 65535, 4194304,       0,     0},
     '{31339, 34551,  566793,  -37629,     0},
-    '{65535, 65535,       0,       0,     0}
+    '{65535, 65535,       0,       0,     0},
+    '{32640, 32640, 6000000, -8388608,     0}
   };
 
   // expected row CRC tables
@@ -99,7 +101,8 @@ module dewarp_tb;
   localparam int TABLE_TOP_LEFT_INVERSE   = 10;
   localparam int TABLE_ZOOM_COLOR         = 11;
   localparam int TABLE_COLOR_ONLY         = 12;
-  localparam int TABLES                   = 13;
+  localparam int TABLE_FOLD_BACK_COLOR    = 13;
+  localparam int TABLES                   = 14;
 
   // The bench runs from the project root.
   localparam string CASES = "tests/cases/";
@@ -117,7 +120,8 @@ module dewarp_tb;
     {CASES, "reference_color_crc.hex"},
     {CASES, "bench_top_left_inverse_crc.hex"},
     {CASES, "zoom_color_crc.hex"},
-    "every pixel in the border color, computed by the testbench"
+    "every pixel in the border color, computed by the testbench",
+    {CASES, "bench_fold_back_color_crc.hex"}
   };
 
   localparam string REFERENCE_CALIBRATION = {CASES, "reference_calibration.hex"};
@@ -1468,10 +1472,8 @@ module dewarp_tb;
     wait_rows(0, OUTPUT_SIZE, "frame 0 of a window ended by the pixel reset");
     check_register(ADDRESS_FRAME_COUNT, 32'd1, 32'hFFFF_FFFF, "frame count after frame 0");
 
-    // Row 0 of the bottom right map needs lattice rows beyond the span held at
-    // a frame start, and nothing else in frame 0 does.
-    check_register(ADDRESS_STATUS, 32'h1 << STATUS_SPAN_ERROR, STATUS_STICKY, "STATUS after frame 0");
-    reg_write(ADDRESS_STATUS, 32'h1 << STATUS_SPAN_ERROR);
+    // The span starts at the lattice rows of row 0, so frame 0 sets no flag.
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "STATUS after frame 0");
 
     wait_rows(1, 400, "frame 1 before the second lens write");
     set_lens(LENS_TOP);
@@ -1659,7 +1661,7 @@ module dewarp_tb;
   endtask
 
   // ==========================================================================
-  // Run: held span at its limit and one row beyond
+  // Run: held span at its limit, one row beyond it and folded back
   // ==========================================================================
 
   task automatic run_span();
@@ -1667,6 +1669,7 @@ module dewarp_tb;
     int          frame;
     load_table(TABLE_LIMIT);
     load_table(TABLE_BEYOND_COLOR);
+    load_table(TABLE_FOLD_BACK_COLOR);
     load_table(TABLE_QUARTER);
     load_table(TABLE_TOP_LEFT_INVERSE);
     load_calibration_file(BENCH_CALIBRATION);
@@ -1679,7 +1682,8 @@ module dewarp_tb;
     wait_rows(0, FIRST_ROWS, "span at the limit");
     check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "span at the limit");
 
-    // the samples that the span rule drops take the border color
+    // The span starts at lattice row 19, where row 0 of the map one row beyond
+    // the limit reads, so no sample is dropped.
     stop_feed();
     pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
     set_lens(LENS_BEYOND);
@@ -1688,12 +1692,31 @@ module dewarp_tb;
     reg_write(ADDRESS_CONTROL, CONTROL_RUN);
     queue_window(WINDOW_LINES);
     wait_rows(frames_started, FIRST_ROWS, "span one row beyond");
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "span one row beyond");
+
+    // Each row of the fold-back map reaches from lattice row 0 to row 34, so
+    // the samples that the span rule drops take the border color.
+    stop_feed();
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+    set_lens(LENS_FOLD_BACK);
+    reg_write(ADDRESS_BORDER, COLOR_SPAN);
+    frame = frames_started;
+    expect_frame(frame, TABLE_FOLD_BACK_COLOR, FIRST_ROWS);
+    reg_write(ADDRESS_CONTROL, CONTROL_RUN);
+    queue_window(WINDOW_LINES);
+    wait_rows(frame, FIRST_ROWS, "fold-back map");
     read_status(status);
     if (!status[STATUS_SPAN_ERROR] || (status & ~(32'h1 << STATUS_SPAN_ERROR) & STATUS_STICKY) != 0) begin
-      fail($sformatf("span one row beyond: STATUS %08x, expected span_error alone", status));
+      fail($sformatf("fold-back map: STATUS %08x, expected span_error alone", status));
     end
+
+    // Every later row sets the flag again, so the output is stalled first
+    // until the fills in flight have ended.
+    ready_mode = READY_LOW;
+    #20000;
     reg_write(ADDRESS_STATUS, 32'h1 << STATUS_SPAN_ERROR);
     check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "span_error cleared");
+    ready_mode = READY_HIGH;
 
     // The first rows of the top left map lie wholly off the grid, where the
     // warp gives the color itself. They take the windows run's color
@@ -1949,6 +1972,9 @@ module dewarp_tb;
   endtask
 
   task automatic run_assertion();
+    localparam int HELD_CYCLES = 20;
+    bit seen;
+    int acknowledged;
     load_table(TABLE_TOP);
     load_calibration_file(BENCH_CALIBRATION);
     power_up();
@@ -1980,20 +2006,42 @@ module dewarp_tb;
     end
     check_register(ADDRESS_CONTROL, CONTROL_RUN, 32'hFFFF_FFFF, "CONTROL kept by the pixel and register resets");
 
-    // A core reset with a read acknowledged and held: the read is performed
-    // again after the reset, and the next window is sampled as the model says.
+    // A core reset with a read acknowledged and held: the read is not
+    // performed again, so reg_ack stays low while reg_req is held, and the next
+    // window is sampled as the model says. A read whose reg_ack the master has
+    // not yet sampled, which other random instants can give, is served after
+    // the reset.
     hold_read(ADDRESS_ID, "read before a core reset");
     wait_busy_ports("ports high before a core reset");
     random_core_instant();
+    seen = master_ack;
     assert_resets(1'b1, 1'b0, 1'b0, "core reset");
     waiting_for = "held read after the core reset";
-    for (int waited = 0; waited < 2000 && !reg_ack; waited++) begin
-      @(negedge clk_reg);
+    if (seen) begin
+      acknowledged = 0;
+      repeat (HELD_CYCLES) begin
+        @(negedge clk_reg);
+        if (reg_ack) begin
+          acknowledged++;
+        end
+      end
+      if (acknowledged > 0) begin
+        fail($sformatf("read held over a core reset: reg_ack high for %0d of %0d cycles after the reset",
+                       acknowledged, HELD_CYCLES));
+      end
+    end else begin
+      for (int waited = 0; waited < 2000 && !reg_ack; waited++) begin
+        @(negedge clk_reg);
+      end
+      if (!reg_ack || reg_rdata !== ID_VALUE) begin
+        fail($sformatf("read unseen over a core reset: reg_ack %0b, read %08x", reg_ack, reg_rdata));
+      end
     end
-    if (!reg_ack || reg_rdata !== ID_VALUE) begin
-      fail($sformatf("read held over a core reset: reg_ack %0b, read %08x", reg_ack, reg_rdata));
-    end
+
+    // reg_req low for a whole cycle, so the port sees the next read as new
     end_read("read held over a core reset");
+    @(negedge clk_reg);
+    port_free_time = $realtime;
     check_reset_values("after a core reset at a random instant", 64);
     load_calibration(0, 7);
     restart_window(LENS_TOP, CONTROL_RUN, TABLE_TOP, FIRST_ROWS, -1, "window after a core reset at a random instant");

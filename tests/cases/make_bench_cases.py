@@ -30,6 +30,7 @@ LENS_BOTTOM_RIGHT = (61440, 59392, 524288, 0, 0)
 LENS_TOP_LEFT     = ( 4096,  4096, 524288, 0, 0)
 LENS_LIMIT        = (32640, 29688, 524288, 0, 0)
 LENS_BEYOND       = (32640, 31736, 524288, 0, 0)
+LENS_FOLD_BACK    = (32640, 32640, 6000000, -8388608, 0)
 LENS_VIRUS        = (32640, 32640, 1638400, -699051, 699050)
 LENS_QUARTER      = (65535, 65535, 4194304, 0, 0)
 
@@ -499,6 +500,8 @@ def border_cases(bench, low, gain, fold):
                        walk_values=True, border_color=COLOR_FOLD)
     beyond = model_crc("bench_beyond_color_crc.hex", os.path.join(CASES_DIR, "bench_calibration.hex"), LENS_BEYOND,
                        border_color=COLOR_SPAN)
+    fold_back = model_crc("bench_fold_back_color_crc.hex", os.path.join(CASES_DIR, "bench_calibration.hex"),
+                          LENS_FOLD_BACK, border_color=COLOR_SPAN)
 
     # Reference map: the surround takes the color, and a pixel that no absent core reaches keeps its value.
     plain = frame(reference, model.REFERENCE_LENS, walk_values=False)
@@ -558,11 +561,21 @@ def border_cases(bench, low, gain, fold):
     require(all(a != b for a, b in zip(folded[1:FIRST_ROWS], frame(fold, LENS_FOLD).row_crcs()[1:FIRST_ROWS])),
             "fold color: color visible in rows 1 to %d" % (FIRST_ROWS - 1))
     first_rows_independent(fold, LENS_FOLD, 8, COLOR_FOLD)
-    color_row = model.zlib.crc32(np.full(model.OUTPUT_SIZE, COLOR_SPAN, dtype="<u4").tobytes())
     plain_beyond = frame(bench, LENS_BEYOND, walk_values=False).row_crcs()
-    require(beyond[0] == color_row and beyond[1:FIRST_ROWS] == plain_beyond[1:FIRST_ROWS],
-            "beyond color: row 0 in the color from the span rule, rows 1 to %d unchanged" % (FIRST_ROWS - 1))
+    require(beyond[:FIRST_ROWS] == plain_beyond[:FIRST_ROWS], "beyond color: first rows unchanged by the color")
     first_rows_independent(bench, LENS_BEYOND, 32, COLOR_SPAN)
+
+    # The fold-back map's first rows read lattice rows 0 to 34, so the samples above the span take the color.
+    fold_back_frame = frame(bench, LENS_FOLD_BACK, walk_values=False, border_color=COLOR_SPAN)
+    require(fold_back_frame.row_crcs() == fold_back, "fold back color: rows from the command line")
+    require(fold_back_frame.span.span_error_rows[:FIRST_ROWS] == list(range(FIRST_ROWS)) and
+            all(row >= FIRST_ROWS for row, _, _ in fold_back_frame.span.below_base),
+            "fold back color: span error in rows 0 to %d, none of which needs a row below the span"
+            % (FIRST_ROWS - 1))
+    plain_fold_back = frame(bench, LENS_FOLD_BACK, walk_values=False).row_crcs()
+    require(all(a != b for a, b in zip(fold_back[:FIRST_ROWS], plain_fold_back[:FIRST_ROWS])),
+            "fold back color: color visible in every first row")
+    first_rows_independent(bench, LENS_FOLD_BACK, 32, COLOR_SPAN)
 
     # The span run's core reset must clear the color before the quarter map, whose rows show it.
     quarter = frame(low, LENS_QUARTER, walk_values=False)
@@ -586,6 +599,7 @@ def border_cases(bench, low, gain, fold):
             ("windows, top left map", edge, LENS_TOP_LEFT, 50, False, COLOR_WINDOWS, model.OUTPUT_SIZE),
             ("fold", fold, LENS_FOLD, 64, True, COLOR_FOLD, FIRST_ROWS),
             ("span, beyond map", bench, LENS_BEYOND, 64, False, COLOR_SPAN, FIRST_ROWS),
+            ("span, fold-back map", bench, LENS_FOLD_BACK, 64, False, COLOR_SPAN, FIRST_ROWS),
             ("span, top left map", bench, LENS_TOP_LEFT, 64, False, COLOR_FRAME, FIRST_ROWS),
             ("span, quarter map", low, LENS_QUARTER, 64, False, 0, QUARTER_ROWS)]
     levels, by_run = site_bits(runs)
@@ -647,10 +661,8 @@ def main():
     quarter = model_crc("bench_quarter_crc.hex", low_path, LENS_QUARTER)
 
     print("checks")
-    for name, crcs in (("top", top), ("limit", limit), ("fold", folded)):
+    for name, crcs in (("top", top), ("limit", limit), ("beyond", beyond), ("fold", folded)):
         require(len(nonblack_rows(crcs[:FIRST_ROWS])) == FIRST_ROWS, "%s: first rows carry image" % name)
-    require(len(nonblack_rows(beyond[1:FIRST_ROWS])) == FIRST_ROWS - 1, "beyond: rows 1+ carry image")
-    require(nonblack_rows(beyond[:1]) == [], "beyond: row 0 black from the span rule")
     first_rows_independent(bench, LENS_TOP, 8)
     first_rows_independent(gain_calibration(bench), LENS_TOP, 8)
     require(all(a != b for a, b in zip(top[:FIRST_ROWS], top_gain[:FIRST_ROWS])),
@@ -677,8 +689,7 @@ def main():
     require(all(top_left[row] != bench_top_left[row] for row in nonblack_rows(top_left)),
             "gains of window 1 visible in every image row of frame 1")
     require(nonblack_rows(top_left[-1:]) == [0], "top left map carries image in its last row")
-    require(whole.span.span_error_rows == [0] and whole.span.below_base == [],
-            "bottom right map: span error in row 0 alone")
+    require(whole.span.span_error_rows == [] and whole.span.below_base == [], "bottom right map: no span error")
     require(frame(bench, LENS_TOP_LEFT, walk_values=False).span.span_error_rows == [], "top left map: no span error")
 
     # Both maps together pass every grid edge and the hull on every side.
@@ -699,7 +710,7 @@ def main():
     limit_frame = frame(bench, LENS_LIMIT, walk_values=False)
     beyond_frame = frame(bench, LENS_BEYOND, walk_values=False)
     require(limit_frame.span.span_error_rows == [], "limit: no span error in the frame")
-    require(beyond_frame.span.span_error_rows[:1] == [0], "beyond: span error in row 0")
+    require(beyond_frame.span.span_error_rows == [], "beyond: no span error in the frame")
 
     # The fold lies two strips below the hull, so no walk of tile row 3 leaves
     # through the top or bottom hull edge. Walks around the fold run into the
