@@ -1694,10 +1694,13 @@ module dewarp_tb;
     wait_rows(frames_started, FIRST_ROWS, "span one row beyond");
     check_register(ADDRESS_STATUS, 32'h0, STATUS_STICKY, "span one row beyond");
 
-    // Each row of the fold-back map reaches from lattice row 0 to row 34, so
-    // the samples that the span rule drops take the border color.
+    // Each of the first rows of the fold-back map reads lattice rows 0 to 34,
+    // so the samples that the span rule drops take the border color. Its walks
+    // cross calibration rows 32 and up, which are loaded first, so that no
+    // memory content left from power-up can end a walk at the step limit.
     stop_feed();
     pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+    load_calibration(32, 63);
     set_lens(LENS_FOLD_BACK);
     reg_write(ADDRESS_BORDER, COLOR_SPAN);
     frame = frames_started;
