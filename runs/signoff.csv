@@ -2,20 +2,20 @@ name,figure,value
 dewarp,bench_frame_cycles,2.45046e+06
 dewarp,bench_virus_end_ns,968488
 dewarp,bench_virus_start_ns,918488
-dewarp,cell_area_um2,1.07558e+06
+dewarp,cell_area_um2,1.07438e+06
 dewarp,core_area_um2,4.8543e+06
 dewarp,die_area_um2,5.05006e+06
 dewarp,excepted_endpoints,968
 dewarp,exceptions,18
-dewarp,hold_slack_ns,0.116475
-dewarp,instance_power_mw,61.709
+dewarp,hold_slack_ns,0.106579
+dewarp,instance_power_mw,61.4249
 dewarp,max_delays_ns,8.333
 dewarp,period_ns,8.333
-dewarp,power_mw,122.669
-dewarp,setup_slack_ns,0.449423
-dewarp,synth_cells,52113
-dewarp,timed_endpoints,81550
-dewarp,wire_length_um,5.48433e+06
+dewarp,power_mw,122.385
+dewarp,setup_slack_ns,0.396274
+dewarp,synth_cells,51899
+dewarp,timed_endpoints,81598
+dewarp,wire_length_um,5.44282e+06
 dewarp_surround,bench_frame_cycles,2.45046e+06
 dewarp_surround,bench_virus_end_ns,968488
 dewarp_surround,bench_virus_start_ns,918488
