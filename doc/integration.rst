@@ -494,10 +494,9 @@ SDC written at all three corners (release 1.2.1), every mode and corner lies wit
 sign-off run of release 1.1's layout on the release 1.2 checkout (run V7).
 
 With an SDC for each mode and corner, release 4.0's final netlist with its hand-off SPEF and SDC, timed
-in OpenSTA, reads the worst setup and hold of the sign-off run S45 to the picosecond in all 12 modes and
-corners; with one SDC for each mode it had read the fast corner's hold at +0.093 ns and setup at
-+2.958 ns, against the sign-off's +0.116 ns and +2.946 ns. The three models meet every budget and lie
-9 to 10 ps below the flat figures, as before.
+in OpenSTA, reads the worst setup and hold of the sign-off run S47 to the picosecond in all 12 modes and
+corners (run V10): +0.396 ns of setup at the slow corner and +0.107 ns of hold at the fast corner in
+``func`` and ``mbist``. The three models meet every budget and lie 9 to 10 ps below the flat figures.
 
 11. Release 1.2
 ===============
@@ -609,12 +608,13 @@ drop 0.542 %), and the hand-off views carry release 3.0's timing. The twelve sup
 ===============
 
 Release 4.0 is a new mask set with release 3.0's function: the ports, pins, memories, modes, clocks,
-register map and frame time are release 3.0's, every output port behaves as in release 3.0 in every
-cycle, and ``ID`` reads 0x4457_0004. The standard-cell area is about 13 % smaller, and the die shrinks to
-2,682.72 x 1,882.44 um (release 3.0: 2,705.76 x 1,950.48 um). The pins keep their sides and layers at
-positions that follow the new die, and the twelve supply taps follow the tap rule on it (Dewarper
-Specification, section 18.3). The memories are clocked before their pin registers; the block's port
-timing and hand-off views are those of the release, which is still in progress.
+register map and frame time are release 3.0's, and ``ID`` reads 0x4457_0004. Every output port behaves as
+in release 3.0 in every cycle but in the five repaired cases of Dewarper Specification, section 18.7. The
+standard-cell area is about 13 % smaller, and the die shrinks to 2,682.72 x 1,882.44 um (release 3.0:
+2,705.76 x 1,950.48 um). The pins keep their sides and layers at positions that follow the new die, and
+the twelve supply taps follow the tap rule on it (Dewarper Specification, section 18.3). The memories are
+clocked before their pin registers, and the hand-off views carry release 4.0's timing.
+
 Release 4.0's hand-off has an SDC for each mode and corner (``dewarp_func_fast.sdc`` and so on, section
-10.1) in place of one for each mode: a chip reads each corner's SDC with that corner's SPEF and Liberty.
+10.1) in place of one for each mode. A chip reads each corner's SDC with that corner's SPEF and Liberty.
 

@@ -124,7 +124,7 @@ report was replaced by the next run).
    S33    ``make signoff``, clean ``fbedaf4``      whole sign-off  +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    S34    release bars, release 2.0 on S33         release         +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
    S35    release bars, release 2.1 on S33         release         +0.47   0      +0.16   0         0    1.27        ``18_release_2_1.rst``
-   A1     3.0 analysis on S33's layout         power, activity -       -      -       -         -    -           ``19_release_3_0.rst``
+   A1     3.0 analysis on S33's layout             activity        -       -      -       -         -    -           ``19_release_3_0.rst``
    A2     S33 with measured memory additions       power, IR       -       -      -       -         -    -           ``19_release_3_0.rst``
    R0     2.1's RTL, release 3.0's flow            detailed route  +0.34   0      +0.12   0         0    -           ``19_release_3_0.rst``
    K1     171 clock gates ``003c21d``              sign-off part   +0.50   0      +0.09   0         0    -           ``19_release_3_0.rst``
@@ -163,6 +163,15 @@ report was replaced by the next run).
    L11    buffer at the clk_pix port               final stage     +0.45   0      +0.09   0         0    1.08        ``20_release_4_0.rst``
    S44    L11, ``--record``, ``4f141de``           whole sign-off  +0.45   0      +0.12   0         0    1.08        ``20_release_4_0.rst``
    S45    ``make signoff``, clean ``a54a8ed``      whole sign-off  +0.45   0      +0.12   0         0    1.08        ``20_release_4_0.rst``
+   Z3     unseen acknowledge, before and after     bench run       -       -      -       -         -    -           ``20_release_4_0.rst``
+   B4     bench runs of the repairs, ``e46af4e``   bench           -       -      -       -         -    -           ``20_release_4_0.rst``
+   J2     lockstep, new bench runs                 lockstep        -       -      -       -         -    -           ``20_release_4_0.rst``
+   V9     views per corner on L11                  views check     +0.45   0      +0.12   -         -    -           ``20_release_4_0.rst``
+   L12    served flag set at a rising edge         final stage     +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
+   L13    kept clock gate repaired                 final stage     +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
+   S46    L13, ``e46af4e``, stopped                whole sign-off  +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
+   S47    L13, ``--record``, ``8ea001f``           whole sign-off  +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
+   S48    ``make signoff``, clean ``8ea001f``      whole sign-off  +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 O1, T1 and D1 ran each layout change alone on release 3.0's netlist before it was merged, and their slacks
@@ -191,8 +200,8 @@ route's overflow check in a scratch copy, as a probe of the islands' reach, and 
 2. Pictures
 ===========
 
-``layout_4_0.png`` is release 4.0's routed layout (run L11, whole sign-off S44) with a red cross at each
-spare island, and ``ir_4_0_VDD.png`` and ``ir_4_0_VSS.png`` its drop maps on the power workload of S44 (``make
+``layout_4_0.png`` is release 4.0's routed layout (run L13, whole sign-off S47) with a red cross at each
+spare island, and ``ir_4_0_VDD.png`` and ``ir_4_0_VSS.png`` its drop maps on the power workload of S47 (``make
 ir-maps``). ``layout_4_0_first_pass.png`` is release 4.0's first routed layout (run L1, whole sign-off S40) with a red
 cross at each spare island. ``layout_3_0.png`` is the routed layout of release 3.0 (run K5, signed off in S37) with a red cross at each
 spare island, and ``ir_3_0_VDD.png`` and ``ir_3_0_VSS.png`` its drop maps on the power workload of S37 with
