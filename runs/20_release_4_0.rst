@@ -75,14 +75,14 @@ tightest hold check of every endpoint is at the fast corner. The table sums them
 
 .. table:: Hold cells by the endpoint that they pad (run A4)
 
-   ====================  =====  ==========  =====  =========  ===========================
-   Kind                  Cells  Area (um2)  Share  Endpoints  Skew at the endpoint (ns)
-   ====================  =====  ==========  =====  =========  ===========================
-   Memory inputs         4,385  58,549      78.1 % 1,600      -0.094 to 0.113, mean 0.047
-   Scan links            1,681  12,790      17.1 % 1,067      0.048 to 0.257, mean 0.131
-   Ports                 321    2,785       3.7 %  152        0.133 to 0.152, mean 0.138
-   Register to register  119    873         1.2 %  105        0.046 to 0.240, mean 0.130
-   ====================  =====  ==========  =====  =========  ===========================
+   ====================  =====  ==========  ======  =========  ===========================
+   Kind                  Cells  Area (um2)  Share   Endpoints  Skew at the endpoint (ns)
+   ====================  =====  ==========  ======  =========  ===========================
+   Memory inputs         4,385  58,549      78.1 %  1,600      -0.094 to 0.113, mean 0.047
+   Scan links            1,681  12,790      17.1 %  1,067      0.048 to 0.257, mean 0.131
+   Ports                 321    2,785       3.7 %   152        0.133 to 0.152, mean 0.138
+   Register to register  119    873         1.2 %   105        0.046 to 0.240, mean 0.130
+   ====================  =====  ==========  ======  =========  ===========================
 
 At the memories the cells pad the data pins (1,794 cells), the write masks (1,555), the BIST pins (485),
 the addresses (483) and the enables (68). Under the constraints alone these inputs keep at least 0.197 ns
@@ -504,3 +504,182 @@ coverage, mutants and gatesim open, and the views check, which failed on one of 
 the views' netlist, SPEF and SDC at the fast corner, hold came out 0.023 ns below the sign-off's and setup
 0.012 ns above it (tolerance 0.010 ns). The abstract, the corner models and the slow and typical netlist
 timing pass. The cause was not traced, and the item stands in ``signoff/pending``.
+
+7. The served-request flag, the bench runs of the repairs and the third layout (runs Z3, B4, J2, V9, L12, L13, S46 to S48)
+==========================================================================================================================
+
+7.1 A request whose acknowledge the master has not seen
+-------------------------------------------------------
+
+The register port's served-request flag was set by the condition that raises ``reg_ack``, at the same
+``clk_reg`` edge, so it marked a request as served one cycle before the master samples ``reg_ack``. A core
+reset asserted within that cycle drops ``reg_ack`` at once, the master keeps ``reg_req`` and the bus, and
+the flag then held the request off for ever. The flag is now set at a rising edge at which ``reg_ack`` is
+high (``37f7f8c``). The new run ``unseen_acknowledge`` asserts ``rst_core_n`` 1, 5, 10, 15 and 18 ns after
+the edge at which ``reg_ack`` rises, for a write of ``LENS_CU`` and a read of ``ID``. Run Z3 ran it with
+the new testbench on the RTL before and after the change:
+
+::
+
+   before  ERROR write of LENS_CU, core reset 1 ns after reg_ack: no reg_ack after the core reset
+           (10 of 10 cases)
+   after   unseen_acknowledge    0 s  PASS
+
+The master of run ``acknowledge`` now samples ``reg_ack`` at the rising edge of ``clk_reg``, as the port
+timing allows, and its cases pass unchanged. Sampled at the falling edge, as before, its master took the
+acknowledge half a cycle before the flag was set and saw its next request performed. ``make unit-ctl``
+passes (205 checks).
+
+7.2 Bench runs that checked removed behaviour (runs B4 and J2)
+---------------------------------------------------------------
+
+The lock now holds ``bench_beyond_color_crc.hex`` and ``bench_bottom_right_color_crc.hex`` under the
+repaired span rule (row 0 027a665b and 461ee31c). Runs span, windows and assertion changed only where they
+asserted the removed behaviour (``2c7d4b9``):
+
+.. table:: Changed runs and cases
+
+   =============================  ==========================================================================
+   Item                           Change
+   =============================  ==========================================================================
+   run span                       the one-row-beyond map sets no sticky flag; a fold-back map (``cu``, ``cv``
+                                  32,640, ``k0`` 6,000,000, ``k1`` -8,388,608, ``k2`` 0) sets span_error
+                                  alone, its rows 0 to 7 compared, and the clear of span_error moves to it
+   run windows                    no sticky flag after frame 0 of the bottom-right map
+   run assertion                  ``reg_ack`` stays low for 20 cycles with the acknowledged read held over
+                                  the core reset; ``reg_req`` then falls for a cycle before the next read
+   ``make_bench_cases.py``        checks of row 0 follow the repaired rule; the fold-back case joins the
+                                  color cases
+   generated cases                ``bench_beyond_crc.hex`` row 0 027a665b, ``bench_bottom_right_crc.hex``
+                                  row 0 fd05513f, new ``bench_fold_back_color_crc.hex``; every other
+                                  generated file unchanged
+   =============================  ==========================================================================
+
+In the reference model the fold-back map's rows 0 to 7 each read lattice rows 0 to 34 from a span based at
+row 0, with 492 to 596 pixels in the border color, and 795 rows of the frame have a span error. Run B4
+(``signoff run --only bench`` on ``41685f5``) passed 17 of 17 items in 226 s of runs, and ``make
+bench-extra`` its five runs. The first whole sign-off on the new runs (S46, below) failed gatesim on run
+span: from random starts both netlists read ``STATUS 0x0c0a`` on the fold-back map, step_error beside
+span_error. The run had loaded calibration rows 0 to 31, and the map's walks cross rows 32 and up, whose
+power-up content ended a walk at the step limit. The RTL run starts its memories at zero. The RTL testbench
+with every variable random at power-up (Verilator ``+verilator+rand+reset+2``, seeds 1 and 2) failed in the
+same way, and passes once the run loads rows 32 to 63 before the map (``1490929``). A third seed of that
+probe stopped in the run's first case, on the random start of every variable of the testbench as well,
+where the sign-off's netlist runs pass; it was not traced further.
+
+Run J2 (``make lockstep`` on the new runs) found the three runs' first differences from release 3.0 exactly
+where ``tests/cases/lockstep_repaired.txt`` puts them (assertion 580,110.128 ns, windows 1,295,881.496 ns,
+span 2,662,910.146 ns), and no mismatch in the other nine runs.
+
+7.3 Hand-off constraints by corner (run V9)
+-------------------------------------------
+
+In S45 the views check timed hold at the fast corner 0.023 ns below the sign-off, from ``pix_data[15]``
+to the sensor ring's data register, and setup 0.012 ns above it. Each port budget counts from the register
+nearest its clock's mean register arrival. The sign-off reads the constraints afresh at each corner and
+picks that corner's register, while each mode's hand-off SDC had been written once with all three corners
+loaded and named one register for every corner. On L11 no register lay near the mean at all three:
+``u_pix_reset_sync.first_stage`` lies 17.2 ps before the mean at the fast corner, where the sign-off names a
+register 7.5 ps after it. With only that reference swapped for the sign-off's, the fast netlist read hold
++0.116 ns, equal to the sign-off. With several corners loaded, the layout tool also gave the fast corner's
+clocks slow-corner delays.
+
+Each mode's SDC is now written once for each corner (``dewarp_MODE_CORNER.sdc``), in a session with that
+corner and its hand-off SPEF alone. A session of the place-and-route tool is not enough: its search for the
+nearest register reads its own arrival reports and named ``u_sensor_ring.g_bank[0].u_bank.write_a_q`` at
+the fast corner, 20 ps from the sign-off's register. The SDC step runs in OpenROAD, whose search names all
+24 of the sign-off's reference registers (4 modes at 3 corners). Run V9 rebuilt the views of L11 from S45's
+routed database and passed ``make views-check``: all twelve netlist pairs equal the sign-off's worst setup
+and hold to the picosecond, and the three models lie 9 to 10 ps below the flat figures. ``make
+views-check-test`` still fails on each of its bad cases.
+
+7.4 Layouts L12 and L13
+-----------------------
+
+The RTL of ``37f7f8c`` went through the flow on the frozen outline (``make flow THREADS=8``). L12 routed
+with no overflow and no router marker, but the routed repair left one kept endpoint below 1.05 ns, the
+enable of value ring bank 3's write clock gate at 0.798 ns (release 3.0: 3.611 ns):
+
+::
+
+   u_mbist.bist_enable[2]/Q  0.615   three hold buffers  0.573   _1334_ inv_1  0.663
+   _1335_ inv_1 (0.211 pF, slew 1.13 ns)  1.280   a21oi_1  1.377   nand3b_1  1.094   inv_1  0.795
+   GATE of u_value_ring.g_bank[3].u_bank.u_write_gate   slack 0.798 ns
+
+The repair stage gives a kept register's clock pin the bound as setup uncertainty, so that the setup repair
+lifts it, but left clock gates out. Set on a gate's clock pin, the uncertainty reaches the registers behind
+the gate as well (in a scratch session, 1.0 ns more moved the gate's slack by 1.0 ns and its 30 registers'
+worst from 2.849 to 1.849 ns). A kept gate now takes it only while below its bound (``d4b9343``), which
+repairs its registers to the bound too. L13 reran the flow from the repair stage:
+
+.. table:: Layouts of the third pass
+
+   ============================  ===============  ===============  ===============
+   Figure                        L11              L12              L13
+   ============================  ===============  ===============  ===============
+   Outline count (um2)           952,344          950,883          950,883
+   Global route usage, overflow  18.7 %, 0        18.5 %, 0        18.5 %, 0
+   Router markers                0                0                0
+   Routed setup, slow (ns)       +0.448           +0.397           +0.396
+   Routed hold, fast (ns)        +0.094           +0.108           +0.108
+   Kept endpoints, worst (ns)    1.124            0.798            1.148
+   Spare islands, share          91, 2.09 %       94, 2.15 %       94, 2.15 %
+   Crossing count, west / east   426 / 195        419 / 200        419 / 200
+   ============================  ===============  ===============  ===============
+
+The routed slacks are the flow's own. Layout L13 is commit ``d4b9343``'s flow on ``37f7f8c``'s RTL, and later
+commits change neither. On L13, ``make checks clock-report``, ``make check-kept-slack`` (829 of 875 present,
+worst 1.148 ns) and ``make check-spares-final`` (farthest row site 194.6 um) pass.
+
+7.5 Sign-off (runs S46, S47 and S48) and the views (run V10)
+-------------------------------------------------------------
+
+With the bench runs passing, ``signoff/pending`` was emptied of every row. Run S46 (whole sign-off of L13
+on ``41685f5``) failed gatesim on run span (section 7.2) and was stopped after its decks had passed. Run S47
+(``--record`` on ``1490929``) is the first sign-off of release 4.0 with nothing open:
+
+::
+
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed     (lines 98.9 %, branches 98.1 %)
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed     (all 86.7 %, control 75.0 %)
+   PASS  slack        84 of 84 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  faults       5 of 5 items passed
+   SIGNOFF PASS dewarp: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The mutant draw holds the nine survivors of release 3.0's draw, now numbered 6, 14, 16, 26, 94, 98, 102,
+105 and 107 (``tests/mutants`` keeps release 3.0's numbers 93, 101, 104 and 106 for the last four in its
+file names), and ``make survivor-mutants`` catches each by a unit bench check. ``make views-check`` on
+S47's report (run V10) passed: the abstract, the three models (9 to 10 ps below the flat figures) and all
+twelve netlist pairs, each equal to the sign-off's worst setup and hold to the picosecond.
+
+.. table:: Figures of L11 and of L13
+
+   ================================  ===============  ===============
+   Figure                            L11 (S44)        L13 (S47)
+   ================================  ===============  ===============
+   Setup, slow corner (ns)           +0.449           +0.396
+   Hold, fast corner (ns)            +0.116           +0.107
+   Static drop, ``VDD``              0.529 %          0.550 % (6.60 mV)
+   Static drop, ``VSS``              0.521 %          0.519 %
+   Power, power workload (mW)        122.67           122.38
+   Instances' own power (mW)         61.71            61.42
+   Cell area with spares (um2)       1,075,584        1,074,381
+   Placed cells                      65,300           65,485
+   Synthesized cells                 52,113           51,899
+   Wire length (mm)                  5.48             5.44
+   Clock skew figure (ns)            0.815            0.599
+   Coverage, lines and branches      not measured     98.9 %, 98.1 %
+   Mutants, all and control          not measured     86.7 %, 75.0 %
+   ================================  ===============  ===============
+
+Run S48 is ``make signoff THREADS=8`` on a fresh clone with an empty ``build/``. It cloned the tree of
+``1490929`` under its earlier id ``8ea001f``, before a commit message was reworded. It rebuilt L13's final
+DEF and netlist byte for byte, passed the views, the project's checks, the clock report, the lockstep
+comparison (12 runs, as J2) and the survivor mutants (9 of 9), and read 71.31 mW for the reference frame's
+window at the typical corner (L11: 71.61 mW). Its whole sign-off run ended SIGNOFF PASS with 31 checks,
+the record 19 of 19 against S44's row, and its views check passed on every item. ``make signoff`` exited 0
+in 105 min, beside other runs.

@@ -164,14 +164,14 @@ report was replaced by the next run).
    S44    L11, ``--record``, ``4f141de``           whole sign-off  +0.45   0      +0.12   0         0    1.08        ``20_release_4_0.rst``
    S45    ``make signoff``, clean ``a54a8ed``      whole sign-off  +0.45   0      +0.12   0         0    1.08        ``20_release_4_0.rst``
    Z3     unseen acknowledge, before and after     bench run       -       -      -       -         -    -           ``20_release_4_0.rst``
-   B4     bench runs of the repairs, ``e46af4e``   bench           -       -      -       -         -    -           ``20_release_4_0.rst``
+   B4     bench runs of the repairs, ``41685f5``   bench           -       -      -       -         -    -           ``20_release_4_0.rst``
    J2     lockstep, new bench runs                 lockstep        -       -      -       -         -    -           ``20_release_4_0.rst``
    V9     views per corner on L11                  views check     +0.45   0      +0.12   -         -    -           ``20_release_4_0.rst``
    L12    served flag set at a rising edge         final stage     +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
    L13    kept clock gate repaired                 final stage     +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
-   S46    L13, ``e46af4e``, stopped                whole sign-off  +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
-   S47    L13, ``--record``, ``8ea001f``           whole sign-off  +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
-   S48    ``make signoff``, clean ``8ea001f``      whole sign-off  +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
+   S46    L13, ``41685f5``, stopped                whole sign-off  +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
+   S47    L13, ``--record``, ``1490929``           whole sign-off  +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
+   S48    ``make signoff``, clean ``1490929``      whole sign-off  +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 O1, T1 and D1 ran each layout change alone on release 3.0's netlist before it was merged, and their slacks

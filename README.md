@@ -5,9 +5,9 @@ block in IHP SG13G2. It takes the 512 x 512 RGB window of the demosaic stage on 
 clock, samples each of up to 4,096 fiber cores at its calibrated center, interpolates the core values
 onto a 256 x 256 grid by a walk over the core lattice's triangles, corrects the lens distortion with an
 even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scaler at 120 MHz. It holds
-16 SRAM macros and 52,113 standard cells as synthesized (release 4.0; 52,812 in release 3.0).
+16 SRAM macros and 51,899 standard cells as synthesized (release 4.0; 52,812 in release 3.0).
 
-![Routed layout of release 4.0, 2.68 x 1.88 mm, a red cross at each of its 91 spare islands](runs/layout_4_0.png)
+![Routed layout of release 4.0, 2.68 x 1.88 mm, a red cross at each of its 94 spare islands](runs/layout_4_0.png)
 
 ## Status
 
@@ -17,52 +17,51 @@ Release 4.0 recovers standard-cell area on a new mask set, shrinks the outline t
 gives for the smaller netlist, and repairs five faults of release 3.0's RTL on legal input (Dewarper
 Specification, section 18; Design Review, section 6, cases Q1 to Q10; run records in
 `runs/20_release_4_0.rst`). `ID` reads 0x4457_0004. Every port behaves as in release 3.0 in every cycle
-but in the five repaired cases (specification, section 18.7), and the lockstep comparison with release
-3.0's RTL shows exactly that. The documents state the ports' behaviour in the cases that they used to
-leave open (Dewarper Interface, sections 2 to 6).
+but in the repaired cases (specification, section 18.7), and the lockstep comparison with release 3.0's
+RTL shows exactly that. The documents state the ports' behaviour in the cases that they used to leave open
+(Dewarper Interface, sections 2 to 6). A register request is held over a core reset and performed after
+it unless the master could sample its `reg_ack` high before the reset (Interface, section 6).
 
-**Not signed off.** The layout of commit `a54a8ed` (run L11) ends **SIGNOFF OPEN** in the whole sign-off run
-S44 and in `make signoff` from a clean checkout (run S45, which rebuilt L11's final DEF and netlist byte for
-byte and ran its recipe to the end once the frame power's scripts were mended at `af138cb`): 27 checks pass
-in S45 (26 in S44, which recorded the figures), drop and record included, and four stay open in
-`signoff/pending`. Three of the testbench's twelve runs (span, windows, assertion) check the behaviour that
-two repairs remove: a span error on row 0 of two maps whose expected rows lie in locked cases, and a read
-acknowledged before a core reset that is performed again. They fail on the repaired RTL and stay as they
-were, and gatesim, coverage and mutants, which repeat them, give no coverage figure and draw no mutant. The
-reference model under the repaired rule gives the RTL's rows exactly. The four runs added for the repairs
-pass (`make bench-extra`), and failed on the RTL before the repairs.
+**SIGNOFF PASS.** The layout of commit `1490929` (run L13) ends **SIGNOFF PASS** in the whole sign-off run
+S47 (30 checks, `--record`), with nothing in `signoff/pending`, and the project's checks and the views check
+pass on it. Run S48, `make signoff THREADS=8` on a fresh clone with an empty `build/`, rebuilt L13's final DEF
+and netlist byte for byte, passed the project's checks, the lockstep comparison, the survivor mutants and the
+frame power, ended **SIGNOFF PASS** (31 checks, record 19 of 19) and passed the views check: `make signoff`
+exited 0 in 105 min, beside other runs.
 
 | Figure | Required | Release 4.0 | Source |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 pass; bench, gatesim, coverage and mutants open on the three runs above | S44 on L11; S45 |
-| Setup, hold, every mode and corner | >= 0, aim +0.250 and +0.050 ns | +0.449 ns (`func`, `mbist` at slow), +0.116 ns (`func` at fast) | S44 slack |
-| Static drop, power workload | goal of the limits | 0.529 % (6.34 mV) on `VDD`, 0.521 % on `VSS`, at 122.67 mW, on the twelve taps of the new die | S44 ir, goals |
-| Instances' own power | <= release 3.0's 64.25 mW | 61.71 mW | S44 power |
-| Die | goal 5,051,000 um2 | 2,682.72 x 1,882.44 um, 5,050,059 um2 | S44 size |
-| Standard-cell area | >= 10 % below release 3.0 | 1,075,584 um2 with the 91 spare islands (65,300 cells), -12.9 % against 1,235,058 | S44 placement |
-| Synthesized area, outline count | >= 8 % below 1,050,574 um2 | 952,344 um2, -9.35 % | floorplan stage of L11 |
-| Reference frame time, tile-hit path | <= 2,500,000 and <= 20 cycles | 2,450,463 and 15 cycles, as before the repairs | S44 bench; `make unit-back_end` |
-| Ports against release 3.0 | every cycle up to a repaired case | 9 runs with no mismatch, 3 from their repaired case on, to the nanosecond | `make lockstep`, run J1 |
-| Repair runs | fail before, pass after | zoom, acknowledge, late_window, bist_lines: all four failed on `f98bc01`'s RTL, pass now | `make bench-extra` |
-| Routing | no overflow, clean | global route 18.7 %, no overflow; 0 router markers; DRC and LVS pass | L11; S44 |
-| Kept endpoints | >= 1.05 ns | 829 of 875 present, worst 1.124 ns | `make check-kept-slack` on L11 |
-| Spare islands | every row site within 200 um, <= 2.5 % | 91 islands, 2.09 %, farthest row site 194.6 um | `make check-spares-final` on L11 |
-| Reference frame, instances' own power | release 3.0: 74.03 mW | 71.61 mW at the typical corner (an estimate on typical Liberty) | `make frame-power` in S45 |
-| Project checks | pass | scan flush, four-state on RTL and netlist, self-test against stuck cells, crossing count, idle macro power, trunk, chains, clock report, survivor mutants (9 of 9), lockstep; views check 9 of 10 (fast-corner netlist timing 0.023 ns off) | `make checks views clock-report` on L11; S45 |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks; frozen, rebuilt and levels not applicable, record written | S47; S48 |
+| Setup, hold, every mode and corner | >= 0, aim +0.250 and +0.050 ns | +0.396 ns (`func`, `mbist` at slow), +0.107 ns (`func`, `mbist` at fast) | S47 slack |
+| Static drop, power workload | goal of the limits | 0.550 % (6.60 mV) on `VDD`, 0.519 % on `VSS`, at 122.38 mW, on the twelve taps of the die | S47 ir, goals |
+| Instances' own power | <= release 3.0's 64.25 mW | 61.42 mW | S47 power |
+| Die | goal 5,051,000 um2 | 2,682.72 x 1,882.44 um, 5,050,059 um2 | S47 size |
+| Standard-cell area | >= 10 % below release 3.0 | 1,074,381 um2 with the 94 spare islands (65,485 cells), -13.0 % against 1,235,058 | S47 placement |
+| Synthesized area, outline count | >= 8 % below 1,050,574 um2 | 950,883 um2, -9.49 % | floorplan stage of L13 |
+| Reference frame time, tile-hit path | <= 2,500,000 and <= 20 cycles | 2,450,463 and 15 cycles | S47 bench; `make unit-back_end` |
+| Coverage | 90 % of lines and branches | 98.9 % of lines, 98.1 % of branches | S47 coverage |
+| Mutants | 85 % of 30, 70 % of 20 in control | 86.7 % (26 of 30), 75.0 % (15 of 20); each of the 9 survivors caught by a unit bench check | S47 mutants; `make survivor-mutants` |
+| Netlist runs | every run from three random starts and all ones | 24 of 24 items, both netlists | S47 gatesim |
+| Ports against release 3.0 | every cycle up to a repaired case | 9 runs with no mismatch, 3 from their repaired case on, to the nanosecond | `make lockstep`, runs J2 and S48 |
+| Repair runs | fail before, pass after | zoom, acknowledge, late_window, bist_lines failed on `f98bc01`'s RTL, unseen_acknowledge on `01f0541`'s; all five pass | `make bench-extra`; run Z3 |
+| Routing | no overflow, clean | global route 18.5 %, no overflow; 0 router markers; DRC and LVS pass | L13; S47 |
+| Kept endpoints | >= 1.05 ns | 829 of 875 present, worst 1.148 ns | `make check-kept-slack` on L13 |
+| Spare islands | every row site within 200 um, <= 2.5 % | 94 islands, 2.15 %, farthest row site 194.6 um | `make check-spares-final` on L13 |
+| Reference frame, instances' own power | release 3.0: 74.03 mW | 71.31 mW at the typical corner (an estimate on typical Liberty) | `make frame-power` in S48 |
+| Hand-off views | views check passes | abstract, three models and all 12 netlist pairs pass; the netlist pairs equal the sign-off's worst setup and hold to the picosecond | `make views-check` on S47 (V10); S48 |
+| Project checks | pass | scan flush, four-state on RTL and netlist, self-test against stuck cells, crossing count, idle macro power, trunk, chains, clock report, survivor mutants (9 of 9), lockstep | `make checks clock-report` on L13; S48 |
 
-Open in release 4.0: the three bench runs and the checks that repeat them (above); coverage and the mutant
-score of the repaired RTL are not measured. The views check fails on one item: the hand-off views time hold
-at the fast corner 0.023 ns below the sign-off (tolerance 0.010 ns, run S45); its cause was not traced, and
-it stands in `signoff/pending`. The register proofs of the area recovery (`make register-proofs`) hold at
-the RTL freeze `acb557f` and run there; the repaired units differ from release 3.0's since. After a pixel or
-register reset, the write pointer and the ring's clear reach the core through separate synchronizers that
-assert in a known order (specification, section 9.3). A frame that reads no tile scans every row before its pass and takes twice its
-output time. The locator, warp and sampler have more endpoints below 1.05 ns than in release 3.0 (none of
-them kept endpoints), and the sign-off's clock skew figure reads 0.815 ns against 0.383 ns, since the
+Open in release 4.0: the release bars (`signoff run --release`) RELEASE_SENTENCE The register proofs of the
+area recovery (`make register-proofs`) hold at the RTL freeze `acb557f` and run there; the repaired units
+differ from release 3.0's since. A frame that reads no tile scans every row before its pass and takes twice
+its output time. The locator, warp and sampler have more endpoints below 1.05 ns than in release 3.0 (none
+of them kept endpoints). The sign-off's clock skew figure reads 0.599 ns (release 3.0: 0.383 ns), since the
 memories are clocked before their registers; the clocks check passes. CI (`.ci/run`, empty HOME, fresh clone
-of `16fa639`) passed in 21 min 30 s beside run S45, over its aim of 20 minutes. Runs S42 and S44, `make
-signoff` (S45) and the figures above come from commit `a54a8ed`; later commits change documents and the
-frame power's scripts only.
+of `d4474a8`, before the last change to run span) passed in 35 min 26 s beside run S47, over its aim of 20
+minutes. The mutant check, which runs once the bench passes, took 24 min of it. The hand-off SDC is written per mode and corner (Integration
+Notes, section 10). Runs S47 and S48 and the figures above come from commit `1490929`; later commits
+change documents and the record only. The layout needs no ECO, and no earlier ECO script or patch is in
+the build.
 
 #### Release 4.0, first part
 
@@ -589,8 +588,8 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 | `make check-spares-final`, `make check-trunk-final` | the final layout against the spares' reach (every row site), share, wholeness and outputs, and its clock trees against the memories' 60 um pin strips (no trunk cell in one); `make check-spares-final-test` shows the first failing as `check-spares-test` does, and `make check-trunk-test` the second with a trunk buffer moved into a strip |
 | `make equivalence` | the placed netlist proved equal to the RTL at every output and macro pin, and every register's next state proved against the word-level netlist of synthesis; `EQUIV_NETLIST=build/flow/6_final.v` proves the final netlist, and `make equivalence-test` shows both jobs failing on a faulty product register |
 | `make flow` | the whole layout to `build/flow/6_final.gds`; the global route stage fails on any overflow, and `make global-route-check-test` shows that check failing on run S6's last route |
-| `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
-| `make views-check` | reads each view back: the LEF and GDS against the final DEF, each corner's Liberty against the port budgets and against the flat analysis at every port (within 50 ps, never above), the netlist with every corner's SPEF and every mode's SDC, timed in OpenSTA, against the last sign-off run's worst setup and hold (within 10 ps); needs that run's folder |
+| `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode and corner in `build/views/` |
+| `make views-check` | reads each view back: the LEF and GDS against the final DEF, each corner's Liberty against the port budgets and against the flat analysis at every port (within 50 ps, never above), the netlist with every corner's SPEF and the SDC of that mode and corner, timed in OpenSTA, against the last sign-off run's worst setup and hold (within 10 ps); needs that run's folder |
 | `make checks` | the project's own checks: scan flush through all eight chains, four-state run on the RTL and on the final netlist, self-test against stuck cells on the RTL and on the final netlist, band crossing count, idle macro power, trunk cells off the pin strips; `make checks-test` shows each of them and the views check failing on a bad input |
 | `make fourstate-netlist` | the four-state run on a netlist (`FOURSTATE_NETLIST`, by default `build/flow/6_final.v`) with the kit's cell and memory models: every control output and each flop of the control registers in `tests/fourstate/control_registers.txt` known in reset before the first clock edge and after each reset; `make fourstate-netlist-test` shows it failing on a copy with three resets tied inactive |
 | `make metal5-use` | the Metal5 that global routing takes over each memory tier and edge strip |
