@@ -505,7 +505,7 @@ the views' netlist, SPEF and SDC at the fast corner, hold came out 0.023 ns belo
 0.012 ns above it (tolerance 0.010 ns). The abstract, the corner models and the slow and typical netlist
 timing pass. The cause was not traced, and the item stands in ``signoff/pending``.
 
-7. The served-request flag, the bench runs of the repairs and the third layout (runs Z3, B4, J2, V9, L12, L13, S46 to S48)
+7. The served-request flag, the bench runs of the repairs and the third layout (runs Z3, B4, J2, V9, L12, L13, S46 to S49)
 ==========================================================================================================================
 
 7.1 A request whose acknowledge the master has not seen
@@ -631,8 +631,8 @@ The routed slacks are the flow's own. Layout L13 is commit ``d4b9343``'s flow on
 commits change neither. On L13, ``make checks clock-report``, ``make check-kept-slack`` (829 of 875 present,
 worst 1.148 ns) and ``make check-spares-final`` (farthest row site 194.6 um) pass.
 
-7.5 Sign-off (runs S46, S47 and S48) and the views (run V10)
--------------------------------------------------------------
+7.5 Sign-off (runs S46 to S49) and the views (run V10)
+------------------------------------------------------
 
 With the bench runs passing, ``signoff/pending`` was emptied of every row. Run S46 (whole sign-off of L13
 on ``41685f5``) failed gatesim on run span (section 7.2) and was stopped after its decks had passed. Run S47
@@ -682,4 +682,7 @@ DEF and netlist byte for byte, passed the views, the project's checks, the clock
 comparison (12 runs, as J2) and the survivor mutants (9 of 9), and read 71.31 mW for the reference frame's
 window at the typical corner (L11: 71.61 mW). Its whole sign-off run ended SIGNOFF PASS with 31 checks,
 the record 19 of 19 against S44's row, and its views check passed on every item. ``make signoff`` exited 0
-in 105 min, beside other runs.
+in 105 min, beside other runs. Run S49, ``signoff run signoff/dewarp.toml --release`` on L13 at ``4b83b57``
+(the code of ``1490929``), ended SIGNOFF PASS with 31 checks, the record 19 of 19 against S47's row, and
+the seven faults planted and caught. CI (``.ci/run`` with an empty HOME on a fresh clone of ``4b83b57``)
+passed in 34 min 13 s beside S49, 21.5 min of it in the mutant check.

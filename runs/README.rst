@@ -172,6 +172,7 @@ report was replaced by the next run).
    S46    L13, ``41685f5``, stopped                whole sign-off  +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
    S47    L13, ``--record``, ``1490929``           whole sign-off  +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
    S48    ``make signoff``, clean ``1490929``      whole sign-off  +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
+   S49    release bars on L13, ``4b83b57``         release         +0.40   0      +0.11   0         0    1.07        ``20_release_4_0.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  ===  ==========  ===================================
 
 O1, T1 and D1 ran each layout change alone on release 3.0's netlist before it was merged, and their slacks

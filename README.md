@@ -27,11 +27,13 @@ S47 (30 checks, `--record`), with nothing in `signoff/pending`, and the project'
 pass on it. Run S48, `make signoff THREADS=8` on a fresh clone with an empty `build/`, rebuilt L13's final DEF
 and netlist byte for byte, passed the project's checks, the lockstep comparison, the survivor mutants and the
 frame power, ended **SIGNOFF PASS** (31 checks, record 19 of 19) and passed the views check: `make signoff`
-exited 0 in 105 min, beside other runs.
+exited 0 in 105 min, beside other runs. Run S49, `signoff run signoff/dewarp.toml --release` on L13, ended
+**SIGNOFF PASS** (31 checks, record 19 of 19 against S47's row) with all seven faults planted and caught.
 
 | Figure | Required | Release 4.0 | Source |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks; frozen, rebuilt and levels not applicable, record written | S47; S48 |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks, record written (31 with the record in S48 and S49); frozen, rebuilt and levels not applicable | S47; S48 |
+| Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, faults 7 of 7 | S49 |
 | Setup, hold, every mode and corner | >= 0, aim +0.250 and +0.050 ns | +0.396 ns (`func`, `mbist` at slow), +0.107 ns (`func`, `mbist` at fast) | S47 slack |
 | Static drop, power workload | goal of the limits | 0.550 % (6.60 mV) on `VDD`, 0.519 % on `VSS`, at 122.38 mW, on the twelve taps of the die | S47 ir, goals |
 | Instances' own power | <= release 3.0's 64.25 mW | 61.42 mW | S47 power |
@@ -51,15 +53,15 @@ exited 0 in 105 min, beside other runs.
 | Hand-off views | views check passes | abstract, three models and all 12 netlist pairs pass; the netlist pairs equal the sign-off's worst setup and hold to the picosecond | `make views-check` on S47 (V10); S48 |
 | Project checks | pass | scan flush, four-state on RTL and netlist, self-test against stuck cells, crossing count, idle macro power, trunk, chains, clock report, survivor mutants (9 of 9), lockstep | `make checks clock-report` on L13; S48 |
 
-Open in release 4.0: the release bars (`signoff run --release`) RELEASE_SENTENCE The register proofs of the
+Open in release 4.0: the register proofs of the
 area recovery (`make register-proofs`) hold at the RTL freeze `acb557f` and run there; the repaired units
 differ from release 3.0's since. A frame that reads no tile scans every row before its pass and takes twice
 its output time. The locator, warp and sampler have more endpoints below 1.05 ns than in release 3.0 (none
 of them kept endpoints). The sign-off's clock skew figure reads 0.599 ns (release 3.0: 0.383 ns), since the
 memories are clocked before their registers; the clocks check passes. CI (`.ci/run`, empty HOME, fresh clone
-of `d4474a8`, before the last change to run span) passed in 35 min 26 s beside run S47, over its aim of 20
-minutes. The mutant check, which runs once the bench passes, took 24 min of it. The hand-off SDC is written per mode and corner (Integration
-Notes, section 10). Runs S47 and S48 and the figures above come from commit `1490929`; later commits
+of `4b83b57`, whose code is that of `1490929`) passed in 34 min 13 s beside the release run S49, over its aim
+of 20 minutes. The mutant check, which runs once the bench passes, took 22 min of it. The hand-off SDC is written per mode and corner (Integration
+Notes, section 10). Runs S47 to S49 and the figures above come from commit `1490929`; later commits
 change documents and the record only. The layout needs no ECO, and no earlier ECO script or patch is in
 the build.
 
