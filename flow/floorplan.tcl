@@ -40,10 +40,11 @@ foreach tier $tier_order {
       fail "no macro for bank $bank of $unit"
     }
     set master [$macro($unit,$bank) getMaster]
-    set tier_width($tier) [expr {$tier_width($tier) + [$master getWidth] / double($dbu)}]
+    set tier_width($tier) [expr {$tier_width($tier) + [$master getWidth] / double($dbu) + $macro_spacing}]
     set tier_height($tier) [expr {max($tier_height($tier), [$master getHeight] / double($dbu))}]
     set tier_low($tier) [expr {min($tier_low($tier), [$master getHeight] / double($dbu))}]
   }
+  set tier_width($tier) [expr {$tier_width($tier) - $macro_spacing}]
 }
 if {[array size macro] != 16} {
   fail "expected 16 macros, found [array size macro]"
@@ -198,7 +199,7 @@ foreach tier $tier_order {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $tier_orient($tier) -exact
     $inst setPlacementStatus FIRM
     set_macro_halo -macro_name [$inst getName] -halo [list $macro_halo $macro_halo]
-    set x [expr {$x + $width}]
+    set x [expr {$x + $width + $macro_spacing}]
   }
 }
 
@@ -226,6 +227,11 @@ foreach inst $macros {
     set obox [$other getBBox]
     if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
       fail "macros $name and [$other getName] overlap"
+    }
+    set spacing [expr {round($macro_spacing * $dbu)}]
+    if {[$box xMin] < [$obox xMax] + $spacing && [$obox xMin] < [$box xMax] + $spacing
+        && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      fail "macros $name and [$other getName] stand less than $macro_spacing um apart"
     }
   }
 }

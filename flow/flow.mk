@@ -527,11 +527,13 @@ check-trunk-test: $(FINAL_DEF)
 	@grep "^FAIL" $(FLOW_DIR)/check_trunk_test.log
 	@echo "check-trunk-test: the root buffer in a pin strip fails as expected"
 
-# The kept bad layout has one fault of each kind; the check must fail on it and name all four
+# The kept bad layout has one fault of each kind, and its memories abut; the check must fail on it and
+# name all five
 check-floorplan-test:
 	@mkdir -p $(FLOW_DIR)
 	@! $(CHECK_FLOORPLAN) tests/cases/floorplan_bad.def flow/settings.tcl $(CHECK_LEFS) > $(FLOW_DIR)/check_floorplan_test.log
 	@grep -q "u_calib_store.u_bank_2.u_macro in n_inner turns its pins south" $(FLOW_DIR)/check_floorplan_test.log
+	@grep -q "u_sensor_ring.u_bank_1.u_macro and u_tile_cache.u_bank_0.u_macro stand 0.00 um apart in s_inner, 2.0 asked" $(FLOW_DIR)/check_floorplan_test.log
 	@grep -q "keepout_buffer lies in the keep-out" $(FLOW_DIR)/check_floorplan_test.log
 	@grep -q "pin pix_valid on the east side" $(FLOW_DIR)/check_floorplan_test.log
 	@grep -q "scan chain 3 ends on u_core_reset_sync.first_stage" $(FLOW_DIR)/check_floorplan_test.log

@@ -30,6 +30,29 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
 }
 
+# The gaps between memories side by side are blocked on Metal1 to Metal4 as the memories are, since a
+# slot of four tracks beside the pins overflows
+set memories [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set spacing [expr {round($macro_spacing * [$block getDbUnitsPerMicron])}]
+set slots 0
+foreach west $memories {
+  set box [$west getBBox]
+  foreach east $memories {
+    set beside [$east getBBox]
+    set gap [expr {[$beside xMin] - [$box xMax]}]
+    set bottom [expr {max([$box yMin], [$beside yMin])}]
+    set top [expr {min([$box yMax], [$beside yMax])}]
+    if {$gap <= 0 || $gap > $spacing || $top <= $bottom} {
+      continue
+    }
+    foreach layer {Metal1 Metal2 Metal3 Metal4} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMax] $bottom [$beside xMin] $top
+    }
+    incr slots
+  }
+}
+puts "memory gaps blocked: $slots"
+
 # ----------------------------------------------------------------------
 # Global routes
 # ----------------------------------------------------------------------

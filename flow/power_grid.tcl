@@ -95,24 +95,15 @@ set widened 0
 foreach inst $macros {
   set box  [$inst getBBox]
   lassign $macro_grid_halo halo_west halo_south halo_east halo_north
-  set east_neighbour 0
-  foreach neighbour $macros {
-    set beside [$neighbour getBBox]
-    if {[$beside xMin] == [$box xMax] && [$beside yMax] > [$box yMin] && [$beside yMin] < [$box yMax]} {
-      set east_neighbour 1
-    }
-  }
   set extra [halo_past_strap [expr {[$box xMin] / double($dbu)}] west]
   if {$extra > 0} {
     set halo_west [expr {$halo_west + $extra}]
     incr widened
   }
-  if {!$east_neighbour} {
-    set extra [halo_past_strap [expr {[$box xMax] / double($dbu)}] east]
-    if {$extra > 0} {
-      set halo_east [expr {$halo_east + $extra}]
-      incr widened
-    }
+  set extra [halo_past_strap [expr {[$box xMax] / double($dbu)}] east]
+  if {$extra > 0} {
+    set halo_east [expr {$halo_east + $extra}]
+    incr widened
   }
   set grid "macro_grid_[$inst getId]"
   define_pdn_grid -name $grid -voltage_domains CORE -macro \

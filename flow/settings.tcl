@@ -45,6 +45,11 @@ set outer_tier_inset          40.0
 set s_outer_align             east
 set macro_halo                10.0
 
+# Memories side by side in a tier stand apart. Abutted, the kit's main rules fail at the seam between
+# their edge cells (Metal1 spacing between two single-port memories, Metal3 width and spacing between a
+# dual-port and a single-port one), and at 0.5 um NWell spacing fails; from 1 um on both rule sets pass
+set macro_spacing             2.0
+
 # Gap east of the inner tiers for the wires between the bands. The crossing count of run S4 put 159 nets
 # there, 42 % of the Metal2 and Metal4 tracks of 90 um and 48 % of 80 um
 set crossing_gap_min          80.0
@@ -95,8 +100,9 @@ set supply_tap_offset         15.0
 set macro_strap_width         2.0
 set macro_strap_pitch         20.16
 
-# The memories of a tier abut, so their grids end at the memories' east and west edges, but where a
-# seam between two memories lies under a TopMetal1 strap (power_grid.tcl)
+# The memories' grids end at their east and west edges, but reach 0.5 um past a TopMetal1 strap that
+# lies over an edge (power_grid.tcl). Where the grids on both sides of a gap claim one strap, the grid
+# stage runs neither under it.
 set macro_grid_halo           {0.0 10.0 0.0 10.0}
 set macro_seam_clearance      0.5
 

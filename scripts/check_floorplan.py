@@ -534,6 +534,11 @@ def main():
         lefts = [boxes[name][0] for name in members]
         if lefts != sorted(lefts):
             failures.append("%s is not in the order west to east" % tier)
+        for west, east in zip(members, members[1:]):
+            spacing = round(boxes[east][0] - boxes[west][2], 3) + 0.0
+            if spacing < float(settings["macro_spacing"]) - 1e-3:
+                failures.append("%s and %s stand %.2f um apart in %s, %s asked" % (
+                    west, east, spacing, tier, settings["macro_spacing"]))
         tiers[tier] = members
 
     def tier_box(tier):
