@@ -19,10 +19,10 @@ MACRO_LIBS_typ = $(filter-out $(CELL_LIB_typ),$(LIBS_typ))
 
 .PHONY: checks checks-test
 checks: scan-flush fourstate fourstate-netlist bist-fault bist-fault-final crossing-count macro-power check-trunk-final \
-        check-scan-final
+        check-scan-final seam-drc
 checks-test: scan-flush-test fourstate-test fourstate-netlist-test bist-fault-test bist-fault-final-test crossing-count-test macro-power-test \
              clock-report-test views-check-test equivalence-test ir-maps-test check-trunk-test check-spares-final-test \
-             check-scan-test
+             check-scan-test seam-drc-test
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
@@ -378,3 +378,29 @@ clock-density:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/clock_density.py $(FINAL_DEF) $(SIGNOFF_RUN_DIR)/power/instances.tsv $(CELL_LEF) $(MACRO_LEFS) \
 	  | tee $(CHECKS_DIR)/clock_density.log
+
+# ----------------------------------------------------------------------
+# Kit rules between neighbouring memories
+# ----------------------------------------------------------------------
+
+# The sign-off's drc takes each of the kit's memories as a black box, so one memory's shapes are never
+# checked against its neighbour's; this runs the kit's main and extra decks over every gap between two
+# memories of the routed layout
+SEAM_DRC = $(PYTHON_EXE) scripts/seam_drc.py
+
+.PHONY: seam-drc seam-drc-test
+seam-drc: $(FINAL_DEF) $(FLOW_DIR)/6_final.gds
+	$(SEAM_DRC) $(FINAL_DEF) $(FLOW_DIR)/6_final.gds $(CHECKS_DIR)/seam_drc $(MACRO_LEFS)
+
+# Abutted memories: a dual-port beside a single-port one breaks Metal3 width and spacing, two
+# single-port ones Metal1 spacing; a memory 4 um above another passes
+seam-drc-test:
+	@mkdir -p $(CHECKS_DIR)/seam_drc_test
+	$(SEAM_DRC) --compose tests/cases/seam_abutted.def $(CHECKS_DIR)/seam_drc_test/abutted.gds $(CHECKS_DIR)/seam_drc_test $(MACRO_LEFS)
+	@! $(SEAM_DRC) tests/cases/seam_abutted.def $(CHECKS_DIR)/seam_drc_test/abutted.gds $(CHECKS_DIR)/seam_drc_test $(MACRO_LEFS) \
+	  > $(CHECKS_DIR)/seam_drc_test.log 2>&1 || { cat $(CHECKS_DIR)/seam_drc_test.log; exit 1; }
+	@grep -q "^FAIL sensor_ring_bank_1 | tile_cache_bank_0, gap 0.00 um, .*: M3.a [0-9]*, M3.b [0-9]*" $(CHECKS_DIR)/seam_drc_test.log
+	@grep -q "^FAIL tile_cache_bank_2 | tile_cache_bank_3, gap 0.00 um, .*: M1.b [0-9]*" $(CHECKS_DIR)/seam_drc_test.log
+	@grep -q "^pass tile_cache_bank_0 | value_ring_bank_3, gap 4.00 um" $(CHECKS_DIR)/seam_drc_test.log
+	@grep -q "^seam-drc: 2 of [0-9]* windows fail" $(CHECKS_DIR)/seam_drc_test.log
+	@echo "seam-drc-test: the abutted memories fail as expected"
