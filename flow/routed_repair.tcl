@@ -136,19 +136,25 @@ foreach pin $kept_pins {
 set clock_setup_uncertainty 0.25
 set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $kept_bound - $routed_setup_margin}] $kept_clock_pins
 
+# Changed nets routed again
+set drc_report $::env(FLOW_DIR)/5_3_repair_drc.rpt
+proc route_changes {} {
+  global fill_cells drc_report signal_layer_bottom signal_layer_top
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
+  write_db $::env(FLOW_DIR)/5_3_repair.odb
+}
+
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $routed_hold_margin
 unset_clock_uncertainty -setup $kept_clock_pins
-detailed_placement
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-set drc_report $::env(FLOW_DIR)/5_3_repair_drc.rpt
-detailed_route -output_drc $drc_report \
-  -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
-write_db $::env(FLOW_DIR)/5_3_repair.odb
+route_changes
 
 # ----------------------------------------------------------------------
 # Timing of the repaired layout
@@ -159,9 +165,46 @@ extract_routed $::env(FLOW_DIR)/5_3_repaired.def routed_repaired $repair_corners
 annotate_scenes routed_repaired
 report_stage routed_repaired
 report_kept routed_repaired
+
+# ----------------------------------------------------------------------
+# Second round for kept endpoints
+# ----------------------------------------------------------------------
+
+# The repair reads the nets that it changes on estimated wires, and their detailed routes took up to 29 ps
+# from kept endpoints that it had left at the bound. Those still below it are sized once more, on the
+# routed wires of every other net, and the changed nets routed again.
+set short_clock_pins {}
+foreach pin $kept_pins {
+  if {[get_property $pin slack_max] >= $kept_bound} continue
+  foreach cell_pin [get_pins -of_objects [$pin instance]] {
+    if {[get_property $cell_pin is_clock]} {
+      lappend short_clock_pins $cell_pin
+    }
+  }
+}
+set rounds {routed routed_repaired}
+if {[llength $short_clock_pins]} {
+  remove_fillers
+  global_route -start_incremental
+  set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $kept_bound - $routed_setup_margin}] $short_clock_pins
+  repair_timing -setup -setup_margin $routed_setup_margin -sequence {size swap}
+  set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $kept_bound}] $short_clock_pins
+  repair_timing -hold -hold_margin $routed_hold_margin
+  unset_clock_uncertainty -setup $short_clock_pins
+  route_changes
+
+  write_def $::env(FLOW_DIR)/5_3_kept.def
+  extract_routed $::env(FLOW_DIR)/5_3_kept.def routed_kept $repair_corners
+  annotate_scenes routed_kept
+  report_stage routed_kept
+  report_kept routed_kept
+  lappend rounds routed_kept
+  file delete $::env(FLOW_DIR)/5_3_kept.def
+}
+
 report_checks -path_delay max -group_path_count 5 -format summary
 report_checks -path_delay min -group_path_count 5 -format summary
-foreach name {routed routed_repaired} {
+foreach name $rounds {
   foreach corner $repair_corners {
     file delete $::env(FLOW_DIR)/${name}_$corner.spef
   }
