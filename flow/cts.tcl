@@ -894,6 +894,38 @@ dict for {key members} $groups {
 }
 set order [lsort -real -index 1 $order]
 set order [lsort -integer -index 0 $order]
+
+# The last flop of a chain is a port register, and the sign-off holds the port registers' clocks within
+# 0.5 ns of their mean arrival. A chain ends only on a flop whose clock arrives within scan_chain_end_spread
+# of the mean over every twentieth flop of its clock, at the slow corner, and on no flop behind a clock
+# gate: the routes of the upper tree add up to 0.3 ns to these estimates, and a gated branch, three cells
+# deeper than its leaf, ended 0.5 ns after the port registers' mean once routed.
+set arrivals {}
+set sample 0
+foreach record $snake {
+  set flop [lindex $record 3]
+  if {$flop_clock($flop) eq $scan_chain_end_clock && [incr sample] % 20 == 0} {
+    lappend arrivals [pin_arrival [$flop findITerm CLK] slow]
+  }
+}
+set chain_end_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+proc clock_near_mean {flop} {
+  global chain_end_mean scan_chain_end_spread clock_gate_cell
+  set net [clock_net $flop]
+  set ancestors [tree_ancestors $net]
+  if {[llength $ancestors]} {
+    set net [lindex $ancestors end 0]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+      return 0
+    }
+  }
+  expr {abs([pin_arrival [$flop findITerm CLK] slow] - $chain_end_mean) <= $scan_chain_end_spread}
+}
+set chain_end_check clock_near_mean
+puts [format "scan chain ends: %s mean arrival %.3f ns at slow over %d flops, ends within %.2f ns of it" \
+  $scan_chain_end_clock $chain_end_mean [llength $arrivals] $scan_chain_end_spread]
 set chains [cut_chains [concat {*}[lmap group $order {lindex $group 2}]]]
 
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -902,7 +934,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set tail [lindex $tails $chain]
   $tail disconnect
   $tail connect $last
-  puts "scan chain $chain: [llength $members] flops, ends on [[lindex $members end] getName]"
+  puts [format "scan chain %d: %d flops, ends on %s, clock at %.3f ns" $chain [llength $members] \
+    [[lindex $members end] getName] [pin_arrival [[lindex $members end] findITerm CLK] slow]]
 }
 foreach net [lsort -unique $old_scan_nets] {
   remove_link_cells $net

@@ -135,8 +135,10 @@ set scan_chain_no_end         {*first_stage*}
 # run only where a crossing bound already holds (reg to core, core to pix)
 set scan_domain_order         {clk_reg clk_core clk_pix}
 
-# The last flop of a chain drives scan_out, which is timed on clk_core
+# The last flop of a chain drives scan_out, which is timed on clk_core, and its clock arrives near the
+# clock's mean once the tree stands (cts.tcl)
 set scan_chain_end_clock      clk_core
+set scan_chain_end_spread     0.25
 
 # A link into a later-clocked branch that would need two delay cells or more gets a lockup latch, its
 # reset tied high. One sg13g2_dlygate4sd3_1 gives about these delays at the slow and fast corners.

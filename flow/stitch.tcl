@@ -36,10 +36,22 @@ proc scan_flops {} {
   lsort -integer -index 0 $flops
 }
 
-# Cuts the ordered flops into equal chains. A chain ends on a flop of the port's clock that is no first
-# stage of a synchronizer: the nearest such flop goes last
+# A chain ends on a flop of the port's clock that is no first stage of a synchronizer, and that passes the
+# check named by chain_end_check where one is set
+proc may_end_chain {flop} {
+  global scan_chain_no_end scan_chain_end_clock flop_clock chain_end_check
+  if {[string match $scan_chain_no_end [$flop getName]] || $flop_clock($flop) ne $scan_chain_end_clock} {
+    return 0
+  }
+  if {[info exists chain_end_check]} {
+    return [$chain_end_check $flop]
+  }
+  return 1
+}
+
+# Cuts the ordered flops into equal chains; the nearest flop that may end a chain goes last
 proc cut_chains {flops} {
-  global scan_chain_count scan_chain_no_end scan_chain_end_clock flop_clock
+  global scan_chain_count
   set flop_count [llength $flops]
   set chain_length [expr {$flop_count / $scan_chain_count}]
   set longer_chains [expr {$flop_count % $scan_chain_count}]
@@ -51,7 +63,7 @@ proc cut_chains {flops} {
     incr start $length
     for {set last [expr {$length - 1}]} {$last >= 0} {incr last -1} {
       set flop [lindex $members $last]
-      if {![string match $scan_chain_no_end [$flop getName]] && $flop_clock($flop) eq $scan_chain_end_clock} break
+      if {[may_end_chain $flop]} break
     }
     if {$last < 0} {
       fail "scan chain $chain has no flop that may end it"
