@@ -149,7 +149,9 @@ proc route_changes {} {
   write_db $::env(FLOW_DIR)/5_3_repair.odb
 }
 
-repair_design
+# Loads are repaired to 5 % under their limits: the sign-off's own extraction read a buffer that this
+# repair had left at its limit at 300.5 fF against 300
+repair_design -cap_margin 5
 repair_timing -setup -setup_margin $routed_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $routed_hold_margin
