@@ -2,20 +2,20 @@ name,figure,value
 dewarp,bench_frame_cycles,2.45046e+06
 dewarp,bench_virus_end_ns,968488
 dewarp,bench_virus_start_ns,918488
-dewarp,cell_area_um2,1.07438e+06
+dewarp,cell_area_um2,1.08236e+06
 dewarp,core_area_um2,4.8543e+06
 dewarp,die_area_um2,5.05006e+06
 dewarp,excepted_endpoints,968
 dewarp,exceptions,18
-dewarp,hold_slack_ns,0.106579
-dewarp,instance_power_mw,61.4249
+dewarp,hold_slack_ns,0.093383
+dewarp,instance_power_mw,62.4597
 dewarp,max_delays_ns,8.333
 dewarp,period_ns,8.333
-dewarp,power_mw,122.385
-dewarp,setup_slack_ns,0.396274
+dewarp,power_mw,123.42
+dewarp,setup_slack_ns,0.394072
 dewarp,synth_cells,51899
-dewarp,timed_endpoints,81598
-dewarp,wire_length_um,5.44282e+06
+dewarp,timed_endpoints,81550
+dewarp,wire_length_um,5.53845e+06
 dewarp_surround,bench_frame_cycles,2.45046e+06
 dewarp_surround,bench_virus_end_ns,968488
 dewarp_surround,bench_virus_start_ns,918488
