@@ -380,3 +380,19 @@ RTL before the repair and passes after it (run records, Release 4.0, section 6).
           until rst_core_n.                                        crosses to the core two clk_pix edges     assertion runs and the lockstep
                                                                    late.                                     comparison pass on the repaired ports.
    =====  ============================================  =========  ========================================  ============================================
+
+A fault of release 4.0's layout lay outside the sign-off's drc, which takes each of the kit's memories as a
+black box and so never checks one memory's shapes against its neighbour's.
+
+.. table:: Fault of the release 4.0 layout
+
+   =====  ============================================  =========  ========================================  ============================================
+   No.    Failing case                                  Severity   Fix                                       Covered by
+   =====  ============================================  =========  ========================================  ============================================
+   Q11    Memories that abut in a tier break the kit's  serious    The memories of a tier stand 2 um apart   ``make seam-drc`` on the final layout (the
+          main rules at the seam between their edge                (specification 11.2), and the gaps are    kit's main and extra rules over every gap
+          cells: Metal1 spacing between two                        blocked on Metal1 to Metal4.              below 10 um between two memories), which
+          single-port memories, Metal3 width and                                                             fails on abutted memories (``make
+          spacing between the sensor ring's                                                                  seam-drc-test``); ``make check-floorplan``
+          dual-port memory and a tile memory.                                                                holds the 2 um.
+   =====  ============================================  =========  ========================================  ============================================

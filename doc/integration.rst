@@ -494,9 +494,9 @@ SDC written at all three corners (release 1.2.1), every mode and corner lies wit
 sign-off run of release 1.1's layout on the release 1.2 checkout (run V7).
 
 With an SDC for each mode and corner, release 4.0's final netlist with its hand-off SPEF and SDC, timed
-in OpenSTA, reads the worst setup and hold of the sign-off run S47 to the picosecond in all 12 modes and
-corners (run V10): +0.396 ns of setup at the slow corner and +0.107 ns of hold at the fast corner in
-``func`` and ``mbist``. The three models meet every budget and lie 9 to 10 ps below the flat figures.
+in OpenSTA, reads the worst setup and hold of the sign-off run S52 to the picosecond in all 12 modes and
+corners (run V11): +0.394 ns of setup at the slow corner and +0.093 ns of hold at the fast corner in
+``func`` and ``mbist``. The three models meet every budget and lie 10 to 11 ps below the flat figures.
 
 11. Release 1.2
 ===============

@@ -1111,6 +1111,14 @@ their edges, so with N-inner abutting S-inner the ``VDD`` pin of one macro touch
 other, and the first detailed route left 226 shorts between ``VDD`` and ``VSS`` at the seam. With the
 2 um seam the route has none.
 
+Neighbouring memories of a tier stand 2 um apart as well, where the layout of run S4 above abuts them. The
+kit's memories draw Metal1, Metal3 and NWell to their east and west edges. Abutted, they break the kit's
+main rules at the seam: Metal1 spacing (M1.b) between two single-port memories, and Metal3 width and
+spacing (M3.a, M3.b) between the sensor ring's dual-port memory and a tile memory. At 0.5 um apart NWell
+spacing (NW.b) fails, and from 1 um on the main and the extra rules pass at every seam. The gaps are
+blocked on Metal1 to Metal4 as the memories are, since global routing otherwise ran wires down them and
+ended one track over in three of them.
+
 The free height of 1,000.90 um is shared between the bands as their units share the cell area (53 % in
 band A). After the inner edge is snapped to a row, band A is 524.10 um high (1,172.36 to 1,696.46 um)
 and band B 476.80 um (282.45 to 759.25 um, measured at the sensor ring macros). Global placement put
@@ -1124,8 +1132,8 @@ test ports, and band B takes that corner as well.
 11.3 Band crossing
 ------------------
 
-Metal1 to Metal4 are blocked over every macro, so signals pass between the bands only at the ends of the
-inner tiers. The architecture plan put the crossing at the east end, where the locator under the core
+Metal1 to Metal4 are blocked over every macro and the gaps between them, so signals pass between the bands
+only at the ends of the inner tiers. The architecture plan put the crossing at the east end, where the locator under the core
 values meets the tile cache under the tiles. East of N-inner the layout of run S4 leaves 113.20 um
 (2,572.40 to 2,685.60 um), against a minimum of 80 um, and 311.18 um east of S-inner. The west gap of
 150 um (20.16 to 170.16 um) is the second crossing.
@@ -1223,11 +1231,13 @@ carry each tap's current to every TopMetal1 strap of its rail, where the ring an
 alone left it to the one strap beneath the tap. The rows under the buses hold no cell, and the via stacks of
 their followpins are taken out where they would cross the other rail's bus.
 
-A macro grid ends at its memory's east and west edges. The memories of a tier abut, and where an edge lies
-under a TopMetal1 strap the grid reaches 0.5 um past the strap, so that the strap meets a whole Metal5
-strap. Run S4's grid stage had reported 10 places on ``VDD`` at x = 1,155.5 um over sensor ring bank 2,
-where bank 3's grid cut bank 2's straps under a strap and no via from Metal5 to TopMetal1 was inserted.
-The grid stage now reports none (runs G1 to G3, ``runs/08_ir_hot_spots.rst``).
+A macro grid ends at its memory's east and west edges, and where an edge lies under a TopMetal1 strap the
+grid reaches 0.5 um past the strap, so that the strap meets a whole Metal5 strap. Where the grids on both
+sides of the 2 um gap between two memories reach under one strap, the grid stage runs neither under it,
+and the neighbouring straps join both memories. Run S4's grid stage had reported 10 places on ``VDD`` at
+x = 1,155.5 um over sensor ring bank 2, where bank 3's grid cut bank 2's straps under a strap and no via
+from Metal5 to TopMetal1 was inserted. The grid stage now reports none (runs G1 to G3,
+``runs/08_ir_hot_spots.rst``, and release 4.0's layouts).
 
 12.2 Supply taps
 ----------------
@@ -2299,18 +2309,19 @@ aspect 1.438, and with the margins of 20.16 and 22.68 um the die is 2,682.72 x 1
 The tiers keep their order, orientations and gaps: each memory's four banks face one band, the sensor ring
 lies nearest the west pins and the tile cache nearest the east pins. The crossing count on the placed
 layout left the gaps as they were (the west gap carries 419 signal nets at 67 % of its tracks, the east
-gap 191 at 51 %, reset and clock nets aside). The tiers stand as follows (x and y from the die's south-west
-corner).
+gap 191 at 51 %, reset and clock nets aside). Neighbouring memories of a tier stand 2 um apart (section
+11.2), which makes each tier 6 um wider than its memories and leaves 84.16 um east of N-inner against the
+minimum of 80 um. The tiers stand as follows (x and y from the die's south-west corner).
 
-.. table:: Macro tiers of release 4.0 (run L1)
+.. table:: Macro tiers of release 4.0 (run L19)
 
    =======  ====================================  ======================  ======================  ===========
    Tier     Macros, west to east                  x (um)                  y (um)                  Orientation
    =======  ====================================  ======================  ======================  ===========
-   N-outer  calibration 0, 1, core values 0, 1    20.16 to 2,422.40       1,628.42 to 1,819.76    N (R0)
-   N-inner  calibration 2, 3, core values 2, 3    170.16 to 2,572.40      969.68 to 1,161.02      FS (MX)
-   S-inner  sensor ring 0, 1, tiles 0, 1          170.16 to 2,374.42      747.91 to 967.68        N (R0)
-   S-outer  sensor ring 2, 3, tiles 2, 3          458.30 to 2,662.56      62.68 to 282.45         FS (MX)
+   N-outer  calibration 0, 1, core values 0, 1    20.16 to 2,428.40       1,628.42 to 1,819.76    N (R0)
+   N-inner  calibration 2, 3, core values 2, 3    170.16 to 2,578.40      969.68 to 1,161.02      FS (MX)
+   S-inner  sensor ring 0, 1, tiles 0, 1          170.16 to 2,380.42      747.91 to 967.68        N (R0)
+   S-outer  sensor ring 2, 3, tiles 2, 3          452.30 to 2,662.56      62.68 to 282.45         FS (MX)
    =======  ====================================  ======================  ======================  ===========
 
 Band A is 468.3 um high and band B 464.6 um. Pins keep their sides and layers, and the grid its layers and
@@ -2352,7 +2363,12 @@ scan modes. The tree stage reports the arrival difference of each port's two pin
 corners and fails above 20 ps. The constraints set no latency or uncertainty for the schedule.
 
 The scan chains are stitched again in the tree stage, before hold repair, with the flops of each clock net
-together: eight chains within one flop, the domain order and chain ends as before. A link into a
+together: eight chains within one flop, the domain order as before. A chain's last flop drives
+``scan_out`` and counts as a port register, whose clock the sign-off holds within 0.5 ns of the mean
+arrival of the clock's port registers. It is therefore a flop of ``clk_core``, no synchronizer's first
+stage, behind no clock gate, and its clock arrives within 0.25 ns of the mean over every twentieth
+``clk_core`` flop at the slow corner in the tree stage's estimate. A gated branch lies three cells deeper
+than its leaf, and the routes of the upper tree add up to 0.3 ns to the estimate. A link into a
 later-clocked branch that would still need two delay cells or more takes a lockup latch
 (``sg13g2_dllrq_1``, open while the launch clock is low, reset tied off) instead; release 4.0's first
 layout needs none. The routed hold margin is the goal of 0.050 ns, the flow's agreement with the sign-off
@@ -2365,7 +2381,9 @@ The endpoints that a metal-only change relies on keep at least 1.05 ns of setup 
 had it: every endpoint of the register block, the register port and the BIST engine, and every clock gate
 enable, state machine, valid, enable and handshake register of the other units (875 endpoints, listed in
 ``flow/kept_endpoints.txt``). The routed downsizing stage leaves their fan-in cones alone and repairs their
-registers' setup to that bound. ``make check-kept-slack`` times a final layout against the list and
+registers' setup to that bound. It reads the nets that it changes on estimated wires, so an endpoint that
+their detailed routes leave below the bound is sized once more in a second round on the routed wires.
+``make check-kept-slack`` times a final layout against the list and
 reports each unit's endpoints below 0.6 and 1.05 ns against release 3.0's.
 
 18.7 Behaviour that differs from release 3.0
