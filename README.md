@@ -7,7 +7,7 @@ onto a 256 x 256 grid by a walk over the core lattice's triangles, corrects the 
 even radial polynomial and streams a 1,024 x 1,024 RGB frame to the display scaler at 120 MHz. It holds
 16 SRAM macros and 51,899 standard cells as synthesized (release 4.0; 52,812 in release 3.0).
 
-![Routed layout of release 4.0, 2.68 x 1.88 mm, a red cross at each of its 94 spare islands](runs/layout_4_0.png)
+![Routed layout of release 4.0, 2.68 x 1.88 mm, a red cross at each of its 91 spare islands](runs/layout_4_0.png)
 
 ## Status
 
@@ -22,48 +22,56 @@ RTL shows exactly that. The documents state the ports' behaviour in the cases th
 (Dewarper Interface, sections 2 to 6). A register request is held over a core reset and performed after
 it unless the master could sample its `reg_ack` high before the reset (Interface, section 6).
 
-**SIGNOFF PASS.** The layout of commit `1490929` (run L13) ends **SIGNOFF PASS** in the whole sign-off run
-S47 (30 checks, `--record`), with nothing in `signoff/pending`, and the project's checks and the views check
-pass on it. Run S48, `make signoff THREADS=8` on a fresh clone with an empty `build/`, rebuilt L13's final DEF
-and netlist byte for byte, passed the project's checks, the lockstep comparison, the survivor mutants and the
-frame power, ended **SIGNOFF PASS** (31 checks, record 19 of 19) and passed the views check: `make signoff`
-exited 0 in 105 min, beside other runs. Run S49, `signoff run signoff/dewarp.toml --release` on L13, ended
-**SIGNOFF PASS** (31 checks, record 19 of 19 against S47's row) with all seven faults planted and caught.
+**SIGNOFF PASS.** The layout of commit `df6e1d5` (run L21) ends **SIGNOFF PASS** in the whole sign-off run S52
+(30 checks, `--record`), and the project's checks, among them `make seam-drc`, and the views check pass on it.
+Neighbouring memories of a tier stand 2 um apart, since abutted memories break the kit's main rules at the
+seam between their edge cells (Metal1 spacing M1.b, Metal3 width and spacing M3.a and M3.b). The sign-off's
+drc does not check between two memories, since it takes each of the kit's memories as a black box (Design
+Review, case Q11). `signoff/pending` lists that blind spot as a `tool:` row, and `make seam-drc` stands in for
+it: it runs the kit's main and extra decks over every gap between two memories of the final GDS (19 windows,
+all passing on L21). Run S53, `make signoff THREADS=8` on a fresh clone of `4a07f76` with an empty `build/`,
+rebuilt L21's final DEF and netlist byte for byte, passed the project's checks, the lockstep comparison, the
+survivor mutants and the frame power, ended **SIGNOFF PASS** (31 checks, record 19 of 19) and passed the views
+check: `make signoff` exited 0 in 68 min, beside other runs. Run S54, `signoff run signoff/dewarp.toml
+--release` on L21, ended **SIGNOFF PASS** (31 checks, record 19 of 19 against S52's row) with all seven faults
+planted and caught; its drc notes the four memories as black boxes, not checked inside.
 
 | Figure | Required | Release 4.0 | Source |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks, record written (31 with the record in S48 and S49); frozen, rebuilt and levels not applicable | S47; S48 |
-| Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, faults 7 of 7 | S49 |
-| Setup, hold, every mode and corner | >= 0, aim +0.250 and +0.050 ns | +0.396 ns (`func`, `mbist` at slow), +0.107 ns (`func`, `mbist` at fast) | S47 slack |
-| Static drop, power workload | goal of the limits | 0.550 % (6.60 mV) on `VDD`, 0.519 % on `VSS`, at 122.38 mW, on the twelve taps of the die | S47 ir, goals |
-| Instances' own power | <= release 3.0's 64.25 mW | 61.42 mW | S47 power |
-| Die | goal 5,051,000 um2 | 2,682.72 x 1,882.44 um, 5,050,059 um2 | S47 size |
-| Standard-cell area | >= 10 % below release 3.0 | 1,074,381 um2 with the 94 spare islands (65,485 cells), -13.0 % against 1,235,058 | S47 placement |
-| Synthesized area, outline count | >= 8 % below 1,050,574 um2 | 950,883 um2, -9.49 % | floorplan stage of L13 |
-| Reference frame time, tile-hit path | <= 2,500,000 and <= 20 cycles | 2,450,463 and 15 cycles | S47 bench; `make unit-back_end` |
-| Coverage | 90 % of lines and branches | 98.9 % of lines, 98.1 % of branches | S47 coverage |
-| Mutants | 85 % of 30, 70 % of 20 in control | 86.7 % (26 of 30), 75.0 % (15 of 20); each of the 9 survivors caught by a unit bench check | S47 mutants; `make survivor-mutants` |
-| Netlist runs | every run from three random starts and all ones | 24 of 24 items, both netlists | S47 gatesim |
-| Ports against release 3.0 | every cycle up to a repaired case | 9 runs with no mismatch, 3 from their repaired case on, to the nanosecond | `make lockstep`, runs J2 and S48 |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks, record written; frozen, rebuilt and levels not applicable | S52; S53 |
+| Release bars | SIGNOFF PASS with `--release` | **SIGNOFF PASS**: 31 checks, faults 7 of 7, record 19 of 19 against S52's row | S54 |
+| Setup, hold, every mode and corner | >= 0, aim +0.250 and +0.050 ns | +0.394 ns (`func`, `mbist` at slow), +0.093 ns (`func`, `mbist` at fast) | S52 slack |
+| Static drop, power workload | goal of the limits | 0.576 % (6.91 mV) on `VDD`, 0.554 % on `VSS`, at 123.42 mW, on the twelve taps of the die | S52 ir, goals |
+| Instances' own power | <= release 3.0's 64.25 mW | 62.46 mW | S52 power |
+| Die | goal 5,051,000 um2 | 2,682.72 x 1,882.44 um, 5,050,059 um2 | S52 size |
+| Standard-cell area | >= 10 % below release 3.0 | 1,082,359 um2 with the 91 spare islands (64,976 cells), -12.4 % against 1,235,058 | S52 placement |
+| Synthesized area, outline count | >= 8 % below 1,050,574 um2 | 950,883 um2, -9.49 % | floorplan stage of L21 |
+| Reference frame time, tile-hit path | <= 2,500,000 and <= 20 cycles | 2,450,463 and 15 cycles | S52 bench; `make unit-back_end` |
+| Coverage | 90 % of lines and branches | 98.9 % of lines, 98.1 % of branches | S52 coverage |
+| Mutants | 85 % of 30, 70 % of 20 in control | 86.7 % (26 of 30), 75.0 % (15 of 20); each of the 9 survivors caught by a unit bench check | S52 mutants; `make survivor-mutants` |
+| Netlist runs | every run from three random starts and all ones | 24 of 24 items, both netlists | S52 gatesim |
+| Ports against release 3.0 | every cycle up to a repaired case | 9 runs with no mismatch, 3 from their repaired case on, to the nanosecond | `make lockstep`, runs J2 and S53 |
 | Repair runs | fail before, pass after | zoom, acknowledge, late_window, bist_lines failed on `f98bc01`'s RTL, unseen_acknowledge on `01f0541`'s; all five pass | `make bench-extra`; run Z3 |
-| Routing | no overflow, clean | global route 18.5 %, no overflow; 0 router markers; DRC and LVS pass | L13; S47 |
-| Kept endpoints | >= 1.05 ns | 829 of 875 present, worst 1.148 ns | `make check-kept-slack` on L13 |
-| Spare islands | every row site within 200 um, <= 2.5 % | 94 islands, 2.15 %, farthest row site 194.6 um | `make check-spares-final` on L13 |
-| Reference frame, instances' own power | release 3.0: 74.03 mW | 71.31 mW at the typical corner (an estimate on typical Liberty) | `make frame-power` in S48 |
-| Hand-off views | views check passes | abstract, three models and all 12 netlist pairs pass; the netlist pairs equal the sign-off's worst setup and hold to the picosecond | `make views-check` on S47 (V10); S48 |
-| Project checks | pass | scan flush, four-state on RTL and netlist, self-test against stuck cells, crossing count, idle macro power, trunk, chains, clock report, survivor mutants (9 of 9), lockstep | `make checks clock-report` on L13; S48 |
+| Routing | no overflow, clean | global route 19.3 %, no overflow; 0 router markers; DRC and LVS pass | L21; S52 |
+| Kit rules between memories | no marker | 19 windows over the gaps between memories pass the kit's main and extra decks | `make seam-drc` on L21 |
+| Kept endpoints | >= 1.05 ns | 829 of 875 present, worst 1.072 ns | `make check-kept-slack` on L21 |
+| Spare islands | every row site within 200 um, <= 2.5 % | 91 islands, 2.10 %, farthest row site 194.6 um | `make check-spares-final` on L21 |
+| Reference frame, instances' own power | release 3.0: 74.03 mW | 72.41 mW at the typical corner (an estimate on typical Liberty) | `make frame-power` in S53 |
+| Hand-off views | views check passes | abstract, three models and all 12 netlist pairs pass; the netlist pairs equal the sign-off's worst setup and hold to the picosecond | `make views-check` on S52 (V11); S53 |
+| Project checks | pass | scan flush, four-state on RTL and netlist, self-test against stuck cells, crossing count, idle macro power, trunk, chains, kit rules between memories, clock report, survivor mutants (9 of 9), lockstep | `make checks clock-report` on L21; S53 |
 
-Open in release 4.0: the register proofs of the
-area recovery (`make register-proofs`) hold at the RTL freeze `acb557f` and run there; the repaired units
-differ from release 3.0's since. A frame that reads no tile scans every row before its pass and takes twice
-its output time. The locator, warp and sampler have more endpoints below 1.05 ns than in release 3.0 (none
-of them kept endpoints). The sign-off's clock skew figure reads 0.599 ns (release 3.0: 0.383 ns), since the
-memories are clocked before their registers; the clocks check passes. CI (`.ci/run`, empty HOME, fresh clone
-of `4b83b57`, whose code is that of `1490929`) passed in 34 min 13 s beside the release run S49, over its aim
-of 20 minutes. The mutant check, which runs once the bench passes, took 22 min of it. The hand-off SDC is written per mode and corner (Integration
-Notes, section 10). Runs S47 to S49 and the figures above come from commit `1490929`; later commits
-change documents and the record only. The layout needs no ECO, and no earlier ECO script or patch is in
-the build.
+Open in release 4.0: the sign-off's drc takes each of the kit's memories as a black box, so the rules
+between two memories rest on the project's `make seam-drc` (a `tool:` row in `signoff/pending`). The kit's
+single-port memories carry `metal1_pin_Offgrid` markers of their own layout (8 in a tile memory run alone),
+which `make seam-drc` prints and does not count. The register proofs of the area recovery (`make
+register-proofs`) hold at the RTL freeze `acb557f` and run there; the repaired units differ from release
+3.0's since. A frame that reads no tile scans every row before its pass and takes twice its output time. The
+locator, warp and sampler have more endpoints below 1.05 ns than in release 3.0 (none of them kept
+endpoints). The sign-off's clock skew figure reads 0.863 ns (release 3.0: 0.383 ns), since the memories are
+clocked before their registers; the clocks check passes, with the port registers of `clk_core` within 0.204
+ns of their mean. CI (`.ci/run`, empty HOME, fresh clone of `4a07f76`, whose code is that of `df6e1d5`) passed in 18 min 19 s beside runs S53 and S54, within its aim of 20 minutes. The hand-off SDC is written per mode and corner (Integration Notes, section
+10). Runs S52 to S54 and the figures above come from commit `df6e1d5`, whose flow and RTL later commits leave
+unchanged. The layout needs no ECO, and no earlier ECO script or patch is in the build.
 
 #### Release 4.0, first part
 
@@ -592,7 +600,7 @@ extraction, OpenSTA (`sta`) for the views check, Python 3 with NumPy, and the IH
 | `make flow` | the whole layout to `build/flow/6_final.gds`; the global route stage fails on any overflow, and `make global-route-check-test` shows that check failing on run S6's last route |
 | `make views` | LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode and corner in `build/views/` |
 | `make views-check` | reads each view back: the LEF and GDS against the final DEF, each corner's Liberty against the port budgets and against the flat analysis at every port (within 50 ps, never above), the netlist with every corner's SPEF and the SDC of that mode and corner, timed in OpenSTA, against the last sign-off run's worst setup and hold (within 10 ps); needs that run's folder |
-| `make checks` | the project's own checks: scan flush through all eight chains, four-state run on the RTL and on the final netlist, self-test against stuck cells on the RTL and on the final netlist, band crossing count, idle macro power, trunk cells off the pin strips; `make checks-test` shows each of them and the views check failing on a bad input |
+| `make checks` | the project's own checks: scan flush through all eight chains, four-state run on the RTL and on the final netlist, self-test against stuck cells on the RTL and on the final netlist, band crossing count, idle macro power, trunk cells off the pin strips, the kit's main and extra rules over every gap between two memories (`make seam-drc`); `make checks-test` shows each of them and the views check failing on a bad input |
 | `make fourstate-netlist` | the four-state run on a netlist (`FOURSTATE_NETLIST`, by default `build/flow/6_final.v`) with the kit's cell and memory models: every control output and each flop of the control registers in `tests/fourstate/control_registers.txt` known in reset before the first clock edge and after each reset; `make fourstate-netlist-test` shows it failing on a copy with three resets tied inactive |
 | `make metal5-use` | the Metal5 that global routing takes over each memory tier and edge strip |
 | `make clock-density` | the clock tree's power in 20 um bins over the die and along each memory's pin side, from the final DEF and the last sign-off run |
