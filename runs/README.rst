@@ -186,6 +186,7 @@ report was replaced by the next run).
    S52    L21, ``--record``, ``df6e1d5``           whole sign-off  +0.39   0      +0.09   0         0      1.08        ``20_release_4_0.rst``
    S53    ``make signoff``, clean ``4a07f76``      whole sign-off  +0.39   0      +0.09   0         0      1.08        ``20_release_4_0.rst``
    S54    release bars on L21, ``c9aa85e``         release         +0.39   0      +0.09   0         0      1.08        ``20_release_4_0.rst``
+   D4     kit memories alone, flat                 DRC memories    -       -      -       -         2,048  -           ``20_release_4_0.rst``
    =====  =======================================  ==============  ======  =====  ======  ========  =====  ==========  ===================================
 
 O1, T1 and D1 ran each layout change alone on release 3.0's netlist before it was merged, and their slacks
@@ -210,6 +211,10 @@ The cell count moved between runs because the RTL was made smaller while the lay
 hand-off views' own parasitics and constraints, not the sign-off's. V8's are those of S24's final netlist
 timed in OpenSTA with the hand-off views, and N12r's the flow's own after routing: N12r skipped the global
 route's overflow check in a scratch copy, as a probe of the islands' reach, and is no candidate layout.
+
+D2 to D4 ran the kit's decks outside the sign-off: D2 and D3 on windows over the gaps between memories,
+D4 on one memory of each kind alone, whose DRC figure counts the kit's own markers inside those four
+memories (Runs of release 4.0, section 8.4).
 
 2. Pictures
 ===========

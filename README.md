@@ -62,9 +62,11 @@ planted and caught; its drc notes the four memories as black boxes, not checked 
 
 Open in release 4.0: the sign-off's drc takes each of the kit's memories as a black box, so the rules
 between two memories rest on the project's `make seam-drc` (a `tool:` row in `signoff/pending`). The kit's
-single-port memories carry `metal1_pin_Offgrid` markers of their own layout (8 in a tile memory run alone),
-which `make seam-drc` prints and does not count. The register proofs of the area recovery (`make
-register-proofs`) hold at the RTL freeze `acb557f` and run there; the repaired units differ from release
+single-port memories carry `metal1_pin_Offgrid` markers of their own layout (run D4, the kit's decks flat:
+512 in each 32-bit memory and 1,024 in each 64-bit one, 8,192 in the layout; a window of `make seam-drc` on
+L21 at a memory's east or west edge holds 6 of them), which `make seam-drc` prints and does not count. The
+register proofs of the area recovery (`make register-proofs`) hold at the RTL freeze `acb557f` and run there;
+the repaired units differ from release
 3.0's since. A frame that reads no tile scans every row before its pass and takes twice its output time. The
 locator, warp and sampler have more endpoints below 1.05 ns than in release 3.0 (none of them kept
 endpoints). The sign-off's clock skew figure reads 0.863 ns (release 3.0: 0.383 ns), since the memories are
